@@ -1,0 +1,432 @@
+Interface specification
+=======================
+
+This document gives what you see at the ports and registers of ``demod``:
+the ports, the configuration packets, the status words, the register map,
+the capture memories, and the effect of each reset. It is complete enough
+to verify the block from, and the testbench follows it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Description
+   * - adc_a_clk
+     - in
+     - 1
+     - (clock)
+     - west, upper half
+     - forwarded 700 MHz clock of ADC A
+   * - adc_a_data
+     - in
+     - 16
+     - adc_a_clk, both edges
+     - west, upper half
+     - one sample per edge: I in bits 15:8, Q in bits 7:0
+   * - adc_a_rst_n
+     - in
+     - 1
+     - asynchronous
+     - west, upper half
+     - reset of the ADC A domain, active low
+   * - adc_b_clk, adc_b_data, adc_b_rst_n
+     - in
+     - 1, 16, 1
+     - adc_b_clk
+     - west, lower half
+     - as ADC A
+   * - core_clk
+     - in
+     - 1
+     - (clock)
+     - east
+     - 1.40 GHz symbol clock
+   * - core_rst_n
+     - in
+     - 1
+     - asynchronous
+     - east
+     - reset of the core domain, active low
+   * - cfg_valid, cfg_data
+     - in
+     - 1, 32
+     - core_clk
+     - east
+     - configuration link, word offered
+   * - cfg_ready
+     - out
+     - 1
+     - core_clk
+     - east
+     - configuration link, word taken when valid and ready are both 1
+   * - sts_valid, sts_data
+     - out
+     - 1, 32
+     - core_clk
+     - east
+     - status link, word offered
+   * - sts_ready
+     - in
+     - 1
+     - core_clk
+     - east
+     - status link, word taken when valid and ready are both 1
+   * - soft_valid, soft_data
+     - out
+     - 1, 32
+     - core_clk
+     - east
+     - soft bits of one symbol; no back-pressure
+   * - bus_clk
+     - in
+     - 1
+     - (clock)
+     - north
+     - 800 MHz memory bus clock
+   * - bus_rst_n
+     - in
+     - 1
+     - asynchronous
+     - north
+     - reset of the bus domain, active low
+   * - mbus_in
+     - in
+     - 288
+     - bus_clk
+     - north
+     - packet-buffer bus from the DRAM controller
+   * - mbus_out
+     - out
+     - 288
+     - bus_clk
+     - south
+     - the same bus towards the Ethernet switch, exactly two cycles later
+   * - scan_clk
+     - in
+     - 1
+     - (clock)
+     - east
+     - 100 MHz scan shift clock
+   * - test_mode, scan_en
+     - in
+     - 1, 1
+     - static, scan_clk
+     - east
+     - test mode and scan enable, both 0 in functional mode
+   * - scan_in, scan_out
+     - in, out
+     - 16, 16
+     - scan_clk
+     - east
+     - the 16 scan chains
+
+Port timing is given in the plan (Clocks and modes). mbus_in and mbus_out
+bit i sit at the same x on the north and south edges.
+
+Configuration packets
+---------------------
+
+Configuration arrives in packets on the 32-bit valid/ready link. A packet
+starts with a header word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:24
+     - sync
+     - 0xA5
+   * - 23:22
+     - op
+     - 0 write registers, 1 read registers, 2 read memory, 3 not used
+   * - 21:20
+     - count
+     - number of register words minus one (1 to 4)
+   * - 19:12
+     - address
+     - first register address
+   * - 11:8
+     - zero
+     - 0
+   * - 7:0
+     - check
+     - XOR of bytes 31:24, 23:16 and 15:8, inverted
+
+A header is accepted only when sync, the zero field and check all match,
+and op is not 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - Words after the header
+   * - write registers
+     - count data words, then the closing check word
+   * - read registers
+     - the closing check word
+   * - read memory
+     - one parameter word, then the closing check word
+
+The closing check word is the XOR of every earlier word of the packet,
+header included. A write takes effect only after its closing check word
+matches, all words of the packet in the same cycle, at consecutive
+addresses from the header's. A read starts only after its closing check
+word matches. A packet whose closing check word does not match has no
+effect, and the block sends an error word (type 5, code 2) on the status
+link.
+
+The read memory parameter word is: bits 31:28 the memory (0 to 3 sample
+capture A, 4 to 7 sample capture B, 8 and 9 symbol capture), bits 23:16
+the first word address, bits 7:0 the number of words minus one (1 to
+256), other bits zero.
+
+After a core reset, and after any word that fails as a header where a
+header is due, the parser discards words until one passes as a header.
+Each discarded word increments the DISCARDS register. The block takes
+every offered word (cfg_ready high) except while a read waits for the
+status link, or the block is in reset.
+
+Status words
+------------
+
+Every status word carries its type in bits 31:28, so the controller can
+tell the reset notice from data at any point of a response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Name
+     - Bits 27:16
+     - Bits 15:0
+   * - 1
+     - reset notice
+     - 0x5EE
+     - 0xD0D0
+   * - 2
+     - data, low half
+     - index of the value in the response (modulo 4096)
+     - value bits 15:0
+   * - 3
+     - data, high half
+     - index
+     - value bits 31:16
+   * - 4
+     - end of response
+     - number of values sent (modulo 4096)
+     - address of the first value
+   * - 5
+     - error
+     - code: 1 discarded words, 2 closing check failed
+     - DISCARDS bits 15:0
+
+Each 32-bit value of a read goes out as a low half then a high half word,
+then the response ends with one end word. A register read returns count
+values. A memory read of a sample macro returns one value a word; of a
+symbol macro, two values a word (bits 31:0 first).
+
+The first status word after every core reset is the reset notice. An
+error word of code 1 follows the first good header after a run of
+discarded words. Words wait in the block while sts_ready is low; a word
+once offered stays on sts_data, unchanged, until it is taken.
+
+Registers
+---------
+
+All registers are 32 bits, in the core domain. Unlisted bits read 0 and
+are not written. "Pulse" bits read 0 and act once when written with 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ID
+     - RO
+     - 0xDE30_0100 + EQ_TAPS
+     - block identity and tap count
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x0000_0003
+     - 0 LMS adaptation enable, 1 carrier loop enable, 2 mark stitch
+       calibrated (pulse), 3 start calibration (pulse), 4 start symbol
+       capture (pulse), 5 clear counters (pulse)
+   * - 0x02
+     - COARSE_DELAY
+     - RW
+     - 0x0000_0000
+     - 7:0 D_A, 15:8 D_B (0 to 252)
+   * - 0x03
+     - GAIN_A
+     - RW
+     - 0x0000_0400
+     - 11:0 G_re, 27:16 G_im
+   * - 0x04
+     - GAIN_B
+     - RW
+     - 0x0000_0400
+     - as GAIN_A
+   * - 0x05
+     - SHIFT
+     - RW
+     - 0x2492_DB6E
+     - 15:0 S_A, 31:16 S_B (shift steps per composite sample)
+   * - 0x06
+     - EQ_CONTROL
+     - RW
+     - 0x0000_1002
+     - 2:0 mu, 15:8 E_thr
+   * - 0x07
+     - LOOP_CONTROL
+     - RW
+     - 0x0000_0A06
+     - 3:0 K_p, 11:8 K_i
+   * - 0x08
+     - CAL_CONTROL
+     - RW
+     - 0x0000_1000
+     - 31:0 minimum peak estimate
+   * - 0x10 to 0x17
+     - SHAPE_A
+     - RW
+     - 128 at 0x10, else 0
+     - 9:0 h_A[j], j = address - 0x10
+   * - 0x18 to 0x1F
+     - SHAPE_B
+     - RW
+     - 128 at 0x18, else 0
+     - 9:0 h_B[j]
+   * - 0x20
+     - STATUS
+     - RO
+     - 0
+     - 0 carrier A valid, 1 carrier B valid, 2 calibrated, 3 calibration
+       busy, 4 symbol capture busy, 5 last calibration aborted, 6 last
+       calibration failed its margin
+   * - 0x21
+     - RESTARTS
+     - RO
+     - 0
+     - 15:0 carrier A, 31:16 carrier B (saturating)
+   * - 0x22
+     - DISCARDS
+     - RO
+     - 0
+     - words discarded by the parser (saturating)
+   * - 0x23
+     - CAL_RESULT
+     - RO
+     - 0
+     - 7:0 peak lag (signed), 31:8 peak estimate bits 31:8
+   * - 0x24
+     - EVENTS
+     - RO
+     - 0
+     - 7:0 ignored capture requests, 15:8 calibrator writes lost to a
+       configuration write, 23:16 closing check failures (saturating)
+   * - 0x25
+     - LOOP_STATE
+     - RO
+     - 0
+     - 15:0 NCO phase theta, 31:16 integrator I
+   * - 0x40 + k
+     - TAP[k]
+     - RO
+     - centre spike
+     - 15:0 W_re, 31:16 W_im of tap k, for k below EQ_TAPS
+
+Writes to read-only or unlisted addresses are ignored; reads of unlisted
+addresses return 0. Clear counters sets RESTARTS, DISCARDS and EVENTS to
+zero.
+
+The default SHIFT places carrier A 400 MHz below and carrier B 400 MHz
+above the composite centre (a step of 65536/7 per composite sample,
+rounded). The default shaping filters are a single tap of 128; the
+reference model writes its complementary band-edge pair in the testbench.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a calibration capture, a correlator read and a read-back on one
+       sample macro
+     - the capture writes every other cycle and owns the macro until it
+       ends; the correlator reads next; a read-back takes the cycles that
+       neither uses, and the status link waits for it
+   * - read-back of a sample macro during a capture
+     - waits until the capture has ended
+   * - a configuration write and a calibrator refresh of COARSE_DELAY or
+       GAIN_B in the same cycle
+     - the configuration write wins; the calibrator's value is lost and
+       EVENTS bits 15:8 count it
+   * - a register written while it is read back
+     - packets act in link order: a read returns the values after every
+       earlier packet's writes and before any later one's
+   * - reads arriving while the status link is stalled
+     - the parser holds cfg_ready low at the read's closing check word
+       until the previous response has been fully taken
+   * - a calibration or symbol capture request while one of its kind runs
+     - ignored, and EVENTS bits 7:0 count it
+   * - mark calibrated (CONTROL bit 2) while a calibration runs
+     - sets the flag at once; the run still ends and sets or clears it
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - core_rst_n
+     - clears the parser (it then discards words until a header checks),
+       the registers to their reset values, the carriers' valid states
+       (a flush of both FIFOs follows), the calibrated flag, the loop state
+       (taps, integrator, NCO phase) and any capture or read; cfg_ready,
+       sts_valid and soft_valid are 0 from the first core_clk edge after
+       the reset asserts until it ends; the first status word after it is
+       the reset notice
+   * - adc_a_rst_n (or adc_b_rst_n)
+     - stops that carrier's FIFO writes and holds its write pointer at
+       zero; the core sees the synchronized reset, clears the carrier's
+       valid state and calibrated flag, aborts a calibration, freezes the
+       taps and drops soft_valid; after the reset ends the FIFO restarts
+       by the flush handshake, RESTARTS counts it, and the taps are
+       reloaded and the integrator cleared once both carriers are valid
+       again
+   * - bus_rst_n
+     - clears both bus stages; mbus_out is zero from the first bus_clk
+       edge after the reset asserts, and the first word on mbus_out after
+       it ends is the one presented on mbus_in at the first bus_clk edge
+       after the end, two cycles later
+
+Each reset is asserted asynchronously into its synchronizer and released
+at a clock edge of its domain. No port accepts or offers a transfer while
+the logic behind it is in reset: cfg_ready, sts_valid, soft_valid and
+mbus_out are gated by the delayed synchronized reset, which changes only
+at a clock edge. A word offered on the configuration link in the first
+cycle in which cfg_ready is high again is taken.
+
+Memory bus
+----------
+
+mbus_out in cycle n equals mbus_in sampled two bus_clk edges earlier. The
+bus carries no valid bit; the block passes every word.

@@ -1,0 +1,573 @@
+Demodulator specification
+=========================
+
+``demod`` is the joint wideband demodulator of an E-band bonded-channel
+backhaul modem. Two ADC carriers, each 1.4 GS/s complex with 8-bit I and Q,
+are captured, stitched into one 2.8 GS/s composite, equalized,
+carrier-recovered and demapped to soft bits at one 64-QAM symbol per core
+clock (1.40 GBd). The block is built in ASAP7 as one flat level with about
+82,000 placed cells and 12 SRAM macros. The modem chip carries two copies,
+one per polarization.
+
+The ports, registers, packet formats and reset behaviour are in the
+interface specification (doc/interface.rst). This document covers the
+datapath arithmetic, the pipeline, the memories, the clocks and the
+floorplan, and derives the main sizes and margins.
+
+Data flow
+---------
+
+Samples flow west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Clock
+   * - capture A, capture B
+     - DDR capture of 16 lanes, one 32-bit word of two samples per ADC
+       clock into an 8-entry asynchronous FIFO
+     - adc_a_clk, adc_b_clk (write), core_clk (read)
+   * - stitcher
+     - per carrier: coarse delay, shaping filter (fractional delay and
+       band edge), gain and phase, 2x interpolation, shift to the common
+       baseband; then the sum of both carriers, two samples per clock
+     - core_clk
+   * - equalizer
+     - ``EQ_TAPS`` complex taps at T/2 spacing, two samples in and one
+       symbol out per clock, with the delayed-LMS tap update
+     - core_clk
+   * - carrier loop
+     - derotator, decision-directed phase detector, PI filter, 16-bit NCO
+       with sine and cosine table
+     - core_clk
+   * - slicer and demapper
+     - 64-QAM decisions, error, six soft values per symbol
+     - core_clk
+   * - calibrator
+     - sample capture (2,048 per carrier), symbol capture (1,024 symbols
+       with errors), overlap-band correlation, stitch coefficient refresh
+     - core_clk
+   * - configuration and status
+     - packet parser, registers, read-back of registers and capture
+       memories on the status link
+     - core_clk
+   * - memory bus pipe
+     - two bus_clk register stages on the 288-bit packet-buffer bus
+     - bus_clk
+   * - clocks, resets, test
+     - test clock muxes, reset synchronizers, clock gates
+     - all
+
+The sizing parameter is ``EQ_TAPS`` in ``demod_pkg`` (6 to 18 accepted). It
+is set once from the first synthesis and the measured growth to placement,
+so that the placed cell count (standard cells after repair, without taps,
+fill and decap) comes nearest 82,000. The testbench never overrides it.
+The choice is recorded in runs/.
+
+Number formats
+--------------
+
+All values are two's complement. ``a >>> n`` is an arithmetic shift right,
+which truncates towards minus infinity. ``sat_N(v)`` clamps ``v`` to the
+range of an N-bit signed number. Complex values have an I (real) and a Q
+(imaginary) part of the same width. No rounding is applied anywhere, so
+that the reference model and the RTL agree bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Scale
+   * - ADC sample, I and Q
+     - 8
+     - full scale 128
+   * - carrier sample after shaping, gain, interpolation and shift
+     - 10
+     - unit gain keeps the ADC scale
+   * - composite sample
+     - 10
+     - sum of both carriers
+   * - tap word
+     - 16
+     - 1.0 is 16384; the multiply uses bits 15:4
+   * - equalizer output and derotated symbol
+     - 12
+     - constellation unit A = 128
+   * - sine and cosine table
+     - 10
+     - 1.0 is 512 (peak value 511)
+   * - NCO phases
+     - 16
+     - one turn is 65536
+
+Capture and FIFO
+----------------
+
+Each lane carries one bit of a 16-bit sample (I in bits 15:8, Q in bits
+7:0). Sample 2n is taken on the rising edge of the ADC clock and sample
+2n+1 on the following falling edge. The rising edge then writes the word
+{sample 2n+1, sample 2n} (the odd sample in bits 31:16) into the FIFO. The
+transfer from the falling-edge register to the word register is a
+half-cycle path, and the duty-cycle allowance applies to it (see Clocks).
+
+The FIFO has 8 words of 32 bits in flip-flops, written in the ADC domain
+and read in the core domain, with 4-bit Gray pointers crossing through
+two-flop synchronizers. The core side reads one word every other cycle
+and presents one sample per cycle, the even sample first, so that each
+carrier delivers 1.4 GS/s.
+
+The core keeps a valid state for each carrier. A restart is a four-phase
+handshake. The core side asserts a flush request, holds its read pointer
+at zero and clears the carrier's valid state. The write side, on seeing
+the request through its synchronizer, holds its write pointer at zero,
+stops writing and raises an acknowledge. When the acknowledge arrives, the
+core drops the request, and the write side drops the acknowledge and
+writes again from word 0. Because each side holds its pointer at zero
+until the other has confirmed, a Gray pointer never steps by more than
+one code while the other side samples it. The core starts reading when
+the FIFO holds 4 words and then sets the valid state. The restart counter
+of the carrier counts each flush.
+
+The core clears a carrier's valid state and starts a flush on any of:
+
+* its synchronized ADC reset (the write side raises no acknowledge while
+  in reset, and it holds its pointer at zero);
+* a write pointer that does not step for 8 core cycles (a stopped ADC
+  clock, or a write side that stopped on overflow);
+* an underflow, a read that is due while the FIFO is empty;
+* a core reset (the flush request is the reset state).
+
+The write side stops writing and holds its pointer when the FIFO is full,
+which the core then sees as a stopped pointer.
+
+Stitcher
+--------
+
+The stitcher treats carriers A and B alike up to the sum. In the
+equations, ``x[n]`` is the carrier's sample stream at 1.4 GS/s, counted
+from the carrier's first valid sample, and ``c`` is the carrier. After a
+core reset both carriers start together when their ADCs do.
+
+Coarse delay
+   ``x_d[n] = x[n - D_c]``, with ``D_c`` the 8-bit coarse delay of the
+   carrier (0 to 252 samples). The line is a 64-word register file of four
+   samples a word, written every fourth cycle and read every fourth cycle.
+   A fill count keeps the output invalid until ``D_c`` samples plus the
+   line's own latency have been written, so no unwritten word reaches the
+   filter. A change of ``D_c`` restarts the fill count.
+
+Shaping filter
+   ``y[n] = sat_10((sum_{j=0..7} h_c[j] * x_d[n-j]) >>> 7)`` on I and Q
+   alike, with ``h_c[j]`` signed 10-bit coefficients (1.0 is 128 in the
+   output scale, so an impulse of 128 passes an ADC sample unchanged). The
+   coefficients carry the fractional delay and the band-edge response.
+   The two carriers' responses are amplitude complementary across the
+   overlap band, so that a flat channel gives a flat composite. The
+   default pair (a zero-delay band-edge pair) is given in the register
+   table; the reference model computes it and checks the flatness.
+
+Gain and phase
+   ``g[n] = sat_10((y[n] * G_c) >>> 10)``, a complex multiply with the
+   12-bit complex coefficient ``G_c`` (1.0 is 1024).
+
+2x interpolation
+   A fixed half-band filter makes two output samples for each input:
+   ``u[2n] = g[n-2]`` and
+   ``u[2n+1] = sat_10((9*(g[n-2] + g[n-1]) - (g[n-3] + g[n])) >>> 4)``.
+
+Shift to the common baseband
+   ``v[m] = sat_10((u[m] * (cos(phi[m]) + j*sin(phi[m]))) >>> 9)`` with
+   ``phi[m] = m * S_c`` modulo 65536 and ``S_c`` the carrier's 16-bit
+   shift step. The table is addressed by ``phi[15:8]``. The index ``m``
+   counts from the first cycle in which both delayed carriers are valid
+   (n = 0 there, so ``u[0]`` and ``u[1]`` are the first pair); both shift
+   phases are held at zero while either delayed carrier is invalid.
+
+Sum
+   ``s[m] = sat_10(v_A[m] + v_B[m])`` on I and Q.
+
+The composite is valid where both delayed carriers are valid, counted
+with the same n. A settle count keeps it invalid for the first 12 values
+of n, so that the shaping and interpolation filters hold only valid
+samples: the first valid composite pair is ``s[24]`` and ``s[25]``.
+
+Sine and cosine table
+   256 entries over one turn, built from a 64-entry quarter-wave table
+   ``q[i] = round(511 * sin(2*pi*(i + 0.5)/256))`` for i = 0 to 63,
+   with ``sin(a) = q[a]`` for a in 0..63, ``q[127 - a]`` for 64..127, and
+   the negatives for 128..255; ``cos(a) = sin(a + 64)``. The table lies in
+   rtl/sincos_table.sv, generated by model/tables.py.
+
+Equalizer and delayed LMS
+-------------------------
+
+The tap line holds composite samples at T/2 spacing and moves by two
+positions per clock. For symbol t the window is
+``x_k[t] = s[2t + 1 - k]`` for k = 0 to ``EQ_TAPS - 1``. The equalizer
+output is
+
+``z[t] = sat_12((sum_k w_k[t] * x_k[t]) >>> 10)``
+
+with ``w_k = W_k[15:4]``, the upper 12 bits of the 16-bit tap word. After
+reset, and on every reload, every tap word is zero except
+``W_c = 16384`` (real) at the centre tap c = ``EQ_TAPS/2``.
+
+A symbol is valid when all samples of its window are valid. The window
+counter restarts on any invalid composite sample.
+
+The error of symbol t (see the slicer) is rotated back into the equalizer
+domain with the conjugate of the derotation phase that symbol t used,
+
+``e_b[t] = sat_10((e[t] * (cos(theta[t]) + j*sin(theta[t]))) >>> 9)``
+
+and quantized per component to -1, 0 or +1, with 0 where
+``|e_b| <= E_thr`` (the 8-bit error threshold). The update term of tap k is
+
+``u_k = -(e_q * conj(x_k))``, that is
+``u_re = -(e_re*x_re + e_im*x_im)``,
+``u_im = -(e_im*x_re - e_re*x_im)``,
+
+which needs only selects and adds because ``e_q`` is -1, 0 or +1. Each tap
+word then takes ``W_k <= sat_16(W_k + (u_k >>> mu))`` with the 3-bit step
+shift ``mu``.
+
+Delayed-LMS pairing
+   The update of tap k must pair the error of symbol t with the sample
+   that produced it, ``x_k[t]``. Let D be the number of cycles from the
+   tap multiplier's input register to the update product's input. By the
+   stage table below D = 10. In those D cycles the line has moved 2D
+   places, so update cell k reads line position ``k + 2D``. The line is
+   therefore ``EQ_TAPS + 2D`` positions long, and the RTL derives the
+   offset from its stage constants in ``demod_pkg``, not from a typed
+   number.
+
+Loop delay
+   The update from the error of symbol t is first used in the multiply of
+   symbol t + 12 (``LMS_LATENCY``). Both the RTL and the reference model
+   use this number.
+
+Adaptation gating
+   A tap word changes only when symbol t was valid, LMS adaptation is
+   enabled, both carriers are valid and the stitch is calibrated. When a
+   carrier loses its valid state the taps freeze; when both are valid
+   again the taps are reloaded to their reset values.
+
+Carrier loop
+------------
+
+The derotator turns the equalizer output back by the NCO phase:
+
+``y[t] = sat_12((z[t] * (cos(theta[t]) - j*sin(theta[t]))) >>> 9)``
+
+with the table addressed by ``theta[t][15:8]``.
+
+Phase detector
+   ``p[t] = y_im[t]*d_re[t] - y_re[t]*d_im[t]``, with the decision levels
+   ``d`` (odd integers from -7 to 7, see the slicer). The product needs
+   only shifts and adds.
+
+PI filter
+   ``I[t+1] = sat_16(I[t] + (p[t] >>> K_i))`` and
+   ``f[t] = I[t] + (p[t] >>> K_p)``, a 16-bit sum that wraps, with the
+   4-bit shifts ``K_i`` and ``K_p``. ``f[t]`` is zero, and I holds, when
+   symbol t is not valid or carrier loop adaptation is off. The
+   integrator is cleared at reset and whenever a carrier regains its
+   valid state.
+
+NCO
+   ``theta[t+1] = theta[t] + f[t - 6]`` (16 bits, wrapping), so that the
+   phase detector output of symbol t is first felt by symbol t + 7
+   (``LOOP_LATENCY``). ``theta`` is zero after reset.
+
+Slicer and demapper
+-------------------
+
+The slicer decides each component of ``y`` on the 64-QAM grid of unit
+A = 128:
+
+``d = min(7, max(-7, 2*floor(y/256) + 1))``
+
+and the error is ``e = sat_9(y - 128*d)``.
+
+Each component gives three soft values (positive favours bit 0):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Soft value
+     - Equation
+     - Width
+   * - L0 (sign bit)
+     - ``sat_6(y >>> 5)``
+     - 6
+   * - L1
+     - ``sat_5((512 - |y|) >>> 5)``
+     - 5
+   * - L2
+     - ``sat_5((256 - ||y| - 512|) >>> 5)``
+     - 5
+
+``soft_data`` packs them as {Q.L2, Q.L1, Q.L0, I.L2, I.L1, I.L0}, so that
+I.L0 sits in bits 5:0 and Q.L2 in bits 31:27. The bit labels follow the
+Gray mapping of levels -7 to 7 to codes 000, 001, 011, 010, 110, 111, 101,
+100 per component, most significant bit first, inverted so that a
+positive soft value means 0.
+
+Pipeline and loop budgets
+-------------------------
+
+Every stage is one register stage of core_clk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Update loop stage
+     - Cycles
+     - Carrier loop stage
+     - Cycles
+   * - sample into the tap line
+     - 1
+     - derotator multiply
+     - 2
+   * - tap multiply
+     - 2
+     - slicer
+     - 1
+   * - adder tree
+     - 2
+     - phase detector
+     - 1
+   * - derotator
+     - 2
+     - PI filter
+     - 1
+   * - slicer and error
+     - 1
+     - NCO phase add
+     - 1
+   * - error rotated back
+     - 2
+     - sine and cosine table
+     - 1
+   * - quantize and broadcast
+     - 1
+     -
+     -
+   * - update product and accumulate
+     - 2
+     -
+     -
+   * - total (limit 16)
+     - 13
+     - total (limit 10)
+     - 7
+
+D counts the stages from the multiplier's input to the update product's
+input: tap multiply 2, adder tree 2, derotator 2, slicer 1, rotation 2
+and broadcast 1, so D = 10. The spare three cycles of the update loop
+allow a second broadcast stage (D = 11) or a register slice on the tap
+words; either changes ``LMS_LATENCY`` in the package and the model.
+
+Soft bits leave on ``soft_data`` one cycle after the slicer, registered.
+
+Calibrator
+----------
+
+A calibration run starts on the CONTROL register's start bit. It waits
+until both carriers have been valid for 64 consecutive cycles, then
+captures 2,048 samples of each carrier after its shift to the common
+baseband (the even sample ``v[2n]`` of each pair, I and Q cut to bits
+9:2). Samples are stored two to a word, each as {I, Q} with the earlier
+sample in bits 15:0, in four 256x32 macros per carrier: macro j holds
+samples 512j to 512j + 511.
+
+The correlator then computes, for lags L = -8 to 7,
+
+``C(L) = sum_{n=8..2039} a[n] * conj(b[n + L])``
+
+with 32-bit complex sums, and the magnitude estimate
+``|C| = max(|re|, |im|) + min(|re|, |im|)/2``. The peak is the lag of
+the largest estimate. The second peak is the largest estimate at a lag
+that is not the peak or its neighbours. The run succeeds when the peak
+exceeds twice the second peak and the peak estimate is at least the
+minimum in CAL_CONTROL. Then:
+
+* the coarse delay of B becomes ``D_B - L_peak``, held to 0 to 252;
+* ``G_B`` is turned by +1/64 rad if ``Im C(L_peak) > 0``, else by -1/64
+  rad: ``G_re <= G_re - (G_im >>> 6)``, ``G_im <= G_im + (G_re >>> 6)``
+  (signs swapped for the negative turn);
+* the calibrated flag is set.
+
+A run that fails its margin clears the flag. Any restart of either
+carrier during a run aborts the capture or the correlation and clears the
+flag. A configuration write that marks the coefficients as calibrated
+(CONTROL bit 2) also sets the flag, for coefficients found in software.
+
+The symbol capture stores 1,024 valid symbols with their errors in the two
+256x64 macros: each 32-bit pair is {y_q[11:4], y_i[11:4], sat_8(e_q),
+sat_8(e_i)}, two pairs a word, the earlier in bits 31:0.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Use
+   * - coarse delay line, one per carrier
+     - fakeregfile_64x64 (1R1W, four samples a word)
+     - 2
+     - written and read every fourth cycle, both ports on core_clk
+   * - sample capture, four per carrier
+     - fakeram7_256x32 (single port, two samples a word)
+     - 8
+     - written during a calibration, then read by the correlator or by
+       read-back
+   * - symbol capture
+     - fakeram_256x64 (single port, two symbol and error pairs a word)
+     - 2
+     - written during a symbol capture, then read back
+
+Each macro sits behind a wrapper that registers read data and holds it
+until the next read. The kit's behavioural models do not serve (the
+register file's has the wrong ports, and the single-port ones OR each
+write into the old word and drive X on every idle cycle), so simlib/ holds
+the project's own model of each macro, with the LEF's pins, a plain write,
+and X out while ``ce_in`` is low. The Liberty views of these macros are
+typical only, so slack through them is derated by 10% and marked as an
+estimate. The macros need 50 ps of hold on every input.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - core_clk
+     - 0.714 ns (1.40 GHz)
+     - chip PLL, east edge
+     - the datapath, the macros, the FIFO read sides
+   * - adc_a_clk, adc_b_clk
+     - 1.428 ns (700 MHz DDR)
+     - each ADC, west edge
+     - its capture flops and FIFO write side
+   * - bus_clk
+     - 1.25 ns (800 MHz)
+     - DRAM PLL, north edge
+     - the two bus stages
+   * - scan_clk
+     - 10 ns (100 MHz)
+     - tester, east edge
+     - every register, in shift mode only
+
+The ADC clocks share core_clk's reference but not its phase, and bus_clk
+is unrelated, so all four functional clocks are asynchronous to each
+other. In mode ``func`` the functional clocks run and test_mode and
+scan_en are 0. In mode ``shift`` test_mode and scan_en are 1, and scan_clk
+replaces every functional clock through a test clock mux at the root of
+each tree. Clock gates are ICG cells whose test enable is scan_en.
+
+ADC input delays
+   The lanes are center-aligned and valid from 230 ps before to 230 ps
+   after each clock edge at the pins. Following the reasoning of the forum
+   discussion "Clock Skew doubt" (a source-synchronous input is described
+   by the offset of its data-change window from the launching edge), data
+   for the edge at time 0 was launched half a unit interval earlier and
+   may change until 230 ps before the edge. With a unit interval of
+   714 ps, the input delay from the previous edge is at most
+   714 - 230 = 484 ps and at least 230 ps, taken against the clock pin
+   from both edges. The 45 to 55% duty cycle moves the falling edge by up
+   to 0.05 * 1428 = 71 ps, which matters only on the half-cycle transfer
+   inside the capture unit, where the constraints add it as setup
+   uncertainty.
+
+Lane matching
+   Each lane's data path must arrive within 40 ps of the ADC clock's
+   arrival at its capture flops, at SS and FF. The capture flops hang
+   from one branch near the pin, and the lanes' input paths are kept to a
+   pin, a buffer and a flop.
+
+East links and memory bus
+   The configuration, status and soft-bit budgets (320 ps in, 285 ps
+   out) and the memory bus budgets (625 ps in and out) count from the mean
+   clock arrival at their port registers. That holds in the chip only if
+   the top level clocks the neighbouring registers at the same mean
+   arrival, so the interface sheet gives that arrival for each clock at SS
+   and FF, and states the obligation. bus_clk's mean arrival at SS has a
+   target of 380 ps (350 to 400 ps), to match the neighbours, rather than
+   only an upper limit: with a shorter tree, new data would reach the
+   switch before its own clock edge.
+
+Clock tree budget
+   core_clk enters at the middle of the east edge. A buffered trunk takes
+   it to the core centre, and two levels of large buffers at a fanout of
+   about 30 feed the leaf clock gates. At SS: test mux 50 ps, trunk 70 ps,
+   branches 120 ps and leaves 100 ps, about 340 ps against the 380 ps
+   limit. Insertion is measured at SS without derates, skew at SS and FF,
+   with at most 60 ps. Each ADC clock has a small local tree, and bus_clk
+   feeds the north and south bands from the north pin.
+
+Resets
+------
+
+Each domain has its own active-low reset (core_rst_n, adc_a_rst_n,
+adc_b_rst_n, bus_rst_n). Each is asserted asynchronously into a two-flop
+synchronizer (DFFASRHQNx1) and released synchronously. Two plain flops on
+the same clock follow the synchronizer, and the domain's control
+registers and port gates use the last of them as a synchronous reset.
+Assertion therefore also reaches the ports only from a clock edge, within
+the output budget. In test_mode each synchronizer is bypassed and the
+domain's reset comes straight from its pin, which the tester controls.
+The synchronizer flops are the only non-scan flops. Datapath registers
+are not reset, except the loop state: tap words, PI integrator, NCO phase,
+and both bus stages.
+
+Floorplan
+---------
+
+The outline is a 1.5:1 rectangle, long side east-west, sized from the
+first synthesis so that standard cells (with scan flops) plus macros fill
+62% of the core. Signals route on M1 to M7. The columns are sized to about
+62% each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (x from the west core edge, at the planned 200 um width)
+     - Contents
+   * - 0 to 12 um
+     - capture A (upper) and capture B (lower), each beside its lanes, the
+       ADC clock pin in the middle of its 16 lanes, the FIFO just east
+   * - 12 to 47 um
+     - stitcher, A above B, the sum on the centre line; the two register
+       files flush with the north and south core edges
+   * - 47 to 114 um
+     - equalizer, tap slices west to east; bus stage 1 in a band under
+       the north pins, bus stage 2 in a band over the south pins
+   * - 114 to 200 um
+     - north and south macro rows of two back-to-back 256x32 pairs and one
+       256x64 each, flush with the core edges; between them the
+       calibrator, carrier loop, slicer, demapper and configuration; the
+       east port registers along the east edge
+
+The columns scale with the core width once the outline is frozen.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 to M9 straps and a
+macro grid on M5 over the SRAMs' M4 pins. The supply pins are on M9. The
+static IR drop budget is 2% of the supply on each rail. The chip-level
+share is not part of this block; the block's own drop, fed at points on
+the M9 straps where the chip's bumps land, must stay within 2%. Each SRAM
+is modelled at 4 mW for IR analysis.
