@@ -18,6 +18,9 @@ package demod_pkg;
   localparam int GAIN_W = 12;
   localparam int MBUS_W = 288;
 
+  // equalizer output scale: a centre tap of 1.0 gives eight times the composite
+  localparam int EQ_SHIFT = 7;
+
   // update loop stages, in core_clk cycles
   localparam int STAGES_TAP_MULTIPLY = 2;
   localparam int STAGES_ADDER_TREE = 2;

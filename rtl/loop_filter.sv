@@ -1,0 +1,61 @@
+// Carrier loop PI filter
+
+module loop_filter
+  import demod_pkg::*;
+(
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               reload,
+  input  logic               enable,
+  input  logic signed [15:0] phase_error,
+  input  logic [3:0]         kp,
+  input  logic [3:0]         ki,
+  output logic signed [15:0] frequency,
+  output logic signed [15:0] integrator
+);
+
+  logic signed [15:0] proportional;
+  logic signed [15:0] integral_step;
+  logic               proportional_round;
+  logic               integral_round;
+  logic signed [16:0] integral_sum;
+  logic signed [15:0] integral_next;
+
+  // Round both shifts to nearest by adding the first dropped bit as a carry.
+  // A plain arithmetic shift pulls the integrator down by half an LSB a symbol.
+  assign proportional = phase_error >>> kp;
+  assign integral_step = phase_error >>> ki;
+  assign proportional_round = (kp != 4'd0) & phase_error[kp - 4'd1];
+  assign integral_round = (ki != 4'd0) & phase_error[ki - 4'd1];
+
+  // saturate the integrator
+  assign integral_sum = 17'(integrator) + 17'(integral_step) + 17'(integral_round);
+
+  always_comb begin
+    if (integral_sum[16] != integral_sum[15]) begin
+      integral_next = integral_sum[16] ? 16'sh8000 : 16'sh7fff;
+    end else begin
+      integral_next = integral_sum[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || reload) begin
+      integrator <= '0;
+    end else if (enable) begin
+      integrator <= integral_next;
+    end
+  end
+
+  // form the wrapping frequency word
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frequency <= '0;
+    end else if (enable) begin
+      frequency <= integrator + proportional + 16'(proportional_round);
+    end else begin
+      frequency <= '0;
+    end
+  end
+
+endmodule
