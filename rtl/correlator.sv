@@ -1,0 +1,352 @@
+// Overlap-band correlator
+
+module correlator
+  import demod_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+
+  // run control
+  input  logic              start,
+  input  logic              abort,
+  input  logic [31:0]       min_peak,
+
+  // sample reads
+  output logic              a_read,
+  output logic [9:0]        a_address,
+  output logic              b_read,
+  output logic [9:0]        b_address,
+  input  logic              a_valid,
+  input  logic [31:0]       a_word,
+  input  logic              b_valid,
+  input  logic [31:0]       b_word,
+
+  // result
+  output logic              done,
+  output logic              success,
+  output logic signed [3:0] peak_lag,
+  output logic [31:0]       peak_estimate,
+  output logic              turn_positive
+);
+
+  localparam logic signed [3:0] FIRST_LAG = 4'(CAL_LAG_MIN);
+  localparam logic signed [3:0] LAST_LAG = 4'(CAL_LAG_MAX);
+  localparam logic [10:0] FIRST_SAMPLE = 11'(CAL_FIRST);
+  localparam logic [10:0] LAST_SAMPLE = 11'(CAL_LAST);
+
+  // run state
+  logic              active;
+  logic              issuing;
+  logic signed [3:0] issue_lag;
+  logic [10:0]       a_index;
+  logic [10:0]       b_index;
+  logic              first_sample;
+  logic              last_sample;
+  logic              final_lag;
+
+  assign first_sample = a_index == FIRST_SAMPLE;
+  assign last_sample = a_index == LAST_SAMPLE;
+  assign final_lag = issue_lag == LAST_LAG;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      active <= 1'b0;
+      issuing <= 1'b0;
+    end else begin
+      if (abort) begin
+        active <= 1'b0;
+        issuing <= 1'b0;
+      end else if (start) begin
+        active <= 1'b1;
+        issuing <= 1'b1;
+      end else begin
+        if (done) begin
+          active <= 1'b0;
+        end
+        if (issuing && last_sample && final_lag) begin
+          issuing <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // walk n over 8 to 2039 for each lag, with b at n + L
+  always_ff @(posedge clk) begin
+    if (start) begin
+      issue_lag <= FIRST_LAG;
+      a_index <= FIRST_SAMPLE;
+      b_index <= FIRST_SAMPLE + 11'(FIRST_LAG);
+    end else if (issuing) begin
+      if (last_sample) begin
+        issue_lag <= issue_lag + 4'sd1;
+        a_index <= FIRST_SAMPLE;
+        b_index <= FIRST_SAMPLE + 11'(issue_lag) + 11'd1;
+      end else begin
+        a_index <= a_index + 11'd1;
+        b_index <= b_index + 11'd1;
+      end
+    end
+  end
+
+  // read a word for each even sample, and for an odd first sample of b
+  assign a_read = issuing & ~a_index[0];
+  assign a_address = a_index[10:1];
+  assign b_read = issuing & (~b_index[0] | first_sample);
+  assign b_address = b_index[10:1];
+
+  // sample tags, aligned to the word registers four cycles on
+  logic [3:0] tag_valid;
+  logic [3:0] tag_first;
+  logic [3:0] tag_last;
+  logic [3:0] tag_final;
+  logic [3:0] tag_a_odd;
+  logic [3:0] tag_b_odd;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[2:0], issuing};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_first <= {tag_first[2:0], first_sample};
+    tag_last <= {tag_last[2:0], last_sample};
+    tag_final <= {tag_final[2:0], last_sample & final_lag};
+    tag_a_odd <= {tag_a_odd[2:0], a_index[0]};
+    tag_b_odd <= {tag_b_odd[2:0], b_index[0]};
+  end
+
+  // datapath clock, running only for a correlation
+  logic correlator_clock;
+
+  clock_gate u_correlator_gate (
+    .clk     (clk),
+    .enable  (active),
+    .scan_en (scan_en),
+    .gclk    (correlator_clock)
+  );
+
+  // hold each returned word for both its samples
+  logic [31:0] a_held;
+  logic [31:0] b_held;
+
+  always_ff @(posedge correlator_clock) begin
+    if (a_valid) begin
+      a_held <= a_word;
+    end
+    if (b_valid) begin
+      b_held <= b_word;
+    end
+  end
+
+  // select the samples, {I, Q} each
+  logic signed [7:0] a_re;
+  logic signed [7:0] a_im;
+  logic signed [7:0] b_re;
+  logic signed [7:0] b_im;
+
+  always_ff @(posedge correlator_clock) begin
+    if (tag_a_odd[3]) begin
+      a_re <= a_held[31:24];
+      a_im <= a_held[23:16];
+    end else begin
+      a_re <= a_held[15:8];
+      a_im <= a_held[7:0];
+    end
+    if (tag_b_odd[3]) begin
+      b_re <= b_held[31:24];
+      b_im <= b_held[23:16];
+    end else begin
+      b_re <= b_held[15:8];
+      b_im <= b_held[7:0];
+    end
+  end
+
+  // multiply a by the conjugate of b, split at bit 4 of b to fit the period
+  logic signed [11:0] rr_low;
+  logic signed [11:0] rr_high;
+  logic signed [11:0] ii_low;
+  logic signed [11:0] ii_high;
+  logic signed [11:0] ir_low;
+  logic signed [11:0] ir_high;
+  logic signed [11:0] ri_low;
+  logic signed [11:0] ri_high;
+
+  always_ff @(posedge correlator_clock) begin
+    rr_low <= a_re * signed'({1'b0, b_re[3:0]});
+    rr_high <= a_re * signed'(b_re[7:4]);
+    ii_low <= a_im * signed'({1'b0, b_im[3:0]});
+    ii_high <= a_im * signed'(b_im[7:4]);
+    ir_low <= a_im * signed'({1'b0, b_re[3:0]});
+    ir_high <= a_im * signed'(b_re[7:4]);
+    ri_low <= a_re * signed'({1'b0, b_im[3:0]});
+    ri_high <= a_re * signed'(b_im[7:4]);
+  end
+
+  logic signed [16:0] term_re;
+  logic signed [16:0] term_im;
+
+  always_ff @(posedge correlator_clock) begin
+    term_re <= (17'(rr_high) <<< 4) + 17'(rr_low) + (17'(ii_high) <<< 4) + 17'(ii_low);
+    term_im <= (17'(ir_high) <<< 4) + 17'(ir_low) - (17'(ri_high) <<< 4) - 17'(ri_low);
+  end
+
+  // accumulate one lag, restarting on its first sample
+  logic [2:0] stage_valid;
+  logic [2:0] stage_first;
+  logic [2:0] stage_last;
+  logic [2:0] stage_final;
+  logic       sum_done;
+  logic       sum_final;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      stage_valid <= '0;
+      sum_done <= 1'b0;
+    end else begin
+      stage_valid <= {stage_valid[1:0], tag_valid[3]};
+      sum_done <= stage_valid[2] & stage_last[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_first <= {stage_first[1:0], tag_first[3]};
+    stage_last <= {stage_last[1:0], tag_last[3]};
+    stage_final <= {stage_final[1:0], tag_final[3]};
+    sum_final <= stage_final[2];
+  end
+
+  logic signed [31:0] sum_re;
+  logic signed [31:0] sum_im;
+
+  always_ff @(posedge correlator_clock) begin
+    if (stage_valid[2]) begin
+      if (stage_first[2]) begin
+        sum_re <= 32'(term_re);
+        sum_im <= 32'(term_im);
+      end else begin
+        sum_re <= sum_re + 32'(term_re);
+        sum_im <= sum_im + 32'(term_im);
+      end
+    end
+  end
+
+  // magnitude estimate, max + min / 2, taken in the one cycle the sum holds
+  logic [2:0] estimate_valid;
+  logic [2:0] estimate_final;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      estimate_valid <= '0;
+    end else begin
+      estimate_valid <= {estimate_valid[1:0], sum_done};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    estimate_final <= {estimate_final[1:0], sum_final};
+  end
+
+  logic [31:0] magnitude_re;
+  logic [31:0] magnitude_im;
+  logic        im_positive;
+  logic [31:0] larger;
+  logic [31:0] smaller;
+  logic        larger_positive;
+  logic [31:0] estimate;
+  logic        estimate_positive;
+
+  always_ff @(posedge correlator_clock) begin
+    magnitude_re <= sum_re[31] ? 32'(-sum_re) : 32'(sum_re);
+    magnitude_im <= sum_im[31] ? 32'(-sum_im) : 32'(sum_im);
+    im_positive <= ~sum_im[31] & (sum_im != 32'sd0);
+  end
+
+  always_ff @(posedge correlator_clock) begin
+    if (magnitude_re > magnitude_im) begin
+      larger <= magnitude_re;
+      smaller <= magnitude_im;
+    end else begin
+      larger <= magnitude_im;
+      smaller <= magnitude_re;
+    end
+    larger_positive <= im_positive;
+  end
+
+  always_ff @(posedge correlator_clock) begin
+    estimate <= larger + (smaller >> 1);
+    estimate_positive <= larger_positive;
+  end
+
+  // track the peak and the largest estimates either side of its neighbours
+  logic signed [3:0] estimate_lag;
+  logic              first_lag;
+  logic signed [4:0] lag_beyond_peak;
+  logic              new_peak;
+  logic [31:0]       left_max;
+  logic [31:0]       right_max;
+  logic [31:0]       prefix_max;
+  logic [31:0]       previous_estimate;
+
+  assign first_lag = estimate_lag == FIRST_LAG;
+  assign lag_beyond_peak = 5'(estimate_lag) - 5'(peak_lag);
+  assign new_peak = first_lag | (estimate > peak_estimate);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      estimate_lag <= FIRST_LAG;
+    end else if (estimate_valid[2]) begin
+      estimate_lag <= estimate_lag + 4'sd1;
+    end
+  end
+
+  always_ff @(posedge correlator_clock) begin
+    if (estimate_valid[2]) begin
+      if (new_peak) begin
+        peak_estimate <= estimate;
+        peak_lag <= estimate_lag;
+        turn_positive <= estimate_positive;
+        left_max <= first_lag ? 32'd0 : prefix_max;
+        right_max <= 32'd0;
+      end else if (lag_beyond_peak > 5'sd1 && estimate > right_max) begin
+        right_max <= estimate;
+      end
+      if (first_lag) begin
+        prefix_max <= 32'd0;
+      end else if (previous_estimate > prefix_max) begin
+        prefix_max <= previous_estimate;
+      end
+      previous_estimate <= estimate;
+    end
+  end
+
+  // margin test over the second peak and the minimum
+  logic        decide;
+  logic        decided;
+  logic [31:0] second;
+
+  always_ff @(posedge clk) begin
+    if (rst || abort) begin
+      decide <= 1'b0;
+      decided <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      decide <= estimate_valid[2] & estimate_final[2];
+      decided <= decide;
+      done <= decided;
+    end
+  end
+
+  always_ff @(posedge correlator_clock) begin
+    if (decide) begin
+      second <= (left_max > right_max) ? left_max : right_max;
+    end
+    if (decided) begin
+      success <= ({1'b0, peak_estimate} > {second, 1'b0}) & (peak_estimate >= min_peak);
+    end
+  end
+
+endmodule
