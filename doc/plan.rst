@@ -95,7 +95,8 @@ that the reference model and the RTL agree bit for bit.
      - 1.0 is 16384; the multiply uses bits 15:4
    * - equalizer output and derotated symbol
      - 12
-     - constellation unit A = 128
+     - constellation unit A = 128; a centre tap of 1.0 gives eight times
+       the composite
    * - sine and cosine table
      - 10
      - 1.0 is 512 (peak value 511)
@@ -209,9 +210,13 @@ positions per clock. For symbol t the window is
 ``x_k[t] = s[2t + 1 - k]`` for k = 0 to ``EQ_TAPS - 1``. The equalizer
 output is
 
-``z[t] = sat_12((sum_k w_k[t] * x_k[t]) >>> 10)``
+``z[t] = sat_12((sum_k w_k[t] * x_k[t]) >>> 7)``
 
-with ``w_k = W_k[15:4]``, the upper 12 bits of the 16-bit tap word. After
+with ``w_k = W_k[15:4]``, the upper 12 bits of the 16-bit tap word. A
+centre tap of 1.0 therefore gives eight times the composite, so that a
+64-QAM level unit of 16 in the composite meets the slicer's unit of 128.
+With ADC levels of 12 steps (room for the outer level and the pulse's
+overshoot in 8 bits) the carrier gains are set to 4/3. After
 reset, and on every reload, every tap word is zero except
 ``W_c = 16384`` (real) at the centre tap c = ``EQ_TAPS/2``.
 
@@ -270,9 +275,12 @@ Phase detector
    only shifts and adds.
 
 PI filter
-   ``I[t+1] = sat_16(I[t] + (p[t] >>> K_i))`` and
-   ``f[t] = I[t] + (p[t] >>> K_p)``, a 16-bit sum that wraps, with the
-   4-bit shifts ``K_i`` and ``K_p``. ``f[t]`` is zero, and I holds, when
+   ``I[t+1] = sat_16(I[t] + rnd(p[t], K_i))`` and
+   ``f[t] = I[t] + rnd(p[t], K_p)``, a 16-bit sum that wraps, with the
+   4-bit shifts ``K_i`` and ``K_p``. ``rnd(p, K) = (p + 2^(K-1)) >>> K``
+   for K above 0, and p for K = 0: the shift rounds to nearest, because a
+   plain arithmetic shift pulls the integrator down by half an LSB a
+   symbol and walks the loop off lock. ``f[t]`` is zero, and I holds, when
    symbol t is not valid or carrier loop adaptation is off. The
    integrator is cleared at reset and whenever a carrier regains its
    valid state.

@@ -1,0 +1,209 @@
+#!/usr/bin/env python3
+"""Testbench case generator"""
+
+import argparse
+import sys
+from dataclasses import dataclass, field
+from pathlib import Path
+
+import numpy as np
+
+import demod_model as model
+
+CASES_DIR = model.ROOT / "tests" / "cases"
+
+# Estimated from the restart handshake; confirm by simulation of the capture unit.
+LEAD_IN = 16
+TAIL = 64
+AA_TAPS = 63
+
+# Place the 64-QAM level unit at 12 ADC steps, so that the outer level and
+# the pulse's overshoot stay inside 8 bits. Carrier gains of 4/3 and the
+# equalizer's gain of eight then put the level unit at 128, the slicer's.
+ORDER = 64
+SHAPE_GAIN = 128
+ADC_LEVEL = 12.0
+CARRIER_GAIN = 1365
+
+# Register settings. The defaults suit a clean 64-QAM stream; the
+# known-channel case pulls in a 1 MHz offset through a strong echo, which
+# needs a faster loop and step, and keeps to the inner 16 points so that
+# decision-directed acquisition has an open eye.
+MU = 2
+THRESHOLD = 16
+KP = 6
+KI = 10
+
+
+@dataclass
+class Case:
+    name: str
+    symbols: int
+    seed: int
+    channel: list = field(default_factory=lambda: [1.0])
+    offset_hz: float = 0.0
+    noise: float = 0.4
+    rolloff: float = 0.25
+    span: int = 3
+    level: float = ADC_LEVEL
+    shape_gain: int = SHAPE_GAIN
+    check_taps: bool = True
+    order: int = ORDER
+    gain: int = CARRIER_GAIN
+    mu: int = MU
+    kp: int = KP
+    ki: int = KI
+
+
+CASES = [
+    Case("workload", symbols=3000, seed=1),
+    Case("known_channel", symbols=6000, seed=2,
+         channel=[1.0, 0.3 - 0.2j, -0.12 + 0.1j, 0.05j], offset_hz=1.0e6, order=16,
+         mu=3, kp=3, ki=6),
+]
+
+
+def raised_cosine(rolloff, span):
+    """Raised-cosine pulse at two samples per symbol, over +-span symbols."""
+    t = np.arange(-2 * span, 2 * span + 1) / 2
+    pulse = np.sinc(t) * np.cos(np.pi * rolloff * t)
+    denominator = 1 - (2 * rolloff * t) ** 2
+    edge = np.isclose(denominator, 0)
+    pulse[~edge] /= denominator[~edge]
+    pulse[edge] = np.pi / 4 * np.sinc(1 / (2 * rolloff))
+    return pulse
+
+
+def anti_alias(taps=AA_TAPS):
+    """Half-band low-pass at the composite rate, as the ADC front end of one carrier."""
+    t = np.arange(taps) - (taps - 1) / 2
+    return 0.5 * np.sinc(0.5 * t) * np.kaiser(taps, 7)
+
+
+def qam(rng, count, order):
+    """Points of the 64-QAM grid; order 16 keeps to the inner levels +-1 and +-3."""
+    side = int(round(np.sqrt(order)))
+    levels = 2 * rng.integers(0, side, size=(2, count)) - (side - 1)
+    return levels[0] + 1j * levels[1]
+
+
+def composite_signal(case, rng, samples):
+    """Composite at two samples per symbol, in ADC units, with symbols up to the tail."""
+    active = samples - TAIL
+    symbols = np.zeros(samples, complex)
+    symbols[:active] = qam(rng, active, case.order)
+    upsampled = np.zeros(2 * samples, complex)
+    upsampled[0::2] = symbols
+    pulse = raised_cosine(case.rolloff, case.span)
+    signal = np.convolve(upsampled, pulse)[:2 * samples]
+    signal = np.convolve(signal, np.asarray(case.channel, complex))[:2 * samples]
+    m = np.arange(2 * samples)
+    signal *= np.exp(2j * np.pi * case.offset_hz / model.COMPOSITE_RATE * m)
+    return signal * case.level, symbols
+
+
+def carrier_samples(signal, step, lead_in, rng, noise, active):
+    """Raw ADC words of one carrier: shift its band to 0 Hz, filter, decimate, add noise, quantize.
+
+    The mixing phase is referred to composite sample 2 * lead_in - path_delay, so
+    that both carriers line up in phase at the sum with unit gains.
+    """
+    offset = model.carrier_offset(step)
+    m = np.arange(len(signal))
+    reference = 2 * lead_in - model.path_delay()
+    mixed = signal * np.exp(-2j * np.pi * offset * (m - reference))
+    taps = anti_alias()
+    filtered = np.convolve(mixed, taps)[(len(taps) - 1) // 2:][:len(signal)]
+    carrier = filtered[0::2]
+    count = len(carrier)
+    carrier[:active] += noise * (rng.standard_normal(active) + 1j * rng.standard_normal(active))
+    i = np.clip(np.floor(carrier.real + 0.5), -128, 127).astype(int)
+    q = np.clip(np.floor(carrier.imag + 0.5), -128, 127).astype(int)
+    tail = slice(active + 8, count)
+    i[tail] = 0
+    q[tail] = 0
+    return [model.pack_sample(i[n], q[n]) for n in range(count)]
+
+
+def configuration(case):
+    shape_a, shape_b = model.shaping_pair(dc_gain=case.shape_gain)
+    writes = {
+        model.EQ_CONTROL: THRESHOLD << 8 | case.mu,
+        model.LOOP_CONTROL: case.ki << 8 | case.kp,
+        model.GAIN_A: case.gain & 0xFFF,
+        model.GAIN_B: case.gain & 0xFFF,
+    }
+    for j in range(model.PKG["SHAPE_TAPS"]):
+        writes[model.SHAPE_A + j] = shape_a[j] & 0x3FF
+        writes[model.SHAPE_B + j] = shape_b[j] & 0x3FF
+    words = model.configuration_words(writes)
+
+    # mark the stitch calibrated last, with both loops enabled
+    control = model.CONTROL_LMS | model.CONTROL_LOOP | model.CONTROL_MARK_CALIBRATED
+    return words + model.write_packet(model.CONTROL, [control])
+
+
+def build(case, lead_in=LEAD_IN):
+    rng = np.random.default_rng(case.seed)
+    samples = lead_in + case.symbols + TAIL
+    signal, symbols = composite_signal(case, rng, samples)
+    active = samples - TAIL
+    config = configuration(case)
+    settings = model.Parser().feed(config).settings()
+    raw_a = carrier_samples(signal, settings.shift_a, lead_in, rng, case.noise, active)
+    raw_b = carrier_samples(signal, settings.shift_b, lead_in, rng, case.noise, active)
+    return raw_a, raw_b, config, symbols
+
+
+def hex_lines(values, digits):
+    return "".join(f"{v & ((1 << 4 * digits) - 1):0{digits}x}\n" for v in values)
+
+
+def write_case(case, lead_in=LEAD_IN, directory=CASES_DIR):
+    raw_a, raw_b, config, _ = build(case, lead_in)
+    result = model.run(raw_a, raw_b, config, lead_in)
+
+    # extend the zero tail to show that the taps have settled
+    longer = model.run(raw_a + [0] * 256, raw_b + [0] * 256, config, lead_in)
+    if longer.symbols.taps != result.symbols.taps:
+        raise RuntimeError(f"{case.name}: taps still move in the zero tail")
+
+    taps = result.symbols.taps if case.check_taps else []
+    folder = Path(directory) / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "adc_a.hex").write_text(hex_lines(raw_a, 4))
+    (folder / "adc_b.hex").write_text(hex_lines(raw_b, 4))
+    (folder / "config.hex").write_text(hex_lines(config, 8))
+    (folder / "soft.hex").write_text(hex_lines(result.symbols.soft, 8))
+    (folder / "taps.hex").write_text(hex_lines(taps, 8))
+    meta = [len(raw_a), len(config), len(result.symbols.soft), len(taps), lead_in,
+            model.PKG["EQ_TAPS"]]
+    (folder / "meta.hex").write_text(hex_lines(meta, 8))
+    size = sum(p.stat().st_size for p in folder.iterdir())
+    print(f"gen_cases: {case.name}: {len(raw_a)} samples, {len(result.symbols.soft)} symbols, "
+          f"{len(taps)} taps, {size} bytes")
+    if size > 1 << 20:
+        raise RuntimeError(f"{case.name}: {size} bytes, above 1 MB")
+    return result
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(description="Write the testbench cases under tests/cases/.")
+    parser.add_argument("names", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--lead-in", type=int, default=LEAD_IN,
+                        help="raw samples dropped by the FIFO restart before x[0]")
+    parser.add_argument("--out", type=Path, default=CASES_DIR)
+    arguments = parser.parse_args(argv)
+    if arguments.lead_in % 2:
+        parser.error("the lead-in is a whole number of FIFO words, so it must be even")
+    chosen = [c for c in CASES if not arguments.names or c.name in arguments.names]
+    unknown = set(arguments.names) - {c.name for c in chosen}
+    if unknown:
+        parser.error(f"unknown case {', '.join(sorted(unknown))}")
+    for case in chosen:
+        write_case(case, arguments.lead_in, arguments.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

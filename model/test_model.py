@@ -1,0 +1,421 @@
+#!/usr/bin/env python3
+"""Reference model checks"""
+
+import sys
+import traceback
+from dataclasses import replace
+from pathlib import Path
+
+import numpy as np
+
+import demod_model as model
+import gen_cases
+
+PKG = model.PKG
+OVERLAP_RIPPLE_DB = 0.3
+STITCH_RESIDUAL_DB = -20.0
+ISI_LIMIT_DB = -20.0
+MEASURED_ISI_LIMIT_DB = -25.0
+WRONG_PAIRING = 2 * 3
+
+checks = []
+
+
+def check(function):
+    checks.append(function)
+    return function
+
+
+def known_case():
+    return next(c for c in gen_cases.CASES if c.name == "known_channel")
+
+
+def flatness_db(shape_a, shape_b):
+    frequency = np.linspace(*model.overlap_band(), 201)
+    response = np.abs(model.stitch_response(shape_a, shape_b, 0xDB6E, 0x2492, frequency))
+    return 20 * np.log10(response.max() / response.min())
+
+
+def stitch_impulse(shape_a, shape_b, length=64):
+    """Composite impulse response of the stitch for a flat channel, by inverse FFT."""
+    frequency = np.fft.fftfreq(256)
+    response = model.stitch_response(shape_a, shape_b, 0xDB6E, 0x2492, frequency)
+    response *= np.exp(-2j * np.pi * frequency * model.path_delay())
+    return np.roll(np.fft.ifft(response), length // 2)[:length]
+
+
+def residual_isi_db(case, taps, shape_a, shape_b):
+    """ISI of pulse, channel, stitch and taps, sampled at the symbol rate, against the main tap."""
+    cascade = np.convolve(gen_cases.raised_cosine(case.rolloff, case.span),
+                          np.asarray(case.channel, complex))
+    cascade = np.convolve(np.convolve(cascade, stitch_impulse(shape_a, shape_b)), taps)
+    best = None
+    for phase in (0, 1):
+        samples = np.abs(cascade[phase::2]) ** 2
+        main = samples.max()
+        if best is None or main > best[0]:
+            best = (main, (samples.sum() - main) / main)
+    return 10 * np.log10(best[1])
+
+
+def measured_isi_db(result, symbols, lags=6):
+    """ISI seen at the slicer over the second half of the stream, by least squares on the sent symbols."""
+    y = np.array([complex(*v) for v in result.symbols.y])
+    count = len(y)
+    index = np.arange(count // 2, count - gen_cases.TAIL - 20)
+
+    # find the symbol that the centre tap lines up with
+    best = None
+    for offset in range(-40, 40):
+        first = result.symbols.first_symbol + gen_cases.LEAD_IN + offset
+        if first - lags < 0:
+            continue
+        sent = symbols[first + index]
+        gain = abs(np.vdot(sent, y[index]))
+        if best is None or gain > best[0]:
+            best = (gain, first)
+    first = best[1]
+    matrix = np.stack([symbols[first + index + lag] for lag in range(-lags, lags + 1)], axis=1)
+    coefficients = np.linalg.lstsq(matrix, y[index], rcond=None)[0]
+    main = abs(coefficients[lags]) ** 2
+    return 10 * np.log10((np.sum(np.abs(coefficients) ** 2) - main) / main)
+
+
+def equalizes(case, result, symbols):
+    shape_a, shape_b = model.shaping_pair(case.shape_gain)
+    taps = model.tap_values(result.symbols.taps)
+    isi = residual_isi_db(case, taps, shape_a, shape_b)
+    measured = measured_isi_db(result, symbols)
+    return isi <= ISI_LIMIT_DB and measured <= MEASURED_ISI_LIMIT_DB, isi, measured
+
+
+_known = {}
+
+
+def known_run(pairing_shift=0):
+    if pairing_shift not in _known:
+        case = known_case()
+        raw_a, raw_b, config, symbols = gen_cases.build(case)
+        result = model.run(raw_a, raw_b, config, gen_cases.LEAD_IN, pairing_shift=pairing_shift)
+        _known[pairing_shift] = (case, result, symbols)
+    return _known[pairing_shift]
+
+
+# Package and number formats
+
+@check
+def package_constants():
+    assert PKG["LMS_DELAY"] == 10, PKG["LMS_DELAY"]
+    assert PKG["LMS_OFFSET"] == 20 and PKG["LMS_LATENCY"] == 12
+    assert PKG["LOOP_LATENCY"] == 7 and PKG["STITCH_SETTLE"] == 12
+    assert 6 <= PKG["EQ_TAPS"] <= 18
+
+
+@check
+def saturation_and_shift():
+    assert model.sat(600, 10) == 511 and model.sat(-600, 10) == -512
+    assert model.sat(np.array([-3000, 5]), 12).tolist() == [-2048, 5]
+    assert (-1) >> 4 == -1 and (-17) >> 4 == -2
+    assert model.signed(0x3FF, 10) == -1 and model.signed(0x1FF, 10) == 511
+
+
+@check
+def sine_table():
+    assert model.SIN[0] == model.COS[192] == 6
+    assert model.SIN[64] == model.COS[0] == 511
+    assert model.SIN[128 + 5] == -model.SIN[5]
+
+
+# Packets and registers
+
+@check
+def header_check_byte():
+    word = model.header(model.OP_WRITE, 4, 0x10)
+    assert word == 0xA531_006B, hex(word)
+    assert model.header_ok(word)
+    assert not model.header_ok(word ^ 0x1), "a wrong check byte must fail"
+    assert not model.header_ok(word | 0x100), "a non-zero field must fail"
+    assert not model.header_ok(model.header(3, 1, 0)), "op 3 must fail"
+
+
+@check
+def write_packet_applies():
+    words = [0x1234_5678] + model.write_packet(model.GAIN_B, [0x0012_0345, 0x1111_2222])
+    parser = model.Parser().feed(words)
+    assert parser.discards == 1
+    assert parser.registers[model.GAIN_B] == 0x0012_0345
+    assert parser.registers[model.SHIFT] == 0x1111_2222
+
+
+@check
+def bad_closing_word_has_no_effect():
+    words = model.write_packet(model.COARSE_DELAY, [0x0505])
+    words[-1] ^= 0x80
+    parser = model.Parser().feed(words)
+    assert parser.check_failures == 1
+    assert parser.registers[model.COARSE_DELAY] == 0
+
+
+@check
+def mark_calibrated_is_a_pulse():
+    parser = model.Parser().feed(model.write_packet(model.CONTROL, [0x7]))
+    assert parser.calibrated and parser.registers[model.CONTROL] == 0x3
+    assert not model.Parser().settings().calibrated
+
+
+@check
+def register_defaults():
+    settings = model.Parser().settings()
+    assert settings.lms_enable and settings.loop_enable
+    assert settings.shift_a == 0xDB6E and settings.shift_b == 0x2492
+    assert settings.mu == 2 and settings.threshold == 16
+    assert settings.kp == 6 and settings.ki == 10
+    assert settings.gain_a == (1024, 0) and settings.shape_b[0] == 128
+
+
+# Capture and stitcher
+
+@check
+def fifo_word_order():
+    raw = [0x0102, 0x0304, 0x0506, 0x0708]
+    words = model.fifo_words(raw)
+    assert words == [0x0304_0102, 0x0708_0506]
+    assert model.fifo_samples(words) == raw
+    i, q = model.unpack_samples([0x80FF, 0x7F01])
+    assert i.tolist() == [-128, 127] and q.tolist() == [-1, 1]
+
+
+@check
+def stitch_impulse_timing():
+    settings = model.Parser().settings()
+    settings.shift_a = settings.shift_b = 0
+    settings.shape_b = [0] * 8
+    length = 40
+    x_a = (np.zeros(length, np.int64), np.zeros(length, np.int64))
+    x_a[0][5] = 100
+    x_b = (np.zeros(length, np.int64), np.zeros(length, np.int64))
+    composite = model.stitch(x_a, x_b, settings)
+    assert composite.first_valid == 24
+
+    # a zero shift step still scales by 511/512
+    assert composite.s_i[2 * 5 + 4] == (100 * 511) >> 9, "u[2n] = g[n-2]"
+    assert composite.s_i[2 * 5 + 3] == (((9 * 100) >> 4) * 511) >> 9
+    assert composite.s_i[2 * 5 + 1] == (((-100) >> 4) * 511) >> 9
+
+
+@check
+def coarse_delay_aligns():
+    settings = model.Parser().settings()
+    settings.delay_b = 3
+    settings.shift_a = settings.shift_b = 0
+    ramp = np.arange(50, dtype=np.int64)
+    zero = np.zeros(50, np.int64)
+    composite = model.stitch((ramp, zero), (ramp, zero), settings)
+    assert len(composite.s_i) == 2 * 47
+
+    # n = 0 is carrier A's sample 3 and carrier B's sample 0
+    n = 10
+    assert composite.a_i[2 * n] == ((n - 2 + 3) * 511) >> 9
+    assert composite.b_i[2 * n] == ((n - 2) * 511) >> 9
+
+
+@check
+def shaping_pair_gain():
+    shape_a, shape_b = model.shaping_pair()
+    for shape in (shape_a, shape_b):
+        assert abs(sum(shape) - 128) <= 2, shape
+        assert all(-512 <= h <= 511 for h in shape)
+    print(f"    pair A {shape_a}, B {shape_b}")
+
+
+@check
+def shaping_pair_flat_across_overlap():
+    shape_a, shape_b = model.shaping_pair()
+    ripple = flatness_db(shape_a, shape_b)
+    single = flatness_db([128] + [0] * 7, [128] + [0] * 7)
+    print(f"    overlap ripple {ripple:.2f} dB (limit {OVERLAP_RIPPLE_DB}), "
+          f"single-tap pair {single:.2f} dB")
+    assert ripple <= OVERLAP_RIPPLE_DB
+    assert single > OVERLAP_RIPPLE_DB, "the flatness check must reject the single-tap pair"
+
+
+@check
+def stitch_rebuilds_composite():
+    case = replace(gen_cases.CASES[0], noise=0.0, shape_gain=128, level=12.0, gain=1024, symbols=2000)
+    rng = np.random.default_rng(case.seed)
+    samples = gen_cases.LEAD_IN + case.symbols + gen_cases.TAIL
+    signal, _ = gen_cases.composite_signal(case, rng, samples)
+    raw_a, raw_b, config, _ = gen_cases.build(case)
+    result = model.run(raw_a, raw_b, config, gen_cases.LEAD_IN)
+    composite = result.composite.s_i + 1j * result.composite.s_q
+    span = np.arange(100, 3800)
+    sent = signal[span + 2 * gen_cases.LEAD_IN - model.path_delay()]
+    received = composite[span]
+    gain = np.vdot(sent, received) / np.vdot(sent, sent)
+    residual = 10 * np.log10(np.mean(np.abs(received - gain * sent) ** 2) / np.mean(np.abs(received) ** 2))
+    print(f"    stitch gain {abs(gain):.3f}, phase {np.degrees(np.angle(gain)):.1f} deg, "
+          f"residual {residual:.1f} dB")
+    assert abs(abs(gain) - 1) < 0.05 and abs(np.angle(gain)) < 0.05
+    assert residual <= STITCH_RESIDUAL_DB
+
+
+# Symbol path
+
+@check
+def soft_word_packing():
+    assert model.soft_values(0) == (0 | 15 << 6 | (-8 & 0x1F) << 11)
+    assert model.soft_values(2047) == (31 | (-16 & 0x1F) << 6 | (-16 & 0x1F) << 11)
+    assert model.soft_word(-2048, 0) & 0x3F == 0x20
+    assert model.decide(0) == 1 and model.decide(-1) == -1 and model.decide(2000) == 7
+    assert model.capture_word(-16, 32, 300, -5) == 0x02FF_FB7F
+
+
+@check
+def first_symbol_and_latencies():
+    case = replace(gen_cases.CASES[0], symbols=400, kp=0)
+    raw_a, raw_b, config, _ = gen_cases.build(case)
+    settings = model.Parser().feed(config).settings()
+    composite = model.stitch(model.unpack_samples(raw_a[gen_cases.LEAD_IN:]),
+                             model.unpack_samples(raw_b[gen_cases.LEAD_IN:]), settings)
+    result = model.run_symbols(composite, settings, history_every=1)
+    first = result.first_symbol
+    assert first == (24 + PKG["EQ_TAPS"] - 2 + 1) // 2, first
+
+    # taps first move LMS_LATENCY symbols after the first error
+    reset = model.reset_taps(PKG["EQ_TAPS"])
+    moved = next(t for t, w_re, w_im in result.tap_history if (w_re, w_im) != reset)
+    assert moved == first + PKG["LMS_LATENCY"], (moved, first)
+
+    # the NCO first moves LOOP_LATENCY symbols after the first detector output
+    turned = next(i for i, theta in enumerate(result.theta) if theta)
+    assert turned == PKG["LOOP_LATENCY"], turned
+
+
+@check
+def taps_settle_in_zero_tail():
+    case = replace(gen_cases.CASES[0], symbols=600)
+    raw_a, raw_b, config, _ = gen_cases.build(case)
+    short = model.run(raw_a, raw_b, config, gen_cases.LEAD_IN).symbols.taps
+    longer = model.run(raw_a + [0] * 300, raw_b + [0] * 300, config, gen_cases.LEAD_IN).symbols.taps
+    assert short == longer
+
+
+@check
+def known_channel_converges():
+    case, result, symbols = known_run()
+    good, isi, measured = equalizes(case, result, symbols)
+    shape_a, shape_b = model.shaping_pair(case.shape_gain)
+    reset = np.zeros(PKG["EQ_TAPS"])
+    reset[PKG["EQ_TAPS"] // 2] = 1
+    before = residual_isi_db(case, reset, shape_a, shape_b)
+    print(f"    residual ISI {isi:.1f} dB (reset taps {before:.1f} dB, limit {ISI_LIMIT_DB}), "
+          f"at the slicer {measured:.1f} dB (limit {MEASURED_ISI_LIMIT_DB})")
+    assert good
+
+
+@check
+def wrong_pairing_offset_fails():
+    case, result, symbols = known_run(WRONG_PAIRING)
+    good, isi, measured = equalizes(case, result, symbols)
+    print(f"    offset k + {PKG['LMS_OFFSET'] + WRONG_PAIRING}: residual ISI {isi:.1f} dB, "
+          f"at the slicer {measured:.1f} dB")
+    assert not good, "the convergence check must reject a wrong pairing offset"
+
+
+# Calibrator
+
+def capture_pair(lag, seed=5):
+    rng = np.random.default_rng(seed)
+    count = PKG["CAL_SAMPLES"] + 32
+    i = rng.integers(-60, 60, count)
+    q = rng.integers(-60, 60, count)
+    a = (i[16:16 + PKG["CAL_SAMPLES"]], q[16:16 + PKG["CAL_SAMPLES"]])
+    b = (i[16 - lag:16 - lag + PKG["CAL_SAMPLES"]], q[16 - lag:16 - lag + PKG["CAL_SAMPLES"]])
+    return a, b
+
+
+@check
+def calibration_finds_lag():
+    settings = model.Parser().settings()
+    settings.delay_b = 10
+    a, b = capture_pair(3)
+    calibration = model.calibrate(a, b, settings)
+    assert calibration.success and calibration.peak_lag == 3, calibration.peak_lag
+    assert calibration.delay_b == 7
+    re, im = calibration.correlation[3]
+    expected = (1024, 16) if im > 0 else (1024, -16)
+    assert calibration.gain_b == expected, calibration.gain_b
+    assert calibration.peak > 2 * calibration.second
+    print(f"    peak {calibration.peak} at lag 3, second {calibration.second}")
+
+
+@check
+def calibration_margin_fails_on_noise():
+    settings = model.Parser().settings()
+    rng = np.random.default_rng(9)
+    a = tuple(rng.integers(-60, 60, PKG["CAL_SAMPLES"]) for _ in range(2))
+    b = tuple(rng.integers(-60, 60, PKG["CAL_SAMPLES"]) for _ in range(2))
+    calibration = model.calibrate(a, b, settings)
+    assert not calibration.success
+    assert calibration.delay_b == settings.delay_b and calibration.gain_b == settings.gain_b
+
+
+@check
+def sample_memory_layout():
+    i = np.arange(PKG["CAL_SAMPLES"]) % 256 - 128
+    q = -i
+    macros = model.sample_memory(i, q)
+    assert len(macros) == 4 and all(len(m) == 256 for m in macros)
+    assert macros[0][0] == (model.pack_sample(i[1], q[1]) << 16 | model.pack_sample(i[0], q[0]))
+    assert macros[1][0] & 0xFFFF == model.pack_sample(i[512], q[512])
+
+
+# Generated cases
+
+def read_hex(path):
+    return [int(line, 16) for line in Path(path).read_text().split()]
+
+
+@check
+def cases_match_model():
+    for case in gen_cases.CASES:
+        folder = gen_cases.CASES_DIR / case.name
+        if not folder.is_dir():
+            raise AssertionError(f"{folder} is missing; run model/gen_cases.py")
+        meta = read_hex(folder / "meta.hex")
+        raw_a = read_hex(folder / "adc_a.hex")
+        raw_b = read_hex(folder / "adc_b.hex")
+        config = read_hex(folder / "config.hex")
+        soft = read_hex(folder / "soft.hex")
+        taps = read_hex(folder / "taps.hex")
+        assert meta == [len(raw_a), len(config), len(soft), len(taps), meta[4], PKG["EQ_TAPS"]], meta
+        assert len(raw_b) == len(raw_a)
+        result = model.run(raw_a, raw_b, config, meta[4])
+        assert result.symbols.soft == soft, f"{case.name}: soft words differ"
+        if taps:
+            assert result.symbols.taps == taps, f"{case.name}: taps differ"
+        size = sum(p.stat().st_size for p in folder.iterdir())
+        assert size < 1 << 20
+        print(f"    {case.name}: {len(raw_a)} samples, {len(soft)} soft words, {size} bytes")
+
+
+def main():
+    passed = 0
+    failed = 0
+    for function in checks:
+        print(f"{function.__name__} ...", flush=True)
+        try:
+            function()
+        except Exception:
+            failed += 1
+            print(f"FAIL {function.__name__}")
+            traceback.print_exc(limit=3, file=sys.stdout)
+        else:
+            passed += 1
+            print(f"ok   {function.__name__}")
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
