@@ -38,7 +38,7 @@ module correlator
   // run state
   logic              active;
   logic              issuing;
-  logic signed [3:0] issue_lag;
+  logic signed [3:0] walk_lag;
   logic [10:0]       a_index;
   logic [10:0]       b_index;
   logic              first_sample;
@@ -47,7 +47,7 @@ module correlator
 
   assign first_sample = a_index == FIRST_SAMPLE;
   assign last_sample = a_index == LAST_SAMPLE;
-  assign final_lag = issue_lag == LAST_LAG;
+  assign final_lag = walk_lag == LAST_LAG;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,14 +74,14 @@ module correlator
   // walk n over 8 to 2039 for each lag, with b at n + L
   always_ff @(posedge clk) begin
     if (start) begin
-      issue_lag <= FIRST_LAG;
+      walk_lag <= FIRST_LAG;
       a_index <= FIRST_SAMPLE;
       b_index <= FIRST_SAMPLE + 11'(FIRST_LAG);
     end else if (issuing) begin
       if (last_sample) begin
-        issue_lag <= issue_lag + 4'sd1;
+        walk_lag <= walk_lag + 4'sd1;
         a_index <= FIRST_SAMPLE;
-        b_index <= FIRST_SAMPLE + 11'(issue_lag) + 11'd1;
+        b_index <= FIRST_SAMPLE + 11'(walk_lag) + 11'd1;
       end else begin
         a_index <= a_index + 11'd1;
         b_index <= b_index + 11'd1;
