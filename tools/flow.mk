@@ -1,0 +1,22 @@
+# Tool commands
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= /usr/local/bin/laypnr
+SIM_TOOL ?= poppy
+EQUIV_TOOL ?= eqcheck
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Synthesis
+SYNTH_NETLIST = build/synth/demod.v
+SYNTH_EXTRA_SOURCES ?=
+SYNTH_COMMAND = $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_NETLIST) $(SYNTH_EXTRA_SOURCES)
+
+# Layout, OpenROAD-flow-scripts run by the router
+FLOW_RESULTS = build/flow/results/asap7/demod/base
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk OPENROAD_EXE=$(PNR_TOOL)
+
+# Keep the flow from running its own synthesis over the copied netlist
+FLOW_KEEP_SYNTH = -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
