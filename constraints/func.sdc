@@ -1,0 +1,120 @@
+# Functional mode constraints
+
+source /opt/signoff/sdc.tcl
+
+set adc_a_data [get_ports {adc_a_data[*]}]
+set adc_b_data [get_ports {adc_b_data[*]}]
+set resets [get_ports {core_rst_n adc_a_rst_n adc_b_rst_n bus_rst_n}]
+set east_inputs [get_ports {cfg_valid cfg_data[*] sts_ready scan_en}]
+set east_outputs [get_ports {cfg_ready sts_valid sts_data[*] soft_valid soft_data[*]}]
+
+# Clocks, in ps like the ASAP7 Liberty
+create_clock -name core_clk -period 714 [get_ports core_clk]
+create_clock -name adc_a_clk -period 1428 [get_ports adc_a_clk]
+create_clock -name adc_b_clk -period 1428 [get_ports adc_b_clk]
+create_clock -name bus_clk -period 1250 [get_ports bus_clk]
+
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -setup 30 [get_clocks {adc_a_clk adc_b_clk}]
+set_clock_uncertainty -setup 35 [get_clocks bus_clk]
+set_clock_uncertainty -hold 8 [get_clocks {core_clk adc_a_clk adc_b_clk bus_clk}]
+
+# The ADC clocks have a 45 to 55% duty cycle, so the falling edge can move by 71 ps.
+# Add that to the 30 ps on the half-cycle transfers from the falling to the rising edge.
+set_clock_uncertainty -setup 101 -fall_from [get_clocks adc_a_clk] -rise_to [get_clocks adc_a_clk]
+set_clock_uncertainty -setup 101 -fall_from [get_clocks adc_b_clk] -rise_to [get_clocks adc_b_clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memory macros have typical Liberty views only, so they take 10% either way.
+set macro_cells [get_lib_cells {*/fakeregfile_64x64 */fakeram7_256x32 */fakeram_256x64}]
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late 1.10 -cell_delay $macro_cells
+
+# Mode
+# Functional mode runs with test_mode low, which selects the functional clocks in the test clock muxes.
+set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is low in functional mode. The layout flow sets SCAN_ENABLE_FREE to leave it open,
+# so that repair also fixes hold on the scan shift paths.
+if {![info exists ::env(SCAN_ENABLE_FREE)] || !$::env(SCAN_ENABLE_FREE)} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# The tester holds scan_clk low in functional mode. Without this the clock mux cells,
+# which synthesis builds with a consensus term, pass scan_clk as an untimed clock.
+set_case_analysis 0 [get_ports scan_clk]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ADC lanes
+# The lanes are centre-aligned DDR data, launched half a unit interval before the capturing
+# edge, so they are timed from both edges against the clock pin.
+set_input_delay -clock adc_a_clk -max 484 $adc_a_data
+set_input_delay -clock adc_a_clk -min 230 $adc_a_data
+set_input_delay -clock adc_a_clk -clock_fall -add_delay -max 484 $adc_a_data
+set_input_delay -clock adc_a_clk -clock_fall -add_delay -min 230 $adc_a_data
+
+set_input_delay -clock adc_b_clk -max 484 $adc_b_data
+set_input_delay -clock adc_b_clk -min 230 $adc_b_data
+set_input_delay -clock adc_b_clk -clock_fall -add_delay -max 484 $adc_b_data
+set_input_delay -clock adc_b_clk -clock_fall -add_delay -min 230 $adc_b_data
+
+# East links
+set core_mean [at_mean_arrival core_clk]
+set_input_delay {*}$core_mean -max 320 $east_inputs
+set_input_delay {*}$core_mean -min 0 $east_inputs
+set_output_delay {*}$core_mean -max 285 $east_outputs
+set_output_delay {*}$core_mean -min 0 $east_outputs
+
+# Memory bus
+set bus_mean [at_mean_arrival bus_clk]
+set_input_delay {*}$bus_mean -max 625 [get_ports {mbus_in[*]}]
+set_input_delay {*}$bus_mean -min 0 [get_ports {mbus_in[*]}]
+set_output_delay {*}$bus_mean -max 625 [get_ports {mbus_out[*]}]
+set_output_delay {*}$bus_mean -min 0 [get_ports {mbus_out[*]}]
+
+# Scan ports
+# Chains 0, 1 and 2 belong to adc_a_clk, adc_b_clk and bus_clk, and the rest to core_clk.
+# Their ports take the east-link budgets, so that the shift paths also get hold repair.
+set scan_chains {
+    adc_a_clk 0
+    adc_b_clk 1
+    bus_clk 2
+    core_clk {3 4 5 6 7 8 9 10 11 12 13 14 15}
+}
+foreach {clock chains} $scan_chains {
+    set scan_inputs [get_ports [lmap chain $chains { format {scan_in[%d]} $chain }]]
+    set scan_outputs [get_ports [lmap chain $chains { format {scan_out[%d]} $chain }]]
+    set mean [at_mean_arrival $clock]
+    set_input_delay {*}$mean -max 320 $scan_inputs
+    set_input_delay {*}$mean -min 0 $scan_inputs
+    set_output_delay {*}$mean -max 285 $scan_outputs
+    set_output_delay {*}$mean -min 0 $scan_outputs
+}
+
+# Asynchronous resets
+# The reset pins reach only the asynchronous pins of the reset synchronizers in this mode.
+# Bound that wire to a pin, a buffer and the flop, and drop the hold check, which has no clock.
+set_max_delay 300 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# Clock domain crossings
+# The ADC and core clocks share a reference but not a phase, so their crossings are asynchronous.
+# Every word that crosses is held while it is read, so one core period bounds each path.
+foreach adc_clock {adc_a_clk adc_b_clk} {
+    set_max_delay 714 -ignore_clock_latency -from [get_clocks $adc_clock] -to [get_clocks core_clk]
+    set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $adc_clock]
+    set_false_path -hold -from [get_clocks $adc_clock] -to [get_clocks core_clk]
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $adc_clock]
+}
+
+# The Gray pointers and handshakes enter the first stages of the capture units' synchronizers.
+# Bound them to 500 ps, so that the bits of a pointer arrive within 500 ps of each other.
+set_max_delay 500 -ignore_clock_latency -to [get_pins {u_capture_a.*.stage1*/D u_capture_b.*.stage1*/D}]

@@ -1,0 +1,63 @@
+# Demodulator layout settings
+
+export DESIGN_NAME = demod
+export DESIGN_NICKNAME = demod
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export WORK_HOME = $(PROJECT_DIR)/build/flow
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/demod.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export NUM_CORES = 4
+
+# Libraries
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+
+MACROS = fakeregfile_64x64 fakeram7_256x32 fakeram_256x64
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# The platform sets DONT_USE_CELLS after this file, so override it. DFFHQx4 and DFFLQx4 have no
+# scan twin, and flops stay RVT.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* \
+	DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
+
+# Leave scan_en open in the SDC, so that repair sees the hold of the shift paths
+export SCAN_ENABLE_FREE = 1
+
+# Floorplan
+# The outline is derived from the netlist in floorplan.tcl.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export CORE_UTILIZATION_TARGET = 62
+export CORE_ASPECT = 1.5
+export CORE_MARGIN_UM = 1.08
+export SCAN_FLOP_GROWTH = 1.3
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Macros
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 0.54
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/regions.tcl
+
+# Power grid
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.70
+export TNS_END_PERCENT = 100
