@@ -215,12 +215,17 @@ module cfg_status
     .end_address      (end_address)
   );
 
+  // transmitter words, taken by the output stage
+  logic        tx_valid;
+  logic        tx_ready;
+  logic [31:0] tx_data;
+
   status_tx u_status_tx (
     .clk            (clk),
     .rst            (rst),
-    .sts_valid      (sts_valid),
-    .sts_ready      (sts_ready),
-    .sts_data       (sts_data),
+    .sts_valid      (tx_valid),
+    .sts_ready      (tx_ready),
+    .sts_data       (tx_data),
     .value_push     (value_push),
     .value_data     (value_data),
     .value_space    (value_space),
@@ -230,6 +235,17 @@ module cfg_status
     .error_push     (error_push),
     .error_closing  (error_closing),
     .error_discards (error_discards)
+  );
+
+  status_skid u_status_skid (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (tx_valid),
+    .in_ready  (tx_ready),
+    .in_data   (tx_data),
+    .sts_valid (sts_valid),
+    .sts_ready (sts_ready),
+    .sts_data  (sts_data)
   );
 
 endmodule
