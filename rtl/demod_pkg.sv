@@ -3,7 +3,7 @@
 package demod_pkg;
 
   // sizing parameter, set from the first synthesis
-  localparam int EQ_TAPS = 16;
+  localparam int EQ_TAPS = 17;
 
   // widths
   localparam int SAMPLE_W = 8;
