@@ -1,0 +1,26 @@
+# Four-state simulator runs of the testbench
+
+SIM_TOOL ?= poppy
+SIM_FOUR_STATE_DIR ?= build/bench/four_state
+SIM_FOUR_STATE_RUNS ?= reset_x
+SIM_FOUR_STATE_SOURCES := rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(wildcard rtl/*.sv)) \
+	$(wildcard simlib/*.sv) tb/demod_tb.sv
+
+# Keep one thread and a fixed seed, so that a run repeats exactly. The bench
+# gives its delays in ns literals, which need a picosecond time precision.
+SIM_FOUR_STATE = $(SIM_TOOL) sim --threads 1 --seed 1 --timescale 1ps/1ps -I tb --top demod_tb
+
+.PHONY: bench-four-state
+
+bench-four-state:
+	@mkdir -p $(SIM_FOUR_STATE_DIR); \
+	failed=0; \
+	for run in $(SIM_FOUR_STATE_RUNS); do \
+		log=$(SIM_FOUR_STATE_DIR)/$$run.log; \
+		$(SIM_FOUR_STATE) $(SIM_FOUR_STATE_SOURCES) +test=$$run +period_ns=0.714 > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=PASS; \
+		else verdict=FAIL; failed=1; fi; \
+		echo "$$verdict $$run (four-state)"; \
+	done; \
+	exit $$failed
