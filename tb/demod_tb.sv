@@ -1,0 +1,1274 @@
+// Demodulator testbench
+
+// The clock period and reset offsets come from plusargs, so delays are not constants.
+// verilator lint_off ZERODLY
+
+`include "bench_pkg.sv"
+`include "adc_source.sv"
+
+module demod_tb;
+
+  import demod_pkg::*;
+  import bench_pkg::*;
+
+  localparam real ADC_HALF_NS = 0.714;
+  localparam real BUS_HALF_NS = 0.625;
+  localparam int MAX_SOFT = 1 << 18;
+  localparam int MAX_CONFIG = 4096;
+  localparam int MAX_PRINTED = 40;
+
+  // Ports must be quiet from this many edges after a reset asserts.
+  localparam int RESET_GATE_EDGES = 2;
+
+  // sts_ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_TOGGLE = 1;
+  localparam int READY_STALL = 2;
+
+  // ports
+  logic              core_clk = 1'b0;
+  logic              core_rst_n = 1'b0;
+  logic              adc_a_clk = 1'b0;
+  logic              adc_a_rst_n = 1'b0;
+  logic [15:0]       adc_a_data;
+  logic              adc_b_clk = 1'b0;
+  logic              adc_b_rst_n = 1'b0;
+  logic [15:0]       adc_b_data;
+  logic              cfg_valid = 1'b0;
+  logic              cfg_ready;
+  logic [31:0]       cfg_data = '0;
+  logic              sts_valid;
+  logic              sts_ready = 1'b1;
+  logic [31:0]       sts_data;
+  logic              soft_valid;
+  logic [31:0]       soft_data;
+  logic              bus_clk = 1'b0;
+  logic              bus_rst_n = 1'b0;
+  logic [MBUS_W-1:0] mbus_in = '0;
+  logic [MBUS_W-1:0] mbus_out;
+  logic              scan_clk = 1'b0;
+  logic              test_mode = 1'b0;
+  logic              scan_en = 1'b0;
+  logic [15:0]       scan_in = '0;
+  logic [15:0]       scan_out;
+
+  demod dut (
+    .adc_a_clk   (adc_a_clk),
+    .adc_a_rst_n (adc_a_rst_n),
+    .adc_a_data  (adc_a_data),
+    .adc_b_clk   (adc_b_clk),
+    .adc_b_rst_n (adc_b_rst_n),
+    .adc_b_data  (adc_b_data),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .cfg_valid   (cfg_valid),
+    .cfg_ready   (cfg_ready),
+    .cfg_data    (cfg_data),
+    .sts_valid   (sts_valid),
+    .sts_ready   (sts_ready),
+    .sts_data    (sts_data),
+    .soft_valid  (soft_valid),
+    .soft_data   (soft_data),
+    .bus_clk     (bus_clk),
+    .bus_rst_n   (bus_rst_n),
+    .mbus_in     (mbus_in),
+    .mbus_out    (mbus_out),
+    .scan_clk    (scan_clk),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  adc_source u_source_a (
+    .clk   (adc_a_clk),
+    .rst_n (adc_a_rst_n),
+    .data  (adc_a_data)
+  );
+
+  adc_source u_source_b (
+    .clk   (adc_b_clk),
+    .rst_n (adc_b_rst_n),
+    .data  (adc_b_data)
+  );
+
+  // run state
+  string test_name = "workload";
+  real core_period = 0.714;
+  bit running = 1'b1;
+  bit aborted = 1'b0;
+  int errors = 0;
+  int unsigned cycle = 0;
+  int cfg_timeout = 4000;
+  int status_timeout = 4000;
+  bit link_abort = 1'b0;
+  int unsigned released_at = 0;
+  int sts_mode = READY_ALWAYS;
+  bit adc_a_run = 1'b1;
+  bit adc_b_run = 1'b1;
+
+  function automatic real now_ns();
+    return $realtime / 1ns;
+  endfunction
+
+  function automatic void fail(input string what);
+    errors++;
+    if (errors <= MAX_PRINTED) $display("ERROR %0.3f ns (cycle %0d): %s", now_ns(), cycle, what);
+    if (errors == MAX_PRINTED) $display("ERROR further errors are counted, not printed");
+  endfunction
+
+  function automatic void check_value(input string what, input logic [31:0] got, input logic [31:0] expected);
+    if (got !== expected) fail($sformatf("%s: expected %08h, got %08h", what, expected, got));
+  endfunction
+
+  task automatic abort_run(input string why);
+    fail(why);
+    aborted = 1'b1;
+    $display("BENCH FAIL %s", why);
+    $finish;
+    wait (1'b0);
+  endtask
+
+  // Stop every clock before the verdict, so that no monitor runs after it
+  // and the simulation ends on its own.
+  task automatic end_run();
+    running = 1'b0;
+    #5ns;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in run %s", errors, test_name);
+  endtask
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    while (running) begin
+      #(core_period / 2.0 * 1ns);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // ADC clocks share one phase and stop low
+  initial begin
+    #0.1ns;
+    while (running) begin
+      #(ADC_HALF_NS * 1ns);
+      if (adc_a_run || adc_a_clk) adc_a_clk = ~adc_a_clk;
+      if (adc_b_run || adc_b_clk) adc_b_clk = ~adc_b_clk;
+    end
+  end
+
+  initial begin
+    #0.05ns;
+    while (running) begin
+      #(BUS_HALF_NS * 1ns);
+      bus_clk = ~bus_clk;
+    end
+  end
+
+  // status link ready
+  int unsigned ready_count = 0;
+
+  always @(negedge core_clk) begin
+    logic [31:0] draw;
+    ready_count++;
+    draw = mix(ready_count ^ 32'h5A5A_0000);
+    case (sts_mode)
+      READY_TOGGLE: sts_ready = draw[7];
+      READY_STALL: sts_ready = 1'b0;
+      default: sts_ready = 1'b1;
+    endcase
+  end
+
+  // Set the level at once as well, so that the change does not race the
+  // falling-edge process above.
+  task automatic ready_mode(input int mode);
+    sts_mode = mode;
+    if (mode == READY_ALWAYS) sts_ready = 1'b1;
+    if (mode == READY_STALL) sts_ready = 1'b0;
+  endtask
+
+  // memory bus traffic
+  int unsigned bus_count = 0;
+
+  always @(negedge bus_clk) begin
+    for (int i = 0; i < MBUS_W / 32; i++) mbus_in[32*i +: 32] = mix(bus_count * 16 + i + 32'h0B05_0000);
+    bus_count++;
+  end
+
+  // memory bus checks
+  logic [MBUS_W-1:0] bus_history [2];
+  int bus_low_edges = 0;
+  int bus_wait = 0;
+  bit bus_tracking = 1'b0;
+  bit bus_checked = 1'b0;
+  int unsigned bus_words = 0;
+
+  always @(posedge bus_clk) begin
+    if (bus_checked && $isunknown(mbus_out)) begin
+      fail("mbus_out unknown");
+    end else if (bus_low_edges >= RESET_GATE_EDGES) begin
+      if (mbus_out !== '0) fail($sformatf("mbus_out not zero %0d edges into bus reset", bus_low_edges));
+      bus_tracking = 1'b0;
+      bus_wait = 0;
+      bus_checked = 1'b1;
+    end else if (bus_checked && !bus_tracking && bus_rst_n === 1'b1) begin
+      if (mbus_out === '0) begin
+        bus_wait++;
+        if (bus_wait == 8) fail("mbus_out still zero 8 edges after bus reset release");
+      end else if (mbus_out === bus_history[1]) begin
+        bus_tracking = 1'b1;
+        $display("[%s] bus: first word out %0d edges after release", test_name, bus_wait + 1);
+      end else begin
+        fail("first word on mbus_out after bus reset is not mbus_in of two edges earlier");
+      end
+    end else if (bus_tracking) begin
+      bus_words++;
+      if (mbus_out !== bus_history[1]) fail("mbus_out differs from mbus_in of two edges earlier");
+    end
+    bus_history[1] = bus_history[0];
+    bus_history[0] = mbus_in;
+    if (bus_rst_n !== 1'b1) bus_low_edges++;
+    else bus_low_edges = 0;
+  end
+
+  // core side checks and recording
+  int core_low_edges = 0;
+  bit reset_acted = 1'b0;
+  bit held_valid = 1'b0;
+  logic [31:0] held_word;
+  word_queue_t status_words;
+  int unsigned status_cycles [$];
+
+  word_queue_t soft_log;
+  int unsigned soft_log_cycles [$];
+  bit soft_log_on = 1'b0;
+  bit soft_low_required = 1'b0;
+  int unsigned soft_beats = 0;
+
+  logic [31:0] soft_expected [MAX_SOFT];
+  bit soft_check_on = 1'b0;
+  int soft_expected_count = 0;
+  int soft_index = 0;
+  int unsigned soft_first_cycle = 0;
+  int unsigned soft_last_cycle = 0;
+
+  always @(posedge core_clk) begin
+    if (core_low_edges >= RESET_GATE_EDGES) begin
+      reset_acted = 1'b1;
+      if (cfg_ready !== 1'b0 || sts_valid !== 1'b0 || soft_valid !== 1'b0)
+        fail($sformatf("port active %0d edges into core reset: cfg_ready %b sts_valid %b soft_valid %b",
+                       core_low_edges, cfg_ready, sts_valid, soft_valid));
+    end
+
+    if (reset_acted) begin
+      if ($isunknown({cfg_ready, sts_valid, soft_valid}))
+        fail($sformatf("control output unknown: cfg_ready %b sts_valid %b soft_valid %b",
+                       cfg_ready, sts_valid, soft_valid));
+      if (soft_valid === 1'b1 && $isunknown(soft_data)) fail($sformatf("soft_data unknown: %h", soft_data));
+      if (sts_valid === 1'b1 && $isunknown(sts_data)) fail($sformatf("sts_data unknown: %h", sts_data));
+    end
+
+    // an offered status word stays until taken
+    if (held_valid && core_low_edges == 0) begin
+      if (sts_valid !== 1'b1) fail($sformatf("status word %08h withdrawn before it was taken", held_word));
+      else if (sts_data !== held_word) fail($sformatf("status word changed from %08h to %08h before it was taken",
+                                                      held_word, sts_data));
+    end
+    held_valid = sts_valid === 1'b1 && sts_ready !== 1'b1;
+    held_word = sts_data;
+
+    if (sts_valid === 1'b1 && sts_ready === 1'b1) begin
+      status_words.push_back(sts_data);
+      status_cycles.push_back(cycle);
+    end
+
+    if (soft_valid === 1'b1) begin
+      soft_beats++;
+      if (soft_low_required) fail("soft_valid high while a carrier is down");
+      if (soft_log_on) begin
+        soft_log.push_back(soft_data);
+        soft_log_cycles.push_back(cycle);
+      end
+      if (soft_check_on && soft_index < soft_expected_count) begin
+        if (soft_index == 0) soft_first_cycle = cycle;
+        if (soft_data !== soft_expected[soft_index])
+          fail($sformatf("soft word %0d: expected %08h, got %08h", soft_index, soft_expected[soft_index], soft_data));
+        soft_index++;
+        if (soft_index == soft_expected_count) soft_last_cycle = cycle;
+      end
+    end
+
+    if (core_rst_n !== 1'b1) core_low_edges++;
+    else core_low_edges = 0;
+    cycle <= cycle + 1;
+  end
+
+  // core clock steps
+  task automatic cycles(input int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  // configuration link
+  task automatic send_word(input logic [31:0] word, output int unsigned taken_at);
+    int waited;
+    waited = 0;
+    taken_at = 0;
+    cfg_data = word;
+    cfg_valid = 1'b1;
+    forever begin
+      @(posedge core_clk);
+      if (link_abort) break;
+      if (cfg_ready === 1'b1) begin
+        taken_at = cycle;
+        break;
+      end
+      waited++;
+      if (waited > cfg_timeout) abort_run($sformatf("configuration word %08h not taken in %0d cycles", word, cfg_timeout));
+    end
+    @(negedge core_clk);
+    cfg_valid = 1'b0;
+  endtask
+
+  task automatic send_words(input word_queue_t words, output int unsigned last_taken);
+    last_taken = 0;
+    foreach (words[i]) begin
+      if (link_abort) return;
+      send_word(words[i], last_taken);
+    end
+  endtask
+
+  function automatic logic [31:0] closing(input word_queue_t words);
+    logic [31:0] check;
+    check = '0;
+    foreach (words[i]) check ^= words[i];
+    return check;
+  endfunction
+
+  function automatic word_queue_t with_closing(input word_queue_t words);
+    word_queue_t packet;
+    packet = words;
+    packet.push_back(closing(words));
+    return packet;
+  endfunction
+
+  task automatic write_registers(input logic [7:0] address, input word_queue_t values);
+    word_queue_t words;
+    int unsigned at;
+    words = {make_header(OP_WRITE, values.size(), address)};
+    foreach (values[i]) words.push_back(values[i]);
+    send_words(with_closing(words), at);
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    write_registers(address, {value});
+  endtask
+
+  // status link
+  task automatic next_status(output logic [31:0] word, output int unsigned taken_at);
+    int waited;
+    waited = 0;
+    while (status_words.size() == 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > status_timeout) abort_run($sformatf("no status word in %0d cycles", status_timeout));
+    end
+    word = status_words.pop_front();
+    taken_at = status_cycles.pop_front();
+  endtask
+
+  task automatic expect_status(input string what, input logic [31:0] expected);
+    logic [31:0] word;
+    int unsigned at;
+    next_status(word, at);
+    check_value(what, word, expected);
+  endtask
+
+  task automatic expect_notice();
+    expect_status("first status word after core reset (reset notice)", RESET_NOTICE);
+  endtask
+
+  task automatic expect_error(input int code, input int discards);
+    expect_status($sformatf("error word, code %0d", code), {4'(TYPE_ERROR), 12'(code), 16'(discards)});
+  endtask
+
+  task automatic expect_quiet(input string what, input int count);
+    cycles(count);
+    if (status_words.size() != 0) begin
+      fail($sformatf("%s: unexpected status word %08h", what, status_words[0]));
+      status_words.delete();
+      status_cycles.delete();
+    end
+  endtask
+
+  // Flag and skip notices and error words that arrive inside a response, so
+  // that one stray word does not shift every later read.
+  task automatic next_response_word(output logic [31:0] word, output int unsigned taken_at);
+    forever begin
+      next_status(word, taken_at);
+      if (word_type(word) != TYPE_NOTICE && word_type(word) != TYPE_ERROR) return;
+      fail($sformatf("unexpected status word %08h where response data was due", word));
+    end
+  endtask
+
+  // Collect one response of data halves and its end word.
+  task automatic collect_response(input int values, input logic [15:0] first_address,
+                                  output word_queue_t data, output int unsigned end_at);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] last;
+    int unsigned at;
+    data = {};
+    for (int i = 0; i < values; i++) begin
+      next_response_word(low, at);
+      next_response_word(high, at);
+      if (low[31:16] !== {4'(TYPE_LOW), 12'(i)} || high[31:16] !== {4'(TYPE_HIGH), 12'(i)})
+        fail($sformatf("response value %0d: halves %08h %08h, expected types 2 and 3 with index %0d",
+                       i, low, high, i));
+      data.push_back({high[15:0], low[15:0]});
+    end
+    next_response_word(last, end_at);
+    check_value("end of response word", last, {4'(TYPE_END), 12'(values), first_address});
+  endtask
+
+  task automatic read_registers(input logic [7:0] address, input int count, output word_queue_t values);
+    int unsigned at;
+    send_words(with_closing({make_header(OP_READ, count, address)}), at);
+    collect_response(count, 16'(address), values, at);
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    word_queue_t values;
+    read_registers(address, 1, values);
+    value = values[0];
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] value;
+    read_register(address, value);
+    check_value($sformatf("register %02h", address), value, expected);
+  endtask
+
+  task automatic read_memory(input int memory, input int first, input int words, output word_queue_t values);
+    int unsigned at;
+    int per_word;
+    per_word = memory >= MEM_SYMBOL ? 2 : 1;
+    send_words(with_closing({make_header(OP_MEMORY, 1, 8'h00), memory_parameter(memory, first, words)}), at);
+    collect_response(per_word * words, 16'(first), values, at);
+  endtask
+
+  // core reset, asserted and released off the clock edge
+  task automatic core_reset_assert();
+    @(posedge core_clk);
+    #(core_period * 0.3 * 1ns);
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    status_words.delete();
+    status_cycles.delete();
+  endtask
+
+  task automatic core_reset_release(input int hold);
+    repeat (hold + 1) @(posedge core_clk);
+    #(core_period * 0.3 * 1ns);
+    core_rst_n = 1'b1;
+    released_at = cycle;
+    @(negedge core_clk);
+  endtask
+
+  task automatic bus_release();
+    @(posedge bus_clk);
+    #0.3ns;
+    bus_rst_n = 1'b1;
+  endtask
+
+  task automatic bus_reset_pulse(input real offset, input int hold);
+    @(posedge bus_clk);
+    #(offset * 1ns);
+    bus_rst_n = 1'b0;
+    repeat (hold) @(posedge bus_clk);
+    #(offset * 1ns);
+    bus_rst_n = 1'b1;
+  endtask
+
+  // ADC resets are released between a falling edge and the next data change
+  task automatic adc_release(input bit release_a, input bit release_b);
+    if (release_a) @(negedge adc_a_clk);
+    else @(negedge adc_b_clk);
+    #(ADC_HALF_NS / 4.0 * 1ns);
+    if (release_a) adc_a_rst_n = 1'b1;
+    if (release_b) adc_b_rst_n = 1'b1;
+    @(negedge core_clk);
+  endtask
+
+  task automatic power_up();
+    cycles(8);
+    bus_release();
+    core_reset_release(0);
+    expect_notice();
+    $display("[%s] out of reset at cycle %0d", test_name, cycle);
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int limit,
+                             output logic [31:0] status);
+    int start;
+    start = int'(cycle);
+    forever begin
+      read_register(REG_STATUS, status);
+      if ((status & mask) == value) return;
+      if (int'(cycle) - start > limit)
+        abort_run($sformatf("STATUS %08h, waited %0d cycles for bits %08h to be %08h", status, limit, mask, value));
+      cycles(limit > 2000 ? 100 : 10);
+    end
+  endtask
+
+  task automatic wait_soft(input logic value, input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (soft_valid !== value) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) abort_run($sformatf("soft_valid not %b within %0d cycles %s", value, limit, what));
+    end
+  endtask
+
+  task automatic mark_calibrated();
+    logic [31:0] status;
+    wait_status(32'h3, 32'h3, 1000, status);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_MARK);
+  endtask
+
+  task automatic start_traffic(input logic [31:0] seed_a, input logic [31:0] seed_b);
+    u_source_a.use_random(seed_a);
+    u_source_b.use_random(seed_b);
+    adc_release(1'b1, 1'b1);
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after start");
+    $display("[%s] soft stream running at cycle %0d", test_name, cycle);
+  endtask
+
+  task automatic check_steady(input int count);
+    int unsigned beats;
+    beats = soft_beats;
+    cycles(count);
+    if (soft_beats - beats != count)
+      fail($sformatf("soft stream not sustained: %0d beats in %0d cycles", soft_beats - beats, count));
+  endtask
+
+  task automatic expect_centre_taps(input string what);
+    word_queue_t values;
+    for (int k = 0; k < EQ_TAPS; k += 4) begin
+      read_registers(REG_TAP + 8'(k), EQ_TAPS - k < 4 ? EQ_TAPS - k : 4, values);
+      foreach (values[i])
+        check_value($sformatf("%s TAP[%0d]", what, k + i), values[i], k + i == EQ_TAPS / 2 ? 32'h0000_4000 : 32'h0);
+    end
+  endtask
+
+  // vector cases
+  function automatic bit file_exists(input string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 0;
+    $fclose(handle);
+    return 1;
+  endfunction
+
+  task automatic require_file(input string path);
+    if (!file_exists(path)) abort_run({"missing vector file ", path});
+  endtask
+
+  task automatic run_vectors(input string name, input bit check_taps);
+    string folder;
+    logic [31:0] meta [8];
+    logic [31:0] config_words [MAX_CONFIG];
+    logic [31:0] taps [32];
+    word_queue_t packet;
+    word_queue_t values;
+    int unsigned at;
+    int samples;
+    int soft_count;
+    int tap_count;
+    int limit;
+
+    folder = {"tests/cases/", name, "/"};
+    require_file({folder, "meta.hex"});
+    require_file({folder, "adc_a.hex"});
+    require_file({folder, "adc_b.hex"});
+    require_file({folder, "config.hex"});
+    require_file({folder, "soft.hex"});
+    if (check_taps) require_file({folder, "taps.hex"});
+
+    foreach (meta[i]) meta[i] = 'x;
+    $readmemh({folder, "meta.hex"}, meta, 0, 5);
+    if ($isunknown({meta[0], meta[1], meta[2], meta[3], meta[4], meta[5]})) abort_run("meta.hex is short");
+    samples = int'(meta[0]);
+    soft_count = int'(meta[2]);
+    tap_count = int'(meta[3]);
+    $display("[%s] %0d samples, %0d configuration words, %0d soft words, %0d taps, lead-in %0d, %0d taps used",
+             test_name, samples, meta[1], soft_count, tap_count, meta[4], meta[5]);
+    if (meta[5] != EQ_TAPS) abort_run($sformatf("vectors made for %0d taps, the design has %0d", meta[5], EQ_TAPS));
+    if (samples < 1 || samples > MAX_SAMPLES) abort_run("sample count out of range");
+    if (meta[1] < 1 || meta[1] > MAX_CONFIG) abort_run("configuration word count out of range");
+    if (soft_count < 1 || soft_count > MAX_SOFT) abort_run("soft word count out of range");
+    if (check_taps && tap_count != EQ_TAPS) abort_run("taps.hex does not hold one word per tap");
+
+    u_source_a.load({folder, "adc_a.hex"}, samples);
+    u_source_b.load({folder, "adc_b.hex"}, samples);
+    $readmemh({folder, "config.hex"}, config_words, 0, int'(meta[1]) - 1);
+    $readmemh({folder, "soft.hex"}, soft_expected, 0, soft_count - 1);
+    if (check_taps) $readmemh({folder, "taps.hex"}, taps, 0, tap_count - 1);
+
+    power_up();
+
+    // configure, then start both ADCs
+    for (int i = 0; i < int'(meta[1]); i++) packet.push_back(config_words[i]);
+    send_words(packet, at);
+    $display("[%s] configuration sent at cycle %0d", test_name, cycle);
+    soft_expected_count = soft_count;
+    soft_check_on = 1'b1;
+    adc_release(1'b1, 1'b1);
+
+    limit = samples + 4000;
+    while (soft_index < soft_count) begin
+      cycles(1);
+      if (--limit == 0) abort_run($sformatf("only %0d of %0d soft words arrived", soft_index, soft_count));
+    end
+    $display("[%s] %0d soft words compared, cycles %0d to %0d", test_name, soft_count, soft_first_cycle,
+             soft_last_cycle);
+    $display("FIGURE symbols_per_clock %0.4f", real'(soft_count) / real'(soft_last_cycle - soft_first_cycle + 1));
+
+    while (status_words.size() != 0) begin
+      if (word_type(status_words[0]) == TYPE_ERROR) fail($sformatf("configuration rejected: %08h", status_words[0]));
+      void'(status_words.pop_front());
+      void'(status_cycles.pop_front());
+    end
+
+    if (check_taps) begin
+      for (int k = 0; k < EQ_TAPS; k += 4) begin
+        read_registers(REG_TAP + 8'(k), EQ_TAPS - k < 4 ? EQ_TAPS - k : 4, values);
+        foreach (values[i]) check_value($sformatf("TAP[%0d]", k + i), values[i], taps[k + i]);
+      end
+      $display("[%s] %0d taps read back", test_name, EQ_TAPS);
+    end
+  endtask
+
+  // core reset in traffic, in a packet and in a response
+  task automatic run_reset_core();
+    logic [31:0] value;
+    word_queue_t packet;
+    word_queue_t values;
+    int unsigned at;
+    int discards;
+    bit sent;
+
+    power_up();
+    start_traffic(32'hA000_0001, 32'hB000_0001);
+    cycles(100);
+
+    // in mid-traffic, with a packet waiting for cfg_ready
+    $display("[%s] core reset in mid-traffic", test_name);
+    core_reset_assert();
+    cycles(RESET_GATE_EDGES + 1);
+    sent = 1'b0;
+    fork
+      begin
+        write_register(REG_CAL_CONTROL, 32'h1357_9BDF);
+        sent = 1'b1;
+      end
+    join_none
+    core_reset_release(20);
+    wait (sent);
+    expect_notice();
+    expect_register(REG_CAL_CONTROL, 32'h1357_9BDF);
+    expect_register(REG_DISCARDS, 32'h0);
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after the configuration was resent");
+
+    // in the middle of a configuration packet
+    $display("[%s] core reset in a configuration packet", test_name);
+    packet = with_closing({make_header(OP_WRITE, 3, REG_SHAPE_A + 8'd1), 32'h0000_0011, 32'h0000_0022,
+                            32'h0000_0044});
+    foreach (packet[i]) if (header_ok(packet[i]) && i > 0) abort_run("packet tail would pass as a header");
+    send_word(packet[0], at);
+    send_word(packet[1], at);
+    packet = packet[2:$];
+    sent = 1'b0;
+    discards = 0;
+    fork
+      begin
+        foreach (packet[i]) begin
+          send_word(packet[i], at);
+          if (at >= released_at && core_rst_n === 1'b1) discards++;
+        end
+        sent = 1'b1;
+      end
+    join_none
+    core_reset_assert();
+    core_reset_release(12);
+    wait (sent);
+    write_register(REG_CAL_CONTROL, 32'h2468_ACE0);
+    expect_notice();
+    if (discards > 0) expect_error(1, discards);
+    read_registers(REG_SHAPE_A, 4, values);
+    foreach (values[i]) check_value($sformatf("SHAPE_A[%0d] after the cut packet", i), values[i],
+                                    i == 0 ? 32'd128 : 32'd0);
+    expect_register(REG_CAL_CONTROL, 32'h2468_ACE0);
+    expect_register(REG_DISCARDS, 32'(discards));
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after the configuration was resent");
+
+    // in the middle of a read response, with sts_ready toggling
+    $display("[%s] core reset in a read response", test_name);
+    ready_mode(READY_TOGGLE);
+    sent = 1'b0;
+    fork
+      begin
+        for (int i = 0; i < 3 && !link_abort; i++)
+          send_words(with_closing({make_header(OP_READ, 4, REG_GAIN_A + 8'(4 * i))}), at);
+        sent = 1'b1;
+      end
+    join_none
+    while (status_words.size() < 5) cycles(1);
+    link_abort = 1'b1;
+    core_reset_assert();
+    wait (sent);
+    link_abort = 1'b0;
+    sent = 1'b0;
+    fork
+      begin
+        write_register(REG_CAL_CONTROL, 32'h0F0F_1234);
+        sent = 1'b1;
+      end
+    join_none
+    core_reset_release(16);
+    wait (sent);
+    expect_notice();
+    expect_register(REG_CAL_CONTROL, 32'h0F0F_1234);
+    ready_mode(READY_ALWAYS);
+    expect_quiet("after the cut response", 50);
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after the configuration was resent");
+    check_steady(200);
+  endtask
+
+  // The restarted carrier counts, the other one keeps its count.
+  function automatic void check_restarts(input logic [31:0] earlier, input logic [31:0] later, input bit carrier_b);
+    logic [15:0] moved_before;
+    logic [15:0] moved_after;
+    logic [15:0] kept_before;
+    logic [15:0] kept_after;
+    {moved_before, kept_before} = carrier_b ? earlier : {earlier[15:0], earlier[31:16]};
+    {moved_after, kept_after} = carrier_b ? later : {later[15:0], later[31:16]};
+    if (moved_after <= moved_before)
+      fail($sformatf("RESTARTS of carrier %s did not count: %08h then %08h", carrier_b ? "B" : "A", earlier, later));
+    if (kept_after != kept_before)
+      fail($sformatf("RESTARTS of carrier %s changed: %08h then %08h", carrier_b ? "A" : "B", earlier, later));
+  endfunction
+
+  // one ADC reset in traffic
+  task automatic run_reset_adc(input bit carrier_b);
+    logic [31:0] restarts_before;
+    logic [31:0] restarts_after;
+    logic [31:0] status;
+    int unsigned released;
+    int down;
+    int up;
+
+    down = carrier_b ? ST_B_VALID : ST_A_VALID;
+    up = carrier_b ? ST_A_VALID : ST_B_VALID;
+    power_up();
+    start_traffic(32'hA000_0002, 32'hB000_0002);
+    cycles(150);
+    read_register(REG_RESTARTS, restarts_before);
+
+    $display("[%s] ADC %s reset asserted at cycle %0d", test_name, carrier_b ? "B" : "A", cycle);
+    #0.13ns;
+    if (carrier_b) adc_b_rst_n = 1'b0;
+    else adc_a_rst_n = 1'b0;
+    @(negedge core_clk);
+    wait_soft(1'b0, 64, "after the ADC reset asserted");
+    soft_low_required = 1'b1;
+    cycles(20);
+    read_register(REG_STATUS, status);
+    if (status[down] !== 1'b0 || status[up] !== 1'b1 || status[ST_CALIBRATED] !== 1'b0)
+      fail($sformatf("STATUS %08h in ADC reset: expected carrier %0d invalid, carrier %0d valid, not calibrated",
+                     status, down, up));
+    cycles(40);
+
+    adc_release(!carrier_b, carrier_b);
+    released = cycle;
+    soft_low_required = 1'b0;
+    wait_status(32'h3, 32'h3, 400, status);
+    $display("[%s] both carriers valid %0d cycles after release", test_name, cycle - released);
+    read_register(REG_RESTARTS, restarts_after);
+    check_restarts(restarts_before, restarts_after, carrier_b);
+    expect_centre_taps("reloaded");
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_MARK);
+    wait_soft(1'b1, 1000, "after mark calibrated");
+    $display("[%s] soft stream back at cycle %0d", test_name, cycle);
+    check_steady(200);
+  endtask
+
+  task automatic run_reset_bus();
+    power_up();
+    cycles(40);
+    for (int pulse = 0; pulse < 3; pulse++) begin
+      $display("[%s] bus reset %0d", test_name, pulse);
+      bus_reset_pulse(0.2 + 0.4 * pulse, 3 + 5 * pulse);
+      repeat (20) @(posedge bus_clk);
+      if (!bus_tracking) fail("memory bus did not resume after its reset");
+    end
+    @(negedge core_clk);
+  endtask
+
+  task automatic run_adc_stop();
+    logic [31:0] restarts_before;
+    logic [31:0] restarts_after;
+    logic [31:0] status;
+    real stopped;
+
+    power_up();
+    start_traffic(32'hA000_0003, 32'hB000_0003);
+    cycles(150);
+    read_register(REG_RESTARTS, restarts_before);
+
+    $display("[%s] adc_a_clk stopped at cycle %0d", test_name, cycle);
+    stopped = now_ns();
+    adc_a_run = 1'b0;
+    wait_soft(1'b0, 64, "after adc_a_clk stopped");
+    soft_low_required = 1'b1;
+    read_register(REG_STATUS, status);
+    if (status[ST_A_VALID] !== 1'b0 || status[ST_B_VALID] !== 1'b1)
+      fail($sformatf("STATUS %08h with adc_a_clk stopped: expected A invalid, B valid", status));
+    if (now_ns() < stopped + 100.0) #((stopped + 100.0 - now_ns()) * 1ns);
+    adc_a_run = 1'b1;
+    @(negedge core_clk);
+    soft_low_required = 1'b0;
+    wait_status(32'h3, 32'h3, 400, status);
+    read_register(REG_RESTARTS, restarts_after);
+    check_restarts(restarts_before, restarts_after, 1'b0);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_MARK);
+    wait_soft(1'b1, 1000, "after adc_a_clk restarted");
+    check_steady(100);
+
+    $display("[%s] core reset with adc_b_clk stopped at cycle %0d", test_name, cycle);
+    adc_b_run = 1'b0;
+    cycles(30);
+    core_reset_assert();
+    core_reset_release(10);
+    expect_notice();
+    cycles(60);
+    read_register(REG_STATUS, status);
+    if (status[ST_B_VALID] !== 1'b0) fail($sformatf("STATUS %08h: carrier B valid with adc_b_clk stopped", status));
+    adc_b_run = 1'b1;
+    @(negedge core_clk);
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after adc_b_clk restarted");
+    $display("[%s] soft stream back at cycle %0d", test_name, cycle);
+    check_steady(100);
+  endtask
+
+  task automatic run_packets();
+    word_queue_t packet;
+    word_queue_t values;
+    word_queue_t first;
+    word_queue_t second;
+    logic [31:0] value;
+    int unsigned at;
+    int unsigned end_at;
+    int unsigned close_at;
+    int discards;
+    bit closed;
+
+    power_up();
+    expect_register(REG_ID, 32'hDE30_0100 + EQ_TAPS);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CLEAR);
+    expect_register(REG_DISCARDS, 32'h0);
+
+    // malformed headers and garbage
+    $display("[%s] malformed header and garbage", test_name);
+    value = make_header(OP_WRITE, 1, REG_CAL_CONTROL);
+    packet = {value ^ 32'h0000_0001, make_header(3, 1, REG_CAL_CONTROL), value | 32'h0000_0400,
+              value ^ 32'h0100_0000, 32'h0000_0000, 32'hFFFF_FFFF, 32'h1234_5678};
+    foreach (packet[i]) if (header_ok(packet[i])) abort_run($sformatf("bad word %08h passes as a header", packet[i]));
+    send_words(packet, at);
+    discards = packet.size();
+    write_register(REG_CAL_CONTROL, 32'h0BAD_F00D);
+    expect_error(1, discards);
+    expect_register(REG_CAL_CONTROL, 32'h0BAD_F00D);
+    expect_register(REG_DISCARDS, 32'(discards));
+
+    // bad closing check word
+    $display("[%s] bad closing check word", test_name);
+    packet = with_closing({make_header(OP_WRITE, 1, REG_CAL_CONTROL), 32'h2222_2222});
+    packet[2] ^= 32'h0001_0000;
+    send_words(packet, at);
+    expect_error(2, discards);
+    expect_register(REG_CAL_CONTROL, 32'h0BAD_F00D);
+    read_register(REG_EVENTS, value);
+    check_value("EVENTS closing check failures", 32'(value[23:16]), 32'h1);
+
+    // write then read, and four registers in one packet
+    write_register(REG_COARSE_DELAY, 32'h0000_2A15);
+    expect_register(REG_COARSE_DELAY, 32'h0000_2A15);
+    write_registers(REG_SHAPE_A + 8'd4, {32'h0000_0301, 32'h0000_0102, 32'h0000_0203, 32'h0000_03FF});
+    read_registers(REG_SHAPE_A + 8'd4, 4, values);
+    check_value("SHAPE_A[4]", values[0], 32'h0000_0301);
+    check_value("SHAPE_A[5]", values[1], 32'h0000_0102);
+    check_value("SHAPE_A[6]", values[2], 32'h0000_0203);
+    check_value("SHAPE_A[7]", values[3], 32'h0000_03FF);
+
+    // packets act in link order
+    $display("[%s] link order", test_name);
+    packet = with_closing({make_header(OP_WRITE, 1, REG_COARSE_DELAY), 32'h0000_1133});
+    packet = {packet, with_closing({make_header(OP_READ, 1, REG_COARSE_DELAY)})};
+    packet = {packet, with_closing({make_header(OP_READ, 1, REG_COARSE_DELAY)})};
+    packet = {packet, with_closing({make_header(OP_WRITE, 1, REG_COARSE_DELAY), 32'h0000_0044})};
+    packet = {packet, with_closing({make_header(OP_READ, 1, REG_COARSE_DELAY)})};
+    send_words(packet, at);
+    collect_response(1, 16'(REG_COARSE_DELAY), values, end_at);
+    check_value("read after a write in the previous packet", values[0], 32'h0000_1133);
+    collect_response(1, 16'(REG_COARSE_DELAY), values, end_at);
+    check_value("read before a write in the next packet", values[0], 32'h0000_1133);
+    collect_response(1, 16'(REG_COARSE_DELAY), values, end_at);
+    check_value("read after the second write", values[0], 32'h0000_0044);
+
+    // a read against a stalled status link
+    $display("[%s] read against a stalled status link", test_name);
+    ready_mode(READY_STALL);
+    send_words(with_closing({make_header(OP_READ, 4, REG_SHAPE_A + 8'd4)}), at);
+    packet = with_closing({make_header(OP_READ, 2, REG_GAIN_A)});
+    send_word(packet[0], at);
+    closed = 1'b0;
+    fork
+      begin
+        send_word(packet[1], close_at);
+        closed = 1'b1;
+      end
+    join_none
+    cycles(200);
+    if (closed) fail("closing word of the second read taken while the status link was stalled");
+    if (status_words.size() != 0) fail("status word taken while sts_ready was low");
+    ready_mode(READY_ALWAYS);
+    collect_response(4, 16'(REG_SHAPE_A + 8'd4), first, end_at);
+    check_value("stalled response value 0", first[0], 32'h0000_0301);
+    check_value("stalled response value 3", first[3], 32'h0000_03FF);
+    wait (closed);
+    if (close_at <= end_at)
+      fail($sformatf("closing word taken at cycle %0d, before the previous response ended at %0d", close_at, end_at));
+    collect_response(2, 16'(REG_GAIN_A), second, end_at);
+    check_value("GAIN_A after the stall", second[0], 32'h0000_0400);
+    check_value("GAIN_B after the stall", second[1], 32'h0000_0400);
+    expect_register(REG_DISCARDS, 32'(discards));
+    expect_quiet("after the packets", 30);
+  endtask
+
+  task automatic run_calibration();
+    logic [31:0] status;
+    logic [31:0] result;
+    logic [31:0] gain;
+    logic [31:0] delay;
+    logic [31:0] expected_gain;
+    word_queue_t a_words;
+    word_queue_t b_words;
+    int lag;
+    bit any_nonzero;
+
+    // identical carriers with no shift correlate at lag 0 with a real peak
+    power_up();
+    write_register(REG_SHIFT, 32'h0);
+    write_register(REG_CAL_CONTROL, 32'h0);
+    start_traffic(32'hC000_0001, 32'hC000_0001);
+    cycles(100);
+
+    $display("[%s] calibration aborted by an ADC B reset", test_name);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
+    cycles(700);
+    read_register(REG_STATUS, status);
+    if (status[ST_CAL_BUSY] !== 1'b1) fail($sformatf("STATUS %08h: calibration no longer busy 700 cycles in", status));
+    adc_b_rst_n = 1'b0;
+    cycles(40);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 400, status);
+    if (status[ST_ABORTED] !== 1'b1 || status[ST_CALIBRATED] !== 1'b0)
+      fail($sformatf("STATUS %08h after the ADC B reset: expected aborted and not calibrated", status));
+    expect_register(REG_COARSE_DELAY, 32'h0);
+    expect_register(REG_GAIN_B, 32'h0000_0400);
+
+    // restart both ADCs together, so that the carriers line up again
+    adc_a_rst_n = 1'b0;
+    cycles(20);
+    adc_release(1'b1, 1'b1);
+    wait_status(32'h3, 32'h3, 400, status);
+
+    $display("[%s] full calibration", test_name);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 150000, status);
+    $display("[%s] calibration ended at cycle %0d, STATUS %08h", test_name, cycle, status);
+    read_register(REG_CAL_RESULT, result);
+    read_register(REG_COARSE_DELAY, delay);
+    read_register(REG_GAIN_B, gain);
+    lag = int'($signed(result[7:0]));
+    if (status[ST_CALIBRATED] === status[ST_FAILED])
+      fail($sformatf("STATUS %08h: calibrated and margin failed must differ", status));
+    if (status[ST_ABORTED] !== 1'b0) fail($sformatf("STATUS %08h: calibration marked aborted", status));
+    if (lag < CAL_LAG_MIN || lag > CAL_LAG_MAX) fail($sformatf("CAL_RESULT %08h: lag out of range", result));
+    if (status[ST_CALIBRATED] !== 1'b1) fail($sformatf("identical carriers failed calibration, CAL_RESULT %08h", result));
+    check_value("CAL_RESULT lag for identical carriers", {24'h0, result[7:0]}, 32'h0);
+    if (result[31:8] == 24'h0) fail("CAL_RESULT peak estimate is zero");
+    check_value("COARSE_DELAY after calibration", delay, 32'h0);
+
+    // Im C(0) of identical carriers is exactly zero, so the gain turns negative
+    expected_gain = rotate_gain(32'h0000_0400, 1'b0);
+    check_value("GAIN_B after calibration", gain, expected_gain);
+
+    // read back a few sample words of each carrier
+    read_memory(MEM_SAMPLE_A, 0, 8, a_words);
+    read_memory(MEM_SAMPLE_B, 0, 8, b_words);
+    any_nonzero = 1'b0;
+    foreach (a_words[i]) begin
+      check_value($sformatf("sample word %0d, B against A", i), b_words[i], a_words[i]);
+      if (a_words[i] != 0) any_nonzero = 1'b1;
+    end
+    if (!any_nonzero) fail("captured samples are all zero");
+
+    $display("[%s] calibration that fails its margin, marked calibrated while busy", test_name);
+    write_register(REG_CAL_CONTROL, 32'hFFFF_FFFF);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_MARK);
+    read_register(REG_STATUS, status);
+    if (status[ST_CAL_BUSY] === 1'b1 && status[ST_CALIBRATED] !== 1'b1)
+      fail($sformatf("STATUS %08h: mark calibrated did not act during a calibration", status));
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 150000, status);
+    if (status[ST_FAILED] !== 1'b1 || status[ST_CALIBRATED] !== 1'b0 || status[ST_ABORTED] !== 1'b0)
+      fail($sformatf("STATUS %08h after a calibration below the minimum peak: expected failed only", status));
+    expect_register(REG_COARSE_DELAY, delay);
+    expect_register(REG_GAIN_B, expected_gain);
+  endtask
+
+  // Find where the 1,024 captured pairs sit in the logged soft words.
+  task automatic check_capture(input string what, input word_queue_t pairs, input int unsigned requested_at,
+                               output int found);
+    int start;
+    int best;
+    int best_length;
+    int length;
+
+    found = -1;
+    best = -1;
+    best_length = -1;
+    start = 0;
+    while (start < soft_log.size() && soft_log_cycles[start] < requested_at) start++;
+    for (int offset = start; offset < start + 400 && offset + SYMBOL_CAPTURE <= soft_log.size(); offset++) begin
+      length = 0;
+      while (length < SYMBOL_CAPTURE && pair_matches(pairs[length], soft_log[offset + length])) length++;
+      if (length == SYMBOL_CAPTURE) begin
+        found = offset;
+        break;
+      end
+      if (length > best_length) begin
+        best_length = length;
+        best = offset;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("%s: no run of %0d soft words matches the capture, best %0d from soft word %0d",
+                     what, SYMBOL_CAPTURE, best_length, best));
+      if (best >= 0 && best + best_length < soft_log.size())
+        fail($sformatf("%s: pair %0d is %08h, soft word %08h", what, best_length, pairs[best_length],
+                       soft_log[best + best_length]));
+    end else begin
+      $display("[%s] %s matches soft words from cycle %0d, %0d cycles after the request", test_name, what,
+               soft_log_cycles[found], soft_log_cycles[found] - requested_at);
+    end
+  endtask
+
+  task automatic read_symbols(output word_queue_t pairs);
+    word_queue_t values;
+    pairs = {};
+    ready_mode(READY_TOGGLE);
+    read_memory(MEM_SYMBOL, 0, 256, values);
+    pairs = values;
+    fork
+      begin
+        cycles(150);
+        ready_mode(READY_STALL);
+        cycles(200);
+        ready_mode(READY_ALWAYS);
+      end
+    join_none
+    read_memory(MEM_SYMBOL + 1, 0, 256, values);
+    pairs = {pairs, values};
+    ready_mode(READY_ALWAYS);
+  endtask
+
+  task automatic run_captures();
+    logic [31:0] status;
+    logic [31:0] events;
+    word_queue_t pairs;
+    int unsigned requested_at;
+    int found_first;
+    int found_second;
+
+    power_up();
+    start_traffic(32'hA000_0004, 32'hB000_0004);
+    cycles(100);
+    soft_log_on = 1'b1;
+
+    $display("[%s] first capture, with a second request while it runs", test_name);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAPTURE);
+    requested_at = cycle;
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAPTURE);
+    read_register(REG_STATUS, status);
+    if (status[ST_CAPTURE_BUSY] !== 1'b1) fail($sformatf("STATUS %08h: symbol capture not busy", status));
+    wait_status(32'(1 << ST_CAPTURE_BUSY), 32'h0, 3000, status);
+    read_register(REG_EVENTS, events);
+    check_value("EVENTS ignored capture requests", 32'(events[7:0]), 32'h1);
+    read_symbols(pairs);
+    check_capture("first capture", pairs, requested_at, found_first);
+
+    $display("[%s] second capture", test_name);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAPTURE);
+    requested_at = cycle;
+    wait_status(32'(1 << ST_CAPTURE_BUSY), 32'h0, 3000, status);
+    read_register(REG_EVENTS, events);
+    check_value("EVENTS after the second capture", 32'(events[7:0]), 32'h1);
+    read_symbols(pairs);
+    check_capture("second capture", pairs, requested_at, found_second);
+    if (found_first >= 0 && found_second >= 0 && found_second < found_first + SYMBOL_CAPTURE)
+      fail("second capture overlaps the first");
+  endtask
+
+  task automatic run_registers();
+    word_queue_t values;
+    word_queue_t expected;
+    logic [7:0] unlisted [6] = '{8'h09, 8'h0F, 8'h26, 8'h3F, 8'h80, 8'hFF};
+
+    power_up();
+
+    // reset values, with every count from 1 to 4
+    $display("[%s] reset values", test_name);
+    read_registers(REG_ID, 4, values);
+    expected = {32'hDE30_0100 + EQ_TAPS, 32'h0000_0003, 32'h0, 32'h0000_0400};
+    foreach (values[i]) check_value($sformatf("reset value of %02h", i), values[i], expected[i]);
+    read_registers(REG_GAIN_B, 3, values);
+    expected = {32'h0000_0400, 32'h2492_DB6E, 32'h0000_1002};
+    foreach (values[i]) check_value($sformatf("reset value of %02h", 4 + i), values[i], expected[i]);
+    read_registers(REG_LOOP_CONTROL, 2, values);
+    expected = {32'h0000_0A06, 32'h0000_1000};
+    foreach (values[i]) check_value($sformatf("reset value of %02h", 7 + i), values[i], expected[i]);
+    for (int j = 0; j < 16; j += 4) begin
+      read_registers(REG_SHAPE_A + 8'(j), 4, values);
+      foreach (values[i])
+        check_value($sformatf("reset value of %02h", 16 + j + i), values[i], (j + i) % 8 == 0 ? 32'd128 : 32'd0);
+    end
+    expect_register(REG_STATUS, 32'h0);
+    read_registers(REG_DISCARDS, 4, values);
+    foreach (values[i]) check_value($sformatf("reset value of %02h", 34 + i), values[i], 32'h0);
+    expect_centre_taps("reset");
+
+    // unlisted addresses read zero
+    foreach (unlisted[i]) expect_register(unlisted[i], 32'h0);
+    expect_register(REG_TAP + 8'(EQ_TAPS), 32'h0);
+
+    // writable fields only
+    $display("[%s] field masks", test_name);
+    write_register(REG_CONTROL, 32'hFFFF_FFC2);
+    expect_register(REG_CONTROL, 32'h0000_0002);
+    write_register(REG_CONTROL, 32'h0000_0003);
+    write_registers(REG_COARSE_DELAY, {32'hFFFF_FCFC, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    read_registers(REG_COARSE_DELAY, 4, values);
+    expected = {32'h0000_FCFC, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'hFFFF_FFFF};
+    foreach (values[i]) check_value($sformatf("masked value of %02h", 2 + i), values[i], expected[i]);
+    write_registers(REG_EQ_CONTROL, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    read_registers(REG_EQ_CONTROL, 3, values);
+    expected = {32'h0000_FF07, 32'h0000_0F0F, 32'hFFFF_FFFF};
+    foreach (values[i]) check_value($sformatf("masked value of %02h", 6 + i), values[i], expected[i]);
+    write_registers(REG_SHAPE_B + 8'd4, {32'hFFFF_FFFF, 32'hFFFF_FC00, 32'h0000_0155, 32'h8000_0200});
+    read_registers(REG_SHAPE_B + 8'd4, 4, values);
+    expected = {32'h0000_03FF, 32'h0, 32'h0000_0155, 32'h0000_0200};
+    foreach (values[i]) check_value($sformatf("masked value of %02h", 28 + i), values[i], expected[i]);
+
+    // read-only and unlisted addresses ignore writes
+    write_register(REG_ID, 32'h0);
+    write_registers(REG_STATUS, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    write_register(8'h09, 32'hFFFF_FFFF);
+    write_register(REG_TAP, 32'h1234_5678);
+    expect_register(REG_ID, 32'hDE30_0100 + EQ_TAPS);
+    read_registers(REG_STATUS, 4, values);
+    foreach (values[i]) check_value($sformatf("read-only %02h after a write", 32 + i), values[i], 32'h0);
+    expect_register(8'h09, 32'h0);
+    expect_centre_taps("after a write");
+
+    // core reset restores the reset values
+    core_reset_assert();
+    core_reset_release(8);
+    expect_notice();
+    expect_register(REG_COARSE_DELAY, 32'h0);
+    expect_register(REG_CAL_CONTROL, 32'h0000_1000);
+    expect_register(REG_SHAPE_B + 8'd4, 32'h0);
+    expect_quiet("after the register checks", 30);
+  endtask
+
+  task automatic run_reset_x();
+    power_up();
+    start_traffic(32'hA000_0005, 32'hB000_0005);
+    cycles(150);
+    core_reset_assert();
+    core_reset_release(10);
+    expect_notice();
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after the core reset");
+    check_steady(100);
+  endtask
+
+  // watchdog
+  task automatic watchdog(input real limit_ns);
+    while (running) begin
+      #10ns;
+      if (now_ns() > limit_ns) abort_run($sformatf("watchdog: run %s still going at %0.1f ns", test_name, limit_ns));
+    end
+  endtask
+
+  initial begin
+    real limit;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", core_period));
+    $display("[%s] core_clk period %0.3f ns, %0d taps", test_name, core_period, EQ_TAPS);
+
+    case (test_name)
+      "workload", "known_channel": limit = 400000.0;
+      "calibration": limit = 300000.0;
+      default: limit = 60000.0;
+    endcase
+    void'($value$plusargs("watchdog_ns=%f", limit));
+    fork
+      watchdog(limit);
+    join_none
+
+    case (test_name)
+      "workload": run_vectors("workload", 1'b0);
+      "known_channel": run_vectors("known_channel", 1'b1);
+      "reset_core": run_reset_core();
+      "reset_adc_a": run_reset_adc(1'b0);
+      "reset_adc_b": run_reset_adc(1'b1);
+      "reset_bus": run_reset_bus();
+      "adc_stop": run_adc_stop();
+      "packets": run_packets();
+      "calibration": run_calibration();
+      "captures": run_captures();
+      "registers": run_registers();
+      "reset_x": run_reset_x();
+      default: abort_run({"unknown run ", test_name});
+    endcase
+
+    if (!aborted) begin
+      if (!bus_tracking) fail("memory bus never carried words");
+      $display("[%s] %0d bus words checked, %0d soft words seen, %0d cycles", test_name, bus_words, soft_beats,
+               cycle);
+      end_run();
+    end
+  end
+
+endmodule
