@@ -401,7 +401,7 @@ Resets
        the registers to their reset values, the carriers' valid states
        (a flush of both FIFOs follows), the calibrated flag, the loop state
        (taps, integrator, NCO phase) and any capture or read; cfg_ready,
-       sts_valid and soft_valid are 0 from the first core_clk edge after
+       sts_valid and soft_valid are 0 from the second core_clk edge after
        the reset asserts until it ends; the first status word after it is
        the reset notice
    * - adc_a_rst_n (or adc_b_rst_n)
@@ -413,17 +413,21 @@ Resets
        reloaded and the integrator cleared once both carriers are valid
        again
    * - bus_rst_n
-     - clears both bus stages; mbus_out is zero from the first bus_clk
+     - clears both bus stages; mbus_out is zero from the second bus_clk
        edge after the reset asserts, and the first word on mbus_out after
        it ends is the one presented on mbus_in at the first bus_clk edge
        after the end, two cycles later
 
 Each reset is asserted asynchronously into its synchronizer and released
-at a clock edge of its domain. No port accepts or offers a transfer while
-the logic behind it is in reset: cfg_ready, sts_valid, soft_valid and
-mbus_out are gated by the delayed synchronized reset, which changes only
-at a clock edge. A word offered on the configuration link in the first
-cycle in which cfg_ready is high again is taken.
+at a clock edge of its domain. Two plain flops follow the synchronizer,
+so the domain sees the reset from the second clock edge after it asserts
+(the first edge may find the synchronizer output changing). No port
+accepts or offers a transfer while the logic behind it is in reset:
+cfg_ready, sts_valid, soft_valid and mbus_out are gated by that delayed
+reset, which changes only at a clock edge. A word taken on the
+configuration link before the gate closes is lost with the rest of its
+packet; the reset notice tells the controller to send it again. A word
+offered in the first cycle in which cfg_ready is high again is taken.
 
 Memory bus
 ----------

@@ -12,8 +12,9 @@ import demod_model as model
 
 CASES_DIR = model.ROOT / "tests" / "cases"
 
-# Estimated from the restart handshake; confirm by simulation of the capture unit.
-LEAD_IN = 16
+# Raw samples that the FIFO restart drops after the ADC reset at the
+# testbench's clock phases, found by simulation: only 14 matched.
+LEAD_IN = 14
 TAIL = 64
 AA_TAPS = 63
 

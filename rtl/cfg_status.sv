@@ -231,7 +231,6 @@ module cfg_status
     .value_space    (value_space),
     .end_push       (end_push),
     .end_address    (end_address),
-    .response_done  (response_done),
     .error_push     (error_push),
     .error_closing  (error_closing),
     .error_discards (error_discards)
@@ -247,5 +246,8 @@ module cfg_status
     .sts_ready (sts_ready),
     .sts_data  (sts_data)
   );
+
+  // A response is over once the link has taken its end word.
+  assign response_done = sts_valid & sts_ready & (sts_data[31:28] == 4'd4);
 
 endmodule

@@ -15,7 +15,6 @@ module status_tx (
   output logic [2:0]  value_space,
   input  logic        end_push,
   input  logic [7:0]  end_address,
-  output logic        response_done,
 
   // parser errors
   input  logic        error_push,
@@ -52,7 +51,6 @@ module status_tx (
   logic                         end_pending;
   logic [7:0]                   response_address;
   logic [11:0]                  value_index;
-  logic                         sts_end;
   logic [30:0]                  sts_word;
   logic [1:0]                   error_code;
   logic                         send_high;
@@ -76,7 +74,6 @@ module status_tx (
   assign error_code = errors[error_head][16] ? 2'd2 : 2'd1;
 
   assign value_space = 3'(VALUE_DEPTH) - value_count;
-  assign response_done = sts_valid & sts_ready & sts_end;
 
   // buffer storage
   always_ff @(posedge clk) begin
@@ -132,10 +129,8 @@ module status_tx (
   always_ff @(posedge clk) begin
     if (rst) begin
       sts_valid <= 1'b1;
-      sts_end <= 1'b0;
     end else if (load) begin
       sts_valid <= send_high | send_error | send_low | send_end;
-      sts_end <= send_end;
     end
   end
 
