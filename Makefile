@@ -1,8 +1,30 @@
 # Demodulator build
 
 include tools/flow.mk
+include tools/sim.mk
 
-.PHONY: synth floorplan place check-floorplan clean
+.PHONY: test model-test function four-state early picture synth floorplan place check-floorplan clean
+
+# The test command of the README and of continuous integration
+test: model-test function place check-floorplan early four-state
+
+model-test:
+	python3 model/test_model.py
+
+# Testbench, coverage of the design's description and the lock, by the sign-off command
+function:
+	signoff run signoff/demod.toml --only lock,design,bench
+
+# Reset check in the four-state simulator: no unknown control output after reset
+four-state: bench-four-state
+
+# Constraints and taps of the placed design
+early: place
+	signoff run signoff/demod.toml --early $(FLOW_RESULTS)/3_place.def
+
+picture:
+	python3 scripts/placement_map.py $(FLOW_RESULTS)/3_place.def doc/images/placement.png \
+		--lef-folder $(FLOW_HOME)/platforms/asap7/lef
 
 synth: $(SYNTH_NETLIST)
 

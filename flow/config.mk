@@ -58,6 +58,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export GPL_TIMING_DRIVEN = 1
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
