@@ -27,12 +27,12 @@ module demod_tb;
 
   // ports
   logic              core_clk = 1'b0;
-  logic              core_rst_n = 1'b0;
+  logic              core_rst_n = 1'b1;
   logic              adc_a_clk = 1'b0;
-  logic              adc_a_rst_n = 1'b0;
+  logic              adc_a_rst_n = 1'b1;
   logic [15:0]       adc_a_data;
   logic              adc_b_clk = 1'b0;
-  logic              adc_b_rst_n = 1'b0;
+  logic              adc_b_rst_n = 1'b1;
   logic [15:0]       adc_b_data;
   logic              cfg_valid = 1'b0;
   logic              cfg_ready;
@@ -43,7 +43,7 @@ module demod_tb;
   logic              soft_valid;
   logic [31:0]       soft_data;
   logic              bus_clk = 1'b0;
-  logic              bus_rst_n = 1'b0;
+  logic              bus_rst_n = 1'b1;
   logic [MBUS_W-1:0] mbus_in = '0;
   logic [MBUS_W-1:0] mbus_out;
   logic              scan_clk = 1'b0;
@@ -137,6 +137,16 @@ module demod_tb;
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in run %s", errors, test_name);
   endtask
+
+  // Assert every reset 1 ps after time zero. A reset that is low from the
+  // start gives the asynchronous synchronizer flops no edge to act on.
+  initial begin
+    #1ps;
+    core_rst_n = 1'b0;
+    adc_a_rst_n = 1'b0;
+    adc_b_rst_n = 1'b0;
+    bus_rst_n = 1'b0;
+  end
 
   // clocks
   initial begin
