@@ -3,7 +3,7 @@
 include tools/flow.mk
 include tools/sim.mk
 
-.PHONY: test model-test function four-state early picture synth floorplan place check-floorplan clean
+.PHONY: test model-test function four-state early picture congestion synth floorplan place check-floorplan clean
 
 # The test command of the README and of continuous integration
 test: model-test function place check-floorplan early four-state
@@ -21,6 +21,11 @@ four-state: bench-four-state
 # Constraints and taps of the placed design
 early: place
 	signoff run signoff/demod.toml --early $(FLOW_RESULTS)/3_place.def
+
+# Trial global route of the placed design, for its congestion figures
+congestion: place
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/congestion.tcl RUN_LOG_NAME_STEM=3_congestion \
+		CONGESTION_ODB=3_6_place_repair_timing.odb CONGESTION_SDC=3_place.sdc
 
 picture:
 	python3 scripts/placement_map.py $(FLOW_RESULTS)/3_place.def doc/images/placement.png \

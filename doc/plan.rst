@@ -544,9 +544,15 @@ Floorplan
 ---------
 
 The outline is a 1.5:1 rectangle, long side east-west, sized from the
-first synthesis so that standard cells (with scan flops) plus macros fill
-62% of the core. Signals route on M1 to M7. The columns are sized to about
-62% each.
+synthesized netlist so that standard cells (with scan flops) plus macros
+fill 62% of the core. Scan flops are counted at 1.3 times the area of the
+plain flop they replace, for every flop but the eight synchronizer flops.
+At EQ_TAPS = 17 (run P6 in runs/) the cells come to 12,054 um2 with scan
+flops and the macros to 4,682 um2, so the core needs
+16,735 / 0.62 = 26,993 um2, which at 1.5:1 gives 201.2 by 134.2 um on the
+site and row grid. The outline is recomputed from each netlist until RTL
+freeze and fixed then. Signals route on M1 to M7. The columns are sized to
+about 62% each.
 
 .. list-table::
    :header-rows: 1
