@@ -74,7 +74,7 @@ before global routing. Area is the standard-cell area after repair.
      - -14.8 / +73.8 / +73.4 / +268.1
      - -529.6 (112 endpoints)
      - 507 buffers
-     - n/a
+     - 0 (trial global route)
      - n/a
      - 16,160
 

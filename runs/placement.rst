@@ -20,8 +20,20 @@ equalizer the middle, as planned. The placer spreads the equalizer and the
 carrier loop into the east column between the macro rows, where the plan
 puts the carrier loop, slicer, demapper, calibrator and configuration; the
 calibrator sits at the east edge beside its macros. No unit is fenced yet,
-so the column edges of the plan hold only loosely. The congestion map
-needs global routing, which was not run at this stage.
+so the column edges of the plan hold only loosely.
+
+A trial global route of P6's placement (``make congestion``, signals on M2
+to M7) ends with no overflow. The first routes overflowed 6,466 tracks on
+1,444 gcell edges, and the router's extra iterations cleared them. Usage
+is 15% on M2 and 16 to 24% on M3 to M7, and the tightest gcell, at
+(158.5, 93.5) um between the east macro rows, is 87% full:
+
+.. code-block:: text
+
+   M3              798817        181048           22.66%             0 /  0 /  0
+   M4              596295        142091           23.83%             0 /  0 /  0
+   Total          3495288        700089           20.03%             0 /  0 /  0
+   [INFO GRT-9011] Tightest area (158.5, 93.5) (160.7, 95.8) um: 87% of what detailed routing can fill
 
 Timing
 ------
@@ -73,4 +85,4 @@ cycle) and a pipeline register in the PI filter if the clock tree takes
 the last margin.
 
 Not checked at this stage: hold with propagated clocks, the fast corner,
-congestion, and anything after placement.
+and anything after placement.
