@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had only
+the statement of work and the plan, and again for the cases in the second
+table. Each finding below is fixed in the plan or the specification, and
+each names the test or run that covers it. The last column says whether
+that test or run exists and passes at the commit named in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The loop state had no reset. After a core reset the taps, the PI
+       integrator and the NCO phase start unknown, every update keeps them
+       unknown, and soft_data stays unknown while soft_valid looks normal.
+     - high
+     - Taps reset to a centre spike, integrator and phase to zero. A valid
+       bit travels with the samples, the delay line keeps a fill count,
+       and adaptation runs only while both carriers are valid and the
+       stitch is calibrated. Taps are reloaded after a carrier outage.
+     - Testbench run reset_x in the four-state simulator (no unknown
+       control output, no unknown soft_data bit while soft_valid is
+       high); run workload, which converges from reset.
+   * - R2
+     - The delayed LMS paired each error with a sample three symbols
+       away (26 line places instead of 20), so the taps did not converge.
+     - high
+     - Update cell k reads line position k + 2D, with D the cycles from
+       the multiplier input to the update product input, derived from the
+       stage constants in the package.
+     - Testbench run known_channel (taps read back and compared with the
+       model's); the model's own test that the taps equalize the known
+       channel and that a wrong offset does not converge.
+   * - R3
+     - An ADC outage or a one-sided restart was invisible to the core:
+       the FIFO underflowed or restarted a word off while soft_valid stayed
+       high, and a write pointer could jump while the core sampled it.
+     - high
+     - A valid state for each carrier, cleared by the ADC reset, a
+       stopped write pointer, an underflow or a core reset. A four-phase
+       flush handshake holds both pointers at zero until the other side
+       confirms. Reading restarts at 4 of 8 words, and a counter counts
+       restarts.
+     - Testbench runs adc_stop, reset_adc_a, reset_adc_b and reset_core;
+       the Gray pointer arrival spread report after routing.
+   * - R4
+     - A core reset in mid-packet let the next data word be parsed as a
+       header, which wrote arbitrary registers, and nothing resynchronized
+       the link.
+     - high
+     - The port gates use the delayed synchronized reset. Headers carry
+       a sync field and a check byte, the parser discards words until a
+       header checks, writes take effect only after the closing check
+       word, and the first status word after a core reset is a reset
+       notice.
+     - Testbench runs reset_core (in mid-packet and in mid-response, then
+       a packet in the first cycle after the reset) and packets
+       (malformed header, bad closing check word).
+   * - R5
+     - A calibration spanning an ADC restart set the calibrated flag on a
+       stale delay.
+     - high
+     - A restart, an overflow or an underflow aborts the run and clears
+       the flag. A run captures only after both links have been valid for
+       64 cycles, searches the peak afresh and checks its margin.
+     - Testbench run calibration (an ADC reset in mid-capture).
+   * - R6
+     - The kit's single-port models OR each write into the old word and
+       drive X on every idle cycle, which corrupts captures and loses a
+       read-back word held for a stalled link.
+     - high
+     - The project's own models of all three macros, with a plain write.
+       Wrappers register read data and hold it, and read-back has its own
+       holding register.
+     - Testbench run captures (two captures in a row, read-back against a
+       stalled status link), in Verilator and in the four-state simulator.
+   * - R7
+     - The reset synchronizer flops have no scan version, so a reset pin
+       at X in test mode would load X into a whole domain.
+     - medium
+     - In test mode each domain's reset comes straight from its pin. The
+       eight synchronizer flops are the only non-scan flops, and the reset
+       pins are constrained in shift mode.
+     - The scan shift simulation through every chain and the count of
+       non-scan flops (not yet built; scan is stitched in the first full
+       pass).
+   * - R8
+     - core_clk insertion came to 381 ps at SS with three buffer levels
+       from the east pin to the far west sink, over the 380 ps limit.
+     - high
+     - The trunk ends at the core centre and two levels of large buffers
+       at a fanout of about 30 feed the leaf gates, about 340 ps.
+       Insertion is measured at SS without derates, skew at SS and FF.
+     - The skew and insertion report of every routed run (not yet built).
+   * - R9
+     - Output budgets read from the clock pin fail by about 125 ps; the
+       mean-arrival reference passes only if the top level clocks its
+       registers at the same insertion.
+     - high
+     - The constraints keep the mean-arrival reference, and the interface
+       sheet gives the mean arrival at the port registers for each clock
+       at SS and FF, with the obligation on the top level.
+     - The interface sheet's table from the routed run and the sign-off
+       port budgets (not yet built).
+   * - R10
+     - The floorplan columns were unevenly filled (72% in the stitcher
+       column against 49% in the equalizer column).
+     - medium
+     - Columns of 0 to 12, 12 to 47, 47 to 114 and 114 to 200 um, each
+       near 62%, redrawn from the trial placement's density map.
+     - The floorplan check in CI and the density map of the first
+       placement, recorded in runs/.
+   * - R11
+     - The cell estimates summed to 76,000 while the area assumed 82,000,
+       and the plan did not say whether counts were synthesized or placed.
+     - low
+     - The table counts synthesized cells, placement and repair add about
+       8%, and EQ_TAPS is set from the first synthesis and the measured
+       growth.
+     - The cell-count record of the first synthesis and placement in
+       runs/.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The reset synchronizer's output fell asynchronously and gated
+       mbus_out, sts_valid, soft_valid and cfg_ready directly, so a bus
+       reset 300 ps before a bus_clk edge could hand the switch a mixed
+       word, and sts_valid could change inside the controller's setup
+       window.
+     - high
+     - Two plain flops on the same clock follow each synchronizer. The
+       port gates and the synchronous resets use the last one, so
+       assertion also reaches the ports only from a clock edge and is
+       timed as an ordinary path.
+     - Testbench run reset_bus (mbus_out is zero from the first edge after
+       assertion); timing of the gate paths in sign-off.
+   * - S2
+     - The reset notice could not be told from read-back data, so a core
+       reset during a 256-word read left the controller waiting for data
+       that never came.
+     - high
+     - Every status word carries a type in bits 31:28, with its own code
+       for the reset notice, and each 32-bit value travels as two words.
+     - Testbench run reset_core (a reset in mid-response, then the reset
+       notice is recognized by its type).
+   * - S3
+     - bus_clk insertion was only an upper limit, so a short bus tree
+       could launch mbus_out before the switch's own edge at 380 ps and
+       fail hold at the top level.
+     - high
+     - bus_clk's mean arrival at SS has a target of 380 ps (350 to
+       400 ps), and the insertion report gives the FF arrival for the top
+       level's hold analysis.
+     - The skew and insertion report of every routed run (not yet built).
+   * - S4
+     - Words taken on mbus_in while the bus domain was in reset appeared
+       on mbus_out after release.
+     - medium
+     - Both bus stages clear with the synchronized bus reset, so the
+       first word out after release is the first one presented after it.
+     - Testbench run reset_bus, with traffic running through the reset.
