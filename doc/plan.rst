@@ -286,9 +286,11 @@ PI filter
    valid state.
 
 NCO
-   ``theta[t+1] = theta[t] + f[t - 6]`` (16 bits, wrapping), so that the
-   phase detector output of symbol t is first felt by symbol t + 7
-   (``LOOP_LATENCY``). ``theta`` is zero after reset.
+   ``theta[t+1] = theta[t] + f[t - 7]`` (16 bits, wrapping), so that the
+   phase detector output of symbol t is first felt by symbol t + 8
+   (``LOOP_LATENCY``). ``theta`` is zero after reset. The PI filter takes
+   two stages, the rounded shifts and then the sums, because one stage
+   missed 714 ps by 94 ps after placement.
 
 Slicer and demapper
 -------------------
@@ -350,8 +352,8 @@ Every stage is one register stage of core_clk.
      - 1
    * - derotator
      - 2
-     - PI filter
-     - 1
+     - PI filter (shift, then sum)
+     - 2
    * - slicer and error
      - 1
      - NCO phase add
@@ -371,7 +373,7 @@ Every stage is one register stage of core_clk.
    * - total (limit 16)
      - 13
      - total (limit 10)
-     - 7
+     - 8
 
 D counts the stages from the multiplier's input to the update product's
 input: tap multiply 2, adder tree 2, derotator 2, slicer 1, rotation 2

@@ -107,7 +107,7 @@ def known_run(pairing_shift=0):
 def package_constants():
     assert PKG["LMS_DELAY"] == 10, PKG["LMS_DELAY"]
     assert PKG["LMS_OFFSET"] == 20 and PKG["LMS_LATENCY"] == 12
-    assert PKG["LOOP_LATENCY"] == 7 and PKG["STITCH_SETTLE"] == 12
+    assert PKG["LOOP_LATENCY"] == 8 and PKG["STITCH_SETTLE"] == 12
     assert 6 <= PKG["EQ_TAPS"] <= 18
 
 

@@ -23,8 +23,8 @@ module carrier_chain
 );
 
   // Cycles from the delay line output to the shift's lead_valid input:
-  // shaping 3 and gain 2.
-  localparam int LEAD_DELAY = 5;
+  // shaping 3 and gain 3.
+  localparam int LEAD_DELAY = 6;
 
   // coarse delay
   logic signed [SAMPLE_W-1:0] delayed_i;

@@ -40,7 +40,7 @@ package demod_pkg;
   localparam int LMS_LATENCY = LMS_DELAY + 2;
 
   // symbols from a phase detector output to the first derotation it turns
-  localparam int LOOP_LATENCY = 7;
+  localparam int LOOP_LATENCY = 8;
 
   // stitcher and calibrator counts
   localparam int STITCH_SETTLE = 12;

@@ -25,17 +25,52 @@ module gain_phase
     coefficient_im <= gain_im;
   end
 
-  // multiply
+  // Split each coefficient at bit 6 and register the partial products, because a whole
+  // 10 by 12 multiply in one stage missed 714 ps at the slow corner.
+  localparam int SPLIT = 6;
+  localparam int PARTIAL_W = CARRIER_W + SPLIT + 1;
+
+  logic signed [SPLIT:0]         low_re;
+  logic signed [SPLIT:0]         low_im;
+  logic signed [GAIN_W-SPLIT-1:0] high_re;
+  logic signed [GAIN_W-SPLIT-1:0] high_im;
+
+  assign low_re = {1'b0, coefficient_re[SPLIT-1:0]};
+  assign low_im = {1'b0, coefficient_im[SPLIT-1:0]};
+  assign high_re = coefficient_re[GAIN_W-1:SPLIT];
+  assign high_im = coefficient_im[GAIN_W-1:SPLIT];
+
+  logic signed [PARTIAL_W-1:0] i_by_re_low;
+  logic signed [PARTIAL_W-1:0] i_by_re_high;
+  logic signed [PARTIAL_W-1:0] q_by_im_low;
+  logic signed [PARTIAL_W-1:0] q_by_im_high;
+  logic signed [PARTIAL_W-1:0] i_by_im_low;
+  logic signed [PARTIAL_W-1:0] i_by_im_high;
+  logic signed [PARTIAL_W-1:0] q_by_re_low;
+  logic signed [PARTIAL_W-1:0] q_by_re_high;
+
+  always_ff @(posedge clk) begin
+    i_by_re_low <= PARTIAL_W'(in_i) * PARTIAL_W'(low_re);
+    i_by_re_high <= PARTIAL_W'(in_i) * PARTIAL_W'(high_re);
+    q_by_im_low <= PARTIAL_W'(in_q) * PARTIAL_W'(low_im);
+    q_by_im_high <= PARTIAL_W'(in_q) * PARTIAL_W'(high_im);
+    i_by_im_low <= PARTIAL_W'(in_i) * PARTIAL_W'(low_im);
+    i_by_im_high <= PARTIAL_W'(in_i) * PARTIAL_W'(high_im);
+    q_by_re_low <= PARTIAL_W'(in_q) * PARTIAL_W'(low_re);
+    q_by_re_high <= PARTIAL_W'(in_q) * PARTIAL_W'(high_re);
+  end
+
+  // join the partial products
   logic signed [PRODUCT_W-1:0] i_by_re;
   logic signed [PRODUCT_W-1:0] q_by_im;
   logic signed [PRODUCT_W-1:0] i_by_im;
   logic signed [PRODUCT_W-1:0] q_by_re;
 
   always_ff @(posedge clk) begin
-    i_by_re <= PRODUCT_W'(in_i) * PRODUCT_W'(coefficient_re);
-    q_by_im <= PRODUCT_W'(in_q) * PRODUCT_W'(coefficient_im);
-    i_by_im <= PRODUCT_W'(in_i) * PRODUCT_W'(coefficient_im);
-    q_by_re <= PRODUCT_W'(in_q) * PRODUCT_W'(coefficient_re);
+    i_by_re <= (PRODUCT_W'(i_by_re_high) <<< SPLIT) + PRODUCT_W'(i_by_re_low);
+    q_by_im <= (PRODUCT_W'(q_by_im_high) <<< SPLIT) + PRODUCT_W'(q_by_im_low);
+    i_by_im <= (PRODUCT_W'(i_by_im_high) <<< SPLIT) + PRODUCT_W'(i_by_im_low);
+    q_by_re <= (PRODUCT_W'(q_by_re_high) <<< SPLIT) + PRODUCT_W'(q_by_re_low);
   end
 
   // add, scale by 1/1024 and saturate

@@ -18,6 +18,9 @@ module loop_filter
   logic signed [15:0] integral_step;
   logic               proportional_round;
   logic               integral_round;
+  logic signed [15:0] proportional_term;
+  logic signed [16:0] integral_term;
+  logic               enable_q;
   logic signed [16:0] integral_sum;
   logic signed [15:0] integral_next;
 
@@ -28,8 +31,23 @@ module loop_filter
   assign proportional_round = (kp != 4'd0) & phase_error[kp - 4'd1];
   assign integral_round = (ki != 4'd0) & phase_error[ki - 4'd1];
 
+  // Register the shifted terms, so that the variable shift and the sums take
+  // a stage each; the carrier loop budget has room for it.
+  always_ff @(posedge clk) begin
+    proportional_term <= proportional + 16'(proportional_round);
+    integral_term <= 17'(integral_step) + 17'(integral_round);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      enable_q <= 1'b0;
+    end else begin
+      enable_q <= enable;
+    end
+  end
+
   // saturate the integrator
-  assign integral_sum = 17'(integrator) + 17'(integral_step) + 17'(integral_round);
+  assign integral_sum = 17'(integrator) + integral_term;
 
   always_comb begin
     if (integral_sum[16] != integral_sum[15]) begin
@@ -42,7 +60,7 @@ module loop_filter
   always_ff @(posedge clk) begin
     if (rst || reload) begin
       integrator <= '0;
-    end else if (enable) begin
+    end else if (enable_q) begin
       integrator <= integral_next;
     end
   end
@@ -51,8 +69,8 @@ module loop_filter
   always_ff @(posedge clk) begin
     if (rst) begin
       frequency <= '0;
-    end else if (enable) begin
-      frequency <= integrator + proportional + 16'(proportional_round);
+    end else if (enable_q) begin
+      frequency <= integrator + proportional_term;
     end else begin
       frequency <= '0;
     end

@@ -77,6 +77,18 @@ before global routing. Area is the standard-cell area after repair.
      - 0 (trial global route)
      - n/a
      - 16,160
+   * - P7
+     - gain multiply split over two stages, PI filter over two stages
+       (LOOP_LATENCY 8)
+     - placement
+     - 75,203
+     - 81,242
+     - -17.7 / +73.7 / +73.8 / +313.1
+     - -456.1 (85 endpoints)
+     - 471 buffers
+     - not run
+     - n/a
+     - 16,203
 
 Records
 -------

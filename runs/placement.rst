@@ -86,3 +86,15 @@ the last margin.
 
 Not checked at this stage: hold with propagated clocks, the fast corner,
 and anything after placement.
+
+P7 split the stitcher's gain multiply and the PI filter over two stages
+each (the carrier loop takes 8 of its 10 cycles). The PI and gain paths
+left the worst list, and the worst paths are now the shaping filter's
+partial sums (-17.7 ps, ``u_chain_b.u_shape.partial_i[1][19]``) and the tap
+multiply (-15.8 ps). Synthesis still reports the clock out of reach by
+its layout estimate (185 ps, worst at the derotator's first multiply) and
+then relaxes every path, which is why its adders come out as ripple
+chains; placement repair recovers all but the last 18 ps. The flop count
+outside RVT rose to 3,363 of 13,001, so a step before the post-placement
+repair also swaps flops; it is not yet traced. SLVT cells are 19.6%.
+
