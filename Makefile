@@ -2,6 +2,7 @@
 
 include tools/flow.mk
 include tools/sim.mk
+include scripts/measure.mk
 
 .PHONY: test model-test function four-state early picture congestion synth floorplan place check-floorplan clean
 

@@ -1,0 +1,40 @@
+# Project measurements
+
+MEASURE_DESIGN ?= $(FLOW_RESULTS)/4_cts.odb
+MEASURE_SDC ?= constraints/func.sdc
+MEASURE_SPEF ?=
+MEASURE_OUT ?= build/measure
+MEASURE_SHEET ?= doc/interface_sheet.rst
+
+MEASURE_RUN = $(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run MEASURE_DESIGN=$(abspath $(MEASURE_DESIGN)) \
+	MEASURE_SDC=$(abspath $(MEASURE_SDC)) MEASURE_SPEF=$(if $(MEASURE_SPEF),$(abspath $(MEASURE_SPEF))) \
+	MEASURE_OUT=$(abspath $(MEASURE_OUT))
+MEASURE_REPORT = python3 scripts/measure_report.py --folder $(MEASURE_OUT)
+
+.PHONY: measure measure-capture measure-gray measure-clocks measure-interface measure-cells
+
+measure: measure-capture measure-gray measure-clocks measure-interface measure-cells
+
+measure-capture:
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=measure_capture_ss MEASURE_CORNER=ss
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=measure_capture_ff MEASURE_CORNER=ff
+	$(MEASURE_REPORT) capture
+
+measure-gray:
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_gray.tcl RUN_LOG_NAME_STEM=measure_gray_ss MEASURE_CORNER=ss
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_gray.tcl RUN_LOG_NAME_STEM=measure_gray_ff MEASURE_CORNER=ff
+	$(MEASURE_REPORT) gray
+
+measure-clocks:
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=measure_clocks_ss MEASURE_CORNER=ss
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=measure_clocks_ff MEASURE_CORNER=ff
+	$(MEASURE_REPORT) clocks
+
+measure-interface:
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_interface.tcl RUN_LOG_NAME_STEM=measure_interface_ss MEASURE_CORNER=ss
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_interface.tcl RUN_LOG_NAME_STEM=measure_interface_ff MEASURE_CORNER=ff
+	$(MEASURE_REPORT) interface --sheet $(MEASURE_SHEET)
+
+measure-cells:
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_cells.tcl RUN_LOG_NAME_STEM=measure_cells
+	$(MEASURE_REPORT) cells
