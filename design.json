@@ -108,7 +108,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=known_channel",
+      "+test=reset_core",
+      "+test=reset_adc_a",
+      "+test=reset_adc_b",
+      "+test=reset_bus",
+      "+test=adc_stop",
+      "+test=packets",
+      "+test=calibration",
+      "+test=captures",
+      "+test=registers",
+      "+test=reset_x"
     ]
   },
   "spec": "doc/plan.rst",

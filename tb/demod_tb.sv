@@ -287,12 +287,13 @@ module demod_tb;
     held_valid = sts_valid === 1'b1 && sts_ready !== 1'b1;
     held_word = sts_data;
 
-    if (sts_valid === 1'b1 && sts_ready === 1'b1) begin
+    // Judge no port before the reset has acted, since the registers power up at random.
+    if (reset_acted && sts_valid === 1'b1 && sts_ready === 1'b1) begin
       status_words.push_back(sts_data);
       status_cycles.push_back(cycle);
     end
 
-    if (soft_valid === 1'b1) begin
+    if (reset_acted && soft_valid === 1'b1) begin
       soft_beats++;
       if (soft_low_required) fail("soft_valid high while a carrier is down");
       if (soft_log_on) begin
