@@ -6,7 +6,9 @@ repaired placement on the planned floorplan: a core of 199.9 by 133.1 um
 (1.50:1, long side east-west) at 62.05% utilization of cells with scan
 flops counted at 1.3 times a plain flop, 12 macros in the plan's rows, and
 regions for the capture flops and the two bus bands. The floorplan check
-passed all 83 of its checks on P5, and the early sign-off run passed lock,
+passed all 83 of its checks on P5 (it was seen to fail, with exit code 1,
+on a copy of the placed DEF with ``adc_a_data[3]`` moved to the east edge,
+and with exit code 2 on a missing DEF), and the early sign-off run passed lock,
 placement (taps), sdc (24 items), constrained (19) and exceptions (3).
 
 Density map
