@@ -46,3 +46,9 @@ set_input_delay {*}$scan_mean -max 4000 $inputs
 set_input_delay {*}$scan_mean -min 0 $inputs
 set_output_delay {*}$scan_mean -max 4000 [all_outputs]
 set_output_delay {*}$scan_mean -min 0 [all_outputs]
+
+# Reset synchronizers
+# test_mode bypasses the DFFASRHQNx1 synchronizers, which are left out of the chains, and the tester
+# holds the reset pins steady while it shifts. Their removal checks against scan_clk are dropped.
+set resets [get_ports {core_rst_n adc_a_rst_n adc_b_rst_n bus_rst_n}]
+set_false_path -hold -from $resets -to [get_pins {u_*_reset.u_stage*/SETN u_*_reset.u_stage*/RESETN}]

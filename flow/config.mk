@@ -41,6 +41,7 @@ export CORE_UTILIZATION_TARGET = 62
 export CORE_ASPECT = 1.5
 export CORE_MARGIN_UM = 1.08
 export SCAN_FLOP_GROWTH = 1.3
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
@@ -58,6 +59,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export GPL_TIMING_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.70

@@ -1,4 +1,4 @@
-include = "signoff/demod.limits.toml"
+include = ["signoff/demod.limits.toml", "signoff/crossings.toml"]
 design = "design.json"
 
 [files]
@@ -25,9 +25,3 @@ model = ["simlib/fakeram7_256x32.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["simlib/fakeram_256x64.sv"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after global placement; functional mode holds test_mode and scan_en at 0"
