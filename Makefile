@@ -3,11 +3,12 @@
 include tools/flow.mk
 include tools/sim.mk
 include scripts/measure.mk
+include scripts/scan.mk
 
 .PHONY: test model-test function four-state early picture congestion synth floorplan place check-floorplan clean
 
 # The test command of the README and of continuous integration
-test: model-test function place check-floorplan early four-state
+test: model-test function place check-floorplan scan early four-state
 
 model-test:
 	python3 model/test_model.py
