@@ -13,9 +13,9 @@ test: model-test function place check-floorplan scan early four-state
 model-test:
 	python3 model/test_model.py
 
-# Testbench, coverage of the design's description and the lock, by the sign-off command
+# Lock, design description, testbench, coverage and mutants, by the sign-off command
 function:
-	signoff run signoff/demod.toml --only lock,design,bench
+	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants
 
 # Reset check in the four-state simulator: no unknown control output after reset
 four-state: bench-four-state

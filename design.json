@@ -39,6 +39,7 @@
     "rtl/soft_demapper.sv",
     "rtl/sram_256x32.sv",
     "rtl/sram_256x64.sv",
+    "rtl/status_skid.sv",
     "rtl/status_tx.sv",
     "rtl/stitcher.sv",
     "rtl/symbol_capture.sv",
@@ -69,7 +70,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -111,12 +112,12 @@
       "+test=workload",
       "+test=known_channel",
       "+test=reset_core",
-      "+test=reset_adc_a",
-      "+test=reset_adc_b",
+      "+test=reset_adc",
       "+test=reset_bus",
       "+test=adc_stop",
       "+test=packets",
       "+test=calibration",
+      "+test=refresh",
       "+test=captures",
       "+test=registers",
       "+test=reset_x"

@@ -1,4 +1,4 @@
-include = ["signoff/demod.limits.toml", "signoff/crossings.toml"]
+include = ["signoff/demod.limits.toml", "signoff/crossings.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [files]

@@ -16,6 +16,7 @@ module adc_source (
   int unsigned index = 0;
   bit from_file = 0;
   logic [31:0] seed = 0;
+  int offset = 0;
 
   task automatic load(input string path, input int unsigned lines);
     $readmemh(path, samples, 0, lines - 1);
@@ -25,13 +26,19 @@ module adc_source (
 
   task automatic use_random(input logic [31:0] value);
     seed = value;
+    offset = 0;
     from_file = 0;
+  endtask
+
+  // Move the random stream by whole samples against a source of the same seed.
+  task automatic shift_stream(input int samples);
+    offset = samples;
   endtask
 
   function automatic logic [15:0] sample(int unsigned k);
     logic [31:0] word;
     if (from_file) return k < count ? samples[k] : 16'h0000;
-    word = bench_pkg::mix(seed ^ k);
+    word = bench_pkg::mix(seed ^ 32'(int'(k) + offset));
     return word[15:0];
   endfunction
 

@@ -2,8 +2,8 @@
 
 BENCH_DIR ?= build/bench
 BENCH_PERIOD ?= 0.714
-BENCH_RUNS ?= workload known_channel reset_core reset_adc_a reset_adc_b reset_bus adc_stop packets \
-	calibration captures registers reset_x
+BENCH_RUNS ?= workload known_channel reset_core reset_adc reset_bus adc_stop packets calibration refresh \
+	captures registers reset_x
 BENCH_DESIGN := rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard simlib/*.sv)
 BENCH_BINARY := $(BENCH_DIR)/obj/demod_tb
 

@@ -106,6 +106,7 @@ module demod_tb;
   int sts_mode = READY_ALWAYS;
   bit adc_a_run = 1'b1;
   bit adc_b_run = 1'b1;
+  real adc_a_half = ADC_HALF_NS;
 
   function automatic real now_ns();
     return $realtime / 1ns;
@@ -157,12 +158,19 @@ module demod_tb;
     end
   end
 
-  // ADC clocks share one phase and stop low
+  // ADC clocks start in one phase and stop low
+  initial begin
+    #0.1ns;
+    while (running) begin
+      #(adc_a_half * 1ns);
+      if (adc_a_run || adc_a_clk) adc_a_clk = ~adc_a_clk;
+    end
+  end
+
   initial begin
     #0.1ns;
     while (running) begin
       #(ADC_HALF_NS * 1ns);
-      if (adc_a_run || adc_a_clk) adc_a_clk = ~adc_a_clk;
       if (adc_b_run || adc_b_clk) adc_b_clk = ~adc_b_clk;
     end
   end
@@ -213,11 +221,20 @@ module demod_tb;
   bit bus_checked = 1'b0;
   int unsigned bus_words = 0;
 
+  // A reset pulse shorter than a cycle must still reach the domain, so the
+  // edges are also counted from the last assertion.
+  int bus_since_assert = 1000;
+
+  always @(negedge bus_rst_n) bus_since_assert = 0;
+
   always @(posedge bus_clk) begin
-    if (bus_checked && $isunknown(mbus_out)) begin
+    if (test_mode === 1'b1) begin
+      bus_low_edges = 0;
+      bus_tracking = 1'b0;
+    end else if (bus_checked && $isunknown(mbus_out)) begin
       fail("mbus_out unknown");
-    end else if (bus_low_edges >= RESET_GATE_EDGES) begin
-      if (mbus_out !== '0) fail($sformatf("mbus_out not zero %0d edges into bus reset", bus_low_edges));
+    end else if (bus_low_edges >= RESET_GATE_EDGES || bus_since_assert == RESET_GATE_EDGES) begin
+      if (mbus_out !== '0) fail($sformatf("mbus_out not zero %0d edges after bus reset asserted", bus_since_assert));
       bus_tracking = 1'b0;
       bus_wait = 0;
       bus_checked = 1'b1;
@@ -239,6 +256,7 @@ module demod_tb;
     bus_history[0] = mbus_in;
     if (bus_rst_n !== 1'b1) bus_low_edges++;
     else bus_low_edges = 0;
+    if (bus_since_assert < 1000) bus_since_assert++;
   end
 
   // core side checks and recording
@@ -253,6 +271,7 @@ module demod_tb;
   int unsigned soft_log_cycles [$];
   bit soft_log_on = 1'b0;
   bit soft_low_required = 1'b0;
+  string soft_low_reason = "";
   int unsigned soft_beats = 0;
 
   logic [31:0] soft_expected [MAX_SOFT];
@@ -262,12 +281,16 @@ module demod_tb;
   int unsigned soft_first_cycle = 0;
   int unsigned soft_last_cycle = 0;
 
+  int core_since_assert = 1000;
+
+  always @(negedge core_rst_n) core_since_assert = 0;
+
   always @(posedge core_clk) begin
-    if (core_low_edges >= RESET_GATE_EDGES) begin
+    if (core_low_edges >= RESET_GATE_EDGES || core_since_assert == RESET_GATE_EDGES) begin
       reset_acted = 1'b1;
       if (cfg_ready !== 1'b0 || sts_valid !== 1'b0 || soft_valid !== 1'b0)
-        fail($sformatf("port active %0d edges into core reset: cfg_ready %b sts_valid %b soft_valid %b",
-                       core_low_edges, cfg_ready, sts_valid, soft_valid));
+        fail($sformatf("port active %0d edges after core reset asserted: cfg_ready %b sts_valid %b soft_valid %b",
+                       core_since_assert, cfg_ready, sts_valid, soft_valid));
     end
 
     if (reset_acted) begin
@@ -279,7 +302,7 @@ module demod_tb;
     end
 
     // an offered status word stays until taken
-    if (held_valid && core_low_edges == 0) begin
+    if (held_valid && core_low_edges == 0 && core_since_assert > RESET_GATE_EDGES + 2) begin
       if (sts_valid !== 1'b1) fail($sformatf("status word %08h withdrawn before it was taken", held_word));
       else if (sts_data !== held_word) fail($sformatf("status word changed from %08h to %08h before it was taken",
                                                       held_word, sts_data));
@@ -287,15 +310,14 @@ module demod_tb;
     held_valid = sts_valid === 1'b1 && sts_ready !== 1'b1;
     held_word = sts_data;
 
-    // Judge no port before the reset has acted, since the registers power up at random.
-    if (reset_acted && sts_valid === 1'b1 && sts_ready === 1'b1) begin
+    if (sts_valid === 1'b1 && sts_ready === 1'b1) begin
       status_words.push_back(sts_data);
       status_cycles.push_back(cycle);
     end
 
-    if (reset_acted && soft_valid === 1'b1) begin
+    if (soft_valid === 1'b1) begin
       soft_beats++;
-      if (soft_low_required) fail("soft_valid high while a carrier is down");
+      if (soft_low_required) fail({"soft_valid high ", soft_low_reason});
       if (soft_log_on) begin
         soft_log.push_back(soft_data);
         soft_log_cycles.push_back(cycle);
@@ -311,6 +333,7 @@ module demod_tb;
 
     if (core_rst_n !== 1'b1) core_low_edges++;
     else core_low_edges = 0;
+    if (core_since_assert < 1000) core_since_assert++;
     cycle <= cycle + 1;
   end
 
@@ -462,7 +485,7 @@ module demod_tb;
   task automatic read_memory(input int memory, input int first, input int words, output word_queue_t values);
     int unsigned at;
     int per_word;
-    per_word = memory >= MEM_SYMBOL ? 2 : 1;
+    per_word = memory == MEM_SYMBOL || memory == MEM_SYMBOL + 1 ? 2 : 1;
     send_words(with_closing({make_header(OP_MEMORY, 1, 8'h00), memory_parameter(memory, first, words)}), at);
     collect_response(per_word * words, 16'(first), values, at);
   endtask
@@ -472,7 +495,7 @@ module demod_tb;
     @(posedge core_clk);
     #(core_period * 0.3 * 1ns);
     core_rst_n = 1'b0;
-    @(posedge core_clk);
+    repeat (RESET_GATE_EDGES) @(posedge core_clk);
     @(negedge core_clk);
     status_words.delete();
     status_cycles.delete();
@@ -483,6 +506,7 @@ module demod_tb;
     #(core_period * 0.3 * 1ns);
     core_rst_n = 1'b1;
     released_at = cycle;
+    hold_soft_low("before mark calibrated after a core reset");
     @(negedge core_clk);
   endtask
 
@@ -542,10 +566,21 @@ module demod_tb;
     end
   endtask
 
+  // soft_valid must stay low until the stitch is marked calibrated again
+  function automatic void hold_soft_low(input string why);
+    soft_low_required = 1'b1;
+    soft_low_reason = why;
+  endfunction
+
+  task automatic mark_now();
+    soft_low_required = 1'b0;
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_MARK);
+  endtask
+
   task automatic mark_calibrated();
     logic [31:0] status;
     wait_status(32'h3, 32'h3, 1000, status);
-    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_MARK);
+    mark_now();
   endtask
 
   task automatic start_traffic(input logic [31:0] seed_a, input logic [31:0] seed_b);
@@ -633,6 +668,7 @@ module demod_tb;
     // configure, then start both ADCs
     for (int i = 0; i < int'(meta[1]); i++) packet.push_back(config_words[i]);
     send_words(packet, at);
+    soft_low_required = 1'b0;
     $display("[%s] configuration sent at cycle %0d", test_name, cycle);
     soft_expected_count = soft_count;
     soft_check_on = 1'b1;
@@ -675,6 +711,21 @@ module demod_tb;
     start_traffic(32'hA000_0001, 32'hB000_0001);
     cycles(100);
 
+    // counters that the core reset must clear
+    adc_b_rst_n = 1'b0;
+    cycles(20);
+    adc_release(1'b0, 1'b1);
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after the ADC B reset");
+    packet = with_closing({make_header(OP_WRITE, 1, REG_CAL_CONTROL), 32'h3333_3333});
+    packet[2] ^= 32'h8000_0000;
+    send_words(packet, at);
+    expect_error(2, 0);
+    read_register(REG_RESTARTS, value);
+    if (value[31:16] == 16'h0) fail($sformatf("RESTARTS %08h: the ADC B reset was not counted", value));
+    read_register(REG_EVENTS, value);
+    check_value("EVENTS closing check failures before the core reset", 32'(value[23:16]), 32'h1);
+
     // in mid-traffic, with a packet waiting for cfg_ready
     $display("[%s] core reset in mid-traffic", test_name);
     core_reset_assert();
@@ -693,6 +744,10 @@ module demod_tb;
     expect_register(REG_DISCARDS, 32'h0);
     mark_calibrated();
     wait_soft(1'b1, 1000, "after the configuration was resent");
+
+    // The FIFO flush that follows a core reset is part of the reset, not a restart.
+    expect_register(REG_RESTARTS, 32'h0);
+    expect_register(REG_EVENTS, 32'h0);
 
     // in the middle of a configuration packet
     $display("[%s] core reset in a configuration packet", test_name);
@@ -759,6 +814,25 @@ module demod_tb;
     mark_calibrated();
     wait_soft(1'b1, 1000, "after the configuration was resent");
     check_steady(200);
+
+    // a pulse of a fifth of a cycle, between two edges
+    $display("[%s] core reset pulse shorter than a cycle", test_name);
+    write_register(REG_CAL_CONTROL, 32'h0000_5555);
+    @(posedge core_clk);
+    #(core_period * 0.3 * 1ns);
+    core_rst_n = 1'b0;
+    #(core_period * 0.2 * 1ns);
+    core_rst_n = 1'b1;
+    repeat (RESET_GATE_EDGES) @(posedge core_clk);
+    @(negedge core_clk);
+    hold_soft_low("before mark calibrated after a short core reset");
+    status_words.delete();
+    status_cycles.delete();
+    expect_notice();
+    expect_register(REG_CAL_CONTROL, 32'h0000_1000);
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after the short core reset");
+    check_steady(100);
   endtask
 
   // The restarted carrier counts, the other one keeps its count.
@@ -776,7 +850,7 @@ module demod_tb;
   endfunction
 
   // one ADC reset in traffic
-  task automatic run_reset_adc(input bit carrier_b);
+  task automatic reset_adc_in_traffic(input bit carrier_b);
     logic [31:0] restarts_before;
     logic [31:0] restarts_after;
     logic [31:0] status;
@@ -786,9 +860,6 @@ module demod_tb;
 
     down = carrier_b ? ST_B_VALID : ST_A_VALID;
     up = carrier_b ? ST_A_VALID : ST_B_VALID;
-    power_up();
-    start_traffic(32'hA000_0002, 32'hB000_0002);
-    cycles(150);
     read_register(REG_RESTARTS, restarts_before);
 
     $display("[%s] ADC %s reset asserted at cycle %0d", test_name, carrier_b ? "B" : "A", cycle);
@@ -797,7 +868,7 @@ module demod_tb;
     else adc_a_rst_n = 1'b0;
     @(negedge core_clk);
     wait_soft(1'b0, 64, "after the ADC reset asserted");
-    soft_low_required = 1'b1;
+    hold_soft_low("before mark calibrated after an ADC reset");
     cycles(20);
     read_register(REG_STATUS, status);
     if (status[down] !== 1'b0 || status[up] !== 1'b1 || status[ST_CALIBRATED] !== 1'b0)
@@ -807,16 +878,37 @@ module demod_tb;
 
     adc_release(!carrier_b, carrier_b);
     released = cycle;
-    soft_low_required = 1'b0;
     wait_status(32'h3, 32'h3, 400, status);
     $display("[%s] both carriers valid %0d cycles after release", test_name, cycle - released);
     read_register(REG_RESTARTS, restarts_after);
     check_restarts(restarts_before, restarts_after, carrier_b);
     expect_centre_taps("reloaded");
-    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_MARK);
+
+    // both carriers are valid again, but the stitch is not marked yet
+    cycles(100);
+    read_register(REG_STATUS, status);
+    if (status[ST_CALIBRATED] !== 1'b0) fail($sformatf("STATUS %08h: calibrated before mark calibrated", status));
+    mark_now();
     wait_soft(1'b1, 1000, "after mark calibrated");
     $display("[%s] soft stream back at cycle %0d", test_name, cycle);
     check_steady(200);
+  endtask
+
+  task automatic run_reset_adc();
+    logic [31:0] value;
+
+    power_up();
+    start_traffic(32'hA000_0002, 32'hB000_0002);
+    cycles(150);
+    reset_adc_in_traffic(1'b0);
+    reset_adc_in_traffic(1'b1);
+
+    $display("[%s] clear counters", test_name);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CLEAR);
+    expect_register(REG_RESTARTS, 32'h0);
+    read_register(REG_CONTROL, value);
+    check_value("CONTROL after clear counters", value, CTRL_LMS | CTRL_LOOP);
+    check_steady(100);
   endtask
 
   task automatic run_reset_bus();
@@ -828,7 +920,63 @@ module demod_tb;
       repeat (20) @(posedge bus_clk);
       if (!bus_tracking) fail("memory bus did not resume after its reset");
     end
+
+    $display("[%s] bus reset pulse shorter than a cycle", test_name);
+    @(posedge bus_clk);
+    #0.3ns;
+    bus_rst_n = 1'b0;
+    #0.2ns;
+    bus_rst_n = 1'b1;
+    repeat (4) @(posedge bus_clk);
+    if (bus_tracking) fail("memory bus kept running through a short reset pulse");
+    repeat (20) @(posedge bus_clk);
+    if (!bus_tracking) fail("memory bus did not resume after a short reset pulse");
+
+    run_test_mode_bus();
     @(negedge core_clk);
+  endtask
+
+  // In test mode scan_clk clocks every domain and each reset pin bypasses its
+  // synchronizer. The bus stages clear from the second scan edge after the pin
+  // falls and run again from the second edge after it rises, so the word
+  // presented at the third edge after the release leaves two edges later.
+  task automatic run_test_mode_bus();
+    logic [MBUS_W-1:0] presented [$];
+    logic [MBUS_W-1:0] seen;
+
+    $display("[%s] memory bus in test mode", test_name);
+    @(posedge bus_clk);
+    #0.3ns;
+    test_mode = 1'b1;
+    for (int edge_count = 0; edge_count < 24; edge_count++) begin
+      #4.9ns;
+      seen = mbus_out;
+      presented.push_back(mbus_in);
+      if (edge_count >= 2 && cfg_ready !== 1'b1)
+        fail($sformatf("test mode: cfg_ready low before scan edge %0d with core_rst_n high", edge_count));
+      #0.1ns;
+      scan_clk = 1'b1;
+      if (edge_count >= 12 && edge_count <= 18) begin
+        if (seen !== '0)
+          fail($sformatf("test mode: mbus_out not zero before scan edge %0d (reset from edge 10 to 14)", edge_count));
+      end else if (edge_count >= 2 && seen !== presented[edge_count - 2]) begin
+        fail($sformatf("test mode: mbus_out before scan edge %0d is not mbus_in of two edges earlier", edge_count));
+      end
+      #5ns;
+      scan_clk = 1'b0;
+      if (edge_count == 9) bus_rst_n = 1'b0;
+      if (edge_count == 14) bus_rst_n = 1'b1;
+    end
+
+    // leave test mode with the bus held in reset, then release it normally
+    bus_rst_n = 1'b0;
+    @(negedge core_clk);
+    #0.05ns;
+    test_mode = 1'b0;
+    repeat (4) @(posedge bus_clk);
+    bus_release();
+    repeat (20) @(posedge bus_clk);
+    if (!bus_tracking) fail("memory bus did not resume after test mode");
   endtask
 
   task automatic run_adc_stop();
@@ -846,19 +994,37 @@ module demod_tb;
     stopped = now_ns();
     adc_a_run = 1'b0;
     wait_soft(1'b0, 64, "after adc_a_clk stopped");
-    soft_low_required = 1'b1;
+    hold_soft_low("before mark calibrated after adc_a_clk stopped");
     read_register(REG_STATUS, status);
     if (status[ST_A_VALID] !== 1'b0 || status[ST_B_VALID] !== 1'b1)
       fail($sformatf("STATUS %08h with adc_a_clk stopped: expected A invalid, B valid", status));
     if (now_ns() < stopped + 100.0) #((stopped + 100.0 - now_ns()) * 1ns);
     adc_a_run = 1'b1;
     @(negedge core_clk);
-    soft_low_required = 1'b0;
     wait_status(32'h3, 32'h3, 400, status);
     read_register(REG_RESTARTS, restarts_after);
     check_restarts(restarts_before, restarts_after, 1'b0);
-    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_MARK);
+    mark_now();
     wait_soft(1'b1, 1000, "after adc_a_clk restarted");
+    check_steady(100);
+
+    // A 9% fast ADC clock fills the FIFO, whose write side then stops.
+    $display("[%s] adc_a_clk running fast at cycle %0d", test_name, cycle);
+    read_register(REG_RESTARTS, restarts_before);
+    adc_a_half = 0.65;
+    wait_soft(1'b0, 400, "with adc_a_clk running fast");
+    hold_soft_low("before mark calibrated after adc_a_clk ran fast");
+    cycles(400);
+    read_register(REG_STATUS, status);
+    if (status[ST_B_VALID] !== 1'b1 || status[ST_CALIBRATED] !== 1'b0)
+      fail($sformatf("STATUS %08h with adc_a_clk fast: expected B valid and not calibrated", status));
+    adc_a_half = ADC_HALF_NS;
+    wait_status(32'h3, 32'h3, 400, status);
+    read_register(REG_RESTARTS, restarts_after);
+    check_restarts(restarts_before, restarts_after, 1'b0);
+    $display("[%s] RESTARTS %08h after the fast clock", test_name, restarts_after);
+    mark_now();
+    wait_soft(1'b1, 1000, "after adc_a_clk ran fast");
     check_steady(100);
 
     $display("[%s] core reset with adc_b_clk stopped at cycle %0d", test_name, cycle);
@@ -943,6 +1109,11 @@ module demod_tb;
     collect_response(1, 16'(REG_COARSE_DELAY), values, end_at);
     check_value("read after the second write", values[0], 32'h0000_0044);
 
+    // Memory numbers above 9 are not listed, and read as zero like unlisted registers.
+    $display("[%s] read of an unlisted memory", test_name);
+    read_memory(12, 16, 3, values);
+    foreach (values[i]) check_value($sformatf("memory 12 value %0d", i), values[i], 32'h0);
+
     // a read against a stalled status link
     $display("[%s] read against a stalled status link", test_name);
     ready_mode(READY_STALL);
@@ -973,14 +1144,78 @@ module demod_tb;
     expect_quiet("after the packets", 30);
   endtask
 
+  // one captured sample, {I, Q}, of the 2,048 of a carrier
+  function automatic logic [15:0] captured_sample(input word_queue_t words, input int n);
+    logic [31:0] word;
+    word = words[n / 2];
+    return n % 2 == 0 ? word[15:0] : word[31:16];
+  endfunction
+
+  // C(L) over the captured samples and its magnitude estimate, as the calibrator forms them
+  task automatic correlate(input word_queue_t a_words, input word_queue_t b_words, input int lag,
+                           output logic [31:0] estimate, output bit im_positive);
+    logic [15:0] a;
+    logic [15:0] b;
+    logic [31:0] re;
+    logic [31:0] im;
+    logic [31:0] magnitude_re;
+    logic [31:0] magnitude_im;
+    re = '0;
+    im = '0;
+    for (int n = CAL_FIRST; n <= CAL_LAST; n++) begin
+      a = captured_sample(a_words, n);
+      b = captured_sample(b_words, n + lag);
+      re += 32'(int'($signed(a[15:8])) * int'($signed(b[15:8])) + int'($signed(a[7:0])) * int'($signed(b[7:0])));
+      im += 32'(int'($signed(a[7:0])) * int'($signed(b[15:8])) - int'($signed(a[15:8])) * int'($signed(b[7:0])));
+    end
+    magnitude_re = re[31] ? -re : re;
+    magnitude_im = im[31] ? -im : im;
+    estimate = magnitude_re > magnitude_im ? magnitude_re + (magnitude_im >> 1) : magnitude_im + (magnitude_re >> 1);
+    im_positive = !im[31] && im != 0;
+  endtask
+
+  // Read both carriers' sample memories whole and check CAL_RESULT against
+  // the peak found in them.
+  task automatic check_correlation(input string what, output word_queue_t a_words, output word_queue_t b_words);
+    word_queue_t values;
+    logic [31:0] result;
+    logic [31:0] estimate;
+    logic [31:0] peak;
+    bit positive;
+    int peak_lag;
+
+    a_words = {};
+    b_words = {};
+    for (int m = 0; m < 4; m++) begin
+      read_memory(MEM_SAMPLE_A + m, 0, 256, values);
+      a_words = {a_words, values};
+      read_memory(MEM_SAMPLE_B + m, 0, 256, values);
+      b_words = {b_words, values};
+    end
+    peak = '0;
+    peak_lag = CAL_LAG_MIN;
+    for (int lag = CAL_LAG_MIN; lag <= CAL_LAG_MAX; lag++) begin
+      correlate(a_words, b_words, lag, estimate, positive);
+      if (lag == CAL_LAG_MIN || estimate > peak) begin
+        peak = estimate;
+        peak_lag = lag;
+      end
+    end
+    read_register(REG_CAL_RESULT, result);
+    check_value($sformatf("%s CAL_RESULT from the read-back samples", what), result, {peak[31:8], 8'(peak_lag)});
+  endtask
+
   task automatic run_calibration();
     logic [31:0] status;
     logic [31:0] result;
     logic [31:0] gain;
     logic [31:0] delay;
     logic [31:0] expected_gain;
+    logic [31:0] events;
     word_queue_t a_words;
     word_queue_t b_words;
+    word_queue_t a_late;
+    word_queue_t b_late;
     int lag;
     bit any_nonzero;
 
@@ -1002,6 +1237,7 @@ module demod_tb;
     wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 400, status);
     if (status[ST_ABORTED] !== 1'b1 || status[ST_CALIBRATED] !== 1'b0)
       fail($sformatf("STATUS %08h after the ADC B reset: expected aborted and not calibrated", status));
+    hold_soft_low("while the stitch is not calibrated after an aborted calibration");
     expect_register(REG_COARSE_DELAY, 32'h0);
     expect_register(REG_GAIN_B, 32'h0000_0400);
 
@@ -1013,7 +1249,18 @@ module demod_tb;
 
     $display("[%s] full calibration", test_name);
     write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
+    soft_low_required = 1'b0;
     wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
+
+    // A second request is ignored, and a read-back of the last words of each
+    // carrier waits until the capture has written them.
+    cycles(200);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
+    $display("[%s] read-back of sample memories 3 and 7 during the capture at cycle %0d", test_name, cycle);
+    read_memory(MEM_SAMPLE_A + 3, 248, 8, a_late);
+    read_memory(MEM_SAMPLE_B + 3, 248, 8, b_late);
+    read_register(REG_STATUS, status);
+    if (status[ST_CAL_BUSY] !== 1'b1) fail($sformatf("STATUS %08h: calibration ended before the correlation", status));
     wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 150000, status);
     $display("[%s] calibration ended at cycle %0d, STATUS %08h", test_name, cycle, status);
     read_register(REG_CAL_RESULT, result);
@@ -1033,21 +1280,28 @@ module demod_tb;
     expected_gain = rotate_gain(32'h0000_0400, 1'b0);
     check_value("GAIN_B after calibration", gain, expected_gain);
 
-    // read back a few sample words of each carrier
-    read_memory(MEM_SAMPLE_A, 0, 8, a_words);
-    read_memory(MEM_SAMPLE_B, 0, 8, b_words);
+    // read back every sample word of each carrier
+    check_correlation("identical carriers:", a_words, b_words);
     any_nonzero = 1'b0;
     foreach (a_words[i]) begin
       check_value($sformatf("sample word %0d, B against A", i), b_words[i], a_words[i]);
       if (a_words[i] != 0) any_nonzero = 1'b1;
     end
     if (!any_nonzero) fail("captured samples are all zero");
+    foreach (a_late[i]) begin
+      check_value($sformatf("sample word %0d of memory 3, read during the capture", 248 + i), a_late[i],
+                  a_words[768 + 248 + i]);
+      check_value($sformatf("sample word %0d of memory 7, read during the capture", 248 + i), b_late[i],
+                  b_words[768 + 248 + i]);
+    end
+    read_register(REG_EVENTS, events);
+    check_value("EVENTS ignored calibration requests", 32'(events[7:0]), 32'h1);
 
     $display("[%s] calibration that fails its margin, marked calibrated while busy", test_name);
     write_register(REG_CAL_CONTROL, 32'hFFFF_FFFF);
     write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
     wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
-    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_MARK);
+    mark_now();
     read_register(REG_STATUS, status);
     if (status[ST_CAL_BUSY] === 1'b1 && status[ST_CALIBRATED] !== 1'b1)
       fail($sformatf("STATUS %08h: mark calibrated did not act during a calibration", status));
@@ -1056,6 +1310,119 @@ module demod_tb;
       fail($sformatf("STATUS %08h after a calibration below the minimum peak: expected failed only", status));
     expect_register(REG_COARSE_DELAY, delay);
     expect_register(REG_GAIN_B, expected_gain);
+  endtask
+
+  task automatic write_register_at(input logic [7:0] address, input logic [31:0] value, output int unsigned closed_at);
+    send_words(with_closing({make_header(OP_WRITE, 1, address), value}), closed_at);
+  endtask
+
+  // the first cycle from now in which soft_valid is low
+  task automatic wait_soft_fall(input int limit, input string what, output int unsigned fall_at);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge core_clk);
+      if (soft_valid !== 1'b1) begin
+        fall_at = cycle;
+        return;
+      end
+      waited++;
+      if (waited > limit) abort_run($sformatf("soft_valid still high %0d cycles %s", limit, what));
+    end
+  endtask
+
+  // Run a calibration from a steady stream and time the drop of soft_valid
+  // that its new coarse delay causes.
+  task automatic timed_calibration(output int unsigned start_at, output int unsigned fall_at);
+    logic [31:0] status;
+    bit fell;
+    wait_soft(1'b1, 1000, "before the calibration");
+    cycles(600);
+    write_register_at(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL, start_at);
+    fell = 1'b0;
+    fork
+      begin
+        wait_soft_fall(60000, "after the calibration started", fall_at);
+        fell = 1'b1;
+      end
+    join_none
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 60000, status);
+    wait (fell);
+    if (status[ST_CALIBRATED] !== 1'b1 || status[ST_FAILED] !== 1'b0 || status[ST_ABORTED] !== 1'b0)
+      fail($sformatf("STATUS %08h: calibration of shifted carriers did not pass", status));
+  endtask
+
+  task automatic expect_lag(input int expected);
+    logic [31:0] result;
+    read_register(REG_CAL_RESULT, result);
+    check_value("CAL_RESULT lag", {24'h0, result[7:0]}, {24'h0, 8'(expected)});
+  endtask
+
+  // A refresh moves the coarse delay of B against the peak, held to 0 to 252,
+  // and a configuration write in the refresh cycle wins over it.
+  task automatic run_refresh();
+    int unsigned start_at;
+    int unsigned fall_at;
+    int unsigned write_at;
+    int unsigned target;
+    int unsigned closed_at;
+    int refresh_offset;
+    int write_offset;
+    logic [31:0] status;
+    logic [31:0] events;
+    word_queue_t packet;
+
+    power_up();
+    write_register(REG_SHIFT, 32'h0);
+    write_register(REG_CAL_CONTROL, 32'h0);
+
+    // B six samples early and turned by -0.2 rad: lag -6, delay 248 + 6 held to 252, positive turn
+    $display("[%s] carrier B six samples early, delays at 248", test_name);
+    write_register(REG_COARSE_DELAY, 32'h0000_F8F8);
+    write_register(REG_GAIN_B, 32'h0F38_03EC);
+    start_traffic(32'hC000_0002, 32'hC000_0002);
+    u_source_b.shift_stream(6);
+    timed_calibration(start_at, fall_at);
+    refresh_offset = int'(fall_at - start_at);
+    $display("[%s] calibration started at cycle %0d, soft_valid fell %0d cycles later", test_name, start_at,
+             refresh_offset);
+    expect_lag(-6);
+    expect_register(REG_COARSE_DELAY, 32'h0000_FCF8);
+    expect_register(REG_GAIN_B, rotate_gain(32'h0F38_03EC, 1'b1));
+
+    // time a plain write of the coarse delay in the same way
+    wait_soft(1'b1, 1000, "after the refresh");
+    cycles(100);
+    write_register_at(REG_COARSE_DELAY, 32'h0000_FAF8, write_at);
+    wait_soft_fall(200, "after a write of COARSE_DELAY", fall_at);
+    write_offset = int'(fall_at - write_at);
+    $display("[%s] soft_valid fell %0d cycles after a COARSE_DELAY write", test_name, write_offset);
+
+    // B three samples late: lag 3, delay 2 - 3 held to 0, and GAIN_B written in the refresh cycle
+    $display("[%s] carrier B three samples late, GAIN_B written in the refresh cycle", test_name);
+    write_register(REG_COARSE_DELAY, 32'h0000_0202);
+    write_register(REG_GAIN_B, 32'h0000_0400);
+    u_source_b.shift_stream(-3);
+    wait_soft(1'b1, 1000, "before the second calibration");
+    cycles(600);
+    write_register_at(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL, start_at);
+    target = start_at + refresh_offset - write_offset;
+    packet = with_closing({make_header(OP_WRITE, 1, REG_GAIN_B), 32'h0000_03F0});
+    while (cycle + 2 < target) @(negedge core_clk);
+    send_words(packet, closed_at);
+    if (closed_at != target)
+      fail($sformatf("GAIN_B write closed at cycle %0d, not at %0d", closed_at, target));
+    wait_soft_fall(200, "after the refresh cycle", fall_at);
+    if (fall_at != start_at + refresh_offset)
+      fail($sformatf("soft_valid fell %0d cycles after the start, %0d in the first calibration",
+                     fall_at - start_at, refresh_offset));
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 1000, status);
+    expect_lag(3);
+    expect_register(REG_COARSE_DELAY, 32'h0000_0002);
+    expect_register(REG_GAIN_B, 32'h0000_03F0);
+    read_register(REG_EVENTS, events);
+    check_value("EVENTS calibrator writes lost", 32'(events[15:8]), 32'h1);
+    check_steady(100);
   endtask
 
   // Find where the 1,024 captured pairs sit in the logged soft words.
@@ -1149,6 +1516,21 @@ module demod_tb;
     check_capture("second capture", pairs, requested_at, found_second);
     if (found_first >= 0 && found_second >= 0 && found_second < found_first + SYMBOL_CAPTURE)
       fail("second capture overlaps the first");
+
+    // Gains near 2.8, shaping sums near 4 and the fastest loops saturate the
+    // stitcher and the loop integrator, and the capture must still follow the
+    // soft words.
+    $display("[%s] third capture, on a saturated stream", test_name);
+    write_registers(REG_GAIN_A, {32'h07FF_07FF, 32'h0801_07FF});
+    write_registers(REG_EQ_CONTROL, {32'h0000_0000, 32'h0000_0000});
+    write_registers(REG_SHAPE_A, {32'h0000_01FF, 32'h0000_01FF, 32'h0000_0200, 32'h0000_01FF});
+    write_registers(REG_SHAPE_B, {32'h0000_01FF, 32'h0000_0200, 32'h0000_01FF, 32'h0000_01FF});
+    cycles(300);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAPTURE);
+    requested_at = cycle;
+    wait_status(32'(1 << ST_CAPTURE_BUSY), 32'h0, 3000, status);
+    read_symbols(pairs);
+    check_capture("third capture", pairs, requested_at, found_second);
   endtask
 
   task automatic run_registers();
@@ -1188,10 +1570,11 @@ module demod_tb;
     write_register(REG_CONTROL, 32'hFFFF_FFC2);
     expect_register(REG_CONTROL, 32'h0000_0002);
     write_register(REG_CONTROL, 32'h0000_0003);
-    write_registers(REG_COARSE_DELAY, {32'hFFFF_FCFC, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    write_registers(REG_COARSE_DELAY, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
     read_registers(REG_COARSE_DELAY, 4, values);
-    expected = {32'h0000_FCFC, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'hFFFF_FFFF};
+    expected = {32'h0000_FFFF, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'hFFFF_FFFF};
     foreach (values[i]) check_value($sformatf("masked value of %02h", 2 + i), values[i], expected[i]);
+    expect_register(REG_CAL_CONTROL, 32'h0000_1000);
     write_registers(REG_EQ_CONTROL, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
     read_registers(REG_EQ_CONTROL, 3, values);
     expected = {32'h0000_FF07, 32'h0000_0F0F, 32'hFFFF_FFFF};
@@ -1200,6 +1583,18 @@ module demod_tb;
     read_registers(REG_SHAPE_B + 8'd4, 4, values);
     expected = {32'h0000_03FF, 32'h0, 32'h0000_0155, 32'h0000_0200};
     foreach (values[i]) check_value($sformatf("masked value of %02h", 28 + i), values[i], expected[i]);
+
+    // packets that run across each boundary of four addresses
+    write_registers(REG_SHAPE_A - 8'd1, {32'h0, 32'h0000_0101, 32'h0000_0102, 32'h0000_0103});
+    write_registers(REG_SHAPE_A + 8'd3, {32'h0000_0104, 32'h0000_0105, 32'h0000_0106, 32'h0000_0107});
+    write_registers(REG_SHAPE_A + 8'd7, {32'h0000_0108, 32'h0000_0109, 32'h0000_010A, 32'h0000_010B});
+    write_registers(REG_SHAPE_B + 8'd3, {32'h0000_010C, 32'h0000_010D, 32'h0000_010E, 32'h0000_010F});
+    for (int j = 0; j < 16; j += 4) begin
+      read_registers(REG_SHAPE_A + 8'(j), 4, values);
+      foreach (values[i])
+        check_value($sformatf("SHAPE register %02h after packets across boundaries", 16 + j + i), values[i],
+                    j + i == 15 ? 32'h0000_0200 : 32'h0000_0101 + 32'(j + i));
+    end
 
     // read-only and unlisted addresses ignore writes
     write_register(REG_ID, 32'h0);
@@ -1242,6 +1637,36 @@ module demod_tb;
     end
   endtask
 
+  // Give each run a process of its own. The simulator inlines every task into
+  // the process that calls it, and one process holding all runs compiles for
+  // many minutes.
+  bit run_started = 1'b0;
+  bit run_finished = 1'b0;
+
+  `define BENCH_RUN(NAME, CALL) \
+    initial begin \
+      wait (run_started); \
+      if (test_name == NAME) begin \
+        CALL; \
+        run_finished = 1'b1; \
+      end \
+    end
+
+  `BENCH_RUN("workload", run_vectors("workload", 1'b0))
+  `BENCH_RUN("known_channel", run_vectors("known_channel", 1'b1))
+  `BENCH_RUN("reset_core", run_reset_core())
+  `BENCH_RUN("reset_adc", run_reset_adc())
+  `BENCH_RUN("reset_bus", run_reset_bus())
+  `BENCH_RUN("adc_stop", run_adc_stop())
+  `BENCH_RUN("packets", run_packets())
+  `BENCH_RUN("calibration", run_calibration())
+  `BENCH_RUN("refresh", run_refresh())
+  `BENCH_RUN("captures", run_captures())
+  `BENCH_RUN("registers", run_registers())
+  `BENCH_RUN("reset_x", run_reset_x())
+
+  `undef BENCH_RUN
+
   initial begin
     real limit;
     void'($value$plusargs("test=%s", test_name));
@@ -1251,6 +1676,7 @@ module demod_tb;
     case (test_name)
       "workload", "known_channel": limit = 400000.0;
       "calibration": limit = 300000.0;
+      "refresh": limit = 200000.0;
       default: limit = 60000.0;
     endcase
     void'($value$plusargs("watchdog_ns=%f", limit));
@@ -1259,20 +1685,11 @@ module demod_tb;
     join_none
 
     case (test_name)
-      "workload": run_vectors("workload", 1'b0);
-      "known_channel": run_vectors("known_channel", 1'b1);
-      "reset_core": run_reset_core();
-      "reset_adc_a": run_reset_adc(1'b0);
-      "reset_adc_b": run_reset_adc(1'b1);
-      "reset_bus": run_reset_bus();
-      "adc_stop": run_adc_stop();
-      "packets": run_packets();
-      "calibration": run_calibration();
-      "captures": run_captures();
-      "registers": run_registers();
-      "reset_x": run_reset_x();
+      "workload", "known_channel", "reset_core", "reset_adc", "reset_bus", "adc_stop", "packets", "calibration",
+      "refresh", "captures", "registers", "reset_x": run_started = 1'b1;
       default: abort_run({"unknown run ", test_name});
     endcase
+    wait (run_finished);
 
     if (!aborted) begin
       if (!bus_tracking) fail("memory bus never carried words");
