@@ -373,6 +373,10 @@ Where requests meet
        neither uses, and the status link waits for it
    * - read-back of a sample macro during a capture
      - waits until the capture has ended
+   * - read-back of a symbol macro during a symbol capture
+     - takes the cycles in which the capture does not write, and returns
+       the word as stored at that moment, which the capture may not have
+       reached yet; read after capture busy clears for a complete record
    * - a configuration write and a calibrator refresh of COARSE_DELAY or
        GAIN_B in the same cycle
      - the configuration write wins; the calibrator's value is lost and
