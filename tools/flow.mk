@@ -16,7 +16,14 @@ SYNTH_COMMAND = $(SYNTH_TOOL) tools/synth.tcl $(SYNTH_NETLIST) $(SYNTH_EXTRA_SOU
 # Layout, OpenROAD-flow-scripts run by the router
 FLOW_RESULTS = build/flow/results/asap7/demod/base
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/config.mk OPENROAD_EXE=$(PNR_TOOL)
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk OPENROAD_EXE=$(PNR_TOOL) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+
+# The tree builder trades skew for slack unless it is bounded
+CTS_TOOL_ARGS = -max_skew 50
 
 # Keep the flow from running its own synthesis over the copied netlist
 FLOW_KEEP_SYNTH = -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Equivalence of the last netlist of the flow with the RTL
+EQUIV_NETLIST = build/flow/results/asap7/demod/final/6_final.v
+EQUIV_COMMAND = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) bash tools/equivalence.sh $(EQUIV_NETLIST) build/equivalence
