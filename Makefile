@@ -5,10 +5,11 @@ include tools/sim.mk
 include scripts/measure.mk
 include scripts/scan.mk
 
-.PHONY: test model-test function four-state early picture congestion synth floorplan place check-floorplan clean
+.PHONY: test model-test function four-state early picture congestion synth floorplan place check-floorplan clean \
+	cts route eco gds views equivalence check-flow
 
 # The test command of the README and of continuous integration
-test: model-test function place check-floorplan scan early four-state
+test: model-test function place check-floorplan scan early four-state check-flow equivalence
 
 model-test:
 	python3 model/test_model.py
@@ -65,4 +66,72 @@ check-floorplan:
 		--floorplan $(FLOW_RESULTS)/2_floorplan.def --placed $(FLOW_RESULTS)/3_place.def
 
 clean:
-	rm -rf build/synth build/flow
+	rm -rf build/synth build/flow build/views build/equivalence
+
+# Timing, clock and supply summary of a stage
+TIMING_REPORT = $(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl
+
+# Clock trees, from the repaired placement
+# The flow's clock tree step reads 3_place.odb, which is the placement before
+# the post-placement repair, so the repaired database takes its place.
+cts: place
+	if [ $(FLOW_RESULTS)/3_6_place_repair_timing.odb -nt $(FLOW_RESULTS)/3_place.odb ]; then \
+		cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb; fi
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) cts
+	$(TIMING_REPORT) RUN_LOG_NAME_STEM=4_timing TIMING_STAGE=4_cts \
+		TIMING_ODB=4_cts.odb TIMING_SDC=4_cts.sdc TIMING_PARASITICS=placement
+
+# Global route with repair, then detailed route and filler cells
+route: cts
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) grt
+	$(TIMING_REPORT) RUN_LOG_NAME_STEM=5_1_timing TIMING_STAGE=5_1_grt \
+		TIMING_ODB=5_1_grt.odb TIMING_SDC=5_1_grt.sdc TIMING_PARASITICS=global_routing
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) route
+	$(TIMING_REPORT) RUN_LOG_NAME_STEM=5_timing TIMING_STAGE=5_route \
+		TIMING_ODB=5_route.odb TIMING_SDC=5_route.sdc TIMING_PARASITICS=extracted
+
+# Timing ECO on the routed database
+eco: route
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+# Final database, DEF, netlist and GDS, from the ECO's database
+FINAL_RESULTS = build/flow/results/asap7/demod/final
+FINAL_MAKE = $(FLOW_MAKE) FLOW_VARIANT=final
+
+gds: eco
+	mkdir -p $(FINAL_RESULTS)
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FINAL_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FINAL_RESULTS)/5_route.sdc
+	$(FINAL_MAKE) do-finish
+	$(FINAL_MAKE) do-gds
+	test -s $(FINAL_RESULTS)/6_final.gds
+	$(FINAL_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing TIMING_STAGE=6_final \
+		TIMING_ODB=6_final.odb TIMING_SDC=6_final.sdc TIMING_PARASITICS=extracted
+
+# Hand-off views, each corner's Liberty in a session of its own
+# ASAP7 has one set of extraction rules, so every corner's SPEF is the same file.
+VIEWS = build/views
+
+views: gds
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/demod.gds
+	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/demod.v
+	cp $(FINAL_RESULTS)/6_final.def $(VIEWS)/demod.def
+	cp constraints/func.sdc $(VIEWS)/demod_func.sdc
+	cp constraints/shift.sdc $(VIEWS)/demod_shift.sdc
+	for corner in slow fast; do \
+		cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/demod_$$corner.spef; \
+		$(FINAL_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			CORNERS=$$corner ABSTRACT_CORNER=slow VIEWS_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
+	done
+	ls -l $(VIEWS)
+
+# Flow checks on the reports and logs of every stage
+check-flow: gds
+	python3 scripts/check_flow.py --final $(FINAL_RESULTS) \
+		--reports build/flow/reports/asap7/demod --logs build/flow/logs/asap7/demod --pending signoff/pending
+
+# Equivalence of the final netlist with the RTL
+equivalence: gds
+	$(EQUIV_COMMAND)

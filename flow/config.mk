@@ -64,3 +64,29 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/dont_use.tcl
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.70
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The tree is built from the repaired placement, and the constraints are read
+# again once it stands, so that the port budgets follow the tree. LVT buffers
+# keep the core_clk insertion under the 380 ps limit at SS.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+	-root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+	$(CTS_TOOL_ARGS)
+export BUS_CLOCK_ARRIVAL_PS = 362
+export BUS_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# Global route
+# Repair after the global route times with its parasitics, at both corners.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

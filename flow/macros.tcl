@@ -33,7 +33,24 @@ proc size_of {inst} {
 # Place a macro with its lower left corner at x y, with a halo
 # The fakeram and fakeregfile pins all lie on the west edge in R0, so MY turns them east.
 proc put_macro {inst x y orientation} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+
+    # Move the origin into the core onto the M4 track grid, which the pins follow,
+    # or the router finds no access point on them
+    set pitch [expr {round(0.048 * $dbu)}]
+    set y_dbu [expr {round($y * $dbu)}]
+    set offset [expr {$y_dbu % $pitch}]
+    if {$offset} {
+        set die [$block getDieArea]
+        if {$y_dbu < ([$die yMin] + [$die yMax]) / 2} {
+            incr y_dbu [expr {$pitch - $offset}]
+        } else {
+            incr y_dbu [expr {-$offset}]
+        }
+        set y [expr {double($y_dbu) / $dbu}]
+    }
+
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
     set halo_x [expr {round($::env(MACRO_ROWS_HALO_X) * $dbu)}]
     set halo_y [expr {round($::env(MACRO_ROWS_HALO_Y) * $dbu)}]

@@ -11,6 +11,8 @@ UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.01
 CORE_CLOCK_TOLERANCE = 0.01
 LENGTH_TOLERANCE = 0.002
+# macros sit on the M4 track grid, up to one pitch inside the core edge
+TRACK_PITCH = 0.048
 COLUMNS = {"capture": (0.0, 0.06), "stitcher": (0.06, 0.235), "equalizer": (0.235, 0.57), "east": (0.57, 1.0)}
 MACRO_COUNTS = {"fakeregfile_64x64": 2, "fakeram7_256x32": 8, "fakeram_256x64": 2}
 CHANNEL_UM = 5.4
@@ -161,6 +163,10 @@ def near(first, second):
     return abs(first - second) <= LENGTH_TOLERANCE
 
 
+def at_edge(first, second):
+    return abs(first - second) < TRACK_PITCH
+
+
 def layer_number(layer):
     match = re.fullmatch(r"M(\d+)", layer)
     if not match:
@@ -225,7 +231,7 @@ def check_macros(report, design, masters):
                       key=lambda name: boxes[name][1])
     for name, edge in zip(regfiles, ("south", "north")):
         box = boxes[name]
-        flush = near(box[1], bottom) if edge == "south" else near(box[3], top)
+        flush = at_edge(box[1], bottom) if edge == "south" else at_edge(box[3], top)
         in_column = box[0] >= column[0] - LENGTH_TOLERANCE and box[2] <= column[1] + LENGTH_TOLERANCE
         report.check(f"{name} flush with {edge} core edge in stitcher column", flush and in_column,
                      f"x {box[0]:.3f} to {box[2]:.3f} (column {column[0]:.3f} to {column[1]:.3f}), y {box[1]:.3f} to {box[3]:.3f}")
@@ -237,7 +243,7 @@ def check_macros(report, design, masters):
     for edge in ("north", "south"):
         row = sorted((name for name, component in macros.items()
                       if component["master"] != "fakeregfile_64x64"
-                      and (near(boxes[name][3], top) if edge == "north" else near(boxes[name][1], bottom))),
+                      and (at_edge(boxes[name][3], top) if edge == "north" else at_edge(boxes[name][1], bottom))),
                      key=lambda name: boxes[name][0])
         masters_in_row = [macros[name]["master"] for name in row]
         expected = ["fakeram7_256x32"] * 4 + ["fakeram_256x64"]

@@ -1,9 +1,5 @@
-include = ["signoff/demod.limits.toml", "signoff/crossings.toml", "signoff/coverage.toml"]
+include = ["signoff/demod.limits.toml", "signoff/layout.toml", "signoff/crossings.toml", "signoff/coverage.toml"]
 design = "design.json"
-
-[files]
-synth = "build/synth/demod.v"
-def = "build/flow/results/asap7/demod/base/3_place.def"
 
 [[mode]]
 name = "func"

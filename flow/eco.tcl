@@ -1,0 +1,93 @@
+# Routed timing ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+# Read the routed parasitics at every corner
+# ASAP7 has one set of extraction rules, so both corners get the same SPEF.
+proc read_parasitics {spef} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+# Count the cells that are not filler, decap or tap cells
+proc logic_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc print_slack {label} {
+    foreach corner $::env(CORNERS) {
+        puts [format "ECO %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" $label $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+}
+
+# Time the routed design with the route stage's extraction
+# Extracting here would drop the router's patches from the database that this
+# stage writes.
+set start_spef $::env(RESULTS_DIR)/5_route_timing.spef
+if {![file exists $start_spef]} {
+    utl::error FLW 931 "$start_spef is missing: run the route stage's timing report first"
+}
+read_parasitics $start_spef
+print_slack start
+
+# Compare against the margins, which are 0 unless a run asks for more
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+    puts "ECO: no setup or hold violation, nothing to change"
+} else {
+    set before [logic_cells]
+
+    # Make room and repair by sizing and buffering
+    # Registers and the clock tree stay, so only data cells change.
+    remove_fillers
+    global_route -start_incremental
+    if {$hold_slack < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -verbose
+    }
+    if {$setup_slack < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+    }
+    detailed_placement
+
+    # Reroute the changed nets
+    global_route -end_incremental
+    set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    detailed_route -output_drc $drc_report -verbose 1
+
+    # Fill the rows again and connect the new cells' supplies
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    puts "ECO: [expr {[logic_cells] - $before}] instances added"
+}
+
+# Write the stage's own database, constraints and DEF
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+write_def $::env(RESULTS_DIR)/5_4_eco.def
+puts "ECO: wrote 5_4_eco.odb, 5_4_eco.sdc and 5_4_eco.def"
+
+# Time the changed design with its own extraction
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+    set spef $::env(RESULTS_DIR)/5_4_eco.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_parasitics $spef
+    print_slack end
+}

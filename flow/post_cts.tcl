@@ -1,0 +1,117 @@
+# Clock tree follow-up
+
+set block [ord::get_db_block]
+
+# Tell a clock tree buffer from a sink
+proc is_tree_cell {inst} {
+    string match {*BUF*} [[$inst getMaster] getName]
+}
+
+# Return the centre of an instance in database units
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Return the nets below a root that drive registers
+proc leaf_nets {root} {
+    set leaves {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set registers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[is_tree_cell $inst]} {
+                set out [[$inst findITerm Y] getNet]
+                if {$out ne "NULL"} {
+                    lappend queue $out
+                }
+            } elseif {[string match *DFF* [[$inst getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$registers > 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+# Hang each SRAM clock pin beside the nearest leaf of its own tree
+# The pin gets a buffer of the leaf's size, driven from the leaf's parent, so
+# the macro is clocked with its registers, a light load early at most, which
+# keeps hold into the macro. Put straight on a leaf, two macro pins slowed its
+# registers' clock edges past 60 ps.
+foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin net_name
+    set inst [$block findInst $inst_name]
+    set root [$block findNet $net_name]
+    if {$root eq "NULL"} {
+        utl::error FLW 922 "Clock net $net_name of $inst_name/$pin is gone after the tree"
+    }
+    set iterm [$inst findITerm $pin]
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance inf
+    foreach leaf [leaf_nets $root] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+            continue
+        }
+        lassign [centre_of [$driver getInst]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best [$driver getInst]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        $iterm connect $root
+        puts [format "SRAM clock %s/%s on %s" $inst_name $pin [$root getName]]
+        continue
+    }
+    set parent [[$best findITerm A] getNet]
+    $iterm connect $parent
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $inst_name/$pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_clock -net_name sram_clock
+    puts [format "SRAM clock %s/%s on its own buffer from %s, beside %s" $inst_name $pin [$parent getName] [$best getName]]
+}
+
+# Read the constraints again with the tree built, so port budgets count from
+# the mean clock arrival at the registers
+set ::clock_tree_built 1
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Delay bus_clk to the neighbouring blocks' arrival
+# The bus tree is small, so buffers on the port net bring its mean arrival at
+# SS into the 350 to 400 ps window. The target sits low in the window to keep
+# the latest register under the 380 ps insertion limit. The reference pins
+# chosen above move with the whole tree, so the constraints need no third read.
+set bus_mean [mean_clock_arrival bus_clk slow]
+set delay_buffers 0
+while {$bus_mean < $::env(BUS_CLOCK_ARRIVAL_PS) && $delay_buffers < 40} {
+    insert_buffer -net [get_name [get_nets -of_objects [get_ports bus_clk]]] \
+        -buffer_cell $::env(BUS_CLOCK_DELAY_CELL) -buffer_name bus_clock_delay -net_name bus_clock_delay
+    incr delay_buffers
+    estimate_parasitics -placement
+    set bus_mean [mean_clock_arrival bus_clk slow]
+}
+puts [format "bus_clk mean arrival at SS %.1f ps after %d delay buffers" $bus_mean $delay_buffers]
+detailed_placement
+
+# Repair setup and hold with the real tree
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
