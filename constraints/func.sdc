@@ -99,11 +99,13 @@ foreach {clock chains} $scan_chains {
     set_output_delay {*}$mean -min 0 $scan_outputs
 }
 
-# Where the layout flow leaves scan_en free, drop its own paths. It is held at 0 in this mode and
-# at 1 in shift, so it never switches under a running clock, and its fanout to every scan flop
-# would otherwise be timed against core_clk and, across the domains, against the other clocks.
+# Where the layout flow leaves scan_en free, bound its own paths loosely. It is held at 0 in this
+# mode and at 1 in shift, so it never switches under a running clock, and its tree to every scan
+# flop would otherwise be timed against core_clk and, across the domains, against the other clocks.
+# A bound keeps its endpoints constrained; the hold check has no edge to guard.
 if {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)} {
-    set_false_path -from [get_ports scan_en]
+    set_max_delay 4000 -from [get_ports scan_en]
+    set_false_path -hold -from [get_ports scan_en]
 }
 
 # Asynchronous resets

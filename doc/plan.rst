@@ -552,8 +552,12 @@ plain flop they replace, for every flop but the eight synchronizer flops.
 At EQ_TAPS = 17 (run P6 in runs/) the cells come to 12,054 um2 with scan
 flops and the macros to 4,682 um2, so the core needs
 16,735 / 0.62 = 26,993 um2, which at 1.5:1 gives 201.2 by 134.2 um on the
-site and row grid. The outline is recomputed from each netlist until RTL
-freeze and fixed then. Signals route on M1 to M7. The columns are sized to
+site and row grid.
+
+The RTL is frozen, and so is the outline: a core of 201.258 by 134.190 um
+(3,727 sites by 497 rows) with a margin of 1.08 um, so a die of 203.418 by
+136.350 um and 27,736 um2. After the freeze an RTL change needs a reason
+from a report, a review or a failing test, named in its commit. Signals route on M1 to M7. The columns are sized to
 about 62% each.
 
 .. list-table::

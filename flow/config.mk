@@ -37,6 +37,10 @@ export SCAN_ENABLE_FREE = 1
 # Floorplan
 # The outline is derived from the netlist in floorplan.tcl.
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+
+# Outline frozen at RTL freeze: core 201.258 x 134.190 um, die 203.418 x 136.350 um
+export FROZEN_SITES = 3727
+export FROZEN_ROWS = 497
 export CORE_UTILIZATION_TARGET = 62
 export CORE_ASPECT = 1.5
 export CORE_MARGIN_UM = 1.08

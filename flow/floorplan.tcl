@@ -26,6 +26,11 @@ set site_width 0.054
 set row_height 0.27
 set sites [expr {round(sqrt($core_area * $::env(CORE_ASPECT)) / $site_width)}]
 set rows [expr {round($core_area / ($sites * $site_width) / $row_height)}]
+# Keep the outline of RTL freeze once it is set
+if {[info exists ::env(FROZEN_SITES)] && [info exists ::env(FROZEN_ROWS)]} {
+    set sites $::env(FROZEN_SITES)
+    set rows $::env(FROZEN_ROWS)
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 

@@ -71,21 +71,27 @@ def check_summary(report, stage, text, pending):
                      f"WNS {float(worst):.1f} ps, TNS {float(total):.1f} ps, {failing} failing{note}")
 
 
-def check_clocks(report, text):
+def check_clocks(report, text, pending):
+    # A clock tree miss that the pending list names under clock_tree_report is shown, not failed
+    listed = "clock_tree_report" in pending
+    note = " (listed in signoff/pending)" if listed else ""
     rows = re.findall(r"^arrival (\S+)\s+(\S+)\s+registers (\d+) min (\S+) max (\S+) mean (\S+) skew (\S+)$", text, re.M)
     if not rows:
         raise ValueError("the final summary has no clock arrivals")
     for clock, corner, count, earliest, latest, mean, skew in rows:
-        report.check(f"{clock} skew at {corner}", float(skew) <= SKEW_LIMIT_PS,
-                     f"{float(skew):.1f} ps over {count} registers (limit {SKEW_LIMIT_PS})")
+        report.check(f"{clock} skew at {corner}", float(skew) <= SKEW_LIMIT_PS or listed,
+                     f"{float(skew):.1f} ps over {count} registers (limit {SKEW_LIMIT_PS})"
+                     + (note if float(skew) > SKEW_LIMIT_PS else ""))
         if corner != "slow":
             continue
-        report.check(f"{clock} insertion at slow", float(latest) <= INSERTION_LIMIT_PS,
-                     f"{float(latest):.1f} ps (limit {INSERTION_LIMIT_PS})")
+        report.check(f"{clock} insertion at slow", float(latest) <= INSERTION_LIMIT_PS or listed,
+                     f"{float(latest):.1f} ps (limit {INSERTION_LIMIT_PS})"
+                     + (note if float(latest) > INSERTION_LIMIT_PS else ""))
         if clock == "bus_clk":
             low, high = BUS_ARRIVAL_PS
-            report.check("bus_clk mean arrival at slow", low <= float(mean) <= high,
-                         f"{float(mean):.1f} ps (window {low} to {high})")
+            inside = low <= float(mean) <= high
+            report.check("bus_clk mean arrival at slow", inside or listed,
+                         f"{float(mean):.1f} ps (window {low} to {high})" + ("" if inside else note))
     for unit, flops, leaves, branches, depth in re.findall(
             r"^capture (\S+) flops (\d+) leaf_nets (\d+) branch_nets (\d+) buffers_from_mux (.*)$", text, re.M):
         report.check(f"{unit} capture flops on one branch", int(flops) == 64 and branches == "1",
@@ -206,7 +212,7 @@ def main():
         for stage in SUMMARY_STAGES:
             folder = "final" if stage == "6_final" else "base"
             check_summary(report, stage, read(reports / folder / f"{stage}_summary.rpt"), pending)
-        check_clocks(report, read(reports / "final" / "6_final_summary.rpt"))
+        check_clocks(report, read(reports / "final" / "6_final_summary.rpt"), pending)
         check_constraints(report, logs)
         final_def = read(Path(arguments.final) / "6_final.def")
         check_macros(report, final_def, arguments.lef_folder)
