@@ -82,6 +82,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 	$(CTS_TOOL_ARGS)
 export BUS_CLOCK_ARRIVAL_PS = 362
 export BUS_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+# One hold buffer (about 70 ps at SS) brings each lane within 40 ps of its capture branch
+export LANE_DELAY_CELLS = HB4xp67_ASAP7_75t_R
+export LANE_DELAY_TCL = $(FLOW_DIR)/lane_delay.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 

@@ -108,6 +108,9 @@ while {$bus_mean < $::env(BUS_CLOCK_ARRIVAL_PS) && $delay_buffers < 40} {
     set bus_mean [mean_clock_arrival bus_clk slow]
 }
 puts [format "bus_clk mean arrival at SS %.1f ps after %d delay buffers" $bus_mean $delay_buffers]
+
+# Match the ADC lanes to their capture branch
+source $::env(LANE_DELAY_TCL)
 detailed_placement
 
 # Repair setup and hold with the real tree
