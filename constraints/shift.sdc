@@ -52,3 +52,9 @@ set_output_delay {*}$scan_mean -min 0 [all_outputs]
 # holds the reset pins steady while it shifts. Their removal checks against scan_clk are dropped.
 set resets [get_ports {core_rst_n adc_a_rst_n adc_b_rst_n bus_rst_n}]
 set_false_path -hold -from $resets -to [get_pins {u_*_reset.u_stage*/SETN u_*_reset.u_stage*/RESETN}]
+
+# Synchronizer first stages
+# The first stage of each synchronizer takes its D pin only in functional mode, where its source is
+# asynchronous to it. In shift mode scan_en selects the scan input, so the D pin's hold check against
+# another domain's tree, now also on scan_clk, guards nothing.
+set_false_path -hold -to [get_pins {u_capture_*.u_*.u_*_sync.stage1*/D}]

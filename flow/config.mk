@@ -85,6 +85,9 @@ export BUS_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 # One hold buffer (about 70 ps at SS) brings each lane within 40 ps of its capture branch
 export LANE_DELAY_CELLS = HB4xp67_ASAP7_75t_R
 export LANE_DELAY_TCL = $(FLOW_DIR)/lane_delay.tcl
+# One hold buffer on each reset bypass holds the shift-mode reset paths
+export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_R
+export RESET_DELAY_TCL = $(FLOW_DIR)/reset_delay.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 

@@ -111,6 +111,9 @@ puts [format "bus_clk mean arrival at SS %.1f ps after %d delay buffers" $bus_me
 
 # Match the ADC lanes to their capture branch
 source $::env(LANE_DELAY_TCL)
+
+# Hold the reset bypass paths of shift mode
+source $::env(RESET_DELAY_TCL)
 detailed_placement
 
 # Repair setup and hold with the real tree
