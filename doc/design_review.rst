@@ -51,8 +51,9 @@ First review
        flush handshake holds both pointers at zero until the other side
        confirms. Reading restarts at 4 of 8 words, and a counter counts
        restarts.
-     - Testbench runs adc_stop, reset_adc_a, reset_adc_b and reset_core;
-       the Gray pointer arrival spread report after routing.
+     - Testbench runs adc_stop, reset_adc and reset_core; the Gray
+       pointer arrival spread report on the routed design (at most 109 ps
+       at SS, run B1).
    * - R4
      - A core reset in mid-packet let the next data word be parsed as a
        header, which wrote arbitrary registers, and nothing resynchronized
@@ -91,9 +92,9 @@ First review
      - In test mode each domain's reset comes straight from its pin. The
        eight synchronizer flops are the only non-scan flops, and the reset
        pins are constrained in shift mode.
-     - The scan shift simulation through every chain and the count of
-       non-scan flops (not yet built; scan is stitched in the first full
-       pass).
+     - The scan shift simulation through all 16 chains and the count of
+       non-scan flops (exactly the eight synchronizer flops), both in
+       ``make test``.
    * - R8
      - core_clk insertion came to 381 ps at SS with three buffer levels
        from the east pin to the far west sink, over the 380 ps limit.
@@ -101,7 +102,9 @@ First review
      - The trunk ends at the core centre and two levels of large buffers
        at a fanout of about 30 feed the leaf gates, about 340 ps.
        Insertion is measured at SS without derates, skew at SS and FF.
-     - The skew and insertion report of every routed run (not yet built).
+     - The clock tree report on the routed design (run B1): core_clk
+       registers meet the limit, and the SRAM clock pins reach 385 ps,
+       which stays open in the pending list.
    * - R9
      - Output budgets read from the clock pin fail by about 125 ps; the
        mean-arrival reference passes only if the top level clocks its
@@ -110,8 +113,8 @@ First review
      - The constraints keep the mean-arrival reference, and the interface
        sheet gives the mean arrival at the port registers for each clock
        at SS and FF, with the obligation on the top level.
-     - The interface sheet's table from the routed run and the sign-off
-       port budgets (not yet built).
+     - The interface sheet's table, generated from the routed design
+       (run B1), and the sign-off port budgets.
    * - R10
      - The floorplan columns were unevenly filled (72% in the stitcher
        column against 49% in the equalizer column).
@@ -172,7 +175,9 @@ Second review
      - bus_clk's mean arrival at SS has a target of 380 ps (350 to
        400 ps), and the insertion report gives the FF arrival for the top
        level's hold analysis.
-     - The skew and insertion report of every routed run (not yet built).
+     - The clock tree report on the routed design (run B1): mean arrival
+       368.5 ps at SS, inside the window, with the latest register at
+       382.8 ps, 2.8 ps over the insertion limit, which stays open.
    * - S4
      - Words taken on mbus_in while the bus domain was in reset appeared
        on mbus_out after release.

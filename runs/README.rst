@@ -1,12 +1,13 @@
 Runs
 ====
 
-Every run below was started from committed files with ``make place``
-(synthesis, floorplan, power grid, global and detailed placement, repair
-of the placed design) and timed at SS with 5% OCV, the locked
-uncertainties and ideal clocks. WNS, TNS and hold are the placement
-repair step's own figures; routing figures (overflow, DRC) do not exist
-before global routing. Area is the standard-cell area after repair.
+Every run below was started from committed files. The P runs stop after
+placement (``make place``: synthesis, floorplan, power grid, global and
+detailed placement, repair) and are timed at SS with 5% OCV, the locked
+uncertainties and ideal clocks; WNS, TNS and hold are the placement repair
+step's own figures. The B runs go on through the clock trees, routing, the
+ECO stage and the GDS, and are timed with propagated clocks and extracted
+parasitics. Area is the standard-cell area after repair.
 
 .. list-table::
    :header-rows: 1
@@ -90,9 +91,37 @@ before global routing. Area is the standard-cell area after repair.
      - n/a
      - 16,203
 
+   * - P8
+     - full scan: flops swapped to RVT scan twins, 16 chains stitched
+     - placement
+     - 75,203
+     - 86,899
+     - +14.6 / +59.4 / +60.3 / +270.9
+     - 0
+     - 386 buffers
+     - not run
+     - n/a
+     - 17,707
+   * - B1
+     - clock trees, routing, ECO, GDS; lane delay; frozen outline
+     - GDS
+     - 75,203
+     - 92,998 (routed)
+     - +9.2 / +70.5 / +84.3 / +243.0
+     - 0
+     - +15.3 ps at FF (core_clk), +13.8 ps worst
+     - 0
+     - 0
+     - see backend.rst
+
 Records
 -------
 
 * sizing.rst: the first synthesis, the growth to placement and the choice
   of EQ_TAPS (P1 to P5).
-* placement.rst: the placed design, its density map and timing (P5, P6).
+* placement.rst: the placed design, its density map and timing (P5 to P7).
+* measurements.rst: the project's own measurements on the flow's default
+  clock tree.
+* backend.rst: the first full pass to GDS, the clock trees, the lane
+  delay and the cell mix (B1).
+* signoff.rst: the first whole sign-off run (S1).

@@ -1,0 +1,74 @@
+First whole sign-off run
+========================
+
+Run S1 ran the sign-off command whole (``signoff run signoff/demod.toml``,
+both modes, every check) on the routed design of run B1, in 23 minutes. It
+ended SIGNOFF FAIL. Most of the failed checks failed only on rows of the
+pending list that had been written before routing and covered nothing any
+more; those rows were taken out. Four items were real:
+
+.. code-block:: text
+
+   OPEN  slack        39 of 42 items passed, 364 s
+         fail hold/shift/SS: -0.030111 ns (at least 0), bus_rst_n to u_bus_reset.delay1$_DFF_P_/D; 3 of 26658 endpoints miss
+         fail hold/shift/FF: -0.021725 ns (at least 0), bus_rst_n to u_bus_reset.delay1$_DFF_P_/D; 11 of 26658 endpoints miss
+   OPEN  gatesim      12 of 24 items passed, 989 s
+         fail final/test=workload: fails from seed1: ... first status word after core reset (reset notice): expected 15eed0d0, got 1e99d996
+   OPEN  ir           0 of 2 items passed, 1193 s
+         fail drop/VDD: 14.524 % (at most 2), 102 mV at u_stitcher.u_chain_a.u_delay.u_regfile.u_macro (17.356, 121.152)
+         fail drop/VSS: 9.5204 % (at most 2), 66.6 mV at u_stitcher.u_chain_a.u_delay.u_regfile.u_macro (17.356, 121.152)
+   OPEN  record       0 of 1 items passed, 0 s
+
+What passed, with its main figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack, func mode
+     - setup +13.8 ps at SS, hold +40.1 / +26.1 / +13.6 ps at SS, TT and FF
+   * - drc, lvs, routing, antenna
+     - no marker beyond the 17 rules that stock blocks break; every pin
+       and port on its net; no router violation
+   * - equiv, rtl
+     - the final netlist equal to the synthesized one and to the RTL
+       (3,779 of 40,242 points of the correlator rest on 20,000 random
+       cycles)
+   * - bench, coverage, mutants
+     - 12 runs pass; coverage and mutant bars met
+   * - crossings, structure
+     - every crossing with its scheme; no latch, loop or bad net
+   * - clocks, electrical, sdc, constrained, exceptions
+     - clock slew 27.4 ps, skew 73.3 ps by the command's own measure
+       (derates included); no slew, load or fanout fault
+   * - power
+     - 171.2 mW on the workload, 102.2 mW of it the 12 macros at 4 mW
+       each as modelled
+   * - placement, size, macros, grid
+     - 92,998 placed cells, utilization 67.9%, die 27,736 um2
+
+Causes and fixes
+----------------
+
+Shift-mode hold. With test_mode high each reset pin reaches its domain's
+first delay flop through the bypass with no input delay, and the scan_clk
+edge at that flop came 22 to 30 ps late for hold. The same corners also
+missed hold by up to 18 ps from the ADC write pointers into the core's
+synchronizers, which share scan_clk in shift mode. The flow now puts one
+hold buffer on each reset bypass (flow/reset_delay.tcl), and the shift
+constraints drop the hold check at the synchronizers' first-stage D pins,
+which scan_en does not select while shifting.
+
+Gate simulation. The final netlist started from random state seed 1 gives a
+first status word after the power-up reset that is not the reset notice;
+the rest of every run passes, and so does the synthesized netlist from the
+same start. The cause is not found yet and the item stays open.
+
+IR drop. With the chip's bumps as 12 points a rail on the M9 straps, the
+drop reaches 14.5% on VDD at the north register file, close to a bump
+point, which points at the path from the straps down to the macro's M4
+pins rather than at the straps. The grid over the register files is the
+next fix, and the item stays open.
+
+Record. runs/signoff.csv holds no row yet; the next whole run writes it.
