@@ -133,5 +133,14 @@ check-flow: gds
 		--reports build/flow/reports/asap7/demod --logs build/flow/logs/asap7/demod --pending signoff/pending
 
 # Equivalence of the final netlist with the RTL
+# Only exit 0 is a proof. A checker that ends without an answer (exit 2) leaves
+# the item open, which passes here only while signoff/pending lists it.
 equivalence: gds
-	$(EQUIV_COMMAND)
+	@status=0; $(EQUIV_COMMAND) || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+		echo "PASS  equivalence: the final netlist is equal to the RTL"; \
+	elif [ $$status -eq 2 ] && grep -q '^equivalence ' signoff/pending; then \
+		echo "OPEN  equivalence: no answer (exit 2), listed in signoff/pending"; \
+	else \
+		echo "FAIL  equivalence: exit $$status"; exit 1; \
+	fi

@@ -124,4 +124,5 @@ Records
   clock tree.
 * backend.rst: the first full pass to GDS, the clock trees, the lane
   delay and the cell mix (B1).
-* signoff.rst: the first whole sign-off run (S1).
+* signoff.rst: the first whole sign-off run (S1) and the slack run of
+  the rebuilt design (S2).

@@ -72,3 +72,8 @@ pins rather than at the straps. The grid over the register files is the
 next fix, and the item stays open.
 
 Record. runs/signoff.csv holds no row yet; the next whole run writes it.
+
+Run S2 (``--only slack``) on the design rebuilt with these two fixes
+passed slack in both modes at every corner: func setup +10.1 ps at SS,
+func hold +44.5 / +26.1 / +13.4 ps and shift hold +34.1 / +14.6 / +1.6 ps
+at SS, TT and FF. The shift hold margin at FF is thin.
