@@ -113,6 +113,17 @@ parasitics. Area is the standard-cell area after repair.
      - 0
      - 0
      - see backend.rst
+   * - B2
+     - a hold buffer on each reset bypass, for shift-mode hold
+     - GDS
+     - 75,203
+     - 92,521 (routed)
+     - +7.3 / +70.1 / +85.1 / +227.4
+     - 0
+     - +13.6 ps at FF, worst
+     - 0
+     - 0
+     - as B1
 
 Records
 -------

@@ -71,7 +71,10 @@ point, which points at the path from the straps down to the macro's M4
 pins rather than at the straps. The grid over the register files is the
 next fix, and the item stays open.
 
-Record. runs/signoff.csv holds no row yet; the next whole run writes it.
+Record. runs/signoff.csv held no row in S1. It is written by the sign-off
+command itself (``--record``); run S3, a slack run on the design of B2,
+wrote its three slack and period figures, which the next whole run
+compares.
 
 Run S2 (``--only slack``) on the design rebuilt with these two fixes
 passed slack in both modes at every corner: func setup +10.1 ps at SS,
