@@ -136,7 +136,7 @@ foreach unit {u_capture_a u_capture_b} {
 }
 
 # Measure the clock arrival at the registers
-# The sign-off helper takes each register's rising-edge latency midway between
+# The sign-off command's SDC procedure takes each register's rising-edge latency midway between
 # early and late, which cancels the derates, and leaves macros and gates out.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
