@@ -99,3 +99,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_symbols_per_clock"
 min = 1.0
+
+# outline fixed at RTL freeze: 62% starting utilization, 1.5:1, long side east-west
+# (die 203.418 x 136.350 um)
+[[goal]]
+figure = "die_area_um2"
+max = 27737
