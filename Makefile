@@ -6,7 +6,7 @@ include scripts/measure.mk
 include scripts/scan.mk
 
 .PHONY: test model-test function four-state early picture congestion synth floorplan place check-floorplan clean \
-	cts route eco gds views equivalence check-flow
+	cts route eco gds views equivalence check-flow signoff layout-picture
 
 # The test command of the README and of continuous integration
 test: model-test function place check-floorplan scan early four-state check-flow equivalence
@@ -94,6 +94,10 @@ route: cts
 eco: route
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
+# Targets that read the final layout build it first. Set BUILD_LAYOUT empty to read the one
+# that stands, since every stage target runs its step again.
+BUILD_LAYOUT ?= gds
+
 # Final database, DEF, netlist and GDS, from the ECO's database
 FINAL_RESULTS = build/flow/results/asap7/demod/final
 FINAL_MAKE = $(FLOW_MAKE) FLOW_VARIANT=final
@@ -112,7 +116,7 @@ gds: eco
 # ASAP7 has one set of extraction rules, so every corner's SPEF is the same file.
 VIEWS = build/views
 
-views: gds
+views: $(BUILD_LAYOUT)
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/demod.gds
@@ -128,14 +132,14 @@ views: gds
 	ls -l $(VIEWS)
 
 # Flow checks on the reports and logs of every stage
-check-flow: gds
+check-flow: $(BUILD_LAYOUT)
 	python3 scripts/check_flow.py --final $(FINAL_RESULTS) \
 		--reports build/flow/reports/asap7/demod --logs build/flow/logs/asap7/demod --pending signoff/pending
 
 # Equivalence of the final netlist with the RTL
 # Only exit 0 is a proof. A checker that ends without an answer (exit 2) leaves
 # the item open, which passes here only while signoff/pending lists it.
-equivalence: gds
+equivalence: $(BUILD_LAYOUT)
 	@status=0; $(EQUIV_COMMAND) || status=$$?; \
 	if [ $$status -eq 0 ]; then \
 		echo "PASS  equivalence: the final netlist is equal to the RTL"; \
@@ -144,3 +148,12 @@ equivalence: gds
 	else \
 		echo "FAIL  equivalence: exit $$status"; exit 1; \
 	fi
+
+# Picture of the routed design for the README
+layout-picture:
+	python3 scripts/layout_picture.py $(FINAL_RESULTS)/6_final.gds doc/images/layout.png \
+		$(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,--macro-lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+# Fresh build, the whole sign-off run and the project's own checks, ending in one line of results
+signoff:
+	bash scripts/signoff_all.sh

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Whole sign-off of a fresh build
+set -uo pipefail
+
+log_dir=build/signoff_all
+final=build/flow/results/asap7/demod/final
+cores=${SIGNOFF_CORES:-8}
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+summary=()
+
+# Run one step into its log and note its result
+step() {
+  local name=$1
+  shift
+  echo "signoff: $name ($(date +%H:%M:%S))"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    summary+=("$name PASS")
+    echo "signoff: $name passed"
+  else
+    summary+=("$name FAIL")
+    echo "signoff: $name failed, see $log_dir/$name.log"
+  fi
+}
+
+# Build from the RTL to the GDS, afresh, since the layout flow does not notice changed settings
+if [ "${SIGNOFF_KEEP_BUILD:-0}" != 1 ]; then
+  make --no-print-directory clean
+fi
+step build make --no-print-directory gds
+if [ "${summary[0]}" != "build PASS" ]; then
+  echo "SIGNOFF SCRIPTS: build FAIL, nothing else ran"
+  exit 1
+fi
+
+# Start the sign-off command on the finished layout
+echo "signoff: sign-off command, whole run with --record ($(date +%H:%M:%S))"
+signoff run signoff/demod.toml --record -j "$cores" > "$log_dir/signoff.log" 2>&1 &
+signoff_pid=$!
+
+# Run the project's own checks beside it
+step measure make --no-print-directory BUILD_LAYOUT= measure MEASURE_DESIGN=$final/6_final.odb MEASURE_SPEF=$final/6_final.spef
+step capture-report make --no-print-directory BUILD_LAYOUT= capture-report
+step scan make --no-print-directory BUILD_LAYOUT= scan
+step four-state make --no-print-directory BUILD_LAYOUT= four-state
+step equivalence make --no-print-directory BUILD_LAYOUT= equivalence
+step views make --no-print-directory BUILD_LAYOUT= views views-check
+step layout-picture make --no-print-directory BUILD_LAYOUT= layout-picture
+
+# Collect the sign-off verdict
+wait "$signoff_pid"
+verdict=$(grep -o '^SIGNOFF [A-Z]*' "$log_dir/signoff.log" | tail -n 1)
+if [ -z "$verdict" ]; then
+  verdict="SIGNOFF ERROR (no verdict line, see $log_dir/signoff.log)"
+fi
+tail -n 40 "$log_dir/signoff.log"
+
+line=$(IFS=,; echo "${summary[*]}" | sed 's/,/, /g')
+echo "$verdict | $line"
+case "$verdict" in
+  "SIGNOFF PASS"|"SIGNOFF OPEN") ;;
+  *) exit 1 ;;
+esac
+case "$line" in
+  *FAIL*) exit 1 ;;
+esac
