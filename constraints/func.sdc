@@ -19,10 +19,24 @@ set_clock_uncertainty -setup 30 [get_clocks {adc_a_clk adc_b_clk}]
 set_clock_uncertainty -setup 35 [get_clocks bus_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk adc_a_clk adc_b_clk bus_clk}]
 
-# The ADC clocks have a 45 to 55% duty cycle, so the falling edge can move by 71 ps.
-# Add that to the 30 ps on the half-cycle transfers from the falling to the rising edge.
-set_clock_uncertainty -setup 101 -fall_from [get_clocks adc_a_clk] -rise_to [get_clocks adc_a_clk]
-set_clock_uncertainty -setup 101 -fall_from [get_clocks adc_b_clk] -rise_to [get_clocks adc_b_clk]
+# ADC duty cycle
+# The ADC clocks run at a 45 to 55% duty cycle, so either half period can be 71 ps short.
+# Inside each ADC domain the only register-to-register half-cycle transfer is fall_sample to
+# write_word[31:16], falling to rising edge, shortened in the 55% case. No transfer runs from a
+# rising to a falling edge. Their capture flops take the 71 ps on top of the clock's 30 ps.
+# The lane ports keep the plain 30 ps. Their window is specified around each edge at the pins,
+# so a moved edge moves its own data with it. The chain hops out of fall_sample carry no term,
+# since they shift on scan_clk alone and carry nothing while an ADC clock runs.
+set half_cycle_captures {}
+foreach cell [get_cells {u_capture_a.u_write.write_word* u_capture_b.u_write.write_word*}] {
+    if {[regexp {write_word\[(\d+)\]} [get_full_name $cell] -> bit] && $bit >= 16} {
+        lappend half_cycle_captures [get_pins -of_objects $cell -filter "is_clock"]
+    }
+}
+if {[llength $half_cycle_captures] != 32} {
+    error "found [llength $half_cycle_captures] of the 32 half-cycle capture flops"
+}
+set_clock_uncertainty -setup 101 $half_cycle_captures
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

@@ -56,5 +56,7 @@ set_false_path -hold -from $resets -to [get_pins {u_*_reset.u_stage*/SETN u_*_re
 # Synchronizer first stages
 # The first stage of each synchronizer takes its D pin only in functional mode, where its source is
 # asynchronous to it. In shift mode scan_en selects the scan input, so the D pin's hold check against
-# another domain's tree, now also on scan_clk, guards nothing.
+# another domain's tree, now also on scan_clk, guards nothing. The scan shift run checks this: every
+# such first stage sits in a chain, its D pin sees the other domain's flops shifting, and each chain
+# must return its pattern bit for bit.
 set_false_path -hold -to [get_pins {u_capture_*.u_*.u_*_sync.stage1*/D}]

@@ -496,10 +496,14 @@ ADC input delays
    may change until 230 ps before the edge. With a unit interval of
    714 ps, the input delay from the previous edge is at most
    714 - 230 = 484 ps and at least 230 ps, taken against the clock pin
-   from both edges. The 45 to 55% duty cycle moves the falling edge by up
-   to 0.05 * 1428 = 71 ps, which matters only on the half-cycle transfer
-   inside the capture unit, where the constraints add it as setup
-   uncertainty.
+   from both edges. The 45 to 55% duty cycle can shorten either half
+   period by 0.05 * 1428 = 71 ps. Inside each ADC domain the only
+   register-to-register half-cycle transfer runs from ``fall_sample`` to
+   ``write_word[31:16]`` (falling to rising edge, shortened in the 55%
+   case), and its 32 capture flops take the 71 ps as setup uncertainty on
+   top of the clock's 30 ps. No transfer runs from a rising to a falling
+   edge. The lane ports carry no duty-cycle term, because their window is
+   specified around each edge at the pins and moves with it.
 
 Lane matching
    Each lane's data path must arrive within 40 ps of the ADC clock's
