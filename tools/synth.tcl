@@ -50,7 +50,8 @@ link_design demod
 
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 
-synthesize
+# Keep the inner stages beside the netlist, as hints for the equivalence check
+synthesize -stages [file dirname $netlist]/stages
 
 write_netlist -flat -paths $netlist
 
