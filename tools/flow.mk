@@ -24,6 +24,9 @@ CTS_TOOL_ARGS = -max_skew 50
 # Keep the flow from running its own synthesis over the copied netlist
 FLOW_KEEP_SYNTH = -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
-# Equivalence of the last netlist of the flow with the RTL
+# Equivalence in two steps, through the netlist that the layout started from
+EQUIV_SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
 EQUIV_NETLIST = build/flow/results/asap7/demod/final/6_final.v
-EQUIV_COMMAND = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) bash tools/equivalence.sh $(EQUIV_NETLIST) build/equivalence
+EQUIV_SCRIPT = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) bash tools/equivalence.sh
+EQUIV_SYNTHESIS_COMMAND = $(EQUIV_SCRIPT) synthesis $(EQUIV_SYNTH_NETLIST) $(dir $(SYNTH_NETLIST))stages build/equivalence/synthesis
+EQUIV_LAYOUT_COMMAND = $(EQUIV_SCRIPT) layout $(EQUIV_SYNTH_NETLIST) $(EQUIV_NETLIST) build/equivalence/layout
