@@ -136,18 +136,29 @@ check-flow: $(BUILD_LAYOUT)
 	python3 scripts/check_flow.py --final $(FINAL_RESULTS) \
 		--reports build/flow/reports/asap7/demod --logs build/flow/logs/asap7/demod --pending signoff/pending
 
-# Equivalence of the final netlist with the RTL
-# Only exit 0 is a proof. A checker that ends without an answer (exit 2) leaves
-# the item open, which passes here only while signoff/pending lists it.
+# Equivalence in two steps: the RTL against the synthesized netlist, then that
+# netlist against the final one in function mode. Only exit 0 of a step is a
+# proof. A step without an answer (exit 2) stays open while signoff/pending
+# lists equivalence.
 equivalence: $(BUILD_LAYOUT)
-	@status=0; $(EQUIV_COMMAND) || status=$$?; \
+	@failed=0; \
+	status=0; $(EQUIV_SYNTHESIS_COMMAND) || status=$$?; \
 	if [ $$status -eq 0 ]; then \
-		echo "PASS  equivalence: the final netlist is equal to the RTL"; \
+		echo "PASS  equivalence synthesis: the synthesized netlist is equal to the RTL"; \
 	elif [ $$status -eq 2 ] && grep -q '^equivalence ' signoff/pending; then \
-		echo "OPEN  equivalence: no answer (exit 2), listed in signoff/pending"; \
+		echo "OPEN  equivalence synthesis: no answer (exit 2), listed in signoff/pending"; \
 	else \
-		echo "FAIL  equivalence: exit $$status"; exit 1; \
-	fi
+		echo "FAIL  equivalence synthesis: exit $$status"; failed=1; \
+	fi; \
+	status=0; $(EQUIV_LAYOUT_COMMAND) || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+		echo "PASS  equivalence layout: the final netlist is equal to the synthesized one with scan_en low"; \
+	elif [ $$status -eq 2 ] && grep -q '^equivalence ' signoff/pending; then \
+		echo "OPEN  equivalence layout: no answer (exit 2), listed in signoff/pending"; \
+	else \
+		echo "FAIL  equivalence layout: exit $$status"; failed=1; \
+	fi; \
+	exit $$failed
 
 # Picture of the routed design for the README
 layout-picture:
