@@ -138,23 +138,18 @@ check-flow: $(BUILD_LAYOUT)
 
 # Equivalence in two steps: the RTL against the synthesized netlist, then that
 # netlist against the final one in function mode. Only exit 0 of a step is a
-# proof. A step without an answer (exit 2) stays open while signoff/pending
-# lists equivalence.
+# proof, and a step without an answer (exit 2) fails like any other exit.
 equivalence: $(BUILD_LAYOUT)
 	@failed=0; \
 	status=0; $(EQUIV_SYNTHESIS_COMMAND) || status=$$?; \
 	if [ $$status -eq 0 ]; then \
 		echo "PASS  equivalence synthesis: the synthesized netlist is equal to the RTL"; \
-	elif [ $$status -eq 2 ] && grep -q '^equivalence ' signoff/pending; then \
-		echo "OPEN  equivalence synthesis: no answer (exit 2), listed in signoff/pending"; \
 	else \
 		echo "FAIL  equivalence synthesis: exit $$status"; failed=1; \
 	fi; \
 	status=0; $(EQUIV_LAYOUT_COMMAND) || status=$$?; \
 	if [ $$status -eq 0 ]; then \
 		echo "PASS  equivalence layout: the final netlist is equal to the synthesized one with scan_en low"; \
-	elif [ $$status -eq 2 ] && grep -q '^equivalence ' signoff/pending; then \
-		echo "OPEN  equivalence layout: no answer (exit 2), listed in signoff/pending"; \
 	else \
 		echo "FAIL  equivalence layout: exit $$status"; failed=1; \
 	fi; \
