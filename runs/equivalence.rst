@@ -114,9 +114,9 @@ Before and after
      - ``scan_en`` and ``test_mode``
      - ``scan_en`` in the layout step only
 
-The single job had to find the relation of all 13,000 registers from
-scratch across the scan swap, the clock trees and the repair buffers, and
-ran out of time. The synthesized netlist keeps the RTL register names and
+The single job had to find the relation between the RTL's registers and
+the final netlist's flops by search, and since scan insertion that search
+no longer ended. The synthesized netlist keeps the RTL register names and
 the flow keeps them through the swap, so the layout step pairs registers
 by name and needs no search. The synthesis step is much like the single job
 before scan, which passed in 70 s. Without the synthesis stages as hints it
@@ -199,13 +199,23 @@ Trials
      - synthesis step with the stages as hints
      - 0
      - 34
+   * - E16
+     - synthesis step with the glitch and crossing guard on
+     - 2
+     - 97
+   * - E17
+     - E16 with crossings taken on a best effort
+     - 2
+     - 90
 
 With the guard on, the layout step cannot pass. Every scan link gives a
 flop's output a new reader, the SI pin of the next flop, which the
-synthesized netlist lacks (E5 stops at the first of them). Holding ``test_mode``
-low as well makes the clock muxes ignore ``scan_clk``, which the guard
-refuses (E4). The guard is off in both steps for that reason, and in the
-synthesis step because the design has five clocks.
+synthesized netlist lacks (E5 stops at the first of them). Holding
+``test_mode`` low as well makes the clock muxes ignore ``scan_clk``, which
+the guard refuses (E4). In the synthesis step the guard needs registers
+paired one to one across the five clocks, and the RTL's reset delay
+registers have no partner of their own there (E16, E17). The guard is off
+in both steps for these reasons.
 
 What is not proved
 ------------------
@@ -226,8 +236,8 @@ What is not proved
   power and the layout against the netlist belong to the sign-off
   command.
 * Power-up. In the synthesis step the RTL may start in whatever state
-  suits each start of the netlist, so a design that relies on a power-up
-  value without reset is not caught.
+  matches each start of the netlist. The proof says nothing about whether
+  the resets bring either design into a known state.
 
 Running it
 ----------
@@ -238,8 +248,8 @@ You run both steps with::
 
 The target builds the layout first. Set ``BUILD_LAYOUT`` empty to check
 the layout that stands, and set ``EQUIV_SYNTH_NETLIST`` and
-``EQUIV_NETLIST`` on the make command line to check other netlists. Each step writes
-its inputs, log and report to build/equivalence/synthesis and
+``EQUIV_NETLIST`` on the make command line to check other netlists. Each
+step writes its inputs, log and report to build/equivalence/synthesis and
 build/equivalence/layout. The search of each step is bounded (6 minutes
 and 2 minutes on 3 threads), so the target ends within about 8 minutes
 even when a step runs out of time, and a step that runs out fails. The
