@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Equivalence checks in two steps
-set -euo pipefail
+set -eEuo pipefail
 
 usage="usage: equivalence.sh synthesis NETLIST STAGES WORK | equivalence.sh layout GOLDEN NETLIST WORK"
 step=${1:-}
