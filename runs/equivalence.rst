@@ -64,8 +64,8 @@ proof of its own, the correlator included, so no black box was used.
 Results
 -------
 
-Both steps on the netlists of run B2, from commit 0cb902a on 3 threads
-(run E15), with the machine loaded to about 10 of its 15 cores:
+Both steps on the netlists of run B2, from commit 85687cb on 3 threads
+(run E18), with the machine loaded to about 10 of its 15 cores:
 
 .. list-table::
    :header-rows: 1
@@ -77,18 +77,18 @@ Both steps on the netlists of run B2, from commit 0cb902a on 3 threads
      - Compared
    * - synthesis
      - 0
-     - 32
-     - 1,777
+     - 27
+     - 1,801
      - 371 outputs, 782 macro pins; 13,084 RTL register bits against 13,031 flops
    * - layout
      - 0
      - 4
-     - 785
+     - 790
      - 355 outputs, 782 macro pins, 13,031 register pairs
 
-The whole target took 39 s, and synthesis with its stages 10 s. Runs E9,
-E13 and E14 gave the same results in 36, 31 and 34 s for the synthesis step
-and 4 to 5 s for the layout step.
+The whole target took 33 s, and synthesis with its stages 10 s (run E15).
+Runs E9, E13, E14 and E15 gave the same results in 36, 31, 34 and 32 s for
+the synthesis step and 4 to 5 s for the layout step.
 
 Before and after
 ----------------
@@ -106,10 +106,10 @@ Before and after
      - exit 2, 1,202 registers unrelated after 900 s (CI run on commit
        1ce9a56), no answer after 1,575 s of a 2,400 s search with the
        resets named (run B2)
-     - exit 0 and exit 0 (run E15)
+     - exit 0 and exit 0 (run E18)
    * - Time
      - over 900 s on 4 threads
-     - 39 s on 3 threads, the whole target
+     - 33 s on 3 threads, the whole target
    * - Inputs held
      - ``scan_en`` and ``test_mode``
      - ``scan_en`` in the layout step only
@@ -121,7 +121,7 @@ the flow keeps them through the swap, so the layout step pairs registers
 by name and needs no search. The synthesis step is much like the single job
 before scan, which passed in 70 s. Without the synthesis stages as hints it
 took 70 s (run E1), and 252 s on the loaded machine (run E7). With them it
-took 32 s (run E15).
+took 27 to 36 s (runs E9 to E18).
 
 Bad inputs
 ----------
