@@ -121,7 +121,7 @@ the flow keeps them through the swap, so the layout step pairs registers
 by name and needs no search. The synthesis step is much like the single job
 before scan, which passed in 70 s. Without the synthesis stages as hints it
 took 70 s (run E1), and 252 s on the loaded machine (run E7). With them it
-took 27 to 36 s (runs E9 to E18).
+took 27 to 36 s (passing runs E9, E13, E14, E15 and E18).
 
 Bad inputs
 ----------
