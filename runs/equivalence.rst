@@ -126,8 +126,8 @@ took 27 to 36 s (passing runs E9, E13, E14, E15 and E18).
 Bad inputs
 ----------
 
-Each step was run once on a copy of its candidate with one AND2 turned into
-an OR2, and both failed with exit 1 and named the changed gate:
+Each step was run on copies of its candidate with one gate changed, and
+every run failed with exit 1 and named the changed gate:
 
 .. list-table::
    :header-rows: 1
@@ -152,10 +152,17 @@ an OR2, and both failed with exit 1 and named the changed gate:
      - the E10 copy as the synthesized netlist
      - 1 and 1, make failed
      - 115
+   * - E19
+     - layout
+     - SE of the flop ``both_valid`` tied to 1 in ``6_final.v``
+     - 1
+     - 3
 
-The copies were made with ``sed`` on the instance line. Run E12 pointed the
-target at the copy with ``EQUIV_SYNTH_NETLIST`` and kept the layout from
-being rebuilt with ``-o gds``.
+Run E19 is a fault of the scan insertion itself, where the flop takes its
+SI instead of its D in function mode. The copies were made by editing the
+one instance. Run E12 pointed the target at the copy with
+``EQUIV_SYNTH_NETLIST`` and kept the layout from being rebuilt with ``-o
+gds``.
 
 Trials
 ------
