@@ -64,7 +64,7 @@ proof of its own, the correlator included, so no black box was used.
 Results
 -------
 
-Both steps on the netlists of run B2, from commit 85687cb on 3 threads
+Both steps on the netlists of run B2, from commit 6fd7662 on 3 threads
 (run E18), with the machine loaded to about 10 of its 15 cores:
 
 .. list-table::
@@ -89,6 +89,11 @@ Both steps on the netlists of run B2, from commit 85687cb on 3 threads
 The whole target took 33 s, and synthesis with its stages 10 s (run E15).
 Runs E9, E13, E14 and E15 gave the same results in 36, 31, 34 and 32 s for
 the synthesis step and 4 to 5 s for the layout step.
+
+The constraints changed after run B2 (ADC duty-cycle term), and synthesis
+from them gives another netlist of 81,302 cells. The synthesis step proved
+it equal to the RTL in 28 s (run E20). Its layout was not built, so the
+layout step has not run on it.
 
 Before and after
 ----------------
