@@ -6,7 +6,7 @@ include scripts/measure.mk
 include scripts/scan.mk
 
 .PHONY: test model-test function four-state early picture congestion synth floorplan place check-floorplan clean \
-	cts route eco gds views equivalence check-flow
+	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow
 
 # The test command of the README and of continuous integration
 test: model-test function place check-floorplan scan early four-state check-flow equivalence
@@ -108,24 +108,70 @@ gds: eco
 	$(FINAL_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing TIMING_STAGE=6_final \
 		TIMING_ODB=6_final.odb TIMING_SDC=6_final.sdc TIMING_PARASITICS=extracted
 
-# Hand-off views, each corner's Liberty in a session of its own
+# Hand-off views, from a fresh flow run or from the final layout as it stands
 # ASAP7 has one set of extraction rules, so every corner's SPEF is the same file.
 VIEWS = build/views
+VIEWS_CORNERS = ss:slow tt:typical ff:fast
+VIEWS_RUN = $(FINAL_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS) ABSTRACT_CORNER=ss \
+	'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' NUM_CORES=$(VIEWS_THREADS)
+VIEWS_THREADS ?= 2
+LAYOUT_RUN ?= B2
 
 views: gds
+	$(MAKE) --no-print-directory views-write
+
+views-write:
 	rm -rf $(VIEWS)
 	mkdir -p $(VIEWS)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/demod.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/demod.v
 	cp $(FINAL_RESULTS)/6_final.def $(VIEWS)/demod.def
-	cp constraints/func.sdc $(VIEWS)/demod_func.sdc
-	cp constraints/shift.sdc $(VIEWS)/demod_shift.sdc
-	for corner in slow fast; do \
-		cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/demod_$$corner.spef; \
-		$(FINAL_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
-			CORNERS=$$corner ABSTRACT_CORNER=slow VIEWS_DIR=$(CURDIR)/$(VIEWS) || exit 1; \
+	for pair in $(VIEWS_CORNERS); do \
+		corner=$${pair%%:*}; flow_corner=$${pair##*:}; \
+		cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/demod_$$corner.spef || exit 1; \
+		for mode in func shift; do \
+			$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner VIEWS_STEP=constraints VIEWS_MODE=$$mode \
+				VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc VIEWS_CORNER=$$corner CORNERS=$$flow_corner || exit 1; \
+		done; \
+		$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_model_$$corner VIEWS_STEP=model \
+			VIEWS_CORNER=$$corner CORNERS=$$flow_corner || exit 1; \
 	done
 	ls -l $(VIEWS)
+
+# Read every view back with the open tools and compare the slack with sign-off's
+VIEWS_SIGNOFF ?= build/so_H1/report.json
+
+views-check:
+	python3 scripts/check_views.py --views $(VIEWS) --signoff $(VIEWS_SIGNOFF) --out build/views_check \
+		--threads $(VIEWS_THREADS)
+
+# Per-lane capture report of the final layout, one corner a session
+CAPTURE_RUN ?=
+
+capture-report: MEASURE_DESIGN = $(FINAL_RESULTS)/6_final.odb
+capture-report: MEASURE_SPEF = $(FINAL_RESULTS)/6_final.spef
+capture-report: MEASURE_OUT = build/capture
+capture-report: MEASURE_THREADS = 2
+capture-report:
+	@test -n "$(CAPTURE_RUN)" || { echo "Name this run: make capture-report CAPTURE_RUN=..."; exit 1; }
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ss MEASURE_CORNER=ss
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ff MEASURE_CORNER=ff
+	$(MEASURE_REPORT) capture --report doc/capture_report.rst --layout-run $(LAYOUT_RUN) --run $(CAPTURE_RUN)
+
+# Interface sheet of the final layout, on the clock measurement's tables
+INTERFACE_RUN ?=
+
+interface-sheet: MEASURE_DESIGN = $(FINAL_RESULTS)/6_final.odb
+interface-sheet: MEASURE_SPEF = $(FINAL_RESULTS)/6_final.spef
+interface-sheet: MEASURE_OUT = build/interface
+interface-sheet: MEASURE_THREADS = 2
+interface-sheet: MEASURE_RUNS = --layout-run $(LAYOUT_RUN) --run $(INTERFACE_RUN)
+interface-sheet:
+	@test -n "$(INTERFACE_RUN)" || { echo "Name this run: make interface-sheet INTERFACE_RUN=..."; exit 1; }
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=interface_clocks_ss MEASURE_CORNER=ss
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=interface_clocks_ff MEASURE_CORNER=ff
+	$(MAKE) --no-print-directory measure-interface MEASURE_DESIGN=$(MEASURE_DESIGN) MEASURE_SPEF=$(MEASURE_SPEF) \
+		MEASURE_OUT=$(MEASURE_OUT) MEASURE_RUNS="$(MEASURE_RUNS)" MEASURE_THREADS=2
 
 # Flow checks on the reports and logs of every stage
 check-flow: gds

@@ -5,8 +5,10 @@ MEASURE_SDC ?= constraints/func.sdc
 MEASURE_SPEF ?=
 MEASURE_OUT ?= build/measure
 MEASURE_SHEET ?= doc/interface_sheet.rst
+MEASURE_RUNS ?=
+MEASURE_THREADS ?= 4
 
-MEASURE_RUN = $(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run MEASURE_DESIGN=$(abspath $(MEASURE_DESIGN)) \
+MEASURE_RUN = $(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run NUM_CORES=$(MEASURE_THREADS) MEASURE_DESIGN=$(abspath $(MEASURE_DESIGN)) \
 	MEASURE_SDC=$(abspath $(MEASURE_SDC)) MEASURE_SPEF=$(if $(MEASURE_SPEF),$(abspath $(MEASURE_SPEF))) \
 	MEASURE_OUT=$(abspath $(MEASURE_OUT))
 MEASURE_REPORT = python3 scripts/measure_report.py --folder $(MEASURE_OUT)
@@ -31,9 +33,15 @@ measure-clocks:
 	$(MEASURE_REPORT) clocks
 
 measure-interface:
-	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_interface.tcl RUN_LOG_NAME_STEM=measure_interface_ss MEASURE_CORNER=ss
-	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_interface.tcl RUN_LOG_NAME_STEM=measure_interface_ff MEASURE_CORNER=ff
-	$(MEASURE_REPORT) interface --sheet $(MEASURE_SHEET)
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_interface.tcl RUN_LOG_NAME_STEM=measure_interface_func_ss \
+		MEASURE_CORNER=ss MEASURE_MODE=func
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_interface.tcl RUN_LOG_NAME_STEM=measure_interface_func_ff \
+		MEASURE_CORNER=ff MEASURE_MODE=func
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_interface.tcl RUN_LOG_NAME_STEM=measure_interface_shift_ss \
+		MEASURE_CORNER=ss MEASURE_MODE=shift MEASURE_SDC=$(abspath constraints/shift.sdc)
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_interface.tcl RUN_LOG_NAME_STEM=measure_interface_shift_ff \
+		MEASURE_CORNER=ff MEASURE_MODE=shift MEASURE_SDC=$(abspath constraints/shift.sdc)
+	$(MEASURE_REPORT) interface --sheet $(MEASURE_SHEET) $(MEASURE_RUNS)
 
 measure-cells:
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_cells.tcl RUN_LOG_NAME_STEM=measure_cells

@@ -1,6 +1,6 @@
 # Measurement session
 
-set_thread_count 4
+set_thread_count $::env(NUM_CORES)
 
 proc measure_fail {message} {
     puts "MEASURE ERROR: $message"

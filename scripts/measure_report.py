@@ -5,7 +5,9 @@ import argparse
 import csv
 import os
 import re
+import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 CORNERS = ("ss", "ff")
@@ -17,15 +19,23 @@ SKEW_PS = 60.0
 BUS_MEAN_PS = (350.0, 400.0)
 SLVT_SHARE_PCT = 25.0
 LANES = [f"adc_{carrier}_data[{bit}]" for carrier in "ab" for bit in range(16)]
+CAPTURE_ROWS = [(lane, edge) for lane in LANES for edge in ("rise", "fall")]
+MODES = ("func", "shift")
 INTERFACES = [
-    ("configuration", "core_clk"),
-    ("status", "core_clk"),
-    ("soft bits", "core_clk"),
-    ("memory bus in", "bus_clk"),
-    ("memory bus out", "bus_clk"),
+    ("func", "ADC A lanes", "adc_a_clk"),
+    ("func", "ADC B lanes", "adc_b_clk"),
+    ("func", "configuration", "core_clk"),
+    ("func", "status", "core_clk"),
+    ("func", "soft bits", "core_clk"),
+    ("func", "memory bus in", "bus_clk"),
+    ("func", "memory bus out", "bus_clk"),
+    ("func", "scan chain 0", "adc_a_clk"),
+    ("func", "scan chain 1", "adc_b_clk"),
+    ("func", "scan chain 2", "bus_clk"),
+    ("func", "scan chains 3 to 15", "core_clk"),
+    ("shift", "scan shift", "scan_clk"),
 ]
-SHEET_BEGIN = ".. begin generated arrivals"
-SHEET_END = ".. end generated arrivals"
+BUS_NEIGHBOUR_PS = 380.0
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
@@ -53,15 +63,24 @@ def read_table(path, numeric):
     except OSError as error:
         raise Failure(f"cannot read {path}: {error.strerror}")
     source = lines[0][2:] if lines and lines[0].startswith("# ") else "unknown inputs"
-    rows = list(csv.DictReader(line for line in lines if not line.startswith("#")))
-    if not rows:
-        raise Failure(f"{path} holds no rows")
-    for row in rows:
+    body = [(number, line) for number, line in enumerate(lines, 1) if line and not line.startswith("#")]
+    if not body:
+        raise Failure(f"{path} holds no header")
+    header = next(csv.reader([body[0][1]]))
+    rows = []
+    for number, line in body[1:]:
+        cells = next(csv.reader([line]))
+        if len(cells) != len(header):
+            raise Failure(f"{path}:{number}: cannot parse '{line}' ({len(cells)} fields, not {len(header)})")
+        row = dict(zip(header, cells))
         for column in numeric:
             try:
                 row[column] = float(row[column])
             except (KeyError, TypeError, ValueError):
-                raise Failure(f"{path}: column {column} is missing or not a number")
+                raise Failure(f"{path}:{number}: column {column} is missing or not a number")
+        rows.append(row)
+    if not rows:
+        raise Failure(f"{path} holds no rows")
     print(f"Read {len(rows)} rows of {path} ({source})", flush=True)
     return rows
 
@@ -70,11 +89,16 @@ def corner_tables(folder, name, numeric):
     return {corner: read_table(folder / f"{name}_{corner}.csv", numeric) for corner in CORNERS}
 
 
-def write_list_table(path, title, header, rows, note):
-    lines = [title, "=" * len(title), "", note, "", ".. list-table::", "   :header-rows: 1", ""]
+def list_table(header, rows):
+    lines = [".. list-table::", "   :header-rows: 1", ""]
     for row in [header] + rows:
         lines.append(f"   * - {row[0]}")
-        lines.extend(f"     - {cell}" for cell in row[1:])
+        lines.extend(f"     - {cell}" if cell != "" else "     -" for cell in row[1:])
+    return lines
+
+
+def write_list_table(path, title, header, rows, note):
+    lines = [title, "=" * len(title), "", note, ""] + list_table(header, rows)
     path.write_text("\n".join(lines) + "\n")
 
 
@@ -82,28 +106,48 @@ def worse(first, second):
     return first if abs(first) >= abs(second) else second
 
 
-def report_capture(folder, judge):
-    tables = corner_tables(
-        folder, "capture",
-        ["setup_slack_ps", "hold_slack_ps", "mismatch_late_ps", "mismatch_early_ps"])
+def project_commit():
+    try:
+        commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
+                                check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
+                                 text=True, check=True).stdout.strip()
+    except (OSError, subprocess.CalledProcessError):
+        raise Failure("cannot read the project's commit from git")
+    return commit + (" with uncommitted changes" if changed else "")
 
-    # Index each lane and edge at each corner
+
+def capture_figures(tables):
     figures = {}
     for corner, rows in tables.items():
         for row in rows:
-            figures[(row["lane"], row["edge"], corner)] = row
-    expected = [(lane, edge) for lane in LANES for edge in ("rise", "fall")]
-    missing = [f"{lane} {edge} {corner}" for lane, edge in expected for corner in CORNERS
+            key = (row["lane"], row["edge"], row["corner"])
+            if row["corner"] != corner:
+                raise Failure(f"capture_{corner}.csv holds a row of corner {row['corner']}")
+            if (row["lane"], row["edge"]) not in CAPTURE_ROWS:
+                raise Failure(f"capture_{corner}.csv holds an unknown lane or edge: {row['lane']} {row['edge']}")
+            if key in figures:
+                raise Failure(f"capture_{corner}.csv holds {row['lane']} {row['edge']} twice")
+            figures[key] = row
+    missing = [f"{lane} {edge} {corner}" for lane, edge in CAPTURE_ROWS for corner in CORNERS
                if (lane, edge, corner) not in figures]
     if missing:
         raise Failure(f"no figures for {', '.join(missing[:4])} and {max(len(missing) - 4, 0)} more")
+    return figures
+
+
+def report_capture(folder, judge, report=None, layout_run=None, run=None):
+    tables = corner_tables(
+        folder, "capture",
+        ["setup_slack_ps", "hold_slack_ps", "mismatch_late_ps", "mismatch_early_ps"])
+    figures = capture_figures(tables)
 
     # Judge every lane and edge
     table = []
     failing = 0
     worst_mismatch = (0.0, "")
-    for lane, edge in expected:
-        cells = [lane, edge]
+    for lane, edge in CAPTURE_ROWS:
+        cells = [f"``{lane}``", edge]
         lane_passed = True
         for corner in CORNERS:
             row = figures[(lane, edge, corner)]
@@ -120,30 +164,79 @@ def report_capture(folder, judge):
                 worst_mismatch = (mismatch, f"{lane} {edge} at {corner.upper()}")
             cells += [f"{row['setup_slack_ps']:.1f}", f"{row['hold_slack_ps']:.1f}", f"{mismatch:.1f}"]
         failing += not lane_passed
-        table.append(cells + ["pass" if lane_passed else "miss"])
+        table.append(cells + ["within" if lane_passed else "**miss**"])
 
-    # Write the report as CSV and RST
-    header = ["lane", "edge"]
+    worst_setup = min((row["setup_slack_ps"], f"{row['lane']} {row['edge']} at {row['corner'].upper()}")
+                      for rows in tables.values() for row in rows)
+    worst_hold = min((row["hold_slack_ps"], f"{row['lane']} {row['edge']} at {row['corner'].upper()}")
+                     for rows in tables.values() for row in rows)
+    summary = (f"{len(CAPTURE_ROWS) - failing} of {len(CAPTURE_ROWS)} lane edges within budget at SS and FF; "
+               f"worst mismatch {worst_mismatch[0]:+.1f} ps ({worst_mismatch[1]}), "
+               f"worst setup {worst_setup[0]:+.1f} ps ({worst_setup[1]}), "
+               f"worst hold {worst_hold[0]:+.1f} ps ({worst_hold[1]})")
+
+    # Write the tables as CSV and RST
+    header = ["Lane", "Edge"]
     for corner in CORNERS:
-        header += [f"setup {corner.upper()} (ps)", f"hold {corner.upper()} (ps)", f"mismatch {corner.upper()} (ps)"]
-    header.append("verdict")
+        header += [f"Setup {corner.upper()} (ps)", f"Hold {corner.upper()} (ps)", f"Mismatch {corner.upper()} (ps)"]
+    header.append("Budget")
     with open(folder / "capture_report.csv", "w", newline="") as handle:
         handle.write("# Generated by scripts/measure_report.py from capture_ss.csv and capture_ff.csv\n")
         writer = csv.writer(handle)
         writer.writerow(header)
-        writer.writerows(table)
+        writer.writerows([[cell.strip("`*") for cell in row] for row in table])
     write_list_table(
         folder / "capture_report.rst", "ADC lane capture report", header, table,
         ".. Generated by scripts/measure_report.py from capture_ss.csv and capture_ff.csv.\n\n"
         f"Mismatch is the data delay minus the clock latency at the capture flop, the larger of the late "
         f"and early figures, against +-{LANE_MISMATCH_PS:.0f} ps.")
     print(f"Wrote {folder / 'capture_report.csv'} and {folder / 'capture_report.rst'}")
+    if report:
+        write_capture_document(report, folder, header, table, summary, layout_run, run)
+    print(f"SUMMARY capture: {summary}")
 
-    worst_setup = min(row["setup_slack_ps"] for rows in tables.values() for row in rows)
-    worst_hold = min(row["hold_slack_ps"] for rows in tables.values() for row in rows)
-    print(f"SUMMARY capture: {len(expected) - failing} of {len(expected)} lane edges within budget at SS and FF; "
-          f"worst mismatch {worst_mismatch[0]:+.1f} ps ({worst_mismatch[1]}), "
-          f"worst setup {worst_setup:+.1f} ps, worst hold {worst_hold:+.1f} ps")
+
+def write_capture_document(path, folder, header, table, summary, layout_run, run):
+    origin = first_comment(folder / "capture_ss.csv")
+    commit = project_commit()
+    title = "ADC lane capture report"
+    lines = [
+        f".. Generated by scripts/measure_report.py (make capture-report) from {origin}. Do not edit by hand.",
+        "",
+        title,
+        "=" * len(title),
+        "",
+        f"This report was measured as run {run} on the routed layout of run {layout_run}, with its "
+        f"extracted parasitics, by the scripts of commit {commit}.",
+        "",
+        f"Summary: {summary}.",
+        "",
+        "Each of the 32 ADC lanes is captured on both clock edges, so the report has one row for each lane "
+        "and edge. The slacks are the worst setup and hold slack from the lane's pin to its capture flop "
+        "under the functional constraints, with propagated clocks and 5% derates. Mismatch is the data "
+        "delay from the first cell input on the lane's net to the flop's D pin, minus the ADC clock's "
+        "latency from the first cell input on the clock's net to the flop's clock pin, taken on the late "
+        "and on the early path. The larger of the two in size is shown. A row is within budget when both "
+        f"slacks are at least 0 and the mismatch lies within +-{LANE_MISMATCH_PS:.0f} ps at SS and at FF "
+        "(the specification, \"Clocks and modes\", lane matching).",
+        "",
+        "SS and FF were each timed in a session of their own, with only that corner's libraries loaded.",
+        "",
+    ] + list_table(header, table) + [
+        "",
+        "Regenerating the report",
+        "-----------------------",
+        "",
+        "Run ``make capture-report``. By default it reads build/flow/results/asap7/demod/final/6_final.odb "
+        "and 6_final.spef beside it, and ``CAPTURE_LAYOUT_RUN`` and ``CAPTURE_RUN`` name the runs in the "
+        "text above. The target stops with an error when a lane, an edge or a corner is missing, when a "
+        "line of the measured tables cannot be parsed, or when any row is out of budget.",
+    ]
+    lines = [textwrap.fill(line, 78, break_long_words=False, break_on_hyphens=False,
+                           subsequent_indent="   " if line.startswith("..") else "")
+             if len(line) > 78 and not line.startswith(("   *", "     -")) else line for line in lines]
+    path.write_text("\n".join(lines) + "\n")
+    print(f"Wrote {path}")
 
 
 def report_gray(folder, judge):
@@ -214,53 +307,249 @@ def report_clocks(folder, judge):
                 judge.note(f"{name} mean arrival", f"{mean:.1f} ps")
 
 
-def interface_rows(tables):
-    rows = []
-    for interface, clock in INTERFACES:
-        cells = [interface, clock]
+def interface_arrivals(folder):
+    tables = {}
+    for mode in MODES:
         for corner in CORNERS:
-            found = [row for row in tables[corner] if row["interface"] == interface]
+            rows = read_table(folder / f"interface_{mode}_{corner}.csv", ["early_ps", "late_ps"])
+            for row in rows:
+                if row["mode"] != mode or row["corner"] != corner:
+                    raise Failure(f"interface_{mode}_{corner}.csv holds a row of {row['mode']} at {row['corner']}")
+            tables[(mode, corner)] = rows
+
+    rows = []
+    for mode, interface, clock in INTERFACES:
+        cells = [interface, f"``{clock}``", mode]
+        figures = {}
+        for corner in CORNERS:
+            found = [row for row in tables[(mode, corner)] if row["interface"] == interface]
             if not found:
-                raise Failure(f"interface_{corner}.csv has no registers for {interface}")
+                raise Failure(f"interface_{mode}_{corner}.csv has no registers for {interface}")
             clocks = {row["clock"] for row in found}
             if clocks != {clock}:
                 raise Failure(f"{interface} registers at {corner} are clocked by {', '.join(sorted(clocks))}")
             means = [(row["early_ps"] + row["late_ps"]) / 2 for row in found]
-            if corner == CORNERS[0]:
-                cells.append(str(len(found)))
-            cells += [f"{sum(means) / len(means):.1f}", f"{min(means):.1f} to {max(means):.1f}"]
-        rows.append(cells)
+            figures[corner] = (len(found), sum(means) / len(means), max(row["late_ps"] for row in found))
+        if figures["ss"][0] != figures["ff"][0]:
+            raise Failure(f"{interface} has {figures['ss'][0]} port registers at SS and {figures['ff'][0]} at FF")
+        cells.append(str(figures["ss"][0]))
+        for corner in CORNERS:
+            cells += [f"{figures[corner][1]:.1f}", f"{figures[corner][2]:.1f}"]
+        rows.append((cells, figures))
     return rows
 
 
-def report_interface(folder, judge, sheet):
-    tables = corner_tables(folder, "interface", ["early_ps", "late_ps"])
-    rows = interface_rows(tables)
-    for row in rows:
-        judge.note(f"{row[0]} ({row[1]})", f"{row[2]} port registers, mean arrival SS {row[3]} ps, FF {row[5]} ps")
+def sdc_statements(path):
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    statements = []
+    for line in re.sub(r"\\\n\s*", " ", text).splitlines():
+        line = line.strip()
+        if line and not line.startswith("#"):
+            statements.append(line)
+    return statements
 
-    # Replace the generated table in the interface sheet
+
+PORT_DELAY = re.compile(
+    r"^set_(input|output)_delay (-?[\d.]+) -clock \[get_clocks \{(\S+)\}\]((?: -\S+)*?)"
+    r"(?: -reference_pin \[get_pins \{.+?\}\])? \[get_ports \{(\S+)\}\]$")
+PORT_BOUND = re.compile(r"^set_max_delay( -ignore_clock_latency)? -from (.+) (-?[\d.]+)$")
+CASE = re.compile(r"^set_case_analysis (\S+) \[get_ports \{(\S+)\}\]$")
+
+
+def port_base(name):
+    return name.split("[")[0]
+
+
+def port_budgets(folder):
+    budgets = {}
+    for mode in MODES:
+        statements = sdc_statements(folder / f"interface_{mode}_ss.sdc")
+        found = 0
+        for line in statements:
+            match = PORT_DELAY.match(line)
+            if match:
+                direction, value, clock, flags, port = match.groups()
+                if "-reference_pin" in line:
+                    reference = "mean arrival"
+                else:
+                    reference = "clock pin"
+                edge = "fall" if "-clock_fall" in flags else "rise"
+                side = "max" if "-max" in flags else "min" if "-min" in flags else None
+                if side is None:
+                    raise Failure(f"cannot tell min from max in '{line[:120]}'")
+                key = (mode, port_base(port), direction, clock, reference)
+                entry = budgets.setdefault(key, {"ports": set(), "values": {}})
+                entry["ports"].add(port)
+                entry["values"].setdefault((edge, side), set()).add(float(value))
+                found += 1
+                continue
+            if line.startswith(("set_input_delay", "set_output_delay")):
+                raise Failure(f"cannot parse '{line[:160]}' in interface_{mode}_ss.sdc")
+            match = PORT_BOUND.match(line)
+            if match and "get_ports" in match.group(2):
+                for port in re.findall(r"get_ports \{(\S+)\}", match.group(2)):
+                    kind = "asynchronous bound" if match.group(1) else "bound"
+                    entry = budgets.setdefault((mode, port_base(port), "input", "", kind),
+                                               {"ports": set(), "values": {}})
+                    entry["ports"].add(port)
+                    entry["values"].setdefault(("any", "max"), set()).add(float(match.group(3)))
+                continue
+            match = CASE.match(line)
+            if match:
+                value, port = match.groups()
+                entry = budgets.setdefault((mode, port_base(port), "input", "", f"held at {value}"),
+                                           {"ports": set(), "values": {}})
+                entry["ports"].add(port)
+        if not found:
+            raise Failure(f"interface_{mode}_ss.sdc holds no port delay")
+    return budgets
+
+
+def budget_rows(budgets):
+    rows = []
+    for (mode, base, direction, clock, reference), entry in sorted(budgets.items(), key=lambda item: (
+            MODES.index(item[0][0]), item[0][1], item[0][2])):
+        values = entry["values"]
+        for key, found in values.items():
+            if len(found) != 1:
+                raise Failure(f"{base} ({direction}, {mode}) has differing budgets {sorted(found)} on {key}")
+        edges = sorted({edge for edge, _ in values}, reverse=True)
+        count = len(entry["ports"])
+        ports = f"``{base}``" + (f" ({count})" if count > 1 else "")
+        if reference.startswith("held at"):
+            timing = [reference, "", ""]
+        elif reference.endswith("bound"):
+            timing = [reference, f"{next(iter(values[('any', 'max')])):.0f}", ""]
+        else:
+            maximum = {next(iter(values[(edge, 'max')])) for edge in edges if (edge, "max") in values}
+            minimum = {next(iter(values[(edge, 'min')])) for edge in edges if (edge, "min") in values}
+            if len(maximum) != 1 or len(minimum) != 1:
+                raise Failure(f"{base} ({direction}, {mode}) has differing budgets on its two edges")
+            against = f"{reference}, {' and '.join(edges)} edge" + ("s" if len(edges) > 1 else "")
+            timing = [f"``{clock}`` {against}", f"{maximum.pop():.0f}", f"{minimum.pop():.0f}"]
+        rows.append([ports, direction, mode] + timing)
+    return rows
+
+
+def pin_rows(folder):
+    rows = read_table(folder / "interface_pins.csv", ["x_um", "y_um", "die_width_um", "die_height_um"])
+    width, height = rows[0]["die_width_um"], rows[0]["die_height_um"]
+    groups = {}
+    for row in rows:
+        distances = {"west": row["x_um"], "east": width - row["x_um"],
+                     "south": row["y_um"], "north": height - row["y_um"]}
+        edge = min(distances, key=distances.get)
+        if distances[edge] > 1.0:
+            raise Failure(f"pin {row['port']} at ({row['x_um']}, {row['y_um']}) lies on no edge")
+        along = row["x_um"] if edge in ("north", "south") else row["y_um"]
+        key = (edge, port_base(row["port"]), row["direction"], row["layer"])
+        groups.setdefault(key, []).append(along)
+    order = ["west", "north", "east", "south"]
+    table = []
+    for (edge, base, direction, layer), positions in sorted(
+            groups.items(), key=lambda item: (order.index(item[0][0]), min(item[1]))):
+        axis = "x" if edge in ("north", "south") else "y"
+        if len(positions) == 1:
+            where = f"{axis} = {positions[0]:.3f}"
+        else:
+            where = f"{axis} = {min(positions):.3f} to {max(positions):.3f}"
+        table.append([edge, f"``{base}``", direction, layer, str(len(positions)), where])
+    return table, width, height
+
+
+def replace_block(text, name, lines, sheet):
+    begin = f".. begin generated {name}"
+    end = f".. end generated {name}"
+    start = text.find(begin)
+    stop = text.find(end)
+    if start < 0 or stop < start:
+        raise Failure(f"{sheet} lacks the lines '{begin}' and '{end}'")
+    return text[:start] + "\n".join([begin, "", *lines, "", end]) + text[stop + len(end):]
+
+
+def report_interface(folder, judge, sheet, layout_run=None, run=None):
+    arrivals = interface_arrivals(folder)
+    budgets = budget_rows(port_budgets(folder))
+    pins, width, height = pin_rows(folder)
+    for cells, figures in arrivals:
+        judge.note(f"{cells[0]} ({cells[1].strip('`')})",
+                   f"{cells[3]} port registers, mean arrival SS {cells[4]} ps, FF {cells[6]} ps")
+
+    # Judge bus_clk against its neighbours
+    bus = [figures for cells, figures in arrivals if cells[1] == "``bus_clk``" and cells[2] == "func"]
+    bus_mean = sum(figures["ss"][1] for figures in bus) / len(bus)
+    low, high = BUS_MEAN_PS
+    judge.check("bus_clk port register mean arrival at SS", f"{bus_mean:.1f} ps", low <= bus_mean <= high,
+                f"neighbours at {BUS_NEIGHBOUR_PS:.0f} ps, {low:.0f} to {high:.0f} ps")
+
+    # Tree figures of every clock, from the clock measurement
+    clocks = corner_tables(folder, "clocks", ["early_ps", "late_ps"])
+    tree = []
+    for clock in sorted({row["clock"] for row in clocks["ss"]}):
+        cells = [f"``{clock}``"]
+        for corner in CORNERS:
+            rows = [row for row in clocks[corner] if row["clock"] == clock]
+            registers = [row for row in rows if row["group"] in ("register", "capture")]
+            if not registers:
+                raise Failure(f"clocks_{corner}.csv has no registers of {clock}")
+            mean = sum((row["early_ps"] + row["late_ps"]) / 2 for row in registers) / len(registers)
+            cells += [f"{mean:.1f}", f"{max(row['late_ps'] for row in rows):.1f}"]
+        tree.append(cells)
+
+    # Obligations of the top level from the mean-arrival reference
+    obligations = []
+    for cells, figures in arrivals:
+        if cells[2] != "func" or cells[0].startswith("ADC"):
+            continue
+        obligations.append([cells[0], cells[1], f"{figures['ss'][1]:.1f}", f"{figures['ff'][1]:.1f}",
+                            f"{figures['ss'][2] - figures['ss'][1]:.1f}"])
+    shift = [figures for cells, figures in arrivals if cells[2] == "shift"][0]
+    offset = BUS_NEIGHBOUR_PS - bus_mean
+    neighbour = [
+        f"With the DRAM controller and the switch clocked at {BUS_NEIGHBOUR_PS:.0f} ps at SS and the "
+        f"block's memory bus registers at {bus_mean:.1f} ps, the neighbours are {abs(offset):.1f} ps "
+        f"{'later' if offset >= 0 else 'earlier'} than the block. Your wiring into ``mbus_in`` then has "
+        f"{625 - offset:.1f} ps at SS instead of 625 ps, the wiring out of ``mbus_out`` has {625 + offset:.1f} ps, "
+        f"and hold into the switch {'needs' if offset >= 0 else 'gains'} {abs(offset):.1f} ps of "
+        f"{'delay on your side' if offset >= 0 else 'margin'}.",
+    ]
+
     try:
         text = sheet.read_text()
     except OSError as error:
         raise Failure(f"cannot read {sheet}: {error.strerror}")
-    begin = text.find(SHEET_BEGIN)
-    end = text.find(SHEET_END)
-    if begin < 0 or end < begin:
-        raise Failure(f"{sheet} lacks the lines '{SHEET_BEGIN}' and '{SHEET_END}'")
-    header = ["Interface", "Clock", "Port registers", "Mean at SS (ps)", "Range at SS (ps)",
-              "Mean at FF (ps)", "Range at FF (ps)"]
-    table = [".. list-table::", "   :header-rows: 1", ""]
-    for row in [header] + rows:
-        table.append(f"   * - {row[0]}")
-        table.extend(f"     - {cell}" for cell in row[1:])
-    origin = first_comment(folder / "interface_ss.csv")
-    generated = "\n".join([
-        SHEET_BEGIN,
-        f"   Generated by scripts/measure_report.py from {origin}. Do not edit by hand.",
-        "", *table, "", SHEET_END])
-    sheet.write_text(text[:begin] + generated + text[end + len(SHEET_END):])
-    print(f"Wrote the arrival table into {sheet}")
+    origin = first_comment(folder / "interface_func_ss.csv")
+    stamp = (f".. Generated by scripts/measure_report.py from {origin}"
+             + (f", run {run} on the layout of run {layout_run}, commit {project_commit()}" if run else "")
+             + ". Do not edit by hand.")
+    text = replace_block(text, "pins", [
+        stamp, "",
+        f"The die is {width:.3f} by {height:.3f} um. Positions are pin centres from the die's "
+        "south-west corner, along the edge.", "",
+        *list_table(["Edge", "Ports", "Direction", "Layer", "Pins", "Position (um)"], pins)], sheet)
+    text = replace_block(text, "budgets", [
+        stamp, "",
+        *list_table(["Ports", "Direction", "Mode", "Timed against", "Max (ps)", "Min (ps)"], budgets)], sheet)
+    text = replace_block(text, "arrivals", [
+        stamp, "",
+        *list_table(["Interface", "Clock", "Mode", "Port registers", "Mean at SS (ps)", "Latest at SS (ps)",
+                     "Mean at FF (ps)", "Latest at FF (ps)"], [cells for cells, _ in arrivals]),
+        "", "The clock trees as a whole, over every register (mean) and every sink with the macros "
+        "(latest), without derates:", "",
+        *list_table(["Clock", "Mean at SS (ps)", "Latest at SS (ps)", "Mean at FF (ps)", "Latest at FF (ps)"],
+                    tree)], sheet)
+    text = replace_block(text, "obligations", [
+        stamp, "",
+        *list_table(["Interface", "Clock", "Your mean at SS (ps)", "Your mean at FF (ps)",
+                     "Latest block register over the mean at SS (ps)"], obligations),
+        "", *neighbour, "",
+        f"In shift mode every port counts from ``scan_clk``'s mean arrival at the port registers, "
+        f"{shift['ss'][1]:.1f} ps at SS and {shift['ff'][1]:.1f} ps at FF."], sheet)
+    sheet.write_text(text)
+    print(f"Wrote the generated tables into {sheet}")
 
 
 def first_comment(path):
@@ -317,12 +606,19 @@ def main():
     parser.add_argument("measurement", choices=["capture", "gray", "clocks", "interface", "cells"])
     parser.add_argument("--folder", type=Path, default=Path("build/measure"))
     parser.add_argument("--sheet", type=Path, default=Path("doc/interface_sheet.rst"))
+    parser.add_argument("--report", type=Path, help="capture: also write the lane report here")
+    parser.add_argument("--layout-run", help="capture, interface: the run that made the layout")
+    parser.add_argument("--run", help="capture, interface: the run of this measurement")
     arguments = parser.parse_args()
+    if arguments.report and not (arguments.layout_run and arguments.run):
+        parser.error("--report needs --layout-run and --run")
 
     judge = Judge()
     try:
         if arguments.measurement == "interface":
-            report_interface(arguments.folder, judge, arguments.sheet)
+            report_interface(arguments.folder, judge, arguments.sheet, arguments.layout_run, arguments.run)
+        elif arguments.measurement == "capture":
+            report_capture(arguments.folder, judge, arguments.report, arguments.layout_run, arguments.run)
         else:
             globals()[f"report_{arguments.measurement}"](arguments.folder, judge)
     except Failure as error:

@@ -1,0 +1,339 @@
+#!/usr/bin/env python3
+"""Hand-off view read-back"""
+
+import argparse
+import json
+import re
+import subprocess
+import sys
+from concurrent.futures import ThreadPoolExecutor
+from pathlib import Path
+
+DESIGN = "demod"
+CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
+MODES = ("func", "shift")
+SLACK_TOLERANCE_PS = 1.0
+PLATFORM = Path("/opt/orfs/flow/platforms/asap7")
+LIB_GROUPS = {"AO": "211120", "INVBUF": "220122", "OA": "211120", "SEQ": "220123", "SIMPLE": "211120"}
+THRESHOLDS = ("RVT", "LVT", "SLVT")
+SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
+SUPPLY_LAYER = "M9"
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+TOOL_TIMEOUT_S = 1800
+
+# Edge of each port group, from the interface specification's port table
+PORT_EDGES = [
+    (r"adc_[ab]_(clk|data|rst_n)", "west"),
+    (r"mbus_in|bus_clk|bus_rst_n", "north"),
+    (r"mbus_out", "south"),
+    (r".*", "east"),
+]
+
+
+class Failure(Exception):
+    pass
+
+
+def say(status, name, text):
+    print(f"{status:5} {name}: {text}", flush=True)
+
+
+def macro_names():
+    text = Path("flow/config.mk").read_text()
+    match = re.search(r"^MACROS\s*=\s*(.+)$", text, re.MULTILINE)
+    if not match:
+        raise Failure("flow/config.mk sets no MACROS")
+    return match.group(1).split()
+
+
+def corner_libraries(corner):
+    libraries = []
+    for group, date in LIB_GROUPS.items():
+        for threshold in THRESHOLDS:
+            found = sorted((PLATFORM / "lib/NLDM").glob(f"asap7sc7p5t_{group}_{threshold}_{corner}_nldm_{date}.lib*"))
+            if len(found) != 1:
+                raise Failure(f"{len(found)} libraries match {group} {threshold} {corner}")
+            libraries.append(found[0])
+    for macro in macro_names():
+        path = PLATFORM / "lib/NLDM" / f"{macro}.lib"
+        if not path.is_file():
+            raise Failure(f"no Liberty view of macro {macro}")
+        libraries.append(path)
+    return libraries
+
+
+def physical_lefs():
+    lefs = [PLATFORM / "lef/asap7_tech_1x_201209.lef"]
+    lefs += [PLATFORM / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")]
+    lefs += [PLATFORM / f"lef/{macro}.lef" for macro in macro_names()]
+    for lef in lefs:
+        if not lef.is_file():
+            raise Failure(f"cannot read {lef}")
+    return lefs
+
+
+def run_tool(command, script, out, name):
+    script_path = out / f"{name}.tcl"
+    log_path = out / f"{name}.log"
+    script_path.write_text(script + '\nputs "READBACK DONE"\n')
+    with open(log_path, "w") as log:
+        try:
+            result = subprocess.run(command + [str(script_path)], stdout=log, stderr=subprocess.STDOUT,
+                                    timeout=TOOL_TIMEOUT_S)
+        except subprocess.TimeoutExpired:
+            raise Failure(f"{name} timed out after {TOOL_TIMEOUT_S} s (log {log_path})")
+        except OSError as error:
+            raise Failure(f"cannot start {command[0]}: {error.strerror}")
+    text = log_path.read_text(errors="replace")
+    if result.returncode != 0 or "READBACK DONE" not in text:
+        tail = " | ".join(text.strip().splitlines()[-3:])
+        raise Failure(f"{name} ended with exit {result.returncode} before its end (log {log_path}): {tail}")
+    errors = [line for line in text.splitlines() if re.match(r"\[?ERROR|Error:", line)]
+    if errors:
+        raise Failure(f"{name} reported an error (log {log_path}): {errors[0]}")
+    return text
+
+
+def require_views(views):
+    names = [f"{DESIGN}.gds", f"{DESIGN}.v", f"{DESIGN}.lef"]
+    names += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names += [f"{DESIGN}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+    missing = [name for name in names if not (views / name).is_file() or (views / name).stat().st_size == 0]
+    if missing:
+        raise Failure(f"missing or empty in {views}: {', '.join(missing)}")
+    say("PASS", "views present", f"{len(names)} files in {views}")
+
+    with open(views / f"{DESIGN}.gds", "rb") as handle:
+        head = handle.read(4)
+    if head != b"\x00\x06\x00\x02":
+        raise Failure(f"{DESIGN}.gds does not start with a GDS header record")
+
+
+def port_edge(name):
+    for pattern, edge in PORT_EDGES:
+        if re.fullmatch(pattern, name.split("[")[0]):
+            return edge
+    raise Failure(f"no edge for port {name}")
+
+
+def check_abstract(views, out):
+    # Read the abstract and link the netlist against the physical library in OpenROAD
+    lefs = "\n".join(f"read_lef {lef}" for lef in physical_lefs())
+    script = f"""
+{lefs}
+read_lef {views / f'{DESIGN}.lef'}
+set master [[ord::get_db] findMaster {DESIGN}]
+if {{$master eq "NULL"}} {{ puts "ERROR: no master {DESIGN} in the abstract"; exit 1 }}
+puts "SIZE [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]"
+foreach mterm [$master getMTerms] {{
+    foreach mpin [$mterm getMPins] {{
+        foreach box [$mpin getGeometry] {{
+            puts "PIN [$mterm getName] [$mterm getSigType] [$mterm getIoType] [[$box getTechLayer] getName]\\
+                [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]\\
+                [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+        }}
+    }}
+}}
+foreach box [$master getObstructions] {{
+    if {{[$box getTechLayer] eq "NULL"}} continue
+    puts "OBS [[$box getTechLayer] getName] [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]\\
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]"
+}}
+read_verilog {views / f'{DESIGN}.v'}
+link_design {DESIGN}
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {{ puts "PORT [$bterm getName] [$bterm getIoType]" }}
+puts "INSTANCES [llength [$block getInsts]]"
+"""
+    text = run_tool(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit"], script, out, "abstract")
+    size = re.search(r"^SIZE (\S+) (\S+)$", text, re.MULTILINE)
+    if not size:
+        raise Failure("the abstract gives no size")
+    width, height = float(size.group(1)), float(size.group(2))
+    pins, obstructions, ports = {}, {}, {}
+    for line in text.splitlines():
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] == "PIN" and len(fields) == 9:
+            name, sigtype, iotype, layer = fields[1:5]
+            box = tuple(float(value) for value in fields[5:9])
+            pin = pins.setdefault(name, {"sigtype": sigtype, "iotype": iotype, "shapes": []})
+            pin["shapes"].append((layer, box))
+        elif fields[0] == "OBS" and len(fields) == 6:
+            obstructions.setdefault(fields[1], []).append(tuple(float(value) for value in fields[2:6]))
+        elif fields[0] == "PORT" and len(fields) == 3:
+            ports[fields[1]] = fields[2]
+        elif fields[0] in ("PIN", "OBS", "PORT"):
+            raise Failure(f"cannot parse '{line}' in the abstract read-back")
+    instances = re.search(r"^INSTANCES (\d+)$", text, re.MULTILINE)
+    if not ports or not instances or int(instances.group(1)) == 0:
+        raise Failure("the netlist linked with no ports or no instances")
+    say("PASS", "netlist", f"{len(ports)} ports and {instances.group(1)} instances linked against the LEFs")
+
+    # Signal pins against the netlist's ports
+    signals = {name: pin for name, pin in pins.items() if pin["sigtype"] not in ("POWER", "GROUND")}
+    missing = sorted(set(ports) - set(signals))
+    extra = sorted(set(signals) - set(ports))
+    if missing or extra:
+        raise Failure(f"abstract and netlist differ: {len(missing)} ports without a pin ({' '.join(missing[:4])}), "
+                      f"{len(extra)} pins without a port ({' '.join(extra[:4])})")
+    wrong = [name for name in ports if ports[name] != signals[name]["iotype"]]
+    if wrong:
+        raise Failure(f"{len(wrong)} pins differ in direction from the netlist, first {wrong[0]}")
+
+    # Each signal pin on its edge, on a signal layer
+    edge_counts = {}
+    for name, pin in sorted(signals.items()):
+        edge = port_edge(name)
+        for layer, (xlo, ylo, xhi, yhi) in pin["shapes"]:
+            if layer not in SIGNAL_LAYERS:
+                raise Failure(f"pin {name} lies on {layer}, not on M1 to M7")
+            touches = {"west": xlo <= 0.001, "east": xhi >= width - 0.001,
+                       "south": ylo <= 0.001, "north": yhi >= height - 0.001}[edge]
+            if not touches:
+                raise Failure(f"pin {name} at ({xlo:.3f}, {ylo:.3f}) does not reach the {edge} edge")
+        layers = sorted({layer for layer, _ in pin["shapes"]})
+        edge_counts.setdefault((edge, " ".join(layers)), []).append(name)
+    for (edge, layers), names in sorted(edge_counts.items()):
+        say("PASS", f"pins {edge}", f"{len(names)} on {layers}")
+
+    # Supply pins on the top layer
+    for supply, use in SUPPLIES.items():
+        pin = pins.get(supply)
+        if not pin or pin["sigtype"] != use:
+            raise Failure(f"the abstract has no {use} pin {supply}")
+        layers = {layer for layer, _ in pin["shapes"]}
+        if layers != {SUPPLY_LAYER}:
+            raise Failure(f"{supply} has shapes on {', '.join(sorted(layers))}, not only on {SUPPLY_LAYER}")
+        say("PASS", f"supply {supply}", f"{len(pin['shapes'])} shapes on {SUPPLY_LAYER}")
+
+    # Obstructions over the whole core on every signal layer
+    for layer in SIGNAL_LAYERS:
+        boxes = obstructions.get(layer, [])
+        if not boxes:
+            raise Failure(f"no obstruction on {layer}")
+        xlo = min(box[0] for box in boxes)
+        ylo = min(box[1] for box in boxes)
+        xhi = max(box[2] for box in boxes)
+        yhi = max(box[3] for box in boxes)
+        area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes)
+        if xlo > 1.08 + 0.001 or ylo > 1.08 + 0.001 or xhi < width - 1.08 - 0.001 or yhi < height - 1.08 - 0.001:
+            raise Failure(f"the {layer} obstruction ({xlo:.2f}, {ylo:.2f}) to ({xhi:.2f}, {yhi:.2f}) "
+                          f"does not cover the core of {width:.3f} x {height:.3f} um")
+        say("PASS", f"obstruction {layer}", f"{len(boxes)} boxes, {area:.0f} um2 of {width * height:.0f}")
+    others = sorted(set(obstructions) - set(SIGNAL_LAYERS))
+    say("INFO", "obstructions on other layers", ", ".join(others) if others else "none")
+    return ports
+
+
+def check_liberty(views, out, ports):
+    for corner in CORNERS:
+        library = views / f"{DESIGN}_{corner}.lib"
+        script = f"""
+read_liberty {library}
+set cell [get_lib_cells */{DESIGN}]
+if {{[llength $cell] != 1}} {{ puts "ERROR: no cell {DESIGN}"; exit 1 }}
+foreach pin [get_lib_pins */{DESIGN}/*] {{ puts "LIBPIN [get_full_name $pin] [get_property $pin direction]" }}
+"""
+        text = run_tool(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit"], script, out, f"liberty_{corner}")
+        found = {}
+        for line in text.splitlines():
+            if line.startswith("LIBPIN "):
+                fields = line.split()
+                if len(fields) != 3:
+                    raise Failure(f"cannot parse '{line}' in the {corner} Liberty read-back")
+                found[fields[1].split("/")[-1]] = fields[2]
+        missing = sorted(set(ports) - set(found))
+        if missing:
+            raise Failure(f"{library.name} lacks {len(missing)} ports, first {missing[0]}")
+        library_text = library.read_text()
+        arcs = library_text.count("timing()") + library_text.count("timing ()")
+        if arcs == 0:
+            raise Failure(f"{library.name} has no timing arcs")
+        say("PASS", f"liberty {corner}", f"{len(found)} pins, {arcs} timing groups, read by OpenSTA")
+
+
+def slack_script(views, mode, corner):
+    libraries = "\n".join(f"read_liberty {library}" for library in corner_libraries(CORNERS[corner]))
+    return f"""
+{libraries}
+read_verilog {views / f'{DESIGN}.v'}
+link_design {DESIGN}
+read_spef {views / f'{DESIGN}_{corner}.spef'}
+read_sdc {views / f'{DESIGN}_{mode}_{corner}.sdc'}
+puts "SLACK setup [sta::format_time [sta::worst_slack_cmd max] 4]"
+puts "SLACK hold [sta::format_time [sta::worst_slack_cmd min] 4]"
+"""
+
+
+def check_slack(views, out, signoff, threads):
+    try:
+        figures = json.loads(signoff.read_text())["figures"]
+    except (OSError, ValueError, KeyError) as error:
+        raise Failure(f"cannot read the sign-off figures from {signoff}: {error}")
+
+    def measure(job):
+        mode, corner = job
+        print(f"Timing {mode} at {corner.upper()}", flush=True)
+        text = run_tool(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit"],
+                        slack_script(views, mode, corner), out, f"slack_{mode}_{corner}")
+        found = dict(re.findall(r"^SLACK (setup|hold) (\S+)$", text, re.MULTILINE))
+        if set(found) != {"setup", "hold"}:
+            raise Failure(f"slack_{mode}_{corner}.log gives no worst slack")
+        return job, found
+
+    jobs = [(mode, corner) for mode in MODES for corner in CORNERS]
+    with ThreadPoolExecutor(max_workers=threads) as pool:
+        results = list(pool.map(measure, jobs))
+
+    misses = 0
+    rows = []
+    for (mode, corner), found in results:
+        for side in ("setup", "hold"):
+            key = f"{side}_slack_{mode}_{CORNERS[corner]}_ns"
+            if key not in figures:
+                raise Failure(f"{signoff} has no figure {key}")
+            try:
+                ours = float(found[side])
+            except ValueError:
+                raise Failure(f"cannot parse the {side} slack '{found[side]}' of {mode} at {corner}")
+            theirs = figures[key] * 1000.0
+            difference = ours - theirs
+            passed = abs(difference) <= SLACK_TOLERANCE_PS
+            misses += not passed
+            rows.append((mode, corner, side, ours, theirs, difference))
+            say("PASS" if passed else "FAIL", f"{side} {mode} {corner.upper()}",
+                f"views {ours:+.2f} ps, sign-off {theirs:+.2f} ps, difference {difference:+.2f} ps "
+                f"(within {SLACK_TOLERANCE_PS:.0f} ps)")
+    with open(out / "slack.csv", "w") as handle:
+        handle.write("mode,corner,side,views_ps,signoff_ps,difference_ps\n")
+        for mode, corner, side, ours, theirs, difference in rows:
+            handle.write(f"{mode},{corner},{side},{ours:.2f},{theirs:.2f},{difference:.2f}\n")
+    return misses
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", type=Path, default=Path("build/views"))
+    parser.add_argument("--signoff", type=Path, required=True, help="report.json of a sign-off slack run")
+    parser.add_argument("--out", type=Path, default=Path("build/views_check"))
+    parser.add_argument("--threads", type=int, default=2)
+    arguments = parser.parse_args()
+
+    arguments.out.mkdir(parents=True, exist_ok=True)
+    views = arguments.views.resolve()
+    try:
+        require_views(views)
+        ports = check_abstract(views, arguments.out)
+        check_liberty(views, arguments.out, ports)
+        misses = check_slack(views, arguments.out, arguments.signoff, arguments.threads)
+    except Failure as error:
+        say("FAIL", "views", str(error))
+        return 1
+    print(f"views: {misses} slack figures differ by more than {SLACK_TOLERANCE_PS:.0f} ps", flush=True)
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
