@@ -112,9 +112,10 @@ gds: eco
 # ASAP7 has one set of extraction rules, so every corner's SPEF is the same file.
 VIEWS = build/views
 VIEWS_CORNERS = ss:slow tt:typical ff:fast
-VIEWS_RUN = $(FINAL_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS) ABSTRACT_CORNER=ss \
+VIEWS_RUN = $(FINAL_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_DIR=$(CURDIR)/$(VIEWS) ABSTRACT_CORNER=ss VIEWS_SUPPLY_LAYER=M9 \
 	'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' NUM_CORES=$(VIEWS_THREADS)
 VIEWS_THREADS ?= 2
+OPENROAD ?= $(shell command -v openroad)
 LAYOUT_RUN ?= B2
 
 views: gds
@@ -126,9 +127,10 @@ views-write:
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/demod.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/demod.v
 	cp $(FINAL_RESULTS)/6_final.def $(VIEWS)/demod.def
+	$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_parasitics VIEWS_STEP=parasitics VIEWS_CORNER=ss OPENROAD_EXE=$(OPENROAD)
 	for pair in $(VIEWS_CORNERS); do \
 		corner=$${pair%%:*}; flow_corner=$${pair##*:}; \
-		cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/demod_$$corner.spef || exit 1; \
+		test $$corner = ss || cp $(VIEWS)/demod_ss.spef $(VIEWS)/demod_$$corner.spef || exit 1; \
 		for mode in func shift; do \
 			$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner VIEWS_STEP=constraints VIEWS_MODE=$$mode \
 				VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc VIEWS_CORNER=$$corner CORNERS=$$flow_corner || exit 1; \

@@ -1,12 +1,41 @@
 # Block views of one corner
 
 set step $::env(VIEWS_STEP)
-set corner $::env(VIEWS_CORNER)
+set view_corner $::env(VIEWS_CORNER)
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
-set spef $views/${design}_$corner.spef
+set spef $views/${design}_$view_corner.spef
+
+# Extract the parasitics in OpenROAD, from the final DEF
+# The router's own extraction gave setup up to 4.7 ps worse than sign-off's on the same
+# layout, so this step runs in OpenROAD, whose extraction sign-off also uses.
+if {$step eq "parasitics"} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
+    read_def $::env(RESULTS_DIR)/6_final.def
+
+    # Give the cut layers the platform's via resistance, in ohms
+    set rules [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set vias 0
+    foreach line [split [read $rules] \n] {
+        if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
+            [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+            incr vias
+        }
+    }
+    close $rules
+    if {!$vias} { utl::error FLW 944 "No via resistance found in the platform's setRC.tcl" }
+
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    puts "Views: wrote $spef with $vias via resistances"
+    exit
+}
 
 # Read the corner's libraries, the layout and its parasitics
+source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $spef
@@ -21,15 +50,15 @@ switch -- $step {
         set ::clock_tree_built 1
         read_sdc $::env(VIEWS_SDC)
         set_propagated_clock [all_clocks]
-        write_sdc -digits 4 $views/${design}_${mode}_$corner.sdc
-        puts "Views: wrote $views/${design}_${mode}_$corner.sdc from $::env(VIEWS_SDC)"
+        write_sdc -digits 4 $views/${design}_${mode}_$view_corner.sdc
+        puts "Views: wrote $views/${design}_${mode}_$view_corner.sdc from $::env(VIEWS_SDC)"
     }
     model {
         # Drop the input driving cells from the model's constraints
         # The timing model would otherwise count the clock port's driver into every
         # arc, and a top level would read hold from this block about 25 ps too good.
-        set input [open $views/${design}_func_$corner.sdc]
-        set model_sdc $::env(RESULTS_DIR)/7_views_func_$corner.sdc
+        set input [open $views/${design}_func_$view_corner.sdc]
+        set model_sdc $::env(RESULTS_DIR)/7_views_func_$view_corner.sdc
         set output [open $model_sdc w]
         set dropped 0
         foreach line [split [read $input] \n] {
@@ -41,19 +70,41 @@ switch -- $step {
         }
         close $input
         close $output
-        if {!$dropped} { utl::error FLW 941 "No set_driving_cell line found in the $corner constraints" }
+        if {!$dropped} { utl::error FLW 941 "No set_driving_cell line found in the $view_corner constraints" }
         puts "Views: $dropped set_driving_cell lines left out of $model_sdc"
         read_sdc $model_sdc
 
         # Keep the source latency out, since the model carries the tree's own
         set_clock_latency -source 0 [all_clocks]
 
-        write_timing_model -corner [lindex $::env(CORNERS) 0] -library_name ${design}_$corner $views/${design}_$corner.lib
-        puts "Views: wrote $views/${design}_$corner.lib"
+        write_timing_model -corner [lindex $::env(CORNERS) 0] -library_name ${design}_$view_corner $views/${design}_$view_corner.lib
+        puts "Views: wrote $views/${design}_$view_corner.lib"
 
         # Write the abstract once, in the slow corner's session
-        if {$corner eq $::env(ABSTRACT_CORNER)} {
-            write_abstract_lef -bloat_occupied_layers $views/$design.lef
+        if {$view_corner eq $::env(ABSTRACT_CORNER)} {
+            set abstract $::env(RESULTS_DIR)/7_views_abstract.lef
+            write_abstract_lef -bloat_occupied_layers $abstract
+
+            # Open M9 again over the block
+            # The bloated abstract also blocks M9, whose only shapes are the VDD and VSS straps,
+            # and a top level could then not reach the supply pins. M1 to M8 stay closed.
+            set input [open $abstract]
+            set output [open $views/$design.lef w]
+            set in_obstruction 0
+            set skipping 0
+            set opened 0
+            foreach line [split [string trimright [read $input] \n] \n] {
+                if {[string trim $line] eq "OBS"} { set in_obstruction 1 }
+                if {$in_obstruction && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+                    set skipping [expr {$layer eq $::env(VIEWS_SUPPLY_LAYER)}]
+                    incr opened $skipping
+                }
+                if {$in_obstruction && [string trim $line] eq "END"} { set in_obstruction 0; set skipping 0 }
+                if {!$skipping} { puts $output $line }
+            }
+            close $input
+            close $output
+            if {$opened != 1} { utl::error FLW 943 "Expected one $::env(VIEWS_SUPPLY_LAYER) obstruction in the abstract, found $opened" }
             puts "Views: wrote $views/$design.lef"
         }
     }

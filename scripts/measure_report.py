@@ -227,9 +227,9 @@ def write_capture_document(path, folder, header, table, summary, layout_run, run
         "Regenerating the report",
         "-----------------------",
         "",
-        "Run ``make capture-report``. By default it reads build/flow/results/asap7/demod/final/6_final.odb "
-        "and 6_final.spef beside it, and ``CAPTURE_LAYOUT_RUN`` and ``CAPTURE_RUN`` name the runs in the "
-        "text above. The target stops with an error when a lane, an edge or a corner is missing, when a "
+        "Run ``make capture-report CAPTURE_RUN=NAME``. It reads build/flow/results/asap7/demod/final/6_final.odb "
+        "and 6_final.spef beside it, or the database and parasitics that ``MEASURE_DESIGN`` and ``MEASURE_SPEF`` "
+        "name, and ``LAYOUT_RUN`` names the run that made the layout. The target stops with an error when a lane, an edge or a corner is missing, when a "
         "line of the measured tables cannot be parsed, or when any row is out of budget.",
     ]
     lines = [textwrap.fill(line, 78, break_long_words=False, break_on_hyphens=False,
