@@ -36,7 +36,7 @@ switch -- $mode {
 
 set table [open_table $table_file {mode corner interface clock pin edge early_ps late_ps}]
 
-foreach {interface clock inputs outputs} $interfaces {
+foreach {interface clock port_inputs port_outputs} $interfaces {
     # Map each register of the clock to its clock pin and active edge
     set clock_pins {}
     foreach edge {rise fall} {
@@ -47,15 +47,15 @@ foreach {interface clock inputs outputs} $interfaces {
 
     # Collect the registers next to the ports
     set registers {}
-    if {[llength $inputs]} {
-        foreach pin [get_fanout -from [get_ports $inputs] -endpoints_only] {
+    if {[llength $port_inputs]} {
+        foreach pin [get_fanout -from [get_ports $port_inputs] -endpoints_only] {
             set cell [get_cells -of_objects $pin]
             if {![llength $cell]} continue
             dict set registers [get_full_name $cell] 1
         }
     }
-    if {[llength $outputs]} {
-        foreach pin [get_fanin -to [get_ports $outputs] -startpoints_only] {
+    if {[llength $port_outputs]} {
+        foreach pin [get_fanin -to [get_ports $port_outputs] -startpoints_only] {
             if {[get_property $pin is_register_clock]} {
                 dict set registers [get_full_name [get_cells -of_objects $pin]] 1
             }
@@ -97,11 +97,13 @@ if {$mode eq "func" && $corner eq "ss"} {
     set width [ord::dbu_to_microns [$die xMax]]
     set height [ord::dbu_to_microns [$die yMax]]
     foreach bterm [$block getBTerms] {
+        set direction [string tolower [$bterm getIoType]]
+        if {[$bterm getSigType] in {POWER GROUND}} { set direction supply }
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
                 set x [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2}]
                 set y [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2}]
-                puts $pins [join [list [$bterm getName] [string tolower [$bterm getIoType]] \
+                puts $pins [join [list [$bterm getName] $direction \
                     [[$box getTechLayer] getName] [format %.3f $x] [format %.3f $y] $width $height] ,]
             }
         }

@@ -411,7 +411,7 @@ def port_budgets(folder):
 def budget_rows(budgets):
     rows = []
     for (mode, base, direction, clock, reference), entry in sorted(budgets.items(), key=lambda item: (
-            MODES.index(item[0][0]), item[0][1], item[0][2])):
+            MODES.index(item[0][0]), item[0][1], item[0][2], min(item[1]["ports"]))):
         values = entry["values"]
         for key, found in values.items():
             if len(found) != 1:
@@ -419,6 +419,8 @@ def budget_rows(budgets):
         edges = sorted({edge for edge, _ in values}, reverse=True)
         count = len(entry["ports"])
         ports = f"``{base}``" + (f" ({count})" if count > 1 else "")
+        if count == 1:
+            ports = f"``{next(iter(entry['ports']))}``"
         if reference.startswith("held at"):
             timing = [reference, "", ""]
         elif reference.endswith("bound"):
@@ -442,16 +444,18 @@ def pin_rows(folder):
         distances = {"west": row["x_um"], "east": width - row["x_um"],
                      "south": row["y_um"], "north": height - row["y_um"]}
         edge = min(distances, key=distances.get)
-        if distances[edge] > 1.0:
+        if row["direction"] == "supply":
+            edge = "over the block"
+        elif distances[edge] > 1.0:
             raise Failure(f"pin {row['port']} at ({row['x_um']}, {row['y_um']}) lies on no edge")
-        along = row["x_um"] if edge in ("north", "south") else row["y_um"]
+        along = row["x_um"] if edge in ("north", "south", "over the block") else row["y_um"]
         key = (edge, port_base(row["port"]), row["direction"], row["layer"])
         groups.setdefault(key, []).append(along)
-    order = ["west", "north", "east", "south"]
+    order = ["west", "north", "east", "south", "over the block"]
     table = []
     for (edge, base, direction, layer), positions in sorted(
             groups.items(), key=lambda item: (order.index(item[0][0]), min(item[1]))):
-        axis = "x" if edge in ("north", "south") else "y"
+        axis = "x" if edge in ("north", "south", "over the block") else "y"
         if len(positions) == 1:
             where = f"{axis} = {positions[0]:.3f}"
         else:
@@ -472,7 +476,8 @@ def replace_block(text, name, lines, sheet):
 
 def report_interface(folder, judge, sheet, layout_run=None, run=None):
     arrivals = interface_arrivals(folder)
-    budgets = budget_rows(port_budgets(folder))
+    budgets_by_port = port_budgets(folder)
+    budgets = budget_rows(budgets_by_port)
     pins, width, height = pin_rows(folder)
     for cells, figures in arrivals:
         judge.note(f"{cells[0]} ({cells[1].strip('`')})",
@@ -504,30 +509,39 @@ def report_interface(folder, judge, sheet, layout_run=None, run=None):
     for cells, figures in arrivals:
         if cells[2] != "func" or cells[0].startswith("ADC"):
             continue
-        obligations.append([cells[0], cells[1], f"{figures['ss'][1]:.1f}", f"{figures['ff'][1]:.1f}",
-                            f"{figures['ss'][2] - figures['ss'][1]:.1f}"])
+        obligations.append([cells[0], cells[1], f"{figures['ss'][1]:.1f}", f"{figures['ff'][1]:.1f}"])
     shift = [figures for cells, figures in arrivals if cells[2] == "shift"][0]
     offset = BUS_NEIGHBOUR_PS - bus_mean
-    neighbour = [
+    bus_budget = {}
+    for port, direction in (("mbus_in", "input"), ("mbus_out", "output")):
+        key = ("func", port, direction, "bus_clk", "mean arrival")
+        if key not in budgets_by_port or ("rise", "max") not in budgets_by_port[key]["values"]:
+            raise Failure(f"the functional constraints give {port} no budget against bus_clk's mean arrival")
+        bus_budget[port] = next(iter(budgets_by_port[key]["values"][("rise", "max")]))
+    neighbour = textwrap.fill(
         f"With the DRAM controller and the switch clocked at {BUS_NEIGHBOUR_PS:.0f} ps at SS and the "
         f"block's memory bus registers at {bus_mean:.1f} ps, the neighbours are {abs(offset):.1f} ps "
         f"{'later' if offset >= 0 else 'earlier'} than the block. Your wiring into ``mbus_in`` then has "
-        f"{625 - offset:.1f} ps at SS instead of 625 ps, the wiring out of ``mbus_out`` has {625 + offset:.1f} ps, "
-        f"and hold into the switch {'needs' if offset >= 0 else 'gains'} {abs(offset):.1f} ps of "
-        f"{'delay on your side' if offset >= 0 else 'margin'}.",
-    ]
+        f"{bus_budget['mbus_in'] - offset:.1f} ps at SS instead of {bus_budget['mbus_in']:.0f} ps, the wiring "
+        f"out of ``mbus_out`` has {bus_budget['mbus_out'] + offset:.1f} ps, and hold into the switch "
+        f"{'needs' if offset >= 0 else 'gains'} {abs(offset):.1f} ps of "
+        f"{'delay on your side' if offset >= 0 else 'margin'}. The neighbours' arrival at FF is not "
+        f"given, so at FF you must match the means above.", 78, break_long_words=False, break_on_hyphens=False)
 
     try:
         text = sheet.read_text()
     except OSError as error:
         raise Failure(f"cannot read {sheet}: {error.strerror}")
     origin = first_comment(folder / "interface_func_ss.csv")
-    stamp = (f".. Generated by scripts/measure_report.py from {origin}"
-             + (f", run {run} on the layout of run {layout_run}, commit {project_commit()}" if run else "")
-             + ". Do not edit by hand.")
+    source = f"run {run} on the layout of run {layout_run}, commit {project_commit()}" if run else "an unnamed run"
+    stamp = f".. Generated by scripts/measure_report.py (make interface-sheet), {source}. Do not edit by hand."
+    first_stamp = textwrap.fill(f".. Generated by scripts/measure_report.py (make interface-sheet) from {origin}, "
+                                f"{source}. Do not edit by hand.", 78, subsequent_indent="   ",
+                                break_long_words=False, break_on_hyphens=False)
+    stamp = textwrap.fill(stamp, 78, subsequent_indent="   ", break_long_words=False, break_on_hyphens=False)
     text = replace_block(text, "pins", [
-        stamp, "",
-        f"The die is {width:.3f} by {height:.3f} um. Positions are pin centres from the die's "
+        first_stamp, "",
+        f"The die is {width:.3f} by {height:.3f} um. Positions are pin centres from the die's",
         "south-west corner, along the edge.", "",
         *list_table(["Edge", "Ports", "Direction", "Layer", "Pins", "Position (um)"], pins)], sheet)
     text = replace_block(text, "budgets", [
@@ -537,17 +551,17 @@ def report_interface(folder, judge, sheet, layout_run=None, run=None):
         stamp, "",
         *list_table(["Interface", "Clock", "Mode", "Port registers", "Mean at SS (ps)", "Latest at SS (ps)",
                      "Mean at FF (ps)", "Latest at FF (ps)"], [cells for cells, _ in arrivals]),
-        "", "The clock trees as a whole, over every register (mean) and every sink with the macros "
+        "", "The clock trees as a whole, over every register (mean) and every sink with the macros",
         "(latest), without derates:", "",
         *list_table(["Clock", "Mean at SS (ps)", "Latest at SS (ps)", "Mean at FF (ps)", "Latest at FF (ps)"],
                     tree)], sheet)
     text = replace_block(text, "obligations", [
         stamp, "",
-        *list_table(["Interface", "Clock", "Your mean at SS (ps)", "Your mean at FF (ps)",
-                     "Latest block register over the mean at SS (ps)"], obligations),
-        "", *neighbour, "",
-        f"In shift mode every port counts from ``scan_clk``'s mean arrival at the port registers, "
-        f"{shift['ss'][1]:.1f} ps at SS and {shift['ff'][1]:.1f} ps at FF."], sheet)
+        *list_table(["Interface", "Clock", "Your mean at SS (ps)", "Your mean at FF (ps)"], obligations),
+        "", neighbour, "",
+        textwrap.fill(f"In shift mode every port counts from ``scan_clk``'s mean arrival at the port registers, "
+                      f"{shift['ss'][1]:.1f} ps at SS and {shift['ff'][1]:.1f} ps at FF, so the tester's "
+                      f"clock at your level must arrive alike.", 78, break_long_words=False)], sheet)
     sheet.write_text(text)
     print(f"Wrote the generated tables into {sheet}")
 
