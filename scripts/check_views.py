@@ -103,10 +103,28 @@ def require_views(views):
         raise Failure(f"missing or empty in {views}: {', '.join(missing)}")
     say("PASS", "views present", f"{len(names)} files in {views}")
 
-    with open(views / f"{DESIGN}.gds", "rb") as handle:
-        head = handle.read(4)
-    if head != b"\x00\x06\x00\x02":
-        raise Failure(f"{DESIGN}.gds does not start with a GDS header record")
+
+
+def check_layout(views, width, height):
+    # Read the GDS in KLayout and compare its outline with the abstract's
+    try:
+        import klayout.db
+    except ImportError:
+        raise Failure("KLayout's Python module is not installed")
+    layout = klayout.db.Layout()
+    try:
+        layout.read(str(views / f"{DESIGN}.gds"))
+    except RuntimeError as error:
+        raise Failure(f"KLayout cannot read {DESIGN}.gds: {error}")
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [DESIGN]:
+        raise Failure(f"{DESIGN}.gds has the top cells {', '.join(tops) or 'none'}, not {DESIGN}")
+    box = layout.top_cell().dbbox()
+    if abs(box.width() - width) > 0.1 or abs(box.height() - height) > 0.1:
+        raise Failure(f"{DESIGN}.gds measures {box.width():.3f} x {box.height():.3f} um, "
+                      f"the abstract {width:.3f} x {height:.3f} um")
+    say("PASS", "layout", f"{DESIGN}.gds read by KLayout, top cell {DESIGN}, {box.width():.3f} x {box.height():.3f} um, "
+        f"{layout.cells()} cells")
 
 
 def port_edge(name):
@@ -224,7 +242,7 @@ puts "INSTANCES [llength [$block getInsts]]"
         say("PASS", f"obstruction {layer}", f"{len(boxes)} boxes, {area:.0f} um2 of {width * height:.0f}")
     others = sorted(set(obstructions) - set(SIGNAL_LAYERS))
     say("INFO", "obstructions on other layers", ", ".join(others) if others else "none")
-    return ports
+    return ports, width, height
 
 
 def check_liberty(views, out, ports):
@@ -325,7 +343,8 @@ def main():
     views = arguments.views.resolve()
     try:
         require_views(views)
-        ports = check_abstract(views, arguments.out)
+        ports, width, height = check_abstract(views, arguments.out)
+        check_layout(views, width, height)
         check_liberty(views, arguments.out, ports)
         misses = check_slack(views, arguments.out, arguments.signoff, arguments.threads)
     except Failure as error:
