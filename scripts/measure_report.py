@@ -36,6 +36,7 @@ INTERFACES = [
     ("shift", "scan shift", "scan_clk"),
 ]
 BUS_NEIGHBOUR_PS = 380.0
+GENERATED_DOCUMENTS = ("doc/capture_report.rst", "doc/interface_sheet.rst")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
@@ -110,8 +111,9 @@ def project_commit():
     try:
         commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True,
                                 check=True).stdout.strip()
-        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no"], capture_output=True,
-                                 text=True, check=True).stdout.strip()
+        changed = subprocess.run(["git", "status", "--porcelain", "--untracked-files=no", "--", ".",
+                                  *[f":!{name}" for name in GENERATED_DOCUMENTS]],
+                                 capture_output=True, text=True, check=True).stdout.strip()
     except (OSError, subprocess.CalledProcessError):
         raise Failure("cannot read the project's commit from git")
     return commit + (" with uncommitted changes" if changed else "")
