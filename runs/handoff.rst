@@ -1,0 +1,220 @@
+Hand-off deliverables
+=====================
+
+Chip integration receives three things from the block: the lane capture
+report (doc/capture_report.rst), the views that ``make views`` writes to
+build/views, and the interface sheet (doc/interface_sheet.rst). Each is
+regenerated from the final routed database by one make target, and the
+views are read back by another. Every run below was made on the layout of
+run B2 (build/flow/results/asap7/demod/final, commit d56b22a).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Writes or checks
+   * - ``make capture-report CAPTURE_RUN=NAME``
+     - doc/capture_report.rst: setup, hold and clock-to-data mismatch of
+       each ADC lane and edge at SS and FF
+   * - ``make views`` (``make views-write`` on the layout as it stands)
+     - build/views: GDS, netlist, DEF, LEF abstract, Liberty models at SS,
+       TT and FF, SPEF for each corner, the SDC of each mode at each corner
+   * - ``make views-check``
+     - reads every view back with OpenROAD, OpenSTA and KLayout, and
+       compares the worst slack of each mode and corner with a sign-off
+       slack run (``VIEWS_SIGNOFF``, its report.json)
+   * - ``make interface-sheet INTERFACE_RUN=NAME``
+     - the generated tables of doc/interface_sheet.rst: pins, port budgets,
+       port register arrivals and the top level's obligations
+
+``LAYOUT_RUN`` (default B2) names the layout run in the generated
+documents. The measurement targets run with two threads, each corner and
+mode in a session of its own.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What
+     - Result
+   * - H1
+     - ``signoff run signoff/demod.toml --only slack --out build/so_H1``
+     - PASS, 42 of 42 items; setup +10.1 ps, hold +1.55 ps (shift, FF)
+   * - H2
+     - ``make capture-report``
+     - 64 of 64 lane edges within budget
+   * - H3
+     - ``make views-write views-check``, SPEF from the router's extraction
+     - check failed: 5 of 12 slack figures off by 1.1 to 4.7 ps
+   * - H4
+     - ``make capture-report`` on the layout with one lane delay cell
+       removed
+     - failed as it should: 62 of 64 lane edges within budget
+   * - H5
+     - ``make interface-sheet``
+     - tables written; bus_clk port registers at 368.8 ps at SS
+   * - H6
+     - ``make views-write views-check``, SPEF from OpenROAD's extraction
+     - 12 of 12 slack figures within 1 ps of H1
+   * - H7, H8, H9
+     - the three targets again on the committed scripts, for the
+       documents' headings
+     - the same figures as H2, H5 and H6
+
+Lane capture report
+-------------------
+
+Every lane edge is within the 40 ps budget at both corners, with a good
+deal of slack on either side::
+
+    SUMMARY capture: 64 of 64 lane edges within budget at SS and FF; worst mismatch -34.9 ps
+    (adc_b_data[15] rise at FF), worst setup +70.1 ps (adc_a_data[11] rise at SS),
+    worst hold +134.8 ps (adc_b_data[9] fall at SS)
+
+The report fails on a missing lane, edge or corner, and on any line of the
+measured tables that it cannot parse. To see it fail on a real layout
+fault, the lane delay cell of ``adc_a_data[3]`` (lane_delay_adc_a_data_3_021356)
+was removed from a copy of the final database by an odb script, its two
+capture flops joined to the lane's input net, and the report run on that
+copy (H4) with the unchanged parasitics. The target stopped with a
+non-zero exit::
+
+    FAIL  capture adc_a_data[3] rise ss: setup +200.1, hold +68.5, mismatch -137.2 ps (slack at least 0, mismatch within +-40 ps)
+    FAIL  capture adc_a_data[3] fall ss: setup +259.1, hold +57.2, mismatch -134.4 ps (slack at least 0, mismatch within +-40 ps)
+    SUMMARY capture: 62 of 64 lane edges within budget at SS and FF; worst mismatch -137.2 ps (adc_a_data[3] rise at SS), ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - adc_a_data[3], SS
+     - Data delay, late (ps)
+     - Mismatch, rise / fall (ps)
+     - Hold slack, rise / fall (ps)
+   * - with its delay cell (H2)
+     - 139.8
+     - -18.5 / -17.3
+     - +178.4 / +143.6
+   * - without (H4)
+     - 21.1
+     - -137.2 / -134.4
+     - +68.5 / +57.2
+
+The missing delay accounts for about 70 ps of the drop. The rest is
+because the parasitics file no longer matches the edited net, so the wire
+to the flops is not annotated (STA-1647 and STA-1650 warnings). The run
+shows the failure, not a figure for a lane without its delay.
+
+The table reader was also fed three broken inputs, and each stopped it
+with exit 1: a table without the row of ``adc_b_data[7]`` fall ("no
+figures for adc_b_data[7] fall ss"), a line with one separator changed
+("cannot parse ... (11 fields, not 12)"), and a folder without the FF
+table ("cannot read ... capture_ff.csv").
+
+Views and their read-back
+-------------------------
+
+The views are written from the final database. Each mode's constraints
+are read in a session of each corner, after the parasitics, and written
+out with every port budget resolved to the reference register of that
+corner. The reference register differs between corners, so there is one
+SDC for each mode and corner. The Liberty model of each corner is written
+from that corner's functional SDC with the 381 set_driving_cell lines
+left out. The abstract blocks M1 to M8 over the whole die and leaves M9 to
+the VDD and VSS straps, which are its supply pins.
+
+The first read-back (H3) used the parasitics of the router's own
+extraction, the flow's 6_final.spef. The netlist, that SPEF and the view
+SDCs in OpenSTA gave setup up to 4.7 ps worse than sign-off. OpenSTA with
+sign-off's own parasitics file and the same netlist and SDC reproduced
+func at SS exactly (+10.0854 and +44.4726 ps), so the difference lay in
+the extraction alone. The views' SPEF is therefore now extracted by
+OpenROAD from the final DEF, with the platform's via resistances (H6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Sign-off H1, setup / hold (ps)
+     - Router's SPEF H3
+     - OpenROAD's SPEF H6
+   * - func, SS
+     - +10.09 / +44.47
+     - +7.26 / +45.03
+     - +10.09 / +44.47
+   * - func, TT
+     - +103.75 / +26.08
+     - +102.61 / +26.41
+     - +103.75 / +26.08
+   * - func, FF
+     - +121.05 / +13.45
+     - +120.12 / +13.58
+     - +121.05 / +13.45
+   * - shift, SS
+     - +400.26 / +34.12
+     - +395.55 / +34.91
+     - +399.50 / +34.12
+   * - shift, TT
+     - +501.64 / +14.59
+     - +498.22 / +14.99
+     - +501.11 / +14.59
+   * - shift, FF
+     - +552.50 / +1.55
+     - +550.42 / +1.60
+     - +552.11 / +1.55
+
+The check failed on H3 with exit 1, which is its bad-input run, and on a
+views folder without demod_tt.lib it stopped before any tool ran
+("missing or empty ... demod_tt.lib"). The rest of the read-back, from H9
+(the GDS read joined it after H6)::
+
+    PASS  views present: 15 files in build/views
+    PASS  netlist: 752 ports and 92533 instances linked against the LEFs
+    PASS  pins east: 138 on M4
+    PASS  pins north: 290 on M5
+    PASS  pins south: 288 on M5
+    PASS  pins west: 36 on M4
+    PASS  supply VDD: 10 shapes on M9
+    PASS  obstruction M1: 1 boxes, 27765 um2 of 27736
+    PASS  layout: demod.gds read by KLayout, top cell demod, 203.502 x 136.434 um, 286 cells
+    PASS  liberty ss: 761 pins, 1566 timing groups, read by OpenSTA
+
+Sign-off's slack includes paths through the SRAM macros, whose timing
+views are typical only, so the slack figures are estimates in that part.
+
+Interface sheet
+---------------
+
+The sheet is generated from the final database at SS and FF, both modes.
+bus_clk reaches its port registers at 368.8 ps at SS on average, inside
+the 350 to 400 ps window but 11.2 ps before the neighbours' 380 ps. The
+sheet turns that into the top level's cost: 613.8 ps instead of 625 ps
+for the wiring into ``mbus_in``, and 11.2 ps of delay on the top level's
+side for hold into the switch. The generator stopped with exit 1 on a
+sheet without one pair of markers, on a constraint line with a misspelt
+option, and on an FF table without the status interface.
+
+Not checked and open
+--------------------
+
+* No top level has been routed to the abstract. Its obstructions cover
+  the pin shapes, as OpenROAD's abstracts do, and access to the pins
+  through them is untried.
+* The Liberty models are read back, not used: no top level has been timed
+  with them against flat timing. The router warns that the model leaves
+  out exceptions with -through or -to, which here are the
+  internal bounds and hold exceptions on the synchronizer first stages,
+  so the model can only be tighter. Shift mode has no model.
+* The view SDCs take their reference registers from the router's
+  reading of the sign-off helper, which chooses other registers than
+  sign-off does. In func the slack is identical, and in shift setup it
+  is up to 0.76 ps lower, inside the 1 ps tolerance.
+* The capture report and the interface sheet are measured with the
+  router's extraction (6_final.spef), which on this layout read setup up
+  to 4.7 ps worse than sign-off's. Their figures can move by that order.
+* The SPEF is one extraction for every corner, since ASAP7 has one set of
+  rules.
+* bus_clk's mean arrival and the SRAM clock insertion are being reworked,
+  so the sheet and the views must be regenerated once that lands.
