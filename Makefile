@@ -141,7 +141,8 @@ views-write:
 	ls -l $(VIEWS)
 
 # Read every view back with the open tools and compare the slack with sign-off's
-VIEWS_SIGNOFF ?= build/so_H1/report.json
+# VIEWS_SIGNOFF names the report.json of a sign-off slack run on the same layout.
+VIEWS_SIGNOFF ?= build/signoff/demod/report.json
 
 views-check:
 	python3 scripts/check_views.py --views $(VIEWS) --signoff $(VIEWS_SIGNOFF) --out build/views_check \

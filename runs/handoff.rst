@@ -19,10 +19,10 @@ run B2 (build/flow/results/asap7/demod/final, commit d56b22a).
    * - ``make views`` (``make views-write`` on the layout as it stands)
      - build/views: GDS, netlist, DEF, LEF abstract, Liberty models at SS,
        TT and FF, SPEF for each corner, the SDC of each mode at each corner
-   * - ``make views-check``
+   * - ``make views-check VIEWS_SIGNOFF=build/so_H1/report.json``
      - reads every view back with OpenROAD, OpenSTA and KLayout, and
        compares the worst slack of each mode and corner with a sign-off
-       slack run (``VIEWS_SIGNOFF``, its report.json)
+       slack run, which must have timed the same DEF and constraints
    * - ``make interface-sheet INTERFACE_RUN=NAME``
      - the generated tables of doc/interface_sheet.rst: pins, port budgets,
        port register arrivals and the top level's obligations
@@ -63,6 +63,10 @@ Runs
      - the three targets again on the committed scripts, for the
        documents' headings
      - the same figures as H2, H5 and H6
+   * - H10
+     - ``make views-check`` once the check also compares the sign-off
+       run's inputs with the views
+     - the same 12 figures as H6
 
 Lane capture report
 -------------------
@@ -165,12 +169,14 @@ OpenROAD from the final DEF, with the platform's via resistances (H6):
      - +550.42 / +1.60
      - +552.11 / +1.55
 
-The check failed on H3 with exit 1, which is its bad-input run, and on a
+The check failed on H3 with exit 1, which is its bad-input run. On a
 views folder without demod_tt.lib it stopped before any tool ran
-("missing or empty ... demod_tt.lib"). The rest of the read-back, from H9
+("missing or empty ... demod_tt.lib"), and on a copy of H1's report.json
+with another DEF digest it stopped before timing ("was run on another
+layout than demod.def"). The rest of the read-back, from H10
 (the GDS read joined it after H6)::
 
-    PASS  views present: 15 files in build/views
+    PASS  views present: 16 files in build/views
     PASS  netlist: 752 ports and 92533 instances linked against the LEFs
     PASS  pins east: 138 on M4
     PASS  pins north: 290 on M5

@@ -2,6 +2,7 @@
 """Hand-off view read-back"""
 
 import argparse
+import hashlib
 import json
 import re
 import subprocess
@@ -95,7 +96,7 @@ def run_tool(command, script, out, name):
 
 
 def require_views(views):
-    names = [f"{DESIGN}.gds", f"{DESIGN}.v", f"{DESIGN}.lef"]
+    names = [f"{DESIGN}.gds", f"{DESIGN}.v", f"{DESIGN}.def", f"{DESIGN}.lef"]
     names += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
     names += [f"{DESIGN}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     missing = [name for name in names if not (views / name).is_file() or (views / name).stat().st_size == 0]
@@ -285,11 +286,33 @@ puts "SLACK hold [sta::format_time [sta::worst_slack_cmd min] 4]"
 """
 
 
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
 def check_slack(views, out, signoff, threads):
     try:
-        figures = json.loads(signoff.read_text())["figures"]
+        report = json.loads(signoff.read_text())
+        figures = report["figures"]
+        inputs = report["inputs"]
     except (OSError, ValueError, KeyError) as error:
         raise Failure(f"cannot read the sign-off figures from {signoff}: {error}")
+
+    # Compare only with a sign-off run of the same layout and constraints
+    layouts = [name for name in inputs if name.endswith(".def")]
+    if len(layouts) != 1:
+        raise Failure(f"{signoff} names {len(layouts)} layouts, not one")
+    if inputs[layouts[0]] != digest(views / f"{DESIGN}.def"):
+        raise Failure(f"{signoff} was run on another layout than {DESIGN}.def")
+    for mode in MODES:
+        name = f"constraints/{mode}.sdc"
+        if inputs.get(name) != digest(Path(name)):
+            raise Failure(f"{signoff} was run with another {name}")
+    say("PASS", "sign-off run", f"{signoff} timed this layout and these constraints")
 
     def measure(job):
         mode, corner = job
