@@ -81,10 +81,21 @@ deal of slack on either side::
 The report fails on a missing lane, edge or corner, and on any line of the
 measured tables that it cannot parse. To see it fail on a real layout
 fault, the lane delay cell of ``adc_a_data[3]`` (lane_delay_adc_a_data_3_021356)
-was removed from a copy of the final database by an odb script, its two
-capture flops joined to the lane's input net, and the report run on that
-copy (H4) with the unchanged parasitics. The target stopped with a
-non-zero exit::
+was removed from a copy of the final database by
+scripts/break_lane_delay.tcl, in a session of the router, and its two
+capture flops were joined to the lane's input net. The report then ran on
+that copy (H4) with the unchanged parasitics::
+
+    make capture-report CAPTURE_RUN=H4 MEASURE_DESIGN=build/bad/lane_removed.odb \
+        MEASURE_OUT=build/capture_bad
+
+The script takes the database, the instance and the output file from
+BREAK_DESIGN_IN, BREAK_INSTANCE and BREAK_DESIGN_OUT. H4 used an
+uncommitted copy of the same steps. The committed script, run afterwards,
+moved the same two loads and wrote a database of the same size, but the
+report was not run again on it. The target stopped
+with a non-zero exit (the rewritten doc/capture_report.rst was then put
+back)::
 
     FAIL  capture adc_a_data[3] rise ss: setup +200.1, hold +68.5, mismatch -137.2 ps (slack at least 0, mismatch within +-40 ps)
     FAIL  capture adc_a_data[3] fall ss: setup +259.1, hold +57.2, mismatch -134.4 ps (slack at least 0, mismatch within +-40 ps)
