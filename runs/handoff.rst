@@ -67,6 +67,9 @@ Runs
      - ``make views-check`` once the check also compares the sign-off
        run's inputs with the views
      - the same 12 figures as H6
+   * - H11
+     - H4 again, on the database of the committed removal script
+     - failed as it should, with the figures of H4
 
 Lane capture report
 -------------------
@@ -92,8 +95,8 @@ that copy (H4) with the unchanged parasitics::
 The script takes the database, the instance and the output file from
 BREAK_DESIGN_IN, BREAK_INSTANCE and BREAK_DESIGN_OUT. H4 used an
 uncommitted copy of the same steps. The committed script, run afterwards,
-moved the same two loads and wrote a database of the same size, but the
-report was not run again on it. The target stopped
+moved the same two loads, and the report on its database (H11) failed
+with the same four lines. The target stopped
 with a non-zero exit (the rewritten doc/capture_report.rst was then put
 back)::
 
