@@ -70,6 +70,9 @@ Runs
    * - H11
      - H4 again, on the database of the committed removal script
      - failed as it should, with the figures of H4
+   * - H12
+     - ``make capture-report`` with the views' SPEF (MEASURE_SPEF)
+     - 64 of 64, worst mismatch -35.4 ps
 
 Lane capture report
 -------------------
@@ -233,7 +236,11 @@ Not checked and open
   is up to 0.76 ps lower, inside the 1 ps tolerance.
 * The capture report and the interface sheet are measured with the
   router's extraction (6_final.spef), which on this layout read setup up
-  to 4.7 ps worse than sign-off's. Their figures can move by that order.
+  to 4.7 ps worse than sign-off's. The capture report run once on the
+  views' OpenROAD SPEF instead (H12, not committed) gave 64 of 64 again,
+  worst mismatch -35.4 ps (adc_b_data[14] rise at FF) against -34.9 ps,
+  worst setup +71.9 ps against +70.1 ps and worst hold +134.2 ps against
+  +134.8 ps. The interface sheet was not run that way.
 * The SPEF is one extraction for every corner, since ASAP7 has one set of
   rules.
 * bus_clk's mean arrival and the SRAM clock insertion are being reworked,
