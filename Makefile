@@ -211,5 +211,7 @@ layout-picture:
 		$(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,--macro-lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 # Fresh build, the whole sign-off run and the project's own checks, ending in one line of results
+# Name the run, which the generated documents quote: make signoff SIGNOFF_RUN=S4
+signoff: export SIGNOFF_RUN ?=
 signoff:
 	bash scripts/signoff_all.sh

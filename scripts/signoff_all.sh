@@ -5,6 +5,7 @@ set -uo pipefail
 log_dir=build/signoff_all
 final=build/flow/results/asap7/demod/final
 cores=${SIGNOFF_CORES:-8}
+run=${SIGNOFF_RUN:?name this run, for example SIGNOFF_RUN=S4}
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 summary=()
@@ -40,11 +41,12 @@ signoff_pid=$!
 
 # Run the project's own checks beside it
 step measure make --no-print-directory BUILD_LAYOUT= measure MEASURE_DESIGN=$final/6_final.odb MEASURE_SPEF=$final/6_final.spef
-step capture-report make --no-print-directory BUILD_LAYOUT= capture-report
+step capture-report make --no-print-directory BUILD_LAYOUT= capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
+step interface-sheet make --no-print-directory BUILD_LAYOUT= interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
 step scan make --no-print-directory BUILD_LAYOUT= scan
 step four-state make --no-print-directory BUILD_LAYOUT= four-state
 step equivalence make --no-print-directory BUILD_LAYOUT= equivalence
-step views make --no-print-directory BUILD_LAYOUT= views views-check
+step views make --no-print-directory BUILD_LAYOUT= views
 step layout-picture make --no-print-directory BUILD_LAYOUT= layout-picture
 
 # Collect the sign-off verdict
@@ -54,6 +56,9 @@ if [ -z "$verdict" ]; then
   verdict="SIGNOFF ERROR (no verdict line, see $log_dir/signoff.log)"
 fi
 tail -n 40 "$log_dir/signoff.log"
+
+# Read the views back against the whole run's slack
+step views-check make --no-print-directory views-check VIEWS_SIGNOFF=build/signoff/demod/report.json
 
 line=$(IFS=,; echo "${summary[*]}" | sed 's/,/, /g')
 echo "$verdict | $line"
