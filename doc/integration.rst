@@ -1,0 +1,220 @@
+Integration notes
+=================
+
+``demod`` is a hardened block with its own power grid, clock trees and
+scan chains. You place one instance of it in the modem's top level, feed
+its supplies from the bumps above it, balance four clocks to it and
+connect its ports by abutment or short routes. The ports, packets, status
+words and registers are given in the interface specification, and the
+figures of the routed block in the interface sheet. This guide gives what
+the top level must provide.
+
+Instance and outline
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cell and instance
+     - ``demod``, one instance
+   * - Die (outline)
+     - 203.418 x 136.350 um (27,736 um2), long side east-west
+   * - Core
+     - 201.258 x 134.190 um, 1.08 um inside the outline
+   * - Signal layers
+     - M1 to M7 inside the block, obstructed in the LEF abstract; M8 and
+       M9 are free of signals
+   * - Signal pins
+     - M4 on the west and east edges, M5 on the north and south edges
+   * - Supply pins
+     - VDD and VSS on M9 straps
+   * - Orientation
+     - as drawn (R0); the pin order of the interface sheet assumes it
+
+The ADC lanes and clocks enter on the west edge, ADC A in the upper half
+and ADC B in the lower half, each clock pin in the middle of its 16
+lanes. The memory bus enters on the north edge and leaves on the south
+edge, bit i of mbus_in and mbus_out at the same x. The configuration,
+status, soft-bit and test ports and core_clk sit on the east edge. The
+interface sheet lists every pin with its layer and position.
+
+Power
+-----
+
+The block's grid has M1 and M2 rails, M5 to M7 straps and M8 and M9
+meshes, with a macro grid on M5 over the SRAMs' M4 pins. Its supply pins
+are the M9 straps of VDD and VSS. Connect them from the chip's bump
+layer straight down onto those straps.
+
+The static IR analysis of the block feeds each rail at the points where
+the chip's bumps land: a 50 um grid over the block, from x = 26.7 to
+176.7 um and y = 18.2 to 118.2 um, each bump on the nearest M9 strap of
+its rail. The block's drop budget is 2% of the supply on each rail,
+counted from those points. The chip's grid above M9 and its bumps take
+their own share on top. If the top level cannot land bumps on this grid,
+the block's drop must be analysed again with the real feed points.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Obligation at the top level
+   * - core_clk
+     - chip PLL, east edge
+     - 0.714 ns
+     - clock the east-link partners at the block's mean core_clk arrival
+       at its port registers
+   * - adc_a_clk, adc_b_clk
+     - each ADC, west edge
+     - 1.428 ns, both edges
+     - route each clock beside its 16 lanes, matched to them within the
+       lane budget at the pins; no balancing to other clocks
+   * - bus_clk
+     - DRAM PLL, north edge
+     - 1.25 ns
+     - clock the DRAM controller and the Ethernet switch ports at the
+       block's mean bus_clk arrival
+   * - scan_clk
+     - tester, east edge
+     - 10 ns
+     - held low in functional mode
+
+The east-link budgets (320 ps in, 285 ps out) and the memory bus budgets
+(625 ps in and out) count from the mean clock arrival at the block's port
+registers. They hold in the chip only if the top level clocks the
+neighbouring registers at that same arrival. The interface sheet gives the
+mean and latest arrival of every clock at SS and FF. bus_clk is built to a
+mean arrival inside the specification's 350 to 400 ps window at SS, near
+the arrival of its neighbours' trees, so that new data does not reach the
+switch before its own clock edge. The interface sheet gives the figure of
+the released layout.
+
+The four functional clocks are asynchronous to each other. The block
+synchronizes every crossing itself, so the top level needs no relation
+between them.
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and
+released inside the block at a clock edge of its domain. The ports close
+from the second clock edge after a reset asserts, so keep the domain's
+clock running while its reset is asserted. A reset acts
+on its own domain, and the core follows the ADC resets through its
+synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What you see at the ports
+   * - core_rst_n
+     - cfg_ready, sts_valid and soft_valid are 0 from the second core_clk
+       edge after the reset asserts until it ends. The first status word
+       afterwards is the reset notice. The registers return to their reset
+       values, and a packet cut by the reset is lost.
+   * - adc_a_rst_n or adc_b_rst_n
+     - that carrier's FIFO stops and the core drops soft_valid. After the
+       reset ends the FIFO restarts by the flush handshake, the RESTARTS
+       count goes up by one, and soft bits return once both carriers are
+       valid again. The core's registers keep their values.
+   * - bus_rst_n
+     - mbus_out is zero from the second bus_clk edge after the reset
+       asserts. The first word after the reset ends is the one presented
+       on mbus_in at the first bus_clk edge after the end, two cycles
+       later.
+
+Memory bus feedthrough
+----------------------
+
+The 288-bit packet-buffer bus passes through the block on bus_clk in
+exactly two register stages: mbus_out in cycle n equals mbus_in sampled
+two bus_clk edges earlier. The bus has no valid bit and no flow control,
+and every word passes. The first stage sits in a band under the north
+pins and the second in a band over the south pins, so the top level sees
+a plain registered feedthrough with the budgets above.
+
+Test mode and scan
+------------------
+
+In test mode (test_mode = 1) scan_clk replaces every functional clock
+through a test clock mux at the root of each tree, and each reset comes
+straight from its pin. With scan_en = 1 the 16 chains shift on scan_clk,
+the falling-edge capture flops at the head of chains 0 and 1 on its
+falling edge and every other flop on its rising edge. scan_en and test_mode must be 0 in functional mode.
+The eight synchronizer flops are the only registers outside the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Functional clock of its flops
+     - Length
+   * - 0
+     - adc_a_clk
+     - 341
+   * - 1
+     - adc_b_clk
+     - 341
+   * - 2
+     - bus_clk
+     - 578
+   * - 3 to 15
+     - core_clk
+     - 902 or 903
+
+Chains 0 and 1 begin with the falling-edge capture flops of their ADC.
+ASAP7's scan flops have only an inverted output, so each chain inverts
+the pattern at every flop. The chain table written by the layout flow
+(scan_chains.txt, one row for each flop with its position, cell, edge
+and clock) is part of the hand-off.
+
+Hand-off views
+--------------
+
+``make views`` writes every view from the final routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - demod.gds
+     - the layout, with the standard cells merged; the SRAM macros are the
+       kit's abstract memories and carry no drawn contents
+   * - demod.v
+     - the final netlist, with scan
+   * - demod.lef
+     - the abstract: signal pins on their edges and layers, obstructions
+       on M1 to M7 over the core, supply pins on M9
+   * - demod_ss.lib, demod_tt.lib, demod_ff.lib
+     - timing models at SS, TT and FF, each written in a session of its
+       own, from constraints without input drivers
+   * - demod_ss.spef, demod_tt.spef, demod_ff.spef
+     - extracted parasitics for each corner
+   * - demod_func_ss.sdc, demod_func_tt.sdc, demod_func_ff.sdc,
+       demod_shift_ss.sdc, demod_shift_tt.sdc, demod_shift_ff.sdc
+     - the block's constraints of both modes, written at each corner
+       with the propagated clocks of the final trees
+
+The SRAMs have typical timing views only, so every figure on a path
+through a macro is an estimate at SS and FF.
+
+What was not checked
+--------------------
+
+* Timing through the SRAM macros rests on their typical views, derated by
+  10% either way.
+* The block's own drop is analysed with the feed points above. The
+  chip's grid and bumps are not part of the analysis.
+* Glitches and crossings are not part of the equivalence proof, which
+  runs with every clock free.
+* No dynamic IR drop, electromigration or signal integrity analysis was
+  run.
