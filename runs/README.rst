@@ -124,6 +124,17 @@ parasitics. Area is the standard-cell area after repair.
      - 0
      - 0
      - as B1
+   * - R1
+     - gate simulation of the final netlist from random starts, no change
+     - GDS
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - see reset.rst
 
 Records
 -------
@@ -137,3 +148,4 @@ Records
   delay and the cell mix (B1).
 * signoff.rst: the first whole sign-off run (S1) and the slack run of
   the rebuilt design (S2).
+* reset.rst: the power-up reset from a random start (R1 to R3).
