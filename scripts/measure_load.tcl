@@ -116,13 +116,31 @@ proc register_latency {pin clock edge} {
 }
 
 # Register clock pins of a clock by source edge, macros apart
+# all_registers returns only clock pins with a clock-to-output arc, which
+# leaves out a macro's write clock (wclk of the register files), so the
+# clock pins of every macro are added from the clock's own network.
 proc clock_sinks {clock} {
     set sinks {}
+    set seen {}
     foreach edge {rise fall} {
         foreach pin [all_registers -${edge}_clock $clock -edge_triggered -clock_pins] {
             set cell [get_cells -of_objects $pin]
             set kind [expr {[get_property $cell is_memory] || [get_property $cell is_macro] ? "macro" : "register"}]
             lappend sinks [list $pin $edge $kind]
+            dict set seen [get_full_name $pin] 1
+        }
+    }
+
+    # Add macro clock pins without a clock-to-output arc
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set cell [get_cells [$inst getName]]
+        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[dict exists $seen [get_full_name $pin]] || ![sta::is_clock $pin]} continue
+            set clocks [lsort -unique [lmap key [dict keys [pin_arrivals $pin]] { lindex $key 0 }]]
+            if {$clock ni $clocks} continue
+            lappend sinks [list $pin rise macro]
+            dict set seen [get_full_name $pin] 1
         }
     }
     return $sinks

@@ -300,7 +300,7 @@ def report_clocks(folder, judge):
             if macros:
                 macro_late = [row["late_ps"] for row in macros]
                 judge.note(f"{name} macro clock pins", f"{min(macro_late):.1f} to {max(macro_late):.1f} ps "
-                           f"over {len(macros)} macros")
+                           f"over {len(macros)} macro clock pins")
             if clock == "bus_clk" and corner == "ss":
                 low, high = BUS_MEAN_PS
                 judge.check(f"{name} mean arrival", f"{mean:.1f} ps", low <= mean <= high,
