@@ -124,6 +124,18 @@ parasitics. Area is the standard-cell area after repair.
      - 0
      - 0
      - as B1
+   * - C0
+     - clock measurement of the unchanged layout, with macro write clocks
+       counted (runs/clocks.rst)
+     - GDS
+     - not recorded
+     - not recorded
+     - +10.9 / +132.3 / +151.1 / +226.5
+     - 0
+     - +14.0 ps at FF, worst
+     - 2 tracks (last global route report)
+     - 0
+     - 18,238 (design area)
 
 Records
 -------
@@ -135,5 +147,7 @@ Records
   clock tree.
 * backend.rst: the first full pass to GDS, the clock trees, the lane
   delay and the cell mix (B1).
+* clocks.rst: what the bus_clk figures count, the macro write clocks
+  in the measurement and the clock figures of run C0.
 * signoff.rst: the first whole sign-off run (S1) and the slack run of
   the rebuilt design (S2).
