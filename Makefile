@@ -6,7 +6,7 @@ include scripts/measure.mk
 include scripts/scan.mk
 
 .PHONY: test model-test function four-state early picture congestion synth floorplan place check-floorplan clean \
-	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
+	cts route eco vt-recover gds views views-write views-check capture-report interface-sheet equivalence check-flow \
 	signoff layout-picture
 
 # The test command of the README and of continuous integration
@@ -95,18 +95,22 @@ route: cts
 eco: route
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
+# SLVT cells back to LVT where the slack allows, on the ECO's database
+vt-recover: eco
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/vt_recover.tcl RUN_LOG_NAME_STEM=5_5_vt
+
 # Targets that read the final layout build it first. Set BUILD_LAYOUT empty to read the one
 # that stands, since every stage target runs its step again.
 BUILD_LAYOUT ?= gds
 
-# Final database, DEF, netlist and GDS, from the ECO's database
+# Final database, DEF, netlist and GDS, from the SLVT recovery's database
 FINAL_RESULTS = build/flow/results/asap7/demod/final
 FINAL_MAKE = $(FLOW_MAKE) FLOW_VARIANT=final
 
-gds: eco
+gds: vt-recover
 	mkdir -p $(FINAL_RESULTS)
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FINAL_RESULTS)/5_route.odb
-	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FINAL_RESULTS)/5_route.sdc
+	cp $(FLOW_RESULTS)/5_5_vt.odb $(FINAL_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_5_vt.sdc $(FINAL_RESULTS)/5_route.sdc
 	$(FINAL_MAKE) do-finish
 	$(FINAL_MAKE) do-gds
 	test -s $(FINAL_RESULTS)/6_final.gds

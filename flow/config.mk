@@ -98,5 +98,12 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# SLVT recovery
+# SLVT cells go back to LVT in batches of up to 256, best slack first, while
+# setup keeps 3 ps at every corner for the sign-off extraction.
+export VT_RECOVER_SETUP_MARGIN = 3
+export VT_RECOVER_BATCH = 256
+export VT_RECOVER_REJECTS = 200
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

@@ -124,6 +124,28 @@ parasitics. Area is the standard-cell area after repair.
      - 0
      - 0
      - as B1
+   * - V1
+     - fresh build of the committed flow, Vt mix measured
+     - GDS
+     - 81,302
+     - 93,183 (routed)
+     - +13.9 at SS (sign-off, func)
+     - 0
+     - +13.3 ps at FF (func), -5.4 ps at FF (shift)
+     - not read
+     - not read
+     - 13,423
+   * - V2
+     - SLVT recovery stage on V1's ECO database (trial)
+     - ECO
+     - 81,302
+     - 93,183
+     - +3.0 at SS (flow)
+     - 0
+     - +14.0 ps at FF (func)
+     - n/a
+     - n/a
+     - not read
 
 Records
 -------
@@ -137,3 +159,4 @@ Records
   delay and the cell mix (B1).
 * signoff.rst: the first whole sign-off run (S1) and the slack run of
   the rebuilt design (S2).
+* vt.rst: the SLVT share by unit and kind of cell, and the recovery stage (V1, V2).

@@ -13,9 +13,9 @@ MEASURE_RUN = $(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run NUM_CORES=$(MEASURE_THREADS) M
 	MEASURE_OUT=$(abspath $(MEASURE_OUT))
 MEASURE_REPORT = python3 scripts/measure_report.py --folder $(MEASURE_OUT)
 
-.PHONY: measure measure-capture measure-gray measure-clocks measure-interface measure-cells
+.PHONY: measure measure-capture measure-gray measure-clocks measure-interface measure-cells measure-vt
 
-measure: measure-capture measure-gray measure-clocks measure-interface measure-cells
+measure: measure-capture measure-gray measure-clocks measure-interface measure-cells measure-vt
 
 measure-capture:
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=measure_capture_ss MEASURE_CORNER=ss
@@ -46,3 +46,7 @@ measure-interface:
 measure-cells:
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_cells.tcl RUN_LOG_NAME_STEM=measure_cells
 	$(MEASURE_REPORT) cells
+
+measure-vt:
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_vt.tcl RUN_LOG_NAME_STEM=measure_vt
+	$(MEASURE_REPORT) vt

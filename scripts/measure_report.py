@@ -617,9 +617,39 @@ def report_cells(folder, judge):
                f"taps {areas['tap']:.0f}, macros {areas['macro']:.0f} of {core_area:.0f} um2)")
 
 
+def report_vt(folder, judge):
+    rows = read_table(folder / "vt.csv", ["count"])
+    for row in rows:
+        if row["vt"] not in ("R", "L", "SL"):
+            raise Failure(f"vt.csv gives an unknown threshold voltage {row['vt']}")
+
+    # Tabulate the share by unit and by kind of cell
+    for column, title in (("unit", "Unit"), ("kind", "Kind")):
+        groups = {}
+        for row in rows:
+            group = groups.setdefault(row[column], {"R": 0, "L": 0, "SL": 0})
+            group[row["vt"]] += int(row["count"])
+        print(f"{title:<16} {'cells':>7} {'RVT':>7} {'LVT':>7} {'SLVT':>7} {'SLVT %':>7}")
+        for name in sorted(groups, key=lambda key: -groups[key]["SL"]):
+            group = groups[name]
+            cells = sum(group.values())
+            print(f"{name:<16} {cells:7d} {group['R']:7d} {group['L']:7d} {group['SL']:7d} "
+                  f"{100.0 * group['SL'] / cells:7.2f}")
+        print()
+
+    counts = {"R": 0, "L": 0, "SL": 0}
+    for row in rows:
+        counts[row["vt"]] += int(row["count"])
+    cells = sum(counts.values())
+    share = 100.0 * counts["SL"] / cells
+    judge.check("SLVT share", f"{share:.2f}% ({counts['SL']} of {cells} standard cells; "
+                f"LVT {counts['L']}, RVT {counts['R']})", share <= SLVT_SHARE_PCT,
+                f"at most {SLVT_SHARE_PCT:.0f}%")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("measurement", choices=["capture", "gray", "clocks", "interface", "cells"])
+    parser.add_argument("measurement", choices=["capture", "gray", "clocks", "interface", "cells", "vt"])
     parser.add_argument("--folder", type=Path, default=Path("build/measure"))
     parser.add_argument("--sheet", type=Path, default=Path("doc/interface_sheet.rst"))
     parser.add_argument("--report", type=Path, help="capture: also write the lane report here")
