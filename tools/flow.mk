@@ -21,6 +21,10 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # The tree builder trades skew for slack unless it is bounded
 CTS_TOOL_ARGS = -max_skew 50
 
+# Hold repair of mode shift pads only the ends that miss, since by default it also
+# pads ends that meet the margin, which put 1,914 buffers in for 32 ends
+export SHIFT_HOLD_REPAIR_ARGS = -hold_missed_only
+
 # Keep the flow from running its own synthesis over the copied netlist
 FLOW_KEEP_SYNTH = -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
