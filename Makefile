@@ -72,13 +72,15 @@ clean:
 # Timing, clock and supply summary of a stage
 TIMING_REPORT = $(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl
 
-# Clock trees, from the repaired placement
+# Clock trees, from the repaired placement, then hold of mode shift
 # The flow's clock tree step reads 3_place.odb, which is the placement before
 # the post-placement repair, so the repaired database takes its place.
 cts: place
 	if [ $(FLOW_RESULTS)/3_6_place_repair_timing.odb -nt $(FLOW_RESULTS)/3_place.odb ]; then \
 		cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb; fi
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) cts
+	cp constraints/shift.sdc $(FLOW_RESULTS)/4_shift.sdc
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	$(TIMING_REPORT) RUN_LOG_NAME_STEM=4_timing TIMING_STAGE=4_cts \
 		TIMING_ODB=4_cts.odb TIMING_SDC=4_cts.sdc TIMING_PARASITICS=placement
 

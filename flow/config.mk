@@ -91,6 +91,10 @@ export RESET_DELAY_TCL = $(FLOW_DIR)/reset_delay.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 
+# Shift-mode hold
+# Mode shift is repaired to 15 ps of hold on estimated parasitics, since the routed design lost up to 15 ps against it.
+export SHIFT_HOLD_MARGIN = 15
+
 # Global route
 # Repair after the global route times with its parasitics, at both corners.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
