@@ -537,6 +537,13 @@ module demod_tb;
 
   task automatic power_up();
     cycles(8);
+
+    // Drop words taken before the reset gate closed
+    // The first core_clk edge after the reset asserts may still take a word that the
+    // power-up state offers, as the interface allows; the reset notice counts from here.
+    status_words.delete();
+    status_cycles.delete();
+
     bus_release();
     core_reset_release(0);
     expect_notice();
