@@ -106,7 +106,9 @@ Resets
 Each domain has its own active-low reset, asserted asynchronously and
 released inside the block at a clock edge of its domain. The ports close
 from the second clock edge after a reset asserts, so keep the domain's
-clock running while its reset is asserted. A reset acts
+clock running while its reset is asserted. At power-up the first edge can
+still pass a word of the random start state on sts_valid or soft_valid,
+so ignore both ports while core_rst_n is low. A reset acts
 on its own domain, and the core follows the ADC resets through its
 synchronizers.
 
