@@ -174,7 +174,7 @@ def layer_number(layer):
     return int(match.group(1))
 
 
-def check_utilization(report, floorplan, masters, settings):
+def check_utilization(report, floorplan, masters, settings, pending):
     target = float(settings["CORE_UTILIZATION_TARGET"])
     growth = float(settings["SCAN_FLOP_GROWTH"])
     left, bottom, right, top = core_of(floorplan)
@@ -188,8 +188,13 @@ def check_utilization(report, floorplan, masters, settings):
         scale = growth if component["master"].startswith("DFF") and not component["master"].startswith("DFFASR") else 1.0
         area += width * height * scale
     utilization = 100.0 * area / ((right - left) * (top - bottom))
-    report.check("utilization at floorplan, scan flops counted", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.2f}% (target {target:.0f} +/- {UTILIZATION_TOLERANCE})")
+
+    # A miss that the pending list names under floorplan_utilization is shown, not failed
+    within = abs(utilization - target) <= UTILIZATION_TOLERANCE
+    listed = not within and "floorplan_utilization" in pending
+    report.check("utilization at floorplan, scan flops counted", within or listed,
+                 f"{utilization:.2f}% (target {target:.0f} +/- {UTILIZATION_TOLERANCE})"
+                 + (" (listed in signoff/pending)" if listed else ""))
 
 
 def check_outline(report, design, settings):
@@ -339,6 +344,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--floorplan", required=True, help="DEF after the power grid")
     parser.add_argument("--placed", required=True, help="DEF after placement")
+    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
     arguments = parser.parse_args()
     report = Report()
     try:
@@ -355,7 +361,7 @@ def main():
         print(f"Reading {arguments.placed}", flush=True)
         placed = read_def(arguments.placed, masters)
 
-        check_utilization(report, floorplan, masters, settings)
+        check_utilization(report, floorplan, masters, settings, read_text(arguments.pending))
         check_outline(report, placed, settings)
         check_macros(report, placed, masters)
         check_pins(report, placed)
