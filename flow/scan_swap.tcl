@@ -9,8 +9,8 @@ set scan_twins {}
 foreach vt {R L SL} {
     foreach size {1 2 3} {
         dict set scan_twins DFFHQNx${size}_ASAP7_75t_$vt SDFHx${size}_ASAP7_75t_R
+        dict set scan_twins DFFLQNx${size}_ASAP7_75t_$vt SDFLx${size}_ASAP7_75t_R
     }
-    dict set scan_twins DFFLQNx1_ASAP7_75t_$vt SDFLx1_ASAP7_75t_R
 }
 
 # Find the scan enable net
