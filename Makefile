@@ -7,7 +7,7 @@ include scripts/scan.mk
 
 .PHONY: test model-test function four-state early picture congestion synth floorplan place check-floorplan clean \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
-	signoff layout-picture
+	signoff layout-picture ir-map
 
 # The test command of the README and of continuous integration
 test: model-test function place check-floorplan scan early four-state check-flow equivalence
@@ -208,6 +208,13 @@ equivalence: $(BUILD_LAYOUT)
 	exit $$failed
 
 # Picture of the routed design for the README
+# Static IR drop maps of both rails, from a sign-off run's IR folder
+IR_FOLDER ?= build/signoff/demod/ir
+
+ir-map:
+	python3 scripts/ir_map.py $(IR_FOLDER)/VDD.voltage.csv doc/images/ir_vdd.png --rail VDD
+	python3 scripts/ir_map.py $(IR_FOLDER)/VSS.voltage.csv doc/images/ir_vss.png --rail VSS
+
 layout-picture:
 	python3 scripts/layout_picture.py $(FINAL_RESULTS)/6_final.gds doc/images/layout.png \
 		$(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,--macro-lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)

@@ -24,7 +24,22 @@ about 7.89 mW for each RAM (3.89 mW from Liberty), 102.2 mW in all, not
 48 mW. See ``power/instances.tsv`` and ``ir/VDD.tcl`` of the run.
 
 Run G1 makes M8 and M9 a 1.6 um mesh at a 5.2 um pitch and adds M6 and M7
-straps and an M7 to M8 connection to the macro grid. It reached the GDS:
+straps and an M7 to M8 connection to the macro grid. It reached the GDS,
+but its IR drop was not measured, because the source points still sat on
+the straps of the 21.6 um pitch.
+
+Run K2 (commit 8d527bf) is the G1 grid with each bump's source point moved
+to the nearest strap of its rail on the new mesh, at the same bump, and
+with the shift-mode hold stage of runs/shift_hold.rst. The sign-off IR
+check (``--only ir,slack,clocks``) gives:
+
+.. code-block:: text
+
+   fail drop/VDD: 2.6851 % (at most 2), 18.8 mV at u_stitcher.u_chain_b.u_delay.u_regfile.u_macro (17.356, 15.024)
+   fail drop/VSS: 2.3284 % (at most 2), 16.3 mV at u_stitcher.u_chain_a.u_delay.u_regfile.u_macro (17.356, 121.152)
+   Average IR drop  : 9.87e-03 V (VDD)
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       19 of 19 items passed
 
 .. list-table::
    :header-rows: 1
@@ -47,11 +62,28 @@ straps and an M7 to M8 connection to the macro grid. It reached the GDS:
      - 1 track
      - +9.4 ps
      - 0
+   * - K2
+     - G1, source points on the new straps
+     - 2.69% / 2.33%
+     - 2 tracks
+     - +11.3 ps (sign-off)
+     - 0
 
-Open items: the IR check was not run on G1 before the deadline, and the
-source points in the layout settings still sit on the strap positions of
-the 21.6 um pitch, so they must be moved to the nearest VDD and VSS M9
-straps of the new mesh under each bump before the next IR run. The IR map
-script and pictures and the plan's drop budget are not written yet. The
-grid step warns (PDN-0257) that one M2 rail beside each register file has
-no via up.
+.. image:: ../doc/images/ir_vdd.png
+   :alt: VDD drop of run K2, blue none, red 14 mV (2%) and over, macros grey
+
+The map of run K2 (``make ir-map``, north up, 1 um bins, worst drop in each
+bin) shows the drop above 2% in two places: the two delay-line register
+files at the west edge, 9 um west of the first bump column, and the
+southern band of the core between the bump rows at 18.2 and 68.2 um. The
+average drop is 9.9 mV on VDD, half of the worst.
+
+Open
+----
+
+The drop is still over 2% on both rails, under the command's own macro
+charge (about 11.7 mW for each register file). The next step is more
+metal between the register files and the west bump column, which was not
+tried. The grid step still warns (PDN-0257) that one M2 rail beside each
+register file has no via up. The drop split layer by layer was not
+measured; doc/plan.rst gives the totals.
