@@ -169,6 +169,52 @@ parasitics. Area is the standard-cell area after repair.
      - n/a
      - n/a
      - not read
+   * - G0
+     - the grid of B1, IR check alone (runs/grid.rst)
+     - GDS
+     - 81,302
+     - 93,183 (routed)
+     - +10.9 at SS (flow)
+     - 0
+     - not read
+     - 2 tracks
+     - 0
+     - not read
+   * - G1
+     - M8/M9 mesh at 5.2 um, M6/M7 over the macros (runs/grid.rst)
+     - GDS
+     - 81,302
+     - not read
+     - +9.4 at SS (flow)
+     - 0
+     - not read
+     - 1 track
+     - 0
+     - not read
+   * - K2
+     - G1 grid with the source points on its straps, shift hold repair
+       after the clock trees (runs/shift_hold.rst, runs/grid.rst)
+     - GDS
+     - 81,302
+     - 91,540 (placed)
+     - +11.3 at SS (sign-off); +128.7 / +157.7 / +231.3 (flow)
+     - 0
+     - +16.9 ps at FF (func, flow); shift met (sign-off)
+     - 2 tracks
+     - 0
+     - 18,385 (design area)
+   * - R4
+     - power-up task drops words taken before the reset gate closes
+       (runs/reset.rst)
+     - gate simulation
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -184,5 +230,7 @@ Records
   in the measurement and the clock figures of run C0.
 * signoff.rst: the first whole sign-off run (S1) and the slack run of
   the rebuilt design (S2).
-* reset.rst: the power-up reset from a random start (R1 to R3).
+* grid.rst: the power grid and the static IR drop (G0, G1, K2).
+* shift_hold.rst: hold of mode shift and its repair after the clock trees (K2).
+* reset.rst: the power-up reset from a random start (R1 to R4).
 * vt.rst: the SLVT share by unit and kind of cell, and the recovery stage (V1, V2).
