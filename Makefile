@@ -72,7 +72,7 @@ clean:
 # Timing, clock and supply summary of a stage
 TIMING_REPORT = $(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl
 
-# Clock trees, from the repaired placement, then hold of mode shift
+# Clock trees, from the repaired placement, then hold of mode shift and setup of mode func
 # The flow's clock tree step reads 3_place.odb, which is the placement before
 # the post-placement repair, so the repaired database takes its place.
 cts: place
@@ -81,6 +81,7 @@ cts: place
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) cts
 	cp constraints/shift.sdc $(FLOW_RESULTS)/4_shift.sdc
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/cts_setup.tcl RUN_LOG_NAME_STEM=4_3_cts_setup
 	$(TIMING_REPORT) RUN_LOG_NAME_STEM=4_timing TIMING_STAGE=4_cts \
 		TIMING_ODB=4_cts.odb TIMING_SDC=4_cts.sdc TIMING_PARASITICS=placement
 

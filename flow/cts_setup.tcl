@@ -1,0 +1,31 @@
+# Mode func setup repair after the shift hold repair
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 4_cts.odb 4_cts.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc print_setup {label} {
+    foreach corner $::env(CORNERS) {
+        puts [format "Func setup %s %s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+            [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+            [worst_slack -min -scene $corner]]
+    }
+}
+print_setup start
+
+# Repair the setup that the shift hold buffers took
+# A hold buffer at a core read register's D pin also delays the core_clk paths into it.
+# Buffers stay in, so the shift hold repair is kept.
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+    detailed_placement
+    check_placement
+    estimate_parasitics -placement
+    print_setup end
+} else {
+    puts "Func setup: met, nothing to change"
+}
+
+write_db $::env(RESULTS_DIR)/4_cts.odb
+puts "Func setup: wrote 4_cts.odb"
