@@ -80,3 +80,41 @@ Run S2 (``--only slack``) on the design rebuilt with these two fixes
 passed slack in both modes at every corner: func setup +10.1 ps at SS,
 func hold +44.5 / +26.1 / +13.4 ps and shift hold +34.1 / +14.6 / +1.6 ps
 at SS, TT and FF. The shift hold margin at FF is thin.
+
+Whole run S4
+------------
+
+``make signoff SIGNOFF_RUN=S4`` ran on a clean checkout of commit 55a26f0:
+the build from the RTL to the GDS, the whole sign-off run with
+``--record`` and the project's own scripts beside it, in 1,697 s of wall
+time. It ended::
+
+    SIGNOFF FAIL | build PASS, measure FAIL, capture-report PASS, interface-sheet PASS, scan PASS,
+    four-state PASS, equivalence PASS, views PASS, layout-picture PASS, views-check FAIL
+
+The sign-off command passed 25 checks and ended on two::
+
+    FAIL  electrical   11 of 13 items passed, 438 s
+            fail slew/func/SS: 4 pins over; worst _0765_/A1 0.3303 ns (at most 0.32), _0746_/A1 0.3292 ns (at most 0.32)
+    OPEN  ir           0 of 2 items passed, 921 s
+            fail drop/VDD: 2.6607 % (at most 2), 18.6 mV at u_stitcher.u_chain_b.u_delay.u_regfile.u_macro (17.356, 15.024)
+            fail drop/VSS: 2.3016 % (at most 2), 16.1 mV at u_stitcher.u_chain_a.u_delay.u_regfile.u_macro (17.356, 121.152)
+    PASS  slack        42 of 42 items passed, 440 s
+    PASS  gatesim      24 of 24 items passed, 953 s
+    PASS  clocks       19 of 19 items passed, 1322 s
+    SIGNOFF FAIL demod (not signed off): 25 passed; failed: electrical; open: ir;
+        not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The project's measurement failed on the bus_clk insertion (390.1 ps at SS
+without derates, limit 380 ps), and the view read-back failed on mode
+shift at SS and TT, where the views' setup slack is 4,063 ps above the
+sign-off figure. Both, the slew miss and the drop are in signoff/pending.
+The lane capture report (64 of 64 lane edges within budget, worst -36.5 ps)
+and the interface sheet were regenerated from this layout. runs/signoff.csv
+holds the figures that this run recorded.
+
+The slew miss was not seen before because the earlier runs of this layout
+ran the slack, IR and clock checks alone. Commit 2a69ec4 added a setup
+repair of mode func after the shift hold stage, for the flow check of a
+clean build, and changes the layout after S4. It passed continuous
+integration (10 min 40 s) but has no whole sign-off run.
