@@ -215,6 +215,18 @@ parasitics. Area is the standard-cell area after repair.
      - n/a
      - n/a
      - n/a
+   * - S4
+     - whole ``make signoff`` on a clean checkout of 55a26f0
+       (runs/signoff.rst, runs/release.rst)
+     - GDS and whole sign-off
+     - 81,290
+     - 91,540 (placed, K2 flow)
+     - +15.7 at SS (sign-off, all clocks)
+     - 0
+     - +4.3 ps worst (sign-off, both modes)
+     - 2 tracks (K2 flow)
+     - 0
+     - 13,328 (cell area)
 
 Records
 -------
