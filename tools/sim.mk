@@ -24,3 +24,7 @@ bench-four-state:
 		echo "$$verdict $$run (four-state)"; \
 	done; \
 	exit $$failed
+
+# The same bench on a netlist, with the kit's cell models in zero delay. Every
+# register and memory word starts unknown.
+SIM_FOUR_STATE_NETLIST = $(SIM_TOOL) sim --threads 1 --seed 1 -nospecify --timescale 1ps/1ps -I tb --top demod_tb
