@@ -5,7 +5,7 @@ include tools/sim.mk
 include scripts/measure.mk
 include scripts/scan.mk
 
-.PHONY: test model-test function four-state early picture congestion synth floorplan place check-floorplan clean \
+.PHONY: test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
 	signoff layout-picture ir-map
 
@@ -19,8 +19,38 @@ model-test:
 function:
 	signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants
 
-# Reset check in the four-state simulator: no unknown control output after reset
-four-state: bench-four-state
+# Reset check in the four-state simulator: no unknown control output after reset,
+# on the RTL and on the final netlist
+four-state: bench-four-state four-state-final
+
+# The final netlist runs reset_x from every register unknown, and must pass. A copy
+# whose core reset pin is cut off from its synchronizer must fail on an unknown
+# control output, or the check could not see a lost reset.
+FOUR_STATE_FINAL_DIR = build/four_state_final
+FOUR_STATE_FINAL_FILES = rtl/demod_pkg.sv $(SCAN_CELL_DIR)/*.v $(SCAN_MACRO_MODELS)
+FOUR_STATE_FINAL_RUN = $(SIM_FOUR_STATE_NETLIST) $(FOUR_STATE_FINAL_FILES)
+
+four-state-final: $(BUILD_LAYOUT) $(SCAN_CELL_DIR)/.copied
+	@mkdir -p $(FOUR_STATE_FINAL_DIR)
+	@$(FOUR_STATE_FINAL_RUN) $(FINAL_RESULTS)/6_final.v tb/demod_tb.sv +test=reset_x +period_ns=0.714 \
+		> $(FOUR_STATE_FINAL_DIR)/reset_x.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(FOUR_STATE_FINAL_DIR)/reset_x.log)" = "BENCH PASS" ]; then \
+		echo "PASS reset_x (four-state, final netlist)"; \
+	else \
+		echo "FAIL reset_x (four-state, final netlist, exit $$status), see $(FOUR_STATE_FINAL_DIR)/reset_x.log"; exit 1; \
+	fi
+	@python3 scripts/cut_reset.py $(FINAL_RESULTS)/6_final.v $(FOUR_STATE_FINAL_DIR)/demod_reset_cut.v \
+		> $(FOUR_STATE_FINAL_DIR)/cut.log || { cat $(FOUR_STATE_FINAL_DIR)/cut.log; exit 1; }
+	@$(FOUR_STATE_FINAL_RUN) $(FOUR_STATE_FINAL_DIR)/demod_reset_cut.v tb/demod_tb.sv +test=reset_x +period_ns=0.714 \
+		> $(FOUR_STATE_FINAL_DIR)/reset_x_cut.log 2>&1; \
+	status=$$?; \
+	if [ "$$(tail -n 1 $(FOUR_STATE_FINAL_DIR)/reset_x_cut.log)" != "BENCH PASS" ] \
+		&& grep -q "control output unknown" $(FOUR_STATE_FINAL_DIR)/reset_x_cut.log; then \
+		echo "PASS reset_x fails with the core reset cut (exit $$status): $$(grep -m1 'control output unknown' $(FOUR_STATE_FINAL_DIR)/reset_x_cut.log)"; \
+	else \
+		echo "FAIL reset_x did not fail on an unknown control output with the core reset cut (exit $$status)"; exit 1; \
+	fi
 
 # Constraints and taps of the placed design
 early: place

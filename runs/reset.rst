@@ -80,18 +80,49 @@ The one failing item is the stale pending row, which is removed.
    * - R4 (after)
      - 24 of 24
 
+Four-state run of the final netlist (run R5)
+--------------------------------------------
+
+The final netlist now runs ``reset_x`` in the four-state simulator with the
+kit's cell models in zero delay, every register and memory word unknown at
+start, in ``make four-state`` and therefore in continuous integration and in
+``make signoff``. The bench's reset checks already fail an unknown
+cfg_ready, sts_valid or soft_valid once the reset has had time to act.
+
+An earlier trial tied only the set input of the core reset synchronizer's
+first stage high and still passed. That copy did not lose the reset: the
+second stage takes core_rst_n at its asynchronous reset, so the reset still
+asserted while the pin was low and released two edges later. The check's
+bad input now ties both asynchronous inputs that core_rst_n drives (the
+first stage's set and the second stage's reset) to the tie-high net that
+holds their other asynchronous pins, so core_rst_n reaches no register
+(``scripts/cut_reset.py``). The target fails unless that copy fails on an
+unknown control output.
+
+On the final netlist of run S7 (commit da7d4d2)::
+
+    PASS reset_x (four-state, final netlist)
+    PASS reset_x fails with the core reset cut (exit 0): ERROR 1.800 ns (cycle 2): control output unknown: cfg_ready x sts_valid x soft_valid x
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - reset_x, four-state, all registers unknown
+     - Time
+   * - final, run S7
+     - BENCH PASS
+     - 1.2 s
+   * - final, run S7, core reset cut off its synchronizer
+     - BENCH FAIL, control outputs unknown from cycle 2 on, no status word
+       in 4,000 cycles
+     - 3.0 s
+
 Open
 ----
 
-The four-state run of the final netlist is not in continuous integration.
-A trial run of ``reset_x`` in the four-state simulator on the final
-netlist of run S7 (the kit's cell models, zero delay, one thread, seed 1)
-passed in 1.2 s, but it also passed on a copy of that netlist with the set
-input of the core reset synchronizer's first stage tied high, so that
-core_rst_n reaches nothing. Such a run would not catch a lost reset, and
-it was not added; the bench's reset checks on the netlist need a start
-state and a check that a lost reset fails. The gate simulation from random starts
-runs in ``make signoff``. The four-state run with every register unknown
-does not show this fault (run R1), so a target for it would also need
-random starts. Integrators must ignore status words taken while
-core_rst_n is low, which the integration notes state.
+The four-state run with every register unknown does not show the fault of
+run R1, which needs a start of known random values: it stays covered only by
+the gate simulation from random starts in ``make signoff``, not in continuous
+integration. Integrators must ignore status words taken while core_rst_n is
+low, which the integration notes state.
