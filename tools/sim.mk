@@ -28,3 +28,6 @@ bench-four-state:
 # The same bench on a netlist, with the kit's cell models in zero delay. Every
 # register and memory word starts unknown.
 SIM_FOUR_STATE_NETLIST = $(SIM_TOOL) sim --threads 1 --seed 1 -nospecify --timescale 1ps/1ps -I tb --top demod_tb
+
+# Start the netlist's cells from random values of a seed instead of unknown
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module demod
