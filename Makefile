@@ -23,12 +23,14 @@ function:
 # on the RTL and on the final netlist
 four-state: bench-four-state four-state-final
 
-# The final netlist runs reset_x from every register unknown, and must pass. A copy
+# The final netlist runs reset_x from every register unknown, and from three random
+# starts, since a fault can hide behind an unknown that a real start resolves. A copy
 # whose core reset pin is cut off from its synchronizer must fail on an unknown
 # control output, or the check could not see a lost reset.
 FOUR_STATE_FINAL_DIR = build/four_state_final
 FOUR_STATE_FINAL_FILES = rtl/demod_pkg.sv $(SCAN_CELL_DIR)/*.v $(SCAN_MACRO_MODELS)
 FOUR_STATE_FINAL_RUN = $(SIM_FOUR_STATE_NETLIST) $(FOUR_STATE_FINAL_FILES)
+FOUR_STATE_FINAL_SEEDS = 1 2 3
 
 four-state-final: $(BUILD_LAYOUT) $(SCAN_CELL_DIR)/.copied
 	@mkdir -p $(FOUR_STATE_FINAL_DIR)
@@ -40,6 +42,19 @@ four-state-final: $(BUILD_LAYOUT) $(SCAN_CELL_DIR)/.copied
 	else \
 		echo "FAIL reset_x (four-state, final netlist, exit $$status), see $(FOUR_STATE_FINAL_DIR)/reset_x.log"; exit 1; \
 	fi
+	@failed=0; \
+	for seed in $(FOUR_STATE_FINAL_SEEDS); do \
+		log=$(FOUR_STATE_FINAL_DIR)/reset_x_random_$$seed.log; \
+		$(FOUR_STATE_FINAL_RUN) $(call SIM_RANDOM_START,$$seed) $(FINAL_RESULTS)/6_final.v tb/demod_tb.sv \
+			+test=reset_x +period_ns=0.714 > $$log 2>&1; \
+		status=$$?; \
+		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
+			echo "PASS reset_x (final netlist, random start $$seed)"; \
+		else \
+			echo "FAIL reset_x (final netlist, random start $$seed, exit $$status), see $$log"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
 	@python3 scripts/cut_reset.py $(FINAL_RESULTS)/6_final.v $(FOUR_STATE_FINAL_DIR)/demod_reset_cut.v \
 		> $(FOUR_STATE_FINAL_DIR)/cut.log || { cat $(FOUR_STATE_FINAL_DIR)/cut.log; exit 1; }
 	@$(FOUR_STATE_FINAL_RUN) $(FOUR_STATE_FINAL_DIR)/demod_reset_cut.v tb/demod_tb.sv +test=reset_x +period_ns=0.714 \

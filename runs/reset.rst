@@ -118,11 +118,22 @@ On the final netlist of run S7 (commit da7d4d2)::
        in 4,000 cycles
      - 3.0 s
 
-Open
-----
+Random starts
+-------------
 
-The four-state run with every register unknown does not show the fault of
-run R1, which needs a start of known random values: it stays covered only by
-the gate simulation from random starts in ``make signoff``, not in continuous
-integration. Integrators must ignore status words taken while core_rst_n is
-low, which the integration notes state.
+The same target also runs ``reset_x`` on the final netlist from three random
+starts (seeds 1, 2 and 3 of the simulator's random start, every cell's state
+a drawn 0 or 1), about 21 s each. On the final netlist of run S7 all three
+passed. The copy with the core reset cut fails from random start 1 as well
+(run by hand, not part of the target)::
+
+    ERROR 3.240 ns (cycle 4): port active 4 edges after core reset asserted: cfg_ready 1 sts_valid 0 soft_valid 0
+    BENCH FAIL no status word in 4000 cycles
+
+The simulator marks its random start as a trial feature. The four-state run
+above is the check that continuous integration rests on, and the sign-off
+command's gate simulation from three random starts and all ones stays the
+reference in ``make signoff``.
+
+Integrators must ignore status words taken while core_rst_n is low, which
+the integration notes state.
