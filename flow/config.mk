@@ -93,6 +93,9 @@ export LANE_DELAY_CELLS = HB4xp67_ASAP7_75t_R
 # The last cell of each lane, from the fastest to the slowest, chosen on each lane after the tree
 export LANE_TRIM_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_SL HB1xp67_ASAP7_75t_L \
 	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+# Placement estimate that each lane's trim aims at, in ps at SS (lane matching in the plan)
+export LANE_TRIM_TARGET_PS = -15
+export CAPTURE_BRANCH_TCL = $(FLOW_DIR)/capture_branch.tcl
 export LANE_DELAY_TCL = $(FLOW_DIR)/lane_delay.tcl
 # One hold buffer on each reset bypass holds the shift-mode reset paths
 export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_R

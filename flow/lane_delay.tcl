@@ -73,6 +73,13 @@ proc lane_mismatch {port flops clock} {
     return $worst
 }
 
+# Aim the estimate below zero
+# The routed layout reads each lane's mismatch 24 to 46 ps above this placement
+# estimate at SS and 12 ps below to 4 ps above it at FF (run S7), so a lane
+# estimated at zero sits near the budget's edge at SS. The target centres the
+# routed SS and FF figures within the budget.
+set target $::env(LANE_TRIM_TARGET_PS)
+
 set trimmed 0
 foreach port [get_ports {adc_a_data[*] adc_b_data[*]}] {
     set port_name [get_name $port]
@@ -88,14 +95,15 @@ foreach port [get_ports {adc_a_data[*] adc_b_data[*]}] {
     foreach cell $cells {
         $trim swapMaster [[ord::get_db] findMaster $cell]
         set mismatch [lane_mismatch $port $capture($port_name) ${carrier}_clk]
-        if {$best eq "" || abs($mismatch) < abs($best_mismatch)} {
+        if {$best eq "" || abs($mismatch - $target) < abs($best_mismatch - $target)} {
             set best $cell
             set best_mismatch $mismatch
         }
     }
     $trim swapMaster [[ord::get_db] findMaster $best]
     set_dont_touch $buffer
-    puts [format "Lane trim %s: %s, mismatch %.1f ps at SS" $port_name $best $best_mismatch]
+    puts [format "Lane trim %s: %s, mismatch %.1f ps at SS against a target of %.1f ps" \
+        $port_name $best $best_mismatch $target]
     incr trimmed
 }
 if {$trimmed != 32} {

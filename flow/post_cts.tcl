@@ -167,7 +167,8 @@ if {$delay_buffers > 0} {
 puts [format "bus_clk mean arrival at SS %.1f ps after %d delay buffers, the last %s" $bus_mean $delay_buffers \
     [expr {$delay_buffers > 0 ? [[$last getMaster] getName] : "none"}]]
 
-# Match the ADC lanes to their capture branch
+# Put each ADC's capture flops on one branch, then match the lanes to it
+source $::env(CAPTURE_BRANCH_TCL)
 source $::env(LANE_DELAY_TCL)
 
 # Hold the reset bypass paths of shift mode

@@ -370,6 +370,41 @@ parasitics. Area is the standard-cell area after repair.
      - 0
      - 13,198 (cell area)
 
+   * - S8
+     - whole ``make signoff`` on a clean checkout of d2832bc, with the
+       four-state run of the final netlist (runs/reset.rst)
+     - GDS and whole sign-off (SIGNOFF PASS, every project script passed)
+     - 81,290
+     - not read
+     - +11.8 at SS (sign-off, all clocks)
+     - 0
+     - +4.2 ps (sign-off, shift at FF)
+     - not read
+     - 0
+     - 13,198 (cell area)
+   * - L1
+     - d2832bc with the lane trim aimed at -15 ps (runs/lanes.rst)
+     - GDS, capture measurement
+     - 81,290
+     - not read
+     - +7.0 at SS (flow)
+     - 0
+     - not read
+     - not read
+     - not read
+     - not read
+   * - L2
+     - L1 with one capture branch for each ADC (runs/lanes.rst)
+     - GDS, capture measurement
+     - 81,290
+     - not read
+     - +11.3 at SS (flow)
+     - 0
+     - +19.8 ps (flow, bus_clk at FF)
+     - 1 track
+     - 0 (router)
+     - not read
+
 Records
 -------
 
@@ -387,10 +422,12 @@ Records
   the rebuilt design (S2) and the whole runs S4, S5 and S6.
 * grid.rst: the power grid and the static IR drop (G0, G1, K2, I0, G3, G4, G6, G7).
 * shift_hold.rst: hold of mode shift and its repair after the clock trees (K2).
-* reset.rst: the power-up reset from a random start (R1 to R4).
+* reset.rst: the power-up reset from a random start and the four-state run
+  of the final netlist (R1 to R5, S8).
 * vt.rst: the SLVT share by unit and kind of cell, and the recovery stage (V1, V2).
 * slew.rst: the slew of the test_mode net and its repair (E0, F1, S5, G6).
-* lanes.rst: the per-lane trim of the ADC capture paths (S6, G8).
+* lanes.rst: the per-lane trim of the ADC capture paths and the capture
+  branch (S6, G8, L1, L2).
 * ir_check.rst: the project's own static IR check at the specification's
   macro power (W1 to W7).
 * mutants.rst: the tests for the mutant survivors and the resets applied
