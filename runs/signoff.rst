@@ -203,3 +203,26 @@ Thin margins, all in S7: hold +4.2 ps (mode shift at FF, a port path,
 which the flow's shift hold stage leaves to sign-off), the worst lane edge
 exactly at its 40 ps budget, and 0.2 mV of VSS drop under the command's
 charge.
+
+Whole run S8
+------------
+
+``make signoff SIGNOFF_RUN=S8`` ran on a clean checkout of commit d2832bc
+(S7's layout flow, with the four-state run of the final netlist in the
+four-state step), in 1,740 s::
+
+    PASS  gatesim      24 of 24 items passed, 1034 s
+    PASS  ir           2 of 2 items passed, 1094 s
+    PASS  clocks       19 of 19 items passed, 1317 s
+    figures: bench_symbols_per_clock=1 synth_cells=81290 die_area_um2=27736 core_area_um2=27007 cell_area_um2=13198
+      wire_length_um=4.8992e+05 power_mw=168.77 period_ns=0.714 setup_slack_ns=0.011828 hold_slack_ns=0.0042
+    SIGNOFF PASS demod: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS | build PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS,
+    four-state PASS, equivalence PASS, views PASS, layout-picture PASS, views-check PASS, ir-check PASS
+
+The layout and every figure equal S7's, as the flow did not change. The
+four-state step now also ran reset_x on the final netlist, from every
+register unknown and from three random starts, and saw the copy with the
+core reset cut fail (runs/reset.rst). The IR analysis of version 1.6d
+still charges the 12 macros 102.25 mW in all, so the 'tool:' row
+ir_macro_power stays.
