@@ -30,7 +30,8 @@ First review
        stitch is calibrated. Taps are reloaded after a carrier outage.
      - Testbench run reset_x in the four-state simulator (no unknown
        control output, no unknown soft_data bit while soft_valid is
-       high); run workload, which converges from reset.
+       high), on the RTL and on the final netlist (``make four-state``);
+       run workload, which converges from reset.
    * - R2
      - The delayed LMS paired each error with a sample three symbols
        away (26 line places instead of 20), so the taps did not converge.
