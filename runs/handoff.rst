@@ -146,6 +146,36 @@ from that corner's functional SDC with the 381 set_driving_cell lines
 left out. The abstract blocks M1 to M8 over the whole die and leaves M9 to
 the VDD and VSS straps, which are its supply pins.
 
+Each Liberty model is written in a session that loads only its own
+corner's libraries, because a session with several corners gives the fast
+model the slow clock-to-output and hides hold misses at the top level. The
+models of run S8 show each corner's own delays (rise delay of the first
+table entry, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - SS
+     - TT
+     - FF
+   * - sts_valid
+     - 413.2
+     - 299.2
+     - 234.5
+   * - soft_valid
+     - 468.3
+     - 337.0
+     - 261.5
+   * - cfg_ready
+     - 456.4
+     - 326.4
+     - 253.4
+   * - mbus_out[0]
+     - 464.3
+     - 329.0
+     - 252.5
+
 The first read-back (H3) used the parasitics of the router's own
 extraction, the flow's 6_final.spef. The netlist, that SPEF and the view
 SDCs in OpenSTA gave setup up to 4.7 ps worse than sign-off. OpenSTA with
