@@ -7,7 +7,7 @@ include scripts/scan.mk
 
 .PHONY: test model-test function four-state early picture congestion synth floorplan place check-floorplan clean \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
-	signoff layout-picture ir-map
+	signoff layout-picture ir-map prove-mutants
 
 # The test command of the README and of continuous integration
 test: model-test function place check-floorplan scan early four-state check-flow equivalence
@@ -230,3 +230,9 @@ layout-picture:
 signoff: export SIGNOFF_RUN ?=
 signoff:
 	bash scripts/signoff_all.sh
+
+# Sequential equivalence of surviving mutants against the RTL, with a mutant that must come out different
+PROVE_MUTANTS ?= 102 102-capture
+
+prove-mutants:
+	python3 scripts/prove_mutant.py $(PROVE_MUTANTS)
