@@ -231,8 +231,8 @@ signoff: export SIGNOFF_RUN ?=
 signoff:
 	bash scripts/signoff_all.sh
 
-# Sequential equivalence of surviving mutants against the RTL, with a mutant that must come out different
-PROVE_MUTANTS ?= 102 102-capture
+# Sequential equivalence of surviving mutants against the RTL, each with a mutant of its unit that must come out different
+PROVE_MUTANTS ?= 102 102-capture 110 110-registers
 
 prove-mutants:
 	python3 scripts/prove_mutant.py $(PROVE_MUTANTS)

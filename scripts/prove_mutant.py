@@ -44,6 +44,36 @@ CALIBRATOR_HELPER = """
                   & proof_order;
 """
 
+# A response's end word passes from the read-back sequencer through the
+# transmitter and the output stage to the link. At most one is on its way,
+# none while the sequencer runs, and the parser stays busy until the link
+# has taken it.
+CFG_STATUS_HELPER = """
+  logic       proof_sequencer_busy;
+  logic [2:0] proof_end_words;
+  logic       proof_header_waiting;
+  logic       proof_packet_read;
+
+  assign proof_sequencer_busy = u_readback.state != 3'd0;
+  assign proof_end_words = 3'(end_push) + 3'(u_status_tx.end_pending)
+                         + 3'(tx_valid & (tx_data[31:28] == 4'd4))
+                         + 3'(u_status_skid.skid_valid & (u_status_skid.skid_data[31:28] == 4'd4))
+                         + 3'(sts_valid & (sts_data[31:28] == 4'd4));
+
+  // the operation of the packet on the link, from its header
+  assign proof_header_waiting = u_parser.word_valid & (u_parser.word_kind == 2'd0);
+  assign proof_packet_read = proof_header_waiting ? (u_parser.word[23:22] != 2'd0) : (u_parser.packet_op != 2'd0);
+
+  assign proof_ok = (~proof_sequencer_busy | (u_parser.busy & (proof_end_words == 3'd0)))
+                  & (u_parser.busy | (~proof_sequencer_busy & (proof_end_words == 3'd0)))
+                  & (proof_end_words <= 3'd1)
+                  & (~read_start | ~u_parser.busy)
+                  & (~cfg_ready | ~((u_parser.expected == 2'd3) & u_parser.check_of_read & u_parser.busy))
+                  & (~(u_parser.word_valid & (u_parser.word_kind == 2'd3)) | (u_parser.expected == 2'd0))
+                  & (~(proof_header_waiting & (u_parser.expected != 2'd0)) | u_parser.word_header_ok)
+                  & ((u_parser.expected == 2'd0) | (proof_packet_read == u_parser.check_of_read));
+"""
+
 UNITS = {
     "calibrator": {
         "files": ["demod_pkg.sv", "cal_control.sv", "correlator.sv", "clock_gate.sv", "calibrator.sv",
@@ -57,7 +87,7 @@ UNITS = {
                   "status_skid.sv", "cfg_status.sv"],
         "free": [],
         "last_port": "  input  logic [63:0]                         rb_data\n);",
-        "helper": None,
+        "helper": CFG_STATUS_HELPER,
     },
 }
 
@@ -90,12 +120,12 @@ MUTANTS = [
         "expect": "equivalent",
     },
     {
-        "name": "110-busy",
-        "what": "response_done left out of the parser's read busy flag",
+        "name": "110-registers",
+        "what": "state == IDLE read as state == REGISTERS where the read-back sequencer starts a read",
         "unit": "cfg_status",
-        "file": "cfg_parser.sv",
-        "old": "assign busy_next = read_start | (busy & ~response_done);",
-        "new": "assign busy_next = read_start | busy;",
+        "file": "readback.sv",
+        "old": "assign begin_read = read_start & (state == IDLE);",
+        "new": "assign begin_read = read_start & (state == REGISTERS);",
         "expect": "different",
     },
 ]
