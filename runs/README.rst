@@ -240,6 +240,18 @@ parasitics. Area is the standard-cell area after repair.
      - n/a
      - n/a
      - n/a
+   * - Q0 to Q3, H1, T1
+     - proofs of mutants 102 and 110, hand mutants of the low LMS bits
+       against the tap check, the bench at 8d2cf25 (runs/mutants.rst)
+     - proofs, bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - E0, I0
      - fresh build of 076e8bd; electrical and IR checks alone
        (runs/slew.rst, runs/grid.rst)
@@ -394,4 +406,6 @@ Records
 * ir_check.rst: the project's own static IR check at the specification's
   macro power (W1 to W7).
 * mutants.rst: the tests for the mutant survivors and the resets applied
-  alone, and the mutant check before and after them (M0, M1).
+  alone, and the mutant check before and after them (M0, M1); the proofs
+  of mutants 102 and 110 (Q0 to Q3), the hand mutants against the tap
+  check (H1) and the bench run after them (T1).

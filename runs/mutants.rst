@@ -5,7 +5,10 @@ The testbench now has a test for each survivor of the earlier mutant run and
 checks for every reset gap found against the interface specification. All
 of them sit inside the twelve existing runs, because the sign-off command
 accepts no more. Run M1 then caught every mutant of its draw over all
-modules and all but one in control logic.
+modules and all but one in control logic. The two control-logic mutants
+that M1 did not catch, 102 and 110, were later proved equivalent to the
+units they sit in (runs Q0 to Q3), and the tap check of known_channel was
+run against hand mutants of the low LMS bits (run H1).
 
 Runs
 ----
@@ -201,6 +204,206 @@ netlist with today's testbench and ``+signoff_mutant=N``.
        cycle late, integrator expected 1
      - BENCH FAIL, 38 errors, each of the three checks among them
 
+Proofs of mutants 102 and 110
+-----------------------------
+
+Neither survivor can be seen at the ports. Both are now proved
+sequentially equivalent to the unit they sit in, and you can repeat the
+proofs with ``make prove-mutants`` (``scripts/prove_mutant.py``).
+
+The script copies the unit's RTL twice and puts the mutant into the second
+copy. Yosys joins the two copies in a miter that compares every output and
+writes it as AIGER, and ABC's ``dprove`` decides whether any sequence of
+inputs makes an output differ. ``clk2fflogic`` keeps the latch of the clock
+gate's simulation model, so the clock is a free input as well. Only
+"equivalent" or "different" as expected passes. An undecided result, a run
+out of time or a miter that cannot be built fails the target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+     - Free inputs
+   * - calibrator
+     - cal_control, the correlator, the clock gate and the read-back
+       routing
+     - the sample capture and symbol capture are cut out, so the memory
+       words, ``capture_done`` and the symbol capture's outputs are free
+       and shared by both copies, and all that the calibrator drives into
+       them is compared
+   * - cfg_status
+     - parser, registers, read-back sequencer, status transmitter and
+       output stage
+     - every port of the unit
+
+Free inputs cover whatever the memories and the rest of the design could
+deliver, so a proof over them holds in the design as well. Carrier loss,
+link restarts, calibration requests, mark calibrated and the core reset
+reach the calibrator only as the free inputs ``both_valid``,
+``link_restart``, ``cal_start``, ``mark_calibrated`` and ``rst``, in any
+timing. Both copies start with every register at zero, and the reset is
+free in every cycle after that. Registers that no reset sets therefore
+start equal in the two copies, not at independent values.
+
+Without help, ``dprove`` ended undecided on both units (Q0, Q2). The
+calibrator's difference needs ``done`` outside CORRELATE, and excluding it
+takes an invariant over the whole correlation of 16 lags of 2,032 samples.
+The script therefore adds helper invariants to the unmutated copy as one
+more output, which must stay 1 in every cycle. They are proved together
+with the equivalence, so a wrong helper makes the proof fail, and cannot
+make it pass.
+
+* Calibrator: the correlator issues or holds a valid sample only while
+  cal_control is in CORRELATE, its start comes in CORRELATE with the
+  pipeline empty, and nothing is issued or in flight behind the final
+  sample of the last lag. ``done`` therefore comes only in CORRELATE, where
+  the term that mutant 102 replaces is 1 anyway.
+* cfg_status: while the read-back sequencer is out of IDLE, the parser's
+  read busy flag is set and no end word is on its way to the link. At most
+  one end word is on its way, and busy is clear only with the sequencer in
+  IDLE and no end word on its way. cfg_ready is high at a read's closing
+  check word only with busy clear. ``read_start`` therefore never meets a
+  busy sequencer, and ``state == IDLE`` is 1 whenever mutant 110 would use
+  it.
+
+This is the behaviour that the interface specification (Where requests
+meet) gives for reads arriving while the status link is stalled: the parser
+holds cfg_ready low at the read's closing check word until the previous
+response has been fully taken. Back-to-back reads, a read offered while
+sts_ready holds a response back and a core reset during a response
+(which clears the parser and the sequencer together) all leave the
+sequencer in IDLE before the next ``read_start``. No test was added for
+either mutant, since no port sequence reaches them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What ran
+     - Result
+   * - Q0
+     - uncommitted trials
+     - mutant 102 without helpers, with the clock gate's latch, with the
+       gate taken as an enable, and with the correlator's results cut
+       free; a control with ``~abort`` left out of the margin-failed flag
+     - all undecided, after 278, 80 and 204 s; the control undecided
+       after 383 s, since its difference needs a whole correlation of
+       over 32,000 cycles
+   * - Q1
+     - 7aea94f
+     - ``make prove-mutants``: 102 and 102-capture
+     - both as expected, 4.5 s and 0.1 s
+   * - Q2
+     - 7aea94f
+     - ``python3 scripts/prove_mutant.py 110 110-busy --budget 600``,
+       without helpers for cfg_status (110-busy leaves ``response_done``
+       out of the parser's busy flag)
+     - both undecided, after 414 and 437 s
+   * - Q3
+     - 8d2cf25
+     - ``make prove-mutants``: the four entries below
+     - 4 of 4 as expected
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Mutant
+     - Expected
+     - Q3
+   * - 102
+     - ``state == CORRELATE`` stuck at 1 in the margin-failed flag
+     - equivalent
+     - equivalent, 4.4 s
+   * - 102-capture
+     - ``state == CAPTURE`` stuck at 1 in the abort
+     - different
+     - different, an output differs in frame 0
+   * - 110
+     - ``state == IDLE`` stuck at 1 where the read-back sequencer starts
+       a read
+     - equivalent
+     - equivalent, 10.1 s
+   * - 110-registers
+     - the same term read as ``state == REGISTERS``
+     - different
+     - different, in frame 9
+
+In Q3 the calibrator's miter held 3,488 latches and 27,143 AND nodes, and
+the cfg_status miter 4,621 latches and 28,214 AND nodes, with every flop
+counted twice by ``clk2fflogic``. ABC's log lines for 102 and 110 in Q3::
+
+    Latch-corr (I= 38):   Latches =  1576. Nodes =  12119. Time =     0.31 sec
+    K-step (K= 1,I= 65):  Latches =     0. Nodes =      0. Time =     3.87 sec
+    Networks are equivalent.  Time =     4.28 sec
+
+    Latch-corr (I= 33):   Latches =  4517. Nodes =  27753. Time =     0.30 sec
+    K-step (K= 1,I= 85):  Latches =     0. Nodes =      0. Time =     5.57 sec
+    Networks are equivalent.  Time =     8.51 sec
+
+Each part was seen to fail once on a bad input, with temporary changes
+that were not committed. A calibrator helper that claims the calibrator is
+never busy made entry 102 end "different" in frame 1. A cfg_status helper
+that claims no end word is ever on its way made entry 110 end "different"
+in frame 9. A budget of 1 s made entry 102 end undecided, and the script
+exit 1. The two control entries stay in the target as its standing check.
+
+The proofs do not cover a power-up state other than all zeros, and they
+do not involve the synthesized netlist.
+
+Tap read-back against hand mutants (run H1)
+-------------------------------------------
+
+The tap check of known_channel (TAP[k] against ``early.hex`` after the
+first 1,514 samples) was run against hand mutants of the low LMS bits in
+patched copies of the RTL under build/hand3, with rtl/ unchanged. Each was
+run twice: in all twelve runs with the testbench as committed, and in
+known_channel with a scratch copy of the testbench in which the soft-word
+comparison is switched off (not committed). The scratch copy passed
+known_channel on the unchanged RTL. With the soft words off, the run still
+compares every TAP[k] against ``taps.hex`` at the end of the case, and
+then every TAP[k] after 1,514 samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hand mutant
+     - Committed testbench, twelve runs
+     - Soft words off, taps at the end
+     - Soft words off, taps after 1,514 samples
+   * - bit 0 of the product of error I and cosine stuck at 0 (mutant 25
+       of the earlier draw)
+     - known_channel fails (1,770 errors), the other eleven pass
+     - 17 of 17 differ
+     - 17 of 17 differ
+   * - bit 0 of the centre tap's real step stuck at 0
+     - workload (4,044 errors) and known_channel (1,834) fail
+     - 17 of 17 differ
+     - 17 of 17 differ
+   * - bit 0 of the centre tap's real word cleared after each update
+     - workload (4,044) and known_channel (1,834) fail
+     - 17 of 17 differ
+     - 17 of 17 differ
+   * - bit 0 of tap 0's real step stuck at 0
+     - workload (4,026) and known_channel (1,960) fail
+     - 17 of 17 differ
+     - 17 of 17 differ
+   * - bit 0 of tap 0's imaginary step stuck at 0
+     - workload (4,057) and known_channel (1,999) fail
+     - 17 of 17 differ
+     - 17 of 17 differ
+
+The tap check after 1,514 samples fails on its own for every one of these
+mutants. The soft words and the tap check at the end of the case catch
+each of them as well, so the check is still not shown to catch a mutant
+that the other checks miss. Note that the two centre-tap mutants gave the
+same error counts. An example line from the first mutant with the soft
+words off::
+
+    ERROR 8909.292 ns (cycle 12478): TAP[2] after 1514 samples: expected ffadff55, got ffbdff51
+
 Survivors that remain
 ---------------------
 
@@ -213,17 +416,21 @@ Survivors that remain
    * - 102
      - ``state == CORRELATE`` stuck at 1 in the calibrator's margin-failed
        flag
-     - no input is known to reach it, and the command's proof did not
-       finish, so it counts as a survivor
+     - proved equivalent to the calibrator (Q3), so no test can catch it;
+       the sign-off command's own proof cuts the correlator out and still
+       counts it as a survivor
    * - 110
      - ``state == IDLE`` stuck at 1 where the read-back sequencer starts a
        read
-     - set aside in M1 by the command's rule (without proof) and redrawn;
-       in M0 the same analysis did not finish and it survived
+     - proved equivalent to the configuration and status unit (Q3); in M1
+       the command set it aside by its rule, without proof, and redrew it
 
 Not run
 -------
 
-The new checks have run only in Verilator, in M0, M1 and the runs above.
-The gate simulation, the four-state run and a whole sign-off run were not
-made on this state.
+The new checks of M1 have run only in Verilator, in M0, M1 and the runs
+above. The gate simulation, the four-state run and a whole sign-off run
+were not made on this state. No test and no RTL changed for the proofs or
+for H1, so the mutant check was not run again (no run M2). The twelve
+runs of the committed testbench passed once more at 8d2cf25 (run T1,
+``make -f tb/bench.mk bench``).
