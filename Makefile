@@ -7,7 +7,7 @@ include scripts/scan.mk
 
 .PHONY: test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
-	signoff layout-picture ir-map
+	signoff layout-picture ir-map prove-mutants
 
 # The test command of the README and of continuous integration
 test: model-test function place check-floorplan scan early four-state check-flow equivalence
@@ -275,3 +275,9 @@ layout-picture:
 signoff: export SIGNOFF_RUN ?=
 signoff:
 	bash scripts/signoff_all.sh
+
+# Sequential equivalence of surviving mutants against the RTL, each with a mutant of its unit that must come out different
+PROVE_MUTANTS ?= 102 102-capture 110 110-registers
+
+prove-mutants:
+	python3 scripts/prove_mutant.py $(PROVE_MUTANTS)
