@@ -10,7 +10,7 @@ include scripts/scan.mk
 	signoff layout-picture ir-map prove-mutants
 
 # The test command of the README and of continuous integration
-test: model-test function place check-floorplan scan early four-state check-flow equivalence
+test: model-test function prove-mutants place check-floorplan scan early four-state check-flow equivalence
 
 model-test:
 	python3 model/test_model.py

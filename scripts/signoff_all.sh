@@ -45,6 +45,7 @@ step capture-report make --no-print-directory BUILD_LAYOUT= capture-report CAPTU
 step interface-sheet make --no-print-directory BUILD_LAYOUT= interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
 step scan make --no-print-directory BUILD_LAYOUT= scan
 step four-state make --no-print-directory BUILD_LAYOUT= four-state
+step prove-mutants make --no-print-directory prove-mutants
 step equivalence make --no-print-directory BUILD_LAYOUT= equivalence
 step views make --no-print-directory BUILD_LAYOUT= views
 step layout-picture make --no-print-directory BUILD_LAYOUT= layout-picture
