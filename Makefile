@@ -139,9 +139,19 @@ route: cts
 	$(TIMING_REPORT) RUN_LOG_NAME_STEM=5_timing TIMING_STAGE=5_route \
 		TIMING_ODB=5_route.odb TIMING_SDC=5_route.sdc TIMING_PARASITICS=extracted
 
-# Timing ECO on the routed database
+# Timing ECO on the routed database, then hold of mode shift with its port paths
+# The shift step's endpoints are timed in OpenROAD, with its extraction and with Liberty
+# whose clock gates pass the clock in mode shift, as sign-off does (scripts/gate_liberty.py).
+ECO_LIBERTY = build/eco_liberty
 eco: route
+	rm -f $(FLOW_RESULTS)/5_4_eco.spef $(FLOW_RESULTS)/5_4_eco_signoff.spef
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_5_eco_parasitics \
+		OPENROAD_EXE=$(OPENROAD)
+	fast="$$(python3 scripts/gate_liberty.py --corner FF --out $(ECO_LIBERTY))" || exit 1; \
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_select.tcl RUN_LOG_NAME_STEM=5_5_eco_shift_select \
+		OPENROAD_EXE=$(OPENROAD) CORNERS=fast "FAST_LIB_FILES=$$fast"
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_6_eco_shift
 
 # Targets that read the final layout build it first. Set BUILD_LAYOUT empty to read the one
 # that stands, since every stage target runs its step again.

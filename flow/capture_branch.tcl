@@ -94,9 +94,8 @@ foreach unit {u_capture_a u_capture_b} {
     set master [[[[$block findNet [lindex $branches 0]] getFirstOutput] getInst] getMaster]
     set net $root
     for {set level 1} {$level < $depth} {incr level} {
-        set name "${unit}_branch_$level"
-        set buffer [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block $name]
+        set buffer [odb::dbInst_create $block $master ${unit}_branch_$level]
+        set output [odb::dbNet_create $block ${unit}_branch_clock_$level]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output

@@ -106,8 +106,12 @@ export HOLD_SLACK_MARGIN = 5
 # Shift-mode hold
 # Register paths of mode shift are repaired to 25 ps of hold on estimated parasitics, 10 ps more
 # than before, since the routed design kept as little as 1.6 ps of it (runs S2, S5). Port paths
-# are left to sign-off by this stage (flow/shift_hold.tcl).
+# are left to the routed ECO (flow/shift_hold.tcl).
 export SHIFT_HOLD_MARGIN = 25
+# The routed ECO puts a hold cell in front of every shift-mode hold endpoint under this
+# margin, ports included, as OpenROAD times them (flow/eco_shift_select.tcl, eco_shift.tcl)
+export SHIFT_ECO_HOLD_MARGIN = 3
+export SHIFT_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
 
 # Global route
 # Repair after the global route times with its parasitics, at both corners.

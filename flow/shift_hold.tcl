@@ -11,10 +11,10 @@ set ::clock_tree_built 1
 read_sdc $::env(RESULTS_DIR)/4_shift.sdc
 set_propagated_clock [all_clocks]
 
-# Leave the port paths to sign-off
-# The tester's ports in mode shift pass sign-off hold, but against estimated parasitics the
-# mbus_in paths read up to 9 ps short, and repairing them put over 2,000 buffers at the bus
-# edge. Only register paths are repaired here.
+# Leave the port paths to the routed ECO
+# Against estimated parasitics the mbus_in paths of mode shift read up to 9 ps short, and
+# repairing them here put over 2,000 buffers at the bus edge. Only register paths are
+# repaired here, and flow/eco_shift.tcl mends the few port paths that the routed layout misses.
 set_false_path -hold -from [all_inputs]
 set_false_path -hold -to [all_outputs]
 

@@ -52,3 +52,64 @@ stopped. Before routing the same repair needs no reroute.
 
 Run K2 is a rebuild from the placement of commit 22c6f3d with the grid of
 runs/grid.rst, timed by ``signoff run --only ir,slack,clocks``.
+
+Port paths by a routed ECO (runs S9, L3, L4)
+--------------------------------------------
+
+The port paths of mode shift stayed thin after K2: +1.2 ps in S6 and
++4.2 ps in S7, always on mbus_in into the first bus stage. Run S9 (the
+capture branch of runs/lanes.rst) moved the routing a little, and the
+whole sign-off run failed on them::
+
+    fail hold/shift/FF: -0.00283 ns (at least 0), mbus_in[11] to u_mbus_pipe.stage1[11]$_SDFF_PP0_/D; 27 of 26636 endpoints miss, by 0.02025 ns in all
+
+L3 is S9's flow with one naming fix, and ``signoff run --only slack``
+read -2.7 ps and 22 ends there. The router's own timer is no help for
+these paths: on the same routed layout it reads mode shift about 10 ps
+worse than sign-off (-15.0 ps at FF, 289 ends under 3 ps), with its own
+extraction and with OpenROAD's alike, and with the clock-gate Liberty
+copies of scripts/gate_liberty.py as well. A repair on its figures added
+283 and then 580 hold buffers, and the router's incremental detailed route
+then left opens on port nets at the die's edges that the ECO had not
+touched (scan_clk, test_mode, scan_out, mbus_out and adc_b_data bits), as
+in K1. Routing only the nets with violations again did not close them
+either.
+
+The ECO stage now runs in three steps after the func ECO:
+
+1. ``flow/eco_parasitics.tcl`` extracts the ECO's DEF in OpenROAD.
+2. ``flow/eco_shift_select.tcl`` times mode shift at FF in OpenROAD, with
+   the shift constraints resolved after the tree and the clock-gate
+   Liberty copies, as the views and sign-off do, and lists every endpoint
+   under ``SHIFT_ECO_HOLD_MARGIN`` (3 ps).
+3. ``flow/eco_shift.tcl`` puts one ``SHIFT_ECO_HOLD_CELL`` (HB1xp67) in
+   front of each listed endpoint, legalizes, and routes every signal net
+   afresh on the incremental guides. It stops on any router violation.
+
+In L4, on L3's routed database, the selection listed 78 endpoints (worst
+-2.73 ps), the router took 78 hold cells and routed clean, and sign-off
+read::
+
+    PASS  slack        42 of 42 items passed, 146 s
+    PASS  routing      5 of 5 items passed, 350 s
+    figures: wire_length_um=4.9722e+05 period_ns=0.714 setup_slack_ns=0.01475 hold_slack_ns=0.00814
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Shift hold at FF (sign-off)
+     - func setup at SS (sign-off)
+     - Ends under 0
+   * - L3 (before)
+     - -2.7 ps
+     - +15.9 ps
+     - 22
+   * - L4 (after)
+     - +8.1 ps
+     - +14.8 ps
+     - 0
+
+The capture report of L4 gives 64 of 64 lane edges, worst +35.4 ps. L4
+ran only the checks above (slack, parasitics, electrical and routing)
+and the capture report; the whole run of this flow is S10.
