@@ -173,7 +173,7 @@ def check_supplies(report, text, summary):
     report.check("final design routed", unrouted.group(1) == "1", f"design_is_routed {unrouted.group(1)}")
 
 
-def check_route(report, route_log, drc_report, eco_log):
+def check_route(report, route_log, drc_report, eco_log, shift_log):
     violations = re.findall(r"Number of violations = (\d+)", route_log)
     if not violations:
         raise ValueError("the detailed route log has no violation count")
@@ -190,6 +190,16 @@ def check_route(report, route_log, drc_report, eco_log):
     else:
         report.check("ECO ran", "ECO: wrote 5_4_eco.odb" in eco_log,
                      "nothing to fix" if "nothing to change" in eco_log else "no result line")
+
+    # The shift-mode hold ECO either finds nothing or adds its cells and routes clean
+    added = re.search(r"Shift ECO: (\d+) hold cells", shift_log)
+    if "nothing to change" in shift_log:
+        report.check("shift hold ECO ran", True, "no endpoint under the margin")
+    else:
+        wrote = "Shift ECO: wrote 5_4_eco.odb" in shift_log
+        report.check("shift hold ECO ran", bool(added) and wrote,
+                     (f"{added.group(1)} hold cells, " if added else "no hold cell line, ")
+                     + ("routed clean and written" if wrote else "no database written (see 5_6_eco_shift.log)"))
 
 
 def check_grid(report, final_log):
@@ -223,7 +233,8 @@ def main():
         check_macros(report, final_def, arguments.lef_folder)
         check_supplies(report, final_def, read(reports / "final" / "6_final_summary.rpt"))
         check_route(report, read(logs / "base" / "5_2_route.log"), (reports / "base" / "5_route_drc.rpt").read_text()
-                    if (reports / "base" / "5_route_drc.rpt").exists() else "", read(logs / "base" / "5_4_eco.log"))
+                    if (reports / "base" / "5_route_drc.rpt").exists() else "", read(logs / "base" / "5_4_eco.log"),
+                    read(logs / "base" / "5_6_eco_shift.log"))
         check_grid(report, read(logs / "final" / "6_report.log"))
     except (OSError, ValueError, AttributeError) as error:
         report.check("flow results readable", False, error)
