@@ -416,6 +416,42 @@ parasitics. Area is the standard-cell area after repair.
      - 1 track
      - 0 (router)
      - not read
+   * - S9
+     - whole ``make signoff`` on a clean checkout of 99e976b, the flow of
+       L2 (runs/signoff.rst)
+     - GDS and whole sign-off (SIGNOFF FAIL: nine checks, eight of them on
+       branch buffers named like their nets; four-state and ir-check
+       failed on the same names)
+     - 81,290
+     - not read
+     - +15.9 at SS (sign-off)
+     - 0
+     - -2.8 ps (sign-off, shift at FF, mbus_in[11])
+     - not read
+     - 0
+     - 13,153 (cell area)
+   * - L3
+     - L2 with the branch nets named apart (runs/shift_hold.rst)
+     - GDS, sign-off slack, four-state run
+     - 81,290
+     - not read
+     - +15.9 at SS (sign-off)
+     - 0
+     - -2.7 ps (sign-off, shift at FF, 22 ends)
+     - not read
+     - not read
+     - not read
+   * - L4
+     - L3 with the shift-mode hold ECO (runs/shift_hold.rst)
+     - ECO, GDS, sign-off slack, parasitics, electrical, routing
+     - 81,290
+     - not read
+     - +14.8 at SS (sign-off)
+     - 0
+     - +8.1 ps (sign-off, shift at FF)
+     - not read
+     - 0 (sign-off routing check)
+     - not read
 
 Records
 -------
@@ -433,7 +469,8 @@ Records
 * signoff.rst: the first whole sign-off run (S1), the slack run of
   the rebuilt design (S2) and the whole runs S4, S5 and S6.
 * grid.rst: the power grid and the static IR drop (G0, G1, K2, I0, G3, G4, G6, G7).
-* shift_hold.rst: hold of mode shift and its repair after the clock trees (K2).
+* shift_hold.rst: hold of mode shift, its repair after the clock trees (K2)
+  and the routed ECO of its port paths (S9, L3, L4).
 * reset.rst: the power-up reset from a random start and the four-state run
   of the final netlist (R1 to R5, S8).
 * vt.rst: the SLVT share by unit and kind of cell, and the recovery stage (V1, V2).

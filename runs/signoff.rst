@@ -226,3 +226,25 @@ register unknown and from three random starts, and saw the copy with the
 core reset cut fail (runs/reset.rst). The IR analysis of version 1.6d
 still charges the 12 macros 102.25 mW in all, so the 'tool:' row
 ir_macro_power stays.
+
+Whole run S9
+------------
+
+``make signoff SIGNOFF_RUN=S9`` ran on a clean checkout of commit 99e976b
+(the capture branch and lane trim target of run L2) and failed::
+
+    FAIL  parasitics   0 of 3 items passed, 196 s
+            fail SS: 4 of 108348 loaded nets have no or partial parasitics (unrouted or open?): u_capture_a_branch_1, u_capture_a_branch_2, u_capture_b_branch_1, u_capture_b_branch_2
+    FAIL  slack        41 of 42 items passed, 197 s
+            fail hold/shift/FF: -0.00283 ns (at least 0), mbus_in[11] to u_mbus_pipe.stage1[11]$_SDFF_PP0_/D; 27 of 26636 endpoints miss, by 0.02025 ns in all
+    ERROR power        0 of 1 items passed, 233 s
+            error run: yosys exited with 1: .../final.v:179312: ERROR: Cannot add cell `\u_capture_a_branch_1' because a signal with the same name was already created ...
+    SIGNOFF FAIL demod (not signed off): 18 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack
+
+The new branch buffers had the names of their output nets, which a
+Verilog netlist cannot hold. Every check that reads the netlist failed on
+that, and so did the project's four-state run (the simulator's warning
+followed BENCH PASS) and ir-check. The nets are now named
+``u_capture_X_branch_clock_N`` (run L3). The shift-mode hold miss on the
+mbus_in ports is a thin margin that the new routing lost, and the routed
+ECO of runs/shift_hold.rst now mends it (L4).
