@@ -9,6 +9,11 @@ include scripts/scan.mk
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
 	signoff layout-picture ir-map prove-mutants
 
+# Targets that read the final layout build it first. Set BUILD_LAYOUT empty to read the one
+# that stands, since every stage target runs its step again. It is set before the first
+# rule that names it, since make reads a rule's prerequisites where it stands.
+BUILD_LAYOUT ?= gds
+
 # The test command of the README and of continuous integration
 test: model-test function prove-mutants place check-floorplan scan early four-state check-flow equivalence
 
@@ -152,10 +157,6 @@ eco: route
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_select.tcl RUN_LOG_NAME_STEM=5_5_eco_shift_select \
 		OPENROAD_EXE=$(OPENROAD) CORNERS=fast "FAST_LIB_FILES=$$fast"
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_6_eco_shift
-
-# Targets that read the final layout build it first. Set BUILD_LAYOUT empty to read the one
-# that stands, since every stage target runs its step again.
-BUILD_LAYOUT ?= gds
 
 # Final database, DEF, netlist and GDS, from the ECO's database
 FINAL_RESULTS = build/flow/results/asap7/demod/final
