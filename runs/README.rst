@@ -452,6 +452,18 @@ parasitics. Area is the standard-cell area after repair.
      - not read
      - 0 (sign-off routing check)
      - not read
+   * - S10
+     - whole ``make signoff`` on a clean checkout of 4ce5d8c, the flow of
+       L4 (runs/signoff.rst, runs/release.rst)
+     - GDS and whole sign-off (SIGNOFF PASS, every project script passed)
+     - 81,290
+     - 98,000
+     - +14.8 at SS (sign-off, all clocks)
+     - 0
+     - +8.1 ps (sign-off, shift at FF)
+     - not read
+     - 0
+     - 13,157 (cell area)
 
 Records
 -------
@@ -467,7 +479,7 @@ Records
   in the measurement, the clock figures of run C0 and the finer last
   bus_clk delay step (F1).
 * signoff.rst: the first whole sign-off run (S1), the slack run of
-  the rebuilt design (S2) and the whole runs S4, S5 and S6.
+  the rebuilt design (S2) and the whole runs S4 to S10.
 * grid.rst: the power grid and the static IR drop (G0, G1, K2, I0, G3, G4, G6, G7).
 * shift_hold.rst: hold of mode shift, its repair after the clock trees (K2)
   and the routed ECO of its port paths (S9, L3, L4).

@@ -138,4 +138,10 @@ The flow's final report of L2 reads setup +11.3 ps on core_clk at SS
 track, as before. The ADC trees' register arrivals at SS are 160.1 to
 169.2 ps (ADC A) and 179.8 to 188.0 ps (ADC B). The capture_branch row is
 gone from signoff/pending. L1 and L2 were measured by the capture report
-only; the whole sign-off run of this flow is S9 (runs/signoff.rst).
+only. The whole run S9 of this flow failed on the branch buffers' names
+(runs/signoff.rst); with the nets named apart and the shift-mode hold
+ECO, whole run S10 passed and its capture report gives 64 of 64 lane
+edges, worst +35.4 ps (adc_b_data[14] fall at SS). The flow check of a
+continuous-integration build of commit 39945e5, whose final netlist is
+byte for byte S10's, reads each ADC's 64 capture flops under one branch
+(5 and 6 leaf nets, 3 buffers from the mux).

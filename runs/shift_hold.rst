@@ -113,3 +113,7 @@ read::
 The capture report of L4 gives 64 of 64 lane edges, worst +35.4 ps. L4
 ran only the checks above (slack, parasitics, electrical and routing)
 and the capture report; the whole run of this flow is S10.
+
+Whole run S10 (runs/signoff.rst), on a clean checkout of commit 4ce5d8c,
+rebuilt this flow and read the same figures: shift hold +8.1 ps at FF,
+setup +14.8 ps at SS, SIGNOFF PASS.

@@ -248,3 +248,45 @@ followed BENCH PASS) and ir-check. The nets are now named
 ``u_capture_X_branch_clock_N`` (run L3). The shift-mode hold miss on the
 mbus_in ports is a thin margin that the new routing lost, and the routed
 ECO of runs/shift_hold.rst now mends it (L4).
+
+Whole run S10
+-------------
+
+``make signoff SIGNOFF_RUN=S10`` ran on a clean checkout of commit 4ce5d8c
+(the flow of run L4: the capture branch, the branch nets named apart from
+their buffers and the routed shift-mode hold ECO) with an empty home
+folder, from 03:09:39 to 03:44:53 (2,114 s; the build to GDS 467 s). It
+ended SIGNOFF PASS, and every project script passed::
+
+    PASS  slack        42 of 42 items passed, 262 s
+    PASS  clocks       19 of 19 items passed, 1193 s
+    PASS  ir           2 of 2 items passed, 1267 s
+    PASS  gatesim      24 of 24 items passed, 1313 s
+    PASS  mutants      2 of 2 items passed, 1468 s
+    figures: bench_symbols_per_clock=1 synth_cells=81290 die_area_um2=27736 core_area_um2=27007 cell_area_um2=13157
+      wire_length_um=4.9722e+05 power_mw=168.03 period_ns=0.714 setup_slack_ns=0.01475 hold_slack_ns=0.00814
+    SIGNOFF PASS demod: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS | build PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS, four-state PASS,
+    prove-mutants PASS, equivalence PASS, views PASS, layout-picture PASS, views-check PASS, ir-check PASS
+
+Against S8 (the layout of S7): setup +14.8 ps (was +11.8), hold +8.1 ps
+at FF in mode shift (was +4.2; the routed ECO put hold cells before 78
+endpoints), the worst lane edge +35.4 ps of mismatch against 40 (was
++40.0), the ADC capture flops under one branch of each tree (was three).
+The sign-off command's clock_skew_ns, with derates, is 41.7 ps; the
+project's measurement without derates gives 30.0 ps for core_clk at SS
+(294.4 to 324.4 ps, SRAM clock pins 310.4 to 320.7 ps) and bus_clk at
+368.5 to 371.9 ps, mean 359.1 ps. The SLVT share is 17.39% (17,047 of
+98,000 cells). The drop is 1.89% VDD and 1.96% VSS under the command's
+macro charge, which is still 102.25 mW for the 12 macros, so the 'tool:'
+row ir_macro_power stays; the project's check at 4 mW a macro gives 1.31%
+VDD and 1.44% VSS. The hand-off views read back within 0.01 ps of the
+run's slack (12 of 12 figures), and the four-state step passed on the RTL,
+on the final netlist from every register unknown and from random starts
+1 to 3, and failed, as it must, on the copy with the core reset cut.
+
+The S10 build is what runs/signoff.csv, doc/capture_report.rst,
+doc/interface_sheet.rst and the routed picture now come from. Commit
+39945e5, after it, moves one make variable so that continuous integration
+builds the final layout before its four-state run; the layout flow and its
+settings did not change.
