@@ -1,3 +1,53 @@
+Release 1.2
+===========
+
+Release 1.2 is commit 4ce5d8c, whose layout was built and signed off from
+a clean checkout in run S10, together with the records and generated
+documents of that run that follow it on main (runs/signoff.csv,
+doc/capture_report.rst, doc/interface_sheet.rst, the routed picture and
+the README) and commit 39945e5, which makes the test command build the
+final layout before its four-state run. Its design is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+     - Wall time
+   * - ``make signoff SIGNOFF_RUN=S10``, clean checkout
+     - 4ce5d8c
+     - SIGNOFF PASS (27 checks passed, 7 not applicable); every project
+       script passed
+     - 2,114 s
+   * - ``signoff run signoff/demod.toml --release``, on the build of S10
+     - 4ce5d8c
+     - SIGNOFF PASS (28 checks passed, the recorded figures of S10 among
+       them, 6 not applicable)
+     - 1,366 s
+   * - continuous integration (``.ci/run``), clean checkout
+     - 39945e5
+     - passed
+     - 1,018 s
+
+The verdict lines::
+
+    SIGNOFF PASS | build PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS, four-state PASS,
+    prove-mutants PASS, equivalence PASS, views PASS, layout-picture PASS, views-check PASS, ir-check PASS
+    SIGNOFF PASS demod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Two rows stay in signoff/pending, neither of them a failing check of the
+sign-off command: the utilization of today's netlist in the frozen
+outline (a project check) and the macro power that the IR analysis
+charges (a 'tool:' row). Against release 1.1, the capture_branch row is
+closed (one branch for each ADC), the worst lane edge is +35.4 ps (was
++40.0), shift-mode hold at FF is +8.1 ps (was +4.2) after the routed ECO
+of the mbus_in port paths, the four-state run of the final netlist is
+part of the test command, and mutants 102 and 110 are proved equivalent
+to their units. The lock check was not applicable in the clean checkout,
+which has no locked limits beside it to compare with; continuous
+integration runs it.
+
 Release 1.1
 ===========
 
