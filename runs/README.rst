@@ -464,6 +464,40 @@ parasitics. Area is the standard-cell area after repair.
      - not read
      - 0
      - 13,157 (cell area)
+   * - A1
+     - f8e4df5 with synthesis at high effort (runs/utilization.rst)
+     - GDS, sign-off slack, clocks, measurements
+     - 78,314 (synthesis' count)
+     - 94,767
+     - +12.9 at SS (sign-off)
+     - 0
+     - +8.0 ps (sign-off, shift at FF)
+     - not read
+     - 0 (sign-off routing check)
+     - 13,299 (cell area); SLVT 28.56%, fails
+   * - A2
+     - f8e4df5 with synthesis for area (runs/utilization.rst)
+     - GDS, measurements
+     - 81,290 (netlist unchanged)
+     - 98,000
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 13,156 (cell area)
+   * - A3
+     - f8e4df5 with synthesis at high effort in RVT and LVT
+       (runs/utilization.rst)
+     - GDS, measurements
+     - 86,151 (synthesis' count)
+     - 101,440
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - 13,349 (cell area); SLVT 12.16%
 
 Records
 -------
@@ -489,6 +523,8 @@ Records
 * slew.rst: the slew of the test_mode net and its repair (E0, F1, S5, G6).
 * lanes.rst: the per-lane trim of the ADC capture paths and the capture
   branch (S6, G8, L1, L2).
+* utilization.rst: the starting utilization in the frozen outline and
+  three synthesis settings (A1 to A3).
 * ir_check.rst: the project's own static IR check at the specification's
   macro power (W1 to W7).
 * mutants.rst: the tests for the mutant survivors and the resets applied
