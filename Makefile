@@ -7,7 +7,7 @@ include scripts/scan.mk
 
 .PHONY: test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
-	signoff layout-picture ir-map prove-mutants
+	signoff layout-picture ir-map prove-mutants vt-recover
 
 # Targets that read the final layout build it first. Set BUILD_LAYOUT empty to read the one
 # that stands, since every stage target runs its step again. It is set before the first
@@ -157,6 +157,14 @@ eco: route
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_select.tcl RUN_LOG_NAME_STEM=5_5_eco_shift_select \
 		OPENROAD_EXE=$(OPENROAD) CORNERS=fast "FAST_LIB_FILES=$$fast"
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_6_eco_shift
+	$(MAKE) --no-print-directory vt-recover
+
+# SLVT recovery on the routed database, timed with its own extraction
+vt-recover:
+	rm -f $(FLOW_RESULTS)/5_7_vt_start_timing.spef
+	$(TIMING_REPORT) RUN_LOG_NAME_STEM=5_7_vt_timing TIMING_STAGE=5_7_vt_start \
+		TIMING_ODB=5_4_eco.odb TIMING_SDC=5_4_eco.sdc TIMING_PARASITICS=extracted
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/vt_recover.tcl RUN_LOG_NAME_STEM=5_8_vt_recover
 
 # Final database, DEF, netlist and GDS, from the ECO's database
 FINAL_RESULTS = build/flow/results/asap7/demod/final

@@ -624,3 +624,19 @@ so the share planned for the mesh is spent where each bump's current
 enters M9 (runs/grid.rst). The grid of run S1 (M8 and M9 at a
 21.6 um pitch, no M6 or M7 over the macros) gave 101 mV, with an average of
 67 mV, so the mesh between the bumps took most of it.
+
+Threshold voltages
+------------------
+
+At most 25% of the standard cells (taps, fill, decap and macros left out)
+are SLVT, and the flow aims at 22%, so that the last ECOs have room.
+Registers are RVT, since synthesis bars every other flop and every flop
+without a scan twin. Clock tree buffers are LVT. Synthesis maps logic in
+RVT, LVT and SLVT against its estimate of the layout, which puts about 28%
+of the cells in SLVT. After the routed ECOs a recovery stage swaps SLVT
+data cells to their LVT twins, which have the same footprint, so no wire
+moves: the cells with the most setup slack go first, in batches that are
+taken back when setup at any corner falls under 8 ps by the flow's timer
+(about 3 ps under sign-off's), and the stage stops at 22%. Clock cells and
+the cells on the ADC lane paths, whose delays the lane trim matched to the
+clock, keep their threshold.

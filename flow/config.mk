@@ -122,3 +122,10 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# SLVT recovery on the routed database (flow/vt_recover.tcl): swap SLVT data
+# cells to LVT in batches while setup stays at the floor (ps, the flow's timer,
+# which read 3 ps under sign-off in run S10), down to the share aimed at (%)
+export VT_RECOVER_SETUP_FLOOR = 8
+export VT_RECOVER_SHARE = 22
+export VT_RECOVER_BATCH = 512

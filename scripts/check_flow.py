@@ -202,6 +202,17 @@ def check_route(report, route_log, drc_report, eco_log, shift_log):
                      + ("routed clean and written" if wrote else "no database written (see 5_6_eco_shift.log)"))
 
 
+def check_vt(report, vt_log):
+    # The SLVT recovery stage ends with its share and writes the database; the share's
+    # limit itself is the measurement's (make measure-vt)
+    end = re.search(r"^VT recovery end: (\d+) swapped to LVT, (\d+) taken back for good, SLVT (\d+) of (\d+) cells "
+                    r"\(([\d.]+)%\)$", vt_log, re.M)
+    wrote = "VT recovery: wrote 5_4_eco.odb" in vt_log
+    report.check("SLVT recovery ran", bool(end) and wrote,
+                 (f"{end.group(1)} cells to LVT, SLVT {end.group(5)}% of {end.group(4)}, " if end else "no end line, ")
+                 + ("written" if wrote else "no database written (see 5_8_vt_recover.log)"))
+
+
 def check_grid(report, final_log):
     unconnected = re.findall(r"\[(?:WARNING|ERROR) PSM-\d+\][^\n]*(?:unconnected|not connected)[^\n]*", final_log, re.I)
     analysed = re.findall(r"Worstcase voltage[^\n]*", final_log, re.I)
@@ -235,6 +246,7 @@ def main():
         check_route(report, read(logs / "base" / "5_2_route.log"), (reports / "base" / "5_route_drc.rpt").read_text()
                     if (reports / "base" / "5_route_drc.rpt").exists() else "", read(logs / "base" / "5_4_eco.log"),
                     read(logs / "base" / "5_6_eco_shift.log"))
+        check_vt(report, read(logs / "base" / "5_8_vt_recover.log"))
         check_grid(report, read(logs / "final" / "6_report.log"))
     except (OSError, ValueError, AttributeError) as error:
         report.check("flow results readable", False, error)
