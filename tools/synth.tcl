@@ -51,7 +51,7 @@ link_design demod
 read_sdc -read_dir /opt/signoff $root/constraints/func.sdc
 
 # Keep the inner stages beside the netlist, as hints for the equivalence check
-synthesize -stages [file dirname $netlist]/stages
+synthesize -effort high -stages [file dirname $netlist]/stages
 
 write_netlist -flat -paths $netlist
 
