@@ -129,3 +129,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export VT_RECOVER_SETUP_FLOOR = 8
 export VT_RECOVER_SHARE = 22
 export VT_RECOVER_BATCH = 512
+
+# Distance of each SRAM clock buffer from the core's north and south edges (um),
+# six rows, so that none sits on an edge row (flow/post_cts.tcl)
+export SRAM_CLOCK_EDGE_UM = 1.62

@@ -82,6 +82,13 @@ foreach entry $::sram_clock_pins {
     set parent [[$best findITerm A] getNet]
     $iterm connect $parent
     set dbu [$block getDbUnitsPerMicron]
+    # Keep the buffer off the rows at the core's north and south edges, whose
+    # edge rail is fed from one side only: in run S11 the north SRAM clock
+    # buffers in the top row took the worst static drop of the block (VSS
+    # 15.5 mV, against 11.9 mV two rows lower).
+    set core [$block getCoreArea]
+    set edge [expr {round($::env(SRAM_CLOCK_EDGE_UM) * $dbu)}]
+    set y [expr {min(max($y, [$core yMin] + $edge), [$core yMax] - $edge)}]
     insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $inst_name/$pin] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name sram_clock -net_name sram_clock
