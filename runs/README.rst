@@ -498,6 +498,43 @@ parasitics. Area is the standard-cell area after repair.
      - not read
      - not read
      - 13,349 (cell area); SLVT 12.16%
+   * - A4
+     - A1 with the SLVT recovery stage, trial commit 7f46b8c
+       (runs/utilization.rst)
+     - GDS, capture report, measurements, flow check
+     - 78,314 (synthesis' count)
+     - 94,767
+     - +8.2 at SS (flow)
+     - 0
+     - not read
+     - not read
+     - 0 (router)
+     - SLVT 21.99%
+   * - S11
+     - whole ``make signoff`` on a clean checkout of trial commit e47c781,
+       the flow of A4 (runs/signoff.rst)
+     - GDS and whole sign-off (SIGNOFF FAIL: IR drop on VSS 2.22%; every
+       project script passed)
+     - 78,302
+     - 94,767
+     - +12.3 at SS (sign-off)
+     - 0
+     - +8.0 ps (sign-off)
+     - not read
+     - 0
+     - 13,299 (cell area)
+   * - A5
+     - S11 with the SRAM clock buffers off the edge rows, trial commit
+       8cb0990 (runs/utilization.rst)
+     - GDS, capture report, sign-off IR and slack
+     - 78,314 (synthesis' count)
+     - 96,610
+     - +19.1 at SS (sign-off)
+     - 0
+     - +6.6 ps (sign-off)
+     - not read
+     - not read
+     - IR 2.06% VDD, 2.13% VSS, fails; lanes 63 of 64
 
 Records
 -------
@@ -513,7 +550,7 @@ Records
   in the measurement, the clock figures of run C0 and the finer last
   bus_clk delay step (F1).
 * signoff.rst: the first whole sign-off run (S1), the slack run of
-  the rebuilt design (S2) and the whole runs S4 to S10.
+  the rebuilt design (S2) and the whole runs S4 to S11.
 * grid.rst: the power grid and the static IR drop (G0, G1, K2, I0, G3, G4, G6, G7).
 * shift_hold.rst: hold of mode shift, its repair after the clock trees (K2)
   and the routed ECO of its port paths (S9, L3, L4).
@@ -523,8 +560,9 @@ Records
 * slew.rst: the slew of the test_mode net and its repair (E0, F1, S5, G6).
 * lanes.rst: the per-lane trim of the ADC capture paths and the capture
   branch (S6, G8, L1, L2).
-* utilization.rst: the starting utilization in the frozen outline and
-  three synthesis settings (A1 to A3).
+* utilization.rst: the starting utilization in the frozen outline, three
+  synthesis settings (A1 to A3) and the trial of high effort with SLVT
+  recovery (A4, S11, A5).
 * ir_check.rst: the project's own static IR check at the specification's
   macro power (W1 to W7).
 * mutants.rst: the tests for the mutant survivors and the resets applied

@@ -290,3 +290,30 @@ doc/interface_sheet.rst and the routed picture now come from. Commit
 39945e5, after it, moves one make variable so that continuous integration
 builds the final layout before its four-state run; the layout flow and its
 settings did not change.
+
+Whole run S11
+-------------
+
+``make signoff SIGNOFF_RUN=S11`` ran on a clean checkout of commit e47c781
+of the utilization trial branch (synthesis at high effort and the SLVT recovery
+stage, run A4 of runs/utilization.rst), from 04:48:40, in 1,885 s. Every
+project script passed, but the sign-off command failed its IR check::
+
+    FAIL  ir           1 of 2 items passed, 1117 s
+            fail drop/VSS: 2.2194 % (at most 2), 15.5 mV at sram_clock13743 (156.384, 135)
+    figures: bench_symbols_per_clock=1 synth_cells=78302 die_area_um2=27736 core_area_um2=27007 cell_area_um2=13299
+      wire_length_um=4.763e+05 power_mw=170.04 period_ns=0.714 setup_slack_ns=0.012281 hold_slack_ns=0.007964
+    SIGNOFF FAIL demod (not signed off): 26 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Setup was +12.3 ps and hold +8.0 ps, the SLVT share 21.99%, the capture
+report 64 of 64 lane edges (worst +28.9 ps), and the project's IR check
+at 4 mW a macro 1.38% VDD and 1.59% VSS. The worst points of both rails
+are the north SRAM clock buffers, which flow/post_cts.tcl puts at their
+macros' clock pins, in the core's top row. In S11 four of them are
+BUFx12f (BUFx8 in S10), and the drop along x = 156.2 um falls from
+15.5 mV in the top row (y = 135.0 um) to 11.9 mV two rows lower, and
+to 10.9 mV at y = 120 um, so the top row's edge rail carries the peak. In
+S10 the same buffers were its worst points as well (13.7 mV). Run A5 kept
+the SRAM clock buffers six rows from the core's north and south edges,
+and the peak moved with them (runs/utilization.rst), so that reading of
+the top row was wrong. Main keeps the flow of S10.
