@@ -234,3 +234,17 @@ margin under the command's charge. The layer-by-layer split of the drop
 was not measured by the solver; the figures above are the drop at cell
 and macro pins. The grid step still warns (PDN-0257) that one M2 rail
 beside each register file has no via up.
+
+The worst points of S10 (runs/signoff.rst, Whole run S10) are the north
+SRAM clock buffers, in the core's top row at the clock pins of the RAM
+column: 13.7 mV on VSS at sram_clock9291 (134.082, 135.0) and 13.2 mV on
+VDD at sram_clock9293 (156.222, 134.73). The solver's branch currents
+(its VSS.current.csv of S10) show the top row's M2 rail in the channel
+between g_macro[1] and g_macro[2] carrying 14 to 15 uA east over about
+2.3 um to the channel's one VSS via stack at x = 136.38 um, which takes
+65 uA up to M5. The trial runs A4, S11 and A5 (runs/utilization.rst)
+showed that these buffers set the peak: with BUFx12f in their place the
+drop rose to 2.22% on VSS, and moved off the edge rows it followed them.
+A second via stack of each rail on the channels' macro sides, or smaller
+SRAM clock buffers, are the steps that these readings point to; neither
+was tried on main.
