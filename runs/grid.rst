@@ -241,8 +241,8 @@ column: 13.7 mV on VSS at sram_clock9291 (134.082, 135.0) and 13.2 mV on
 VDD at sram_clock9293 (156.222, 134.73). The solver's branch currents
 (its VSS.current.csv of S10) show the top row's M2 rail in the channel
 between g_macro[1] and g_macro[2] carrying 14 to 15 uA east over about
-2.3 um to the channel's one VSS via stack at x = 136.38 um, which takes
-65 uA up to M5. The trial runs A4, S11 and A5 (runs/utilization.rst)
+2.3 um to the nearest VSS via stack, at x = 136.38 um (the only one
+within 3 um of the worst point), which takes 65 uA up to M5. The trial runs A4, S11 and A5 (runs/utilization.rst)
 showed that these buffers set the peak: with BUFx12f in their place the
 drop rose to 2.22% on VSS, and moved off the edge rows it followed them.
 A second via stack of each rail on the channels' macro sides, or smaller
