@@ -624,3 +624,26 @@ so the share planned for the mesh is spent where each bump's current
 enters M9 (runs/grid.rst). The grid of run S1 (M8 and M9 at a
 21.6 um pitch, no M6 or M7 over the macros) gave 101 mV, with an average of
 67 mV, so the mesh between the bumps took most of it.
+
+Threshold voltages
+------------------
+
+At most 25% of the standard cells (taps, fill, decap and macros left out)
+may be SLVT, and the flow aims under 23%, so that the last ECOs have room.
+
+* Registers are RVT. Synthesis and the layout flow bar every LVT and SLVT
+  flop, and the scan swap maps each flop to its RVT scan twin.
+* Clock tree buffers are LVT (595 of the 634 clock cells in run S10).
+* Logic is mapped by synthesis in RVT, LVT and SLVT against its estimate of
+  the layout, which puts about 28% of its cells in SLVT (run V1). Repair
+  after placement, after the clock trees and on the routed database then
+  sizes and buffers in all three. The hold buffers are almost all RVT
+  (10,655 of 10,984 in S10).
+* The routed design of S10 has 17.39% SLVT (17,047 of 98,000 cells),
+  21.1% of its logic cells and none of its registers. Figures by unit and
+  by kind of cell are in the runs (the SLVT share record).
+
+A recovery stage on the routed database, which swaps SLVT data cells for
+their LVT twins in small batches with timing after each, was tried twice
+(run V2, and run A4 after a high-effort synthesis) and is not part of the
+flow, because the flow's share is under the aim without it.
