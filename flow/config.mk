@@ -27,8 +27,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # The platform sets DONT_USE_CELLS after this file, so override it. DFFHQx4 and DFFLQx4 have no
-# scan twin, and flops are meant to stay RVT; the repairs after the scan swap still gave 3,311
-# of run S10's 13,001 registers LVT or SLVT, which this list does not prevent.
+# scan twin, and flops stay RVT until the clock trees. The repair after the trees may size
+# scan flops and give them LVT, never SLVT (flow/post_cts.tcl, flow/cts_setup.tcl).
+export CTS_DONT_USE_FLOPS = SDF*_ASAP7_75t_SL
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7* \
 	DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 

@@ -16,7 +16,10 @@ print_setup start
 
 # Repair the setup that the shift hold buffers took
 # A hold buffer at a core read register's D pin also delays the core_clk paths into it.
-# Buffers stay in, so the shift hold repair is kept.
+# Buffers stay in, so the shift hold repair is kept. This session has no don't-use
+# list of its own, and without one the repair gave 3,311 scan flops LVT or SLVT in
+# run S10: here scan flops may be sized and may go to LVT, never to SLVT.
+set_dont_use [concat [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*] $::env(CTS_DONT_USE_FLOPS)]
 if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
     detailed_placement

@@ -176,6 +176,9 @@ source $::env(RESET_DELAY_TCL)
 detailed_placement
 
 # Repair setup and hold with the real tree
+# Scan flops may be sized and may go to LVT where a path needs it, never to
+# SLVT, as in the setup repair after the shift hold repair (flow/cts_setup.tcl).
+set_dont_use [concat [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*] $::env(CTS_DONT_USE_FLOPS)]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
