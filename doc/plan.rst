@@ -631,19 +631,21 @@ Threshold voltages
 At most 25% of the standard cells (taps, fill, decap and macros left out)
 may be SLVT, and the flow aims under 23%, so that the last ECOs have room.
 
-* Registers start RVT. Synthesis and the layout flow bar every LVT and
-  SLVT flop, and the scan swap maps each flop to its RVT scan twin. The
-  repairs after the scan swap still give some scan flops another flavour:
-  in run S10, 1,983 of the 13,001 registers are LVT and 1,328 SLVT. The
-  bar does not hold them, and that is not traced further.
-* Clock tree buffers are LVT (595 of the 634 clock cells in run S10).
+* Registers are RVT, or LVT where a path needs it, never SLVT. Synthesis
+  and placement bar every flop but RVT, and the scan swap maps each flop
+  to its RVT scan twin; the setup repairs after the clock trees may size a
+  scan flop or give it LVT, and bar SLVT (CTS_DONT_USE_FLOPS). In run S12,
+  3,100 of the 13,001 registers are LVT and none SLVT. Before run D1 that
+  repair ran without a don't-use list, and S10 had 1,328 SLVT registers.
+* Clock tree buffers are LVT (595 of the 634 clock cells in S12), since
+  RVT ones would not keep core_clk's insertion under 380 ps at SS.
 * Logic is mapped by synthesis in RVT, LVT and SLVT against its estimate of
   the layout, which puts about 28% of its cells in SLVT (run V1). Repair
   after placement, after the clock trees and on the routed database then
   sizes and buffers in all three. The hold buffers are almost all RVT
-  (10,655 of 10,984 in S10).
-* The routed design of S10 has 17.39% SLVT (17,047 of 98,000 cells):
-  21.1% of its logic cells and 10.2% of its registers. Figures by unit and
+  (9,143 of 9,188 in S12).
+* The routed design of S12 has 13.19% SLVT (12,797 of 96,993 cells):
+  17.2% of its logic cells and none of its registers. Figures by unit and
   by kind of cell are in the runs (the SLVT share record).
 
 A recovery stage on the routed database, which swaps SLVT data cells for

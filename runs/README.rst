@@ -535,6 +535,30 @@ parasitics. Area is the standard-cell area after repair.
      - not read
      - not read
      - IR 2.06% VDD, 2.13% VSS, fails; lanes 63 of 64
+   * - D1
+     - 0dc967d with SLVT scan flops barred in the setup repair after the
+       trees, commit 86867c6 (runs/vt.rst)
+     - GDS, capture report, measurements, sign-off IR and slack
+     - 81,290
+     - 96,993
+     - +12.8 at SS (sign-off)
+     - 0
+     - +5.6 ps (sign-off, shift at FF)
+     - not read
+     - not read
+     - SLVT 13.19%, 0 SLVT registers
+   * - S12
+     - whole ``make signoff`` on a clean checkout of 86867c6, the flow of
+       D1 (runs/signoff.rst, runs/release.rst)
+     - GDS and whole sign-off (SIGNOFF PASS, every project script passed)
+     - 81,290
+     - 96,993
+     - +12.8 at SS (sign-off, all clocks)
+     - 0
+     - +5.6 ps (sign-off, shift at FF)
+     - not read
+     - 0
+     - 13,620 (cell area)
 
 Records
 -------
@@ -550,13 +574,14 @@ Records
   in the measurement, the clock figures of run C0 and the finer last
   bus_clk delay step (F1).
 * signoff.rst: the first whole sign-off run (S1), the slack run of
-  the rebuilt design (S2) and the whole runs S4 to S11.
+  the rebuilt design (S2) and the whole runs S4 to S12.
 * grid.rst: the power grid and the static IR drop (G0, G1, K2, I0, G3, G4, G6, G7).
 * shift_hold.rst: hold of mode shift, its repair after the clock trees (K2)
   and the routed ECO of its port paths (S9, L3, L4).
 * reset.rst: the power-up reset from a random start and the four-state run
   of the final netlist (R1 to R5, S8).
-* vt.rst: the SLVT share by unit and kind of cell, and the recovery stage (V1, V2).
+* vt.rst: the SLVT share by unit and kind of cell, the recovery stage (V1,
+  V2) and the scan flops of the setup repair after the trees (D1, S12).
 * slew.rst: the slew of the test_mode net and its repair (E0, F1, S5, G6).
 * lanes.rst: the per-lane trim of the ADC capture paths and the capture
   branch (S6, G8, L1, L2).

@@ -145,3 +145,5 @@ edges, worst +35.4 ps (adc_b_data[14] fall at SS). The flow check of a
 continuous-integration build of commit 39945e5, whose final netlist is
 byte for byte S10's, reads each ADC's 64 capture flops under one branch
 (5 and 6 leaf nets, 3 buffers from the mux).
+Whole run S12 (runs/signoff.rst) gives 64 of 64 lane edges, worst
++35.5 ps (adc_b_data[14] fall at SS).

@@ -117,3 +117,9 @@ and the capture report; the whole run of this flow is S10.
 Whole run S10 (runs/signoff.rst), on a clean checkout of commit 4ce5d8c,
 rebuilt this flow and read the same figures: shift hold +8.1 ps at FF,
 setup +14.8 ps at SS, SIGNOFF PASS.
+
+Whole run S12, with SLVT scan flops barred in the setup repair after the
+trees (runs/vt.rst), reads shift hold +5.6 ps at FF, on scan_in[2] into
+u_mbus_pipe.stage2[3]. In S12 the ECO's selection found no endpoint
+under its 3 ps margin and added no hold cell ("Shift ECO: no shift-mode
+hold endpoint under 3 ps, nothing to change").

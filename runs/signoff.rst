@@ -317,3 +317,43 @@ S10 the same buffers were its worst points as well (13.7 mV). Run A5 kept
 the SRAM clock buffers six rows from the core's north and south edges,
 and the peak moved with them (runs/utilization.rst), so that reading of
 the top row was wrong. Main keeps the flow of S10.
+
+Whole run S12
+-------------
+
+``make signoff SIGNOFF_RUN=S12`` ran on a clean checkout of commit 86867c6
+(the flow of S10 with SLVT scan flops barred in the setup repair after the
+trees, run D1 of runs/vt.rst) with an empty home folder, from 06:29:12 to
+07:07:07 (2,275 s; the build to GDS 454 s). It ended SIGNOFF PASS, and
+every project script passed::
+
+    PASS  slack        42 of 42 items passed, 289 s
+    PASS  gatesim      24 of 24 items passed, 1258 s
+    PASS  ir           2 of 2 items passed, 1259 s
+    PASS  mutants      2 of 2 items passed, 1470 s
+    PASS  clocks       19 of 19 items passed, 1616 s
+    figures: bench_symbols_per_clock=1 synth_cells=81290 die_area_um2=27736 core_area_um2=27007 cell_area_um2=13620
+      wire_length_um=4.9023e+05 power_mw=170.62 period_ns=0.714 setup_slack_ns=0.012777 hold_slack_ns=0.005556
+    SIGNOFF PASS demod: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS | build PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS, four-state PASS,
+    prove-mutants PASS, equivalence PASS, views PASS, layout-picture PASS, views-check PASS, ir-check PASS
+
+Against S10: setup +12.8 ps (was +14.8), hold +5.6 ps at FF in mode
+shift, scan_in[2] into u_mbus_pipe.stage2[3] (was +8.1), the worst lane
+edge +35.5 ps (was +35.4), the SLVT share 13.19% (was 17.39%) with no
+SLVT register (was 1,328), 96,993 placed cells (was 98,000) and a cell
+area of 13,620 um2 (was 13,157), since more of the repair is sizing. The
+drop is 1.90% VDD and 1.97% VSS under the command's macro charge, still
+102.25 mW for the 12 macros, and 1.32% and 1.44% in the project's check at
+4 mW a macro. core_clk reaches 318.1 ps at SS with 26.4 ps of skew without
+derates (SRAM clock pins 308.0 to 317.4 ps), and the command's
+clock_skew_ns, with derates, is 40.1 ps; bus_clk lies at 367.6 to
+370.6 ps, mean 357.9 ps. The four-state step passed on the RTL and on the
+final netlist from every register unknown and from random starts 1 to 3,
+and failed, as it must, on the copy with the core reset cut. The mutant
+check counted both 102 and 110 as control survivors this time (18 of 20;
+S10 had set 110 aside and counted 19 of 20); both are proved equivalent
+to their units (run Q3, and ``make prove-mutants`` in this run).
+
+The S12 build is what runs/signoff.csv, doc/capture_report.rst,
+doc/interface_sheet.rst and the routed picture now come from.

@@ -84,6 +84,78 @@ script stands in the history of the recovery trial (commit 66c8052,
 flow/vt_recover.tcl) for a later run with a share target as its stop.
 V2 was not carried through ``make gds`` nor timed by the sign-off command,
 so its share and slack are the stage's own figures. Synthesis without
-SLVT, LVT first in placement repair and LVT scan flops were not tried,
-because the share is already under the aim. The shift hold miss at FF is
+SLVT and LVT first in placement repair were not tried, because the share
+is already under the aim. Scan flops may take LVT, and never SLVT, from
+run D1 on (below). The shift hold miss at FF is
 taken up in runs/shift_hold.rst.
+
+Scan flops in the setup repair after the trees (runs D1, S12)
+--------------------------------------------------------------
+
+Run S10 had 1,983 LVT and 1,328 SLVT scan flops, though the flow bars
+every flop but RVT. Counts of the scan flops' thresholds in the stage
+databases of S10 (a laypnr script on each .odb) place the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - RVT
+     - LVT
+     - SLVT
+   * - 3_6_place_repair_timing.odb (placement repair)
+     - 12,993
+     - 0
+     - 0
+   * - 4_1_cts.odb (clock trees and the repair after them)
+     - 12,993
+     - 0
+     - 0
+   * - 4_cts.odb (after flow/shift_hold.tcl and flow/cts_setup.tcl)
+     - 9,682
+     - 1,983
+     - 1,328
+   * - 5_4_eco.odb and 6_final.def
+     - 9,682
+     - 1,983
+     - 1,328
+
+flow/cts_setup.tcl repairs the func setup that the shift hold buffers
+take (-70.2 ps at SS before it), in a session of its own with no
+don't-use list, so its repair was free to use any cell, SLVT flops and the
+platform's barred cells among them. It now sets the flow's list, with the
+scan flops allowed to be sized and to go to LVT but never to SLVT
+(CTS_DONT_USE_FLOPS = SDF*_ASAP7_75t_SL), so that a register takes LVT
+where its path needs it and SLVT nowhere; the repair after the trees in flow/post_cts.tcl sets the same list. Run D1
+(commit 86867c6, a clean build):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S10
+     - D1
+   * - scan flops RVT / LVT / SLVT
+     - 9,682 / 1,983 / 1,328
+     - 9,893 / 3,100 / 0
+   * - func setup at SS after flow/cts_setup.tcl (flow)
+     - +12.2 ps
+     - +6.6 ps
+   * - SLVT share (make measure)
+     - 17.39%
+     - 13.19% (12,797 of 96,993)
+   * - setup, hold (sign-off, ``--only ir,slack``)
+     - +14.8 ps, +8.1 ps
+     - +12.8 ps, +5.6 ps (shift at FF, scan_in[2])
+   * - static drop VDD, VSS (sign-off)
+     - 1.89%, 1.96%
+     - 1.90%, 1.97%
+   * - lane edges, worst mismatch (capture report)
+     - 64 of 64, +35.4 ps
+     - 64 of 64, +35.5 ps
+
+Whole run S12 (runs/signoff.rst), a clean checkout of commit 86867c6,
+rebuilt this flow and passed: SIGNOFF PASS with every project script,
+the same figures as D1 (setup +12.8 ps, hold +5.6 ps, drop 1.90% and
+1.97%), SLVT 13.19% with 0 SLVT registers (17.24% of logic cells, 5 of
+9,188 hold cells, 4 of 634 clock cells).
