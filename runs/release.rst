@@ -1,3 +1,50 @@
+Release 1.3
+===========
+
+Release 1.3 is commit 86867c6, whose layout was built and signed off from
+a clean checkout in run S12, together with the records and generated
+documents of that run that follow it on main (runs/signoff.csv,
+doc/capture_report.rst, doc/interface_sheet.rst, the routed picture and
+the README). Its design is signed off. Against release 1.2 it bars SLVT
+scan flops in the setup repair after the clock trees, so no register is
+SLVT and the share falls from 17.39% to 13.19% (runs/vt.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+     - Wall time
+   * - ``make signoff SIGNOFF_RUN=S12``, clean checkout
+     - 86867c6
+     - SIGNOFF PASS (27 checks passed, 7 not applicable); every project
+       script passed
+     - 2,275 s
+   * - ``signoff run signoff/demod.toml --release``, on the build of S12
+     - 86867c6
+     - SIGNOFF PASS (28 checks passed, the recorded figures of S12 among
+       them, 6 not applicable)
+     - 1,486 s
+   * - continuous integration (``.ci/run``), clean checkout
+     - 7ecc9d1
+     - passed
+     - 1,021 s
+
+The verdict lines::
+
+    SIGNOFF PASS | build PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS, four-state PASS,
+    prove-mutants PASS, equivalence PASS, views PASS, layout-picture PASS, views-check PASS, ir-check PASS
+    SIGNOFF PASS demod: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Two rows stay in signoff/pending, neither of them a failing check of the
+sign-off command: the utilization of today's netlist in the frozen
+outline (a project check) and the macro power that the IR analysis
+charges (a 'tool:' row). The margins that are thin in this release are
+listed in the README and in runs/signoff.rst (Whole run S12). The lock
+check was not applicable in the clean checkout, which has no locked limits
+beside it to compare with; continuous integration runs it.
+
 Release 1.2
 ===========
 
