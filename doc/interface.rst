@@ -83,7 +83,8 @@ Ports
      - 1, 32
      - core_clk
      - east
-     - soft bits of one symbol; no back-pressure
+     - soft bits of one symbol; no back-pressure; held at 0 while
+       CONTROL bit 6 is 1 (Soft output hold)
    * - bus_clk
      - in
      - 1
@@ -256,15 +257,18 @@ are not written. "Pulse" bits read 0 and act once when written with 1.
    * - 0x00
      - ID
      - RO
-     - 0xDE30_0100 + EQ_TAPS
-     - block identity and tap count
+     - 0xDE30_0200 + EQ_TAPS
+     - 7:0 tap count (EQ_TAPS), 15:8 revision, 31:16 block identity
+       0xDE30; the revision is 1 in release 1.3 and 2 from release 1.4,
+       which adds CONTROL bit 6 and EVENTS bits 31:24
    * - 0x01
      - CONTROL
      - RW
      - 0x0000_0003
      - 0 LMS adaptation enable, 1 carrier loop enable, 2 mark stitch
        calibrated (pulse), 3 start calibration (pulse), 4 start symbol
-       capture (pulse), 5 clear counters (pulse)
+       capture (pulse), 5 clear counters (pulse), 6 hold soft output
+       (reset 0; Soft output hold)
    * - 0x02
      - COARSE_DELAY
      - RW
@@ -337,7 +341,8 @@ are not written. "Pulse" bits read 0 and act once when written with 1.
      - RO
      - 0
      - 7:0 ignored capture requests, 15:8 calibrator writes lost to a
-       configuration write, 23:16 closing check failures (saturating)
+       configuration write, 23:16 closing check failures, 31:24 soft
+       words dropped while held (each field saturates at 255)
    * - 0x25
      - LOOP_STATE
      - RO
@@ -352,6 +357,42 @@ are not written. "Pulse" bits read 0 and act once when written with 1.
 Writes to read-only or unlisted addresses are ignored; reads of unlisted
 addresses return 0. Clear counters sets RESTARTS, DISCARDS and EVENTS to
 zero.
+
+Soft output hold
+----------------
+
+CONTROL bit 6 stops the soft-bit stream without a reset, for instance
+while the deframer downstream re-acquires frame lock. A soft word is the
+32 bits of one symbol, offered for one cycle: the neighbour takes it at
+the core_clk edge that ends the cycle in which soft_valid is 1. While the
+bit is 1 the block offers no soft word: soft_valid stays 0, and every word
+that the demapper makes meanwhile is dropped whole and counted in EVENTS
+bits 31:24. The demapper, the equalizer and the carrier loop run on as
+before; only the offer is withheld.
+
+A write of CONTROL takes effect at one core_clk edge for all its fields:
+the edge after the one that takes the packet's closing check word. Call
+it edge W. The word taken at edge W, if any, is delivered whole, since
+soft_valid was already 1 before W. From the cycle after W, every word
+that the demapper offers is dropped; the first one that can be dropped is
+the one that would have been taken at the edge after W. Writing 0 works
+the same way: the words that would be taken from the edge after W on are
+offered again, starting with the next whole word, and no dropped word is
+offered later. soft_data keeps showing the demapper's register while the
+output is held, with soft_valid at 0.
+
+The count rises by one at the edge that drops a word, and stops at 255.
+Clear counters (CONTROL bit 5) and a core reset set it to 0. A word
+dropped at the edge at which a clear counters takes effect is not counted,
+as for the other EVENTS fields; a packet that sets the hold and clears the
+counters together starts the count at 0 with the first dropped word. A
+read returns the count as it stood when the read's closing check word was
+taken, like the other counters. A core reset sets the bit to 0, so the
+stream comes back after a reset without a write. While either carrier is
+invalid (an ADC reset or an outage) the demapper makes no word, so
+nothing is dropped or counted then.
+
+With the bit at 0, the soft stream is word for word that of release 1.3.
 
 The default SHIFT places carrier A 400 MHz below and carrier B 400 MHz
 above the composite centre (a step of 65536/7 per composite sample,
@@ -391,6 +432,19 @@ Where requests meet
      - ignored, and EVENTS bits 7:0 count it
    * - mark calibrated (CONTROL bit 2) while a calibration runs
      - sets the flag at once; the run still ends and sets or clears it
+   * - clear counters (CONTROL bit 5) while the soft output is held
+     - the dropped-word count is 0 after the clear's edge and counts on
+       from the next dropped word; the hold stays on unless the same write
+       sets bit 6 to 0
+   * - the dropped-word count at 255 while the output stays held
+     - the count stays at 255; words are still dropped
+   * - the hold set while either carrier is invalid (ADC reset or outage)
+     - no word is made, so none is dropped or counted; once both carriers
+       are valid again the words are dropped and counted until the hold
+       is cleared
+   * - the hold set by the first packet after a core reset
+     - takes effect at that packet's edge W like any other write; before
+       it the block offers the words that it makes
 
 Resets
 ------

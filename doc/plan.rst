@@ -652,3 +652,76 @@ A recovery stage on the routed database, which swaps SLVT data cells for
 their LVT twins in small batches with timing after each, was tried twice
 (run V2, and run A4 after a high-effort synthesis) and is not part of the
 flow, because the flow's share is under the aim without it.
+
+Functional ECO of release 1.4
+-----------------------------
+
+Release 1.4 adds the soft output hold, the dropped-word count and the
+revision in ID (Registers and Soft output hold in the interface
+specification) as an engineering change on the routed layout of release
+1.3. Every cell of release 1.3 stays where it is; new cells go into free
+sites; the change and a set of spare cells are routed incrementally.
+
+RTL change
+   cfg_registers gains the hold bit (CONTROL bit 6), the 8-bit saturating
+   count of dropped words and EVENTS bits 31:24, and the new ID. The count
+   increments on a word that the demapper offers (the soft_valid register
+   of the symbol path) while the hold bit is 1. The top-level port gate of
+   soft_valid, which already closes it during a core reset, also closes it
+   while the hold bit is 1. The symbol path, the capture, the stitcher,
+   the calibrator and the memory-bus pipe do not change, and soft_valid
+   keeps its register and its one gate in front of the port.
+
+Start of the ECO
+   Release 1.3's final routed database is rebuilt from the checkout: the
+   RTL of release 1.3 is the new RTL with the ECO's RTL patch taken back
+   (eco/), built by the same synthesis, floorplan, placement, trees,
+   routing and timing ECO as the main flow, in a build folder of its own.
+   The rebuild must give the same final DEF as the whole run S12 (its
+   SHA-256 is kept in eco/), or the ECO stops.
+
+Patch
+   The new RTL is synthesized with the same script. Every register, output
+   port and macro input of the new netlist is compared with the netlist
+   that release 1.3 was built from, by name, with registers, input ports
+   and macro outputs as the cut points: the same random values go onto the
+   cut points of both, and a point whose function differs in any of the
+   patterns has changed; a register that only the new netlist has is new.
+   The patch copies the fan-in cones of the changed and new points from the
+   new netlist into the database, joins their leaves to the nets of the
+   registers, ports and macros of the same names, drives each changed point
+   from its new cone, and removes the gates, buffers included, that then
+   drive nothing. Whether the ECO's netlist equals the new RTL is decided
+   by the equivalence check, not by the comparison, which only chooses the
+   cones. eco/ holds the patch script's output: the cells added and
+   removed, by kind, and the nets rewired.
+
+New cells
+   Each new cell goes to the free sites nearest the mean of the pins that
+   it connects to; only new cells are legalized, with every release 1.3
+   cell locked. Fill cells are taken out where new cells land and put back
+   elsewhere. New registers are scan flops, stitched into the chain of the
+   nearest release 1.3 register of the same clock, next to it, with their
+   scan enable from the nearest scan_en net. Their clock comes from the
+   nearest core_clk leaf net of the tree. Timing repair may touch only new
+   cells and the nets that they connect to; every other cell is barred
+   from it. Only the touched nets are routed again, incrementally, then
+   the layout is filled and streamed out.
+
+Spares
+   In the same ECO, a script places clusters of spare cells on a grid of
+   about 20 x 20 um over the core, away from the macros, in free sites that
+   it finds by query. Each cluster holds NAND2, NOR2, INV, BUF, AOI22,
+   OAI22, MUX2, XOR2 and a scan flop with a synchronous reset gate in front
+   of its data input (ASAP7 has no scan flop with a reset pin). Inputs are
+   tied through tie cells, outputs are left open, and the spares are barred
+   from repair and sizing.
+
+Sign-off of the ECO layout
+   A configuration of its own includes the locked limits unchanged and
+   adds a frozen comparison with the rebuilt start: ports, pins, pin order,
+   outline and placement, with cells_moved = 0 and a ceiling on
+   cells_added from the patch's own count. Removed dead gates and the fill
+   cells that give way to new cells are the only listed exceptions. Every
+   project check runs on the ECO layout, with the scan chains as the patch
+   leaves them.
