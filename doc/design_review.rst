@@ -186,3 +186,135 @@ Second review
      - Both bus stages clear with the synchronized bus reset, so the
        first word out after release is the first one presented after it.
      - Testbench run reset_bus, with traffic running through the reset.
+
+Review of the soft output hold
+------------------------------
+
+The soft output hold of release 1.4 and the plan of its engineering change
+(Soft output hold in the interface specification, Functional ECO of
+release 1.4 in the specification) were reviewed before the RTL change, with
+only those two texts at hand. The cases worked through were a hold set
+right after a core reset, a hold during an ADC reset, clear counters while
+held and the count at 255, among others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - No packet can set the hold in the first cycle after a core reset
+       ends, and the text did not say how early W can be or that words
+       before it are offered.
+     - medium
+     - The specification gives the earliest W (N + 3 edges after the
+       reset ends, for N data words) and says that the hold does not
+       survive a core reset.
+     - Testbench run soft_hold (a hold packet offered in the first cycle
+       after the reset ends, the last delivered and first dropped word).
+   * - E2
+     - It was open whether an ADC reset stops the soft word before or
+       after the point where drops are counted.
+     - medium
+     - The symbol path's soft_valid register stays 0 while a carrier is
+       invalid, and the count counts only words that this register
+       offers, so nothing is counted then.
+     - Testbench run reset_adc (soft_valid low during an ADC reset); no
+       run holds the output across an ADC reset.
+   * - E3
+     - Clear counters in the write that sets the hold, or at the edge of
+       a drop, had two readings, and the rule for the other counters was
+       not stated.
+     - medium
+     - A clear acts at its W and wins over any count there; the count is
+       0 after W and 1 after the first drop.
+     - Testbench run soft_hold (clear counters while held).
+   * - E4
+     - A read of EVENTS while words are dropped did not say whether a
+       drop at the read's edge is included.
+     - medium
+     - The read samples every counter at the edge that takes its closing
+       check word, before any drop there, and both halves come from that
+       sample.
+     - Testbench run soft_hold (EVENTS read while held against the model).
+   * - E5
+     - At one word a cycle the count saturates after about 255 cycles.
+     - low
+     - The specification says that after a long hold the field mainly
+       shows that words were dropped.
+     - Testbench run soft_hold (count driven to 255).
+   * - E6
+     - The port table read as if soft_data were held at 0 too.
+     - medium
+     - The port table says that only soft_valid is held and soft_data is
+       not gated.
+     - Specification text only.
+   * - E7
+     - A CONTROL write that pulses another bit also writes bit 6, so it
+       can release a hold that was set before, and 1.3 software could
+       write the bit as 1.
+     - medium
+     - Every CONTROL write sets the hold to its bit 6, and software reads
+       ID revision 2 before it uses the bit.
+     - Testbench runs soft_hold and registers (CONTROL read back).
+   * - E8
+     - "Word for word that of release 1.3" could not be tested as
+       written.
+     - medium
+     - In every cycle soft_valid equals 1.3's while bit 6 is 0 and is 0
+       while it is 1, and soft_data equals 1.3's.
+     - Every bench run with bit 6 at 0 passes unchanged against the
+       model. No run compares the two RTLs cycle by cycle.
+   * - E9
+     - Random patterns alone miss points that differ only at one read
+       address, and new registers stuck at a value hide changes.
+     - high
+     - New registers are free inputs; a point that random patterns cannot
+       tell apart but whose cone differs in structure goes to a SAT
+       solver; the list of changed points is committed and compared on
+       every run.
+     - The patch step of the ECO (changed points against the committed
+       list); equivalence of the final netlist with the new RTL's.
+   * - E10
+     - A rebuilt start could differ from 1.3 for reasons that a reversed
+       patch does not show.
+     - medium
+     - The rebuild checks the SHA-256 of its synthesized netlist and of
+       its final DEF against the whole run S12.
+     - The start step of the ECO.
+   * - E11
+     - The nearest clock leaf can be gated, and repair on shared nets can
+       move old timing.
+     - high
+     - New flops take an ungated leaf of the configuration unit; repair
+       may touch only new cells and nets that new cells drive; clock nets
+       are barred from it.
+     - The ECO's run record (clock leaf of each new flop, skew and slack
+       before and after).
+   * - E12
+     - New flops lengthen the chains next to them, and their shift hops
+       can fail hold.
+     - medium
+     - The chain listing is rewritten with the new flops, and the scan
+       checks and the shift simulation read it; shift-mode hold is
+       repaired on the new hops.
+     - make scan on the ECO layout; sign-off timing of mode shift.
+   * - E13
+     - The dead-gate sweep could delete spares, whose outputs are open,
+       and spares placed first would take the sites that the patch needs.
+     - medium
+     - Only the old cones of the changed points are swept, and the spares
+       go in after the patch has been legalized.
+     - The ECO's run record (cells removed against the patch's cones).
+   * - E14
+     - A ceiling on added cells from the patch alone leaves out spares,
+       ties and repair buffers, and routing of untouched nets was not
+       compared.
+     - medium
+     - The ceiling adds the spares, their ties and a stated allowance,
+       and the run record reports the rerouted nets.
+     - The frozen check of the ECO's sign-off configuration.

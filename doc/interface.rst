@@ -83,8 +83,9 @@ Ports
      - 1, 32
      - core_clk
      - east
-     - soft bits of one symbol; no back-pressure; held at 0 while
-       CONTROL bit 6 is 1 (Soft output hold)
+     - soft bits of one symbol; no back-pressure; soft_valid is held at
+       0 while CONTROL bit 6 is 1, and soft_data is not gated (Soft output
+       hold)
    * - bus_clk
      - in
      - 1
@@ -358,6 +359,11 @@ Writes to read-only or unlisted addresses are ignored; reads of unlisted
 addresses return 0. Clear counters sets RESTARTS, DISCARDS and EVENTS to
 zero.
 
+The default SHIFT places carrier A 400 MHz below and carrier B 400 MHz
+above the composite centre (a step of 65536/7 per composite sample,
+rounded). The default shaping filters are a single tap of 128; the
+reference model writes its complementary band-edge pair in the testbench.
+
 Soft output hold
 ----------------
 
@@ -372,32 +378,44 @@ before; only the offer is withheld.
 
 A write of CONTROL takes effect at one core_clk edge for all its fields:
 the edge after the one that takes the packet's closing check word. Call
-it edge W. The word taken at edge W, if any, is delivered whole, since
-soft_valid was already 1 before W. From the cycle after W, every word
-that the demapper offers is dropped; the first one that can be dropped is
-the one that would have been taken at the edge after W. Writing 0 works
-the same way: the words that would be taken from the edge after W on are
-offered again, starting with the next whole word, and no dropped word is
-offered later. soft_data keeps showing the demapper's register while the
-output is held, with soft_valid at 0.
+it edge W. Every write of CONTROL sets the hold to the written bit 6, so a
+write that pulses another bit during a hold must carry bit 6 at 1.
+Software must read an ID revision of 2 before it writes bit 6 as 1,
+because release 1.3 ignores the bit.
+
+A hold set at W lets the word taken at W through whole, because
+soft_valid was already 1 in the cycle before W. Every later word is
+dropped, the first being the one that would have been taken at the edge
+after W. A release at W drops and counts the word that would have been
+taken at W, and offers every later word, starting with the next whole
+one. No dropped word is offered later. soft_data keeps showing the
+demapper's register while the output is held, and during resets.
 
 The count rises by one at the edge that drops a word, and stops at 255.
-Clear counters (CONTROL bit 5) and a core reset set it to 0. A word
-dropped at the edge at which a clear counters takes effect is not counted,
-as for the other EVENTS fields; a packet that sets the hold and clears the
-counters together starts the count at 0 with the first dropped word. A
-read returns the count as it stood when the read's closing check word was
-taken, like the other counters. A core reset sets the bit to 0, so the
-stream comes back after a reset without a write. While either carrier is
-invalid (an ADC reset or an outage) the demapper makes no word, so
-nothing is dropped or counted then.
+Clear counters (CONTROL bit 5) and a core reset set it to 0. A clear acts
+at its edge W and wins over any count at that edge, so a word dropped at W
+is not counted. A packet that sets the hold and clears the counters
+together leaves the count at 0 after W and at 1 after the first dropped
+word. A read returns the count as it stood at the edge that took the
+read's closing check word, before any drop at that edge, and both halves
+of the value come from that one sample. At one word per cycle the count
+saturates about 255 cycles after the hold starts, so after a long hold it
+mainly tells you that words were dropped.
 
-With the bit at 0, the soft stream is word for word that of release 1.3.
+A core reset sets the bit to 0, so the stream comes back after a reset
+without a write. While either carrier is
+invalid (an ADC reset or an outage) the symbol path's soft_valid
+register stays 0 (Resets), so no word is made, dropped or counted. The
+symbol capture records symbols whether or not the output is held.
 
-The default SHIFT places carrier A 400 MHz below and carrier B 400 MHz
-above the composite centre (a step of 65536/7 per composite sample,
-rounded). The default shaping filters are a single tap of 128; the
-reference model writes its complementary band-edge pair in the testbench.
+The earliest W after a core reset comes with a packet offered in the
+first cycle in which cfg_ready is high again. With N data words, W is then
+N + 3 edges after the edge at which the reset ends. Words that the block
+makes before W are offered, so the deframer must accept the words that
+come before its first write. The hold does not survive a core reset.
+
+In every cycle, soft_valid equals that of release 1.3 while CONTROL bit 6
+is 0 and is 0 while it is 1, and soft_data equals that of release 1.3.
 
 Where requests meet
 -------------------

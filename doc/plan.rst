@@ -677,24 +677,30 @@ Start of the ECO
    RTL of release 1.3 is the new RTL with the ECO's RTL patch taken back
    (eco/), built by the same synthesis, floorplan, placement, trees,
    routing and timing ECO as the main flow, in a build folder of its own.
-   The rebuild must give the same final DEF as the whole run S12 (its
-   SHA-256 is kept in eco/), or the ECO stops.
+   The rebuild must give the same synthesized netlist and the same final
+   DEF as the whole run S12 (their SHA-256 sums are kept in eco/), or the
+   ECO stops. The rebuilt netlist is the old side of the comparison.
 
 Patch
-   The new RTL is synthesized with the same script. Every register, output
-   port and macro input of the new netlist is compared with the netlist
-   that release 1.3 was built from, by name, with registers, input ports
-   and macro outputs as the cut points: the same random values go onto the
-   cut points of both, and a point whose function differs in any of the
-   patterns has changed; a register that only the new netlist has is new.
-   The patch copies the fan-in cones of the changed and new points from the
-   new netlist into the database, joins their leaves to the nets of the
-   registers, ports and macros of the same names, drives each changed point
-   from its new cone, and removes the gates, buffers included, that then
-   drive nothing. Whether the ECO's netlist equals the new RTL is decided
-   by the equivalence check, not by the comparison, which only chooses the
-   cones. eco/ holds the patch script's output: the cells added and
-   removed, by kind, and the nets rewired.
+   The new RTL is synthesized with the same script. Every register input,
+   output port and macro input of the new netlist in a unit whose RTL
+   changed (the configuration unit and the top level) is compared with the
+   netlist that release 1.3 was built from, by name, with registers, input
+   ports and macro outputs as cut points and the new registers as free
+   inputs. Random patterns on the cut points find most differences. A point
+   that they cannot tell apart but whose cone differs in structure goes to
+   a SAT solver, and only its proof of equality leaves the point unchanged;
+   an undecided point counts as changed. The patch copies the fan-in cones
+   of the changed and new points from the new netlist into the database,
+   joins their leaves to the nets of the registers, ports and macros of the
+   same names, and drives each changed point from its new cone at the head
+   of the buffers in front of it, which keeps its hold buffers. Only the
+   old cones of the changed points are swept for gates that then drive
+   nothing. The list of changed points and new registers is committed in
+   eco/, and the ECO stops if a new comparison gives another list. Units
+   whose RTL did not change are not compared, and the equivalence check of
+   the final netlist against the new RTL's netlist decides whether that
+   was right.
 
 New cells
    Each new cell goes to the free sites nearest the mean of the pins that
@@ -703,9 +709,11 @@ New cells
    elsewhere. New registers are scan flops, stitched into the chain of the
    nearest release 1.3 register of the same clock, next to it, with their
    scan enable from the nearest scan_en net. Their clock comes from the
-   nearest core_clk leaf net of the tree. Timing repair may touch only new
-   cells and the nets that they connect to; every other cell is barred
-   from it. Only the touched nets are routed again, incrementally, then
+   nearest core_clk leaf net that clocks ungated registers of the
+   configuration unit, the branch of the CONTROL register. Timing repair
+   may add and size only new cells, and may buffer only nets that new
+   cells drive; every release 1.3 cell and every clock net is barred from
+   it. The new gate in front of soft_valid is placed next to the port. Only the touched nets are routed again, incrementally, then
    the layout is filled and streamed out.
 
 Spares
@@ -721,7 +729,8 @@ Sign-off of the ECO layout
    A configuration of its own includes the locked limits unchanged and
    adds a frozen comparison with the rebuilt start: ports, pins, pin order,
    outline and placement, with cells_moved = 0 and a ceiling on
-   cells_added from the patch's own count. Removed dead gates and the fill
+   cells_added from the patch's own count, the spares with their tie cells
+   and a stated allowance for repair buffers. Removed dead gates and the fill
    cells that give way to new cells are the only listed exceptions. Every
    project check runs on the ECO layout, with the scan chains as the patch
    leaves them.
