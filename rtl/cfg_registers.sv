@@ -35,6 +35,7 @@ module cfg_registers
   output logic [3:0]                          kp,
   output logic [3:0]                          ki,
   output logic [31:0]                         min_peak,
+  output logic                                soft_hold,
 
   // calibrator refresh
   input  logic                                refresh,
@@ -61,6 +62,7 @@ module cfg_registers
   input  logic [15:0]                         integrator,
   input  logic                                check_failed,
   input  logic [31:0]                         discards,
+  input  logic                                soft_offered,
 
   // read port
   input  logic                                read_start,
@@ -68,7 +70,7 @@ module cfg_registers
   output logic [31:0]                         read_value
 );
 
-  localparam logic [31:0] IDENTITY = 32'hDE30_0100 + 32'(EQ_TAPS);
+  localparam logic [31:0] IDENTITY = 32'hDE30_0200 + 32'(EQ_TAPS);
 
   logic [31:0]       write_enable;
   // Unlisted bits of a written word are dropped.
@@ -81,9 +83,10 @@ module cfg_registers
   logic [7:0]        events_ignored;
   logic [7:0]        events_lost;
   logic [7:0]        events_check;
+  logic [7:0]        events_soft;
   logic [31:0]       held_restarts;
   logic [31:0]       held_discards;
-  logic [23:0]       held_events;
+  logic [31:0]       held_events;
   logic [3:0][1:0]   lane_offset;
   logic [3:0]        lane_used;
   logic [7:0]        block_hit;
@@ -135,6 +138,7 @@ module cfg_registers
     if (rst) begin
       lms_enable <= 1'b1;
       loop_enable <= 1'b1;
+      soft_hold <= 1'b0;
       delay_a <= 8'd0;
       delay_b <= 8'd0;
       gain_a_re <= 12'h400;
@@ -156,6 +160,7 @@ module cfg_registers
       if (write_enable[1]) begin
         lms_enable <= write_data[1][0];
         loop_enable <= write_data[1][1];
+        soft_hold <= write_data[1][6];
       end
 
       if (write_enable[2]) begin
@@ -213,6 +218,7 @@ module cfg_registers
       events_ignored <= 8'd0;
       events_lost <= 8'd0;
       events_check <= 8'd0;
+      events_soft <= 8'd0;
     end else begin
       if (restart_a & (restarts_a != 16'hFFFF))
         restarts_a <= restarts_a + 16'd1;
@@ -224,6 +230,9 @@ module cfg_registers
         events_lost <= events_lost + 8'd1;
       if (check_failed & (events_check != 8'hFF))
         events_check <= events_check + 8'd1;
+      // a soft word dropped while the output is held
+      if (soft_offered & soft_hold & (events_soft != 8'hFF))
+        events_soft <= events_soft + 8'd1;
     end
   end
 
@@ -233,7 +242,7 @@ module cfg_registers
     if (read_start) begin
       held_restarts <= {restarts_b, restarts_a};
       held_discards <= discards;
-      held_events <= {events_check, events_lost, events_ignored};
+      held_events <= {events_soft, events_check, events_lost, events_ignored};
     end
   end
 
@@ -241,7 +250,7 @@ module cfg_registers
   always_comb begin
     case (read_address)
       9'h000: read_value = IDENTITY;
-      9'h001: read_value = {30'd0, loop_enable, lms_enable};
+      9'h001: read_value = {25'd0, soft_hold, 4'd0, loop_enable, lms_enable};
       9'h002: read_value = {16'd0, delay_b, delay_a};
       9'h003: read_value = {4'd0, gain_a_im, 4'd0, gain_a_re};
       9'h004: read_value = {4'd0, gain_b_im, 4'd0, gain_b_re};
@@ -255,7 +264,7 @@ module cfg_registers
       9'h021: read_value = held_restarts;
       9'h022: read_value = held_discards;
       9'h023: read_value = {peak_estimate[31:8], peak_lag};
-      9'h024: read_value = {8'd0, held_events};
+      9'h024: read_value = held_events;
       9'h025: read_value = {integrator, nco_phase};
       default: read_value = 32'd0;
     endcase

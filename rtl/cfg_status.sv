@@ -37,6 +37,7 @@ module cfg_status
   output logic [3:0]                          kp,
   output logic [3:0]                          ki,
   output logic [31:0]                         min_peak,
+  output logic                                soft_hold,
 
   // calibrator refresh
   input  logic                                refresh,
@@ -59,6 +60,7 @@ module cfg_status
   input  logic                                ignored_request,
   input  logic [PHASE_W-1:0]                  nco_phase,
   input  logic [15:0]                         integrator,
+  input  logic                                soft_offered,
 
   // tap read-back
   output logic [4:0]                          tap_index,
@@ -163,6 +165,7 @@ module cfg_status
     .kp              (kp),
     .ki              (ki),
     .min_peak        (min_peak),
+    .soft_hold       (soft_hold),
     .refresh         (refresh),
     .new_delay_b     (new_delay_b),
     .new_gain_b_re   (new_gain_b_re),
@@ -183,6 +186,7 @@ module cfg_status
     .integrator      (integrator),
     .check_failed    (check_failed),
     .discards        (discards),
+    .soft_offered    (soft_offered),
     .read_start      (read_start),
     .read_address    (register_address),
     .read_value      (register_value)

@@ -172,6 +172,7 @@ module demod
   logic [3:0]                                kp;
   logic [3:0]                                ki;
   logic [31:0]                               min_peak;
+  logic                                      soft_hold;
 
   // stitcher
   logic                                      comp_valid;
@@ -368,6 +369,7 @@ module demod
     .kp              (kp),
     .ki              (ki),
     .min_peak        (min_peak),
+    .soft_hold       (soft_hold),
     .refresh         (refresh),
     .new_delay_b     (new_delay_b),
     .new_gain_b_re   (new_gain_b_re),
@@ -386,6 +388,7 @@ module demod
     .ignored_request (ignored_request),
     .nco_phase       (nco_phase),
     .integrator      (integrator),
+    .soft_offered    (soft_valid_q),
     .tap_index       (tap_index),
     .tap_value       (tap_value),
     .rb_request      (rb_request),
@@ -396,10 +399,11 @@ module demod
     .rb_data         (rb_data)
   );
 
-  // port gates, so that no transfer completes while the domain is in reset
+  // port gates, so that no transfer completes while the domain is in reset,
+  // and no soft word is offered while the soft output is held (CONTROL bit 6)
   assign cfg_ready = cfg_ready_q & ~core_rst;
   assign sts_valid = sts_valid_q & ~core_rst;
-  assign soft_valid = soft_valid_q & ~core_rst;
+  assign soft_valid = soft_valid_q & ~core_rst & ~soft_hold;
   assign soft_data = soft_data_q;
 
   // memory bus pipe
