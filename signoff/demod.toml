@@ -1,4 +1,5 @@
-include = ["signoff/demod.limits.toml", "signoff/layout.toml", "signoff/crossings.toml", "signoff/coverage.toml"]
+include = ["signoff/demod.limits.toml", "signoff/layout.toml", "signoff/power.toml", "signoff/crossings.toml",
+  "signoff/coverage.toml"]
 design = "design.json"
 
 [[mode]]

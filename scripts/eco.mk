@@ -1,0 +1,74 @@
+# Functional ECO of release 1.4 on the layout of release 1.3
+
+ECO_DIR = build/eco
+ECO_START_RESULTS ?= $(ECO_DIR)/start/build/flow/results/asap7/demod
+ECO_START_SYNTH ?= $(ECO_DIR)/start/build/synth/demod.v
+ECO_RESULTS = build/flow/results/asap7/demod/eco
+ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
+ECO_UNITS = u_cfg_status top
+ECO_PATCH_LIBRARY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_PATCH_LIBERTY = $(foreach vt,RVT LVT SLVT,$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+	$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+	$(foreach kind,SIMPLE AO OA,$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_211120.lib.gz))
+ECO_MACRO_LEFS = $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+
+.PHONY: eco-start eco-patch eco-patch-update eco-layout eco-layout-update eco-signoff
+
+# Rebuild release 1.3 from the checkout, with the ECO's RTL patch taken back
+# ECO_START_STAGE=synth stops after synthesis, which is all that the patch needs.
+ECO_START_STAGE ?= layout
+
+eco-start:
+	bash scripts/eco_start.sh $(ECO_START_STAGE)
+
+# Compare the new RTL's netlist with release 1.3's and write the patch
+# The patch must equal the committed one, so that a change in synthesis or in the RTL
+# shows up as a difference rather than as another layout.
+eco-patch: eco-start $(SYNTH_NETLIST)
+	python3 scripts/eco_patch.py --old $(ECO_START_SYNTH) --new $(SYNTH_NETLIST) --liberty $(ECO_PATCH_LIBERTY) \
+		--lef $(ECO_MACRO_LEFS) --scan-flop DFFHQNx1_ASAP7_75t_R=SDFHx1_ASAP7_75t_R --units $(ECO_UNITS) \
+		--smt $(ECO_DIR)/compare.smt2 --tcl $(ECO_DIR)/patch.tcl --list $(ECO_DIR)/changes.rst
+	@if cmp -s eco/patch.tcl $(ECO_DIR)/patch.tcl && cmp -s eco/changes.rst $(ECO_DIR)/changes.rst; then \
+		echo "PASS eco patch: equal to the committed eco/patch.tcl and eco/changes.rst"; \
+	else \
+		echo "FAIL eco patch: differs from the committed one (make eco-patch-update takes the new one)"; \
+		diff eco/changes.rst $(ECO_DIR)/changes.rst | head -40; exit 1; \
+	fi
+
+eco-patch-update:
+	cp $(ECO_DIR)/patch.tcl eco/patch.tcl
+	cp $(ECO_DIR)/changes.rst eco/changes.rst
+
+eco-layout-update:
+	cp $(ECO_DIR)/eco_frozen.toml signoff/eco_frozen.toml
+	cp $(ECO_DIR)/layout.rst eco/layout.rst
+
+# Apply the patch and the spares to release 1.3's final database, then finish and stream out
+eco-layout: eco-patch
+	rm -rf $(ECO_RESULTS) build/flow/logs/asap7/demod/eco build/flow/reports/asap7/demod/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_START_RESULTS)/final/6_final.odb $(ECO_RESULTS)/5_start.odb
+	cp $(ECO_START_RESULTS)/final/6_final.sdc $(ECO_RESULTS)/5_start.sdc
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_eco_functional \
+		ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) ECO_LAYOUT_LIST=$(abspath $(ECO_DIR)/layout.txt) \
+		ECO_START_CHAINS=$(abspath $(ECO_START_RESULTS)/base/scan_chains.txt) \
+		ECO_CHAINS=$(abspath $(ECO_RESULTS)/scan_chains.txt) ECO_SPARES_TCL=$(CURDIR)/flow/spares.tcl \
+		SPARE_REPORT=$(abspath $(ECO_DIR)/spares.txt)
+	python3 scripts/eco_frozen.py --layout-list $(ECO_DIR)/layout.txt --spares $(ECO_DIR)/spares.txt \
+		--toml $(ECO_DIR)/eco_frozen.toml --rst $(ECO_DIR)/layout.rst
+	@if cmp -s signoff/eco_frozen.toml $(ECO_DIR)/eco_frozen.toml && cmp -s eco/layout.rst $(ECO_DIR)/layout.rst; then \
+		echo "PASS eco layout: its list equals the committed signoff/eco_frozen.toml and eco/layout.rst"; \
+	else \
+		echo "FAIL eco layout: its list differs from the committed one (make eco-layout-update takes the new one)"; \
+		diff signoff/eco_frozen.toml $(ECO_DIR)/eco_frozen.toml | head -20; exit 1; \
+	fi
+	$(ECO_MAKE) do-finish
+	$(ECO_MAKE) do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing TIMING_STAGE=6_final \
+		TIMING_ODB=6_final.odb TIMING_SDC=6_final.sdc TIMING_PARASITICS=extracted
+
+# Whole sign-off of the ECO layout from a clean checkout, ending in one line of results
+eco-signoff: export SIGNOFF_RUN ?=
+eco-signoff:
+	bash scripts/signoff_eco.sh

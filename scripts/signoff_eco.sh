@@ -1,0 +1,83 @@
+#!/usr/bin/env bash
+# Whole sign-off of the functional ECO layout
+set -uo pipefail
+
+log_dir=build/signoff_eco_all
+eco=build/flow/results/asap7/demod/eco
+report=build/signoff/demod_eco/report.json
+cores=${SIGNOFF_CORES:-8}
+run=${SIGNOFF_RUN:?name this run, for example SIGNOFF_RUN=E1}
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+summary=()
+
+# Run one step into its log and note its result
+step() {
+  local name=$1
+  shift
+  echo "eco signoff: $name ($(date +%H:%M:%S))"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    summary+=("$name PASS")
+    echo "eco signoff: $name passed"
+  else
+    summary+=("$name FAIL")
+    echo "eco signoff: $name failed, see $log_dir/$name.log"
+  fi
+}
+
+# Point the project's checks at the ECO layout
+on_eco=(BUILD_LAYOUT= FINAL_RESULTS=$eco "FINAL_MAKE=\$(FLOW_MAKE) FLOW_VARIANT=eco")
+
+# Rebuild release 1.3, synthesize the new RTL and apply the ECO, afresh
+if [ "${SIGNOFF_KEEP_BUILD:-0}" != 1 ]; then
+  make --no-print-directory clean
+fi
+step build make --no-print-directory eco-layout
+if [ "${summary[0]}" != "build PASS" ]; then
+  echo "SIGNOFF SCRIPTS: build FAIL, nothing else ran"
+  exit 1
+fi
+
+# Start the sign-off command on the ECO layout
+echo "eco signoff: sign-off command, whole run with --record ($(date +%H:%M:%S))"
+signoff run signoff/demod_eco.toml --record -j "$cores" > "$log_dir/signoff.log" 2>&1 &
+signoff_pid=$!
+
+# Run the project's own checks beside it
+step measure make --no-print-directory BUILD_LAYOUT= measure MEASURE_DESIGN=$eco/6_final.odb \
+  MEASURE_SPEF=$eco/6_final.spef
+step capture-report make --no-print-directory "${on_eco[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
+step interface-sheet make --no-print-directory "${on_eco[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
+step scan make --no-print-directory BUILD_LAYOUT= scan SCAN_DEF=$eco/6_final.def SCAN_CHAINS=$eco/scan_chains.txt \
+  SCAN_DIR=build/scan_eco
+step four-state make --no-print-directory "${on_eco[@]}" four-state
+step prove-mutants make --no-print-directory prove-mutants
+step equivalence make --no-print-directory "${on_eco[@]}" equivalence EQUIV_SYNTH_NETLIST=build/synth/demod.v \
+  EQUIV_NETLIST=$eco/6_final.v
+step views make --no-print-directory "${on_eco[@]}" views
+step layout-picture make --no-print-directory "${on_eco[@]}" layout-picture
+
+# Collect the sign-off verdict
+wait "$signoff_pid"
+verdict=$(grep -o '^SIGNOFF [A-Z]*' "$log_dir/signoff.log" | tail -n 1)
+if [ -z "$verdict" ]; then
+  verdict="SIGNOFF ERROR (no verdict line, see $log_dir/signoff.log)"
+fi
+tail -n 40 "$log_dir/signoff.log"
+
+# Read the views back against the whole run's slack
+step views-check make --no-print-directory views-check VIEWS_SIGNOFF=$report
+
+# Static drop at the specification's macro power, on the whole run's power table
+step ir-check make --no-print-directory ir-check IR_DESIGN=$eco/6_final.odb \
+  IR_POWER=build/signoff/demod_eco/power/instances.tsv
+
+line=$(IFS=,; echo "${summary[*]}" | sed 's/,/, /g')
+echo "$verdict | $line"
+case "$verdict" in
+  "SIGNOFF PASS"|"SIGNOFF OPEN") ;;
+  *) exit 1 ;;
+esac
+case "$line" in
+  *FAIL*) exit 1 ;;
+esac
