@@ -25,6 +25,9 @@ CTS_TOOL_ARGS = -max_skew 50
 # pads ends that meet the margin, which put 1,914 buffers in for 32 ends
 export SHIFT_HOLD_REPAIR_ARGS = -hold_missed_only
 
+# The functional ECO's repair leaves every cell where the legalizer put it
+export ECO_REPAIR_ARGS = -skip_cell_moves
+
 # Keep the flow from running its own synthesis over the copied netlist
 FLOW_KEEP_SYNTH = -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.sdc
 
