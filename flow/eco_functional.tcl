@@ -445,9 +445,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_cell_moves -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -hold_missed_only -skip_pin_swap -skip_gate_cloning \
-    -skip_cell_moves -verbose
+repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning {*}$::env(ECO_REPAIR_ARGS) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_pin_swap -skip_gate_cloning \
+    {*}$::env(ECO_REPAIR_ARGS) {*}$::env(SHIFT_HOLD_REPAIR_ARGS) -verbose
 foreach inst [$block getInsts] {
     if {[info exists untouched(inst,[$inst getName])]} {
         $inst setDoNotTouch $untouched(inst,[$inst getName])
