@@ -211,7 +211,7 @@ held and the count at 255, among others.
        ends, and the text did not say how early W can be or that words
        before it are offered.
      - medium
-     - The specification gives the earliest W (N + 3 edges after the
+     - The specification gives the earliest W (N + 4 edges after the
        reset ends, for N data words) and says that the hold does not
        survive a core reset.
      - Testbench run soft_hold (a hold packet offered in the first cycle
@@ -237,8 +237,8 @@ held and the count at 255, among others.
      - A read of EVENTS while words are dropped did not say whether a
        drop at the read's edge is included.
      - medium
-     - The read samples every counter at the edge that takes its closing
-       check word, before any drop there, and both halves come from that
+     - The read samples every counter at the edge after the one that
+       takes its closing check word, and both halves come from that
        sample.
      - Testbench run soft_hold (EVENTS read while held against the model).
    * - E5

@@ -377,8 +377,9 @@ bits 31:24. The demapper, the equalizer and the carrier loop run on as
 before; only the offer is withheld.
 
 A write of CONTROL takes effect at one core_clk edge for all its fields:
-the edge after the one that takes the packet's closing check word. Call
-it edge W. Every write of CONTROL sets the hold to the written bit 6, so a
+the second edge after the one that takes the packet's closing check word,
+because the parser registers each word before it checks it. Call it edge
+W. Every write of CONTROL sets the hold to the written bit 6, so a
 write that pulses another bit during a hold must carry bit 6 at 1.
 Software must read an ID revision of 2 before it writes bit 6 as 1,
 because release 1.3 ignores the bit.
@@ -396,9 +397,10 @@ Clear counters (CONTROL bit 5) and a core reset set it to 0. A clear acts
 at its edge W and wins over any count at that edge, so a word dropped at W
 is not counted. A packet that sets the hold and clears the counters
 together leaves the count at 0 after W and at 1 after the first dropped
-word. A read returns the count as it stood at the edge that took the
-read's closing check word, before any drop at that edge, and both halves
-of the value come from that one sample. At one word per cycle the count
+word. A read samples the count at the edge after the one that takes the
+read's closing check word, so a drop at the check word's edge is in the
+value and a drop at the next edge is not. Both halves of the value come
+from that one sample. At one word per cycle the count
 saturates about 255 cycles after the hold starts, so after a long hold it
 mainly tells you that words were dropped.
 
@@ -410,7 +412,7 @@ symbol capture records symbols whether or not the output is held.
 
 The earliest W after a core reset comes with a packet offered in the
 first cycle in which cfg_ready is high again. With N data words, W is then
-N + 3 edges after the edge at which the reset ends. Words that the block
+N + 4 edges after the edge at which the reset ends. Words that the block
 makes before W are offered, so the deframer must accept the words that
 come before its first write. The hold does not survive a core reset.
 
