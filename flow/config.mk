@@ -122,5 +122,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# Spare cells of the functional ECO
+# The clearance is the depth of the channel mouths' blockages (flow/macros.tcl), which covers
+# the macro halos and every site of the channels between facing macros.
+export ECO_SPARES_TCL = $(FLOW_DIR)/spares.tcl
+export SPARE_PITCH_UM ?= 20
+export SPARE_MACRO_CLEARANCE_UM = 5.4
+export SPARE_REACH_UM = 3
+export SPARE_REPORT ?= $(REPORTS_DIR)/6_spares.rpt
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
