@@ -7,7 +7,7 @@ include scripts/scan.mk
 
 .PHONY: test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
-	signoff layout-picture ir-map prove-mutants
+	signoff layout-picture ir-map prove-mutants spares-test
 
 # Targets that read the final layout build it first. Set BUILD_LAYOUT empty to read the one
 # that stands, since every stage target runs its step again. It is set before the first
@@ -268,6 +268,23 @@ equivalence: $(BUILD_LAYOUT)
 		echo "FAIL  equivalence layout: exit $$status"; failed=1; \
 	fi; \
 	exit $$failed
+
+# Spare clusters on a copy of a routed database, checked for legal placement and drawn
+# SPARES_START names the database; its constraints lie beside it.
+SPARES_START ?= $(FINAL_RESULTS)/6_final.odb
+SPARES_WORK = build/spares
+SPARES_RESULTS = $(SPARES_WORK)/results/asap7/demod/spares
+
+spares-test:
+	rm -rf $(SPARES_WORK)
+	mkdir -p $(SPARES_RESULTS)
+	cp $(SPARES_START) $(SPARES_RESULTS)/6_final.odb
+	cp $(SPARES_START:.odb=.sdc) $(SPARES_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) FLOW_VARIANT=spares WORK_HOME=$(CURDIR)/$(SPARES_WORK) run RUN_SCRIPT=$(CURDIR)/scripts/spares_test.tcl \
+		RUN_LOG_NAME_STEM=spares_test
+	grep -q "^SPARES TEST PASS" $(SPARES_WORK)/logs/asap7/demod/spares/spares_test.log
+	python3 scripts/placement_map.py $(SPARES_RESULTS)/6_spares.def $(SPARES_WORK)/spares.png \
+		--lef-folder $(FLOW_HOME)/platforms/asap7/lef --mark spare_ --width 900
 
 # Picture of the routed design for the README
 # Static IR drop maps of both rails, from a sign-off run's IR folder

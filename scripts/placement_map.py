@@ -21,6 +21,8 @@ UNITS = [
 OTHER = (140, 140, 140)
 MACRO = (30, 30, 30)
 EMPTY = (250, 250, 250)
+MARKED = (220, 0, 0)
+FADED = (205, 205, 205)
 
 
 def read_def(path):
@@ -61,6 +63,8 @@ def main(argv):
     parser.add_argument("png_file")
     parser.add_argument("--lef-folder", type=Path, required=True)
     parser.add_argument("--width", type=int, default=600)
+    parser.add_argument("--mark", metavar="PREFIX",
+                        help="draw the cells whose names begin with PREFIX as red squares over the others in grey")
     args = parser.parse_args(argv)
 
     print(f"placement_map: reading {args.def_file}")
@@ -84,13 +88,31 @@ def main(argv):
     for name, master, x, y in cells:
         if master in sizes or "TAPCELL" in master or "FILLER" in master:
             continue
-        colour = next((c for prefix, c in UNITS if name.startswith(prefix)), OTHER)
+        if args.mark and name.startswith(args.mark):
+            continue
+        colour = FADED if args.mark else next((c for prefix, c in UNITS if name.startswith(prefix)), OTHER)
         column = min(width - 1, int((x - x0) * scale))
         row = min(height - 1, int((y - y0) * scale))
         pixels[(height - 1 - row) * width + column] = colour
         counted += 1
+
+    # mark the chosen cells last, three pixels square, so that they stand out
+    marked = 0
+    for name, master, x, y in cells:
+        if not args.mark or not name.startswith(args.mark):
+            continue
+        column = min(width - 1, int((x - x0) * scale))
+        row = min(height - 1, int((y - y0) * scale))
+        for r in range(max(0, row - 1), min(height, row + 2)):
+            for c in range(max(0, column - 1), min(width, column + 2)):
+                pixels[(height - 1 - r) * width + c] = MARKED
+        marked += 1
+    if args.mark and not marked:
+        print(f"placement_map: no cell name begins with {args.mark}")
+        return 1
     write_png(args.png_file, pixels, width, height)
-    print(f"placement_map: {counted} cells and {len(macros)} macro masters drawn into {args.png_file}")
+    marks = f", {marked} of them marked," if args.mark else ""
+    print(f"placement_map: {counted + marked} cells{marks} and {len(macros)} macro masters drawn into {args.png_file}")
 
 
 if __name__ == "__main__":
