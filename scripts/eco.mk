@@ -52,8 +52,12 @@ eco-layout: eco-patch
 	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_eco_functional \
 		ECO_PATCH=$(abspath $(ECO_DIR)/patch.tcl) ECO_LAYOUT_LIST=$(abspath $(ECO_DIR)/layout.txt) \
 		ECO_START_CHAINS=$(abspath $(ECO_START_RESULTS)/base/scan_chains.txt) \
-		ECO_CHAINS=$(abspath $(ECO_RESULTS)/scan_chains.txt) ECO_SPARES_TCL=$(CURDIR)/flow/spares.tcl \
-		SPARE_REPORT=$(abspath $(ECO_DIR)/spares.txt)
+		ECO_CHAINS=$(abspath $(ECO_RESULTS)/scan_chains.txt) SPARE_REPORT=$(abspath $(ECO_DIR)/spares.txt)
+	$(ECO_MAKE) do-finish
+	$(ECO_MAKE) do-gds
+	test -s $(ECO_RESULTS)/6_final.gds
+	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing TIMING_STAGE=6_final \
+		TIMING_ODB=6_final.odb TIMING_SDC=6_final.sdc TIMING_PARASITICS=extracted
 	python3 scripts/eco_frozen.py --layout-list $(ECO_DIR)/layout.txt --spares $(ECO_DIR)/spares.txt \
 		--toml $(ECO_DIR)/eco_frozen.toml --rst $(ECO_DIR)/layout.rst
 	@if cmp -s signoff/eco_frozen.toml $(ECO_DIR)/eco_frozen.toml && cmp -s eco/layout.rst $(ECO_DIR)/layout.rst; then \
@@ -62,11 +66,6 @@ eco-layout: eco-patch
 		echo "FAIL eco layout: its list differs from the committed one (make eco-layout-update takes the new one)"; \
 		diff signoff/eco_frozen.toml $(ECO_DIR)/eco_frozen.toml | head -20; exit 1; \
 	fi
-	$(ECO_MAKE) do-finish
-	$(ECO_MAKE) do-gds
-	test -s $(ECO_RESULTS)/6_final.gds
-	$(ECO_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing TIMING_STAGE=6_final \
-		TIMING_ODB=6_final.odb TIMING_SDC=6_final.sdc TIMING_PARASITICS=extracted
 
 # Whole sign-off of the ECO layout from a clean checkout, ending in one line of results
 eco-signoff: export SIGNOFF_RUN ?=

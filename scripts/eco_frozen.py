@@ -50,9 +50,9 @@ def main():
         fail(f"{arguments.layout_list} has no count of added cells or no placed cells")
 
     spare_text = Path(arguments.spares).read_text()
-    match = re.search(r"^total\s+(\d+)\s+cells", spare_text, re.M)
+    match = re.search(r"^total\s+(\d+)\s+[\d.]+$", spare_text, re.M)
     if not match:
-        fail(f"{arguments.spares} has no line 'total N cells'")
+        fail(f"{arguments.spares} has no line of total cells and area")
     spares = int(match[1])
     ceiling = added + spares + REPAIR_ALLOWANCE
 
