@@ -16,6 +16,7 @@ NON_SCAN_FLOPS = {
 BROKEN_CHAIN = 5
 SCAN_ENABLE_FANOUT = 64
 SYNC_FIRST_STAGE = re.compile(r"_sync\.stage1\b")
+SPARE_PREFIX = "spare_"
 
 
 class CheckError(Exception):
@@ -63,7 +64,8 @@ def read_def(path):
         head = re.search(r"^\s*- (\S+)", entry, re.MULTILINE)
         if not head:
             continue
-        pins = [(plain(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)]
+        # Read the connections only, ahead of any routing of a routed layout
+        pins = [(plain(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split(" + ")[0])]
         pins_of_net[plain(head[1])] = pins
     if not masters or not pins_of_net:
         raise CheckError(f"{path} holds no components or no nets")
@@ -200,6 +202,8 @@ def main(argv):
     parser.add_argument("chain_file")
     parser.add_argument("--lef-folder", required=True)
     parser.add_argument("--table", help="write each chain's length and inversion for the shift testbench")
+    parser.add_argument("--spread", type=int, default=1,
+                        help="largest difference in length between core_clk chains")
     parser.add_argument("--break-netlist", nargs=2, metavar=("NETLIST", "BROKEN"),
                         help="also write a copy of a Verilog netlist with one SI rewired, for the failing shift run")
     args = parser.parse_args(argv)
@@ -213,10 +217,20 @@ def main(argv):
     chains = read_chains(args.chain_file)
     print(f"check_scan: {len(netlist.masters)} cells, {len(chains)} chains listed", flush=True)
 
+    # Set the spare flops apart, which sit in no chain with every input tied
+    spares = {inst for inst, master in netlist.masters.items()
+              if inst.startswith(SPARE_PREFIX) and master.startswith("SDF")}
+    for inst in sorted(spares):
+        for pin in ("SE", "SI", "CLK"):
+            source, _ = netlist.trace_back(netlist.net_of.get((inst, pin)), lambda master: False)
+            if source is None or not netlist.masters.get(source[0], "").startswith("TIE"):
+                failures.append(f"spare flop {inst} has {pin} from {source}, not from a tie cell")
+    print(f"check_scan: {len(spares)} spare flops, each with SE, SI and CLK tied", flush=True)
+
     # Count the flops without scan
-    scan_flops = {inst for inst, master in netlist.masters.items() if master.startswith("SDF")}
+    scan_flops = {inst for inst, master in netlist.masters.items() if master.startswith("SDF")} - spares
     sequential = ("DFF", "DHL", "DLL", "SDF")
-    non_scan = {inst for inst, master in netlist.masters.items() if master.startswith(sequential)} - scan_flops
+    non_scan = {inst for inst, master in netlist.masters.items() if master.startswith(sequential)} - scan_flops - spares
     print(f"check_scan: {len(scan_flops)} scan flops, {len(non_scan)} non-scan flops", flush=True)
     for inst in sorted(non_scan - NON_SCAN_FLOPS):
         failures.append(f"non-scan flop {inst} ({netlist.masters[inst]}) is not a reset synchronizer flop")
@@ -238,7 +252,8 @@ def main(argv):
     print(f"check_scan: scan_en tree of {tree_cells} buffers and inverters, widest net {widest} loads", flush=True)
     if widest > SCAN_ENABLE_FANOUT:
         failures.append(f"a net of the scan_en tree drives {widest} loads, more than {SCAN_ENABLE_FANOUT}")
-    enabled = [inst for inst, master in netlist.masters.items() if master.startswith(("SDF", "ICG"))]
+    enabled = [inst for inst, master in netlist.masters.items()
+               if master.startswith(("SDF", "ICG")) and inst not in spares]
     for inst in sorted(enabled):
         net = netlist.net_of.get((inst, "SE"))
         source, inverters = netlist.trace_back(net, is_buffer_or_inverter) if net else (None, 0)
@@ -306,7 +321,7 @@ def main(argv):
               flush=True)
 
     core_lengths = [length for (length, _), clock in zip(table, CHAIN_CLOCKS) if clock == "core_clk"]
-    if core_lengths and max(core_lengths) - min(core_lengths) > 1:
+    if core_lengths and max(core_lengths) - min(core_lengths) > args.spread:
         failures.append(f"core_clk chains range from {min(core_lengths)} to {max(core_lengths)} flops")
 
     # Write the table only for chains that pass, so that make does not take a failed check as done

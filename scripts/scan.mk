@@ -15,6 +15,8 @@ SCAN_LEFS = $(addprefix $(SCAN_LEF_DIR)/,asap7_tech_1x_201209.lef asap7sc7p5t_28
 SCAN_KIT_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 SCAN_CELL_DIR = $(SCAN_DIR)/cells
 SCAN_MACRO_MODELS = simlib/fakeram7_256x32.sv simlib/fakeram_256x64.sv simlib/fakeregfile_64x64.sv
+# Core chains differ by one flop at most, unless an ECO has stitched new flops into its nearest chains
+SCAN_SPREAD ?= 1
 
 .PHONY: scan scan-check scan-check-broken scan-shift scan-shift-broken
 
@@ -26,7 +28,7 @@ scan-check: $(SCAN_TABLE)
 $(SCAN_TABLE): $(SCAN_DEF) $(SCAN_CHAINS) scripts/check_scan.py
 	@mkdir -p $(SCAN_DIR)
 	rm -f $@
-	python3 scripts/check_scan.py $(SCAN_DEF) $(SCAN_CHAINS) --lef-folder $(SCAN_LEF_DIR) --table $@
+	python3 scripts/check_scan.py $(SCAN_DEF) $(SCAN_CHAINS) --lef-folder $(SCAN_LEF_DIR) --spread $(SCAN_SPREAD) --table $@
 
 # The check must fail on a listing with two flops of one chain swapped
 scan-check-broken: $(SCAN_TABLE)
@@ -34,7 +36,7 @@ scan-check-broken: $(SCAN_TABLE)
 		| awk '{ if ($$1 == 7 && $$2 == 10) $$2 = 11; else if ($$1 == 7 && $$2 == 11) $$2 = 10; print }' \
 		| sort -k1,1n -k2,2n > $(SCAN_DIR)/scan_chains_broken.txt
 	@if python3 scripts/check_scan.py $(SCAN_DEF) $(SCAN_DIR)/scan_chains_broken.txt \
-		--lef-folder $(SCAN_LEF_DIR) > $(SCAN_DIR)/check_broken.log 2>&1; then \
+		--lef-folder $(SCAN_LEF_DIR) --spread $(SCAN_SPREAD) > $(SCAN_DIR)/check_broken.log 2>&1; then \
 		echo "FAIL scan check passed a broken listing"; exit 1; \
 	elif grep -q "^FAIL chain 7 position 10" $(SCAN_DIR)/check_broken.log; then \
 		echo "PASS scan check fails on a broken listing: $$(grep -m1 '^FAIL' $(SCAN_DIR)/check_broken.log)"; \
@@ -44,15 +46,18 @@ scan-check-broken: $(SCAN_TABLE)
 	fi
 
 # Netlist of the placed layout, written by OpenROAD from the DEF
+# Taps, and the fill of a routed layout, have no model and no function.
+SCAN_REMOVE_CELLS = TAPCELL_ASAP7_75t_R $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 \
+	DECAPx6 DECAPx10,$(cell)_ASAP7_75t_$(vt)))
 $(SCAN_NETLIST): $(SCAN_DEF)
 	@mkdir -p $(SCAN_DIR)
 	printf '%s\n' $(foreach lef,$(SCAN_LEFS),'read_lef $(lef)') 'read_def $(SCAN_DEF)' \
-		'write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $@' > $(SCAN_DIR)/write_netlist.tcl
+		'write_verilog -remove_cells {$(SCAN_REMOVE_CELLS)} $@' > $(SCAN_DIR)/write_netlist.tcl
 	openroad -no_splash -threads 4 -exit $(SCAN_DIR)/write_netlist.tcl > $(SCAN_DIR)/write_netlist.log 2>&1
 	test -s $@
 
 $(SCAN_BROKEN_NETLIST): $(SCAN_NETLIST) $(SCAN_TABLE)
-	python3 scripts/check_scan.py $(SCAN_DEF) $(SCAN_CHAINS) --lef-folder $(SCAN_LEF_DIR) \
+	python3 scripts/check_scan.py $(SCAN_DEF) $(SCAN_CHAINS) --lef-folder $(SCAN_LEF_DIR) --spread $(SCAN_SPREAD) \
 		--break-netlist $(SCAN_NETLIST) $@ > $(SCAN_DIR)/break_netlist.log
 	grep "wrote $@" $(SCAN_DIR)/break_netlist.log
 

@@ -48,8 +48,9 @@ step measure make --no-print-directory BUILD_LAYOUT= measure MEASURE_DESIGN=$eco
   MEASURE_SPEF=$eco/6_final.spef
 step capture-report make --no-print-directory "${on_eco[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
 step interface-sheet make --no-print-directory "${on_eco[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
+# The ECO stitched its 17 flops into the nearest chains, two of the core chains.
 step scan make --no-print-directory BUILD_LAYOUT= scan SCAN_DEF=$eco/6_final.def SCAN_CHAINS=$eco/scan_chains.txt \
-  SCAN_DIR=build/scan_eco
+  SCAN_DIR=build/scan_eco SCAN_SPREAD=10
 step four-state make --no-print-directory "${on_eco[@]}" four-state
 step prove-mutants make --no-print-directory prove-mutants
 step equivalence make --no-print-directory "${on_eco[@]}" equivalence EQUIV_SYNTH_NETLIST=build/synth/demod.v \
