@@ -16,7 +16,7 @@ include scripts/eco.mk
 BUILD_LAYOUT ?= gds
 
 # The test command of the README and of continuous integration
-test: model-test function prove-mutants place check-floorplan scan early four-state check-flow equivalence
+test: model-test function prove-mutants place check-floorplan scan early four-state check-flow equivalence eco-check
 
 model-test:
 	python3 model/test_model.py

@@ -12,7 +12,7 @@ ECO_PATCH_LIBERTY = $(foreach vt,RVT LVT SLVT,$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p
 	$(foreach kind,SIMPLE AO OA,$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_211120.lib.gz))
 ECO_MACRO_LEFS = $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-.PHONY: eco-start eco-patch eco-patch-update eco-layout eco-layout-update eco-signoff
+.PHONY: eco-check eco-start eco-patch eco-patch-update eco-layout eco-layout-update eco-signoff
 
 # Rebuild release 1.3 from the checkout, with the ECO's RTL patch taken back
 # ECO_START_STAGE=synth stops after synthesis, which is all that the patch needs.
@@ -34,6 +34,10 @@ eco-patch: eco-start $(SYNTH_NETLIST)
 		echo "FAIL eco patch: differs from the committed one (make eco-patch-update takes the new one)"; \
 		diff eco/changes.rst $(ECO_DIR)/changes.rst | head -40; exit 1; \
 	fi
+
+# The patch from a rebuild of release 1.3's synthesis alone, for the test command
+eco-check:
+	$(MAKE) --no-print-directory eco-patch ECO_START_STAGE=synth
 
 eco-patch-update:
 	cp $(ECO_DIR)/patch.tcl eco/patch.tcl

@@ -10,7 +10,7 @@ case $stage_name in
 esac
 root=$(pwd)
 tree=build/eco/start
-key_file=build/eco/start.$stage_name.key
+key_file=build/eco/start.key
 mkdir -p build/eco
 
 # Copy the project and take the ECO's RTL patch back
@@ -26,18 +26,20 @@ fi
 # The ECO's own layout scripts are no input of the main flow.
 key=$(cd "$stage" && find rtl constraints flow tools Makefile scripts/gate_liberty.py -type f \
   ! -name eco_functional.tcl ! -name spares.tcl | LC_ALL=C sort | xargs sha256sum | sha256sum | cut -c1-64)
-if [ -f "$key_file" ] && [ "$(cat "$key_file")" = "$key" ] && [ -s "$tree/$result" ]; then
+# A layout rebuild also serves a request for the netlist alone.
+kept=$(cat "$key_file" 2>/dev/null || true)
+if [ -s "$tree/$result" ] && { [ "$kept" = "$key layout" ] || [ "$kept" = "$key $stage_name" ]; }; then
   echo "eco start: inputs unchanged since the last rebuild ($key), keeping it"
 else
   echo "eco start: rebuilding release 1.3 to $target in $tree"
-  rm -rf "$tree" build/eco/start.*.key
+  rm -rf "$tree" "$key_file"
   mv "$stage" "$tree"
   mkdir -p "$tree/build"
   (cd "$tree" && make --no-print-directory "$target") > build/eco/start_$stage_name.log 2>&1 || {
     echo "eco start: FAIL the rebuild stopped, see build/eco/start_$stage_name.log"
     exit 1
   }
-  echo "$key" > "$key_file"
+  echo "$key $stage_name" > "$key_file"
 fi
 
 # Check that the rebuild is release 1.3's netlist and layout
