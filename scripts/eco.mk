@@ -12,7 +12,7 @@ ECO_PATCH_LIBERTY = $(foreach vt,RVT LVT SLVT,$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p
 	$(foreach kind,SIMPLE AO OA,$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_211120.lib.gz))
 ECO_MACRO_LEFS = $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-.PHONY: eco-check eco-start eco-patch eco-patch-update eco-layout eco-layout-update eco-signoff
+.PHONY: eco-check eco-patch-broken eco-start eco-patch eco-patch-update eco-layout eco-layout-update eco-signoff
 
 # Rebuild release 1.3 from the checkout, with the ECO's RTL patch taken back
 # ECO_START_STAGE=synth stops after synthesis, which is all that the patch needs.
@@ -38,6 +38,23 @@ eco-patch: eco-start $(SYNTH_NETLIST)
 # The patch from a rebuild of release 1.3's synthesis alone, for the test command
 eco-check:
 	$(MAKE) --no-print-directory eco-patch ECO_START_STAGE=synth
+	$(MAKE) --no-print-directory eco-patch-broken
+
+# The comparison must find a point that a planted gate change in the old netlist alters
+ECO_PLANT = u_cfg_status._4529_=NOR2x1_ASAP7_75t_R
+
+eco-patch-broken:
+	@mkdir -p $(ECO_DIR)/broken
+	python3 scripts/eco_patch.py --old $(ECO_START_SYNTH) --new $(SYNTH_NETLIST) --liberty $(ECO_PATCH_LIBERTY) \
+		--lef $(ECO_MACRO_LEFS) --scan-flop DFFHQNx1_ASAP7_75t_R=SDFHx1_ASAP7_75t_R --units $(ECO_UNITS) \
+		--plant $(ECO_PLANT) --smt $(ECO_DIR)/broken/compare.smt2 --tcl $(ECO_DIR)/broken/patch.tcl \
+		--list $(ECO_DIR)/broken/changes.rst > $(ECO_DIR)/broken/patch.log 2>&1 || { cat $(ECO_DIR)/broken/patch.log; exit 1; }
+	@committed=$$(grep -c '^- ' eco/changes.rst); planted=$$(grep -c '^- ' $(ECO_DIR)/broken/changes.rst); \
+	if [ $$planted -gt $$committed ]; then \
+		echo "PASS eco patch finds the planted change: $$planted points and registers listed, against $$committed"; \
+	else \
+		echo "FAIL eco patch missed the planted change ($(ECO_PLANT)): $$planted listed, against $$committed"; exit 1; \
+	fi
 
 eco-patch-update:
 	cp $(ECO_DIR)/patch.tcl eco/patch.tcl

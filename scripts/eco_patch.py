@@ -470,6 +470,8 @@ def main():
                         help="units whose RTL changed (first name of their cells), top for the top level, or all")
     parser.add_argument("--solver", default="z3")
     parser.add_argument("--smt", required=True, help="the solver's input, written for the record")
+    parser.add_argument("--plant", metavar="INSTANCE=CELL",
+                        help="give one cell of the old netlist another master, for the check's own test")
     parser.add_argument("--tcl", required=True, help="patch for the layout session")
     parser.add_argument("--list", required=True, help="readable list of the change")
     arguments = parser.parse_args()
@@ -479,6 +481,12 @@ def main():
     print(f"eco_patch: reading {arguments.old} and {arguments.new}", flush=True)
     old = Netlist(arguments.old)
     new = Netlist(arguments.new)
+    if arguments.plant:
+        instance, cell = arguments.plant.split("=")
+        if instance not in old.instances:
+            raise PatchError(f"no instance {instance} to plant a change in")
+        old.instances[instance] = (cell, old.instances[instance][1])
+        print(f"eco_patch: {instance} made a {cell} in the old netlist", flush=True)
     wanted = {cell for netlist in (old, new) for cell, _ in netlist.instances.values()}
     macros = macro_directions(arguments.lef)
     cells = read_liberty(arguments.liberty, wanted - set(macros))
