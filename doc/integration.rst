@@ -168,15 +168,92 @@ The eight synchronizer flops are the only registers outside the chains.
    * - 2
      - bus_clk
      - 578
-   * - 3 to 15
+   * - 3 to 8 and 11 to 15
      - core_clk
      - 902 or 903
+   * - 9 and 10
+     - core_clk
+     - 911 and 910
 
-Chains 0 and 1 begin with the falling-edge capture flops of their ADC.
+Release 1.4 stitched its 17 new registers into the chains of their nearest
+configuration registers, so chains 9 and 10 are 9 and 8 flops longer than
+in release 1.3. Patterns for release 1.3 do not fit release 1.4. Chains 0
+and 1 begin with the falling-edge capture flops of their ADC.
 ASAP7's scan flops have only an inverted output, so each chain inverts
 the pattern at every flop. The chain table written by the layout flow
 (scan_chains.txt, one row for each flop with its position, cell, edge
 and clock) is part of the hand-off.
+
+Soft output hold (release 1.4)
+------------------------------
+
+Release 1.4 adds one software-visible function: CONTROL bit 6 stops the
+soft-bit stream without a reset, and EVENTS bits 31:24 count the soft
+words dropped meanwhile. ID reads 0xDE30_0211 (revision 2) instead of
+0xDE30_0111. Read ID before you write bit 6 as 1, because release 1.3
+ignores the bit, and carry bit 6 in every later CONTROL write while you
+want the hold to stay on, since every write sets it. The hold acts at the
+second core_clk edge after the write's closing check word, on whole words
+only, and a core reset clears it. The interface specification (Soft output
+hold) gives every edge. With bit 6 at 0 the specification asks for
+release 1.3's behaviour cycle for cycle. Every testbench run with the bit
+at 0 passes unchanged on release 1.4, but no run compares the two RTLs
+cycle by cycle.
+
+Spare cells
+-----------
+
+Release 1.4 carries 58 clusters of spare cells for a later fix in the
+metal and via layers alone, on a grid of about 20 x 20 um over the core
+and 5.4 um clear of every macro. Every row site outside the macro
+keep-outs lies within 14.7 um of a cluster. Each cluster holds twelve RVT
+cells, named after the cluster (``spare_c05r02`` and so on) with the
+suffix below, 696 cells and 82.0 um2 in all. The cluster list in
+``eco/spares.txt`` gives each cluster's place and its nearest core_clk
+leaf net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Suffix
+     - Cell
+     - Use
+   * - ``_nand2``, ``_nor2``
+     - NAND2x1, NOR2x1
+     - two-input gates
+   * - ``_inv``, ``_buf``
+     - INVx1, BUFx2
+     - inverter (also a mux's select inverter) and buffer
+   * - ``_aoi22``, ``_oai22``
+     - AOI22x1, OAI22x1
+     - complex gates
+   * - ``_ao22``
+     - AO22x1
+     - a 2:1 mux with ``_inv`` on the select, since ASAP7 has no MUX2
+   * - ``_xor2``
+     - XOR2x2
+     - exclusive OR
+   * - ``_flop`` and ``_reset``
+     - SDFHx1 with an AND2x2 in front of D
+     - a register with a synchronous reset, since ASAP7 has no scan flop
+       with a reset pin: the AND2's A takes the data and B the
+       active-low reset
+   * - ``_tielo``, ``_tiehi``
+     - TIELOx1, TIEHIx1
+     - drive the cluster's tie nets ``_lo`` and ``_hi``
+
+Every spare input is tied to the cluster's tie nets (the reset gate's B
+to ``_hi``, all else to ``_lo``), every output is open, and the spares
+are barred from repair and sizing. The spare flop's CLK, SE and SI are
+tied low as well, so it is in no scan chain and has no clock. In a
+metal-only fix, cut the flop's CLK from ``_lo`` and connect it to the
+cluster's core_clk leaf net from ``eco/spares.txt``: the net of a leaf
+buffer of the core_clk tree whose loads are ungated core registers, which
+you find by tracing CLK of the nearest configuration or symbol-path
+register back to its first buffer. Such a flop then takes that leaf's
+arrival, and its setup and hold must be timed after the fix like any
+other path. Connect SE to the nearest scan_en net and stitch SI into a
+chain only if the fix must be scan-tested, and correct the chain table.
 
 Hand-off views
 --------------

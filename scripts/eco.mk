@@ -63,6 +63,7 @@ eco-patch-update:
 eco-layout-update:
 	cp $(ECO_DIR)/eco_frozen.toml signoff/eco_frozen.toml
 	cp $(ECO_DIR)/layout.rst eco/layout.rst
+	cp $(ECO_DIR)/spares.txt eco/spares.txt
 
 # Apply the patch and the spares to release 1.3's final database, then finish and stream out
 eco-layout: eco-patch
@@ -81,8 +82,9 @@ eco-layout: eco-patch
 		TIMING_ODB=6_final.odb TIMING_SDC=6_final.sdc TIMING_PARASITICS=extracted
 	python3 scripts/eco_frozen.py --layout-list $(ECO_DIR)/layout.txt --spares $(ECO_DIR)/spares.txt \
 		--toml $(ECO_DIR)/eco_frozen.toml --rst $(ECO_DIR)/layout.rst
-	@if cmp -s signoff/eco_frozen.toml $(ECO_DIR)/eco_frozen.toml && cmp -s eco/layout.rst $(ECO_DIR)/layout.rst; then \
-		echo "PASS eco layout: its list equals the committed signoff/eco_frozen.toml and eco/layout.rst"; \
+	@if cmp -s signoff/eco_frozen.toml $(ECO_DIR)/eco_frozen.toml && cmp -s eco/layout.rst $(ECO_DIR)/layout.rst \
+		&& cmp -s eco/spares.txt $(ECO_DIR)/spares.txt; then \
+		echo "PASS eco layout: its lists equal the committed signoff/eco_frozen.toml, eco/layout.rst and eco/spares.txt"; \
 	else \
 		echo "FAIL eco layout: its list differs from the committed one (make eco-layout-update takes the new one)"; \
 		diff signoff/eco_frozen.toml $(ECO_DIR)/eco_frozen.toml | head -20; exit 1; \
