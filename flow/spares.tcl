@@ -162,8 +162,8 @@ apply {{} {
     puts "Spares: $placed placed instances, [llength $::spare_keepouts] macro keep-outs,\
         $blockages blockages and exclusive regions"
 
-    # Collect the routed wire shapes on those layers, each grown by its layer's pitch, by row and
-    # by bins of 5 um along the row
+    # Collect the routed wire shapes on the layers where spare cells have shapes above M1, each
+    # grown by its layer's pitch, by row and by bins of 5 um along the row
     set ::spare_wires [dict create]
     set ::spare_bin [expr {round(5.0 * $dbu)}]
     set iterator [odb::dbWireShapeItr]
