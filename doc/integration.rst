@@ -254,6 +254,8 @@ register back to its first buffer. Such a flop then takes that leaf's
 arrival, and its setup and hold must be timed after the fix like any
 other path. Connect SE to the nearest scan_en net and stitch SI into a
 chain only if the fix must be scan-tested, and correct the chain table.
+The spares are FIRM and marked dont_touch in the database, so a fix must
+lift both marks before it reconnects them.
 
 Hand-off views
 --------------
