@@ -8,6 +8,10 @@ EQUIV_TOOL ?= eqcheck
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# Versions, which the stage stamps take in
+SYNTH_VERSION = $(shell $(SYNTH_TOOL) --version 2>&1)
+PNR_VERSION = $(shell $(PNR_TOOL) --version 2>&1)
+
 # Synthesis
 SYNTH_NETLIST = build/synth/demod.v
 SYNTH_EXTRA_SOURCES ?=
