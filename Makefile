@@ -7,11 +7,11 @@ include scripts/scan.mk
 
 .PHONY: test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
-	signoff layout-picture ir-map prove-mutants
+	signoff layout-picture ir-map prove-mutants FORCE
 
-# Targets that read the final layout build it first. Set BUILD_LAYOUT empty to read the one
-# that stands, since every stage target runs its step again. It is set before the first
-# rule that names it, since make reads a rule's prerequisites where it stands.
+# Targets that read the final layout build it first, which redoes only the stages whose inputs
+# changed. Set BUILD_LAYOUT empty to read the one that stands without that check. It is set
+# before the first rule that names it, since make reads a rule's prerequisites where it stands.
 BUILD_LAYOUT ?= gds
 
 # The test command of the README and of continuous integration
@@ -85,32 +85,115 @@ picture:
 	python3 scripts/placement_map.py $(FLOW_RESULTS)/3_place.def doc/images/placement.png \
 		--lef-folder $(FLOW_HOME)/platforms/asap7/lef
 
+# Stage stamps
+# Synthesis and each layout stage run again only when the hash of their inputs changes,
+# never on a file's date. A layout stage that runs first removes its own outputs and those
+# of every later stage, so that it reads nothing an earlier run left. Each stamp takes in
+# the stamp of the stage before it, so a stage that runs again makes every later one run.
+STAMPS = build/flow/stamps
+STAGE_STAMP = python3 scripts/stage_stamp.py
+FLOW_LOGS = build/flow/logs/asap7/demod/base
+FLOW_REPORTS = build/flow/reports/asap7/demod/base
+
+FORCE:
+
+$(STAMPS)/%.inputs: FORCE
+	@$(STAGE_STAMP) $@ $(addprefix --after ,$(STAGE_AFTER_$*)) $(addprefix --file ,$(STAGE_FILES_$*)) \
+		--text "$(PNR_VERSION)" $(if $(STAGE_TEXT_$*),--text "$(STAGE_TEXT_$*)") --text "settings $(LAYOUT_OVERRIDES)"
+
+# Settings of the layout given on the make command line count as inputs. Ones set in the
+# environment do not, since flow/config.mk sets each of its own over the environment.
+LAYOUT_SETTINGS := $(shell sed -n 's/^[a-z ]*\([A-Z][A-Z0-9_]*\) *[:?+]*=.*/\1/p' flow/config.mk tools/flow.mk)
+LAYOUT_OVERRIDES = $(strip $(foreach name,$(LAYOUT_SETTINGS),$(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))
+FLOW_SCRIPTS = $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk \
+	$(FLOW_HOME)/platforms/asap7/*.tcl $(FLOW_HOME)/platforms/asap7/*.mk)
+
+STAGE_FILES_floorplan = $(SYNTH_NETLIST) constraints/func.sdc /opt/signoff/sdc.tcl Makefile tools/flow.mk flow/config.mk \
+	flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/write_def.tcl \
+	scripts/stage_stamp.py $(FLOW_SCRIPTS)
+STAGE_FILES_place = flow/scan_stitch.tcl flow/dont_use.tcl flow/report_timing.tcl
+STAGE_FILES_cts = flow/cts.tcl flow/post_cts.tcl flow/capture_branch.tcl flow/lane_delay.tcl flow/reset_delay.tcl \
+	constraints/shift.sdc flow/shift_hold.tcl flow/cts_setup.tcl flow/timing_report.tcl
+STAGE_FILES_route = flow/timing_report.tcl
+STAGE_FILES_eco = flow/eco.tcl flow/eco_parasitics.tcl flow/eco_shift_select.tcl flow/eco_shift.tcl scripts/gate_liberty.py
+STAGE_FILES_gds = flow/final_report.tcl flow/timing_report.tcl
+STAGE_TEXT_eco = $(shell $(OPENROAD) -version 2>&1)
+
+STAGE_AFTER_place = $(STAMPS)/floorplan.done
+STAGE_AFTER_cts = $(STAMPS)/place.done
+STAGE_AFTER_route = $(STAMPS)/cts.done
+STAGE_AFTER_eco = $(STAMPS)/route.done
+STAGE_AFTER_gds = $(STAMPS)/eco.done
+
+$(STAMPS)/floorplan.inputs: | $(SYNTH_NETLIST)
+$(STAMPS)/place.inputs: | $(STAMPS)/floorplan.done
+$(STAMPS)/cts.inputs: | $(STAMPS)/place.done
+$(STAMPS)/route.inputs: | $(STAMPS)/cts.done
+$(STAMPS)/eco.inputs: | $(STAMPS)/route.done
+$(STAMPS)/gds.inputs: | $(STAMPS)/eco.done
+
+# Outputs of each stage in the results, logs and reports folders
+STAGE_OUTPUTS_floorplan = 1_* 2_*
+STAGE_OUTPUTS_place = 3_* scan_chains.txt
+STAGE_OUTPUTS_cts = 4_*
+STAGE_OUTPUTS_route = 5_1_* 5_2_* 5_3_* 5_global_route.rpt 5_route* 5_timing.log route.guide congestion* *_antennas.log
+STAGE_OUTPUTS_eco = 5_4_* 5_5_* 5_6_*
+LAYOUT_STAGES = floorplan place cts route eco gds
+FINAL_FOLDERS = $(foreach kind,results logs reports objects,build/flow/$(kind)/asap7/demod/final)
+
+# Remove the outputs and finished stamps of a stage and every later one
+stages_from = $(if $(2),$(if $(filter $(1),$(firstword $(2))),$(2),$(call stages_from,$(1),$(wordlist 2,$(words $(2)),$(2)))))
+stage_outputs = $(foreach folder,$(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_REPORTS),$(addprefix $(folder)/,$(STAGE_OUTPUTS_$(1))))
+define clear_from
+rm -f $(foreach stage,$(call stages_from,$(1),$(LAYOUT_STAGES)),$(STAMPS)/$(stage).done)
+rm -rf $(FINAL_FOLDERS) $(foreach stage,$(call stages_from,$(1),$(LAYOUT_STAGES)),$(call stage_outputs,$(stage)))
+endef
+
+# Hand the flow an earlier stage's results as they stand, so that it never remakes them on a date
+FLOW_KEEP_FLOORPLAN = -o $(CURDIR)/$(FLOW_RESULTS)/2_floorplan.odb -o $(CURDIR)/$(FLOW_RESULTS)/2_floorplan.sdc
+FLOW_KEEP_PLACE = -o $(CURDIR)/$(FLOW_RESULTS)/3_place.odb -o $(CURDIR)/$(FLOW_RESULTS)/3_place.sdc
+FLOW_KEEP_CTS = -o $(CURDIR)/$(FLOW_RESULTS)/4_cts.odb -o $(CURDIR)/$(FLOW_RESULTS)/4_cts.sdc
+
+# Synthesis
+# The netlist is removed first, so that a failed run cannot leave an older one behind.
+SYNTH_STAMP = build/synth/synth.inputs
+SYNTH_INPUTS = $(wildcard rtl/*.sv) $(SYNTH_EXTRA_SOURCES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synth.tcl
+
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(wildcard rtl/*.sv) constraints/func.sdc tools/synth.tcl
+$(SYNTH_STAMP): FORCE
+	@$(STAGE_STAMP) $@ $(addprefix --file ,$(SYNTH_INPUTS)) --text "$(SYNTH_VERSION)"
+
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(dir $@)
+	rm -f $@
 	$(SYNTH_COMMAND) 2>&1 | tee build/synth/synth.log
 	test -s $@
 
-# Start the layout afresh from a new netlist, since the flow is told to take it as old
-$(FLOW_RESULTS)/1_2_yosys.v: $(SYNTH_NETLIST) constraints/func.sdc
-	rm -rf $(FLOW_RESULTS)
+# Floorplan, from a copy of the netlist, since the flow is told to take it as old
+floorplan: $(STAMPS)/floorplan.done
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.inputs
+	$(call clear_from,floorplan)
 	mkdir -p $(FLOW_RESULTS)
 	cp -p constraints/func.sdc $(FLOW_RESULTS)/1_2_yosys.sdc
-	cp -p $(SYNTH_NETLIST) $@
-
-floorplan: $(FLOW_RESULTS)/1_2_yosys.v
+	cp -p $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) floorplan
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=2_write_def \
 		DEF_ODB=2_floorplan.odb DEF_SDC=2_floorplan.sdc DEF_NAME=2_floorplan
+	cp $< $@
 
-place: floorplan
-	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) place
-	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) place_repair_timing
+place: $(STAMPS)/place.done
+
+$(STAMPS)/place.done: $(STAMPS)/place.inputs
+	$(call clear_from,place)
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) $(FLOW_KEEP_FLOORPLAN) place
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) $(FLOW_KEEP_FLOORPLAN) place_repair_timing
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
 		DEF_ODB=3_6_place_repair_timing.odb DEF_SDC=3_place.sdc DEF_NAME=3_place
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing \
 		TIMING_ODB=3_6_place_repair_timing.odb TIMING_SDC=3_place.sdc
+	cp $< $@
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --config flow/config.mk \
@@ -124,32 +207,43 @@ TIMING_REPORT = $(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/ti
 
 # Clock trees, from the repaired placement, then hold of mode shift and setup of mode func
 # The flow's clock tree step reads 3_place.odb, which is the placement before
-# the post-placement repair, so the repaired database takes its place.
-cts: place
-	if [ $(FLOW_RESULTS)/3_6_place_repair_timing.odb -nt $(FLOW_RESULTS)/3_place.odb ]; then \
-		cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb; fi
-	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) cts
+# the post-placement repair, so the repaired database takes its place. The shift
+# hold and func setup steps rewrite 4_cts.odb in place, so they must never run
+# twice on one tree: the stage always starts from a removed 4_cts.odb.
+cts: $(STAMPS)/cts.done
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.inputs
+	$(call clear_from,cts)
+	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) $(FLOW_KEEP_PLACE) cts
 	cp constraints/shift.sdc $(FLOW_RESULTS)/4_shift.sdc
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/cts_setup.tcl RUN_LOG_NAME_STEM=4_3_cts_setup
 	$(TIMING_REPORT) RUN_LOG_NAME_STEM=4_timing TIMING_STAGE=4_cts \
 		TIMING_ODB=4_cts.odb TIMING_SDC=4_cts.sdc TIMING_PARASITICS=placement
+	cp $< $@
 
 # Global route with repair, then detailed route and filler cells
-route: cts
-	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) grt
+route: $(STAMPS)/route.done
+
+$(STAMPS)/route.done: $(STAMPS)/route.inputs
+	$(call clear_from,route)
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) $(FLOW_KEEP_CTS) grt
 	$(TIMING_REPORT) RUN_LOG_NAME_STEM=5_1_timing TIMING_STAGE=5_1_grt \
 		TIMING_ODB=5_1_grt.odb TIMING_SDC=5_1_grt.sdc TIMING_PARASITICS=global_routing
-	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) route
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) $(FLOW_KEEP_CTS) route
 	$(TIMING_REPORT) RUN_LOG_NAME_STEM=5_timing TIMING_STAGE=5_route \
 		TIMING_ODB=5_route.odb TIMING_SDC=5_route.sdc TIMING_PARASITICS=extracted
+	cp $< $@
 
 # Timing ECO on the routed database, then hold of mode shift with its port paths
 # The shift step's endpoints are timed in OpenROAD, with its extraction and with Liberty
 # whose clock gates pass the clock in mode shift, as sign-off does (scripts/gate_liberty.py).
 ECO_LIBERTY = build/eco_liberty
-eco: route
-	rm -f $(FLOW_RESULTS)/5_4_eco.spef $(FLOW_RESULTS)/5_4_eco_signoff.spef
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	$(call clear_from,eco)
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_5_eco_parasitics \
 		OPENROAD_EXE=$(OPENROAD)
@@ -157,12 +251,16 @@ eco: route
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_select.tcl RUN_LOG_NAME_STEM=5_5_eco_shift_select \
 		OPENROAD_EXE=$(OPENROAD) CORNERS=fast "FAST_LIB_FILES=$$fast"
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_6_eco_shift
+	cp $< $@
 
 # Final database, DEF, netlist and GDS, from the ECO's database
 FINAL_RESULTS = build/flow/results/asap7/demod/final
 FINAL_MAKE = $(FLOW_MAKE) FLOW_VARIANT=final
 
-gds: eco
+gds: $(STAMPS)/gds.done
+
+$(STAMPS)/gds.done: $(STAMPS)/gds.inputs
+	$(call clear_from,gds)
 	mkdir -p $(FINAL_RESULTS)
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FINAL_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FINAL_RESULTS)/5_route.sdc
@@ -171,6 +269,7 @@ gds: eco
 	test -s $(FINAL_RESULTS)/6_final.gds
 	$(FINAL_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing TIMING_STAGE=6_final \
 		TIMING_ODB=6_final.odb TIMING_SDC=6_final.sdc TIMING_PARASITICS=extracted
+	cp $< $@
 
 # Hand-off views, from a fresh flow run or from the final layout as it stands
 # ASAP7 has one set of extraction rules, so every corner's SPEF is the same file.

@@ -24,7 +24,7 @@ step() {
   fi
 }
 
-# Build from the RTL to the GDS, afresh, since the layout flow does not notice changed settings
+# Build from the RTL to the GDS in an emptied build folder, as every recorded run is built
 if [ "${SIGNOFF_KEEP_BUILD:-0}" != 1 ]; then
   make --no-print-directory clean
 fi
