@@ -560,6 +560,19 @@ parasitics. Area is the standard-cell area after repair.
      - 0
      - 13,620 (cell area)
 
+   * - Y1 to Y4
+     - rebuilds in a used build folder, before and after the stage stamps
+       (Rebuilds in a used build folder)
+     - GDS
+     - 81,290
+     - 96,993 (Y2 96,964)
+     - +9.1 at SS (flow, ECO start); Y2 +7.5
+     - 0
+     - +21.4 ps at FF (flow, ECO start); Y2 +15.8 ps
+     - not read
+     - not read
+     - not read
+
 Records
 -------
 
@@ -590,6 +603,8 @@ Records
   recovery (A4, S11, A5).
 * ir_check.rst: the project's own static IR check at the specification's
   macro power (W1 to W7).
+* reproducibility.rst: rebuilds in a used build folder, the cause of run
+  A4's other layout and the stage stamps (Y1 to Y4).
 * mutants.rst: the tests for the mutant survivors and the resets applied
   alone, and the mutant check before and after them (M0, M1); the proofs
   of mutants 102 and 110 (Q0 to Q3), the hand mutants against the tap

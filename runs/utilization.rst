@@ -110,11 +110,11 @@ database, failed on a copy of the log without the database line.
 A first A4 build ran in A1's build folder and came out another layout:
 the stage started from 25.21% SLVT and 7.6 ps, and the capture report
 gave only 42 of 64 lane edges, worst +58.8 ps. The same commit from an
-empty folder gives the layout above, so something that the earlier run
-left in the folder changed what a stage read; which file it was is not
-traced. Only builds from an empty folder count here, as ``make signoff``
-and continuous integration make them, and a rebuild in a used folder is a
-known weakness of the flow.
+empty folder gives the layout above. The rebuild had skipped the flow's
+clock tree step on file dates and run the shift hold and func setup
+repairs a second time on their own clock tree database, and every later
+stage followed from there. The stage stamps of the Makefile now prevent
+that (Rebuilds in a used build folder, runs Y1 to Y4).
 
 Whole run S11 and run A5
 ------------------------
