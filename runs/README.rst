@@ -572,6 +572,18 @@ parasitics. Area is the standard-cell area after repair.
      - not read
      - not read
      - not read
+   * - J1
+     - hold cells of S12 by stage, mode, corner and path class, no change
+       (Hold cells of run S12)
+     - measurement (``make hold-cells``)
+     - 81,290
+     - 96,993
+     - not read
+     - not read
+     - 9,188 hold cells, 6,865 of them would meet hold without them
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -605,6 +617,8 @@ Records
   macro power (W1 to W7).
 * reproducibility.rst: rebuilds in a used build folder, the cause of run
   A4's other layout and the stage stamps (Y1 to Y4).
+* hold_cells.rst: the hold cells of S12 by stage, mode, corner and path
+  class, and why mode func times the SI pins (J1).
 * mutants.rst: the tests for the mutant survivors and the resets applied
   alone, and the mutant check before and after them (M0, M1); the proofs
   of mutants 102 and 110 (Q0 to Q3), the hand mutants against the tap

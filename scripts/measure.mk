@@ -68,3 +68,50 @@ ir-check:
 		RUN_LOG_NAME_STEM=ir_check IR_DESIGN=$(abspath $(IR_DESIGN)) IR_POWER=$(abspath $(IR_POWER)) \
 		IR_SOURCES=$(abspath $(IR_SOURCES)) IR_LIMITS=$(abspath signoff/demod.limits.toml) \
 		IR_MACRO_MW=$(IR_MACRO_MW) IR_SOURCE_UM=$(IR_SOURCE_UM) IR_SUPPLY_V=$(IR_SUPPLY_V) IR_OUT=$(abspath $(IR_OUT))
+
+# Hold cells by stage, mode, corner and path class, into the hold cell record
+# HOLD_FLOW names the flow folder of the layout to measure, which is only read. The shift hold
+# repair runs again on a copy of its clock tree database, since the flow keeps no database
+# between it and the func setup repair that follows it.
+HOLD_FLOW ?= build/flow
+HOLD_RUN ?=
+HOLD_LAYOUT_RUN ?= $(HOLD_RUN)
+HOLD_OUT = build/hold
+HOLD_RESULTS = $(HOLD_FLOW)/results/asap7/demod
+HOLD_STAGES = place:base/3_6_place_repair_timing.odb post_cts:base/4_1_cts.odb cts_setup:base/4_cts.odb \
+	grt:base/5_1_grt.odb eco:base/5_4_eco.odb final:final/6_final.odb
+HOLD_SPEF ?= $(HOLD_RESULTS)/final/6_final.spef
+HOLD_LIBERTY = build/hold_liberty
+
+.PHONY: hold-cells
+
+hold-cells: MEASURE_OUT = $(HOLD_OUT)
+hold-cells: MEASURE_THREADS = 4
+hold-cells:
+	@test -n "$(HOLD_RUN)" || { echo "Name this run: make hold-cells HOLD_RUN=..."; exit 1; }
+	rm -rf $(HOLD_OUT)
+	mkdir -p $(HOLD_OUT)/shift_hold
+	for entry in $(HOLD_STAGES); do \
+		$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_stages.tcl RUN_LOG_NAME_STEM=hold_stage_$${entry%%:*} \
+			HOLD_STAGE=$${entry%%:*} MEASURE_DESIGN=$(abspath $(HOLD_RESULTS))/$${entry#*:} || exit 1; \
+	done
+	cp $(HOLD_RESULTS)/base/4_1_cts.odb $(HOLD_OUT)/shift_hold/4_cts.odb
+	cp $(HOLD_RESULTS)/base/4_shift.sdc $(HOLD_OUT)/shift_hold/4_shift.sdc
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=hold_shift_hold \
+		RESULTS_DIR=$(abspath $(HOLD_OUT))/shift_hold
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_stages.tcl RUN_LOG_NAME_STEM=hold_stage_shift_hold \
+		HOLD_STAGE=shift_hold MEASURE_DESIGN=$(abspath $(HOLD_OUT))/shift_hold/4_cts.odb
+	for mode in func shift; do \
+		for corner in ss ff; do \
+			libraries="$$(python3 scripts/gate_liberty.py --corner $$(echo $$corner | tr a-z A-Z) --out $(HOLD_LIBERTY))" \
+				|| exit 1; \
+			variable=$$(test $$corner = ss && echo SLOW_LIB_FILES || echo FAST_LIB_FILES); \
+			$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_paths.tcl RUN_LOG_NAME_STEM=hold_paths_$${mode}_$$corner \
+				MEASURE_MODE=$$mode MEASURE_CORNER=$$corner MEASURE_SDC=$(CURDIR)/constraints/$$mode.sdc \
+				MEASURE_DESIGN=$(abspath $(HOLD_RESULTS))/final/6_final.def \
+				MEASURE_SPEF=$(abspath $(HOLD_SPEF)) \
+				"$$variable=$$libraries" OPENROAD_EXE=$(OPENROAD) || exit 1; \
+		done; \
+	done
+	python3 scripts/hold_table.py --folder $(HOLD_OUT) --logs $(HOLD_FLOW)/logs/asap7/demod/base \
+		--record runs/hold_cells.rst --run $(HOLD_RUN) --layout-run $(HOLD_LAYOUT_RUN) --spef $(HOLD_SPEF)
