@@ -54,6 +54,7 @@ def wrap(value, bits):
 
 # Registers
 
+ID = 0x00
 CONTROL = 0x01
 COARSE_DELAY = 0x02
 GAIN_A = 0x03
@@ -64,7 +65,11 @@ LOOP_CONTROL = 0x07
 CAL_CONTROL = 0x08
 SHAPE_A = 0x10
 SHAPE_B = 0x18
+EVENTS = 0x24
 TAP = 0x40
+
+REVISION = 2
+ID_VALUE = 0xDE30 << 16 | REVISION << 8 | PKG["EQ_TAPS"]
 
 CONTROL_LMS = 1 << 0
 CONTROL_LOOP = 1 << 1
@@ -72,6 +77,7 @@ CONTROL_MARK_CALIBRATED = 1 << 2
 CONTROL_START_CALIBRATION = 1 << 3
 CONTROL_START_CAPTURE = 1 << 4
 CONTROL_CLEAR_COUNTERS = 1 << 5
+CONTROL_HOLD = 1 << 6
 CONTROL_PULSES = 0x3C
 
 RESET_VALUES = {
@@ -89,7 +95,7 @@ for _j in range(PKG["SHAPE_TAPS"]):
     RESET_VALUES[SHAPE_B + _j] = 128 if _j == 0 else 0
 
 WRITE_MASKS = {
-    CONTROL: 0x3F,
+    CONTROL: 0x7F,
     COARSE_DELAY: 0xFFFF,
     GAIN_A: 0x0FFF_0FFF,
     GAIN_B: 0x0FFF_0FFF,
@@ -246,6 +252,10 @@ class Parser:
 
     def settings(self):
         return Settings.from_registers(self.registers, self.calibrated)
+
+    @property
+    def hold(self):
+        return bool(self.registers[CONTROL] & CONTROL_HOLD)
 
 
 # Capture and FIFO
@@ -523,6 +533,69 @@ def run_symbols(composite, settings, taps=None, pairing_shift=0, lms_latency=Non
 
 def tap_values(words):
     return np.array([complex(signed(w, 16), signed(w >> 16, 16)) for w in words]) / 16384
+
+
+# Soft output hold
+
+COUNT_LIMIT = 255
+
+
+def events_word(ignored=0, lost=0, check_failures=0, dropped=0):
+    fields = (ignored, lost, check_failures, dropped)
+    return sum(min(value, COUNT_LIMIT) << 8 * place for place, value in enumerate(fields))
+
+
+@dataclass
+class HoldResult:
+    offered: list
+    dropped: list
+    counts: dict
+    reads: dict
+
+
+def soft_hold(words, writes=(), reads=(), resets=()):
+    """Soft words offered and dropped under CONTROL bit 6, one core_clk edge at a time.
+
+    words maps each edge at which the demapper's word would be taken to that word;
+    an edge without a word is one at which the demapper made none. writes lists
+    (edge, value) for each CONTROL write, by the edge that takes its closing check
+    word, and reads the same edge of each EVENTS read. At an edge in resets the
+    core reset sets the bit and the count to 0.
+    """
+    changes = {edge + 1: value for edge, value in writes}
+    edges = list(words) + [edge + 1 for edge, _ in writes] + list(reads) + list(resets)
+    result = HoldResult([], [], {}, {})
+    if not edges:
+        return result
+    hold = False
+    count = 0
+    for edge in range(min(edges) - 1, max(edges) + 1):
+        word = words.get(edge)
+
+        # the word at this edge goes by the bit as it stood before the edge
+        dropping = word is not None and hold
+        if dropping:
+            result.dropped.append((edge, word))
+        elif word is not None:
+            result.offered.append((edge, word))
+
+        # then the edge updates the bit and the count
+        value = changes.get(edge)
+        if edge in resets:
+            hold = False
+            count = 0
+        elif value is not None and value & CONTROL_CLEAR_COUNTERS:
+            count = 0
+        elif dropping:
+            count = min(count + 1, COUNT_LIMIT)
+        if value is not None and edge not in resets:
+            hold = bool(value & CONTROL_HOLD)
+        result.counts[edge] = count
+
+    # a read returns the count that stood at the edge taking its closing check word
+    for edge in reads:
+        result.reads[edge] = result.counts[edge - 1]
+    return result
 
 
 # Calibrator

@@ -402,6 +402,119 @@ def cases_match_model():
         print(f"    {case.name}: {len(raw_a)} samples, {len(soft)} soft words, {size} bytes")
 
 
+# Soft output hold
+
+HOLD_ON = model.CONTROL_LMS | model.CONTROL_LOOP | model.CONTROL_HOLD
+HOLD_OFF = model.CONTROL_LMS | model.CONTROL_LOOP
+
+
+def steady_words(first, last):
+    """One word a cycle, each word its own edge number."""
+    return {edge: edge for edge in range(first, last + 1)}
+
+
+@check
+def id_and_control_hold_bit():
+    assert model.ID_VALUE == 0xDE30_0200 + PKG["EQ_TAPS"], hex(model.ID_VALUE)
+    assert (model.ID_VALUE >> 8) & 0xFF == 2
+    parser = model.Parser()
+    assert not parser.hold and parser.registers[model.CONTROL] == 0x3
+    parser.feed(model.write_packet(model.CONTROL, [0xFFFF_FFFF]))
+    assert parser.hold and parser.registers[model.CONTROL] == 0x43, hex(parser.registers[model.CONTROL])
+    parser.feed(model.write_packet(model.CONTROL, [HOLD_OFF]))
+    assert not parser.hold
+    assert model.events_word(1, 2, 3, 300) == 0xFF03_0201
+
+
+@check
+def hold_edges():
+    words = steady_words(100, 199)
+    result = model.soft_hold(words, writes=[(120, HOLD_ON), (150, HOLD_OFF)], reads=[170])
+    offered = [edge for edge, _ in result.offered]
+    dropped = [edge for edge, _ in result.dropped]
+
+    # the word at edge W is delivered, the next one is the first dropped
+    assert 121 in offered and dropped[0] == 122, dropped[:2]
+
+    # after the release edge W the next whole word is offered again
+    assert dropped[-1] == 151 and 152 in offered, dropped[-1]
+    assert sorted(offered + dropped) == list(words), "every word is either offered or dropped, once"
+    assert result.reads[170] == 30 == len(dropped)
+    print(f"    set at 120, released at 150: dropped edges {dropped[0]} to {dropped[-1]}, count {result.reads[170]}")
+
+
+@check
+def hold_read_timing():
+    words = steady_words(0, 99)
+    result = model.soft_hold(words, writes=[(10, HOLD_ON)], reads=[12, 13, 40])
+
+    # the first word is dropped at edge 12, so a read closed there sees 0
+    assert result.reads[12] == 0 and result.reads[13] == 1 and result.reads[40] == 28, result.reads
+
+
+@check
+def hold_clear_counters():
+    words = steady_words(0, 199)
+
+    # clear while held: 0 after the clear's edge, then counting on
+    writes = [(10, HOLD_ON), (50, HOLD_ON | model.CONTROL_CLEAR_COUNTERS), (90, HOLD_OFF)]
+    result = model.soft_hold(words, writes=writes, reads=[52, 53, 60, 100])
+    assert result.counts[50] == 39 and result.counts[51] == 0, "the word at the clear's edge is not counted"
+    assert result.reads[52] == 0 and result.reads[53] == 1 and result.reads[60] == 8
+    assert result.reads[100] == 40, result.reads[100]
+    assert len(result.dropped) == 80
+
+    # set and clear in one packet start the count with the first dropped word
+    result = model.soft_hold(words, writes=[(10, HOLD_ON), (20, HOLD_OFF),
+                                            (40, HOLD_ON | model.CONTROL_CLEAR_COUNTERS)], reads=[43, 44])
+    assert result.counts[41] == 0 and result.counts[42] == 1
+    assert result.reads[43] == 1 and result.reads[44] == 2
+
+
+@check
+def hold_count_saturates():
+    words = steady_words(0, 599)
+    result = model.soft_hold(words, writes=[(0, HOLD_ON), (400, HOLD_OFF)], reads=[300, 500])
+    assert result.reads[300] == 255 and result.reads[500] == 255
+    assert len(result.dropped) == 400, "words are still dropped at 255"
+
+
+@check
+def hold_core_reset_and_idle_carriers():
+    # no word while a carrier is invalid, so nothing is dropped or counted then
+    words = {edge: edge for edge in list(range(0, 30)) + list(range(60, 100))}
+    result = model.soft_hold(words, writes=[(20, HOLD_ON)], reads=[70])
+    assert result.reads[70] == 8 + 10, result.reads[70]
+
+    # a core reset sets the bit and the count to 0, and the stream comes back without a write
+    words = {edge: edge for edge in list(range(0, 30)) + list(range(70, 100))}
+    result = model.soft_hold(words, writes=[(20, HOLD_ON)], reads=[50, 80], resets=[60])
+    assert result.reads[50] == 8 and result.reads[80] == 0, result.reads
+    assert [edge for edge, _ in result.offered if edge > 60][0] == 70
+
+    # the hold set by the first packet after a reset, before the carriers are valid
+    words = {edge: edge for edge in range(60, 100)}
+    result = model.soft_hold(words, writes=[(40, HOLD_ON)], reads=[90], resets=[35])
+    assert result.dropped[0] == (60, 60) and result.reads[90] == 30, result.reads
+
+
+@check
+def hold_off_keeps_stream():
+    words = steady_words(0, 999)
+    result = model.soft_hold(words, writes=[(100, HOLD_OFF), (500, model.CONTROL_CLEAR_COUNTERS | HOLD_OFF)])
+    assert result.offered == list(words.items()) and not result.dropped
+
+
+@check
+def hold_on_workload_case():
+    soft = read_hex(gen_cases.CASES_DIR / "workload" / "soft.hex")
+    words = dict(enumerate(soft))
+    result = model.soft_hold(words, writes=[(200, HOLD_ON), (300, HOLD_OFF)], reads=[400])
+    offered = [word for _, word in result.offered]
+    assert offered == soft[:202] + soft[302:], "the stream resumes on the model's word after the dropped ones"
+    assert result.reads[400] == 100
+
+
 def main():
     passed = 0
     failed = 0
