@@ -1341,7 +1341,7 @@ module demod_tb;
     bit closed;
 
     power_up();
-    expect_register(REG_ID, 32'hDE30_0100 + EQ_TAPS);
+    expect_register(REG_ID, ID_BASE + EQ_TAPS);
     write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CLEAR);
     expect_register(REG_DISCARDS, 32'h0);
 
@@ -1902,7 +1902,7 @@ module demod_tb;
     // reset values, with every count from 1 to 4
     $display("[%s] reset values", test_name);
     read_registers(REG_ID, 4, values);
-    expected = {32'hDE30_0100 + EQ_TAPS, 32'h0000_0003, 32'h0, 32'h0000_0400};
+    expected = {ID_BASE + EQ_TAPS, 32'h0000_0003, 32'h0, 32'h0000_0400};
     foreach (values[i]) check_value($sformatf("reset value of %02h", i), values[i], expected[i]);
     read_registers(REG_GAIN_B, 3, values);
     expected = {32'h0000_0400, 32'h2492_DB6E, 32'h0000_1002};
@@ -1927,7 +1927,7 @@ module demod_tb;
     // writable fields only
     $display("[%s] field masks", test_name);
     write_register(REG_CONTROL, 32'hFFFF_FFC2);
-    expect_register(REG_CONTROL, 32'h0000_0002);
+    expect_register(REG_CONTROL, 32'h0000_0042);
     write_register(REG_CONTROL, 32'h0000_0003);
     write_registers(REG_COARSE_DELAY, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
     read_registers(REG_COARSE_DELAY, 4, values);
@@ -1960,7 +1960,7 @@ module demod_tb;
     write_registers(REG_STATUS, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
     write_register(8'h09, 32'hFFFF_FFFF);
     write_register(REG_TAP, 32'h1234_5678);
-    expect_register(REG_ID, 32'hDE30_0100 + EQ_TAPS);
+    expect_register(REG_ID, ID_BASE + EQ_TAPS);
     read_registers(REG_STATUS, 4, values);
     foreach (values[i]) check_value($sformatf("read-only %02h after a write", 32 + i), values[i], 32'h0);
     expect_register(8'h09, 32'h0);
@@ -1986,6 +1986,315 @@ module demod_tb;
     mark_calibrated();
     wait_soft(1'b1, 1000, "after the core reset");
     check_steady(100);
+  endtask
+
+  // Soft output hold model. Each CONTROL write of the run acts at edge W, one
+  // edge after its closing check word, so the word at W goes by the old bit.
+  localparam int DROP_LIMIT = 255;
+
+  bit hold_check_on = 1'b0;
+  bit hold_bit = 1'b0;
+  int hold_dropped = 0;
+  int hold_total = 0;
+  int hold_counts [int unsigned];
+  logic [31:0] control_writes [int unsigned];
+  bit soft_valid_at [int unsigned];
+  bit stream_known = 1'b0;
+  int unsigned stream_first = 0;
+  int stream_words = 0;
+
+  always @(posedge core_clk) begin
+    int index;
+    bit dropping;
+    if (hold_check_on) begin
+      if (!stream_known && !hold_bit && soft_valid === 1'b1) begin
+        stream_known = 1'b1;
+        stream_first = cycle;
+      end
+
+      // From the first word on the demapper makes one word a cycle, each the model's next.
+      dropping = 1'b0;
+      index = stream_known ? int'(cycle) - int'(stream_first) : -1;
+      if (index >= 0 && index < stream_words) begin
+        if (hold_bit) begin
+          dropping = 1'b1;
+          hold_total++;
+          if (soft_valid !== 1'b0) fail($sformatf("soft word %0d offered while the output is held", index));
+          if (soft_data !== soft_expected[index])
+            fail($sformatf("soft_data while held: expected word %0d %08h, got %08h", index, soft_expected[index],
+                           soft_data));
+        end else if (soft_valid !== 1'b1) begin
+          fail($sformatf("soft word %0d not offered with the output not held", index));
+        end else if (soft_data !== soft_expected[index]) begin
+          fail($sformatf("soft word %0d: expected %08h, got %08h", index, soft_expected[index], soft_data));
+        end
+      end else if (hold_bit && soft_valid === 1'b1) begin
+        fail("soft_valid high while the output is held");
+      end
+      soft_valid_at[cycle] = soft_valid === 1'b1;
+
+      // then the edge updates the bit and the count
+      if (core_rst_n !== 1'b1) begin
+        hold_bit = 1'b0;
+        hold_dropped = 0;
+      end else begin
+        if (control_writes.exists(cycle) && (control_writes[cycle] & CTRL_CLEAR) != 0) hold_dropped = 0;
+        else if (dropping && hold_dropped < DROP_LIMIT) hold_dropped++;
+        if (control_writes.exists(cycle)) hold_bit = control_writes[cycle][6];
+      end
+      hold_counts[cycle] = hold_dropped;
+    end
+  end
+
+  task automatic write_control(input logic [31:0] value, output int unsigned closed_at);
+    send_words(with_closing({make_header(OP_WRITE, 1, REG_CONTROL), value}), closed_at);
+    control_writes[closed_at + 1] = value;
+  endtask
+
+  // A read returns the count as it stood at the edge that takes its closing
+  // check word, before any drop at that edge.
+  task automatic expect_dropped(input string what);
+    word_queue_t values;
+    int unsigned closed_at;
+    int unsigned end_at;
+    int expected;
+    send_words(with_closing({make_header(OP_READ, 1, REG_EVENTS)}), closed_at);
+    collect_response(1, 16'(REG_EVENTS), values, end_at);
+    if (!hold_counts.exists(closed_at - 1)) abort_run($sformatf("no model count for edge %0d", closed_at - 1));
+    expected = hold_counts[closed_at - 1];
+    check_value($sformatf("EVENTS %s, read closed at edge %0d", what, closed_at), values[0], {8'(expected), 24'h0});
+    $display("[%s] EVENTS %08h %s, model count %0d", test_name, values[0], what, expected);
+  endtask
+
+  // The word taken at edge W is the last delivered on a set and the last
+  // dropped on a release.
+  task automatic check_hold_edge(input string what, input int unsigned closed_at, input bit hold);
+    int unsigned edge_w;
+    edge_w = closed_at + 1;
+    while (cycle <= edge_w + 1) @(negedge core_clk);
+    if (hold) begin
+      if (!soft_valid_at[edge_w]) fail($sformatf("%s: no word delivered at edge W (%0d)", what, edge_w));
+      if (soft_valid_at[edge_w + 1]) fail($sformatf("%s: word offered at edge %0d, after edge W", what, edge_w + 1));
+    end else begin
+      if (soft_valid_at[edge_w]) fail($sformatf("%s: word offered at edge W (%0d)", what, edge_w));
+      if (!soft_valid_at[edge_w + 1])
+        fail($sformatf("%s: no word offered at edge %0d, after edge W", what, edge_w + 1));
+    end
+    if (hold)
+      $display("[%s] %s: closing word at edge %0d, word %0d delivered at edge W, word %0d dropped", test_name, what,
+               closed_at, edge_w - stream_first, edge_w + 1 - stream_first);
+    else
+      $display("[%s] %s: closing word at edge %0d, word %0d dropped at edge W, word %0d offered", test_name, what,
+               closed_at, edge_w - stream_first, edge_w + 1 - stream_first);
+  endtask
+
+  task automatic wait_word(input int index);
+    int waited;
+    waited = 0;
+    while (!stream_known || int'(cycle) < int'(stream_first) + index) begin
+      @(negedge core_clk);
+      if (++waited > 20000) abort_run($sformatf("soft word %0d not reached", index));
+    end
+  endtask
+
+  // The workload case gives the model's words. The first part sets and
+  // releases the hold mid-stream; the second plays the case again with the
+  // hold set by the first packet after a core reset.
+  task automatic run_soft_hold();
+    string folder;
+    logic [31:0] meta [8];
+    logic [31:0] config_words [MAX_CONFIG];
+    word_queue_t packet;
+    logic [31:0] control;
+    logic [31:0] first_events;
+    logic [31:0] later_events;
+    logic [31:0] status;
+    int unsigned at;
+    int unsigned closed_at;
+    int unsigned released_adc;
+    int unsigned expected_at;
+    int first_offset;
+    int config_count;
+    int soft_count;
+
+    folder = "tests/cases/workload/";
+    require_file({folder, "meta.hex"});
+    require_file({folder, "adc_a.hex"});
+    require_file({folder, "adc_b.hex"});
+    require_file({folder, "config.hex"});
+    require_file({folder, "soft.hex"});
+    foreach (meta[i]) meta[i] = 'x;
+    $readmemh({folder, "meta.hex"}, meta, 0, 5);
+    if ($isunknown({meta[0], meta[1], meta[2], meta[5]})) abort_run("meta.hex is short");
+    if (meta[5] != EQ_TAPS) abort_run($sformatf("vectors made for %0d taps, the design has %0d", meta[5], EQ_TAPS));
+    config_count = int'(meta[1]);
+    soft_count = int'(meta[2]);
+    if (config_count < 4 || config_count > MAX_CONFIG || soft_count < 1200 || soft_count > MAX_SOFT)
+      abort_run("workload case out of range");
+    u_source_a.load({folder, "adc_a.hex"}, int'(meta[0]));
+    u_source_b.load({folder, "adc_b.hex"}, int'(meta[0]));
+    $readmemh({folder, "config.hex"}, config_words, 0, config_count - 1);
+    $readmemh({folder, "soft.hex"}, soft_expected, 0, soft_count - 1);
+
+    // The second part writes CONTROL itself, so the case must end with that write.
+    packet = with_closing({make_header(OP_WRITE, 1, REG_CONTROL), config_words[config_count - 2]});
+    if (config_words[config_count - 3] !== packet[0] || config_words[config_count - 1] !== packet[2])
+      abort_run("config.hex does not end with a write of CONTROL");
+    control = config_words[config_count - 2];
+
+    power_up();
+    expect_register(REG_ID, ID_BASE + EQ_TAPS);
+    expect_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP);
+    expect_register(REG_EVENTS, 32'h0);
+
+    // start the case with the hold at 0
+    $display("[%s] workload case, hold set and released mid-stream", test_name);
+    packet = {};
+    for (int i = 0; i < config_count; i++) packet.push_back(config_words[i]);
+    send_words(packet, at);
+    soft_low_required = 1'b0;
+    stream_words = soft_count;
+    hold_check_on = 1'b1;
+    adc_release(1'b1, 1'b1);
+    released_adc = cycle;
+    wait_word(0);
+    first_offset = int'(stream_first) - int'(released_adc);
+    $display("[%s] first soft word at edge %0d, %0d cycles after the ADC release", test_name, stream_first,
+             first_offset);
+
+    // hold set, read while held, released
+    wait_word(150);
+    write_control(CTRL_LMS | CTRL_LOOP | CTRL_HOLD, closed_at);
+    check_hold_edge("hold set", closed_at, 1'b1);
+    cycles(25);
+    expect_dropped("while held");
+    expect_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_HOLD);
+    at = closed_at;
+    write_control(CTRL_LMS | CTRL_LOOP, closed_at);
+    check_hold_edge("hold released", closed_at, 1'b0);
+    $display("[%s] held from the closing word at edge %0d to the one at edge %0d: %0d words", test_name, at,
+             closed_at, closed_at - at);
+    expect_dropped("after the release");
+    expect_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP);
+    cycles(40);
+
+    // hold and clear in one packet, then clear while held up to the limit
+    $display("[%s] hold set with clear counters, then clear counters while held", test_name);
+    write_control(CTRL_LMS | CTRL_LOOP | CTRL_HOLD | CTRL_CLEAR, closed_at);
+    expect_dropped("right after hold and clear in one packet");
+    cycles(20);
+    expect_dropped("20 cycles after hold and clear");
+    write_control(CTRL_LMS | CTRL_LOOP | CTRL_HOLD | CTRL_CLEAR, closed_at);
+    at = closed_at;
+    expect_dropped("right after clear counters while held");
+    cycles(30);
+    expect_dropped("30 cycles after clear counters while held");
+    expect_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_HOLD);
+    while (cycle < at + DROP_LIMIT + 20) @(negedge core_clk);
+    expect_dropped("held past 255 words");
+    write_control(CTRL_LMS | CTRL_LOOP, closed_at);
+    check_hold_edge("hold released at 255", closed_at, 1'b0);
+    expect_dropped("after the release at 255");
+    cycles(40);
+
+    // A word dropped at the edge of a clear counters is not counted.
+    $display("[%s] hold released with clear counters", test_name);
+    write_control(CTRL_LMS | CTRL_LOOP | CTRL_HOLD, closed_at);
+    check_hold_edge("hold set again", closed_at, 1'b1);
+    cycles(20);
+    write_control(CTRL_LMS | CTRL_LOOP | CTRL_CLEAR, closed_at);
+    check_hold_edge("hold released with clear counters", closed_at, 1'b0);
+    expect_dropped("after the release with clear counters");
+    at = closed_at + 1 - stream_first;
+    if (at + 300 >= soft_count) abort_run("workload case too short for the run");
+    wait_word(at + 300);
+    stream_words = at + 300;
+    $display("[%s] first part: soft words 0 to %0d checked, %0d of them dropped", test_name, at + 300, hold_total);
+
+    // again from a core reset with both ADCs held, the hold set by the first packet after it
+    $display("[%s] hold set by the first packet after a core reset", test_name);
+    adc_a_rst_n = 1'b0;
+    adc_b_rst_n = 1'b0;
+    core_reset_assert();
+    stream_known = 1'b0;
+    stream_words = 0;
+    core_reset_release(0);
+    for (int edge_count = 1; edge_count <= RESET_END_EDGE; edge_count++) begin
+      @(posedge core_clk);
+      if (cfg_ready !== 1'b0)
+        fail($sformatf("cfg_ready %b at edge %0d after the core reset release, before the reset ends", cfg_ready,
+                       edge_count));
+    end
+    @(negedge core_clk);
+    expected_at = cycle;
+    packet = with_closing({make_header(OP_WRITE, 1, REG_CONTROL), CTRL_LMS | CTRL_LOOP | CTRL_HOLD});
+    send_word(packet[0], at);
+    if (at != expected_at)
+      fail($sformatf("header offered in the first cycle after the core reset taken in cycle %0d, not %0d", at,
+                     expected_at));
+    send_word(packet[1], at);
+    send_word(packet[2], closed_at);
+    control_writes[closed_at + 1] = packet[1];
+    if (closed_at + 1 != expected_at + 3)
+      fail($sformatf("earliest edge W after the core reset is %0d, not %0d, the fourth after the reset ended",
+                     closed_at + 1, expected_at + 3));
+    expect_notice();
+    expect_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_HOLD);
+
+    // the case's configuration, its CONTROL write keeping the hold
+    packet = {};
+    for (int i = 0; i < config_count - 3; i++) packet.push_back(config_words[i]);
+    send_words(packet, at);
+    write_control(control | CTRL_HOLD, closed_at);
+    soft_low_required = 1'b0;
+    expect_register(REG_CONTROL, (control | CTRL_HOLD) & ~CTRL_MARK);
+    expect_dropped("before the ADCs start");
+
+    // Every word is dropped from the first on, which comes as early after the release as before.
+    stream_words = soft_count;
+    adc_release(1'b1, 1'b1);
+    stream_first = cycle + first_offset;
+    stream_known = 1'b1;
+    wait_word(1);
+    if (soft_valid_at[stream_first] || soft_valid_at[stream_first - 1])
+      fail("soft word offered after the core reset with the hold set");
+    $display("[%s] first word due at edge %0d with the output held", test_name, stream_first);
+    wait_word(120);
+    expect_dropped("after the core reset, while held");
+    write_control(control & ~CTRL_MARK, closed_at);
+    check_hold_edge("hold released after the core reset", closed_at, 1'b0);
+    expect_dropped("after the release");
+    at = closed_at + 1 - stream_first;
+    wait_word(at + 300);
+    stream_words = at + 300;
+    $display("[%s] second part: soft words 0 to %0d checked, %0d dropped in both parts", test_name, at + 300,
+             hold_total);
+
+    // An ADC reset while held stops the words, so the count stands until the carrier is back.
+    $display("[%s] ADC B reset while held", test_name);
+    write_control((control & ~CTRL_MARK) | CTRL_HOLD, closed_at);
+    cycles(20);
+    adc_b_rst_n = 1'b0;
+    cycles(20);
+    read_register(REG_EVENTS, first_events);
+    cycles(40);
+    read_register(REG_EVENTS, later_events);
+    check_value("EVENTS 40 cycles later in the ADC B reset", later_events, first_events);
+    if (first_events[31:24] < 8'd20 || first_events[23:0] != 24'h0)
+      fail($sformatf("EVENTS %08h in the ADC B reset: expected at least the 20 words dropped before it", first_events));
+    adc_release(1'b0, 1'b1);
+    wait_status(32'h3, 32'h3, 400, status);
+    write_control(control | CTRL_HOLD, closed_at);
+    cycles(30);
+    read_register(REG_EVENTS, later_events);
+    if (later_events[31:24] <= first_events[31:24] && later_events[31:24] != 8'hFF)
+      fail($sformatf("EVENTS %08h with both carriers valid again: no drop counted since %08h", later_events,
+                     first_events));
+    $display("[%s] EVENTS %08h in the ADC B reset, %08h with both carriers valid again", test_name, first_events,
+             later_events);
+    write_control(control & ~CTRL_MARK, closed_at);
+    wait_soft(1'b1, 40, "after the hold was released");
+    hold_check_on = 1'b0;
   endtask
 
   // watchdog
@@ -2023,6 +2332,7 @@ module demod_tb;
   `BENCH_RUN("captures", run_captures())
   `BENCH_RUN("registers", run_registers())
   `BENCH_RUN("reset_x", run_reset_x())
+  `BENCH_RUN("soft_hold", run_soft_hold())
 
   `undef BENCH_RUN
 
@@ -2045,7 +2355,7 @@ module demod_tb;
 
     case (test_name)
       "workload", "known_channel", "reset_core", "reset_adc", "reset_bus", "adc_stop", "packets", "calibration",
-      "refresh", "captures", "registers", "reset_x": run_started = 1'b1;
+      "refresh", "captures", "registers", "reset_x", "soft_hold": run_started = 1'b1;
       default: abort_run({"unknown run ", test_name});
     endcase
     wait (run_finished);
