@@ -120,7 +120,7 @@
       "+test=refresh",
       "+test=captures",
       "+test=registers",
-      "+test=reset_x"
+      "+test=soft_hold"
     ]
   },
   "spec": "doc/plan.rst",

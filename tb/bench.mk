@@ -3,13 +3,14 @@
 BENCH_DIR ?= build/bench
 BENCH_PERIOD ?= 0.714
 BENCH_RUNS ?= workload known_channel reset_core reset_adc reset_bus adc_stop packets calibration refresh \
-	captures registers reset_x
+	captures registers reset_x soft_hold
 BENCH_DESIGN := rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard simlib/*.sv)
 BENCH_BINARY := $(BENCH_DIR)/obj/demod_tb
 
-.PHONY: bench
+.PHONY: bench soft-hold-other-rtl
 
 $(BENCH_BINARY): $(BENCH_DESIGN) $(wildcard tb/*.sv)
+	@mkdir -p $(BENCH_DIR)/obj
 	verilator --binary --timing -j 4 --top-module demod_tb -Itb -Mdir $(BENCH_DIR)/obj -o demod_tb \
 		$(BENCH_DESIGN) tb/demod_tb.sv
 
@@ -24,3 +25,31 @@ bench: $(BENCH_BINARY)
 		echo "$$verdict $$run ($$(tail -n 1 $$log.time) s) $$(grep '^FIGURE' $$log)"; \
 	done; \
 	exit $$failed
+
+# soft_hold on another RTL folder, by default release 1.3's, which has no hold.
+# The target passes only when that run ends in BENCH FAIL with ERROR lines.
+OTHER_RTL_COMMIT ?= b600dac
+OTHER_RTL_COPY := $(BENCH_DIR)/rtl_$(OTHER_RTL_COMMIT)
+OTHER_RTL ?= $(OTHER_RTL_COPY)/rtl
+OTHER_DIR := $(BENCH_DIR)/other
+
+soft-hold-other-rtl:
+	@if [ "$(OTHER_RTL)" = "$(OTHER_RTL_COPY)/rtl" ]; then \
+		rm -rf $(OTHER_RTL_COPY) && mkdir -p $(OTHER_RTL_COPY) && \
+		git archive $(OTHER_RTL_COMMIT) rtl | tar -x -C $(OTHER_RTL_COPY) || exit 1; \
+	fi
+	@rm -rf $(OTHER_DIR) && mkdir -p $(OTHER_DIR)/obj
+	@echo "building the bench on $(OTHER_RTL)"
+	@verilator --binary --timing -j 4 --top-module demod_tb -Itb -Mdir $(OTHER_DIR)/obj -o demod_tb \
+		$(OTHER_RTL)/demod_pkg.sv $$(ls $(OTHER_RTL)/*.sv | grep -v '/demod_pkg.sv$$') $(wildcard simlib/*.sv) \
+		tb/demod_tb.sv > $(OTHER_DIR)/build.log 2>&1 || { tail -n 20 $(OTHER_DIR)/build.log; exit 1; }
+	@log=$(OTHER_DIR)/soft_hold.log; \
+	$(OTHER_DIR)/obj/demod_tb +test=soft_hold +verilator+quiet +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	last="$$(tail -n 1 $$log)"; \
+	if [ "$${last#BENCH FAIL}" != "$$last" ] && grep -q '^ERROR' $$log; then \
+		echo "PASS soft_hold fails on $(OTHER_RTL): $$last"; \
+		grep -m 3 '^ERROR' $$log; \
+	else \
+		echo "FAIL soft_hold did not end in BENCH FAIL with ERROR lines on $(OTHER_RTL): $$last"; \
+		exit 1; \
+	fi
