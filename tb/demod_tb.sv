@@ -2294,6 +2294,21 @@ module demod_tb;
              later_events);
     write_control(control & ~CTRL_MARK, closed_at);
     wait_soft(1'b1, 40, "after the hold was released");
+
+    // A core reset clears the bit and the count, so the stream comes back without a write.
+    $display("[%s] core reset while held", test_name);
+    write_control((control & ~CTRL_MARK) | CTRL_HOLD, closed_at);
+    cycles(30);
+    read_register(REG_EVENTS, first_events);
+    if (first_events[31:24] == 8'h0) fail("EVENTS 00000000 before the core reset: no dropped word counted");
+    core_reset_assert();
+    core_reset_release(4);
+    expect_notice();
+    expect_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP);
+    expect_register(REG_EVENTS, 32'h0);
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after the core reset that ended the hold");
+    check_steady(100);
     hold_check_on = 1'b0;
   endtask
 
