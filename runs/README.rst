@@ -559,6 +559,18 @@ parasitics. Area is the standard-cell area after repair.
      - not read
      - 0
      - 13,620 (cell area)
+   * - T2 to T4, M2
+     - the testbench at 41b0481 with the soft_hold run, on the RTL of
+       release 1.4 and on release 1.3's (Soft output hold runs)
+     - bench, coverage, mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 Records
 -------
@@ -594,3 +606,6 @@ Records
   alone, and the mutant check before and after them (M0, M1); the proofs
   of mutants 102 and 110 (Q0 to Q3), the hand mutants against the tap
   check (H1) and the bench run after them (T1).
+* soft_hold.rst: the soft output hold run on the RTL of release 1.4, which
+  acts one edge after edge W, and on release 1.3's RTL (T2 to T4), and the
+  mutant check that stops on it (M2).
