@@ -559,11 +559,12 @@ def soft_hold(words, writes=(), reads=(), resets=()):
     words maps each edge at which the demapper's word would be taken to that word;
     an edge without a word is one at which the demapper made none. writes lists
     (edge, value) for each CONTROL write, by the edge that takes its closing check
-    word, and reads the same edge of each EVENTS read. At an edge in resets the
+    word, and reads the same edge of each EVENTS read. A write acts at edge W,
+    the second edge after its closing check word. At an edge in resets the
     core reset sets the bit and the count to 0.
     """
-    changes = {edge + 1: value for edge, value in writes}
-    edges = list(words) + [edge + 1 for edge, _ in writes] + list(reads) + list(resets)
+    changes = {edge + 2: value for edge, value in writes}
+    edges = list(words) + list(changes) + [edge + 1 for edge in reads] + list(resets)
     result = HoldResult([], [], {}, {})
     if not edges:
         return result
@@ -592,9 +593,9 @@ def soft_hold(words, writes=(), reads=(), resets=()):
             hold = bool(value & CONTROL_HOLD)
         result.counts[edge] = count
 
-    # a read returns the count that stood at the edge taking its closing check word
+    # a read samples the count at the edge after its closing check word
     for edge in reads:
-        result.reads[edge] = result.counts[edge - 1]
+        result.reads[edge] = result.counts[edge]
     return result
 
 

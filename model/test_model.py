@@ -433,11 +433,11 @@ def hold_edges():
     offered = [edge for edge, _ in result.offered]
     dropped = [edge for edge, _ in result.dropped]
 
-    # the word at edge W is delivered, the next one is the first dropped
-    assert 121 in offered and dropped[0] == 122, dropped[:2]
+    # W is the second edge after the closing check word: its word is delivered, the next dropped
+    assert 122 in offered and dropped[0] == 123, dropped[:2]
 
-    # after the release edge W the next whole word is offered again
-    assert dropped[-1] == 151 and 152 in offered, dropped[-1]
+    # a release drops the word at its W and offers the next whole word
+    assert dropped[-1] == 152 and 153 in offered, dropped[-1]
     assert sorted(offered + dropped) == list(words), "every word is either offered or dropped, once"
     assert result.reads[170] == 30 == len(dropped)
     print(f"    set at 120, released at 150: dropped edges {dropped[0]} to {dropped[-1]}, count {result.reads[170]}")
@@ -445,30 +445,32 @@ def hold_edges():
 
 @check
 def hold_read_timing():
-    words = steady_words(0, 99)
-    result = model.soft_hold(words, writes=[(10, HOLD_ON)], reads=[12, 13, 40])
+    # the stream starts while held, so the first drop is at edge 50 whatever W is
+    words = steady_words(50, 99)
+    result = model.soft_hold(words, writes=[(10, HOLD_ON)], reads=[49, 50, 51, 60])
 
-    # the first word is dropped at edge 12, so a read closed there sees 0
-    assert result.reads[12] == 0 and result.reads[13] == 1 and result.reads[40] == 28, result.reads
+    # a read includes a drop at its closing word's edge, not one at the next
+    assert result.reads[49] == 0 and result.reads[50] == 1 and result.reads[51] == 2, result.reads
+    assert result.reads[60] == 11, result.reads
 
 
 @check
 def hold_clear_counters():
     words = steady_words(0, 199)
 
-    # clear while held: 0 after the clear's edge, then counting on
+    # clear while held: 0 after the clear's edge W, then counting on
     writes = [(10, HOLD_ON), (50, HOLD_ON | model.CONTROL_CLEAR_COUNTERS), (90, HOLD_OFF)]
     result = model.soft_hold(words, writes=writes, reads=[52, 53, 60, 100])
-    assert result.counts[50] == 39 and result.counts[51] == 0, "the word at the clear's edge is not counted"
-    assert result.reads[52] == 0 and result.reads[53] == 1 and result.reads[60] == 8
+    assert result.counts[51] == 39 and result.counts[52] == 0, "the word at the clear's edge is not counted"
+    assert result.reads[52] == 0 and result.reads[53] == 1 and result.reads[60] == 8, result.reads
     assert result.reads[100] == 40, result.reads[100]
     assert len(result.dropped) == 80
 
     # set and clear in one packet start the count with the first dropped word
     result = model.soft_hold(words, writes=[(10, HOLD_ON), (20, HOLD_OFF),
-                                            (40, HOLD_ON | model.CONTROL_CLEAR_COUNTERS)], reads=[43, 44])
-    assert result.counts[41] == 0 and result.counts[42] == 1
-    assert result.reads[43] == 1 and result.reads[44] == 2
+                                            (40, HOLD_ON | model.CONTROL_CLEAR_COUNTERS)], reads=[42, 43])
+    assert result.counts[42] == 0 and result.counts[43] == 1
+    assert result.reads[42] == 0 and result.reads[43] == 1
 
 
 @check
@@ -484,18 +486,18 @@ def hold_core_reset_and_idle_carriers():
     # no word while a carrier is invalid, so nothing is dropped or counted then
     words = {edge: edge for edge in list(range(0, 30)) + list(range(60, 100))}
     result = model.soft_hold(words, writes=[(20, HOLD_ON)], reads=[70])
-    assert result.reads[70] == 8 + 10, result.reads[70]
+    assert result.reads[70] == 7 + 11, result.reads[70]
 
     # a core reset sets the bit and the count to 0, and the stream comes back without a write
     words = {edge: edge for edge in list(range(0, 30)) + list(range(70, 100))}
     result = model.soft_hold(words, writes=[(20, HOLD_ON)], reads=[50, 80], resets=[60])
-    assert result.reads[50] == 8 and result.reads[80] == 0, result.reads
+    assert result.reads[50] == 7 and result.reads[80] == 0, result.reads
     assert [edge for edge, _ in result.offered if edge > 60][0] == 70
 
     # the hold set by the first packet after a reset, before the carriers are valid
     words = {edge: edge for edge in range(60, 100)}
     result = model.soft_hold(words, writes=[(40, HOLD_ON)], reads=[90], resets=[35])
-    assert result.dropped[0] == (60, 60) and result.reads[90] == 30, result.reads
+    assert result.dropped[0] == (60, 60) and result.reads[90] == 31, result.reads
 
 
 @check
@@ -511,7 +513,7 @@ def hold_on_workload_case():
     words = dict(enumerate(soft))
     result = model.soft_hold(words, writes=[(200, HOLD_ON), (300, HOLD_OFF)], reads=[400])
     offered = [word for _, word in result.offered]
-    assert offered == soft[:202] + soft[302:], "the stream resumes on the model's word after the dropped ones"
+    assert offered == soft[:203] + soft[303:], "the stream resumes on the model's word after the dropped ones"
     assert result.reads[400] == 100
 
 
