@@ -1988,8 +1988,9 @@ module demod_tb;
     check_steady(100);
   endtask
 
-  // Soft output hold model. Each CONTROL write of the run acts at edge W, one
-  // edge after its closing check word, so the word at W goes by the old bit.
+  // Soft output hold model. Each CONTROL write of the run acts at edge W, the
+  // second edge after its closing check word, because the parser registers
+  // each word before it checks it. The word at W goes by the old bit.
   localparam int DROP_LIMIT = 255;
 
   bit hold_check_on = 1'b0;
@@ -2048,11 +2049,11 @@ module demod_tb;
 
   task automatic write_control(input logic [31:0] value, output int unsigned closed_at);
     send_words(with_closing({make_header(OP_WRITE, 1, REG_CONTROL), value}), closed_at);
-    control_writes[closed_at + 1] = value;
+    control_writes[closed_at + 2] = value;
   endtask
 
-  // A read returns the count as it stood at the edge that takes its closing
-  // check word, before any drop at that edge.
+  // A read samples the count at the edge after its closing check word, so a
+  // drop at the check word's own edge is in the value.
   task automatic expect_dropped(input string what);
     word_queue_t values;
     int unsigned closed_at;
@@ -2060,8 +2061,8 @@ module demod_tb;
     int expected;
     send_words(with_closing({make_header(OP_READ, 1, REG_EVENTS)}), closed_at);
     collect_response(1, 16'(REG_EVENTS), values, end_at);
-    if (!hold_counts.exists(closed_at - 1)) abort_run($sformatf("no model count for edge %0d", closed_at - 1));
-    expected = hold_counts[closed_at - 1];
+    if (!hold_counts.exists(closed_at)) abort_run($sformatf("no model count for edge %0d", closed_at));
+    expected = hold_counts[closed_at];
     check_value($sformatf("EVENTS %s, read closed at edge %0d", what, closed_at), values[0], {8'(expected), 24'h0});
     $display("[%s] EVENTS %08h %s, model count %0d", test_name, values[0], what, expected);
   endtask
@@ -2070,7 +2071,7 @@ module demod_tb;
   // dropped on a release.
   task automatic check_hold_edge(input string what, input int unsigned closed_at, input bit hold);
     int unsigned edge_w;
-    edge_w = closed_at + 1;
+    edge_w = closed_at + 2;
     while (cycle <= edge_w + 1) @(negedge core_clk);
     if (hold) begin
       if (!soft_valid_at[edge_w]) fail($sformatf("%s: no word delivered at edge W (%0d)", what, edge_w));
@@ -2205,7 +2206,7 @@ module demod_tb;
     write_control(CTRL_LMS | CTRL_LOOP | CTRL_CLEAR, closed_at);
     check_hold_edge("hold released with clear counters", closed_at, 1'b0);
     expect_dropped("after the release with clear counters");
-    at = closed_at + 1 - stream_first;
+    at = closed_at + 2 - stream_first;
     if (at + 300 >= soft_count) abort_run("workload case too short for the run");
     wait_word(at + 300);
     stream_words = at + 300;
@@ -2234,10 +2235,10 @@ module demod_tb;
                      expected_at));
     send_word(packet[1], at);
     send_word(packet[2], closed_at);
-    control_writes[closed_at + 1] = packet[1];
-    if (closed_at + 1 != expected_at + 3)
-      fail($sformatf("earliest edge W after the core reset is %0d, not %0d, the fourth after the reset ended",
-                     closed_at + 1, expected_at + 3));
+    control_writes[closed_at + 2] = packet[1];
+    if (closed_at + 2 != expected_at + 4)
+      fail($sformatf("earliest edge W after the core reset is %0d, not %0d, the fifth after the reset ended",
+                     closed_at + 2, expected_at + 4));
     expect_notice();
     expect_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_HOLD);
 
@@ -2264,7 +2265,7 @@ module demod_tb;
     write_control(control & ~CTRL_MARK, closed_at);
     check_hold_edge("hold released after the core reset", closed_at, 1'b0);
     expect_dropped("after the release");
-    at = closed_at + 1 - stream_first;
+    at = closed_at + 2 - stream_first;
     wait_word(at + 300);
     stream_words = at + 300;
     $display("[%s] second part: soft words 0 to %0d checked, %0d dropped in both parts", test_name, at + 300,
