@@ -12,7 +12,7 @@ ECO_PATCH_LIBERTY = $(foreach vt,RVT LVT SLVT,$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p
 	$(foreach kind,SIMPLE AO OA,$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_211120.lib.gz))
 ECO_MACRO_LEFS = $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-.PHONY: eco-check eco-patch-broken eco-start eco-patch eco-patch-update eco-layout eco-layout-update eco-signoff
+.PHONY: eco-check eco-unchanged eco-patch-broken eco-start eco-patch eco-patch-update eco-layout eco-layout-update eco-signoff
 
 # Rebuild release 1.3 from the checkout, with the ECO's RTL patch taken back
 # ECO_START_STAGE=synth stops after synthesis, which is all that the patch needs.
@@ -94,3 +94,19 @@ eco-layout: eco-patch
 eco-signoff: export SIGNOFF_RUN ?=
 eco-signoff:
 	bash scripts/signoff_eco.sh
+
+# Clock trees and ADC lanes of the ECO layout against release 1.3's: cells and connections
+# must be the same; rerouted wires are listed. A copy with one bus_clk tree buffer moved must fail.
+eco-unchanged:
+	python3 scripts/eco_unchanged.py $(ECO_START_RESULTS)/final/6_final.def $(ECO_RESULTS)/6_final.def \
+		| tee $(ECO_DIR)/unchanged.txt
+	@mkdir -p $(ECO_DIR)/broken
+	sed 's/^\(    - clkbuf_0_bus_clk [^(]*( \)\([0-9]*\)/\1999\2/' $(ECO_RESULTS)/6_final.def > $(ECO_DIR)/broken/moved.def
+	@if python3 scripts/eco_unchanged.py $(ECO_START_RESULTS)/final/6_final.def $(ECO_DIR)/broken/moved.def \
+		> $(ECO_DIR)/broken/unchanged.txt; then \
+		echo "FAIL eco unchanged passed a layout with a bus_clk tree buffer moved"; exit 1; \
+	elif grep -q "cell clkbuf_0_bus_clk differs" $(ECO_DIR)/broken/unchanged.txt; then \
+		echo "PASS eco unchanged fails on a layout with a bus_clk tree buffer moved"; \
+	else \
+		echo "FAIL eco unchanged failed, but not on the moved buffer"; cat $(ECO_DIR)/broken/unchanged.txt; exit 1; \
+	fi

@@ -44,6 +44,7 @@ signoff run signoff/demod_eco.toml --record -j "$cores" > "$log_dir/signoff.log"
 signoff_pid=$!
 
 # Run the project's own checks beside it
+step unchanged make --no-print-directory eco-unchanged
 step measure make --no-print-directory BUILD_LAYOUT= measure MEASURE_DESIGN=$eco/6_final.odb \
   MEASURE_SPEF=$eco/6_final.spef
 step capture-report make --no-print-directory "${on_eco[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
