@@ -6,13 +6,15 @@ ECO_START_SYNTH ?= $(ECO_DIR)/start/build/synth/demod.v
 ECO_RESULTS = build/flow/results/asap7/demod/eco
 ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
 ECO_UNITS = u_cfg_status top
+# Release 1.3's netlist with the patch applied, the synthesized netlist of the ECO layout
+ECO_PATCHED = $(ECO_DIR)/patched.v
 ECO_PATCH_LIBRARY_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_PATCH_LIBERTY = $(foreach vt,RVT LVT SLVT,$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
 	$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
 	$(foreach kind,SIMPLE AO OA,$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_211120.lib.gz))
 ECO_MACRO_LEFS = $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-.PHONY: eco-check eco-unchanged eco-patch-broken eco-start eco-patch eco-patch-update eco-layout eco-layout-update eco-signoff
+.PHONY: eco-check eco-equivalence eco-unchanged eco-patch-broken eco-start eco-patch eco-patch-update eco-layout eco-layout-update eco-signoff
 
 # Rebuild release 1.3 from the checkout, with the ECO's RTL patch taken back
 # ECO_START_STAGE=synth stops after synthesis, which is all that the patch needs.
@@ -27,7 +29,8 @@ eco-start:
 eco-patch: eco-start $(SYNTH_NETLIST)
 	python3 scripts/eco_patch.py --old $(ECO_START_SYNTH) --new $(SYNTH_NETLIST) --liberty $(ECO_PATCH_LIBERTY) \
 		--lef $(ECO_MACRO_LEFS) --scan-flop DFFHQNx1_ASAP7_75t_R=SDFHx1_ASAP7_75t_R --units $(ECO_UNITS) \
-		--smt $(ECO_DIR)/compare.smt2 --tcl $(ECO_DIR)/patch.tcl --list $(ECO_DIR)/changes.rst
+		--smt $(ECO_DIR)/compare.smt2 --tcl $(ECO_DIR)/patch.tcl --list $(ECO_DIR)/changes.rst \
+		--patched $(ECO_PATCHED)
 	@if cmp -s eco/patch.tcl $(ECO_DIR)/patch.tcl && cmp -s eco/changes.rst $(ECO_DIR)/changes.rst; then \
 		echo "PASS eco patch: equal to the committed eco/patch.tcl and eco/changes.rst"; \
 	else \
@@ -109,4 +112,13 @@ eco-unchanged:
 		echo "PASS eco unchanged fails on a layout with a bus_clk tree buffer moved"; \
 	else \
 		echo "FAIL eco unchanged failed, but not on the moved buffer"; cat $(ECO_DIR)/broken/unchanged.txt; exit 1; \
+	fi
+
+# The patched netlist of release 1.3 against the new RTL's synthesized netlist
+eco-equivalence:
+	@status=0; $(EQUIV_SCRIPT) layout $(SYNTH_NETLIST) $(ECO_PATCHED) build/equivalence/patched || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+		echo "PASS  equivalence patched: release 1.3's netlist with the patch is equal to the new synthesized netlist"; \
+	else \
+		echo "FAIL  equivalence patched: exit $$status"; exit 1; \
 	fi

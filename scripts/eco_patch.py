@@ -174,7 +174,11 @@ class Netlist:
 
     def read(self):
         text = Path(self.path).read_text()
-        body = text[text.index(");") + 2:]
+        self.text = text
+        self.spans = {}
+        self.raw = {}
+        offset = text.index(");") + 2
+        body = text[offset:]
         widths = {}
         for direction, width, names in re.findall(r"^\s*(input|output)\s*(\[\d+:\d+\])?\s*([^;]+);", body, re.M):
             for name in names.split(","):
@@ -189,19 +193,25 @@ class Netlist:
         if re.search(r"^\s*assign\b", body, re.M):
             raise PatchError(f"{self.path}: assign statements are not read")
         pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[^\s(]+)\s*\((.*?)\);", re.M | re.S)
-        for cell, name, connections in pattern.findall(body):
+        for match in pattern.finditer(body):
+            cell, name, connections = match.groups()
             if cell in ("input", "output", "wire", "module", "endmodule"):
                 continue
             name = name.lstrip("\\")
+            self.spans[name] = (offset + match.start(), offset + match.end())
             pins = {}
             for pin, expression in re.findall(r"\.(\w+)\(\s*(.*?)\s*\)(?=\s*,|\s*$)", connections, re.S):
                 if expression.startswith("{"):
-                    nets = [item.strip().lstrip("\\") for item in expression[1:-1].split(",")]
+                    items = [item.strip() for item in expression[1:-1].split(",")]
+                    nets = [item.lstrip("\\") for item in items]
+                    for item, net in zip(items, nets):
+                        self.raw.setdefault(net, item)
                     width = len(nets)
                     for index, net in enumerate(nets):
                         pins[f"{pin}[{width - 1 - index}]"] = net
                 elif expression:
                     pins[pin] = expression.lstrip("\\").strip()
+                    self.raw.setdefault(pins[pin], expression.strip())
             self.instances[name] = (cell, pins)
         for port in self.inputs:
             self.driver[port] = ("port", port)
@@ -454,6 +464,126 @@ def cone(netlist, simulator, net, members):
                 stack.append(n)
 
 
+def verilog_net(netlist, net):
+    raw = netlist.raw.get(net, net)
+    return raw + " " if raw.startswith("\\") else raw
+
+
+def write_patched(old, new, cells, macros, simulator, new_points, changed, new_registers, members, names,
+                  internal, path):
+    """Release 1.3's netlist with the patch applied, the logic that the ECO layout implements"""
+    def direction(cell, pin):
+        base = pin.split("[")[0]
+        return macros[cell].get(base) if cell in macros else cells[cell]["pins"][base][0]
+
+    loads = defaultdict(set)
+    for name, (cell, pins) in old.instances.items():
+        for pin, net in pins.items():
+            if direction(cell, pin) != "output":
+                loads[net].add((name, pin))
+    outputs = set(old.outputs)
+    edits = defaultdict(list)
+    dead = []
+    port_of = {}
+    dead_wires = []
+
+    def reference(net):
+        if net in port_of:
+            return port_of[net]
+        if net in internal:
+            return f"\\{internal[net]} "
+        instance, pin = new.driver[net]
+        if instance == "port":
+            return pin
+        return verilog_net(old, old.instances[instance][1][pin])
+
+    # Drive each changed point from its new cone
+    for kind, name, pin in changed:
+        cone = new_points[(kind, name, pin)]
+        if kind == "port":
+            driver, driver_pin = old.driver[pin]
+            dead.append(driver)
+            dead_wires.append(f"eco_dead_{len(dead_wires)}")
+            edits[driver].append((driver_pin, f"\\{dead_wires[-1]} "))
+            if cone not in internal:
+                raise PatchError(f"port {pin} is driven straight from a cut point, which the patch does not handle")
+            port_of[cone] = pin
+        else:
+            old_net = old.instances[name][1][pin]
+            loads[old_net].discard((name, pin))
+            if old.driver.get(old_net, ("port",))[0] != "port":
+                dead.append(old.driver[old_net][0])
+            edits[name].append((pin, reference(cone)))
+
+    # Sweep the old cells that then drive nothing
+    removed = set()
+    while dead:
+        name = dead.pop()
+        if name in removed or simulator.kind(name) in ("sequential", "macro"):
+            continue
+        cell, pins = old.instances[name]
+        driven = [net for pin, net in pins.items() if direction(cell, pin) == "output"
+                  and (pin, net) not in [(p, None) for p, _ in edits.get(name, [])]]
+        rewired_pins = {p for p, _ in edits.get(name, [])}
+        if any(loads[net] or net in outputs for pin, net in pins.items()
+               if direction(cell, pin) == "output" and pin not in rewired_pins):
+            continue
+        removed.add(name)
+        for pin, net in pins.items():
+            if direction(cell, pin) != "output":
+                loads[net].discard((name, pin))
+                if not loads[net] and old.driver.get(net, ("port",))[0] != "port":
+                    dead.append(old.driver[net][0])
+
+    # Clock of a new register: that of an old register on the same clock net of the new netlist
+    clock_nets = {}
+    for name, (cell, pins) in new.instances.items():
+        if "CLK" in pins and name in old.instances and "CLK" in old.instances[name][1]:
+            clock_nets.setdefault(pins["CLK"], verilog_net(old, old.instances[name][1]["CLK"]))
+
+    # Write the edited netlist with the new wires and cells before its end
+    text = old.text
+    pieces = []
+    position = 0
+    for name, (start, end) in sorted(old.spans.items(), key=lambda item: item[1][0]):
+        if name not in removed and name not in edits:
+            continue
+        pieces.append(text[position:start])
+        if name not in removed:
+            statement = text[start:end]
+            for pin, value in edits[name]:
+                statement, count = re.subn(rf"\.{re.escape(pin)}\([^()]*\)", lambda _: f".{pin}({value})", statement)
+                if count != 1:
+                    raise PatchError(f"no pin {pin} on {name} to rewire")
+            pieces.append(statement)
+        position = end
+    body = "".join(pieces) + text[position:]
+    tail = body.rindex("endmodule")
+
+    # Declare the new wires ahead of the first cell, which uses some of them
+    wires = [f"  wire \\{wire} ;" for net, wire in sorted(internal.items(), key=lambda item: item[1])
+             if net not in port_of]
+    wires += [f"  wire \\{wire} ;" for wire in dead_wires]
+    first = min(start for start, _ in old.spans.values())
+    lines = ["", "  // functional ECO of release 1.4"]
+    for instance in new_registers + members:
+        cell, pins = new.instances[instance]
+        connections = []
+        for pin, net in sorted(pins.items()):
+            if pin in CLOCK_PINS:
+                if net not in clock_nets:
+                    raise PatchError(f"no old register shares the clock of {instance}")
+                connections.append(f".{pin}({clock_nets[net]})")
+            else:
+                connections.append(f".{pin}({reference(net)})")
+        label = instance if instance in new_registers else names[instance]
+        lines.append(f"  {cell} \\{label}  ( {', '.join(connections)} );")
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text(body[:first] + "\n" + "\n".join(wires) + body[first:tail] + "\n".join(lines) + "\n"
+                          + body[tail:])
+    return removed
+
+
 def tcl(value):
     return "{" + value + "}"
 
@@ -473,6 +603,7 @@ def main():
     parser.add_argument("--plant", metavar="INSTANCE=CELL",
                         help="give one cell of the old netlist another master, for the check's own test")
     parser.add_argument("--tcl", required=True, help="patch for the layout session")
+    parser.add_argument("--patched", help="release 1.3's netlist with the patch applied")
     parser.add_argument("--list", required=True, help="readable list of the change")
     arguments = parser.parse_args()
 
@@ -594,6 +725,13 @@ def main():
     lines.append("}")
     Path(arguments.tcl).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.tcl).write_text("\n".join(lines) + "\n")
+
+    # Write release 1.3's netlist with the patch applied
+    if arguments.patched:
+        removed_cells = write_patched(old, new, cells, macros, old_simulator, new_points, changed, new_registers,
+                                      members, names, internal, arguments.patched)
+        print(f"eco_patch: wrote {arguments.patched}, release 1.3's netlist with the patch, "
+              f"{len(removed_cells)} cells swept", flush=True)
 
     # readable list
     kinds = Counter(new.instances[instance][0] for instance in members)

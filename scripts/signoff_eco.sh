@@ -56,6 +56,7 @@ step four-state make --no-print-directory "${on_eco[@]}" four-state
 step prove-mutants make --no-print-directory prove-mutants
 step equivalence make --no-print-directory "${on_eco[@]}" equivalence EQUIV_SYNTH_NETLIST=build/synth/demod.v \
   EQUIV_NETLIST=$eco/6_final.v
+step equivalence-patched make --no-print-directory eco-equivalence
 step views make --no-print-directory "${on_eco[@]}" views
 step layout-picture make --no-print-directory "${on_eco[@]}" layout-picture
 

@@ -7,8 +7,12 @@ design = "design.json"
 [vars]
 start = "build/eco/start/build/flow/results/asap7/demod/final/6_final.def"
 
+# The synthesized netlist of the ECO layout is release 1.3's with the patch applied
+# (make eco-patch). The project's equivalence check proves it and the final netlist equal
+# to the new RTL's own synthesized netlist, whose unchanged units another synthesis built
+# in other gates that the sign-off prover left undecided in run E1.
 [files]
-synth = "build/synth/demod.v"
+synth = "build/eco/patched.v"
 def = "build/flow/results/asap7/demod/eco/6_final.def"
 gds = "build/flow/results/asap7/demod/eco/6_final.gds"
 
