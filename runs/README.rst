@@ -559,9 +559,10 @@ parasitics. Area is the standard-cell area after repair.
      - not read
      - 0
      - 13,620 (cell area)
-   * - T2 to T4, M2
-     - the testbench at 41b0481 with the soft_hold run, on the RTL of
-       release 1.4 and on release 1.3's (Soft output hold runs)
+   * - T2, M2, T5 to T7, M4
+     - the soft_hold run on the RTL of release 1.4, one edge off against
+       the earlier edge W (41b0481) and passing at bc8eb2f, and on release
+       1.3's RTL (Soft output hold runs)
      - bench, coverage, mutants
      - n/a
      - n/a
@@ -606,6 +607,6 @@ Records
   alone, and the mutant check before and after them (M0, M1); the proofs
   of mutants 102 and 110 (Q0 to Q3), the hand mutants against the tap
   check (H1) and the bench run after them (T1).
-* soft_hold.rst: the soft output hold run on the RTL of release 1.4, which
-  acts one edge after edge W, and on release 1.3's RTL (T2 to T4), and the
-  mutant check that stops on it (M2).
+* soft_hold.rst: the soft output hold run on the RTL of release 1.4 and on
+  release 1.3's, before and after edge W moved to the second edge after the
+  closing check word (T2, T5 to T7), and the mutant check with it (M2, M4).
