@@ -573,6 +573,31 @@ parasitics. Area is the standard-cell area after repair.
      - n/a
      - n/a
 
+   * - Y1 to Y4
+     - rebuilds in a used build folder, before and after the stage stamps
+       (Rebuilds in a used build folder)
+     - GDS
+     - 81,290
+     - 96,993 (Y2 96,964)
+     - +9.1 at SS (flow, ECO start); Y2 +7.5
+     - 0
+     - +21.4 ps at FF (flow, ECO start); Y2 +15.8 ps
+     - not read
+     - not read
+     - not read
+   * - J1
+     - hold cells of S12 by stage, mode, corner and path class, no change
+       (Hold cells of run S12)
+     - measurement (``make hold-cells``)
+     - 81,290
+     - 96,993
+     - not read
+     - not read
+     - 9,188 hold cells, 6,865 of them would meet hold without them
+     - n/a
+     - n/a
+     - n/a
+
 Records
 -------
 
@@ -603,6 +628,10 @@ Records
   recovery (A4, S11, A5).
 * ir_check.rst: the project's own static IR check at the specification's
   macro power (W1 to W7).
+* reproducibility.rst: rebuilds in a used build folder, the cause of run
+  A4's other layout and the stage stamps (Y1 to Y4).
+* hold_cells.rst: the hold cells of S12 by stage, mode, corner and path
+  class, and why mode func times the SI pins (J1).
 * mutants.rst: the tests for the mutant survivors and the resets applied
   alone, and the mutant check before and after them (M0, M1); the proofs
   of mutants 102 and 110 (Q0 to Q3), the hand mutants against the tap
