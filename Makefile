@@ -312,10 +312,11 @@ views-write:
 # Read every view back with the open tools and compare the slack with sign-off's
 # VIEWS_SIGNOFF names the report.json of a sign-off slack run on the same layout.
 VIEWS_SIGNOFF ?= build/signoff/demod/report.json
+VIEWS_LAYOUT ?= $(FINAL_RESULTS)/6_final.def
 
 views-check:
 	python3 scripts/check_views.py --views $(VIEWS) --signoff $(VIEWS_SIGNOFF) --out build/views_check \
-		--threads $(VIEWS_THREADS)
+		--threads $(VIEWS_THREADS) --layout $(VIEWS_LAYOUT)
 
 # Per-lane capture report of the final layout, one corner a session
 CAPTURE_RUN ?=

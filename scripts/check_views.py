@@ -266,7 +266,7 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def check_slack(views, out, signoff, threads):
+def check_slack(views, out, signoff, threads, layout):
     try:
         report = json.loads(signoff.read_text())
         figures = report["figures"]
@@ -275,10 +275,10 @@ def check_slack(views, out, signoff, threads):
         raise Failure(f"cannot read the sign-off figures from {signoff}: {error}")
 
     # Compare only with a sign-off run of the same layout and constraints
-    layouts = [name for name in inputs if name.endswith(".def")]
-    if len(layouts) != 1:
-        raise Failure(f"{signoff} names {len(layouts)} layouts, not one")
-    if inputs[layouts[0]] != digest(views / f"{DESIGN}.def"):
+    # An ECO's run also names the layout that it started from
+    if layout not in inputs:
+        raise Failure(f"{signoff} did not time {layout}")
+    if inputs[layout] != digest(views / f"{DESIGN}.def"):
         raise Failure(f"{signoff} was run on another layout than {DESIGN}.def")
     for mode in MODES:
         name = f"constraints/{mode}.sdc"
@@ -332,6 +332,8 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True, help="report.json of a sign-off slack run")
     parser.add_argument("--out", type=Path, default=Path("build/views_check"))
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--layout", default="build/flow/results/asap7/demod/final/6_final.def",
+                        help="the DEF that the sign-off run timed, as its report names it")
     arguments = parser.parse_args()
 
     arguments.out.mkdir(parents=True, exist_ok=True)
@@ -341,7 +343,7 @@ def main():
         ports, width, height = check_abstract(views, arguments.out)
         check_layout(views, width, height)
         check_liberty(views, arguments.out, ports)
-        misses = check_slack(views, arguments.out, arguments.signoff, arguments.threads)
+        misses = check_slack(views, arguments.out, arguments.signoff, arguments.threads, arguments.layout)
     except Failure as error:
         say("FAIL", "views", str(error))
         return 1

@@ -58,7 +58,7 @@ IR_POWER ?= build/signoff/demod/power/instances.tsv
 IR_MACRO_MW ?= 4.0
 IR_SOURCE_UM ?=
 IR_SUPPLY_V ?= 0.7
-IR_SOURCES ?= signoff/layout.toml
+IR_SOURCES ?= signoff/power.toml
 IR_OUT ?= build/ir_check
 
 .PHONY: ir-check

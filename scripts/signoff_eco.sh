@@ -69,7 +69,7 @@ fi
 tail -n 40 "$log_dir/signoff.log"
 
 # Read the views back against the whole run's slack
-step views-check make --no-print-directory views-check VIEWS_SIGNOFF=$report
+step views-check make --no-print-directory views-check VIEWS_SIGNOFF=$report VIEWS_LAYOUT=$eco/6_final.def
 
 # Static drop at the specification's macro power, on the whole run's power table
 step ir-check make --no-print-directory ir-check IR_DESIGN=$eco/6_final.odb \
