@@ -13,3 +13,17 @@ demod,setup_slack_ns,0.012777
 demod,synth_cells,81290
 demod,timed_endpoints,54078
 demod,wire_length_um,490234
+demod_eco,bench_symbols_per_clock,1
+demod_eco,cell_area_um2,13731.6
+demod_eco,core_area_um2,27006.8
+demod_eco,die_area_um2,27736
+demod_eco,excepted_endpoints,256
+demod_eco,exceptions,15
+demod_eco,hold_slack_ns,0.005347
+demod_eco,max_delays_ns,1.514
+demod_eco,period_ns,0.714
+demod_eco,power_mw,170.672
+demod_eco,setup_slack_ns,0.012734
+demod_eco,synth_cells,81638
+demod_eco,timed_endpoints,54146
+demod_eco,wire_length_um,495047
