@@ -318,3 +318,16 @@ held and the count at 255, among others.
      - The ceiling adds the spares, their ties and a stated allowance,
        and the run record reports the rerouted nets.
      - The frozen check of the ECO's sign-off configuration.
+
+Status after whole run E2 (``make eco-signoff`` on a clean checkout of
+7e59b2a, runs/eco.rst): the soft_hold run passes in the sign-off bench
+(E1, E3 to E5, E7), reset_adc passes (E2), the patch step's changed points
+equal the committed list and both equivalence proofs pass (E9), the rebuilt
+start has S12's netlist and DEF (E10), the new flops sit on ungated
+core_clk leaves and setup and hold pass in both modes at three corners
+(E11), the scan check and the shift simulation pass on the grown chains
+(E12), the removed cells are those of eco/layout.rst, all from the old
+cones (E13), and the frozen check passes with 1,167 cells added against
+1,206 and 1,778 nets routed again (E14). Open: no run holds the output
+across an ADC reset (E2), and no run compares the two RTLs cycle by cycle
+(E8).

@@ -298,10 +298,10 @@ Liberty and prints the list of files for a corner. The views' constraints
 and the sign-off figures were written and timed that way.
 
 The block's static drop from the bump points above is 1.90% on VDD and
-1.97% on VSS (run S12), with each macro charged its Liberty power plus
-4 mW as the sign-off command does, so VSS keeps only 0.2 mV of the 2%.
-With each macro at the specification's 4 mW the project's own check reads
-1.32% and 1.44% (run S12). The
+1.97% on VSS (runs S12 and E2, releases 1.3 and 1.4), with each macro
+charged its Liberty power plus 4 mW as the sign-off command does, so VSS
+keeps only 0.2 mV of the 2%. With each macro at the specification's 4 mW
+the project's own check reads 1.32% and 1.44% (runs S12 and E2). The
 worst points are cells on the north edge beside the RAM column. Most of
 the margin is lost where each bump's current enters the M9 mesh at one
 point, so a bump pad that joins several M9 straps of its rail helps the

@@ -597,6 +597,47 @@ parasitics. Area is the standard-cell area after repair.
      - n/a
      - n/a
      - n/a
+   * - E1
+     - ``make eco-signoff`` on a clean checkout of 370e199: release 1.3
+       rebuilt, the functional ECO of release 1.4 and the spares, the
+       ECO's whole sign-off run (Functional ECO of release 1.4)
+     - ECO layout and whole sign-off (SIGNOFF FAIL: equiv of the new
+       RTL's netlist; views-check and ir-check failed on project files)
+     - 81,061 (new RTL)
+     - 98,037
+     - +12.7 at SS (sign-off, all clocks)
+     - 0
+     - +5.3 ps (sign-off, shift at FF)
+     - not read
+     - 0
+     - 13,732 (cell area)
+   * - Z1
+     - sign-off slack of release 1.3's layout, rebuilt in E2 with S12's
+       DEF, for the ECO's before and after table (Slack by mode and
+       corner)
+     - slack only (``--only slack``, 42 of 42)
+     - 81,290
+     - 96,993
+     - +12.8 at SS (sign-off, all clocks)
+     - 0
+     - +5.6 ps (sign-off, shift at FF)
+     - n/a
+     - n/a
+     - n/a
+   * - E2
+     - ``make eco-signoff`` on a clean checkout of 7e59b2a, with release
+       1.3's netlist and the patch as the synthesized netlist (Functional
+       ECO of release 1.4); release 1.4
+     - ECO layout and whole sign-off (SIGNOFF PASS, every project script
+       passed)
+     - 81,638 (release 1.3's with the patch)
+     - 98,037
+     - +12.7 at SS (sign-off, all clocks)
+     - 0
+     - +5.3 ps (sign-off, shift at FF)
+     - not read
+     - 0
+     - 13,732 (cell area)
 
 Records
 -------
@@ -636,6 +677,11 @@ Records
   alone, and the mutant check before and after them (M0, M1); the proofs
   of mutants 102 and 110 (Q0 to Q3), the hand mutants against the tap
   check (H1) and the bench run after them (T1).
+* eco.rst: the functional ECO of release 1.4 on release 1.3's layout, the
+  spares, the before and after table and the trees and lanes compared with
+  release 1.3 (E1, E2, Z1).
+* release.rst: the whole runs and release runs of each release (S7, S10,
+  S12, E2).
 * soft_hold.rst: the soft output hold run on the RTL of release 1.4 and on
   release 1.3's, before and after edge W moved to the second edge after the
   closing check word (T2, T5 to T7), and the mutant check with it (M2, M4).

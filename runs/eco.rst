@@ -4,7 +4,7 @@ Functional ECO of release 1.4
 Release 1.4 is release 1.3's routed layout (whole run S12) with the soft
 output hold, the dropped-word count and ID revision 2 (Soft output hold in
 the interface specification) made as an engineering change, and with spare
-cells for a later fix in metal. ``make eco-signoff SIGNOFF_RUN=E2`` on a
+cells for a later fix in metal. ``make eco-signoff SIGNOFF_RUN=NAME`` on a
 clean checkout runs all of it: the rebuild of release 1.3, the patch, the
 layout session, the sign-off command's whole run of
 ``signoff/demod_eco.toml`` with ``--record``, and every project script on
@@ -64,15 +64,16 @@ Before and after
 ----------------
 
 Figures of the sign-off command unless marked as the project's own
-measurement. Release 1.3 is whole run S12, release 1.4 is whole run E1 on
-commit 370e199; E2 gives the same layout (see the result below).
+measurement. Release 1.3 is whole run S12. Release 1.4 is whole run E2 on
+commit 7e59b2a, whose figures are those of E1 (commit 370e199) to the
+last digit shown, since both built the same ECO layout (Results below).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - 1.3 (S12)
-     - 1.4 (E1)
+     - 1.4 (E2)
      - How the ECO moved it
    * - Cells added, by kind
      - n/a
@@ -97,9 +98,14 @@ commit 370e199; E2 gives the same layout (see the result below).
      - +12.7 ps
      - 0.04 ps less; the patch's paths are not the worst
    * - Hold, shift at FF (worst)
-     - +5.6 ps
-     - +5.3 ps
-     - 0.2 ps less, with every port net routed again
+     - +5.6 ps (scan_in[2] to u_mbus_pipe.stage2[3]/SI)
+     - +5.3 ps (bus_rst_n to u_bus_reset.delay1/D)
+     - 0.2 ps less, on another port path; every port net was routed again
+   * - Setup and hold, both modes, three corners
+     - 42 of 42
+     - 42 of 42
+     - each figure within 5 ps of 1.3's but the output setup of
+       soft_valid (Slack by mode and corner)
    * - Hold, func at FF
      - +21.2 ps
      - +21.2 ps
@@ -144,6 +150,103 @@ commit 370e199; E2 gives the same layout (see the result below).
 The three thin margins of S12 stayed where they were: VSS drop 1.97% under
 the command's charge, shift hold +5.3 ps instead of +5.6 ps, and the worst
 lane edge 6.3 ps inside its 40 ps instead of 4.5 ps.
+
+Slack by mode and corner
+------------------------
+
+The sign-off command's worst slack of each check, in ps. Release 1.3 is
+run Z1, ``signoff run signoff/demod.toml --only slack`` on the rebuilt
+start of E2 (whose DEF is S12's), which gives S12's recorded figures
+(setup 0.012777 ns, hold 0.005556 ns); release 1.4 is E2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.3 (Z1)
+     - 1.4 (E2)
+     - Worst path
+   * - setup/func/SS
+     - +12.8
+     - +12.7
+     - ``u_stitcher.u_chain_b.u_shape.line_i[2][2]/QN to u_stitcher.u_chain_b.u_shape.product_i[2][16]/D``
+   * - output_setup/func/SS
+     - +147.0
+     - +125.0
+     - 1.3 ``u_core_reset.delay2/QN to soft_valid``; 1.4 ``u_cfg_status.u_registers.soft_hold/QN to soft_valid``
+   * - hold/func/SS
+     - +40.6
+     - +44.9
+     - ``scan_in[2] to u_mbus_pipe.stage2[3]/SI``
+   * - setup/func/TT
+     - +120.0
+     - +118.5
+     - ``core_rst_n to u_core_reset.delay1/D``
+   * - output_setup/func/TT
+     - +223.3
+     - +213.9
+     - 1.3 ``u_core_reset.delay2/QN to soft_valid``; 1.4 ``u_cfg_status.u_registers.soft_hold/QN to soft_valid``
+   * - hold/func/TT
+     - +30.9
+     - +33.1
+     - ``scan_in[2] to u_mbus_pipe.stage2[3]/SI``
+   * - setup/func/FF
+     - +161.5
+     - +160.5
+     - ``core_rst_n to u_core_reset.delay1/D``
+   * - output_setup/func/FF
+     - +266.5
+     - +262.9
+     - 1.3 ``u_core_reset.delay2/QN to soft_valid``; 1.4 ``u_cfg_status.u_registers.soft_hold/QN to soft_valid``
+   * - hold/func/FF
+     - +21.2
+     - +21.2
+     - ``u_calibrator.u_sample_capture.word_a[22]/QN to u_calibrator.u_sample_capture.earlier_a[13]/SI``
+   * - setup/shift/SS
+     - +382.1
+     - +381.3
+     - 1.3 ``adc_b_data[14] to u_capture_b.u_write.fall_sample[14]/D``; 1.4 ``adc_b_data[2] to u_capture_b.u_write.fall_sample[2]/D``
+   * - output_setup/shift/SS
+     - +5340.1
+     - +5340.5
+     - ``u_bus_reset.delay2/QN to mbus_out[8]``
+   * - hold/shift/SS
+     - +15.0
+     - +16.4
+     - ``scan_in[2] to u_mbus_pipe.stage2[3]/SI``
+   * - setup/shift/TT
+     - +495.1
+     - +495.1
+     - 1.3 ``adc_b_data[14] to u_capture_b.u_write.fall_sample[14]/D``; 1.4 ``adc_b_data[2] to u_capture_b.u_write.fall_sample[2]/D``
+   * - output_setup/shift/TT
+     - +5458.1
+     - +5455.4
+     - 1.3 ``u_bus_reset.delay2/QN to mbus_out[8]``; 1.4 ``u_capture_b.u_write.u_request_sync.q/QN to scan_out[1]``
+   * - hold/shift/TT
+     - +11.6
+     - +12.6
+     - ``scan_in[2] to u_mbus_pipe.stage2[3]/SI``
+   * - setup/shift/FF
+     - +552.3
+     - +551.8
+     - 1.3 ``adc_b_data[14] to u_capture_b.u_write.fall_sample[14]/D``; 1.4 ``adc_b_data[2] to u_capture_b.u_write.fall_sample[2]/D``
+   * - output_setup/shift/FF
+     - +5505.6
+     - +5503.3
+     - ``u_capture_a.u_fifo.words[2][15]/QN to scan_out[0]``
+   * - hold/shift/FF
+     - +5.6
+     - +5.3
+     - 1.3 ``scan_in[2] to u_mbus_pipe.stage2[3]/SI``; 1.4 ``bus_rst_n to u_bus_reset.delay1/D``
+
+Every figure moved by less than 5 ps but the output setup of soft_valid:
+the new path from the hold bit to soft_valid is now the worst output path
+in mode func, at +125.0 ps at SS against +147.0 ps for the core reset's
+path in release 1.3 (22 ps less; 9.4 ps less at TT, 3.6 ps at FF), since
+the hold bit's flop sits in the configuration unit and its new gate in
+front of the port. The worst shift-mode hold at FF moved from the
+scan_in[2] path (+5.6 ps in release 1.3) to the bus_rst_n port path
+(+5.3 ps), whose port net the ECO routed again.
 
 Trees and lanes
 ---------------
@@ -208,7 +311,25 @@ passed (12 of 12 within 0.01 ps) and the IR check passed (1.320% VDD,
 1.441% VSS). The patched netlist passed equiv (6 of 6), size and gatesim
 (24 of 24) on E1's layout.
 
-E2: see below.
+E2 (clean checkout of 7e59b2a, 4,167 s, with continuous integration
+running beside it on the same machine; E1 ran alone in 27 minutes) ended::
+
+    SIGNOFF PASS | build PASS, unchanged PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS, four-state PASS,
+    prove-mutants PASS, equivalence PASS, equivalence-patched PASS, views PASS, layout-picture PASS, views-check PASS, ir-check PASS
+
+The sign-off command's own verdict line and frozen items::
+
+    PASS  frozen       6 of 6 items passed, 502 s
+            note: placement: frozen.except allows 123 changes
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS demod_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The frozen items (ports, pins, pin_order, outline, placement, listed) each
+report 0 changes, and the goals give cells_added 1,167 (at most 1,206) and
+cells_moved 0. E2 built the same ECO layout as E1: the patch step, the
+layout lists and the figures of the table above agree to the last digit
+shown. The start rebuild, the patch and the ECO layout session took 1,124 s
+of E2, the sign-off command 2,725 s (12:59:12 to 13:44:37).
 
 Not checked
 -----------
