@@ -74,6 +74,24 @@ Runs
      - ``make capture-report`` with the views' SPEF (MEASURE_SPEF)
      - 64 of 64, worst mismatch -35.4 ps
 
+Views of release 1.4
+--------------------
+
+Whole run E2 wrote the views of release 1.4 from the ECO layout
+(build/flow/results/asap7/demod/eco) and read them back: GDS, netlist,
+DEF, LEF abstract, Liberty models at SS, TT and FF, each written in a
+session that loads its own corner alone, SPEF for each corner and the SDC
+of both modes at each corner. ``make views-check`` compared them with the
+ECO's sign-off run (``VIEWS_LAYOUT`` names the ECO's DEF)::
+
+    PASS  setup func SS: views +12.73 ps, sign-off +12.73 ps, difference +0.00 ps (within 1 ps)
+    PASS  hold shift FF: views +5.35 ps, sign-off +5.35 ps, difference -0.00 ps (within 1 ps)
+    views: 0 slack figures differ by more than 1 ps
+
+All 12 figures agree within 0.01 ps. The capture report and the interface
+sheet were measured on the same layout in E2 and are the committed
+documents.
+
 Lane capture report
 -------------------
 
