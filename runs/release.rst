@@ -1,3 +1,57 @@
+Release 1.4
+===========
+
+Release 1.4 is commit 7e59b2a, whose layout was made and signed off from a
+clean checkout in run E2, together with the records and generated
+documents of that run that follow it on main (runs/signoff.csv,
+doc/capture_report.rst, doc/interface_sheet.rst, the routed picture and
+the README). Its layout is release 1.3's routed layout (run S12, commit
+86867c6) with a functional ECO: the soft output hold, the dropped-word
+count and ID revision 2 (Soft output hold in the interface
+specification), and 58 clusters of spare cells. Every cell of release 1.3
+stays in place (runs/eco.rst). Its design is signed off. The full flow
+from the same RTL, which continuous integration builds, is the base of the
+next all-layer revision and is not part of this release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+     - Wall time
+   * - ``make eco-signoff SIGNOFF_RUN=E2``, clean checkout
+     - 7e59b2a
+     - SIGNOFF PASS (28 checks passed, 6 not applicable); every project
+       script passed
+     - 4,167 s, with continuous integration running beside it
+   * - ``signoff run signoff/demod_eco.toml --release``, on the build of E2
+     - 7e59b2a
+     - SIGNOFF PASS (29 checks passed, the recorded figures of E2 among
+       them, 5 not applicable)
+     - 2,333 s
+   * - continuous integration (``.ci/run``), clean checkout
+     - CI_COMMIT
+     - CI_VERDICT
+     - CI_TIME
+
+The verdict lines::
+
+    SIGNOFF PASS | build PASS, unchanged PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS, four-state PASS,
+    prove-mutants PASS, equivalence PASS, equivalence-patched PASS, views PASS, layout-picture PASS, views-check PASS, ir-check PASS
+    SIGNOFF PASS demod_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The release run passed the frozen check (ports, pins, pin order, outline
+and placement of release 1.3, 0 changes each; 123 listed removals), the
+goals (cells_added 1,167 against 1,206, cells_moved 0) and the record (16
+of 16 items against the figures that E2 recorded in runs/signoff.csv). Two rows stay in signoff/pending, neither of
+them a failing check of the sign-off command: the utilization of today's
+netlist in the frozen outline (a project check) and the macro power that
+the IR analysis charges (a 'tool:' row, 102.25 mW again in E2). The
+margins that stay thin are listed in the README and in runs/eco.rst. The
+lock check was not applicable in the clean checkout, which has no locked
+limits beside it to compare with; continuous integration runs it.
+
 Release 1.3
 ===========
 
