@@ -31,9 +31,9 @@ next all-layer revision and is not part of this release.
        them, 5 not applicable)
      - 2,333 s
    * - continuous integration (``.ci/run``), clean checkout
-     - CI_COMMIT
-     - CI_VERDICT
-     - CI_TIME
+     - 6ca4231
+     - passed, the ECO patch check among its steps
+     - 1,509 s
 
 The verdict lines::
 
