@@ -29,6 +29,9 @@ CTS_TOOL_ARGS = -max_skew 50
 # pads ends that meet the margin, which put 1,914 buffers in for 32 ends
 export SHIFT_HOLD_REPAIR_ARGS = -hold_missed_only
 
+# The other hold repairs do the same where the flow's settings ask for it
+export HOLD_REPAIR_ARGS = -hold_missed_only
+
 # The functional ECO's repair leaves every cell where the legalizer put it
 export ECO_REPAIR_ARGS = -skip_cell_moves
 
