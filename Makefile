@@ -114,9 +114,9 @@ STAGE_FILES_floorplan = $(SYNTH_NETLIST) constraints/func.sdc /opt/signoff/sdc.t
 	scripts/stage_stamp.py $(FLOW_SCRIPTS)
 STAGE_FILES_place = flow/scan_stitch.tcl flow/dont_use.tcl flow/report_timing.tcl
 STAGE_FILES_cts = flow/cts.tcl flow/post_cts.tcl flow/capture_branch.tcl flow/lane_delay.tcl flow/reset_delay.tcl \
-	constraints/shift.sdc flow/shift_hold.tcl flow/cts_setup.tcl flow/timing_report.tcl
-STAGE_FILES_route = flow/timing_report.tcl
-STAGE_FILES_eco = flow/eco.tcl flow/eco_parasitics.tcl flow/eco_shift_select.tcl flow/eco_shift.tcl scripts/gate_liberty.py
+	constraints/shift.sdc flow/shift_hold.tcl flow/cts_setup.tcl flow/spares_stage.tcl flow/spares.tcl flow/timing_report.tcl
+STAGE_FILES_route = flow/global_route_setup.tcl flow/timing_report.tcl
+STAGE_FILES_eco = flow/eco.tcl flow/register_vt.tcl flow/eco_parasitics.tcl flow/eco_shift_select.tcl flow/eco_shift.tcl scripts/gate_liberty.py
 STAGE_FILES_gds = flow/final_report.tcl flow/timing_report.tcl
 STAGE_TEXT_eco = $(shell $(OPENROAD) -version 2>&1)
 
@@ -220,6 +220,8 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	cp constraints/shift.sdc $(FLOW_RESULTS)/4_shift.sdc
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/cts_setup.tcl RUN_LOG_NAME_STEM=4_3_cts_setup
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/spares_stage.tcl RUN_LOG_NAME_STEM=4_4_spares \
+		SPARE_REPORT=$(CURDIR)/$(FLOW_REPORTS)/4_4_spares.rpt
 	$(TIMING_REPORT) RUN_LOG_NAME_STEM=4_timing TIMING_STAGE=4_cts \
 		TIMING_ODB=4_cts.odb TIMING_SDC=4_cts.sdc TIMING_PARASITICS=placement
 	cp $< $@

@@ -1,5 +1,9 @@
 # Demodulator layout settings
 
+# Release whose flow runs
+# Release 1.3's settings rebuild its layout bit for bit, which the ECO of release 1.4 starts from.
+export FLOW_RELEASE ?= 1.5
+
 export DESIGN_NAME = demod
 export DESIGN_NICKNAME = demod
 export PLATFORM = asap7
@@ -97,27 +101,68 @@ export LANE_TRIM_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R HB1xp67_ASAP7_75t_
 	HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Placement estimate that each lane's trim aims at, in ps at SS (lane matching in the plan)
 export LANE_TRIM_TARGET_PS = -15
+# Each SRAM clock gate hangs on the register tree where the macro's edge leads the mean register
+# arrival by this much at FF, in ps. It covers the median 14 ps and most of the spread by which the
+# macros' 50 ps input hold exceeded their input paths in release 1.3 (runs/hold_cells.rst).
+export MACRO_CLOCK_LEAD_PS = 30
 export CAPTURE_BRANCH_TCL = $(FLOW_DIR)/capture_branch.tcl
 export LANE_DELAY_TCL = $(FLOW_DIR)/lane_delay.tcl
 # One hold buffer on each reset bypass holds the shift-mode reset paths
 export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_R
 export RESET_DELAY_TCL = $(FLOW_DIR)/reset_delay.tcl
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+# Setup repairs after the tree keep 10 ps in hand, which the router's own timing lost again by
+# the end of the flow in run X1 (10.9 ps at the routed ECO, 7.5 ps on the final layout).
+export SETUP_SLACK_MARGIN = 10
+
+# Hold margin of every repair
+# Sign-off must keep 5 ps of hold. The router's routed timing read up to 4.6 ps more hold than
+# sign-off's extraction on release 1.3's hold paths (run J1), so each repair aims at 10 ps in its
+# own timing and pads no endpoint that meets that. A repair that times as sign-off does keeps
+# 1 ps over the 5 ps. Placement repairs setup alone, since its ideal clocks leave hold to the
+# clock tree stage.
+export HOLD_SIGNOFF_MARGIN = 6
+export HOLD_SLACK_MARGIN = 10
+export HOLD_REPAIR_MISSED_ONLY = 1
+export PLACE_REPAIR_HOLD = 0
+
+# Port buffers stay once placement has put them in
+# The global route repair of run B0 rebuilt the logic behind eight cfg_data ports and took their
+# input buffers into it, which sign-off's electrical check fails.
+export KEEP_PORT_BUFFERS = 1
 
 # Shift-mode hold
-# Register paths of mode shift are repaired to 25 ps of hold on estimated parasitics, 10 ps more
-# than before, since the routed design kept as little as 1.6 ps of it (runs S2, S5). Port paths
-# are left to the routed ECO (flow/shift_hold.tcl).
-export SHIFT_HOLD_MARGIN = 25
-# The routed ECO puts a hold cell in front of every shift-mode hold endpoint under this
-# margin, ports included, as OpenROAD times them (flow/eco_shift_select.tcl, eco_shift.tcl)
-export SHIFT_ECO_HOLD_MARGIN = 3
+# Register paths of mode shift are repaired to the hold margin on estimated parasitics, and port
+# paths are left to the routed ECO (flow/shift_hold.tcl). There the estimates of the long scan_clk
+# net to the bus clock mux put the bus registers 120 ps late at FF, and a repair of the port paths
+# on them broke func setup by up to 326 ps (runs X1, X2). The routed ECO puts hold cells in front of
+# every shift-mode hold endpoint under the sign-off margin, as OpenROAD times them with sign-off's
+# extraction, one for each SHIFT_ECO_CELL_DELAY_PS that the endpoint lacks
+# (flow/eco_shift_select.tcl, eco_shift.tcl).
+export SHIFT_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export SHIFT_ECO_HOLD_MARGIN = $(HOLD_SIGNOFF_MARGIN)
+export SHIFT_ECO_CELL_DELAY_PS = 12
 export SHIFT_ECO_HOLD_CELL = HB1xp67_ASAP7_75t_R
+
+# Spare cells
+# The spare clusters of the functional ECO are placed once the clock trees and their repairs
+# stand, so that a later metal-only fix finds them in the layout (flow/spares.tcl).
+export FLOW_SPARES = 1
 
 # Global route
 # Repair after the global route times with its parasitics, at both corners.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Routed ECO
+# Hold is repaired to the margin on the routed parasitics. Each LVT register then goes back to
+# RVT where every path through it keeps the setup margin at SS and the hold margin at FF
+# (flow/register_vt.tcl). The setup margin is the job's 10 ps at sign-off and 5 ps for the
+# difference between the router's extraction and sign-off's.
+export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ECO_REROUTE_PORT_NETS = 1
+export REGISTER_VT_RECOVERY = 1
+export REGISTER_VT_TCL = $(FLOW_DIR)/register_vt.tcl
+export REGISTER_VT_SETUP_MARGIN = 15
 
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
@@ -133,3 +178,21 @@ export SPARE_REPORT ?= $(REPORTS_DIR)/6_spares.rpt
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# Release 1.3's flow
+ifeq ($(FLOW_RELEASE),1.3)
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+export HOLD_REPAIR_MISSED_ONLY = 0
+export PLACE_REPAIR_HOLD = 1
+export KEEP_PORT_BUFFERS = 0
+export ECO_REROUTE_PORT_NETS = 0
+export SHIFT_HOLD_MARGIN = 25
+export SHIFT_ECO_CELL_DELAY_PS = 0
+export SHIFT_ECO_HOLD_MARGIN = 3
+export FLOW_SPARES = 0
+export ECO_HOLD_MARGIN = 0
+export REGISTER_VT_RECOVERY = 0
+else ifneq ($(FLOW_RELEASE),1.5)
+$(error FLOW_RELEASE is $(FLOW_RELEASE), not 1.3 or 1.5)
+endif

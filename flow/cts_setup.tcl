@@ -20,8 +20,13 @@ print_setup start
 # list of its own, and without one the repair gave 3,311 scan flops LVT or SLVT in
 # run S10: here scan flops may be sized and may go to LVT, never to SLVT.
 set_dont_use [concat [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*] $::env(CTS_DONT_USE_FLOPS)]
+# Where the flow pads no hold endpoint, the repair also keeps its hold cells to the margin.
+set hold_args {}
+if {$::env(HOLD_REPAIR_MISSED_ONLY)} {
+    set hold_args [list -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)]
+}
 if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose {*}$hold_args
     detailed_placement
     check_placement
     estimate_parasitics -placement

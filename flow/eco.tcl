@@ -56,15 +56,29 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
     remove_fillers
     global_route -start_incremental
     if {$hold_slack < $hold_margin} {
-        repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -verbose
+        set hold_args [expr {$::env(HOLD_REPAIR_MISSED_ONLY) ? $::env(HOLD_REPAIR_ARGS) : ""}]
+        repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -verbose {*}$hold_args
     }
     if {$setup_slack < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
     }
     detailed_placement
 
-    # Reroute the changed nets
+    # Reroute the changed nets, and every port net where the flow asks for it
+    # The incremental detailed route left opens on port nets that the repair never touched, at the
+    # die's edges, which extraction refuses (run X2).
     global_route -end_incremental
+    if {$::env(ECO_REROUTE_PORT_NETS)} {
+        set port_nets 0
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set net [$bterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr port_nets
+            }
+        }
+        puts "ECO: $port_nets port nets routed again"
+    }
     set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
     detailed_route -output_drc $drc_report -verbose 1
 
@@ -90,4 +104,13 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
     write_spef $spef
     read_parasitics $spef
     print_slack end
+}
+
+# Take registers back to RVT where their paths allow it, and write the stage again
+if {$::env(REGISTER_VT_RECOVERY)} {
+    source $::env(REGISTER_VT_TCL)
+    print_slack "after register VT"
+    write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    write_def $::env(RESULTS_DIR)/5_4_eco.def
+    puts "ECO: wrote 5_4_eco.odb and 5_4_eco.def again"
 }

@@ -12,7 +12,7 @@ set endpoints {}
 set handle [open $list]
 foreach line [split [read $handle] \n] {
     if {[regexp {^(\S+) (\S+)$} $line -> pin slack]} {
-        lappend endpoints $pin
+        lappend endpoints $pin $slack
     } elseif {[string trim $line] ne ""} {
         utl::error FLW 964 "Unreadable line in $list: $line"
     }
@@ -23,16 +23,23 @@ if {![llength $endpoints]} {
     exit
 }
 
-# Put a hold cell in front of each endpoint
-# The ports of mode shift miss by a few ps at most, which one cell covers.
+# Put hold cells in front of each endpoint
+# One cell covers a few ps. Where SHIFT_ECO_CELL_DELAY_PS is set, an endpoint takes one cell
+# for each such step that it lacks of the margin.
 remove_fillers
 global_route -start_incremental
 set added 0
-foreach pin $endpoints {
-    set name "shift_hold_$added"
-    insert_buffer -buffer_cell $::env(SHIFT_ECO_HOLD_CELL) -load_pins [get_pins $pin] \
-        -buffer_name $name -net_name $name
-    incr added
+foreach {pin slack} $endpoints {
+    set cells 1
+    if {$::env(SHIFT_ECO_CELL_DELAY_PS) > 0} {
+        set cells [expr {max(1, int(ceil(($::env(SHIFT_ECO_HOLD_MARGIN) - $slack) / $::env(SHIFT_ECO_CELL_DELAY_PS))))}]
+    }
+    for {set cell 0} {$cell < $cells} {incr cell} {
+        set name "shift_hold_$added"
+        insert_buffer -buffer_cell $::env(SHIFT_ECO_HOLD_CELL) -load_pins [get_pins $pin] \
+            -buffer_name $name -net_name $name
+        incr added
+    }
 }
 puts "Shift ECO: $added hold cells ($::env(SHIFT_ECO_HOLD_CELL)) in front of the listed endpoints"
 detailed_placement

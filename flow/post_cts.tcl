@@ -95,6 +95,97 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Return the clock arrival at a pin in ps, midway between early and late
+proc clock_arrival_at {pin scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 6 [get_pins $pin]}
+    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text - early late]} {
+        utl::error FLW 925 "No core_clk arrival at $pin in the $scene scene"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Return the mean clock arrival in ps of the registers that feed a macro's inputs
+proc launch_arrival {macro_name scene} {
+    set data_pins [get_pins -of_objects [get_cells $macro_name] -filter "direction==input"]
+    set total 0.0
+    set count 0
+    foreach cell [get_fanin -to $data_pins -startpoints_only -only_cells] {
+        if {[get_full_name $cell] eq "" || ![regexp {^(DFF|SDF)} [get_property $cell ref_name]]} {
+            continue
+        }
+        set total [expr {$total + [clock_arrival_at [get_full_name $cell]/CLK $scene]}]
+        incr count
+    }
+    if {$count == 0} {
+        utl::error FLW 927 "No register launches into $macro_name"
+    }
+    expr {$total / $count}
+}
+
+# Hang each SRAM clock gate on the register tree above the leaves
+# Every macro input must hold 50 ps after the macro's edge. The gate moves to the macro's
+# clock pin and drives it through a buffer of the nearest leaf's size, since a 25 fF macro
+# pin on the gate alone broke the clock slew limit. The gate then climbs from that leaf's
+# parent, one level at a time, until the macro's edge leads the registers that feed the
+# macro by MACRO_CLOCK_LEAD_PS at both corners.
+foreach entry $::sram_clock_gates {
+    lassign $entry gate_name net_name macro_name pin
+    set gate [$block findInst $gate_name]
+    set gate_clock [$gate findITerm CLK]
+    set root [$block findNet $net_name]
+    if {$root eq "NULL"} {
+        utl::error FLW 922 "Clock net $net_name of $gate_name is gone after the tree"
+    }
+    set pin_box [[[$block findInst $macro_name] findITerm $pin] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set best ""
+    set best_distance inf
+    foreach leaf [leaf_nets $root] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+            continue
+        }
+        lassign [centre_of [$driver getInst]] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best [$driver getInst]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 926 "No leaf of $net_name for the SRAM clock gate $gate_name"
+    }
+
+    # Put the gate and its buffer at the macro's clock pin
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $macro_name/$pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name sram_clock -net_name sram_clock
+
+    # Climb until the lead is met at both corners or the tree ends
+    set net [[$best findITerm A] getNet]
+    set level 1
+    while 1 {
+        $gate_clock connect $net
+        estimate_parasitics -placement
+        set lead_fast [expr {[launch_arrival $macro_name fast] - [clock_arrival_at $macro_name/$pin fast]}]
+        set lead_slow [expr {[launch_arrival $macro_name slow] - [clock_arrival_at $macro_name/$pin slow]}]
+        set driver [$net getFirstOutput]
+        if {min($lead_fast, $lead_slow) >= $::env(MACRO_CLOCK_LEAD_PS) || $driver eq "NULL" ||
+            ![is_tree_cell [$driver getInst]]} {
+            break
+        }
+        $gate_clock disconnect
+        set net [[[$driver getInst] findITerm A] getNet]
+        incr level
+    }
+    puts [format "SRAM clock gate %s on %s, %d levels above %s: %s/%s leads its launching registers by %.1f ps at\
+        FF and %.1f ps at SS" $gate_name [$net getName] $level [$best getName] $macro_name $pin $lead_fast $lead_slow]
+}
+
 # Drive the test_mode select nets with strong cells
 # test_mode is constant in both modes, so its nets get no slew in the timer and
 # repair leaves the inverter that feeds every test clock mux at its synthesized
@@ -180,6 +271,7 @@ detailed_placement
 # SLVT, as in the setup repair after the shift hold repair (flow/cts_setup.tcl).
 set_dont_use [concat [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*] $::env(CTS_DONT_USE_FLOPS)]
 estimate_parasitics -placement
-repair_timing_helper
+set hold_args [expr {$::env(HOLD_REPAIR_MISSED_ONLY) ? $::env(HOLD_REPAIR_ARGS) : ""}]
+repair_timing_helper {*}$hold_args
 detailed_placement
 check_placement -verbose
