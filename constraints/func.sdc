@@ -69,7 +69,8 @@ set_load 5 [all_outputs]
 
 # ADC lanes
 # The lanes are centre-aligned DDR data, launched half a unit interval before the capturing
-# edge, so they are timed from both edges against the clock pin.
+# edge, so they are timed from both edges against the clock pin. The minimum delay is the end of
+# the valid window, 230 ps after each edge at the pins (ADC input delays in the specification).
 set_input_delay -clock adc_a_clk -max 484 $adc_a_data
 set_input_delay -clock adc_a_clk -min 230 $adc_a_data
 set_input_delay -clock adc_a_clk -clock_fall -add_delay -max 484 $adc_a_data
@@ -81,6 +82,10 @@ set_input_delay -clock adc_b_clk -clock_fall -add_delay -max 484 $adc_b_data
 set_input_delay -clock adc_b_clk -clock_fall -add_delay -min 230 $adc_b_data
 
 # East links
+# The specification gives these links their largest delays alone. The sending block's fastest
+# clock to output is not stated, so the minimum delay is 0 ps: the data may change at the mean
+# core_clk arrival itself, which the top matches between neighbours. Hold repair pads these ports
+# for that.
 set core_mean [at_mean_arrival core_clk]
 set_input_delay {*}$core_mean -max 320 $east_inputs
 set_input_delay {*}$core_mean -min 0 $east_inputs
@@ -88,6 +93,8 @@ set_output_delay {*}$core_mean -max 285 $east_outputs
 set_output_delay {*}$core_mean -min 0 $east_outputs
 
 # Memory bus
+# As on the east links, only the 625 ps is given, and the bus may change at bus_clk's mean arrival,
+# which matches the DRAM controller's and the switch's trees. The minimum delay is therefore 0 ps.
 set bus_mean [at_mean_arrival bus_clk]
 set_input_delay {*}$bus_mean -max 625 [get_ports {mbus_in[*]}]
 set_input_delay {*}$bus_mean -min 0 [get_ports {mbus_in[*]}]
@@ -96,7 +103,8 @@ set_output_delay {*}$bus_mean -min 0 [get_ports {mbus_out[*]}]
 
 # Scan ports
 # Chains 0, 1 and 2 belong to adc_a_clk, adc_b_clk and bus_clk, and the rest to core_clk.
-# Their ports take the east-link budgets, so that the shift paths also get hold repair.
+# Their ports take the east-link budgets, so that the shift paths also get hold repair. The chip's
+# scan routing is not specified, so the minimum delay is 0 ps from the domain's mean arrival.
 set scan_chains {
     adc_a_clk 0
     adc_b_clk 1

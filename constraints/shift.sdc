@@ -40,7 +40,8 @@ set_load 5 [all_outputs]
 
 # Ports
 # The reset pins drive each domain straight through the synchronizer bypass, so they are timed
-# against scan_clk like every other input.
+# against scan_clk like every other input. The tester's timing at the block's pins is not
+# specified, so every input may change at scan_clk's mean arrival (0 ps minimum delay).
 set scan_mean [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_mean -max 4000 $inputs
 set_input_delay {*}$scan_mean -min 0 $inputs
