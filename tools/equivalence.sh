@@ -11,15 +11,17 @@ case $step in
 esac
 library_dir=$FLOW_HOME/platforms/asap7/lib/NLDM
 root=$(pwd)
+rtl_dir=${EQUIV_RTL:-rtl}
 tag="equivalence $step"
 trap 'echo "$tag: stopped before the checker ran" >&2; exit 5' ERR
 
-for file in "$netlist" ${golden:+"$golden"} ${stages:+"$stages/ladder.txt"}; do
+for file in "$netlist" ${golden:+"$golden"} ${stages:+"$stages/ladder.txt" "$rtl_dir/demod.sv"}; do
   if [ ! -s "$file" ]; then
     echo "$tag: no file $file" >&2
     exit 5
   fi
 done
+rtl_dir=$(realpath "$rtl_dir")
 
 # Work in the real folder with the inputs one folder below, since eqcheck refuses
 # a path through a symbolic link and inputs in its working folder
@@ -59,8 +61,8 @@ PYTHON
 
 if [ "$step" = synthesis ]; then
   # Write the reference from the RTL, scan_out included, since both designs tie it low
-  echo "$tag: writing the reference from the RTL"
-  sources=$(ls "$root"/rtl/demod_pkg.sv; ls "$root"/rtl/*.sv | grep -v '/demod_pkg.sv$')
+  echo "$tag: writing the reference from the RTL in $rtl_dir"
+  sources=$(ls "$rtl_dir"/demod_pkg.sv; ls "$rtl_dir"/*.sv | grep -v '/demod_pkg.sv$')
   ${SYNTH_TOOL:-gatesyn} ref --top demod \
     --lib "$work/in/lib/asap7sc7p5t_SEQ_RVT_SS.lib" --lib "$work/in/lib/fakeregfile_64x64.lib" \
     --lib "$work/in/lib/fakeram7_256x32.lib" --lib "$work/in/lib/fakeram_256x64.lib" \

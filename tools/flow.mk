@@ -41,6 +41,8 @@ FLOW_KEEP_SYNTH = -o $(CURDIR)/$(FLOW_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(FLOW_R
 # Equivalence in two steps, through the netlist that the layout started from
 EQUIV_SYNTH_NETLIST = $(FLOW_RESULTS)/1_2_yosys.v
 EQUIV_NETLIST = build/flow/results/asap7/demod/final/6_final.v
-EQUIV_SCRIPT = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) bash tools/equivalence.sh
-EQUIV_SYNTHESIS_COMMAND = $(EQUIV_SCRIPT) synthesis $(EQUIV_SYNTH_NETLIST) $(dir $(SYNTH_NETLIST))stages build/equivalence/synthesis
+EQUIV_RTL = rtl
+EQUIV_STAGES = $(dir $(SYNTH_NETLIST))stages
+EQUIV_SCRIPT = SYNTH_TOOL=$(SYNTH_TOOL) EQUIV_TOOL=$(EQUIV_TOOL) EQUIV_RTL=$(EQUIV_RTL) bash tools/equivalence.sh
+EQUIV_SYNTHESIS_COMMAND = $(EQUIV_SCRIPT) synthesis $(EQUIV_SYNTH_NETLIST) $(EQUIV_STAGES) build/equivalence/synthesis
 EQUIV_LAYOUT_COMMAND = $(EQUIV_SCRIPT) layout $(EQUIV_SYNTH_NETLIST) $(EQUIV_NETLIST) build/equivalence/layout
