@@ -64,7 +64,7 @@ eco-release-broken:
 		echo "FAIL eco release check failed, but not on the changed line"; cat $(ECO_DIR)/broken/release_check.log; exit 1; \
 	fi
 
-# Rebuild release 1.3 from the checkout, with the ECO's RTL patch taken back
+# Rebuild release 1.3 from the checkout, with release 1.5's change and then the ECO's RTL patch taken back
 # ECO_START_STAGE=synth stops after synthesis, which is all that the patch needs.
 ECO_START_STAGE ?= layout
 
