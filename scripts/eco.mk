@@ -3,6 +3,11 @@
 ECO_DIR = build/eco
 ECO_START_RESULTS ?= $(ECO_DIR)/start/build/flow/results/asap7/demod
 ECO_START_SYNTH ?= $(ECO_DIR)/start/build/synth/demod.v
+# Release 1.4's RTL rebuilt, whose synthesized netlist is the new one of the ECO
+ECO_NEW_TREE = $(ECO_DIR)/release_1_4
+ECO_NEW_SYNTH = $(ECO_NEW_TREE)/build/synth/demod.v
+ECO_NEW_STAGES = $(ECO_NEW_TREE)/build/synth/stages
+ECO_NEW_DESIGN = $(ECO_NEW_TREE)/design_rebuilt.json
 ECO_RESULTS = build/flow/results/asap7/demod/eco
 ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
 ECO_UNITS = u_cfg_status top
@@ -15,7 +20,7 @@ ECO_PATCH_LIBERTY = $(foreach vt,RVT LVT SLVT,$(ECO_PATCH_LIBRARY_DIR)/asap7sc7p
 ECO_MACRO_LEFS = $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
 .PHONY: eco-check eco-equivalence eco-unchanged eco-patch-broken eco-start eco-patch eco-patch-update eco-layout eco-layout-update eco-signoff \
-	eco-release-patch eco-release-check eco-release-broken
+	eco-release-patch eco-release-check eco-release-broken eco-new
 
 # Release 1.5's RTL change against release 1.4, which the rebuilds take back first
 ECO_RELEASE_BASE = 7e59b2a
@@ -71,18 +76,28 @@ ECO_START_STAGE ?= layout
 eco-start:
 	bash scripts/eco_start.sh $(ECO_START_STAGE)
 
+# Rebuild release 1.4's RTL, synthesize it, and describe it for the sign-off command
+# Release 1.4 kept release 1.3's layout flow, hence FLOW_RELEASE=1.3.
+eco-new:
+	bash scripts/eco_rebuild.sh release_1_4 synth 1.3 $(ECO_RELEASE_PATCH)
+	python3 scripts/eco_design.py $(ECO_NEW_TREE) --out $(ECO_NEW_DESIGN)
+
 # Compare the new RTL's netlist with release 1.3's and write the patch
 # The patch must equal the committed one, so that a change in synthesis or in the RTL
-# shows up as a difference rather than as another layout.
-eco-patch: eco-start $(SYNTH_NETLIST)
-	python3 scripts/eco_patch.py --old $(ECO_START_SYNTH) --new $(SYNTH_NETLIST) --liberty $(ECO_PATCH_LIBERTY) \
+# shows up as a difference rather than as another layout. The header line that names the
+# new netlist is left out, since the committed patch gives the path that netlist had in release 1.4.
+eco-patch: eco-start eco-new
+	python3 scripts/eco_patch.py --old $(ECO_START_SYNTH) --new $(ECO_NEW_SYNTH) --liberty $(ECO_PATCH_LIBERTY) \
 		--lef $(ECO_MACRO_LEFS) --scan-flop DFFHQNx1_ASAP7_75t_R=SDFHx1_ASAP7_75t_R --units $(ECO_UNITS) \
 		--smt $(ECO_DIR)/compare.smt2 --tcl $(ECO_DIR)/patch.tcl --list $(ECO_DIR)/changes.rst \
 		--patched $(ECO_PATCHED)
-	@if cmp -s eco/patch.tcl $(ECO_DIR)/patch.tcl && cmp -s eco/changes.rst $(ECO_DIR)/changes.rst; then \
-		echo "PASS eco patch: equal to the committed eco/patch.tcl and eco/changes.rst"; \
+	@sed '/^# new /d' eco/patch.tcl > $(ECO_DIR)/patch_committed.body
+	@sed '/^# new /d' $(ECO_DIR)/patch.tcl > $(ECO_DIR)/patch.body
+	@if cmp -s $(ECO_DIR)/patch_committed.body $(ECO_DIR)/patch.body && cmp -s eco/changes.rst $(ECO_DIR)/changes.rst; then \
+		echo "PASS eco patch: equal to the committed eco/patch.tcl (but its new netlist's path) and eco/changes.rst"; \
 	else \
 		echo "FAIL eco patch: differs from the committed one (make eco-patch-update takes the new one)"; \
+		diff $(ECO_DIR)/patch_committed.body $(ECO_DIR)/patch.body | head -20; \
 		diff eco/changes.rst $(ECO_DIR)/changes.rst | head -40; exit 1; \
 	fi
 
@@ -98,7 +113,7 @@ ECO_PLANT = u_cfg_status._4529_=NOR2x1_ASAP7_75t_R
 
 eco-patch-broken:
 	@mkdir -p $(ECO_DIR)/broken
-	python3 scripts/eco_patch.py --old $(ECO_START_SYNTH) --new $(SYNTH_NETLIST) --liberty $(ECO_PATCH_LIBERTY) \
+	python3 scripts/eco_patch.py --old $(ECO_START_SYNTH) --new $(ECO_NEW_SYNTH) --liberty $(ECO_PATCH_LIBERTY) \
 		--lef $(ECO_MACRO_LEFS) --scan-flop DFFHQNx1_ASAP7_75t_R=SDFHx1_ASAP7_75t_R --units $(ECO_UNITS) \
 		--plant $(ECO_PLANT) --smt $(ECO_DIR)/broken/compare.smt2 --tcl $(ECO_DIR)/broken/patch.tcl \
 		--list $(ECO_DIR)/broken/changes.rst > $(ECO_DIR)/broken/patch.log 2>&1 || { cat $(ECO_DIR)/broken/patch.log; exit 1; }
@@ -164,11 +179,11 @@ eco-unchanged:
 		echo "FAIL eco unchanged failed, but not on the moved buffer"; cat $(ECO_DIR)/broken/unchanged.txt; exit 1; \
 	fi
 
-# The patched netlist of release 1.3 against the new RTL's synthesized netlist
+# The patched netlist of release 1.3 against release 1.4's synthesized netlist
 eco-equivalence:
-	@status=0; $(EQUIV_SCRIPT) layout $(SYNTH_NETLIST) $(ECO_PATCHED) build/equivalence/patched || status=$$?; \
+	@status=0; $(EQUIV_SCRIPT) layout $(ECO_NEW_SYNTH) $(ECO_PATCHED) build/equivalence/patched || status=$$?; \
 	if [ $$status -eq 0 ]; then \
-		echo "PASS  equivalence patched: release 1.3's netlist with the patch is equal to the new synthesized netlist"; \
+		echo "PASS  equivalence patched: release 1.3's netlist with the patch is equal to release 1.4's synthesized netlist"; \
 	else \
 		echo "FAIL  equivalence patched: exit $$status"; exit 1; \
 	fi

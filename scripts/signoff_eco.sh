@@ -28,7 +28,7 @@ step() {
 # Point the project's checks at the ECO layout
 on_eco=(BUILD_LAYOUT= FINAL_RESULTS=$eco "FINAL_MAKE=\$(FLOW_MAKE) FLOW_VARIANT=eco")
 
-# Rebuild release 1.3, synthesize the new RTL and apply the ECO, afresh
+# Rebuild release 1.3, rebuild and synthesize release 1.4's RTL, and apply the ECO
 if [ "${SIGNOFF_KEEP_BUILD:-0}" != 1 ]; then
   make --no-print-directory clean
 fi
@@ -54,8 +54,9 @@ step scan make --no-print-directory BUILD_LAYOUT= scan SCAN_DEF=$eco/6_final.def
   SCAN_DIR=build/scan_eco SCAN_SPREAD=10
 step four-state make --no-print-directory "${on_eco[@]}" four-state
 step prove-mutants make --no-print-directory prove-mutants
-step equivalence make --no-print-directory "${on_eco[@]}" equivalence EQUIV_SYNTH_NETLIST=build/synth/demod.v \
-  EQUIV_NETLIST=$eco/6_final.v
+# Prove the ECO layout against release 1.4's RTL and its netlist, not today's
+step equivalence make --no-print-directory "${on_eco[@]}" equivalence "EQUIV_RTL=\$(ECO_NEW_TREE)/rtl" \
+  "EQUIV_SYNTH_NETLIST=\$(ECO_NEW_SYNTH)" "EQUIV_STAGES=\$(ECO_NEW_STAGES)" EQUIV_NETLIST=$eco/6_final.v
 step equivalence-patched make --no-print-directory eco-equivalence
 step views make --no-print-directory "${on_eco[@]}" views
 step layout-picture make --no-print-directory "${on_eco[@]}" layout-picture
