@@ -2,14 +2,15 @@
 
 include = ["signoff/demod.limits.toml", "signoff/power.toml", "signoff/crossings.toml", "signoff/coverage.toml",
   "signoff/eco_frozen.toml"]
-design = "design.json"
+# Release 1.4's RTL from its rebuild (make eco-new), which today's RTL has moved past
+design = "build/eco/release_1_4/design_rebuilt.json"
 
 [vars]
 start = "build/eco/start/build/flow/results/asap7/demod/final/6_final.def"
 
 # The synthesized netlist of the ECO layout is release 1.3's with the patch applied
 # (make eco-patch). The project's equivalence check proves it and the final netlist equal
-# to the new RTL's own synthesized netlist, whose unchanged units another synthesis built
+# to release 1.4's own synthesized netlist, whose unchanged units another synthesis built
 # in other gates that the sign-off prover left undecided in run E1.
 [files]
 synth = "build/eco/patched.v"
