@@ -13,14 +13,26 @@ the ECO layout.
 How the ECO is made
 -------------------
 
-``make eco-start`` copies the checkout, takes ``eco/rtl.patch`` back off
-its RTL and runs the main flow on the copy. The rebuilt synthesized
-netlist and final DEF must have the SHA-256 sums of S12's
+``make eco-start`` copies the checkout, takes ``eco/release_1_5.patch``
+and then ``eco/rtl.patch`` back off its RTL and runs the main flow on the
+copy with ``FLOW_RELEASE=1.3`` on the make command line. The rebuilt
+synthesized netlist and final DEF must have the SHA-256 sums of S12's
 (``eco/start.sha256``), and they do in E1 and E2::
 
     eco start: PASS the rebuilt build/flow/results/asap7/demod/final/6_final.def is that of the whole run S12
 
-``make eco-patch`` compares the new RTL's netlist with release 1.3's
+Release 1.5 changed the RTL again, so today's RTL is no longer release
+1.4's. ``make eco-new`` rebuilds release 1.4 in the same way in
+``build/eco/release_1_4``, with ``eco/release_1_5.patch`` alone taken back,
+and synthesizes it. Both rebuilds are kept until the content of their
+inputs changes. Release 1.4's netlist is the new netlist of the patch step
+and of the equivalence proofs, and the ECO's sign-off configuration reads
+its RTL through a design description written beside it. You write
+``eco/release_1_5.patch`` with ``make eco-release-patch`` after every RTL
+change, because ``make eco-check`` fails while it differs from today's RTL
+against commit 7e59b2a.
+
+``make eco-patch`` compares release 1.4's netlist with release 1.3's
 (``scripts/eco_patch.py``). Random patterns on the cut points found one
 changed point; 1,167 points of the configuration unit and the top level
 whose cones differ in structure went to the SAT solver, which found 11
@@ -33,8 +45,11 @@ synthesized netlist. In E1 the new RTL's own netlist stood there, and the
 sign-off prover left nine multiplier products of the unchanged stitcher
 undecided (``SIGNOFF FAIL``, equiv only), because the two syntheses built
 them differently; the patched netlist holds release 1.3's gates there.
-The project's equivalence check proves the new RTL's netlist equal to
-both the patched netlist and the ECO's final netlist.
+The project's equivalence check proves release 1.4's netlist equal to
+both the patched netlist and the ECO's final netlist, and equal to release
+1.4's RTL. The committed ``eco/patch.tcl`` names the new netlist by the
+path it had in release 1.4 (``build/synth/demod.v``), so the patch step
+leaves that header line out when it compares.
 
 ``make eco-layout`` then runs ``flow/eco_functional.tcl`` on S12's final
 database:
