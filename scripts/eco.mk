@@ -74,7 +74,7 @@ eco-release-broken:
 ECO_START_STAGE ?= layout
 
 eco-start:
-	bash scripts/eco_start.sh $(ECO_START_STAGE)
+	ECO_RELEASE_PATCH=$(ECO_RELEASE_PATCH) bash scripts/eco_start.sh $(ECO_START_STAGE)
 
 # Rebuild release 1.4's RTL, synthesize it, and describe it for the sign-off command
 # Release 1.4 kept release 1.3's layout flow, hence FLOW_RELEASE=1.3.
