@@ -9,7 +9,8 @@ ECO_NEW_SYNTH = $(ECO_NEW_TREE)/build/synth/demod.v
 ECO_NEW_STAGES = $(ECO_NEW_TREE)/build/synth/stages
 ECO_NEW_DESIGN = $(ECO_NEW_TREE)/design_rebuilt.json
 ECO_RESULTS = build/flow/results/asap7/demod/eco
-ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco
+# The ECO works on release 1.3's layout with release 1.3's flow settings
+ECO_MAKE = $(FLOW_MAKE) FLOW_VARIANT=eco FLOW_RELEASE=1.3
 ECO_UNITS = u_cfg_status top
 # Release 1.3's netlist with the patch applied, the synthesized netlist of the ECO layout
 ECO_PATCHED = $(ECO_DIR)/patched.v
