@@ -31,3 +31,8 @@ SIM_FOUR_STATE_NETLIST = $(SIM_TOOL) sim --threads 1 --seed 1 -nospecify --times
 
 # Start the netlist's cells from random values of a seed instead of unknown
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module demod
+
+# Value dump of one bench run on the RTL, for the power record. The harness
+# scripts/power_dump.sv names the file, and the simulator writes unpacked
+# arrays into it only when asked.
+SIM_DUMP = $(SIM_TOOL) sim --threads 1 --seed 1 --timescale 1ps/1ps -I tb --top power_dump +vcd_arrays
