@@ -5,6 +5,7 @@ include tools/sim.mk
 include scripts/measure.mk
 include scripts/scan.mk
 include scripts/eco.mk
+include scripts/power.mk
 
 .PHONY: test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
