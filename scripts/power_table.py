@@ -27,6 +27,7 @@ TOP_LEVEL_RTL = re.compile(r"^_\d+_$|\$")
 MACRO_ENABLES = {"clk": "ce_in", "rclk": "ren_in", "wclk": "wen_in"}
 BANK_ROWS = 40
 RARE_ROWS = 15
+LOAD_SLACK = 3
 RARE_LOAD = 0.10
 
 CLASSES = [
@@ -751,6 +752,24 @@ def build(args):
         raise Failure(f"the RTL run took {' '.join(rtl_plusargs)}, the sign-off workload "
                       f"{' '.join(workload['plusargs'])}")
 
+    # Hold the RTL run against the sign-off run: in every bank no bit of the final netlist may toggle more
+    # often than the bank loads, and every load must toggle some bit. Resets from unknown values are
+    # allowed a few transitions.
+    seconds = figures["workload_ns"] * 1e-9
+    disagree = []
+    for bank, members in banks.items():
+        if bank not in found:
+            continue
+        toggles = [density(f"{name}.QN") * seconds for name in members]
+        if max(toggles) > loads[bank] + LOAD_SLACK or loads[bank] > sum(toggles) + LOAD_SLACK:
+            disagree.append(f"{bank} ({loads[bank]} loads, at most {max(toggles):.0f} and in all {sum(toggles):.0f} "
+                            f"transitions of a bit)")
+    if disagree:
+        raise Failure(f"{len(disagree)} banks load in the RTL run otherwise than their bits toggle in the sign-off "
+                      f"run, for example {disagree[0]}")
+    print(f"power table: the loads of {len(found & set(banks))} banks in the RTL run fit the toggles of their bits "
+          f"in the sign-off run")
+
     bank_rows = []
     for bank, members in banks.items():
         gates = {sinks[(name, "CLK")][1] for name in members}
@@ -837,8 +856,7 @@ def build(args):
         subsequent_indent="   ", break_long_words=False, break_on_hyphens=False)
     check_rows = [
         ["Verdict of the power check", f"{power_check['status']}: {items.get('total', 'n/a')}"],
-        ["Workload", f"bench run {' '.join(workload['plusargs'])} on the final netlist, zero delay, "
-                     f"from {Path(script['settings']['odb']).name} of the sign-off record"],
+        ["Workload", f"bench run {' '.join(workload['plusargs'])} on the final netlist, zero delay"],
         ["Window", f"the whole run, 0 to {figures['workload_ns']:g} ns (workload_ns)"
                    + (f", {design['reset']['port']} asserted for "
                       f"{float(workload['window'].group(2)) - float(workload['window'].group(1)):.1f} ns of it"
@@ -890,7 +908,9 @@ def build(args):
         f"{count(len(rare))} of those load a new value in under {RARE_LOAD:.0%} of their clock's cycles: "
         f"{count(sum(row['flops'] for row in rare))} registers drawing {mw(rare_power)} mW, "
         f"{percent(rare_power, register_power)} of register power. {count(len(unmatched))} banks have no RTL "
-        f"signal in the run (the synchronizer cells of the resets) and no load share.")
+        f"signal in the run (the synchronizer cells of the resets) and no load share. In each of the other "
+        f"banks no bit of the final netlist toggled in the sign-off run more often than the bank loads in the "
+        f"RTL run, and the bits toggled at least as often as it loads, within {LOAD_SLACK} transitions.")
     shown = bank_rows[:max(BANK_ROWS, 1)]
     bank_table = list_table(
         ["Bank", "Clock", "Clock gate", "Registers", "Power (uW)", "Clock pins, estimate (uW)", "Cycles that load"],
