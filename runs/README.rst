@@ -682,6 +682,9 @@ Records
   release 1.3 (E1, E2, Z1).
 * release.rst: the whole runs and release runs of each release (S7, S10,
   S12, E2).
+* power.rst: the power of whole run B0 by class, unit, macro and register
+  bank, with the load share of every bank in the workload, the cell area by
+  class and the parts that could be recovered (B0).
 * soft_hold.rst: the soft output hold run on the RTL of release 1.4 and on
   release 1.3's, before and after edge W moved to the second edge after the
   closing check word (T2, T5 to T7), and the mutant check with it (M2, M4).
