@@ -5,6 +5,7 @@ module carrier_chain
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
   input  logic                                in_valid,
   input  logic signed [SAMPLE_W-1:0]          in_i,
   input  logic signed [SAMPLE_W-1:0]          in_q,
@@ -33,6 +34,7 @@ module carrier_chain
   delay_line u_delay (
     .clk       (clk),
     .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (in_valid),
     .in_i      (in_i),
     .in_q      (in_q),

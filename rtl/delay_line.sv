@@ -5,6 +5,7 @@ module delay_line
 (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       scan_en,
   input  logic                       in_valid,
   input  logic signed [SAMPLE_W-1:0] in_i,
   input  logic signed [SAMPLE_W-1:0] in_q,
@@ -129,6 +130,7 @@ module delay_line
   regfile_64x64 u_regfile (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
     .write_data    (write_data),

@@ -187,6 +187,7 @@ module demod
   stitcher u_stitcher (
     .clk        (core_clock),
     .rst        (core_rst),
+    .scan_en    (scan_en),
     .a_valid    (a_valid),
     .a_i        (a_i),
     .a_q        (a_q),

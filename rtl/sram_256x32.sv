@@ -14,13 +14,22 @@ module sram_256x32 (
   logic [31:0] macro_data;
   logic        read_done;
   logic        read_clock;
+  logic        macro_clock;
+
+  // clock the macro only in cycles that select it
+  clock_gate u_macro_gate (
+    .clk     (clk),
+    .enable  (select),
+    .scan_en (scan_en),
+    .gclk    (macro_clock)
+  );
 
   fakeram7_256x32 u_macro (
     .rd_out  (macro_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (select)
   );
 

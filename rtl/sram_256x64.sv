@@ -14,13 +14,22 @@ module sram_256x64 (
   logic [63:0] macro_data;
   logic        read_done;
   logic        read_clock;
+  logic        macro_clock;
+
+  // clock the macro only in cycles that select it
+  clock_gate u_macro_gate (
+    .clk     (clk),
+    .enable  (select),
+    .scan_en (scan_en),
+    .gclk    (macro_clock)
+  );
 
   fakeram_256x64 u_macro (
     .rd_out  (macro_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (select)
   );
 

@@ -5,6 +5,7 @@ module stitcher
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                scan_en,
   input  logic                                a_valid,
   input  logic signed [SAMPLE_W-1:0]          a_i,
   input  logic signed [SAMPLE_W-1:0]          a_q,
@@ -48,6 +49,7 @@ module stitcher
   carrier_chain u_chain_a (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .in_valid      (a_valid),
     .in_i          (a_i),
     .in_q          (a_q),
@@ -75,6 +77,7 @@ module stitcher
   carrier_chain u_chain_b (
     .clk           (clk),
     .rst           (rst),
+    .scan_en       (scan_en),
     .in_valid      (b_valid),
     .in_i          (b_i),
     .in_q          (b_q),
