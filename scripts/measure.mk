@@ -72,11 +72,15 @@ ir-check:
 # Hold cells by stage, mode, corner and path class, into the hold cell record
 # HOLD_FLOW names the flow folder of the layout to measure, which is only read. The shift hold
 # repair runs again on a copy of its clock tree database, since the flow keeps no database
-# between it and the func setup repair that follows it.
+# between it and the func setup repair that follows it. The repair settings are resolved by the
+# flow itself, so a layout of release 1.3's flow needs FLOW_RELEASE=1.3 on the command line.
 HOLD_FLOW ?= build/flow
 HOLD_RUN ?=
 HOLD_LAYOUT_RUN ?= $(HOLD_RUN)
 HOLD_OUT = build/hold
+HOLD_SETTINGS = FLOW_RELEASE PLACE_REPAIR_HOLD HOLD_SLACK_MARGIN HOLD_REPAIR_MISSED_ONLY SHIFT_HOLD_MARGIN \
+	SHIFT_HOLD_PORTS FLOW_SPARES ECO_HOLD_MARGIN REGISTER_VT_RECOVERY SHIFT_ECO_HOLD_MARGIN
+HOLD_TABLE = python3 scripts/hold_table.py --settings $(HOLD_OUT)/settings.txt --stamps $(HOLD_FLOW)/stamps
 HOLD_RESULTS = $(HOLD_FLOW)/results/asap7/demod
 HOLD_STAGES = place:base/3_6_place_repair_timing.odb post_cts:base/4_1_cts.odb cts_setup:base/4_cts.odb \
 	grt:base/5_1_grt.odb eco:base/5_4_eco.odb final:final/6_final.odb
@@ -91,6 +95,8 @@ hold-cells:
 	@test -n "$(HOLD_RUN)" || { echo "Name this run: make hold-cells HOLD_RUN=..."; exit 1; }
 	rm -rf $(HOLD_OUT)
 	mkdir -p $(HOLD_OUT)/shift_hold
+	$(FLOW_MAKE) $(addprefix print-,$(HOLD_SETTINGS)) > $(HOLD_OUT)/settings.txt
+	$(HOLD_TABLE) --settings-only
 	for entry in $(HOLD_STAGES); do \
 		$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/hold_stages.tcl RUN_LOG_NAME_STEM=hold_stage_$${entry%%:*} \
 			HOLD_STAGE=$${entry%%:*} MEASURE_DESIGN=$(abspath $(HOLD_RESULTS))/$${entry#*:} || exit 1; \
@@ -113,5 +119,5 @@ hold-cells:
 				"$$variable=$$libraries" OPENROAD_EXE=$(OPENROAD) || exit 1; \
 		done; \
 	done
-	python3 scripts/hold_table.py --folder $(HOLD_OUT) --logs $(HOLD_FLOW)/logs/asap7/demod/base \
+	$(HOLD_TABLE) --folder $(HOLD_OUT) --logs $(HOLD_FLOW)/logs/asap7/demod/base \
 		--record runs/hold_cells.rst --run $(HOLD_RUN) --layout-run $(HOLD_LAYOUT_RUN) --spef $(HOLD_SPEF)
