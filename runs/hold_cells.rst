@@ -40,6 +40,43 @@ when an input is missing, a database is empty, a log lacks its count or a
 count disagrees (seen on a missing log folder, a stage listing with one
 line taken out and a missing flow folder).
 
+The Repairs column of the stage table gives what each stage repairs to
+under the flow's own settings, which the target asks the flow's make for
+(its ``print-`` targets) before it starts. The margins of release 1.5 refer
+to one another, and the release 1.3 block at the end of flow/config.mk
+overrides them, so the text of that file alone does not give them. For a
+layout of release 1.3's flow you add ``FLOW_RELEASE=1.3`` to the command,
+which also runs the shift hold repair again with release 1.3's settings.
+The table stops when a setting is missing or not a number, and when the
+layout's stage stamps record a setting from its make command line that
+differs from the one resolved. It also notes which files of the shift hold
+repair (flow/shift_hold.tcl, flow/config.mk, tools/flow.mk,
+constraints/shift.sdc) have changed since the layout was built, since a
+repair that changed shows as a shift hold count that disagrees with the log.
+On run X1's folder, after flow/shift_hold.tcl had come to repair only the
+ports of ``SHIFT_HOLD_PORTS``, the repair ran again inserted 905 hold
+buffers against the 1,024 of X1's log, and the table stopped there. With
+the two files as X1 had built with them (the hashes of its stage stamps),
+every count of X1 agreed with its logs.
+
+Release 1.5's flow adds four things that the table must keep apart:
+
+* The spares step writes ``4_cts.odb`` again after the func setup repair,
+  so the func setup repair's row takes in its log (``4_4_spares.log``),
+  which must insert no hold buffer. A layout of release 1.3 has no such log.
+* Spare cells (``spare_*``) and the SRAM clock buffers (``sram_clock*``)
+  are not hold cells, and the table stops if a stage listing holds one.
+* The shift ECO puts its cells (``shift_hold_<N>``) into the routed ECO's
+  database, so the two ECOs share one listing and are told apart by name.
+  The register threshold voltage recovery of the routed ECO adds no cell.
+* A repair can take hold buffers of earlier stages out again and can size
+  a port buffer (``input*``, ``output*``) into a hold buffer cell. The stage table counts these as "Taken out" and
+  "Sized into hold cells", and it stops when a stage takes out more hold
+  buffers than its logs remove buffers.
+
+A log that counts no hold buffers must say that nothing changed or show
+that its step wrote its database, or the table stops.
+
 A cell's slack without it is the slack of its worst path less the delay of
 the hold cells on that path, each taken as the mean of its rise and fall
 delay. That is an estimate: taking a cell out would also change the load
