@@ -94,6 +94,7 @@ export BUS_CLOCK_TRIM_CELLS = $(foreach vt,R L SL,$(foreach size,2 3 4 4f 5 6f 8
 # Drivers of the test_mode nets, which reach every test clock mux
 export TEST_MODE_INVERTER = INVx6_ASAP7_75t_R
 export TEST_MODE_BUFFER = BUFx6f_ASAP7_75t_R
+export KEEP_TEST_MODE_DRIVERS = 1
 # One hold buffer (about 70 ps at SS) brings each lane within 40 ps of its capture branch
 export LANE_DELAY_CELLS = HB4xp67_ASAP7_75t_R
 # The last cell of each lane, from the fastest to the slowest, chosen on each lane after the tree
@@ -186,6 +187,7 @@ export HOLD_SLACK_MARGIN = 5
 export HOLD_REPAIR_MISSED_ONLY = 0
 export PLACE_REPAIR_HOLD = 1
 export KEEP_PORT_BUFFERS = 0
+export KEEP_TEST_MODE_DRIVERS = 0
 export ECO_REROUTE_PORT_NETS = 0
 export SHIFT_HOLD_MARGIN = 25
 export SHIFT_ECO_CELL_DELAY_PS = 0

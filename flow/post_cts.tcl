@@ -203,6 +203,13 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports test_mode]] -
     }
     $inst swapMaster [[ord::get_db] findMaster $strong]
     puts "test_mode driver [$inst getName] from $master to $strong"
+
+    # Keep the strong cell from later repairs, which time no constant net
+    # The global route repair of run S13 sized one driver back to INVx1, and
+    # sign-off read 0.47 ns at the clock muxes' select pins.
+    if {$::env(KEEP_TEST_MODE_DRIVERS)} {
+        $inst setDoNotTouch 1
+    }
 }
 estimate_parasitics -placement
 
