@@ -165,11 +165,25 @@ foreach entry $::sram_clock_gates {
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name sram_clock -net_name sram_clock
 
+    # Tap the tree through a buffer beside the tapped net's driver
+    # Hung straight on the upper nets, the wires to the 14 gates slowed the whole core_clk
+    # tree by about 50 ps at SS (run S13), so a tapped net now sees one buffer pin alone.
+    set tap_name [regsub -all {[^A-Za-z0-9]+} $gate_name _]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_TAP_CELL)] sram_tap_$tap_name]
+    set tap_net [odb::dbNet_create $block sram_tap_$tap_name]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    $gate_clock connect $tap_net
+    global_connect
+
     # Climb until the lead is met at both corners or the tree ends
     set net [[$best findITerm A] getNet]
     set level 1
     while 1 {
-        $gate_clock connect $net
+        [$tap findITerm A] connect $net
+        lassign [centre_of [[$net getFirstOutput] getInst]] tap_x tap_y
+        $tap setLocation $tap_x $tap_y
+        $tap setPlacementStatus PLACED
         estimate_parasitics -placement
         set lead_fast [expr {[launch_arrival $macro_name fast] - [clock_arrival_at $macro_name/$pin fast]}]
         set lead_slow [expr {[launch_arrival $macro_name slow] - [clock_arrival_at $macro_name/$pin slow]}]
@@ -178,7 +192,7 @@ foreach entry $::sram_clock_gates {
             ![is_tree_cell [$driver getInst]]} {
             break
         }
-        $gate_clock disconnect
+        [$tap findITerm A] disconnect
         set net [[[$driver getInst] findITerm A] getNet]
         incr level
     }
