@@ -331,3 +331,78 @@ cones (E13), and the frozen check passes with 1,167 cells added against
 1,206 and 1,778 nets routed again (E14). Open: no run holds the output
 across an ADC reset (E2), and no run compares the two RTLs cycle by cycle
 (E8).
+
+Review of the recovery of release 1.5
+-------------------------------------
+
+The recovery plan of release 1.5 (runs/recovery.rst, Plan) and its RTL
+change were reviewed before the flow changed, with only the statement of
+work, the specification and the plan's sources at hand. The cases worked
+through were a macro access in the first cycle after its select rises or
+falls, the clock gates' enable setup and hold with the gates clocked
+early, the macros' setup and hold at SS and FF with the earlier edge, the
+read capture, a register file whose read clock stops, scan shift, the
+four-state reset run, the VT swap's checks, spares in the full flow and
+the clock limits. These held up. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A 1x clock gate that drives a 25 fF macro clock pin directly has
+       a rise transition of about 357 ps at SS, over every clock slew
+       limit, and the gates' own delay spoils the lead.
+     - high
+     - Each gate moves to its macro's clock pin and drives it through a
+       buffer of the nearest leaf's size (flow/post_cts.tcl).
+     - Sign-off's electrical and clocks checks of the final run; run X3's
+       leads.
+   * - V2
+     - The ECO start took back only the ECO's own RTL patch, so the
+       rebuild of release 1.3 kept the new clock gates, its netlist hash
+       failed and the test command with it.
+     - high
+     - The RTL change is kept as a patch that the rebuilds of releases
+       1.3 and 1.4 take back, release 1.3 is rebuilt with its own flow
+       settings, and the ECO's checks and sign-off read release 1.4's RTL
+       and netlist.
+     - ``make eco-check`` in the test command; ``make eco-signoff`` on
+       the final commit.
+   * - V3
+     - With the func repairs at the margin and no padding, the bus and
+       east ports would be left short in mode shift for the routed shift
+       ECO, whose one cell an endpoint may not be enough.
+     - medium
+     - The routed shift ECO puts a cell in front of an endpoint for each
+       12 ps that it lacks. Repairing those ports before routing was
+       tried and dropped (runs X1 and X2, runs/recovery.rst).
+     - Shift-mode hold at SS, TT and FF in the final run.
+   * - V4
+     - The lead was measured against the mean of all core_clk registers
+       and at FF only, where a gate's delay scales faster with the
+       corner than the tree's.
+     - medium
+     - The lead is measured against the registers that launch into each
+       macro, at both corners.
+     - Run X3's leads (at least 31.0 ps at FF, 55.2 ps at SS); hold into
+       the macros in the final run.
+   * - V5
+     - The plan said that the register files stay ungated, while they
+       are enabled on one edge in four and the RTL gates them.
+     - low
+     - The plan's record states the gating of both register file ports.
+     - runs/recovery.rst; the testbench on the RTL.
+   * - V6
+     - The margins lean on run J1 beyond what it measured: hold in mode
+       shift at FF, on paths through hold cells only, and nothing for the
+       VT swap's setup allowance.
+     - low
+     - The record says what each margin rests on. Run B0 gives the setup
+       offset between the router's final timing and sign-off.
+     - runs/recovery.rst, Margins measured.
