@@ -200,12 +200,32 @@ release 1.3's behaviour cycle for cycle. Every testbench run with the bit
 at 0 passes unchanged on release 1.4, but no run compares the two RTLs
 cycle by cycle.
 
+Memory clock gates (release 1.5)
+--------------------------------
+
+Release 1.5 clocks each SRAM only in the cycles that use it. A capture
+memory's clock gate opens with its select, and each delay-line register
+file has one gate for its write clock and one for its read clock, opened
+by the write and read enables. Every access happens on the same edge as
+before, so software sees no change: registers, ID (0xDE30_0211), packet
+formats and the soft-bit stream are those of release 1.4. In mode shift
+scan_en opens every gate. Each gate hangs on the core_clk tree above the
+leaves, so the macro's edge leads the registers that feed it by 30 ps or
+more at SS and FF, which covers the macros' 50 ps input hold with few
+hold cells. The macros are not scanned, and a stopped read clock leaves
+the last word on a register file's outputs, where the wrapper does not
+sample it.
+
 Spare cells
 -----------
 
 Release 1.4 carries 58 clusters of spare cells for a later fix in the
 metal and via layers alone, on a grid of about 20 x 20 um over the core
-and 5.4 um clear of every macro. Every row site outside the macro
+and 5.4 um clear of every macro. From release 1.5 on, the full flow
+places the same clusters itself, once the clock trees and their repairs
+stand, and lists them in its report ``4_4_spares.rpt`` (the layout's
+reports folder) in the format of ``eco/spares.txt``; everything below
+holds for both. Every row site outside the macro
 keep-outs lies within 14.7 um of a cluster. Each cluster holds twelve RVT
 cells, named after the cluster (``spare_c05r02`` and so on) with the
 suffix below, 696 cells and 82.0 um2 in all. The cluster list in
