@@ -170,7 +170,8 @@ foreach entry $::sram_clock_gates {
     # tree by about 50 ps at SS (run S13), so a tapped net now sees one buffer pin alone.
     set tap_name [regsub -all {[^A-Za-z0-9]+} $gate_name _]
     set tap [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_TAP_CELL)] sram_tap_$tap_name]
-    set tap_net [odb::dbNet_create $block sram_tap_$tap_name]
+    # The net must not share the buffer's name, which parasitics readers take for a pin.
+    set tap_net [odb::dbNet_create $block sram_tap_net_$tap_name]
     $tap_net setSigType CLOCK
     [$tap findITerm Y] connect $tap_net
     $gate_clock connect $tap_net
