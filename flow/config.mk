@@ -107,15 +107,18 @@ export LANE_TRIM_TARGET_PS = -15
 # arrival by this much at FF, in ps. It covers the median 14 ps and most of the spread by which the
 # macros' 50 ps input hold exceeded their input paths in release 1.3 (runs/hold_cells.rst).
 export MACRO_CLOCK_LEAD_PS = 30
-export MACRO_CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_L
+# The tap buffer's input is the load on the tapped tree net. BUFx12f taps (2.4 fF each, eight on
+# one level-2 net and four on the root's input) left core_clk 377 ps late at SS in run S15.
+export MACRO_CLOCK_TAP_CELL = BUFx4_ASAP7_75t_L
 export CAPTURE_BRANCH_TCL = $(FLOW_DIR)/capture_branch.tcl
 export LANE_DELAY_TCL = $(FLOW_DIR)/lane_delay.tcl
 # One hold buffer on each reset bypass holds the shift-mode reset paths
 export RESET_DELAY_CELL = HB4xp67_ASAP7_75t_R
 export RESET_DELAY_TCL = $(FLOW_DIR)/reset_delay.tcl
-# Setup repairs after the tree keep 10 ps in hand, which the router's own timing lost again by
-# the end of the flow in run X1 (10.9 ps at the routed ECO, 7.5 ps on the final layout).
-export SETUP_SLACK_MARGIN = 10
+# Setup repairs aim at 0 ps. A 10 ps margin after the tree ended run S15 at +16.4 ps in the
+# router's timing, but its repairs changed the threshold voltage of 49,000 cells and put 26.8%
+# of the cells in SLVT, over the 25% limit (B0, with 0 ps: 13.8%).
+export SETUP_SLACK_MARGIN = 0
 
 # Hold margin of every repair
 # Sign-off must keep 5 ps of hold. The router's routed timing read up to 4.6 ps more hold than
@@ -184,7 +187,6 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # Release 1.3's flow
 ifeq ($(FLOW_RELEASE),1.3)
-export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 5
 export HOLD_REPAIR_MISSED_ONLY = 0
 export PLACE_REPAIR_HOLD = 1
