@@ -240,9 +240,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 		TIMING_ODB=5_route.odb TIMING_SDC=5_route.sdc TIMING_PARASITICS=extracted
 	cp $< $@
 
-# Timing ECO on the routed database, then hold of mode shift with its port paths
+# Timing ECO on the routed database, then hold of mode shift with its port paths, twice
 # The shift step's endpoints are timed in OpenROAD, with its extraction and with Liberty
 # whose clock gates pass the clock in mode shift, as sign-off does (scripts/gate_liberty.py).
+# The shift step routes every signal net again, which moved one scan_in path under the
+# margin in run S15, so a second round times the rerouted layout.
 ECO_LIBERTY = build/eco_liberty
 eco: $(STAMPS)/eco.done
 
@@ -255,6 +257,12 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_select.tcl RUN_LOG_NAME_STEM=5_5_eco_shift_select \
 		OPENROAD_EXE=$(OPENROAD) CORNERS=fast "FAST_LIB_FILES=$$fast"
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_6_eco_shift
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_7_eco_parasitics \
+		OPENROAD_EXE=$(OPENROAD)
+	fast="$$(python3 scripts/gate_liberty.py --corner FF --out $(ECO_LIBERTY))" || exit 1; \
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_select.tcl RUN_LOG_NAME_STEM=5_7_eco_shift_select \
+		OPENROAD_EXE=$(OPENROAD) CORNERS=fast "FAST_LIB_FILES=$$fast"
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_8_eco_shift
 	cp $< $@
 
 # Final database, DEF, netlist and GDS, from the ECO's database

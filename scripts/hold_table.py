@@ -21,7 +21,7 @@ STAGES = [
     ("cts_setup", "cts_setup", "func setup repair", ["4_3_cts_setup.log", "4_4_spares.log"], "func"),
     ("grt", "grt", "global route repair", ["5_1_grt.log"], "func"),
     ("eco", "eco", "routed ECO", ["5_4_eco.log"], "func"),
-    ("eco_shift", "eco", "routed shift ECO", ["5_6_eco_shift.log"], "shift"),
+    ("eco_shift", "eco", "routed shift ECO", ["5_6_eco_shift.log", "5_8_eco_shift.log"], "shift"),
 ]
 SHIFT_ECO_PREFIX = "shift_hold_"
 
@@ -35,6 +35,7 @@ LOG_ENDS = {
     "5_1_grt.log": r"write_db \S*5_1_grt\.odb",
     "5_4_eco.log": r"ECO: wrote 5_4_eco\.odb",
     "5_6_eco_shift.log": r"Shift ECO: wrote 5_4_eco\.odb",
+    "5_8_eco_shift.log": r"Shift ECO: wrote 5_4_eco\.odb",
 }
 
 # Flow settings that say what each stage repairs to, as the flow resolves them
