@@ -639,6 +639,136 @@ parasitics. Area is the standard-cell area after repair.
      - 0
      - 13,732 (cell area)
 
+   * - B0
+     - ``make signoff`` on a clean checkout of 542da1d: today's RTL
+       through the full flow of release 1.3, the start of release 1.5
+       (runs/recovery.rst, runs/power.rst)
+     - GDS and whole sign-off (SIGNOFF FAIL: ir, VSS 2.19% at an SRAM
+       clock buffer; electrical, 8 cfg_data ports without a buffer);
+       every project script passed
+     - 81,061
+     - 98,042
+     - +13.1 at SS (sign-off, all clocks)
+     - 0
+     - +8.6 ps (sign-off, shift at FF)
+     - not read
+     - 0
+     - 13,753 (cell area)
+   * - J2
+     - ``make hold-cells`` on B0's layout: 10,200 hold cells by stage,
+       mode, corner and path class
+     - measurement only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - X1
+     - release 1.5's flow and RTL, first trial: SRAM clock gates hung
+       bare on the tree, shift-mode port paths repaired before routing
+     - GDS (router's timing only)
+     - not recorded
+     - not recorded
+     - +7.5 (router)
+     - 0
+     - +7.3 ps (router, func at FF); 2,639 hold cells
+     - not read
+     - not read
+     - not read
+   * - X2
+     - X1 with a buffer after each SRAM clock gate and only the bus,
+       east and scan ports in the shift hold repair
+     - routed ECO (stopped: 55 opens on port nets, extraction refused)
+     - not recorded
+     - not recorded
+     - +9.3 (router, routed ECO)
+     - 0
+     - +6.0 ps (router, func at FF)
+     - not read
+     - n/a
+     - not read
+   * - X3
+     - X2 with the shift-mode port paths left to the routed shift ECO,
+       port buffers kept, port nets rerouted in the routed ECO and a
+       10 ps setup margin
+     - GDS; sign-off slack, electrical, power and IR passed
+       (``--only``)
+     - not recorded
+     - not recorded
+     - +19.3 (router)
+     - 0
+     - +10.3 ps (router, func at FF); 1,358 hold buffers
+     - not read
+     - not read
+     - not read
+   * - S13
+     - ``make signoff`` on a clean checkout of efd16a5, release 1.5's
+       first whole run
+     - GDS and whole sign-off, stopped after its first checks (electrical
+       failed: 0.47 ns slew at two clock mux select pins; measure failed:
+       core_clk insertion 395.4 ps at SS)
+     - 81,030
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - 0
+     - not read
+   * - S15
+     - S13 with a buffer on each SRAM clock tap and the test_mode drivers
+       kept (5093c80)
+     - GDS and whole sign-off, stopped (parasitics and rtl failed on the
+       tap nets, named like their buffers; hold shift FF -3.5 ps;
+       SLVT 26.78%)
+     - 81,030
+     - 92,373
+     - +16.4 (router)
+     - 0
+     - -3.5 ps (sign-off, shift at FF)
+     - not read
+     - 0
+     - not read
+   * - S18
+     - S15 with tap nets of their own, BUFx4 taps, setup repairs at 0 ps
+       and a second round of the shift ECO (286ac09)
+     - GDS, stopped in the project scripts (capture report: 11 ADC B lane
+       edges over 40 ps at SS, +42.3 ps worst)
+     - 81,030
+     - not read
+     - +8.3 (router)
+     - 0
+     - +9.4 ps (router, func at FF)
+     - not read
+     - not read
+     - not read
+   * - S19
+     - ``make signoff`` on a clean checkout of 321a03b, the lane trims
+       aimed at -22 ps; release 1.5
+     - GDS and whole sign-off (SIGNOFF PASS, every project script passed)
+     - 81,030
+     - 91,552
+     - +13.4 at SS (sign-off, all clocks)
+     - 0
+     - +6.9 ps (sign-off, func and shift at FF)
+     - not read
+     - 0
+     - 13,392 (cell area)
+   * - J4
+     - ``make hold-cells`` on S19's layout: 1,629 hold cells
+     - measurement only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+
 Records
 -------
 
@@ -682,6 +812,11 @@ Records
   release 1.3 (E1, E2, Z1).
 * release.rst: the whole runs and release runs of each release (S7, S10,
   S12, E2).
+* recovery.rst: the area and power recovery of release 1.5, its plan,
+  the trial runs and the before and after table (B0, J2, X1 to X3, S13,
+  S15, S18, S19, J4).
+* power_release15.rst: the power of whole run S19 by class, unit, macro
+  and register bank (S19).
 * power.rst: the power of whole run B0 by class, unit, macro and register
   bank, with the load share of every bank in the workload, the cell area by
   class and the parts that could be recovered (B0).

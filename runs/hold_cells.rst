@@ -1,5 +1,12 @@
-Hold cells of run S12
-=====================
+Hold cells
+==========
+
+The generated table below is run J4, on the layout of release 1.5 (whole
+run S19): 1,629 hold cells, against 10,200 in run B0 (J2) and 9,188 in
+release 1.3's layout (J1). runs/recovery.rst sets the three side by side
+and says what took the cells back. The rest of this record is the study of
+release 1.3's cells (J1) that the recovery started from, and it keeps
+J1's figures.
 
 The routed layout of run S12 holds 9,188 hold cells, 9.5% of its 96,993
 standard cells. 9,120 of them are hold buffers that the repairs of the
