@@ -406,3 +406,16 @@ the clock limits. These held up. The findings:
      - The record says what each margin rests on. Run B0 gives the setup
        offset between the router's final timing and sign-off.
      - runs/recovery.rst, Margins measured.
+
+Status after whole run S19 (``make signoff`` on a clean checkout of
+321a03b, runs/recovery.rst): sign-off's electrical and clock checks pass
+with every SRAM clock gate behind its buffer (V1); ``make eco-check``
+passes in the test command, and the ECO's whole run on the final commit
+is recorded in runs/release.rst (V2); hold in mode shift is +6.9 ps at FF
+after the routed shift ECO's two rounds (V3); the gates lead their
+launching registers by 12.6 to 48.6 ps at FF and 18.0 to 70.9 ps at SS,
+and hold into the macros passes at every corner (V4); runs/recovery.rst
+states the register files' gating (V5) and what each margin rests on
+(V6). Open: the register files of the first delay line lead their
+registers by only 12.6 ps at FF, under the 30 ps aimed at, since their
+gates reached the top of the tree.
