@@ -140,8 +140,21 @@ foreach unit {u_capture_a u_capture_b} {
 # early and late, which cancels the derates, and leaves macros and gates out.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
+# The router's session counts macro clock pins among the sinks, and release 1.5 clocks its
+# SRAMs ahead of their registers on purpose, so they are left out here as in make measure.
+set macro_masters {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master isBlock]} {
+            lappend macro_masters [$master getName]
+        }
+    }
+}
 foreach clock $clocks {
     dict for {corner pins} [::clock_arrival::sinks $clock] {
+        set pins [dict filter $pins script {pin time} {
+            expr {[get_property [$pin instance] ref_name] ni $macro_masters}
+        }]
         set values [dict values $pins]
         set earliest [tcl::mathfunc::min {*}$values]
         set latest [tcl::mathfunc::max {*}$values]
