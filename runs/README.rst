@@ -768,6 +768,20 @@ parasitics. Area is the standard-cell area after repair.
      - n/a
      - n/a
      - n/a
+   * - E3
+     - ``make eco-signoff`` on a clean checkout of 2665f45, the final commit
+       of release 1.5: release 1.4 rebuilt with release 1.3's flow
+       settings and release 1.4's RTL
+     - ECO layout and whole sign-off (SIGNOFF PASS, every project script
+       passed; runs/signoff.csv rows equal E2's)
+     - 81,638 (release 1.3's with the patch)
+     - 98,037
+     - +12.7 at SS (sign-off, all clocks)
+     - 0
+     - +5.3 ps (sign-off, shift at FF)
+     - not read
+     - 0
+     - 13,732 (cell area)
 
 Records
 -------

@@ -185,6 +185,13 @@ ADC lane trims
    about -22 ps read +12 to +15 ps at SS and -13 to -20 ps at FF. The
    trims of release 1.5 aim at -22 ps.
 
+Flow timing summary
+   The flow's own timing summary, which the flow check of continuous
+   integration reads, counted the macro clock pins among the registers,
+   and read 96.3 ps of core_clk skew at SS on release 1.5's layout, where
+   the registers alone spread over 32 ps. It now leaves the macros out, as
+   ``make measure`` does.
+
 Margins measured
    The 4.6 ps of the hold margin comes from run J1, which compared the
    router's extraction with sign-off's on release 1.3's hold paths, in

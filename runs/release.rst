@@ -1,3 +1,69 @@
+Release 1.5
+===========
+
+Release 1.5 is commit 321a03b, whose layout was built and signed off from
+a clean checkout in run S19, together with the records and generated
+documents of that run that follow it on main (runs/signoff.csv,
+doc/capture_report.rst, doc/interface_sheet.rst, the routed picture, the
+hold cell and power records and the README). Commit 2665f45 after it
+changes only the flow's timing summary, which leaves the macro clock pins
+out of the clock arrival rows that continuous integration's flow check
+reads, since the flow check of 321a03b counted the early SRAM clock pins
+as registers and read 96.3 ps of core_clk skew. No layout changes with it;
+the layout of 2665f45 was built through the GDS in continuous integration,
+but not signed off whole. Its layout is the full flow
+from its RTL with the area and power recovery (runs/recovery.rst): the
+memory clock gates, one hold margin for every repair, registers in RVT and
+the spare clusters placed by the flow. Its design is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+     - Wall time
+   * - ``make signoff SIGNOFF_RUN=S19``, clean checkout
+     - 321a03b
+     - SIGNOFF PASS (28 checks passed, 6 not applicable); every project
+       script passed
+     - 4,689 s, with the hold cell table of run J4 beside it for part of
+       the time
+   * - ``signoff run signoff/demod.toml --release``, on the build of S19
+     - 321a03b
+     - SIGNOFF PASS (29 checks passed, the recorded figures of S19 and the
+       lock among them, 5 not applicable)
+     - 2,183 s, with continuous integration running beside it
+   * - ``make eco-signoff SIGNOFF_RUN=E3``, clean checkout
+     - 2665f45
+     - SIGNOFF PASS (29 checks passed, the lock among them, 5 not applicable); every project script passed; its runs/signoff.csv rows equal E2's byte for byte
+     - 3,894 s, with continuous integration running beside it for its first 34 minutes
+   * - continuous integration (``.ci/run``), clean checkout
+     - 2665f45
+     - passed (88 flow checks passed, the ECO's patch check among the steps)
+     - 2,012 s, with E3 running beside it
+
+The verdict lines::
+
+    SIGNOFF PASS | build PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS, four-state PASS,
+    prove-mutants PASS, equivalence PASS, views PASS, layout-picture PASS, views-check PASS, ir-check PASS
+    SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS | build PASS, unchanged PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS, four-state PASS,
+    prove-mutants PASS, equivalence PASS, equivalence-patched PASS, views PASS, layout-picture PASS, views-check PASS, ir-check PASS
+    SIGNOFF PASS demod_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Run E3 shows that release 1.4 stays buildable on the final commit: it
+rebuilds release 1.3's layout with release 1.3's flow settings, checks it
+against S12's netlist and DEF, applies the ECO from release 1.4's RTL and
+signs it off with signoff/demod_eco.toml, whose recorded figures in
+runs/signoff.csv are E2's.
+
+Two rows stay in signoff/pending, neither of them a failing check of the
+sign-off command: the utilization of release 1.3's netlist in the frozen
+outline (a project check) and the macro power that the IR analysis
+charges (a 'tool:' row, 53.24 mW for the 12 macros in S19). The margins
+that stay thin are listed in the README.
+
 Release 1.4
 ===========
 
