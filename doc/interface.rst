@@ -258,10 +258,11 @@ are not written. "Pulse" bits read 0 and act once when written with 1.
    * - 0x00
      - ID
      - RO
-     - 0xDE30_0200 + EQ_TAPS
+     - 0xDE30_0300 + EQ_TAPS
      - 7:0 tap count (EQ_TAPS), 15:8 revision, 31:16 block identity
-       0xDE30; the revision is 1 in release 1.3 and 2 from release 1.4,
-       which adds CONTROL bit 6 and EVENTS bits 31:24
+       0xDE30; the revision is 1 in release 1.3, 2 in releases 1.4 and
+       1.5, which add CONTROL bit 6 and EVENTS bits 31:24, and 3 from
+       release 1.6, which adds CONTROL bit 7
    * - 0x01
      - CONTROL
      - RW
@@ -269,6 +270,7 @@ are not written. "Pulse" bits read 0 and act once when written with 1.
      - 0 LMS adaptation enable, 1 carrier loop enable, 2 mark stitch
        calibrated (pulse), 3 start calibration (pulse), 4 start symbol
        capture (pulse), 5 clear counters (pulse), 6 hold soft output
+       (reset 0; Soft output hold), 7 hold soft output on carrier loss
        (reset 0; Soft output hold)
    * - 0x02
      - COARSE_DELAY
@@ -418,6 +420,82 @@ come before its first write. The hold does not survive a core reset.
 
 In every cycle, soft_valid equals that of release 1.3 while CONTROL bit 6
 is 0 and is 0 while it is 1, and soft_data equals that of release 1.3.
+
+Hold on carrier loss
+~~~~~~~~~~~~~~~~~~~~
+
+CONTROL bit 7 lets a carrier loss set the hold, so that after an outage
+no soft word reaches the deframer until software has seen the loops
+settle and released the output. Software must read an ID revision of 3
+before it writes bit 7, because releases 1.3 to 1.5 ignore it. Every
+write of CONTROL sets bit 7 to the written value, as it does bit 6, and
+a core reset sets it to 0.
+
+A carrier is invalid while its valid state is 0: STATUS bit 0 for
+carrier A, bit 1 for carrier B. The valid state falls at the core_clk
+edge at which the core sees an ADC reset (Resets) or an outage, and rises
+when the carrier's FIFO has restarted. Call an edge E a loss edge when
+bit 7 was 1 and either valid state was 0 in the cycle that ends at E,
+both as the registers stood before E. At every loss edge the hold (bit 6)
+becomes 1, whatever a write of CONTROL at E carries in bit 6. At any
+other edge the hold changes only by a write of CONTROL (it takes the
+written bit 6) or by a core reset (it becomes 0). So the hold that a loss
+sets stays on until software writes bit 6 as 0 at an edge that is not a
+loss edge, and a release written while a carrier is invalid and bit 7 is
+1 has no effect. CONTROL bit 6 reads the hold as it stands, whoever set
+it, and bit 7 reads the bit as written.
+
+The first loss edge of an outage is the edge after the one at which a
+valid state falls, since the valid state is a register and bit 7 looks
+at it as it stood. A soft word taken at that edge is therefore taken,
+as before; the symbol path's soft_valid register is 0 from then on while
+either carrier is invalid (Resets), so the hold drops no word during the
+loss itself.
+
+The cases, with W the edge of a CONTROL write as defined above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - bit 7 written as 1 while a carrier is already invalid
+     - bit 7 is 0 before W, so W is no loss edge and the hold takes the
+       written bit 6 at W; W + 1 is a loss edge, so the hold is 1 from
+       W + 1 and stays on after the carrier is valid again
+   * - a write that sets bit 7 at an edge at which a carrier is invalid
+     - as the row above: the hold takes the written bit 6 at W and is 1
+       from W + 1 while the carrier is still invalid in the cycle
+       before W + 1; a carrier that becomes valid at W + 1 sets nothing
+   * - a write that clears bit 7 at a loss edge
+     - the loss wins: the hold is 1 after W, whatever bit 6 the write
+       carries, and bit 7 is 0 after W, so later edges set nothing; the
+       hold stays on until a later write of bit 6 as 0
+   * - a release (bit 6 written as 0, bit 7 as 1) at a loss edge
+     - the loss wins: the hold stays 1
+   * - a release while a carrier is invalid, bit 7 at 1
+     - every edge of the outage is a loss edge, so the hold stays 1;
+       software releases after both STATUS bits read 1
+   * - an ADC reset alone, bit 7 at 0
+     - as in release 1.5: the hold keeps its value; while the carrier is
+       invalid no soft word is made, and once both carriers are valid
+       again words are offered (hold 0) or dropped and counted (hold 1)
+   * - an ADC reset alone, bit 7 at 1
+     - the hold is 1 from the edge after the carrier's valid state falls;
+       no word is made while the carrier is invalid; once both carriers
+       are valid the words are dropped and counted until software writes
+       bit 6 as 0
+   * - a core reset
+     - bits 6 and 7 are 0 from the reset on (their reset values), so the
+       stream comes back after a reset without a write, and a loss after
+       the reset sets nothing until bit 7 is written as 1 again
+   * - the dropped-word count (EVENTS bits 31:24) during and after a loss
+     - no word is made and none is counted while a carrier is invalid;
+       once both are valid again every word made while the hold is on is
+       dropped and counted, as for a hold that software set
+
+With bit 7 at 0, every output port behaves as in release 1.5 in every
+cycle, but for the revision that a read of ID returns.
 
 Where requests meet
 -------------------

@@ -70,7 +70,7 @@ module cfg_registers
   output logic [31:0]                         read_value
 );
 
-  localparam logic [31:0] IDENTITY = 32'hDE30_0200 + 32'(EQ_TAPS);
+  localparam logic [31:0] IDENTITY = 32'hDE30_0300 + 32'(EQ_TAPS);
 
   logic [31:0]       write_enable;
   // Unlisted bits of a written word are dropped.
@@ -91,6 +91,8 @@ module cfg_registers
   logic [3:0]        lane_used;
   logic [7:0]        block_hit;
   logic [7:0]        next_block_hit;
+  logic              hold_on_loss;
+  logic              carrier_lost;
 
   // find the lanes that the packet fills and the blocks of four it covers
   always_comb begin
@@ -120,6 +122,9 @@ module cfg_registers
   // A configuration write beats a calibrator refresh of the same register.
   assign lost_refresh = refresh & (write_enable[2] | write_enable[4]);
 
+  // CONTROL bit 7: a carrier loss sets the soft output hold
+  assign carrier_lost = hold_on_loss & ~(link_valid_a & link_valid_b);
+
   // control pulses
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -139,6 +144,7 @@ module cfg_registers
       lms_enable <= 1'b1;
       loop_enable <= 1'b1;
       soft_hold <= 1'b0;
+      hold_on_loss <= 1'b0;
       delay_a <= 8'd0;
       delay_b <= 8'd0;
       gain_a_re <= 12'h400;
@@ -161,7 +167,11 @@ module cfg_registers
         lms_enable <= write_data[1][0];
         loop_enable <= write_data[1][1];
         soft_hold <= write_data[1][6];
+        hold_on_loss <= write_data[1][7];
       end
+      // a loss wins over a release written at the same edge
+      if (carrier_lost)
+        soft_hold <= 1'b1;
 
       if (write_enable[2]) begin
         delay_a <= write_data[2][7:0];
@@ -250,7 +260,7 @@ module cfg_registers
   always_comb begin
     case (read_address)
       9'h000: read_value = IDENTITY;
-      9'h001: read_value = {25'd0, soft_hold, 4'd0, loop_enable, lms_enable};
+      9'h001: read_value = {24'd0, hold_on_loss, soft_hold, 4'd0, loop_enable, lms_enable};
       9'h002: read_value = {16'd0, delay_b, delay_a};
       9'h003: read_value = {4'd0, gain_a_im, 4'd0, gain_a_re};
       9'h004: read_value = {4'd0, gain_b_im, 4'd0, gain_b_re};

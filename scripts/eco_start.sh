@@ -10,10 +10,10 @@ case $stage_name in
 esac
 root=$(pwd)
 tree=build/eco/start
-release_patch=${ECO_RELEASE_PATCH:-eco/release_1_5.patch}
+read -r -a release_patches <<< "${ECO_RELEASE_PATCH:-eco/release_1_6.patch eco/release_1_5.patch}"
 
-# Take release 1.5's change back, then the ECO's, and build with release 1.3's layout flow
-bash scripts/eco_rebuild.sh start "$stage_name" 1.3 "$release_patch" eco/rtl.patch
+# Take the later releases' changes back, newest first, then the ECO's, and build with release 1.3's layout flow
+bash scripts/eco_rebuild.sh start "$stage_name" 1.3 "${release_patches[@]}" eco/rtl.patch
 
 # Check that the rebuild is release 1.3's netlist and layout
 if ! (cd "$tree" && grep -F "  $result" "$root/eco/start.sha256" | sha256sum --check --quiet); then
