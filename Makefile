@@ -6,6 +6,7 @@ include scripts/measure.mk
 include scripts/scan.mk
 include scripts/eco.mk
 include scripts/power.mk
+include tb/compare.mk
 
 .PHONY: test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
@@ -17,7 +18,7 @@ include scripts/power.mk
 BUILD_LAYOUT ?= gds
 
 # The test command of the README and of continuous integration
-test: model-test function prove-mutants place check-floorplan scan early four-state check-flow equivalence eco-check
+test: model-test function compare-1-3 compare-1-3-broken prove-mutants place check-floorplan scan early four-state check-flow equivalence eco-check
 
 model-test:
 	python3 model/test_model.py
