@@ -124,7 +124,6 @@ def read_endpoints(path):
         raise Failure(f"missing {path}")
     endpoints = {"max": {}, "min": {}}
     worst = {}
-    rows = 0
     ended = False
     try:
         with path.open() as handle:
@@ -148,7 +147,6 @@ def read_endpoints(path):
                             or fields[3] == "0" and "/" not in fields[5]):
                         raise Failure(f"{path}:{number}: cannot parse the slack row '{line.strip()}'")
                     _, side, role, port, slack, endpoint, start = fields
-                    rows += 1
 
                     # keep one row an endpoint, the worst of its path groups
                     slack = float(slack)
@@ -163,7 +161,7 @@ def read_endpoints(path):
 
     if not ended:
         raise Failure(f"{path} stops before its end row, so its timing session did not finish")
-    return endpoints, worst, rows
+    return endpoints, worst
 
 
 def report_worst(path):
@@ -186,9 +184,9 @@ def read_corner(folder, report, mode, corner):
         raise Failure(f"missing mode {mode} at corner {corner}: no folder {where}")
     settings = read_settings(where / "sta.tcl", mode, corner)
     say(f"reading {where / 'sta.tsv'}")
-    endpoints, worst, rows = read_endpoints(where / "sta.tsv")
+    endpoints, worst = read_endpoints(where / "sta.tsv")
 
-    result = {"mode": mode, "corner": corner, "rows": rows, **settings}
+    result = {"mode": mode, "corner": corner, **settings}
     for side, word in SIDES:
         found = sorted(endpoints[side].values(), key=lambda item: (item["slack"], item["end"]))
         if not found:
