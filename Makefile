@@ -8,6 +8,7 @@ include scripts/eco.mk
 include scripts/power.mk
 include tb/compare.mk
 include scripts/worst.mk
+include scripts/metal.mk
 
 .PHONY: test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
