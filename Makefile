@@ -7,6 +7,7 @@ include scripts/scan.mk
 include scripts/eco.mk
 include scripts/power.mk
 include tb/compare.mk
+include scripts/masks.mk
 include scripts/worst.mk
 include scripts/metal.mk
 
@@ -20,7 +21,7 @@ include scripts/metal.mk
 BUILD_LAYOUT ?= gds
 
 # The test command of the README and of continuous integration
-test: model-test function compare-1-3 compare-1-3-broken prove-mutants place check-floorplan scan early four-state check-flow equivalence eco-check
+test: model-test function compare-1-3 compare-1-3-broken prove-mutants place check-floorplan scan early four-state check-flow equivalence eco-check metal-check
 
 model-test:
 	python3 model/test_model.py

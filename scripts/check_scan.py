@@ -217,9 +217,11 @@ def main(argv):
     chains = read_chains(args.chain_file)
     print(f"check_scan: {len(netlist.masters)} cells, {len(chains)} chains listed", flush=True)
 
-    # Set the spare flops apart, which sit in no chain with every input tied
+    # Set the unused spare flops apart, which sit in no chain with every input tied; a spare that
+    # a metal-only ECO made a register is listed in a chain and checked as any scan flop
+    listed_flops = {flop for chain in chains.values() for flop in chain}
     spares = {inst for inst, master in netlist.masters.items()
-              if inst.startswith(SPARE_PREFIX) and master.startswith("SDF")}
+              if inst.startswith(SPARE_PREFIX) and master.startswith("SDF") and inst not in listed_flops}
     for inst in sorted(spares):
         for pin in ("SE", "SI", "CLK"):
             source, _ = netlist.trace_back(netlist.net_of.get((inst, pin)), lambda master: False)

@@ -13,7 +13,8 @@ METAL_LIBERTY = $(ECO_PATCH_LIBERTY)
 METAL_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 METAL_LAYERS = METAL_BOTTOM_LAYER=M2 METAL_TOP_LAYER=M4
 
-.PHONY: metal-start metal-changes metal-patch metal-proof metal-patch-broken metal-layout metal-check
+.PHONY: metal-start metal-changes metal-patch metal-proof metal-patch-broken metal-layout metal-check metal-build \
+	metal-masks metal-equivalence metal-signoff metal-patch-update
 
 # Rebuild release 1.5 and check it against the hashes of its netlist and final DEF
 METAL_START_STAGE ?= layout
@@ -47,6 +48,43 @@ metal-patch: metal-changes
 		--tcl $(METAL_DIR)/patch.tcl --patched $(METAL_DIR)/patched.v --chains-out $(METAL_DIR)/scan_chains.txt \
 		--nets-out $(METAL_DIR)/changed_nets.txt --report $(METAL_DIR)/layout.rst
 	$(MAKE) --no-print-directory metal-proof
+	@cmp -s $(METAL_DIR)/changed_nets.txt eco/metal_nets.txt || { \
+		echo "FAIL metal patch: the changed nets differ from eco/metal_nets.txt (make metal-patch-update takes them)"; \
+		diff eco/metal_nets.txt $(METAL_DIR)/changed_nets.txt; exit 1; }
+	@cmp -s $(METAL_DIR)/layout.rst eco/metal_layout.rst || { \
+		echo "FAIL metal patch: the spare list differs from eco/metal_layout.rst (make metal-patch-update takes it)"; \
+		diff eco/metal_layout.rst $(METAL_DIR)/layout.rst; exit 1; }
+	@echo "PASS metal patch: $$(wc -l < eco/metal_nets.txt) changed nets and the spares of eco/metal_layout.rst"
+
+metal-patch-update:
+	cp $(METAL_DIR)/changed_nets.txt eco/metal_nets.txt
+	cp $(METAL_DIR)/layout.rst eco/metal_layout.rst
+
+# The patch step and the proof from the netlists alone, for the test command
+metal-check:
+	$(MAKE) --no-print-directory metal-start METAL_START_STAGE=synth
+	$(MAKE) --no-print-directory metal-changes
+	$(METAL_PLAN) --patched $(METAL_DIR)/patched.v
+	$(MAKE) --no-print-directory metal-proof
+	$(MAKE) --no-print-directory metal-patch-broken
+
+# A description with one source moved to another net must fail the proof
+metal-patch-broken:
+	@mkdir -p $(METAL_DIR)/broken
+	sed 's|B2=load:u_cfg_status._7508_/B1|B2=load:u_cfg_status._7508_/A1|' $(METAL_DESCRIPTION) > $(METAL_DIR)/broken/metal_patch.txt
+	@if cmp -s $(METAL_DESCRIPTION) $(METAL_DIR)/broken/metal_patch.txt; then \
+		echo "FAIL metal patch broken: the broken description has no changed source"; exit 1; fi
+	python3 scripts/metal_patch.py --description $(METAL_DIR)/broken/metal_patch.txt --synth $(METAL_START_SYNTH) \
+		--changes $(METAL_DIR)/changes.rst --patched $(METAL_DIR)/broken/patched.v
+	@if $(MAKE) --no-print-directory metal-proof METAL_DIR=$(METAL_DIR)/broken > $(METAL_DIR)/broken/proof.out 2>&1; then \
+		echo "FAIL metal patch broken: the proof passed a patch with read7's select on the wrong net"; exit 1; \
+	elif grep -q "^eco_patch: [1-9][0-9]* points changed" $(METAL_DIR)/broken/proof.log; then \
+		echo "PASS metal patch broken: the proof fails on a patch with read7's select on the wrong net:" \
+			"$$(grep 'points changed' $(METAL_DIR)/broken/proof.log)"; \
+	else \
+		echo "FAIL metal patch broken: the proof failed, but not on a changed point"; cat $(METAL_DIR)/broken/proof.out; exit 1; \
+	fi
+
 
 # The patched netlist must equal today's at every point
 metal-proof:
@@ -80,3 +118,31 @@ metal-layout:
 	test -s $(METAL_RESULTS)/6_final.gds
 	$(METAL_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/timing_report.tcl RUN_LOG_NAME_STEM=6_timing TIMING_STAGE=6_final \
 		TIMING_ODB=6_final.odb TIMING_SDC=6_final.sdc TIMING_PARASITICS=extracted
+
+# Everything that the ECO's whole run builds
+metal-build:
+	$(MAKE) --no-print-directory metal-start
+	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory metal-patch
+	$(MAKE) --no-print-directory metal-layout
+
+# Masks that change between release 1.5's GDS, as rebuilt, and the ECO's; V4 and above and the
+# base layers must not
+METAL_MASKS_OUT ?= runs/mask_changes_release16.rst
+metal-masks:
+	$(MAKE) --no-print-directory mask-changes MASK_OLD=$(METAL_START_RESULTS)/final/6_final.gds \
+		MASK_NEW=$(METAL_RESULTS)/6_final.gds MASK_OUT=$(METAL_MASKS_OUT)
+
+# The patched netlist against today's synthesized netlist, by the equivalence checker
+metal-equivalence:
+	@status=0; $(EQUIV_SCRIPT) layout $(SYNTH_NETLIST) $(METAL_DIR)/patched.v build/equivalence/metal_patched || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+		echo "PASS  equivalence patched: release 1.5's netlist with the spare patch is equal to today's synthesized netlist"; \
+	else \
+		echo "FAIL  equivalence patched: exit $$status"; exit 1; \
+	fi
+
+# Whole run of the ECO: build, the sign-off command and the project's checks
+metal-signoff: export SIGNOFF_RUN ?=
+metal-signoff:
+	bash scripts/signoff_metal.sh

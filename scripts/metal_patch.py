@@ -120,18 +120,88 @@ def source_instances(pins):
             yield value.rsplit("/", 1)[0]
 
 
+def write_patched(netlist, point_nets, patched_cells, path):
+    """The synthesized netlist with the spares, for the proof"""
+    text = netlist.text
+    for (instance, pin), net in sorted(point_nets.items(), key=lambda item: -netlist.spans[item[0][0]][0]):
+        start, end = netlist.spans[instance]
+        body = text[start:end]
+        old = netlist.instances[instance][1][pin]
+        pattern = re.compile(r"\." + pin + r"\(\s*" + re.escape(netlist.raw.get(old, old)) + r"\s*\)")
+        if len(pattern.findall(body)) != 1:
+            raise PatchError(f"cannot rewire {instance}/{pin} in the synthesized netlist")
+        text = text[:start] + pattern.sub(f".{pin}({net})", body) + text[end:]
+    new_nets = sorted({net for _, _, pins in patched_cells for net in pins.values() if net.startswith("metal_")})
+
+    def reference(net):
+        if net.startswith("metal_"):
+            return net
+        raw = netlist.raw.get(net, net)
+        return raw + " " if raw.startswith("\\") else raw
+    added = [f"  wire {net};" for net in new_nets]
+    for name, cell, pins in patched_cells:
+        connections_text = ", ".join(f".{pin}({reference(net)})" for pin, net in sorted(pins.items()))
+        added.append(f"  {cell} \\{name} ({connections_text});")
+    index = text.rindex("endmodule")
+    text = text[:index] + "\n".join(added) + "\n" + text[index:]
+    Path(path).parent.mkdir(parents=True, exist_ok=True)
+    Path(path).write_text(text)
+
+
+def synth_only(arguments, registers, gates, points):
+    """The patched netlist alone, with the spares named by their labels"""
+    netlist = Netlist(arguments.synth)
+
+    def synth_net(instance, pin):
+        if instance not in netlist.instances or pin not in netlist.instances[instance][1]:
+            raise PatchError(f"the synthesized netlist has no pin {instance}/{pin}")
+        return netlist.instances[instance][1][pin]
+
+    patched_cells = []
+    for label, kind, pins in gates:
+        synth_pins = {"Y": f"metal_{label}"}
+        for pin, source in pins.items():
+            kind_of, _, value = source.partition(":")
+            if kind_of in ("load", "drive"):
+                synth_pins[pin] = synth_net(*value.rsplit("/", 1))
+            elif kind_of == "gate":
+                synth_pins[pin] = f"metal_{value}"
+            elif kind_of == "qn":
+                synth_pins[pin] = f"metal_{value}_qn"
+            elif kind_of == "cut":
+                synth_pins[pin] = synth_net(*points[value][:2])
+            elif kind_of == "copies":
+                synth_pins[pin] = value.split(",")[0]
+            elif source == "tie:hi":
+                synth_pins[pin] = f"metal_tiehi_{label}"
+                if (f"metal_tiehi_{label}", "TIEHIx1_ASAP7_75t_R", {"H": f"metal_tiehi_{label}"}) not in patched_cells:
+                    patched_cells.append((f"metal_tiehi_{label}", "TIEHIx1_ASAP7_75t_R", {"H": f"metal_tiehi_{label}"}))
+            else:
+                raise PatchError(f"unknown source {source}")
+        patched_cells.append((f"metal_spare_{label}", SPARE_KINDS[kind], synth_pins))
+    reset_label = next(g for g, k, _ in gates if k == "reset")
+    for label, name in registers.items():
+        patched_cells.append((name, "DFFHQNx1_ASAP7_75t_R",
+                              {"CLK": synth_net("u_cfg_status.u_registers.soft_hold$_SDFFE_PP0P_", "CLK"),
+                               "D": f"metal_{reset_label}", "QN": f"metal_{label}_qn"}))
+    point_nets = {(instance, pin): f"metal_{gate}" for instance, pin, gate in points.values()}
+    write_patched(netlist, point_nets, patched_cells, arguments.patched)
+    print(f"metal_patch: wrote {arguments.patched}, the synthesized netlist with {len(gates)} spares and "
+          f"{len(registers)} registers, without a layout", flush=True)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--description", required=True)
-    parser.add_argument("--def", dest="def_path", required=True, help="final DEF of the start layout")
+    parser.add_argument("--def", dest="def_path", help="final DEF of the start layout")
     parser.add_argument("--synth", required=True, help="synthesized netlist of the start layout")
-    parser.add_argument("--chains", required=True, help="scan chain listing of the start layout")
+    parser.add_argument("--chains", help="scan chain listing of the start layout")
     parser.add_argument("--changes", required=True, help="changed points listed by the patch step")
-    parser.add_argument("--tcl", required=True)
+    parser.add_argument("--tcl")
     parser.add_argument("--patched", required=True, help="synthesized netlist with the patch, for the proof")
-    parser.add_argument("--chains-out", required=True)
-    parser.add_argument("--nets-out", required=True, help="nets that the patch changes")
-    parser.add_argument("--report", required=True)
+    parser.add_argument("--chains-out")
+    parser.add_argument("--nets-out", help="nets that the patch changes")
+    parser.add_argument("--report")
     parser.add_argument("--clock-suffix", default="__0102_", help="leaf nets of core_clk end so")
     arguments = parser.parse_args()
 
@@ -152,6 +222,9 @@ def main():
     print(f"metal_patch: {len(changed)} changed points and {len(new_registers)} new registers in the patch "
           f"step's list", flush=True)
 
+    if not arguments.def_path:
+        synth_only(arguments, registers, gates, points)
+        return
     layout = Layout(arguments.def_path)
     print(f"metal_patch: read {len(layout.components)} components and {len(layout.nets)} nets", flush=True)
 
@@ -418,29 +491,7 @@ def main():
     Path(arguments.tcl).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.tcl).write_text("\n".join(lines) + "\n")
 
-    # Synthesized netlist with the patch, for the proof
-    text = netlist.text
-    for (instance, pin), net in sorted(point_nets.items(), key=lambda item: -netlist.spans[item[0][0]][0]):
-        start, end = netlist.spans[instance]
-        body = text[start:end]
-        old = synth_net(instance, pin)
-        pattern = re.compile(r"\." + pin + r"\(\s*" + re.escape(netlist.raw.get(old, old)) + r"\s*\)")
-        if len(pattern.findall(body)) != 1:
-            raise PatchError(f"cannot rewire {instance}/{pin} in the synthesized netlist")
-        text = text[:start] + pattern.sub(f".{pin}({net})", body) + text[end:]
-    new_nets = sorted({net for _, _, pins in patched_cells for net in pins.values() if net.startswith("metal_")})
-    def reference(net):
-        if net.startswith("metal_"):
-            return net
-        raw = netlist.raw.get(net, net)
-        return raw + " " if raw.startswith("\\") else raw
-    added = [f"  wire {net};" for net in new_nets]
-    for name, cell, pins in patched_cells:
-        connections_text = ", ".join(f".{pin}({reference(net)})" for pin, net in sorted(pins.items()))
-        added.append(f"  {cell} \\{name} ({connections_text});")
-    index = text.rindex("endmodule")
-    text = text[:index] + "\n".join(added) + "\n" + text[index:]
-    Path(arguments.patched).write_text(text)
+    write_patched(netlist, point_nets, patched_cells, arguments.patched)
 
     # Chain listing and changed nets
     chains.sort(key=lambda entry: (entry[0], entry[1]))

@@ -1,0 +1,91 @@
+#!/usr/bin/env bash
+# Whole sign-off of the metal-only ECO layout
+set -uo pipefail
+
+log_dir=build/signoff_metal_all
+metal=build/flow/results/asap7/demod/metal
+report=build/signoff/demod_metal/report.json
+cores=${SIGNOFF_CORES:-8}
+run=${SIGNOFF_RUN:?name this run, for example SIGNOFF_RUN=M1}
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+summary=()
+
+# Run one step into its log and note its result
+step() {
+  local name=$1
+  shift
+  echo "metal signoff: $name ($(date +%H:%M:%S))"
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    summary+=("$name PASS")
+    echo "metal signoff: $name passed"
+  else
+    summary+=("$name FAIL")
+    echo "metal signoff: $name failed, see $log_dir/$name.log"
+  fi
+}
+
+# Point the project's checks at the ECO layout
+on_metal=(BUILD_LAYOUT= FINAL_RESULTS=$metal "FINAL_MAKE=\$(FLOW_MAKE) FLOW_VARIANT=metal")
+
+# Rebuild release 1.5, synthesize today's RTL, patch the spares and route
+if [ "${SIGNOFF_KEEP_BUILD:-0}" != 1 ]; then
+  make --no-print-directory clean
+fi
+step build make --no-print-directory metal-build
+if [ "${summary[0]}" != "build PASS" ]; then
+  echo "SIGNOFF SCRIPTS: build FAIL, nothing else ran"
+  exit 1
+fi
+
+# Start the sign-off command on the ECO layout
+echo "metal signoff: sign-off command, whole run with --record ($(date +%H:%M:%S))"
+signoff run signoff/demod_metal.toml --record -j "$cores" > "$log_dir/signoff.log" 2>&1 &
+signoff_pid=$!
+
+# Run the project's own checks beside it
+step masks make --no-print-directory metal-masks
+step measure make --no-print-directory BUILD_LAYOUT= measure MEASURE_DESIGN=$metal/6_final.odb \
+  MEASURE_SPEF=$metal/6_final.spef
+step capture-report make --no-print-directory "${on_metal[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
+step interface-sheet make --no-print-directory "${on_metal[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
+# The new flop joins the nearest chain, so the chain listing is the patch's.
+step scan make --no-print-directory BUILD_LAYOUT= scan SCAN_DEF=$metal/6_final.def SCAN_CHAINS=build/metal/scan_chains.txt \
+  SCAN_DIR=build/scan_metal SCAN_SPREAD=10
+step four-state make --no-print-directory "${on_metal[@]}" four-state
+step prove-mutants make --no-print-directory prove-mutants
+# Prove the final netlist against today's RTL through today's synthesized netlist
+step equivalence make --no-print-directory "${on_metal[@]}" equivalence EQUIV_SYNTH_NETLIST=build/synth/demod.v \
+  EQUIV_NETLIST=$metal/6_final.v
+step equivalence-patched make --no-print-directory metal-equivalence
+step views make --no-print-directory "${on_metal[@]}" views
+step layout-picture make --no-print-directory "${on_metal[@]}" layout-picture
+
+# Collect the sign-off verdict
+wait "$signoff_pid"
+verdict=$(grep -o '^SIGNOFF [A-Z]*' "$log_dir/signoff.log" | tail -n 1)
+if [ -z "$verdict" ]; then
+  verdict="SIGNOFF ERROR (no verdict line, see $log_dir/signoff.log)"
+fi
+tail -n 40 "$log_dir/signoff.log"
+
+# Read the views back against the whole run's slack
+step views-check make --no-print-directory views-check VIEWS_SIGNOFF=$report VIEWS_LAYOUT=$metal/6_final.def
+
+# Static drop at the specification's macro power, on the whole run's power table
+step ir-check make --no-print-directory ir-check IR_DESIGN=$metal/6_final.odb \
+  IR_POWER=build/signoff/demod_metal/power/instances.tsv
+
+# Worst endpoints from the whole run's timing reports
+step worst-paths make --no-print-directory worst-paths WORST_SIGNOFF=build/signoff/demod_metal WORST_RUN=$run \
+  WORST_OUT=runs/worst_paths_release16.rst
+
+line=$(IFS=,; echo "${summary[*]}" | sed 's/,/, /g')
+echo "$verdict | $line"
+case "$verdict" in
+  "SIGNOFF PASS"|"SIGNOFF OPEN") ;;
+  *) exit 1 ;;
+esac
+case "$line" in
+  *FAIL*) exit 1 ;;
+esac
