@@ -11,7 +11,7 @@ metal_read8
 net137
 net138
 net4322
-net7799
+net9260
 spare_c05r03_hi
 spare_c05r03_lo
 spare_c06r03_hi

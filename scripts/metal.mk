@@ -45,6 +45,7 @@ METAL_PLAN = python3 scripts/metal_patch.py --description $(METAL_DESCRIPTION) -
 	--changes $(METAL_DIR)/changes.rst
 metal-patch: metal-changes
 	$(METAL_PLAN) --def $(METAL_START_RESULTS)/final/6_final.def --chains $(METAL_START_RESULTS)/base/scan_chains.txt \
+		--layout-netlist $(METAL_START_RESULTS)/final/6_final.v --liberty $(METAL_LIBERTY) --lef $(ECO_MACRO_LEFS) \
 		--tcl $(METAL_DIR)/patch.tcl --patched $(METAL_DIR)/patched.v --chains-out $(METAL_DIR)/scan_chains.txt \
 		--nets-out $(METAL_DIR)/changed_nets.txt --report $(METAL_DIR)/layout.rst
 	$(MAKE) --no-print-directory metal-proof

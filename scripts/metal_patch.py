@@ -8,7 +8,8 @@ from collections import defaultdict
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from eco_patch import Netlist, PatchError  # noqa: E402
+import numpy as np  # noqa: E402
+from eco_patch import Netlist, PatchError, Simulator, macro_directions, read_liberty  # noqa: E402
 
 SPARE_KINDS = {
     "flop": "SDFHx1_ASAP7_75t_R", "xor2": "XOR2x2_ASAP7_75t_R", "aoi22": "AOI22x1_ASAP7_75t_R",
@@ -138,7 +139,10 @@ def write_patched(netlist, point_nets, patched_cells, path):
             return net
         raw = netlist.raw.get(net, net)
         return raw + " " if raw.startswith("\\") else raw
-    added = [f"  wire {net};" for net in new_nets]
+    # Declare the new nets ahead of the first cell that uses them
+    header = text.index(");") + 2
+    text = text[:header] + "\n" + "\n".join(f"  wire {net};" for net in new_nets) + text[header:]
+    added = []
     for name, cell, pins in patched_cells:
         connections_text = ", ".join(f".{pin}({reference(net)})" for pin, net in sorted(pins.items()))
         added.append(f"  {cell} \\{name} ({connections_text});")
@@ -202,6 +206,9 @@ def main():
     parser.add_argument("--chains-out")
     parser.add_argument("--nets-out", help="nets that the patch changes")
     parser.add_argument("--report")
+    parser.add_argument("--layout-netlist", help="netlist of the start layout, whose taps must equal the synthesized nets")
+    parser.add_argument("--liberty", nargs="+", default=[])
+    parser.add_argument("--lef", nargs="+", default=[], help="macro LEFs")
     parser.add_argument("--clock-suffix", default="__0102_", help="leaf nets of core_clk end so")
     arguments = parser.parse_args()
 
@@ -339,6 +346,33 @@ def main():
         for pin, net in pins.items():
             synth_driver.setdefault((name, pin), net)
 
+    # Both netlists in random simulation, to check that each tap of the layout carries the
+    # function of its net in the synthesized netlist: the layout's repair remaps gates, so a
+    # pin of an instance may sit on the complement of its old net
+    if not arguments.layout_netlist or not arguments.liberty:
+        raise PatchError("a layout needs --layout-netlist and --liberty, to check the taps")
+    layout_text = [line for line in Path(arguments.layout_netlist).read_text().splitlines(keepends=True)
+                   if not line.lstrip().startswith("assign ")]
+    plain_copy = Path(arguments.tcl).parent / "start_netlist.v"
+    plain_copy.parent.mkdir(parents=True, exist_ok=True)
+    plain_copy.write_text("".join(layout_text))
+    layout_netlist = Netlist(str(plain_copy))
+    macros = macro_directions(arguments.lef)
+    wanted = {cell for nl in (netlist, layout_netlist) for cell, _ in nl.instances.values()}
+    cells = read_liberty(arguments.liberty, wanted - set(macros))
+    netlist.link(cells, macros)
+    layout_netlist.link(cells, macros)
+    synth_sim = Simulator(netlist, cells, macros)
+    layout_sim = Simulator(layout_netlist, cells, macros)
+
+    def same_function(layout_net, synth_name):
+        return np.array_equal(layout_sim.net(layout_net), synth_sim.net(synth_name))
+
+    def checked(layout_net, synth_name):
+        if not same_function(layout_net, synth_name):
+            raise PatchError(f"the layout's net {layout_net} does not carry {synth_name} of the synthesized netlist")
+        return layout_net
+
     def synth_net(instance, pin):
         if (instance, pin) not in synth_driver:
             raise PatchError(f"the synthesized netlist has no pin {instance}/{pin}")
@@ -372,7 +406,7 @@ def main():
                     continue
                 polarity[output] = polarity[net] != master.startswith("INV")
                 stack.append(output)
-        return {net for net, positive in polarity.items() if positive}
+        return set(polarity)
 
     def nearest_copy(net, cluster):
         here = clusters[cluster]["inv"]
@@ -386,6 +420,8 @@ def main():
         for layout_net in sorted(layout_copies(seeds)):
             if layout.layers.get(layout_net, set()) - LOW_LAYERS:
                 continue
+            if not same_function(layout_net, net.split(",")[0]):
+                continue
             places = [layout.place(instance) for instance, _ in layout.nets[layout_net]
                       if instance in layout.components]
             if places:
@@ -398,14 +434,14 @@ def main():
         kind, _, value = source.partition(":")
         if kind in ("load", "drive"):
             instance, pin = value.rsplit("/", 1)
-            return layout.net(instance, pin), synth_net(instance, pin)
+            return checked(layout.net(instance, pin), synth_net(instance, pin)), synth_net(instance, pin)
         if kind == "gate":
             return f"metal_{value}", f"metal_{value}"
         if kind == "qn":
             return f"metal_{value}_qn", f"metal_{value}_qn"
         if kind == "cut":
             instance, pin, _ = points[value]
-            return layout.net(instance, pin), synth_net(instance, pin)
+            return checked(layout.net(instance, pin), synth_net(instance, pin)), synth_net(instance, pin)
         if kind == "copies":
             return nearest_copy(value, cluster), value.split(",")[0]
         if kind == "tie" and value == "hi":
