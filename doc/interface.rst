@@ -407,10 +407,13 @@ saturates about 255 cycles after the hold starts, so after a long hold it
 mainly tells you that words were dropped.
 
 A core reset sets the bit to 0, so the stream comes back after a reset
-without a write. While either carrier is
-invalid (an ADC reset or an outage) the symbol path's soft_valid
-register stays 0 (Resets), so no word is made, dropped or counted. The
-symbol capture records symbols whether or not the output is held.
+without a write. When a carrier falls (an ADC reset or an outage), the
+symbol path can still make the one word that was in flight, at the edge
+after the one at which the valid state falls, and a hold drops and
+counts it. After that edge the symbol path's soft_valid register stays
+0 while either carrier is invalid (Resets), so no word is made, dropped
+or counted. Hold on carrier loss gives the edges. The symbol capture
+records symbols whether or not the output is held.
 
 The earliest W after a core reset comes with a packet offered in the
 first cycle in which cfg_ready is high again. With N data words, W is then
@@ -428,8 +431,9 @@ CONTROL bit 7 lets a carrier loss set the hold, so that after an outage
 no soft word reaches the deframer until software has seen the loops
 settle and released the output. Software must read an ID revision of 3
 before it writes bit 7, because releases 1.3 to 1.5 ignore it. Every
-write of CONTROL sets bit 7 to the written value, as it does bit 6, and
-a core reset sets it to 0.
+write of CONTROL sets bit 7 to the written value, as it does bit 6, so a
+write that pulses another bit (clear counters, start calibration) must
+carry bit 7 as 1 to keep it on. A core reset sets bit 7 to 0.
 
 A carrier is invalid while its valid state is 0: STATUS bit 0 for
 carrier A, bit 1 for carrier B. The valid state falls at the core_clk
@@ -439,18 +443,29 @@ bit 7 was 1 and either valid state was 0 in the cycle that ends at E,
 both as the registers stood before E. At every loss edge the hold (bit 6)
 becomes 1, whatever a write of CONTROL at E carries in bit 6. At any
 other edge the hold changes only by a write of CONTROL (it takes the
-written bit 6) or by a core reset (it becomes 0). So the hold that a loss
-sets stays on until software writes bit 6 as 0 at an edge that is not a
-loss edge, and a release written while a carrier is invalid and bit 7 is
-1 has no effect. CONTROL bit 6 reads the hold as it stands, whoever set
-it, and bit 7 reads the bit as written.
+written bit 6). A core reset wins over both: while the logic is in
+reset, bits 6 and 7 are 0 at every edge. So the hold that a loss sets
+stays on until software writes bit 6 as 0 at an edge that is not a loss
+edge. CONTROL bit 6 reads the hold as it stands, whoever set it, and bit
+7 reads the bit as written. A read of CONTROL samples both at the same
+edge as any register read (Registers), so a loss edge at or before that
+edge shows in bit 6.
 
-The first loss edge of an outage is the edge after the one at which a
-valid state falls, since the valid state is a register and bit 7 looks
-at it as it stood. A soft word taken at that edge is therefore taken,
-as before; the symbol path's soft_valid register is 0 from then on while
-either carrier is invalid (Resets), so the hold drops no word during the
-loss itself.
+Call F the edge at which a valid state falls. F itself is no loss edge,
+because the valid state was still 1 before it, and F + 1 is the first
+loss edge of the outage. Every edge after F up to and including the
+edge at which the last invalid carrier's valid state rises is a loss
+edge. The carrier loop and the equalizer see both valid states through
+one more register, so the symbol path can make one more word at F + 1,
+the word that was in flight when the carrier fell. That word is offered
+in the cycle after F + 1. With bit 7 at 1 the hold is 1 from F + 1, so
+the word is dropped and counted at F + 2, as it is with a hold that
+software set in release 1.5. From F + 2 on, the symbol path makes no word
+while either carrier is invalid, so nothing more is dropped or counted
+until both carriers are valid and the stitch is calibrated again. An ADC
+reset clears the calibrated flag (Resets), so after one the words come
+back only once calibration (CONTROL bit 3) or mark stitch calibrated
+(CONTROL bit 2) has set it.
 
 The cases, with W the edge of a CONTROL write as defined above:
 
@@ -459,40 +474,55 @@ The cases, with W the edge of a CONTROL write as defined above:
 
    * - Case
      - Outcome
-   * - bit 7 written as 1 while a carrier is already invalid
+   * - bit 7 written as 1 while a carrier is invalid (the write's W after
+       F, or W at the edge at which a valid state rises)
      - bit 7 is 0 before W, so W is no loss edge and the hold takes the
-       written bit 6 at W; W + 1 is a loss edge, so the hold is 1 from
-       W + 1 and stays on after the carrier is valid again
-   * - a write that sets bit 7 at an edge at which a carrier is invalid
-     - as the row above: the hold takes the written bit 6 at W and is 1
-       from W + 1 while the carrier is still invalid in the cycle
-       before W + 1; a carrier that becomes valid at W + 1 sets nothing
+       written bit 6 at W. W + 1 is a loss edge if a carrier was still
+       invalid in the cycle before it, which includes a carrier whose
+       valid state rises at W + 1, so the hold is 1 from W + 1 and stays
+       on after the carriers are valid again
+   * - bit 7 written as 1 at F
+     - the hold takes the written bit 6 at W = F, and F + 1 is a loss
+       edge, so the hold is 1 from F + 1
    * - a write that clears bit 7 at a loss edge
      - the loss wins: the hold is 1 after W, whatever bit 6 the write
-       carries, and bit 7 is 0 after W, so later edges set nothing; the
+       carries, and bit 7 is 0 after W, so later edges set nothing. The
        hold stays on until a later write of bit 6 as 0
    * - a release (bit 6 written as 0, bit 7 as 1) at a loss edge
      - the loss wins: the hold stays 1
-   * - a release while a carrier is invalid, bit 7 at 1
-     - every edge of the outage is a loss edge, so the hold stays 1;
-       software releases after both STATUS bits read 1
+   * - a release at F, bit 7 at 1
+     - F is no loss edge, so the hold is 0 after F and 1 again from
+       F + 1. A word offered in the cycle after F is taken at F + 1
+   * - a release while a carrier is invalid (after F, up to the edge at
+       which the valid state rises), bit 7 at 1
+     - every such edge is a loss edge, so the hold stays 1. Software
+       releases after it has read both STATUS bits as 1
    * - an ADC reset alone, bit 7 at 0
-     - as in release 1.5: the hold keeps its value; while the carrier is
-       invalid no soft word is made, and once both carriers are valid
-       again words are offered (hold 0) or dropped and counted (hold 1)
+     - as in release 1.5: the hold keeps its value. With the hold at 1,
+       the word in flight is dropped and counted at F + 2, then no word
+       is made until both carriers are valid and the stitch is
+       calibrated again, and from then on every word is dropped and
+       counted until the release
    * - an ADC reset alone, bit 7 at 1
-     - the hold is 1 from the edge after the carrier's valid state falls;
-       no word is made while the carrier is invalid; once both carriers
-       are valid the words are dropped and counted until software writes
+     - the hold is 1 from F + 1. The word in flight is dropped and
+       counted at F + 2, no word is made while the carrier is invalid,
+       and once both carriers are valid and the stitch is calibrated
+       again the words are dropped and counted until software writes
        bit 6 as 0
-   * - a core reset
-     - bits 6 and 7 are 0 from the reset on (their reset values), so the
-       stream comes back after a reset without a write, and a loss after
-       the reset sets nothing until bit 7 is written as 1 again
+   * - a core reset, bit 7 at 1, during an outage or not
+     - bits 6 and 7 are 0 from the reset on (their reset values), even
+       at edges that would be loss edges, so the stream comes back after
+       the reset without a write, and a loss after the reset sets
+       nothing until bit 7 is written as 1 again
+   * - clear counters (CONTROL bit 5) at a loss edge
+     - the clear acts at W and the loss sets the hold at W. The count is
+       0 after W and counts the words dropped after W
    * - the dropped-word count (EVENTS bits 31:24) during and after a loss
-     - no word is made and none is counted while a carrier is invalid;
-       once both are valid again every word made while the hold is on is
-       dropped and counted, as for a hold that software set
+     - one word, the one in flight at F, is dropped and counted at
+       F + 2. No other word is made or counted while a carrier is
+       invalid. Once both carriers are valid and the stitch is
+       calibrated, every word made while the hold is on is dropped and
+       counted, as for a hold that software set
 
 With bit 7 at 0, every output port behaves as in release 1.5 in every
 cycle, but for the revision that a read of ID returns.

@@ -34,9 +34,9 @@ for patch_file in "$@"; do
 done
 
 # Rebuild only when the content of the build's inputs or its flow release changed
-# The ECO's own layout scripts are no input of the main flow.
+# The ECOs' own layout scripts are no input of the main flow.
 key=$( (cd "$stage" && find rtl constraints flow tools Makefile scripts/gate_liberty.py -type f \
-  ! -name eco_functional.tcl ! -name spares.tcl | LC_ALL=C sort | xargs sha256sum; \
+  ! -name eco_functional.tcl ! -name spares.tcl ! -name "metal_*.tcl" | LC_ALL=C sort | xargs sha256sum; \
   echo "FLOW_RELEASE=$flow_release") | sha256sum | cut -c1-64)
 # A layout rebuild also serves a request for the netlist alone.
 kept=$(cat "$key_file" 2>/dev/null || true)
