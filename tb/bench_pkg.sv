@@ -52,8 +52,8 @@ package bench_pkg;
   localparam logic [31:0] CTRL_CLEAR = 32'h20;
   localparam logic [31:0] CTRL_HOLD = 32'h40;
 
-  // ID without the tap count: block 0xDE30, revision 2
-  localparam logic [31:0] ID_BASE = 32'hDE30_0200;
+  // ID without the tap count: block 0xDE30, revision 3
+  localparam logic [31:0] ID_BASE = 32'hDE30_0300;
 
   // STATUS bits
   localparam int ST_A_VALID = 0;

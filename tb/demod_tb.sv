@@ -1927,7 +1927,7 @@ module demod_tb;
     // writable fields only
     $display("[%s] field masks", test_name);
     write_register(REG_CONTROL, 32'hFFFF_FFC2);
-    expect_register(REG_CONTROL, 32'h0000_0042);
+    expect_register(REG_CONTROL, 32'h0000_00C2);
     write_register(REG_CONTROL, 32'h0000_0003);
     write_registers(REG_COARSE_DELAY, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
     read_registers(REG_COARSE_DELAY, 4, values);
