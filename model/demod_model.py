@@ -68,7 +68,7 @@ SHAPE_B = 0x18
 EVENTS = 0x24
 TAP = 0x40
 
-REVISION = 2
+REVISION = 3
 ID_VALUE = 0xDE30 << 16 | REVISION << 8 | PKG["EQ_TAPS"]
 
 CONTROL_LMS = 1 << 0
@@ -78,6 +78,7 @@ CONTROL_START_CALIBRATION = 1 << 3
 CONTROL_START_CAPTURE = 1 << 4
 CONTROL_CLEAR_COUNTERS = 1 << 5
 CONTROL_HOLD = 1 << 6
+CONTROL_HOLD_ON_LOSS = 1 << 7
 CONTROL_PULSES = 0x3C
 
 RESET_VALUES = {
@@ -95,7 +96,7 @@ for _j in range(PKG["SHAPE_TAPS"]):
     RESET_VALUES[SHAPE_B + _j] = 128 if _j == 0 else 0
 
 WRITE_MASKS = {
-    CONTROL: 0x7F,
+    CONTROL: 0xFF,
     COARSE_DELAY: 0xFFFF,
     GAIN_A: 0x0FFF_0FFF,
     GAIN_B: 0x0FFF_0FFF,
@@ -256,6 +257,10 @@ class Parser:
     @property
     def hold(self):
         return bool(self.registers[CONTROL] & CONTROL_HOLD)
+
+    @property
+    def hold_on_loss(self):
+        return bool(self.registers[CONTROL] & CONTROL_HOLD_ON_LOSS)
 
 
 # Capture and FIFO
@@ -551,24 +556,33 @@ class HoldResult:
     dropped: list
     counts: dict
     reads: dict
+    holds: dict
+    controls: dict
 
 
-def soft_hold(words, writes=(), reads=(), resets=()):
-    """Soft words offered and dropped under CONTROL bit 6, one core_clk edge at a time.
+def soft_hold(words, writes=(), reads=(), resets=(), invalid=(), until=None, loss_wins=True):
+    """Soft words offered and dropped under CONTROL bits 6 and 7, one core_clk edge at a time.
 
     words maps each edge at which the demapper's word would be taken to that word;
     an edge without a word is one at which the demapper made none. writes lists
     (edge, value) for each CONTROL write, by the edge that takes its closing check
     word, and reads the same edge of each EVENTS read. A write acts at edge W,
     the second edge after its closing check word. At an edge in resets the
-    core reset sets the bit and the count to 0.
+    core reset sets both bits and the count to 0. invalid holds every edge E at
+    which either carrier's valid state was 0 in the cycle that ends at E, so
+    that E is a loss edge while bit 7 is 1. The edges run at least up to until.
+    loss_wins=False lets a write at a loss edge win instead, for the checks.
     """
     changes = {edge + 2: value for edge, value in writes}
-    edges = list(words) + list(changes) + [edge + 1 for edge in reads] + list(resets)
-    result = HoldResult([], [], {}, {})
+    invalid = set(invalid)
+    edges = list(words) + list(changes) + [edge + 1 for edge in reads] + list(resets) + list(invalid)
+    if until is not None:
+        edges.append(until)
+    result = HoldResult([], [], {}, {}, {}, {})
     if not edges:
         return result
     hold = False
+    on_loss = False
     count = 0
     for edge in range(min(edges) - 1, max(edges) + 1):
         word = words.get(edge)
@@ -580,23 +594,47 @@ def soft_hold(words, writes=(), reads=(), resets=()):
         elif word is not None:
             result.offered.append((edge, word))
 
-        # then the edge updates the bit and the count
+        # then the edge updates the bits and the count
         value = changes.get(edge)
+        loss = on_loss and edge in invalid
         if edge in resets:
             hold = False
+            on_loss = False
             count = 0
-        elif value is not None and value & CONTROL_CLEAR_COUNTERS:
-            count = 0
-        elif dropping:
-            count = min(count + 1, COUNT_LIMIT)
-        if value is not None and edge not in resets:
-            hold = bool(value & CONTROL_HOLD)
+        else:
+            if value is not None and value & CONTROL_CLEAR_COUNTERS:
+                count = 0
+            elif dropping:
+                count = min(count + 1, COUNT_LIMIT)
+            if value is not None:
+                hold = bool(value & CONTROL_HOLD)
+                on_loss = bool(value & CONTROL_HOLD_ON_LOSS)
+
+            # a loss wins over a release written at the same edge
+            if loss and (loss_wins or value is None):
+                hold = True
         result.counts[edge] = count
+        result.holds[edge] = hold
+        result.controls[edge] = CONTROL_HOLD * hold | CONTROL_HOLD_ON_LOSS * on_loss
 
     # a read samples the count at the edge after its closing check word
     for edge in reads:
         result.reads[edge] = result.counts[edge]
     return result
+
+
+def outage_edges(fall, rise):
+    """Loss edges of an outage whose valid state falls at edge fall and rises at edge rise."""
+    return range(fall + 1, rise + 1)
+
+
+def stopped_by_outage(words, fall, rise):
+    """The words that still come when a carrier is invalid from edge fall to edge rise.
+
+    The word made at fall is taken at fall + 1; no word is made at the edges
+    that follow while the valid state is 0, so none is taken up to rise + 1.
+    """
+    return {edge: word for edge, word in words.items() if not fall + 2 <= edge <= rise + 1}
 
 
 # Calibrator

@@ -415,14 +415,15 @@ def steady_words(first, last):
 
 @check
 def id_and_control_hold_bit():
-    assert model.ID_VALUE == 0xDE30_0200 + PKG["EQ_TAPS"], hex(model.ID_VALUE)
-    assert (model.ID_VALUE >> 8) & 0xFF == 2
+    assert model.ID_VALUE == 0xDE30_0300 + PKG["EQ_TAPS"], hex(model.ID_VALUE)
+    assert (model.ID_VALUE >> 8) & 0xFF == 3
     parser = model.Parser()
-    assert not parser.hold and parser.registers[model.CONTROL] == 0x3
+    assert not parser.hold and not parser.hold_on_loss and parser.registers[model.CONTROL] == 0x3
     parser.feed(model.write_packet(model.CONTROL, [0xFFFF_FFFF]))
-    assert parser.hold and parser.registers[model.CONTROL] == 0x43, hex(parser.registers[model.CONTROL])
+    assert parser.hold and parser.hold_on_loss
+    assert parser.registers[model.CONTROL] == 0xC3, hex(parser.registers[model.CONTROL])
     parser.feed(model.write_packet(model.CONTROL, [HOLD_OFF]))
-    assert not parser.hold
+    assert not parser.hold and not parser.hold_on_loss
     assert model.events_word(1, 2, 3, 300) == 0xFF03_0201
 
 
@@ -515,6 +516,155 @@ def hold_on_workload_case():
     offered = [word for _, word in result.offered]
     assert offered == soft[:203] + soft[303:], "the stream resumes on the model's word after the dropped ones"
     assert result.reads[400] == 100
+
+
+# Hold on carrier loss
+
+LOSS_ON = HOLD_OFF | model.CONTROL_HOLD_ON_LOSS
+LOSS_HELD = HOLD_ON | model.CONTROL_HOLD_ON_LOSS
+
+
+@check
+def loss_sets_hold_from_next_edge(soft_hold=model.soft_hold):
+    # valid state falls at 50, rises at 80; mark calibrated lets words come again from 120
+    words = model.stopped_by_outage(steady_words(0, 199), 50, 80)
+    words = {edge: word for edge, word in words.items() if not 82 <= edge < 120}
+    result = soft_hold(words, writes=[(10, LOSS_ON), (148, LOSS_ON)], reads=[51, 119, 130],
+                             invalid=model.outage_edges(50, 80))
+    assert not result.holds[50] and result.holds[51], "the first loss edge is the one after the fall"
+    assert (51, 51) in result.offered and 52 not in words, "the word at the first loss edge is taken"
+    assert all(result.holds[edge] for edge in range(51, 150)), "the hold stays on after the outage"
+    dropped = [edge for edge, _ in result.dropped]
+    assert dropped == list(range(120, 151)), dropped
+    assert result.reads[51] == 0 and result.reads[119] == 0 and result.reads[130] == 11, result.reads
+    assert (151, 151) in result.offered and not result.holds[150]
+
+
+@check
+def loss_bit_written_while_invalid(soft_hold=model.soft_hold):
+    invalid = model.outage_edges(20, 100)
+    result = soft_hold({}, writes=[(30, LOSS_ON)], invalid=invalid, until=120)
+    assert not result.holds[32] and result.controls[32] == model.CONTROL_HOLD_ON_LOSS
+    assert result.holds[33] and result.controls[33] == model.CONTROL_HOLD | model.CONTROL_HOLD_ON_LOSS
+    assert all(result.holds[edge] for edge in range(33, 120)), "the hold stays on after the carrier is valid"
+
+    # the same write with bit 6 at 1 holds from W
+    result = soft_hold({}, writes=[(30, LOSS_HELD)], invalid=invalid)
+    assert result.holds[32]
+
+
+@check
+def loss_bit_written_at_the_rise(soft_hold=model.soft_hold):
+    # valid state rises at 60, so 60 is the last loss edge
+    invalid = model.outage_edges(20, 60)
+    result = soft_hold({}, writes=[(57, LOSS_ON)], invalid=invalid, until=80)
+    assert not result.holds[59] and result.holds[60], "W + 1 = 60 is a loss edge"
+    result = soft_hold({}, writes=[(58, LOSS_ON)], invalid=invalid, until=80)
+    assert not result.holds[60] and not result.holds[61] and not result.holds[80], "W + 1 = 61 sets nothing"
+
+
+@check
+def loss_wins_over_a_write(soft_hold=model.soft_hold):
+    invalid = model.outage_edges(20, 60)
+
+    # a write that clears bit 7 at a loss edge
+    result = soft_hold({}, writes=[(10, LOSS_ON), (28, HOLD_OFF), (50, HOLD_OFF)], invalid=invalid)
+    assert result.controls[30] == model.CONTROL_HOLD, hex(result.controls[30])
+    assert all(result.holds[edge] for edge in range(30, 52)), "the hold stays until bit 6 is written as 0"
+    assert not result.holds[52] and not result.holds[58], "bit 7 is 0, so later edges set nothing"
+
+    # a release at a loss edge, and one while the carrier is invalid
+    result = soft_hold({}, writes=[(10, LOSS_HELD), (28, LOSS_ON), (40, LOSS_ON)], invalid=invalid,
+                             until=100)
+    assert all(result.holds[edge] for edge in range(12, 100)), "the loss wins over every release in the outage"
+
+    # the release at the last loss edge has no effect, the one at the next edge acts
+    result = soft_hold({}, writes=[(10, LOSS_HELD), (58, LOSS_ON)], invalid=invalid, until=70)
+    assert result.holds[60] and result.holds[61]
+    result = soft_hold({}, writes=[(10, LOSS_HELD), (59, LOSS_ON)], invalid=invalid, until=70)
+    assert result.holds[60] and not result.holds[61]
+
+
+@check
+def loss_after_core_reset(soft_hold=model.soft_hold):
+    invalid = model.outage_edges(20, 200)
+    result = soft_hold({}, writes=[(10, LOSS_HELD), (100, LOSS_ON)], resets=[50], invalid=invalid)
+    assert result.holds[49] and result.controls[50] == 0 and not result.holds[90], "a loss after the reset sets nothing"
+    assert not result.holds[102] and result.holds[103], "until bit 7 is written as 1 again"
+
+
+@check
+def loss_bit_off_as_release_15(soft_hold=model.soft_hold):
+    # bit 7 at 0: the outages change nothing beyond the words that they stop, held or not
+    words = model.stopped_by_outage(model.stopped_by_outage(steady_words(0, 499), 100, 160), 300, 330)
+    invalid = list(model.outage_edges(100, 160)) + list(model.outage_edges(300, 330))
+    writes = [(20, HOLD_ON), (60, HOLD_OFF), (90, HOLD_ON), (140, HOLD_ON | model.CONTROL_CLEAR_COUNTERS),
+              (250, HOLD_OFF)]
+    reads = [101, 102, 150, 170, 300, 400]
+    with_outage = soft_hold(words, writes=writes, reads=reads, invalid=invalid)
+    without = soft_hold(words, writes=writes, reads=reads)
+    assert with_outage.offered == without.offered and with_outage.dropped == without.dropped
+    assert with_outage.reads == without.reads and with_outage.holds == without.holds
+
+    # held across the first outage: the count stands while the carrier is invalid, then goes on
+    assert with_outage.reads[101] == 49 and with_outage.reads[102] == 49, with_outage.reads
+    assert with_outage.reads[150] == 0 and with_outage.reads[170] == 9, with_outage.reads
+    assert with_outage.reads[400] == 91 and not with_outage.holds[400], with_outage.reads
+
+
+LOSS_CHECKS = [loss_sets_hold_from_next_edge, loss_bit_written_while_invalid, loss_bit_written_at_the_rise,
+               loss_wins_over_a_write, loss_after_core_reset, loss_bit_off_as_release_15]
+
+
+def shifted_loss(shift):
+    def variant(words, invalid=(), **options):
+        return model.soft_hold(words, invalid=[edge + shift for edge in invalid], **options)
+    return variant
+
+
+def bit_7_ignored(words, writes=(), **options):
+    writes = [(edge, value & ~model.CONTROL_HOLD_ON_LOSS) for edge, value in writes]
+    return model.soft_hold(words, writes=writes, **options)
+
+
+def bit_7_always_on(words, writes=(), **options):
+    writes = [(edge, value | model.CONTROL_HOLD_ON_LOSS) for edge, value in writes]
+    return model.soft_hold(words, writes=writes, **options)
+
+
+def write_wins(words, **options):
+    return model.soft_hold(words, loss_wins=False, **options)
+
+
+def reset_keeps_bit_7(words, writes=(), resets=(), **options):
+    # after each reset, write back the last bit 7 written before it
+    writes = list(writes)
+    for reset in resets:
+        before = [value for edge, value in writes if edge + 2 < reset]
+        if before and before[-1] & model.CONTROL_HOLD_ON_LOSS:
+            writes.append((reset - 1, model.CONTROL_HOLD_ON_LOSS))
+    return model.soft_hold(words, writes=writes, resets=resets, **options)
+
+
+@check
+def loss_checks_reject_variants():
+    variants = {"loss an edge late": shifted_loss(1), "loss an edge early": shifted_loss(-1),
+                "bit 7 ignored": bit_7_ignored, "bit 7 always on": bit_7_always_on,
+                "write wins at a loss edge": write_wins,
+                "reset keeps bit 7": reset_keeps_bit_7}
+    caught = {function.__name__: [] for function in LOSS_CHECKS}
+    for name, variant in variants.items():
+        failed = []
+        for function in LOSS_CHECKS:
+            try:
+                function(variant)
+            except (AssertionError, KeyError):
+                failed.append(function.__name__)
+                caught[function.__name__].append(name)
+        print(f"    {name}: fails {', '.join(failed) or 'nothing'}")
+        assert failed, f"no loss check rejects the variant '{name}'"
+    for function, names in caught.items():
+        assert names, f"{function} rejects no variant"
 
 
 def main():
