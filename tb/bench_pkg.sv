@@ -51,6 +51,7 @@ package bench_pkg;
   localparam logic [31:0] CTRL_CAPTURE = 32'h10;
   localparam logic [31:0] CTRL_CLEAR = 32'h20;
   localparam logic [31:0] CTRL_HOLD = 32'h40;
+  localparam logic [31:0] CTRL_HOLD_ON_LOSS = 32'h80;
 
   // ID without the tap count: block 0xDE30, revision 3
   localparam logic [31:0] ID_BASE = 32'hDE30_0300;

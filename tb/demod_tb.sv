@@ -24,6 +24,11 @@ module demod_tb;
   // two plain flops. The ports act again in the cycle after it.
   localparam int RESET_END_EDGE = 4;
 
+  // CONTROL with the loops on, with bit 7, and with bits 6 and 7
+  localparam logic [31:0] RUNNING = CTRL_LMS | CTRL_LOOP;
+  localparam logic [31:0] ON_LOSS = RUNNING | CTRL_HOLD_ON_LOSS;
+  localparam logic [31:0] HELD_ON_LOSS = ON_LOSS | CTRL_HOLD;
+
   // sts_ready patterns
   localparam int READY_ALWAYS = 0;
   localparam int READY_TOGGLE = 1;
@@ -966,6 +971,43 @@ module demod_tb;
     mark_calibrated();
     wait_soft(1'b1, 1000, "after the short core reset");
     check_steady(100);
+
+    // Alone, with CONTROL bits 6 and 7 at 1: a read offered in the first cycle
+    // after the reset ends shows both at 0, and a loss after it sets nothing.
+    $display("[%s] core reset with CONTROL bits 6 and 7 at 1", test_name);
+    write_register(REG_CONTROL, HELD_ON_LOSS);
+    expect_register(REG_CONTROL, HELD_ON_LOSS);
+    cycles(20);
+    core_reset_assert();
+    core_reset_release(6);
+    for (int edge_count = 1; edge_count <= RESET_END_EDGE; edge_count++) begin
+      @(posedge core_clk);
+      if (cfg_ready !== 1'b0)
+        fail($sformatf("cfg_ready %b at edge %0d after the core reset release, before the reset ends", cfg_ready,
+                       edge_count));
+    end
+    @(negedge core_clk);
+    expected_at = cycle;
+    packet = with_closing({make_header(OP_READ, 1, REG_CONTROL)});
+    send_word(packet[0], at);
+    if (at != expected_at)
+      fail($sformatf("read offered in the first cycle after the core reset taken in cycle %0d, not %0d", at,
+                     expected_at));
+    send_word(packet[1], at);
+    expect_notice();
+    collect_response(1, 16'(REG_CONTROL), values, at);
+    check_value("CONTROL read in the first cycle after the core reset", values[0], RUNNING);
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after the core reset with bits 6 and 7 at 1");
+
+    adc_a_rst_n = 1'b0;
+    cycles(30);
+    expect_register(REG_CONTROL, RUNNING);
+    adc_release(1'b1, 1'b0);
+    mark_calibrated();
+    expect_register(REG_CONTROL, RUNNING);
+    wait_soft(1'b1, 1000, "after an ADC A reset that followed the core reset");
+    check_steady(100);
   endtask
 
   // The restarted carrier counts, the other one keeps its count.
@@ -1058,6 +1100,7 @@ module demod_tb;
 
     wait_status(32'h3, 32'h3, 400, status);
     $display("[%s] both carriers valid %0d cycles after release", test_name, cycle - released);
+    expect_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP);
     read_register(REG_RESTARTS, restarts_after);
     check_restarts(restarts_before, restarts_after, carrier_b);
     expect_centre_taps("reloaded");
@@ -1074,8 +1117,470 @@ module demod_tb;
     check_steady(200);
   endtask
 
+  // Hold on carrier loss. Each outage resets one ADC at the same phase of
+  // core_clk and the ADC clocks, so that its loss edges fall on the same edges
+  // after the outage's origin every time. Only the counters are read at a
+  // fixed edge, so a CONTROL write placed on one edge and a CONTROL read once
+  // both carriers are valid again tell whether that edge was a loss edge.
+  localparam int OUTAGE_ASSERT = 8;
+  localparam int OUTAGE_LENGTH = 24;
+  localparam int OUTAGE_SEARCH = 24;
+  bit outage_running = 1'b0;
+  bit loss_record_on = 1'b0;
+  bit soft_taken [int unsigned];
+
+  always @(posedge core_clk) if (loss_record_on) soft_taken[cycle] = soft_valid === 1'b1;
+
+  typedef struct {
+    int unsigned origin;
+    int unsigned start_w;
+    int last_word;
+    logic [31:0] value;
+    int unsigned answered_at;
+    logic [31:0] control;
+    int rise_low;
+    int rise_high;
+  } outage_t;
+
+  // Offer a packet so that its closing check word is taken at the given edge
+  task automatic send_closing_at(input word_queue_t packet, input int unsigned closing_edge, input string what);
+    int unsigned at;
+    if (cycle + packet.size() - 1 > closing_edge)
+      abort_run($sformatf("%s: cycle %0d is too late for a closing check word at edge %0d", what, cycle, closing_edge));
+    while (cycle + packet.size() - 1 < closing_edge) @(negedge core_clk);
+    send_words(packet, at);
+    if (at != closing_edge) fail($sformatf("%s: closing check word taken at edge %0d, not %0d", what, at, closing_edge));
+  endtask
+
+  // A read with its closing check word at the given edge, and the edge that
+  // takes the first word of its response
+  task automatic read_closing_at(input logic [7:0] address, input int unsigned closing_edge, output logic [31:0] value,
+                                 output int unsigned answered_at);
+    word_queue_t values;
+    int unsigned at;
+    send_closing_at(with_closing({make_header(OP_READ, 1, address)}), closing_edge,
+                    $sformatf("read of %02h", address));
+    while (status_words.size() == 0) @(negedge core_clk);
+    answered_at = status_cycles[0];
+    collect_response(1, 16'(address), values, at);
+    value = values[0];
+  endtask
+
+  task automatic read_register_timed(input logic [7:0] address, output logic [31:0] value,
+                                    output int unsigned closed_at);
+    word_queue_t values;
+    int unsigned end_at;
+    send_words(with_closing({make_header(OP_READ, 1, address)}), closed_at);
+    collect_response(1, 16'(address), values, end_at);
+    value = values[0];
+  endtask
+
+  // Write CONTROL, then read it with the closing check word at W + 1, so that
+  // it shows the state from W + 1 on
+  task automatic control_at(input string what, input logic [31:0] value, input logic [31:0] expected);
+    logic [31:0] control;
+    int unsigned closed_at;
+    int unsigned answered_at;
+    write_register_at(REG_CONTROL, value, closed_at);
+    read_closing_at(REG_CONTROL, closed_at + 3, control, answered_at);
+    check_value($sformatf("CONTROL from W + 1 on, %s", what), control, expected);
+  endtask
+
+  task automatic mark_with(input logic [31:0] bits);
+    soft_low_required = 1'b0;
+    write_register(REG_CONTROL, RUNNING | CTRL_MARK | bits);
+  endtask
+
+  function automatic string carrier_name(input bit carrier_b);
+    return carrier_b ? "B" : "A";
+  endfunction
+
+  // Start an outage of one carrier. The pin falls 0.3 of a core period after
+  // edge origin + OUTAGE_ASSERT and rises between a falling ADC edge and the
+  // next data change OUTAGE_LENGTH cycles later.
+  task automatic outage_begin(input bit carrier_b, output int unsigned origin);
+    if (carrier_b) @(posedge adc_b_clk);
+    else @(posedge adc_a_clk);
+    @(negedge core_clk);
+    origin = cycle;
+    outage_running = 1'b1;
+    fork
+      begin
+        while (cycle < origin + OUTAGE_ASSERT) @(negedge core_clk);
+        @(posedge core_clk);
+        #(core_period * 0.3 * 1ns);
+        if (carrier_b) adc_b_rst_n = 1'b0;
+        else adc_a_rst_n = 1'b0;
+        while (cycle < origin + OUTAGE_ASSERT + OUTAGE_LENGTH) @(negedge core_clk);
+        adc_release(!carrier_b, carrier_b);
+        outage_running = 1'b0;
+      end
+    join_none
+  endtask
+
+  // the last edge from the origin on at which a word was taken, as an offset
+  function automatic int last_word_since(input int unsigned origin);
+    int last;
+    last = -1;
+    for (int unsigned e = origin; e < cycle; e++) if (soft_taken.exists(e) && soft_taken[e]) last = int'(e - origin);
+    return last;
+  endfunction
+
+  typedef struct {
+    bit carrier_b;
+    logic [31:0] setting;
+    int write_offset;
+    logic [31:0] write_value;
+    logic [7:0] read_address;
+    int read_offset;
+    bit poll;
+    bit resume;
+  } outage_request_t;
+
+  // One outage with CONTROL written before it, at most one CONTROL write and
+  // one read placed on edges from the origin (a negative offset leaves it
+  // out), and CONTROL read once both carriers are valid again. With poll set,
+  // STATUS is read back to back from the release on, to bracket the rise of
+  // the valid state. With resume set, the stream then runs again with bits 6
+  // and 7 at 0; else the stitch is left unmarked.
+  task automatic serve_outage(input outage_request_t request, output outage_t result);
+    logic [31:0] status;
+    int unsigned closed_at;
+    int unsigned origin;
+
+    write_register_at(REG_CONTROL, request.setting, closed_at);
+    result.start_w = closed_at + 2;
+    cycles(20);
+    outage_begin(request.carrier_b, origin);
+    result.origin = origin;
+    if (request.write_offset >= 0)
+      send_closing_at(with_closing({make_header(OP_WRITE, 1, REG_CONTROL), request.write_value}),
+                      origin + request.write_offset - 2, "CONTROL write");
+    if (request.read_offset >= 0)
+      read_closing_at(request.read_address, origin + request.read_offset, result.value, result.answered_at);
+    wait (!outage_running);
+
+    result.rise_low = -1;
+    result.rise_high = -1;
+    if (request.poll) begin
+      while (result.rise_high < 0) begin
+        read_register_timed(REG_STATUS, status, closed_at);
+        if (status[1:0] === 2'b11) result.rise_high = int'(closed_at - origin);
+        else result.rise_low = int'(closed_at - origin);
+        if (cycle > origin + 1000) abort_run("carriers not valid 1000 cycles after an outage");
+      end
+    end else begin
+      wait_status(32'h3, 32'h3, 400, status);
+    end
+    read_register(REG_CONTROL, result.control);
+    result.last_word = last_word_since(origin);
+
+    if (request.resume) begin
+      mark_with(32'h0);
+      wait_soft(1'b1, 1000, "after an outage");
+    end
+  endtask
+
+  // The outages run in a process of their own, so that the many outages of
+  // the loss checks do not each put a copy of the sequence into reset_adc's
+  // process, which then compiles for many minutes.
+  outage_request_t outage_request;
+  outage_t outage_answer;
+  bit outage_asked = 1'b0;
+  bit outage_done = 1'b0;
+
+  initial begin
+    forever begin
+      wait (outage_asked);
+      serve_outage(outage_request, outage_answer);
+      outage_done = 1'b1;
+      wait (!outage_asked);
+      outage_done = 1'b0;
+    end
+  end
+
+  task automatic outage_call(input outage_request_t request, output outage_t result);
+    outage_request = request;
+    outage_asked = 1'b1;
+    wait (outage_done);
+    result = outage_answer;
+    outage_asked = 1'b0;
+    wait (!outage_done);
+  endtask
+
+  task automatic outage_only(input bit carrier_b, input logic [31:0] setting, input int write_offset,
+                             input logic [31:0] write_value, input logic [7:0] read_address, input int read_offset,
+                             input bit poll, output outage_t result);
+    outage_call('{carrier_b, setting, write_offset, write_value, read_address, read_offset, poll, 1'b0}, result);
+  endtask
+
+  task automatic outage_event(input bit carrier_b, input logic [31:0] setting, input int write_offset,
+                              input logic [31:0] write_value, input logic [7:0] read_address, input int read_offset,
+                              input bit poll, output outage_t result);
+    outage_call('{carrier_b, setting, write_offset, write_value, read_address, read_offset, poll, 1'b1}, result);
+  endtask
+
+  // CONTROL once the carriers are valid again, after one write at edge W
+  task automatic control_after_write(input bit carrier_b, input logic [31:0] setting, input int edge_w,
+                                     input logic [31:0] value, output logic [31:0] control);
+    outage_t result;
+    outage_event(carrier_b, setting, edge_w, value, 8'h0, -1, 1'b0, result);
+    control = result.control;
+  endtask
+
+  task automatic expect_after_write(input bit carrier_b, input string what, input logic [31:0] setting,
+                                    input int edge_w, input logic [31:0] value, input logic [31:0] expected);
+    logic [31:0] control;
+    control_after_write(carrier_b, setting, edge_w, value, control);
+    check_value($sformatf("ADC %s outage, %s (W at edge %0d): CONTROL with both carriers valid again",
+                          carrier_name(carrier_b), what, edge_w), control, expected);
+  endtask
+
+  // The loss edges of an outage, from the origin: a release with bit 7 at 0
+  // written at edge W leaves the hold on only where W is a loss edge, since
+  // the loss wins there and no later edge sets it.
+  task automatic measure_loss(input bit carrier_b, output int first_loss, output int last_loss, output int last_word);
+    outage_t result;
+    logic [31:0] control;
+    int unsigned origin;
+    string words;
+    int rise_low;
+    int rise_high;
+
+    outage_event(carrier_b, RUNNING, -1, 0, 8'h0, -1, 1'b1, result);
+    origin = result.origin;
+    last_word = result.last_word;
+    rise_low = result.rise_low;
+    rise_high = result.rise_high;
+    if (rise_low < 0) abort_run("first STATUS read after the outage already shows both carriers valid");
+
+    first_loss = -1;
+    for (int k = OUTAGE_ASSERT; k <= OUTAGE_ASSERT + OUTAGE_SEARCH && first_loss < 0; k++) begin
+      control_after_write(carrier_b, HELD_ON_LOSS, k, RUNNING, control);
+      if (control[6]) first_loss = k;
+    end
+    if (first_loss < 0)
+      abort_run($sformatf("no loss edge up to %0d edges after the ADC reset", OUTAGE_SEARCH));
+    if (first_loss == OUTAGE_ASSERT) fail("loss edge at the edge before the ADC reset was asserted");
+
+    last_loss = -1;
+    for (int k = rise_low + 1; k <= rise_high + OUTAGE_SEARCH; k++) begin
+      control_after_write(carrier_b, HELD_ON_LOSS, k, RUNNING, control);
+      if (!control[6]) break;
+      last_loss = k;
+    end
+    if (last_loss < 0)
+      fail($sformatf("edge %0d, after a STATUS read that showed the carrier invalid, is no loss edge", rise_low + 1));
+    if (last_loss == rise_high + OUTAGE_SEARCH)
+      abort_run($sformatf("loss edges still at edge %0d, after STATUS showed both carriers valid", last_loss));
+    words = "";
+    for (int k = first_loss - 2; k <= first_loss + 2; k++)
+      words = {words, $sformatf(" %0d", soft_taken.exists(origin + k) && soft_taken[origin + k])};
+    $display("[%s] ADC %s outage: loss edges %0d to %0d after the origin, STATUS invalid at a read closed at %0d and valid at one closed at %0d",
+             test_name, carrier_name(carrier_b), first_loss, last_loss, rise_low, rise_high);
+    $display("[%s] ADC %s outage: soft_valid at edges %0d to %0d:%s, last word at %0d", test_name,
+             carrier_name(carrier_b), first_loss - 2, first_loss + 2, words, last_word);
+  endtask
+
+  // CONTROL bit 7 cases where the loss starts and ends, one outage for each
+  // write. The valid state falls at F = first_loss - 1 and rises at R = last_loss.
+  task automatic loss_edges(input bit carrier_b, output int first_loss, output int last_loss);
+    outage_t result;
+    int last_word;
+    int middle;
+    string name;
+    logic [31:0] mask;
+
+    name = $sformatf("ADC %s outage", carrier_name(carrier_b));
+    mask = carrier_b ? 32'h2 : 32'h1;
+    $display("[%s] %s, loss edges", test_name, name);
+    measure_loss(carrier_b, first_loss, last_loss, last_word);
+    middle = (first_loss + last_loss) / 2;
+
+    // no word after the first loss edge
+    if (last_word > first_loss)
+      fail($sformatf("%s: last soft word taken at edge %0d after the origin, after the first loss edge %0d", name,
+                     last_word, first_loss));
+
+    // STATUS sampled between closing check word and response
+    $display("[%s] %s, STATUS around the loss edges", test_name, name);
+    outage_event(carrier_b, RUNNING, -1, 0, REG_STATUS, first_loss - 9, 1'b0, result);
+    if (result.answered_at > result.origin + first_loss - 1) fail($sformatf("%s: STATUS read answered late", name));
+    else check_value($sformatf("%s: STATUS answered by edge F", name), result.value & mask, mask);
+    outage_event(carrier_b, RUNNING, -1, 0, REG_STATUS, first_loss - 1, 1'b0, result);
+    check_value($sformatf("%s: STATUS read closed at edge F", name), result.value & mask, 32'h0);
+    outage_event(carrier_b, RUNNING, -1, 0, REG_STATUS, last_loss - 9, 1'b0, result);
+    if (result.answered_at > result.origin + last_loss) fail($sformatf("%s: STATUS read answered late", name));
+    else check_value($sformatf("%s: STATUS answered by edge R", name), result.value & mask, 32'h0);
+    outage_event(carrier_b, RUNNING, -1, 0, REG_STATUS, last_loss, 1'b0, result);
+    check_value($sformatf("%s: STATUS read closed at the last loss edge R", name), result.value & mask, mask);
+
+    // bit 7 at 1 through the outage
+    $display("[%s] %s, CONTROL writes on the loss edges", test_name, name);
+    outage_event(carrier_b, ON_LOSS, -1, 0, 8'h0, -1, 1'b0, result);
+    check_value($sformatf("%s, bit 7 at 1: CONTROL with both carriers valid again", name), result.control,
+                HELD_ON_LOSS);
+    if (result.last_word > first_loss)
+      fail($sformatf("%s, bit 7 at 1: last soft word at edge %0d, after the first loss edge %0d", name, result.last_word,
+                     first_loss));
+
+    // bit 7 set with bit 6 at 0
+    expect_after_write(carrier_b, "bit 7 set at the first loss edge", RUNNING, first_loss, ON_LOSS, HELD_ON_LOSS);
+    expect_after_write(carrier_b, "bit 7 set in the outage", RUNNING, middle, ON_LOSS, HELD_ON_LOSS);
+    expect_after_write(carrier_b, "bit 7 set at R - 1", RUNNING, last_loss - 1, ON_LOSS, HELD_ON_LOSS);
+    expect_after_write(carrier_b, "bit 7 set at R", RUNNING, last_loss, ON_LOSS, ON_LOSS);
+
+    // bit 7 cleared at a loss edge
+    expect_after_write(carrier_b, "bit 7 cleared at F", ON_LOSS, first_loss - 1, RUNNING, RUNNING);
+    expect_after_write(carrier_b, "bit 7 cleared at the first loss edge", ON_LOSS, first_loss, RUNNING,
+                       RUNNING | CTRL_HOLD);
+
+    // releases with bit 7 kept at 1
+    expect_after_write(carrier_b, "release at the first loss edge", HELD_ON_LOSS, first_loss, ON_LOSS, HELD_ON_LOSS);
+    expect_after_write(carrier_b, "release in the outage", HELD_ON_LOSS, middle, ON_LOSS, HELD_ON_LOSS);
+    expect_after_write(carrier_b, "release at R", HELD_ON_LOSS, last_loss, ON_LOSS, HELD_ON_LOSS);
+    expect_after_write(carrier_b, "release at R + 1", HELD_ON_LOSS, last_loss + 1, ON_LOSS, ON_LOSS);
+  endtask
+
+  // Words made once the stitch is marked again are dropped and counted, one
+  // at every edge, until the release, whose word at W is dropped as well.
+  task automatic count_until_release(input string what, input logic [31:0] bits);
+    logic [31:0] start;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] after;
+    int unsigned first_at;
+    int unsigned second_at;
+    int unsigned after_at;
+    int unsigned closed_at;
+    int unsigned edge_w;
+    int waited;
+
+    read_register(REG_EVENTS, start);
+    mark_with(bits);
+    waited = 0;
+    do begin
+      cycles(10);
+      read_register_timed(REG_EVENTS, first, first_at);
+      if (++waited > 100) abort_run($sformatf("%s: no word dropped after mark calibrated", what));
+    end while (first[31:24] == start[31:24]);
+    cycles(30);
+    read_register_timed(REG_EVENTS, second, second_at);
+    if (int'(second[31:24]) - int'(first[31:24]) != int'(second_at - first_at))
+      fail($sformatf("%s: EVENTS %08h at edge %0d and %08h at edge %0d, expected one drop at every edge", what, first,
+                     first_at, second, second_at));
+
+    write_register_at(REG_CONTROL, RUNNING | (bits & CTRL_HOLD_ON_LOSS), closed_at);
+    edge_w = closed_at + 2;
+    read_register_timed(REG_EVENTS, after, after_at);
+    cycles(4);
+    if (soft_taken[edge_w]) fail($sformatf("%s: word offered at the release's edge W (%0d)", what, edge_w));
+    if (!soft_taken[edge_w + 1]) fail($sformatf("%s: no word offered at edge %0d, after the release's W", what, edge_w + 1));
+    check_value($sformatf("%s: EVENTS bits 23:0 after the release", what), {8'h0, after[23:0]}, 32'h0);
+    if (int'(after[31:24]) != int'(second[31:24]) + int'(edge_w - second_at))
+      fail($sformatf("%s: EVENTS %08h after the release at edge %0d, expected a count of %0d", what, after, edge_w,
+                     int'(second[31:24]) + int'(edge_w - second_at)));
+    $display("[%s] %s: count %0d after the release at edge %0d", test_name, what, after[31:24], edge_w);
+    check_steady(100);
+  endtask
+
+  // An ADC reset alone in traffic with bit 7 at 1: no word dropped during the
+  // loss, a CONTROL read offered in the first core cycle after the ADC reset
+  // ends, then drops and counts until the release
+  task automatic loss_in_traffic(input bit carrier_b, input int first_loss, input int last_loss);
+    logic [31:0] events;
+    logic [31:0] control;
+    word_queue_t packet;
+    word_queue_t values;
+    int unsigned origin;
+    int unsigned closed_at;
+    int unsigned expected_at;
+    int unsigned answered_at;
+    int unsigned at;
+    string name;
+
+    name = $sformatf("ADC %s reset with bit 7 at 1", carrier_name(carrier_b));
+    $display("[%s] %s, in traffic", test_name, name);
+    write_register(REG_CONTROL, ON_LOSS | CTRL_CLEAR);
+    cycles(200);
+    outage_begin(carrier_b, origin);
+    read_closing_at(REG_EVENTS, origin + first_loss + 1, events, answered_at);
+    check_value($sformatf("%s: EVENTS after the edge that follows the first loss edge", name), events, 32'h0);
+    wait (!outage_running);
+
+    if (carrier_b) repeat (RESET_END_EDGE) @(posedge adc_b_clk);
+    else repeat (RESET_END_EDGE) @(posedge adc_a_clk);
+    @(negedge core_clk);
+    expected_at = cycle;
+    packet = with_closing({make_header(OP_READ, 1, REG_CONTROL)});
+    send_word(packet[0], at);
+    if (at != expected_at)
+      fail($sformatf("%s: header offered in the first cycle after the ADC reset ended taken in cycle %0d, not %0d",
+                     name, at, expected_at));
+    send_word(packet[1], closed_at);
+    collect_response(1, 16'(REG_CONTROL), values, at);
+    check_value($sformatf("%s: CONTROL read in the first cycle after the ADC reset ended", name), values[0],
+                HELD_ON_LOSS);
+
+    read_closing_at(REG_EVENTS, origin + last_loss, events, answered_at);
+    check_value($sformatf("%s: EVENTS after the last loss edge", name), events, 32'h0);
+    wait_status(32'h3, 32'h3, 400, control);
+    read_register(REG_CONTROL, control);
+    check_value($sformatf("%s: CONTROL with both carriers valid again", name), control, HELD_ON_LOSS);
+    if (last_word_since(origin) > first_loss)
+      fail($sformatf("%s: last soft word at edge %0d after the origin, after the first loss edge %0d", name,
+                     last_word_since(origin), first_loss));
+    count_until_release(name, HELD_ON_LOSS);
+  endtask
+
+  // Held by software (bit 6 at 1, bit 7 at 0) across an ADC reset. The clear
+  // at W0 starts the count, which rises at every edge up to F, may take the
+  // word of the first loss edge F + 1, and stands from there.
+  task automatic held_across_outage(input bit carrier_b, input int first_loss, input int last_loss);
+    outage_t result;
+    int reads [5];
+    int counted;
+    int at_first_loss;
+    string name;
+
+    name = $sformatf("ADC %s reset while held by bit 6", carrier_name(carrier_b));
+    $display("[%s] %s", test_name, name);
+    reads = '{first_loss - 1, first_loss, first_loss + 1, last_loss, last_loss + 1};
+    at_first_loss = 0;
+    foreach (reads[i]) begin
+      if (i < 4) outage_event(carrier_b, RUNNING | CTRL_HOLD | CTRL_CLEAR, -1, 0, REG_EVENTS, reads[i], 1'b0, result);
+      else outage_only(carrier_b, RUNNING | CTRL_HOLD | CTRL_CLEAR, -1, 0, REG_EVENTS, reads[i], 1'b0, result);
+      check_value($sformatf("%s: CONTROL with both carriers valid again", name), result.control,
+                  RUNNING | CTRL_HOLD);
+      if (result.last_word >= 0)
+        fail($sformatf("%s: soft word taken at edge %0d after the origin, while held", name, result.last_word));
+
+      // counts beyond one a cycle from W0 + 1 to F
+      counted = int'(result.value[31:24]) - (int'(result.origin) + first_loss - 1 - int'(result.start_w));
+      $display("[%s] %s: EVENTS %08h after edge %0d, %0d counted after edge F", test_name, name, result.value,
+               reads[i], counted);
+      check_value($sformatf("%s: EVENTS bits 23:0", name), {8'h0, result.value[23:0]}, 32'h0);
+      if (i == 0 && counted != 0)
+        fail($sformatf("%s: EVENTS %08h after edge F, expected one count for each edge from W0", name, result.value));
+      if (i == 1) begin
+        at_first_loss = counted;
+        if (counted < 0 || counted > 1)
+          fail($sformatf("%s: %0d words counted at the first loss edge", name, counted));
+      end
+      if (i > 1 && counted != at_first_loss)
+        fail($sformatf("%s: count rose after the first loss edge, %0d counted after edge F by edge %0d, %0d by the first loss edge",
+                       name, counted, reads[i], at_first_loss));
+    end
+
+    // the last outage goes on: marked with the hold kept, then released
+    count_until_release(name, CTRL_HOLD);
+  endtask
+
+
   task automatic run_reset_adc();
     logic [31:0] value;
+    int first_loss;
+    int last_loss;
 
     power_up();
     start_traffic(32'hA000_0002, 32'hB000_0002);
@@ -1089,6 +1594,15 @@ module demod_tb;
     read_register(REG_CONTROL, value);
     check_value("CONTROL after clear counters", value, CTRL_LMS | CTRL_LOOP);
     check_steady(100);
+
+    // hold on carrier loss, for each carrier
+    loss_record_on = 1'b1;
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      loss_edges(carrier == 1, first_loss, last_loss);
+      loss_in_traffic(carrier == 1, first_loss, last_loss);
+    end
+    held_across_outage(1'b1, first_loss, last_loss);
+    loss_record_on = 1'b0;
   endtask
 
   // The bus resets run alone, with both carriers and the soft stream running
@@ -1096,10 +1610,15 @@ module demod_tb;
   task automatic run_reset_bus();
     int unsigned start_cycle;
     int unsigned start_beats;
+    int unsigned expected_at;
+    int unsigned at;
     logic [31:0] value;
+    word_queue_t packet;
+    word_queue_t values;
 
     power_up();
     start_traffic(32'hA000_0006, 32'hB000_0006);
+    write_register(REG_CONTROL, ON_LOSS);
     cycles(40);
     start_cycle = cycle;
     start_beats = soft_beats;
@@ -1128,14 +1647,34 @@ module demod_tb;
     repeat (20) @(posedge bus_clk);
     if (!bus_tracking) fail("memory bus did not resume after a short reset pulse");
 
+    // A bus reset is no carrier loss: CONTROL bit 7 is 1 throughout, and a
+    // read offered in the first core cycle after the reset ends is taken at once.
+    $display("[%s] bus reset with CONTROL bit 7 at 1, a read in the first core cycle after it ends", test_name);
+    bus_reset_pulse(0.3, 4);
+    repeat (RESET_END_EDGE) @(posedge bus_clk);
+    @(negedge core_clk);
+    expected_at = cycle;
+    packet = with_closing({make_header(OP_READ, 1, REG_CONTROL)});
+    send_word(packet[0], at);
+    if (at != expected_at)
+      fail($sformatf("read offered in the first core cycle after the bus reset taken in cycle %0d, not %0d", at,
+                     expected_at));
+    send_word(packet[1], at);
+    collect_response(1, 16'(REG_CONTROL), values, at);
+    check_value("CONTROL read in the first core cycle after the bus reset", values[0], ON_LOSS);
+    repeat (20) @(posedge bus_clk);
+    if (!bus_tracking) fail("memory bus did not resume after its reset");
+
     // the soft stream runs on through every bus reset
     @(negedge core_clk);
     if (soft_beats - start_beats != cycle - start_cycle)
       fail($sformatf("soft stream broken by the bus resets: %0d beats in %0d cycles", soft_beats - start_beats,
                      cycle - start_cycle));
     expect_register(REG_RESTARTS, 32'h0);
+    expect_register(REG_CONTROL, ON_LOSS);
     $display("[%s] %0d soft words in %0d cycles across the bus resets", test_name, soft_beats - start_beats,
              cycle - start_cycle);
+    write_register(REG_CONTROL, RUNNING);
 
     // Both ADCs go into reset before test mode, and carrier A is released in it.
     adc_a_rst_n = 1'b0;
@@ -1928,6 +2467,21 @@ module demod_tb;
     $display("[%s] field masks", test_name);
     write_register(REG_CONTROL, 32'hFFFF_FFC2);
     expect_register(REG_CONTROL, 32'h0000_00C2);
+
+    // Both carriers are invalid from power-up, so every edge is a loss edge while bit 7 is 1
+    $display("[%s] CONTROL bit 7 with both carriers invalid", test_name);
+    control_at("bit 7 cleared at a loss edge", RUNNING, RUNNING | CTRL_HOLD);
+    cycles(30);
+    expect_register(REG_CONTROL, RUNNING | CTRL_HOLD);
+    control_at("hold released with bit 7 at 0", RUNNING, RUNNING);
+    cycles(30);
+    expect_register(REG_CONTROL, RUNNING);
+    control_at("bit 7 set while invalid", ON_LOSS, HELD_ON_LOSS);
+    control_at("release while invalid", ON_LOSS, HELD_ON_LOSS);
+    cycles(30);
+    expect_register(REG_CONTROL, HELD_ON_LOSS);
+    control_at("bit 7 cleared at a loss edge", RUNNING, RUNNING | CTRL_HOLD);
+    control_at("hold released with bit 7 at 0", RUNNING, RUNNING);
     write_register(REG_CONTROL, 32'h0000_0003);
     write_registers(REG_COARSE_DELAY, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
     read_registers(REG_COARSE_DELAY, 4, values);
@@ -1966,13 +2520,20 @@ module demod_tb;
     expect_register(8'h09, 32'h0);
     expect_centre_taps("after a write");
 
-    // core reset restores the reset values
+    // core reset restores the reset values, bits 6 and 7 among them
+    control_at("bit 7 set before the core reset", ON_LOSS, HELD_ON_LOSS);
     core_reset_assert();
     core_reset_release(8);
     expect_notice();
+    expect_register(REG_CONTROL, RUNNING);
     expect_register(REG_COARSE_DELAY, 32'h0);
     expect_register(REG_CAL_CONTROL, 32'h0000_1000);
     expect_register(REG_SHAPE_B + 8'd4, 32'h0);
+
+    // the carriers are still invalid, and set nothing until bit 7 is written again
+    cycles(30);
+    expect_register(REG_CONTROL, RUNNING);
+    control_at("bit 7 written again after the core reset", ON_LOSS, HELD_ON_LOSS);
     expect_quiet("after the register checks", 30);
   endtask
 
