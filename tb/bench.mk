@@ -7,7 +7,7 @@ BENCH_RUNS ?= workload known_channel reset_core reset_adc reset_bus adc_stop pac
 BENCH_DESIGN := rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard simlib/*.sv)
 BENCH_BINARY := $(BENCH_DIR)/obj/demod_tb
 
-.PHONY: bench soft-hold-other-rtl
+.PHONY: bench soft-hold-other-rtl loss-hold-mutants
 
 $(BENCH_BINARY): $(BENCH_DESIGN) $(wildcard tb/*.sv)
 	@mkdir -p $(BENCH_DIR)/obj
@@ -53,3 +53,9 @@ soft-hold-other-rtl:
 		echo "FAIL soft_hold did not end in BENCH FAIL with ERROR lines on $(OTHER_RTL): $$last"; \
 		exit 1; \
 	fi
+
+# Hand mutants of the hold on carrier loss, each in a copy of rtl/ under
+# build/bench/hand. Passes only when every mutant gives an ERROR line in some
+# run that the unchanged RTL does not give.
+loss-hold-mutants: $(BENCH_BINARY)
+	@BENCH_DIR=$(BENCH_DIR) BENCH_PERIOD=$(BENCH_PERIOD) bash tb/loss_mutants.sh
