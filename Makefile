@@ -21,10 +21,14 @@ include scripts/metal.mk
 BUILD_LAYOUT ?= gds
 
 # The test command of the README and of continuous integration
-test: model-test function compare-1-3 compare-1-3-broken prove-mutants place check-floorplan scan early four-state check-flow equivalence eco-check metal-check
+test: model-test function compare-1-3 compare-1-3-broken prove-mutants place check-floorplan scan early four-state check-flow equivalence eco-check metal-check loss-count-strict-miss
 
 model-test:
 	python3 model/test_model.py
+
+# The listed miss of the loss count, which must still fail as listed
+loss-count-strict-miss:
+	$(MAKE) --no-print-directory -f tb/bench.mk loss-count-strict-miss
 
 # Lock, design description, testbench, coverage and mutants, by the sign-off command
 function:

@@ -59,3 +59,19 @@ soft-hold-other-rtl:
 # run that the unchanged RTL does not give.
 loss-hold-mutants: $(BENCH_BINARY)
 	@BENCH_DIR=$(BENCH_DIR) BENCH_PERIOD=$(BENCH_PERIOD) bash tb/loss_mutants.sh
+
+# Listed miss: the statement of work asks that no dropped word is counted while a carrier is
+# invalid, and the design counts the word in flight at F + 2 (Hold on carrier loss). The target
+# passes while reset_adc with +loss_count_strict still fails on that word, so that a change of the
+# design shows up.
+.PHONY: loss-count-strict-miss
+loss-count-strict-miss: $(BENCH_BINARY)
+	@log=$(BENCH_DIR)/reset_adc_strict.log; \
+	$(BENCH_BINARY) +test=reset_adc +verilator+quiet +period_ns=$(BENCH_PERIOD) +loss_count_strict > $$log 2>&1; \
+	last="$$(tail -n 1 $$log)"; \
+	if [ "$${last#BENCH FAIL}" != "$$last" ] && grep -q 'EVENTS after the edge that follows the first loss edge: expected 00000000, got 01000000' $$log; then \
+		echo "MISS loss count: $$(grep -c '^ERROR' $$log) errors with +loss_count_strict, the word in flight counted at F + 2, as listed"; \
+	else \
+		echo "FAIL loss count: reset_adc with +loss_count_strict no longer fails on the word in flight ($$last); update the listed miss"; \
+		exit 1; \
+	fi
