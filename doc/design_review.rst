@@ -419,3 +419,124 @@ states the register files' gating (V5) and what each margin rests on
 (V6). Open: the register files of the first delay line lead their
 registers by only 12.6 ps at FF, under the 30 ps aimed at, since their
 gates reached the top of the tree.
+
+Review of release 1.6
+---------------------
+
+The specification of CONTROL bit 7 (Soft output hold, Hold on carrier
+loss) and the plan of its metal-only ECO (runs/metal_eco.rst, Plan) were
+reviewed before the ECO was built, with the specification, the RTL
+change, the plan and the spare cluster list at hand. The Boolean function
+of each spare in the plan's table was worked through against the RTL and
+held up. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The carrier loop sees the valid states through one more register,
+       so the symbol path makes one word at F + 1. The text said that no
+       word is dropped or counted during the loss.
+     - high
+     - The specification gives the word in flight: taken at F + 2, or
+       dropped and counted there under a hold, in release 1.5 as today.
+     - Testbench run reset_adc (last word and EVENTS at F + 1, F + 2 and
+       R, with bit 7 at 1 and under a software hold). The statement of
+       work's "none counted while a carrier is invalid" is a listed miss
+       (make loss-count-strict-miss).
+   * - L2
+     - The table's second row said that a carrier whose valid state
+       rises at W + 1 sets nothing, though W + 1 is then a loss edge.
+     - high
+     - The row is rewritten on the loss-edge definition.
+     - Testbench run reset_adc (bit 7 set at R - 1 and at R).
+   * - L3
+     - Whether a core reset or a loss wins at one edge was not stated.
+     - medium
+     - A core reset wins: bits 6 and 7 are 0 at every edge in reset.
+     - Testbench run reset_core (bits 6 and 7 read 0 in the first cycle
+       after a core reset with bit 7 at 1, and a later ADC reset sets
+       nothing). No run asserts the core reset during an outage.
+   * - L4
+     - "Every edge of the outage is a loss edge" missed that F is none.
+     - medium
+     - The text names F and F + 1, and a release at F has its own row.
+     - Testbench run reset_adc (release at F, F + 1, R and R + 1).
+   * - L5
+     - Cases left out: a pulse write that drops bit 7, words coming back
+       only after calibration, the read's sample edge, a clear at a loss
+       edge.
+     - medium
+     - Each is specified.
+     - Testbench runs registers and reset_adc (words counted again only
+       after mark calibrated, EVENTS around the loss edges). No run
+       checks the edge at which a read of CONTROL samples the hold, or a
+       clear at a loss edge.
+   * - L6
+     - The start's hashes come from a rebuild, not from S19's files.
+     - high
+     - S19's files were not kept. eco/metal_start.sha256 holds run R15's,
+       a clean rebuild of 321a03b whose recorded figures equal S19's in
+       every row, and make metal-start checks every rebuild against it.
+     - make metal-start in the ECO's whole run. Not covered: no GDS of
+       S19 exists to compare with.
+   * - L7
+     - Routing a changed net again removes its old wires, so a net that
+       reached M5 or above would change those masks.
+     - high
+     - The patch takes every tap from a copy routed on M4 or below and
+       stops when none exists. The clock leaf keeps its rule.
+     - eco/metal_layout.rst (0 changed nets above M4), the frozen check
+       (V4 and M5 to M9 held) and the mask table.
+   * - L8
+     - The held layers left out V5 to V8, nothing watched cell masters,
+       and the clock tree's exception could cover a whole leaf.
+     - medium
+     - [frozen] layers lists V4 to M9. base_layers holds every cell's
+       master and place, and the exception names the one flop.
+     - The frozen check of signoff/demod_metal.toml.
+   * - L9
+     - A tie net that loses its loads, and an AO22 with a second input
+       left tied low, could float an input or lose the old term.
+     - medium
+     - The tie cells keep driving their nets, and each AO22 used as an OR
+       ties its second A input high.
+     - The patch step's proof (make metal-check), both equivalence steps
+       and the sign-off command's electrical check.
+   * - L10
+     - Five gates over three clusters 20 to 40 um apart, and an x1 output
+       with four loads, at 1.40 GHz.
+     - medium
+     - Clusters are taken nearest first, and the new paths are timed.
+     - The ECO's whole run (setup and hold at SS, TT and FF in both
+       modes, slew and capacitance).
+   * - L11
+     - The new scan hop has no hold cell, QN inverts, and the chain grows.
+     - medium
+     - The flop enters the chain ahead of the nearest rising-edge
+       core_clk flop, and the listing is the patch's.
+     - make scan on the ECO layout (scan check and shift simulation,
+       chain 9 at 904 flops) and hold in mode shift in the whole run.
+   * - L12
+     - The clock leaf gains a sink.
+     - medium
+     - The leaf is the nearest register's, routed again with its rule.
+     - The clock and timing checks of the whole run.
+   * - L13
+     - New wires on gate inputs cannot take diodes.
+     - low
+     - None.
+     - The sign-off command's antenna and DRC checks.
+   * - L14
+     - Held nets as special wiring could hide rule interactions while
+       the router works.
+     - low
+     - The final layout keeps the original wiring, and only the router's
+       new wires are spliced in.
+     - The sign-off command's DRC and LVS on the final GDS.
