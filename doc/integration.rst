@@ -196,9 +196,10 @@ want the hold to stay on, since every write sets it. The hold acts at the
 second core_clk edge after the write's closing check word, on whole words
 only, and a core reset clears it. The interface specification (Soft output
 hold) gives every edge. With bit 6 at 0 the specification asks for
-release 1.3's behaviour cycle for cycle. Every testbench run with the bit
-at 0 passes unchanged on release 1.4, but no run compares the two RTLs
-cycle by cycle.
+release 1.3's behaviour cycle for cycle. The comparison run
+(``make compare-1-3``) drives release 1.3's RTL and today's side by side
+and finds every output port equal in every cycle with bits 6 and 7 at 0,
+but for the revision in a read of ID.
 
 Memory clock gates (release 1.5)
 --------------------------------
@@ -215,6 +216,34 @@ more at SS and FF, which covers the macros' 50 ps input hold with few
 hold cells. The macros are not scanned, and a stopped read clock leaves
 the last word on a register file's outputs, where the wrapper does not
 sample it.
+
+Hold on carrier loss (release 1.6)
+----------------------------------
+
+Release 1.6 adds CONTROL bit 7. While it is 1, a carrier loss (an ADC
+reset or an outage, shown as STATUS bit 0 or 1 at 0) sets the soft output
+hold, which then stays on until you write bit 6 as 0, so that no soft
+word reaches the deframer until you have seen the loops settle. ID reads
+0xDE30_0311 (revision 3). Read ID before you write bit 7, because
+releases 1.3 to 1.5 ignore it, and carry bit 7 in every later CONTROL
+write, since every write sets it. Release the hold only after both STATUS
+bits read 1 and the stitch is calibrated again, since a release at any
+edge of the outage but its first has no effect. The interface
+specification (Hold on carrier loss) gives every edge, including the one
+word that was in flight when the carrier fell, which the hold drops and
+counts. With bit 7 at 0 every port behaves as in release 1.5.
+
+Release 1.6 is release 1.5's layout with the change built in by a
+metal-only ECO on the spare cells: every cell, its place and its
+threshold voltage are release 1.5's, and only the masks of M1 to M4 and
+their vias V1 to V3 may differ. The ECO's run record (runs/metal_eco.rst)
+and the mask table (runs/mask_changes_release16.rst) list the masks that
+changed, and eco/metal_layout.rst the spares that it used. The new
+register is ``spare_c06r03_flop`` in the layout, on the core_clk leaf
+``clknet_leaf_269__0102_``, in scan chain 9 ahead of
+``u_calibrator.u_sample_capture.address[45]$_DFF_P_``, which makes chain
+9 one flop longer (904). If you run ATPG on the block, take the chain
+table of the release 1.6 views.
 
 Spare cells
 -----------
@@ -276,6 +305,16 @@ other path. Connect SE to the nearest scan_en net and stitch SI into a
 chain only if the fix must be scan-tested, and correct the chain table.
 The spares are FIRM and marked dont_touch in the database, so a fix must
 lift both marks before it reconnects them.
+
+Release 1.6 rewired eight spares in clusters ``spare_c05r03``,
+``spare_c06r03`` and ``spare_c07r03`` (eco/metal_layout.rst): one SDFHx1
+with its AND2, two NOR2, three AO22 and one AOI22, and the tie-high cells
+of the three clusters now drive an input of each AO22. The other 685
+spares, 57 spare flops among them, are left as release 1.5 placed and
+tied them. Note that the layout's repair remapped gates, so
+a pin of a synthesized gate can carry the complement of its synthesized
+net: take every tap from a net whose function you have checked against
+the synthesized netlist, as scripts/metal_patch.py does.
 
 Hand-off views
 --------------

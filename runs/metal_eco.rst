@@ -58,7 +58,7 @@ and the ID select that sets revision bit 9.
 Spare mapping
 ~~~~~~~~~~~~~
 
-The change takes nine spare cells of the cluster mix (eco/spares.txt):
+The change rewires eight spare cells of the cluster mix (eco/spares.txt) and takes the tie-high nets of their clusters:
 
 .. list-table::
    :header-rows: 1
