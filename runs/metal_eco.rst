@@ -126,3 +126,29 @@ V4 and M5 to M9. Goals hold cells_added, cells_removed, cells_resized and
 cells_moved at 0, and nets_rerouted at most the changed nets that eco/
 lists. scripts/mask_changes.py writes the table of GDS layers whose shapes
 changed between S19's GDS (as rebuilt) and the ECO's.
+
+Changes after review and trials
+-------------------------------
+
+The review's findings are in the design review (Review of release 1.6).
+Three of them changed the specification: the word in flight at F (L1),
+the second row of the table of cases (L2) and a core reset that wins over
+a loss (L3). The ECO changed as follows.
+
+- The first layout session took its taps by instance pin. The layout
+  equivalence step then found the new register's data wrong, because the
+  copy of not-reset that the patch had taken, ``net7799``, was its
+  complement: the layout's repair had remapped an inverter pair. Every
+  tap is now checked in random simulation of the start layout's netlist
+  against its net in the synthesized netlist, and copies are taken only
+  among nets of equal function.
+- With each AO22 used as an OR on both of its A inputs, value_data[8]
+  read +6.7 ps of setup at SS in the router's timing, against about
+  +70 ps before the ECO. Rewiring the readback's last inverter to a spare
+  NAND2 instead would have rerouted ``u_cfg_status._3981_``, which has an
+  M5 wire. Tying each AO22's second A input high halves the load on the
+  old net and gave +18.8 ps on value_data[8] and +40.7 ps on
+  value_data[7], with the block's worst setup path unchanged (+8.3 ps in
+  the router's timing, as in release 1.5).
+- Taps that the start layout routes above M4 are refused, so the write
+  enable, not-reset and scan enable come from copies on M4 or below.
