@@ -27,7 +27,7 @@ def main():
 
     # Point the RTL at the rebuild folder
     # The sign-off command reads every path of a design file from the project's root, so the
-    # bench, test cases, specification and model stay the checkout's, which equal the rebuild's.
+    # test cases and the specification stay the checkout's.
     for key in ("files", "inc"):
         moved = []
         for name in design.get(key) or []:
@@ -40,8 +40,22 @@ def main():
     if not design["files"]:
         fail(f"{source}: no RTL files")
 
+    # Take the bench and the model from the rebuild too, since a later release changed them
+    bench = design.get("bench") or {}
+    for key in ("files", "inc"):
+        moved = []
+        for name in bench.get(key) or []:
+            if not (tree / name).exists():
+                fail(f"{source}: bench {key} entry {name} is missing from {tree}")
+            moved.append(str(tree / name))
+        bench[key] = moved
+    if design.get("model"):
+        if not (tree / design["model"]).exists():
+            fail(f"{source}: model {design['model']} is missing from {tree}")
+        design["model"] = str(tree / design["model"])
+
     Path(arguments.out).write_text(json.dumps(design, indent=2) + "\n")
-    print(f"eco_design: {arguments.out} names {len(design['files'])} RTL files in {tree}/rtl")
+    print(f"eco_design: {arguments.out} names {len(design['files'])} RTL files, the bench and the model in {tree}")
 
 
 if __name__ == "__main__":
