@@ -178,8 +178,8 @@ def synth_only(arguments, registers, gates, points):
                 synth_pins[pin] = value.split(",")[0]
             elif source == "tie:hi":
                 synth_pins[pin] = f"metal_tiehi_{label}"
-                if (f"metal_tiehi_{label}", "TIEHIx1_ASAP7_75t_R", {"H": f"metal_tiehi_{label}"}) not in patched_cells:
-                    patched_cells.append((f"metal_tiehi_{label}", "TIEHIx1_ASAP7_75t_R", {"H": f"metal_tiehi_{label}"}))
+                if (f"metal_spare_tiehi_{label}", "TIEHIx1_ASAP7_75t_R", {"H": f"metal_tiehi_{label}"}) not in patched_cells:
+                    patched_cells.append((f"metal_spare_tiehi_{label}", "TIEHIx1_ASAP7_75t_R", {"H": f"metal_tiehi_{label}"}))
             else:
                 raise PatchError(f"unknown source {source}")
         patched_cells.append((f"metal_spare_{label}", SPARE_KINDS[kind], synth_pins))
@@ -511,7 +511,7 @@ def main():
                 entry[1] += 1
         chains.append([chain_number, position, flop, "SDFHx1_ASAP7_75t_R", "rise", "core_clk"])
     for cluster in sorted(tie_cells):
-        patched_cells.append((f"metal_tiehi_{cluster}", "TIEHIx1_ASAP7_75t_R", {"H": f"metal_tiehi_{cluster}"}))
+        patched_cells.append((f"{cluster}_tiehi", "TIEHIx1_ASAP7_75t_R", {"H": f"metal_tiehi_{cluster}"}))
     for instance, pin, net in operations:
         old = layout.net_of.get((instance, pin))
         if old:
