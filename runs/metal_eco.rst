@@ -152,3 +152,178 @@ a loss (L3). The ECO changed as follows.
   the router's timing, as in release 1.5).
 - Taps that the start layout routes above M4 are refused, so the write
   enable, not-reset and scan enable come from copies on M4 or below.
+
+Result
+------
+
+Run N2 (``make metal-signoff`` on a clean checkout of 9dae724, 2,142 s)
+rebuilt release 1.5 from the checkout with release 1.6's change taken back,
+found S19's netlist and DEF by hash (eco/metal_start.sha256), synthesized
+today's RTL, derived the four changed points, placed the spares, proved the
+patched netlist equal to today's, rewired and routed the ECO and signed it
+off with signoff/demod_metal.toml::
+
+    SIGNOFF PASS demod_metal: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS | build PASS, masks PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS,
+    four-state PASS, prove-mutants PASS, equivalence PASS, equivalence-patched PASS, views PASS,
+    layout-picture PASS, views-check PASS, ir-check PASS, worst-paths PASS
+
+Run N1 before it, on 2a0c523, stopped in its sign-off run because size and
+equiv could not read the patched netlist: a tie-high cell and its net had
+one name. Its checks that ended, frozen, slack, LVS and routing among them,
+had passed.
+
+The frozen check compared the ECO's DEF with the rebuilt release 1.5 DEF,
+keeping base layers, ports, pins, pin order, outline and the clock tree but
+the new flop, and V4 and M5 to M9:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - N2
+     - Goal
+   * - cells added, removed, resized, moved
+     - 0, 0, 0, 0
+     - 0 each
+   * - nets rerouted
+     - 28
+     - at most the 28 of eco/metal_nets.txt
+   * - frozen items
+     - 17 of 17 passed
+     - all
+
+The mask table (runs/mask_changes_release16.rst, ``make metal-masks``)
+compares the rebuilt release 1.5 GDS with the ECO's, layer by layer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Polygons added
+     - Polygons removed
+   * - V1
+     - 62
+     - 58
+   * - M2
+     - 140
+     - 119
+   * - V2
+     - 146
+     - 150
+   * - M3
+     - 185
+     - 70
+   * - M4
+     - 112
+     - 9
+   * - V3
+     - 255
+     - 16
+
+Every other layer of the 44 in the two files is unchanged: the base
+layers, M1, and V4 to M9 with their labels. So a release 1.6 mask set
+differs from release 1.5's in six masks, V1 to M4.
+
+The router's wire length grew by 239 um, on M2 to M4 (M5 to M7 hold
+86,019, 52,810 and 42,690 um, as before), and the vias by 239.
+
+.. list-table:: Release 1.5 (R15, equal to S19) against release 1.6 (N2)
+   :header-rows: 1
+
+   * - Figure
+     - R15
+     - N2
+   * - Setup func SS / TT / FF (ps)
+     - +13.4 / +126.1 / +169.2
+     - +13.4 / +126.7 / +169.2
+   * - Hold func SS / TT / FF (ps)
+     - +30.0 / +18.6 / +6.9
+     - +30.0 / +18.6 / +6.9 (6.939 against 6.944)
+   * - Hold shift SS / TT / FF (ps)
+     - +30.0 / +18.6 / +6.9
+     - +30.0 / +18.6 / +6.9
+   * - Setup shift SS (ps)
+     - +391.1
+     - +391.0
+   * - Static drop VDD / VSS, command's charge
+     - 1.3064% / 1.3663%
+     - 1.3066% / 1.3664%
+   * - Static drop VDD / VSS, 4 mW a macro (project)
+     - 1.35% / 1.37%
+     - 1.351% / 1.374%
+   * - Power on the workload
+     - 121.554 mW
+     - 121.558 mW
+   * - Standard cells, cell area
+     - 91,552, 13,392.2 um2
+     - 91,552, 13,392.2 um2
+   * - Registers, timed endpoints
+     - 13,018, 54,174
+     - 13,019, 54,178
+   * - core_clk skew with derates, latest bus_clk register (ps)
+     - 58.8, 369.8
+     - 58.8, 369.8
+   * - core_clk insertion and skew at SS, no derates (ps)
+     - 349.6, 34.4
+     - 349.6, 34.4 (11,767 sinks)
+   * - Worst lane edge
+     - +36.1 ps, 64 of 64
+     - +36.1 ps, 64 of 64 (report equal but its header)
+   * - SLVT share
+     - 24.03%
+     - 24.03%
+
+The targets of the ECO against the run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - N2
+   * - Frozen check and its goals
+     - pass
+     - pass (table above)
+   * - Setup func at SS
+     - at least +10 ps
+     - +13.4 ps
+   * - Hold, both modes at SS, TT and FF
+     - at least +5 ps
+     - +6.9 ps at FF
+   * - Lane report
+     - equal to S19's
+     - equal, 64 of 64, worst +36.1 ps; only the run and layout named in
+       the header differ
+   * - Static drop on each rail
+     - within 0.05% of S19's
+     - +0.0002% VDD, +0.0001% VSS (sign-off), against R15
+   * - SLVT share
+     - at most 25%
+     - 24.03%
+   * - Hold cells
+     - at most 3,500
+     - 1,629, the cells of S19, since no cell changed
+   * - Clock targets
+     - the specification's
+     - met (sign-off clocks, make measure)
+   * - Equivalence of the final netlist with today's RTL, both steps
+     - exit 0
+     - exit 0 (RTL to today's synthesized netlist, that to the final
+       netlist with scan_en low); the patched netlist equal to today's
+       synthesized netlist as well
+   * - Four-state reset run and gate simulation of the final netlist
+     - pass
+     - 4 of 4 four-state runs, the cut copy failing; gatesim 24 of 24
+
+The worst endpoints of each mode at SS and FF are in
+runs/worst_paths_release16.rst (N2) and runs/worst_paths_release15.rst
+(R15). The new logic's paths are not among them: in the router's timing
+value_data[8] has +18.8 ps, value_data[7] +40.7 ps and soft_hold +36.6 ps
+of setup at SS, and the new flop's data +151 ps.
+
+What was not checked: S19's own GDS was not kept, so the masks are
+compared with the rebuild's GDS, whose netlist and DEF have S19's hashes.
+No run asserts a core reset during an outage. The hand mutants of bit 7
+(``make -f tb/bench.mk loss-hold-mutants``, 22 minutes) ran on the bench
+before its last change and not since.

@@ -27,3 +27,17 @@ demod_eco,setup_slack_ns,0.012734
 demod_eco,synth_cells,81638
 demod_eco,timed_endpoints,54146
 demod_eco,wire_length_um,495047
+demod_metal,bench_symbols_per_clock,1
+demod_metal,cell_area_um2,13392.2
+demod_metal,core_area_um2,27006.8
+demod_metal,die_area_um2,27736
+demod_metal,excepted_endpoints,256
+demod_metal,exceptions,15
+demod_metal,hold_slack_ns,0.006939
+demod_metal,max_delays_ns,1.514
+demod_metal,period_ns,0.714
+demod_metal,power_mw,121.558
+demod_metal,setup_slack_ns,0.013368
+demod_metal,synth_cells,81041
+demod_metal,timed_endpoints,54178
+demod_metal,wire_length_um,470273
