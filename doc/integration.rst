@@ -235,10 +235,11 @@ counts. With bit 7 at 0 every port behaves as in release 1.5.
 
 Release 1.6 is release 1.5's layout with the change built in by a
 metal-only ECO on the spare cells: every cell, its place and its
-threshold voltage are release 1.5's, and only the masks of M1 to M4 and
-their vias V1 to V3 may differ. The ECO's run record (runs/metal_eco.rst)
-and the mask table (runs/mask_changes_release16.rst) list the masks that
-changed, and eco/metal_layout.rst the spares that it used. The new
+threshold voltage are release 1.5's. Six masks change, M2, M3 and M4
+and the vias V1, V2 and V3 (runs/mask_changes_release16.rst, run N2); the
+base layers, M1, and V4 to M9 are release 1.5's shape for shape. The ECO's
+run record (runs/metal_eco.rst) gives the figures, and
+eco/metal_layout.rst the spares that it used. The new
 register is ``spare_c06r03_flop`` in the layout, on the core_clk leaf
 ``clknet_leaf_269__0102_``, in scan chain 9 ahead of
 ``u_calibrator.u_sample_capture.address[45]$_DFF_P_``, which makes chain

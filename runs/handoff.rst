@@ -74,6 +74,22 @@ Runs
      - ``make capture-report`` with the views' SPEF (MEASURE_SPEF)
      - 64 of 64, worst mismatch -35.4 ps
 
+Views of release 1.6
+--------------------
+
+Whole run N2 wrote the views of release 1.6 from the ECO layout and read
+them back, as S19 did for release 1.5. ``make views-check`` compared them
+with N2's sign-off run::
+
+    PASS  setup func SS: views +13.37 ps, sign-off +13.37 ps, difference +0.00 ps (within 1 ps)
+    PASS  hold shift FF: views +6.94 ps, sign-off +6.94 ps, difference +0.00 ps (within 1 ps)
+    views: 0 slack figures differ by more than 1 ps
+
+All 12 figures agree within 0.01 ps. The pins and the supply straps are
+release 1.5's, since the ECO changed no mask above M4. The capture report
+and the interface sheet were measured on the same layout in N2 and are the
+committed documents.
+
 Views of release 1.5
 --------------------
 
