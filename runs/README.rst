@@ -782,6 +782,49 @@ parasitics. Area is the standard-cell area after repair.
      - not read
      - 0
      - 13,732 (cell area)
+   * - R15
+     - clean rebuild of 321a03b (release 1.5) with ``make gds`` and
+       ``signoff run signoff/demod.toml --record``, for the hashes of the
+       metal-only ECO's start, since S19's were not kept
+     - whole sign-off (SIGNOFF PASS); runs/signoff.csv demod rows equal
+       S19's in every figure; the hashes in eco/metal_start.sha256; the
+       worst endpoints in runs/worst_paths_release15.rst
+     - 81,030
+     - 91,552
+     - +13.4 at SS (sign-off)
+     - 0
+     - +6.9 ps (sign-off, FF)
+     - not read
+     - 0
+     - 13,392 (cell area)
+   * - E4
+     - ``make eco-signoff`` on a clean checkout of e4f6a58, with release
+       1.6's RTL change taken back too
+     - ECO layout and whole sign-off of release 1.4 (SIGNOFF PASS, every
+       project script passed; runs/signoff.csv rows unchanged), 38 min
+     - 81,638
+     - 98,037
+     - +12.7 at SS (sign-off)
+     - 0
+     - +5.3 ps (sign-off)
+     - not read
+     - 0
+     - 13,732 (cell area)
+   * - N1
+     - ``make metal-signoff`` on a clean checkout of 2a0c523, the first
+       whole run of release 1.6's metal-only ECO
+     - stopped during the sign-off run: size and equiv could not read the
+       patched netlist (a tie cell and a net of one name); frozen, slack,
+       LVS, electrical, routing and the other checks that ended had
+       passed; the rebuilt start had S19's hashes
+     - not recorded
+     - 91,552
+     - not recorded
+     - 0
+     - not recorded
+     - not read
+     - 0
+     - 13,392
 
 Records
 -------
