@@ -540,3 +540,18 @@ held up. The findings:
      - The final layout keeps the original wiring, and only the router's
        new wires are spliced in.
      - The sign-off command's DRC and LVS on the final GDS.
+
+Status after whole run N2 (``make metal-signoff`` on a clean checkout of
+9dae724, runs/metal_eco.rst): reset_adc passes on the corrected text with
+the word in flight (L1, L2, L4), and its stricter reading is the listed
+miss of ``make loss-count-strict-miss`` (L1); reset_core passes with bit 7
+at 1 (L3); the rebuilt start carries the hashes of R15 (L6); no tap of the
+patch is routed above M4, and the frozen check holds V4 to M9 with 28 nets
+rerouted and no cell added, removed, resized or moved (L7, L8); the patch
+step's proof, both equivalence steps and the electrical check pass (L9);
+setup is +13.4 ps at SS and hold +6.9 ps at FF in both modes, the new
+logic's paths +18.8 ps and more in the router's timing (L10, L12); the scan
+check and the shift simulation pass on chain 9 at 904 flops (L11); DRC and
+LVS pass (L13, L14). Open: no run asserts a core reset during an outage,
+checks CONTROL's sample edge or clears the counters at a loss edge (L3,
+L5), and S19's GDS was not kept (L6).
