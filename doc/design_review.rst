@@ -552,6 +552,7 @@ step's proof, both equivalence steps and the electrical check pass (L9);
 setup is +13.4 ps at SS and hold +6.9 ps at FF in both modes, the new
 logic's paths +18.8 ps and more in the router's timing (L10, L12); the scan
 check and the shift simulation pass on chain 9 at 904 flops (L11); DRC and
-LVS pass (L13, L14). Open: no run asserts a core reset during an outage,
+LVS pass (L14), and the antenna check does not apply, since the kit has no
+antenna rules (L13, not covered). Open: no run asserts a core reset during an outage,
 checks CONTROL's sample edge or clears the counters at a loss edge (L3,
 L5), and S19's GDS was not kept (L6).
