@@ -825,6 +825,20 @@ parasitics. Area is the standard-cell area after repair.
      - not read
      - 0
      - 13,392
+   * - N2
+     - ``make metal-signoff`` on a clean checkout of 9dae724: release 1.5
+       rebuilt and checked by hash, the metal-only ECO of CONTROL bit 7
+     - ECO layout and whole sign-off (SIGNOFF PASS, every project script
+       passed); 0 cells added, removed, resized or moved, 28 nets
+       rerouted, masks V1 to M4 changed; 2,142 s
+     - 81,041 (release 1.5's with the spares)
+     - 91,552
+     - +13.4 at SS (sign-off)
+     - 0
+     - +6.9 ps (sign-off, FF)
+     - not read
+     - 0
+     - 13,392
 
 Records
 -------
@@ -877,6 +891,13 @@ Records
 * power.rst: the power of whole run B0 by class, unit, macro and register
   bank, with the load share of every bank in the workload, the cell area by
   class and the parts that could be recovered (B0).
+* metal_eco.rst: the metal-only ECO of release 1.6 on release 1.5's
+  layout, its plan, the changes after review and trials, and the result
+  against release 1.5 (R15, N1, N2).
+* mask_changes_release16.rst (generated): the GDS layers that the ECO
+  changed (N2); mask_changes_method.rst: how the table is made and checked.
+* worst_paths_release15.rst and worst_paths_release16.rst (generated): the
+  ten worst setup and hold endpoints of each mode at SS and FF (R15, N2).
 * soft_hold.rst: the soft output hold run on the RTL of release 1.4 and on
   release 1.3's, before and after edge W moved to the second edge after the
   closing check word (T2, T5 to T7), and the mutant check with it (M2, M4).
