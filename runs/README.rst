@@ -839,6 +839,19 @@ parasitics. Area is the standard-cell area after repair.
      - not read
      - 0
      - 13,392
+   * - E5
+     - ``make eco-signoff`` on a clean checkout of 80bed73 (the rebuild and
+       ECO layout made first by ``make eco-layout``)
+     - ECO layout and whole sign-off of release 1.4 (SIGNOFF PASS, every
+       project script passed; runs/signoff.csv rows unchanged), 1,726 s
+     - 81,638
+     - 98,037
+     - +12.7 at SS (sign-off)
+     - 0
+     - +5.3 ps (sign-off)
+     - not read
+     - 0
+     - 13,732 (cell area)
 
 Records
 -------

@@ -1,3 +1,66 @@
+Release 1.6
+===========
+
+Release 1.6 is commit 9dae724, whose layout was made and signed off from a
+clean checkout in run N2, together with the records and generated
+documents of that run that follow it on main (runs/signoff.csv,
+doc/capture_report.rst, doc/interface_sheet.rst, the routed picture, the
+mask table, the worst endpoints and the README). Its layout is release
+1.5's routed layout with the metal-only ECO of CONTROL bit 7 and ID
+revision 3 on the spare cells (runs/metal_eco.rst). Its design is signed
+off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+     - Wall time
+   * - ``make metal-signoff SIGNOFF_RUN=N2``, clean checkout
+     - 9dae724
+     - SIGNOFF PASS (28 checks passed, 6 not applicable); every project
+       script passed
+     - 2,142 s
+   * - ``signoff run signoff/demod_metal.toml --release``, on the build of N2
+     - 9dae724
+     - SIGNOFF PASS (30 checks passed, the lock and the recorded figures of N2
+       among them, 4 not applicable)
+     - 1,399 s
+   * - ``make eco-layout``, then ``make eco-signoff SIGNOFF_RUN=E5
+       SIGNOFF_KEEP_BUILD=1``, clean checkout
+     - 80bed73
+     - SIGNOFF PASS (29 checks passed, the lock among them, 5 not
+       applicable); every project script passed; its runs/signoff.csv rows
+       unchanged
+     - about 660 s for the rebuild and the ECO layout, beside the release
+       run, then 1,726 s alone
+
+The verdict lines::
+
+    SIGNOFF PASS demod_metal: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS | build PASS, masks PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS,
+    four-state PASS, prove-mutants PASS, equivalence PASS, equivalence-patched PASS, views PASS,
+    layout-picture PASS, views-check PASS, ir-check PASS, worst-paths PASS
+    SIGNOFF PASS demod_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS | build PASS, unchanged PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS,
+    four-state PASS, prove-mutants PASS, equivalence PASS, equivalence-patched PASS, views PASS,
+    layout-picture PASS, views-check PASS, ir-check PASS
+    SIGNOFF PASS demod_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The whole run took the lock as not applicable, because its checkout had no
+copy of the locked limits beside it; the release run's checkout had, and
+its lock check passed. The masks that change are V1, M2, V2, M3, V3 and
+M4 (runs/mask_changes_release16.rst). Release 1.5 stays buildable as the
+first step of N2, which rebuilt it and found S19's netlist and DEF by
+hash. Release 1.4 stays buildable: run E5 rebuilt release 1.3 with the
+patches of releases 1.6 and 1.5 and release 1.4's taken back, applied the
+functional ECO with release 1.4's RTL and release 1.5's bench, and signed
+it off, on 80bed73, whose later commits change documents and records
+only. Its rebuild and ECO layout were made by ``make eco-layout`` while
+the release run ran, and ``SIGNOFF_KEEP_BUILD=1`` then took them as they
+stood, since the rebuild is keyed by content.
+
 Release 1.5
 ===========
 
