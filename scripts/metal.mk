@@ -7,7 +7,7 @@ METAL_START_RESULTS ?= $(METAL_START_TREE)/build/flow/results/asap7/demod
 METAL_START_SYNTH ?= $(METAL_START_TREE)/build/synth/demod.v
 METAL_RESULTS = build/flow/results/asap7/demod/metal
 METAL_REPORTS = build/flow/reports/asap7/demod/metal
-METAL_MAKE = $(FLOW_MAKE) FLOW_VARIANT=metal
+METAL_MAKE = $(FLOW_MAKE) FLOW_VARIANT=metal FLOW_RELEASE=1.5
 METAL_DESCRIPTION ?= eco/metal_patch.txt
 METAL_LIBERTY = $(ECO_PATCH_LIBERTY)
 METAL_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
