@@ -35,6 +35,11 @@ off.
        unchanged
      - about 660 s for the rebuild and the ECO layout, beside the release
        run, then 1,726 s alone
+   * - continuous integration (``.ci/run``), clean checkout, alone
+     - 6f28297
+     - passed (88 of 88 flow checks, ``make metal-check``, ``make
+       compare-1-3`` and the listed miss of the loss count among the steps)
+     - 1,590 s
 
 The verdict lines::
 
@@ -60,6 +65,17 @@ it off, on 80bed73, whose later commits change documents and records
 only. Its rebuild and ECO layout were made by ``make eco-layout`` while
 the release run ran, and ``SIGNOFF_KEEP_BUILD=1`` then took them as they
 stood, since the rebuild is keyed by content.
+
+Continuous integration on c95167f failed its flow check: the full flow of
+today's RTL with release 1.5's settings read -2.1 ps of setup at the
+final stage, on one endpoint, after the shift-mode hold ECO routed every
+net again. Commit 6f28297 adds flow release 1.6, the default, in which the
+routed timing ECO repairs setup up to 40 ps (10 ps gave -2.6 ps and 25 ps
+-1.8 ps in the same check). It changes neither release 1.6's layout, whose
+stages name flow release 1.5, nor the rebuilds of earlier releases.
+Continuous integration then passed alone on 6f28297 in 1,590 s, within
+the 30 minutes it aims at. The full flow of today's RTL with release
+1.6's settings has not had a whole sign-off run.
 
 Release 1.5
 ===========
