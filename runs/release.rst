@@ -71,8 +71,10 @@ today's RTL with release 1.5's settings read -2.1 ps of setup at the
 final stage, on one endpoint, after the shift-mode hold ECO routed every
 net again. Commit 6f28297 adds flow release 1.6, the default, in which the
 routed timing ECO repairs setup up to 40 ps (10 ps gave -2.6 ps and 25 ps
--1.8 ps in the same check). It changes neither release 1.6's layout, whose
-stages name flow release 1.5, nor the rebuilds of earlier releases.
+-1.8 ps in the same check). Its settings apply only with flow release
+1.6, so release 1.6's layout, whose stages name flow release 1.5, and the
+rebuilds of earlier releases take none of them; no whole run was made
+after it.
 Continuous integration then passed alone on 6f28297 in 1,590 s, within
 the 30 minutes it aims at. The full flow of today's RTL with release
 1.6's settings has not had a whole sign-off run.
