@@ -11,7 +11,7 @@ include scripts/masks.mk
 include scripts/worst.mk
 include scripts/metal.mk
 
-.PHONY: test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
+.PHONY: held-route test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
 	signoff layout-picture ir-map prove-mutants spares-test FORCE
 
@@ -125,7 +125,8 @@ STAGE_FILES_place = flow/scan_stitch.tcl flow/dont_use.tcl flow/report_timing.tc
 STAGE_FILES_cts = flow/cts.tcl flow/post_cts.tcl flow/capture_branch.tcl flow/lane_delay.tcl flow/reset_delay.tcl \
 	constraints/shift.sdc flow/shift_hold.tcl flow/cts_setup.tcl flow/spares_stage.tcl flow/spares.tcl flow/timing_report.tcl
 STAGE_FILES_route = flow/global_route_setup.tcl flow/timing_report.tcl
-STAGE_FILES_eco = flow/eco.tcl flow/register_vt.tcl flow/eco_parasitics.tcl flow/eco_shift_select.tcl flow/eco_shift.tcl scripts/gate_liberty.py
+STAGE_FILES_eco = flow/eco.tcl flow/register_vt.tcl flow/eco_parasitics.tcl flow/eco_shift_select.tcl flow/eco_shift.tcl scripts/gate_liberty.py \
+	flow/eco_held.tcl flow/held_route.tcl flow/held_import.tcl scripts/metal_def.py
 STAGE_FILES_gds = flow/final_report.tcl flow/timing_report.tcl
 STAGE_TEXT_eco = $(shell $(OPENROAD) -version 2>&1)
 
@@ -147,7 +148,7 @@ STAGE_OUTPUTS_floorplan = 1_* 2_*
 STAGE_OUTPUTS_place = 3_* scan_chains.txt
 STAGE_OUTPUTS_cts = 4_*
 STAGE_OUTPUTS_route = 5_1_* 5_2_* 5_3_* 5_global_route.rpt 5_route* 5_timing.log route.guide congestion* *_antennas.log
-STAGE_OUTPUTS_eco = 5_4_* 5_5_* 5_6_*
+STAGE_OUTPUTS_eco = 5_4_* 5_5_* 5_6_* 5_7_* 5_8_*
 LAYOUT_STAGES = floorplan place cts route eco gds
 FINAL_FOLDERS = $(foreach kind,results logs reports objects,build/flow/$(kind)/asap7/demod/final)
 
@@ -251,27 +252,57 @@ $(STAMPS)/route.done: $(STAMPS)/route.inputs
 # Timing ECO on the routed database, then hold of mode shift with its port paths, twice
 # The shift step's endpoints are timed in OpenROAD, with its extraction and with Liberty
 # whose clock gates pass the clock in mode shift, as sign-off does (scripts/gate_liberty.py).
-# The shift step routes every signal net again, which moved one scan_in path under the
-# margin in run S15, so a second round times the rerouted layout.
+# Before flow release 1.7 the shift step routes every signal net again, which moved one
+# scan_in path under the margin in run S15, so a second round times the rerouted layout.
+# From 1.7 each step routes only the nets that it changed (ECO_HELD_NETS), and leaves the
+# list of them, which sends the make to held-route.
 ECO_LIBERTY = build/eco_liberty
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(call clear_from,eco)
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	if [ -f $(FLOW_RESULTS)/5_4_changed_nets.txt ]; then \
+		$(MAKE) --no-print-directory held-route HELD_STEM=5_4 && \
+		$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_finish \
+			ECO_STEP=finish; \
+	fi
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_5_eco_parasitics \
 		OPENROAD_EXE=$(OPENROAD)
 	fast="$$(python3 scripts/gate_liberty.py --corner FF --out $(ECO_LIBERTY))" || exit 1; \
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_select.tcl RUN_LOG_NAME_STEM=5_5_eco_shift_select \
 		OPENROAD_EXE=$(OPENROAD) CORNERS=fast "FAST_LIB_FILES=$$fast"
-	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_6_eco_shift
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_6_eco_shift HELD_STEM=5_6
+	if [ -f $(FLOW_RESULTS)/5_6_changed_nets.txt ]; then $(MAKE) --no-print-directory held-route HELD_STEM=5_6; fi
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_7_eco_parasitics \
 		OPENROAD_EXE=$(OPENROAD)
 	fast="$$(python3 scripts/gate_liberty.py --corner FF --out $(ECO_LIBERTY))" || exit 1; \
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift_select.tcl RUN_LOG_NAME_STEM=5_7_eco_shift_select \
 		OPENROAD_EXE=$(OPENROAD) CORNERS=fast "FAST_LIB_FILES=$$fast"
-	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_8_eco_shift
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco_shift.tcl RUN_LOG_NAME_STEM=5_8_eco_shift HELD_STEM=5_8
+	if [ -f $(FLOW_RESULTS)/5_8_changed_nets.txt ]; then $(MAKE) --no-print-directory held-route HELD_STEM=5_8; fi
 	cp $< $@
+
+# Route the changed nets of one held-net ECO step with every other net held, splice them
+# into its patched layout, and make that the ECO's database
+HELD_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+HELD_FILES = $(FLOW_RESULTS)/$(HELD_STEM)
+
+held-route:
+	@test -n "$(HELD_STEM)" || { echo "held-route needs HELD_STEM"; exit 1; }
+	@echo "Held ECO $(HELD_STEM): $$(grep -c . $(HELD_FILES)_changed_nets.txt) nets to route again"
+	if [ -s $(HELD_FILES)_changed_nets.txt ]; then \
+		python3 scripts/metal_def.py scratch --patched $(HELD_FILES)_patched.def --nets $(HELD_FILES)_changed_nets.txt \
+			--tech-lef $(HELD_TECH_LEF) --out $(HELD_FILES)_scratch.def && \
+		$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/held_route.tcl RUN_LOG_NAME_STEM=$(HELD_STEM)_held_route \
+			HELD_STEM=$(HELD_STEM) HELD_SCRATCH_DEF=$(abspath $(HELD_FILES)_scratch.def) && \
+		python3 scripts/metal_def.py splice --allow-high --patched $(HELD_FILES)_patched.def \
+			--nets $(HELD_FILES)_changed_nets.txt --routed $(HELD_FILES)_routed.def --out $(HELD_FILES)_spliced.def; \
+	else \
+		cp $(HELD_FILES)_patched.def $(HELD_FILES)_spliced.def; \
+	fi
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/held_import.tcl RUN_LOG_NAME_STEM=$(HELD_STEM)_held_import \
+		HELD_SPLICED_DEF=$(abspath $(HELD_FILES)_spliced.def) HELD_KEEP=$(abspath $(HELD_FILES)_keep.txt) HELD_ODB=5_4_eco.odb
 
 # Final database, DEF, netlist and GDS, from the ECO's database
 FINAL_RESULTS = build/flow/results/asap7/demod/final

@@ -3,7 +3,7 @@
 # Release whose flow runs
 # Release 1.3's settings rebuild its layout bit for bit, which the ECO of release 1.4 starts from,
 # and release 1.5's the layout that release 1.6's metal-only ECO starts from.
-export FLOW_RELEASE ?= 1.6
+export FLOW_RELEASE ?= 1.7
 
 export DESIGN_NAME = demod
 export DESIGN_NICKNAME = demod
@@ -170,6 +170,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # difference between the router's extraction and sign-off's.
 export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_REROUTE_PORT_NETS = 1
+export ECO_HELD_TCL = $(FLOW_DIR)/eco_held.tcl
+export ECO_HELD_NETS = 0
 export REGISTER_VT_RECOVERY = 1
 export REGISTER_VT_TCL = $(FLOW_DIR)/register_vt.tcl
 export REGISTER_VT_SETUP_MARGIN = 15
@@ -214,6 +216,12 @@ else ifeq ($(FLOW_RELEASE),1.6)
 # the ECO reached +20.7 ps and the final stage +19.6 ps, hold +5.9 ps at FF.
 export ECO_SETUP_MARGIN = 40
 export REGISTER_VT_SETUP_MARGIN = 40
+else ifeq ($(FLOW_RELEASE),1.7)
+# Each routed ECO step routes only the nets whose pins it changed, with every other net's
+# wires held (flow/eco_held.tcl), so the final stage keeps the routed ECO's timing.
+export ECO_HELD_NETS = 1
+export ECO_SETUP_MARGIN = 15
+export REGISTER_VT_SETUP_MARGIN = 15
 else ifneq ($(FLOW_RELEASE),1.5)
-$(error FLOW_RELEASE is $(FLOW_RELEASE), not 1.3, 1.5 or 1.6)
+$(error FLOW_RELEASE is $(FLOW_RELEASE), not 1.3, 1.5, 1.6 or 1.7)
 endif

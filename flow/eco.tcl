@@ -1,7 +1,13 @@
 # Routed timing ECO
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set held [expr {[info exists ::env(ECO_HELD_NETS)] && $::env(ECO_HELD_NETS)}]
+set finish [expr {$held && [info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "finish"}]
+if {$finish} {
+    load_design 5_4_eco.odb 5_4_eco.sdc
+} else {
+    load_design 5_route.odb 5_route.sdc
+}
 set_propagated_clock [all_clocks]
 
 # Read the routed parasitics at every corner
@@ -31,6 +37,24 @@ proc print_slack {label} {
     }
 }
 
+# Extract the held-net route of the repair, time it and take the registers back to RVT
+if {$finish} {
+    set spef $::env(RESULTS_DIR)/5_4_eco.spef
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_parasitics $spef
+    print_slack end
+    if {$::env(REGISTER_VT_RECOVERY)} {
+        source $::env(REGISTER_VT_TCL)
+        print_slack "after register VT"
+    }
+    write_db $::env(RESULTS_DIR)/5_4_eco.odb
+    write_def $::env(RESULTS_DIR)/5_4_eco.def
+    puts "ECO: wrote 5_4_eco.odb and 5_4_eco.def"
+    exit
+}
+
 # Time the routed design with the route stage's extraction
 # Extracting here would drop the router's patches from the database that this
 # stage writes.
@@ -46,8 +70,31 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
 set setup_slack [worst_slack -max]
 set hold_slack [worst_slack -min]
+if {$held} {
+    source $::env(ECO_HELD_TCL)
+    held_snapshot
+}
 if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
     puts "ECO: no setup or hold violation, nothing to change"
+} elseif {$held} {
+    set before [logic_cells]
+
+    # Repair by sizing and buffering, and place the new cells around the locked ones
+    remove_fillers
+    global_route -start_incremental
+    if {$hold_slack < $hold_margin} {
+        set hold_args [expr {$::env(HOLD_REPAIR_MISSED_ONLY) ? $::env(HOLD_REPAIR_ARGS) : ""}]
+        repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -verbose {*}$hold_args
+    }
+    if {$setup_slack < $setup_margin} {
+        repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+    }
+    held_legalize
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    puts "ECO: [expr {[logic_cells] - $before}] instances added"
 } else {
     set before [logic_cells]
 
@@ -88,6 +135,13 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
     check_placement
 
     puts "ECO: [expr {[logic_cells] - $before}] instances added"
+}
+
+# Hand the patched layout to the held-net route
+if {$held} {
+    write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+    held_write 5_4
+    exit
 }
 
 # Write the stage's own database, constraints and DEF

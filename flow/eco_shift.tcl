@@ -18,8 +18,16 @@ foreach line [split [read $handle] \n] {
     }
 }
 close $handle
+set held [expr {[info exists ::env(ECO_HELD_NETS)] && $::env(ECO_HELD_NETS)}]
+if {$held} {
+    source $::env(ECO_HELD_TCL)
+    held_snapshot
+}
 if {![llength $endpoints]} {
     puts "Shift ECO: no shift-mode hold endpoint under $::env(SHIFT_ECO_HOLD_MARGIN) ps, nothing to change"
+    if {$held} {
+        held_write $::env(HELD_STEM)
+    }
     exit
 }
 
@@ -42,6 +50,17 @@ foreach {pin slack} $endpoints {
     }
 }
 puts "Shift ECO: $added hold cells ($::env(SHIFT_ECO_HOLD_CELL)) in front of the listed endpoints"
+
+# Hand the patched layout to the held-net route
+if {$held} {
+    held_legalize
+    global_route -end_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    held_write $::env(HELD_STEM)
+    exit
+}
 detailed_placement
 global_route -end_incremental
 

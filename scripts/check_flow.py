@@ -173,7 +173,28 @@ def check_supplies(report, text, summary):
     report.check("final design routed", unrouted.group(1) == "1", f"design_is_routed {unrouted.group(1)}")
 
 
-def check_route(report, route_log, drc_report, eco_log, shift_log):
+def check_held(report, logs, stem, step_log):
+    """A held-net ECO step: the nets that it changed are routed clean and imported"""
+    counts = re.findall(r"Held ECO: (\d+) nets to route again", step_log)
+    if len(counts) != 1:
+        raise ValueError(f"the log of ECO step {stem} gives {len(counts)} counts of nets to route again")
+    count = int(counts[0])
+    detail = f"{count} nets routed again"
+    routed = True
+    if count:
+        route_log = read(logs / "base" / f"{stem}_held_route.log")
+        violations = re.findall(r"Number of violations = (\d+)", route_log)
+        if not violations:
+            raise ValueError(f"the held route of ECO step {stem} has no violation count")
+        routed = int(violations[-1]) == 0
+        detail += f", {violations[-1]} violations"
+    imported = "kept as before" in read(logs / "base" / f"{stem}_held_import.log")
+    report.check(f"held-net route of ECO step {stem}", routed and imported,
+                 detail + ("" if imported else ", not imported"))
+    return count
+
+
+def check_route(report, route_log, drc_report, eco_log, shift_log, logs=None, second_shift_log=""):
     violations = re.findall(r"Number of violations = (\d+)", route_log)
     if not violations:
         raise ValueError("the detailed route log has no violation count")
@@ -184,6 +205,16 @@ def check_route(report, route_log, drc_report, eco_log, shift_log):
     report.check("every net routed", not unrouted, "design_is_routed passed" if not unrouted else "unrouted nets")
     changed = re.search(r"ECO: (\d+) instances added", eco_log)
     eco_violations = re.findall(r"Number of violations = (\d+)", eco_log)
+    if "Held ECO:" in eco_log:
+        total = check_held(report, logs, "5_4", eco_log)
+        total += check_held(report, logs, "5_6", shift_log)
+        total += check_held(report, logs, "5_8", second_shift_log)
+        finished = "ECO: wrote 5_4_eco.odb" in read(logs / "base" / "5_4_eco_finish.log")
+        report.check("ECO extracted and written", finished, f"{total} nets routed again in all steps")
+        added = re.search(r"Shift ECO: (\d+) hold cells", shift_log)
+        report.check("shift hold ECO ran", bool(added) or "nothing to change" in shift_log,
+                     f"{added.group(1)} hold cells" if added else "no endpoint under the margin")
+        return
     if changed:
         report.check("router DRC after the ECO", eco_violations and int(eco_violations[-1]) == 0,
                      f"{eco_violations[-1] if eco_violations else 'no count'} violations, {changed.group(1)} instances added")
@@ -234,7 +265,7 @@ def main():
         check_supplies(report, final_def, read(reports / "final" / "6_final_summary.rpt"))
         check_route(report, read(logs / "base" / "5_2_route.log"), (reports / "base" / "5_route_drc.rpt").read_text()
                     if (reports / "base" / "5_route_drc.rpt").exists() else "", read(logs / "base" / "5_4_eco.log"),
-                    read(logs / "base" / "5_6_eco_shift.log"))
+                    read(logs / "base" / "5_6_eco_shift.log"), logs, read(logs / "base" / "5_8_eco_shift.log"))
         check_grid(report, read(logs / "final" / "6_report.log"))
     except (OSError, ValueError, AttributeError) as error:
         report.check("flow results readable", False, error)

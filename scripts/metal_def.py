@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Held-net DEF for the metal-only ECO's router, and the splice of its routes"""
+"""Held-net DEF for the router of an ECO, and the splice of its routes"""
 
 import argparse
 import re
@@ -43,7 +43,16 @@ def entry_name(entry):
     match = re.match(r"-\s+(\S+)", entry)
     if not match:
         raise DefError(f"cannot read the net entry '{entry[:80]}'")
-    return match.group(1)
+    return plain(match.group(1))
+
+
+def plain(name):
+    """A net's name without DEF's escapes, as the database and the lists give it"""
+    return name.replace("\\", "")
+
+
+def net_list(path):
+    return {plain(name) for name in Path(path).read_text().split()}
 
 
 def split_entry(entry):
@@ -156,7 +165,7 @@ def scratch(arguments):
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     widths = layer_widths(arguments.tech_lef)
     head, entries, tail = split_sections(text)
-    changed = set(Path(arguments.nets).read_text().split())
+    changed = net_list(arguments.nets)
     rule_table = rules(head, dbu)
     regular, special = [], []
     held = 0
@@ -197,7 +206,7 @@ def scratch(arguments):
 def splice(arguments):
     patched = Path(arguments.patched).read_text()
     routed = Path(arguments.routed).read_text()
-    changed = set(Path(arguments.nets).read_text().split())
+    changed = net_list(arguments.nets)
     head, entries, tail = split_sections(patched)
     _, routed_entries, _ = split_sections(routed)
     wiring = {}
