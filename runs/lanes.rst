@@ -147,3 +147,230 @@ byte for byte S10's, reads each ADC's 64 capture flops under one branch
 (5 and 6 leaf nets, 3 buffers from the mux).
 Whole run S12 (runs/signoff.rst) gives 64 of 64 lane edges, worst
 +35.5 ps (adc_b_data[14] fall at SS).
+
+Trim chosen on routed timing (runs T0 to T3)
+--------------------------------------------
+
+The trim of release 1.6 is chosen once, after the clock tree, on placement
+estimates at SS against a fixed target, and its cells step by about 17 ps.
+Run T0 is the capture measurement of the final layout of the current build
+(``make measure-capture`` on its 6_final.odb and 6_final.spef, commit
+6b3eb91). It passes, but ADC B's lanes spread from -30.4 ps at FF to +24.9 ps
+at SS::
+
+   SUMMARY capture: 64 of 64 lane edges within budget at SS and FF; worst mismatch -30.4 ps (adc_b_data[0] rise at FF), worst setup +83.5 ps (adc_b_data[2] fall at SS), worst hold +133.9 ps (adc_b_data[0] fall at SS)
+
+Note that T0 does not match the ADC lane capture report, which was measured
+on release 1.6's metal layout (run N2, worst +36.1 ps). The flow's
+stamp of flow/config.mk in this build matches no committed version of that
+file, so the build's exact settings are not known.
+
+Where the spread between SS and FF comes from
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A lane's data passes its port buffer (BUFx2, SLVT), the lane delay cell
+(HB4xp67, RVT) and the trim cell (BUFx2 to HB3xp67, mostly RVT). Its clock
+passes LVT buffers (BUFx16f, BUFx12f) and the SLVT clock mux. On
+``adc_b_data[2]`` the late data delay is 223.3 ps at SS and 102.8 ps at FF
+(2.17 times), and the clock latency 199.5 and 119.8 ps (1.67 times), so the
+lane's mismatch moves 40 ps between the corners. The Liberty tables show the
+cause (delay at a 20 ps input slew and 1.5 fF, rise and fall added):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - SS rise / fall (ps)
+     - FF rise / fall (ps)
+     - SS over FF
+   * - HB4xp67, RVT
+     - 88.8 / 112.3
+     - 45.4 / 52.6
+     - 2.05
+   * - HB4xp67, LVT
+     - 67.0 / 83.2
+     - 37.9 / 43.0
+     - 1.86
+   * - HB4xp67, SLVT
+     - 55.1 / 66.4
+     - 33.4 / 37.2
+     - 1.72
+   * - BUFx12f, LVT (clock)
+     - 20.8 / 22.7
+     - 12.9 / 14.0
+     - 1.61
+   * - BUFx16f, LVT (clock)
+     - 25.4 / 27.8
+     - 16.1 / 17.1
+     - 1.60
+
+The RVT hold buffers slow down more than the LVT clock buffers from FF to
+SS. They also fall about 23 ps slower than they rise at SS, which splits a
+lane's late and early mismatch by up to 25 ps at SS, since the late figure
+follows the falling data and the early one the rising data. An LVT or SLVT
+delay cell scales closer to the clock, and a chain of mixed Vt can be
+centred in finer steps than one cell type alone.
+
+Method
+^^^^^^
+
+``flow/lane_trim_select.tcl`` works on the routed database. In a session of
+its own at SS and at FF, it reads the functional constraints and the routed
+parasitics as the capture measurement does, walks back from each lane's two
+capture flops to the port (trim cell, delay cell, port buffer), and swaps
+those three cells through every combination of ``flow/lane_trim.mk`` (port
+buffer BUFx2 and delay cell HB4xp67 in RVT, LVT and SLVT, trim cell BUFx2 or
+HB1xp67 to HB4xp67 in all three, 135 chains a lane). The wires and their
+parasitics stay as routed. Each chain's mismatch is timed as the capture
+measurement defines it, late and early, at both flops. A third session picks
+for each lane the chain whose worst mismatch over both edges, both corners
+and both figures is least. Among chains within 1 ps of that, it takes the one
+with the fewest cells of another footprint, then the fewest swaps. It writes
+``lane_trim_swaps.txt`` (instance and master on each line) and
+``lane_trim_mismatch.csv`` (predicted mismatch of each lane edge and corner,
+with today's chain beside it). It stops on any lane whose flops, chain or
+figures it cannot read. A Vt swap keeps the outline and pins, so only the
+trim cells change size.
+
+The chosen chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Port buffer
+     - Delay cell
+     - Trim cell
+   * - ADC A, 11 lanes
+     - BUFx2, LVT
+     - HB4xp67, SLVT
+     - HB4xp67, SLVT
+   * - ADC A, 5 lanes
+     - BUFx2, RVT
+     - HB4xp67, SLVT
+     - HB4xp67, SLVT
+   * - ADC B, 9 lanes
+     - BUFx2, RVT
+     - HB4xp67, RVT
+     - HB4xp67, SLVT
+   * - ADC B, 7 lanes
+     - BUFx2, LVT
+     - HB4xp67, SLVT or RVT
+     - HB4xp67, RVT or SLVT
+
+The spread of a lane over both edges, corners and figures falls from 20 to
+28 ps to 12 to 19 ps on ADC A. On ADC B it falls from 24 to 42 ps to 26 to
+34 ps. ADC B's longer clock needs the delay of one RVT HB4xp67, which keeps
+part of its spread. A second LVT delay cell on ADC B's lanes at the clock
+tree stage would shrink it further, but it was not tried.
+
+Trials
+^^^^^^
+
+Each trial picks the chains, swaps them into a copy of the final layout,
+legalizes it (the 32 trim cells grow, and 3 other cells move), and runs the
+capture measurement at SS and FF::
+
+   make -f Makefile -f scripts/lane_trim.mk lane-trim-trial LANE_TRIM_RUN=T1 BUILD_LAYOUT=
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Chains picked on
+     - Copy timed with
+     - Predicted worst (ps)
+     - Measured worst (ps)
+     - Measured less predicted (ps)
+   * - T0
+     - (release 1.6's chains)
+     - final SPEF
+     - -30.4
+     - -30.4
+     -
+   * - T1
+     - final layout and SPEF
+     - final SPEF
+     - +17.9
+     - +17.8
+     - -0.3 to 0.0
+   * - T2
+     - 5_route.odb and the route stage's SPEF
+     - final SPEF
+     - +18.3
+     - -18.9
+     - -3.4 to +2.4
+   * - T3
+     - final layout and SPEF
+     - rerouted and extracted again
+     - +17.9
+     - +19.1
+     - -1.5 to +1.8
+
+T2 picks the chains where the routed ECO would, before its repair and the
+shift ECO's reroutes, and T3 (``LANE_TRIM_REROUTE=1``) routes the nets of the
+resized cells and every port net again, as the routed ECO does, and
+extracts the copy. Its detailed route ended with no violation. All four
+runs used the scripts of commit 6b3eb91::
+
+   SUMMARY capture: 64 of 64 lane edges within budget at SS and FF; worst mismatch +17.8 ps (adc_b_data[3] fall at SS), worst setup +92.8 ps (adc_b_data[0] fall at SS), worst hold +139.3 ps (adc_b_data[9] fall at SS)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes, edge
+     - T0 at SS (ps)
+     - T0 at FF (ps)
+     - T1 at SS (ps)
+     - T1 at FF (ps)
+     - T3 at SS (ps)
+     - T3 at FF (ps)
+   * - ADC A, rise
+     - -10.7 to +5.1
+     - -23.6 to -20.9
+     - -6.3 to +9.0
+     - -11.1 to -7.5
+     - -7.0 to +8.9
+     - -11.3 to -7.5
+   * - ADC A, fall
+     - -3.4 to +6.4
+     - -17.3 to -14.5
+     - +2.0 to +10.4
+     - -4.5 to +4.0
+     - +1.7 to +10.3
+     - -4.6 to +4.0
+   * - ADC B, rise
+     - -20.8 to +24.6
+     - -30.4 to -16.1
+     - -11.3 to +16.9
+     - -17.1 to -15.0
+     - -11.2 to +18.2
+     - -17.3 to -15.1
+   * - ADC B, fall
+     - -7.1 to +24.9
+     - -24.6 to -10.6
+     - +7.6 to +17.8
+     - -13.0 to -9.3
+     - +7.3 to +19.1
+     - -13.3 to -8.9
+
+The selection was seen to fail on two bad inputs. A copy of the final layout
+without the delay cell of ``adc_b_data[2]`` stops it at SS with
+``[ERROR FLW-1013] The trim cell of adc_b_data[2] is not driven by a lane
+delay cell``, and an FF table without one chain's fall row stops the choice
+with ``[ERROR FLW-1023]``. Two runs on the same inputs wrote identical
+tables and swap lists.
+
+What was not done
+^^^^^^^^^^^^^^^^^
+
+The step is not yet part of the flow, so no layout has been built with it,
+and no sign-off run has read a trimmed layout. In T3 the reroute of 816 nets
+took the worst setup at SS from +17.0 to +13.8 ps
+(``u_symbol_path.u_equalizer.z_re[7]`` to ``u_derotator.real_sin[18]``), and
+port paths such as ``core_rst_n`` lost about 3 ps, while hold stayed at
++18.3 ps at SS and +5.9 ps at FF. Once the step runs in the routed ECO, that
+stage's repair follows the swaps. Mixing both corners in one session
+was not compared against one corner a session. The selection keeps one
+corner a session, as the capture measurement does. The scan flops' SI paths
+and the shift mode were not timed on the trimmed copies.
