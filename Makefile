@@ -126,7 +126,7 @@ STAGE_FILES_cts = flow/cts.tcl flow/post_cts.tcl flow/capture_branch.tcl flow/la
 	constraints/shift.sdc flow/shift_hold.tcl flow/cts_setup.tcl flow/spares_stage.tcl flow/spares.tcl flow/timing_report.tcl
 STAGE_FILES_route = flow/global_route_setup.tcl flow/timing_report.tcl
 STAGE_FILES_eco = flow/eco.tcl flow/register_vt.tcl flow/eco_parasitics.tcl flow/eco_shift_select.tcl flow/eco_shift.tcl scripts/gate_liberty.py \
-	flow/eco_held.tcl flow/held_route.tcl flow/held_import.tcl scripts/metal_def.py
+	flow/eco_held.tcl flow/held_route.tcl flow/held_import.tcl scripts/metal_def.py flow/lane_trim_select.tcl flow/lane_trim.mk
 STAGE_FILES_gds = flow/final_report.tcl flow/timing_report.tcl
 STAGE_TEXT_eco = $(shell $(OPENROAD) -version 2>&1)
 
@@ -148,7 +148,7 @@ STAGE_OUTPUTS_floorplan = 1_* 2_*
 STAGE_OUTPUTS_place = 3_* scan_chains.txt
 STAGE_OUTPUTS_cts = 4_*
 STAGE_OUTPUTS_route = 5_1_* 5_2_* 5_3_* 5_global_route.rpt 5_route* 5_timing.log route.guide congestion* *_antennas.log
-STAGE_OUTPUTS_eco = 5_4_* 5_5_* 5_6_* 5_7_* 5_8_*
+STAGE_OUTPUTS_eco = 5_4_* 5_5_* 5_6_* 5_7_* 5_8_* lane_trim_*
 LAYOUT_STAGES = floorplan place cts route eco gds
 FINAL_FOLDERS = $(foreach kind,results logs reports objects,build/flow/$(kind)/asap7/demod/final)
 
@@ -261,6 +261,10 @@ eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 	$(call clear_from,eco)
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/lane_trim_select.tcl RUN_LOG_NAME_STEM=5_4_lane_trim_ss CORNERS=slow
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/lane_trim_select.tcl RUN_LOG_NAME_STEM=5_4_lane_trim_ff CORNERS=fast
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/lane_trim_select.tcl RUN_LOG_NAME_STEM=5_4_lane_trim_select \
+		LANE_TRIM_STEP=select
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	if [ -f $(FLOW_RESULTS)/5_4_changed_nets.txt ]; then \
 		$(MAKE) --no-print-directory held-route HELD_STEM=5_4 && \

@@ -172,6 +172,7 @@ export ECO_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export ECO_REROUTE_PORT_NETS = 1
 export ECO_HELD_TCL = $(FLOW_DIR)/eco_held.tcl
 export ECO_HELD_NETS = 0
+export LANE_TRIM_ROUTED = 0
 export REGISTER_VT_RECOVERY = 1
 export REGISTER_VT_TCL = $(FLOW_DIR)/register_vt.tcl
 export REGISTER_VT_SETUP_MARGIN = 15
@@ -222,6 +223,10 @@ else ifeq ($(FLOW_RELEASE),1.7)
 export ECO_HELD_NETS = 1
 export ECO_SETUP_MARGIN = 15
 export REGISTER_VT_SETUP_MARGIN = 15
+# The routed ECO first swaps each lane's chain for the one that centres the lane on routed
+# timing at SS and FF (flow/lane_trim_select.tcl, runs/lanes.rst).
+export LANE_TRIM_ROUTED = 1
+include $(FLOW_DIR)/lane_trim.mk
 else ifneq ($(FLOW_RELEASE),1.5)
 $(error FLOW_RELEASE is $(FLOW_RELEASE), not 1.3, 1.5, 1.6 or 1.7)
 endif

@@ -74,14 +74,42 @@ if {$held} {
     source $::env(ECO_HELD_TCL)
     held_snapshot
 }
-if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
-    puts "ECO: no setup or hold violation, nothing to change"
-} elseif {$held} {
+if {$held} {
     set before [logic_cells]
-
-    # Repair by sizing and buffering, and place the new cells around the locked ones
     remove_fillers
     global_route -start_incremental
+
+    # Swap the lane chains that the routed lane trim chose
+    if {$::env(LANE_TRIM_ROUTED)} {
+        set swap_list $::env(RESULTS_DIR)/lane_trim_swaps.txt
+        if {![file readable $swap_list]} {
+            utl::error FLW 974 "$swap_list is missing: run flow/lane_trim_select.tcl first"
+        }
+        set handle [open $swap_list]
+        set swaps 0
+        foreach line [split [string trim [read $handle]] \n] {
+            if {$line eq ""} {
+                continue
+            }
+            if {![regexp {^(\S+) (\S+)$} $line -> name cell]} {
+                utl::error FLW 975 "Unreadable line in $swap_list: $line"
+            }
+            set inst [[ord::get_db_block] findInst $name]
+            set master [[ord::get_db] findMaster $cell]
+            if {$inst eq "NULL" || $master eq "NULL"} {
+                utl::error FLW 976 "Lane trim: no instance $name or master $cell"
+            }
+            set dont_touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster $master
+            $inst setDoNotTouch $dont_touch
+            incr swaps
+        }
+        close $handle
+        puts "ECO: $swaps lane cells swapped as the lane trim chose"
+    }
+
+    # Repair by sizing and buffering, and place the new cells around the locked ones
     if {$hold_slack < $hold_margin} {
         set hold_args [expr {$::env(HOLD_REPAIR_MISSED_ONLY) ? $::env(HOLD_REPAIR_ARGS) : ""}]
         repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -verbose {*}$hold_args
@@ -95,6 +123,8 @@ if {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
     global_connect
     check_placement
     puts "ECO: [expr {[logic_cells] - $before}] instances added"
+} elseif {$setup_slack >= $setup_margin && $hold_slack >= $hold_margin} {
+    puts "ECO: no setup or hold violation, nothing to change"
 } else {
     set before [logic_cells]
 

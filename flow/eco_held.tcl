@@ -32,8 +32,9 @@ proc held_pins {net} {
     lsort $pins
 }
 
+# A threshold voltage swap keeps the cell's outline and pins, so it counts as no change
 proc held_place {inst} {
-    list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
+    list [regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {}] {*}[$inst getLocation] [$inst getOrient]
 }
 
 # Legalize the new and resized cells with every other cell locked
@@ -42,7 +43,7 @@ proc held_legalize {} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [$inst getName]
         if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::held_places $name]
-            && [lindex [dict get $::held_places $name] 0] eq [[$inst getMaster] getName]} {
+            && [lindex [dict get $::held_places $name] 0] eq [lindex [held_place $inst] 0]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -78,6 +79,12 @@ proc held_write {stem} {
         }
         set name [$net getName]
         if {![dict exists $::held_nets $name] || [dict get $::held_nets $name] ne [held_pins $net]} {
+            dict set changed $name 1
+        }
+
+        # Route a net that lost its wires, since the repair undoes some of its trial moves by
+        # taking the net's pins off and on again
+        if {[$net getWire] eq "NULL" && [llength [held_pins $net]] > 1} {
             dict set changed $name 1
         }
     }

@@ -1,5 +1,11 @@
 # Lane trim selection on routed timing
 
+# Leave the lanes alone in a flow release without the routed trim
+if {![info exists ::env(LANE_TRIM_DIR)] && !$::env(LANE_TRIM_ROUTED)} {
+    puts "Lane trim: not in flow release $::env(FLOW_RELEASE)"
+    exit
+}
+
 set step [expr {[info exists ::env(LANE_TRIM_STEP)] ? $::env(LANE_TRIM_STEP) : "time"}]
 set out_dir [expr {[info exists ::env(LANE_TRIM_DIR)] ? $::env(LANE_TRIM_DIR) : $::env(RESULTS_DIR)}]
 file mkdir $out_dir
