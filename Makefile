@@ -291,17 +291,29 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.inputs
 # into its patched layout, and make that the ECO's database
 HELD_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 HELD_FILES = $(FLOW_RESULTS)/$(HELD_STEM)
+HELD_REPORTS = $(FLOW_REPORTS)/$(HELD_STEM)
+# A fault against a held wire adds that net to the nets to route, for at most three more rounds
+HELD_ROUNDS = 1 2 3 4
 
 held-route:
 	@test -n "$(HELD_STEM)" || { echo "held-route needs HELD_STEM"; exit 1; }
 	@echo "Held ECO $(HELD_STEM): $$(grep -c . $(HELD_FILES)_changed_nets.txt) nets to route again"
-	if [ -s $(HELD_FILES)_changed_nets.txt ]; then \
-		python3 scripts/metal_def.py scratch --patched $(HELD_FILES)_patched.def --nets $(HELD_FILES)_changed_nets.txt \
-			--tech-lef $(HELD_TECH_LEF) --out $(HELD_FILES)_scratch.def && \
-		$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/held_route.tcl RUN_LOG_NAME_STEM=$(HELD_STEM)_held_route \
-			HELD_STEM=$(HELD_STEM) HELD_SCRATCH_DEF=$(abspath $(HELD_FILES)_scratch.def) && \
+	cp $(HELD_FILES)_changed_nets.txt $(HELD_FILES)_route_nets.txt
+	if grep -q . $(HELD_FILES)_route_nets.txt; then \
+		faults=1; \
+		for round in $(HELD_ROUNDS); do \
+			python3 scripts/metal_def.py scratch --patched $(HELD_FILES)_patched.def --nets $(HELD_FILES)_route_nets.txt \
+				--tech-lef $(HELD_TECH_LEF) --out $(HELD_FILES)_scratch.def || exit 1; \
+			$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/flow/held_route.tcl RUN_LOG_NAME_STEM=$(HELD_STEM)_held_route \
+				HELD_STEM=$(HELD_STEM) HELD_ROUND=$$round HELD_SCRATCH_DEF=$(abspath $(HELD_FILES)_scratch.def) || exit 1; \
+			faults=$$(cat $(HELD_FILES)_faults.txt); \
+			if [ "$$faults" = 0 ]; then break; fi; \
+			python3 scripts/metal_def.py widen --drc $(HELD_REPORTS)_drc.rpt --nets $(HELD_FILES)_route_nets.txt \
+				--out $(HELD_FILES)_route_nets.txt || exit 1; \
+		done; \
+		if [ "$$faults" != 0 ]; then echo "FAIL held ECO $(HELD_STEM): $$faults rule faults after the last round"; exit 1; fi; \
 		python3 scripts/metal_def.py splice --allow-high --patched $(HELD_FILES)_patched.def \
-			--nets $(HELD_FILES)_changed_nets.txt --routed $(HELD_FILES)_routed.def --out $(HELD_FILES)_spliced.def; \
+			--nets $(HELD_FILES)_route_nets.txt --routed $(HELD_FILES)_routed.def --out $(HELD_FILES)_spliced.def; \
 	else \
 		cp $(HELD_FILES)_patched.def $(HELD_FILES)_spliced.def; \
 	fi

@@ -109,6 +109,9 @@ if {$held} {
         puts "ECO: $swaps lane cells swapped as the lane trim chose"
     }
 
+    # Keep the repair off SLVT registers, as after the clock trees
+    set_dont_use [concat [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*] $::env(CTS_DONT_USE_FLOPS)]
+
     # Repair by sizing and buffering, and place the new cells around the locked ones
     if {$hold_slack < $hold_margin} {
         set hold_args [expr {$::env(HOLD_REPAIR_MISSED_ONLY) ? $::env(HOLD_REPAIR_ARGS) : ""}]

@@ -187,7 +187,11 @@ def check_held(report, logs, stem, step_log):
         if not violations:
             raise ValueError(f"the held route of ECO step {stem} has no violation count")
         routed = int(violations[-1]) == 0
-        detail += f", {violations[-1]} violations"
+        rounds = re.findall(r"Held ECO round (\d+): (\d+) nets to route", route_log)
+        if not rounds:
+            raise ValueError(f"the held route of ECO step {stem} gives no round")
+        count = int(rounds[-1][1])
+        detail = f"{count} nets routed again in round {rounds[-1][0]}, {violations[-1]} violations"
     imported = "kept as before" in read(logs / "base" / f"{stem}_held_import.log")
     report.check(f"held-net route of ECO step {stem}", routed and imported,
                  detail + ("" if imported else ", not imported"))

@@ -251,20 +251,41 @@ def splice(arguments):
     print(f"metal_def: wrote {arguments.out}: {len(changed)} nets take the router's wiring, on {sorted(layers)}")
 
 
+# Add the nets of the router's rule faults to the nets to route
+
+def widen(arguments):
+    changed = net_list(arguments.nets)
+    report = Path(arguments.drc).read_text()
+    faults = report.count("violation type")
+    found = {plain(name) for name in re.findall(r"\bnet:(\S+)", report)}
+    added = sorted(found - changed)
+    if not faults:
+        raise DefError(f"{arguments.drc} holds no fault")
+    if not added:
+        raise DefError(f"the {faults} faults of {arguments.drc} name no net that is not routed already")
+    Path(arguments.out).write_text("\n".join(sorted(changed | set(added))) + "\n")
+    print(f"metal_def: {faults} faults, {len(added)} held nets added to route again: {' '.join(added[:8])}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mode", choices=["scratch", "splice"])
-    parser.add_argument("--patched", required=True, help="DEF of the patched layout")
+    parser.add_argument("mode", choices=["scratch", "splice", "widen"])
+    parser.add_argument("--patched", help="DEF of the patched layout")
     parser.add_argument("--nets", required=True, help="the nets that the patch changes")
     parser.add_argument("--tech-lef")
     parser.add_argument("--routed", help="the router's DEF")
+    parser.add_argument("--drc", help="the router's fault report")
     parser.add_argument("--allow-high", action="store_true")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
+    if arguments.mode != "widen" and not arguments.patched:
+        parser.error(f"{arguments.mode} needs --patched")
     if arguments.mode == "scratch":
         scratch(arguments)
-    else:
+    elif arguments.mode == "splice":
         splice(arguments)
+    else:
+        widen(arguments)
 
 
 if __name__ == "__main__":
