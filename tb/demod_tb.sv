@@ -116,6 +116,7 @@ module demod_tb;
   bit adc_a_run = 1'b1;
   bit adc_b_run = 1'b1;
   real adc_a_half = ADC_HALF_NS;
+  real adc_b_half = ADC_HALF_NS;
 
   function automatic real now_ns();
     return $realtime / 1ns;
@@ -167,11 +168,29 @@ module demod_tb;
     end
   end
 
-  // ADC clocks start in one phase and stop low
+  // ADC clocks start in one phase and stop low. A drift of N words runs
+  // 12 N half periods each 1/12 of a period short (N above 0) or long, so that
+  // the clock gains or loses exactly N periods and keeps its phase.
+  localparam real DRIFT_NS = 2.0 * ADC_HALF_NS / 12.0;
+  int adc_a_drift = 0;
+  int adc_b_drift = 0;
+
+  function automatic real drifted_half(input real half, inout int drift);
+    if (drift > 0) begin
+      drift--;
+      return half - DRIFT_NS;
+    end
+    if (drift < 0) begin
+      drift++;
+      return half + DRIFT_NS;
+    end
+    return half;
+  endfunction
+
   initial begin
     #0.1ns;
     while (running) begin
-      #(adc_a_half * 1ns);
+      #(drifted_half(adc_a_half, adc_a_drift) * 1ns);
       if (adc_a_run || adc_a_clk) adc_a_clk = ~adc_a_clk;
     end
   end
@@ -179,7 +198,7 @@ module demod_tb;
   initial begin
     #0.1ns;
     while (running) begin
-      #(ADC_HALF_NS * 1ns);
+      #(drifted_half(adc_b_half, adc_b_drift) * 1ns);
       if (adc_b_run || adc_b_clk) adc_b_clk = ~adc_b_clk;
     end
   end
@@ -306,8 +325,9 @@ module demod_tb;
 
   always @(negedge core_rst_n) core_since_assert = 0;
 
+  // In test mode the core runs on scan_clk, and the test-mode steps check the core reset themselves.
   always @(posedge core_clk) begin
-    if (core_low_edges >= RESET_GATE_EDGES || core_since_assert == RESET_GATE_EDGES) begin
+    if (test_mode !== 1'b1 && (core_low_edges >= RESET_GATE_EDGES || core_since_assert == RESET_GATE_EDGES)) begin
       reset_acted = 1'b1;
       if (cfg_ready !== 1'b0 || sts_valid !== 1'b0 || soft_valid !== 1'b0)
         fail($sformatf("port active %0d edges after core reset asserted: cfg_ready %b sts_valid %b soft_valid %b",
@@ -1007,6 +1027,70 @@ module demod_tb;
     mark_calibrated();
     expect_register(REG_CONTROL, RUNNING);
     wait_soft(1'b1, 1000, "after an ADC A reset that followed the core reset");
+    check_steady(100);
+
+    carriers_start_together();
+  endtask
+
+  // Both ADCs held through a core reset and released at the same instant, on
+  // clocks of the same phase: the carriers start together, so no STATUS read
+  // may show one valid without the other. The rise is bracketed by polling
+  // first, then a read closes at each edge around it, one release for each.
+  task automatic release_both_after_core_reset(output int unsigned origin);
+    adc_a_rst_n = 1'b0;
+    adc_b_rst_n = 1'b0;
+    cycles(20);
+    core_reset_assert();
+    core_reset_release(4);
+    expect_notice();
+    cycles(10);
+    adc_release(1'b1, 1'b1);
+    origin = cycle;
+  endtask
+
+  task automatic carriers_start_together();
+    logic [31:0] status;
+    int unsigned origin;
+    int unsigned closed_at;
+    int unsigned answered_at;
+    int rise_low;
+    int rise_high;
+    int seen_invalid;
+    int seen_valid;
+
+    $display("[%s] both ADCs released together after a core reset", test_name);
+    release_both_after_core_reset(origin);
+    rise_low = -1;
+    rise_high = -1;
+    while (rise_high < 0) begin
+      read_register_timed(REG_STATUS, status, closed_at);
+      if (status[1:0] === 2'b11) rise_high = int'(closed_at - origin);
+      else rise_low = int'(closed_at - origin);
+      if (status[1:0] === 2'b01 || status[1:0] === 2'b10)
+        fail($sformatf("STATUS %08h, read closed %0d edges after both ADCs were released: one carrier valid alone",
+                       status, closed_at - origin));
+      if (cycle > origin + 1000) abort_run("carriers not valid 1000 cycles after both ADCs were released");
+    end
+    if (rise_low < 0) abort_run("first STATUS read after the ADC release already shows both carriers valid");
+
+    seen_invalid = 0;
+    seen_valid = 0;
+    for (int k = rise_low - 1; k <= rise_high + 1; k++) begin
+      release_both_after_core_reset(origin);
+      read_closing_at(REG_STATUS, origin + k, status, answered_at);
+      if (status[1:0] === 2'b00) seen_invalid++;
+      else if (status[1:0] === 2'b11) seen_valid++;
+      else fail($sformatf("STATUS %08h, read closed %0d edges after both ADCs were released: one carrier valid alone",
+                          status, k));
+    end
+    if (seen_invalid == 0 || seen_valid == 0)
+      fail($sformatf("STATUS reads from edge %0d to %0d after the release do not span the rise (%0d invalid, %0d valid)",
+                     rise_low - 1, rise_high + 1, seen_invalid, seen_valid));
+    $display("[%s] carriers valid together, rise between reads closed at %0d and %0d, %0d reads around it", test_name,
+             rise_low, rise_high, seen_invalid + seen_valid);
+
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after both ADCs were released together");
     check_steady(100);
   endtask
 
@@ -1734,6 +1818,7 @@ module demod_tb;
     end
 
     run_test_mode_adc_a();
+    run_test_mode_core_reset();
 
     // leave test mode with the bus held in reset, then release it normally
     bus_rst_n = 1'b0;
@@ -1787,6 +1872,44 @@ module demod_tb;
     value = {scan_status[1][15:0], scan_status[0][15:0]};
   endtask
 
+  // In test mode the core reset pin bypasses its synchronizer, so only the two
+  // plain flops lie between the pin and the port gates. cfg_ready falls after
+  // the second scan_clk edge from the fall of the pin, rises after the second
+  // from its rise, and the reset notice follows.
+  task automatic run_test_mode_core_reset();
+    bit taken;
+    int waited;
+
+    $display("[%s] core reset in test mode", test_name);
+    scan_status = {};
+    core_rst_n = 1'b0;
+    for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+      #4.9ns;
+      if (cfg_ready !== (edge_count <= RESET_GATE_EDGES ? 1'b1 : 1'b0))
+        fail($sformatf("test mode: cfg_ready %b before scan edge %0d after core_rst_n fell", cfg_ready, edge_count));
+      #0.1ns;
+      scan_clk = 1'b1;
+      #5ns;
+      scan_clk = 1'b0;
+    end
+    core_rst_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 3; edge_count++) begin
+      #4.9ns;
+      if (cfg_ready !== (edge_count <= 2 ? 1'b0 : 1'b1))
+        fail($sformatf("test mode: cfg_ready %b before scan edge %0d after core_rst_n rose", cfg_ready, edge_count));
+      #0.1ns;
+      scan_clk = 1'b1;
+      #5ns;
+      scan_clk = 1'b0;
+    end
+    waited = 0;
+    while (scan_status.size() == 0) begin
+      scan_period(taken);
+      if (++waited > 20) abort_run("test mode: no reset notice within 20 scan cycles of the core reset");
+    end
+    check_value("test mode: first status word after the core reset", scan_status[0], RESET_NOTICE);
+  endtask
+
   // In test mode scan_clk also clocks the ADC A domain. Only a running write
   // side fills the FIFO, so carrier A must turn valid after its reset pin
   // rises, while carrier B stays in reset.
@@ -1819,6 +1942,130 @@ module demod_tb;
     repeat (4) scan_period(taken);
   endtask
 
+  // An ADC clock slowed to one word every WORDS core cycles. At 12 the write
+  // pointer stands still for 8 core cycles between steps, so every fill ends
+  // in a flush and the carrier never turns valid: the taps stay frozen at
+  // their adapted values. At 8 it steps in time, so the FIFO fills, the
+  // carrier turns valid and then runs empty: the taps are reloaded and the
+  // integrator cleared.
+  task automatic slow_adc_clock(input bit carrier_b, input int words, output logic [31:0] restarts);
+    real half;
+    half = words * core_period / 2.0;
+    if (carrier_b) adc_b_half = half;
+    else adc_a_half = half;
+    @(negedge core_clk);
+    $display("[%s] adc_%s_clk at one word every %0d core cycles from cycle %0d", test_name,
+             carrier_b ? "b" : "a", words, cycle);
+    read_register(REG_RESTARTS, restarts);
+  endtask
+
+  task automatic nominal_adc_clock(input bit carrier_b);
+    if (carrier_b) adc_b_half = ADC_HALF_NS;
+    else adc_a_half = ADC_HALF_NS;
+    @(negedge core_clk);
+  endtask
+
+  task automatic adc_clock_below_rate(input bit carrier_b);
+    logic [31:0] status;
+    logic [31:0] restarts_before;
+    logic [31:0] restarts_after;
+    logic [31:0] loop_state;
+    word_queue_t adapted;
+    word_queue_t frozen;
+    string name;
+    int down;
+    int up;
+
+    name = $sformatf("adc_%s_clk below rate", carrier_b ? "b" : "a");
+    down = carrier_b ? ST_B_VALID : ST_A_VALID;
+    up = carrier_b ? ST_A_VALID : ST_B_VALID;
+
+    // one word every 12 core cycles: never valid, taps frozen
+    slow_adc_clock(carrier_b, 12, restarts_before);
+    wait_soft(1'b0, 64, {"with ", name});
+    hold_soft_low({"before mark calibrated after ", name});
+    cycles(40);
+    read_taps(adapted);
+    if (centre_spike(adapted)) fail($sformatf("%s: taps at the centre spike before the test, not adapted", name));
+    for (int poll = 0; poll < 40; poll++) begin
+      read_register(REG_STATUS, status);
+      if (status[down] !== 1'b0 || status[up] !== 1'b1)
+        fail($sformatf("%s, 12 cycles a word: STATUS %08h, expected carrier %0d invalid and carrier %0d valid", name,
+                       status, down, up));
+    end
+    read_taps(frozen);
+    foreach (frozen[k])
+      check_value($sformatf("%s, 12 cycles a word: TAP[%0d], frozen", name, k), frozen[k], adapted[k]);
+    read_register(REG_RESTARTS, restarts_after);
+    if (carrier_b) begin
+      if (restarts_after[31:16] < restarts_before[31:16] + 16'd2)
+        fail($sformatf("%s, 12 cycles a word: RESTARTS %08h then %08h, expected a flush at every stall", name,
+                       restarts_before, restarts_after));
+    end else if (restarts_after[15:0] < restarts_before[15:0] + 16'd2) begin
+      fail($sformatf("%s, 12 cycles a word: RESTARTS %08h then %08h, expected a flush at every stall", name,
+                     restarts_before, restarts_after));
+    end
+    $display("[%s] %s, 12 cycles a word: RESTARTS %08h then %08h, taps frozen", test_name, name, restarts_before,
+             restarts_after);
+
+    // one word every 8 core cycles: valid at times, taps reloaded
+    slow_adc_clock(carrier_b, 8, restarts_before);
+    cycles(600);
+    expect_centre_taps($sformatf("%s, 8 cycles a word, reloaded", name));
+    read_register(REG_LOOP_STATE, loop_state);
+    check_value($sformatf("%s, 8 cycles a word: LOOP_STATE integrator", name), {16'h0, loop_state[31:16]}, 32'h0);
+
+    nominal_adc_clock(carrier_b);
+    wait_status(32'h3, 32'h3, 400, status);
+    mark_now();
+    wait_soft(1'b1, 1000, {"after ", name});
+    check_steady(100);
+  endtask
+
+  // Drift one carrier's ADC clock a word at a time, in one direction, until its
+  // FIFO restarts, and return the number of words it took.
+  task automatic drift_until_restart(input bit carrier_b, input int direction, output int words);
+    logic [31:0] restarts_before;
+    logic [31:0] restarts_after;
+    logic [31:0] status;
+    string name;
+
+    name = $sformatf("adc_%s_clk %0s", carrier_b ? "b" : "a", direction > 0 ? "gaining" : "losing");
+    read_register(REG_RESTARTS, restarts_before);
+    words = 0;
+    do begin
+      words++;
+      if (words > 12) abort_run($sformatf("%s: no restart after 12 words", name));
+      if (carrier_b) adc_b_drift = 12 * direction;
+      else adc_a_drift = 12 * direction;
+      wait (carrier_b ? adc_b_drift == 0 : adc_a_drift == 0);
+      cycles(100);
+      read_register(REG_RESTARTS, restarts_after);
+    end while (restarts_after == restarts_before);
+    check_restarts(restarts_before, restarts_after, carrier_b);
+    $display("[%s] %s: FIFO restarted after %0d words", test_name, name, words);
+
+    hold_soft_low({"before mark calibrated after ", name});
+    wait_status(32'h3, 32'h3, 400, status);
+    mark_now();
+    wait_soft(1'b1, 1000, {"after ", name});
+    check_steady(100);
+  endtask
+
+  // Both FIFOs start at the same fill from clocks of one phase, so each must
+  // take the same drift of its ADC clock, either way, before it restarts.
+  task automatic drift_alike();
+    int gained [2];
+    int lost [2];
+    for (int carrier = 0; carrier < 2; carrier++) begin
+      drift_until_restart(carrier == 1, 1, gained[carrier]);
+      drift_until_restart(carrier == 1, -1, lost[carrier]);
+    end
+    if (gained[0] != gained[1] || lost[0] != lost[1])
+      fail($sformatf("FIFO restarts after A gained %0d and lost %0d words, B gained %0d and lost %0d", gained[0], lost[0],
+                     gained[1], lost[1]));
+  endtask
+
   task automatic run_adc_stop();
     logic [31:0] restarts_before;
     logic [31:0] restarts_after;
@@ -1828,6 +2075,7 @@ module demod_tb;
     power_up();
     start_traffic(32'hA000_0003, 32'hB000_0003);
     cycles(150);
+    drift_alike();
     read_register(REG_RESTARTS, restarts_before);
 
     $display("[%s] adc_a_clk stopped at cycle %0d", test_name, cycle);
@@ -1866,6 +2114,12 @@ module demod_tb;
     mark_now();
     wait_soft(1'b1, 1000, "after adc_a_clk ran fast");
     check_steady(100);
+
+    // each ADC clock below rate, from adapted taps
+    cycles(300);
+    adc_clock_below_rate(1'b0);
+    cycles(300);
+    adc_clock_below_rate(1'b1);
 
     $display("[%s] core reset with adc_b_clk stopped at cycle %0d", test_name, cycle);
     adc_b_run = 1'b0;
@@ -1923,6 +2177,26 @@ module demod_tb;
     expect_register(REG_CAL_CONTROL, 32'h0BAD_F00D);
     read_register(REG_EVENTS, value);
     check_value("EVENTS closing check failures", 32'(value[23:16]), 32'h1);
+
+    // error words of both codes in turn, each after a different idle gap
+    $display("[%s] error words of both codes at different spacings", test_name);
+    for (int gap = 0; gap < 6; gap++) begin
+      cycles(gap);
+      if (gap % 2 == 0) begin
+        send_word(32'h0000_0000, at);
+        discards++;
+        write_register(REG_CAL_CONTROL, 32'h0BAD_F00D);
+        expect_error(1, discards);
+      end else begin
+        packet = with_closing({make_header(OP_WRITE, 1, REG_CAL_CONTROL), 32'h2222_2222});
+        packet[2] ^= 32'h0000_0100;
+        send_words(packet, at);
+        expect_error(2, discards);
+      end
+    end
+    expect_register(REG_CAL_CONTROL, 32'h0BAD_F00D);
+    read_register(REG_EVENTS, value);
+    check_value("EVENTS closing check failures after the error words", 32'(value[23:16]), 32'h4);
 
     // write then read, and four registers in one packet
     write_register(REG_COARSE_DELAY, 32'h0000_2A15);
@@ -2045,6 +2319,74 @@ module demod_tb;
     check_value($sformatf("%s CAL_RESULT from the read-back samples", what), result, {peak[31:8], 8'(peak_lag)});
   endtask
 
+  // A sample memory read timed from its closing check word to its end word
+  task automatic timed_memory_read(input int memory, input int words, output word_queue_t values,
+                                  output int unsigned duration);
+    int unsigned closed_at;
+    int unsigned end_at;
+    send_words(with_closing({make_header(OP_MEMORY, 1, 8'h00), memory_parameter(memory, 0, words)}), closed_at);
+    collect_response(words, 16'h0, values, end_at);
+    duration = end_at - closed_at;
+  endtask
+
+  // The correlation walks each lag from the first sample macro of each
+  // carrier to the last, so a short read of the last macros at its start
+  // meets no correlator read and takes as long as with no calibration. An ADC
+  // B reset in the correlation aborts it, and the correlator reads no more,
+  // so a read-back of the first macros then takes as long as well.
+  task automatic abort_in_correlation();
+    logic [31:0] status;
+    word_queue_t late;
+    int unsigned idle [2];
+    int unsigned after [2];
+    int unsigned idle_last [2];
+    int unsigned during [2];
+    int memories [2] = '{MEM_SAMPLE_A, MEM_SAMPLE_B};
+    word_queue_t captured [2];
+
+    // Both carriers carry the same samples, so with equal gains that have an
+    // imaginary part as well they must capture equal words.
+    $display("[%s] calibration aborted in its correlation", test_name);
+    write_registers(REG_GAIN_A, {32'h0123_0355, 32'h0123_0355});
+    foreach (memories[i]) timed_memory_read(memories[i], 256, late, idle[i]);
+    foreach (memories[i]) timed_memory_read(memories[i] + 3, 32, late, idle_last[i]);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
+
+    // this read waits until the capture has ended
+    cycles(200);
+    read_memory(MEM_SAMPLE_A + 3, 248, 8, late);
+    foreach (memories[i]) begin
+      timed_memory_read(memories[i] + 3, 32, captured[i], during[i]);
+      if (during[i] != idle_last[i])
+        fail($sformatf("read of sample memory %0d at the start of the correlation took %0d cycles, %0d with no calibration",
+                       memories[i] + 3, during[i], idle_last[i]));
+    end
+    foreach (captured[0][k])
+      check_value($sformatf("sample word %0d of memory 7 against memory 3, equal complex gains", k), captured[1][k],
+                  captured[0][k]);
+    read_register(REG_STATUS, status);
+    if (status[ST_CAL_BUSY] !== 1'b1) fail($sformatf("STATUS %08h: calibration ended with its capture", status));
+    adc_b_rst_n = 1'b0;
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 400, status);
+    if (status[ST_ABORTED] !== 1'b1 || status[ST_CALIBRATED] !== 1'b0)
+      fail($sformatf("STATUS %08h after an ADC B reset in the correlation: expected aborted and not calibrated",
+                     status));
+    foreach (memories[i]) begin
+      timed_memory_read(memories[i], 256, captured[i], after[i]);
+      if (after[i] != idle[i])
+        fail($sformatf("read of sample memory %0d after the aborted correlation took %0d cycles, %0d with no calibration",
+                       memories[i], after[i], idle[i]));
+    end
+    foreach (captured[0][k])
+      check_value($sformatf("sample word %0d of memory 4 against memory 0, equal complex gains", k), captured[1][k],
+                  captured[0][k]);
+    $display("[%s] sample memories %0d and %0d read in %0d and %0d cycles after the abort, %0d and %0d before", test_name,
+             memories[0], memories[1], after[0], after[1], idle[0], idle[1]);
+    adc_release(1'b0, 1'b1);
+    wait_status(32'h3, 32'h3, 400, status);
+  endtask
+
   task automatic run_calibration();
     logic [31:0] status;
     logic [31:0] result;
@@ -2150,6 +2492,8 @@ module demod_tb;
       fail($sformatf("STATUS %08h after a calibration below the minimum peak: expected failed only", status));
     expect_register(REG_COARSE_DELAY, delay);
     expect_register(REG_GAIN_B, expected_gain);
+
+    abort_in_correlation();
   endtask
 
   task automatic write_register_at(input logic [7:0] address, input logic [31:0] value, output int unsigned closed_at);
@@ -2393,6 +2737,7 @@ module demod_tb;
     int unsigned requested_at;
     int found_first;
     int found_second;
+    int first_latency;
 
     power_up();
     start_traffic(32'hA000_0004, 32'hB000_0004);
@@ -2410,6 +2755,7 @@ module demod_tb;
     check_value("EVENTS ignored capture requests", 32'(events[7:0]), 32'h1);
     read_symbols(pairs);
     check_capture("first capture", pairs, requested_at, found_first);
+    if (found_first >= 0) first_latency = int'(soft_log_cycles[found_first] - requested_at);
 
     // read both symbol memories while the second capture writes them
     $display("[%s] second capture, with both symbol memories read while it runs", test_name);
@@ -2425,6 +2771,11 @@ module demod_tb;
     check_value("EVENTS after the second capture", 32'(events[7:0]), 32'h1);
     read_symbols(pairs);
     check_capture("second capture", pairs, requested_at, found_second);
+
+    // The ignored request of the first capture must not move its record.
+    if (found_second >= 0 && int'(soft_log_cycles[found_second] - requested_at) != first_latency)
+      fail($sformatf("first capture, with an ignored request, starts %0d cycles after its request, the second %0d",
+                     first_latency, soft_log_cycles[found_second] - requested_at));
     check_read_during_capture("memory 8 during the capture", 0, 192, during_first, first_taken, old_pairs, pairs,
                               found_second);
     check_read_during_capture("memory 9 during the capture", 1, 0, during_second, second_taken, old_pairs, pairs,
