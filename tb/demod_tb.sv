@@ -1029,7 +1029,59 @@ module demod_tb;
     wait_soft(1'b1, 1000, "after an ADC A reset that followed the core reset");
     check_steady(100);
 
+    core_reset_in_outage();
     carriers_start_together();
+  endtask
+
+  // A core reset in an ADC A outage, with the hold set by the loss: bits 6 and
+  // 7 read 0 in the first cycle after the reset ends, though carrier A is still
+  // invalid, stay 0 through the rest of the outage, and the stream comes back
+  // after mark calibrated without a release.
+  task automatic core_reset_in_outage();
+    logic [31:0] status;
+    word_queue_t packet;
+    word_queue_t values;
+    int unsigned expected_at;
+    int unsigned at;
+
+    $display("[%s] core reset in an ADC A outage with CONTROL bit 7 at 1", test_name);
+    write_register(REG_CONTROL, ON_LOSS);
+    cycles(20);
+    adc_a_rst_n = 1'b0;
+    wait_soft(1'b0, 64, "after the ADC A reset asserted");
+    hold_soft_low("in an ADC A outage");
+    cycles(30);
+    read_register(REG_STATUS, status);
+    if (status[ST_A_VALID] !== 1'b0) fail($sformatf("STATUS %08h in the ADC A outage: carrier A valid", status));
+    expect_register(REG_CONTROL, HELD_ON_LOSS);
+
+    core_reset_assert();
+    core_reset_release(6);
+    for (int edge_count = 1; edge_count <= RESET_END_EDGE; edge_count++) @(posedge core_clk);
+    @(negedge core_clk);
+    expected_at = cycle;
+    packet = with_closing({make_header(OP_READ, 1, REG_CONTROL)});
+    send_word(packet[0], at);
+    if (at != expected_at)
+      fail($sformatf("read offered in the first cycle after the core reset taken in cycle %0d, not %0d", at,
+                     expected_at));
+    send_word(packet[1], at);
+    expect_notice();
+    collect_response(1, 16'(REG_CONTROL), values, at);
+    check_value("CONTROL read in the first cycle after a core reset in an outage", values[0], RUNNING);
+    read_register(REG_STATUS, status);
+    if (status[ST_A_VALID] !== 1'b0)
+      fail($sformatf("STATUS %08h after the core reset: carrier A valid while its ADC is in reset", status));
+    cycles(30);
+    expect_register(REG_CONTROL, RUNNING);
+
+    adc_release(1'b1, 1'b0);
+    wait_status(32'h3, 32'h3, 400, status);
+    expect_register(REG_CONTROL, RUNNING);
+    mark_calibrated();
+    wait_soft(1'b1, 1000, "after a core reset in an outage, without a release");
+    expect_register(REG_CONTROL, RUNNING);
+    check_steady(100);
   endtask
 
   // Both ADCs held through a core reset and released at the same instant, on
@@ -1526,6 +1578,39 @@ module demod_tb;
     expect_after_write(carrier_b, "release at R + 1", HELD_ON_LOSS, last_loss + 1, ON_LOSS, ON_LOSS);
   endtask
 
+  // A read samples CONTROL at the edge after the one that takes its closing
+  // check word, and a loss edge at or before that edge shows in bit 6, so a
+  // read closed at F shows the hold of the first loss edge F + 1 and one closed
+  // at F - 1 does not. A clear of the counters at F + 1 wins over the loss only
+  // for the count: the hold is set, EVENTS reads 0 after it and counts the word
+  // in flight at F + 2.
+  task automatic loss_sample_and_clear(input bit carrier_b, input int first_loss);
+    outage_t result;
+    string name;
+
+    name = $sformatf("ADC %s outage", carrier_name(carrier_b));
+    $display("[%s] %s, CONTROL read around the first loss edge", test_name, name);
+    for (int k = first_loss - 2; k <= first_loss; k++) begin
+      outage_event(carrier_b, ON_LOSS, -1, 0, REG_CONTROL, k, 1'b0, result);
+      check_value($sformatf("%s, bit 7 at 1: CONTROL read closed at edge %0d, the first loss edge %0d", name, k,
+                            first_loss), result.value, k + 1 >= first_loss ? HELD_ON_LOSS : ON_LOSS);
+    end
+
+    $display("[%s] %s, clear counters at the first loss edge", test_name, name);
+    outage_event(carrier_b, HELD_ON_LOSS | CTRL_CLEAR, -1, 0, REG_EVENTS, first_loss - 1, 1'b0, result);
+    if (result.value[31:24] == 8'h0)
+      fail($sformatf("%s, held: EVENTS %08h after edge F, no word counted before the clear", name, result.value));
+    outage_event(carrier_b, HELD_ON_LOSS | CTRL_CLEAR, first_loss, ON_LOSS | CTRL_CLEAR, REG_EVENTS, first_loss, 1'b0,
+                 result);
+    check_value($sformatf("%s, clear at the first loss edge: EVENTS after that edge", name), result.value, 32'h0);
+    check_value($sformatf("%s, clear at the first loss edge: CONTROL with both carriers valid again", name),
+                result.control, HELD_ON_LOSS);
+    outage_event(carrier_b, HELD_ON_LOSS | CTRL_CLEAR, first_loss, ON_LOSS | CTRL_CLEAR, REG_EVENTS, first_loss + 1,
+                 1'b0, result);
+    check_value($sformatf("%s, clear at the first loss edge: EVENTS after the next edge", name), result.value,
+                32'h0100_0000);
+  endtask
+
   // Words made once the stitch is marked again are dropped and counted, one
   // at every edge, until the release, whose word at W is dropped as well.
   task automatic count_until_release(input string what, input logic [31:0] bits);
@@ -1700,6 +1785,7 @@ module demod_tb;
     loss_record_on = 1'b1;
     for (int carrier = 0; carrier < 2; carrier++) begin
       loss_edges(carrier == 1, first_loss, last_loss);
+      loss_sample_and_clear(carrier == 1, first_loss);
       loss_in_traffic(carrier == 1, first_loss, last_loss);
     end
     held_across_outage(1'b1, first_loss, last_loss);
@@ -2725,6 +2811,47 @@ module demod_tb;
     ready_mode(READY_ALWAYS);
   endtask
 
+  // A second capture request placed at each edge around the end of a capture.
+  // One taken while the capture runs is ignored and counted, and the capture
+  // still ends on time; one taken after it starts a new capture.
+  task automatic request_at_capture_end();
+    logic [31:0] events_before;
+    logic [31:0] events;
+    logic [31:0] status;
+    int unsigned closed_at;
+    int ignored;
+    int started;
+
+    $display("[%s] second capture request at each edge around the end of a capture", test_name);
+    ignored = 0;
+    started = 0;
+    for (int offset = 1018; offset <= 1030; offset++) begin
+      read_register(REG_EVENTS, events_before);
+      write_register_at(REG_CONTROL, RUNNING | CTRL_CAPTURE, closed_at);
+      send_closing_at(with_closing({make_header(OP_WRITE, 1, REG_CONTROL), RUNNING | CTRL_CAPTURE}), closed_at + offset,
+                      "second capture request");
+      while (cycle < closed_at + 1100) @(negedge core_clk);
+      read_register(REG_EVENTS, events);
+      read_register(REG_STATUS, status);
+      if (events[7:0] == events_before[7:0] + 8'd1) begin
+        ignored++;
+        if (status[ST_CAPTURE_BUSY] !== 1'b0)
+          fail($sformatf("request %0d edges after the first, counted as ignored, yet STATUS %08h shows a capture still busy",
+                         offset, status));
+      end else if (events[7:0] == events_before[7:0]) begin
+        started++;
+      end else begin
+        fail($sformatf("EVENTS %08h after %08h: one request counted more than once", events, events_before));
+      end
+      wait_status(32'(1 << ST_CAPTURE_BUSY), 32'h0, 3000, status);
+    end
+    if (ignored == 0 || started == 0)
+      fail($sformatf("second requests from 1018 to 1030 edges after the first: %0d ignored, %0d started, the sweep misses the end",
+                     ignored, started));
+    $display("[%s] second requests from 1018 to 1030 edges after the first: %0d ignored, %0d started a capture", test_name,
+             ignored, started);
+  endtask
+
   task automatic run_captures();
     logic [31:0] status;
     logic [31:0] events;
@@ -2797,6 +2924,9 @@ module demod_tb;
     wait_status(32'(1 << ST_CAPTURE_BUSY), 32'h0, 3000, status);
     read_symbols(pairs);
     check_capture("third capture", pairs, requested_at, found_second);
+
+    soft_log_on = 1'b0;
+    request_at_capture_end();
   endtask
 
   task automatic run_registers();
