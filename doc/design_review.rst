@@ -462,7 +462,9 @@ held up. The findings:
      - A core reset wins: bits 6 and 7 are 0 at every edge in reset.
      - Testbench run reset_core (bits 6 and 7 read 0 in the first cycle
        after a core reset with bit 7 at 1, and a later ADC reset sets
-       nothing). No run asserts the core reset during an outage.
+       nothing; a core reset in an ADC A outage with the hold set by the
+       loss reads 0x03 in the first cycle after it, with carrier A still
+       invalid, and the stream comes back without a release).
    * - L4
      - "Every edge of the outage is a loss edge" missed that F is none.
      - medium
@@ -475,9 +477,9 @@ held up. The findings:
      - medium
      - Each is specified.
      - Testbench runs registers and reset_adc (words counted again only
-       after mark calibrated, EVENTS around the loss edges). No run
-       checks the edge at which a read of CONTROL samples the hold, or a
-       clear at a loss edge.
+       after mark calibrated, EVENTS around the loss edges, CONTROL read
+       closed at F - 1, F and F + 1, clear counters at the first loss
+       edge F + 1).
    * - L6
      - The start's hashes come from a rebuild, not from S19's files.
      - high
