@@ -555,6 +555,21 @@ setup is +13.4 ps at SS and hold +6.9 ps at FF in both modes, the new
 logic's paths +18.8 ps and more in the router's timing (L10, L12); the scan
 check and the shift simulation pass on chain 9 at 904 flops (L11); DRC and
 LVS pass (L14), and the antenna check does not apply, since the kit has no
-antenna rules (L13, not covered). Open: no run asserts a core reset during an outage,
-checks CONTROL's sample edge or clears the counters at a loss edge (L3,
-L5), and S19's GDS was not kept (L6).
+antenna rules (L13, not covered). Open after N2: S19's GDS was not kept
+(L6).
+
+Since N2 the testbench covers the rest of L3 and L5 on 14147c8, with the
+RTL unchanged. reset_core asserts a core reset in an ADC A outage with bit
+7 at 1 and the hold set by the loss, and CONTROL reads 0x03 in the first
+cycle after the reset ends (L3). reset_adc reads CONTROL with the closing
+check word at F - 1, F and F + 1 and finds the hold from the read closed
+at F, since the read samples at the edge after its closing check word
+(L5). It also clears the counters at the first loss edge F + 1 and reads
+EVENTS 0 after it and one word after F + 2 (L5). The specification's
+outcome and the RTL agree in each case. All twelve runs passed in run M9
+(``make function``, 30 of 30 and 19 of 20 mutants). Four mutant draws
+other than the default now meet both bars: 26, 27, 26 and 27 of 30 over
+all modules and 19, 19, 16 and 18 of 20 in control logic for seeds 1 to
+4 (runs M5 to M8, Mutant check and resets alone), seed 4 drawn once after
+the tests were final. These runs were made in the simulator only, not in
+a whole run.

@@ -425,12 +425,226 @@ Survivors that remain
      - proved equivalent to the configuration and status unit (Q3); in M1
        the command set it aside by its rule, without proof, and redrew it
 
+Review draws
+------------
+
+Three further draws of the mutant check (``--seed 1``, ``2`` and ``3``)
+caught fewer than 26 of 30 mutants over all modules on release 1.6's RTL.
+Each survivor that a port sequence can reach now has a test, derived from
+the interface specification and the specification (the plan) rather than
+from the mutant's line, and placed in one of the twelve runs. The RTL did
+not change. A fourth draw (``--seed 4``) was run once, after the tests were
+final, and no test was tuned on it.
+
+Every run is ``signoff run signoff/demod.toml --only mutants -j 4 --seed N
+--out build/so_NAME``. M2 to M4 were made on d375bbb, M5 to M8 on the
+testbench of 14147c8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Commit
+     - All modules (bar 26)
+     - Control logic (bar 14)
+     - Mutant check
+   * - M2
+     - 1
+     - d375bbb
+     - 25 / 30, 2 proved equivalent
+     - 15 / 20
+     - 530 s
+   * - M3
+     - 2
+     - d375bbb
+     - 25 / 30
+     - 19 / 20
+     - 375 s
+   * - M4
+     - 3
+     - d375bbb
+     - 23 / 30
+     - 14 / 20
+     - 478 s
+   * - M5
+     - 1
+     - 14147c8
+     - 26 / 30, 2 proved equivalent
+     - 19 / 20
+     - 453 s
+   * - M6
+     - 2
+     - 14147c8
+     - 27 / 30
+     - 19 / 20
+     - 388 s
+   * - M7
+     - 3
+     - 14147c8
+     - 26 / 30
+     - 16 / 20
+     - 460 s
+   * - M8
+     - 4
+     - 14147c8
+     - 27 / 30, 2 proved equivalent
+     - 18 / 20
+     - 396 s
+
+Before a draw was run again, each test was tried on the draw's mutant
+bench, rebuilt under build/ with the working testbench and run by hand
+with ``+signoff_mutant=N`` in each of the twelve runs (not committed).
+Each new check failed there on its mutant, with the ``ERROR`` line below,
+and passes on the unchanged RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Run and check
+     - First ``ERROR`` line
+   * - seed 1, 12
+     - ``~write_step`` inverted in carrier B's stall detector
+     - adc_stop, adc_b_clk at one word every 12 core cycles
+     - STATUS 00000003, expected carrier 1 invalid and carrier 0 valid
+   * - seed 1, 96
+     - carrier A's write side acknowledges a flush during its ADC reset
+     - reset_core, both ADCs released together after a core reset
+     - STATUS 00000001, read closed 23 edges after both ADCs were
+       released: one carrier valid alone
+   * - seed 1, 100
+     - carrier A's stall counts only while running, not while filling
+     - adc_stop, adc_a_clk at one word every 12 core cycles
+     - STATUS 00000003, expected carrier 0 invalid and carrier 1 valid
+   * - seed 1, 101
+     - the correlator keeps issuing reads after an abort
+     - calibration, read-back after an abort in the correlation
+     - read of sample memory 0 after the aborted correlation took 1544
+       cycles, 1543 with no calibration
+   * - seed 1, 109
+     - carrier B's stall counter restarts at 1, so 7 idle cycles stall
+     - adc_stop, adc_b_clk at one word every 8 core cycles
+     - TAP[0]: expected 00000000, got fd28000c (taps not reloaded)
+   * - seed 2, 25
+     - bit 0 of carrier A's synchronized read pointer stuck at 1 on the
+       write side
+     - adc_stop, drift until restart
+     - FIFO restarts after A gained 1 and lost 4 words, B gained 2 and
+       lost 4
+   * - seed 2, 28
+     - bit 3 of carrier A's write pointer stuck at 0
+     - adc_stop, drift until restart
+     - FIFO restarts after A gained 2 and lost 3 words, B gained 2 and
+       lost 4
+   * - seed 3, 9
+     - the error word buffer's read pointer inverted
+     - packets, error words at varied spacing
+     - error word, code 1: expected 50010008, got 50020007
+   * - seed 3, 21
+     - bit 8 of carrier A's I by G_re product inverted in the gain's sum
+     - calibration, equal complex gains
+     - sample word 1 of memory 7 against memory 3: expected 07160be9, got
+       06160be9
+   * - seed 3, 23
+     - carrier B's overflow flag not cleared by the flush request
+     - adc_stop, drift until restart
+     - STATUS 00000001, waited 400 cycles for bits 00000003
+   * - seed 3, 109
+     - a capture request while busy restarts the capture at its last
+       symbol
+     - captures, second request around the end of a capture
+     - request 1024 edges after the first, counted as ignored, yet STATUS
+       00000017 shows a capture still busy
+   * - seed 3, 111
+     - the core reset keeps its synchronizer in test mode
+     - reset_bus, core reset in test mode
+     - test mode: cfg_ready 0 before scan edge 3 after core_rst_n rose
+
+The survivors of M5 to M8 and the reason for each are listed in the
+testbench README (Surviving mutants). Seed 4's five survivors (M8) lie in
+the LMS error rotator's saturation, the integrator's negative limit, a
+sample macro's held read word, the correlator's side lobe estimate and the
+parser's check flag, and got no test, as the draw was made to measure the
+final tests.
+
+The checks of seed 3's mutant 107 (a read of the last sample macros at
+the start of the correlation, timed against an idle read) and of the first
+capture's start with an ignored request did not catch their mutants, and
+stay in as checks of the specification. The read at the start of the
+correlation first failed on the unchanged RTL because it was issued before
+the capture began, and so waited for the whole capture. It now waits 200
+cycles into the calibration, as the older read of memories 3 and 7 does.
+
+Proofs of review survivors
+--------------------------
+
+Run Q4 put five survivors into copies of their units with the method of
+``make prove-mutants``, from a scratch script under build/ that adds units
+and maps small arrays to flops (not committed, and not part of ``make
+prove-mutants``, since scripts/ lies outside this change). Each unit had a
+control that must end "different", and each control did.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Unit
+     - Q4
+   * - seed 3, 8 (bit 3 of ``512 - magnitude`` stuck at 0 in the sign
+       test of the soft demapper)
+     - soft_demapper
+     - equivalent, 0.2 s; the control (sign bit stuck at 0) different in
+       frame 1
+   * - seed 1, 7 (bit 8 of the negative saturation value of the rotated
+       error)
+     - lms_error
+     - equivalent, 11.7 s; the control (the quantizer's limit test read as
+       below) different in frame 1
+   * - seed 3, 25 (bit 9 of the rotated error's magnitude stuck at 0)
+     - lms_error
+     - equivalent, 18.4 s
+   * - seed 2, 1 (bit 4 of the equalizer's scaled sum inverted in the
+       positive saturation test)
+     - equalizer
+     - undecided after 150 s; the control (bit 11 inverted there)
+       different in frame 1
+   * - seed 2, 107 (the end word's address kept at every edge but that of
+       end_push)
+     - cfg_status, with the helper invariants of mutant 110
+     - undecided after 228 s
+
+The patches of the three mutants that are not in ``make prove-mutants``
+alter both components where the sign-off command's mutant alters one, so
+an "equivalent" covers the single one as well. Seed 1's mutant 7 (and seed
+4's mutant 1, the positive limit of the same rotator) cannot act because
+the error is at most 256 in each part and the table at most 511, so the
+rotated error stays within 362 of zero. The lead should decide whether
+these entries go into ``make prove-mutants``.
+
+Default draw and coverage (run M9)
+----------------------------------
+
+``signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants
+-j 4 --out build/so_function`` on the testbench of 14147c8 (what ``make
+function`` runs) passed every check it ran: lock 2 of 2, design 14 of 14,
+bench 19 of 19 items with all twelve runs in 4.09 s of simulation,
+coverage 99.845% of lines (1,286 of 1,288) and 99.465% of branches (558 of
+561), and mutants 30 of 30 over all modules and 19 of 20 in control logic,
+each with one proved equivalent, in 612 s. Its one survivor, 103, is M1's
+102, proved in Q3.
+
 Not run
 -------
+
+The checks added for the review draws have run only in Verilator, in the
+runs above and in the mutant benches under build/. The gate simulation, the
+four-state run and a whole sign-off run were not made on 14147c8.
 
 The new checks of M1 have run only in Verilator, in M0, M1 and the runs
 above. The gate simulation, the four-state run and a whole sign-off run
 were not made on this state. No test and no RTL changed for the proofs or
-for H1, so the mutant check was not run again (no run M2). The twelve
+for H1, so the mutant check was not run again at that state. The twelve
 runs of the committed testbench passed once more at 8d2cf25 (run T1,
 ``make -f tb/bench.mk bench``).
