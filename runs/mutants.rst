@@ -620,8 +620,8 @@ alter both components where the sign-off command's mutant alters one, so
 an "equivalent" covers the single one as well. Seed 1's mutant 7 (and seed
 4's mutant 1, the positive limit of the same rotator) cannot act because
 the error is at most 256 in each part and the table at most 511, so the
-rotated error stays within 362 of zero. The lead should decide whether
-these entries go into ``make prove-mutants``.
+rotated error stays within 362 of zero. These entries are not in ``make
+prove-mutants``, so no standing check repeats them.
 
 Default draw and coverage (run M9)
 ----------------------------------
