@@ -26,7 +26,7 @@ only the nets whose pins it changed:
 2. It lists the nets whose pins changed, the nets of every new, moved or
    resized cell, and every net left without wires. The repair undoes some
    of its trial moves by taking a net's pins off and on again, which drops
-   the net's wires, and run H2 found 271 such nets open at extraction.
+   the net's wires, and run HN2 found 271 such nets open at extraction.
 3. ``make held-route`` writes a scratch DEF in which every other net is a
    special net with its own wires (scripts/metal_def.py, the method of
    release 1.6's metal-only ECO), routes the listed nets on M2 to M7
@@ -47,7 +47,7 @@ the router's fault count of every step.
 Margins
 -------
 
-The final stage now keeps the timing ECO's timing. In H2 and H3 the
+The final stage now keeps the timing ECO's timing. In HN2 and HN3 the
 router's setup slack at SS after the register VT step and in the final
 report are the same (+14.1 and +12.5 ps), and the shift-mode hold ECO
 moves no func path by a measurable amount. Sign-off's extraction reads
@@ -59,9 +59,10 @@ flow release 1.5, in place of release 1.6's 40 ps.
 Runs
 ----
 
-F1 is flow release 1.6 on the RTL of commit c567fb8 (``make
-FLOW_RELEASE=1.6 gds``). H1 to H3 are flow release 1.7 as it was built
-up, H1 on commit c567fb8, H2 on 381c65b and H3 on 94d762f. Setup and
+HN0 is flow release 1.6 on the RTL of commit c567fb8 (``make
+FLOW_RELEASE=1.6 gds``). HN1 to HN3 are flow release 1.7 as it was built
+up, HN1 on commit c567fb8, HN2 on 381c65b and HN3 on 94d762f (the
+commit messages call them H1 to H3). Setup and
 hold are the router's final report (``6_timing.log``) and, where run,
 ``signoff run --only slack`` on the same layout. The SLVT share is ``make
 measure-vt``, and power is ``signoff run --only power``.
@@ -77,7 +78,7 @@ measure-vt``, and power is ``signoff run --only power``.
      - SLVT share
      - SLVT registers
      - Power (mW)
-   * - F1
+   * - HN0
      - 752 port nets, then 99,685 and 0 (every signal net)
      - 612
      - +19.6 / +23.1
@@ -85,7 +86,7 @@ measure-vt``, and power is ``signoff run --only power``.
      - 18.66%
      - 1,055
      - 119.5
-   * - H1
+   * - HN1
      - 309, 582, 0
      - 12
      - +13.8 / not run
@@ -93,7 +94,7 @@ measure-vt``, and power is ``signoff run --only power``.
      - not measured
      - not counted
      - not run
-   * - H2
+   * - HN2
      - 437, 590, 0
      - 12
      - +14.1 / +16.5
@@ -101,7 +102,7 @@ measure-vt``, and power is ``signoff run --only power``.
      - 14.67%
      - 12
      - not run
-   * - H3
+   * - HN3
      - 438 (2 of them in a second round), 582, 0
      - 11
      - +12.5 / +17.0
@@ -111,11 +112,11 @@ measure-vt``, and power is ``signoff run --only power``.
      - 120.01
 
 In every held step the router left no rule fault, 0 antenna violations
-were found on the rerouted nets, and the flow check passed 91 of 91. H2
-and H3 also keep every lane edge within 20 ps (capture report, worst
+were found on the rerouted nets, and the flow check passed 91 of 91. HN2
+and HN3 also keep every lane edge within 20 ps (capture report, worst
 +19.7 ps at SS).
 
-The whole sign-off run of this flow is W1 (runs/release.rst, Release
+The whole sign-off run of this flow is AL1 (runs/release.rst, Release
 1.7).
 
 Not checked
@@ -124,5 +125,5 @@ Not checked
 - The held route leaves the other nets' wires exactly as they were, but
   a rule fault against them is found only by the router's own check in
   the scratch session and by the sign-off command's routing check.
-- F1 was timed by ``signoff run --only slack,power`` and the flow's own
+- HN0 was timed by ``signoff run --only slack,power`` and the flow's own
   reports only, without a whole sign-off run.

@@ -148,19 +148,19 @@ byte for byte S10's, reads each ADC's 64 capture flops under one branch
 Whole run S12 (runs/signoff.rst) gives 64 of 64 lane edges, worst
 +35.5 ps (adc_b_data[14] fall at SS).
 
-Trim chosen on routed timing (runs T0 to T3)
---------------------------------------------
+Trim chosen on routed timing (runs LT0 to LT3)
+----------------------------------------------
 
 The trim of release 1.6 is chosen once, after the clock tree, on placement
 estimates at SS against a fixed target, and its cells step by about 17 ps.
-Run T0 is the capture measurement of the final layout of the current build
+Run LT0 is the capture measurement of the final layout of the current build
 (``make measure-capture`` on its 6_final.odb and 6_final.spef, commit
-6b3eb91). It passes, but ADC B's lanes spread from -30.4 ps at FF to +24.9 ps
+2afd54f). It passes, but ADC B's lanes spread from -30.4 ps at FF to +24.9 ps
 at SS::
 
    SUMMARY capture: 64 of 64 lane edges within budget at SS and FF; worst mismatch -30.4 ps (adc_b_data[0] rise at FF), worst setup +83.5 ps (adc_b_data[2] fall at SS), worst hold +133.9 ps (adc_b_data[0] fall at SS)
 
-Note that T0 does not match the ADC lane capture report, which was measured
+Note that LT0 does not match the ADC lane capture report, which was measured
 on release 1.6's metal layout (run N2, worst +36.1 ps). The flow's
 stamp of flow/config.mk in this build matches no committed version of that
 file, so the build's exact settings are not known.
@@ -271,7 +271,7 @@ Each trial picks the chains, swaps them into a copy of the final layout,
 legalizes it (the 32 trim cells grow, and 3 other cells move), and runs the
 capture measurement at SS and FF::
 
-   make -f Makefile -f scripts/lane_trim.mk lane-trim-trial LANE_TRIM_RUN=T1 BUILD_LAYOUT=
+   make -f Makefile -f scripts/lane_trim.mk lane-trim-trial LANE_TRIM_RUN=LT1 BUILD_LAYOUT=
 
 .. list-table::
    :header-rows: 1
@@ -282,36 +282,36 @@ capture measurement at SS and FF::
      - Predicted worst (ps)
      - Measured worst (ps)
      - Measured less predicted (ps)
-   * - T0
+   * - LT0
      - (release 1.6's chains)
      - final SPEF
      - -30.4
      - -30.4
      -
-   * - T1
+   * - LT1
      - final layout and SPEF
      - final SPEF
      - +17.9
      - +17.8
      - -0.3 to 0.0
-   * - T2
+   * - LT2
      - 5_route.odb and the route stage's SPEF
      - final SPEF
      - +18.3
      - -18.9
      - -3.4 to +2.4
-   * - T3
+   * - LT3
      - final layout and SPEF
      - rerouted and extracted again
      - +17.9
      - +19.1
      - -1.5 to +1.8
 
-T2 picks the chains where the routed ECO would, before its repair and the
-shift ECO's reroutes, and T3 (``LANE_TRIM_REROUTE=1``) routes the nets of the
+LT2 picks the chains where the routed ECO would, before its repair and the
+shift ECO's reroutes, and LT3 (``LANE_TRIM_REROUTE=1``) routes the nets of the
 resized cells and every port net again, as the routed ECO does, and
 extracts the copy. Its detailed route ended with no violation. All four
-runs used the scripts of commit 6b3eb91::
+runs used the scripts of commit 2afd54f::
 
    SUMMARY capture: 64 of 64 lane edges within budget at SS and FF; worst mismatch +17.8 ps (adc_b_data[3] fall at SS), worst setup +92.8 ps (adc_b_data[0] fall at SS), worst hold +139.3 ps (adc_b_data[9] fall at SS)
 
@@ -319,12 +319,12 @@ runs used the scripts of commit 6b3eb91::
    :header-rows: 1
 
    * - Lanes, edge
-     - T0 at SS (ps)
-     - T0 at FF (ps)
-     - T1 at SS (ps)
-     - T1 at FF (ps)
-     - T3 at SS (ps)
-     - T3 at FF (ps)
+     - LT0 at SS (ps)
+     - LT0 at FF (ps)
+     - LT1 at SS (ps)
+     - LT1 at FF (ps)
+     - LT3 at SS (ps)
+     - LT3 at FF (ps)
    * - ADC A, rise
      - -10.7 to +5.1
      - -23.6 to -20.9
@@ -361,16 +361,29 @@ delay cell``, and an FF table without one chain's fall row stops the choice
 with ``[ERROR FLW-1023]``. Two runs on the same inputs wrote identical
 tables and swap lists.
 
+In the flow
+^^^^^^^^^^^
+
+From flow release 1.7 the routed ECO stage runs the selection on the route
+stage's database and parasitics, swaps the chosen chains before its repair,
+and routes only the changed nets with every other net held
+(runs/held_route.rst). In runs HN2 and HN3 it made 88 swaps, 32 of them
+trim cells of another footprint, predicted a worst edge of +18.3 ps, and
+the capture report of the final layout read::
+
+   SUMMARY capture: 64 of 64 lane edges within budget at SS and FF; worst mismatch +19.7 ps (adc_b_data[4] fall at SS), worst setup +90.0 ps (adc_b_data[4] fall at SS), worst hold +138.4 ps (adc_b_data[11] fall at SS)
+
+The whole run of this flow is AL1 (doc/capture_report.rst).
+
 What was not done
 ^^^^^^^^^^^^^^^^^
 
-The step is not yet part of the flow, so no layout has been built with it,
-and no sign-off run has read a trimmed layout. In T3 the reroute of 816 nets
-took the worst setup at SS from +17.0 to +13.8 ps
-(``u_symbol_path.u_equalizer.z_re[7]`` to ``u_derotator.real_sin[18]``), and
-port paths such as ``core_rst_n`` lost about 3 ps, while hold stayed at
-+18.3 ps at SS and +5.9 ps at FF. Once the step runs in the routed ECO, that
-stage's repair follows the swaps. Mixing both corners in one session
-was not compared against one corner a session. The selection keeps one
-corner a session, as the capture measurement does. The scan flops' SI paths
-and the shift mode were not timed on the trimmed copies.
+Mixing both corners in one session was not compared against one corner a
+session. The selection keeps one corner a session, as the capture
+measurement does. A second LVT delay cell on ADC B's lanes at the clock
+tree stage, which would shrink their spread further, was not tried.
+
+The capture report's bad-input run of the hand-off record
+(scripts/break_lane_delay.tcl) stops on today's layout with ODB-0370,
+because the delay cell's load is now the trim cell, which the flow keeps
+dont_touch. That run was not repeated on a release 1.7 layout.
