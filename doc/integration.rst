@@ -246,6 +246,21 @@ register is ``spare_c06r03_flop`` in the layout, on the core_clk leaf
 9 one flop longer (904). If you run ATPG on the block, take the chain
 table of the release 1.6 views.
 
+All-layer revision (release 1.7)
+--------------------------------
+
+Release 1.7 is the full flow from release 1.6's RTL, so CONTROL bit 7,
+ID (0xDE30_0311) and every port, register and packet are as release 1.6
+has them, and the change that release 1.6 made on spare cells now sits in
+its own synthesized logic. It is a new layout, so every mask changes: take
+the GDS, netlist, abstract, timing views and chain table of release 1.7
+as a set, and none of release 1.6's. The outline, pin layers, pin order
+and supply pins are unchanged. The flow places a fresh set of spare
+clusters (below), so a later fix can again be made in the metal and via
+layers alone. Scan chains are stitched anew, so chain lengths and order
+are the views' and not release 1.6's (the spare flop that release 1.6
+put into chain 9 is a free spare again).
+
 Spare cells
 -----------
 
@@ -306,6 +321,13 @@ other path. Connect SE to the nearest scan_en net and stitch SI into a
 chain only if the fix must be scan-tested, and correct the chain table.
 The spares are FIRM and marked dont_touch in the database, so a fix must
 lift both marks before it reconnects them.
+
+Release 1.7 places the same 58 clusters of twelve cells, from the same
+grid, in its own layout. Legalization moved 9 of them by 1 to 4 um
+from their grid points, so their places and clock leaves differ from
+release 1.5's, and ``eco/spares_release_1_7.txt`` (the report of whole
+run AL1) gives each one. Every row site outside the macro keep-outs lies
+within 14.0 um of a cluster, and all 696 spares are free.
 
 Release 1.6 rewired eight spares in clusters ``spare_c05r03``,
 ``spare_c06r03`` and ``spare_c07r03`` (eco/metal_layout.rst): one SDFHx1
