@@ -1,18 +1,18 @@
 name,figure,value
 demod,bench_symbols_per_clock,1
-demod,cell_area_um2,13392.2
+demod,cell_area_um2,13251
 demod,core_area_um2,27006.8
 demod,die_area_um2,27736
 demod,excepted_endpoints,256
 demod,exceptions,15
-demod,hold_slack_ns,0.006944
+demod,hold_slack_ns,0.006274
 demod,max_delays_ns,1.514
 demod,period_ns,0.714
-demod,power_mw,121.554
-demod,setup_slack_ns,0.013368
-demod,synth_cells,81030
-demod,timed_endpoints,54174
-demod,wire_length_um,470034
+demod,power_mw,120.01
+demod,setup_slack_ns,0.017012
+demod,synth_cells,81734
+demod,timed_endpoints,54178
+demod,wire_length_um,468149
 demod_eco,bench_symbols_per_clock,1
 demod_eco,cell_area_um2,13731.6
 demod_eco,core_area_um2,27006.8
