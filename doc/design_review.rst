@@ -566,10 +566,10 @@ check word at F - 1, F and F + 1 and finds the hold from the read closed
 at F, since the read samples at the edge after its closing check word
 (L5). It also clears the counters at the first loss edge F + 1 and reads
 EVENTS 0 after it and one word after F + 2 (L5). The specification's
-outcome and the RTL agree in each case. All twelve runs passed in run M9
+outcome and the RTL agree in each case. All twelve runs passed in run RD8
 (``make function``, 30 of 30 and 19 of 20 mutants). Four mutant draws
 other than the default now meet both bars: 26, 27, 26 and 27 of 30 over
 all modules and 19, 19, 16 and 18 of 20 in control logic for seeds 1 to
-4 (runs M5 to M8, Mutant check and resets alone), seed 4 drawn once after
+4 (runs RD4 to RD7, Mutant check and resets alone), seed 4 drawn once after
 the tests were final. These runs were made in the simulator only, not in
 a whole run.

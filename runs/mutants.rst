@@ -437,7 +437,7 @@ not change. A fourth draw (``--seed 4``) was run once, after the tests were
 final, and no test was tuned on it.
 
 Every run is ``signoff run signoff/demod.toml --only mutants -j 4 --seed N
---out build/so_NAME``. M2 to M4 were made on d375bbb, M5 to M8 on the
+--out build/so_NAME``. RD1 to RD3 were made on d375bbb, RD4 to RD7 on the
 testbench of 14147c8.
 
 .. list-table::
@@ -449,43 +449,43 @@ testbench of 14147c8.
      - All modules (bar 26)
      - Control logic (bar 14)
      - Mutant check
-   * - M2
+   * - RD1
      - 1
      - d375bbb
      - 25 / 30, 2 proved equivalent
      - 15 / 20
      - 530 s
-   * - M3
+   * - RD2
      - 2
      - d375bbb
      - 25 / 30
      - 19 / 20
      - 375 s
-   * - M4
+   * - RD3
      - 3
      - d375bbb
      - 23 / 30
      - 14 / 20
      - 478 s
-   * - M5
+   * - RD4
      - 1
      - 14147c8
      - 26 / 30, 2 proved equivalent
      - 19 / 20
      - 453 s
-   * - M6
+   * - RD5
      - 2
      - 14147c8
      - 27 / 30
      - 19 / 20
      - 388 s
-   * - M7
+   * - RD6
      - 3
      - 14147c8
      - 26 / 30
      - 16 / 20
      - 460 s
-   * - M8
+   * - RD7
      - 4
      - 14147c8
      - 27 / 30, 2 proved equivalent
@@ -562,8 +562,8 @@ and passes on the unchanged RTL.
      - reset_bus, core reset in test mode
      - test mode: cfg_ready 0 before scan edge 3 after core_rst_n rose
 
-The survivors of M5 to M8 and the reason for each are listed in the
-testbench README (Surviving mutants). Seed 4's five survivors (M8) lie in
+The survivors of RD4 to RD7 and the reason for each are listed in the
+testbench README (Surviving mutants). Seed 4's five survivors (RD7) lie in
 the LMS error rotator's saturation, the integrator's negative limit, a
 sample macro's held read word, the correlator's side lobe estimate and the
 parser's check flag, and got no test, as the draw was made to measure the
@@ -623,8 +623,8 @@ the error is at most 256 in each part and the table at most 511, so the
 rotated error stays within 362 of zero. These entries are not in ``make
 prove-mutants``, so no standing check repeats them.
 
-Default draw and coverage (run M9)
-----------------------------------
+Default draw and coverage (run RD8)
+-----------------------------------
 
 ``signoff run signoff/demod.toml --only lock,design,bench,coverage,mutants
 -j 4 --out build/so_function`` on the testbench of 14147c8 (what ``make
