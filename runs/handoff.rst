@@ -74,6 +74,24 @@ Runs
      - ``make capture-report`` with the views' SPEF (MEASURE_SPEF)
      - 64 of 64, worst mismatch -35.4 ps
 
+Views of release 1.7
+--------------------
+
+Whole run AL1 wrote the views of release 1.7 from its final layout and
+read them back. ``make views-check`` compared them with AL1's sign-off
+run::
+
+    PASS  setup func SS: views +17.01 ps, sign-off +17.01 ps, difference +0.00 ps (within 1 ps)
+    PASS  hold shift FF: views +6.27 ps, sign-off +6.27 ps, difference +0.00 ps (within 1 ps)
+    views: 0 slack figures differ by more than 1 ps
+
+All 12 figures agree within 0.01 ps. The netlist links 752 ports and
+90,588 instances, and the pins (138 east and 36 west on M4, 290 north and
+288 south on M5) and the 39 M9 straps of each supply are read from the
+LEF. The capture report and the interface sheet were measured on the same
+layout in AL1 and are the committed documents. Every view is new in
+release 1.7, since every mask changed.
+
 Views of release 1.6
 --------------------
 
