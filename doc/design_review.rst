@@ -571,5 +571,7 @@ outcome and the RTL agree in each case. All twelve runs passed in run RD8
 other than the default now meet both bars: 26, 27, 26 and 27 of 30 over
 all modules and 19, 19, 16 and 18 of 20 in control logic for seeds 1 to
 4 (runs RD4 to RD7, Mutant check and resets alone), seed 4 drawn once after
-the tests were final. These runs were made in the simulator only, not in
-a whole run.
+the tests were final. Whole run AL1 (release 1.7, 0350e85) ran the same
+testbench again, on the RTL (19 of 19 bench items, 30 of 30 and 19 of 20
+mutants) and on the synthesized and final netlists (gate simulation, 24 of
+24).
