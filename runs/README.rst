@@ -853,6 +853,57 @@ parasitics. Area is the standard-cell area after repair.
      - 0
      - 13,732 (cell area)
 
+   * - HN0
+     - flow release 1.6 (routed timing ECO to 40 ps, shift ECO reroutes
+       every net) on the RTL of c567fb8, for comparison
+     - through GDS, ``signoff run --only slack`` and ``--only power``;
+       612 cells added by the timing ECO, 99,685 nets routed again
+     - 81,734
+     - not read
+     - +23.1 at SS (sign-off)
+     - 0
+     - +6.1 ps (sign-off, FF)
+     - not read
+     - 0
+     - not read
+   * - HN1 to HN3
+     - flow release 1.7 as built up: held-net routed ECOs (HN1, c567fb8),
+       the routed lane trim and nets left without wires (HN2, 381c65b),
+       rule faults against held wires and no SLVT register (HN3, 94d762f)
+     - through GDS; HN2 and HN3 also ``signoff run --only
+       slack,electrical,parasitics`` (and clocks in HN2, power in HN3)
+     - 81,734
+     - 90,576 (HN3)
+     - +17.0 at SS (HN3, sign-off)
+     - 0
+     - +6.3 ps (HN3, sign-off, FF)
+     - not read
+     - 0
+     - 13,251 (HN3)
+   * - AL1
+     - ``make signoff`` on a clean checkout of 0350e85, release 1.7
+     - whole sign-off (SIGNOFF PASS, every project script passed), 2,555 s
+     - 81,734
+     - 90,576
+     - +17.0 at SS (sign-off)
+     - 0
+     - +6.3 ps (sign-off, shift FF)
+     - not read
+     - 0
+     - 13,251 (cell area)
+   * - AL2 to AL4
+     - the release run on AL1's build, and ``make metal-signoff`` and
+       ``make eco-signoff`` on today's checkout (runs/release.rst)
+     - release run; whole runs of releases 1.6 and 1.4
+     - see runs/release.rst
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records
 -------
 
@@ -877,7 +928,10 @@ Records
   V2) and the scan flops of the setup repair after the trees (D1, S12).
 * slew.rst: the slew of the test_mode net and its repair (E0, F1, S5, G6).
 * lanes.rst: the per-lane trim of the ADC capture paths and the capture
-  branch (S6, G8, L1, L2).
+  branch (S6, G8, L1, L2), and the trim chosen on routed timing (LT0 to
+  LT3, HN2, HN3).
+* held_route.rst: the routed ECOs on held nets of flow release 1.7, against
+  flow release 1.6 (HN0 to HN3).
 * utilization.rst: the starting utilization in the frozen outline, three
   synthesis settings (A1 to A3) and the trial of high effort with SLVT
   recovery (A4, S11, A5).
@@ -890,12 +944,13 @@ Records
 * mutants.rst: the tests for the mutant survivors and the resets applied
   alone, and the mutant check before and after them (M0, M1); the proofs
   of mutants 102 and 110 (Q0 to Q3), the hand mutants against the tap
-  check (H1) and the bench run after them (T1).
+  check (H1) and the bench run after them (T1), and the review draws of
+  seeds 1 to 4 before and after their tests (RD1 to RD8).
 * eco.rst: the functional ECO of release 1.4 on release 1.3's layout, the
   spares, the before and after table and the trees and lanes compared with
   release 1.3 (E1, E2, Z1).
 * release.rst: the whole runs and release runs of each release (S7, S10,
-  S12, E2).
+  S12, E2, S19, N2, E5, AL1 to AL4).
 * recovery.rst: the area and power recovery of release 1.5, its plan,
   the trial runs and the before and after table (B0, J2, X1 to X3, S13,
   S15, S18, S19, J4).
@@ -909,8 +964,9 @@ Records
   against release 1.5 (R15, N1, N2).
 * mask_changes_release16.rst (generated): the GDS layers that the ECO
   changed (N2); mask_changes_method.rst: how the table is made and checked.
-* worst_paths_release15.rst and worst_paths_release16.rst (generated): the
-  ten worst setup and hold endpoints of each mode at SS and FF (R15, N2).
+* worst_paths_release15.rst, worst_paths_release16.rst and
+  worst_paths_release17.rst (generated): the ten worst setup and hold
+  endpoints of each mode at SS and FF (R15, N2, AL1).
 * soft_hold.rst: the soft output hold run on the RTL of release 1.4 and on
   release 1.3's, before and after edge W moved to the second edge after the
   closing check word (T2, T5 to T7), and the mutant check with it (M2, M4).
