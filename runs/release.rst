@@ -1,3 +1,110 @@
+Release 1.7
+===========
+
+Release 1.7 is commit 0350e85, whose layout was made and signed off from a
+clean checkout in run AL1, together with the records and generated
+documents of that run that follow it on main (runs/signoff.csv,
+doc/capture_report.rst, doc/interface_sheet.rst, the routed picture, the
+worst endpoints, the spare list and the README). It is an all-layer
+revision: release 1.6's RTL through the full flow with flow release 1.7,
+whose routed ECO steps route only the nets that they changed
+(runs/held_route.rst) and choose the ADC lane chains on routed timing
+(runs/lanes.rst). Its design is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+     - Wall time
+   * - ``make signoff SIGNOFF_RUN=AL1``, clean checkout
+     - 0350e85
+     - SIGNOFF PASS (28 checks passed, the lock among them, 6 not
+       applicable); every project script passed
+     - 2,555 s
+   * - ``signoff run signoff/demod.toml --release``, on the build of AL1
+       (AL2)
+     - 0350e85
+     - SIGNOFF PASS (29 checks passed, the lock and the recorded figures
+       of AL1 among them, 5 not applicable)
+     - 1,626 s
+   * - ``make metal-signoff SIGNOFF_RUN=AL3``, clean checkout
+     - 889c223
+     - SIGNOFF PASS (29 checks passed, the lock among them, 5 not
+       applicable); every project script passed; its runs/signoff.csv rows
+       equal N2's
+     - 2,374 s, with continuous integration beside it for its first 27
+       minutes
+   * - ``make eco-layout``, then ``make eco-signoff SIGNOFF_RUN=AL4
+       SIGNOFF_KEEP_BUILD=1``, clean checkout
+     - a9bf405
+     - SIGNOFF PASS (29 checks passed, the lock among them, 5 not
+       applicable); every project script passed; its runs/signoff.csv rows
+       unchanged
+     - 676 s for the rebuild and the ECO layout, beside AL1, then 1,505 s
+       alone
+   * - continuous integration (``.ci/run``), clean checkout
+     - 889c223
+     - passed (91 of 91 flow checks, the held-net route of each ECO step
+       and the listed miss of the loss count among the steps)
+     - 1,642 s, with AL3 running beside it
+
+The verdict lines::
+
+    SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS | build PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS, four-state PASS,
+    prove-mutants PASS, equivalence PASS, views PASS, layout-picture PASS, views-check PASS, ir-check PASS
+    SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demod_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS | build PASS, masks PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS,
+    four-state PASS, prove-mutants PASS, equivalence PASS, equivalence-patched PASS, views PASS,
+    layout-picture PASS, views-check PASS, ir-check PASS, worst-paths PASS
+    SIGNOFF PASS demod_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS | build PASS, unchanged PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS,
+    four-state PASS, prove-mutants PASS, equivalence PASS, equivalence-patched PASS, views PASS,
+    layout-picture PASS, views-check PASS, ir-check PASS
+
+Run AL3 rebuilt release 1.5 from the checkout with flow release 1.5 and
+found S19's netlist and DEF by hash, so the held-net route and the lane
+trim of flow release 1.7 leave the earlier flow releases as they were. It
+wrote runs/signoff.csv's demod_metal rows unchanged, and its mask table
+and worst endpoints equal N2's but for the run's name and the GDS files'
+hashes, whose sizes are N2's. Those regenerated files were not committed.
+Continuous integration passed on 889c223 beside AL3, so its 1,642 s is
+not a time alone.
+
+Run AL4 rebuilt release 1.3 with the patches of releases 1.6 and 1.5 taken
+back, applied release 1.4's functional ECO and signed it off, on a9bf405,
+whose code is 0350e85's. Its rebuild and ECO layout were made by ``make
+eco-layout`` while AL1 ran, and ``SIGNOFF_KEEP_BUILD=1`` then took them as
+they stood. Its runs/signoff.csv rows are E5's.
+
+Run AL1 built the layout in 14 minutes of its 43 (synthesis to GDS with
+flow release 1.7) and read the same router timing, lane chains and spare
+places as run HN3 of the same flow. Its runs/signoff.csv rows replace
+S19's: setup +17.0 ps (S19 +13.4), hold +6.3 ps (+6.9), power 120.01 mW
+(121.55), cell area 13,251 um2 (13,392), 81,734 synthesized cells.
+
+Worst paths
+-----------
+
+``make worst-paths WORST_RUN=AL1`` wrote runs/worst_paths_release17.rst
+from AL1's timing check. The worst setup endpoint in mode func at SS is
+``u_stitcher.u_chain_b.u_shape.partial_i[0][18]`` at +17.0 ps, from a
+product register of the shaping filter, and the ten worst lie within
++17.0 to +18 ps in the shaping filters, the equalizer taps and one
+configuration port path (cfg_data[26] into the parser's ready flag). No
+single path limits the block: the routed timing ECO repairs every path to
+its 15 ps aim in the router's extraction, which sign-off reads about 2 ps
+better, and stops there, so the worst paths form a wall at that aim. More
+setup would come from a higher aim, at a cost in SLVT cells and power, or
+for the filter's product-to-sum paths from a deeper adder tree in the RTL,
+which was not tried. The worst hold endpoint is +6.3 ps in mode shift at
+FF, on the port path from adc_b_rst_n into the first stage of its reset
+synchronizer, just above the 6 ps to which the shift-mode hold ECO pads
+the endpoints that it finds in OpenROAD's timing.
+
 Release 1.6
 ===========
 
