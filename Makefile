@@ -1,5 +1,6 @@
 # Demodulator build
 
+include flow/release.mk
 include tools/flow.mk
 include tools/sim.mk
 include scripts/measure.mk
@@ -113,12 +114,12 @@ $(STAMPS)/%.inputs: FORCE
 
 # Settings of the layout given on the make command line count as inputs. Ones set in the
 # environment do not, since flow/config.mk sets each of its own over the environment.
-LAYOUT_SETTINGS := $(shell sed -n 's/^[a-z ]*\([A-Z][A-Z0-9_]*\) *[:?+]*=.*/\1/p' flow/config.mk tools/flow.mk)
+LAYOUT_SETTINGS := $(shell sed -n 's/^[a-z ]*\([A-Z][A-Z0-9_]*\) *[:?+]*=.*/\1/p' flow/release.mk flow/config.mk tools/flow.mk)
 LAYOUT_OVERRIDES = $(strip $(foreach name,$(LAYOUT_SETTINGS),$(if $(filter command line,$(origin $(name))),$(name)=$($(name)))))
 FLOW_SCRIPTS = $(FLOW_HOME)/Makefile $(wildcard $(FLOW_HOME)/scripts/*.tcl $(FLOW_HOME)/scripts/*.mk \
 	$(FLOW_HOME)/platforms/asap7/*.tcl $(FLOW_HOME)/platforms/asap7/*.mk)
 
-STAGE_FILES_floorplan = $(SYNTH_NETLIST) constraints/func.sdc /opt/signoff/sdc.tcl Makefile tools/flow.mk flow/config.mk \
+STAGE_FILES_floorplan = $(SYNTH_NETLIST) constraints/func.sdc /opt/signoff/sdc.tcl Makefile tools/flow.mk flow/release.mk flow/config.mk \
 	flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/write_def.tcl \
 	scripts/stage_stamp.py $(FLOW_SCRIPTS)
 STAGE_FILES_place = flow/scan_stitch.tcl flow/dont_use.tcl flow/report_timing.tcl
@@ -168,12 +169,12 @@ FLOW_KEEP_CTS = -o $(CURDIR)/$(FLOW_RESULTS)/4_cts.odb -o $(CURDIR)/$(FLOW_RESUL
 # Synthesis
 # The netlist is removed first, so that a failed run cannot leave an older one behind.
 SYNTH_STAMP = build/synth/synth.inputs
-SYNTH_INPUTS = $(wildcard rtl/*.sv) $(SYNTH_EXTRA_SOURCES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synth.tcl
+SYNTH_INPUTS = $(wildcard rtl/*.sv) $(SYNTH_EXTRA_SOURCES) constraints/func.sdc /opt/signoff/sdc.tcl tools/synth.tcl flow/release.mk
 
 synth: $(SYNTH_NETLIST)
 
 $(SYNTH_STAMP): FORCE
-	@$(STAGE_STAMP) $@ $(addprefix --file ,$(SYNTH_INPUTS)) --text "$(SYNTH_VERSION)"
+	@$(STAGE_STAMP) $@ $(addprefix --file ,$(SYNTH_INPUTS)) --text "$(SYNTH_VERSION)" --text "grade $(SPEED_GRADE)"
 
 $(SYNTH_NETLIST): $(SYNTH_STAMP)
 	mkdir -p $(dir $@)

@@ -8,10 +8,30 @@ set resets [get_ports {core_rst_n adc_a_rst_n adc_b_rst_n bus_rst_n}]
 set east_inputs [get_ports {cfg_valid cfg_data[*] sts_ready scan_en}]
 set east_outputs [get_ports {cfg_ready sts_valid sts_data[*] soft_valid soft_data[*]}]
 
+# Speed grade
+# The block is specified at two speed grades of core_clk, 1.40 GHz and 1.50 GHz (Clocks and
+# modes, and Speed grades, in the specification). SPEED_GRADE, a Tcl or an environment variable,
+# names the grade in MHz; the 1.40 GHz grade applies when it is unset. Per grade: the core
+# period, the ADC period (two samples a period, DDR), the end of the lane's valid window after
+# each edge at the pins, and the duty-cycle term of a half period (5% of the ADC period, rounded
+# up to the picosecond).
+if {[info exists ::SPEED_GRADE]} {
+    set speed_grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+    set speed_grade $::env(SPEED_GRADE)
+} else {
+    set speed_grade 1400
+}
+switch -- $speed_grade {
+    1400 { lassign {714 1428 230 71} core_period adc_period adc_valid_ps adc_duty_ps }
+    1500 { lassign {666 1333 206 67} core_period adc_period adc_valid_ps adc_duty_ps }
+    default { error "SPEED_GRADE is $speed_grade, not 1400 or 1500" }
+}
+
 # Clocks, in ps like the ASAP7 Liberty
-create_clock -name core_clk -period 714 [get_ports core_clk]
-create_clock -name adc_a_clk -period 1428 [get_ports adc_a_clk]
-create_clock -name adc_b_clk -period 1428 [get_ports adc_b_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name adc_a_clk -period $adc_period [get_ports adc_a_clk]
+create_clock -name adc_b_clk -period $adc_period [get_ports adc_b_clk]
 create_clock -name bus_clk -period 1250 [get_ports bus_clk]
 
 set_clock_uncertainty -setup 20 [get_clocks core_clk]
@@ -20,10 +40,11 @@ set_clock_uncertainty -setup 35 [get_clocks bus_clk]
 set_clock_uncertainty -hold 8 [get_clocks {core_clk adc_a_clk adc_b_clk bus_clk}]
 
 # ADC duty cycle
-# The ADC clocks run at a 45 to 55% duty cycle, so either half period can be 71 ps short.
+# The ADC clocks run at a 45 to 55% duty cycle, so either half period can be 5% of the period
+# short: 71 ps at 1.40 GHz (0.05 x 1428), 67 ps at 1.50 GHz (0.05 x 1333 = 66.65).
 # Inside each ADC domain the only register-to-register half-cycle transfer is fall_sample to
 # write_word[31:16], falling to rising edge, shortened in the 55% case. No transfer runs from a
-# rising to a falling edge. Their capture flops take the 71 ps on top of the clock's 30 ps.
+# rising to a falling edge. Their capture flops take that term on top of the clock's 30 ps.
 # The lane ports keep the plain 30 ps. Their window is specified around each edge at the pins,
 # so a moved edge moves its own data with it. The chain hops out of fall_sample carry no term,
 # since they shift on scan_clk alone and carry nothing while an ADC clock runs.
@@ -36,7 +57,7 @@ foreach cell [get_cells {u_capture_a.u_write.write_word* u_capture_b.u_write.wri
 if {[llength $half_cycle_captures] != 32} {
     error "found [llength $half_cycle_captures] of the 32 half-cycle capture flops"
 }
-set_clock_uncertainty -setup 101 $half_cycle_captures
+set_clock_uncertainty -setup [expr {30 + $adc_duty_ps}] $half_cycle_captures
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -69,17 +90,18 @@ set_load 5 [all_outputs]
 
 # ADC lanes
 # The lanes are centre-aligned DDR data, launched half a unit interval before the capturing
-# edge, so they are timed from both edges against the clock pin. The minimum delay is the end of
-# the valid window, 230 ps after each edge at the pins (ADC input delays in the specification).
-set_input_delay -clock adc_a_clk -max 484 $adc_a_data
-set_input_delay -clock adc_a_clk -min 230 $adc_a_data
-set_input_delay -clock adc_a_clk -clock_fall -add_delay -max 484 $adc_a_data
-set_input_delay -clock adc_a_clk -clock_fall -add_delay -min 230 $adc_a_data
-
-set_input_delay -clock adc_b_clk -max 484 $adc_b_data
-set_input_delay -clock adc_b_clk -min 230 $adc_b_data
-set_input_delay -clock adc_b_clk -clock_fall -add_delay -max 484 $adc_b_data
-set_input_delay -clock adc_b_clk -clock_fall -add_delay -min 230 $adc_b_data
+# edge, so they are timed from both edges against the clock pin. Each lane is valid from
+# adc_valid_ps before to adc_valid_ps after each edge at the pins (ADC input delays in the
+# specification), so the minimum delay is adc_valid_ps and the maximum is the unit interval,
+# half the ADC period, less adc_valid_ps: 230 and 484 ps at 1.40 GHz (714 - 230),
+# 206 and 461 ps at 1.50 GHz (1333 / 2 - 206 = 460.5, taken up to the picosecond).
+set adc_input_max [expr {int(ceil($adc_period / 2.0 - $adc_valid_ps))}]
+foreach {clock ports} [list adc_a_clk $adc_a_data adc_b_clk $adc_b_data] {
+    set_input_delay -clock $clock -max $adc_input_max $ports
+    set_input_delay -clock $clock -min $adc_valid_ps $ports
+    set_input_delay -clock $clock -clock_fall -add_delay -max $adc_input_max $ports
+    set_input_delay -clock $clock -clock_fall -add_delay -min $adc_valid_ps $ports
+}
 
 # East links
 # The specification gives these links their largest delays alone. The sending block's fastest
@@ -138,10 +160,10 @@ set_false_path -hold -from $resets
 
 # Clock domain crossings
 # The ADC and core clocks share a reference but not a phase, so their crossings are asynchronous.
-# Every word that crosses is held while it is read, so one core period bounds each path.
+# Every word that crosses is held while it is read, so one core period of the grade bounds each path.
 foreach adc_clock {adc_a_clk adc_b_clk} {
-    set_max_delay 714 -ignore_clock_latency -from [get_clocks $adc_clock] -to [get_clocks core_clk]
-    set_max_delay 714 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $adc_clock]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks $adc_clock] -to [get_clocks core_clk]
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks $adc_clock]
     set_false_path -hold -from [get_clocks $adc_clock] -to [get_clocks core_clk]
     set_false_path -hold -from [get_clocks core_clk] -to [get_clocks $adc_clock]
 }

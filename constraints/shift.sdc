@@ -2,6 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade
+# Shift mode runs on scan_clk alone, whose period and budgets are the same at both grades
+# (SPEED_GRADE, as in the functional constraints). Only the grade's name is checked here.
+foreach source {::SPEED_GRADE ::env(SPEED_GRADE)} {
+    if {[info exists $source] && [set $source] ni {1400 1500}} {
+        error "SPEED_GRADE is [set $source], not 1400 or 1500"
+    }
+}
+
 set functional_clocks [get_ports {core_clk adc_a_clk adc_b_clk bus_clk}]
 set inputs [get_ports {adc_a_rst_n adc_a_data[*] adc_b_rst_n adc_b_data[*] core_rst_n cfg_valid cfg_data[*]
     sts_ready bus_rst_n mbus_in[*] test_mode scan_en scan_in[*]}]

@@ -1,15 +1,12 @@
 # Demodulator layout settings
 
-# Release whose flow runs
-# Release 1.3's settings rebuild its layout bit for bit, which the ECO of release 1.4 starts from,
-# and release 1.5's the layout that release 1.6's metal-only ECO starts from.
-export FLOW_RELEASE ?= 1.7
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+include $(FLOW_DIR)/release.mk
 
 export DESIGN_NAME = demod
 export DESIGN_NICKNAME = demod
 export PLATFORM = asap7
 
-FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
 export WORK_HOME = $(PROJECT_DIR)/build/flow
@@ -217,7 +214,7 @@ else ifeq ($(FLOW_RELEASE),1.6)
 # the ECO reached +20.7 ps and the final stage +19.6 ps, hold +5.9 ps at FF.
 export ECO_SETUP_MARGIN = 40
 export REGISTER_VT_SETUP_MARGIN = 40
-else ifeq ($(FLOW_RELEASE),1.7)
+else ifneq ($(filter 1.7 1.8,$(FLOW_RELEASE)),)
 # Each routed ECO step routes only the nets whose pins it changed, with every other net's
 # wires held (flow/eco_held.tcl), so the final stage keeps the routed ECO's timing.
 export ECO_HELD_NETS = 1
@@ -228,5 +225,5 @@ export REGISTER_VT_SETUP_MARGIN = 15
 export LANE_TRIM_ROUTED = 1
 include $(FLOW_DIR)/lane_trim.mk
 else ifneq ($(FLOW_RELEASE),1.5)
-$(error FLOW_RELEASE is $(FLOW_RELEASE), not 1.3, 1.5, 1.6 or 1.7)
+$(error FLOW_RELEASE is $(FLOW_RELEASE), not 1.3, 1.5, 1.6, 1.7 or 1.8)
 endif

@@ -5,10 +5,12 @@ design = "design.json"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "1400" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "1400" }
 
 # project models with the LEF's pins and a plain write
 [[macro]]
