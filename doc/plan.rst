@@ -5,8 +5,9 @@ Demodulator specification
 backhaul modem. Two ADC carriers, each 1.4 GS/s complex with 8-bit I and Q,
 are captured, stitched into one 2.8 GS/s composite, equalized,
 carrier-recovered and demapped to soft bits at one 64-QAM symbol per core
-clock (1.40 GBd). The block is built in ASAP7 as one flat level with about
-82,000 placed cells and 12 SRAM macros. The modem chip carries two copies,
+clock (1.40 GBd; 1.50 GBd at the faster speed grade, see Speed grades).
+The block is built in ASAP7 as one flat level with about 82,000 placed
+cells and 12 SRAM macros. The modem chip carries two copies,
 one per polarization.
 
 The ports, registers, packet formats and reset behaviour are in the
@@ -480,6 +481,7 @@ Clocks and modes
      - tester, east edge
      - every register, in shift mode only
 
+The table gives the 1.40 GHz speed grade; Speed grades gives the 1.50 GHz one.
 The ADC clocks share core_clk's reference but not its phase, and bus_clk
 is unrelated, so all four functional clocks are asynchronous to each
 other. In mode ``func`` the functional clocks run and test_mode and
@@ -530,6 +532,142 @@ Clock tree budget
    limit. Insertion is measured at SS without derates, skew at SS and FF,
    with at most 60 ps. Each ADC clock has a small local tree, and bus_clk
    feeds the north and south bands from the north pin.
+
+Speed grades
+------------
+
+One layout, one GDS, serves two speed grades of core_clk. The chip's top
+chooses the grade by the clocks that it gives the block; nothing in the
+block selects it. The function is the same at both: one symbol per core
+clock, every loop budget in cycles as in Pipeline and loop budgets, and
+each ADC carrier delivering one sample per core clock, since the ADC
+clocks run at half the core rate from the same reference at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock or budget
+     - 1.40 GHz grade
+     - 1.50 GHz grade
+   * - core_clk
+     - 714 ps (1.40 GHz)
+     - 666 ps (1.50 GHz, 666.7 ps taken down to the picosecond)
+   * - adc_a_clk, adc_b_clk
+     - 1,428 ps (700 MHz DDR, lanes at 1.4 Gb/s)
+     - 1,333 ps (750 MHz DDR, lanes at 1.5 Gb/s)
+   * - bus_clk, scan_clk
+     - 1,250 ps, 10 ns
+     - 1,250 ps, 10 ns (unchanged)
+   * - lane valid window at the pins
+     - 230 ps either side of each edge
+     - 206 ps either side of each edge
+   * - lane input delay, both edges, against the pin
+     - 230 to 484 ps
+     - 206 to 461 ps
+   * - duty-cycle term of the half-cycle captures
+     - 71 ps (setup uncertainty 101 ps)
+     - 67 ps (setup uncertainty 97 ps)
+   * - ADC to core crossings, each way
+     - at most 714 ps
+     - at most 666 ps
+   * - east links in and out, memory bus in and out
+     - 320, 285, 625, 625 ps
+     - unchanged
+   * - Gray pointer spread, reset pins to synchronizers
+     - 500 ps, 300 ps
+     - unchanged
+
+Uncertainties (core 20, ADC 30, bus 35, scan 300, hold 8 ps), derates,
+skew (60 ps) and insertion (380 ps) limits, the SLVT share (25%), the
+static drop budget (2% a rail, each SRAM at 4 mW), the routing layers and
+the frozen outline are the same at both grades.
+
+Derivation of the 1.50 GHz ADC budgets
+   The ADC's output uncertainty is the same at both rates: at 1.4 Gb/s
+   half a unit interval is 357 ps and the valid window 230 ps, so the ADC
+   takes 127 ps on each side of a bit. At 1.5 Gb/s the unit interval is
+   1333 / 2 = 666.5 ps, half of it 333.25 ps, and 333.25 - 127 = 206.25 ps
+   is taken down to a valid window of 206 ps either side of each edge. As
+   at 1.40 GHz (ADC input delays), data for an edge was launched half a
+   unit interval earlier and may change until the window opens, so the
+   input delay from the previous edge is at most 666.5 - 206 = 460.5 ps,
+   taken up to 461 ps, and at least 206 ps, against the clock pin from
+   both edges. At the capture flops the lane then has 666.5 - 461 - 30 =
+   175.5 ps of setup budget and 206 - 8 = 198 ps of hold budget, shared
+   with the lane's offset from its clock (at most 40 ps, Lane matching),
+   against 200 and 222 ps at 1.40 GHz.
+
+Duty cycle at 750 MHz
+   The 45 to 55% duty cycle can shorten either half period by
+   0.05 x 1333 = 66.65 ps, taken up to 67 ps: the short half period is
+   599.85 ps against a nominal 666.5 ps. The half-cycle transfer from
+   ``fall_sample`` to ``write_word[31:16]`` keeps its 32 capture flops'
+   setup uncertainty at the clock's 30 ps plus that term, 97 ps, so the
+   path has 666.5 - 97 = 569.5 ps less its clock skew. The lanes carry no
+   duty-cycle term at either grade, since their window moves with each
+   edge.
+
+Crossing bounds
+   Each word that crosses between an ADC domain and the core is held
+   while it is read, so one core period of the grade bounds each path:
+   666 ps at 1.50 GHz. The Gray pointers' 500 ps spread and the reset
+   pins' 300 ps bound do not follow the period and stay, and 500 ps is
+   still under one core period, so a pointer's bits settle before the
+   synchronizer's second stage samples them at either grade.
+
+Port budgets inside the block
+   The port budgets count from the mean clock arrival, as at 1.40 GHz
+   (East links and memory bus). With the core period 48 ps shorter the
+   block keeps 666 - 320 - 20 = 326 ps for an east input's path to its
+   register at SS (374 ps at 1.40 GHz), and 666 - 285 - 20 = 361 ps from
+   a register to an east output (409 ps). The memory bus keeps its budget,
+   since bus_clk does not change.
+
+One layout, both grades
+   Every constraint of the 1.40 GHz grade is at least as loose as the same
+   constraint of the 1.50 GHz grade: each period, half period and
+   crossing bound is longer, and each lane's window is wider on both
+   sides. Same-edge hold checks do not depend on the period. The layout
+   is therefore closed at 1.50 GHz (setup at SS, hold at SS, TT and FF in
+   both modes, as the statement of work asks of every grade) and signed
+   off at both grades: each grade has its own sign-off configuration on
+   the same build, and each script that depends on the clocks (the
+   capture report, the interface sheet, the timing views and their
+   read-back, the worst paths) runs once for each grade.
+
+Function at the 1.50 GHz grade
+   Every register of a domain sees the same sequence at both grades,
+   since the ratio of the ADC clocks to core_clk is the same. The
+   testbench holds the ADC half period at the 1.40 GHz core period and
+   takes the core period as an argument, so run at 666 ps alone it
+   starves the capture FIFOs (45 of 3,044 soft words arrived in the
+   workload). The 1.50 GHz grade's sign-off therefore runs a copy of the
+   bench whose only change is that half period, set to 666 ps, generated
+   from the committed bench at each build (scripts/grade_bench.py); the
+   committed bench and its cases stay as they are.
+
+Power and static drop at 1.50 GHz
+   Dynamic power follows the clock at the same activity per cycle. Of
+   release 1.7's 120.01 mW at 1.40 GHz (whole run AL1), 48 mW is the
+   4 mW per SRAM that the sign-off command adds to each macro and 1.68 mW
+   leakage; the other 70.33 mW scale by 1500 / 1400 to 75.35 mW, so the
+   same netlist would draw about 125.0 mW at 1.50 GHz. The grade's limit
+   is 130 mW, which leaves about 5 mW for the cells, sizing and lower
+   threshold voltages that closing 48 ps more adds; the 1.40 GHz grade
+   keeps its 122.8 mW limit on the same layout. Static drop follows the
+   current: 1.23% on VSS in AL1 becomes about 1.28% at 125 mW, within the
+   2% budget; the project's own check (make ir-check, each SRAM at 4 mW)
+   scales alike from 1.21%.
+
+Closing the 1.50 GHz grade
+   Release 1.7's layout, timed at 666 ps by the sign-off command (run
+   SG0), misses setup at SS by 31.0 ps on 1,945 of 26,712 endpoints (the shaping filters' product-to-sum
+   paths first), against +17.0 ps at 714 ps. The grade is closed first by
+   the layout: placement and macro or region changes, sizing, threshold
+   voltage by slack within the 25% share, and clock skew scheduling where
+   the loops allow it. The RTL changes only where a report shows a path
+   that these cannot fix, and only so that every port keeps its behaviour
+   cycle for cycle and every loop keeps its budget.
 
 Resets
 ------
