@@ -12,9 +12,8 @@ set east_outputs [get_ports {cfg_ready sts_valid sts_data[*] soft_valid soft_dat
 # The block is specified at two speed grades of core_clk, 1.40 GHz and 1.50 GHz (Clocks and
 # modes, and Speed grades, in the specification). SPEED_GRADE, a Tcl or an environment variable,
 # names the grade in MHz; the 1.40 GHz grade applies when it is unset. Per grade: the core
-# period, the ADC period (two samples a period, DDR), the end of the lane's valid window after
-# each edge at the pins, and the duty-cycle term of a half period (5% of the ADC period, rounded
-# up to the picosecond).
+# period, the ADC period (two samples a period, DDR) and the end of the lane's valid window
+# after each edge at the pins.
 if {[info exists ::SPEED_GRADE]} {
     set speed_grade $::SPEED_GRADE
 } elseif {[info exists ::env(SPEED_GRADE)]} {
@@ -23,8 +22,8 @@ if {[info exists ::SPEED_GRADE]} {
     set speed_grade 1400
 }
 switch -- $speed_grade {
-    1400 { lassign {714 1428 230 71} core_period adc_period adc_valid_ps adc_duty_ps }
-    1500 { lassign {666 1333 206 67} core_period adc_period adc_valid_ps adc_duty_ps }
+    1400 { lassign {714 1428 230} core_period adc_period adc_valid_ps }
+    1500 { lassign {666 1333 206} core_period adc_period adc_valid_ps }
     default { error "SPEED_GRADE is $speed_grade, not 1400 or 1500" }
 }
 
@@ -41,7 +40,7 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk adc_a_clk adc_b_clk bus_clk}
 
 # ADC duty cycle
 # The ADC clocks run at a 45 to 55% duty cycle, so either half period can be 5% of the period
-# short: 71 ps at 1.40 GHz (0.05 x 1428), 67 ps at 1.50 GHz (0.05 x 1333 = 66.65).
+# short: 71.4 ps at 1.40 GHz, 66.65 ps at 1.50 GHz.
 # Inside each ADC domain the only register-to-register half-cycle transfer is fall_sample to
 # write_word[31:16], falling to rising edge, shortened in the 55% case. No transfer runs from a
 # rising to a falling edge. Their capture flops take that term on top of the clock's 30 ps.
@@ -57,7 +56,7 @@ foreach cell [get_cells {u_capture_a.u_write.write_word* u_capture_b.u_write.wri
 if {[llength $half_cycle_captures] != 32} {
     error "found [llength $half_cycle_captures] of the 32 half-cycle capture flops"
 }
-set_clock_uncertainty -setup [expr {30 + $adc_duty_ps}] $half_cycle_captures
+set_clock_uncertainty -setup [expr {30 + 0.05 * $adc_period}] $half_cycle_captures
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

@@ -575,3 +575,118 @@ the tests were final. Whole run AL1 (release 1.7, 0350e85) ran the same
 testbench again, on the RTL (19 of 19 bench items, 30 of 30 and 19 of 20
 mutants) and on the synthesized and final netlists (gate simulation, 24 of
 24).
+
+Review of the 1.50 GHz speed grade
+----------------------------------
+
+The specification's section Speed grades was reviewed once before any
+layout work of release 1.8, by a reviewer who had only the specification
+and the interface specification. The findings and their fixes follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan left about 5 mW for closing the faster grade against its
+       130 mW limit. The same cells draw 14/15 of their dynamic power at
+       1.40 GHz, where the limit of 122.8 mW leaves only 2.79 mW over
+       release 1.7's 120.01 mW, so 5 mW at 1.50 GHz would put the
+       1.40 GHz grade at about 124.7 mW.
+     - high
+     - The specification states that the 1.40 GHz limit binds (about
+       128 mW at 1.50 GHz), and every whole run signs off power at both
+       grades on the same layout.
+     - The power check of both sign-off configurations in the whole run
+       of release 1.8.
+   * - G2
+     - Clock skew scheduling, named as a closing method, must stay inside
+       the 60 ps skew and 380 ps insertion limits, cannot help a one-cycle
+       loop, and would move registers whose arrival is an interface
+       obligation.
+     - high
+     - Skew scheduling is the last resort, never on port registers,
+       capture flops or synchronizers. The trials closed without it.
+     - The clocks check at both grades, and the trials in the speed grade
+       record, none of which schedules skew.
+   * - G3
+     - The macros' paths and the clock gates' enables lose 48 ps at
+       1.50 GHz and had no figure. The macros have typical views only,
+       derated 10%.
+     - high
+     - The worst paths by class in the speed grade record give the
+       macro and clock-gate paths at 666 ps. The typical-only views stay
+       a caveat of the integration notes.
+     - The sign-off command's setup, hold and gating checks at both
+       grades; the class table of the speed grade record.
+   * - G4
+     - The static drop was scaled from run AL1 (1.23%), while the Power
+       section still quoted run G7's 1.96%, which at 1.50 GHz would be
+       2.04 to 2.10%.
+     - medium
+     - The specification names the grid of release 1.5 onwards (AL1) and
+       calls G7 an earlier grid. The drop is measured at each grade, not
+       scaled.
+     - The drop check of both configurations and ``make ir-check`` at
+       each grade in the whole run.
+   * - G5
+     - The lanes carry no duty-cycle term, which holds only if the ADC
+       meets its window at either end of the 45 to 55% range. The
+       1.40 GHz term was 71 ps, 0.05 x 1428 = 71.4 ps taken down.
+     - medium
+     - The window is specified around each edge at the pins, so the
+       ADC must meet it at both ends of the duty range; the integration
+       notes state that obligation. The constraints compute the term as
+       5% of the period at both grades (71.4 and 66.65 ps).
+     - The sign-off command's setup check of the 32 half-cycle capture
+       flops at both grades.
+   * - G6
+     - The synchronizers lose 48 ps (core side) and 95 ps (ADC side) of
+       resolution time with no MTBF figure at either grade. The Gray
+       spread was argued against the core period instead of the
+       interval between pointer changes.
+     - medium
+     - The Gray criterion is restated against the 1,332 ps between
+       pointer changes. The MTBF stays underived, since the kit's Liberty
+       has no resolution constant.
+     - The Gray spread report at both grades. MTBF: not covered.
+   * - G7
+     - The 1.50 GHz bench is a generated copy, zero-delay, with a fixed
+       phase between the ADC clocks and core_clk; a copy whose edit
+       missed would starve the FIFOs.
+     - medium
+     - The generator stops unless it changes exactly one line, and its
+       bad-input run is part of the test command. The bench is locked in
+       this release, so no phase sweep or gate run with delays was added.
+     - The bench check of the 1.50 GHz configuration. Phase sweep: not
+       covered.
+   * - G8
+     - Settings in samples move in hertz with the grade: the default
+       SHIFT gives 428.6 MHz offsets at 1.50 GHz, and ID does not show
+       the grade.
+     - medium
+     - The interface specification has a Speed grades section with the
+       shift-step formula, the 1.50 GHz value for 400 MHz and the note
+       that software must know the grade from the board.
+     - Documentation only.
+   * - G9
+     - The chip top's obligations at 1.50 GHz (lane routing to the pins,
+       core_clk arrival matching, ADC clocks locked to half of core_clk,
+       measured power) were not stated.
+     - medium
+     - The integration notes of release 1.8 state them, with the interface
+       sheet and capture report of each grade.
+     - The interface sheet and capture report of each grade.
+   * - G10
+     - The rule for RTL changes did not say which behaviour is kept, and
+       hold at TT was attributed to the statement of work.
+     - low
+     - The rule names the soft words, the handshakes and the bus, in
+       core_clk and bus_clk cycles, and asks for sign-off at both grades
+       again. TT hold is the project's own addition.
+     - No RTL change was needed in release 1.8.

@@ -23,7 +23,7 @@ Ports
      - 1
      - (clock)
      - west, upper half
-     - forwarded 700 MHz clock of ADC A
+     - forwarded clock of ADC A, 700 MHz (750 MHz at the 1.50 GHz grade)
    * - adc_a_data
      - in
      - 16
@@ -47,7 +47,7 @@ Ports
      - 1
      - (clock)
      - east
-     - 1.40 GHz symbol clock
+     - symbol clock, 1.40 GHz (1.50 GHz at the faster grade)
    * - core_rst_n
      - in
      - 1
@@ -365,6 +365,41 @@ The default SHIFT places carrier A 400 MHz below and carrier B 400 MHz
 above the composite centre (a step of 65536/7 per composite sample,
 rounded). The default shaping filters are a single tap of 128; the
 reference model writes its complementary band-edge pair in the testbench.
+
+Speed grades
+------------
+
+The block runs at either of two speed grades, which the chip chooses by the
+clocks that it gives the block. Nothing in the block selects or reports the
+grade: ID reads the same at both, so software must know the grade from the
+board.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - 1.40 GHz grade
+     - 1.50 GHz grade
+   * - core_clk, symbol rate
+     - 1.40 GHz, 1.40 GBd
+     - 1.50 GHz, 1.50 GBd
+   * - adc_a_clk, adc_b_clk
+     - 700 MHz DDR, 1.4 GS/s a carrier
+     - 750 MHz DDR, 1.5 GS/s a carrier
+   * - bus_clk, scan_clk
+     - 800 MHz, 100 MHz
+     - 800 MHz, 100 MHz
+
+Every setting that counts in samples or cycles keeps its meaning in samples,
+so its meaning in hertz scales with the grade. The composite runs at twice
+core_clk, so a carrier offset f needs the shift step
+S = round(65536 x f / (2 x f_core)). The default SHIFT, 65536/7 a sample,
+places the carriers 400 MHz either side of the composite centre at
+1.40 GHz and 428.6 MHz at 1.50 GHz; for 400 MHz at 1.50 GHz, write
+0x2222_DDDE. The shaping filters' band edges and the bandwidths that the
+loop gains K_p and K_i and the LMS step mu set move alike, by 15/14, so
+coefficients computed for a channel plan at one grade must be computed
+again for the other.
 
 Soft output hold
 ----------------

@@ -565,8 +565,8 @@ clocks run at half the core rate from the same reference at both grades.
      - 230 to 484 ps
      - 206 to 461 ps
    * - duty-cycle term of the half-cycle captures
-     - 71 ps (setup uncertainty 101 ps)
-     - 67 ps (setup uncertainty 97 ps)
+     - 71.4 ps (setup uncertainty 101.4 ps)
+     - 66.65 ps (setup uncertainty 96.65 ps)
    * - ADC to core crossings, each way
      - at most 714 ps
      - at most 666 ps
@@ -587,7 +587,10 @@ Derivation of the 1.50 GHz ADC budgets
    half a unit interval is 357 ps and the valid window 230 ps, so the ADC
    takes 127 ps on each side of a bit. At 1.5 Gb/s the unit interval is
    1333 / 2 = 666.5 ps, half of it 333.25 ps, and 333.25 - 127 = 206.25 ps
-   is taken down to a valid window of 206 ps either side of each edge. As
+   is taken down to a valid window of 206 ps either side of each edge.
+   The window is given at the block's pins, so the chip's routing from
+   the ADC to the block must match each lane to its clock within the
+   ADC's own uncertainty (Speed grades in the integration notes). As
    at 1.40 GHz (ADC input delays), data for an edge was launched half a
    unit interval earlier and may change until the window opens, so the
    input delay from the previous edge is at most 666.5 - 206 = 460.5 ps,
@@ -599,21 +602,29 @@ Derivation of the 1.50 GHz ADC budgets
 
 Duty cycle at 750 MHz
    The 45 to 55% duty cycle can shorten either half period by
-   0.05 x 1333 = 66.65 ps, taken up to 67 ps: the short half period is
-   599.85 ps against a nominal 666.5 ps. The half-cycle transfer from
-   ``fall_sample`` to ``write_word[31:16]`` keeps its 32 capture flops'
-   setup uncertainty at the clock's 30 ps plus that term, 97 ps, so the
-   path has 666.5 - 97 = 569.5 ps less its clock skew. The lanes carry no
-   duty-cycle term at either grade, since their window moves with each
-   edge.
+   0.05 x 1333 = 66.65 ps: the short half period is 599.85 ps against a
+   nominal 666.5 ps. The half-cycle transfer from ``fall_sample`` to
+   ``write_word[31:16]`` keeps its 32 capture flops' setup uncertainty at
+   the clock's 30 ps plus that term, 96.65 ps, so the path has
+   666.5 - 96.65 = 569.85 ps less its clock skew. The constraints compute
+   the term as 5% of the ADC period at both grades (71.4 ps at 1.40 GHz,
+   where it was taken down to 71 ps before release 1.8). The lanes carry
+   no duty-cycle term at either grade, since the specification gives
+   their window around each edge at the pins, so the ADC meets it at
+   either end of the duty-cycle range.
 
 Crossing bounds
    Each word that crosses between an ADC domain and the core is held
    while it is read, so one core period of the grade bounds each path:
    666 ps at 1.50 GHz. The Gray pointers' 500 ps spread and the reset
-   pins' 300 ps bound do not follow the period and stay, and 500 ps is
-   still under one core period, so a pointer's bits settle before the
-   synchronizer's second stage samples them at either grade.
+   pins' 300 ps bound do not follow the period and stay. A pointer
+   changes at most once in 1,332 ps at its source (a write pointer once
+   an ADC period, a read pointer every other core cycle), so a spread of
+   500 ps still lets at most one bit be in flight when the other side
+   samples it. The synchronizers' resolution time falls by 48 ps on the
+   core side and 95 ps on the ADC side; the kit's Liberty gives no
+   resolution constant, so their mean time between failures is not
+   derived at either grade.
 
 Port budgets inside the block
    The port budgets count from the mean clock arrival, as at 1.40 GHz
@@ -628,9 +639,11 @@ One layout, both grades
    constraint of the 1.50 GHz grade: each period, half period and
    crossing bound is longer, and each lane's window is wider on both
    sides. Same-edge hold checks do not depend on the period. The layout
-   is therefore closed at 1.50 GHz (setup at SS, hold at SS, TT and FF in
-   both modes, as the statement of work asks of every grade) and signed
-   off at both grades: each grade has its own sign-off configuration on
+   is therefore closed at 1.50 GHz (setup at SS, and hold at SS, TT and
+   FF in both modes) and signed
+   off at both grades. Power is the exception: the same cells draw less
+   at 1.40 GHz, but the 1.40 GHz limit leaves less room (see Power and
+   static drop at 1.50 GHz). Each grade has its own sign-off configuration on
    the same build, and each script that depends on the clocks (the
    capture report, the interface sheet, the timing views and their
    read-back, the worst paths) runs once for each grade.
@@ -651,23 +664,32 @@ Power and static drop at 1.50 GHz
    release 1.7's 120.01 mW at 1.40 GHz (whole run AL1), 48 mW is the
    4 mW per SRAM that the sign-off command adds to each macro and 1.68 mW
    leakage; the other 70.33 mW scale by 1500 / 1400 to 75.35 mW, so the
-   same netlist would draw about 125.0 mW at 1.50 GHz. The grade's limit
-   is 130 mW, which leaves about 5 mW for the cells, sizing and lower
-   threshold voltages that closing 48 ps more adds; the 1.40 GHz grade
-   keeps its 122.8 mW limit on the same layout. Static drop follows the
-   current: 1.23% on VSS in AL1 becomes about 1.28% at 125 mW, within the
-   2% budget; the project's own check (make ir-check, each SRAM at 4 mW)
-   scales alike from 1.21%.
+   same netlist would draw about 125.0 mW at 1.50 GHz. The 1.40 GHz limit
+   binds first. It leaves 122.8 - 120.01 = 2.79 mW for what closing the
+   faster grade adds, which is about 2.99 mW of dynamic power at
+   1.50 GHz, so the layout must stay under about 128 mW at 1.50 GHz
+   against that grade's own limit of 130 mW. Added leakage counts in full
+   at both grades. Each whole run signs off the power of both grades on
+   the same layout. Static drop follows the current: 1.23% on VSS in AL1
+   (the grid of release 1.5 onwards; run G7's 1.96% was an earlier grid)
+   becomes about 1.28% at 125 mW, within the 2% budget, and the project's
+   own check (make ir-check, each SRAM at 4 mW) scales alike from 1.21%.
+   Both are measured on the closed layout at each grade.
 
 Closing the 1.50 GHz grade
    Release 1.7's layout, timed at 666 ps by the sign-off command (run
    SG0), misses setup at SS by 31.0 ps on 1,945 of 26,712 endpoints (the shaping filters' product-to-sum
    paths first), against +17.0 ps at 714 ps. The grade is closed first by
-   the layout: placement and macro or region changes, sizing, threshold
-   voltage by slack within the 25% share, and clock skew scheduling where
-   the loops allow it. The RTL changes only where a report shows a path
-   that these cannot fix, and only so that every port keeps its behaviour
-   cycle for cycle and every loop keeps its budget.
+   the layout: placement and macro or region changes, sizing, and
+   threshold voltage by slack within the 25% share. Clock skew scheduling
+   would have to stay inside the 60 ps skew and 380 ps insertion limits,
+   which hold for every register, and cannot help a one-cycle loop, so
+   it is the last resort, and never on the registers at ports, the
+   capture flops or the synchronizers. The RTL changes only where a
+   report shows a path that these cannot fix, and only so that the soft
+   words, the link and status handshakes and the memory bus keep their
+   sequence and their cycle at every port in core_clk and bus_clk cycles,
+   every loop keeps its budget, and both grades are signed off again.
 
 Resets
 ------
