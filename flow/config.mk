@@ -227,3 +227,9 @@ include $(FLOW_DIR)/lane_trim.mk
 else ifneq ($(FLOW_RELEASE),1.5)
 $(error FLOW_RELEASE is $(FLOW_RELEASE), not 1.3, 1.5, 1.6, 1.7 or 1.8)
 endif
+
+# Release 1.8's flow
+# Each lane's chain nets are barred from repair once trimmed (flow/lane_delay.tcl).
+ifeq ($(FLOW_RELEASE),1.8)
+export LANE_NETS_DONT_TOUCH = 1
+endif

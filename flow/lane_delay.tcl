@@ -109,3 +109,24 @@ foreach port [get_ports {adc_a_data[*] adc_b_data[*]}] {
 if {$trimmed != 32} {
     utl::error FLW 935 "Trimmed $trimmed lanes, not 32"
 }
+
+# Keep repair off the lanes' nets
+# The setup repair after the trees put a buffer between a trim cell and its capture flops in
+# run SG1, which the routed lane trim cannot time. Every net of each lane's chain is barred.
+if {[info exists ::env(LANE_NETS_DONT_TOUCH)] && $::env(LANE_NETS_DONT_TOUCH)} {
+    set barred 0
+    foreach inst [$block getInsts] {
+        if {[string match lane_delay_* [$inst getName]] || [string match lane_trim_* [$inst getName]]} {
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+                    [$term getNet] setDoNotTouch 1
+                    incr barred
+                }
+            }
+        }
+    }
+    puts "Lane nets: $barred barred from repair"
+    if {$barred != 32 * ([llength $::env(LANE_DELAY_CELLS)] + 1)} {
+        utl::error FLW 936 "Barred $barred lane nets, not [expr {32 * ([llength $::env(LANE_DELAY_CELLS)] + 1)}]"
+    }
+}

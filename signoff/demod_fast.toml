@@ -2,7 +2,7 @@
 # views, timed with the constraints of the grade (SPEED_GRADE in each mode's SDC)
 include = ["signoff/demod_fast.limits.toml", "signoff/layout.toml", "signoff/power.toml", "signoff/crossings.toml",
   "signoff/coverage.toml"]
-design = "design.json"
+design = "build/grade/demod_fast.json"
 
 [[mode]]
 name = "func"
