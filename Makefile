@@ -13,6 +13,7 @@ include scripts/worst.mk
 include scripts/metal.mk
 
 .PHONY: held-route test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
+	capture-measure capture-report-broken \
 	cts route eco gds views views-write views-check capture-report interface-sheet equivalence check-flow \
 	signoff layout-picture ir-map prove-mutants spares-test FORCE
 
@@ -397,6 +398,80 @@ capture-report:
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ss MEASURE_CORNER=ss
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ff MEASURE_CORNER=ff
 	$(MEASURE_REPORT) capture --report doc/capture_report.rst --layout-run $(LAYOUT_RUN) --run $(CAPTURE_RUN)
+
+# Capture report of MEASURE_DESIGN into MEASURE_OUT, with its document at CAPTURE_DOCUMENT
+CAPTURE_STEM ?= capture
+CAPTURE_DOCUMENT ?=
+
+capture-measure: MEASURE_SPEF = $(FINAL_RESULTS)/6_final.spef
+capture-measure: MEASURE_THREADS = 2
+capture-measure:
+	@test -n "$(CAPTURE_DOCUMENT)" || { echo "capture-measure needs CAPTURE_DOCUMENT"; exit 1; }
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=$(CAPTURE_STEM)_ss MEASURE_CORNER=ss
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=$(CAPTURE_STEM)_ff MEASURE_CORNER=ff
+	$(MEASURE_REPORT) capture --report $(CAPTURE_DOCUMENT) --layout-run $(LAYOUT_RUN) --run $(or $(CAPTURE_RUN),broken)
+
+# Capture report on a copy of the final layout without one lane's delay cell
+# The copy is timed with the final layout's own parasitics, so the edited net loses its
+# annotation and the figures only show that the report fails. The untouched layout is measured
+# first and must pass, so that the failure comes from the removal alone. Neither the final
+# database nor doc/capture_report.rst is written.
+CAPTURE_BAD = build/capture_bad
+CAPTURE_BAD_LANE ?= adc_a_data[3]
+CAPTURE_BAD_DESIGN = $(CAPTURE_BAD)/lane_removed.odb
+CAPTURE_BAD_KEEP = $(FINAL_RESULTS)/6_final.odb doc/capture_report.rst
+
+capture-report-broken:
+	@test -s $(FINAL_RESULTS)/6_final.odb -a -s $(FINAL_RESULTS)/6_final.spef \
+		|| { echo "FAIL capture-report-broken: no final database and parasitics in $(FINAL_RESULTS)"; exit 1; }
+	@rm -rf $(CAPTURE_BAD)
+	@mkdir -p $(CAPTURE_BAD)/intact $(CAPTURE_BAD)/broken
+	@sha256sum $(CAPTURE_BAD_KEEP) > $(CAPTURE_BAD)/kept.sha256
+	@start=$$(date +%s); \
+	echo "capture report broken: grade $(SPEED_GRADE), untouched layout $(FINAL_RESULTS)/6_final.odb"; \
+	$(MAKE) --no-print-directory capture-measure MEASURE_DESIGN=$(FINAL_RESULTS)/6_final.odb \
+		MEASURE_OUT=$(CAPTURE_BAD)/intact CAPTURE_STEM=capture_bad_intact \
+		CAPTURE_DOCUMENT=$(CAPTURE_BAD)/intact/capture_document.rst > $(CAPTURE_BAD)/intact.log 2>&1 \
+		|| { tail -n 5 $(CAPTURE_BAD)/intact.log; echo "FAIL capture-report-broken: the untouched layout fails"; exit 1; }; \
+	echo "capture report broken: untouched layout passes, $$(grep -m 1 '^SUMMARY capture' $(CAPTURE_BAD)/intact.log)"; \
+	echo "capture report broken: removing the delay cell of $(CAPTURE_BAD_LANE) into $(CAPTURE_BAD_DESIGN)"; \
+	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run RUN_SCRIPT=$(CURDIR)/scripts/break_lane_delay.tcl RUN_LOG_NAME_STEM=capture_bad_break \
+		BREAK_DESIGN_IN=$(abspath $(FINAL_RESULTS)/6_final.odb) BREAK_LANE='$(CAPTURE_BAD_LANE)' \
+		BREAK_DESIGN_OUT=$(abspath $(CAPTURE_BAD_DESIGN)) > $(CAPTURE_BAD)/break.log 2>&1 \
+		|| { tail -n 5 $(CAPTURE_BAD)/break.log; echo "FAIL capture-report-broken: the delay cell was not removed"; exit 1; }; \
+	grep -E '^(Lane delay cell|Lifted|Moved)' $(CAPTURE_BAD)/break.log | sed 's/^/  /'; \
+	echo "capture report broken: measuring the copy with the unchanged parasitics"; \
+	status=0; \
+	$(MAKE) --no-print-directory capture-measure MEASURE_DESIGN=$(CAPTURE_BAD_DESIGN) \
+		MEASURE_OUT=$(CAPTURE_BAD)/broken CAPTURE_STEM=capture_bad_broken \
+		CAPTURE_DOCUMENT=$(CAPTURE_BAD)/broken/capture_document.rst > $(CAPTURE_BAD)/broken.log 2>&1 || status=$$?; \
+	lane='$(CAPTURE_BAD_LANE)'; \
+	grep -F "FAIL  capture $$lane " $(CAPTURE_BAD)/broken.log | sed 's/^/  /'; \
+	grep -m 1 '^SUMMARY capture' $(CAPTURE_BAD)/broken.log | sed 's/^/  /'; \
+	lane_misses=$$(grep -F "FAIL  capture $$lane " $(CAPTURE_BAD)/broken.log | awk ' \
+		match($$0, /mismatch [-+0-9.]+ ps/) { value = substr($$0, RSTART + 9, RLENGTH - 12) + 0; \
+			match($$0, /within \+-[0-9.]+ ps/); limit = substr($$0, RSTART + 9, RLENGTH - 12) + 0; \
+			if (value > limit || value < -limit) count++ } END { print count + 0 }'); \
+	other=$$(grep -E '^FAIL  capture' $(CAPTURE_BAD)/broken.log | grep -cvF "FAIL  capture $$lane "); \
+	failed=0; \
+	if [ $$status -eq 0 ]; then \
+		echo "capture report broken: the report passed on the copy"; failed=1; \
+	elif ! grep -q '^SUMMARY capture' $(CAPTURE_BAD)/broken.log; then \
+		tail -n 5 $(CAPTURE_BAD)/broken.log; echo "capture report broken: the report stopped before judging the lanes"; failed=1; \
+	elif [ "$$lane_misses" -eq 0 ]; then \
+		echo "capture report broken: no row of $$lane is out of its mismatch budget"; failed=1; \
+	elif [ "$$other" -ne 0 ]; then \
+		grep -E '^FAIL  capture' $(CAPTURE_BAD)/broken.log | grep -vF "FAIL  capture $$lane " | head -n 4; \
+		echo "capture report broken: $$other failures besides $$lane"; failed=1; \
+	fi; \
+	if ! sha256sum --quiet -c $(CAPTURE_BAD)/kept.sha256; then \
+		echo "capture report broken: the final database or doc/capture_report.rst changed"; failed=1; \
+	fi; \
+	if [ $$failed -eq 0 ]; then \
+		echo "PASS capture-report-broken ($$(( $$(date +%s) - start )) s): the report fails (exit $$status) with $$lane_misses rows of $$lane out of their mismatch budget"; \
+	else \
+		echo "FAIL capture-report-broken ($$(( $$(date +%s) - start )) s), see $(CAPTURE_BAD)/broken.log"; exit 1; \
+	fi
 
 # Interface sheet of the final layout, on the clock measurement's tables
 INTERFACE_RUN ?=
