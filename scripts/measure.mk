@@ -121,3 +121,53 @@ hold-cells:
 	done
 	$(HOLD_TABLE) --folder $(HOLD_OUT) --logs $(HOLD_FLOW)/logs/asap7/demod/base \
 		--record runs/hold_cells.rst --run $(HOLD_RUN) --layout-run $(HOLD_LAYOUT_RUN) --spef $(HOLD_SPEF)
+
+# Lead, slew and hold of every SRAM clock pin of the final layout, one corner a session
+# The arrivals do not depend on the grade, but hold and the constraints are read at SPEED_GRADE.
+MACRO_CLOCKS_RUN ?=
+MACRO_CLOCKS_OUT = build/macro_clocks/$(SPEED_GRADE)
+MACRO_CLOCKS_RECORD ?= runs/macro_clocks_$(SPEED_GRADE).rst
+MACRO_CLOCK_INSTANCES ?= *
+MACRO_CLOCKS_REPORT = $(MEASURE_REPORT) macros --grade $(SPEED_GRADE)
+
+.PHONY: macro-clocks macro-clocks-broken
+
+macro-clocks: MEASURE_DESIGN = $(FINAL_RESULTS)/6_final.odb
+macro-clocks: MEASURE_SPEF = $(FINAL_RESULTS)/6_final.spef
+macro-clocks: MEASURE_OUT = $(MACRO_CLOCKS_OUT)
+macro-clocks: MEASURE_THREADS = 4
+macro-clocks:
+	@test -n "$(MACRO_CLOCKS_RUN)" || { echo "Name this run: make macro-clocks MACRO_CLOCKS_RUN=..."; exit 1; }
+	rm -rf $(MACRO_CLOCKS_OUT)
+	for corner in ss tt ff; do \
+		$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_macro_clocks.tcl RUN_LOG_NAME_STEM=macro_clocks_$(SPEED_GRADE)_$$corner \
+			MEASURE_CORNER=$$corner MACRO_CLOCK_INSTANCES='$(MACRO_CLOCK_INSTANCES)' || exit 1; \
+	done
+	$(MACRO_CLOCKS_REPORT) --record $(MACRO_CLOCKS_RECORD) --layout $(MEASURE_DESIGN) \
+		--layout-run $(LAYOUT_RUN) --run $(MACRO_CLOCKS_RUN)
+
+# The report on the measured tables, with one macro's row cut from the FF table, must stop
+# on that macro and write no record.
+MACRO_CLOCKS_BROKEN = build/macro_clocks/broken
+MACRO_CLOCKS_CUT = u_stitcher.u_chain_a.u_delay.u_regfile.u_macro,rclk
+
+macro-clocks-broken:
+	@test -s $(MACRO_CLOCKS_OUT)/macro_clocks_ff.csv || { echo "FAIL macro-clocks-broken: run make macro-clocks first"; exit 1; }
+	@rm -rf $(MACRO_CLOCKS_BROKEN)
+	@cp -r $(MACRO_CLOCKS_OUT) $(MACRO_CLOCKS_BROKEN)
+	@grep -vF ',$(MACRO_CLOCKS_CUT),' $(MACRO_CLOCKS_OUT)/macro_clocks_ff.csv > $(MACRO_CLOCKS_BROKEN)/macro_clocks_ff.csv
+	@echo "macro clocks broken: $(MACRO_CLOCKS_BROKEN)/macro_clocks_ff.csv without the row of $(MACRO_CLOCKS_CUT)"
+	@cmp -s $(MACRO_CLOCKS_OUT)/macro_clocks_ff.csv $(MACRO_CLOCKS_BROKEN)/macro_clocks_ff.csv \
+		&& { echo "FAIL macro-clocks-broken: no row of $(MACRO_CLOCKS_CUT) to cut"; exit 1; }; \
+	status=0; \
+	python3 scripts/measure_report.py macros --folder $(MACRO_CLOCKS_BROKEN) --grade $(SPEED_GRADE) \
+		--record $(MACRO_CLOCKS_BROKEN)/record.rst --layout broken --layout-run broken --run broken \
+		> $(MACRO_CLOCKS_BROKEN)/report.log 2>&1 || status=$$?; \
+	expected="FAIL  macros: no figures for $$(echo '$(MACRO_CLOCKS_CUT)' | tr , /) ff"; \
+	if [ $$status -ne 0 ] && grep -qF -- "$$expected" $(MACRO_CLOCKS_BROKEN)/report.log \
+		&& [ ! -e $(MACRO_CLOCKS_BROKEN)/record.rst ]; then \
+		echo "PASS macro-clocks-broken: the report stops (exit $$status): $$(grep -F -- "$$expected" $(MACRO_CLOCKS_BROKEN)/report.log)"; \
+	else \
+		tail -n 3 $(MACRO_CLOCKS_BROKEN)/report.log; \
+		echo "FAIL macro-clocks-broken: the report did not stop on the missing row (exit $$status)"; exit 1; \
+	fi

@@ -41,8 +41,9 @@ proc load_timing {} {
     global corner design_file
     switch -- $corner {
         ss { set libraries $::env(SLOW_LIB_FILES) }
+        tt { set libraries [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] }
         ff { set libraries $::env(FAST_LIB_FILES) }
-        default { measure_fail "corner $corner is neither ss nor ff" }
+        default { measure_fail "corner $corner is not ss, tt or ff" }
     }
     puts "Corner $corner"
     foreach library $libraries { read_liberty $library }

@@ -36,7 +36,13 @@ INTERFACES = [
     ("shift", "scan shift", "scan_clk"),
 ]
 BUS_NEIGHBOUR_PS = 380.0
-GENERATED_DOCUMENTS = ("doc/capture_report.rst", "doc/interface_sheet.rst")
+MACRO_CORNERS = ("ss", "tt", "ff")
+MACRO_CLOCK_PINS = (
+    [(f"u_calibrator.u_sample_capture.g_macro[{index}].u_sram.u_macro", "clk") for index in range(8)]
+    + [(f"u_calibrator.u_symbol_capture.g_macro[{index}].u_sram.u_macro", "clk") for index in range(2)]
+    + [(f"u_stitcher.u_chain_{chain}.u_delay.u_regfile.u_macro", pin) for chain in "ab" for pin in ("wclk", "rclk")])
+MACRO_CLOCK_LEAD_PS = 30.0
+GENERATED_DOCUMENTS = ("doc/capture_report.rst", "doc/interface_sheet.rst", "runs/macro_clocks_*.rst")
 VT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
@@ -238,6 +244,103 @@ def write_capture_document(path, folder, header, table, summary, layout_run, run
                            subsequent_indent="   " if line.startswith("..") else "")
              if len(line) > 78 and not line.startswith(("   *", "     -")) else line for line in lines]
     path.write_text("\n".join(lines) + "\n")
+    print(f"Wrote {path}")
+
+
+def macro_clock_figures(folder, grade):
+    numeric = ["macro_arrival_ps", "launch_mean_ps", "registers", "lead_ps", "macro_slew_ps", "gate_slew_ps",
+               "hold_slack_ps", "hold_pins"]
+    figures = {}
+    for corner in MACRO_CORNERS:
+        name = f"macro_clocks_{corner}.csv"
+        for row in read_table(folder / name, numeric):
+            key = (row["macro"], row["pin"])
+            if row["corner"] != corner:
+                raise Failure(f"{name} holds a row of corner {row['corner']}")
+            if row["grade"] != str(grade):
+                raise Failure(f"{name} was measured at grade {row['grade'] or 'unset'}, not {grade}")
+            if key not in MACRO_CLOCK_PINS:
+                raise Failure(f"{name} holds an unknown macro clock pin {row['macro']}/{row['pin']}")
+            if (key, corner) in figures:
+                raise Failure(f"{name} holds {row['macro']}/{row['pin']} twice")
+            figures[(key, corner)] = row
+    missing = [f"{macro}/{pin} {corner}" for macro, pin in MACRO_CLOCK_PINS for corner in MACRO_CORNERS
+               if ((macro, pin), corner) not in figures]
+    if missing:
+        raise Failure(f"no figures for {', '.join(missing[:4])} and {max(len(missing) - 4, 0)} more")
+    return figures
+
+
+def report_macros(folder, judge, record=None, layout_run=None, run=None, grade=None, layout=None):
+    figures = macro_clock_figures(folder, grade)
+
+    # Judge hold into every macro and note the leads under the tree stage's aim
+    tables = {}
+    for corner in MACRO_CORNERS:
+        table = []
+        for macro, pin in MACRO_CLOCK_PINS:
+            row = figures[((macro, pin), corner)]
+            name = f"{macro}/{pin} {corner}"
+            judge.check(f"macro hold {name}", f"{row['hold_slack_ps']:+.1f} ps over {int(row['hold_pins'])} pins",
+                        row["hold_slack_ps"] >= 0, "at least 0")
+            judge.note(f"macro clock {name}",
+                       f"lead {row['lead_ps']:+.1f} ps (macro {row['macro_arrival_ps']:.1f}, "
+                       f"{int(row['registers'])} registers {row['launch_mean_ps']:.1f}), "
+                       f"slew {row['macro_slew_ps']:.1f} ps at the pin, {row['gate_slew_ps']:.1f} ps at the gate")
+            lead = f"{row['lead_ps']:.1f}"
+            if corner != "tt" and row["lead_ps"] < MACRO_CLOCK_LEAD_PS:
+                lead = f"**{lead}**"
+            table.append([f"``{macro}``", pin, f"{row['macro_arrival_ps']:.1f}", f"{row['launch_mean_ps']:.1f}",
+                          str(int(row["registers"])), lead, f"{row['macro_slew_ps']:.1f}",
+                          f"{row['gate_slew_ps']:.1f}", f"{row['hold_slack_ps']:.1f}"])
+        tables[corner] = table
+
+    short = [(macro, pin, corner) for macro, pin in MACRO_CLOCK_PINS for corner in ("ss", "ff")
+             if figures[((macro, pin), corner)]["lead_ps"] < MACRO_CLOCK_LEAD_PS]
+    leads = {corner: [figures[(key, corner)]["lead_ps"] for key in MACRO_CLOCK_PINS] for corner in MACRO_CORNERS}
+    summary = (f"{len(MACRO_CLOCK_PINS)} clock pins of 12 macros at SS, TT and FF, grade {grade}; lead "
+               + ", ".join(f"{min(leads[corner]):.1f} to {max(leads[corner]):.1f} ps at {corner.upper()}"
+                           for corner in MACRO_CORNERS)
+               + f"; {len(short)} leads under {MACRO_CLOCK_LEAD_PS:.0f} ps at SS or FF; worst hold "
+               + ", ".join(f"{min(figures[(key, corner)]['hold_slack_ps'] for key in MACRO_CLOCK_PINS):+.1f} ps "
+                           f"at {corner.upper()}" for corner in MACRO_CORNERS))
+    if record:
+        write_macro_record(record, folder, tables, summary, layout_run, run, grade, layout)
+    print(f"SUMMARY macros: {summary}")
+
+
+def write_macro_record(path, folder, tables, summary, layout_run, run, grade, layout):
+    title = f"SRAM clock pins at the {grade / 1000:.2f} GHz grade"
+    lines = [
+        f".. Generated by scripts/measure_report.py (make macro-clocks) from the output of "
+        f"scripts/measure_macro_clocks.tcl on {layout}, run {run} on the layout of run {layout_run}, "
+        f"commit {project_commit()}. Do not edit by hand.",
+        "",
+        title,
+        "=" * len(title),
+        "",
+        f"Run {run} measured every SRAM clock pin of the routed layout of run {layout_run} with its extracted "
+        f"parasitics and the functional constraints of the {grade} MHz grade, one corner a session.",
+        "",
+        f"Summary: {summary}.",
+        "",
+        "The arrival is core_clk's rising edge at the macro pin, and the mean is that of the registers that "
+        "launch into any input pin of the macro, each midway between its early and late arrival. The lead is "
+        "the mean minus the arrival, in bold where it is under the clock tree stage's "
+        f"{MACRO_CLOCK_LEAD_PS:.0f} ps at SS or FF. The slews are the worst at the macro pin and at the clock "
+        "pin of its gate. Hold is the worst slack into the macro's input pins that are checked against "
+        "that clock pin.",
+        "",
+    ]
+    header = ["Macro", "Pin", "Arrival (ps)", "Mean (ps)", "Registers", "Lead (ps)", "Pin slew (ps)",
+              "Gate slew (ps)", "Hold (ps)"]
+    for corner in MACRO_CORNERS:
+        heading = corner.upper()
+        lines += [heading, "-" * len(heading), ""] + list_table(header, tables[corner]) + [""]
+    lines = [textwrap.fill(line, 78, break_long_words=False, break_on_hyphens=False,
+                           subsequent_indent="   " if line.startswith("..") else "")
+             if len(line) > 78 and not line.startswith(("   *", "     -")) else line for line in lines]
+    path.write_text("\n".join(lines).rstrip("\n") + "\n")
     print(f"Wrote {path}")
 
 
@@ -649,15 +752,22 @@ def report_vt(folder, judge):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("measurement", choices=["capture", "gray", "clocks", "interface", "cells", "vt"])
+    parser.add_argument("measurement", choices=["capture", "gray", "clocks", "interface", "cells", "vt", "macros"])
     parser.add_argument("--folder", type=Path, default=Path("build/measure"))
     parser.add_argument("--sheet", type=Path, default=Path("doc/interface_sheet.rst"))
     parser.add_argument("--report", type=Path, help="capture: also write the lane report here")
     parser.add_argument("--layout-run", help="capture, interface: the run that made the layout")
-    parser.add_argument("--run", help="capture, interface: the run of this measurement")
+    parser.add_argument("--run", help="capture, interface, macros: the run of this measurement")
+    parser.add_argument("--record", type=Path, help="macros: write the generated record here")
+    parser.add_argument("--grade", type=int, choices=(1400, 1500), help="macros: the speed grade measured")
+    parser.add_argument("--layout", help="macros: the database that was measured")
     arguments = parser.parse_args()
     if arguments.report and not (arguments.layout_run and arguments.run):
         parser.error("--report needs --layout-run and --run")
+    if arguments.measurement == "macros" and not arguments.grade:
+        parser.error("macros needs --grade")
+    if arguments.record and not (arguments.layout_run and arguments.run and arguments.layout):
+        parser.error("--record needs --layout-run, --run and --layout")
 
     judge = Judge()
     try:
@@ -665,6 +775,9 @@ def main():
             report_interface(arguments.folder, judge, arguments.sheet, arguments.layout_run, arguments.run)
         elif arguments.measurement == "capture":
             report_capture(arguments.folder, judge, arguments.report, arguments.layout_run, arguments.run)
+        elif arguments.measurement == "macros":
+            report_macros(arguments.folder, judge, arguments.record, arguments.layout_run, arguments.run,
+                          arguments.grade, arguments.layout)
         else:
             globals()[f"report_{arguments.measurement}"](arguments.folder, judge)
     except Failure as error:
