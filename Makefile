@@ -468,7 +468,7 @@ capture-report-broken:
 		echo "capture report broken: the final database or doc/capture_report.rst changed"; failed=1; \
 	fi; \
 	if [ $$failed -eq 0 ]; then \
-		echo "PASS capture-report-broken ($$(( $$(date +%s) - start )) s): the report fails (exit $$status) with $$lane_misses rows of $$lane out of their mismatch budget"; \
+		echo "PASS capture-report-broken ($$(( $$(date +%s) - start )) s): the report fails (make exit $$status) with $$lane_misses rows of $$lane out of their mismatch budget"; \
 	else \
 		echo "FAIL capture-report-broken ($$(( $$(date +%s) - start )) s), see $(CAPTURE_BAD)/broken.log"; exit 1; \
 	fi
