@@ -26,6 +26,9 @@ run B2 (build/flow/results/asap7/demod/final, commit d56b22a).
    * - ``make interface-sheet INTERFACE_RUN=NAME``
      - the generated tables of doc/interface_sheet.rst: pins, port budgets,
        port register arrivals and the top level's obligations
+   * - ``make capture-report-broken``
+     - build/capture_bad: the capture report of the final layout, then of a
+       copy without one lane's delay cell, which must fail on that lane
 
 ``LAYOUT_RUN`` (default B2) names the layout run in the generated
 documents. The measurement targets run with two threads, each corner and
@@ -73,6 +76,11 @@ Runs
    * - H12
      - ``make capture-report`` with the views' SPEF (MEASURE_SPEF)
      - 64 of 64, worst mismatch -35.4 ps
+   * - H14, H15
+     - ``make capture-report-broken`` on AL1's layout at the 1.50 and
+       1.40 GHz grades
+     - passed: the report fails on the 4 rows of ``adc_a_data[3]``, worst
+       mismatch -66.1 ps
 
 Views of release 1.7
 --------------------
@@ -197,6 +205,69 @@ The missing delay accounts for about 70 ps of the drop. The rest is
 because the parasitics file no longer matches the edited net, so the wire
 to the flops is not annotated (STA-1647 and STA-1650 warnings). The run
 shows the failure, not a figure for a lane without its delay.
+
+Bad-input run on release 1.7's layout (runs H14, H15)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From release 1.7 the delay cell's load is the lane's trim cell, which the
+flow keeps dont_touch, and the removal script stopped on it::
+
+    [ERROR ODB-0370] Attempt to disconnect term A of dont_touch instance lane_trim_adc_a_data_39703
+
+The script now takes the lane (BREAK_LANE) instead of the instance, finds
+the delay cell behind the lane's port buffer, and lifts dont_touch from
+the cells and nets that it edits, in the copy alone. The cells that stay
+get their mark back. ``make capture-report-broken`` runs the whole check
+at the grade of SPEED_GRADE, into build/capture_bad and a scratch document
+there:
+
+#. The capture report of the untouched final layout must pass.
+#. The delay cell of ``adc_a_data[3]`` (CAPTURE_BAD_LANE) is removed from a
+   copy of the final database.
+#. The report runs on the copy with the final layout's parasitics. The
+   target passes only if the report fails, with at least one row of that
+   lane out of its mismatch budget and no failure of any other lane, and
+   the final database and doc/capture_report.rst are unchanged.
+
+On AL1's layout the target passed at 1.50 GHz (H14, 45 s) and at 1.40 GHz
+(H15, 48 s)::
+
+    make capture-report-broken LAYOUT_RUN=AL1 CAPTURE_RUN=H15 SPEED_GRADE=1400
+
+    capture report broken: untouched layout passes, SUMMARY capture: 64 of 64 lane edges within budget at SS and FF; ...
+      Lifted dont_touch from 2 cells and nets: lane_delay_adc_a_data_3_09671, lane_trim_adc_a_data_39703
+      Moved lane_trim_adc_a_data_39703/A from lane_delay_adc_a_data_3_08983 to net165
+      FAIL  capture adc_a_data[3] rise ss: setup +205.9, hold +134.4, mismatch -66.1 ps (slack at least 0, mismatch within +-40 ps)
+      FAIL  capture adc_a_data[3] rise ff: setup +215.5, hold +160.2, mismatch -52.1 ps (slack at least 0, mismatch within +-40 ps)
+      FAIL  capture adc_a_data[3] fall ss: setup +182.1, hold +109.9, mismatch -64.6 ps (slack at least 0, mismatch within +-40 ps)
+      FAIL  capture adc_a_data[3] fall ff: setup +198.8, hold +156.8, mismatch -40.9 ps (slack at least 0, mismatch within +-40 ps)
+    PASS capture-report-broken (48 s): the report fails (make exit 2) with 4 rows of adc_a_data[3] out of their mismatch budget
+
+.. list-table::
+   :header-rows: 1
+
+   * - adc_a_data[3], SS, run H15
+     - Data delay, late (ps)
+     - Mismatch, rise / fall (ps)
+     - Hold slack, rise / fall (ps)
+   * - with its delay cell
+     - 161.0
+     - -0.6 / +0.9
+     - +186.7 / +154.8
+   * - without
+     - 95.5
+     - -66.1 / -64.6
+     - +134.4 / +109.9
+
+The mismatches are the same at both grades. Setup and hold move with the
+lanes' input delays, setup by 24.5 ps and hold by 24.0 ps at both corners. The FF fall row
+lies only 0.9 ps outside the budget, so a lane whose delay cell is smaller
+or whose trim differs could miss at SS alone. The target would then still
+pass, since it asks for one row of the lane out of budget. It stopped with
+exit 1 after the untouched run when it was given a lane that does not
+exist (``CAPTURE_BAD_LANE='adc_a_data[16]'``: "[ERROR FLW-1101] No port
+adc_a_data[16]"). It needs a finished layout, so it is not in the test
+command.
 
 The table reader was also fed three broken inputs, and each stopped it
 with exit 1: a table without the row of ``adc_b_data[7]`` fall ("no

@@ -383,7 +383,8 @@ session. The selection keeps one corner a session, as the capture
 measurement does. A second LVT delay cell on ADC B's lanes at the clock
 tree stage, which would shrink their spread further, was not tried.
 
-The capture report's bad-input run of the hand-off record
-(scripts/break_lane_delay.tcl) stops on today's layout with ODB-0370,
-because the delay cell's load is now the trim cell, which the flow keeps
-dont_touch. That run was not repeated on a release 1.7 layout.
+The capture report's bad-input run stopped on release 1.7's layout with
+ODB-0370, because the delay cell's load is now the trim cell, which the
+flow keeps dont_touch. The removal now lifts dont_touch in its copy, and
+``make capture-report-broken`` passed on AL1's layout at both grades
+("Hand-off deliverables", Bad-input run on release 1.7's layout).
