@@ -915,8 +915,12 @@ Records
 * backend.rst: the first full pass to GDS, the clock trees, the lane
   delay and the cell mix (B1).
 * clocks.rst: what the bus_clk figures count, the macro write clocks
-  in the measurement, the clock figures of run C0 and the finer last
-  bus_clk delay step (F1).
+  in the measurement, the clock figures of run C0, the finer last
+  bus_clk delay step (F1) and the SRAM clock pins of AL1's routed layout
+  (MC1, MC2).
+* macro_clocks_1400.rst and macro_clocks_1500.rst (generated): the lead,
+  slew and hold of every SRAM clock pin at SS, TT and FF at each grade
+  (MC1, MC2).
 * signoff.rst: the first whole sign-off run (S1), the slack run of
   the rebuilt design (S2) and the whole runs S4 to S12.
 * grid.rst: the power grid and the static IR drop (G0, G1, K2, I0, G3, G4, G6, G7).

@@ -147,3 +147,93 @@ Left open
 * The skew with derates of run C0 was not measured.
 * The mean bus_clk arrival sits 21.9 ps under its 380 ps target. Raising
   the target would bring the latest register closer to the limit.
+
+SRAM clock pins on the routed layout (runs MC1, MC2)
+----------------------------------------------------
+
+Each SRAM clock gate sits at its macro's clock pin and drives it through a
+buffer. The clock tree stage hangs the gate on the register tree where the
+macro's edge leads the mean arrival of the registers that launch into the
+macro by 30 ps at FF and at SS, because the macros need about 50 ps of
+input hold. It judges that lead on placement estimates. In release 1.5 the
+read gate of the first delay-line register file led its registers by only
+12.6 ps at FF, with 0.20 ns of slew at its clock pin at TT (run S19), and
+neither figure had been measured on a release 1.7 layout.
+
+``make macro-clocks`` now measures every SRAM clock pin of the final
+database with its extracted parasitics, SS, TT and FF each in a session of
+its own, and writes the generated records "SRAM clock pins at the 1.40 GHz
+grade" and "SRAM clock pins at the 1.50 GHz grade"::
+
+    make macro-clocks MACRO_CLOCKS_RUN=MC1 LAYOUT_RUN=AL1 SPEED_GRADE=1400
+
+The launching registers are taken as the clock tree stage takes them:
+every DFF or SDF start point in the fan-in of any macro input, with each
+arrival midway between early and late. Hold is the worst slack into the
+inputs that are checked against the pin. Runs MC1 (1400) and MC2 (1500)
+measured AL1's layout in 26 and 25 s and gave the same figures, since no
+port budget reaches a macro input::
+
+    SUMMARY macros: 14 clock pins of 12 macros at SS, TT and FF, grade 1400; lead 25.6 to 73.5 ps at SS,
+    24.0 to 56.8 ps at TT, 23.6 to 48.2 ps at FF; 7 leads under 30 ps at SS or FF; worst hold +69.4 ps at SS,
+    +33.8 ps at TT, +13.3 ps at FF
+
+The register files' four clock pins are the ones under the aim. The tree
+stage's own estimate (its log of AL1's clock tree stage) is given beside
+the routed figure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Lead at FF, estimate / routed (ps)
+     - Lead at SS, estimate / routed (ps)
+     - Gate clock pin slew at TT (ps)
+     - Hold at FF (ps)
+   * - ``u_stitcher.u_chain_a.u_delay.u_regfile.u_macro/wclk``
+     - 18.4 / 25.8
+     - 18.9 / 29.2
+     - 82.8
+     - +26.0
+   * - ``u_stitcher.u_chain_a.u_delay.u_regfile.u_macro/rclk``
+     - 18.3 / 23.6
+     - 18.8 / 25.7
+     - 88.8
+     - +24.2
+   * - ``u_stitcher.u_chain_b.u_delay.u_regfile.u_macro/wclk``
+     - 22.7 / 25.6
+     - 26.0 / 27.7
+     - 74.7
+     - +13.3
+   * - ``u_stitcher.u_chain_b.u_delay.u_regfile.u_macro/rclk``
+     - 22.7 / 27.0
+     - 26.0 / 30.5
+     - 71.6
+     - +16.6
+
+Against release 1.5, the read gate of the first register file now leads
+by 23.6 ps at FF (was 12.6 ps) and sees 88.8 ps of slew at TT (was
+0.20 ns). Every gate of AL1 sits five levels above its leaf, tapped on the
+tree's root net, so climbing cannot lead the register files any further.
+Their hold still passes at every corner, with +13.3 ps at FF at worst,
+into the write pins of the second register file. The slews at the macro
+pins are 14.3 to 36.1 ps over all corners, and those at the gates' clock
+pins 15.8 to 109.9 ps, both far inside the 0.32 ns limit.
+
+The report stops on an FF table without the row of the first register
+file's read clock (``make macro-clocks-broken``)::
+
+    FAIL  macros: no figures for u_stitcher.u_chain_a.u_delay.u_regfile.u_macro/rclk ff and 0 more
+
+It also stopped, each time with exit 1 and without a record, on an
+instance pattern that leaves the register files out
+(``MACRO_CLOCK_INSTANCES='u_calibrator.*'``: "no figures for
+u_stitcher.u_chain_a.u_delay.u_regfile.u_macro/wclk ss, ... and 8 more"),
+on a line with one separator changed ("cannot parse ... (12 fields, not
+13)"), on a folder without the TT table ("cannot read ...
+macro_clocks_tt.csv") and on tables of the other grade ("measured at grade
+1400, not 1500").
+
+The slews and slacks are the router's extraction timed by the router, not
+sign-off's figures, which were not compared. The register files' lead
+under 30 ps stays open.
