@@ -128,7 +128,7 @@ STAGE_FILES_cts = flow/cts.tcl flow/post_cts.tcl flow/capture_branch.tcl flow/la
 	constraints/shift.sdc flow/shift_hold.tcl flow/cts_setup.tcl flow/spares_stage.tcl flow/spares.tcl flow/timing_report.tcl
 STAGE_FILES_route = flow/global_route_setup.tcl flow/timing_report.tcl
 STAGE_FILES_eco = flow/eco.tcl flow/register_vt.tcl flow/eco_parasitics.tcl flow/eco_shift_select.tcl flow/eco_shift.tcl scripts/gate_liberty.py \
-	flow/eco_held.tcl flow/held_route.tcl flow/held_import.tcl scripts/metal_def.py flow/lane_trim_select.tcl flow/lane_trim.mk
+	flow/eco_held.tcl flow/held_route.tcl flow/held_import.tcl scripts/metal_def.py flow/lane_trim_select.tcl flow/lane_trim.mk flow/logic_vt.tcl
 STAGE_FILES_gds = flow/final_report.tcl flow/timing_report.tcl
 STAGE_TEXT_eco = $(shell $(OPENROAD) -version 2>&1)
 

@@ -230,6 +230,13 @@ endif
 
 # Release 1.8's flow
 # Each lane's chain nets are barred from repair once trimmed (flow/lane_delay.tcl).
+# Synthesis for 666 ps maps 32% of its cells in SLVT, and run SG2 ended at 29.02% against the
+# 25% limit, so the routed ECO takes SLVT logic cells to LVT by slack down to 22%
+# (flow/logic_vt.tcl), after the registers' step and with its setup margin.
 ifeq ($(FLOW_RELEASE),1.8)
 export LANE_NETS_DONT_TOUCH = 1
+export LOGIC_VT_RECOVERY = 1
+export LOGIC_VT_TCL = $(FLOW_DIR)/logic_vt.tcl
+export LOGIC_VT_SETUP_MARGIN = $(REGISTER_VT_SETUP_MARGIN)
+export LOGIC_VT_SHARE_PCT = 22
 endif

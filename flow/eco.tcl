@@ -49,6 +49,10 @@ if {$finish} {
         source $::env(REGISTER_VT_TCL)
         print_slack "after register VT"
     }
+    if {[info exists ::env(LOGIC_VT_RECOVERY)] && $::env(LOGIC_VT_RECOVERY)} {
+        source $::env(LOGIC_VT_TCL)
+        print_slack "after logic VT"
+    }
     write_db $::env(RESULTS_DIR)/5_4_eco.odb
     write_def $::env(RESULTS_DIR)/5_4_eco.def
     puts "ECO: wrote 5_4_eco.odb and 5_4_eco.def"
