@@ -10,6 +10,7 @@ include scripts/power.mk
 include tb/compare.mk
 include scripts/masks.mk
 include scripts/worst.mk
+include scripts/grade.mk
 include scripts/metal.mk
 
 .PHONY: held-route test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
@@ -22,7 +23,7 @@ include scripts/metal.mk
 BUILD_LAYOUT ?= gds
 
 # The test command of the README and of continuous integration
-test: model-test function compare-1-3 compare-1-3-broken prove-mutants place check-floorplan scan early four-state check-flow equivalence eco-check metal-check loss-count-strict-miss
+test: model-test function grade-bench-broken compare-1-3 compare-1-3-broken prove-mutants place check-floorplan scan early four-state check-flow equivalence eco-check metal-check loss-count-strict-miss
 
 model-test:
 	python3 model/test_model.py

@@ -2,7 +2,8 @@
 # views, timed with the constraints of the grade (SPEED_GRADE in each mode's SDC)
 include = ["signoff/demod_fast.limits.toml", "signoff/layout.toml", "signoff/power.toml", "signoff/crossings.toml",
   "signoff/coverage.toml"]
-design = "design.json"
+# The grade's copy of design.json, with the bench's ADCs at the 1.50 GHz rate (make grade-bench)
+design = "build/grade/demod_fast.json"
 
 [[mode]]
 name = "func"
