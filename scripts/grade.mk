@@ -1,5 +1,10 @@
 # Speed grade bench and design description
 
+# Sign-off configuration of each grade
+SIGNOFF_CONFIG_1400 = demod
+SIGNOFF_CONFIG_1500 = demod_fast
+SIGNOFF_CONFIG = $(SIGNOFF_CONFIG_$(SPEED_GRADE))
+
 GRADE_OUT = build/grade
 GRADE_BENCH = python3 scripts/grade_bench.py
 GRADE_BROKEN = $(GRADE_OUT)/broken

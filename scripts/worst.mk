@@ -1,8 +1,8 @@
 # Worst endpoints of a sign-off run
 
-WORST_SIGNOFF ?= build/signoff/demod
+WORST_SIGNOFF ?= build/signoff/$(SIGNOFF_CONFIG)
 WORST_RUN ?=
-WORST_OUT ?= runs/worst_paths.rst
+WORST_OUT ?= runs/worst_paths_release$(subst .,,$(FLOW_RELEASE))_$(SPEED_GRADE).rst
 WORST_BROKEN = build/worst
 WORST_SCRIPT = scripts/worst_paths.py
 
@@ -14,7 +14,7 @@ WORST_MANGLED = timing/func/SS/sta.tsv
 
 worst-paths:
 	@test -n "$(WORST_RUN)" || { echo "Name the run: make worst-paths WORST_RUN=..."; exit 1; }
-	python3 $(WORST_SCRIPT) --signoff $(WORST_SIGNOFF) --run "$(WORST_RUN)" --out $(WORST_OUT)
+	python3 $(WORST_SCRIPT) --signoff $(WORST_SIGNOFF) --run "$(WORST_RUN)" --grade $(SPEED_GRADE) --out $(WORST_OUT)
 
 # Copy the sign-off folder into $(1) as links, so that the run's own files are never written.
 define worst_copy
