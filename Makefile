@@ -386,31 +386,37 @@ views-check:
 	python3 scripts/check_views.py --views $(VIEWS) --signoff $(VIEWS_SIGNOFF) --out build/views_check \
 		--threads $(VIEWS_THREADS) --layout $(VIEWS_LAYOUT)
 
-# Per-lane capture report of the final layout, one corner a session
+# Per-lane capture report of the final layout, one corner a session, at grade SPEED_GRADE
 CAPTURE_RUN ?=
+CAPTURE_REPORT = doc/capture_report$(GRADE_SUFFIX).rst
 
 capture-report: MEASURE_DESIGN = $(FINAL_RESULTS)/6_final.odb
 capture-report: MEASURE_SPEF = $(FINAL_RESULTS)/6_final.spef
-capture-report: MEASURE_OUT = build/capture
+capture-report: MEASURE_OUT = build/capture/$(SPEED_GRADE)
 capture-report: MEASURE_THREADS = 2
 capture-report:
 	@test -n "$(CAPTURE_RUN)" || { echo "Name this run: make capture-report CAPTURE_RUN=..."; exit 1; }
-	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ss MEASURE_CORNER=ss
-	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ff MEASURE_CORNER=ff
-	$(MEASURE_REPORT) capture --report doc/capture_report.rst --layout-run $(LAYOUT_RUN) --run $(CAPTURE_RUN)
+	@echo "Capture report of grade $(SPEED_GRADE) into $(CAPTURE_REPORT)"
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ss_$(SPEED_GRADE) MEASURE_CORNER=ss
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ff_$(SPEED_GRADE) MEASURE_CORNER=ff
+	$(MEASURE_REPORT) capture --report $(CAPTURE_REPORT) --grade $(SPEED_GRADE) --layout-run $(LAYOUT_RUN) \
+		--run $(CAPTURE_RUN)
 
-# Interface sheet of the final layout, on the clock measurement's tables
+# Interface sheet of the final layout, on the clock measurement's tables, at grade SPEED_GRADE
 INTERFACE_RUN ?=
 
 interface-sheet: MEASURE_DESIGN = $(FINAL_RESULTS)/6_final.odb
 interface-sheet: MEASURE_SPEF = $(FINAL_RESULTS)/6_final.spef
-interface-sheet: MEASURE_OUT = build/interface
+interface-sheet: MEASURE_OUT = build/interface/$(SPEED_GRADE)
 interface-sheet: MEASURE_THREADS = 2
 interface-sheet: MEASURE_RUNS = --layout-run $(LAYOUT_RUN) --run $(INTERFACE_RUN)
 interface-sheet:
 	@test -n "$(INTERFACE_RUN)" || { echo "Name this run: make interface-sheet INTERFACE_RUN=..."; exit 1; }
-	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=interface_clocks_ss MEASURE_CORNER=ss
-	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=interface_clocks_ff MEASURE_CORNER=ff
+	@echo "Interface sheet of grade $(SPEED_GRADE) into $(MEASURE_SHEET)"
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=interface_clocks_ss_$(SPEED_GRADE) \
+		MEASURE_CORNER=ss
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=interface_clocks_ff_$(SPEED_GRADE) \
+		MEASURE_CORNER=ff
 	$(MAKE) --no-print-directory measure-interface MEASURE_DESIGN=$(MEASURE_DESIGN) MEASURE_SPEF=$(MEASURE_SPEF) \
 		MEASURE_OUT=$(MEASURE_OUT) MEASURE_RUNS="$(MEASURE_RUNS)" MEASURE_THREADS=2
 

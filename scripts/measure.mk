@@ -4,7 +4,12 @@ MEASURE_DESIGN ?= $(FLOW_RESULTS)/4_cts.odb
 MEASURE_SDC ?= constraints/func.sdc
 MEASURE_SPEF ?=
 MEASURE_OUT ?= build/measure
-MEASURE_SHEET ?= doc/interface_sheet.rst
+
+# Documents of the 1.40 GHz grade keep their names, and those of another grade carry it. The
+# sheet of another grade is written whole from the 1.40 GHz one, whose text it shares.
+GRADE_SUFFIX = $(if $(filter 1400,$(SPEED_GRADE)),,_$(SPEED_GRADE))
+MEASURE_SHEET ?= doc/interface_sheet$(GRADE_SUFFIX).rst
+MEASURE_GRADE = --grade $(SPEED_GRADE) $(if $(GRADE_SUFFIX),--template doc/interface_sheet.rst)
 MEASURE_RUNS ?=
 MEASURE_THREADS ?= 4
 
@@ -20,7 +25,7 @@ measure: measure-capture measure-gray measure-clocks measure-interface measure-c
 measure-capture:
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=measure_capture_ss MEASURE_CORNER=ss
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=measure_capture_ff MEASURE_CORNER=ff
-	$(MEASURE_REPORT) capture
+	$(MEASURE_REPORT) capture --grade $(SPEED_GRADE)
 
 measure-gray:
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_gray.tcl RUN_LOG_NAME_STEM=measure_gray_ss MEASURE_CORNER=ss
@@ -41,7 +46,7 @@ measure-interface:
 		MEASURE_CORNER=ss MEASURE_MODE=shift MEASURE_SDC=$(abspath constraints/shift.sdc)
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_interface.tcl RUN_LOG_NAME_STEM=measure_interface_shift_ff \
 		MEASURE_CORNER=ff MEASURE_MODE=shift MEASURE_SDC=$(abspath constraints/shift.sdc)
-	$(MEASURE_REPORT) interface --sheet $(MEASURE_SHEET) $(MEASURE_RUNS)
+	$(MEASURE_REPORT) interface --sheet $(MEASURE_SHEET) $(MEASURE_GRADE) $(MEASURE_RUNS)
 
 measure-cells:
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_cells.tcl RUN_LOG_NAME_STEM=measure_cells

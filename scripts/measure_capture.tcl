@@ -6,7 +6,7 @@ file delete $table_file
 load_timing
 
 set table [open_table $table_file {corner lane edge register setup_slack_ps hold_slack_ps data_late_ps data_early_ps \
-    clock_late_ps clock_early_ps mismatch_late_ps mismatch_early_ps}]
+    clock_late_ps clock_early_ps mismatch_late_ps mismatch_early_ps} [list [clock_periods]]]
 
 # Data delay from the first cell input on the port's net to D, on the worst path of a side
 proc data_delay {port pin side} {

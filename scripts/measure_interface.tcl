@@ -34,7 +34,7 @@ switch -- $mode {
     default { measure_fail "mode $mode is neither func nor shift" }
 }
 
-set table [open_table $table_file {mode corner interface clock pin edge early_ps late_ps}]
+set table [open_table $table_file {mode corner interface clock pin edge early_ps late_ps} [list [clock_periods]]]
 
 foreach {interface clock port_inputs port_outputs} $interfaces {
     # Map each register of the clock to its clock pin and active edge
