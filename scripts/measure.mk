@@ -58,20 +58,23 @@ measure-vt:
 
 # Static IR drop of both rails at the workload's power, with each macro at IR_MACRO_MW
 # IR_MACRO_MW=listed charges each macro its listed power plus macro_mw, as the sign-off command does.
+# The limits are those of grade SPEED_GRADE, and IR_POWER should be that grade's power table.
 IR_DESIGN ?= $(FINAL_RESULTS)/6_final.odb
-IR_POWER ?= build/signoff/demod/power/instances.tsv
+IR_POWER ?= build/signoff/$(SIGNOFF_CONFIG)/power/instances.tsv
 IR_MACRO_MW ?= 4.0
 IR_SOURCE_UM ?=
 IR_SUPPLY_V ?= 0.7
 IR_SOURCES ?= signoff/power.toml
-IR_OUT ?= build/ir_check
+IR_LIMITS ?= signoff/$(SIGNOFF_CONFIG).limits.toml
+IR_OUT ?= build/ir_check/$(SPEED_GRADE)
 
 .PHONY: ir-check
 
 ir-check:
+	@echo "Static drop of grade $(SPEED_GRADE), limits $(IR_LIMITS), power $(IR_POWER)"
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run NUM_CORES=$(MEASURE_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/ir_check.tcl \
-		RUN_LOG_NAME_STEM=ir_check IR_DESIGN=$(abspath $(IR_DESIGN)) IR_POWER=$(abspath $(IR_POWER)) \
-		IR_SOURCES=$(abspath $(IR_SOURCES)) IR_LIMITS=$(abspath signoff/demod.limits.toml) \
+		RUN_LOG_NAME_STEM=ir_check_$(SPEED_GRADE) IR_DESIGN=$(abspath $(IR_DESIGN)) IR_POWER=$(abspath $(IR_POWER)) \
+		IR_SOURCES=$(abspath $(IR_SOURCES)) IR_LIMITS=$(abspath $(IR_LIMITS)) \
 		IR_MACRO_MW=$(IR_MACRO_MW) IR_SOURCE_UM=$(IR_SOURCE_UM) IR_SUPPLY_V=$(IR_SUPPLY_V) IR_OUT=$(abspath $(IR_OUT))
 
 # Hold cells by stage, mode, corner and path class, into the hold cell record
