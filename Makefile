@@ -355,9 +355,14 @@ LAYOUT_RUN ?= B2
 views: $(BUILD_LAYOUT)
 	$(MAKE) --no-print-directory views-write
 
+# The views of every grade go when the layout has changed, and the grade's own always.
+VIEWS_GRADE = $(VIEWS)/$(SPEED_GRADE)
+
 views-write:
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
+	@echo "Views of grade $(SPEED_GRADE) into $(VIEWS_GRADE), and the layout's own into $(VIEWS)"
+	cmp -s $(FINAL_RESULTS)/6_final.def $(VIEWS)/demod.def || rm -rf $(VIEWS)
+	rm -rf $(VIEWS_GRADE) $(VIEWS)/*.sdc $(VIEWS)/*.lib
+	mkdir -p $(VIEWS_GRADE)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/demod.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/demod.v
 	cp $(FINAL_RESULTS)/6_final.def $(VIEWS)/demod.def
@@ -368,23 +373,23 @@ views-write:
 		libraries="$$(python3 scripts/gate_liberty.py --corner $$(echo $$corner | tr a-z A-Z) --out $(VIEWS_LIBERTY))" || exit 1; \
 		libraries_variable=$$(echo $$flow_corner | tr a-z A-Z)_LIB_FILES; \
 		for mode in func shift; do \
-			$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner VIEWS_STEP=constraints VIEWS_MODE=$$mode \
+			$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_$(SPEED_GRADE)_$${mode}_$$corner VIEWS_STEP=constraints VIEWS_MODE=$$mode \
 				VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc VIEWS_CORNER=$$corner CORNERS=$$flow_corner \
 				"$$libraries_variable=$$libraries" OPENROAD_EXE=$(OPENROAD) || exit 1; \
 		done; \
-		$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_model_$$corner VIEWS_STEP=model \
+		$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_$(SPEED_GRADE)_model_$$corner VIEWS_STEP=model \
 			VIEWS_CORNER=$$corner CORNERS=$$flow_corner "$$libraries_variable=$$libraries" || exit 1; \
 	done
-	ls -l $(VIEWS)
+	ls -l $(VIEWS) $(VIEWS_GRADE)
 
-# Read every view back with the open tools and compare the slack with sign-off's
-# VIEWS_SIGNOFF names the report.json of a sign-off slack run on the same layout.
-VIEWS_SIGNOFF ?= build/signoff/demod/report.json
+# Read every view of grade SPEED_GRADE back with the open tools and compare the slack with sign-off's
+# VIEWS_SIGNOFF names the report.json of a sign-off slack run of that grade on the same layout.
+VIEWS_SIGNOFF ?= build/signoff/$(SIGNOFF_CONFIG)/report.json
 VIEWS_LAYOUT ?= $(FINAL_RESULTS)/6_final.def
 
 views-check:
-	python3 scripts/check_views.py --views $(VIEWS) --signoff $(VIEWS_SIGNOFF) --out build/views_check \
-		--threads $(VIEWS_THREADS) --layout $(VIEWS_LAYOUT)
+	python3 scripts/check_views.py --views $(VIEWS) --grade $(SPEED_GRADE) --signoff $(VIEWS_SIGNOFF) \
+		--out build/views_check/$(SPEED_GRADE) --threads $(VIEWS_THREADS) --layout $(VIEWS_LAYOUT)
 
 # Per-lane capture report of the final layout, one corner a session, at grade SPEED_GRADE
 CAPTURE_RUN ?=

@@ -342,7 +342,12 @@ the synthesized netlist, as scripts/metal_patch.py does.
 Hand-off views
 --------------
 
-``make views`` writes every view from the final routed database.
+``make views SPEED_GRADE=GRADE`` writes every view from the final routed
+database, with GRADE 1400 or 1500. The layout, netlist, abstract and
+parasitics are those of the one layout and serve both speed grades, so
+they lie in build/views. The constraints and timing models differ by
+grade, so each grade's lie in a folder of their own (build/views/1400 and
+build/views/1500) and carry the grade in their names.
 
 .. list-table::
    :header-rows: 1
@@ -354,18 +359,27 @@ Hand-off views
        kit's abstract memories and carry no drawn contents
    * - demod.v
      - the final netlist, with scan
+   * - demod.def
+     - the final routed layout
    * - demod.lef
      - the abstract: signal pins on their edges and layers, obstructions
        on M1 to M7 over the core, supply pins on M9
-   * - demod_ss.lib, demod_tt.lib, demod_ff.lib
-     - timing models at SS, TT and FF, each written in a session of its
-       own, from constraints without input drivers
    * - demod_ss.spef, demod_tt.spef, demod_ff.spef
      - extracted parasitics for each corner
-   * - demod_func_ss.sdc, demod_func_tt.sdc, demod_func_ff.sdc,
-       demod_shift_ss.sdc, demod_shift_tt.sdc, demod_shift_ff.sdc
-     - the block's constraints of both modes, written at each corner
-       with the propagated clocks of the final trees
+   * - GRADE/demod_GRADE_ss.lib, GRADE/demod_GRADE_tt.lib,
+       GRADE/demod_GRADE_ff.lib
+     - timing models of the grade at SS, TT and FF, each written in a
+       session of its own, from constraints without input drivers
+   * - GRADE/demod_GRADE_func_ss.sdc, GRADE/demod_GRADE_func_tt.sdc,
+       GRADE/demod_GRADE_func_ff.sdc, GRADE/demod_GRADE_shift_ss.sdc,
+       GRADE/demod_GRADE_shift_tt.sdc, GRADE/demod_GRADE_shift_ff.sdc
+     - the block's constraints of both modes at the grade, written at each
+       corner with the propagated clocks of the final trees
+
+Only the functional constraints and the models differ between the grades.
+Mode shift runs on scan_clk alone, so its constraints are the same at both.
+``make views-check SPEED_GRADE=GRADE VIEWS_SIGNOFF=REPORT`` reads a grade's
+views back and compares their slack with a sign-off run of that grade.
 
 The SRAMs have typical timing views only, so every figure on a path
 through a macro is an estimate at SS and FF.

@@ -6,6 +6,11 @@ set views $::env(VIEWS_DIR)
 set design $::env(DESIGN_NAME)
 set spef $views/${design}_$view_corner.spef
 
+# The constraints and timing models of a speed grade go into a folder of their own, named
+# after the grade, and carry it in their names. The layout's views serve every grade.
+set grade $::env(SPEED_GRADE)
+set grade_views $views/$grade
+
 # Extract the parasitics in OpenROAD, from the final DEF
 # The router's own extraction gave setup up to 4.7 ps worse than sign-off's on the same
 # layout, so this step runs in OpenROAD, whose extraction sign-off also uses.
@@ -52,8 +57,8 @@ if {$step eq "constraints"} {
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_SDC)
     set_propagated_clock [all_clocks]
-    write_sdc -digits 4 $views/${design}_${mode}_$view_corner.sdc
-    puts "Views: wrote $views/${design}_${mode}_$view_corner.sdc from $::env(VIEWS_SDC)"
+    write_sdc -digits 4 $grade_views/${design}_${grade}_${mode}_$view_corner.sdc
+    puts "Views: wrote $grade_views/${design}_${grade}_${mode}_$view_corner.sdc from $::env(VIEWS_SDC) at grade $grade"
     exit
 }
 
@@ -68,8 +73,8 @@ switch -- $step {
         # Drop the input driving cells from the model's constraints
         # The timing model would otherwise count the clock port's driver into every
         # arc, and a top level would read hold from this block about 25 ps too good.
-        set input [open $views/${design}_func_$view_corner.sdc]
-        set model_sdc $::env(RESULTS_DIR)/7_views_func_$view_corner.sdc
+        set input [open $grade_views/${design}_${grade}_func_$view_corner.sdc]
+        set model_sdc $::env(RESULTS_DIR)/7_views_${grade}_func_$view_corner.sdc
         set output [open $model_sdc w]
         set dropped 0
         foreach line [split [read $input] \n] {
@@ -88,8 +93,9 @@ switch -- $step {
         # Keep the source latency out, since the model carries the tree's own
         set_clock_latency -source 0 [all_clocks]
 
-        write_timing_model -corner [lindex $::env(CORNERS) 0] -library_name ${design}_$view_corner $views/${design}_$view_corner.lib
-        puts "Views: wrote $views/${design}_$view_corner.lib"
+        set library $grade_views/${design}_${grade}_$view_corner.lib
+        write_timing_model -corner [lindex $::env(CORNERS) 0] -library_name ${design}_${grade}_$view_corner $library
+        puts "Views: wrote $library"
 
         # Write the abstract once, in the slow corner's session
         if {$view_corner eq $::env(ABSTRACT_CORNER)} {

@@ -11,6 +11,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 from gate_liberty import Failure, corner_libraries, gated_libraries, macro_names
+from speed_grade import PERIODS_PS, describe, grade_of
 
 DESIGN = "demod"
 CORNERS = {"ss": "SS", "tt": "TT", "ff": "FF"}
@@ -21,6 +22,7 @@ SIGNAL_LAYERS = [f"M{number}" for number in range(1, 8)]
 SUPPLY_LAYER = "M9"
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 TOOL_TIMEOUT_S = 1800
+CLOCK_PERIOD = re.compile(r"^create_clock -name (\S+) -period (\S+) ", re.MULTILINE)
 
 # Edge of each port group, from the interface specification's port table
 PORT_EDGES = [
@@ -67,14 +69,48 @@ def run_tool(command, script, out, name):
     return text
 
 
-def require_views(views):
+# The layout's views, and the constraints and models of the grade in its own folder
+def require_views(views, grade):
     names = [f"{DESIGN}.gds", f"{DESIGN}.v", f"{DESIGN}.def", f"{DESIGN}.lef"]
-    names += [f"{DESIGN}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    names += [f"{DESIGN}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
+    names += [f"{DESIGN}_{corner}.spef" for corner in CORNERS]
+    names += [f"{grade}/{DESIGN}_{grade}_{corner}.lib" for corner in CORNERS]
+    names += [f"{grade}/{DESIGN}_{grade}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     missing = [name for name in names if not (views / name).is_file() or (views / name).stat().st_size == 0]
     if missing:
         raise Failure(f"missing or empty in {views}: {', '.join(missing)}")
-    say("PASS", "views present", f"{len(names)} files in {views}")
+    say("PASS", "views present", f"{len(names)} files in {views}, grade {grade}'s in {views / str(grade)}")
+
+
+def clock_periods(path, scale):
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise Failure(f"cannot read {path}: {error.strerror}")
+    periods = {}
+    for clock, value in CLOCK_PERIOD.findall(text):
+        try:
+            periods[clock] = float(value) * scale
+        except ValueError:
+            raise Failure(f"{path}: cannot parse the period '{value}' of {clock}")
+    if not periods:
+        raise Failure(f"{path} creates no clock")
+    return periods
+
+
+# The views' functional constraints and the sign-off run's must both be those of the grade
+def check_grade(views, grade, signoff):
+    ours = clock_periods(views / str(grade) / f"{DESIGN}_{grade}_func_ss.sdc", 1.0)
+    if grade_of(ours) != grade:
+        raise Failure(f"the views of grade {grade} have core_clk at {ours.get('core_clk')} ps, "
+                      f"not {PERIODS_PS[grade]['core_clk']:.0f}")
+
+    # The sign-off command writes its constraints as read in ns
+    effective = signoff.parent / "timing" / "func" / "SS" / "effective.sdc"
+    theirs = clock_periods(effective, 1000.0)
+    if grade_of(theirs) != grade:
+        raise Failure(f"{effective} has core_clk at {theirs.get('core_clk', 0):.1f} ps, so the sign-off run "
+                      f"timed another grade than {grade}")
+    say("PASS", "grade", f"views and sign-off run both time {describe(grade)}")
 
 
 
@@ -218,9 +254,9 @@ puts "INSTANCES [llength [$block getInsts]]"
     return ports, width, height
 
 
-def check_liberty(views, out, ports):
+def check_liberty(views, grade, out, ports):
     for corner in CORNERS:
-        library = views / f"{DESIGN}_{corner}.lib"
+        library = views / str(grade) / f"{DESIGN}_{grade}_{corner}.lib"
         script = f"""
 read_liberty {library}
 set cell [get_lib_cells */{DESIGN}]
@@ -245,14 +281,14 @@ foreach pin [get_lib_pins */{DESIGN}/*] {{ puts "LIBPIN [get_full_name $pin] [ge
         say("PASS", f"liberty {corner}", f"{len(found)} pins, {arcs} timing groups, read by OpenSTA")
 
 
-def slack_script(views, mode, corner, out):
+def slack_script(views, grade, mode, corner, out):
     libraries = "\n".join(f"read_liberty {library}" for library in gated_libraries(CORNERS[corner], out / "liberty"))
     return f"""
 {libraries}
 read_verilog {views / f'{DESIGN}.v'}
 link_design {DESIGN}
 read_spef {views / f'{DESIGN}_{corner}.spef'}
-read_sdc {views / f'{DESIGN}_{mode}_{corner}.sdc'}
+read_sdc {views / str(grade) / f'{DESIGN}_{grade}_{mode}_{corner}.sdc'}
 puts "SLACK setup [sta::format_time [sta::worst_slack_cmd max] 4]"
 puts "SLACK hold [sta::format_time [sta::worst_slack_cmd min] 4]"
 """
@@ -266,7 +302,7 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def check_slack(views, out, signoff, threads, layout):
+def check_slack(views, grade, out, signoff, threads, layout):
     try:
         report = json.loads(signoff.read_text())
         figures = report["figures"]
@@ -290,7 +326,7 @@ def check_slack(views, out, signoff, threads, layout):
         mode, corner = job
         print(f"Timing {mode} at {corner.upper()}", flush=True)
         text = run_tool(["sta", "-no_splash", "-no_init", "-threads", "1", "-exit"],
-                        slack_script(views, mode, corner, out), out, f"slack_{mode}_{corner}")
+                        slack_script(views, grade, mode, corner, out), out, f"slack_{mode}_{corner}")
         found = dict(re.findall(r"^SLACK (setup|hold) (\S+)$", text, re.MULTILINE))
         if set(found) != {"setup", "hold"}:
             raise Failure(f"slack_{mode}_{corner}.log gives no worst slack")
@@ -329,6 +365,8 @@ def check_slack(views, out, signoff, threads, layout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", type=Path, default=Path("build/views"))
+    parser.add_argument("--grade", type=int, required=True, choices=sorted(PERIODS_PS),
+                        help="the speed grade, whose constraints and models lie in the folder of that name")
     parser.add_argument("--signoff", type=Path, required=True, help="report.json of a sign-off slack run")
     parser.add_argument("--out", type=Path, default=Path("build/views_check"))
     parser.add_argument("--threads", type=int, default=2)
@@ -339,11 +377,13 @@ def main():
     arguments.out.mkdir(parents=True, exist_ok=True)
     views = arguments.views.resolve()
     try:
-        require_views(views)
+        require_views(views, arguments.grade)
+        check_grade(views, arguments.grade, arguments.signoff)
         ports, width, height = check_abstract(views, arguments.out)
         check_layout(views, width, height)
-        check_liberty(views, arguments.out, ports)
-        misses = check_slack(views, arguments.out, arguments.signoff, arguments.threads, arguments.layout)
+        check_liberty(views, arguments.grade, arguments.out, ports)
+        misses = check_slack(views, arguments.grade, arguments.out, arguments.signoff, arguments.threads,
+                             arguments.layout)
     except Failure as error:
         say("FAIL", "views", str(error))
         return 1
