@@ -9,6 +9,7 @@ run=${SIGNOFF_RUN:?name this run, for example SIGNOFF_RUN=S4}
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 summary=()
+verdicts=()
 
 # Run one step into its log and note its result
 step() {
@@ -24,6 +25,51 @@ step() {
   fi
 }
 
+# Start the whole sign-off of one configuration in the background
+# Each takes up to 36 GB, so the two configurations never run at once.
+start_signoff() {
+  config=$1
+  echo "signoff: sign-off command, $config whole with --record ($(date +%H:%M:%S))"
+  signoff run "signoff/$config.toml" --record -j "$cores" > "$log_dir/signoff_$config.log" 2>&1 &
+  signoff_pid=$!
+}
+
+# Collect the verdict of the configuration started last
+finish_signoff() {
+  local verdict
+  wait "$signoff_pid"
+  verdict=$(grep -o '^SIGNOFF [A-Z]*' "$log_dir/signoff_$config.log" | tail -n 1)
+  if [ -z "$verdict" ]; then
+    verdict="SIGNOFF ERROR (no verdict line, see $log_dir/signoff_$config.log)"
+  fi
+  tail -n 40 "$log_dir/signoff_$config.log"
+  echo "signoff: $config $verdict ($(date +%H:%M:%S))"
+  verdicts+=("$config $verdict")
+}
+
+# Measure the layout at one speed grade, with that grade's constraints
+measure_grade() {
+  local grade=$1
+  step "capture-report-$grade" make --no-print-directory BUILD_LAYOUT= capture-report SPEED_GRADE="$grade" \
+    CAPTURE_RUN="$run" LAYOUT_RUN="$run"
+  step "interface-sheet-$grade" make --no-print-directory BUILD_LAYOUT= interface-sheet SPEED_GRADE="$grade" \
+    INTERFACE_RUN="$run" LAYOUT_RUN="$run"
+  step "views-$grade" make --no-print-directory BUILD_LAYOUT= views SPEED_GRADE="$grade"
+}
+
+# Check one grade against its own sign-off run
+check_grade() {
+  local grade=$1 signoff_folder=build/signoff/$2
+  step "views-check-$grade" make --no-print-directory views-check SPEED_GRADE="$grade" \
+    VIEWS_SIGNOFF="$signoff_folder/report.json"
+  step "worst-paths-$grade" make --no-print-directory worst-paths SPEED_GRADE="$grade" \
+    WORST_SIGNOFF="$signoff_folder" WORST_RUN="$run"
+
+  # Static drop at the specification's macro power, on the grade's power table
+  step "ir-check-$grade" make --no-print-directory ir-check SPEED_GRADE="$grade" \
+    IR_POWER="$signoff_folder/power/instances.tsv"
+}
+
 # Build from the RTL to the GDS in an emptied build folder, as every recorded run is built
 if [ "${SIGNOFF_KEEP_BUILD:-0}" != 1 ]; then
   make --no-print-directory clean
@@ -34,42 +80,36 @@ if [ "${summary[0]}" != "build PASS" ]; then
   exit 1
 fi
 
-# Start the sign-off command on the finished layout
-echo "signoff: sign-off command, whole run with --record ($(date +%H:%M:%S))"
-signoff run signoff/demod.toml --record -j "$cores" > "$log_dir/signoff.log" 2>&1 &
-signoff_pid=$!
+# Write the bench and design description of the 1.50 GHz grade
+step grade-bench make --no-print-directory grade-bench
 
-# Run the project's own checks beside it
+# Sign off the 1.40 GHz grade, with the scripts that do not depend on the clock beside it
+start_signoff demod
 step measure make --no-print-directory BUILD_LAYOUT= measure MEASURE_DESIGN=$final/6_final.odb MEASURE_SPEF=$final/6_final.spef
-step capture-report make --no-print-directory BUILD_LAYOUT= capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
-step interface-sheet make --no-print-directory BUILD_LAYOUT= interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
 step scan make --no-print-directory BUILD_LAYOUT= scan
 step four-state make --no-print-directory BUILD_LAYOUT= four-state
 step prove-mutants make --no-print-directory prove-mutants
 step equivalence make --no-print-directory BUILD_LAYOUT= equivalence
-step views make --no-print-directory BUILD_LAYOUT= views
 step layout-picture make --no-print-directory BUILD_LAYOUT= layout-picture
+measure_grade 1400
+finish_signoff
 
-# Collect the sign-off verdict
-wait "$signoff_pid"
-verdict=$(grep -o '^SIGNOFF [A-Z]*' "$log_dir/signoff.log" | tail -n 1)
-if [ -z "$verdict" ]; then
-  verdict="SIGNOFF ERROR (no verdict line, see $log_dir/signoff.log)"
-fi
-tail -n 40 "$log_dir/signoff.log"
-
-# Read the views back against the whole run's slack
-step views-check make --no-print-directory views-check VIEWS_SIGNOFF=build/signoff/demod/report.json
-
-# Static drop at the specification's macro power, on the whole run's power table
-step ir-check make --no-print-directory ir-check IR_POWER=build/signoff/demod/power/instances.tsv
+# Sign off the 1.50 GHz grade on the same layout
+start_signoff demod_fast
+check_grade 1400 demod
+measure_grade 1500
+finish_signoff
+check_grade 1500 demod_fast
 
 line=$(IFS=,; echo "${summary[*]}" | sed 's/,/, /g')
-echo "$verdict | $line"
-case "$verdict" in
-  "SIGNOFF PASS"|"SIGNOFF OPEN") ;;
-  *) exit 1 ;;
-esac
+verdict_line=$(IFS=,; echo "${verdicts[*]}" | sed 's/,/, /g')
+echo "$verdict_line | $line"
+for verdict in "${verdicts[@]}"; do
+  case "${verdict#* }" in
+    "SIGNOFF PASS"|"SIGNOFF OPEN") ;;
+    *) exit 1 ;;
+  esac
+done
 case "$line" in
   *FAIL*) exit 1 ;;
 esac
