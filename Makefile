@@ -10,6 +10,7 @@ include scripts/power.mk
 include tb/compare.mk
 include scripts/masks.mk
 include scripts/worst.mk
+include scripts/grade.mk
 include scripts/metal.mk
 
 .PHONY: held-route test model-test function four-state four-state-final early picture congestion synth floorplan place check-floorplan clean \
@@ -23,7 +24,7 @@ include scripts/metal.mk
 BUILD_LAYOUT ?= gds
 
 # The test command of the README and of continuous integration
-test: model-test function compare-1-3 compare-1-3-broken prove-mutants place check-floorplan scan early four-state check-flow equivalence eco-check metal-check loss-count-strict-miss
+test: model-test function grade-bench-broken compare-1-3 compare-1-3-broken prove-mutants place check-floorplan scan early four-state check-flow equivalence eco-check metal-check loss-count-strict-miss
 
 model-test:
 	python3 model/test_model.py
@@ -355,9 +356,14 @@ LAYOUT_RUN ?= B2
 views: $(BUILD_LAYOUT)
 	$(MAKE) --no-print-directory views-write
 
+# The views of every grade go when the layout has changed, and the grade's own always.
+VIEWS_GRADE = $(VIEWS)/$(SPEED_GRADE)
+
 views-write:
-	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)
+	@echo "Views of grade $(SPEED_GRADE) into $(VIEWS_GRADE), and the layout's own into $(VIEWS)"
+	cmp -s $(FINAL_RESULTS)/6_final.def $(VIEWS)/demod.def || rm -rf $(VIEWS)
+	rm -rf $(VIEWS_GRADE) $(VIEWS)/*.sdc $(VIEWS)/*.lib
+	mkdir -p $(VIEWS_GRADE)
 	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/demod.gds
 	cp $(FINAL_RESULTS)/6_final.v $(VIEWS)/demod.v
 	cp $(FINAL_RESULTS)/6_final.def $(VIEWS)/demod.def
@@ -368,36 +374,39 @@ views-write:
 		libraries="$$(python3 scripts/gate_liberty.py --corner $$(echo $$corner | tr a-z A-Z) --out $(VIEWS_LIBERTY))" || exit 1; \
 		libraries_variable=$$(echo $$flow_corner | tr a-z A-Z)_LIB_FILES; \
 		for mode in func shift; do \
-			$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_$${mode}_$$corner VIEWS_STEP=constraints VIEWS_MODE=$$mode \
+			$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_$(SPEED_GRADE)_$${mode}_$$corner VIEWS_STEP=constraints VIEWS_MODE=$$mode \
 				VIEWS_SDC=$(CURDIR)/constraints/$$mode.sdc VIEWS_CORNER=$$corner CORNERS=$$flow_corner \
 				"$$libraries_variable=$$libraries" OPENROAD_EXE=$(OPENROAD) || exit 1; \
 		done; \
-		$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_model_$$corner VIEWS_STEP=model \
+		$(VIEWS_RUN) RUN_LOG_NAME_STEM=7_views_$(SPEED_GRADE)_model_$$corner VIEWS_STEP=model \
 			VIEWS_CORNER=$$corner CORNERS=$$flow_corner "$$libraries_variable=$$libraries" || exit 1; \
 	done
-	ls -l $(VIEWS)
+	ls -l $(VIEWS) $(VIEWS_GRADE)
 
-# Read every view back with the open tools and compare the slack with sign-off's
-# VIEWS_SIGNOFF names the report.json of a sign-off slack run on the same layout.
-VIEWS_SIGNOFF ?= build/signoff/demod/report.json
+# Read every view of grade SPEED_GRADE back with the open tools and compare the slack with sign-off's
+# VIEWS_SIGNOFF names the report.json of a sign-off slack run of that grade on the same layout.
+VIEWS_SIGNOFF ?= build/signoff/$(SIGNOFF_CONFIG)/report.json
 VIEWS_LAYOUT ?= $(FINAL_RESULTS)/6_final.def
 
 views-check:
-	python3 scripts/check_views.py --views $(VIEWS) --signoff $(VIEWS_SIGNOFF) --out build/views_check \
-		--threads $(VIEWS_THREADS) --layout $(VIEWS_LAYOUT)
+	python3 scripts/check_views.py --views $(VIEWS) --grade $(SPEED_GRADE) --signoff $(VIEWS_SIGNOFF) \
+		--out build/views_check/$(SPEED_GRADE) --threads $(VIEWS_THREADS) --layout $(VIEWS_LAYOUT)
 
-# Per-lane capture report of the final layout, one corner a session
+# Per-lane capture report of the final layout, one corner a session, at grade SPEED_GRADE
 CAPTURE_RUN ?=
+CAPTURE_REPORT = doc/capture_report$(GRADE_SUFFIX).rst
 
 capture-report: MEASURE_DESIGN = $(FINAL_RESULTS)/6_final.odb
 capture-report: MEASURE_SPEF = $(FINAL_RESULTS)/6_final.spef
-capture-report: MEASURE_OUT = build/capture
+capture-report: MEASURE_OUT = build/capture/$(SPEED_GRADE)
 capture-report: MEASURE_THREADS = 2
 capture-report:
 	@test -n "$(CAPTURE_RUN)" || { echo "Name this run: make capture-report CAPTURE_RUN=..."; exit 1; }
-	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ss MEASURE_CORNER=ss
-	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ff MEASURE_CORNER=ff
-	$(MEASURE_REPORT) capture --report doc/capture_report.rst --layout-run $(LAYOUT_RUN) --run $(CAPTURE_RUN)
+	@echo "Capture report of grade $(SPEED_GRADE) into $(CAPTURE_REPORT)"
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ss_$(SPEED_GRADE) MEASURE_CORNER=ss
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=capture_ff_$(SPEED_GRADE) MEASURE_CORNER=ff
+	$(MEASURE_REPORT) capture --report $(CAPTURE_REPORT) --grade $(SPEED_GRADE) --layout-run $(LAYOUT_RUN) \
+		--run $(CAPTURE_RUN)
 
 # Capture report of MEASURE_DESIGN into MEASURE_OUT, with its document at CAPTURE_DOCUMENT
 CAPTURE_STEM ?= capture
@@ -409,7 +418,8 @@ capture-measure:
 	@test -n "$(CAPTURE_DOCUMENT)" || { echo "capture-measure needs CAPTURE_DOCUMENT"; exit 1; }
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=$(CAPTURE_STEM)_ss MEASURE_CORNER=ss
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=$(CAPTURE_STEM)_ff MEASURE_CORNER=ff
-	$(MEASURE_REPORT) capture --report $(CAPTURE_DOCUMENT) --layout-run $(LAYOUT_RUN) --run $(or $(CAPTURE_RUN),broken)
+	$(MEASURE_REPORT) capture --report $(CAPTURE_DOCUMENT) --grade $(SPEED_GRADE) --layout-run $(LAYOUT_RUN) \
+		--run $(or $(CAPTURE_RUN),broken)
 
 # Capture report on a copy of the final layout without one lane's delay cell
 # The copy is timed with the final layout's own parasitics, so the edited net loses its
@@ -473,18 +483,21 @@ capture-report-broken:
 		echo "FAIL capture-report-broken ($$(( $$(date +%s) - start )) s), see $(CAPTURE_BAD)/broken.log"; exit 1; \
 	fi
 
-# Interface sheet of the final layout, on the clock measurement's tables
+# Interface sheet of the final layout, on the clock measurement's tables, at grade SPEED_GRADE
 INTERFACE_RUN ?=
 
 interface-sheet: MEASURE_DESIGN = $(FINAL_RESULTS)/6_final.odb
 interface-sheet: MEASURE_SPEF = $(FINAL_RESULTS)/6_final.spef
-interface-sheet: MEASURE_OUT = build/interface
+interface-sheet: MEASURE_OUT = build/interface/$(SPEED_GRADE)
 interface-sheet: MEASURE_THREADS = 2
 interface-sheet: MEASURE_RUNS = --layout-run $(LAYOUT_RUN) --run $(INTERFACE_RUN)
 interface-sheet:
 	@test -n "$(INTERFACE_RUN)" || { echo "Name this run: make interface-sheet INTERFACE_RUN=..."; exit 1; }
-	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=interface_clocks_ss MEASURE_CORNER=ss
-	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=interface_clocks_ff MEASURE_CORNER=ff
+	@echo "Interface sheet of grade $(SPEED_GRADE) into $(MEASURE_SHEET)"
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=interface_clocks_ss_$(SPEED_GRADE) \
+		MEASURE_CORNER=ss
+	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_clocks.tcl RUN_LOG_NAME_STEM=interface_clocks_ff_$(SPEED_GRADE) \
+		MEASURE_CORNER=ff
 	$(MAKE) --no-print-directory measure-interface MEASURE_DESIGN=$(MEASURE_DESIGN) MEASURE_SPEF=$(MEASURE_SPEF) \
 		MEASURE_OUT=$(MEASURE_OUT) MEASURE_RUNS="$(MEASURE_RUNS)" MEASURE_THREADS=2
 

@@ -4,7 +4,12 @@ MEASURE_DESIGN ?= $(FLOW_RESULTS)/4_cts.odb
 MEASURE_SDC ?= constraints/func.sdc
 MEASURE_SPEF ?=
 MEASURE_OUT ?= build/measure
-MEASURE_SHEET ?= doc/interface_sheet.rst
+
+# Documents of the 1.40 GHz grade keep their names, and those of another grade carry it. The
+# sheet of another grade is written whole from the 1.40 GHz one, whose text it shares.
+GRADE_SUFFIX = $(if $(filter 1400,$(SPEED_GRADE)),,_$(SPEED_GRADE))
+MEASURE_SHEET ?= doc/interface_sheet$(GRADE_SUFFIX).rst
+MEASURE_GRADE = --grade $(SPEED_GRADE) $(if $(GRADE_SUFFIX),--template doc/interface_sheet.rst)
 MEASURE_RUNS ?=
 MEASURE_THREADS ?= 4
 
@@ -20,7 +25,7 @@ measure: measure-capture measure-gray measure-clocks measure-interface measure-c
 measure-capture:
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=measure_capture_ss MEASURE_CORNER=ss
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_capture.tcl RUN_LOG_NAME_STEM=measure_capture_ff MEASURE_CORNER=ff
-	$(MEASURE_REPORT) capture
+	$(MEASURE_REPORT) capture --grade $(SPEED_GRADE)
 
 measure-gray:
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_gray.tcl RUN_LOG_NAME_STEM=measure_gray_ss MEASURE_CORNER=ss
@@ -41,7 +46,7 @@ measure-interface:
 		MEASURE_CORNER=ss MEASURE_MODE=shift MEASURE_SDC=$(abspath constraints/shift.sdc)
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_interface.tcl RUN_LOG_NAME_STEM=measure_interface_shift_ff \
 		MEASURE_CORNER=ff MEASURE_MODE=shift MEASURE_SDC=$(abspath constraints/shift.sdc)
-	$(MEASURE_REPORT) interface --sheet $(MEASURE_SHEET) $(MEASURE_RUNS)
+	$(MEASURE_REPORT) interface --sheet $(MEASURE_SHEET) $(MEASURE_GRADE) $(MEASURE_RUNS)
 
 measure-cells:
 	$(MEASURE_RUN) RUN_SCRIPT=$(CURDIR)/scripts/measure_cells.tcl RUN_LOG_NAME_STEM=measure_cells
@@ -53,20 +58,23 @@ measure-vt:
 
 # Static IR drop of both rails at the workload's power, with each macro at IR_MACRO_MW
 # IR_MACRO_MW=listed charges each macro its listed power plus macro_mw, as the sign-off command does.
+# The limits are those of grade SPEED_GRADE, and IR_POWER should be that grade's power table.
 IR_DESIGN ?= $(FINAL_RESULTS)/6_final.odb
-IR_POWER ?= build/signoff/demod/power/instances.tsv
+IR_POWER ?= build/signoff/$(SIGNOFF_CONFIG)/power/instances.tsv
 IR_MACRO_MW ?= 4.0
 IR_SOURCE_UM ?=
 IR_SUPPLY_V ?= 0.7
 IR_SOURCES ?= signoff/power.toml
-IR_OUT ?= build/ir_check
+IR_LIMITS ?= signoff/$(SIGNOFF_CONFIG).limits.toml
+IR_OUT ?= build/ir_check/$(SPEED_GRADE)
 
 .PHONY: ir-check
 
 ir-check:
+	@echo "Static drop of grade $(SPEED_GRADE), limits $(IR_LIMITS), power $(IR_POWER)"
 	$(FLOW_MAKE) $(FLOW_KEEP_SYNTH) run NUM_CORES=$(MEASURE_THREADS) RUN_SCRIPT=$(CURDIR)/scripts/ir_check.tcl \
-		RUN_LOG_NAME_STEM=ir_check IR_DESIGN=$(abspath $(IR_DESIGN)) IR_POWER=$(abspath $(IR_POWER)) \
-		IR_SOURCES=$(abspath $(IR_SOURCES)) IR_LIMITS=$(abspath signoff/demod.limits.toml) \
+		RUN_LOG_NAME_STEM=ir_check_$(SPEED_GRADE) IR_DESIGN=$(abspath $(IR_DESIGN)) IR_POWER=$(abspath $(IR_POWER)) \
+		IR_SOURCES=$(abspath $(IR_SOURCES)) IR_LIMITS=$(abspath $(IR_LIMITS)) \
 		IR_MACRO_MW=$(IR_MACRO_MW) IR_SOURCE_UM=$(IR_SOURCE_UM) IR_SUPPLY_V=$(IR_SUPPLY_V) IR_OUT=$(abspath $(IR_OUT))
 
 # Hold cells by stage, mode, corner and path class, into the hold cell record
