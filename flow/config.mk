@@ -205,15 +205,6 @@ export SHIFT_ECO_HOLD_MARGIN = 3
 export FLOW_SPARES = 0
 export ECO_HOLD_MARGIN = 0
 export REGISTER_VT_RECOVERY = 0
-else ifeq ($(FLOW_RELEASE),1.6)
-# The routed timing ECO repairs setup up to 40 ps, and the register VT step keeps that much.
-# Release 1.6's RTL through release 1.5's settings ended at -2.1 ps of setup in the router's
-# final timing in continuous integration: the routed ECO aims at 0 ps, and the shift-mode hold
-# ECO then routes every net again. With a 25 ps aim the ECO ended at +19.7 ps, the register VT
-# step at +15.0 ps, and the reroutes took the final stage to -1.8 ps (7 endpoints). With 40 ps
-# the ECO reached +20.7 ps and the final stage +19.6 ps, hold +5.9 ps at FF.
-export ECO_SETUP_MARGIN = 40
-export REGISTER_VT_SETUP_MARGIN = 40
 else ifneq ($(filter 1.7 1.8,$(FLOW_RELEASE)),)
 # Each routed ECO step routes only the nets whose pins it changed, with every other net's
 # wires held (flow/eco_held.tcl), so the final stage keeps the routed ECO's timing.
@@ -225,7 +216,7 @@ export REGISTER_VT_SETUP_MARGIN = 15
 export LANE_TRIM_ROUTED = 1
 include $(FLOW_DIR)/lane_trim.mk
 else ifneq ($(FLOW_RELEASE),1.5)
-$(error FLOW_RELEASE is $(FLOW_RELEASE), not 1.3, 1.5, 1.6, 1.7 or 1.8)
+$(error FLOW_RELEASE is $(FLOW_RELEASE), not 1.3, 1.5, 1.7 or 1.8)
 endif
 
 # Release 1.8's flow

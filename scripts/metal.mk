@@ -19,7 +19,7 @@ METAL_LAYERS = METAL_BOTTOM_LAYER=M2 METAL_TOP_LAYER=M4
 # Rebuild release 1.5 and check it against the hashes of its netlist and final DEF
 METAL_START_STAGE ?= layout
 metal-start:
-	bash scripts/eco_rebuild.sh release_1_5 $(METAL_START_STAGE) 1.5 $(ECO_RELEASE_1_6_PATCH)
+	bash scripts/eco_rebuild.sh release_1_5 $(METAL_START_STAGE) 1.5 $(ECO_RELEASE_1_8_PATCH) $(ECO_RELEASE_1_6_PATCH)
 	@cd $(METAL_START_TREE) && if [ "$(METAL_START_STAGE)" = layout ]; then \
 		sha256sum --check --quiet $(CURDIR)/eco/metal_start.sha256; \
 	else \
