@@ -11,6 +11,9 @@ rm -rf "$log_dir"
 mkdir -p "$log_dir"
 summary=()
 
+# Release 1.4 and release 1.6 are 1.40 GHz layouts, so every step reads the constraints of that
+# grade, and today's synthesis, which the patch proofs compare with, is made for it too.
+
 # Run one step into its log and note its result
 step() {
   local name=$1
@@ -30,9 +33,9 @@ on_eco=(BUILD_LAYOUT= FINAL_RESULTS=$eco "FINAL_MAKE=\$(FLOW_MAKE) FLOW_VARIANT=
 
 # Rebuild release 1.3, rebuild and synthesize release 1.4's RTL, and apply the ECO
 if [ "${SIGNOFF_KEEP_BUILD:-0}" != 1 ]; then
-  make --no-print-directory clean
+  make --no-print-directory SPEED_GRADE=1400 clean
 fi
-step build make --no-print-directory eco-layout
+step build make --no-print-directory SPEED_GRADE=1400 eco-layout
 if [ "${summary[0]}" != "build PASS" ]; then
   echo "SIGNOFF SCRIPTS: build FAIL, nothing else ran"
   exit 1
@@ -44,22 +47,22 @@ signoff run signoff/demod_eco.toml --record -j "$cores" > "$log_dir/signoff.log"
 signoff_pid=$!
 
 # Run the project's own checks beside it
-step unchanged make --no-print-directory eco-unchanged
-step measure make --no-print-directory BUILD_LAYOUT= measure MEASURE_DESIGN=$eco/6_final.odb \
+step unchanged make --no-print-directory SPEED_GRADE=1400 eco-unchanged
+step measure make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= measure MEASURE_DESIGN=$eco/6_final.odb \
   MEASURE_SPEF=$eco/6_final.spef
-step capture-report make --no-print-directory "${on_eco[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
-step interface-sheet make --no-print-directory "${on_eco[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
+step capture-report make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
+step interface-sheet make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
 # The ECO stitched its 17 flops into the nearest chains, two of the core chains.
-step scan make --no-print-directory BUILD_LAYOUT= scan SCAN_DEF=$eco/6_final.def SCAN_CHAINS=$eco/scan_chains.txt \
+step scan make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= scan SCAN_DEF=$eco/6_final.def SCAN_CHAINS=$eco/scan_chains.txt \
   SCAN_DIR=build/scan_eco SCAN_SPREAD=10
-step four-state make --no-print-directory "${on_eco[@]}" four-state
-step prove-mutants make --no-print-directory prove-mutants
+step four-state make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" four-state
+step prove-mutants make --no-print-directory SPEED_GRADE=1400 prove-mutants
 # Prove the ECO layout against release 1.4's RTL and its netlist, not today's
-step equivalence make --no-print-directory "${on_eco[@]}" equivalence "EQUIV_RTL=\$(ECO_NEW_TREE)/rtl" \
+step equivalence make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" equivalence "EQUIV_RTL=\$(ECO_NEW_TREE)/rtl" \
   "EQUIV_SYNTH_NETLIST=\$(ECO_NEW_SYNTH)" "EQUIV_STAGES=\$(ECO_NEW_STAGES)" EQUIV_NETLIST=$eco/6_final.v
-step equivalence-patched make --no-print-directory eco-equivalence
-step views make --no-print-directory "${on_eco[@]}" views
-step layout-picture make --no-print-directory "${on_eco[@]}" layout-picture
+step equivalence-patched make --no-print-directory SPEED_GRADE=1400 eco-equivalence
+step views make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" views
+step layout-picture make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" layout-picture
 
 # Collect the sign-off verdict
 wait "$signoff_pid"
@@ -70,10 +73,10 @@ fi
 tail -n 40 "$log_dir/signoff.log"
 
 # Read the views back against the whole run's slack
-step views-check make --no-print-directory views-check VIEWS_SIGNOFF=$report VIEWS_LAYOUT=$eco/6_final.def
+step views-check make --no-print-directory SPEED_GRADE=1400 views-check VIEWS_SIGNOFF=$report VIEWS_LAYOUT=$eco/6_final.def
 
 # Static drop at the specification's macro power, on the whole run's power table
-step ir-check make --no-print-directory ir-check IR_DESIGN=$eco/6_final.odb \
+step ir-check make --no-print-directory SPEED_GRADE=1400 ir-check IR_DESIGN=$eco/6_final.odb \
   IR_POWER=build/signoff/demod_eco/power/instances.tsv
 
 line=$(IFS=,; echo "${summary[*]}" | sed 's/,/, /g')

@@ -11,6 +11,9 @@ rm -rf "$log_dir"
 mkdir -p "$log_dir"
 summary=()
 
+# Release 1.4 and release 1.6 are 1.40 GHz layouts, so every step reads the constraints of that
+# grade, and today's synthesis, which the patch proofs compare with, is made for it too.
+
 # Run one step into its log and note its result
 step() {
   local name=$1
@@ -30,9 +33,9 @@ on_metal=(BUILD_LAYOUT= FINAL_RESULTS=$metal "FINAL_MAKE=\$(FLOW_MAKE) FLOW_VARI
 
 # Rebuild release 1.5, synthesize today's RTL, patch the spares and route
 if [ "${SIGNOFF_KEEP_BUILD:-0}" != 1 ]; then
-  make --no-print-directory clean
+  make --no-print-directory SPEED_GRADE=1400 clean
 fi
-step build make --no-print-directory metal-build
+step build make --no-print-directory SPEED_GRADE=1400 metal-build
 if [ "${summary[0]}" != "build PASS" ]; then
   echo "SIGNOFF SCRIPTS: build FAIL, nothing else ran"
   exit 1
@@ -44,22 +47,22 @@ signoff run signoff/demod_metal.toml --record -j "$cores" > "$log_dir/signoff.lo
 signoff_pid=$!
 
 # Run the project's own checks beside it
-step masks make --no-print-directory metal-masks
-step measure make --no-print-directory BUILD_LAYOUT= measure MEASURE_DESIGN=$metal/6_final.odb \
+step masks make --no-print-directory SPEED_GRADE=1400 metal-masks
+step measure make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= measure MEASURE_DESIGN=$metal/6_final.odb \
   MEASURE_SPEF=$metal/6_final.spef
-step capture-report make --no-print-directory "${on_metal[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
-step interface-sheet make --no-print-directory "${on_metal[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
+step capture-report make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
+step interface-sheet make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
 # The new flop joins the nearest chain, so the chain listing is the patch's.
-step scan make --no-print-directory BUILD_LAYOUT= scan SCAN_DEF=$metal/6_final.def SCAN_CHAINS=build/metal/scan_chains.txt \
+step scan make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= scan SCAN_DEF=$metal/6_final.def SCAN_CHAINS=build/metal/scan_chains.txt \
   SCAN_DIR=build/scan_metal SCAN_SPREAD=10
-step four-state make --no-print-directory "${on_metal[@]}" four-state
-step prove-mutants make --no-print-directory prove-mutants
+step four-state make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" four-state
+step prove-mutants make --no-print-directory SPEED_GRADE=1400 prove-mutants
 # Prove the final netlist against today's RTL through today's synthesized netlist
-step equivalence make --no-print-directory "${on_metal[@]}" equivalence EQUIV_SYNTH_NETLIST=build/synth/demod.v \
+step equivalence make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" equivalence EQUIV_SYNTH_NETLIST=build/synth/demod.v \
   EQUIV_NETLIST=$metal/6_final.v
-step equivalence-patched make --no-print-directory metal-equivalence
-step views make --no-print-directory "${on_metal[@]}" views
-step layout-picture make --no-print-directory "${on_metal[@]}" layout-picture
+step equivalence-patched make --no-print-directory SPEED_GRADE=1400 metal-equivalence
+step views make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" views
+step layout-picture make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" layout-picture
 
 # Collect the sign-off verdict
 wait "$signoff_pid"
@@ -70,14 +73,14 @@ fi
 tail -n 40 "$log_dir/signoff.log"
 
 # Read the views back against the whole run's slack
-step views-check make --no-print-directory views-check VIEWS_SIGNOFF=$report VIEWS_LAYOUT=$metal/6_final.def
+step views-check make --no-print-directory SPEED_GRADE=1400 views-check VIEWS_SIGNOFF=$report VIEWS_LAYOUT=$metal/6_final.def
 
 # Static drop at the specification's macro power, on the whole run's power table
-step ir-check make --no-print-directory ir-check IR_DESIGN=$metal/6_final.odb \
+step ir-check make --no-print-directory SPEED_GRADE=1400 ir-check IR_DESIGN=$metal/6_final.odb \
   IR_POWER=build/signoff/demod_metal/power/instances.tsv
 
 # Worst endpoints from the whole run's timing reports
-step worst-paths make --no-print-directory worst-paths WORST_SIGNOFF=build/signoff/demod_metal WORST_RUN=$run \
+step worst-paths make --no-print-directory SPEED_GRADE=1400 worst-paths WORST_SIGNOFF=build/signoff/demod_metal WORST_RUN=$run \
   WORST_OUT=runs/worst_paths_release16.rst
 
 line=$(IFS=,; echo "${summary[*]}" | sed 's/,/, /g')
