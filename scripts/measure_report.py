@@ -705,8 +705,10 @@ def report_interface(folder, judge, sheet, layout_run=None, run=None, grade=None
         stamp, "",
         *list_table(["Interface", "Clock", "Mode", "Port registers", "Mean at SS (ps)", "Latest at SS (ps)",
                      "Mean at FF (ps)", "Latest at FF (ps)"], [cells for cells, _ in arrivals]),
-        "", "The clock trees as a whole, over every register (mean) and every sink with the macros",
-        "(latest), without derates:", "",
+        "", *textwrap.wrap("Over the whole clock tree and without derates, the mean takes every register of the "
+                           "clock midway between its early and late latency, and the latest is the largest late "
+                           "latency of any register or macro clock pin.", 78, break_long_words=False,
+                           break_on_hyphens=False), "",
         *list_table(["Clock", "Mean at SS (ps)", "Latest at SS (ps)", "Mean at FF (ps)", "Latest at FF (ps)"],
                     tree)], sheet)
     text = replace_block(text, "obligations", [
