@@ -68,12 +68,12 @@ Clocks
      - Obligation at the top level
    * - core_clk
      - chip PLL, east edge
-     - 0.714 ns
+     - 0.714 ns, or 0.666 ns at the 1.50 GHz grade
      - clock the east-link partners at the block's mean core_clk arrival
        at its port registers
    * - adc_a_clk, adc_b_clk
      - each ADC, west edge
-     - 1.428 ns, both edges
+     - 1.428 ns, or 1.333 ns at the 1.50 GHz grade, both edges
      - route each clock beside its 16 lanes, matched to them within the
        lane budget at the pins; no balancing to other clocks
    * - bus_clk
@@ -260,6 +260,41 @@ clusters (below), so a later fix can again be made in the metal and via
 layers alone. Scan chains are stitched anew, so chain lengths and order
 are the views' and not release 1.6's (the spare flop that release 1.6
 put into chain 9 is a free spare again).
+
+Speed grades (release 1.8)
+--------------------------
+
+Release 1.8 is one layout for two speed grades: core_clk at 1.40 GHz with
+the ADC clocks at 700 MHz, or core_clk at 1.50 GHz with the ADC clocks at
+750 MHz. You choose the grade by the clocks that you give the block;
+nothing in the block selects it, and ID reads the same at both. Each grade
+has its own timing views, constraints, interface sheet and capture report
+(Hand-off views), and the GDS, netlist, abstract and parasitics are the
+same file for both. Release 1.8 is a new layout, so every mask changes
+against release 1.7, and the views of release 1.7 do not apply.
+
+At the 1.50 GHz grade the top level must also meet the following.
+
+* The ADC clocks must be exactly half of core_clk, from the same
+  reference. The capture FIFOs absorb phase, not frequency: an offset of
+  100 ppm slips about 75,000 words a second and restarts the carrier.
+* Each lane is valid 206 ps either side of each clock edge at the block's
+  pins, at either end of the 45 to 55% duty cycle. The ADC's own 127 ps of
+  uncertainty takes the rest of the bit, so the chip's routing from the
+  ADC to the block must match each lane to its clock with no allowance
+  beyond what the ADC's window already contains.
+* The east links and the memory bus keep their budgets (320, 285 and
+  625 ps), counted from the block's mean arrival at its port registers,
+  with the top's neighbours clocked at that arrival. The 20 ps of core
+  uncertainty is the block's, so any mismatch of the neighbours' arrival
+  comes out of the neighbour's share of the budget.
+* Carrier offsets, filter band edges and loop bandwidths are set in
+  samples and cycles, so they move by 15/14 in hertz. Software that keeps
+  a channel plan in hertz must write the grade's SHIFT and coefficients
+  (Speed grades in the interface specification).
+* Production test shifts at 100 MHz at both grades. The block has no
+  at-speed test, so the grade is guaranteed by the sign-off of the layout
+  at both grades, not screened by a test of the part.
 
 Spare cells
 -----------
