@@ -690,3 +690,20 @@ and the interface specification. The findings and their fixes follow.
        core_clk and bus_clk cycles, and asks for sign-off at both grades
        again. TT hold is the project's own addition.
      - No RTL change was needed in release 1.8.
+
+Status after whole run FG1 (``make signoff`` on a clean checkout of
+93a99f4, runs/release.rst): both grades' power is signed off on the one
+layout, 126.80 mW at 1.50 GHz and 121.84 mW at 1.40 GHz, 0.96 mW under
+its limit (G1); no clock skew was scheduled, and the clock checks pass 19
+of 19 at each grade (G2); the macros' paths keep over 180 ps of setup at
+666 ps, every macro edge leads its launching registers by 31.1 ps or more
+at FF with hold into the macros +23.4 ps at worst, and the gating checks
+pass (G3, runs MC3 and MC4); the drop is 1.42% at 1.50 GHz and 1.34% at
+1.40 GHz by the command, 1.37% and 1.29% by the project's own check (G4);
+the 32 half-cycle capture flops pass setup at both grades with the exact
+duty term (G5); the Gray spread is 125.7 ps at SS at worst (G6, MTBF
+not derived); the grade's bench passed 12 of 12 runs, gate simulation 24
+of 24 and the mutant bars at 666 ps, and ``make grade-bench-broken`` is in
+the test command (G7, no phase sweep); the integration notes and the
+interface sheet of each grade carry G8 and G9. No RTL change was made
+(G10).

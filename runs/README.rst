@@ -903,6 +903,72 @@ parasitics. Area is the standard-cell area after repair.
      -
      -
      -
+   * - SG0
+     - AL1's layout timed with the 1.50 GHz constraints (runs/speed_grade.rst)
+     - ``signoff run signoff/demod_fast.toml --only`` on AL1's build
+     - 81,734
+     - 90,576
+     - -31.0 at SS (sign-off, 1.50 GHz), 1,945 endpoints
+     - -31,030
+     - not read
+     - not read
+     - not read
+     - 13,251
+   * - SG1
+     - flow release 1.8, first cut: synthesis and repairs at 666 ps
+     - through detailed routing; the routed ECO stopped in its lane trim
+     - 83,784
+     - not read
+     - +1.3 at SS (router, 1.50 GHz)
+     - 0
+     - +7.5 ps (router, FF)
+     - not read
+     - not read
+     - not read
+   * - SG2
+     - SG1 with the lanes' nets barred from repair
+     - through GDS, ``signoff run --only`` at both grades
+     - 83,784
+     - 93,348
+     - +12.3 (1.50 GHz), +19.2 (1.40 GHz) at SS (sign-off)
+     - 0
+     - +6.6 ps (sign-off, shift FF)
+     - not read
+     - 0
+     - not read; SLVT 29.02%
+   * - SG3
+     - SG2 with the logic VT step to 22% (flow/logic_vt.tcl)
+     - through GDS, ``signoff run --only`` at both grades
+     - 83,784
+     - 93,348
+     - +12.4 (1.50 GHz), +19.2 (1.40 GHz) at SS (sign-off)
+     - 0
+     - +6.5 ps (sign-off, shift FF)
+     - not read
+     - 0
+     - 13,522; SLVT 22.00%
+   * - FG1
+     - ``make signoff`` on a clean checkout of 93a99f4, release 1.8
+     - whole sign-off at both grades (SIGNOFF PASS twice, every project script passed), 3,969 s
+     - 83,784
+     - 93,348
+     - +12.4 (1.50 GHz), +19.2 (1.40 GHz) at SS (sign-off)
+     - 0
+     - +6.5 ps (sign-off, shift FF)
+     - not read
+     - 0
+     - 13,522 (cell area)
+   * - FG2, FG3, FR1, FM1, FE1
+     - the release runs of both grades on FG1's build, the rebuild of release 1.7, and ``make metal-signoff`` and ``make eco-signoff`` on today's checkout (runs/release.rst)
+     - release runs; rebuild; whole runs of releases 1.6 and 1.4
+     - see runs/release.rst
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records
 -------
@@ -919,8 +985,8 @@ Records
   bus_clk delay step (F1) and the SRAM clock pins of AL1's routed layout
   (MC1, MC2).
 * macro_clocks_1400.rst and macro_clocks_1500.rst (generated): the lead,
-  slew and hold of every SRAM clock pin at SS, TT and FF at each grade
-  (MC1, MC2).
+  slew and hold of every SRAM clock pin at SS, TT and FF at each grade, on
+  FG1's layout (MC3, MC4; AL1's, MC1 and MC2, in runs/clocks.rst).
 * signoff.rst: the first whole sign-off run (S1), the slack run of
   the rebuilt design (S2) and the whole runs S4 to S12.
 * grid.rst: the power grid and the static IR drop (G0, G1, K2, I0, G3, G4, G6, G7).
@@ -954,7 +1020,7 @@ Records
   spares, the before and after table and the trees and lanes compared with
   release 1.3 (E1, E2, Z1).
 * release.rst: the whole runs and release runs of each release (S7, S10,
-  S12, E2, S19, N2, E5, AL1 to AL4).
+  S12, E2, S19, N2, E5, AL1 to AL4, FG1 to FG3, FR1, FM1, FE1).
 * recovery.rst: the area and power recovery of release 1.5, its plan,
   the trial runs and the before and after table (B0, J2, X1 to X3, S13,
   S15, S18, S19, J4).
@@ -968,9 +1034,14 @@ Records
   against release 1.5 (R15, N1, N2).
 * mask_changes_release16.rst (generated): the GDS layers that the ECO
   changed (N2); mask_changes_method.rst: how the table is made and checked.
-* worst_paths_release15.rst, worst_paths_release16.rst and
-  worst_paths_release17.rst (generated): the ten worst setup and hold
-  endpoints of each mode at SS and FF (R15, N2, AL1).
+* worst_paths_release15.rst, worst_paths_release16.rst,
+  worst_paths_release17.rst, worst_paths_release18_1400.rst and
+  worst_paths_release18_1500.rst (generated): the ten worst setup and hold
+  endpoints of each mode at SS and FF (R15, N2, AL1, FG1 at each grade).
+* speed_grade.rst: the 1.50 GHz grade's trials from release 1.7's layout
+  to release 1.8, the lane nets' bar and the logic VT step, and the setup
+  endpoints by path class, in speed_grade_classes.rst (generated) (SG0 to
+  SG3, FG1).
 * soft_hold.rst: the soft output hold run on the RTL of release 1.4 and on
   release 1.3's, before and after edge W moved to the second edge after the
   closing check word (T2, T5 to T7), and the mutant check with it (M2, M4).

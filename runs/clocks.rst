@@ -148,8 +148,8 @@ Left open
 * The mean bus_clk arrival sits 21.9 ps under its 380 ps target. Raising
   the target would bring the latest register closer to the limit.
 
-SRAM clock pins on the routed layout (runs MC1, MC2)
-----------------------------------------------------
+SRAM clock pins on the routed layout (runs MC1 to MC4)
+------------------------------------------------------
 
 Each SRAM clock gate sits at its macro's clock pin and drives it through a
 buffer. The clock tree stage hangs the gate on the register tree where the
@@ -219,6 +219,20 @@ Their hold still passes at every corner, with +13.3 ps at FF at worst,
 into the write pins of the second register file. The slews at the macro
 pins are 14.3 to 36.1 ps over all corners, and those at the gates' clock
 pins 15.8 to 109.9 ps, both far inside the 0.32 ns limit.
+
+On release 1.8's layout (runs MC3 at 1400 and MC4 at 1500, FG1's final
+database) every macro edge leads its launching registers by 30 ps or
+more, and the register files are no longer under the aim::
+
+    SUMMARY macros: 14 clock pins of 12 macros at SS, TT and FF, grade 1400; lead 38.7 to 87.0 ps at SS,
+    33.4 to 67.4 ps at TT, 31.1 to 57.4 ps at FF; 0 leads under 30 ps at SS or FF; worst hold +85.3 ps at SS,
+    +46.3 ps at TT, +23.4 ps at FF
+
+The read gate of the first register file (``u_stitcher.u_chain_a.u_delay.u_regfile.u_macro/rclk``)
+leads by 34.2 ps at FF, with 24.9 ps of slew at the macro pin and
+137.4 ps at the gate's clock pin at TT, within Liberty's 320 ps. Its hold
+at FF is +31.1 ps. The two grades gave the same figures again. The gate's
+clock pin slew is higher than in AL1 (88.8 ps), and was not traced.
 
 The report stops on an FF table without the row of the first register
 file's read clock (``make macro-clocks-broken``)::

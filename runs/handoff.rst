@@ -81,6 +81,34 @@ Runs
        1.40 GHz grades
      - passed: the report fails on the 4 rows of ``adc_a_data[3]``, worst
        mismatch -66.1 ps
+   * - H16, H17
+     - ``make capture-report-broken`` on FG1's layout (release 1.8) at the
+       1.50 and 1.40 GHz grades
+     - passed: the report fails on the 4 rows of ``adc_a_data[3]``, worst
+       mismatch -73.3 ps
+
+Views of release 1.8
+--------------------
+
+Whole run FG1 wrote the views of release 1.8 from its final layout once
+for each grade (``make views SPEED_GRADE=1400`` and ``1500``): the GDS,
+netlist, DEF, LEF and SPEF in build/views for both, and each grade's SDC
+of both modes and Liberty at SS, TT and FF in build/views/1400 and
+build/views/1500. ``make views-check`` read each grade's views back against
+that grade's sign-off run, and all 12 slacks of each (setup and hold, two
+modes, three corners) came within 0.01 ps, for instance::
+
+    PASS  grade: views and sign-off run both time the 1.50 GHz grade, with core_clk at 666 ps and the ADC clocks at 1,333 ps
+    PASS  hold shift FF: views +6.51 ps, sign-off +6.51 ps, difference -0.00 ps (within 1 ps)
+
+The capture report's bad-input run passed on FG1's layout at both grades
+(H16 at 1.50 GHz, 47 s, and H17 at 1.40 GHz, 45 s). Without its delay cell,
+``adc_a_data[3]`` reads -73.3 ps at SS, and the lanes' own nets, which
+flow release 1.8 bars from repair, were lifted in the copy as the cells
+were::
+
+    SUMMARY capture: 62 of 64 lane edges within budget at SS and FF; worst mismatch -73.3 ps (adc_a_data[3] rise at SS), ...
+    PASS capture-report-broken (47 s): the report fails (make exit 2) with 4 rows of adc_a_data[3] out of their mismatch budget
 
 Views of release 1.7
 --------------------

@@ -54,9 +54,17 @@ both modes (shift at FF in each run).
      - +6.5 ps
      - 22.00%
      - 126.8 / 121.84 mW
+   * - FG1
+     - whole run of release 1.8 (93a99f4), clean checkout
+     - +12.4 ps
+     - +19.2 ps
+     - +6.5 ps
+     - 22.00%
+     - 126.80 / 121.84 mW
 
 SG0 is the sign-off timing (``--only``) of whole run AL1's layout with the
-1.50 GHz constraints. SG2 and SG3 are ``make gds`` on the commits that
+1.50 GHz constraints. FG1 built the same layout as SG3 from a clean
+checkout and signed it off whole at both grades (runs/release.rst). SG2 and SG3 are ``make gds`` on the commits that
 added each fix, timed by ``signoff run --only slack,electrical,power,ir``
 with each configuration. The SLVT share counts standard cells without
 taps, fill and decap, from the final DEF.
