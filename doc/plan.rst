@@ -690,6 +690,11 @@ Closing the 1.50 GHz grade
    words, the link and status handshakes and the memory bus keep their
    sequence and their cycle at every port in core_clk and bus_clk cycles,
    every loop keeps its budget, and both grades are signed off again.
+   Release 1.8 closed the grade by the layout alone: synthesis and every
+   repair at 666 ps, the lanes' nets barred from repair, and SLVT logic
+   cells taken to LVT by slack on the routed database, down to 22% of the
+   cells. Whole run FG1 reads +12.4 ps of setup at 1.50 GHz and +19.2 ps
+   at 1.40 GHz (the speed grade record).
 
 Resets
 ------
