@@ -20,10 +20,12 @@ gds = "build/flow/results/asap7/demod/eco/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "1400" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "1400" }
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -23,10 +23,12 @@ reason = "the spare flop that becomes CONTROL bit 7 joins the core_clk leaf clkn
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { SPEED_GRADE = "1400" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SPEED_GRADE = "1400" }
 
 [[macro]]
 name = "fakeregfile_64x64"
