@@ -958,7 +958,7 @@ parasitics. Area is the standard-cell area after repair.
      - not read
      - 0
      - 13,522 (cell area)
-   * - FG2, FG3, FR1, FM1, FE1
+   * - FG2, FG3, FR1, FM1, FM2, FE2
      - the release runs of both grades on FG1's build, the rebuild of release 1.7, and ``make metal-signoff`` and ``make eco-signoff`` on today's checkout (runs/release.rst)
      - release runs; rebuild; whole runs of releases 1.6 and 1.4
      - see runs/release.rst
@@ -1020,7 +1020,7 @@ Records
   spares, the before and after table and the trees and lanes compared with
   release 1.3 (E1, E2, Z1).
 * release.rst: the whole runs and release runs of each release (S7, S10,
-  S12, E2, S19, N2, E5, AL1 to AL4, FG1 to FG3, FR1, FM1, FE1).
+  S12, E2, S19, N2, E5, AL1 to AL4, FG1 to FG3, FR1, FM1, FM2, FE2).
 * recovery.rst: the area and power recovery of release 1.5, its plan,
   the trial runs and the before and after table (B0, J2, X1 to X3, S13,
   S15, S18, S19, J4).
