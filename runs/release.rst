@@ -1,3 +1,174 @@
+Release 1.8
+===========
+
+Release 1.8 is commit 93a99f4, whose layout was made and signed off at both
+speed grades from a clean checkout in run FG1, together with the records
+and generated documents of that run that follow it on main
+(runs/signoff.csv, the capture report and interface sheet of each grade,
+the routed picture, the worst endpoints of each grade, the spare list, the
+SRAM clock records and the README). It is an all-layer revision: release
+1.6's RTL, unchanged, through the full flow with flow release 1.8, closed
+at 1.50 GHz and signed off at 1.50 and 1.40 GHz on the one layout
+(runs/speed_grade.rst). Its design is signed off at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+     - Wall time
+   * - ``make signoff SIGNOFF_RUN=FG1``, clean checkout
+     - 93a99f4
+     - SIGNOFF PASS for demod (1.40 GHz) and for demod_fast (1.50 GHz),
+       28 checks passed each, the lock among them, 6 not applicable; every
+       project script passed at each grade
+     - 3,969 s, beside the rebuild FR1 and the layouts of FM1 and FE1
+   * - ``signoff run signoff/demod.toml --release``, on the build of FG1
+       (FG2)
+     - 93a99f4
+     - SIGNOFF PASS (29 checks passed, the lock and the recorded figures of FG1
+       among them, 5 not applicable)
+     - 1,730 s
+   * - ``signoff run signoff/demod_fast.toml --release``, on the build of
+       FG1 (FG3)
+     - 93a99f4
+     - SIGNOFF PASS (29 checks passed, the lock and the recorded figures of FG1
+       among them, 5 not applicable)
+     - 1,665 s
+   * - ``make release-1-7-rebuild``, clean checkout (FR1)
+     - a2d4143
+     - PASS: netlist and final DEF equal to AL1's by hash
+     - 781 s, beside FG1
+   * - ``make metal-build``, then ``make metal-signoff SIGNOFF_RUN=FM1
+       SIGNOFF_KEEP_BUILD=1``, clean checkout
+     - a2d4143
+     - SIGNOFF FAIL: the layout, its rebuild by S19's hashes, the mask
+       table and the patch proof passed, but the sign-off command timed
+       release 1.6 at 666 ps (slack, sdc, power and ir failed, and the
+       views read-back and worst paths refused the grade)
+     - 684 s for the layout beside FG1, then 1,653 s
+   * - the same, FM2, on the fix of FM1
+     - 0d86f2e
+     - SIGNOFF PASS (29 checks passed, the lock among them, 5 not
+       applicable); every project script passed; its runs/signoff.csv rows
+       equal N2's
+     - 2,474 s alone, the rebuild and ECO layout made again first
+   * - ``make eco-layout``, then ``make eco-signoff SIGNOFF_RUN=FE2
+       SIGNOFF_KEEP_BUILD=1``, clean checkout (FE1, started with FM1's
+       fault, was stopped)
+     - 0d86f2e
+     - SIGNOFF PASS (29 checks passed, the lock among them, 5 not
+       applicable); every project script passed; its runs/signoff.csv rows
+       equal E5's
+     - 1,551 s alone (the layout of FE1, 683 s, beside FG1)
+   * - continuous integration (``.ci/run``), clean checkout, alone
+     - ccf670a
+     - passed (make test, every step; the listed miss of the loss count fails as listed)
+     - 1,543 s
+
+The verdict lines::
+
+    demod SIGNOFF PASS, demod_fast SIGNOFF PASS | build PASS, grade-bench PASS, measure PASS, scan PASS,
+    four-state PASS, prove-mutants PASS, equivalence PASS, layout-picture PASS, capture-report-1400 PASS,
+    interface-sheet-1400 PASS, views-1400 PASS, views-check-1400 PASS, worst-paths-1400 PASS,
+    ir-check-1400 PASS, capture-report-1500 PASS, interface-sheet-1500 PASS, views-1500 PASS,
+    views-check-1500 PASS, worst-paths-1500 PASS, ir-check-1500 PASS
+    SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demod_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demod: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS demod_fast: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Run FG1 built the layout in 12 minutes (synthesis to GDS with flow release
+1.8, beside two rebuilds) and read the same router timing, SLVT share and
+lane chains as trial SG3. Each grade's sign-off took about 25 minutes, the
+1.40 GHz one first. The 1.50 GHz grade's bench, gate simulation, mutants
+and power workload ran the generated copy of the bench at 666 ps, whose
+workload applied core_clk at 0.666 ns and the ADC clocks at 1.332 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - AL1 (release 1.7, 1.40 GHz)
+     - FG1 at 1.40 GHz
+     - FG1 at 1.50 GHz
+   * - Setup, func SS
+     - +17.0 ps
+     - +19.2 ps
+     - +12.4 ps
+   * - Hold, worst (shift FF); func FF
+     - +6.3 ps; +8.9 ps
+     - +6.5 ps; +9.6 ps
+     - +6.5 ps; +9.6 ps
+   * - Power on the workload
+     - 120.01 mW
+     - 121.84 mW
+     - 126.80 mW
+   * - Static drop, command (worst rail); own check
+     - 1.23%; 1.21%
+     - 1.34%; 1.29%
+     - 1.42%; 1.37%
+   * - SLVT share; hold cells
+     - 14.67%; 1,894
+     - 22.00%; 1,318
+     - the same layout
+   * - Synthesized cells; placed cells; cell area
+     - 81,734; 90,576; 13,251 um2
+     - 83,784; 93,348; 13,522 um2
+     - the same layout
+   * - Lanes: worst mismatch; worst setup
+     - +19.7 ps; +90.0 ps
+     - +13.1 ps; +102.2 ps
+     - +13.1 ps; +77.7 ps
+
+Run FR1 rebuilt release 1.7 in a copy of the checkout with release 1.8's
+change of the functional constraints taken back and flow release 1.7, and
+found AL1's netlist and final DEF by hash. A trial rebuild with today's
+constraints (the duty term of the 1.40 GHz grade at 71.4 ps, not 71 ps)
+gave AL1's netlist but another DEF, and one with release 1.7's
+constraints gave AL1's DEF, which is why the rebuilds of releases 1.7,
+1.5 and 1.3 now take eco/release_1_8.patch back first.
+
+Run FM1 signed release 1.6's layout off at the wrong grade. Its
+configuration named no grade, so its constraints read SPEED_GRADE from the
+environment, where make exports flow release 1.8's 1500. The project's own
+grade checks caught it::
+
+    FAIL  views: build/signoff/demod_metal/timing/func/SS/effective.sdc has core_clk at 666.0 ps, so the sign-off run timed another grade than 1400
+    worst paths: FAIL build/signoff/demod_metal timed grade 1500, not 1400
+
+Commit 0d86f2e names the 1.40 GHz grade in each mode of signoff/demod_metal.toml
+and signoff/demod_eco.toml, and FM2 and FE2 ran on it with the builds of
+FM1 and FE1 as they stood.
+
+Worst paths
+-----------
+
+``make worst-paths`` wrote runs/worst_paths_release18_1500.rst and
+runs/worst_paths_release18_1400.rst from FG1's timing check of each grade.
+At 1.50 GHz the worst setup endpoint in mode func at SS is
+``u_symbol_path.u_equalizer.g_tap[5].u_tap.step_im[5]`` at +12.4 ps, from
+the LMS error's quantized bit ``quantized_re[1]``, and the ten worst lie
+within +12.4 to +15.3 ps: five LMS error fan-out paths into the taps' step
+registers, the tap accumulate of tap 0, a tap partial product and product,
+two configuration port paths (cfg_data[13] and cfg_valid into the parser)
+and the loop filter's integrator. As in release 1.7 no single path limits
+the block: the routed timing ECO repairs to its 15 ps aim in the router's
+timing and stopped at +8.3 ps there on the LMS fan-out, which sign-off
+reads 4 ps better. The next things to try are a register slice on the
+quantized error's broadcast, for which the update loop has three spare
+cycles (Pipeline and loop budgets in the specification), and a higher ECO
+aim, at a cost in SLVT cells and in power at 1.40 GHz, whose margin is
+0.96 mW. At 1.40 GHz the worst setup endpoint is the core reset pin into
+its synchronizer's bypass register (+19.2 ps), bounded at 300 ps at both
+grades, and the datapath's paths keep +60 ps and more. The worst hold
+endpoint is +6.5 ps in mode shift at FF at both grades, the port path from
+scan_in[3] into ``u_calibrator.u_correlator.term_re[15]``, just above the
+6 ps to which the shift-mode hold ECO pads the endpoints that it finds; in
+mode func the worst is +9.6 ps at FF, a scan input of tap 1.
+
+
 Release 1.7
 ===========
 
