@@ -261,8 +261,9 @@ are not written. "Pulse" bits read 0 and act once when written with 1.
      - 0xDE30_0300 + EQ_TAPS
      - 7:0 tap count (EQ_TAPS), 15:8 revision, 31:16 block identity
        0xDE30; the revision is 1 in release 1.3, 2 in releases 1.4 and
-       1.5, which add CONTROL bit 6 and EVENTS bits 31:24, and 3 from
-       release 1.6, which adds CONTROL bit 7
+       1.5, which add CONTROL bit 6 and EVENTS bits 31:24, 3 in releases
+       1.6 to 1.8, which add CONTROL bit 7, and 4 from release 1.9, which
+       adds SHIFT_FRACTION and the calibrator's two records
    * - 0x01
      - CONTROL
      - RW
@@ -290,8 +291,15 @@ are not written. "Pulse" bits read 0 and act once when written with 1.
    * - 0x05
      - SHIFT
      - RW
-     - 0x2492_DB6E
-     - 15:0 S_A, 31:16 S_B (shift steps per composite sample)
+     - 0x2492_DB6D
+     - 15:0 N_A, 31:16 N_B, the integer parts of the shift steps S_A and
+       S_B (1/65536 turn per composite sample)
+   * - 0x09
+     - SHIFT_FRACTION
+     - RW
+     - 0x0007_0205
+     - 7:0 R_A, 15:8 R_B, 23:16 Q: the steps' fractions R_A/Q and R_B/Q,
+       each counted as 0 unless it is below Q
    * - 0x06
      - EQ_CONTROL
      - RW
@@ -361,9 +369,12 @@ Writes to read-only or unlisted addresses are ignored; reads of unlisted
 addresses return 0. Clear counters sets RESTARTS, DISCARDS and EVENTS to
 zero.
 
-The default SHIFT places carrier A 400 MHz below and carrier B 400 MHz
-above the composite centre (a step of 65536/7 per composite sample,
-rounded). The default shaping filters are a single tap of 128; the
+The default SHIFT and SHIFT_FRACTION place carrier A exactly 400 MHz
+below and carrier B exactly 400 MHz above the composite centre at 1.40 GHz:
+the steps are -65536/7 = 0xDB6D + 5/7 and +65536/7 = 0x2492 + 2/7 per
+composite sample. Each shift keeps its phase exactly, so the two carriers
+never turn against each other when their offsets lie on this grid.
+The default shaping filters are a single tap of 128; the
 reference model writes its complementary band-edge pair in the testbench.
 
 Speed grades
@@ -393,10 +404,14 @@ board.
 Every setting that counts in samples or cycles keeps its meaning in samples,
 so its meaning in hertz scales with the grade. The composite runs at twice
 core_clk, so a carrier offset f needs the shift step
-S = round(65536 x f / (2 x f_core)). The default SHIFT, 65536/7 a sample,
-places the carriers 400 MHz either side of the composite centre at
-1.40 GHz and 428.6 MHz at 1.50 GHz; for 400 MHz at 1.50 GHz, write
-0x2222_DDDE. The shaping filters' band edges and the bandwidths that the
+S = 65536 x f / (2 x f_core) = N + R/Q, written as N in SHIFT and R and Q
+in SHIFT_FRACTION. An offset for which this fraction has a denominator of
+255 or less is shifted exactly. Any other offset leaves a residual, which
+turns carrier B against carrier A and which only calibration runs follow,
+by 1/64 rad a run. The defaults place the carriers exactly 400 MHz either
+side of the composite centre at 1.40 GHz and 428.6 MHz at 1.50 GHz; for
+exactly 400 MHz at 1.50 GHz, write SHIFT 0x2222_DDDD and SHIFT_FRACTION
+0x000F_020D (steps 0xDDDD + 13/15 and 0x2222 + 2/15). The shaping filters' band edges and the bandwidths that the
 loop gains K_p and K_i and the LMS step mu set move alike, by 15/14, so
 coefficients computed for a channel plan at one grade must be computed
 again for the other.
@@ -572,9 +587,10 @@ Where requests meet
      - Outcome
    * - a calibration capture, a correlator read and a read-back on one
        sample macro
-     - the capture writes every other cycle and owns the macro until it
-       ends; the correlator reads next; a read-back takes the cycles that
-       neither uses, and the status link waits for it
+     - the capture writes the shift record's macros every cycle and the
+       delay record's every other cycle, and owns every sample macro until
+       it ends; the correlator reads next; a read-back takes the cycles
+       that neither uses, and the status link waits for it
    * - read-back of a sample macro during a capture
      - waits until the capture has ended
    * - read-back of a symbol macro during a symbol capture
@@ -584,7 +600,8 @@ Where requests meet
    * - a configuration write and a calibrator refresh of COARSE_DELAY or
        GAIN_B in the same cycle
      - the configuration write wins; the calibrator's value is lost and
-       EVENTS bits 15:8 count it
+       EVENTS bits 15:8 count it. A write that lands at an earlier edge is
+       the value that the refresh starts from (specification, Calibrator)
    * - a register written while it is read back
      - packets act in link order: a read returns the values after every
        earlier packet's writes and before any later one's
@@ -621,7 +638,9 @@ Resets
      - clears the parser (it then discards words until a header checks),
        the registers to their reset values, the carriers' valid states
        (a flush of both FIFOs follows), the calibrated flag, the loop state
-       (taps, integrator, NCO phase) and any capture or read; cfg_ready,
+       (taps, integrator, NCO phase), the shift phases (they start again
+       at the first cycle in which both delayed carriers are valid) and
+       any capture or read; cfg_ready,
        sts_valid and soft_valid are 0 from the second core_clk edge after
        the reset asserts until it ends; the first status word after it is
        the reset notice
@@ -632,7 +651,9 @@ Resets
        taps and drops soft_valid; after the reset ends the FIFO restarts
        by the flush handshake, RESTARTS counts it, and the taps are
        reloaded and the integrator cleared once both carriers are valid
-       again
+       again; the shift phases run on through it, so mark stitch
+       calibrated restores the stitch as it was when the carrier's samples
+       reach the core with the same latency as before
    * - bus_rst_n
      - clears both bus stages; mbus_out is zero from the second bus_clk
        edge after the reset asserts, and the first word on mbus_out after

@@ -47,8 +47,9 @@ Samples flow west to east.
      - 64-QAM decisions, error, six soft values per symbol
      - core_clk
    * - calibrator
-     - sample capture (2,048 per carrier), symbol capture (1,024 symbols
-       with errors), overlap-band correlation, stitch coefficient refresh
+     - sample capture (1,024 delayed and 1,024 shifted samples per
+       carrier), symbol capture (1,024 symbols with errors), overlap-band
+       correlation, stitch coefficient refresh
      - core_clk
    * - configuration and status
      - packet parser, registers, read-back of registers and capture
@@ -101,9 +102,10 @@ that the reference model and the RTL agree bit for bit.
    * - sine and cosine table
      - 10
      - 1.0 is 512 (peak value 511)
-   * - NCO phases
+   * - NCO and shift phases
      - 16
-     - one turn is 65536
+     - one turn is 65536; a shift phase also holds a remainder of its
+       fraction (Shift to the common baseband)
 
 Capture and FIFO
 ----------------
@@ -181,12 +183,29 @@ Gain and phase
    ``u[2n+1] = sat_10((9*(g[n-2] + g[n-1]) - (g[n-3] + g[n])) >>> 4)``.
 
 Shift to the common baseband
-   ``v[m] = sat_10((u[m] * (cos(phi[m]) + j*sin(phi[m]))) >>> 9)`` with
-   ``phi[m] = m * S_c`` modulo 65536 and ``S_c`` the carrier's 16-bit
-   shift step. The table is addressed by ``phi[15:8]``. The index ``m``
-   counts from the first cycle in which both delayed carriers are valid
-   (n = 0 there, so ``u[0]`` and ``u[1]`` are the first pair); both shift
-   phases are held at zero while either delayed carrier is invalid.
+   ``v[m] = sat_10((u[m] * (cos(phi[m]) + j*sin(phi[m]))) >>> 9)``. The
+   shift step of carrier c is ``S_c = N_c + R_c/Q`` in units of 1/65536
+   turn a composite sample, with the 16-bit integer part ``N_c`` from
+   SHIFT and the fraction from SHIFT_FRACTION (``R_c`` counts as 0 when it
+   is not below ``Q``). The phase is held exactly, as a 16-bit integer
+   part ``P_c`` and a remainder ``r_c`` from 0 to ``Q - 1``, so that
+   ``phi = P_c + r_c/Q``. Each composite sample advances it by the step in
+   force, ``phi[m + 1] = phi[m] + S_c``: ``r_c`` grows by ``R_c``, and
+   when it reaches ``Q`` it loses ``Q`` and carries one into ``P_c``,
+   which grows by ``N_c`` modulo 65536. The table is addressed by
+   ``P_c[15:8]``.
+
+   Both phases are zero at ``m = 0``, the even sample of the first cycle
+   after a core reset in which both delayed carriers are valid (n = 0
+   there, so ``u[0]`` and ``u[1]`` are the first pair). From then on they
+   advance by two steps in every core cycle until the next core reset,
+   whether or not the carriers are valid. A carrier restart, a change of
+   COARSE_DELAY or a change of the step therefore leaves both phases
+   continuous, and after a restart the two shifts keep the relative
+   phase that they had before it. Within the first epoch after a core
+   reset, ``phi[m] = m * S_c``. A write of SHIFT or SHIFT_FRACTION takes
+   effect for a whole pair: the even sample advances from the odd sample
+   before it by the new step, and the odd sample from the even one.
 
 Sum
    ``s[m] = sat_10(v_A[m] + v_B[m])`` on I and Q.
@@ -388,34 +407,82 @@ Calibrator
 ----------
 
 A calibration run starts on the CONTROL register's start bit. It waits
-until both carriers have been valid for 64 consecutive cycles, then
-captures 2,048 samples of each carrier after its shift to the common
-baseband (the even sample ``v[2n]`` of each pair, I and Q cut to bits
-9:2). Samples are stored two to a word, each as {I, Q} with the earlier
-sample in bits 15:0, in four 256x32 macros per carrier: macro j holds
-samples 512j to 512j + 511.
+until both carriers have been valid for 64 consecutive cycles, then takes
+two records of each carrier in the next 1,024 cycles in which the
+composite is valid, both carriers and both records starting in the same
+cycle:
 
-The correlator then computes, for lags L = -8 to 7,
+* the delay record, 1,024 consecutive delayed samples ``x_d[n]`` as they
+  enter the shaping filter, I and Q as they are, two to a word, each as
+  {I, Q} with the earlier sample in bits 15:0, in macros 0 and 1 of the
+  carrier (macro 0 holds samples 0 to 511 of the record);
+* the shift record, 1,024 consecutive shifted samples ``v[m]`` (512
+  pairs, taken in the first 512 of those cycles), I and Q cut to bits
+  9:2, one pair to a word with the even sample in bits 15:0, in macros 2
+  and 3 of the carrier (macro 2 holds pairs 0 to 255).
 
-``C(L) = sum_{n=8..2039} a[n] * conj(b[n + L])``
+Carrier A uses macros 0 to 3 and carrier B macros 4 to 7. When the shift
+record takes the pair ``v[2k]``, ``v[2k + 1]``, the delay record takes
+``x_d[k + CAL_LEAD]``, with ``CAL_LEAD`` in ``demod_pkg`` the cycles
+from the shaping filter's input to the shift's output.
 
-with 32-bit complex sums, and the magnitude estimate
-``|C| = max(|re|, |im|) + min(|re|, |im|)/2``. The peak is the lag of
-the largest estimate. The second peak is the largest estimate at a lag
-that is not the peak or its neighbours. The run succeeds when the peak
-exceeds twice the second peak and the peak estimate is at least the
-minimum in CAL_CONTROL. Then:
+The delay record finds the lag. Before the shaping filters the two
+carriers share the whole overlap band, whereas after a complementary
+shaping pair they share only the narrow band in which both responses are
+large, which widens the correlation peak over several lags. The
+correlator turns carrier A's record to carrier B's frequency,
 
-* the coarse delay of B becomes ``D_B - L_peak``, held to 0 to 252;
-* ``G_B`` is turned by +1/64 rad if ``Im C(L_peak) > 0``, else by -1/64
-  rad: ``G_re <= G_re - (G_im >>> 6)``, ``G_im <= G_im + (G_re >>> 6)``
-  (signs swapped for the negative turn);
+``r[n] = (a[n] * (cos(theta[n]) + j*sin(theta[n]))) >>> 9``, with
+``theta[n] = 2 * n * (N_A - N_B)`` modulo 65536 and the table addressed
+by ``theta[n][15:8]``,
+
+and computes, for lags L = -8 to 7,
+
+``C(L) = sum_{n=8..1015} r[n] * conj(b[n + L])``
+
+with ``a`` and ``b`` the delay records of A and B and 32-bit complex
+sums. ``r`` needs 9 bits. The magnitude estimate is
+``|C| = max(|re|, |im|) + min(|re|, |im|)/2``. The peak is the lag of the
+largest estimate, the first lag winning a tie. The second peak is the
+largest estimate at a lag that is not the peak or its neighbours. The run
+succeeds when the peak exceeds twice the second peak and the peak
+estimate is at least the minimum in CAL_CONTROL, as it stands when the
+lag search ends.
+
+The shift record then gives the phase of the stitch as it will be once
+the coarse delay of B has moved by the peak lag. With ``v_A`` and ``v_B``
+the shift records and ``L`` the peak lag,
+
+``w[m] = (v_A[m] * (cos(alpha) + j*sin(alpha))) >>> 9``, with
+``alpha = 2 * L * N_B`` modulo 65536, and
+
+``E = sum_{m=16..1007} w[m] * conj(v_B[m + 2L])``
+
+over even and odd samples alike, with 32-bit complex sums. Summing both
+samples of each pair cancels the band edges that alias onto each other in
+the even samples alone, where a stream at the symbol rate correlates them
+with a sign of its own. When the run succeeds, at the edge of the refresh:
+
+* the coarse delay of B becomes ``D_B - L``, held to 0 to 252;
+* ``G_B`` is turned by +1/64 rad if ``Im E > 0``, else by -1/64 rad:
+  ``G_re <= sat_12(G_re - (G_im >>> 6))``,
+  ``G_im <= sat_12(G_im + (G_re >>> 6))`` (signs swapped for the negative
+  turn);
 * the calibrated flag is set.
 
-A run that fails its margin clears the flag. Any restart of either
-carrier during a run aborts the capture or the correlation and clears the
-flag. A configuration write that marks the coefficients as calibrated
-(CONTROL bit 2) also sets the flag, for coefficients found in software.
+Both updates start from COARSE_DELAY and GAIN_B as they stand at the
+refresh edge, so a write that lands before that edge is refreshed from the
+written value. A run that fails its margin clears the flag. Any restart of
+either carrier during a run aborts the capture or the correlation and
+clears the flag. A configuration write that marks the coefficients as
+calibrated (CONTROL bit 2) also sets the flag, for coefficients found in
+software.
+
+Because the lag comes from the carriers before shaping and the phase from
+the composite after it, a run measures the phase with the shaping pair in
+place, whatever delay the pair carries. A run takes 64 cycles, the
+records, 16 passes of 1,008 products and one of 992, about 18,300 cycles
+in all.
 
 The symbol capture stores 1,024 valid symbols with their errors in the two
 256x64 macros: each 32-bit pair is {y_q[11:4], y_i[11:4], sat_8(e_q),
