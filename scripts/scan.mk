@@ -3,7 +3,8 @@
 include tools/scan_sim.mk
 
 SCAN_DIR = build/scan
-SCAN_DEF = $(FLOW_RESULTS)/3_place.def
+# The chains are checked and shifted on the delivered layout, after every hold and timing repair
+SCAN_DEF = $(dir $(FLOW_RESULTS))final/6_final.def
 SCAN_CHAINS = $(FLOW_RESULTS)/scan_chains.txt
 SCAN_TABLE = $(SCAN_DIR)/chains.mem
 SCAN_NETLIST = $(SCAN_DIR)/demod_scan.v
