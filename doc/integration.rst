@@ -231,7 +231,7 @@ bits read 1 and the stitch is calibrated again, since a release at any
 edge of the outage but its first has no effect. The interface
 specification (Hold on carrier loss) gives every edge, including the one
 word that was in flight when the carrier fell, which the hold drops and
-counts. With bit 7 at 0 every port behaves as in release 1.5.
+counts. With bit 7 at 0 the soft output hold behaves as in release 1.5.
 
 Release 1.6 is release 1.5's layout with the change built in by a
 metal-only ECO on the spare cells: every cell, its place and its

@@ -258,7 +258,7 @@ are not written. "Pulse" bits read 0 and act once when written with 1.
    * - 0x00
      - ID
      - RO
-     - 0xDE30_0300 + EQ_TAPS
+     - 0xDE30_0400 + EQ_TAPS
      - 7:0 tap count (EQ_TAPS), 15:8 revision, 31:16 block identity
        0xDE30; the revision is 1 in release 1.3, 2 in releases 1.4 and
        1.5, which add CONTROL bit 6 and EVENTS bits 31:24, 3 in releases
@@ -405,14 +405,22 @@ Every setting that counts in samples or cycles keeps its meaning in samples,
 so its meaning in hertz scales with the grade. The composite runs at twice
 core_clk, so a carrier offset f needs the shift step
 S = 65536 x f / (2 x f_core) = N + R/Q, written as N in SHIFT and R and Q
-in SHIFT_FRACTION. An offset for which this fraction has a denominator of
-255 or less is shifted exactly. Any other offset leaves a residual, which
-turns carrier B against carrier A and which only calibration runs follow,
-by 1/64 rad a run. The defaults place the carriers exactly 400 MHz either
+in SHIFT_FRACTION. The two carriers share Q, so a pair of offsets is
+shifted exactly when both fractions can be written over one denominator
+of 255 or less. Any other pair leaves a residual, which turns carrier B
+against carrier A and which only calibration runs follow, by 1/64 rad a
+run. SHIFT and SHIFT_FRACTION cannot be written in one packet, and between
+the two writes the steps mix old and new parts, which turns the shifts
+against each other by less than one unit a cycle. Write both before you
+calibrate the stitch, and check for an ID revision of 4 before you write
+SHIFT_FRACTION, since earlier releases ignore it and keep the 16-bit
+steps. The defaults place the carriers exactly 400 MHz either
 side of the composite centre at 1.40 GHz and 428.6 MHz at 1.50 GHz; for
 exactly 400 MHz at 1.50 GHz, write SHIFT 0x2222_DDDD and SHIFT_FRACTION
-0x000F_020D (steps 0xDDDD + 13/15 and 0x2222 + 2/15). The shaping filters' band edges and the bandwidths that the
-loop gains K_p and K_i and the LMS step mu set move alike, by 15/14, so
+0x000F_020D (steps 0xDDDD + 13/15 and 0x2222 + 2/15).
+
+The shaping filters' band edges and the bandwidths that the loop gains
+K_p and K_i and the LMS step mu set move alike, by 15/14, so
 coefficients computed for a channel plan at one grade must be computed
 again for the other.
 
@@ -471,8 +479,10 @@ N + 4 edges after the edge at which the reset ends. Words that the block
 makes before W are offered, so the deframer must accept the words that
 come before its first write. The hold does not survive a core reset.
 
-In every cycle, soft_valid equals that of release 1.3 while CONTROL bit 6
-is 0 and is 0 while it is 1, and soft_data equals that of release 1.3.
+With the steps of release 1.3 (SHIFT 0x2492_DB6E and SHIFT_FRACTION 0)
+and no SHIFT write or carrier restart after the first epoch, soft_valid
+equals that of release 1.3 in every cycle while CONTROL bit 6 is 0 and is
+0 while it is 1, and soft_data equals that of release 1.3.
 
 Hold on carrier loss
 ~~~~~~~~~~~~~~~~~~~~
@@ -574,8 +584,8 @@ The cases, with W the edge of a CONTROL write as defined above:
        calibrated, every word made while the hold is on is dropped and
        counted, as for a hold that software set
 
-With bit 7 at 0, every output port behaves as in release 1.5 in every
-cycle, but for the revision that a read of ID returns.
+With bit 7 at 0, the soft output hold behaves as in release 1.5 in every
+cycle.
 
 Where requests meet
 -------------------
@@ -597,11 +607,14 @@ Where requests meet
      - takes the cycles in which the capture does not write, and returns
        the word as stored at that moment, which the capture may not have
        reached yet; read after capture busy clears for a complete record
-   * - a configuration write and a calibrator refresh of COARSE_DELAY or
-       GAIN_B in the same cycle
-     - the configuration write wins; the calibrator's value is lost and
-       EVENTS bits 15:8 count it. A write that lands at an earlier edge is
-       the value that the refresh starts from (specification, Calibrator)
+   * - a configuration write of COARSE_DELAY or GAIN_B that acts after a
+       calibration's records and up to and including its refresh edge
+     - the configuration write wins; the calibrator's value for that
+       register is lost and EVENTS bits 15:8 count it, and the other
+       register is refreshed (specification, Calibrator)
+   * - a write of COARSE_DELAY, GAIN_A, GAIN_B, SHAPE_A, SHAPE_B, SHIFT or
+       SHIFT_FRACTION that acts during a calibration's records
+     - the run is aborted (STATUS bit 5) and the calibrated flag cleared
    * - a register written while it is read back
      - packets act in link order: a read returns the values after every
        earlier packet's writes and before any later one's

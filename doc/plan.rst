@@ -191,16 +191,19 @@ Shift to the common baseband
    part ``P_c`` and a remainder ``r_c`` from 0 to ``Q - 1``, so that
    ``phi = P_c + r_c/Q``. Each composite sample advances it by the step in
    force, ``phi[m + 1] = phi[m] + S_c``: ``r_c`` grows by ``R_c``, and
-   when it reaches ``Q`` it loses ``Q`` and carries one into ``P_c``,
-   which grows by ``N_c`` modulo 65536. The table is addressed by
-   ``P_c[15:8]``.
+   when it reaches ``Q`` it loses ``Q`` and ``P_c`` grows by ``N_c + 1``,
+   else ``P_c`` grows by ``N_c``, modulo 65536. A carrier whose ``R_c``
+   is not below ``Q`` (``Q`` = 0 among them) keeps ``r_c`` at 0 and
+   steps by ``N_c`` alone. Every write of SHIFT_FRACTION sets both
+   remainders to 0, which moves each phase by less than one unit. The
+   table is addressed by ``P_c[15:8]``.
 
    Both phases are zero at ``m = 0``, the even sample of the first cycle
    after a core reset in which both delayed carriers are valid (n = 0
    there, so ``u[0]`` and ``u[1]`` are the first pair). From then on they
    advance by two steps in every core cycle until the next core reset,
    whether or not the carriers are valid. A carrier restart, a change of
-   COARSE_DELAY or a change of the step therefore leaves both phases
+   COARSE_DELAY or a change of SHIFT therefore leaves both phases
    continuous, and after a restart the two shifts keep the relative
    phase that they had before it. Within the first epoch after a core
    reset, ``phi[m] = m * S_c``. A write of SHIFT or SHIFT_FRACTION takes
@@ -408,9 +411,9 @@ Calibrator
 
 A calibration run starts on the CONTROL register's start bit. It waits
 until both carriers have been valid for 64 consecutive cycles, then takes
-two records of each carrier in the next 1,024 cycles in which the
-composite is valid, both carriers and both records starting in the same
-cycle:
+two records of each carrier in the 1,024 consecutive cycles that start
+with the next cycle in which the composite is valid, both carriers and
+both records starting in the same cycle:
 
 * the delay record, 1,024 consecutive delayed samples ``x_d[n]`` as they
   enter the shaping filter, I and Q as they are, two to a word, each as
@@ -424,7 +427,10 @@ cycle:
 Carrier A uses macros 0 to 3 and carrier B macros 4 to 7. When the shift
 record takes the pair ``v[2k]``, ``v[2k + 1]``, the delay record takes
 ``x_d[k + CAL_LEAD]``, with ``CAL_LEAD`` in ``demod_pkg`` the cycles
-from the shaping filter's input to the shift's output.
+from the shaping filter's input to the shift's output. The records must
+hold one setting throughout, so a cycle in which the composite is invalid
+during them, or a write of COARSE_DELAY, GAIN_A, GAIN_B, SHAPE_A,
+SHAPE_B, SHIFT or SHIFT_FRACTION that acts during them, aborts the run.
 
 The delay record finds the lag. Before the shaping filters the two
 carriers share the whole overlap band, whereas after a complementary
@@ -444,14 +450,22 @@ with ``a`` and ``b`` the delay records of A and B and 32-bit complex
 sums. ``r`` needs 9 bits. The magnitude estimate is
 ``|C| = max(|re|, |im|) + min(|re|, |im|)/2``. The peak is the lag of the
 largest estimate, the first lag winning a tie. The second peak is the
-largest estimate at a lag that is not the peak or its neighbours. The run
-succeeds when the peak exceeds twice the second peak and the peak
-estimate is at least the minimum in CAL_CONTROL, as it stands when the
-lag search ends.
+largest estimate at a lag more than two from the peak, because a delay
+of half a sample spreads the peak over two lags. The run succeeds when
+the peak exceeds twice the second peak and the peak estimate is at least
+the minimum in CAL_CONTROL, as it stands when the lag search ends.
+
+The lag that the run applies, ``L``, is the peak lag when the peak
+estimate is at least the estimate at lag 0 plus a quarter of it
+(``|C(peak)| >= |C(0)| + (|C(0)| >> 2)``), and 0 otherwise. Near a
+delay of half a sample the two lags either side come out about equal, so
+this keeps the coarse delay from moving back and forth between runs. The
+fraction of a sample is left to the shaping pair, which must be designed
+for the coarse delays as they stand.
 
 The shift record then gives the phase of the stitch as it will be once
-the coarse delay of B has moved by the peak lag. With ``v_A`` and ``v_B``
-the shift records and ``L`` the peak lag,
+the coarse delay of B has moved by ``L``. With ``v_A`` and ``v_B`` the
+shift records,
 
 ``w[m] = (v_A[m] * (cos(alpha) + j*sin(alpha))) >>> 9``, with
 ``alpha = 2 * L * N_B`` modulo 65536, and
@@ -464,25 +478,31 @@ the even samples alone, where a stream at the symbol rate correlates them
 with a sign of its own. When the run succeeds, at the edge of the refresh:
 
 * the coarse delay of B becomes ``D_B - L``, held to 0 to 252;
-* ``G_B`` is turned by +1/64 rad if ``Im E > 0``, else by -1/64 rad:
-  ``G_re <= sat_12(G_re - (G_im >>> 6))``,
-  ``G_im <= sat_12(G_im + (G_re >>> 6))`` (signs swapped for the negative
-  turn);
+* ``G_B`` is turned by +1/64 rad if ``Im E > 0``, else by -1/64 rad, in
+  three shears, each from the result of the one before:
+  ``G_re <= sat_12(G_re - ((G_im + 64) >>> 7))``, then
+  ``G_im <= sat_12(G_im + ((G_re + 32) >>> 6))``, then
+  ``G_re <= sat_12(G_re - ((G_im + 64) >>> 7))``, with the signs of the
+  three corrections swapped for the negative turn;
 * the calibrated flag is set.
 
-Both updates start from COARSE_DELAY and GAIN_B as they stand at the
-refresh edge, so a write that lands before that edge is refreshed from the
-written value. A run that fails its margin clears the flag. Any restart of
-either carrier during a run aborts the capture or the correlation and
-clears the flag. A configuration write that marks the coefficients as
-calibrated (CONTROL bit 2) also sets the flag, for coefficients found in
-software.
+The negative turn undoes the positive one exactly (short of saturation),
+so runs that alternate between the two leave ``|G_B|`` where it was. Both
+updates start from COARSE_DELAY and GAIN_B as they stand at the refresh
+edge. A write of either register that acts after the records and up to
+and including the refresh edge wins over the refresh of that register,
+whose value is lost and counted in EVENTS bits 15:8, while the other
+register is refreshed as usual. Writes of other registers after the
+records do not change the run. A run that fails its margin clears the
+flag. Any restart of either carrier during a run aborts the capture or
+the correlation and clears the flag. A configuration write that marks
+the coefficients as calibrated (CONTROL bit 2) also sets the flag, for
+coefficients found in software.
 
 Because the lag comes from the carriers before shaping and the phase from
 the composite after it, a run measures the phase with the shaping pair in
-place, whatever delay the pair carries. A run takes 64 cycles, the
-records, 16 passes of 1,008 products and one of 992, about 18,300 cycles
-in all.
+place. A run takes 64 cycles, the records, 16 passes of 1,008 products
+and one of 992, about 18,300 cycles in all.
 
 The symbol capture stores 1,024 valid symbols with their errors in the two
 256x64 macros: each 32-bit pair is {y_q[11:4], y_i[11:4], sat_8(e_q),
