@@ -492,8 +492,10 @@ updates start from COARSE_DELAY and GAIN_B as they stand at the refresh
 edge. A write of either register that acts after the records and up to
 and including the refresh edge wins over the refresh of that register,
 whose value is lost and counted in EVENTS bits 15:8, while the other
-register is refreshed as usual. Writes of other registers after the
-records do not change the run. A run that fails its margin clears the
+register is refreshed as usual. The correlator uses ``N_A`` and ``N_B``
+as they stood during the records, so of the other registers only
+CAL_CONTROL, compared when the lag search ends, can change the run after
+the records. A run that fails its margin clears the
 flag. Any restart of either carrier during a run aborts the capture or
 the correlation and clears the flag. A configuration write that marks
 the coefficients as calibrated (CONTROL bit 2) also sets the flag, for
