@@ -74,8 +74,9 @@ Number formats
 All values are two's complement. ``a >>> n`` is an arithmetic shift right,
 which truncates towards minus infinity. ``sat_N(v)`` clamps ``v`` to the
 range of an N-bit signed number. Complex values have an I (real) and a Q
-(imaginary) part of the same width. No rounding is applied anywhere, so
-that the reference model and the RTL agree bit for bit.
+(imaginary) part of the same width. No rounding is applied except the
+PI filter's ``rnd`` (Carrier loop), and the reference model and the RTL
+agree bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -132,8 +133,9 @@ core drops the request, and the write side drops the acknowledge and
 writes again from word 0. Because each side holds its pointer at zero
 until the other has confirmed, a Gray pointer never steps by more than
 one code while the other side samples it. The core starts reading when
-the FIFO holds 4 words and then sets the valid state. The restart counter
-of the carrier counts each flush.
+the FIFO holds 4 words and then sets the valid state. The carrier's
+restart count (RESTARTS) counts each flush except the one that a core
+reset starts, so it reads 0 after a core reset.
 
 The core clears a carrier's valid state and starts a flush on any of:
 
@@ -312,6 +314,25 @@ NCO
    two stages, the rounded shifts and then the sums, because one stage
    missed 714 ps by 94 ps after placement.
 
+Gating
+   The carrier loop and the tap update run, and the demapper makes soft
+   words, only while both carriers are valid and the stitch is
+   calibrated. At other times ``f[t]`` is zero and I holds. A core reset
+   and every carrier loss, an ADC reset among them, clear the calibrated
+   flag, so after one no soft word is made, no phase step is taken and no
+   tap is updated until calibration (CONTROL bit 3) or mark stitch
+   calibrated (CONTROL bit 2) sets the flag again. When a carrier falls
+   at edge F (interface specification, Hold on carrier loss), ``theta``
+   still takes the steps of every symbol whose soft word is taken up to
+   F + 1. The symbol of the word in flight, taken at F + 2, gives no
+   step.
+
+Acquisition
+   The loop is decision-directed, so it pulls in only from near a quarter
+   turn of the carrier phase and cannot tell the four quarter turns
+   apart. The interface specification (Bring-up) gives the range and the
+   order in which software enables the loops.
+
 Slicer and demapper
 -------------------
 
@@ -407,10 +428,10 @@ Calibrator
 ----------
 
 A calibration run starts on the CONTROL register's start bit. It waits
-until both carriers have been valid for 64 consecutive cycles, then takes
-two records of each carrier in the next 1,024 cycles in which the
-composite is valid, both carriers and both records starting in the same
-cycle:
+until both carriers have been valid for 64 consecutive cycles, counted
+from the request, then takes two records of each carrier in the next
+1,024 cycles in which the composite is valid, both carriers and both
+records starting in the same cycle:
 
 * the delay record, 1,024 consecutive delayed samples ``x_d[n]`` as they
   enter the shaping filter, I and Q as they are, two to a word, each as
@@ -472,11 +493,23 @@ with a sign of its own. When the run succeeds, at the edge of the refresh:
 
 Both updates start from COARSE_DELAY and GAIN_B as they stand at the
 refresh edge, so a write that lands before that edge is refreshed from the
-written value. A run that fails its margin clears the flag. Any restart of
-either carrier during a run aborts the capture or the correlation and
-clears the flag. A configuration write that marks the coefficients as
-calibrated (CONTROL bit 2) also sets the flag, for coefficients found in
-software.
+written value. A run that fails its margin clears the flag. A restart of
+either carrier while the run waits for its 64 cycles starts the count
+again and does not abort the run (STATUS bit 5 stays 0). Once the records
+have started, any restart of either carrier aborts the capture or the
+correlation and clears the flag. A configuration write that marks the
+coefficients as calibrated (CONTROL bit 2) also sets the flag, for
+coefficients found in software.
+
+The refresh moves ``D_B`` alone and holds it to 0 to 252, and a run whose
+correction is held there still succeeds and sets the flag. From the reset
+value 0, a lag that needs carrier B earlier is therefore left
+uncorrected. Before a run, set both delays to one value from 8 to 244
+(for example COARSE_DELAY = 0x0808), so that ``D_B`` can move by the
+largest lag either way. Do not write COARSE_DELAY while a run is busy
+(STATUS bit 3). Such a write does not abort the run, whose records can
+then hold samples of both delays, and the run can still refresh from
+them and set the flag.
 
 Because the lag comes from the carriers before shaping and the phase from
 the composite after it, a run measures the phase with the shaping pair in
@@ -486,7 +519,13 @@ in all.
 
 The symbol capture stores 1,024 valid symbols with their errors in the two
 256x64 macros: each 32-bit pair is {y_q[11:4], y_i[11:4], sat_8(e_q),
-sat_8(e_i)}, two pairs a word, the earlier in bits 31:0.
+sat_8(e_i)}, two pairs a word, the earlier in bits 31:0. It records
+every symbol whose window is valid, whether or not its soft word is
+made or offered. Across a carrier loss it therefore records the symbols
+still in the pipeline when the carrier falls, which the soft output
+never offers, and the symbols made before the stitch is calibrated
+again. It pauses while a carrier is invalid, and a restart does not
+abort it.
 
 Memories
 --------
