@@ -184,12 +184,16 @@ matches, all words of the packet in the same cycle, at consecutive
 addresses from the header's. A read starts only after its closing check
 word matches. A packet whose closing check word does not match has no
 effect, and the block sends an error word (type 5, code 2) on the status
-link.
+link, unless five error words already wait there (Status words). Register
+addresses do not wrap past 0xFF. In a packet that runs past it, a write of
+the addresses above 0xFF changes nothing, a read returns 0 for them, and
+the end word gives the first address as usual.
 
 The read memory parameter word is: bits 31:28 the memory (0 to 3 sample
 capture A, 4 to 7 sample capture B, 8 and 9 symbol capture), bits 23:16
 the first word address, bits 7:0 the number of words minus one (1 to
-256), other bits zero.
+256), other bits zero. A read that runs past word 255 of a macro goes on
+at word 0 of the same macro.
 
 After a core reset, and after any word that fails as a header where a
 header is due, the parser discards words until one passes as a header.
@@ -238,8 +242,15 @@ symbol macro, two values a word (bits 31:0 first).
 
 The first status word after every core reset is the reset notice. An
 error word of code 1 follows the first good header after a run of
-discarded words. Words wait in the block while sts_ready is low; a word
-once offered stays on sts_data, unchanged, until it is taken.
+discarded words. Words wait in the block while sts_ready is low, and a
+word once offered stays on sts_data, unchanged, until it is taken.
+
+The block never holds cfg_ready low for an error word. While the status
+link is stalled it keeps up to five error words waiting and drops any
+later one. The discards and check failures that a dropped error word
+would report are still counted in DISCARDS and EVENTS bits 23:16. An
+error word can come between the words of a response, for example between
+a high half and the end word, so tell the words apart by their type.
 
 Registers
 ---------
@@ -365,9 +376,26 @@ are not written. "Pulse" bits read 0 and act once when written with 1.
      - centre spike
      - 15:0 W_re, 31:16 W_im of tap k, for k below EQ_TAPS
 
-Writes to read-only or unlisted addresses are ignored; reads of unlisted
-addresses return 0. Clear counters sets RESTARTS, DISCARDS and EVENTS to
-zero.
+Writes to read-only or unlisted addresses are ignored, and reads of
+unlisted addresses return 0.
+
+A read of registers takes its values in order. Call T the edge that
+takes the read's closing check word. Value i of the read (from 0) is the
+register as it stands after edge T + 1 + i. A TAP value takes four edges
+instead of one, so each TAP value before value i moves its edge three
+edges later, and a TAP value shows the tap words as they stand two edges
+after its own edge. LOOP_STATE shows the NCO phase and integrator
+registers as they stand after its edge. RESTARTS, DISCARDS and EVENTS
+are the exception. Wherever they lie in the read, they show the counts
+as they stood after edge T, so a count at T is in the value and a count
+at T + 1 is not. Both halves of a value come from the same edge.
+
+Clear counters sets RESTARTS, DISCARDS and EVENTS to zero at edge W, the
+second edge after the one that takes the write's closing check word
+(Soft output hold), and wins over any count at that edge. If the word
+taken at the edge after the clear's closing check word is discarded,
+that discard counts at W and is lost to the clear, as a soft word
+dropped at W is.
 
 The default SHIFT and SHIFT_FRACTION place carrier A exactly 400 MHz
 below and carrier B exactly 400 MHz above the composite centre at 1.40 GHz:
@@ -416,6 +444,56 @@ loop gains K_p and K_i and the LMS step mu set move alike, by 15/14, so
 coefficients computed for a channel plan at one grade must be computed
 again for the other.
 
+Bring-up
+--------
+
+CONTROL resets with LMS adaptation and the carrier loop both on. With
+both on, the decision-directed loop acquires a 64-QAM stream only from
+near a quarter turn of the carrier phase. In the reference model, at the
+reset EQ_CONTROL and LOOP_CONTROL and with no carrier frequency offset,
+it locked from every start phase within 6 degrees of a quarter turn,
+from 13 of 24 between 8 and 12 degrees, and from none further off. With
+the loop alone it locked from 133 of 180 start phases 2 degrees apart,
+among them every phase within 6 degrees, but stayed off lock from phases
+scattered from 8 to 44 degrees off. A link starts at an unknown phase,
+so bring the block up in this order:
+
+1. After the core reset, write CONTROL with bits 0 and 1 at 0, and with
+   bit 6 at 1 in this and every later write of the order if the
+   deframer must not see words yet. Write the shaping filters, GAIN_A,
+   GAIN_B, SHIFT and SHIFT_FRACTION, and COARSE_DELAY with both delays
+   at one value from 8 to 244, for example 0x0808 (specification,
+   Calibrator).
+2. Once STATUS bits 0 and 1 read 1, start a calibration (CONTROL bit 3)
+   and wait until STATUS bit 3 reads 0. Start it again if bit 2 then
+   reads 0. For coefficients found in software, write mark stitch
+   calibrated (CONTROL bit 2) instead.
+3. Turn GAIN_A and GAIN_B together from their calibrated values by
+   k x 5.625 degrees, for k = 0 to 15. At each turn take a symbol
+   capture (CONTROL bit 4), wait until STATUS bit 4 reads 0, read
+   memories 8 and 9, and sum e_i^2 + e_q^2 over the 1,024 errors. Keep
+   the turn with the smallest sum.
+4. Write both gains at that turn and enable the carrier loop alone
+   (CONTROL bit 1). At least 2,000 symbols later, take one more capture.
+   The loop is locked if its sum is below 0.4 times the largest sum of
+   step 3 (the model's locked captures reached 0.29). Otherwise turn the
+   loop off and go back to step 3.
+5. Enable LMS adaptation as well (CONTROL bits 0 and 1), then release
+   the hold.
+
+Lock is to one of the four quarter turns, and the block cannot tell
+which, so the deframer must resolve it. A carrier loss clears the
+calibrated flag, and the loops start again from the reloaded taps and
+the held NCO phase as soon as it is set, so after a loss go back to step
+2 with CONTROL bits 0 and 1 at 0. The search relies on the carrier phase
+standing still while it runs, since with both loops off the NCO phase
+holds. Run AQ1 (runs/acquisition.rst) checked this order on the
+reference model with no carrier frequency offset, from 72 start phases 5
+degrees apart. Every one locked, with a symbol error rate of 6.9e-4 on
+average and 2.3e-3 at worst over the last 3,000 symbols, about 10,000
+symbols after LMS was enabled. Acquisition with a carrier frequency
+offset was not checked.
+
 Soft output hold
 ----------------
 
@@ -449,12 +527,11 @@ Clear counters (CONTROL bit 5) and a core reset set it to 0. A clear acts
 at its edge W and wins over any count at that edge, so a word dropped at W
 is not counted. A packet that sets the hold and clears the counters
 together leaves the count at 0 after W and at 1 after the first dropped
-word. A read samples the count at the edge after the one that takes the
-read's closing check word, so a drop at the check word's edge is in the
-value and a drop at the next edge is not. Both halves of the value come
-from that one sample. At one word per cycle the count
-saturates about 255 cycles after the hold starts, so after a long hold it
-mainly tells you that words were dropped.
+word. A read of EVENTS shows the count as it stood after edge T, the
+edge that takes the read's closing check word (Registers), so a drop at
+T is in the value and a drop at T + 1 is not. At one word per cycle the
+count saturates about 255 cycles after the hold starts, so after a long
+hold it mainly tells you that words were dropped.
 
 A core reset sets the bit to 0, so the stream comes back after a reset
 without a write. When a carrier falls (an ADC reset or an outage), the
@@ -497,8 +574,8 @@ written bit 6). A core reset wins over both: while the logic is in
 reset, bits 6 and 7 are 0 at every edge. So the hold that a loss sets
 stays on until software writes bit 6 as 0 at an edge that is not a loss
 edge. CONTROL bit 6 reads the hold as it stands, whoever set it, and bit
-7 reads the bit as written. A read of CONTROL samples both at the same
-edge as any register read (Registers), so a loss edge at or before that
+7 reads the bit as written. A read of CONTROL shows both as they stand
+after the value's own edge (Registers), so a loss edge at or before that
 edge shows in bit 6.
 
 Call F the edge at which a valid state falls. F itself is no loss edge,
@@ -513,9 +590,8 @@ the word is dropped and counted at F + 2, as it is with a hold that
 software set in release 1.5. From F + 2 on, the symbol path makes no word
 while either carrier is invalid, so nothing more is dropped or counted
 until both carriers are valid and the stitch is calibrated again. An ADC
-reset clears the calibrated flag (Resets), so after one the words come
-back only once calibration (CONTROL bit 3) or mark stitch calibrated
-(CONTROL bit 2) has set it.
+reset clears the calibrated flag, so after one the words come back only
+as Resets gives.
 
 The cases, with W the edge of a CONTROL write as defined above:
 
@@ -597,6 +673,13 @@ Where requests meet
      - takes the cycles in which the capture does not write, and returns
        the word as stored at that moment, which the capture may not have
        reached yet; read after capture busy clears for a complete record
+   * - COARSE_DELAY written while a calibration run is busy (STATUS bit 3)
+     - must not happen. The run is not aborted, and it can refresh from
+       records that mix both delays and set the flag (specification,
+       Calibrator)
+   * - CAL_CONTROL written while a calibration run is busy
+     - the run compares its peak with CAL_CONTROL as it stands when the
+       lag search ends (specification, Calibrator)
    * - a configuration write and a calibrator refresh of COARSE_DELAY or
        GAIN_B in the same cycle
      - the configuration write wins; the calibrator's value is lost and
@@ -619,9 +702,9 @@ Where requests meet
    * - the dropped-word count at 255 while the output stays held
      - the count stays at 255; words are still dropped
    * - the hold set while either carrier is invalid (ADC reset or outage)
-     - no word is made, so none is dropped or counted; once both carriers
-       are valid again the words are dropped and counted until the hold
-       is cleared
+     - no word is made, so none is dropped or counted. Once both carriers
+       are valid and the stitch is calibrated again, the words are
+       dropped and counted until the hold is cleared
    * - the hold set by the first packet after a core reset
      - takes effect at that packet's edge W like any other write; before
        it the block offers the words that it makes
@@ -637,7 +720,8 @@ Resets
    * - core_rst_n
      - clears the parser (it then discards words until a header checks),
        the registers to their reset values, the carriers' valid states
-       (a flush of both FIFOs follows), the calibrated flag, the loop state
+       (a flush of both FIFOs follows, which RESTARTS does not count), the
+       calibrated flag, the loop state
        (taps, integrator, NCO phase), the shift phases (they start again
        at the first cycle in which both delayed carriers are valid) and
        any capture or read; cfg_ready,
@@ -654,6 +738,14 @@ Resets
        again; the shift phases run on through it, so mark stitch
        calibrated restores the stitch as it was when the carrier's samples
        reach the core with the same latency as before
+   * - core_rst_n, adc_a_rst_n or adc_b_rst_n
+     - leaves the calibrated flag (STATUS bit 2) at 0, as every carrier
+       loss does. The carrier loop and the tap update run, and soft words
+       are made, only while both carriers are valid and the stitch is
+       calibrated, so after the reset no soft word is offered, no phase
+       step is taken and no tap is updated until calibration (CONTROL
+       bit 3) or mark stitch calibrated (CONTROL bit 2) sets the flag
+       again
    * - bus_rst_n
      - clears both bus stages; mbus_out is zero from the second bus_clk
        edge after the reset asserts, and the first word on mbus_out after
@@ -671,8 +763,13 @@ accepts or offers a transfer while the logic behind it is in reset:
 cfg_ready, sts_valid, soft_valid and mbus_out are gated by that delayed
 reset, which changes only at a clock edge. A word taken on the
 configuration link before the gate closes is lost with the rest of its
-packet; the reset notice tells the controller to send it again. A word
-offered in the first cycle in which cfg_ready is high again is taken.
+packet, and the reset notice tells the controller to send it again. A
+word offered in the first cycle in which cfg_ready is high again is
+taken, and the parser takes it as a possible header. After a core reset
+the controller must therefore start with a header and offer no word of
+the cut packet. A word of it still on offer would be taken there, and
+because the closing check word of a read equals its header, the check
+word of a cut read would start that read again.
 
 Memory bus
 ----------
