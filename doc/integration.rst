@@ -96,9 +96,11 @@ the arrival of its neighbours' trees, so that new data does not reach the
 switch before its own clock edge. The interface sheet gives the figure of
 the released layout.
 
-The four functional clocks are asynchronous to each other. The block
-synchronizes every crossing itself, so the top level needs no relation
-between them.
+At both grades the ADC clocks must run at exactly half of core_clk, from
+the same reference, with their phase free. The capture FIFOs take up
+phase, not frequency, and an offset of 100 ppm restarts a carrier about
+every 60 us. bus_clk is unrelated to the other clocks. The block
+synchronizes every crossing between the domains itself.
 
 Resets
 ------
@@ -121,12 +123,16 @@ synchronizers.
      - cfg_ready, sts_valid and soft_valid are 0 from the second core_clk
        edge after the reset asserts until it ends. The first status word
        afterwards is the reset notice. The registers return to their reset
-       values, and a packet cut by the reset is lost.
+       values, and a packet cut by the reset is lost. Send it again from
+       its header, and offer no other word of it after the reset.
    * - adc_a_rst_n or adc_b_rst_n
      - that carrier's FIFO stops and the core drops soft_valid. After the
-       reset ends the FIFO restarts by the flush handshake, the RESTARTS
-       count goes up by one, and soft bits return once both carriers are
-       valid again. The core's registers keep their values.
+       reset ends the FIFO restarts by the flush handshake and the
+       RESTARTS count goes up by one. The reset clears the calibrated
+       flag, so soft bits return only once both carriers are valid again
+       and calibration (CONTROL bit 3) or mark stitch calibrated (CONTROL
+       bit 2) has set the flag (interface specification, Resets). The
+       core's registers keep their values.
    * - bus_rst_n
      - mbus_out is zero from the second bus_clk edge after the reset
        asserts. The first word after the reset ends is the one presented
@@ -273,11 +279,9 @@ has its own timing views, constraints, interface sheet and capture report
 same file for both. Release 1.8 is a new layout, so every mask changes
 against release 1.7, and the views of release 1.7 do not apply.
 
-At the 1.50 GHz grade the top level must also meet the following.
+At the 1.50 GHz grade the top level must also meet the following, on
+top of the clock relation that Clocks gives for both grades.
 
-* The ADC clocks must be exactly half of core_clk, from the same
-  reference. The capture FIFOs absorb phase, not frequency: an offset of
-  100 ppm slips about 75,000 words a second and restarts the carrier.
 * Each lane is valid 206 ps either side of each clock edge at the block's
   pins, at either end of the 45 to 55% duty cycle. The ADC's own 127 ps of
   uncertainty takes the rest of the bit, so the chip's routing from the
@@ -428,15 +432,27 @@ clock through the gates, which leaves the registers behind them untimed
 Liberty and prints the list of files for a corner. The views' constraints
 and the sign-off figures were written and timed that way.
 
-The block's static drop from the bump points above is 1.90% on VDD and
-1.97% on VSS (runs S12 and E2, releases 1.3 and 1.4), with each macro
-charged its Liberty power plus 4 mW as the sign-off command does, so VSS
-keeps only 0.2 mV of the 2%. With each macro at the specification's 4 mW
-the project's own check reads 1.32% and 1.44% (runs S12 and E2). The
-worst points are cells on the north edge beside the RAM column. Most of
-the margin is lost where each bump's current enters the M9 mesh at one
-point, so a bump pad that joins several M9 straps of its rail helps the
-block directly.
+The block's static drop from the bump points above, on the released
+layout of whole run FG1 (release 1.8), is given below for each grade and
+each charge of the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro charge
+     - 1.40 GHz grade
+     - 1.50 GHz grade
+   * - Liberty power plus 4 mW each, as the sign-off command charges them
+     - 1.24% VDD, 1.34% VSS
+     - 1.32% VDD, 1.42% VSS
+   * - 4 mW each, the specification's (the project's own check)
+     - 1.24% VDD, 1.29% VSS
+     - 1.31% VDD, 1.37% VSS
+
+The worst rail, VSS at 1.50 GHz under the sign-off charge, keeps 4.1 mV
+of the 14 mV budget. Most of the margin is lost where each bump's current
+enters the M9 mesh at one point, so a bump pad that joins several M9
+straps of its rail helps the block directly.
 
 What was not checked
 --------------------
