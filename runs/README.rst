@@ -1045,3 +1045,6 @@ Records
 * soft_hold.rst: the soft output hold run on the RTL of release 1.4 and on
   release 1.3's, before and after edge W moved to the second edge after the
   closing check word (T2, T5 to T7), and the mutant check with it (M2, M4).
+* acquisition.rst: carrier acquisition against start phase on the
+  reference model, at the reset settings and with the loop alone, and the
+  bring-up of the interface specification from 72 start phases (AQ1, AQ2).
