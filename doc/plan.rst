@@ -442,7 +442,8 @@ is valid, both carriers and both records starting in the same cycle:
   carrier (macro 0 holds samples 0 to 511 of the record);
 * the shift record, 1,024 consecutive shifted samples ``v[m]`` (512
   pairs, taken in the first 512 of those cycles), I and Q cut to bits
-  9:2, one pair to a word with the even sample in bits 15:0, in macros 2
+  9:2, one pair to a word, each sample as {I, Q} with the even sample in
+  bits 15:0, in macros 2
   and 3 of the carrier (macro 2 holds pairs 0 to 255).
 
 Carrier A uses macros 0 to 3 and carrier B macros 4 to 7. When the shift
