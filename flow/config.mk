@@ -205,7 +205,7 @@ export SHIFT_ECO_HOLD_MARGIN = 3
 export FLOW_SPARES = 0
 export ECO_HOLD_MARGIN = 0
 export REGISTER_VT_RECOVERY = 0
-else ifneq ($(filter 1.7 1.8,$(FLOW_RELEASE)),)
+else ifneq ($(filter 1.7 1.8 1.9,$(FLOW_RELEASE)),)
 # Each routed ECO step routes only the nets whose pins it changed, with every other net's
 # wires held (flow/eco_held.tcl), so the final stage keeps the routed ECO's timing.
 export ECO_HELD_NETS = 1
@@ -216,18 +216,26 @@ export REGISTER_VT_SETUP_MARGIN = 15
 export LANE_TRIM_ROUTED = 1
 include $(FLOW_DIR)/lane_trim.mk
 else ifneq ($(FLOW_RELEASE),1.5)
-$(error FLOW_RELEASE is $(FLOW_RELEASE), not 1.3, 1.5, 1.7 or 1.8)
+$(error FLOW_RELEASE is $(FLOW_RELEASE), not 1.3, 1.5, 1.7, 1.8 or 1.9)
 endif
 
-# Release 1.8's flow
+# Release 1.8's flow, which release 1.9 keeps
 # Each lane's chain nets are barred from repair once trimmed (flow/lane_delay.tcl).
 # Synthesis for 666 ps maps 32% of its cells in SLVT, and run SG2 ended at 29.02% against the
 # 25% limit, so the routed ECO takes SLVT logic cells to LVT by slack down to 22%
 # (flow/logic_vt.tcl), after the registers' step and with its setup margin.
-ifeq ($(FLOW_RELEASE),1.8)
+ifneq ($(filter 1.8 1.9,$(FLOW_RELEASE)),)
 export LANE_NETS_DONT_TOUCH = 1
 export LOGIC_VT_RECOVERY = 1
 export LOGIC_VT_TCL = $(FLOW_DIR)/logic_vt.tcl
 export LOGIC_VT_SETUP_MARGIN = $(REGISTER_VT_SETUP_MARGIN)
 export LOGIC_VT_SHARE_PCT = 22
+endif
+
+# Release 1.9's flow
+# The held ECO keeps every register's size. A resized register is legalized to a new site under
+# the held wires, where run FS2 found its D and SI pins without an access point, and its clock
+# pin would take the clock net into the reroute.
+ifeq ($(FLOW_RELEASE),1.9)
+export ECO_HELD_KEEP_REGISTERS = 1
 endif

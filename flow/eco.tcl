@@ -116,6 +116,19 @@ if {$held} {
     # Keep the repair off SLVT registers, as after the clock trees
     set_dont_use [concat [lsearch -all -inline -not -exact $::env(DONT_USE_CELLS) SDF*] $::env(CTS_DONT_USE_FLOPS)]
 
+    # Hold every register's size where the flow asks for it
+    set kept_registers {}
+    if {[info exists ::env(ECO_HELD_KEEP_REGISTERS)] && $::env(ECO_HELD_KEEP_REGISTERS)} {
+        foreach register [all_registers -cells] {
+            set inst [[ord::get_db_block] findInst [get_full_name $register]]
+            if {![$inst isDoNotTouch]} {
+                $inst setDoNotTouch 1
+                lappend kept_registers $inst
+            }
+        }
+        puts "ECO: [llength $kept_registers] registers kept at their size"
+    }
+
     # Repair by sizing and buffering, and place the new cells around the locked ones
     if {$hold_slack < $hold_margin} {
         set hold_args [expr {$::env(HOLD_REPAIR_MISSED_ONLY) ? $::env(HOLD_REPAIR_ARGS) : ""}]
@@ -123,6 +136,9 @@ if {$held} {
     }
     if {$setup_slack < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -verbose
+    }
+    foreach inst $kept_registers {
+        $inst setDoNotTouch 0
     }
     held_legalize
     global_route -end_incremental
