@@ -14,6 +14,8 @@ module carrier_chain
   input  logic [GAIN_W-1:0]                   gain_re,
   input  logic [GAIN_W-1:0]                   gain_im,
   input  logic [PHASE_W-1:0]                  shift,
+  input  logic [7:0]                          fraction,
+  input  logic [7:0]                          denominator,
   output logic                                delayed_valid,
   input  logic                                both_valid,
   output logic                                out_valid,
@@ -24,8 +26,8 @@ module carrier_chain
 );
 
   // Cycles from the delay line output to the shift's lead_valid input:
-  // shaping 3 and gain 3.
-  localparam int LEAD_DELAY = 6;
+  // shaping 3, gain 3 and interpolation 2, less the shift's lead of 3.
+  localparam int LEAD_DELAY = 5;
 
   // coarse delay
   logic signed [SAMPLE_W-1:0] delayed_i;
@@ -100,19 +102,21 @@ module carrier_chain
 
   // shift to the common baseband
   freq_shift u_shift (
-    .clk        (clk),
-    .rst        (rst),
-    .lead_valid (valid_pipe[LEAD_DELAY-1]),
-    .even_i     (even_i),
-    .even_q     (even_q),
-    .odd_i      (odd_i),
-    .odd_q      (odd_q),
-    .shift      (shift),
-    .out_valid  (out_valid),
-    .out_even_i (out_even_i),
-    .out_even_q (out_even_q),
-    .out_odd_i  (out_odd_i),
-    .out_odd_q  (out_odd_q)
+    .clk         (clk),
+    .rst         (rst),
+    .lead_valid  (valid_pipe[LEAD_DELAY-1]),
+    .even_i      (even_i),
+    .even_q      (even_q),
+    .odd_i       (odd_i),
+    .odd_q       (odd_q),
+    .shift       (shift),
+    .fraction    (fraction),
+    .denominator (denominator),
+    .out_valid   (out_valid),
+    .out_even_i  (out_even_i),
+    .out_even_q  (out_even_q),
+    .out_odd_i   (out_odd_i),
+    .out_odd_q   (out_odd_q)
   );
 
 endmodule

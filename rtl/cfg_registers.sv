@@ -30,6 +30,9 @@ module cfg_registers
   output logic [GAIN_W-1:0]                   gain_b_im,
   output logic [PHASE_W-1:0]                  shift_a,
   output logic [PHASE_W-1:0]                  shift_b,
+  output logic [7:0]                          fraction_a,
+  output logic [7:0]                          fraction_b,
+  output logic [7:0]                          denominator,
   output logic [2:0]                          mu,
   output logic [7:0]                          error_threshold,
   output logic [3:0]                          kp,
@@ -151,8 +154,11 @@ module cfg_registers
       gain_a_im <= 12'h000;
       gain_b_re <= 12'h400;
       gain_b_im <= 12'h000;
-      shift_a <= 16'hDB6E;
+      shift_a <= 16'hDB6D;
       shift_b <= 16'h2492;
+      fraction_a <= 8'd5;
+      fraction_b <= 8'd2;
+      denominator <= 8'd7;
       mu <= 3'd2;
       error_threshold <= 8'h10;
       kp <= 4'h6;
@@ -211,6 +217,12 @@ module cfg_registers
       if (write_enable[8])
         min_peak <= write_data[8];
 
+      if (write_enable[9]) begin
+        fraction_a <= write_data[9][7:0];
+        fraction_b <= write_data[9][15:8];
+        denominator <= write_data[9][23:16];
+      end
+
       for (int j = 0; j < SHAPE_TAPS; j++) begin
         if (write_enable[16 + j])
           shape_a[j] <= write_data[16 + j][SHAPE_W-1:0];
@@ -268,6 +280,7 @@ module cfg_registers
       9'h006: read_value = {16'd0, error_threshold, 5'd0, mu};
       9'h007: read_value = {20'd0, ki, 4'd0, kp};
       9'h008: read_value = min_peak;
+      9'h009: read_value = {8'd0, denominator, fraction_b, fraction_a};
       9'h010, 9'h011, 9'h012, 9'h013, 9'h014, 9'h015, 9'h016, 9'h017: read_value = {22'd0, shape_a[read_address[2:0]]};
       9'h018, 9'h019, 9'h01A, 9'h01B, 9'h01C, 9'h01D, 9'h01E, 9'h01F: read_value = {22'd0, shape_b[read_address[2:0]]};
       9'h020: read_value = {25'd0, cal_failed, cal_aborted, capture_busy, cal_busy, calibrated, link_valid_b, link_valid_a};

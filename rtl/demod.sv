@@ -167,6 +167,9 @@ module demod
   logic [GAIN_W-1:0]                         gain_b_im;
   logic [PHASE_W-1:0]                        shift_a;
   logic [PHASE_W-1:0]                        shift_b;
+  logic [7:0]                                fraction_a;
+  logic [7:0]                                fraction_b;
+  logic [7:0]                                denominator;
   logic [2:0]                                mu;
   logic [7:0]                                error_threshold;
   logic [3:0]                                kp;
@@ -185,33 +188,36 @@ module demod
   logic [CARRIER_W-1:0]                      cal_b_q;
 
   stitcher u_stitcher (
-    .clk        (core_clock),
-    .rst        (core_rst),
-    .scan_en    (scan_en),
-    .a_valid    (a_valid),
-    .a_i        (a_i),
-    .a_q        (a_q),
-    .b_valid    (b_valid),
-    .b_i        (b_i),
-    .b_q        (b_q),
-    .delay_a    (delay_a),
-    .delay_b    (delay_b),
-    .shape_a    (shape_a),
-    .shape_b    (shape_b),
-    .gain_a_re  (gain_a_re),
-    .gain_a_im  (gain_a_im),
-    .gain_b_re  (gain_b_re),
-    .gain_b_im  (gain_b_im),
-    .shift_a    (shift_a),
-    .shift_b    (shift_b),
-    .comp_valid (comp_valid),
-    .comp_i     (comp_i),
-    .comp_q     (comp_q),
-    .cal_valid  (cal_valid),
-    .cal_a_i    (cal_a_i),
-    .cal_a_q    (cal_a_q),
-    .cal_b_i    (cal_b_i),
-    .cal_b_q    (cal_b_q)
+    .clk         (core_clock),
+    .rst         (core_rst),
+    .scan_en     (scan_en),
+    .a_valid     (a_valid),
+    .a_i         (a_i),
+    .a_q         (a_q),
+    .b_valid     (b_valid),
+    .b_i         (b_i),
+    .b_q         (b_q),
+    .delay_a     (delay_a),
+    .delay_b     (delay_b),
+    .shape_a     (shape_a),
+    .shape_b     (shape_b),
+    .gain_a_re   (gain_a_re),
+    .gain_a_im   (gain_a_im),
+    .gain_b_re   (gain_b_re),
+    .gain_b_im   (gain_b_im),
+    .shift_a     (shift_a),
+    .shift_b     (shift_b),
+    .fraction_a  (fraction_a),
+    .fraction_b  (fraction_b),
+    .denominator (denominator),
+    .comp_valid  (comp_valid),
+    .comp_i      (comp_i),
+    .comp_q      (comp_q),
+    .cal_valid   (cal_valid),
+    .cal_a_i     (cal_a_i),
+    .cal_a_q     (cal_a_q),
+    .cal_b_i     (cal_b_i),
+    .cal_b_q     (cal_b_q)
   );
 
   // carrier states seen by the loops
@@ -365,6 +371,9 @@ module demod
     .gain_b_im       (gain_b_im),
     .shift_a         (shift_a),
     .shift_b         (shift_b),
+    .fraction_a      (fraction_a),
+    .fraction_b      (fraction_b),
+    .denominator     (denominator),
     .mu              (mu),
     .error_threshold (error_threshold),
     .kp              (kp),
