@@ -12,11 +12,6 @@ module cal_control
   input  logic                     cal_start,
   input  logic                     mark_calibrated,
 
-  // stitch coefficients in use
-  input  logic [7:0]               delay_b,
-  input  logic signed [GAIN_W-1:0] gain_b_re,
-  input  logic signed [GAIN_W-1:0] gain_b_im,
-
   // capture and correlator
   output logic                     capture_start,
   input  logic                     capture_done,
@@ -25,14 +20,10 @@ module cal_control
   input  logic                     correlate_success,
   input  logic signed [3:0]        correlate_lag,
   input  logic [31:0]              correlate_estimate,
-  input  logic                     correlate_turn_positive,
   output logic                     abort,
 
   // refresh and status
   output logic                     refresh,
-  output logic [7:0]               new_delay_b,
-  output logic [GAIN_W-1:0]        new_gain_b_re,
-  output logic [GAIN_W-1:0]        new_gain_b_im,
   output logic                     calibrated,
   output logic                     cal_busy,
   output logic                     cal_aborted,
@@ -158,37 +149,6 @@ module cal_control
     end else if (passed || failed) begin
       peak_lag <= 8'(correlate_lag);
       peak_estimate <= correlate_estimate;
-    end
-  end
-
-  // move the coarse delay of B against the peak, held to 0 to 252
-  logic signed [9:0] moved_delay;
-
-  assign moved_delay = 10'(delay_b) - 10'(correlate_lag);
-
-  // turn G_B by 1/64 rad towards the sign of Im C at the peak
-  logic signed [GAIN_W-1:0] step_re;
-  logic signed [GAIN_W-1:0] step_im;
-
-  assign step_re = gain_b_re >>> 6;
-  assign step_im = gain_b_im >>> 6;
-
-  always_ff @(posedge clk) begin
-    if (passed) begin
-      if (moved_delay < 10'sd0) begin
-        new_delay_b <= 8'd0;
-      end else if (moved_delay > 10'sd252) begin
-        new_delay_b <= 8'd252;
-      end else begin
-        new_delay_b <= moved_delay[7:0];
-      end
-      if (correlate_turn_positive) begin
-        new_gain_b_re <= gain_b_re - step_im;
-        new_gain_b_im <= gain_b_im + step_re;
-      end else begin
-        new_gain_b_re <= gain_b_re + step_im;
-        new_gain_b_im <= gain_b_im - step_re;
-      end
     end
   end
 

@@ -30,15 +30,10 @@ module calibrator
   input  logic                 capture_start,
   input  logic                 mark_calibrated,
   input  logic [31:0]          min_peak,
-  input  logic [7:0]           delay_b,
-  input  logic [GAIN_W-1:0]    gain_b_re,
-  input  logic [GAIN_W-1:0]    gain_b_im,
 
   // stitch refresh
   output logic                 refresh,
-  output logic [7:0]           new_delay_b,
-  output logic [GAIN_W-1:0]    new_gain_b_re,
-  output logic [GAIN_W-1:0]    new_gain_b_im,
+  output logic                 refresh_turn,
 
   // status
   output logic                 calibrated,
@@ -79,9 +74,6 @@ module calibrator
     .link_restart            (link_restart),
     .cal_start               (cal_start),
     .mark_calibrated         (mark_calibrated),
-    .delay_b                 (delay_b),
-    .gain_b_re               (gain_b_re),
-    .gain_b_im               (gain_b_im),
     .capture_start           (sample_start),
     .capture_done            (sample_done),
     .correlate_start         (correlate_start),
@@ -89,12 +81,8 @@ module calibrator
     .correlate_success       (correlate_success),
     .correlate_lag           (correlate_lag),
     .correlate_estimate      (correlate_estimate),
-    .correlate_turn_positive (correlate_turn_positive),
     .abort                   (abort),
     .refresh                 (refresh),
-    .new_delay_b             (new_delay_b),
-    .new_gain_b_re           (new_gain_b_re),
-    .new_gain_b_im           (new_gain_b_im),
     .calibrated              (calibrated),
     .cal_busy                (cal_busy),
     .cal_aborted             (cal_aborted),
@@ -103,6 +91,9 @@ module calibrator
     .peak_estimate           (peak_estimate),
     .ignored                 (cal_ignored)
   );
+
+  // the refresh turns G_B by the sign that the correlator holds until its next run
+  assign refresh_turn = correlate_turn_positive;
 
   // read-back routing
   logic        sample_rb_read;

@@ -42,9 +42,7 @@ module cfg_registers
 
   // calibrator refresh
   input  logic                                refresh,
-  input  logic [7:0]                          new_delay_b,
-  input  logic [GAIN_W-1:0]                   new_gain_b_re,
-  input  logic [GAIN_W-1:0]                   new_gain_b_im,
+  input  logic                                refresh_turn,
 
   // status sources
   input  logic                                link_valid_a,
@@ -125,6 +123,46 @@ module cfg_registers
   // A configuration write beats a calibrator refresh of the same register.
   assign lost_refresh = refresh & (write_enable[2] | write_enable[4]);
 
+  // Refresh the coarse delay of B from its value in the refresh cycle, moved
+  // against the peak lag and held to 0 to 252, so that a write that lands
+  // before the refresh edge is refreshed from the written value.
+  logic signed [9:0] moved_delay;
+  logic [7:0]        new_delay_b;
+
+  assign moved_delay = 10'(delay_b) - 10'(signed'(peak_lag));
+
+  always_comb begin
+    if (moved_delay < 10'sd0) begin
+      new_delay_b = 8'd0;
+    end else if (moved_delay > 10'sd252) begin
+      new_delay_b = 8'd252;
+    end else begin
+      new_delay_b = moved_delay[7:0];
+    end
+  end
+
+  // turn G_B by 1/64 rad, holding each part to 12 bits
+  function automatic logic [GAIN_W-1:0] saturate_gain(input logic signed [GAIN_W:0] value);
+    if (value[GAIN_W] == value[GAIN_W-1]) begin
+      return value[GAIN_W-1:0];
+    end
+    return {value[GAIN_W], {(GAIN_W-1){~value[GAIN_W]}}};
+  endfunction
+
+  logic signed [GAIN_W:0] gain_re;
+  logic signed [GAIN_W:0] gain_im;
+  logic signed [GAIN_W:0] step_re;
+  logic signed [GAIN_W:0] step_im;
+  logic signed [GAIN_W:0] turned_re;
+  logic signed [GAIN_W:0] turned_im;
+
+  assign gain_re = (GAIN_W+1)'(signed'(gain_b_re));
+  assign gain_im = (GAIN_W+1)'(signed'(gain_b_im));
+  assign step_re = gain_re >>> 6;
+  assign step_im = gain_im >>> 6;
+  assign turned_re = refresh_turn ? gain_re - step_im : gain_re + step_im;
+  assign turned_im = refresh_turn ? gain_im + step_re : gain_im - step_re;
+
   // CONTROL bit 7: a carrier loss sets the soft output hold
   assign carrier_lost = hold_on_loss & ~(link_valid_a & link_valid_b);
 
@@ -195,8 +233,8 @@ module cfg_registers
         gain_b_re <= write_data[4][11:0];
         gain_b_im <= write_data[4][27:16];
       end else if (refresh) begin
-        gain_b_re <= new_gain_b_re;
-        gain_b_im <= new_gain_b_im;
+        gain_b_re <= saturate_gain(turned_re);
+        gain_b_im <= saturate_gain(turned_im);
       end
 
       if (write_enable[5]) begin

@@ -44,9 +44,7 @@ module cfg_status
 
   // calibrator refresh
   input  logic                                refresh,
-  input  logic [7:0]                          new_delay_b,
-  input  logic [GAIN_W-1:0]                   new_gain_b_re,
-  input  logic [GAIN_W-1:0]                   new_gain_b_im,
+  input  logic                                refresh_turn,
 
   // status sources
   input  logic                                link_valid_a,
@@ -173,9 +171,7 @@ module cfg_status
     .min_peak        (min_peak),
     .soft_hold       (soft_hold),
     .refresh         (refresh),
-    .new_delay_b     (new_delay_b),
-    .new_gain_b_re   (new_gain_b_re),
-    .new_gain_b_im   (new_gain_b_im),
+    .refresh_turn    (refresh_turn),
     .link_valid_a    (link_valid_a),
     .link_valid_b    (link_valid_b),
     .restart_a       (restart_a),

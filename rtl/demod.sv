@@ -283,9 +283,7 @@ module demod
 
   // calibrator and capture memories
   logic                 refresh;
-  logic [7:0]           new_delay_b;
-  logic [GAIN_W-1:0]    new_gain_b_re;
-  logic [GAIN_W-1:0]    new_gain_b_im;
+  logic                 refresh_turn;
   logic                 cal_busy;
   logic                 capture_busy;
   logic                 cal_aborted;
@@ -320,13 +318,8 @@ module demod
     .capture_start   (capture_start),
     .mark_calibrated (mark_calibrated),
     .min_peak        (min_peak),
-    .delay_b         (delay_b),
-    .gain_b_re       (gain_b_re),
-    .gain_b_im       (gain_b_im),
     .refresh         (refresh),
-    .new_delay_b     (new_delay_b),
-    .new_gain_b_re   (new_gain_b_re),
-    .new_gain_b_im   (new_gain_b_im),
+    .refresh_turn    (refresh_turn),
     .calibrated      (calibrated),
     .cal_busy        (cal_busy),
     .capture_busy    (capture_busy),
@@ -381,9 +374,7 @@ module demod
     .min_peak        (min_peak),
     .soft_hold       (soft_hold),
     .refresh         (refresh),
-    .new_delay_b     (new_delay_b),
-    .new_gain_b_re   (new_gain_b_re),
-    .new_gain_b_im   (new_gain_b_im),
+    .refresh_turn    (refresh_turn),
     .link_valid_a    (a_link_valid),
     .link_valid_b    (b_link_valid),
     .restart_a       (a_restart),
