@@ -17,6 +17,8 @@ module carrier_chain
   input  logic [7:0]                          fraction,
   input  logic [7:0]                          denominator,
   output logic                                delayed_valid,
+  output logic signed [SAMPLE_W-1:0]          delayed_i,
+  output logic signed [SAMPLE_W-1:0]          delayed_q,
   input  logic                                both_valid,
   output logic                                out_valid,
   output logic signed [CARRIER_W-1:0]         out_even_i,
@@ -30,9 +32,6 @@ module carrier_chain
   localparam int LEAD_DELAY = 5;
 
   // coarse delay
-  logic signed [SAMPLE_W-1:0] delayed_i;
-  logic signed [SAMPLE_W-1:0] delayed_q;
-
   delay_line u_delay (
     .clk       (clk),
     .rst       (rst),

@@ -71,7 +71,7 @@ module cfg_registers
   output logic [31:0]                         read_value
 );
 
-  localparam logic [31:0] IDENTITY = 32'hDE30_0300 + 32'(EQ_TAPS);
+  localparam logic [31:0] IDENTITY = 32'hDE30_0400 + 32'(EQ_TAPS);
 
   logic [31:0]       write_enable;
   // Unlisted bits of a written word are dropped.

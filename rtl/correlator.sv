@@ -3,56 +3,64 @@
 module correlator
   import demod_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst,
-  input  logic              scan_en,
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               scan_en,
 
   // run control
-  input  logic              start,
-  input  logic              abort,
-  input  logic [31:0]       min_peak,
+  input  logic               start,
+  input  logic               abort,
+  input  logic [31:0]        min_peak,
+  input  logic [PHASE_W-1:0] shift_a,
+  input  logic [PHASE_W-1:0] shift_b,
 
-  // sample reads
-  output logic              a_read,
-  output logic [9:0]        a_address,
-  output logic              b_read,
-  output logic [9:0]        b_address,
-  input  logic              a_valid,
-  input  logic [31:0]       a_word,
-  input  logic              b_valid,
-  input  logic [31:0]       b_word,
+  // sample reads, address bit 9 selecting the shift record
+  output logic               a_read,
+  output logic [9:0]         a_address,
+  output logic               b_read,
+  output logic [9:0]         b_address,
+  input  logic               a_valid,
+  input  logic [31:0]        a_word,
+  input  logic               b_valid,
+  input  logic [31:0]        b_word,
 
   // result
-  output logic              done,
-  output logic              success,
-  output logic signed [3:0] peak_lag,
-  output logic [31:0]       peak_estimate,
-  output logic              turn_positive
+  output logic               done,
+  output logic               success,
+  output logic signed [3:0]  peak_lag,
+  output logic [31:0]        peak_estimate,
+  output logic               turn_positive
 );
 
   localparam logic signed [3:0] FIRST_LAG = 4'(CAL_LAG_MIN);
   localparam logic signed [3:0] LAST_LAG = 4'(CAL_LAG_MAX);
-  localparam logic [10:0] FIRST_SAMPLE = 11'(CAL_FIRST);
-  localparam logic [10:0] LAST_SAMPLE = 11'(CAL_LAST);
+  localparam logic [9:0] FIRST_SAMPLE = 10'(CAL_FIRST);
+  localparam logic [9:0] LAST_SAMPLE = 10'(CAL_LAST);
+  localparam logic [9:0] PHASE_FIRST = 10'(CAL_PHASE_FIRST);
+  localparam logic [9:0] PHASE_LAST = 10'(CAL_PHASE_LAST);
 
-  // run state
+  // run state: the lag pass over the delay records, then the phase pass over
+  // the shift records at the peak lag
   logic              active;
   logic              issuing;
+  logic              phase_pass;
+  logic              phase_start;
   logic signed [3:0] walk_lag;
-  logic [10:0]       a_index;
-  logic [10:0]       b_index;
+  logic [9:0]        a_index;
+  logic [9:0]        b_index;
   logic              first_sample;
   logic              last_sample;
   logic              final_lag;
 
-  assign first_sample = a_index == FIRST_SAMPLE;
-  assign last_sample = a_index == LAST_SAMPLE;
+  assign first_sample = a_index == (phase_pass ? PHASE_FIRST : FIRST_SAMPLE);
+  assign last_sample = a_index == (phase_pass ? PHASE_LAST : LAST_SAMPLE);
   assign final_lag = walk_lag == LAST_LAG;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
       issuing <= 1'b0;
+      phase_pass <= 1'b0;
     end else begin
       if (abort) begin
         active <= 1'b0;
@@ -60,40 +68,48 @@ module correlator
       end else if (start) begin
         active <= 1'b1;
         issuing <= 1'b1;
+        phase_pass <= 1'b0;
       end else begin
         if (done) begin
           active <= 1'b0;
         end
-        if (issuing && last_sample && final_lag) begin
+        if (phase_start) begin
+          issuing <= 1'b1;
+          phase_pass <= 1'b1;
+        end else if (issuing && last_sample && (final_lag || phase_pass)) begin
           issuing <= 1'b0;
         end
       end
     end
   end
 
-  // walk n over 8 to 2039 for each lag, with b at n + L
+  // Walk n over 8 to 1015 for each lag, with b at n + L, then m over 16 to
+  // 1007 with b at m + 2L.
   always_ff @(posedge clk) begin
     if (start) begin
       walk_lag <= FIRST_LAG;
       a_index <= FIRST_SAMPLE;
-      b_index <= FIRST_SAMPLE + 11'(FIRST_LAG);
+      b_index <= FIRST_SAMPLE + 10'(FIRST_LAG);
+    end else if (phase_start) begin
+      a_index <= PHASE_FIRST;
+      b_index <= PHASE_FIRST + (10'(peak_lag) <<< 1);
     end else if (issuing) begin
       if (last_sample) begin
         walk_lag <= walk_lag + 4'sd1;
         a_index <= FIRST_SAMPLE;
-        b_index <= FIRST_SAMPLE + 11'(walk_lag) + 11'd1;
+        b_index <= FIRST_SAMPLE + 10'(walk_lag) + 10'd1;
       end else begin
-        a_index <= a_index + 11'd1;
-        b_index <= b_index + 11'd1;
+        a_index <= a_index + 10'd1;
+        b_index <= b_index + 10'd1;
       end
     end
   end
 
   // read a word for each even sample, and for an odd first sample of b
   assign a_read = issuing & ~a_index[0];
-  assign a_address = a_index[10:1];
+  assign a_address = {phase_pass, a_index[9:1]};
   assign b_read = issuing & (~b_index[0] | first_sample);
-  assign b_address = b_index[10:1];
+  assign b_address = {phase_pass, b_index[9:1]};
 
   // sample tags, aligned to the word registers four cycles on
   logic [3:0] tag_valid;
@@ -128,6 +144,55 @@ module correlator
     .scan_en (scan_en),
     .gclk    (correlator_clock)
   );
+
+  // Take the steps' integer parts for the run. Both angles are even, so the
+  // top bit of each part drops out.
+  logic [PHASE_W-2:0] shift_difference;
+  logic [PHASE_W-2:0] shift_b_held;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      shift_difference <= (PHASE_W-1)'(shift_a - shift_b);
+      shift_b_held <= shift_b[PHASE_W-2:0];
+    end
+  end
+
+  // Turn A by theta[n] = 2n(N_A - N_B) in the lag pass, from 16(N_A - N_B)
+  // at the first sample of each lag, and by alpha = 2L * N_B in the phase
+  // pass. The angle leads its sample by one stage, for the table register.
+  logic [PHASE_W-1:0] peak_angle;
+  logic [PHASE_W-1:0] first_angle;
+  logic [PHASE_W-1:0] angle_step;
+  logic [PHASE_W-1:0] angle;
+
+  assign peak_angle = PHASE_W'(peak_lag * signed'({1'b0, shift_b_held, 1'b0}));
+  assign first_angle = phase_pass ? peak_angle : {shift_difference[PHASE_W-5:0], 4'd0};
+  assign angle_step = phase_pass ? '0 : {shift_difference, 1'b0};
+
+  always_ff @(posedge correlator_clock) begin
+    if (tag_first[2]) begin
+      angle <= first_angle;
+    end else begin
+      angle <= angle + angle_step;
+    end
+  end
+
+  // look up and register sine and cosine
+  logic signed [TRIG_W-1:0] sine;
+  logic signed [TRIG_W-1:0] cosine;
+  logic signed [TRIG_W-1:0] sine_q;
+  logic signed [TRIG_W-1:0] cosine_q;
+
+  sincos_table u_table (
+    .address (angle[PHASE_W-1:PHASE_W-8]),
+    .sine    (sine),
+    .cosine  (cosine)
+  );
+
+  always_ff @(posedge correlator_clock) begin
+    sine_q <= sine;
+    cosine_q <= cosine;
+  end
 
   // hold each returned word for both its samples
   logic [31:0] a_held;
@@ -165,40 +230,69 @@ module correlator
     end
   end
 
-  // multiply a by the conjugate of b, split at bit 4 of b to fit the period
-  logic signed [11:0] rr_low;
-  logic signed [11:0] rr_high;
-  logic signed [11:0] ii_low;
-  logic signed [11:0] ii_high;
-  logic signed [11:0] ir_low;
-  logic signed [11:0] ir_high;
-  logic signed [11:0] ri_low;
-  logic signed [11:0] ri_high;
+  // turn a to 9 bits, and hold b for the rotator's two stages
+  logic signed [8:0] r_re;
+  logic signed [8:0] r_im;
+  logic signed [7:0] b_re_wait;
+  logic signed [7:0] b_im_wait;
+  logic signed [7:0] b_aligned_re;
+  logic signed [7:0] b_aligned_im;
+
+  rotator #(
+    .IN_W      (8),
+    .OUT_W     (9),
+    .CONJUGATE (1'b0)
+  ) u_rotator (
+    .clk    (correlator_clock),
+    .in_re  (a_re),
+    .in_im  (a_im),
+    .cosine (cosine_q),
+    .sine   (sine_q),
+    .out_re (r_re),
+    .out_im (r_im)
+  );
 
   always_ff @(posedge correlator_clock) begin
-    rr_low <= a_re * signed'({1'b0, b_re[3:0]});
-    rr_high <= a_re * signed'(b_re[7:4]);
-    ii_low <= a_im * signed'({1'b0, b_im[3:0]});
-    ii_high <= a_im * signed'(b_im[7:4]);
-    ir_low <= a_im * signed'({1'b0, b_re[3:0]});
-    ir_high <= a_im * signed'(b_re[7:4]);
-    ri_low <= a_re * signed'({1'b0, b_im[3:0]});
-    ri_high <= a_re * signed'(b_im[7:4]);
+    b_re_wait <= b_re;
+    b_im_wait <= b_im;
+    b_aligned_re <= b_re_wait;
+    b_aligned_im <= b_im_wait;
   end
 
-  logic signed [16:0] term_re;
-  logic signed [16:0] term_im;
+  // multiply r by the conjugate of b, split at bit 4 of b to fit the period
+  logic signed [12:0] rr_low;
+  logic signed [12:0] rr_high;
+  logic signed [12:0] ii_low;
+  logic signed [12:0] ii_high;
+  logic signed [12:0] ir_low;
+  logic signed [12:0] ir_high;
+  logic signed [12:0] ri_low;
+  logic signed [12:0] ri_high;
 
   always_ff @(posedge correlator_clock) begin
-    term_re <= (17'(rr_high) <<< 4) + 17'(rr_low) + (17'(ii_high) <<< 4) + 17'(ii_low);
-    term_im <= (17'(ir_high) <<< 4) + 17'(ir_low) - (17'(ri_high) <<< 4) - 17'(ri_low);
+    rr_low <= r_re * signed'({1'b0, b_aligned_re[3:0]});
+    rr_high <= r_re * signed'(b_aligned_re[7:4]);
+    ii_low <= r_im * signed'({1'b0, b_aligned_im[3:0]});
+    ii_high <= r_im * signed'(b_aligned_im[7:4]);
+    ir_low <= r_im * signed'({1'b0, b_aligned_re[3:0]});
+    ir_high <= r_im * signed'(b_aligned_re[7:4]);
+    ri_low <= r_re * signed'({1'b0, b_aligned_im[3:0]});
+    ri_high <= r_re * signed'(b_aligned_im[7:4]);
   end
 
-  // accumulate one lag, restarting on its first sample
-  logic [2:0] stage_valid;
-  logic [2:0] stage_first;
-  logic [2:0] stage_last;
-  logic [2:0] stage_final;
+  logic signed [17:0] term_re;
+  logic signed [17:0] term_im;
+
+  always_ff @(posedge correlator_clock) begin
+    term_re <= (18'(rr_high) <<< 4) + 18'(rr_low) + (18'(ii_high) <<< 4) + 18'(ii_low);
+    term_im <= (18'(ir_high) <<< 4) + 18'(ir_low) - (18'(ri_high) <<< 4) - 18'(ri_low);
+  end
+
+  // accumulate one lag or the phase sum, restarting on its first sample
+  logic [4:0] stage_valid;
+  logic [4:0] stage_first;
+  logic [4:0] stage_last;
+  logic [4:0] stage_final;
   logic       sum_done;
   logic       sum_final;
 
@@ -207,24 +301,24 @@ module correlator
       stage_valid <= '0;
       sum_done <= 1'b0;
     end else begin
-      stage_valid <= {stage_valid[1:0], tag_valid[3]};
-      sum_done <= stage_valid[2] & stage_last[2];
+      stage_valid <= {stage_valid[3:0], tag_valid[3]};
+      sum_done <= stage_valid[4] & stage_last[4];
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_first <= {stage_first[1:0], tag_first[3]};
-    stage_last <= {stage_last[1:0], tag_last[3]};
-    stage_final <= {stage_final[1:0], tag_final[3]};
-    sum_final <= stage_final[2];
+    stage_first <= {stage_first[3:0], tag_first[3]};
+    stage_last <= {stage_last[3:0], tag_last[3]};
+    stage_final <= {stage_final[3:0], tag_final[3]};
+    sum_final <= stage_final[4];
   end
 
   logic signed [31:0] sum_re;
   logic signed [31:0] sum_im;
 
   always_ff @(posedge correlator_clock) begin
-    if (stage_valid[2]) begin
-      if (stage_first[2]) begin
+    if (stage_valid[4]) begin
+      if (stage_first[4]) begin
         sum_re <= 32'(term_re);
         sum_im <= 32'(term_im);
       end else begin
@@ -234,7 +328,7 @@ module correlator
     end
   end
 
-  // magnitude estimate, max + min / 2, taken in the one cycle the sum holds
+  // magnitude estimate of each lag, max + min / 2, taken in the one cycle the sum holds
   logic [2:0] estimate_valid;
   logic [2:0] estimate_final;
 
@@ -242,7 +336,7 @@ module correlator
     if (rst || abort) begin
       estimate_valid <= '0;
     end else begin
-      estimate_valid <= {estimate_valid[1:0], sum_done};
+      estimate_valid <= {estimate_valid[1:0], sum_done & ~phase_pass};
     end
   end
 
@@ -252,17 +346,13 @@ module correlator
 
   logic [31:0] magnitude_re;
   logic [31:0] magnitude_im;
-  logic        im_positive;
   logic [31:0] larger;
   logic [31:0] smaller;
-  logic        larger_positive;
   logic [31:0] estimate;
-  logic        estimate_positive;
 
   always_ff @(posedge correlator_clock) begin
     magnitude_re <= sum_re[31] ? 32'(-sum_re) : 32'(sum_re);
     magnitude_im <= sum_im[31] ? 32'(-sum_im) : 32'(sum_im);
-    im_positive <= ~sum_im[31] & (sum_im != 32'sd0);
   end
 
   always_ff @(posedge correlator_clock) begin
@@ -273,12 +363,10 @@ module correlator
       larger <= magnitude_im;
       smaller <= magnitude_re;
     end
-    larger_positive <= im_positive;
   end
 
   always_ff @(posedge correlator_clock) begin
     estimate <= larger + (smaller >> 1);
-    estimate_positive <= larger_positive;
   end
 
   // track the peak and the largest estimates either side of its neighbours
@@ -308,7 +396,6 @@ module correlator
       if (new_peak) begin
         peak_estimate <= estimate;
         peak_lag <= estimate_lag;
-        turn_positive <= estimate_positive;
         left_max <= first_lag ? 32'd0 : prefix_max;
         right_max <= 32'd0;
       end else if (lag_beyond_peak > 5'sd1 && estimate > right_max) begin
@@ -323,10 +410,13 @@ module correlator
     end
   end
 
-  // margin test over the second peak and the minimum
+  // margin test over the second peak and the minimum as the lag search ends,
+  // then the phase pass, and the sign of Im E at its end
   logic        decide;
   logic        decided;
   logic [31:0] second;
+
+  assign phase_start = decided;
 
   always_ff @(posedge clk) begin
     if (rst || abort) begin
@@ -336,7 +426,7 @@ module correlator
     end else begin
       decide <= estimate_valid[2] & estimate_final[2];
       decided <= decide;
-      done <= decided;
+      done <= sum_done & phase_pass;
     end
   end
 
@@ -346,6 +436,9 @@ module correlator
     end
     if (decided) begin
       success <= ({1'b0, peak_estimate} > {second, 1'b0}) & (peak_estimate >= min_peak);
+    end
+    if (sum_done && phase_pass) begin
+      turn_positive <= ~sum_im[31] & (sum_im != 32'sd0);
     end
   end
 

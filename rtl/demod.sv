@@ -182,42 +182,42 @@ module demod
   logic [1:0][CARRIER_W-1:0]                 comp_i;
   logic [1:0][CARRIER_W-1:0]                 comp_q;
   logic                                      cal_valid;
-  logic [CARRIER_W-1:0]                      cal_a_i;
-  logic [CARRIER_W-1:0]                      cal_a_q;
-  logic [CARRIER_W-1:0]                      cal_b_i;
-  logic [CARRIER_W-1:0]                      cal_b_q;
+  logic [4*SAMPLE_W-1:0]                     cal_a_pair;
+  logic [4*SAMPLE_W-1:0]                     cal_b_pair;
+  logic [2*SAMPLE_W-1:0]                     cal_a_delayed;
+  logic [2*SAMPLE_W-1:0]                     cal_b_delayed;
 
   stitcher u_stitcher (
-    .clk         (core_clock),
-    .rst         (core_rst),
-    .scan_en     (scan_en),
-    .a_valid     (a_valid),
-    .a_i         (a_i),
-    .a_q         (a_q),
-    .b_valid     (b_valid),
-    .b_i         (b_i),
-    .b_q         (b_q),
-    .delay_a     (delay_a),
-    .delay_b     (delay_b),
-    .shape_a     (shape_a),
-    .shape_b     (shape_b),
-    .gain_a_re   (gain_a_re),
-    .gain_a_im   (gain_a_im),
-    .gain_b_re   (gain_b_re),
-    .gain_b_im   (gain_b_im),
-    .shift_a     (shift_a),
-    .shift_b     (shift_b),
-    .fraction_a  (fraction_a),
-    .fraction_b  (fraction_b),
-    .denominator (denominator),
-    .comp_valid  (comp_valid),
-    .comp_i      (comp_i),
-    .comp_q      (comp_q),
-    .cal_valid   (cal_valid),
-    .cal_a_i     (cal_a_i),
-    .cal_a_q     (cal_a_q),
-    .cal_b_i     (cal_b_i),
-    .cal_b_q     (cal_b_q)
+    .clk           (core_clock),
+    .rst           (core_rst),
+    .scan_en       (scan_en),
+    .a_valid       (a_valid),
+    .a_i           (a_i),
+    .a_q           (a_q),
+    .b_valid       (b_valid),
+    .b_i           (b_i),
+    .b_q           (b_q),
+    .delay_a       (delay_a),
+    .delay_b       (delay_b),
+    .shape_a       (shape_a),
+    .shape_b       (shape_b),
+    .gain_a_re     (gain_a_re),
+    .gain_a_im     (gain_a_im),
+    .gain_b_re     (gain_b_re),
+    .gain_b_im     (gain_b_im),
+    .shift_a       (shift_a),
+    .shift_b       (shift_b),
+    .fraction_a    (fraction_a),
+    .fraction_b    (fraction_b),
+    .denominator   (denominator),
+    .comp_valid    (comp_valid),
+    .comp_i        (comp_i),
+    .comp_q        (comp_q),
+    .cal_valid     (cal_valid),
+    .cal_a_pair    (cal_a_pair),
+    .cal_b_pair    (cal_b_pair),
+    .cal_a_delayed (cal_a_delayed),
+    .cal_b_delayed (cal_b_delayed)
   );
 
   // carrier states seen by the loops
@@ -303,10 +303,10 @@ module demod
     .rst             (core_rst),
     .scan_en         (scan_en),
     .cal_valid       (cal_valid),
-    .cal_a_i         (cal_a_i),
-    .cal_a_q         (cal_a_q),
-    .cal_b_i         (cal_b_i),
-    .cal_b_q         (cal_b_q),
+    .cal_a_pair      (cal_a_pair),
+    .cal_b_pair      (cal_b_pair),
+    .cal_a_delayed   (cal_a_delayed),
+    .cal_b_delayed   (cal_b_delayed),
     .sym_valid       (sym_valid),
     .sym_i           (sym_i),
     .sym_q           (sym_q),
@@ -318,6 +318,8 @@ module demod
     .capture_start   (capture_start),
     .mark_calibrated (mark_calibrated),
     .min_peak        (min_peak),
+    .shift_a         (shift_a),
+    .shift_b         (shift_b),
     .refresh         (refresh),
     .refresh_turn    (refresh_turn),
     .calibrated      (calibrated),

@@ -45,11 +45,19 @@ package demod_pkg;
   // stitcher and calibrator counts
   localparam int STITCH_SETTLE = 12;
   localparam int CAL_SETTLE = 64;
-  localparam int CAL_SAMPLES = 2048;
+  localparam int CAL_SAMPLES = 1024;
+  localparam int CAL_PAIRS = 512;
   localparam int CAL_FIRST = 8;
-  localparam int CAL_LAST = 2039;
+  localparam int CAL_LAST = 1015;
   localparam int CAL_LAG_MIN = -8;
   localparam int CAL_LAG_MAX = 7;
+  localparam int CAL_PHASE_FIRST = 16;
+  localparam int CAL_PHASE_LAST = 1007;
   localparam int SYMBOL_CAPTURE = 1024;
+
+  // Cycles from the shaping filter's input to the shift's output: shaping 3,
+  // gain 3, interpolation 2 and shift 2. The delay record runs this far ahead
+  // of the shift record.
+  localparam int CAL_LEAD = 10;
 
 endpackage

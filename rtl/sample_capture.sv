@@ -3,71 +3,67 @@
 module sample_capture
   import demod_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst,
-  input  logic                 scan_en,
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
 
-  // calibration stream, of which bits 9:2 are stored
-  input  logic                 cal_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [CARRIER_W-1:0] cal_a_i,
-  input  logic [CARRIER_W-1:0] cal_a_q,
-  input  logic [CARRIER_W-1:0] cal_b_i,
-  input  logic [CARRIER_W-1:0] cal_b_q,
-  /* verilator lint_on UNUSEDSIGNAL */
+  // calibration stream
+  input  logic                  cal_valid,
+  input  logic [4*SAMPLE_W-1:0] cal_a_pair,
+  input  logic [4*SAMPLE_W-1:0] cal_b_pair,
+  input  logic [2*SAMPLE_W-1:0] cal_a_delayed,
+  input  logic [2*SAMPLE_W-1:0] cal_b_delayed,
 
   // run control
-  input  logic                 start,
-  input  logic                 abort,
-  output logic                 done,
+  input  logic                  start,
+  input  logic                  abort,
+  output logic                  done,
 
   // correlator reads, word address over the four macros of a carrier
-  input  logic                 a_read,
-  input  logic [9:0]           a_address,
-  input  logic                 b_read,
-  input  logic [9:0]           b_address,
-  output logic                 a_valid,
-  output logic [31:0]          a_word,
-  output logic                 b_valid,
-  output logic [31:0]          b_word,
+  input  logic                  a_read,
+  input  logic [9:0]            a_address,
+  input  logic                  b_read,
+  input  logic [9:0]            b_address,
+  output logic                  a_valid,
+  output logic [31:0]           a_word,
+  output logic                  b_valid,
+  output logic [31:0]           b_word,
 
   // read-back, macros 0 to 3 of carrier A and 4 to 7 of carrier B
-  input  logic [2:0]           rb_memory,
-  input  logic [7:0]           rb_address,
-  input  logic                 rb_read,
-  output logic                 rb_free,
-  output logic                 rb_valid,
-  output logic [31:0]          rb_word
+  input  logic [2:0]            rb_memory,
+  input  logic [7:0]            rb_address,
+  input  logic                  rb_read,
+  output logic                  rb_free,
+  output logic                  rb_valid,
+  output logic [31:0]           rb_word
 );
 
   localparam int LAST_SAMPLE = CAL_SAMPLES - 1;
-  localparam int LAST_WORD = CAL_SAMPLES / 2 - 1;
 
   // capture control
-  logic        capturing;
-  logic        write_pending;
-  logic [10:0] sample_count;
-  logic [9:0]  write_index;
-  logic        take;
-  logic        busy;
+  logic       capturing;
+  logic [9:0] sample_count;
+  logic       take;
+  logic       take_pair;
+  logic       take_word;
 
   assign take = capturing & cal_valid;
+  assign take_pair = take & (sample_count < 10'(CAL_PAIRS));
+  assign take_word = take & sample_count[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       capturing <= 1'b0;
-      write_pending <= 1'b0;
       done <= 1'b0;
     end else begin
       if (abort) begin
         capturing <= 1'b0;
       end else if (start) begin
         capturing <= 1'b1;
-      end else if (take && sample_count == 11'(LAST_SAMPLE)) begin
+      end else if (take && sample_count == 10'(LAST_SAMPLE)) begin
         capturing <= 1'b0;
       end
-      write_pending <= take & sample_count[0] & ~abort;
-      done <= write_pending & (write_index == 10'(LAST_WORD)) & ~abort;
+      done <= take & (sample_count == 10'(LAST_SAMPLE)) & ~abort;
     end
   end
 
@@ -75,21 +71,17 @@ module sample_capture
     if (start) begin
       sample_count <= '0;
     end else if (take) begin
-      sample_count <= sample_count + 11'd1;
-    end
-    if (take && sample_count[0]) begin
-      write_index <= sample_count[10:1];
+      sample_count <= sample_count + 10'd1;
     end
   end
 
-  assign busy = capturing | write_pending;
-
-  // pack two samples a word, the earlier in bits 15:0
+  // Hold each record's word for its write in the next cycle. A delayed sample
+  // goes into the half of the word that its count selects, the earlier low.
   logic        capture_clock;
-  logic [15:0] earlier_a;
-  logic [15:0] earlier_b;
-  logic [31:0] word_a;
-  logic [31:0] word_b;
+  logic [31:0] delay_word_a;
+  logic [31:0] delay_word_b;
+  logic [31:0] shift_word_a;
+  logic [31:0] shift_word_b;
 
   clock_gate u_capture_gate (
     .clk     (clk),
@@ -99,29 +91,35 @@ module sample_capture
   );
 
   always_ff @(posedge capture_clock) begin
-    if (cal_valid && !sample_count[0]) begin
-      earlier_a <= {cal_a_i[9:2], cal_a_q[9:2]};
-      earlier_b <= {cal_b_i[9:2], cal_b_q[9:2]};
+    if (take && !sample_count[0]) begin
+      delay_word_a[15:0] <= cal_a_delayed;
+      delay_word_b[15:0] <= cal_b_delayed;
     end
-    if (cal_valid && sample_count[0]) begin
-      word_a <= {cal_a_i[9:2], cal_a_q[9:2], earlier_a};
-      word_b <= {cal_b_i[9:2], cal_b_q[9:2], earlier_b};
+    if (take_word) begin
+      delay_word_a[31:16] <= cal_a_delayed;
+      delay_word_b[31:16] <= cal_b_delayed;
+    end
+    if (take_pair) begin
+      shift_word_a <= cal_a_pair;
+      shift_word_b <= cal_b_pair;
     end
   end
 
   // per-macro requests, capture first, then correlator, then read-back
-  logic [7:0]      capture_hit;
-  logic [7:0]      correlator_hit;
-  logic [7:0]      readback_hit;
-  logic [7:0]      select;
-  logic [7:0]      write;
-  logic [7:0][7:0] address;
+  logic [7:0]       capture_hit;
+  logic [7:0]       correlator_hit;
+  logic [7:0]       readback_hit;
+  logic [7:0]       select;
+  logic [7:0]       write;
+  logic [7:0][7:0]  address;
   logic [7:0][31:0] read_data;
 
   for (genvar m = 0; m < 8; m++) begin : g_macro
     localparam logic [1:0] INDEX = 2'(m % 4);
 
-    logic [7:0] correlator_address;
+    logic [7:0]  correlator_address;
+    logic [7:0]  capture_address;
+    logic [31:0] write_data;
 
     if (m < 4) begin : g_carrier_a
       assign correlator_address = a_address[7:0];
@@ -131,7 +129,17 @@ module sample_capture
       assign correlator_hit[m] = b_read & (b_address[9:8] == INDEX);
     end
 
-    assign capture_hit[m] = write_pending & (write_index[9:8] == INDEX);
+    // macros 0 and 1 of a carrier hold the delay record, 2 and 3 the shift record
+    if (m % 4 < 2) begin : g_delay_record
+      assign capture_hit[m] = take_word & (sample_count[9] == INDEX[0]);
+      assign capture_address = sample_count[8:1];
+      assign write_data = (m < 4) ? delay_word_a : delay_word_b;
+    end else begin : g_shift_record
+      assign capture_hit[m] = take_pair & (sample_count[8] == INDEX[0]);
+      assign capture_address = sample_count[7:0];
+      assign write_data = (m < 4) ? shift_word_a : shift_word_b;
+    end
+
     assign readback_hit[m] = rb_read & (rb_memory == 3'(m));
 
     always_ff @(posedge clk) begin
@@ -146,7 +154,7 @@ module sample_capture
 
     always_ff @(posedge clk) begin
       if (capture_hit[m]) begin
-        address[m] <= write_index[7:0];
+        address[m] <= capture_address;
       end else if (correlator_hit[m]) begin
         address[m] <= correlator_address;
       end else begin
@@ -161,13 +169,13 @@ module sample_capture
       .select     (select[m]),
       .write      (write[m]),
       .address    (address[m]),
-      .write_data ((m < 4) ? word_a : word_b),
+      .write_data (write_data),
       .read_data  (read_data[m])
     );
   end
 
   // read-back takes a cycle that the capture and the correlator leave free
-  assign rb_free = ~busy & ~correlator_hit[rb_memory];
+  assign rb_free = ~capturing & ~correlator_hit[rb_memory];
 
   // follow each read to the cycle its word returns
   logic [2:0]      a_read_delay;

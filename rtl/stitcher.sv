@@ -29,10 +29,10 @@ module stitcher
   output logic [1:0][CARRIER_W-1:0]           comp_i,
   output logic [1:0][CARRIER_W-1:0]           comp_q,
   output logic                                cal_valid,
-  output logic [CARRIER_W-1:0]                cal_a_i,
-  output logic [CARRIER_W-1:0]                cal_a_q,
-  output logic [CARRIER_W-1:0]                cal_b_i,
-  output logic [CARRIER_W-1:0]                cal_b_q
+  output logic [4*SAMPLE_W-1:0]               cal_a_pair,
+  output logic [4*SAMPLE_W-1:0]               cal_b_pair,
+  output logic [2*SAMPLE_W-1:0]               cal_a_delayed,
+  output logic [2*SAMPLE_W-1:0]               cal_b_delayed
 );
 
   // both carriers start the common index n together
@@ -43,6 +43,8 @@ module stitcher
   assign both_valid = delayed_a_valid & delayed_b_valid;
 
   // carrier A
+  logic signed [SAMPLE_W-1:0]  a_delayed_i;
+  logic signed [SAMPLE_W-1:0]  a_delayed_q;
   logic                        a_pair_valid;
   logic signed [CARRIER_W-1:0] a_even_i;
   logic signed [CARRIER_W-1:0] a_even_q;
@@ -64,6 +66,8 @@ module stitcher
     .fraction      (fraction_a),
     .denominator   (denominator),
     .delayed_valid (delayed_a_valid),
+    .delayed_i     (a_delayed_i),
+    .delayed_q     (a_delayed_q),
     .both_valid    (both_valid),
     .out_valid     (a_pair_valid),
     .out_even_i    (a_even_i),
@@ -73,6 +77,8 @@ module stitcher
   );
 
   // carrier B
+  logic signed [SAMPLE_W-1:0]  b_delayed_i;
+  logic signed [SAMPLE_W-1:0]  b_delayed_q;
   logic                        b_pair_valid;
   logic signed [CARRIER_W-1:0] b_even_i;
   logic signed [CARRIER_W-1:0] b_even_q;
@@ -94,6 +100,8 @@ module stitcher
     .fraction      (fraction_b),
     .denominator   (denominator),
     .delayed_valid (delayed_b_valid),
+    .delayed_i     (b_delayed_i),
+    .delayed_q     (b_delayed_q),
     .both_valid    (both_valid),
     .out_valid     (b_pair_valid),
     .out_even_i    (b_even_i),
@@ -144,12 +152,14 @@ module stitcher
     comp_q[1] <= add_saturate(a_odd_q, b_odd_q);
   end
 
-  // pass the even sample of each carrier to the calibrator
+  // Pass each carrier's shifted pair, cut to bits 9:2 with the even sample
+  // low, and its delayed sample to the calibrator. Both take one register,
+  // so the delayed sample stays CAL_LEAD samples ahead of the pair.
   always_ff @(posedge clk) begin
-    cal_a_i <= a_even_i;
-    cal_a_q <= a_even_q;
-    cal_b_i <= b_even_i;
-    cal_b_q <= b_even_q;
+    cal_a_pair <= {a_odd_i[9:2], a_odd_q[9:2], a_even_i[9:2], a_even_q[9:2]};
+    cal_b_pair <= {b_odd_i[9:2], b_odd_q[9:2], b_even_i[9:2], b_even_q[9:2]};
+    cal_a_delayed <= {a_delayed_i, a_delayed_q};
+    cal_b_delayed <= {b_delayed_i, b_delayed_q};
   end
 
 endmodule
