@@ -16,6 +16,7 @@ module carrier_chain
   input  logic [PHASE_W-1:0]                  shift,
   input  logic [7:0]                          fraction,
   input  logic [7:0]                          denominator,
+  input  logic                                fraction_written,
   output logic                                delayed_valid,
   output logic signed [SAMPLE_W-1:0]          delayed_i,
   output logic signed [SAMPLE_W-1:0]          delayed_q,
@@ -101,21 +102,22 @@ module carrier_chain
 
   // shift to the common baseband
   freq_shift u_shift (
-    .clk         (clk),
-    .rst         (rst),
-    .lead_valid  (valid_pipe[LEAD_DELAY-1]),
-    .even_i      (even_i),
-    .even_q      (even_q),
-    .odd_i       (odd_i),
-    .odd_q       (odd_q),
-    .shift       (shift),
-    .fraction    (fraction),
-    .denominator (denominator),
-    .out_valid   (out_valid),
-    .out_even_i  (out_even_i),
-    .out_even_q  (out_even_q),
-    .out_odd_i   (out_odd_i),
-    .out_odd_q   (out_odd_q)
+    .clk              (clk),
+    .rst              (rst),
+    .lead_valid       (valid_pipe[LEAD_DELAY-1]),
+    .even_i           (even_i),
+    .even_q           (even_q),
+    .odd_i            (odd_i),
+    .odd_q            (odd_q),
+    .shift            (shift),
+    .fraction         (fraction),
+    .denominator      (denominator),
+    .fraction_written (fraction_written),
+    .out_valid        (out_valid),
+    .out_even_i       (out_even_i),
+    .out_even_q       (out_even_q),
+    .out_odd_i        (out_odd_i),
+    .out_odd_q        (out_odd_q)
   );
 
 endmodule

@@ -33,6 +33,7 @@ module cfg_registers
   output logic [7:0]                          fraction_a,
   output logic [7:0]                          fraction_b,
   output logic [7:0]                          denominator,
+  output logic                                fraction_written,
   output logic [2:0]                          mu,
   output logic [7:0]                          error_threshold,
   output logic [3:0]                          kp,
@@ -119,6 +120,15 @@ module cfg_registers
   end
 
   assign clear_counters = write_enable[1] & write_data[1][5];
+
+  // note the writes of the fraction, which clear the shift remainders
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fraction_written <= 1'b0;
+    end else begin
+      fraction_written <= write_enable[9];
+    end
+  end
 
   // A configuration write beats a calibrator refresh of the same register.
   assign lost_refresh = refresh & (write_enable[2] | write_enable[4]);

@@ -13,6 +13,7 @@ module freq_shift
   input  logic [PHASE_W-1:0]          shift,
   input  logic [7:0]                  fraction,
   input  logic [7:0]                  denominator,
+  input  logic                        fraction_written,
   output logic                        out_valid,
   output logic signed [CARRIER_W-1:0] out_even_i,
   output logic signed [CARRIER_W-1:0] out_even_q,
@@ -40,6 +41,21 @@ module freq_shift
     step <= step_held;
     fraction_in <= fraction;
     denominator_in <= denominator;
+  end
+
+  // Carry a write of the fraction with the fraction, so that it clears the
+  // remainder at the pair where the new value first acts.
+  logic clear_in;
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_in <= 1'b0;
+      clear <= 1'b0;
+    end else begin
+      clear_in <= fraction_written;
+      clear <= clear_in;
+    end
   end
 
   // Precompute the remainder's sums over one and two samples. A fraction that
@@ -103,8 +119,10 @@ module freq_shift
     end
   end
 
-  // advance the odd remainder by two fractions, noting the carry of each sample
+  // Advance the odd remainder by two fractions, noting the carry of each
+  // sample. A write of the fraction starts the pair from a remainder of 0.
   logic [7:0]                        remainder;
+  logic [7:0]                        remainder_used;
   logic signed [REMAINDER_SUM_W-1:0] even_over;
   logic signed [REMAINDER_SUM_W-1:0] odd_over;
   logic signed [REMAINDER_SUM_W-1:0] odd_over_twice;
@@ -114,10 +132,11 @@ module freq_shift
   logic                              even_carry;
   logic                              odd_carry;
 
-  assign even_over = REMAINDER_SUM_W'(remainder) + step_over;
-  assign odd_over = REMAINDER_SUM_W'(remainder) + double_over;
-  assign odd_over_twice = REMAINDER_SUM_W'(remainder) + double_over_twice;
-  assign odd_plain = remainder + {fraction_step[6:0], 1'b0};
+  assign remainder_used = clear ? 8'd0 : remainder;
+  assign even_over = REMAINDER_SUM_W'(remainder_used) + step_over;
+  assign odd_over = REMAINDER_SUM_W'(remainder_used) + double_over;
+  assign odd_over_twice = REMAINDER_SUM_W'(remainder_used) + double_over_twice;
+  assign odd_plain = remainder_used + {fraction_step[6:0], 1'b0};
 
   assign even_carry_next = fraction_on & ~even_over[REMAINDER_SUM_W-1];
   assign odd_carry_next = fraction_on & ~(even_carry_next ? odd_over_twice[REMAINDER_SUM_W-1] : odd_over[REMAINDER_SUM_W-1]);
