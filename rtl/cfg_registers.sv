@@ -151,27 +151,31 @@ module cfg_registers
     end
   end
 
-  // turn G_B by 1/64 rad, holding each part to 12 bits
-  function automatic logic [GAIN_W-1:0] saturate_gain(input logic signed [GAIN_W:0] value);
+  // Turn G_B by 1/64 rad in three shears, each from the one before and held
+  // to 12 bits, so that the opposite turn undoes it.
+  function automatic logic signed [GAIN_W-1:0] saturate_gain(input logic signed [GAIN_W:0] value);
     if (value[GAIN_W] == value[GAIN_W-1]) begin
       return value[GAIN_W-1:0];
     end
     return {value[GAIN_W], {(GAIN_W-1){~value[GAIN_W]}}};
   endfunction
 
-  logic signed [GAIN_W:0] gain_re;
-  logic signed [GAIN_W:0] gain_im;
-  logic signed [GAIN_W:0] step_re;
-  logic signed [GAIN_W:0] step_im;
-  logic signed [GAIN_W:0] turned_re;
-  logic signed [GAIN_W:0] turned_im;
+  function automatic logic signed [GAIN_W-1:0] shear(input logic signed [GAIN_W-1:0] value,
+                                                     input logic signed [GAIN_W-1:0] other,
+                                                     input int                       shift,
+                                                     input logic                     subtract);
+    logic signed [GAIN_W:0] step;
+    step = ((GAIN_W+1)'(other) + (GAIN_W+1)'(1 << (shift - 1))) >>> shift;
+    return saturate_gain(subtract ? (GAIN_W+1)'(value) - step : (GAIN_W+1)'(value) + step);
+  endfunction
 
-  assign gain_re = (GAIN_W+1)'(signed'(gain_b_re));
-  assign gain_im = (GAIN_W+1)'(signed'(gain_b_im));
-  assign step_re = gain_re >>> 6;
-  assign step_im = gain_im >>> 6;
-  assign turned_re = refresh_turn ? gain_re - step_im : gain_re + step_im;
-  assign turned_im = refresh_turn ? gain_im + step_re : gain_im - step_re;
+  logic signed [GAIN_W-1:0] sheared_re;
+  logic signed [GAIN_W-1:0] turned_im;
+  logic signed [GAIN_W-1:0] turned_re;
+
+  assign sheared_re = shear(signed'(gain_b_re), signed'(gain_b_im), 7, refresh_turn);
+  assign turned_im = shear(signed'(gain_b_im), sheared_re, 6, ~refresh_turn);
+  assign turned_re = shear(sheared_re, turned_im, 7, refresh_turn);
 
   // CONTROL bit 7: a carrier loss sets the soft output hold
   assign carrier_lost = hold_on_loss & ~(link_valid_a & link_valid_b);
@@ -243,8 +247,8 @@ module cfg_registers
         gain_b_re <= write_data[4][11:0];
         gain_b_im <= write_data[4][27:16];
       end else if (refresh) begin
-        gain_b_re <= saturate_gain(turned_re);
-        gain_b_im <= saturate_gain(turned_im);
+        gain_b_re <= turned_re;
+        gain_b_im <= turned_im;
       end
 
       if (write_enable[5]) begin
