@@ -35,6 +35,7 @@ module calibrator
 
   // stitch refresh
   output logic                 refresh,
+  output logic signed [3:0]    refresh_lag,
   output logic                 refresh_turn,
 
   // status
@@ -64,6 +65,7 @@ module calibrator
   logic              correlate_success;
   logic signed [3:0] correlate_lag;
   logic [31:0]       correlate_estimate;
+  logic signed [3:0] correlate_applied_lag;
   logic              correlate_turn_positive;
   logic              abort;
   logic              cal_ignored;
@@ -94,7 +96,9 @@ module calibrator
     .ignored                 (cal_ignored)
   );
 
-  // the refresh turns G_B by the sign that the correlator holds until its next run
+  // the refresh moves D_B by the lag and turns G_B by the sign that the
+  // correlator holds until its next run
+  assign refresh_lag = correlate_applied_lag;
   assign refresh_turn = correlate_turn_positive;
 
   // read-back routing
@@ -187,6 +191,7 @@ module calibrator
     .success       (correlate_success),
     .peak_lag      (correlate_lag),
     .peak_estimate (correlate_estimate),
+    .applied_lag   (correlate_applied_lag),
     .turn_positive (correlate_turn_positive)
   );
 

@@ -43,6 +43,7 @@ module cfg_registers
 
   // calibrator refresh
   input  logic                                refresh,
+  input  logic signed [3:0]                   refresh_lag,
   input  logic                                refresh_turn,
 
   // status sources
@@ -134,12 +135,12 @@ module cfg_registers
   assign lost_refresh = refresh & (write_enable[2] | write_enable[4]);
 
   // Refresh the coarse delay of B from its value in the refresh cycle, moved
-  // against the peak lag and held to 0 to 252, so that a write that lands
+  // against the applied lag and held to 0 to 252, so that a write that lands
   // before the refresh edge is refreshed from the written value.
   logic signed [9:0] moved_delay;
   logic [7:0]        new_delay_b;
 
-  assign moved_delay = 10'(delay_b) - 10'(signed'(peak_lag));
+  assign moved_delay = 10'(delay_b) - 10'(refresh_lag);
 
   always_comb begin
     if (moved_delay < 10'sd0) begin

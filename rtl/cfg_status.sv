@@ -45,6 +45,7 @@ module cfg_status
 
   // calibrator refresh
   input  logic                                refresh,
+  input  logic signed [3:0]                   refresh_lag,
   input  logic                                refresh_turn,
 
   // status sources
@@ -173,6 +174,7 @@ module cfg_status
     .min_peak         (min_peak),
     .soft_hold        (soft_hold),
     .refresh          (refresh),
+    .refresh_lag      (refresh_lag),
     .refresh_turn     (refresh_turn),
     .link_valid_a     (link_valid_a),
     .link_valid_b     (link_valid_b),

@@ -29,6 +29,7 @@ module correlator
   output logic               success,
   output logic signed [3:0]  peak_lag,
   output logic [31:0]        peak_estimate,
+  output logic signed [3:0]  applied_lag,
   output logic               turn_positive
 );
 
@@ -40,7 +41,7 @@ module correlator
   localparam logic [9:0] PHASE_LAST = 10'(CAL_PHASE_LAST);
 
   // run state: the lag pass over the delay records, then the phase pass over
-  // the shift records at the peak lag
+  // the shift records at the applied lag
   logic              active;
   logic              issuing;
   logic              phase_pass;
@@ -84,7 +85,7 @@ module correlator
   end
 
   // Walk n over 8 to 1015 for each lag, with b at n + L, then m over 16 to
-  // 1007 with b at m + 2L.
+  // 1007 with b at m + 2L for the applied lag.
   always_ff @(posedge clk) begin
     if (start) begin
       walk_lag <= FIRST_LAG;
@@ -92,7 +93,7 @@ module correlator
       b_index <= FIRST_SAMPLE + 10'(FIRST_LAG);
     end else if (phase_start) begin
       a_index <= PHASE_FIRST;
-      b_index <= PHASE_FIRST + (10'(peak_lag) <<< 1);
+      b_index <= PHASE_FIRST + (10'(applied_lag) <<< 1);
     end else if (issuing) begin
       if (last_sample) begin
         walk_lag <= walk_lag + 4'sd1;
@@ -158,14 +159,15 @@ module correlator
   end
 
   // Turn A by theta[n] = 2n(N_A - N_B) in the lag pass, from 16(N_A - N_B)
-  // at the first sample of each lag, and by alpha = 2L * N_B in the phase
-  // pass. The angle leads its sample by one stage, for the table register.
+  // at the first sample of each lag, and by alpha = 2L * N_B with the applied
+  // lag in the phase pass. The angle leads its sample by one stage, for the
+  // table register.
   logic [PHASE_W-1:0] peak_angle;
   logic [PHASE_W-1:0] first_angle;
   logic [PHASE_W-1:0] angle_step;
   logic [PHASE_W-1:0] angle;
 
-  assign peak_angle = PHASE_W'(peak_lag * signed'({1'b0, shift_b_held, 1'b0}));
+  assign peak_angle = PHASE_W'(applied_lag * signed'({1'b0, shift_b_held, 1'b0}));
   assign first_angle = phase_pass ? peak_angle : {shift_difference[PHASE_W-5:0], 4'd0};
   assign angle_step = phase_pass ? '0 : {shift_difference, 1'b0};
 
@@ -369,7 +371,8 @@ module correlator
     estimate <= larger + (smaller >> 1);
   end
 
-  // track the peak and the largest estimates either side of its neighbours
+  // Track the peak, the largest estimates more than two lags either side of
+  // it, and the estimate at lag 0.
   logic signed [3:0] estimate_lag;
   logic              first_lag;
   logic signed [4:0] lag_beyond_peak;
@@ -378,6 +381,8 @@ module correlator
   logic [31:0]       right_max;
   logic [31:0]       prefix_max;
   logic [31:0]       previous_estimate;
+  logic [31:0]       earlier_estimate;
+  logic [31:0]       zero_estimate;
 
   assign first_lag = estimate_lag == FIRST_LAG;
   assign lag_beyond_peak = 5'(estimate_lag) - 5'(peak_lag);
@@ -398,20 +403,28 @@ module correlator
         peak_lag <= estimate_lag;
         left_max <= first_lag ? 32'd0 : prefix_max;
         right_max <= 32'd0;
-      end else if (lag_beyond_peak > 5'sd1 && estimate > right_max) begin
+      end else if (lag_beyond_peak > 5'sd2 && estimate > right_max) begin
         right_max <= estimate;
       end
       if (first_lag) begin
         prefix_max <= 32'd0;
-      end else if (previous_estimate > prefix_max) begin
-        prefix_max <= previous_estimate;
+        earlier_estimate <= 32'd0;
+      end else begin
+        if (earlier_estimate > prefix_max) begin
+          prefix_max <= earlier_estimate;
+        end
+        earlier_estimate <= previous_estimate;
       end
       previous_estimate <= estimate;
+      if (estimate_lag == 4'sd0) begin
+        zero_estimate <= estimate;
+      end
     end
   end
 
-  // margin test over the second peak and the minimum as the lag search ends,
-  // then the phase pass, and the sign of Im E at its end
+  // Test the margin over the second peak and the minimum as the lag search
+  // ends, and apply the peak lag only where it beats lag 0 by a quarter. Then
+  // run the phase pass, and take the sign of Im E at its end.
   logic        decide;
   logic        decided;
   logic [31:0] second;
@@ -433,6 +446,7 @@ module correlator
   always_ff @(posedge correlator_clock) begin
     if (decide) begin
       second <= (left_max > right_max) ? left_max : right_max;
+      applied_lag <= ({1'b0, peak_estimate} >= {1'b0, zero_estimate} + {3'd0, zero_estimate[31:2]}) ? peak_lag : 4'sd0;
     end
     if (decided) begin
       success <= ({1'b0, peak_estimate} > {second, 1'b0}) & (peak_estimate >= min_peak);

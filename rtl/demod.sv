@@ -285,6 +285,7 @@ module demod
 
   // calibrator and capture memories
   logic                 refresh;
+  logic signed [3:0]    refresh_lag;
   logic                 refresh_turn;
   logic                 cal_busy;
   logic                 capture_busy;
@@ -323,6 +324,7 @@ module demod
     .shift_a         (shift_a),
     .shift_b         (shift_b),
     .refresh         (refresh),
+    .refresh_lag     (refresh_lag),
     .refresh_turn    (refresh_turn),
     .calibrated      (calibrated),
     .cal_busy        (cal_busy),
@@ -379,6 +381,7 @@ module demod
     .min_peak         (min_peak),
     .soft_hold        (soft_hold),
     .refresh          (refresh),
+    .refresh_lag      (refresh_lag),
     .refresh_turn     (refresh_turn),
     .link_valid_a     (a_link_valid),
     .link_valid_b     (b_link_valid),
