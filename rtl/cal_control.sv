@@ -9,11 +9,15 @@ module cal_control
   // carrier state and requests
   input  logic                     both_valid,
   input  logic                     link_restart,
+  input  logic                     cal_valid,
   input  logic                     cal_start,
   input  logic                     mark_calibrated,
+  input  logic                     setting_written,
 
   // capture and correlator
-  output logic                     capture_start,
+  output logic                     record_start,
+  input  logic                     recording,
+  input  logic                     capture_gap,
   input  logic                     capture_done,
   output logic                     correlate_start,
   input  logic                     correlate_done,
@@ -23,6 +27,7 @@ module cal_control
   output logic                     abort,
 
   // refresh and status
+  output logic                     after_records,
   output logic                     refresh,
   output logic                     calibrated,
   output logic                     cal_busy,
@@ -43,6 +48,8 @@ module cal_control
   state_t     state;
   logic [6:0] settle_count;
   logic       settled;
+  logic       recorded;
+  logic       broken;
   logic       both_valid_q;
   logic       link_lost;
   logic       accepted;
@@ -51,11 +58,19 @@ module cal_control
 
   assign cal_busy = state != IDLE;
   assign accepted = cal_start & ~cal_busy;
-  assign settled = both_valid & ~link_restart & (settle_count == 7'(CAL_SETTLE - 1));
+  assign settled = settle_count == 7'(CAL_SETTLE);
   assign link_lost = link_restart | (both_valid_q & ~both_valid);
 
-  // a restart or a lost carrier stops a capture or a correlation
-  assign abort = ((state == CAPTURE) | (state == CORRELATE)) & (link_restart | ~both_valid);
+  // start the records at the first valid composite once the carriers have settled
+  assign record_start = (state == SETTLE) & settled & both_valid & ~link_restart & cal_valid;
+
+  // A gap in the composite, or a write of a setting that acted at the edge
+  // of a record cycle, breaks the records. The write flag is registered, so
+  // it is matched against the record cycle before.
+  assign broken = capture_gap | (recorded & setting_written);
+
+  // a restart, a lost carrier or broken records stop a capture or a correlation
+  assign abort = ((state == CAPTURE) | (state == CORRELATE)) & (link_restart | ~both_valid | broken);
   assign passed = (state == CORRELATE) & ~abort & correlate_done & correlate_success;
   assign failed = (state == CORRELATE) & ~abort & correlate_done & ~correlate_success;
 
@@ -63,11 +78,11 @@ module cal_control
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
-      capture_start <= 1'b0;
       correlate_start <= 1'b0;
+      recorded <= 1'b0;
     end else begin
-      capture_start <= 1'b0;
       correlate_start <= 1'b0;
+      recorded <= recording;
       if (abort) begin
         state <= IDLE;
       end else begin
@@ -78,9 +93,8 @@ module cal_control
             end
           end
           SETTLE: begin
-            if (settled) begin
+            if (record_start) begin
               state <= CAPTURE;
-              capture_start <= 1'b1;
             end
           end
           CAPTURE: begin
@@ -99,14 +113,17 @@ module cal_control
     end
   end
 
-  // count consecutive cycles with both carriers valid
+  // count consecutive cycles with both carriers valid, holding at the settle
   always_ff @(posedge clk) begin
     if (state != SETTLE || !both_valid || link_restart) begin
       settle_count <= '0;
-    end else begin
+    end else if (!settled) begin
       settle_count <= settle_count + 7'd1;
     end
   end
+
+  // writes from the cycle after the records up to the refresh edge win over the refresh
+  assign after_records = ((state == CAPTURE) & capture_done) | (state == CORRELATE) | refresh;
 
   // flags
   always_ff @(posedge clk) begin

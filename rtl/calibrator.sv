@@ -29,11 +29,13 @@ module calibrator
   input  logic                 cal_start,
   input  logic                 capture_start,
   input  logic                 mark_calibrated,
+  input  logic                 setting_written,
   input  logic [31:0]          min_peak,
   input  logic [PHASE_W-1:0]   shift_a,
   input  logic [PHASE_W-1:0]   shift_b,
 
   // stitch refresh
+  output logic                 after_records,
   output logic                 refresh,
   output logic signed [3:0]    refresh_lag,
   output logic                 refresh_turn,
@@ -58,7 +60,9 @@ module calibrator
 );
 
   // run control
-  logic              sample_start;
+  logic              record_start;
+  logic              recording;
+  logic              capture_gap;
   logic              sample_done;
   logic              correlate_start;
   logic              correlate_done;
@@ -76,9 +80,13 @@ module calibrator
     .rst                     (rst),
     .both_valid              (both_valid),
     .link_restart            (link_restart),
+    .cal_valid               (cal_valid),
     .cal_start               (cal_start),
     .mark_calibrated         (mark_calibrated),
-    .capture_start           (sample_start),
+    .setting_written         (setting_written),
+    .record_start            (record_start),
+    .recording               (recording),
+    .capture_gap             (capture_gap),
     .capture_done            (sample_done),
     .correlate_start         (correlate_start),
     .correlate_done          (correlate_done),
@@ -86,6 +94,7 @@ module calibrator
     .correlate_lag           (correlate_lag),
     .correlate_estimate      (correlate_estimate),
     .abort                   (abort),
+    .after_records           (after_records),
     .refresh                 (refresh),
     .calibrated              (calibrated),
     .cal_busy                (cal_busy),
@@ -143,16 +152,18 @@ module calibrator
   logic [31:0] b_word;
 
   sample_capture u_sample_capture (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
     .cal_valid     (cal_valid),
     .cal_a_pair    (cal_a_pair),
     .cal_b_pair    (cal_b_pair),
     .cal_a_delayed (cal_a_delayed),
     .cal_b_delayed (cal_b_delayed),
-    .start         (sample_start),
+    .start         (record_start),
     .abort         (abort),
+    .recording     (recording),
+    .gap           (capture_gap),
     .done          (sample_done),
     .a_read        (a_read),
     .a_address     (a_address),
@@ -176,6 +187,7 @@ module calibrator
     .scan_en       (scan_en),
     .start         (correlate_start),
     .abort         (abort),
+    .recording     (recording),
     .min_peak      (min_peak),
     .shift_a       (shift_a),
     .shift_b       (shift_b),

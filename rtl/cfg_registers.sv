@@ -40,8 +40,10 @@ module cfg_registers
   output logic [3:0]                          ki,
   output logic [31:0]                         min_peak,
   output logic                                soft_hold,
+  output logic                                setting_written,
 
   // calibrator refresh
+  input  logic                                after_records,
   input  logic                                refresh,
   input  logic signed [3:0]                   refresh_lag,
   input  logic                                refresh_turn,
@@ -80,7 +82,11 @@ module cfg_registers
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0][31:0] write_data;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic              lost_refresh;
+  logic              delay_kept;
+  logic              gain_kept;
+  logic              delay_lost;
+  logic              gain_lost;
+  logic [1:0]        lost_count;
   logic [15:0]       restarts_a;
   logic [15:0]       restarts_b;
   logic [7:0]        events_ignored;
@@ -122,21 +128,45 @@ module cfg_registers
 
   assign clear_counters = write_enable[1] & write_data[1][5];
 
-  // note the writes of the fraction, which clear the shift remainders
+  // Note the settings whose writes break a calibration's records, and the
+  // writes of the fraction, which clear the shift remainders.
   always_ff @(posedge clk) begin
     if (rst) begin
+      setting_written <= 1'b0;
       fraction_written <= 1'b0;
     end else begin
+      setting_written <= (|write_enable[5:2]) | write_enable[9] | (|write_enable[31:16]);
       fraction_written <= write_enable[9];
     end
   end
 
-  // A configuration write beats a calibrator refresh of the same register.
-  assign lost_refresh = refresh & (write_enable[2] | write_enable[4]);
+  // A write of COARSE_DELAY or GAIN_B after the records, up to and including
+  // the refresh edge, wins over the refresh of that register.
+  always_ff @(posedge clk) begin
+    if (rst || !after_records) begin
+      delay_kept <= 1'b0;
+      gain_kept <= 1'b0;
+    end else begin
+      delay_kept <= delay_kept | write_enable[2];
+      gain_kept <= gain_kept | write_enable[4];
+    end
+  end
+
+  assign delay_lost = refresh & (delay_kept | write_enable[2]);
+  assign gain_lost = refresh & (gain_kept | write_enable[4]);
+
+  // Count each lost value, but one write that takes both registers at the
+  // refresh edge counts once, as in earlier releases.
+  always_comb begin
+    if (delay_lost && gain_lost && !(write_enable[2] && write_enable[4])) begin
+      lost_count = 2'd2;
+    end else begin
+      lost_count = {1'b0, delay_lost | gain_lost};
+    end
+  end
 
   // Refresh the coarse delay of B from its value in the refresh cycle, moved
-  // against the applied lag and held to 0 to 252, so that a write that lands
-  // before the refresh edge is refreshed from the written value.
+  // against the applied lag and held to 0 to 252.
   logic signed [9:0] moved_delay;
   logic [7:0]        new_delay_b;
 
@@ -235,7 +265,7 @@ module cfg_registers
       if (write_enable[2]) begin
         delay_a <= write_data[2][7:0];
         delay_b <= write_data[2][15:8];
-      end else if (refresh) begin
+      end else if (refresh && !delay_kept) begin
         delay_b <= new_delay_b;
       end
 
@@ -247,7 +277,7 @@ module cfg_registers
       if (write_enable[4]) begin
         gain_b_re <= write_data[4][11:0];
         gain_b_im <= write_data[4][27:16];
-      end else if (refresh) begin
+      end else if (refresh && !gain_kept) begin
         gain_b_re <= turned_re;
         gain_b_im <= turned_im;
       end
@@ -301,8 +331,10 @@ module cfg_registers
         restarts_b <= restarts_b + 16'd1;
       if (ignored_request & (events_ignored != 8'hFF))
         events_ignored <= events_ignored + 8'd1;
-      if (lost_refresh & (events_lost != 8'hFF))
-        events_lost <= events_lost + 8'd1;
+      if (events_lost > 8'hFF - 8'(lost_count))
+        events_lost <= 8'hFF;
+      else
+        events_lost <= events_lost + 8'(lost_count);
       if (check_failed & (events_check != 8'hFF))
         events_check <= events_check + 8'd1;
       // a soft word dropped while the output is held

@@ -42,8 +42,10 @@ module cfg_status
   output logic [3:0]                          ki,
   output logic [31:0]                         min_peak,
   output logic                                soft_hold,
+  output logic                                setting_written,
 
   // calibrator refresh
+  input  logic                                after_records,
   input  logic                                refresh,
   input  logic signed [3:0]                   refresh_lag,
   input  logic                                refresh_turn,
@@ -173,6 +175,8 @@ module cfg_status
     .ki               (ki),
     .min_peak         (min_peak),
     .soft_hold        (soft_hold),
+    .setting_written  (setting_written),
+    .after_records    (after_records),
     .refresh          (refresh),
     .refresh_lag      (refresh_lag),
     .refresh_turn     (refresh_turn),

@@ -10,6 +10,7 @@ module correlator
   // run control
   input  logic               start,
   input  logic               abort,
+  input  logic               recording,
   input  logic [31:0]        min_peak,
   input  logic [PHASE_W-1:0] shift_a,
   input  logic [PHASE_W-1:0] shift_b,
@@ -146,13 +147,14 @@ module correlator
     .gclk    (correlator_clock)
   );
 
-  // Take the steps' integer parts for the run. Both angles are even, so the
-  // top bit of each part drops out.
+  // Take the steps' integer parts as they stand during the records, since a
+  // SHIFT write after them must not reach this run. Both angles are even, so
+  // the top bit of each part drops out.
   logic [PHASE_W-2:0] shift_difference;
   logic [PHASE_W-2:0] shift_b_held;
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (recording) begin
       shift_difference <= (PHASE_W-1)'(shift_a - shift_b);
       shift_b_held <= shift_b[PHASE_W-2:0];
     end

@@ -177,6 +177,7 @@ module demod
   logic [3:0]                                ki;
   logic [31:0]                               min_peak;
   logic                                      soft_hold;
+  logic                                      setting_written;
 
   // stitcher
   logic                                      comp_valid;
@@ -284,6 +285,7 @@ module demod
   );
 
   // calibrator and capture memories
+  logic                 after_records;
   logic                 refresh;
   logic signed [3:0]    refresh_lag;
   logic                 refresh_turn;
@@ -320,9 +322,11 @@ module demod
     .cal_start       (cal_start),
     .capture_start   (capture_start),
     .mark_calibrated (mark_calibrated),
+    .setting_written (setting_written),
     .min_peak        (min_peak),
     .shift_a         (shift_a),
     .shift_b         (shift_b),
+    .after_records   (after_records),
     .refresh         (refresh),
     .refresh_lag     (refresh_lag),
     .refresh_turn    (refresh_turn),
@@ -380,6 +384,8 @@ module demod
     .ki               (ki),
     .min_peak         (min_peak),
     .soft_hold        (soft_hold),
+    .setting_written  (setting_written),
+    .after_records    (after_records),
     .refresh          (refresh),
     .refresh_lag      (refresh_lag),
     .refresh_turn     (refresh_turn),

@@ -17,6 +17,8 @@ module sample_capture
   // run control
   input  logic                  start,
   input  logic                  abort,
+  output logic                  recording,
+  output logic                  gap,
   output logic                  done,
 
   // correlator reads, word address over the four macros of a carrier
@@ -40,35 +42,38 @@ module sample_capture
 
   localparam int LAST_SAMPLE = CAL_SAMPLES - 1;
 
-  // capture control
-  logic       capturing;
+  // Take the records in consecutive cycles from the start cycle. A cycle
+  // without a valid composite inside them is a gap, which aborts the run.
+  logic       running;
   logic [9:0] sample_count;
   logic       take;
   logic       take_pair;
   logic       take_word;
+  logic       last;
 
-  assign take = capturing & cal_valid;
+  assign take = start | running;
   assign take_pair = take & (sample_count < 10'(CAL_PAIRS));
   assign take_word = take & sample_count[0];
+  assign last = take & (sample_count == 10'(LAST_SAMPLE));
+  assign recording = take;
+  assign gap = running & ~cal_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      capturing <= 1'b0;
+      running <= 1'b0;
       done <= 1'b0;
     end else begin
-      if (abort) begin
-        capturing <= 1'b0;
+      if (abort || last) begin
+        running <= 1'b0;
       end else if (start) begin
-        capturing <= 1'b1;
-      end else if (take && sample_count == 10'(LAST_SAMPLE)) begin
-        capturing <= 1'b0;
+        running <= 1'b1;
       end
-      done <= take & (sample_count == 10'(LAST_SAMPLE)) & ~abort;
+      done <= last & ~abort;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (rst || abort || last) begin
       sample_count <= '0;
     end else if (take) begin
       sample_count <= sample_count + 10'd1;
@@ -85,7 +90,7 @@ module sample_capture
 
   clock_gate u_capture_gate (
     .clk     (clk),
-    .enable  (capturing),
+    .enable  (take),
     .scan_en (scan_en),
     .gclk    (capture_clock)
   );
@@ -175,7 +180,7 @@ module sample_capture
   end
 
   // read-back takes a cycle that the capture and the correlator leave free
-  assign rb_free = ~capturing & ~correlator_hit[rb_memory];
+  assign rb_free = ~take & ~correlator_hit[rb_memory];
 
   // follow each read to the cycle its word returns
   logic [2:0]      a_read_delay;
