@@ -55,9 +55,10 @@ package demod_pkg;
   localparam int CAL_PHASE_LAST = 1007;
   localparam int SYMBOL_CAPTURE = 1024;
 
-  // Cycles from the shaping filter's input to the shift's output: shaping 3,
-  // gain 3, interpolation 2 and shift 2. The delay record runs this far ahead
-  // of the shift record.
+  // When the shift record takes pair k, the delay record takes x_d[k + CAL_LEAD],
+  // the cycles from the shaping filter's input to the shift's output (shaping 3,
+  // gain 3, interpolation 2 and shift 2). The even sample of pair k comes from
+  // x_d[k - 2], so the two records' contents lie 12 samples apart.
   localparam int CAL_LEAD = 10;
 
 endpackage
