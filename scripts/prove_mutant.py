@@ -76,8 +76,8 @@ CFG_STATUS_HELPER = """
 
 UNITS = {
     "calibrator": {
-        "files": ["demod_pkg.sv", "cal_control.sv", "correlator.sv", "clock_gate.sv", "calibrator.sv",
-                  "sample_capture.sv", "symbol_capture.sv", "sram_256x32.sv", "sram_256x64.sv"],
+        "files": ["demod_pkg.sv", "cal_control.sv", "correlator.sv", "sincos_table.sv", "rotator.sv", "clock_gate.sv",
+                  "calibrator.sv", "sample_capture.sv", "symbol_capture.sv", "sram_256x32.sv", "sram_256x64.sv"],
         "free": ["sample_capture", "symbol_capture"],
         "last_port": "  output logic [63:0]          rb_data\n);",
         "helper": CALIBRATOR_HELPER,
