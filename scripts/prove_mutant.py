@@ -176,6 +176,8 @@ def yosys_script(unit, top, work):
         # every register of both copies starts at zero, and the reset is free in every cycle
         "setundef -undriven -zero",
         "setundef -init -zero",
+        # the sine table's quarter-wave case becomes a ROM, which the AIGER writer cannot take
+        "memory_map",
         "techmap",
         "opt -fast",
         "dffunmap",
