@@ -17,8 +17,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # its final tag is set as well.
 CALIBRATOR_HELPER = """
   logic        proof_correlate;
-  logic [14:0] proof_valid;
-  logic [14:0] proof_final;
+  logic [16:0] proof_valid;
+  logic [16:0] proof_final;
   logic        proof_order;
 
   assign proof_correlate = u_cal_control.state == 2'd3;
@@ -33,14 +33,14 @@ CALIBRATOR_HELPER = """
   // nothing is issued or in flight behind the final sample
   always_comb begin
     proof_order = 1'b1;
-    for (int p = 1; p < 15; p++) begin
-      if (proof_final[p] && (proof_valid & ((15'd1 << p) - 15'd1)) != 15'd0) proof_order = 1'b0;
+    for (int p = 1; p < 17; p++) begin
+      if (proof_final[p] && (proof_valid & ((17'd1 << p) - 17'd1)) != 17'd0) proof_order = 1'b0;
     end
   end
 
   // the correlator runs only in CORRELATE and starts empty
-  assign proof_ok = (proof_valid == 15'd0 | proof_correlate)
-                  & (~correlate_start | (proof_correlate & proof_valid == 15'd0))
+  assign proof_ok = (proof_valid == 17'd0 | proof_correlate)
+                  & (~correlate_start | (proof_correlate & proof_valid == 17'd0))
                   & proof_order;
 """
 
