@@ -200,12 +200,27 @@ module cfg_registers
     return saturate_gain(subtract ? (GAIN_W+1)'(value) - step : (GAIN_W+1)'(value) + step);
   endfunction
 
+  // Register the first two shears of both turns, one a cycle, and leave the
+  // last for the refresh cycle, because three in a row miss the period. G_B
+  // stands still from the records to the refresh unless a write wins over
+  // the refresh, so the stages have settled by then.
+  logic signed [GAIN_W-1:0] positive_re;
+  logic signed [GAIN_W-1:0] positive_im;
+  logic signed [GAIN_W-1:0] negative_re;
+  logic signed [GAIN_W-1:0] negative_im;
   logic signed [GAIN_W-1:0] sheared_re;
   logic signed [GAIN_W-1:0] turned_im;
   logic signed [GAIN_W-1:0] turned_re;
 
-  assign sheared_re = shear(signed'(gain_b_re), signed'(gain_b_im), 7, refresh_turn);
-  assign turned_im = shear(signed'(gain_b_im), sheared_re, 6, ~refresh_turn);
+  always_ff @(posedge clk) begin
+    positive_re <= shear(signed'(gain_b_re), signed'(gain_b_im), 7, 1'b1);
+    negative_re <= shear(signed'(gain_b_re), signed'(gain_b_im), 7, 1'b0);
+    positive_im <= shear(signed'(gain_b_im), positive_re, 6, 1'b0);
+    negative_im <= shear(signed'(gain_b_im), negative_re, 6, 1'b1);
+  end
+
+  assign sheared_re = refresh_turn ? positive_re : negative_re;
+  assign turned_im = refresh_turn ? positive_im : negative_im;
   assign turned_re = shear(sheared_re, turned_im, 7, refresh_turn);
 
   // CONTROL bit 7: a carrier loss sets the soft output hold
