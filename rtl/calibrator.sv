@@ -9,10 +9,10 @@ module calibrator
 
   // calibration stream from the stitcher
   input  logic                 cal_valid,
-  input  logic [CARRIER_W-1:0] cal_a_i,
-  input  logic [CARRIER_W-1:0] cal_a_q,
-  input  logic [CARRIER_W-1:0] cal_b_i,
-  input  logic [CARRIER_W-1:0] cal_b_q,
+  input  logic [31:0]          cal_a_pair,
+  input  logic [31:0]          cal_b_pair,
+  input  logic [15:0]          cal_a_delayed,
+  input  logic [15:0]          cal_b_delayed,
 
   // symbols and errors from the slicer
   input  logic                 sym_valid,
@@ -29,16 +29,16 @@ module calibrator
   input  logic                 cal_start,
   input  logic                 capture_start,
   input  logic                 mark_calibrated,
+  input  logic                 setting_written,
   input  logic [31:0]          min_peak,
-  input  logic [7:0]           delay_b,
-  input  logic [GAIN_W-1:0]    gain_b_re,
-  input  logic [GAIN_W-1:0]    gain_b_im,
+  input  logic [PHASE_W-1:0]   shift_a,
+  input  logic [PHASE_W-1:0]   shift_b,
 
   // stitch refresh
+  output logic                 after_records,
   output logic                 refresh,
-  output logic [7:0]           new_delay_b,
-  output logic [GAIN_W-1:0]    new_gain_b_re,
-  output logic [GAIN_W-1:0]    new_gain_b_im,
+  output logic signed [3:0]    refresh_lag,
+  output logic                 refresh_turn,
 
   // status
   output logic                 calibrated,
@@ -60,13 +60,16 @@ module calibrator
 );
 
   // run control
-  logic              sample_start;
+  logic              record_start;
+  logic              recording;
+  logic              capture_gap;
   logic              sample_done;
   logic              correlate_start;
   logic              correlate_done;
   logic              correlate_success;
   logic signed [3:0] correlate_lag;
   logic [31:0]       correlate_estimate;
+  logic signed [3:0] correlate_applied_lag;
   logic              correlate_turn_positive;
   logic              abort;
   logic              cal_ignored;
@@ -77,24 +80,22 @@ module calibrator
     .rst                     (rst),
     .both_valid              (both_valid),
     .link_restart            (link_restart),
+    .cal_valid               (cal_valid),
     .cal_start               (cal_start),
     .mark_calibrated         (mark_calibrated),
-    .delay_b                 (delay_b),
-    .gain_b_re               (gain_b_re),
-    .gain_b_im               (gain_b_im),
-    .capture_start           (sample_start),
+    .setting_written         (setting_written),
+    .record_start            (record_start),
+    .recording               (recording),
+    .capture_gap             (capture_gap),
     .capture_done            (sample_done),
     .correlate_start         (correlate_start),
     .correlate_done          (correlate_done),
     .correlate_success       (correlate_success),
     .correlate_lag           (correlate_lag),
     .correlate_estimate      (correlate_estimate),
-    .correlate_turn_positive (correlate_turn_positive),
     .abort                   (abort),
+    .after_records           (after_records),
     .refresh                 (refresh),
-    .new_delay_b             (new_delay_b),
-    .new_gain_b_re           (new_gain_b_re),
-    .new_gain_b_im           (new_gain_b_im),
     .calibrated              (calibrated),
     .cal_busy                (cal_busy),
     .cal_aborted             (cal_aborted),
@@ -103,6 +104,11 @@ module calibrator
     .peak_estimate           (peak_estimate),
     .ignored                 (cal_ignored)
   );
+
+  // the refresh moves D_B by the lag and turns G_B by the sign that the
+  // correlator holds until its next run
+  assign refresh_lag = correlate_applied_lag;
+  assign refresh_turn = correlate_turn_positive;
 
   // read-back routing
   logic        sample_rb_read;
@@ -146,31 +152,33 @@ module calibrator
   logic [31:0] b_word;
 
   sample_capture u_sample_capture (
-    .clk        (clk),
-    .rst        (rst),
-    .scan_en    (scan_en),
-    .cal_valid  (cal_valid),
-    .cal_a_i    (cal_a_i),
-    .cal_a_q    (cal_a_q),
-    .cal_b_i    (cal_b_i),
-    .cal_b_q    (cal_b_q),
-    .start      (sample_start),
-    .abort      (abort),
-    .done       (sample_done),
-    .a_read     (a_read),
-    .a_address  (a_address),
-    .b_read     (b_read),
-    .b_address  (b_address),
-    .a_valid    (a_valid),
-    .a_word     (a_word),
-    .b_valid    (b_valid),
-    .b_word     (b_word),
-    .rb_memory  (rb_memory[2:0]),
-    .rb_address (rb_address),
-    .rb_read    (sample_rb_read),
-    .rb_free    (sample_rb_free),
-    .rb_valid   (sample_rb_valid),
-    .rb_word    (sample_rb_word)
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (scan_en),
+    .cal_valid     (cal_valid),
+    .cal_a_pair    (cal_a_pair),
+    .cal_b_pair    (cal_b_pair),
+    .cal_a_delayed (cal_a_delayed),
+    .cal_b_delayed (cal_b_delayed),
+    .start         (record_start),
+    .abort         (abort),
+    .recording     (recording),
+    .gap           (capture_gap),
+    .done          (sample_done),
+    .a_read        (a_read),
+    .a_address     (a_address),
+    .b_read        (b_read),
+    .b_address     (b_address),
+    .a_valid       (a_valid),
+    .a_word        (a_word),
+    .b_valid       (b_valid),
+    .b_word        (b_word),
+    .rb_memory     (rb_memory[2:0]),
+    .rb_address    (rb_address),
+    .rb_read       (sample_rb_read),
+    .rb_free       (sample_rb_free),
+    .rb_valid      (sample_rb_valid),
+    .rb_word       (sample_rb_word)
   );
 
   correlator u_correlator (
@@ -179,7 +187,10 @@ module calibrator
     .scan_en       (scan_en),
     .start         (correlate_start),
     .abort         (abort),
+    .recording     (recording),
     .min_peak      (min_peak),
+    .shift_a       (shift_a),
+    .shift_b       (shift_b),
     .a_read        (a_read),
     .a_address     (a_address),
     .b_read        (b_read),
@@ -192,6 +203,7 @@ module calibrator
     .success       (correlate_success),
     .peak_lag      (correlate_lag),
     .peak_estimate (correlate_estimate),
+    .applied_lag   (correlate_applied_lag),
     .turn_positive (correlate_turn_positive)
   );
 

@@ -167,51 +167,60 @@ module demod
   logic [GAIN_W-1:0]                         gain_b_im;
   logic [PHASE_W-1:0]                        shift_a;
   logic [PHASE_W-1:0]                        shift_b;
+  logic [7:0]                                fraction_a;
+  logic [7:0]                                fraction_b;
+  logic [7:0]                                denominator;
+  logic                                      fraction_written;
   logic [2:0]                                mu;
   logic [7:0]                                error_threshold;
   logic [3:0]                                kp;
   logic [3:0]                                ki;
   logic [31:0]                               min_peak;
   logic                                      soft_hold;
+  logic                                      setting_written;
 
   // stitcher
   logic                                      comp_valid;
   logic [1:0][CARRIER_W-1:0]                 comp_i;
   logic [1:0][CARRIER_W-1:0]                 comp_q;
   logic                                      cal_valid;
-  logic [CARRIER_W-1:0]                      cal_a_i;
-  logic [CARRIER_W-1:0]                      cal_a_q;
-  logic [CARRIER_W-1:0]                      cal_b_i;
-  logic [CARRIER_W-1:0]                      cal_b_q;
+  logic [4*SAMPLE_W-1:0]                     cal_a_pair;
+  logic [4*SAMPLE_W-1:0]                     cal_b_pair;
+  logic [2*SAMPLE_W-1:0]                     cal_a_delayed;
+  logic [2*SAMPLE_W-1:0]                     cal_b_delayed;
 
   stitcher u_stitcher (
-    .clk        (core_clock),
-    .rst        (core_rst),
-    .scan_en    (scan_en),
-    .a_valid    (a_valid),
-    .a_i        (a_i),
-    .a_q        (a_q),
-    .b_valid    (b_valid),
-    .b_i        (b_i),
-    .b_q        (b_q),
-    .delay_a    (delay_a),
-    .delay_b    (delay_b),
-    .shape_a    (shape_a),
-    .shape_b    (shape_b),
-    .gain_a_re  (gain_a_re),
-    .gain_a_im  (gain_a_im),
-    .gain_b_re  (gain_b_re),
-    .gain_b_im  (gain_b_im),
-    .shift_a    (shift_a),
-    .shift_b    (shift_b),
-    .comp_valid (comp_valid),
-    .comp_i     (comp_i),
-    .comp_q     (comp_q),
-    .cal_valid  (cal_valid),
-    .cal_a_i    (cal_a_i),
-    .cal_a_q    (cal_a_q),
-    .cal_b_i    (cal_b_i),
-    .cal_b_q    (cal_b_q)
+    .clk              (core_clock),
+    .rst              (core_rst),
+    .scan_en          (scan_en),
+    .a_valid          (a_valid),
+    .a_i              (a_i),
+    .a_q              (a_q),
+    .b_valid          (b_valid),
+    .b_i              (b_i),
+    .b_q              (b_q),
+    .delay_a          (delay_a),
+    .delay_b          (delay_b),
+    .shape_a          (shape_a),
+    .shape_b          (shape_b),
+    .gain_a_re        (gain_a_re),
+    .gain_a_im        (gain_a_im),
+    .gain_b_re        (gain_b_re),
+    .gain_b_im        (gain_b_im),
+    .shift_a          (shift_a),
+    .shift_b          (shift_b),
+    .fraction_a       (fraction_a),
+    .fraction_b       (fraction_b),
+    .denominator      (denominator),
+    .fraction_written (fraction_written),
+    .comp_valid       (comp_valid),
+    .comp_i           (comp_i),
+    .comp_q           (comp_q),
+    .cal_valid        (cal_valid),
+    .cal_a_pair       (cal_a_pair),
+    .cal_b_pair       (cal_b_pair),
+    .cal_a_delayed    (cal_a_delayed),
+    .cal_b_delayed    (cal_b_delayed)
   );
 
   // carrier states seen by the loops
@@ -276,10 +285,10 @@ module demod
   );
 
   // calibrator and capture memories
+  logic                 after_records;
   logic                 refresh;
-  logic [7:0]           new_delay_b;
-  logic [GAIN_W-1:0]    new_gain_b_re;
-  logic [GAIN_W-1:0]    new_gain_b_im;
+  logic signed [3:0]    refresh_lag;
+  logic                 refresh_turn;
   logic                 cal_busy;
   logic                 capture_busy;
   logic                 cal_aborted;
@@ -299,10 +308,10 @@ module demod
     .rst             (core_rst),
     .scan_en         (scan_en),
     .cal_valid       (cal_valid),
-    .cal_a_i         (cal_a_i),
-    .cal_a_q         (cal_a_q),
-    .cal_b_i         (cal_b_i),
-    .cal_b_q         (cal_b_q),
+    .cal_a_pair      (cal_a_pair),
+    .cal_b_pair      (cal_b_pair),
+    .cal_a_delayed   (cal_a_delayed),
+    .cal_b_delayed   (cal_b_delayed),
     .sym_valid       (sym_valid),
     .sym_i           (sym_i),
     .sym_q           (sym_q),
@@ -313,14 +322,14 @@ module demod
     .cal_start       (cal_start),
     .capture_start   (capture_start),
     .mark_calibrated (mark_calibrated),
+    .setting_written (setting_written),
     .min_peak        (min_peak),
-    .delay_b         (delay_b),
-    .gain_b_re       (gain_b_re),
-    .gain_b_im       (gain_b_im),
+    .shift_a         (shift_a),
+    .shift_b         (shift_b),
+    .after_records   (after_records),
     .refresh         (refresh),
-    .new_delay_b     (new_delay_b),
-    .new_gain_b_re   (new_gain_b_re),
-    .new_gain_b_im   (new_gain_b_im),
+    .refresh_lag     (refresh_lag),
+    .refresh_turn    (refresh_turn),
     .calibrated      (calibrated),
     .cal_busy        (cal_busy),
     .capture_busy    (capture_busy),
@@ -342,62 +351,67 @@ module demod
   logic sts_valid_q;
 
   cfg_status u_cfg_status (
-    .clk             (core_clock),
-    .rst             (core_rst),
-    .cfg_valid       (cfg_valid),
-    .cfg_ready       (cfg_ready_q),
-    .cfg_data        (cfg_data),
-    .sts_valid       (sts_valid_q),
-    .sts_ready       (sts_ready),
-    .sts_data        (sts_data),
-    .lms_enable      (lms_enable),
-    .loop_enable     (loop_enable),
-    .mark_calibrated (mark_calibrated),
-    .cal_start       (cal_start),
-    .capture_start   (capture_start),
-    .delay_a         (delay_a),
-    .delay_b         (delay_b),
-    .shape_a         (shape_a),
-    .shape_b         (shape_b),
-    .gain_a_re       (gain_a_re),
-    .gain_a_im       (gain_a_im),
-    .gain_b_re       (gain_b_re),
-    .gain_b_im       (gain_b_im),
-    .shift_a         (shift_a),
-    .shift_b         (shift_b),
-    .mu              (mu),
-    .error_threshold (error_threshold),
-    .kp              (kp),
-    .ki              (ki),
-    .min_peak        (min_peak),
-    .soft_hold       (soft_hold),
-    .refresh         (refresh),
-    .new_delay_b     (new_delay_b),
-    .new_gain_b_re   (new_gain_b_re),
-    .new_gain_b_im   (new_gain_b_im),
-    .link_valid_a    (a_link_valid),
-    .link_valid_b    (b_link_valid),
-    .restart_a       (a_restart),
-    .restart_b       (b_restart),
-    .calibrated      (calibrated),
-    .cal_busy        (cal_busy),
-    .capture_busy    (capture_busy),
-    .cal_aborted     (cal_aborted),
-    .cal_failed      (cal_failed),
-    .peak_lag        (peak_lag),
-    .peak_estimate   (peak_estimate),
-    .ignored_request (ignored_request),
-    .nco_phase       (nco_phase),
-    .integrator      (integrator),
-    .soft_offered    (soft_valid_q),
-    .tap_index       (tap_index),
-    .tap_value       (tap_value),
-    .rb_request      (rb_request),
-    .rb_memory       (rb_memory),
-    .rb_address      (rb_address),
-    .rb_grant        (rb_grant),
-    .rb_data_valid   (rb_data_valid),
-    .rb_data         (rb_data)
+    .clk              (core_clock),
+    .rst              (core_rst),
+    .cfg_valid        (cfg_valid),
+    .cfg_ready        (cfg_ready_q),
+    .cfg_data         (cfg_data),
+    .sts_valid        (sts_valid_q),
+    .sts_ready        (sts_ready),
+    .sts_data         (sts_data),
+    .lms_enable       (lms_enable),
+    .loop_enable      (loop_enable),
+    .mark_calibrated  (mark_calibrated),
+    .cal_start        (cal_start),
+    .capture_start    (capture_start),
+    .delay_a          (delay_a),
+    .delay_b          (delay_b),
+    .shape_a          (shape_a),
+    .shape_b          (shape_b),
+    .gain_a_re        (gain_a_re),
+    .gain_a_im        (gain_a_im),
+    .gain_b_re        (gain_b_re),
+    .gain_b_im        (gain_b_im),
+    .shift_a          (shift_a),
+    .shift_b          (shift_b),
+    .fraction_a       (fraction_a),
+    .fraction_b       (fraction_b),
+    .denominator      (denominator),
+    .fraction_written (fraction_written),
+    .mu               (mu),
+    .error_threshold  (error_threshold),
+    .kp               (kp),
+    .ki               (ki),
+    .min_peak         (min_peak),
+    .soft_hold        (soft_hold),
+    .setting_written  (setting_written),
+    .after_records    (after_records),
+    .refresh          (refresh),
+    .refresh_lag      (refresh_lag),
+    .refresh_turn     (refresh_turn),
+    .link_valid_a     (a_link_valid),
+    .link_valid_b     (b_link_valid),
+    .restart_a        (a_restart),
+    .restart_b        (b_restart),
+    .calibrated       (calibrated),
+    .cal_busy         (cal_busy),
+    .capture_busy     (capture_busy),
+    .cal_aborted      (cal_aborted),
+    .cal_failed       (cal_failed),
+    .peak_lag         (peak_lag),
+    .peak_estimate    (peak_estimate),
+    .ignored_request  (ignored_request),
+    .nco_phase        (nco_phase),
+    .integrator       (integrator),
+    .soft_offered     (soft_valid_q),
+    .tap_index        (tap_index),
+    .tap_value        (tap_value),
+    .rb_request       (rb_request),
+    .rb_memory        (rb_memory),
+    .rb_address       (rb_address),
+    .rb_grant         (rb_grant),
+    .rb_data_valid    (rb_data_valid),
+    .rb_data          (rb_data)
   );
 
   // port gates, so that no transfer completes while the domain is in reset,
