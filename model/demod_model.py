@@ -2,6 +2,7 @@
 
 import re
 from dataclasses import dataclass, field
+from fractions import Fraction
 from pathlib import Path
 
 import numpy as np
@@ -63,12 +64,13 @@ SHIFT = 0x05
 EQ_CONTROL = 0x06
 LOOP_CONTROL = 0x07
 CAL_CONTROL = 0x08
+SHIFT_FRACTION = 0x09
 SHAPE_A = 0x10
 SHAPE_B = 0x18
 EVENTS = 0x24
 TAP = 0x40
 
-REVISION = 3
+REVISION = 4
 ID_VALUE = 0xDE30 << 16 | REVISION << 8 | PKG["EQ_TAPS"]
 
 CONTROL_LMS = 1 << 0
@@ -86,7 +88,8 @@ RESET_VALUES = {
     COARSE_DELAY: 0x0000_0000,
     GAIN_A: 0x0000_0400,
     GAIN_B: 0x0000_0400,
-    SHIFT: 0x2492_DB6E,
+    SHIFT: 0x2492_DB6D,
+    SHIFT_FRACTION: 0x0007_0205,
     EQ_CONTROL: 0x0000_1002,
     LOOP_CONTROL: 0x0000_0A06,
     CAL_CONTROL: 0x0000_1000,
@@ -101,6 +104,7 @@ WRITE_MASKS = {
     GAIN_A: 0x0FFF_0FFF,
     GAIN_B: 0x0FFF_0FFF,
     SHIFT: 0xFFFF_FFFF,
+    SHIFT_FRACTION: 0x00FF_FFFF,
     EQ_CONTROL: 0xFF07,
     LOOP_CONTROL: 0x0F0F,
     CAL_CONTROL: 0xFFFF_FFFF,
@@ -108,6 +112,21 @@ WRITE_MASKS = {
 for _j in range(PKG["SHAPE_TAPS"]):
     WRITE_MASKS[SHAPE_A + _j] = 0x3FF
     WRITE_MASKS[SHAPE_B + _j] = 0x3FF
+
+
+def shift_step(integer, remainder, denominator):
+    """Exact shift step N + R/Q in 1/65536 turn a composite sample; R counts as 0 unless below Q."""
+    if remainder >= denominator:
+        return Fraction(integer)
+    return integer + Fraction(remainder, denominator)
+
+
+def register_steps(registers):
+    shift = registers[SHIFT]
+    fraction = registers[SHIFT_FRACTION]
+    denominator = (fraction >> 16) & 0xFF
+    return (shift_step(shift & 0xFFFF, fraction & 0xFF, denominator),
+            shift_step((shift >> 16) & 0xFFFF, (fraction >> 8) & 0xFF, denominator))
 
 
 @dataclass
@@ -118,8 +137,8 @@ class Settings:
     delay_b: int
     gain_a: tuple
     gain_b: tuple
-    shift_a: int
-    shift_b: int
+    step_a: Fraction
+    step_b: Fraction
     mu: int
     threshold: int
     kp: int
@@ -133,6 +152,7 @@ class Settings:
     def from_registers(cls, registers, calibrated=False):
         taps = PKG["SHAPE_TAPS"]
         control = registers[CONTROL]
+        step_a, step_b = register_steps(registers)
         return cls(
             lms_enable=bool(control & CONTROL_LMS),
             loop_enable=bool(control & CONTROL_LOOP),
@@ -140,8 +160,8 @@ class Settings:
             delay_b=(registers[COARSE_DELAY] >> 8) & 0xFF,
             gain_a=(signed(registers[GAIN_A], 12), signed(registers[GAIN_A] >> 16, 12)),
             gain_b=(signed(registers[GAIN_B], 12), signed(registers[GAIN_B] >> 16, 12)),
-            shift_a=registers[SHIFT] & 0xFFFF,
-            shift_b=(registers[SHIFT] >> 16) & 0xFFFF,
+            step_a=step_a,
+            step_b=step_b,
             mu=registers[EQ_CONTROL] & 0x7,
             threshold=(registers[EQ_CONTROL] >> 8) & 0xFF,
             kp=registers[LOOP_CONTROL] & 0xF,
@@ -323,9 +343,10 @@ def _carrier(x_i, x_q, shape, gain, step):
         u[0::2] = np.concatenate([np.zeros(2, dtype=np.int64), g])[:count]
         u[1::2] = sat(interpolated_odd(g), 10)
 
-    # shift to the common baseband
+    # shift to the common baseband, phi[m] = m * S exactly
+    step = Fraction(step)
     m = np.arange(2 * count, dtype=np.int64)
-    address = ((m * step) & 0xFFFF) >> 8
+    address = ((m * step.numerator // step.denominator) & 0xFFFF) >> 8
     c = COS[address]
     s = SIN[address]
     v_i = sat((u_i * c - u_q * s) >> 9, 10)
@@ -357,8 +378,8 @@ def stitch(x_a, x_b, settings):
     a = [np.asarray(p[skip_a:skip_a + count], dtype=np.int64) for p in x_a]
     b = [np.asarray(p[skip_b:skip_b + count], dtype=np.int64) for p in x_b]
 
-    a_i, a_q = _carrier(a[0], a[1], settings.shape_a, settings.gain_a, settings.shift_a)
-    b_i, b_q = _carrier(b[0], b[1], settings.shape_b, settings.gain_b, settings.shift_b)
+    a_i, a_q = _carrier(a[0], a[1], settings.shape_a, settings.gain_a, settings.step_a)
+    b_i, b_q = _carrier(b[0], b[1], settings.shape_b, settings.gain_b, settings.step_b)
     return Composite(sat(a_i + b_i, 10), sat(a_q + b_q, 10), a_i, a_q, b_i, b_q,
                      2 * PKG["STITCH_SETTLE"])
 
@@ -739,9 +760,15 @@ INTERPOLATOR = np.array([0, -1, 0, 9, 16, 9, 0, -1]) / 16
 INTERPOLATOR_DELAY = 4
 
 
+DEFAULT_STEPS = register_steps(RESET_VALUES)
+
+
 def carrier_offset(step):
-    """Carrier centre in the composite, as a fraction of the composite rate."""
-    return signed(step, 16) / 65536
+    """Carrier centre in the composite, as a fraction of the composite rate, from the exact step."""
+    step = Fraction(step) % 65536
+    if step >= 32768:
+        step -= 65536
+    return float(step / 65536)
 
 
 def path_delay(taps=None):
@@ -769,13 +796,13 @@ def stitch_response(shape_a, shape_b, step_a, step_b, frequency):
     return response * np.exp(2j * np.pi * frequency * delay)
 
 
-def overlap_band(step_a=0xDB6E, step_b=0x2492):
+def overlap_band(step_a=DEFAULT_STEPS[0], step_b=DEFAULT_STEPS[1]):
     """Composite frequencies that both carriers cover, as fractions of the composite rate."""
     half_carrier = 0.25
     return carrier_offset(step_b) - half_carrier, carrier_offset(step_a) + half_carrier
 
 
-def shaping_pair(dc_gain=128, step_a=0xDB6E, step_b=0x2492, band=0.3, overlap_weight=10.0):
+def shaping_pair(dc_gain=128, step_a=DEFAULT_STEPS[0], step_b=DEFAULT_STEPS[1], band=0.3, overlap_weight=10.0):
     """Least-squares band-edge pair whose carrier responses sum to a flat composite.
 
     The coefficients are real, so each carrier's response is even about its own

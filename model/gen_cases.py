@@ -112,13 +112,13 @@ def composite_signal(case, rng, samples):
     return signal * case.level, symbols
 
 
-def carrier_samples(signal, step, lead_in, rng, noise, active):
+def carrier_samples(signal, offset, lead_in, rng, noise, active):
     """Raw ADC words of one carrier: shift its band to 0 Hz, filter, decimate, add noise, quantize.
 
-    The mixing phase is referred to composite sample 2 * lead_in - path_delay, so
-    that both carriers line up in phase at the sum with unit gains.
+    offset is the carrier centre as a fraction of the composite rate. The mixing
+    phase is referred to composite sample 2 * lead_in - path_delay, so that both
+    carriers line up in phase at the sum with unit gains.
     """
-    offset = model.carrier_offset(step)
     m = np.arange(len(signal))
     reference = 2 * lead_in - model.path_delay()
     mixed = signal * np.exp(-2j * np.pi * offset * (m - reference))
@@ -153,15 +153,22 @@ def configuration(case):
     return words + model.write_packet(model.CONTROL, [control])
 
 
-def build(case, lead_in=LEAD_IN):
+def build(case, lead_in=LEAD_IN, offsets=None):
+    """Raw samples of both carriers, configuration words and the symbols sent.
+
+    The carriers sit at the offsets given (fractions of the composite rate),
+    or at those of the configured shift steps.
+    """
     rng = np.random.default_rng(case.seed)
     samples = lead_in + case.symbols + TAIL
     signal, symbols = composite_signal(case, rng, samples)
     active = samples - TAIL
     config = configuration(case)
-    settings = model.Parser().feed(config).settings()
-    raw_a = carrier_samples(signal, settings.shift_a, lead_in, rng, case.noise, active)
-    raw_b = carrier_samples(signal, settings.shift_b, lead_in, rng, case.noise, active)
+    if offsets is None:
+        settings = model.Parser().feed(config).settings()
+        offsets = (model.carrier_offset(settings.step_a), model.carrier_offset(settings.step_b))
+    raw_a = carrier_samples(signal, offsets[0], lead_in, rng, case.noise, active)
+    raw_b = carrier_samples(signal, offsets[1], lead_in, rng, case.noise, active)
     return raw_a, raw_b, config, symbols
 
 

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Reference model checks"""
 
+import math
 import sys
+import time
 import traceback
 from dataclasses import replace
+from fractions import Fraction
 from pathlib import Path
 
 import numpy as np
@@ -32,14 +35,14 @@ def known_case():
 
 def flatness_db(shape_a, shape_b):
     frequency = np.linspace(*model.overlap_band(), 201)
-    response = np.abs(model.stitch_response(shape_a, shape_b, 0xDB6E, 0x2492, frequency))
+    response = np.abs(model.stitch_response(shape_a, shape_b, *model.DEFAULT_STEPS, frequency))
     return 20 * np.log10(response.max() / response.min())
 
 
 def stitch_impulse(shape_a, shape_b, length=64):
     """Composite impulse response of the stitch for a flat channel, by inverse FFT."""
     frequency = np.fft.fftfreq(256)
-    response = model.stitch_response(shape_a, shape_b, 0xDB6E, 0x2492, frequency)
+    response = model.stitch_response(shape_a, shape_b, *model.DEFAULT_STEPS, frequency)
     response *= np.exp(-2j * np.pi * frequency * model.path_delay())
     return np.roll(np.fft.ifft(response), length // 2)[:length]
 
@@ -167,7 +170,9 @@ def mark_calibrated_is_a_pulse():
 def register_defaults():
     settings = model.Parser().settings()
     assert settings.lms_enable and settings.loop_enable
-    assert settings.shift_a == 0xDB6E and settings.shift_b == 0x2492
+    assert settings.step_a == 0xDB6D + Fraction(5, 7) and settings.step_b == 0x2492 + Fraction(2, 7)
+    assert abs(model.carrier_offset(settings.step_a) * model.COMPOSITE_RATE + 400e6) < 1e-3
+    assert abs(model.carrier_offset(settings.step_b) * model.COMPOSITE_RATE - 400e6) < 1e-3
     assert settings.mu == 2 and settings.threshold == 16
     assert settings.kp == 6 and settings.ki == 10
     assert settings.gain_a == (1024, 0) and settings.shape_b[0] == 128
@@ -188,7 +193,7 @@ def fifo_word_order():
 @check
 def stitch_impulse_timing():
     settings = model.Parser().settings()
-    settings.shift_a = settings.shift_b = 0
+    settings.step_a = settings.step_b = 0
     settings.shape_b = [0] * 8
     length = 40
     x_a = (np.zeros(length, np.int64), np.zeros(length, np.int64))
@@ -207,7 +212,7 @@ def stitch_impulse_timing():
 def coarse_delay_aligns():
     settings = model.Parser().settings()
     settings.delay_b = 3
-    settings.shift_a = settings.shift_b = 0
+    settings.step_a = settings.step_b = 0
     ramp = np.arange(50, dtype=np.int64)
     zero = np.zeros(50, np.int64)
     composite = model.stitch((ramp, zero), (ramp, zero), settings)
@@ -257,6 +262,111 @@ def stitch_rebuilds_composite():
           f"residual {residual:.1f} dB")
     assert abs(abs(gain) - 1) < 0.05 and abs(np.angle(gain)) < 0.05
     assert residual <= STITCH_RESIDUAL_DB
+
+
+# Shift to the common baseband
+
+GRID_SHIFT = 0x2492_DB6E
+EXACT_OFFSET = 400e6 / model.COMPOSITE_RATE
+
+
+@check
+def shift_fraction_register():
+    parser = model.Parser()
+    assert parser.registers[model.SHIFT] == 0x2492_DB6D, hex(parser.registers[model.SHIFT])
+    assert parser.registers[model.SHIFT_FRACTION] == 0x0007_0205
+
+    # CAL_CONTROL and SHIFT_FRACTION in one packet, bits 31:24 not written
+    parser.feed(model.write_packet(model.CAL_CONTROL, [0x55, 0xFF0F_0A03]))
+    assert parser.registers[model.SHIFT_FRACTION] == 0x000F_0A03, hex(parser.registers[model.SHIFT_FRACTION])
+    settings = parser.settings()
+    assert settings.step_a == 0xDB6D + Fraction(3, 15) and settings.step_b == 0x2492 + Fraction(10, 15)
+
+    # a remainder that is not below Q counts as 0, and so does every remainder with Q = 0
+    settings = parser.feed(model.write_packet(model.SHIFT_FRACTION, [0x0005_0405])).settings()
+    assert settings.step_a == 0xDB6D and settings.step_b == 0x2492 + Fraction(4, 5)
+    settings = parser.feed(model.write_packet(model.SHIFT_FRACTION, [0x0000_0102])).settings()
+    assert settings.step_a == 0xDB6D and settings.step_b == 0x2492
+
+
+def constant_composite(settings, length=40000, value=100):
+    level = np.full(length, value, np.int64)
+    zero = np.zeros(length, np.int64)
+    return model.stitch((level, zero), (level, zero), settings)
+
+
+@check
+def shift_phases_exact():
+    # a constant carrier comes out as the shift's own phasor once the filters have filled
+    settings = model.Parser().settings()
+    composite = constant_composite(settings)
+    steady = np.arange(64, len(composite.a_i) - 7)
+    mismatches = {}
+    for name, v_i, v_q in (("A", composite.a_i, composite.a_q), ("B", composite.b_i, composite.b_q)):
+        mismatches[name] = int(np.sum((v_i[steady] != v_i[steady + 7]) | (v_q[steady] != v_q[steady + 7])))
+    print(f"    default steps over {len(steady)} samples: A differs from 7 samples earlier at "
+          f"{mismatches['A']}, B at {mismatches['B']}")
+    assert mismatches == {"A": 0, "B": 0}, "steps of 65536/7 repeat every 7 samples"
+
+    # phi[m] = m * S exactly, on a step that does not divide a turn
+    settings = model.Parser().feed(model.write_packet(model.SHIFT, [0x0123_F00D])
+                                   + model.write_packet(model.SHIFT_FRACTION, [0x00FB_F901])).settings()
+    composite = constant_composite(settings)
+    for m in list(range(24, 64)) + list(range(len(composite.a_i) - 40, len(composite.a_i))):
+        for v_i, v_q, step in ((composite.a_i, composite.a_q, settings.step_a),
+                               (composite.b_i, composite.b_q, settings.step_b)):
+            address = (math.floor(m * step) % 65536) >> 8
+            expected = ((100 * int(model.COS[address])) >> 9, (100 * int(model.SIN[address])) >> 9)
+            assert (v_i[m], v_q[m]) == expected, (m, step, (v_i[m], v_q[m]), expected)
+
+    # the 16-bit grid step of release 1.8 drifts
+    grid = model.Parser().feed(model.write_packet(model.SHIFT, [GRID_SHIFT])
+                               + model.write_packet(model.SHIFT_FRACTION, [0])).settings()
+    composite = constant_composite(grid)
+    drift = int(np.sum(composite.a_i[steady] != composite.a_i[steady + 7]))
+    print(f"    grid steps: A differs from 7 samples earlier at {drift} samples")
+    assert drift > 0, "the periodicity check must reject the grid step"
+
+
+LONG_RUN_SYMBOLS = 45000
+LONG_RUN_SEED = 1
+SER_LIMIT = 1e-3
+SER_WINDOW = 1000
+
+
+def symbol_errors(result, symbols, first_span=5000):
+    """Decision errors of every symbol, aligned with the sent symbols over the first span."""
+    decided = np.array([model.decide(i) + 1j * model.decide(q) for i, q in result.symbols.y])
+    best = None
+    for offset in range(-40, 40):
+        first = result.symbols.first_symbol + gen_cases.LEAD_IN + offset
+        if first < 0:
+            continue
+        hits = np.sum(decided[500:first_span] == symbols[first + 500:first + first_span])
+        if best is None or hits > best[0]:
+            best = (hits, first)
+    first = best[1]
+    count = min(len(decided), len(symbols) - first - gen_cases.TAIL)
+    return decided[:count] != symbols[first:first + count]
+
+
+@check
+def exact_offsets_hold_a_long_run():
+    case = gen_cases.Case("exact_offsets", symbols=LONG_RUN_SYMBOLS, seed=LONG_RUN_SEED, rolloff=0.1)
+    raw_a, raw_b, config, symbols = gen_cases.build(case, offsets=(-EXACT_OFFSET, EXACT_OFFSET))
+    grid = model.write_packet(model.SHIFT, [GRID_SHIFT]) + model.write_packet(model.SHIFT_FRACTION, [0])
+    outcomes = {}
+    for name, words in (("exact steps", config), ("grid steps", config + grid)):
+        start = time.time()
+        errors = symbol_errors(model.run(raw_a, raw_b, words, gen_cases.LEAD_IN), symbols)
+        windows = [errors[k:k + SER_WINDOW].mean() for k in range(0, len(errors) - SER_WINDOW + 1, SER_WINDOW)]
+        lost = next((SER_WINDOW * k for k, rate in enumerate(windows) if rate > 0.5), None)
+        outcomes[name] = (errors.mean(), max(windows))
+        print(f"    {name}: {len(errors)} symbols, SER {errors.mean():.2e}, worst window of {SER_WINDOW} "
+              f"{max(windows):.1%}, first window above 50% at symbol {lost}, {time.time() - start:.1f} s",
+              flush=True)
+    assert outcomes["exact steps"][0] < SER_LIMIT
+    assert outcomes["grid steps"][1] > 0.5, "the error rate check must reject the grid steps"
 
 
 # Symbol path
@@ -415,8 +525,8 @@ def steady_words(first, last):
 
 @check
 def id_and_control_hold_bit():
-    assert model.ID_VALUE == 0xDE30_0300 + PKG["EQ_TAPS"], hex(model.ID_VALUE)
-    assert (model.ID_VALUE >> 8) & 0xFF == 3
+    assert model.ID_VALUE == 0xDE30_0400 + PKG["EQ_TAPS"], hex(model.ID_VALUE)
+    assert (model.ID_VALUE >> 8) & 0xFF == 4
     parser = model.Parser()
     assert not parser.hold and not parser.hold_on_loss and parser.registers[model.CONTROL] == 0x3
     parser.feed(model.write_packet(model.CONTROL, [0xFFFF_FFFF]))
