@@ -1,5 +1,6 @@
 """Demodulator reference model"""
 
+import math
 import re
 from dataclasses import dataclass, field
 from fractions import Fraction
@@ -363,6 +364,8 @@ class Composite:
     b_i: np.ndarray
     b_q: np.ndarray
     first_valid: int
+    delayed_a: tuple
+    delayed_b: tuple
 
 
 def stitch(x_a, x_b, settings):
@@ -381,7 +384,7 @@ def stitch(x_a, x_b, settings):
     a_i, a_q = _carrier(a[0], a[1], settings.shape_a, settings.gain_a, settings.step_a)
     b_i, b_q = _carrier(b[0], b[1], settings.shape_b, settings.gain_b, settings.step_b)
     return Composite(sat(a_i + b_i, 10), sat(a_q + b_q, 10), a_i, a_q, b_i, b_q,
-                     2 * PKG["STITCH_SETTLE"])
+                     2 * PKG["STITCH_SETTLE"], tuple(a), tuple(b))
 
 
 # Slicer and demapper
@@ -660,21 +663,52 @@ def stopped_by_outage(words, fall, rise):
 
 # Calibrator
 
-def capture_samples(v_i, v_q, start):
-    """Even samples v[2n] from pair index start, I and Q cut to bits 9:2."""
-    count = PKG["CAL_SAMPLES"]
-    index = 2 * (start + np.arange(count))
-    return v_i[index] >> 2, v_q[index] >> 2
+RECORD = 1024
+LAG_SUM = (8, 1015)
+PHASE_SUM = (16, 1007)
 
 
-def sample_memory(samples_i, samples_q):
-    """Words of the four 256x32 macros of one carrier, earlier sample in bits 15:0."""
-    words = []
-    for n in range(0, len(samples_i), 2):
-        low = pack_sample(samples_i[n], samples_q[n])
-        high = pack_sample(samples_i[n + 1], samples_q[n + 1])
-        words.append(high << 16 | low)
-    return [words[256 * j:256 * (j + 1)] for j in range(4)]
+@dataclass
+class Records:
+    delay_a: tuple
+    delay_b: tuple
+    shift_a: tuple
+    shift_b: tuple
+
+
+def take_records(composite, start):
+    """Delay and shift records of both carriers, the shift record starting at pair start.
+
+    The delay record takes x_d[k + CAL_LEAD] in the cycle in which the shift
+    record takes the pair v[2k], v[2k + 1].
+    """
+    first = start + PKG["CAL_LEAD"]
+    if start < PKG["STITCH_SETTLE"] or first < 0:
+        raise ValueError(f"pair {start} is before the first valid composite pair")
+    if first + RECORD > len(composite.delayed_a[0]) or 2 * start + RECORD > len(composite.a_i):
+        raise ValueError(f"records from pair {start} run past the stream")
+    n = first + np.arange(RECORD)
+    m = 2 * start + np.arange(RECORD)
+    return Records(
+        tuple(p[n] for p in composite.delayed_a),
+        tuple(p[n] for p in composite.delayed_b),
+        (composite.a_i[m] >> 2, composite.a_q[m] >> 2),
+        (composite.b_i[m] >> 2, composite.b_q[m] >> 2),
+    )
+
+
+def record_words(i, q):
+    """Two consecutive samples a word, the earlier in bits 15:0."""
+    return [pack_sample(i[n + 1], q[n + 1]) << 16 | pack_sample(i[n], q[n]) for n in range(0, len(i), 2)]
+
+
+def sample_memory(records):
+    """Words of sample memories 0 to 7: each carrier's delay record in two macros, then its shift record."""
+    macros = []
+    for record in (records.delay_a, records.shift_a, records.delay_b, records.shift_b):
+        words = record_words(*record)
+        macros += [words[:256], words[256:]]
+    return macros
 
 
 def magnitude_estimate(re, im):
@@ -683,19 +717,49 @@ def magnitude_estimate(re, im):
     return big + (small >> 1)
 
 
-def correlate(a, b):
-    """C(L) for every lag, from 8-bit capture streams a = (I, Q) and b = (I, Q)."""
-    a_i, a_q = (np.asarray(p, dtype=np.int64) for p in a)
-    b_i, b_q = (np.asarray(p, dtype=np.int64) for p in b)
-    first = PKG["CAL_FIRST"]
-    last = PKG["CAL_LAST"]
+def turned(i, q, phase):
+    address = (np.asarray(phase, dtype=np.int64) & 0xFFFF) >> 8
+    c = COS[address]
+    s = SIN[address]
+    return (i * c - q * s) >> 9, (i * s + q * c) >> 9
+
+
+def product_sum(x, y, shift, first, last):
+    """sum x[n] * conj(y[n + shift]) for n = first..last, wrapped to 32 bits."""
     n = np.arange(first, last + 1)
-    result = {}
-    for lag in range(PKG["CAL_LAG_MIN"], PKG["CAL_LAG_MAX"] + 1):
-        re = int(np.sum(a_i[n] * b_i[n + lag] + a_q[n] * b_q[n + lag]))
-        im = int(np.sum(a_q[n] * b_i[n + lag] - a_i[n] * b_q[n + lag]))
-        result[lag] = (wrap(re, 32), wrap(im, 32))
-    return result
+    re = int(np.sum(x[0][n] * y[0][n + shift] + x[1][n] * y[1][n + shift]))
+    im = int(np.sum(x[1][n] * y[0][n + shift] - x[0][n] * y[1][n + shift]))
+    return wrap(re, 32), wrap(im, 32)
+
+
+def integer_part(step):
+    return math.floor(step) & 0xFFFF
+
+
+def lag_sums(delay_a, delay_b, step_a, step_b):
+    """C(L) for every lag, carrier A's delay record turned to carrier B's frequency."""
+    a = tuple(np.asarray(p, dtype=np.int64) for p in delay_a)
+    b = tuple(np.asarray(p, dtype=np.int64) for p in delay_b)
+    theta = 2 * np.arange(len(a[0]), dtype=np.int64) * (integer_part(step_a) - integer_part(step_b))
+    r = turned(a[0], a[1], theta)
+    return {lag: product_sum(r, b, lag, *LAG_SUM)
+            for lag in range(PKG["CAL_LAG_MIN"], PKG["CAL_LAG_MAX"] + 1)}
+
+
+def phase_sum(shift_a, shift_b, lag, step_b):
+    """E over even and odd samples, with carrier B as it will be once its delay has moved by lag."""
+    a = tuple(np.asarray(p, dtype=np.int64) for p in shift_a)
+    b = tuple(np.asarray(p, dtype=np.int64) for p in shift_b)
+    w = turned(a[0], a[1], 2 * lag * integer_part(step_b))
+    return product_sum(w, b, 2 * lag, *PHASE_SUM)
+
+
+def turn_gain(gain, turn):
+    """G_B turned by 1/64 rad, positive when turn is 1."""
+    g_re, g_im = gain
+    if turn > 0:
+        return sat(g_re - (g_im >> 6), 12), sat(g_im + (g_re >> 6), 12)
+    return sat(g_re + (g_im >> 6), 12), sat(g_im - (g_re >> 6), 12)
 
 
 @dataclass
@@ -704,16 +768,23 @@ class Calibration:
     peak_lag: int
     peak: int
     second: int
+    correlation: dict
+    phase: tuple
+    turn: int
     delay_b: int
     gain_b: tuple
-    correlation: dict
 
     def result_register(self):
         return (self.peak & 0xFFFF_FF00) | (self.peak_lag & 0xFF)
 
 
-def calibrate(a, b, settings):
-    correlation = correlate(a, b)
+def calibrate(records, settings, at_refresh=None):
+    """Lag search, phase sum and refresh of one run.
+
+    settings are the registers during the correlation, at_refresh those at the
+    refresh edge, from which D_B and G_B are refreshed (settings if not given).
+    """
+    correlation = lag_sums(records.delay_a, records.delay_b, settings.step_a, settings.step_b)
     estimates = {lag: magnitude_estimate(*c) for lag, c in correlation.items()}
 
     # the first lag wins a tie
@@ -723,16 +794,16 @@ def calibrate(a, b, settings):
     second = max(others) if others else 0
     success = peak > 2 * second and peak >= settings.min_peak
 
-    delay_b = settings.delay_b
-    gain_b = settings.gain_b
+    phase = phase_sum(records.shift_a, records.shift_b, peak_lag, settings.step_b)
+    turn = 1 if phase[1] > 0 else -1
+
+    at_refresh = at_refresh or settings
+    delay_b = at_refresh.delay_b
+    gain_b = at_refresh.gain_b
     if success:
-        delay_b = min(252, max(0, settings.delay_b - peak_lag))
-        g_re, g_im = settings.gain_b
-        if correlation[peak_lag][1] > 0:
-            gain_b = (wrap(g_re - (g_im >> 6), 12), wrap(g_im + (g_re >> 6), 12))
-        else:
-            gain_b = (wrap(g_re + (g_im >> 6), 12), wrap(g_im - (g_re >> 6), 12))
-    return Calibration(success, peak_lag, peak, second, delay_b, gain_b, correlation)
+        delay_b = min(252, max(0, delay_b - peak_lag))
+        gain_b = turn_gain(gain_b, turn)
+    return Calibration(success, peak_lag, peak, second, correlation, phase, turn, delay_b, gain_b)
 
 
 # Whole block

@@ -56,6 +56,8 @@ class Case:
     ki: int = KI
     saturate: bool = False
     early_symbols: int = 0
+    registers: dict = field(default_factory=dict)
+    skew_b: int = 0
 
 
 CASES = [
@@ -146,6 +148,7 @@ def configuration(case):
     for j in range(model.PKG["SHAPE_TAPS"]):
         writes[model.SHAPE_A + j] = shape_a[j] & 0x3FF
         writes[model.SHAPE_B + j] = shape_b[j] & 0x3FF
+    writes.update(case.registers)
     words = model.configuration_words(writes)
 
     # mark the stitch calibrated last, with both loops enabled
@@ -153,11 +156,20 @@ def configuration(case):
     return words + model.write_packet(model.CONTROL, [control])
 
 
+def skewed(raw, samples):
+    """The raw stream that many samples late, or early when negative."""
+    if samples > 0:
+        return [0] * samples + raw[:-samples]
+    if samples < 0:
+        return raw[-samples:] + [0] * -samples
+    return raw
+
+
 def build(case, lead_in=LEAD_IN, offsets=None):
     """Raw samples of both carriers, configuration words and the symbols sent.
 
     The carriers sit at the offsets given (fractions of the composite rate),
-    or at those of the configured shift steps.
+    or at those of the configured shift steps. Carrier B is skew_b samples late.
     """
     rng = np.random.default_rng(case.seed)
     samples = lead_in + case.symbols + TAIL
@@ -169,7 +181,7 @@ def build(case, lead_in=LEAD_IN, offsets=None):
         offsets = (model.carrier_offset(settings.step_a), model.carrier_offset(settings.step_b))
     raw_a = carrier_samples(signal, offsets[0], lead_in, rng, case.noise, active)
     raw_b = carrier_samples(signal, offsets[1], lead_in, rng, case.noise, active)
-    return raw_a, raw_b, config, symbols
+    return raw_a, skewed(raw_b, case.skew_b), config, symbols
 
 
 def check_clipping(case, raw_a, raw_b, config, lead_in):

@@ -434,50 +434,329 @@ def wrong_pairing_offset_fails():
 
 # Calibrator
 
-def capture_pair(lag, seed=5):
+def random_record(rng, count=None, low=-60, high=60):
+    count = count or model.RECORD
+    return rng.integers(low, high, count), rng.integers(low, high, count)
+
+
+def lagged_records(lag, seed=5):
+    """Delay records in which B is A a lag later, turned to B's frequency as the correlator expects."""
+    settings = model.Parser().settings()
     rng = np.random.default_rng(seed)
-    count = PKG["CAL_SAMPLES"] + 32
-    i = rng.integers(-60, 60, count)
-    q = rng.integers(-60, 60, count)
-    a = (i[16:16 + PKG["CAL_SAMPLES"]], q[16:16 + PKG["CAL_SAMPLES"]])
-    b = (i[16 - lag:16 - lag + PKG["CAL_SAMPLES"]], q[16 - lag:16 - lag + PKG["CAL_SAMPLES"]])
+    count = model.RECORD + 32
+    i, q = random_record(rng, count)
+    n = np.arange(count) - 16
+    difference = model.integer_part(settings.step_a) - model.integer_part(settings.step_b)
+    turned = (i + 1j * q) * np.exp(2j * np.pi * 2 * n * difference / 65536)
+    index = 16 + np.arange(model.RECORD)
+    a = (i[index], q[index])
+    b = (np.round(turned.real[index - lag]).astype(np.int64), np.round(turned.imag[index - lag]).astype(np.int64))
     return a, b
+
+
+def turned_records(degrees, seed=6):
+    """Shift records in which B is A turned back by the given angle, so that E lies at that angle."""
+    rng = np.random.default_rng(seed)
+    i, q = random_record(rng)
+    b = (i + 1j * q) * np.exp(-1j * np.radians(degrees))
+    return (i, q), (np.round(b.real).astype(np.int64), np.round(b.imag).astype(np.int64))
 
 
 @check
 def calibration_finds_lag():
     settings = model.Parser().settings()
     settings.delay_b = 10
-    a, b = capture_pair(3)
-    calibration = model.calibrate(a, b, settings)
+    delay_a, delay_b = lagged_records(3)
+    shift_a, shift_b = turned_records(30)
+    calibration = model.calibrate(model.Records(delay_a, delay_b, shift_a, shift_b), settings)
+    print(f"    peak {calibration.peak} at lag {calibration.peak_lag}, second {calibration.second}")
     assert calibration.success and calibration.peak_lag == 3, calibration.peak_lag
     assert calibration.delay_b == 7
-    re, im = calibration.correlation[3]
-    expected = (1024, 16) if im > 0 else (1024, -16)
-    assert calibration.gain_b == expected, calibration.gain_b
     assert calibration.peak > 2 * calibration.second
-    print(f"    peak {calibration.peak} at lag 3, second {calibration.second}")
+
+    # without the turn to B's frequency the peak is gone
+    flat = model.lag_sums(delay_a, delay_b, 0, 0)
+    estimates = {lag: model.magnitude_estimate(*c) for lag, c in flat.items()}
+    print(f"    unturned: largest estimate {max(estimates.values())} at lag {max(estimates, key=estimates.get)}")
+    assert max(estimates.values()) * 4 < calibration.peak
+
+
+@check
+def calibration_turn_sign():
+    settings = model.Parser().settings()
+    delay_a, delay_b = lagged_records(0)
+    turns = {}
+    for degrees in (30, 5, -5, -30):
+        shift_a, shift_b = turned_records(degrees)
+        calibration = model.calibrate(model.Records(delay_a, delay_b, shift_a, shift_b), settings)
+        assert calibration.success and calibration.peak_lag == 0
+        turns[degrees] = calibration.turn
+        g_re, g_im = calibration.gain_b
+        assert (g_re, g_im) == ((1024, 16) if calibration.turn > 0 else (1024, -16)), calibration.gain_b
+    print(f"    turn by angle of E: {turns}")
+    assert turns == {30: 1, 5: 1, -5: -1, -30: -1}
 
 
 @check
 def calibration_margin_fails_on_noise():
     settings = model.Parser().settings()
     rng = np.random.default_rng(9)
-    a = tuple(rng.integers(-60, 60, PKG["CAL_SAMPLES"]) for _ in range(2))
-    b = tuple(rng.integers(-60, 60, PKG["CAL_SAMPLES"]) for _ in range(2))
-    calibration = model.calibrate(a, b, settings)
+    records = model.Records(*(random_record(rng) for _ in range(4)))
+    calibration = model.calibrate(records, settings)
+    print(f"    noise: peak {calibration.peak}, second {calibration.second}")
     assert not calibration.success
     assert calibration.delay_b == settings.delay_b and calibration.gain_b == settings.gain_b
+
+    # all lags tie on zero records, so the first lag is the peak
+    zero = (np.zeros(model.RECORD, np.int64), np.zeros(model.RECORD, np.int64))
+    calibration = model.calibrate(model.Records(zero, zero, zero, zero), settings)
+    assert calibration.peak_lag == PKG["CAL_LAG_MIN"] and not calibration.success
+
+
+@check
+def calibration_minimum_peak():
+    settings = model.Parser().settings()
+    delay_a, delay_b = lagged_records(-2)
+    shift_a, shift_b = turned_records(10)
+    records = model.Records(delay_a, delay_b, shift_a, shift_b)
+    peak = model.calibrate(records, settings).peak
+    settings.min_peak = peak
+    assert model.calibrate(records, settings).success
+    settings.min_peak = peak + 1
+    assert not model.calibrate(records, settings).success
+
+
+@check
+def refresh_from_registers_at_the_edge():
+    settings = model.Parser().settings()
+    settings.delay_b = 10
+    delay_a, delay_b = lagged_records(3)
+    shift_a, shift_b = turned_records(-30)
+    records = model.Records(delay_a, delay_b, shift_a, shift_b)
+
+    # a write of COARSE_DELAY and GAIN_B that lands before the refresh edge
+    written = replace(settings, delay_a=7, delay_b=1, gain_b=(2045, 600))
+    calibration = model.calibrate(records, settings, written)
+    assert calibration.turn == -1 and calibration.peak_lag == 3
+    assert calibration.delay_b == 0, "1 - 3 is held to 0"
+    assert calibration.gain_b == (2047, 569), calibration.gain_b
+
+    written = replace(settings, delay_b=250)
+    delay_a, delay_b = lagged_records(-5)
+    calibration = model.calibrate(model.Records(delay_a, delay_b, shift_a, shift_b), settings, written)
+    assert calibration.peak_lag == -5 and calibration.delay_b == 252, "250 + 5 is held to 252"
+
+
+@check
+def gain_turn_saturates():
+    cases = {((2045, 600), -1): (2047, 569), ((2045, 600), 1): (2036, 631),
+             ((600, 2045), 1): (569, 2047), ((-2045, -600), -1): (-2048, -568),
+             ((1024, 0), 1): (1024, 16), ((1024, 0), -1): (1024, -16)}
+    for (gain, turn), expected in cases.items():
+        result = model.turn_gain(gain, turn)
+        print(f"    G_B {gain} turned {turn:+d}: {result}")
+        assert result == expected, (gain, turn, result, expected)
+
+
+@check
+def calibration_sum_ranges():
+    zero = np.zeros(model.RECORD, np.int64)
+
+    # one product at n, lag 0: inside the lag sum only for n = 8 to 1015
+    product = (((100 * int(model.COS[0])) >> 9) * 100, ((100 * int(model.SIN[0])) >> 9) * 100)
+    seen = {}
+    for n in (7, 8, 1015, 1016):
+        a_i = zero.copy()
+        a_i[n] = 100
+        seen[n] = model.lag_sums((a_i, zero), (a_i, zero), 0, 0)[0]
+    print(f"    lag sum at n = 7, 8, 1015, 1016: {[seen[n][0] for n in (7, 8, 1015, 1016)]}")
+    assert seen[7] == seen[1016] == (0, 0) and seen[8] == seen[1015] == product, seen
+
+    # the same for the phase sum, m = 16 to 1007, even and odd samples alike
+    for m in (15, 16, 17, 1006, 1007, 1008):
+        v_i = zero.copy()
+        v_i[m] = 100
+        expected = (0, 0) if m in (15, 1008) else product
+        assert model.phase_sum((v_i, zero), (v_i, zero), 0, 0) == expected, m
+
+
+@check
+def phase_sum_takes_odd_samples():
+    # B turned +10 degrees at even samples and -40 at odd ones: the odd samples carry the sign
+    rng = np.random.default_rng(8)
+    i, q = random_record(rng)
+    angle = np.where(np.arange(model.RECORD) % 2, np.radians(-40), np.radians(10))
+    b = (i + 1j * q) * np.exp(1j * angle)
+    shift_b = (np.round(b.real).astype(np.int64), np.round(b.imag).astype(np.int64))
+    re, im = model.phase_sum((i, q), shift_b, 0, 0)
+    print(f"    E at {np.degrees(np.angle(re + 1j * im)):+.1f} deg")
+    assert im > 0, "E sums both samples of each pair"
+
+
+@check
+def records_line_up():
+    settings = model.Parser().settings()
+    rng = np.random.default_rng(12)
+    x_a = random_record(rng, 3000, -128, 128)
+    x_b = random_record(rng, 3000, -128, 128)
+    composite = model.stitch(x_a, x_b, settings)
+    start = 200
+    records = model.take_records(composite, start)
+    first = start + PKG["CAL_LEAD"]
+    for record, x in ((records.delay_a, x_a), (records.delay_b, x_b)):
+        assert all((record[k] == x[k][first:first + model.RECORD]).all() for k in (0, 1)), "x_d[k + CAL_LEAD]"
+    m = 2 * start + np.arange(model.RECORD)
+    assert (records.shift_a[0] == composite.a_i[m] >> 2).all() and (records.shift_b[1] == composite.b_q[m] >> 2).all()
+    for bad in (PKG["STITCH_SETTLE"] - 1, 3000 - model.RECORD // 2 + 1):
+        try:
+            model.take_records(composite, bad)
+        except ValueError:
+            continue
+        raise AssertionError(f"records from pair {bad} must be refused")
 
 
 @check
 def sample_memory_layout():
-    i = np.arange(PKG["CAL_SAMPLES"]) % 256 - 128
-    q = -i
-    macros = model.sample_memory(i, q)
-    assert len(macros) == 4 and all(len(m) == 256 for m in macros)
-    assert macros[0][0] == (model.pack_sample(i[1], q[1]) << 16 | model.pack_sample(i[0], q[0]))
-    assert macros[1][0] & 0xFFFF == model.pack_sample(i[512], q[512])
+    rng = np.random.default_rng(13)
+    records = model.Records(*(random_record(rng, model.RECORD, -128, 128) for _ in range(4)))
+    macros = model.sample_memory(records)
+    assert len(macros) == 8 and all(len(m) == 256 for m in macros)
+    for memory, record in zip((0, 2, 4, 6), (records.delay_a, records.shift_a, records.delay_b, records.shift_b)):
+        i, q = record
+        low = macros[memory]
+        high = macros[memory + 1]
+        assert low[0] == model.pack_sample(i[1], q[1]) << 16 | model.pack_sample(i[0], q[0]), memory
+        assert low[255] >> 16 == model.pack_sample(i[511], q[511]), memory
+        assert high[0] & 0xFFFF == model.pack_sample(i[512], q[512]), memory
+        assert high[255] >> 16 == model.pack_sample(i[1023], q[1023]), memory
+    i, q = records.delay_a
+    assert macros[0][0] & 0xFFFF == (int(i[0]) & 0xFF) << 8 | (int(q[0]) & 0xFF)
+
+
+# Calibration on a live stream
+
+CAL_SYMBOLS = 6000
+CAL_SEEDS = (21, 22, 23)
+CAL_STARTS = (100, 1337, 2500, 3700)
+SKEWS = {"aligned": 0, "3 samples late": 3, "5 samples early": -5}
+TURN_DEGREES = 20
+CONVERGE_RUNS = 36
+CONVERGE_LIMIT_DEGREES = 6.0
+
+_streams = {}
+
+
+def gain_at(degrees, magnitude=gen_cases.CARRIER_GAIN):
+    gain = magnitude * np.exp(1j * np.radians(degrees))
+    return math.floor(gain.real), math.floor(gain.imag)
+
+
+def gain_degrees(gain):
+    return float(np.degrees(np.angle(complex(*gain))))
+
+
+def live_stream(seed, skew):
+    """Raw samples and settings of a 64-QAM stream, roll-off 0.1, B skew samples late, both delays 8."""
+    if (seed, skew) not in _streams:
+        registers = {model.COARSE_DELAY: 0x0808, model.CAL_CONTROL: 0}
+        case = gen_cases.Case("calibration", symbols=CAL_SYMBOLS, seed=seed, rolloff=0.1, skew_b=skew,
+                              registers=registers)
+        raw_a, raw_b, config, _ = gen_cases.build(case, offsets=(-EXACT_OFFSET, EXACT_OFFSET))
+        x_a = model.unpack_samples(raw_a[gen_cases.LEAD_IN:])
+        x_b = model.unpack_samples(raw_b[gen_cases.LEAD_IN:])
+        _streams[seed, skew] = (x_a, x_b, model.Parser().feed(config).settings())
+    return _streams[seed, skew]
+
+
+def live_composite(seed, skew, gain_b):
+    x_a, x_b, settings = live_stream(seed, skew)
+    settings = replace(settings, gain_b=gain_b)
+    return settings, model.stitch(x_a, x_b, settings)
+
+
+def release_1_8_correlation(composite, start, count=2048, first=8, last=2039):
+    """Peak lag, peak over second and turn of the correlation of release 1.8, on even shifted samples."""
+    index = 2 * (start + np.arange(count))
+    a = composite.a_i[index] >> 2, composite.a_q[index] >> 2
+    b = composite.b_i[index] >> 2, composite.b_q[index] >> 2
+    n = np.arange(first, last + 1)
+    sums = {}
+    for lag in range(PKG["CAL_LAG_MIN"], PKG["CAL_LAG_MAX"] + 1):
+        re = int(np.sum(a[0][n] * b[0][n + lag] + a[1][n] * b[1][n + lag]))
+        im = int(np.sum(a[1][n] * b[0][n + lag] - a[0][n] * b[1][n + lag]))
+        sums[lag] = (re, im)
+    estimates = {lag: max(abs(re), abs(im)) + (min(abs(re), abs(im)) >> 1) for lag, (re, im) in sums.items()}
+    peak_lag = max(estimates, key=lambda lag: (estimates[lag], -lag))
+    second = max(e for lag, e in estimates.items() if abs(lag - peak_lag) > 1)
+    return peak_lag, estimates[peak_lag] / max(second, 1), 1 if sums[peak_lag][1] > 0 else -1
+
+
+@check
+def release_1_8_correlation_fails_live():
+    passed = 0
+    runs = 0
+    for name, skew in SKEWS.items():
+        ratios = []
+        lags = set()
+        for seed in CAL_SEEDS:
+            for degrees in (TURN_DEGREES, -TURN_DEGREES):
+                _, composite = live_composite(seed, skew, gain_at(degrees))
+                for start in CAL_STARTS:
+                    lag, ratio, turn = release_1_8_correlation(composite, start)
+                    runs += 1
+                    passed += ratio > 2 and lag == skew and turn == (-1 if degrees > 0 else 1)
+                    ratios.append(ratio)
+                    lags.add(lag)
+        print(f"    B {name}: peak over second {min(ratios):.2f} to {max(ratios):.2f}, peak lags {sorted(lags)}")
+    print(f"    release 1.8 correlation: {passed} of {runs} runs right")
+    assert passed == 0
+
+
+@check
+def live_stream_calibration():
+    wrong = []
+    runs = 0
+    for name, skew in SKEWS.items():
+        ratios = []
+        for seed in CAL_SEEDS:
+            for degrees in (TURN_DEGREES, -TURN_DEGREES):
+                settings, composite = live_composite(seed, skew, gain_at(degrees))
+                for start in CAL_STARTS:
+                    calibration = model.calibrate(model.take_records(composite, start), settings)
+                    runs += 1
+                    ratios.append(calibration.peak / calibration.second)
+                    turn = -1 if degrees > 0 else 1
+                    if not (calibration.success and calibration.peak_lag == skew and calibration.turn == turn
+                            and calibration.delay_b == 8 - skew):
+                        wrong.append((name, seed, degrees, start, calibration.success, calibration.peak_lag,
+                                      calibration.turn))
+        print(f"    B {name}: peak over second {min(ratios):.2f} to {max(ratios):.2f}", flush=True)
+    print(f"    {runs - len(wrong)} of {runs} runs find the lag and turn G_B towards the stitch phase")
+    assert not wrong, wrong[:4]
+
+
+@check
+def repeated_calibration_converges():
+    for degrees in (TURN_DEGREES, -TURN_DEGREES):
+        gain = gain_at(degrees)
+        phases = [gain_degrees(gain)]
+        turns = []
+        for run in range(CONVERGE_RUNS):
+            settings, composite = live_composite(CAL_SEEDS[0], 0, gain)
+            calibration = model.calibrate(model.take_records(composite, 100 + 131 * run), settings)
+            assert calibration.success and calibration.peak_lag == 0
+            gain = calibration.gain_b
+            phases.append(gain_degrees(gain))
+            turns.append(calibration.turn)
+        settled = phases[-10:]
+        print(f"    from {phases[0]:+.1f} deg: {phases[10]:+.1f} after 10 runs, {phases[20]:+.1f} after 20, "
+              f"last 10 from {min(settled):+.1f} to {max(settled):+.1f} deg (mean {np.mean(settled):+.1f})")
+
+        # every run turns towards the stitch phase until it is near, then the turns alternate
+        far = [turn for phase, turn in zip(phases, turns) if abs(phase) > CONVERGE_LIMIT_DEGREES]
+        assert all(turn == (-1 if degrees > 0 else 1) for turn in far), turns
+        assert all(abs(phase) < CONVERGE_LIMIT_DEGREES for phase in settled), settled
+        assert set(turns[-10:]) == {-1, 1}, turns[-10:]
 
 
 # Generated cases
