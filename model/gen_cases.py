@@ -57,7 +57,20 @@ class Case:
     saturate: bool = False
     early_symbols: int = 0
     registers: dict = field(default_factory=dict)
+    gain_b_turns: int = 0
     skew_b: int = 0
+    calibration: bool = False
+
+
+def gain_word(gain):
+    return (gain[1] & 0xFFF) << 16 | (gain[0] & 0xFFF)
+
+
+def turned_gain(turns, gain):
+    """GAIN_B as that many calibrator turns of 1/64 rad leave it, negative turns for negative counts."""
+    for _ in range(abs(turns)):
+        gain = model.turn_gain(gain, 1 if turns > 0 else -1)
+    return gain
 
 
 CASES = [
@@ -69,6 +82,9 @@ CASES = [
     # gain stage, so that the interpolator's odd samples saturate both ways.
     Case("saturation", symbols=2000, seed=3, shape_gain=4 * SHAPE_GAIN, gain=2047,
          saturate=True),
+    # GAIN_B starts six turns below the stitch phase, so that a run anywhere in
+    # the stream turns it up. Nearer the stitch phase some records turn it down.
+    Case("live_calibration", symbols=24000, seed=4, rolloff=0.1, gain_b_turns=-6, calibration=True),
 ]
 
 # odd interpolator samples that must clip each way, per carrier and component
@@ -143,7 +159,7 @@ def configuration(case):
         model.EQ_CONTROL: THRESHOLD << 8 | case.mu,
         model.LOOP_CONTROL: case.ki << 8 | case.kp,
         model.GAIN_A: case.gain & 0xFFF,
-        model.GAIN_B: case.gain & 0xFFF,
+        model.GAIN_B: gain_word(turned_gain(case.gain_b_turns, (case.gain, 0))),
     }
     for j in range(model.PKG["SHAPE_TAPS"]):
         writes[model.SHAPE_A + j] = shape_a[j] & 0x3FF
@@ -222,6 +238,45 @@ def early_run(case, raw_a, raw_b, config, lead_in):
     return [played, matching] + result.symbols.taps
 
 
+def calibration_outcomes(case, raw_a, raw_b, config, lead_in, step=1):
+    """Calibration outcome for every step-th record start from the first valid composite to the zero tail.
+
+    Returns the first and last start (pair index n) and the outcomes by start.
+    """
+    settings = model.Parser().feed(config).settings()
+    composite = model.stitch(model.unpack_samples(raw_a[lead_in:]), model.unpack_samples(raw_b[lead_in:]),
+                             settings)
+    first = model.PKG["STITCH_SETTLE"] + model.PKG["CAL_SETTLE"]
+    last = case.symbols - model.RECORD - max(model.PKG["CAL_LEAD"], 0) - 2 * TAIL
+    outcomes = {}
+    for start in range(first, last + 1, step):
+        calibration = model.calibrate(model.take_records(composite, start), settings)
+        outcomes[start] = calibration
+    return first, last, outcomes
+
+
+def calibration_words(case, raw_a, raw_b, config, lead_in, step=1):
+    """Words of calibration.hex, once every step-th record start has given the same refresh."""
+    first, last, outcomes = calibration_outcomes(case, raw_a, raw_b, config, lead_in, step)
+    refreshes = {}
+    for start, calibration in outcomes.items():
+        refreshes.setdefault((calibration.success, calibration.peak_lag, calibration.turn,
+                              calibration.delay_b, calibration.gain_b), []).append(start)
+    ratios = [c.peak / c.second for c in outcomes.values()]
+    for (success, lag, turn, delay_b, gain_b), starts in refreshes.items():
+        print(f"gen_cases: {case.name}: {len(starts)} record starts: success {success}, lag {lag}, "
+              f"turn {turn:+d}, G_B {gain_b}")
+    print(f"gen_cases: {case.name}: peak over second {min(ratios):.2f} to {max(ratios):.2f}")
+    if len(refreshes) != 1:
+        raise RuntimeError(f"{case.name}: record starts {first} to {last} do not all refresh alike")
+    (success, lag, turn, delay_b, gain_b), _ = refreshes.popitem()
+    if not success or lag != 0:
+        raise RuntimeError(f"{case.name}: the run fails or finds lag {lag}")
+    settings = model.Parser().feed(config).settings()
+    offset = lead_in + max(settings.delay_a, settings.delay_b)
+    return [offset + first, offset + last, lag & 0xFF, settings.delay_a | delay_b << 8, gain_word(gain_b)]
+
+
 def hex_lines(values, digits):
     return "".join(f"{v & ((1 << 4 * digits) - 1):0{digits}x}\n" for v in values)
 
@@ -247,6 +302,8 @@ def write_case(case, lead_in=LEAD_IN, directory=CASES_DIR):
     (folder / "taps.hex").write_text(hex_lines(taps, 8))
     if case.early_symbols:
         (folder / "early.hex").write_text(hex_lines(early_run(case, raw_a, raw_b, config, lead_in), 8))
+    if case.calibration:
+        (folder / "calibration.hex").write_text(hex_lines(calibration_words(case, raw_a, raw_b, config, lead_in), 8))
     meta = [len(raw_a), len(config), len(result.symbols.soft), len(taps), lead_in,
             model.PKG["EQ_TAPS"]]
     (folder / "meta.hex").write_text(hex_lines(meta, 8))

@@ -761,6 +761,9 @@ def repeated_calibration_converges():
 
 # Generated cases
 
+CASE_START_STEP = 97
+
+
 def read_hex(path):
     return [int(line, 16) for line in Path(path).read_text().split()]
 
@@ -786,6 +789,10 @@ def cases_match_model():
         if case.early_symbols:
             early = read_hex(folder / "early.hex")
             assert early == gen_cases.early_run(case, raw_a, raw_b, config, meta[4]), f"{case.name}: early.hex differs"
+        if case.calibration:
+            # every 97th record start, since the generator has checked them all
+            words = gen_cases.calibration_words(case, raw_a, raw_b, config, meta[4], CASE_START_STEP)
+            assert read_hex(folder / "calibration.hex") == words, f"{case.name}: calibration.hex differs"
         size = sum(p.stat().st_size for p in folder.iterdir())
         assert size < 1 << 20
         print(f"    {case.name}: {len(raw_a)} samples, {len(soft)} soft words, {size} bytes")
