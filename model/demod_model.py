@@ -148,6 +148,8 @@ class Settings:
     shape_a: list
     shape_b: list
     calibrated: bool = False
+    shift: int = RESET_VALUES[SHIFT]
+    shift_fraction: int = RESET_VALUES[SHIFT_FRACTION]
 
     @classmethod
     def from_registers(cls, registers, calibrated=False):
@@ -171,6 +173,8 @@ class Settings:
             shape_a=[signed(registers[SHAPE_A + j], 10) for j in range(taps)],
             shape_b=[signed(registers[SHAPE_B + j], 10) for j in range(taps)],
             calibrated=calibrated,
+            shift=registers[SHIFT],
+            shift_fraction=registers[SHIFT_FRACTION],
         )
 
 
@@ -333,7 +337,35 @@ def interpolated_odd(g):
     return (9 * (g2 + g1) - (g3 + g0)) >> 4
 
 
-def _carrier(x_i, x_q, shape, gain, step):
+def phase_parts(count, step, changes=()):
+    """Integer parts P of one carrier's shift phase for composite samples 0 to count - 1.
+
+    changes lists (pair k, step, fraction written) in pair order. The new step
+    first advances the even sample 2k from the odd sample before it, and a
+    write of SHIFT_FRACTION clears the remainder before that advance.
+    """
+    segments = [(0, Fraction(step), False)] + [(2 * k, Fraction(s), cleared) for k, s, cleared in changes]
+    parts = np.zeros(count, dtype=np.int64)
+    last = Fraction(0)
+    for index, (begin, step, cleared) in enumerate(segments):
+        end = segments[index + 1][0] if index + 1 < len(segments) else count
+        end = min(end, count)
+        if begin >= end:
+            continue
+        base = Fraction(0) if begin == 0 else (math.floor(last) if cleared else last) + step
+        base %= 65536
+
+        # integer arithmetic over the common denominator
+        denominator = math.lcm(base.denominator, step.denominator)
+        m = np.arange(end - begin, dtype=np.int64)
+        numerator = (base.numerator * (denominator // base.denominator)
+                     + m * (step.numerator * (denominator // step.denominator)))
+        parts[begin:end] = (numerator // denominator) & 0xFFFF
+        last = base + (end - begin - 1) * step
+    return parts
+
+
+def _carrier(x_i, x_q, shape, gain, step, changes=()):
     count = len(x_i)
     a_i, a_q = shaped_and_turned(x_i, x_q, shape, gain)
 
@@ -344,10 +376,8 @@ def _carrier(x_i, x_q, shape, gain, step):
         u[0::2] = np.concatenate([np.zeros(2, dtype=np.int64), g])[:count]
         u[1::2] = sat(interpolated_odd(g), 10)
 
-    # shift to the common baseband, phi[m] = m * S exactly
-    step = Fraction(step)
-    m = np.arange(2 * count, dtype=np.int64)
-    address = ((m * step.numerator // step.denominator) & 0xFFFF) >> 8
+    # shift to the common baseband, phi[m] = m * S exactly until a write
+    address = phase_parts(2 * count, step, changes) >> 8
     c = COS[address]
     s = SIN[address]
     v_i = sat((u_i * c - u_q * s) >> 9, 10)
@@ -368,8 +398,30 @@ class Composite:
     delayed_b: tuple
 
 
-def stitch(x_a, x_b, settings):
-    """x_a, x_b are (I, Q) carrier streams from each carrier's first FIFO sample."""
+def shift_changes(settings, shift_writes):
+    """Steps of both carriers after each write of SHIFT or SHIFT_FRACTION.
+
+    shift_writes lists (pair k, address, value) with k counted like n, for
+    writes that take effect at pair k.
+    """
+    registers = {SHIFT: settings.shift, SHIFT_FRACTION: settings.shift_fraction}
+    changes = {}
+    for pair, address, value in sorted(shift_writes, key=lambda write: write[0]):
+        if address not in registers:
+            raise ValueError(f"register 0x{address:02x} is not a shift register")
+        registers[address] = value & WRITE_MASKS[address]
+        cleared = changes.get(pair, (None, None, False))[2] or address == SHIFT_FRACTION
+        changes[pair] = (*register_steps(registers), cleared)
+    return ([(pair, step_a, cleared) for pair, (step_a, _, cleared) in sorted(changes.items())],
+            [(pair, step_b, cleared) for pair, (_, step_b, cleared) in sorted(changes.items())])
+
+
+def stitch(x_a, x_b, settings, shift_writes=()):
+    """x_a, x_b are (I, Q) carrier streams from each carrier's first FIFO sample.
+
+    shift_writes lists writes of SHIFT and SHIFT_FRACTION during the stream
+    as (pair k, address, value); every other setting holds for the whole stream.
+    """
     delay = max(settings.delay_a, settings.delay_b)
     skip_a = delay - settings.delay_a
     skip_b = delay - settings.delay_b
@@ -381,8 +433,9 @@ def stitch(x_a, x_b, settings):
     a = [np.asarray(p[skip_a:skip_a + count], dtype=np.int64) for p in x_a]
     b = [np.asarray(p[skip_b:skip_b + count], dtype=np.int64) for p in x_b]
 
-    a_i, a_q = _carrier(a[0], a[1], settings.shape_a, settings.gain_a, settings.step_a)
-    b_i, b_q = _carrier(b[0], b[1], settings.shape_b, settings.gain_b, settings.step_b)
+    changes_a, changes_b = shift_changes(settings, shift_writes)
+    a_i, a_q = _carrier(a[0], a[1], settings.shape_a, settings.gain_a, settings.step_a, changes_a)
+    b_i, b_q = _carrier(b[0], b[1], settings.shape_b, settings.gain_b, settings.step_b, changes_b)
     return Composite(sat(a_i + b_i, 10), sat(a_q + b_q, 10), a_i, a_q, b_i, b_q,
                      2 * PKG["STITCH_SETTLE"], tuple(a), tuple(b))
 
@@ -755,55 +808,108 @@ def phase_sum(shift_a, shift_b, lag, step_b):
 
 
 def turn_gain(gain, turn):
-    """G_B turned by 1/64 rad, positive when turn is 1."""
+    """G_B turned by 1/64 rad in three shears, positive when turn is 1."""
     g_re, g_im = gain
-    if turn > 0:
-        return sat(g_re - (g_im >> 6), 12), sat(g_im + (g_re >> 6), 12)
-    return sat(g_re + (g_im >> 6), 12), sat(g_im - (g_re >> 6), 12)
+    sign = 1 if turn > 0 else -1
+    g_re = sat(g_re - sign * ((g_im + 64) >> 7), 12)
+    g_im = sat(g_im + sign * ((g_re + 32) >> 6), 12)
+    g_re = sat(g_re - sign * ((g_im + 64) >> 7), 12)
+    return g_re, g_im
+
+
+RECORD_REGISTERS = ({COARSE_DELAY, GAIN_A, GAIN_B, SHIFT, SHIFT_FRACTION}
+                    | {SHAPE_A + j for j in range(PKG["SHAPE_TAPS"])}
+                    | {SHAPE_B + j for j in range(PKG["SHAPE_TAPS"])})
+
+
+def record_abort(start, invalid=(), writes=()):
+    """First cycle that aborts records starting at cycle start, or None.
+
+    Cycles are counted like the shift record's pairs. invalid holds the cycles
+    in which the composite is invalid, writes the (cycle, address) of each
+    write by the cycle in which it acts.
+    """
+    window = range(start, start + RECORD)
+    hits = [cycle for cycle in invalid if cycle in window]
+    hits += [cycle for cycle, address in writes if cycle in window and address in RECORD_REGISTERS]
+    return min(hits) if hits else None
 
 
 @dataclass
 class Calibration:
     success: bool
+    aborted: bool
     peak_lag: int
+    applied_lag: int
     peak: int
     second: int
     correlation: dict
     phase: tuple
     turn: int
+    delay_a: int
     delay_b: int
     gain_b: tuple
+    lost: int = 0
+
+    @property
+    def calibrated(self):
+        return self.success
 
     def result_register(self):
         return (self.peak & 0xFFFF_FF00) | (self.peak_lag & 0xFF)
 
 
-def calibrate(records, settings, at_refresh=None):
+def calibrate(records, settings, written=None):
     """Lag search, phase sum and refresh of one run.
 
-    settings are the registers during the correlation, at_refresh those at the
-    refresh edge, from which D_B and G_B are refreshed (settings if not given).
+    settings are the registers during the records. written maps COARSE_DELAY
+    and GAIN_B to a value written after the records, up to and including the
+    refresh edge, and CAL_CONTROL to one written before the lag search ends.
     """
+    written = written or {}
     correlation = lag_sums(records.delay_a, records.delay_b, settings.step_a, settings.step_b)
     estimates = {lag: magnitude_estimate(*c) for lag, c in correlation.items()}
 
     # the first lag wins a tie
     peak_lag = max(estimates, key=lambda lag: (estimates[lag], -lag))
     peak = estimates[peak_lag]
-    others = [e for lag, e in estimates.items() if abs(lag - peak_lag) > 1]
+    others = [e for lag, e in estimates.items() if abs(lag - peak_lag) > 2]
     second = max(others) if others else 0
-    success = peak > 2 * second and peak >= settings.min_peak
+    min_peak = written.get(CAL_CONTROL, settings.min_peak)
+    success = peak > 2 * second and peak >= min_peak
 
-    phase = phase_sum(records.shift_a, records.shift_b, peak_lag, settings.step_b)
+    # move the delay only for a peak clearly above lag 0
+    zero = estimates[0]
+    applied_lag = peak_lag if peak >= zero + (zero >> 2) else 0
+
+    phase = phase_sum(records.shift_a, records.shift_b, applied_lag, settings.step_b)
     turn = 1 if phase[1] > 0 else -1
 
-    at_refresh = at_refresh or settings
-    delay_b = at_refresh.delay_b
-    gain_b = at_refresh.gain_b
+    delay_a, delay_b = settings.delay_a, settings.delay_b
+    gain_b = settings.gain_b
     if success:
-        delay_b = min(252, max(0, delay_b - peak_lag))
+        delay_b = min(252, max(0, delay_b - applied_lag))
         gain_b = turn_gain(gain_b, turn)
-    return Calibration(success, peak_lag, peak, second, correlation, phase, turn, delay_b, gain_b)
+
+    # a configuration write after the records wins over the refresh
+    lost = 0
+    if COARSE_DELAY in written:
+        delay_a = written[COARSE_DELAY] & 0xFF
+        delay_b = (written[COARSE_DELAY] >> 8) & 0xFF
+        lost += success
+    if GAIN_B in written:
+        gain_b = (signed(written[GAIN_B], 12), signed(written[GAIN_B] >> 16, 12))
+        lost += success
+    return Calibration(success, False, peak_lag, applied_lag, peak, second, correlation, phase, turn,
+                       delay_a, delay_b, gain_b, lost)
+
+
+def calibration_run(composite, settings, start, invalid=(), writes=(), written=None):
+    """A run whose records start at cycle start, aborted by a gap or a write during them."""
+    if record_abort(start, invalid, writes) is not None:
+        return Calibration(False, True, None, None, None, None, {}, None, None,
+                           settings.delay_a, settings.delay_b, settings.gain_b)
+    return calibrate(take_records(composite, start), settings, written)
 
 
 # Whole block

@@ -2,6 +2,7 @@
 """Testbench case generator"""
 
 import argparse
+import math
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -58,7 +59,7 @@ class Case:
     early_symbols: int = 0
     registers: dict = field(default_factory=dict)
     gain_b_turns: int = 0
-    skew_b: int = 0
+    skew_b: float = 0
     calibration: bool = False
 
 
@@ -130,18 +131,21 @@ def composite_signal(case, rng, samples):
     return signal * case.level, symbols
 
 
-def carrier_samples(signal, offset, lead_in, rng, noise, active):
+def carrier_samples(signal, offset, lead_in, rng, noise, active, half_late=False):
     """Raw ADC words of one carrier: shift its band to 0 Hz, filter, decimate, add noise, quantize.
 
     offset is the carrier centre as a fraction of the composite rate. The mixing
     phase is referred to composite sample 2 * lead_in - path_delay, so that both
-    carriers line up in phase at the sum with unit gains.
+    carriers line up in phase at the sum with unit gains. half_late delays the
+    carrier by half a sample, one composite sample before the decimation.
     """
     m = np.arange(len(signal))
     reference = 2 * lead_in - model.path_delay()
     mixed = signal * np.exp(-2j * np.pi * offset * (m - reference))
     taps = anti_alias()
     filtered = np.convolve(mixed, taps)[(len(taps) - 1) // 2:][:len(signal)]
+    if half_late:
+        filtered = np.concatenate([[0], filtered[:-1]])
     carrier = filtered[0::2]
     count = len(carrier)
     carrier[:active] += noise * (rng.standard_normal(active) + 1j * rng.standard_normal(active))
@@ -185,7 +189,8 @@ def build(case, lead_in=LEAD_IN, offsets=None):
     """Raw samples of both carriers, configuration words and the symbols sent.
 
     The carriers sit at the offsets given (fractions of the composite rate),
-    or at those of the configured shift steps. Carrier B is skew_b samples late.
+    or at those of the configured shift steps. Carrier B is skew_b samples late,
+    in steps of half a sample.
     """
     rng = np.random.default_rng(case.seed)
     samples = lead_in + case.symbols + TAIL
@@ -196,8 +201,11 @@ def build(case, lead_in=LEAD_IN, offsets=None):
         settings = model.Parser().feed(config).settings()
         offsets = (model.carrier_offset(settings.step_a), model.carrier_offset(settings.step_b))
     raw_a = carrier_samples(signal, offsets[0], lead_in, rng, case.noise, active)
-    raw_b = carrier_samples(signal, offsets[1], lead_in, rng, case.noise, active)
-    return raw_a, skewed(raw_b, case.skew_b), config, symbols
+    whole = math.floor(case.skew_b)
+    if 2 * (case.skew_b - whole) not in (0, 1):
+        raise ValueError(f"{case.name}: skew {case.skew_b} is not a whole number of half samples")
+    raw_b = carrier_samples(signal, offsets[1], lead_in, rng, case.noise, active, case.skew_b != whole)
+    return raw_a, skewed(raw_b, whole), config, symbols
 
 
 def check_clipping(case, raw_a, raw_b, config, lead_in):
@@ -260,21 +268,21 @@ def calibration_words(case, raw_a, raw_b, config, lead_in, step=1):
     first, last, outcomes = calibration_outcomes(case, raw_a, raw_b, config, lead_in, step)
     refreshes = {}
     for start, calibration in outcomes.items():
-        refreshes.setdefault((calibration.success, calibration.peak_lag, calibration.turn,
-                              calibration.delay_b, calibration.gain_b), []).append(start)
+        refreshes.setdefault((calibration.success, calibration.peak_lag, calibration.applied_lag, calibration.turn,
+                              calibration.delay_a, calibration.delay_b, calibration.gain_b), []).append(start)
     ratios = [c.peak / c.second for c in outcomes.values()]
-    for (success, lag, turn, delay_b, gain_b), starts in refreshes.items():
-        print(f"gen_cases: {case.name}: {len(starts)} record starts: success {success}, lag {lag}, "
-              f"turn {turn:+d}, G_B {gain_b}")
+    for (success, lag, applied, turn, _, _, gain_b), starts in refreshes.items():
+        print(f"gen_cases: {case.name}: {len(starts)} record starts: success {success}, peak lag {lag}, "
+              f"applied lag {applied}, turn {turn:+d}, G_B {gain_b}")
     print(f"gen_cases: {case.name}: peak over second {min(ratios):.2f} to {max(ratios):.2f}")
     if len(refreshes) != 1:
         raise RuntimeError(f"{case.name}: record starts {first} to {last} do not all refresh alike")
-    (success, lag, turn, delay_b, gain_b), _ = refreshes.popitem()
-    if not success or lag != 0:
+    (success, lag, applied, turn, delay_a, delay_b, gain_b), _ = refreshes.popitem()
+    if not success or lag != 0 or applied != 0:
         raise RuntimeError(f"{case.name}: the run fails or finds lag {lag}")
     settings = model.Parser().feed(config).settings()
     offset = lead_in + max(settings.delay_a, settings.delay_b)
-    return [offset + first, offset + last, lag & 0xFF, settings.delay_a | delay_b << 8, gain_word(gain_b)]
+    return [offset + first, offset + last, lag & 0xFF, delay_a | delay_b << 8, gain_word(gain_b)]
 
 
 def hex_lines(values, digits):

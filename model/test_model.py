@@ -328,6 +328,74 @@ def shift_phases_exact():
     assert drift > 0, "the periodicity check must reject the grid step"
 
 
+def accumulated_parts(count, fields, writes):
+    """P[m] by the remainder rule sample by sample, fields (N, R, Q) changed by writes {pair: (fields, cleared)}."""
+    integer, remainder, denominator = fields
+    part = 0
+    rest = 0
+    parts = []
+    for m in range(count):
+        if m % 2 == 0 and m // 2 in writes:
+            (integer, remainder, denominator), cleared = writes[m // 2]
+            if cleared:
+                rest = 0
+        if m:
+            if remainder < denominator:
+                rest += remainder
+                if rest >= denominator:
+                    rest -= denominator
+                    part += 1
+            part = (part + integer) & 0xFFFF
+        parts.append(part)
+    return parts
+
+
+def fields_step(fields):
+    return model.shift_step(*fields)
+
+
+@check
+def shift_fraction_writes():
+    rng = np.random.default_rng(31)
+    count = 600
+    trials = 0
+    for _ in range(200):
+        # random steps, Q of 0 and remainders not below Q among them
+        def random_fields():
+            denominator = int(rng.choice([0, 1, 7, 15, 200, 255, int(rng.integers(2, 256))]))
+            return int(rng.integers(0, 65536)), int(rng.integers(0, 256)), denominator
+        start = fields = random_fields()
+        writes = {}
+        for pair in sorted(rng.choice(np.arange(1, count // 2), size=3, replace=False)):
+            cleared = bool(rng.integers(0, 2))
+            new = random_fields() if cleared else (int(rng.integers(0, 65536)), fields[1], fields[2])
+            writes[int(pair)] = (new, cleared)
+            fields = new
+        writes_list = [(pair, fields_step(f), cleared) for pair, (f, cleared) in writes.items()]
+        parts = model.phase_parts(count, fields_step(start), writes_list)
+        assert parts.tolist() == accumulated_parts(count, start, writes), (start, writes)
+        trials += 1
+
+    # a SHIFT_FRACTION write of the value in force moves the phase by less than one unit
+    settings = model.Parser().settings()
+    x = (np.full(4000, 100, np.int64), np.zeros(4000, np.int64))
+    plain = model.stitch(x, x, settings)
+    rewritten = model.stitch(x, x, settings, [(1000, model.SHIFT_FRACTION, settings.shift_fraction)])
+    parts = model.phase_parts(8000, settings.step_b)
+    cleared = model.phase_parts(8000, settings.step_b, [(1000, settings.step_b, True)])
+    moved = (cleared - parts) % 65536
+    assert (moved[:2000] == 0).all() and set(moved[2000:].tolist()) <= {0, 65535}, set(moved.tolist())
+    assert (moved[2000:] == 65535).any(), "the cleared remainder must show"
+    differs = int(np.sum((plain.b_i != rewritten.b_i) | (plain.b_q != rewritten.b_q)))
+    print(f"    {trials} write sequences match the remainder rule; a rewrite of SHIFT_FRACTION at pair 1000 "
+          f"changes {differs} of carrier B's samples after it")
+    assert (plain.b_i[:2000] == rewritten.b_i[:2000]).all()
+
+    # a SHIFT write keeps the remainder, and SHIFT at the value in force changes nothing
+    same = model.stitch(x, x, settings, [(1000, model.SHIFT, settings.shift)])
+    assert (same.b_i == plain.b_i).all() and (same.a_q == plain.a_q).all()
+
+
 LONG_RUN_SYMBOLS = 45000
 LONG_RUN_SEED = 1
 SER_LIMIT = 1e-3
@@ -526,36 +594,168 @@ def calibration_minimum_peak():
     assert not model.calibrate(records, settings).success
 
 
+def lag_mix(weights, seed=5):
+    """Delay records in which B is a sum of A at several lags, weights {lag: weight}."""
+    settings = model.Parser().settings()
+    rng = np.random.default_rng(seed)
+    count = model.RECORD + 32
+    i, q = random_record(rng, count)
+    n = np.arange(count) - 16
+    difference = model.integer_part(settings.step_a) - model.integer_part(settings.step_b)
+    turned = (i + 1j * q) * np.exp(2j * np.pi * 2 * n * difference / 65536)
+    index = 16 + np.arange(model.RECORD)
+    b = sum(weight * turned[index - lag] for lag, weight in weights.items())
+    return (i[index], q[index]), (np.round(b.real).astype(np.int64), np.round(b.imag).astype(np.int64))
+
+
 @check
-def refresh_from_registers_at_the_edge():
+def second_peak_beyond_two_lags():
+    settings = model.Parser().settings()
+    shift_a, shift_b = turned_records(10)
+    outcomes = {}
+    for other in (4, 5, 6):
+        delay_a, delay_b = lag_mix({3: 1.0, other: 0.6})
+        calibration = model.calibrate(model.Records(delay_a, delay_b, shift_a, shift_b), settings)
+        estimates = {lag: model.magnitude_estimate(*c) for lag, c in calibration.correlation.items()}
+        assert calibration.peak_lag == 3
+        assert calibration.second == max(e for lag, e in estimates.items() if abs(lag - 3) > 2)
+        outcomes[other] = calibration.success
+        print(f"    B at lags 3 and {other} (0.6): peak {calibration.peak}, second {calibration.second}, "
+              f"success {calibration.success}")
+    assert outcomes == {4: True, 5: True, 6: False}, outcomes
+
+
+@check
+def applied_lag_quarter_rule():
     settings = model.Parser().settings()
     settings.delay_b = 10
+    shift_a, shift_b = turned_records(10)
+    applied = {}
+    for weight in (0.9, 1.1, 1.2, 1.3, 1.4, 2.0):
+        delay_a, delay_b = lag_mix({0: 1.0, 1: weight})
+        records = model.Records(delay_a, delay_b, shift_a, shift_b)
+        calibration = model.calibrate(records, settings)
+        zero = model.magnitude_estimate(*calibration.correlation[0])
+        lag = calibration.peak_lag
+        expected = lag if calibration.peak >= zero + (zero >> 2) else 0
+        assert calibration.success and calibration.applied_lag == expected, (weight, calibration.applied_lag)
+        assert calibration.result_register() & 0xFF == lag & 0xFF, "CAL_RESULT holds the peak lag"
+        assert calibration.delay_b == 10 - expected
+        assert calibration.phase == model.phase_sum(shift_a, shift_b, expected, settings.step_b)
+        applied[weight] = (lag, expected, round(calibration.peak / zero, 3))
+    print(f"    B at lag 1 over lag 0: (peak lag, applied lag, peak over lag 0) {applied}")
+    assert [applied[w][1] for w in (0.9, 1.1, 1.2, 1.3, 1.4, 2.0)] == [0, 0, 0, 1, 1, 1], applied
+
+
+@check
+def writes_after_the_records_win():
+    settings = model.Parser().settings()
+    settings.delay_b = 10
+    settings.delay_a = 4
     delay_a, delay_b = lagged_records(3)
     shift_a, shift_b = turned_records(-30)
     records = model.Records(delay_a, delay_b, shift_a, shift_b)
+    plain = model.calibrate(records, settings)
+    assert plain.success and plain.turn == -1 and plain.applied_lag == 3
+    assert (plain.delay_a, plain.delay_b, plain.lost) == (4, 7, 0)
+    assert plain.gain_b == model.turn_gain(settings.gain_b, -1)
 
-    # a write of COARSE_DELAY and GAIN_B that lands before the refresh edge
-    written = replace(settings, delay_a=7, delay_b=1, gain_b=(2045, 600))
-    calibration = model.calibrate(records, settings, written)
-    assert calibration.turn == -1 and calibration.peak_lag == 3
-    assert calibration.delay_b == 0, "1 - 3 is held to 0"
-    assert calibration.gain_b == (2047, 569), calibration.gain_b
+    # each written register keeps its value, the other is refreshed
+    calibration = model.calibrate(records, settings, {model.COARSE_DELAY: 0x0105})
+    assert (calibration.delay_a, calibration.delay_b, calibration.lost) == (5, 1, 1)
+    assert calibration.gain_b == plain.gain_b
+    calibration = model.calibrate(records, settings, {model.GAIN_B: 0x0258_07FD})
+    assert calibration.gain_b == (2045, 600) and calibration.delay_b == 7 and calibration.lost == 1
+    calibration = model.calibrate(records, settings, {model.GAIN_B: 0x0258_07FD, model.COARSE_DELAY: 0x0105})
+    assert calibration.lost == 2
 
-    written = replace(settings, delay_b=250)
+    # a run that fails its margin refreshes nothing, so nothing is lost
+    failing = model.calibrate(records, settings, {model.GAIN_B: 0x0258_07FD, model.CAL_CONTROL: plain.peak + 1})
+    assert not failing.success and failing.lost == 0 and failing.gain_b == (2045, 600)
+    assert failing.delay_b == 10
+    print(f"    refresh D_B 7, G_B {plain.gain_b}; a COARSE_DELAY write keeps 1 and G_B turns, "
+          f"a failing run loses nothing")
+
+    # D_B - L held to 0 to 252
+    assert model.calibrate(records, replace(settings, delay_b=1)).delay_b == 0, "1 - 3 is held to 0"
     delay_a, delay_b = lagged_records(-5)
-    calibration = model.calibrate(model.Records(delay_a, delay_b, shift_a, shift_b), settings, written)
-    assert calibration.peak_lag == -5 and calibration.delay_b == 252, "250 + 5 is held to 252"
+    calibration = model.calibrate(model.Records(delay_a, delay_b, shift_a, shift_b), replace(settings, delay_b=250))
+    assert calibration.applied_lag == -5 and calibration.delay_b == 252, "250 + 5 is held to 252"
+
+
+@check
+def records_abort_on_gaps_and_writes():
+    settings = model.Parser().settings()
+    rng = np.random.default_rng(14)
+    x_a = random_record(rng, 3000, -128, 128)
+    x_b = random_record(rng, 3000, -128, 128)
+    composite = model.stitch(x_a, x_b, settings)
+    start = 300
+    last = start + model.RECORD - 1
+    assert model.record_abort(start) is None
+    for cycle, aborts in ((start - 1, False), (start, True), (last, True), (last + 1, False)):
+        assert (model.record_abort(start, invalid=[cycle]) is not None) == aborts, cycle
+        assert (model.record_abort(start, writes=[(cycle, model.GAIN_A)]) is not None) == aborts, cycle
+    for address in model.RECORD_REGISTERS:
+        assert model.record_abort(start, writes=[(start + 700, address)]) == start + 700, hex(address)
+    others = (model.CONTROL, model.EQ_CONTROL, model.LOOP_CONTROL, model.CAL_CONTROL)
+    assert model.record_abort(start, writes=[(start + 5, address) for address in others]) is None
+    addresses = sorted(model.RECORD_REGISTERS)
+    assert addresses[:5] == [model.COARSE_DELAY, model.GAIN_A, model.GAIN_B, model.SHIFT, model.SHIFT_FRACTION]
+
+    # an aborted run clears the flag and refreshes nothing
+    run = model.calibration_run(composite, settings, start, invalid=[start + 40])
+    assert run.aborted and not run.calibrated and run.gain_b == settings.gain_b
+    whole = model.calibration_run(composite, settings, start, writes=[(last + 1, model.GAIN_B)])
+    assert not whole.aborted and whole == model.calibrate(model.take_records(composite, start), settings)
+    print(f"    records over cycles {start} to {last}: a gap or a write of {len(addresses)} registers "
+          f"aborts, one cycle either side does not")
 
 
 @check
 def gain_turn_saturates():
-    cases = {((2045, 600), -1): (2047, 569), ((2045, 600), 1): (2036, 631),
-             ((600, 2045), 1): (569, 2047), ((-2045, -600), -1): (-2048, -568),
+    cases = {((2045, 600), -1): (2047, 568), ((2045, 600), 1): (2035, 632),
+             ((600, 2045), 1): (568, 2047), ((-2045, -600), -1): (-2048, -568),
              ((1024, 0), 1): (1024, 16), ((1024, 0), -1): (1024, -16)}
     for (gain, turn), expected in cases.items():
         result = model.turn_gain(gain, turn)
         print(f"    G_B {gain} turned {turn:+d}: {result}")
         assert result == expected, (gain, turn, result, expected)
+    assert gen_cases.gain_word(model.turn_gain((2045, 600), -1)) == 0x0238_07FF
+
+
+def two_shear_turn(gain, turn):
+    """The turn of the specification before the three shears, for the check below."""
+    g_re, g_im = gain
+    sign = 1 if turn > 0 else -1
+    return model.sat(g_re - sign * (g_im >> 6), 12), model.sat(g_im + sign * (g_re >> 6), 12)
+
+
+def turn_round_trips(turn_gain, limit=2015, spacing=3):
+    """Values inside +-limit, from which a turn cannot saturate, that a turn and the opposite turn do not restore."""
+    values = np.arange(-limit, limit + 1, spacing, dtype=np.int64)
+    g_re, g_im = (v.ravel() for v in np.meshgrid(values, values))
+    failures = 0
+    for first in (1, -1):
+        back = turn_gain(turn_gain((g_re, g_im), first), -first)
+        failures += int(np.sum((back[0] != g_re) | (back[1] != g_im)))
+    return 2 * len(g_re), failures
+
+
+@check
+def opposite_turn_undoes_a_turn():
+    count, failures = turn_round_trips(model.turn_gain)
+    print(f"    {count} turns and opposite turns: {failures} not restored")
+    assert failures == 0
+    count, failures = turn_round_trips(two_shear_turn)
+    print(f"    the two-shear turn: {failures} of {count} not restored")
+    assert failures > 0, "the round-trip check must reject the two-shear turn"
+
+    # runs that alternate keep |G_B|
+    gain = (1365, 0)
+    for run in range(200):
+        gain = model.turn_gain(gain, 1 if run % 2 == 0 else -1)
+    assert gain == (1365, 0), gain
 
 
 @check
@@ -727,7 +927,7 @@ def live_stream_calibration():
                     ratios.append(calibration.peak / calibration.second)
                     turn = -1 if degrees > 0 else 1
                     if not (calibration.success and calibration.peak_lag == skew and calibration.turn == turn
-                            and calibration.delay_b == 8 - skew):
+                            and calibration.applied_lag == skew and calibration.delay_b == 8 - skew):
                         wrong.append((name, seed, degrees, start, calibration.success, calibration.peak_lag,
                                       calibration.turn))
         print(f"    B {name}: peak over second {min(ratios):.2f} to {max(ratios):.2f}", flush=True)
@@ -757,6 +957,41 @@ def repeated_calibration_converges():
         assert all(turn == (-1 if degrees > 0 else 1) for turn in far), turns
         assert all(abs(phase) < CONVERGE_LIMIT_DEGREES for phase in settled), settled
         assert set(turns[-10:]) == {-1, 1}, turns[-10:]
+
+
+HALF_SKEW = 2.5
+HALF_RUNS = 12
+
+
+def repeated_delays(seed, apply_peak=False):
+    """D_B and the lag applied over repeated runs on a stream with B 2.5 samples late, from D_B 8."""
+    x_a, x_b, settings = live_stream(seed, HALF_SKEW)
+    delays = [settings.delay_b]
+    applied = []
+    for run in range(HALF_RUNS):
+        composite = model.stitch(x_a, x_b, settings)
+        calibration = model.calibrate(model.take_records(composite, 100 + 317 * run), settings)
+        assert calibration.success, (seed, run, calibration.peak, calibration.second)
+        lag = calibration.peak_lag if apply_peak else calibration.applied_lag
+        applied.append(lag)
+        settings = replace(settings, delay_b=settings.delay_b - lag, gain_b=calibration.gain_b)
+        delays.append(settings.delay_b)
+    return delays, applied
+
+
+@check
+def half_sample_delay_holds_the_lag():
+    moves = {}
+    for seed in CAL_SEEDS:
+        delays, applied = repeated_delays(seed)
+        print(f"    seed {seed}: applied lags {applied}, D_B {delays[0]} to {delays[-1]}", flush=True)
+        assert applied[0] in (2, 3) and not any(applied[1:]), applied
+
+        # the peak lag alone moves the delay back and forth
+        delays, peaks = repeated_delays(seed, apply_peak=True)
+        moves[seed] = sum(1 for lag in peaks[1:] if lag)
+        print(f"    seed {seed}, peak lag applied: {peaks}")
+    assert any(moves.values()), "the stability check must reject a refresh by the peak lag"
 
 
 # Generated cases
