@@ -1,7 +1,9 @@
 """Demodulator reference model"""
 
+import math
 import re
 from dataclasses import dataclass, field
+from fractions import Fraction
 from pathlib import Path
 
 import numpy as np
@@ -63,12 +65,13 @@ SHIFT = 0x05
 EQ_CONTROL = 0x06
 LOOP_CONTROL = 0x07
 CAL_CONTROL = 0x08
+SHIFT_FRACTION = 0x09
 SHAPE_A = 0x10
 SHAPE_B = 0x18
 EVENTS = 0x24
 TAP = 0x40
 
-REVISION = 3
+REVISION = 4
 ID_VALUE = 0xDE30 << 16 | REVISION << 8 | PKG["EQ_TAPS"]
 
 CONTROL_LMS = 1 << 0
@@ -86,7 +89,8 @@ RESET_VALUES = {
     COARSE_DELAY: 0x0000_0000,
     GAIN_A: 0x0000_0400,
     GAIN_B: 0x0000_0400,
-    SHIFT: 0x2492_DB6E,
+    SHIFT: 0x2492_DB6D,
+    SHIFT_FRACTION: 0x0007_0205,
     EQ_CONTROL: 0x0000_1002,
     LOOP_CONTROL: 0x0000_0A06,
     CAL_CONTROL: 0x0000_1000,
@@ -101,6 +105,7 @@ WRITE_MASKS = {
     GAIN_A: 0x0FFF_0FFF,
     GAIN_B: 0x0FFF_0FFF,
     SHIFT: 0xFFFF_FFFF,
+    SHIFT_FRACTION: 0x00FF_FFFF,
     EQ_CONTROL: 0xFF07,
     LOOP_CONTROL: 0x0F0F,
     CAL_CONTROL: 0xFFFF_FFFF,
@@ -108,6 +113,21 @@ WRITE_MASKS = {
 for _j in range(PKG["SHAPE_TAPS"]):
     WRITE_MASKS[SHAPE_A + _j] = 0x3FF
     WRITE_MASKS[SHAPE_B + _j] = 0x3FF
+
+
+def shift_step(integer, remainder, denominator):
+    """Exact shift step N + R/Q in 1/65536 turn a composite sample; R counts as 0 unless below Q."""
+    if remainder >= denominator:
+        return Fraction(integer)
+    return integer + Fraction(remainder, denominator)
+
+
+def register_steps(registers):
+    shift = registers[SHIFT]
+    fraction = registers[SHIFT_FRACTION]
+    denominator = (fraction >> 16) & 0xFF
+    return (shift_step(shift & 0xFFFF, fraction & 0xFF, denominator),
+            shift_step((shift >> 16) & 0xFFFF, (fraction >> 8) & 0xFF, denominator))
 
 
 @dataclass
@@ -118,8 +138,8 @@ class Settings:
     delay_b: int
     gain_a: tuple
     gain_b: tuple
-    shift_a: int
-    shift_b: int
+    step_a: Fraction
+    step_b: Fraction
     mu: int
     threshold: int
     kp: int
@@ -128,11 +148,14 @@ class Settings:
     shape_a: list
     shape_b: list
     calibrated: bool = False
+    shift: int = RESET_VALUES[SHIFT]
+    shift_fraction: int = RESET_VALUES[SHIFT_FRACTION]
 
     @classmethod
     def from_registers(cls, registers, calibrated=False):
         taps = PKG["SHAPE_TAPS"]
         control = registers[CONTROL]
+        step_a, step_b = register_steps(registers)
         return cls(
             lms_enable=bool(control & CONTROL_LMS),
             loop_enable=bool(control & CONTROL_LOOP),
@@ -140,8 +163,8 @@ class Settings:
             delay_b=(registers[COARSE_DELAY] >> 8) & 0xFF,
             gain_a=(signed(registers[GAIN_A], 12), signed(registers[GAIN_A] >> 16, 12)),
             gain_b=(signed(registers[GAIN_B], 12), signed(registers[GAIN_B] >> 16, 12)),
-            shift_a=registers[SHIFT] & 0xFFFF,
-            shift_b=(registers[SHIFT] >> 16) & 0xFFFF,
+            step_a=step_a,
+            step_b=step_b,
             mu=registers[EQ_CONTROL] & 0x7,
             threshold=(registers[EQ_CONTROL] >> 8) & 0xFF,
             kp=registers[LOOP_CONTROL] & 0xF,
@@ -150,6 +173,8 @@ class Settings:
             shape_a=[signed(registers[SHAPE_A + j], 10) for j in range(taps)],
             shape_b=[signed(registers[SHAPE_B + j], 10) for j in range(taps)],
             calibrated=calibrated,
+            shift=registers[SHIFT],
+            shift_fraction=registers[SHIFT_FRACTION],
         )
 
 
@@ -312,7 +337,35 @@ def interpolated_odd(g):
     return (9 * (g2 + g1) - (g3 + g0)) >> 4
 
 
-def _carrier(x_i, x_q, shape, gain, step):
+def phase_parts(count, step, changes=()):
+    """Integer parts P of one carrier's shift phase for composite samples 0 to count - 1.
+
+    changes lists (pair k, step, fraction written) in pair order. The new step
+    first advances the even sample 2k from the odd sample before it, and a
+    write of SHIFT_FRACTION clears the remainder before that advance.
+    """
+    segments = [(0, Fraction(step), False)] + [(2 * k, Fraction(s), cleared) for k, s, cleared in changes]
+    parts = np.zeros(count, dtype=np.int64)
+    last = Fraction(0)
+    for index, (begin, step, cleared) in enumerate(segments):
+        end = segments[index + 1][0] if index + 1 < len(segments) else count
+        end = min(end, count)
+        if begin >= end:
+            continue
+        base = Fraction(0) if begin == 0 else (math.floor(last) if cleared else last) + step
+        base %= 65536
+
+        # integer arithmetic over the common denominator
+        denominator = math.lcm(base.denominator, step.denominator)
+        m = np.arange(end - begin, dtype=np.int64)
+        numerator = (base.numerator * (denominator // base.denominator)
+                     + m * (step.numerator * (denominator // step.denominator)))
+        parts[begin:end] = (numerator // denominator) & 0xFFFF
+        last = base + (end - begin - 1) * step
+    return parts
+
+
+def _carrier(x_i, x_q, shape, gain, step, changes=()):
     count = len(x_i)
     a_i, a_q = shaped_and_turned(x_i, x_q, shape, gain)
 
@@ -323,9 +376,8 @@ def _carrier(x_i, x_q, shape, gain, step):
         u[0::2] = np.concatenate([np.zeros(2, dtype=np.int64), g])[:count]
         u[1::2] = sat(interpolated_odd(g), 10)
 
-    # shift to the common baseband
-    m = np.arange(2 * count, dtype=np.int64)
-    address = ((m * step) & 0xFFFF) >> 8
+    # shift to the common baseband, phi[m] = m * S exactly until a write
+    address = phase_parts(2 * count, step, changes) >> 8
     c = COS[address]
     s = SIN[address]
     v_i = sat((u_i * c - u_q * s) >> 9, 10)
@@ -342,10 +394,34 @@ class Composite:
     b_i: np.ndarray
     b_q: np.ndarray
     first_valid: int
+    delayed_a: tuple
+    delayed_b: tuple
 
 
-def stitch(x_a, x_b, settings):
-    """x_a, x_b are (I, Q) carrier streams from each carrier's first FIFO sample."""
+def shift_changes(settings, shift_writes):
+    """Steps of both carriers after each write of SHIFT or SHIFT_FRACTION.
+
+    shift_writes lists (pair k, address, value) with k counted like n, for
+    writes that take effect at pair k.
+    """
+    registers = {SHIFT: settings.shift, SHIFT_FRACTION: settings.shift_fraction}
+    changes = {}
+    for pair, address, value in sorted(shift_writes, key=lambda write: write[0]):
+        if address not in registers:
+            raise ValueError(f"register 0x{address:02x} is not a shift register")
+        registers[address] = value & WRITE_MASKS[address]
+        cleared = changes.get(pair, (None, None, False))[2] or address == SHIFT_FRACTION
+        changes[pair] = (*register_steps(registers), cleared)
+    return ([(pair, step_a, cleared) for pair, (step_a, _, cleared) in sorted(changes.items())],
+            [(pair, step_b, cleared) for pair, (_, step_b, cleared) in sorted(changes.items())])
+
+
+def stitch(x_a, x_b, settings, shift_writes=()):
+    """x_a, x_b are (I, Q) carrier streams from each carrier's first FIFO sample.
+
+    shift_writes lists writes of SHIFT and SHIFT_FRACTION during the stream
+    as (pair k, address, value); every other setting holds for the whole stream.
+    """
     delay = max(settings.delay_a, settings.delay_b)
     skip_a = delay - settings.delay_a
     skip_b = delay - settings.delay_b
@@ -357,10 +433,11 @@ def stitch(x_a, x_b, settings):
     a = [np.asarray(p[skip_a:skip_a + count], dtype=np.int64) for p in x_a]
     b = [np.asarray(p[skip_b:skip_b + count], dtype=np.int64) for p in x_b]
 
-    a_i, a_q = _carrier(a[0], a[1], settings.shape_a, settings.gain_a, settings.shift_a)
-    b_i, b_q = _carrier(b[0], b[1], settings.shape_b, settings.gain_b, settings.shift_b)
+    changes_a, changes_b = shift_changes(settings, shift_writes)
+    a_i, a_q = _carrier(a[0], a[1], settings.shape_a, settings.gain_a, settings.step_a, changes_a)
+    b_i, b_q = _carrier(b[0], b[1], settings.shape_b, settings.gain_b, settings.step_b, changes_b)
     return Composite(sat(a_i + b_i, 10), sat(a_q + b_q, 10), a_i, a_q, b_i, b_q,
-                     2 * PKG["STITCH_SETTLE"])
+                     2 * PKG["STITCH_SETTLE"], tuple(a), tuple(b))
 
 
 # Slicer and demapper
@@ -639,21 +716,52 @@ def stopped_by_outage(words, fall, rise):
 
 # Calibrator
 
-def capture_samples(v_i, v_q, start):
-    """Even samples v[2n] from pair index start, I and Q cut to bits 9:2."""
-    count = PKG["CAL_SAMPLES"]
-    index = 2 * (start + np.arange(count))
-    return v_i[index] >> 2, v_q[index] >> 2
+RECORD = 1024
+LAG_SUM = (8, 1015)
+PHASE_SUM = (16, 1007)
 
 
-def sample_memory(samples_i, samples_q):
-    """Words of the four 256x32 macros of one carrier, earlier sample in bits 15:0."""
-    words = []
-    for n in range(0, len(samples_i), 2):
-        low = pack_sample(samples_i[n], samples_q[n])
-        high = pack_sample(samples_i[n + 1], samples_q[n + 1])
-        words.append(high << 16 | low)
-    return [words[256 * j:256 * (j + 1)] for j in range(4)]
+@dataclass
+class Records:
+    delay_a: tuple
+    delay_b: tuple
+    shift_a: tuple
+    shift_b: tuple
+
+
+def take_records(composite, start):
+    """Delay and shift records of both carriers, the shift record starting at pair start.
+
+    The delay record takes x_d[k + CAL_LEAD] in the cycle in which the shift
+    record takes the pair v[2k], v[2k + 1].
+    """
+    first = start + PKG["CAL_LEAD"]
+    if start < PKG["STITCH_SETTLE"] or first < 0:
+        raise ValueError(f"pair {start} is before the first valid composite pair")
+    if first + RECORD > len(composite.delayed_a[0]) or 2 * start + RECORD > len(composite.a_i):
+        raise ValueError(f"records from pair {start} run past the stream")
+    n = first + np.arange(RECORD)
+    m = 2 * start + np.arange(RECORD)
+    return Records(
+        tuple(p[n] for p in composite.delayed_a),
+        tuple(p[n] for p in composite.delayed_b),
+        (composite.a_i[m] >> 2, composite.a_q[m] >> 2),
+        (composite.b_i[m] >> 2, composite.b_q[m] >> 2),
+    )
+
+
+def record_words(i, q):
+    """Two consecutive samples a word, the earlier in bits 15:0."""
+    return [pack_sample(i[n + 1], q[n + 1]) << 16 | pack_sample(i[n], q[n]) for n in range(0, len(i), 2)]
+
+
+def sample_memory(records):
+    """Words of sample memories 0 to 7: each carrier's delay record in two macros, then its shift record."""
+    macros = []
+    for record in (records.delay_a, records.shift_a, records.delay_b, records.shift_b):
+        words = record_words(*record)
+        macros += [words[:256], words[256:]]
+    return macros
 
 
 def magnitude_estimate(re, im):
@@ -662,56 +770,146 @@ def magnitude_estimate(re, im):
     return big + (small >> 1)
 
 
-def correlate(a, b):
-    """C(L) for every lag, from 8-bit capture streams a = (I, Q) and b = (I, Q)."""
-    a_i, a_q = (np.asarray(p, dtype=np.int64) for p in a)
-    b_i, b_q = (np.asarray(p, dtype=np.int64) for p in b)
-    first = PKG["CAL_FIRST"]
-    last = PKG["CAL_LAST"]
+def turned(i, q, phase):
+    address = (np.asarray(phase, dtype=np.int64) & 0xFFFF) >> 8
+    c = COS[address]
+    s = SIN[address]
+    return (i * c - q * s) >> 9, (i * s + q * c) >> 9
+
+
+def product_sum(x, y, shift, first, last):
+    """sum x[n] * conj(y[n + shift]) for n = first..last, wrapped to 32 bits."""
     n = np.arange(first, last + 1)
-    result = {}
-    for lag in range(PKG["CAL_LAG_MIN"], PKG["CAL_LAG_MAX"] + 1):
-        re = int(np.sum(a_i[n] * b_i[n + lag] + a_q[n] * b_q[n + lag]))
-        im = int(np.sum(a_q[n] * b_i[n + lag] - a_i[n] * b_q[n + lag]))
-        result[lag] = (wrap(re, 32), wrap(im, 32))
-    return result
+    re = int(np.sum(x[0][n] * y[0][n + shift] + x[1][n] * y[1][n + shift]))
+    im = int(np.sum(x[1][n] * y[0][n + shift] - x[0][n] * y[1][n + shift]))
+    return wrap(re, 32), wrap(im, 32)
+
+
+def integer_part(step):
+    return math.floor(step) & 0xFFFF
+
+
+def lag_sums(delay_a, delay_b, step_a, step_b):
+    """C(L) for every lag, carrier A's delay record turned to carrier B's frequency."""
+    a = tuple(np.asarray(p, dtype=np.int64) for p in delay_a)
+    b = tuple(np.asarray(p, dtype=np.int64) for p in delay_b)
+    theta = 2 * np.arange(len(a[0]), dtype=np.int64) * (integer_part(step_a) - integer_part(step_b))
+    r = turned(a[0], a[1], theta)
+    return {lag: product_sum(r, b, lag, *LAG_SUM)
+            for lag in range(PKG["CAL_LAG_MIN"], PKG["CAL_LAG_MAX"] + 1)}
+
+
+def phase_sum(shift_a, shift_b, lag, step_b):
+    """E over even and odd samples, with carrier B as it will be once its delay has moved by lag."""
+    a = tuple(np.asarray(p, dtype=np.int64) for p in shift_a)
+    b = tuple(np.asarray(p, dtype=np.int64) for p in shift_b)
+    w = turned(a[0], a[1], 2 * lag * integer_part(step_b))
+    return product_sum(w, b, 2 * lag, *PHASE_SUM)
+
+
+def turn_gain(gain, turn):
+    """G_B turned by 1/64 rad in three shears, positive when turn is 1."""
+    g_re, g_im = gain
+    sign = 1 if turn > 0 else -1
+    g_re = sat(g_re - sign * ((g_im + 64) >> 7), 12)
+    g_im = sat(g_im + sign * ((g_re + 32) >> 6), 12)
+    g_re = sat(g_re - sign * ((g_im + 64) >> 7), 12)
+    return g_re, g_im
+
+
+RECORD_REGISTERS = ({COARSE_DELAY, GAIN_A, GAIN_B, SHIFT, SHIFT_FRACTION}
+                    | {SHAPE_A + j for j in range(PKG["SHAPE_TAPS"])}
+                    | {SHAPE_B + j for j in range(PKG["SHAPE_TAPS"])})
+
+
+def record_abort(start, invalid=(), writes=()):
+    """First cycle that aborts records starting at cycle start, or None.
+
+    Cycles are counted like the shift record's pairs. invalid holds the cycles
+    in which the composite is invalid, writes the (cycle, address) of each
+    write by the cycle in which it acts.
+    """
+    window = range(start, start + RECORD)
+    hits = [cycle for cycle in invalid if cycle in window]
+    hits += [cycle for cycle, address in writes if cycle in window and address in RECORD_REGISTERS]
+    return min(hits) if hits else None
 
 
 @dataclass
 class Calibration:
     success: bool
+    aborted: bool
     peak_lag: int
+    applied_lag: int
     peak: int
     second: int
+    correlation: dict
+    phase: tuple
+    turn: int
+    delay_a: int
     delay_b: int
     gain_b: tuple
-    correlation: dict
+    lost: int = 0
+
+    @property
+    def calibrated(self):
+        return self.success
 
     def result_register(self):
         return (self.peak & 0xFFFF_FF00) | (self.peak_lag & 0xFF)
 
 
-def calibrate(a, b, settings):
-    correlation = correlate(a, b)
+def calibrate(records, settings, written=None):
+    """Lag search, phase sum and refresh of one run.
+
+    settings are the registers during the records. written maps COARSE_DELAY
+    and GAIN_B to a value written after the records, up to and including the
+    refresh edge, and CAL_CONTROL to one written before the lag search ends.
+    """
+    written = written or {}
+    correlation = lag_sums(records.delay_a, records.delay_b, settings.step_a, settings.step_b)
     estimates = {lag: magnitude_estimate(*c) for lag, c in correlation.items()}
 
     # the first lag wins a tie
     peak_lag = max(estimates, key=lambda lag: (estimates[lag], -lag))
     peak = estimates[peak_lag]
-    others = [e for lag, e in estimates.items() if abs(lag - peak_lag) > 1]
+    others = [e for lag, e in estimates.items() if abs(lag - peak_lag) > 2]
     second = max(others) if others else 0
-    success = peak > 2 * second and peak >= settings.min_peak
+    min_peak = written.get(CAL_CONTROL, settings.min_peak)
+    success = peak > 2 * second and peak >= min_peak
 
-    delay_b = settings.delay_b
+    # move the delay only for a peak clearly above lag 0
+    zero = estimates[0]
+    applied_lag = peak_lag if peak >= zero + (zero >> 2) else 0
+
+    phase = phase_sum(records.shift_a, records.shift_b, applied_lag, settings.step_b)
+    turn = 1 if phase[1] > 0 else -1
+
+    delay_a, delay_b = settings.delay_a, settings.delay_b
     gain_b = settings.gain_b
     if success:
-        delay_b = min(252, max(0, settings.delay_b - peak_lag))
-        g_re, g_im = settings.gain_b
-        if correlation[peak_lag][1] > 0:
-            gain_b = (wrap(g_re - (g_im >> 6), 12), wrap(g_im + (g_re >> 6), 12))
-        else:
-            gain_b = (wrap(g_re + (g_im >> 6), 12), wrap(g_im - (g_re >> 6), 12))
-    return Calibration(success, peak_lag, peak, second, delay_b, gain_b, correlation)
+        delay_b = min(252, max(0, delay_b - applied_lag))
+        gain_b = turn_gain(gain_b, turn)
+
+    # a configuration write after the records wins over the refresh
+    lost = 0
+    if COARSE_DELAY in written:
+        delay_a = written[COARSE_DELAY] & 0xFF
+        delay_b = (written[COARSE_DELAY] >> 8) & 0xFF
+        lost += success
+    if GAIN_B in written:
+        gain_b = (signed(written[GAIN_B], 12), signed(written[GAIN_B] >> 16, 12))
+        lost += success
+    return Calibration(success, False, peak_lag, applied_lag, peak, second, correlation, phase, turn,
+                       delay_a, delay_b, gain_b, lost)
+
+
+def calibration_run(composite, settings, start, invalid=(), writes=(), written=None):
+    """A run whose records start at cycle start, aborted by a gap or a write during them."""
+    if record_abort(start, invalid, writes) is not None:
+        return Calibration(False, True, None, None, None, None, {}, None, None,
+                           settings.delay_a, settings.delay_b, settings.gain_b)
+    return calibrate(take_records(composite, start), settings, written)
 
 
 # Whole block
@@ -739,9 +937,15 @@ INTERPOLATOR = np.array([0, -1, 0, 9, 16, 9, 0, -1]) / 16
 INTERPOLATOR_DELAY = 4
 
 
+DEFAULT_STEPS = register_steps(RESET_VALUES)
+
+
 def carrier_offset(step):
-    """Carrier centre in the composite, as a fraction of the composite rate."""
-    return signed(step, 16) / 65536
+    """Carrier centre in the composite, as a fraction of the composite rate, from the exact step."""
+    step = Fraction(step) % 65536
+    if step >= 32768:
+        step -= 65536
+    return float(step / 65536)
 
 
 def path_delay(taps=None):
@@ -769,13 +973,13 @@ def stitch_response(shape_a, shape_b, step_a, step_b, frequency):
     return response * np.exp(2j * np.pi * frequency * delay)
 
 
-def overlap_band(step_a=0xDB6E, step_b=0x2492):
+def overlap_band(step_a=DEFAULT_STEPS[0], step_b=DEFAULT_STEPS[1]):
     """Composite frequencies that both carriers cover, as fractions of the composite rate."""
     half_carrier = 0.25
     return carrier_offset(step_b) - half_carrier, carrier_offset(step_a) + half_carrier
 
 
-def shaping_pair(dc_gain=128, step_a=0xDB6E, step_b=0x2492, band=0.3, overlap_weight=10.0):
+def shaping_pair(dc_gain=128, step_a=DEFAULT_STEPS[0], step_b=DEFAULT_STEPS[1], band=0.3, overlap_weight=10.0):
     """Least-squares band-edge pair whose carrier responses sum to a flat composite.
 
     The coefficients are real, so each carrier's response is even about its own

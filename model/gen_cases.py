@@ -2,6 +2,7 @@
 """Testbench case generator"""
 
 import argparse
+import math
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -56,6 +57,21 @@ class Case:
     ki: int = KI
     saturate: bool = False
     early_symbols: int = 0
+    registers: dict = field(default_factory=dict)
+    gain_b_turns: int = 0
+    skew_b: float = 0
+    calibration: bool = False
+
+
+def gain_word(gain):
+    return (gain[1] & 0xFFF) << 16 | (gain[0] & 0xFFF)
+
+
+def turned_gain(turns, gain):
+    """GAIN_B as that many calibrator turns of 1/64 rad leave it, negative turns for negative counts."""
+    for _ in range(abs(turns)):
+        gain = model.turn_gain(gain, 1 if turns > 0 else -1)
+    return gain
 
 
 CASES = [
@@ -67,6 +83,9 @@ CASES = [
     # gain stage, so that the interpolator's odd samples saturate both ways.
     Case("saturation", symbols=2000, seed=3, shape_gain=4 * SHAPE_GAIN, gain=2047,
          saturate=True),
+    # GAIN_B starts six turns below the stitch phase, so that a run anywhere in
+    # the stream turns it up. Nearer the stitch phase some records turn it down.
+    Case("live_calibration", symbols=24000, seed=4, rolloff=0.1, gain_b_turns=-6, calibration=True),
 ]
 
 # odd interpolator samples that must clip each way, per carrier and component
@@ -112,18 +131,21 @@ def composite_signal(case, rng, samples):
     return signal * case.level, symbols
 
 
-def carrier_samples(signal, step, lead_in, rng, noise, active):
+def carrier_samples(signal, offset, lead_in, rng, noise, active, half_late=False):
     """Raw ADC words of one carrier: shift its band to 0 Hz, filter, decimate, add noise, quantize.
 
-    The mixing phase is referred to composite sample 2 * lead_in - path_delay, so
-    that both carriers line up in phase at the sum with unit gains.
+    offset is the carrier centre as a fraction of the composite rate. The mixing
+    phase is referred to composite sample 2 * lead_in - path_delay, so that both
+    carriers line up in phase at the sum with unit gains. half_late delays the
+    carrier by half a sample, one composite sample before the decimation.
     """
-    offset = model.carrier_offset(step)
     m = np.arange(len(signal))
     reference = 2 * lead_in - model.path_delay()
     mixed = signal * np.exp(-2j * np.pi * offset * (m - reference))
     taps = anti_alias()
     filtered = np.convolve(mixed, taps)[(len(taps) - 1) // 2:][:len(signal)]
+    if half_late:
+        filtered = np.concatenate([[0], filtered[:-1]])
     carrier = filtered[0::2]
     count = len(carrier)
     carrier[:active] += noise * (rng.standard_normal(active) + 1j * rng.standard_normal(active))
@@ -141,11 +163,12 @@ def configuration(case):
         model.EQ_CONTROL: THRESHOLD << 8 | case.mu,
         model.LOOP_CONTROL: case.ki << 8 | case.kp,
         model.GAIN_A: case.gain & 0xFFF,
-        model.GAIN_B: case.gain & 0xFFF,
+        model.GAIN_B: gain_word(turned_gain(case.gain_b_turns, (case.gain, 0))),
     }
     for j in range(model.PKG["SHAPE_TAPS"]):
         writes[model.SHAPE_A + j] = shape_a[j] & 0x3FF
         writes[model.SHAPE_B + j] = shape_b[j] & 0x3FF
+    writes.update(case.registers)
     words = model.configuration_words(writes)
 
     # mark the stitch calibrated last, with both loops enabled
@@ -153,16 +176,36 @@ def configuration(case):
     return words + model.write_packet(model.CONTROL, [control])
 
 
-def build(case, lead_in=LEAD_IN):
+def skewed(raw, samples):
+    """The raw stream that many samples late, or early when negative."""
+    if samples > 0:
+        return [0] * samples + raw[:-samples]
+    if samples < 0:
+        return raw[-samples:] + [0] * -samples
+    return raw
+
+
+def build(case, lead_in=LEAD_IN, offsets=None):
+    """Raw samples of both carriers, configuration words and the symbols sent.
+
+    The carriers sit at the offsets given (fractions of the composite rate),
+    or at those of the configured shift steps. Carrier B is skew_b samples late,
+    in steps of half a sample.
+    """
     rng = np.random.default_rng(case.seed)
     samples = lead_in + case.symbols + TAIL
     signal, symbols = composite_signal(case, rng, samples)
     active = samples - TAIL
     config = configuration(case)
-    settings = model.Parser().feed(config).settings()
-    raw_a = carrier_samples(signal, settings.shift_a, lead_in, rng, case.noise, active)
-    raw_b = carrier_samples(signal, settings.shift_b, lead_in, rng, case.noise, active)
-    return raw_a, raw_b, config, symbols
+    if offsets is None:
+        settings = model.Parser().feed(config).settings()
+        offsets = (model.carrier_offset(settings.step_a), model.carrier_offset(settings.step_b))
+    raw_a = carrier_samples(signal, offsets[0], lead_in, rng, case.noise, active)
+    whole = math.floor(case.skew_b)
+    if 2 * (case.skew_b - whole) not in (0, 1):
+        raise ValueError(f"{case.name}: skew {case.skew_b} is not a whole number of half samples")
+    raw_b = carrier_samples(signal, offsets[1], lead_in, rng, case.noise, active, case.skew_b != whole)
+    return raw_a, skewed(raw_b, whole), config, symbols
 
 
 def check_clipping(case, raw_a, raw_b, config, lead_in):
@@ -203,6 +246,45 @@ def early_run(case, raw_a, raw_b, config, lead_in):
     return [played, matching] + result.symbols.taps
 
 
+def calibration_outcomes(case, raw_a, raw_b, config, lead_in, step=1):
+    """Calibration outcome for every step-th record start from the first valid composite to the zero tail.
+
+    Returns the first and last start (pair index n) and the outcomes by start.
+    """
+    settings = model.Parser().feed(config).settings()
+    composite = model.stitch(model.unpack_samples(raw_a[lead_in:]), model.unpack_samples(raw_b[lead_in:]),
+                             settings)
+    first = model.PKG["STITCH_SETTLE"] + model.PKG["CAL_SETTLE"]
+    last = case.symbols - model.RECORD - max(model.PKG["CAL_LEAD"], 0) - 2 * TAIL
+    outcomes = {}
+    for start in range(first, last + 1, step):
+        calibration = model.calibrate(model.take_records(composite, start), settings)
+        outcomes[start] = calibration
+    return first, last, outcomes
+
+
+def calibration_words(case, raw_a, raw_b, config, lead_in, step=1):
+    """Words of calibration.hex, once every step-th record start has given the same refresh."""
+    first, last, outcomes = calibration_outcomes(case, raw_a, raw_b, config, lead_in, step)
+    refreshes = {}
+    for start, calibration in outcomes.items():
+        refreshes.setdefault((calibration.success, calibration.peak_lag, calibration.applied_lag, calibration.turn,
+                              calibration.delay_a, calibration.delay_b, calibration.gain_b), []).append(start)
+    ratios = [c.peak / c.second for c in outcomes.values()]
+    for (success, lag, applied, turn, _, _, gain_b), starts in refreshes.items():
+        print(f"gen_cases: {case.name}: {len(starts)} record starts: success {success}, peak lag {lag}, "
+              f"applied lag {applied}, turn {turn:+d}, G_B {gain_b}")
+    print(f"gen_cases: {case.name}: peak over second {min(ratios):.2f} to {max(ratios):.2f}")
+    if len(refreshes) != 1:
+        raise RuntimeError(f"{case.name}: record starts {first} to {last} do not all refresh alike")
+    (success, lag, applied, turn, delay_a, delay_b, gain_b), _ = refreshes.popitem()
+    if not success or lag != 0 or applied != 0:
+        raise RuntimeError(f"{case.name}: the run fails or finds lag {lag}")
+    settings = model.Parser().feed(config).settings()
+    offset = lead_in + max(settings.delay_a, settings.delay_b)
+    return [offset + first, offset + last, lag & 0xFF, delay_a | delay_b << 8, gain_word(gain_b)]
+
+
 def hex_lines(values, digits):
     return "".join(f"{v & ((1 << 4 * digits) - 1):0{digits}x}\n" for v in values)
 
@@ -228,6 +310,8 @@ def write_case(case, lead_in=LEAD_IN, directory=CASES_DIR):
     (folder / "taps.hex").write_text(hex_lines(taps, 8))
     if case.early_symbols:
         (folder / "early.hex").write_text(hex_lines(early_run(case, raw_a, raw_b, config, lead_in), 8))
+    if case.calibration:
+        (folder / "calibration.hex").write_text(hex_lines(calibration_words(case, raw_a, raw_b, config, lead_in), 8))
     meta = [len(raw_a), len(config), len(result.symbols.soft), len(taps), lead_in,
             model.PKG["EQ_TAPS"]]
     (folder / "meta.hex").write_text(hex_lines(meta, 8))

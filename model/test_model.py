@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Reference model checks"""
 
+import math
 import sys
+import time
 import traceback
 from dataclasses import replace
+from fractions import Fraction
 from pathlib import Path
 
 import numpy as np
@@ -32,14 +35,14 @@ def known_case():
 
 def flatness_db(shape_a, shape_b):
     frequency = np.linspace(*model.overlap_band(), 201)
-    response = np.abs(model.stitch_response(shape_a, shape_b, 0xDB6E, 0x2492, frequency))
+    response = np.abs(model.stitch_response(shape_a, shape_b, *model.DEFAULT_STEPS, frequency))
     return 20 * np.log10(response.max() / response.min())
 
 
 def stitch_impulse(shape_a, shape_b, length=64):
     """Composite impulse response of the stitch for a flat channel, by inverse FFT."""
     frequency = np.fft.fftfreq(256)
-    response = model.stitch_response(shape_a, shape_b, 0xDB6E, 0x2492, frequency)
+    response = model.stitch_response(shape_a, shape_b, *model.DEFAULT_STEPS, frequency)
     response *= np.exp(-2j * np.pi * frequency * model.path_delay())
     return np.roll(np.fft.ifft(response), length // 2)[:length]
 
@@ -167,7 +170,9 @@ def mark_calibrated_is_a_pulse():
 def register_defaults():
     settings = model.Parser().settings()
     assert settings.lms_enable and settings.loop_enable
-    assert settings.shift_a == 0xDB6E and settings.shift_b == 0x2492
+    assert settings.step_a == 0xDB6D + Fraction(5, 7) and settings.step_b == 0x2492 + Fraction(2, 7)
+    assert abs(model.carrier_offset(settings.step_a) * model.COMPOSITE_RATE + 400e6) < 1e-3
+    assert abs(model.carrier_offset(settings.step_b) * model.COMPOSITE_RATE - 400e6) < 1e-3
     assert settings.mu == 2 and settings.threshold == 16
     assert settings.kp == 6 and settings.ki == 10
     assert settings.gain_a == (1024, 0) and settings.shape_b[0] == 128
@@ -188,7 +193,7 @@ def fifo_word_order():
 @check
 def stitch_impulse_timing():
     settings = model.Parser().settings()
-    settings.shift_a = settings.shift_b = 0
+    settings.step_a = settings.step_b = 0
     settings.shape_b = [0] * 8
     length = 40
     x_a = (np.zeros(length, np.int64), np.zeros(length, np.int64))
@@ -207,7 +212,7 @@ def stitch_impulse_timing():
 def coarse_delay_aligns():
     settings = model.Parser().settings()
     settings.delay_b = 3
-    settings.shift_a = settings.shift_b = 0
+    settings.step_a = settings.step_b = 0
     ramp = np.arange(50, dtype=np.int64)
     zero = np.zeros(50, np.int64)
     composite = model.stitch((ramp, zero), (ramp, zero), settings)
@@ -257,6 +262,179 @@ def stitch_rebuilds_composite():
           f"residual {residual:.1f} dB")
     assert abs(abs(gain) - 1) < 0.05 and abs(np.angle(gain)) < 0.05
     assert residual <= STITCH_RESIDUAL_DB
+
+
+# Shift to the common baseband
+
+GRID_SHIFT = 0x2492_DB6E
+EXACT_OFFSET = 400e6 / model.COMPOSITE_RATE
+
+
+@check
+def shift_fraction_register():
+    parser = model.Parser()
+    assert parser.registers[model.SHIFT] == 0x2492_DB6D, hex(parser.registers[model.SHIFT])
+    assert parser.registers[model.SHIFT_FRACTION] == 0x0007_0205
+
+    # CAL_CONTROL and SHIFT_FRACTION in one packet, bits 31:24 not written
+    parser.feed(model.write_packet(model.CAL_CONTROL, [0x55, 0xFF0F_0A03]))
+    assert parser.registers[model.SHIFT_FRACTION] == 0x000F_0A03, hex(parser.registers[model.SHIFT_FRACTION])
+    settings = parser.settings()
+    assert settings.step_a == 0xDB6D + Fraction(3, 15) and settings.step_b == 0x2492 + Fraction(10, 15)
+
+    # a remainder that is not below Q counts as 0, and so does every remainder with Q = 0
+    settings = parser.feed(model.write_packet(model.SHIFT_FRACTION, [0x0005_0405])).settings()
+    assert settings.step_a == 0xDB6D and settings.step_b == 0x2492 + Fraction(4, 5)
+    settings = parser.feed(model.write_packet(model.SHIFT_FRACTION, [0x0000_0102])).settings()
+    assert settings.step_a == 0xDB6D and settings.step_b == 0x2492
+
+
+def constant_composite(settings, length=40000, value=100):
+    level = np.full(length, value, np.int64)
+    zero = np.zeros(length, np.int64)
+    return model.stitch((level, zero), (level, zero), settings)
+
+
+@check
+def shift_phases_exact():
+    # a constant carrier comes out as the shift's own phasor once the filters have filled
+    settings = model.Parser().settings()
+    composite = constant_composite(settings)
+    steady = np.arange(64, len(composite.a_i) - 7)
+    mismatches = {}
+    for name, v_i, v_q in (("A", composite.a_i, composite.a_q), ("B", composite.b_i, composite.b_q)):
+        mismatches[name] = int(np.sum((v_i[steady] != v_i[steady + 7]) | (v_q[steady] != v_q[steady + 7])))
+    print(f"    default steps over {len(steady)} samples: A differs from 7 samples earlier at "
+          f"{mismatches['A']}, B at {mismatches['B']}")
+    assert mismatches == {"A": 0, "B": 0}, "steps of 65536/7 repeat every 7 samples"
+
+    # phi[m] = m * S exactly, on a step that does not divide a turn
+    settings = model.Parser().feed(model.write_packet(model.SHIFT, [0x0123_F00D])
+                                   + model.write_packet(model.SHIFT_FRACTION, [0x00FB_F901])).settings()
+    composite = constant_composite(settings)
+    for m in list(range(24, 64)) + list(range(len(composite.a_i) - 40, len(composite.a_i))):
+        for v_i, v_q, step in ((composite.a_i, composite.a_q, settings.step_a),
+                               (composite.b_i, composite.b_q, settings.step_b)):
+            address = (math.floor(m * step) % 65536) >> 8
+            expected = ((100 * int(model.COS[address])) >> 9, (100 * int(model.SIN[address])) >> 9)
+            assert (v_i[m], v_q[m]) == expected, (m, step, (v_i[m], v_q[m]), expected)
+
+    # the 16-bit grid step of release 1.8 drifts
+    grid = model.Parser().feed(model.write_packet(model.SHIFT, [GRID_SHIFT])
+                               + model.write_packet(model.SHIFT_FRACTION, [0])).settings()
+    composite = constant_composite(grid)
+    drift = int(np.sum(composite.a_i[steady] != composite.a_i[steady + 7]))
+    print(f"    grid steps: A differs from 7 samples earlier at {drift} samples")
+    assert drift > 0, "the periodicity check must reject the grid step"
+
+
+def accumulated_parts(count, fields, writes):
+    """P[m] by the remainder rule sample by sample, fields (N, R, Q) changed by writes {pair: (fields, cleared)}."""
+    integer, remainder, denominator = fields
+    part = 0
+    rest = 0
+    parts = []
+    for m in range(count):
+        if m % 2 == 0 and m // 2 in writes:
+            (integer, remainder, denominator), cleared = writes[m // 2]
+            if cleared:
+                rest = 0
+        if m:
+            if remainder < denominator:
+                rest += remainder
+                if rest >= denominator:
+                    rest -= denominator
+                    part += 1
+            part = (part + integer) & 0xFFFF
+        parts.append(part)
+    return parts
+
+
+def fields_step(fields):
+    return model.shift_step(*fields)
+
+
+@check
+def shift_fraction_writes():
+    rng = np.random.default_rng(31)
+    count = 600
+    trials = 0
+    for _ in range(200):
+        # random steps, Q of 0 and remainders not below Q among them
+        def random_fields():
+            denominator = int(rng.choice([0, 1, 7, 15, 200, 255, int(rng.integers(2, 256))]))
+            return int(rng.integers(0, 65536)), int(rng.integers(0, 256)), denominator
+        start = fields = random_fields()
+        writes = {}
+        for pair in sorted(rng.choice(np.arange(1, count // 2), size=3, replace=False)):
+            cleared = bool(rng.integers(0, 2))
+            new = random_fields() if cleared else (int(rng.integers(0, 65536)), fields[1], fields[2])
+            writes[int(pair)] = (new, cleared)
+            fields = new
+        writes_list = [(pair, fields_step(f), cleared) for pair, (f, cleared) in writes.items()]
+        parts = model.phase_parts(count, fields_step(start), writes_list)
+        assert parts.tolist() == accumulated_parts(count, start, writes), (start, writes)
+        trials += 1
+
+    # a SHIFT_FRACTION write of the value in force moves the phase by less than one unit
+    settings = model.Parser().settings()
+    x = (np.full(4000, 100, np.int64), np.zeros(4000, np.int64))
+    plain = model.stitch(x, x, settings)
+    rewritten = model.stitch(x, x, settings, [(1000, model.SHIFT_FRACTION, settings.shift_fraction)])
+    parts = model.phase_parts(8000, settings.step_b)
+    cleared = model.phase_parts(8000, settings.step_b, [(1000, settings.step_b, True)])
+    moved = (cleared - parts) % 65536
+    assert (moved[:2000] == 0).all() and set(moved[2000:].tolist()) <= {0, 65535}, set(moved.tolist())
+    assert (moved[2000:] == 65535).any(), "the cleared remainder must show"
+    differs = int(np.sum((plain.b_i != rewritten.b_i) | (plain.b_q != rewritten.b_q)))
+    print(f"    {trials} write sequences match the remainder rule; a rewrite of SHIFT_FRACTION at pair 1000 "
+          f"changes {differs} of carrier B's samples after it")
+    assert (plain.b_i[:2000] == rewritten.b_i[:2000]).all()
+
+    # a SHIFT write keeps the remainder, and SHIFT at the value in force changes nothing
+    same = model.stitch(x, x, settings, [(1000, model.SHIFT, settings.shift)])
+    assert (same.b_i == plain.b_i).all() and (same.a_q == plain.a_q).all()
+
+
+LONG_RUN_SYMBOLS = 45000
+LONG_RUN_SEED = 1
+SER_LIMIT = 1e-3
+SER_WINDOW = 1000
+
+
+def symbol_errors(result, symbols, first_span=5000):
+    """Decision errors of every symbol, aligned with the sent symbols over the first span."""
+    decided = np.array([model.decide(i) + 1j * model.decide(q) for i, q in result.symbols.y])
+    best = None
+    for offset in range(-40, 40):
+        first = result.symbols.first_symbol + gen_cases.LEAD_IN + offset
+        if first < 0:
+            continue
+        hits = np.sum(decided[500:first_span] == symbols[first + 500:first + first_span])
+        if best is None or hits > best[0]:
+            best = (hits, first)
+    first = best[1]
+    count = min(len(decided), len(symbols) - first - gen_cases.TAIL)
+    return decided[:count] != symbols[first:first + count]
+
+
+@check
+def exact_offsets_hold_a_long_run():
+    case = gen_cases.Case("exact_offsets", symbols=LONG_RUN_SYMBOLS, seed=LONG_RUN_SEED, rolloff=0.1)
+    raw_a, raw_b, config, symbols = gen_cases.build(case, offsets=(-EXACT_OFFSET, EXACT_OFFSET))
+    grid = model.write_packet(model.SHIFT, [GRID_SHIFT]) + model.write_packet(model.SHIFT_FRACTION, [0])
+    outcomes = {}
+    for name, words in (("exact steps", config), ("grid steps", config + grid)):
+        start = time.time()
+        errors = symbol_errors(model.run(raw_a, raw_b, words, gen_cases.LEAD_IN), symbols)
+        windows = [errors[k:k + SER_WINDOW].mean() for k in range(0, len(errors) - SER_WINDOW + 1, SER_WINDOW)]
+        lost = next((SER_WINDOW * k for k, rate in enumerate(windows) if rate > 0.5), None)
+        outcomes[name] = (errors.mean(), max(windows))
+        print(f"    {name}: {len(errors)} symbols, SER {errors.mean():.2e}, worst window of {SER_WINDOW} "
+              f"{max(windows):.1%}, first window above 50% at symbol {lost}, {time.time() - start:.1f} s",
+              flush=True)
+    assert outcomes["exact steps"][0] < SER_LIMIT
+    assert outcomes["grid steps"][1] > 0.5, "the error rate check must reject the grid steps"
 
 
 # Symbol path
@@ -324,53 +502,502 @@ def wrong_pairing_offset_fails():
 
 # Calibrator
 
-def capture_pair(lag, seed=5):
+def random_record(rng, count=None, low=-60, high=60):
+    count = count or model.RECORD
+    return rng.integers(low, high, count), rng.integers(low, high, count)
+
+
+def lagged_records(lag, seed=5):
+    """Delay records in which B is A a lag later, turned to B's frequency as the correlator expects."""
+    settings = model.Parser().settings()
     rng = np.random.default_rng(seed)
-    count = PKG["CAL_SAMPLES"] + 32
-    i = rng.integers(-60, 60, count)
-    q = rng.integers(-60, 60, count)
-    a = (i[16:16 + PKG["CAL_SAMPLES"]], q[16:16 + PKG["CAL_SAMPLES"]])
-    b = (i[16 - lag:16 - lag + PKG["CAL_SAMPLES"]], q[16 - lag:16 - lag + PKG["CAL_SAMPLES"]])
+    count = model.RECORD + 32
+    i, q = random_record(rng, count)
+    n = np.arange(count) - 16
+    difference = model.integer_part(settings.step_a) - model.integer_part(settings.step_b)
+    turned = (i + 1j * q) * np.exp(2j * np.pi * 2 * n * difference / 65536)
+    index = 16 + np.arange(model.RECORD)
+    a = (i[index], q[index])
+    b = (np.round(turned.real[index - lag]).astype(np.int64), np.round(turned.imag[index - lag]).astype(np.int64))
     return a, b
+
+
+def turned_records(degrees, seed=6):
+    """Shift records in which B is A turned back by the given angle, so that E lies at that angle."""
+    rng = np.random.default_rng(seed)
+    i, q = random_record(rng)
+    b = (i + 1j * q) * np.exp(-1j * np.radians(degrees))
+    return (i, q), (np.round(b.real).astype(np.int64), np.round(b.imag).astype(np.int64))
 
 
 @check
 def calibration_finds_lag():
     settings = model.Parser().settings()
     settings.delay_b = 10
-    a, b = capture_pair(3)
-    calibration = model.calibrate(a, b, settings)
+    delay_a, delay_b = lagged_records(3)
+    shift_a, shift_b = turned_records(30)
+    calibration = model.calibrate(model.Records(delay_a, delay_b, shift_a, shift_b), settings)
+    print(f"    peak {calibration.peak} at lag {calibration.peak_lag}, second {calibration.second}")
     assert calibration.success and calibration.peak_lag == 3, calibration.peak_lag
     assert calibration.delay_b == 7
-    re, im = calibration.correlation[3]
-    expected = (1024, 16) if im > 0 else (1024, -16)
-    assert calibration.gain_b == expected, calibration.gain_b
     assert calibration.peak > 2 * calibration.second
-    print(f"    peak {calibration.peak} at lag 3, second {calibration.second}")
+
+    # without the turn to B's frequency the peak is gone
+    flat = model.lag_sums(delay_a, delay_b, 0, 0)
+    estimates = {lag: model.magnitude_estimate(*c) for lag, c in flat.items()}
+    print(f"    unturned: largest estimate {max(estimates.values())} at lag {max(estimates, key=estimates.get)}")
+    assert max(estimates.values()) * 4 < calibration.peak
+
+
+@check
+def calibration_turn_sign():
+    settings = model.Parser().settings()
+    delay_a, delay_b = lagged_records(0)
+    turns = {}
+    for degrees in (30, 5, -5, -30):
+        shift_a, shift_b = turned_records(degrees)
+        calibration = model.calibrate(model.Records(delay_a, delay_b, shift_a, shift_b), settings)
+        assert calibration.success and calibration.peak_lag == 0
+        turns[degrees] = calibration.turn
+        g_re, g_im = calibration.gain_b
+        assert (g_re, g_im) == ((1024, 16) if calibration.turn > 0 else (1024, -16)), calibration.gain_b
+    print(f"    turn by angle of E: {turns}")
+    assert turns == {30: 1, 5: 1, -5: -1, -30: -1}
 
 
 @check
 def calibration_margin_fails_on_noise():
     settings = model.Parser().settings()
     rng = np.random.default_rng(9)
-    a = tuple(rng.integers(-60, 60, PKG["CAL_SAMPLES"]) for _ in range(2))
-    b = tuple(rng.integers(-60, 60, PKG["CAL_SAMPLES"]) for _ in range(2))
-    calibration = model.calibrate(a, b, settings)
+    records = model.Records(*(random_record(rng) for _ in range(4)))
+    calibration = model.calibrate(records, settings)
+    print(f"    noise: peak {calibration.peak}, second {calibration.second}")
     assert not calibration.success
     assert calibration.delay_b == settings.delay_b and calibration.gain_b == settings.gain_b
+
+    # all lags tie on zero records, so the first lag is the peak
+    zero = (np.zeros(model.RECORD, np.int64), np.zeros(model.RECORD, np.int64))
+    calibration = model.calibrate(model.Records(zero, zero, zero, zero), settings)
+    assert calibration.peak_lag == PKG["CAL_LAG_MIN"] and not calibration.success
+
+
+@check
+def calibration_minimum_peak():
+    settings = model.Parser().settings()
+    delay_a, delay_b = lagged_records(-2)
+    shift_a, shift_b = turned_records(10)
+    records = model.Records(delay_a, delay_b, shift_a, shift_b)
+    peak = model.calibrate(records, settings).peak
+    settings.min_peak = peak
+    assert model.calibrate(records, settings).success
+    settings.min_peak = peak + 1
+    assert not model.calibrate(records, settings).success
+
+
+def lag_mix(weights, seed=5):
+    """Delay records in which B is a sum of A at several lags, weights {lag: weight}."""
+    settings = model.Parser().settings()
+    rng = np.random.default_rng(seed)
+    count = model.RECORD + 32
+    i, q = random_record(rng, count)
+    n = np.arange(count) - 16
+    difference = model.integer_part(settings.step_a) - model.integer_part(settings.step_b)
+    turned = (i + 1j * q) * np.exp(2j * np.pi * 2 * n * difference / 65536)
+    index = 16 + np.arange(model.RECORD)
+    b = sum(weight * turned[index - lag] for lag, weight in weights.items())
+    return (i[index], q[index]), (np.round(b.real).astype(np.int64), np.round(b.imag).astype(np.int64))
+
+
+@check
+def second_peak_beyond_two_lags():
+    settings = model.Parser().settings()
+    shift_a, shift_b = turned_records(10)
+    outcomes = {}
+    for other in (4, 5, 6):
+        delay_a, delay_b = lag_mix({3: 1.0, other: 0.6})
+        calibration = model.calibrate(model.Records(delay_a, delay_b, shift_a, shift_b), settings)
+        estimates = {lag: model.magnitude_estimate(*c) for lag, c in calibration.correlation.items()}
+        assert calibration.peak_lag == 3
+        assert calibration.second == max(e for lag, e in estimates.items() if abs(lag - 3) > 2)
+        outcomes[other] = calibration.success
+        print(f"    B at lags 3 and {other} (0.6): peak {calibration.peak}, second {calibration.second}, "
+              f"success {calibration.success}")
+    assert outcomes == {4: True, 5: True, 6: False}, outcomes
+
+
+@check
+def applied_lag_quarter_rule():
+    settings = model.Parser().settings()
+    settings.delay_b = 10
+    shift_a, shift_b = turned_records(10)
+    applied = {}
+    for weight in (0.9, 1.1, 1.2, 1.3, 1.4, 2.0):
+        delay_a, delay_b = lag_mix({0: 1.0, 1: weight})
+        records = model.Records(delay_a, delay_b, shift_a, shift_b)
+        calibration = model.calibrate(records, settings)
+        zero = model.magnitude_estimate(*calibration.correlation[0])
+        lag = calibration.peak_lag
+        expected = lag if calibration.peak >= zero + (zero >> 2) else 0
+        assert calibration.success and calibration.applied_lag == expected, (weight, calibration.applied_lag)
+        assert calibration.result_register() & 0xFF == lag & 0xFF, "CAL_RESULT holds the peak lag"
+        assert calibration.delay_b == 10 - expected
+        assert calibration.phase == model.phase_sum(shift_a, shift_b, expected, settings.step_b)
+        applied[weight] = (lag, expected, round(calibration.peak / zero, 3))
+    print(f"    B at lag 1 over lag 0: (peak lag, applied lag, peak over lag 0) {applied}")
+    assert [applied[w][1] for w in (0.9, 1.1, 1.2, 1.3, 1.4, 2.0)] == [0, 0, 0, 1, 1, 1], applied
+
+
+@check
+def writes_after_the_records_win():
+    settings = model.Parser().settings()
+    settings.delay_b = 10
+    settings.delay_a = 4
+    delay_a, delay_b = lagged_records(3)
+    shift_a, shift_b = turned_records(-30)
+    records = model.Records(delay_a, delay_b, shift_a, shift_b)
+    plain = model.calibrate(records, settings)
+    assert plain.success and plain.turn == -1 and plain.applied_lag == 3
+    assert (plain.delay_a, plain.delay_b, plain.lost) == (4, 7, 0)
+    assert plain.gain_b == model.turn_gain(settings.gain_b, -1)
+
+    # each written register keeps its value, the other is refreshed
+    calibration = model.calibrate(records, settings, {model.COARSE_DELAY: 0x0105})
+    assert (calibration.delay_a, calibration.delay_b, calibration.lost) == (5, 1, 1)
+    assert calibration.gain_b == plain.gain_b
+    calibration = model.calibrate(records, settings, {model.GAIN_B: 0x0258_07FD})
+    assert calibration.gain_b == (2045, 600) and calibration.delay_b == 7 and calibration.lost == 1
+    calibration = model.calibrate(records, settings, {model.GAIN_B: 0x0258_07FD, model.COARSE_DELAY: 0x0105})
+    assert calibration.lost == 2
+
+    # a run that fails its margin refreshes nothing, so nothing is lost
+    failing = model.calibrate(records, settings, {model.GAIN_B: 0x0258_07FD, model.CAL_CONTROL: plain.peak + 1})
+    assert not failing.success and failing.lost == 0 and failing.gain_b == (2045, 600)
+    assert failing.delay_b == 10
+    print(f"    refresh D_B 7, G_B {plain.gain_b}; a COARSE_DELAY write keeps 1 and G_B turns, "
+          f"a failing run loses nothing")
+
+    # D_B - L held to 0 to 252
+    assert model.calibrate(records, replace(settings, delay_b=1)).delay_b == 0, "1 - 3 is held to 0"
+    delay_a, delay_b = lagged_records(-5)
+    calibration = model.calibrate(model.Records(delay_a, delay_b, shift_a, shift_b), replace(settings, delay_b=250))
+    assert calibration.applied_lag == -5 and calibration.delay_b == 252, "250 + 5 is held to 252"
+
+
+@check
+def records_abort_on_gaps_and_writes():
+    settings = model.Parser().settings()
+    rng = np.random.default_rng(14)
+    x_a = random_record(rng, 3000, -128, 128)
+    x_b = random_record(rng, 3000, -128, 128)
+    composite = model.stitch(x_a, x_b, settings)
+    start = 300
+    last = start + model.RECORD - 1
+    assert model.record_abort(start) is None
+    for cycle, aborts in ((start - 1, False), (start, True), (last, True), (last + 1, False)):
+        assert (model.record_abort(start, invalid=[cycle]) is not None) == aborts, cycle
+        assert (model.record_abort(start, writes=[(cycle, model.GAIN_A)]) is not None) == aborts, cycle
+    for address in model.RECORD_REGISTERS:
+        assert model.record_abort(start, writes=[(start + 700, address)]) == start + 700, hex(address)
+    others = (model.CONTROL, model.EQ_CONTROL, model.LOOP_CONTROL, model.CAL_CONTROL)
+    assert model.record_abort(start, writes=[(start + 5, address) for address in others]) is None
+    addresses = sorted(model.RECORD_REGISTERS)
+    assert addresses[:5] == [model.COARSE_DELAY, model.GAIN_A, model.GAIN_B, model.SHIFT, model.SHIFT_FRACTION]
+
+    # an aborted run clears the flag and refreshes nothing
+    run = model.calibration_run(composite, settings, start, invalid=[start + 40])
+    assert run.aborted and not run.calibrated and run.gain_b == settings.gain_b
+    whole = model.calibration_run(composite, settings, start, writes=[(last + 1, model.GAIN_B)])
+    assert not whole.aborted and whole == model.calibrate(model.take_records(composite, start), settings)
+    print(f"    records over cycles {start} to {last}: a gap or a write of {len(addresses)} registers "
+          f"aborts, one cycle either side does not")
+
+
+@check
+def gain_turn_saturates():
+    cases = {((2045, 600), -1): (2047, 568), ((2045, 600), 1): (2035, 632),
+             ((600, 2045), 1): (568, 2047), ((-2045, -600), -1): (-2048, -568),
+             ((1024, 0), 1): (1024, 16), ((1024, 0), -1): (1024, -16)}
+    for (gain, turn), expected in cases.items():
+        result = model.turn_gain(gain, turn)
+        print(f"    G_B {gain} turned {turn:+d}: {result}")
+        assert result == expected, (gain, turn, result, expected)
+    assert gen_cases.gain_word(model.turn_gain((2045, 600), -1)) == 0x0238_07FF
+
+
+def two_shear_turn(gain, turn):
+    """The turn of the specification before the three shears, for the check below."""
+    g_re, g_im = gain
+    sign = 1 if turn > 0 else -1
+    return model.sat(g_re - sign * (g_im >> 6), 12), model.sat(g_im + sign * (g_re >> 6), 12)
+
+
+def turn_round_trips(turn_gain, limit=2015, spacing=3):
+    """Values inside +-limit, from which a turn cannot saturate, that a turn and the opposite turn do not restore."""
+    values = np.arange(-limit, limit + 1, spacing, dtype=np.int64)
+    g_re, g_im = (v.ravel() for v in np.meshgrid(values, values))
+    failures = 0
+    for first in (1, -1):
+        back = turn_gain(turn_gain((g_re, g_im), first), -first)
+        failures += int(np.sum((back[0] != g_re) | (back[1] != g_im)))
+    return 2 * len(g_re), failures
+
+
+@check
+def opposite_turn_undoes_a_turn():
+    count, failures = turn_round_trips(model.turn_gain)
+    print(f"    {count} turns and opposite turns: {failures} not restored")
+    assert failures == 0
+    count, failures = turn_round_trips(two_shear_turn)
+    print(f"    the two-shear turn: {failures} of {count} not restored")
+    assert failures > 0, "the round-trip check must reject the two-shear turn"
+
+    # runs that alternate keep |G_B|
+    gain = (1365, 0)
+    for run in range(200):
+        gain = model.turn_gain(gain, 1 if run % 2 == 0 else -1)
+    assert gain == (1365, 0), gain
+
+
+@check
+def calibration_sum_ranges():
+    zero = np.zeros(model.RECORD, np.int64)
+
+    # one product at n, lag 0: inside the lag sum only for n = 8 to 1015
+    product = (((100 * int(model.COS[0])) >> 9) * 100, ((100 * int(model.SIN[0])) >> 9) * 100)
+    seen = {}
+    for n in (7, 8, 1015, 1016):
+        a_i = zero.copy()
+        a_i[n] = 100
+        seen[n] = model.lag_sums((a_i, zero), (a_i, zero), 0, 0)[0]
+    print(f"    lag sum at n = 7, 8, 1015, 1016: {[seen[n][0] for n in (7, 8, 1015, 1016)]}")
+    assert seen[7] == seen[1016] == (0, 0) and seen[8] == seen[1015] == product, seen
+
+    # the same for the phase sum, m = 16 to 1007, even and odd samples alike
+    for m in (15, 16, 17, 1006, 1007, 1008):
+        v_i = zero.copy()
+        v_i[m] = 100
+        expected = (0, 0) if m in (15, 1008) else product
+        assert model.phase_sum((v_i, zero), (v_i, zero), 0, 0) == expected, m
+
+
+@check
+def phase_sum_takes_odd_samples():
+    # B turned +10 degrees at even samples and -40 at odd ones: the odd samples carry the sign
+    rng = np.random.default_rng(8)
+    i, q = random_record(rng)
+    angle = np.where(np.arange(model.RECORD) % 2, np.radians(-40), np.radians(10))
+    b = (i + 1j * q) * np.exp(1j * angle)
+    shift_b = (np.round(b.real).astype(np.int64), np.round(b.imag).astype(np.int64))
+    re, im = model.phase_sum((i, q), shift_b, 0, 0)
+    print(f"    E at {np.degrees(np.angle(re + 1j * im)):+.1f} deg")
+    assert im > 0, "E sums both samples of each pair"
+
+
+@check
+def records_line_up():
+    settings = model.Parser().settings()
+    rng = np.random.default_rng(12)
+    x_a = random_record(rng, 3000, -128, 128)
+    x_b = random_record(rng, 3000, -128, 128)
+    composite = model.stitch(x_a, x_b, settings)
+    start = 200
+    records = model.take_records(composite, start)
+    first = start + PKG["CAL_LEAD"]
+    for record, x in ((records.delay_a, x_a), (records.delay_b, x_b)):
+        assert all((record[k] == x[k][first:first + model.RECORD]).all() for k in (0, 1)), "x_d[k + CAL_LEAD]"
+    m = 2 * start + np.arange(model.RECORD)
+    assert (records.shift_a[0] == composite.a_i[m] >> 2).all() and (records.shift_b[1] == composite.b_q[m] >> 2).all()
+    for bad in (PKG["STITCH_SETTLE"] - 1, 3000 - model.RECORD // 2 + 1):
+        try:
+            model.take_records(composite, bad)
+        except ValueError:
+            continue
+        raise AssertionError(f"records from pair {bad} must be refused")
 
 
 @check
 def sample_memory_layout():
-    i = np.arange(PKG["CAL_SAMPLES"]) % 256 - 128
-    q = -i
-    macros = model.sample_memory(i, q)
-    assert len(macros) == 4 and all(len(m) == 256 for m in macros)
-    assert macros[0][0] == (model.pack_sample(i[1], q[1]) << 16 | model.pack_sample(i[0], q[0]))
-    assert macros[1][0] & 0xFFFF == model.pack_sample(i[512], q[512])
+    rng = np.random.default_rng(13)
+    records = model.Records(*(random_record(rng, model.RECORD, -128, 128) for _ in range(4)))
+    macros = model.sample_memory(records)
+    assert len(macros) == 8 and all(len(m) == 256 for m in macros)
+    for memory, record in zip((0, 2, 4, 6), (records.delay_a, records.shift_a, records.delay_b, records.shift_b)):
+        i, q = record
+        low = macros[memory]
+        high = macros[memory + 1]
+        assert low[0] == model.pack_sample(i[1], q[1]) << 16 | model.pack_sample(i[0], q[0]), memory
+        assert low[255] >> 16 == model.pack_sample(i[511], q[511]), memory
+        assert high[0] & 0xFFFF == model.pack_sample(i[512], q[512]), memory
+        assert high[255] >> 16 == model.pack_sample(i[1023], q[1023]), memory
+    i, q = records.delay_a
+    assert macros[0][0] & 0xFFFF == (int(i[0]) & 0xFF) << 8 | (int(q[0]) & 0xFF)
+
+
+# Calibration on a live stream
+
+CAL_SYMBOLS = 6000
+CAL_SEEDS = (21, 22, 23)
+CAL_STARTS = (100, 1337, 2500, 3700)
+SKEWS = {"aligned": 0, "3 samples late": 3, "5 samples early": -5}
+TURN_DEGREES = 20
+CONVERGE_RUNS = 36
+CONVERGE_LIMIT_DEGREES = 6.0
+
+_streams = {}
+
+
+def gain_at(degrees, magnitude=gen_cases.CARRIER_GAIN):
+    gain = magnitude * np.exp(1j * np.radians(degrees))
+    return math.floor(gain.real), math.floor(gain.imag)
+
+
+def gain_degrees(gain):
+    return float(np.degrees(np.angle(complex(*gain))))
+
+
+def live_stream(seed, skew):
+    """Raw samples and settings of a 64-QAM stream, roll-off 0.1, B skew samples late, both delays 8."""
+    if (seed, skew) not in _streams:
+        registers = {model.COARSE_DELAY: 0x0808, model.CAL_CONTROL: 0}
+        case = gen_cases.Case("calibration", symbols=CAL_SYMBOLS, seed=seed, rolloff=0.1, skew_b=skew,
+                              registers=registers)
+        raw_a, raw_b, config, _ = gen_cases.build(case, offsets=(-EXACT_OFFSET, EXACT_OFFSET))
+        x_a = model.unpack_samples(raw_a[gen_cases.LEAD_IN:])
+        x_b = model.unpack_samples(raw_b[gen_cases.LEAD_IN:])
+        _streams[seed, skew] = (x_a, x_b, model.Parser().feed(config).settings())
+    return _streams[seed, skew]
+
+
+def live_composite(seed, skew, gain_b):
+    x_a, x_b, settings = live_stream(seed, skew)
+    settings = replace(settings, gain_b=gain_b)
+    return settings, model.stitch(x_a, x_b, settings)
+
+
+def release_1_8_correlation(composite, start, count=2048, first=8, last=2039):
+    """Peak lag, peak over second and turn of the correlation of release 1.8, on even shifted samples."""
+    index = 2 * (start + np.arange(count))
+    a = composite.a_i[index] >> 2, composite.a_q[index] >> 2
+    b = composite.b_i[index] >> 2, composite.b_q[index] >> 2
+    n = np.arange(first, last + 1)
+    sums = {}
+    for lag in range(PKG["CAL_LAG_MIN"], PKG["CAL_LAG_MAX"] + 1):
+        re = int(np.sum(a[0][n] * b[0][n + lag] + a[1][n] * b[1][n + lag]))
+        im = int(np.sum(a[1][n] * b[0][n + lag] - a[0][n] * b[1][n + lag]))
+        sums[lag] = (re, im)
+    estimates = {lag: max(abs(re), abs(im)) + (min(abs(re), abs(im)) >> 1) for lag, (re, im) in sums.items()}
+    peak_lag = max(estimates, key=lambda lag: (estimates[lag], -lag))
+    second = max(e for lag, e in estimates.items() if abs(lag - peak_lag) > 1)
+    return peak_lag, estimates[peak_lag] / max(second, 1), 1 if sums[peak_lag][1] > 0 else -1
+
+
+@check
+def release_1_8_correlation_fails_live():
+    passed = 0
+    runs = 0
+    for name, skew in SKEWS.items():
+        ratios = []
+        lags = set()
+        for seed in CAL_SEEDS:
+            for degrees in (TURN_DEGREES, -TURN_DEGREES):
+                _, composite = live_composite(seed, skew, gain_at(degrees))
+                for start in CAL_STARTS:
+                    lag, ratio, turn = release_1_8_correlation(composite, start)
+                    runs += 1
+                    passed += ratio > 2 and lag == skew and turn == (-1 if degrees > 0 else 1)
+                    ratios.append(ratio)
+                    lags.add(lag)
+        print(f"    B {name}: peak over second {min(ratios):.2f} to {max(ratios):.2f}, peak lags {sorted(lags)}")
+    print(f"    release 1.8 correlation: {passed} of {runs} runs right")
+    assert passed == 0
+
+
+@check
+def live_stream_calibration():
+    wrong = []
+    runs = 0
+    for name, skew in SKEWS.items():
+        ratios = []
+        for seed in CAL_SEEDS:
+            for degrees in (TURN_DEGREES, -TURN_DEGREES):
+                settings, composite = live_composite(seed, skew, gain_at(degrees))
+                for start in CAL_STARTS:
+                    calibration = model.calibrate(model.take_records(composite, start), settings)
+                    runs += 1
+                    ratios.append(calibration.peak / calibration.second)
+                    turn = -1 if degrees > 0 else 1
+                    if not (calibration.success and calibration.peak_lag == skew and calibration.turn == turn
+                            and calibration.applied_lag == skew and calibration.delay_b == 8 - skew):
+                        wrong.append((name, seed, degrees, start, calibration.success, calibration.peak_lag,
+                                      calibration.turn))
+        print(f"    B {name}: peak over second {min(ratios):.2f} to {max(ratios):.2f}", flush=True)
+    print(f"    {runs - len(wrong)} of {runs} runs find the lag and turn G_B towards the stitch phase")
+    assert not wrong, wrong[:4]
+
+
+@check
+def repeated_calibration_converges():
+    for degrees in (TURN_DEGREES, -TURN_DEGREES):
+        gain = gain_at(degrees)
+        phases = [gain_degrees(gain)]
+        turns = []
+        for run in range(CONVERGE_RUNS):
+            settings, composite = live_composite(CAL_SEEDS[0], 0, gain)
+            calibration = model.calibrate(model.take_records(composite, 100 + 131 * run), settings)
+            assert calibration.success and calibration.peak_lag == 0
+            gain = calibration.gain_b
+            phases.append(gain_degrees(gain))
+            turns.append(calibration.turn)
+        settled = phases[-10:]
+        print(f"    from {phases[0]:+.1f} deg: {phases[10]:+.1f} after 10 runs, {phases[20]:+.1f} after 20, "
+              f"last 10 from {min(settled):+.1f} to {max(settled):+.1f} deg (mean {np.mean(settled):+.1f})")
+
+        # every run turns towards the stitch phase until it is near, then the turns alternate
+        far = [turn for phase, turn in zip(phases, turns) if abs(phase) > CONVERGE_LIMIT_DEGREES]
+        assert all(turn == (-1 if degrees > 0 else 1) for turn in far), turns
+        assert all(abs(phase) < CONVERGE_LIMIT_DEGREES for phase in settled), settled
+        assert set(turns[-10:]) == {-1, 1}, turns[-10:]
+
+
+HALF_SKEW = 2.5
+HALF_RUNS = 12
+
+
+def repeated_delays(seed, apply_peak=False):
+    """D_B and the lag applied over repeated runs on a stream with B 2.5 samples late, from D_B 8."""
+    x_a, x_b, settings = live_stream(seed, HALF_SKEW)
+    delays = [settings.delay_b]
+    applied = []
+    for run in range(HALF_RUNS):
+        composite = model.stitch(x_a, x_b, settings)
+        calibration = model.calibrate(model.take_records(composite, 100 + 317 * run), settings)
+        assert calibration.success, (seed, run, calibration.peak, calibration.second)
+        lag = calibration.peak_lag if apply_peak else calibration.applied_lag
+        applied.append(lag)
+        settings = replace(settings, delay_b=settings.delay_b - lag, gain_b=calibration.gain_b)
+        delays.append(settings.delay_b)
+    return delays, applied
+
+
+@check
+def half_sample_delay_holds_the_lag():
+    moves = {}
+    for seed in CAL_SEEDS:
+        delays, applied = repeated_delays(seed)
+        print(f"    seed {seed}: applied lags {applied}, D_B {delays[0]} to {delays[-1]}", flush=True)
+        assert applied[0] in (2, 3) and not any(applied[1:]), applied
+
+        # the peak lag alone moves the delay back and forth
+        delays, peaks = repeated_delays(seed, apply_peak=True)
+        moves[seed] = sum(1 for lag in peaks[1:] if lag)
+        print(f"    seed {seed}, peak lag applied: {peaks}")
+    assert any(moves.values()), "the stability check must reject a refresh by the peak lag"
 
 
 # Generated cases
+
+CASE_START_STEP = 97
+
 
 def read_hex(path):
     return [int(line, 16) for line in Path(path).read_text().split()]
@@ -397,6 +1024,10 @@ def cases_match_model():
         if case.early_symbols:
             early = read_hex(folder / "early.hex")
             assert early == gen_cases.early_run(case, raw_a, raw_b, config, meta[4]), f"{case.name}: early.hex differs"
+        if case.calibration:
+            # every 97th record start, since the generator has checked them all
+            words = gen_cases.calibration_words(case, raw_a, raw_b, config, meta[4], CASE_START_STEP)
+            assert read_hex(folder / "calibration.hex") == words, f"{case.name}: calibration.hex differs"
         size = sum(p.stat().st_size for p in folder.iterdir())
         assert size < 1 << 20
         print(f"    {case.name}: {len(raw_a)} samples, {len(soft)} soft words, {size} bytes")
@@ -415,8 +1046,8 @@ def steady_words(first, last):
 
 @check
 def id_and_control_hold_bit():
-    assert model.ID_VALUE == 0xDE30_0300 + PKG["EQ_TAPS"], hex(model.ID_VALUE)
-    assert (model.ID_VALUE >> 8) & 0xFF == 3
+    assert model.ID_VALUE == 0xDE30_0400 + PKG["EQ_TAPS"], hex(model.ID_VALUE)
+    assert (model.ID_VALUE >> 8) & 0xFF == 4
     parser = model.Parser()
     assert not parser.hold and not parser.hold_on_loss and parser.registers[model.CONTROL] == 0x3
     parser.feed(model.write_packet(model.CONTROL, [0xFFFF_FFFF]))
