@@ -693,7 +693,9 @@ Where requests meet
      - the run is aborted (STATUS bit 5) and the calibrated flag cleared
    * - COARSE_DELAY written while a calibration run waits for its 64 cycles
        or correlates
-     - while it waits, the fill restart delays the records; while it
+     - while it waits, the fill restart delays the records, but a write
+       in the last 13 cycles of the wait can let them start before the
+       composite falls, and the gap then aborts the run; while it
        correlates, the write wins over the refresh as above
    * - CAL_CONTROL written while a calibration run is busy
      - the run compares its peak with CAL_CONTROL as it stands when the

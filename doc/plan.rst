@@ -452,7 +452,10 @@ record takes the pair ``v[2k]``, ``v[2k + 1]``, the delay record takes
 from the shaping filter's input to the shift's output. The records must
 hold one setting throughout, so a cycle in which the composite is invalid
 during them, or a write of COARSE_DELAY, GAIN_A, GAIN_B, SHAPE_A,
-SHAPE_B, SHIFT or SHIFT_FRACTION that acts during them, aborts the run.
+SHAPE_B, SHIFT or SHIFT_FRACTION whose edge W ends one of their cycles,
+aborts the run. A write of these registers in the last 10 cycles before
+the records does not abort the run but still reaches the first pairs of
+the shift record, so write them only while STATUS bit 3 is 0.
 
 The delay record finds the lag. Before the shaping filters the two
 carriers share the whole overlap band, whereas after a complementary
@@ -497,7 +500,8 @@ shift records,
 over even and odd samples alike, with 32-bit complex sums. Summing both
 samples of each pair cancels the band edges that alias onto each other in
 the even samples alone, where a stream at the symbol rate correlates them
-with a sign of its own. When the run succeeds, at the edge of the refresh:
+with a sign of its own. When the run succeeds, the calibrated flag is set
+at the edge before the refresh edge, and at the refresh edge:
 
 * the coarse delay of B becomes ``D_B - L``, held to 0 to 252;
 * ``G_B`` is turned by +1/64 rad if ``Im E > 0``, else by -1/64 rad, in
@@ -505,21 +509,21 @@ with a sign of its own. When the run succeeds, at the edge of the refresh:
   ``G_re <= sat_12(G_re - ((G_im + 64) >>> 7))``, then
   ``G_im <= sat_12(G_im + ((G_re + 32) >>> 6))``, then
   ``G_re <= sat_12(G_re - ((G_im + 64) >>> 7))``, with the signs of the
-  three corrections swapped for the negative turn;
-* the calibrated flag is set.
+  three corrections swapped for the negative turn.
 
 The negative turn undoes the positive one exactly (short of saturation),
 so runs that alternate between the two leave ``|G_B|`` where it was. Both
 updates start from COARSE_DELAY and GAIN_B as they stand at the refresh
 edge. A write of either register that acts after the records and up to
 and including the refresh edge wins over the refresh of that register,
-whose value is lost and counted in EVENTS bits 15:8, while the other
-register is refreshed as usual. The correlator uses ``N_A`` and ``N_B``
+whose value is lost and counted in EVENTS bits 15:8 (one count for each
+lost value, but one for a single write of both registers at the refresh
+edge itself), while the other register is refreshed as usual. The correlator uses ``N_A`` and ``N_B``
 as they stood during the records, so of the other registers only
 CAL_CONTROL, compared when the lag search ends, can change the run after
 the records. A run that fails its margin clears the flag. A restart of
-either carrier while the run waits for its 64 cycles starts the count
-again and does not abort the run (STATUS bit 5 stays 0). Once the records
+either carrier before the records start sends the run back to its
+64-cycle count and does not abort it (STATUS bit 5 stays 0). Once the records
 have started, any restart of either carrier aborts the capture or the
 correlation and clears the flag. A configuration write that marks the
 coefficients as calibrated (CONTROL bit 2) also sets the flag, for
