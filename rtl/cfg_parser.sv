@@ -149,12 +149,13 @@ module cfg_parser (
       word_valid <= take;
   end
 
+  // Load the word every cycle, since it is read only while word_valid is 1.
+  // Without the enable, cfg_valid drives only word_valid, which keeps the
+  // input port path off the 34 word loads (run FS4).
   always_ff @(posedge clk) begin
-    if (take) begin
-      word <= cfg_data;
-      word_kind <= expected;
-      word_header_ok <= header_ok;
-    end
+    word <= cfg_data;
+    word_kind <= expected;
+    word_header_ok <= header_ok;
   end
 
   // classify the registered word
