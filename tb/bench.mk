@@ -4,7 +4,10 @@ BENCH_DIR ?= build/bench
 BENCH_PERIOD ?= 0.714
 BENCH_RUNS ?= workload known_channel reset_core reset_adc reset_bus adc_stop packets calibration refresh \
 	captures registers reset_x soft_hold
-BENCH_DESIGN := rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard simlib/*.sv)
+BENCH_RTL ?= rtl
+BENCH_CASES ?= tests/cases
+BENCH_DESIGN := $(BENCH_RTL)/demod_pkg.sv $(filter-out $(BENCH_RTL)/demod_pkg.sv,$(wildcard $(BENCH_RTL)/*.sv)) \
+	$(wildcard simlib/*.sv)
 BENCH_BINARY := $(BENCH_DIR)/obj/demod_tb
 
 .PHONY: bench soft-hold-other-rtl loss-hold-mutants
@@ -20,7 +23,7 @@ bench: $(BENCH_BINARY)
 	for run in $(BENCH_RUNS); do \
 		log=$(BENCH_DIR)/$$run.log; \
 		/usr/bin/time -f %e -o $$log.time $(BENCH_BINARY) +test=$$run +verilator+quiet \
-			+period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+			+period_ns=$(BENCH_PERIOD) +cases=$(BENCH_CASES) > $$log 2>&1; \
 		if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
 		echo "$$verdict $$run ($$(tail -n 1 $$log.time) s) $$(grep '^FIGURE' $$log)"; \
 	done; \

@@ -103,6 +103,7 @@ module demod_tb;
 
   // run state
   string test_name = "workload";
+  string cases_dir = "tests/cases";
   real core_period = 0.714;
   bit running = 1'b1;
   bit aborted = 1'b0;
@@ -696,7 +697,7 @@ module demod_tb;
     int limit;
 
     if (!first) restart_for_case();
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_dir, "/", name, "/"};
     require_file({folder, "meta.hex"});
     require_file({folder, "adc_a.hex"});
     require_file({folder, "adc_b.hex"});
@@ -775,7 +776,7 @@ module demod_tb;
     int limit;
 
     restart_for_case();
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_dir, "/", name, "/"};
     require_file({folder, "early.hex"});
     foreach (early[i]) early[i] = 'x;
     $readmemh({folder, "meta.hex"}, meta, 0, 5);
@@ -3177,7 +3178,7 @@ module demod_tb;
     int config_count;
     int soft_count;
 
-    folder = "tests/cases/workload/";
+    folder = {cases_dir, "/workload/"};
     require_file({folder, "meta.hex"});
     require_file({folder, "adc_a.hex"});
     require_file({folder, "adc_b.hex"});
@@ -3415,6 +3416,7 @@ module demod_tb;
     real limit;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("cases=%s", cases_dir));
     $display("[%s] core_clk period %0.3f ns, %0d taps", test_name, core_period, EQ_TAPS);
 
     case (test_name)
