@@ -30,6 +30,7 @@ package bench_pkg;
   localparam logic [7:0] REG_GAIN_A = 8'h03;
   localparam logic [7:0] REG_GAIN_B = 8'h04;
   localparam logic [7:0] REG_SHIFT = 8'h05;
+  localparam logic [7:0] REG_SHIFT_FRACTION = 8'h09;
   localparam logic [7:0] REG_EQ_CONTROL = 8'h06;
   localparam logic [7:0] REG_LOOP_CONTROL = 8'h07;
   localparam logic [7:0] REG_CAL_CONTROL = 8'h08;
@@ -53,8 +54,12 @@ package bench_pkg;
   localparam logic [31:0] CTRL_HOLD = 32'h40;
   localparam logic [31:0] CTRL_HOLD_ON_LOSS = 32'h80;
 
-  // ID without the tap count: block 0xDE30, revision 3
-  localparam logic [31:0] ID_BASE = 32'hDE30_0300;
+  // ID without the tap count: block 0xDE30, revision 4
+  localparam logic [31:0] ID_BASE = 32'hDE30_0400;
+
+  // reset values of the shift steps, -65536/7 for A and +65536/7 for B
+  localparam logic [31:0] SHIFT_RESET = 32'h2492_DB6D;
+  localparam logic [31:0] SHIFT_FRACTION_RESET = 32'h0007_0205;
 
   // STATUS bits
   localparam int ST_A_VALID = 0;
@@ -65,10 +70,20 @@ package bench_pkg;
   localparam int ST_ABORTED = 5;
   localparam int ST_FAILED = 6;
 
-  // capture memories
+  // capture memories: delay record in the first two of each carrier, shift record in the last two
   localparam int MEM_SAMPLE_A = 0;
   localparam int MEM_SAMPLE_B = 4;
+  localparam int MEM_SHIFT_RECORD = 2;
   localparam int MEM_SYMBOL = 8;
+  localparam int RECORD_SAMPLES = 1024;
+
+  // calibrator lags and sums
+  localparam int LAG_MIN = -8;
+  localparam int LAG_MAX = 7;
+  localparam int LAG_FIRST = 8;
+  localparam int LAG_LAST = 1015;
+  localparam int PHASE_FIRST = 16;
+  localparam int PHASE_LAST = 1007;
 
   function automatic logic [31:0] make_header(int op, int count, logic [7:0] address);
     logic [31:0] word;
@@ -157,6 +172,7 @@ package bench_pkg;
     return x;
   endfunction
 
+  // G_B turned by 1/64 rad, each part held to 12 bits
   function automatic logic [31:0] rotate_gain(logic [31:0] gain, bit positive);
     int re;
     int im;
@@ -171,7 +187,38 @@ package bench_pkg;
       new_re = re + (im >>> 6);
       new_im = im - (re >>> 6);
     end
-    return {4'h0, 12'(new_im), 4'h0, 12'(new_re)};
+    return {4'h0, 12'(saturate(new_im, 12)), 4'h0, 12'(saturate(new_re, 12))};
+  endfunction
+
+  // sine table, 256 entries a turn, built from the quarter wave
+  function automatic int quarter_wave(int i);
+    real value;
+    value = 511.0 * $sin(2.0 * 3.14159265358979323846 * (real'(i) + 0.5) / 256.0);
+    return $rtoi(value + 0.5);
+  endfunction
+
+  function automatic int table_sine(int index);
+    int a;
+    int value;
+    a = index & 127;
+    value = a < 64 ? quarter_wave(a) : quarter_wave(127 - a);
+    return (index & 128) != 0 ? -value : value;
+  endfunction
+
+  function automatic int table_cosine(int index);
+    return table_sine(index + 64);
+  endfunction
+
+  // (re + j im) * (cos + j sin) >>> 9 at a table index, not saturated
+  function automatic void turn_sample(input int re, input int im, input int index, output int turned_re,
+                                      output int turned_im);
+    turned_re = (re * table_cosine(index) - im * table_sine(index)) >>> 9;
+    turned_im = (re * table_sine(index) + im * table_cosine(index)) >>> 9;
+  endfunction
+
+  // nearest integer, halves away from zero
+  function automatic int nearest(real value);
+    return value < 0.0 ? -$rtoi(-value + 0.5) : $rtoi(value + 0.5);
   endfunction
 
 endpackage

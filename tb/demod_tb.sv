@@ -2933,7 +2933,7 @@ module demod_tb;
   task automatic run_registers();
     word_queue_t values;
     word_queue_t expected;
-    logic [7:0] unlisted [6] = '{8'h09, 8'h0F, 8'h26, 8'h3F, 8'h80, 8'hFF};
+    logic [7:0] unlisted [6] = '{8'h0A, 8'h0F, 8'h26, 8'h3F, 8'h80, 8'hFF};
 
     power_up();
 
@@ -2943,10 +2943,10 @@ module demod_tb;
     expected = {ID_BASE + EQ_TAPS, 32'h0000_0003, 32'h0, 32'h0000_0400};
     foreach (values[i]) check_value($sformatf("reset value of %02h", i), values[i], expected[i]);
     read_registers(REG_GAIN_B, 3, values);
-    expected = {32'h0000_0400, 32'h2492_DB6E, 32'h0000_1002};
+    expected = {32'h0000_0400, SHIFT_RESET, 32'h0000_1002};
     foreach (values[i]) check_value($sformatf("reset value of %02h", 4 + i), values[i], expected[i]);
-    read_registers(REG_LOOP_CONTROL, 2, values);
-    expected = {32'h0000_0A06, 32'h0000_1000};
+    read_registers(REG_LOOP_CONTROL, 3, values);
+    expected = {32'h0000_0A06, 32'h0000_1000, SHIFT_FRACTION_RESET};
     foreach (values[i]) check_value($sformatf("reset value of %02h", 7 + i), values[i], expected[i]);
     for (int j = 0; j < 16; j += 4) begin
       read_registers(REG_SHAPE_A + 8'(j), 4, values);
@@ -2987,9 +2987,9 @@ module demod_tb;
     expected = {32'h0000_FFFF, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'hFFFF_FFFF};
     foreach (values[i]) check_value($sformatf("masked value of %02h", 2 + i), values[i], expected[i]);
     expect_register(REG_CAL_CONTROL, 32'h0000_1000);
-    write_registers(REG_EQ_CONTROL, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
-    read_registers(REG_EQ_CONTROL, 3, values);
-    expected = {32'h0000_FF07, 32'h0000_0F0F, 32'hFFFF_FFFF};
+    write_registers(REG_EQ_CONTROL, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    read_registers(REG_EQ_CONTROL, 4, values);
+    expected = {32'h0000_FF07, 32'h0000_0F0F, 32'hFFFF_FFFF, 32'h00FF_FFFF};
     foreach (values[i]) check_value($sformatf("masked value of %02h", 6 + i), values[i], expected[i]);
     write_registers(REG_SHAPE_B + 8'd4, {32'hFFFF_FFFF, 32'hFFFF_FC00, 32'h0000_0155, 32'h8000_0200});
     read_registers(REG_SHAPE_B + 8'd4, 4, values);
@@ -3011,12 +3011,12 @@ module demod_tb;
     // read-only and unlisted addresses ignore writes
     write_register(REG_ID, 32'h0);
     write_registers(REG_STATUS, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
-    write_register(8'h09, 32'hFFFF_FFFF);
+    write_register(8'h0A, 32'hFFFF_FFFF);
     write_register(REG_TAP, 32'h1234_5678);
     expect_register(REG_ID, ID_BASE + EQ_TAPS);
     read_registers(REG_STATUS, 4, values);
     foreach (values[i]) check_value($sformatf("read-only %02h after a write", 32 + i), values[i], 32'h0);
-    expect_register(8'h09, 32'h0);
+    expect_register(8'h0A, 32'h0);
     expect_centre_taps("after a write");
 
     // core reset restores the reset values, bits 6 and 7 among them
@@ -3027,6 +3027,8 @@ module demod_tb;
     expect_register(REG_CONTROL, RUNNING);
     expect_register(REG_COARSE_DELAY, 32'h0);
     expect_register(REG_CAL_CONTROL, 32'h0000_1000);
+    expect_register(REG_SHIFT, SHIFT_RESET);
+    expect_register(REG_SHIFT_FRACTION, SHIFT_FRACTION_RESET);
     expect_register(REG_SHAPE_B + 8'd4, 32'h0);
 
     // the carriers are still invalid, and set nothing until bit 7 is written again
