@@ -659,6 +659,143 @@ module demod_tb;
     end
   endtask
 
+  // Calibration records of both carriers as read back, each sample {I, Q}
+  typedef struct {
+    word_queue_t delay_a;
+    word_queue_t delay_b;
+    word_queue_t shift_a;
+    word_queue_t shift_b;
+  } records_t;
+
+  // sample n of a record: the earlier (or even) sample of a word in bits 15:0
+  function automatic logic [15:0] record_sample(input word_queue_t words, input int n);
+    logic [31:0] word;
+    word = words[n / 2];
+    return n % 2 == 0 ? word[15:0] : word[31:16];
+  endfunction
+
+  task automatic read_record(input int memory, output word_queue_t words);
+    word_queue_t values;
+    words = {};
+    for (int m = 0; m < 2; m++) begin
+      read_memory(memory + m, 0, 256, values);
+      words = {words, values};
+    end
+  endtask
+
+  task automatic read_records(output records_t records);
+    read_record(MEM_SAMPLE_A, records.delay_a);
+    read_record(MEM_SAMPLE_B, records.delay_b);
+    read_record(MEM_SAMPLE_A + MEM_SHIFT_RECORD, records.shift_a);
+    read_record(MEM_SAMPLE_B + MEM_SHIFT_RECORD, records.shift_b);
+  endtask
+
+  function automatic logic [31:0] magnitude_estimate(input logic [31:0] re, input logic [31:0] im);
+    logic [31:0] magnitude_re;
+    logic [31:0] magnitude_im;
+    magnitude_re = re[31] ? -re : re;
+    magnitude_im = im[31] ? -im : im;
+    return magnitude_re > magnitude_im ? magnitude_re + (magnitude_im >> 1) : magnitude_im + (magnitude_re >> 1);
+  endfunction
+
+  // sum of x[n] turned by the table at index[n], times conj(y[n + offset]), in 32 bits
+  function automatic void record_sum(input word_queue_t x_words, input word_queue_t y_words, input int first,
+                                     input int last, input int offset, input int phase_step, input int phase,
+                                     output logic [31:0] re, output logic [31:0] im);
+    logic [15:0] x;
+    logic [15:0] y;
+    int turned_re;
+    int turned_im;
+    int y_re;
+    int y_im;
+    re = '0;
+    im = '0;
+    for (int n = first; n <= last; n++) begin
+      x = record_sample(x_words, n);
+      y = record_sample(y_words, n + offset);
+      turn_sample(int'($signed(x[15:8])), int'($signed(x[7:0])), ((phase + n * phase_step) & 32'h0000_FFFF) >> 8,
+                  turned_re, turned_im);
+      y_re = int'($signed(y[15:8]));
+      y_im = int'($signed(y[7:0]));
+      re += 32'(turned_re * y_re + turned_im * y_im);
+      im += 32'(turned_im * y_re - turned_re * y_im);
+    end
+  endfunction
+
+  // Redo the lag search and the phase sum on the records read back, with
+  // SHIFT and CAL_CONTROL as they stood during the run, and check CAL_RESULT
+  // and the outcome in STATUS. The sign of Im E comes back for the turn.
+  task automatic check_records(input string what, input records_t records, input logic [31:0] shift,
+                               input logic [31:0] minimum, input logic [31:0] status, output bit positive);
+    logic [31:0] estimates [LAG_MAX - LAG_MIN + 1];
+    logic [31:0] re;
+    logic [31:0] im;
+    logic [31:0] peak;
+    logic [31:0] second;
+    logic [31:0] result;
+    int lag;
+    int n_a;
+    int n_b;
+    bit success;
+
+    n_a = int'(shift[15:0]);
+    n_b = int'(shift[31:16]);
+    lag = LAG_MIN;
+    peak = '0;
+    for (int l = LAG_MIN; l <= LAG_MAX; l++) begin
+      record_sum(records.delay_a, records.delay_b, LAG_FIRST, LAG_LAST, l, 2 * (n_a - n_b), 0, re, im);
+      estimates[l - LAG_MIN] = magnitude_estimate(re, im);
+      if (l == LAG_MIN || estimates[l - LAG_MIN] > peak) begin
+        peak = estimates[l - LAG_MIN];
+        lag = l;
+      end
+    end
+    second = '0;
+    for (int l = LAG_MIN; l <= LAG_MAX; l++)
+      if ((l < lag - 1 || l > lag + 1) && estimates[l - LAG_MIN] > second) second = estimates[l - LAG_MIN];
+    success = {1'b0, peak} > {second, 1'b0} && peak >= minimum;
+
+    record_sum(records.shift_a, records.shift_b, PHASE_FIRST, PHASE_LAST, 2 * lag, 0, 2 * lag * n_b, re, im);
+    positive = !im[31] && im != 0;
+    $display("[%s] %s: records give lag %0d, peak %0d, second peak %0d, %0s, Im E %0d", test_name, what, lag, peak,
+             second, success ? "success" : "failure", $signed(im));
+
+    read_register(REG_CAL_RESULT, result);
+    check_value($sformatf("%s: CAL_RESULT against the records read back", what), result, {peak[31:8], 8'(lag)});
+    if (status[ST_CALIBRATED] !== success || status[ST_FAILED] !== !success)
+      fail($sformatf("%s: STATUS %08h, the records give a %0s", what, status, success ? "success" : "margin failure"));
+  endtask
+
+  // With a constant on carrier A, every sample of its shift record is the
+  // constant turned by the table, at an index 0x10 past the previous sample's.
+  task automatic check_shift_steps(input string what, input word_queue_t words, input int re, input int im);
+    logic [15:0] turned [256];
+    logic [255:0] possible;
+    logic [255:0] matching;
+    logic [15:0] value;
+    int turned_re;
+    int turned_im;
+
+    for (int i = 0; i < 256; i++) begin
+      turn_sample(re, im, i, turned_re, turned_im);
+      turned[i] = {8'(saturate(turned_re, 10) >>> 2), 8'(saturate(turned_im, 10) >>> 2)};
+    end
+    possible = '1;
+    for (int m = 0; m < RECORD_SAMPLES; m++) begin
+      value = record_sample(words, m);
+      matching = '0;
+      foreach (turned[i]) matching[i] = turned[i] == value;
+      possible = {possible[239:0], possible[255:240]} & matching;
+      if (m == 0) possible = matching;
+      if (possible == '0) begin
+        fail($sformatf("%s: shift record sample %0d is %04h, not the constant turned 0x10 indices past sample %0d (%04h)",
+                       what, m, value, m - 1, m > 0 ? record_sample(words, m - 1) : 16'h0));
+        return;
+      end
+    end
+    $display("[%s] %s: %0d shift record samples step by 0x10 table indices", test_name, what, RECORD_SAMPLES);
+  endtask
+
   // vector cases
   function automatic bit file_exists(input string path);
     int handle;
@@ -2345,67 +2482,6 @@ module demod_tb;
     expect_quiet("after the packets", 30);
   endtask
 
-  // one captured sample, {I, Q}, of the 2,048 of a carrier
-  function automatic logic [15:0] captured_sample(input word_queue_t words, input int n);
-    logic [31:0] word;
-    word = words[n / 2];
-    return n % 2 == 0 ? word[15:0] : word[31:16];
-  endfunction
-
-  // C(L) over the captured samples and its magnitude estimate, as the calibrator forms them
-  task automatic correlate(input word_queue_t a_words, input word_queue_t b_words, input int lag,
-                           output logic [31:0] estimate, output bit im_positive);
-    logic [15:0] a;
-    logic [15:0] b;
-    logic [31:0] re;
-    logic [31:0] im;
-    logic [31:0] magnitude_re;
-    logic [31:0] magnitude_im;
-    re = '0;
-    im = '0;
-    for (int n = CAL_FIRST; n <= CAL_LAST; n++) begin
-      a = captured_sample(a_words, n);
-      b = captured_sample(b_words, n + lag);
-      re += 32'(int'($signed(a[15:8])) * int'($signed(b[15:8])) + int'($signed(a[7:0])) * int'($signed(b[7:0])));
-      im += 32'(int'($signed(a[7:0])) * int'($signed(b[15:8])) - int'($signed(a[15:8])) * int'($signed(b[7:0])));
-    end
-    magnitude_re = re[31] ? -re : re;
-    magnitude_im = im[31] ? -im : im;
-    estimate = magnitude_re > magnitude_im ? magnitude_re + (magnitude_im >> 1) : magnitude_im + (magnitude_re >> 1);
-    im_positive = !im[31] && im != 0;
-  endtask
-
-  // Read both carriers' sample memories whole and check CAL_RESULT against
-  // the peak found in them.
-  task automatic check_correlation(input string what, output word_queue_t a_words, output word_queue_t b_words);
-    word_queue_t values;
-    logic [31:0] result;
-    logic [31:0] estimate;
-    logic [31:0] peak;
-    bit positive;
-    int peak_lag;
-
-    a_words = {};
-    b_words = {};
-    for (int m = 0; m < 4; m++) begin
-      read_memory(MEM_SAMPLE_A + m, 0, 256, values);
-      a_words = {a_words, values};
-      read_memory(MEM_SAMPLE_B + m, 0, 256, values);
-      b_words = {b_words, values};
-    end
-    peak = '0;
-    peak_lag = CAL_LAG_MIN;
-    for (int lag = CAL_LAG_MIN; lag <= CAL_LAG_MAX; lag++) begin
-      correlate(a_words, b_words, lag, estimate, positive);
-      if (lag == CAL_LAG_MIN || estimate > peak) begin
-        peak = estimate;
-        peak_lag = lag;
-      end
-    end
-    read_register(REG_CAL_RESULT, result);
-    check_value($sformatf("%s CAL_RESULT from the read-back samples", what), result, {peak[31:8], 8'(peak_lag)});
-  endtask
-
   // A sample memory read timed from its closing check word to its end word
   task automatic timed_memory_read(input int memory, input int words, output word_queue_t values,
                                   output int unsigned duration);
@@ -2416,11 +2492,11 @@ module demod_tb;
     duration = end_at - closed_at;
   endtask
 
-  // The correlation walks each lag from the first sample macro of each
-  // carrier to the last, so a short read of the last macros at its start
-  // meets no correlator read and takes as long as with no calibration. An ADC
-  // B reset in the correlation aborts it, and the correlator reads no more,
-  // so a read-back of the first macros then takes as long as well.
+  // The lag search reads only the delay records, so a short read of a shift
+  // record at its start meets no correlator read and takes as long as with no
+  // calibration. An ADC B reset in the correlation aborts it, and the
+  // correlator reads no more, so a read-back of the delay records then takes
+  // as long as well.
   task automatic abort_in_correlation();
     logic [31:0] status;
     word_queue_t late;
@@ -2430,10 +2506,13 @@ module demod_tb;
     int unsigned during [2];
     int memories [2] = '{MEM_SAMPLE_A, MEM_SAMPLE_B};
     word_queue_t captured [2];
+    int differing;
 
     // Both carriers carry the same samples, so with equal gains that have an
     // imaginary part as well they must capture equal words.
     $display("[%s] calibration aborted in its correlation", test_name);
+    u_source_a.use_random(32'hC000_0003);
+    u_source_b.use_random(32'hC000_0003);
     write_registers(REG_GAIN_A, {32'h0123_0355, 32'h0123_0355});
     foreach (memories[i]) timed_memory_read(memories[i], 256, late, idle[i]);
     foreach (memories[i]) timed_memory_read(memories[i] + 3, 32, late, idle_last[i]);
@@ -2450,8 +2529,8 @@ module demod_tb;
                        memories[i] + 3, during[i], idle_last[i]));
     end
     foreach (captured[0][k])
-      check_value($sformatf("sample word %0d of memory 7 against memory 3, equal complex gains", k), captured[1][k],
-                  captured[0][k]);
+      check_value($sformatf("shift record word %0d of memory 7 against memory 3, equal complex gains", k),
+                  captured[1][k], captured[0][k]);
     read_register(REG_STATUS, status);
     if (status[ST_CAL_BUSY] !== 1'b1) fail($sformatf("STATUS %08h: calibration ended with its capture", status));
     adc_b_rst_n = 1'b0;
@@ -2465,9 +2544,15 @@ module demod_tb;
         fail($sformatf("read of sample memory %0d after the aborted correlation took %0d cycles, %0d with no calibration",
                        memories[i], after[i], idle[i]));
     end
+    differing = 0;
     foreach (captured[0][k])
-      check_value($sformatf("sample word %0d of memory 4 against memory 0, equal complex gains", k), captured[1][k],
-                  captured[0][k]);
+      if (captured[1][k] !== captured[0][k]) begin
+        if (differing == 0)
+          fail($sformatf("delay record word %0d of memory 4 against memory 0: expected %08h, got %08h", k,
+                         captured[0][k], captured[1][k]));
+        differing++;
+      end
+    if (differing > 0) fail($sformatf("%0d words of memory 4 differ from memory 0", differing));
     $display("[%s] sample memories %0d and %0d read in %0d and %0d cycles after the abort, %0d and %0d before", test_name,
              memories[0], memories[1], after[0], after[1], idle[0], idle[1]);
     adc_release(1'b0, 1'b1);
@@ -2479,18 +2564,19 @@ module demod_tb;
     logic [31:0] result;
     logic [31:0] gain;
     logic [31:0] delay;
-    logic [31:0] expected_gain;
     logic [31:0] events;
-    word_queue_t a_words;
-    word_queue_t b_words;
+    records_t records;
     word_queue_t a_late;
     word_queue_t b_late;
-    int lag;
+    word_queue_t shifted;
+    int differing;
+    bit positive;
     bit any_nonzero;
 
     // identical carriers with no shift correlate at lag 0 with a real peak
     power_up();
     write_register(REG_SHIFT, 32'h0);
+    write_register(REG_SHIFT_FRACTION, 32'h0);
     write_register(REG_CAL_CONTROL, 32'h0);
     start_traffic(32'hC000_0001, 32'hC000_0001);
     cycles(100);
@@ -2516,13 +2602,16 @@ module demod_tb;
     adc_release(1'b1, 1'b1);
     wait_status(32'h3, 32'h3, 400, status);
 
-    $display("[%s] full calibration", test_name);
+    // G_B of 2045 + 600j: the phase sum is conj(G_B) times a positive power,
+    // so the turn is negative and takes G_re past 2047
+    $display("[%s] full calibration, G_B 2045 + 600j", test_name);
+    write_register(REG_GAIN_B, 32'h0258_07FD);
     write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
     soft_low_required = 1'b0;
     wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
 
     // A second request is ignored, and a read-back of the last words of each
-    // carrier waits until the capture has written them.
+    // shift record waits until the capture has written them.
     cycles(200);
     write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
     $display("[%s] read-back of sample memories 3 and 7 during the capture at cycle %0d", test_name, cycle);
@@ -2530,43 +2619,55 @@ module demod_tb;
     read_memory(MEM_SAMPLE_B + 3, 248, 8, b_late);
     read_register(REG_STATUS, status);
     if (status[ST_CAL_BUSY] !== 1'b1) fail($sformatf("STATUS %08h: calibration ended before the correlation", status));
-    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 150000, status);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 60000, status);
     $display("[%s] calibration ended at cycle %0d, STATUS %08h", test_name, cycle, status);
     read_register(REG_CAL_RESULT, result);
     read_register(REG_COARSE_DELAY, delay);
     read_register(REG_GAIN_B, gain);
-    lag = int'($signed(result[7:0]));
-    if (status[ST_CALIBRATED] === status[ST_FAILED])
-      fail($sformatf("STATUS %08h: calibrated and margin failed must differ", status));
     if (status[ST_ABORTED] !== 1'b0) fail($sformatf("STATUS %08h: calibration marked aborted", status));
-    if (lag < CAL_LAG_MIN || lag > CAL_LAG_MAX) fail($sformatf("CAL_RESULT %08h: lag out of range", result));
-    if (status[ST_CALIBRATED] !== 1'b1) fail($sformatf("identical carriers failed calibration, CAL_RESULT %08h", result));
+    if (status[ST_CALIBRATED] !== 1'b1 || status[ST_FAILED] !== 1'b0)
+      fail($sformatf("identical carriers failed calibration, STATUS %08h, CAL_RESULT %08h", status, result));
     check_value("CAL_RESULT lag for identical carriers", {24'h0, result[7:0]}, 32'h0);
     if (result[31:8] == 24'h0) fail("CAL_RESULT peak estimate is zero");
     check_value("COARSE_DELAY after calibration", delay, 32'h0);
+    check_value("GAIN_B after a negative turn of 2045 + 600j, G_re held to 2047", gain, 32'h0239_07FF);
 
-    // Im C(0) of identical carriers is exactly zero, so the gain turns negative
-    expected_gain = rotate_gain(32'h0000_0400, 1'b0);
-    check_value("GAIN_B after calibration", gain, expected_gain);
-
-    // read back every sample word of each carrier
-    check_correlation("identical carriers:", a_words, b_words);
+    // read back both records of each carrier
+    read_records(records);
+    check_records("identical carriers", records, 32'h0, 32'h0, status, positive);
+    check_value("GAIN_B against the turn that the shift records give", gain, rotate_gain(32'h0258_07FD, positive));
+    differing = 0;
     any_nonzero = 1'b0;
-    foreach (a_words[i]) begin
-      check_value($sformatf("sample word %0d, B against A", i), b_words[i], a_words[i]);
-      if (a_words[i] != 0) any_nonzero = 1'b1;
+    foreach (records.delay_a[i]) begin
+      if (records.delay_b[i] !== records.delay_a[i]) begin
+        if (differing == 0)
+          fail($sformatf("delay record word %0d, B against A: expected %08h, got %08h", i, records.delay_a[i],
+                         records.delay_b[i]));
+        differing++;
+      end
+      if (records.delay_a[i] != 0) any_nonzero = 1'b1;
     end
-    if (!any_nonzero) fail("captured samples are all zero");
+    if (differing > 0) fail($sformatf("%0d delay record words of B differ from A's", differing));
+    if (!any_nonzero) fail("delay records are all zero");
     foreach (a_late[i]) begin
-      check_value($sformatf("sample word %0d of memory 3, read during the capture", 248 + i), a_late[i],
-                  a_words[768 + 248 + i]);
-      check_value($sformatf("sample word %0d of memory 7, read during the capture", 248 + i), b_late[i],
-                  b_words[768 + 248 + i]);
+      check_value($sformatf("shift record word %0d of memory 3, read during the capture", 248 + i), a_late[i],
+                  records.shift_a[256 + 248 + i]);
+      check_value($sformatf("shift record word %0d of memory 7, read during the capture", 248 + i), b_late[i],
+                  records.shift_b[256 + 248 + i]);
     end
     read_register(REG_EVENTS, events);
     check_value("EVENTS ignored calibration requests", 32'(events[7:0]), 32'h1);
 
-    $display("[%s] calibration that fails its margin, marked calibrated while busy", test_name);
+    // A constant of 100 - 60j on carrier A and zero on B. S_A becomes 0x1000
+    // in traffic, and the shift record of a later run must step by it at every
+    // sample. S_B moves alike, so that both phases stay equal.
+    $display("[%s] SHIFT written in traffic, then a calibration that fails its margin, marked calibrated while busy",
+             test_name);
+    u_source_a.use_constant(16'h64C4);
+    u_source_b.use_constant(16'h0000);
+    cycles(100);
+    write_register(REG_SHIFT, 32'h1000_1000);
+    cycles(100);
     write_register(REG_CAL_CONTROL, 32'hFFFF_FFFF);
     write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
     wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
@@ -2574,11 +2675,19 @@ module demod_tb;
     read_register(REG_STATUS, status);
     if (status[ST_CAL_BUSY] === 1'b1 && status[ST_CALIBRATED] !== 1'b1)
       fail($sformatf("STATUS %08h: mark calibrated did not act during a calibration", status));
-    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 150000, status);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 60000, status);
     if (status[ST_FAILED] !== 1'b1 || status[ST_CALIBRATED] !== 1'b0 || status[ST_ABORTED] !== 1'b0)
       fail($sformatf("STATUS %08h after a calibration below the minimum peak: expected failed only", status));
+
+    // every estimate is 0, and the first lag wins the tie
+    expect_register(REG_CAL_RESULT, 32'h0000_00F8);
     expect_register(REG_COARSE_DELAY, delay);
-    expect_register(REG_GAIN_B, expected_gain);
+    expect_register(REG_GAIN_B, gain);
+    read_record(MEM_SAMPLE_A + MEM_SHIFT_RECORD, shifted);
+    check_shift_steps("S_A written as 0x1000 in traffic", shifted, 100, -60);
+    mark_now();
+    read_register(REG_STATUS, status);
+    if (status[ST_CALIBRATED] !== 1'b1) fail($sformatf("STATUS %08h: mark calibrated after the failed run", status));
 
     abort_in_correlation();
   endtask
