@@ -2738,22 +2738,40 @@ module demod_tb;
     check_value("CAL_RESULT lag", {24'h0, result[7:0]}, {24'h0, 8'(expected)});
   endtask
 
-  // A refresh moves the coarse delay of B against the peak, held to 0 to 252,
-  // and a configuration write in the refresh cycle wins over it.
+  // Start a calibration from a steady stream and close a write so that its
+  // edge W falls the given number of edges before the refresh edge R.
+  task automatic write_before_refresh(input logic [7:0] address, input logic [31:0] value, input int refresh_offset,
+                                      input int write_offset, input int early, output int unsigned start_at);
+    wait_soft(1'b1, 1000, "before the calibration");
+    cycles(600);
+    write_register_at(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL, start_at);
+    send_closing_at(with_closing({make_header(OP_WRITE, 1, address), value}),
+                    start_at + refresh_offset - write_offset - early,
+                    $sformatf("write of %02h at R - %0d", address, early));
+  endtask
+
+  task automatic expect_fall(input string what, input int unsigned start_at, input int offset);
+    int unsigned fall_at;
+    wait_soft_fall(60000, what, fall_at);
+    if (fall_at != start_at + offset)
+      fail($sformatf("%s: soft_valid fell %0d cycles after the start, expected %0d", what, fall_at - start_at, offset));
+  endtask
+
+  // A refresh moves the coarse delay of B against the peak, held to 0 to 252.
+  // A configuration write at the refresh edge R wins over it, and one at R - 1
+  // is the value that the refresh starts from.
   task automatic run_refresh();
     int unsigned start_at;
     int unsigned fall_at;
     int unsigned write_at;
-    int unsigned target;
-    int unsigned closed_at;
     int refresh_offset;
     int write_offset;
     logic [31:0] status;
     logic [31:0] events;
-    word_queue_t packet;
 
     power_up();
     write_register(REG_SHIFT, 32'h0);
+    write_register(REG_SHIFT_FRACTION, 32'h0);
     write_register(REG_CAL_CONTROL, 32'h0);
 
     // B six samples early and turned by -0.2 rad: lag -6, delay 248 + 6 held to 252, positive turn
@@ -2776,32 +2794,47 @@ module demod_tb;
     write_register_at(REG_COARSE_DELAY, 32'h0000_FAF8, write_at);
     wait_soft_fall(200, "after a write of COARSE_DELAY", fall_at);
     write_offset = int'(fall_at - write_at);
-    $display("[%s] soft_valid fell %0d cycles after a COARSE_DELAY write", test_name, write_offset);
+    $display("[%s] soft_valid fell %0d cycles after a COARSE_DELAY write, so R is %0d edges after the start",
+             test_name, write_offset, refresh_offset - write_offset + 2);
 
-    // B three samples late: lag 3, delay 2 - 3 held to 0, and GAIN_B written in the refresh cycle
-    $display("[%s] carrier B three samples late, GAIN_B written in the refresh cycle", test_name);
+    // B three samples late: lag 3, delay 2 - 3 held to 0, and GAIN_B written at R
+    $display("[%s] carrier B three samples late, GAIN_B written at R", test_name);
     write_register(REG_COARSE_DELAY, 32'h0000_0202);
     write_register(REG_GAIN_B, 32'h0000_0400);
     u_source_b.shift_stream(-3);
-    wait_soft(1'b1, 1000, "before the second calibration");
-    cycles(600);
-    write_register_at(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL, start_at);
-    target = start_at + refresh_offset - write_offset;
-    packet = with_closing({make_header(OP_WRITE, 1, REG_GAIN_B), 32'h0000_03F0});
-    while (cycle + 2 < target) @(negedge core_clk);
-    send_words(packet, closed_at);
-    if (closed_at != target)
-      fail($sformatf("GAIN_B write closed at cycle %0d, not at %0d", closed_at, target));
-    wait_soft_fall(200, "after the refresh cycle", fall_at);
-    if (fall_at != start_at + refresh_offset)
-      fail($sformatf("soft_valid fell %0d cycles after the start, %0d in the first calibration",
-                     fall_at - start_at, refresh_offset));
+    write_before_refresh(REG_GAIN_B, 32'h0000_03F0, refresh_offset, write_offset, 0, start_at);
+    expect_fall("GAIN_B written at R", start_at, refresh_offset);
     wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 1000, status);
     expect_lag(3);
     expect_register(REG_COARSE_DELAY, 32'h0000_0002);
     expect_register(REG_GAIN_B, 32'h0000_03F0);
     read_register(REG_EVENTS, events);
     check_value("EVENTS calibrator writes lost", 32'(events[15:8]), 32'h1);
+
+    // Records taken with G_B at +0.2 rad give a negative turn, applied to the
+    // -0.2 rad written at R - 1.
+    $display("[%s] GAIN_B written at R - 1", test_name);
+    write_register(REG_COARSE_DELAY, 32'h0000_0202);
+    write_register(REG_GAIN_B, 32'h00C8_03EC);
+    write_before_refresh(REG_GAIN_B, 32'h0F38_03EC, refresh_offset, write_offset, 1, start_at);
+    expect_fall("GAIN_B written at R - 1", start_at, refresh_offset);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 1000, status);
+    expect_lag(3);
+    expect_register(REG_COARSE_DELAY, 32'h0000_0002);
+    expect_register(REG_GAIN_B, rotate_gain(32'h0F38_03EC, 1'b0));
+
+    // D_B written as 20 at R - 1 becomes 20 - 3, where the 2 before it would
+    // have been held to 0. soft_valid falls with the write, one edge early.
+    $display("[%s] COARSE_DELAY written at R - 1", test_name);
+    write_register(REG_COARSE_DELAY, 32'h0000_0202);
+    write_before_refresh(REG_COARSE_DELAY, 32'h0000_1402, refresh_offset, write_offset, 1, start_at);
+    expect_fall("COARSE_DELAY written at R - 1", start_at, refresh_offset - 1);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 1000, status);
+    expect_lag(3);
+    expect_register(REG_COARSE_DELAY, 32'h0000_1102);
+    expect_register(REG_GAIN_B, rotate_gain(rotate_gain(32'h0F38_03EC, 1'b0), 1'b1));
+    read_register(REG_EVENTS, events);
+    check_value("EVENTS calibrator writes lost after the writes at R - 1", 32'(events[15:8]), 32'h1);
     check_steady(100);
   endtask
 
