@@ -1901,6 +1901,95 @@ module demod_tb;
   endtask
 
 
+  // Angle in degrees of sum v_A[m] conj(v_B[m]) over the first 224 samples of
+  // both shift records of a calibration run, 16 whole periods of the tones
+  // after their shifts, so that the sum does not depend on where the records
+  // start. The records are read in the run's lag search, which the next ADC
+  // reset then aborts.
+  localparam int STITCH_WORDS = 112;
+
+  task automatic stitch_angle(input string what, output real angle);
+    logic [31:0] status;
+    logic [31:0] re;
+    logic [31:0] im;
+    word_queue_t shift_a;
+    word_queue_t shift_b;
+    logic [15:0] a;
+    logic [15:0] b;
+    real magnitude;
+
+    // A read-back before the records start would not wait for them.
+    write_register(REG_CONTROL, RUNNING | CTRL_CAL);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
+    cycles(100);
+    read_memory(MEM_SAMPLE_A + MEM_SHIFT_RECORD, 0, STITCH_WORDS, shift_a);
+    read_memory(MEM_SAMPLE_B + MEM_SHIFT_RECORD, 0, STITCH_WORDS, shift_b);
+    read_register(REG_STATUS, status);
+    if (status[ST_CAL_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h, the calibration run ended before its shift records were read", what, status));
+    re = '0;
+    im = '0;
+    for (int m = 0; m < 2 * STITCH_WORDS; m++) begin
+      a = record_sample(shift_a, m);
+      b = record_sample(shift_b, m);
+      re += 32'(int'($signed(a[15:8])) * int'($signed(b[15:8])) + int'($signed(a[7:0])) * int'($signed(b[7:0])));
+      im += 32'(int'($signed(a[7:0])) * int'($signed(b[15:8])) - int'($signed(a[15:8])) * int'($signed(b[7:0])));
+    end
+    magnitude = $sqrt(real'($signed(re)) ** 2 + real'($signed(im)) ** 2);
+    angle = $atan2(real'($signed(im)), real'($signed(re))) * 180.0 / 3.14159265358979323846;
+    $display("[%s] %s: stitch angle %0.3f degrees, magnitude %0.0f", test_name, what, angle, magnitude);
+    if (magnitude < 100.0 * 2 * STITCH_WORDS)
+      fail($sformatf("%s: sum of v_A conj(v_B) over the shift records is only %0.0f", what, magnitude));
+  endtask
+
+  // Each carrier carries a tone that its default shift brings to 0 Hz, with
+  // the ADC samples tied to time. A restart of one carrier, then mark
+  // calibrated, must leave the angle between the two shifted carriers as it
+  // was, since the shift phases run on through the restart.
+  task automatic stitch_across_restarts();
+    localparam int RESTARTS = 3;
+    bit carriers [RESTARTS] = '{1'b0, 1'b1, 1'b0};
+    int lengths [RESTARTS] = '{4, 40, 17};
+    logic [31:0] status;
+    real reference;
+    real after;
+    real moved;
+
+    $display("[%s] stitch angle across restarts, tones at the default shifts", test_name);
+    write_register(REG_CONTROL, RUNNING);
+    write_register(REG_SHIFT, SHIFT_RESET);
+    write_register(REG_SHIFT_FRACTION, SHIFT_FRACTION_RESET);
+    u_source_a.use_tone(100, int'(SHIFT_RESET[15:0]), int'(SHIFT_FRACTION_RESET[7:0]),
+                        int'(SHIFT_FRACTION_RESET[23:16]));
+    u_source_b.use_tone(100, int'(SHIFT_RESET[31:16]), int'(SHIFT_FRACTION_RESET[15:8]),
+                        int'(SHIFT_FRACTION_RESET[23:16]));
+    cycles(100);
+    stitch_angle("before the restarts", reference);
+
+    foreach (carriers[i]) begin
+      if (carriers[i]) adc_b_rst_n = 1'b0;
+      else adc_a_rst_n = 1'b0;
+      if (carriers[i]) repeat (lengths[i]) @(posedge adc_b_clk);
+      else repeat (lengths[i]) @(posedge adc_a_clk);
+      if (soft_valid === 1'b1) wait_soft(1'b0, 64, "after the ADC reset asserted");
+      hold_soft_low("before mark calibrated after an ADC reset");
+      adc_release(!carriers[i], carriers[i]);
+      wait_status(32'h3, 32'h3, 400, status);
+      if (status[ST_ABORTED] !== 1'b1)
+        fail($sformatf("STATUS %08h: the ADC %s reset did not abort the calibration run", status,
+                       carrier_name(carriers[i])));
+      mark_now();
+      stitch_angle($sformatf("after a restart of carrier %s, %0d ADC cycles in reset", carrier_name(carriers[i]),
+                             lengths[i]), after);
+      moved = after - reference;
+      if (moved > 180.0) moved -= 360.0;
+      if (moved < -180.0) moved += 360.0;
+      if (moved > 1.0 || moved < -1.0)
+        fail($sformatf("stitch angle moved by %0.3f degrees across a restart of carrier %s", moved,
+                       carrier_name(carriers[i])));
+    end
+  endtask
+
   task automatic run_reset_adc();
     logic [31:0] value;
     int first_loss;
@@ -1928,6 +2017,8 @@ module demod_tb;
     end
     held_across_outage(1'b1, first_loss, last_loss);
     loss_record_on = 1'b0;
+
+    stitch_across_restarts();
   endtask
 
   // The bus resets run alone, with both carriers and the soft stream running
