@@ -950,6 +950,152 @@ module demod_tb;
     $display("[%s] %0d taps read back after the first %0d samples", test_name, EQ_TAPS, early[0]);
   endtask
 
+  // The live_calibration case with CAL_CONTROL 0 and a calibration run
+  // started once the stream has settled. The run must pass at lag 0 without a
+  // break in soft_valid, and the soft words up to the refresh must be the
+  // model's. GAIN_B is read until it changes, and the last read that still
+  // shows the old value bounds the refresh from below. calibration.hex gives
+  // the range of raw samples in which the records may start, then CAL_RESULT
+  // bits 7:0, COARSE_DELAY and GAIN_B after the run.
+  localparam int LIVE_SETTLE_WORDS = 500;
+
+  task automatic run_live_calibration();
+    string folder;
+    logic [31:0] meta [8];
+    logic [31:0] outcome [5];
+    logic [31:0] config_words [MAX_CONFIG];
+    word_queue_t packet;
+    records_t records;
+    logic [31:0] control;
+    logic [31:0] shift;
+    logic [31:0] delay;
+    logic [31:0] gain;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] result;
+    int unsigned at;
+    int unsigned start_at;
+    int unsigned old_at;
+    int samples;
+    int soft_count;
+    int limit;
+    int polls;
+    int compared;
+    int matched_after;
+    bit positive;
+
+    restart_for_case();
+    folder = {cases_dir, "/live_calibration/"};
+    require_file({folder, "meta.hex"});
+    require_file({folder, "adc_a.hex"});
+    require_file({folder, "adc_b.hex"});
+    require_file({folder, "config.hex"});
+    require_file({folder, "soft.hex"});
+    require_file({folder, "calibration.hex"});
+    foreach (meta[i]) meta[i] = 'x;
+    foreach (outcome[i]) outcome[i] = 'x;
+    $readmemh({folder, "meta.hex"}, meta, 0, 5);
+    $readmemh({folder, "calibration.hex"}, outcome, 0, 4);
+    if ($isunknown({meta[0], meta[1], meta[2], meta[5]})) abort_run("meta.hex is short");
+    if ($isunknown({outcome[0], outcome[1], outcome[2], outcome[3], outcome[4]})) abort_run("calibration.hex is short");
+    samples = int'(meta[0]);
+    soft_count = int'(meta[2]);
+    if (meta[5] != EQ_TAPS) abort_run($sformatf("vectors made for %0d taps, the design has %0d", meta[5], EQ_TAPS));
+    if (samples < 1 || samples > MAX_SAMPLES || meta[1] < 1 || meta[1] > MAX_CONFIG || soft_count < 1
+        || soft_count > MAX_SOFT)
+      abort_run("meta.hex out of range");
+    u_source_a.load({folder, "adc_a.hex"}, samples);
+    u_source_b.load({folder, "adc_b.hex"}, samples);
+    $readmemh({folder, "config.hex"}, config_words, 0, int'(meta[1]) - 1);
+    $readmemh({folder, "soft.hex"}, soft_expected, 0, soft_count - 1);
+    $display("[%s] live_calibration: %0d samples, %0d configuration words, %0d soft words", test_name, samples,
+             meta[1], soft_count);
+
+    // configure, then start both ADCs and log every soft word
+    for (int i = 0; i < int'(meta[1]); i++) packet.push_back(config_words[i]);
+    send_words(packet, at);
+    write_register(REG_CAL_CONTROL, 32'h0);
+    soft_low_required = 1'b0;
+    soft_log.delete();
+    soft_log_cycles.delete();
+    soft_log_on = 1'b1;
+    adc_release(1'b1, 1'b1);
+    limit = samples + 4000;
+    while (soft_log.size() < LIVE_SETTLE_WORDS) begin
+      cycles(1);
+      if (--limit == 0) abort_run($sformatf("only %0d soft words of the live_calibration case", soft_log.size()));
+    end
+
+    // start from CONTROL as the case left it
+    read_register(REG_CONTROL, control);
+    read_register(REG_SHIFT, shift);
+    read_register(REG_COARSE_DELAY, delay);
+    read_register(REG_GAIN_B, gain);
+    write_register_at(REG_CONTROL, (control & (RUNNING | CTRL_HOLD | CTRL_HOLD_ON_LOSS)) | CTRL_CAL, start_at);
+    $display("[%s] calibration started at cycle %0d, soft word %0d, GAIN_B %08h; the case allows records from raw sample %0d to %0d",
+             test_name, start_at, soft_log.size(), gain, outcome[0], outcome[1]);
+    polls = 0;
+    old_at = start_at;
+    forever begin
+      read_register_timed(REG_GAIN_B, value, at);
+      if (value != gain) break;
+      old_at = at;
+      if (++polls % 16 == 0) begin
+        read_register(REG_STATUS, status);
+        if (status[ST_CAL_BUSY] !== 1'b1) break;
+      end
+      if (cycle > start_at + 60000) abort_run("calibration on the live stream still running after 60000 cycles");
+    end
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 1000, status);
+    $display("[%s] GAIN_B %08h, read at cycle %0d, was %08h in a read closed at cycle %0d; STATUS %08h", test_name,
+             value, at, gain, old_at, status);
+    cycles(100);
+    soft_log_on = 1'b0;
+
+    // outcome
+    if (status[ST_ABORTED] !== 1'b0 || status[ST_FAILED] !== 1'b0 || status[ST_CALIBRATED] !== 1'b1)
+      fail($sformatf("STATUS %08h after the calibration on the live stream: expected calibrated only", status));
+    read_register(REG_CAL_RESULT, result);
+    check_value("CAL_RESULT lag on the live stream", {24'h0, result[7:0]}, 32'h0);
+    check_value("CAL_RESULT lag on the live stream against calibration.hex", {24'h0, result[7:0]},
+                {24'h0, outcome[2][7:0]});
+    expect_register(REG_COARSE_DELAY, delay);
+    expect_register(REG_COARSE_DELAY, outcome[3]);
+    read_register(REG_GAIN_B, value);
+    if (value !== rotate_gain(gain, 1'b1) && value !== rotate_gain(gain, 1'b0))
+      fail($sformatf("GAIN_B %08h after the calibration on the live stream, from %08h: expected %08h or %08h", value,
+                     gain, rotate_gain(gain, 1'b1), rotate_gain(gain, 1'b0)));
+    check_value("GAIN_B after the calibration on the live stream against calibration.hex", value, outcome[4]);
+
+    // an unbroken stream, the model's words up to the refresh
+    foreach (soft_log_cycles[i])
+      if (soft_log_cycles[i] != soft_log_cycles[0] + i) begin
+        fail($sformatf("soft_valid low in cycle %0d, during the live stream", soft_log_cycles[0] + i));
+        break;
+      end
+    compared = 0;
+    matched_after = 0;
+    foreach (soft_log[i]) begin
+      if (soft_log_cycles[i] > old_at) begin
+        if (i < soft_count && soft_log[i] === soft_expected[i]) matched_after++;
+        else break;
+      end else if (i >= soft_count) begin
+        fail($sformatf("the live_calibration case ends at soft word %0d, before the refresh", soft_count));
+        break;
+      end else begin
+        compared++;
+        if (soft_log[i] !== soft_expected[i])
+          fail($sformatf("live stream soft word %0d: expected %08h, got %08h", i, soft_expected[i], soft_log[i]));
+      end
+    end
+    $display("[%s] %0d soft words up to cycle %0d against the case, %0d more equal after it", test_name, compared,
+             old_at, matched_after);
+
+    read_records(records);
+    check_records("live stream", records, shift, 32'h0, status, positive);
+    check_value("GAIN_B against the turn that the shift records give", value, rotate_gain(gain, positive));
+  endtask
+
   task automatic run_known_channel();
     run_vectors("known_channel", 1'b1, 1'b1);
     run_early_taps("known_channel");
@@ -960,6 +1106,7 @@ module demod_tb;
   task automatic run_workload();
     run_vectors("workload", 1'b0, 1'b1);
     run_vectors("saturation", 1'b1, 1'b0);
+    run_live_calibration();
   endtask
 
   // core reset in traffic, in a packet and in a response
