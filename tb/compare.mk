@@ -7,7 +7,9 @@ COMPARE_PLUSARGS ?=
 COMPARE_OLD = $(COMPARE_DIR)/rtl_$(COMPARE_COMMIT)
 COMPARE_LIST = $(COMPARE_OLD)/prefixed.list
 COMPARE_BINARY = $(COMPARE_DIR)/obj/compare_tb
-COMPARE_DESIGN := rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard simlib/*.sv)
+COMPARE_RTL ?= rtl
+COMPARE_DESIGN := $(COMPARE_RTL)/demod_pkg.sv $(filter-out $(COMPARE_RTL)/demod_pkg.sv,$(wildcard $(COMPARE_RTL)/*.sv)) \
+	$(wildcard simlib/*.sv)
 
 # Counts that a run must show above zero, and those that a passing run must show at zero
 COMPARE_COUNTS = core_cycles bus_cycles soft_words status_words config_words bus_words id_reads revision_words \
@@ -52,7 +54,7 @@ compare_count = sed -n "s/^$(if $(3),DIFFERENCES,COUNT) $(2) \([0-9][0-9]*\)\$$/
 # The run passes with every count present and above zero, no difference and no error,
 # COMPARE PASS as the bench's last line and exit status 0.
 compare-1-3: $(COMPARE_BINARY)
-	@echo "compare: release 1.3 ($(COMPARE_COMMIT)) against rtl/, log $(COMPARE_DIR)/compare.log"
+	@echo "compare: release 1.3 ($(COMPARE_COMMIT)) against $(COMPARE_RTL)/, log $(COMPARE_DIR)/compare.log"
 	@start=$$(date +%s); log=$(COMPARE_DIR)/compare.log; \
 	$(call compare_run,$$log,); \
 	failed=0; \

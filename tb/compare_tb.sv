@@ -24,10 +24,13 @@ module compare_tb;
   localparam int MIN_CONFIG_WORDS = 300;
   localparam int MIN_BUS_WORDS = 10000;
 
-  // release 1.3 reads ID as 0xDE30_0100 + EQ_TAPS, the present RTL as 0xDE30_0300 + EQ_TAPS
+  // release 1.3 reads ID as 0xDE30_0100 + EQ_TAPS, the present RTL as 0xDE30_0400 + EQ_TAPS
   localparam logic [31:0] ID_OLD = 32'hDE30_0100 + 32'(EQ_TAPS);
   localparam logic [7:0] REVISION_OLD = 8'h01;
-  localparam logic [7:0] REVISION_NEW = 8'h03;
+  localparam logic [7:0] REVISION_NEW = 8'h04;
+
+  // Release 1.3's steps. Release 1.3 ignores SHIFT_FRACTION, an unlisted address there.
+  localparam logic [31:0] SHIFT_OLD = 32'h2492_DB6E;
 
   // CONTROL bit 7, which bench_pkg does not name
   localparam logic [31:0] CTRL_HOLD_ON_LOSS = 32'h80;
@@ -615,9 +618,11 @@ module compare_tb;
 
     power_up();
 
-    // configure, write CONTROL with bits 6 and 7 at 0, then start both ADCs
+    // configure, give both copies release 1.3's steps, write CONTROL with bits 6 and 7 at 0, then start both ADCs
     for (int i = 0; i < int'(meta[1]); i++) packet.push_back(config_words[i]);
     send_words(packet);
+    send_words(with_closing({make_header(OP_WRITE, 1, REG_SHIFT), SHIFT_OLD}));
+    send_words(with_closing({make_header(OP_WRITE, 1, REG_SHIFT_FRACTION), 32'h0}));
     write_control(CTRL_LMS | CTRL_LOOP, plant_hold);
     ready_mode(READY_TOGGLE);
     start = soft_words;
@@ -860,7 +865,7 @@ module compare_tb;
     require(status_words >= MIN_STATUS_WORDS, "too few status words compared");
     require(config_words >= MIN_CONFIG_WORDS, "too few configuration words compared");
     require(bus_words >= MIN_BUS_WORDS, "too few bus words compared");
-    require(id_reads > 0 && revision_words == id_reads, "not every ID read showed the revision 1 against 3");
+    require(id_reads > 0 && revision_words == id_reads, "not every ID read showed the revision 1 against 4");
     require(control_writes > 0, "no CONTROL write with bits 6 and 7 at 0");
     require(resets_core > 0 && resets_adc_a > 0 && resets_adc_b > 0 && resets_bus > 0, "a reset kind is missing");
     print_count("core_cycles", core_cycles);
