@@ -184,12 +184,16 @@ matches, all words of the packet in the same cycle, at consecutive
 addresses from the header's. A read starts only after its closing check
 word matches. A packet whose closing check word does not match has no
 effect, and the block sends an error word (type 5, code 2) on the status
-link.
+link, unless five error words already wait there (Status words). Register
+addresses do not wrap past 0xFF. In a packet that runs past it, a write of
+the addresses above 0xFF changes nothing, a read returns 0 for them, and
+the end word gives the first address as usual.
 
 The read memory parameter word is: bits 31:28 the memory (0 to 3 sample
 capture A, 4 to 7 sample capture B, 8 and 9 symbol capture), bits 23:16
 the first word address, bits 7:0 the number of words minus one (1 to
-256), other bits zero.
+256), other bits zero. A read that runs past word 255 of a macro goes on
+at word 0 of the same macro.
 
 After a core reset, and after any word that fails as a header where a
 header is due, the parser discards words until one passes as a header.
@@ -238,8 +242,15 @@ symbol macro, two values a word (bits 31:0 first).
 
 The first status word after every core reset is the reset notice. An
 error word of code 1 follows the first good header after a run of
-discarded words. Words wait in the block while sts_ready is low; a word
-once offered stays on sts_data, unchanged, until it is taken.
+discarded words. Words wait in the block while sts_ready is low, and a
+word once offered stays on sts_data, unchanged, until it is taken.
+
+The block never holds cfg_ready low for an error word. While the status
+link is stalled it keeps up to five error words waiting and drops any
+later one. The discards and check failures that a dropped error word
+would report are still counted in DISCARDS and EVENTS bits 23:16. An
+error word can come between the words of a response, for example between
+a high half and the end word, so tell the words apart by their type.
 
 Registers
 ---------
@@ -258,7 +269,7 @@ are not written. "Pulse" bits read 0 and act once when written with 1.
    * - 0x00
      - ID
      - RO
-     - 0xDE30_0300 + EQ_TAPS
+     - 0xDE30_0400 + EQ_TAPS
      - 7:0 tap count (EQ_TAPS), 15:8 revision, 31:16 block identity
        0xDE30; the revision is 1 in release 1.3, 2 in releases 1.4 and
        1.5, which add CONTROL bit 6 and EVENTS bits 31:24, 3 in releases
@@ -365,9 +376,26 @@ are not written. "Pulse" bits read 0 and act once when written with 1.
      - centre spike
      - 15:0 W_re, 31:16 W_im of tap k, for k below EQ_TAPS
 
-Writes to read-only or unlisted addresses are ignored; reads of unlisted
-addresses return 0. Clear counters sets RESTARTS, DISCARDS and EVENTS to
-zero.
+Writes to read-only or unlisted addresses are ignored, and reads of
+unlisted addresses return 0.
+
+A read of registers takes its values in order. Call T the edge that
+takes the read's closing check word. Value i of the read (from 0) is the
+register as it stands after edge T + 1 + i. A TAP value takes four edges
+instead of one, so each TAP value before value i moves its edge three
+edges later, and a TAP value shows the tap words as they stand two edges
+after its own edge. LOOP_STATE shows the NCO phase and integrator
+registers as they stand after its edge. RESTARTS, DISCARDS and EVENTS
+are the exception. Wherever they lie in the read, they show the counts
+as they stood after edge T, so a count at T is in the value and a count
+at T + 1 is not. Both halves of a value come from the same edge.
+
+Clear counters sets RESTARTS, DISCARDS and EVENTS to zero at edge W, the
+second edge after the one that takes the write's closing check word
+(Soft output hold), and wins over any count at that edge. If the word
+taken at the edge after the clear's closing check word is discarded,
+that discard counts at W and is lost to the clear, as a soft word
+dropped at W is.
 
 The default SHIFT and SHIFT_FRACTION place carrier A exactly 400 MHz
 below and carrier B exactly 400 MHz above the composite centre at 1.40 GHz:
@@ -405,16 +433,74 @@ Every setting that counts in samples or cycles keeps its meaning in samples,
 so its meaning in hertz scales with the grade. The composite runs at twice
 core_clk, so a carrier offset f needs the shift step
 S = 65536 x f / (2 x f_core) = N + R/Q, written as N in SHIFT and R and Q
-in SHIFT_FRACTION. An offset for which this fraction has a denominator of
-255 or less is shifted exactly. Any other offset leaves a residual, which
-turns carrier B against carrier A and which only calibration runs follow,
-by 1/64 rad a run. The defaults place the carriers exactly 400 MHz either
+in SHIFT_FRACTION. The two carriers share Q, so a pair of offsets is
+shifted exactly when both fractions can be written over one denominator
+of 255 or less. Any other pair leaves a residual, which turns carrier B
+against carrier A and which only calibration runs follow, by 1/64 rad a
+run. SHIFT and SHIFT_FRACTION cannot be written in one packet, and between
+the two writes the steps mix old and new parts, which turns the shifts
+against each other by less than one unit a cycle. Write both before you
+calibrate the stitch, and check for an ID revision of 4 before you write
+SHIFT_FRACTION, since earlier releases ignore it and keep the 16-bit
+steps. The defaults place the carriers exactly 400 MHz either
 side of the composite centre at 1.40 GHz and 428.6 MHz at 1.50 GHz; for
 exactly 400 MHz at 1.50 GHz, write SHIFT 0x2222_DDDD and SHIFT_FRACTION
-0x000F_020D (steps 0xDDDD + 13/15 and 0x2222 + 2/15). The shaping filters' band edges and the bandwidths that the
-loop gains K_p and K_i and the LMS step mu set move alike, by 15/14, so
+0x000F_020D (steps 0xDDDD + 13/15 and 0x2222 + 2/15).
+
+The shaping filters' band edges and the bandwidths that the loop gains
+K_p and K_i and the LMS step mu set move alike, by 15/14, so
 coefficients computed for a channel plan at one grade must be computed
 again for the other.
+
+Bring-up
+--------
+
+CONTROL resets with LMS adaptation and the carrier loop both on. With
+both on, the decision-directed loop acquires a 64-QAM stream only from
+near a quarter turn of the carrier phase. In the reference model, at the
+reset EQ_CONTROL and LOOP_CONTROL and with no carrier frequency offset,
+it locked from every start phase within 6 degrees of a quarter turn,
+from 13 of 24 between 8 and 12 degrees, and from none further off. With
+the loop alone it locked from 133 of 180 start phases 2 degrees apart,
+among them every phase within 6 degrees, but stayed off lock from phases
+scattered from 8 to 44 degrees off. A link starts at an unknown phase,
+so bring the block up in this order:
+
+1. After the core reset, write CONTROL with bits 0 and 1 at 0, and with
+   bit 6 at 1 in this and every later write of the order if the
+   deframer must not see words yet. Write the shaping filters, GAIN_A,
+   GAIN_B, SHIFT and SHIFT_FRACTION, and COARSE_DELAY with both delays
+   at one value from 8 to 244, for example 0x0808 (specification,
+   Calibrator).
+2. Once STATUS bits 0 and 1 read 1, start a calibration (CONTROL bit 3)
+   and wait until STATUS bit 3 reads 0. Start it again if bit 2 then
+   reads 0. For coefficients found in software, write mark stitch
+   calibrated (CONTROL bit 2) instead.
+3. Turn GAIN_A and GAIN_B together from their calibrated values by
+   k x 5.625 degrees, for k = 0 to 15. At each turn take a symbol
+   capture (CONTROL bit 4), wait until STATUS bit 4 reads 0, read
+   memories 8 and 9, and sum e_i^2 + e_q^2 over the 1,024 errors. Keep
+   the turn with the smallest sum.
+4. Write both gains at that turn and enable the carrier loop alone
+   (CONTROL bit 1). At least 2,000 symbols later, take one more capture.
+   The loop is locked if its sum is below 0.4 times the largest sum of
+   step 3 (the model's locked captures reached 0.29). Otherwise turn the
+   loop off and go back to step 3.
+5. Enable LMS adaptation as well (CONTROL bits 0 and 1), then release
+   the hold.
+
+Lock is to one of the four quarter turns, and the block cannot tell
+which, so the deframer must resolve it. A carrier loss clears the
+calibrated flag, and the loops start again from the reloaded taps and
+the held NCO phase as soon as it is set, so after a loss go back to step
+2 with CONTROL bits 0 and 1 at 0. The search relies on the carrier phase
+standing still while it runs, since with both loops off the NCO phase
+holds. Run AQ1 (runs/acquisition.rst) checked this order on the
+reference model with no carrier frequency offset, from 72 start phases 5
+degrees apart. Every one locked, with a symbol error rate of 6.9e-4 on
+average and 2.3e-3 at worst over the last 3,000 symbols, about 10,000
+symbols after LMS was enabled. Acquisition with a carrier frequency
+offset was not checked.
 
 Soft output hold
 ----------------
@@ -449,12 +535,11 @@ Clear counters (CONTROL bit 5) and a core reset set it to 0. A clear acts
 at its edge W and wins over any count at that edge, so a word dropped at W
 is not counted. A packet that sets the hold and clears the counters
 together leaves the count at 0 after W and at 1 after the first dropped
-word. A read samples the count at the edge after the one that takes the
-read's closing check word, so a drop at the check word's edge is in the
-value and a drop at the next edge is not. Both halves of the value come
-from that one sample. At one word per cycle the count
-saturates about 255 cycles after the hold starts, so after a long hold it
-mainly tells you that words were dropped.
+word. A read of EVENTS shows the count as it stood after edge T, the
+edge that takes the read's closing check word (Registers), so a drop at
+T is in the value and a drop at T + 1 is not. At one word per cycle the
+count saturates about 255 cycles after the hold starts, so after a long
+hold it mainly tells you that words were dropped.
 
 A core reset sets the bit to 0, so the stream comes back after a reset
 without a write. When a carrier falls (an ADC reset or an outage), the
@@ -471,8 +556,10 @@ N + 4 edges after the edge at which the reset ends. Words that the block
 makes before W are offered, so the deframer must accept the words that
 come before its first write. The hold does not survive a core reset.
 
-In every cycle, soft_valid equals that of release 1.3 while CONTROL bit 6
-is 0 and is 0 while it is 1, and soft_data equals that of release 1.3.
+With the steps of release 1.3 (SHIFT 0x2492_DB6E and SHIFT_FRACTION 0)
+and no SHIFT write or carrier restart after the first epoch, soft_valid
+equals that of release 1.3 in every cycle while CONTROL bit 6 is 0 and is
+0 while it is 1, and soft_data equals that of release 1.3.
 
 Hold on carrier loss
 ~~~~~~~~~~~~~~~~~~~~
@@ -497,8 +584,8 @@ written bit 6). A core reset wins over both: while the logic is in
 reset, bits 6 and 7 are 0 at every edge. So the hold that a loss sets
 stays on until software writes bit 6 as 0 at an edge that is not a loss
 edge. CONTROL bit 6 reads the hold as it stands, whoever set it, and bit
-7 reads the bit as written. A read of CONTROL samples both at the same
-edge as any register read (Registers), so a loss edge at or before that
+7 reads the bit as written. A read of CONTROL shows both as they stand
+after the value's own edge (Registers), so a loss edge at or before that
 edge shows in bit 6.
 
 Call F the edge at which a valid state falls. F itself is no loss edge,
@@ -513,9 +600,8 @@ the word is dropped and counted at F + 2, as it is with a hold that
 software set in release 1.5. From F + 2 on, the symbol path makes no word
 while either carrier is invalid, so nothing more is dropped or counted
 until both carriers are valid and the stitch is calibrated again. An ADC
-reset clears the calibrated flag (Resets), so after one the words come
-back only once calibration (CONTROL bit 3) or mark stitch calibrated
-(CONTROL bit 2) has set it.
+reset clears the calibrated flag, so after one the words come back only
+as Resets gives.
 
 The cases, with W the edge of a CONTROL write as defined above:
 
@@ -574,8 +660,8 @@ The cases, with W the edge of a CONTROL write as defined above:
        calibrated, every word made while the hold is on is dropped and
        counted, as for a hold that software set
 
-With bit 7 at 0, every output port behaves as in release 1.5 in every
-cycle, but for the revision that a read of ID returns.
+With bit 7 at 0, the soft output hold behaves as in release 1.5 in every
+cycle.
 
 Where requests meet
 -------------------
@@ -597,11 +683,21 @@ Where requests meet
      - takes the cycles in which the capture does not write, and returns
        the word as stored at that moment, which the capture may not have
        reached yet; read after capture busy clears for a complete record
-   * - a configuration write and a calibrator refresh of COARSE_DELAY or
-       GAIN_B in the same cycle
-     - the configuration write wins; the calibrator's value is lost and
-       EVENTS bits 15:8 count it. A write that lands at an earlier edge is
-       the value that the refresh starts from (specification, Calibrator)
+   * - a configuration write of COARSE_DELAY or GAIN_B that acts after a
+       calibration's records and up to and including its refresh edge
+     - the configuration write wins; the calibrator's value for that
+       register is lost and EVENTS bits 15:8 count it, and the other
+       register is refreshed (specification, Calibrator)
+   * - a write of COARSE_DELAY, GAIN_A, GAIN_B, SHAPE_A, SHAPE_B, SHIFT or
+       SHIFT_FRACTION that acts during a calibration's records
+     - the run is aborted (STATUS bit 5) and the calibrated flag cleared
+   * - COARSE_DELAY written while a calibration run waits for its 64 cycles
+       or correlates
+     - while it waits, the fill restart delays the records; while it
+       correlates, the write wins over the refresh as above
+   * - CAL_CONTROL written while a calibration run is busy
+     - the run compares its peak with CAL_CONTROL as it stands when the
+       lag search ends (specification, Calibrator)
    * - a register written while it is read back
      - packets act in link order: a read returns the values after every
        earlier packet's writes and before any later one's
@@ -619,9 +715,9 @@ Where requests meet
    * - the dropped-word count at 255 while the output stays held
      - the count stays at 255; words are still dropped
    * - the hold set while either carrier is invalid (ADC reset or outage)
-     - no word is made, so none is dropped or counted; once both carriers
-       are valid again the words are dropped and counted until the hold
-       is cleared
+     - no word is made, so none is dropped or counted. Once both carriers
+       are valid and the stitch is calibrated again, the words are
+       dropped and counted until the hold is cleared
    * - the hold set by the first packet after a core reset
      - takes effect at that packet's edge W like any other write; before
        it the block offers the words that it makes
@@ -637,7 +733,8 @@ Resets
    * - core_rst_n
      - clears the parser (it then discards words until a header checks),
        the registers to their reset values, the carriers' valid states
-       (a flush of both FIFOs follows), the calibrated flag, the loop state
+       (a flush of both FIFOs follows, which RESTARTS does not count), the
+       calibrated flag, the loop state
        (taps, integrator, NCO phase), the shift phases (they start again
        at the first cycle in which both delayed carriers are valid) and
        any capture or read; cfg_ready,
@@ -654,6 +751,14 @@ Resets
        again; the shift phases run on through it, so mark stitch
        calibrated restores the stitch as it was when the carrier's samples
        reach the core with the same latency as before
+   * - core_rst_n, adc_a_rst_n or adc_b_rst_n
+     - leaves the calibrated flag (STATUS bit 2) at 0, as every carrier
+       loss does. The carrier loop and the tap update run, and soft words
+       are made, only while both carriers are valid and the stitch is
+       calibrated, so after the reset no soft word is offered, no phase
+       step is taken and no tap is updated until calibration (CONTROL
+       bit 3) or mark stitch calibrated (CONTROL bit 2) sets the flag
+       again
    * - bus_rst_n
      - clears both bus stages; mbus_out is zero from the second bus_clk
        edge after the reset asserts, and the first word on mbus_out after
@@ -671,8 +776,13 @@ accepts or offers a transfer while the logic behind it is in reset:
 cfg_ready, sts_valid, soft_valid and mbus_out are gated by that delayed
 reset, which changes only at a clock edge. A word taken on the
 configuration link before the gate closes is lost with the rest of its
-packet; the reset notice tells the controller to send it again. A word
-offered in the first cycle in which cfg_ready is high again is taken.
+packet, and the reset notice tells the controller to send it again. A
+word offered in the first cycle in which cfg_ready is high again is
+taken, and the parser takes it as a possible header. After a core reset
+the controller must therefore start with a header and offer no word of
+the cut packet. A word of it still on offer would be taken there, and
+because the closing check word of a read equals its header, the check
+word of a cut read would start that read again.
 
 Memory bus
 ----------
