@@ -172,22 +172,18 @@ package bench_pkg;
     return x;
   endfunction
 
-  // G_B turned by 1/64 rad, each part held to 12 bits
+  // G_B turned by 1/64 rad in three shears, each from the one before and held to 12 bits
   function automatic logic [31:0] rotate_gain(logic [31:0] gain, bit positive);
     int re;
     int im;
-    int new_re;
-    int new_im;
+    int sign;
     re = int'($signed(gain[11:0]));
     im = int'($signed(gain[27:16]));
-    if (positive) begin
-      new_re = re - (im >>> 6);
-      new_im = im + (re >>> 6);
-    end else begin
-      new_re = re + (im >>> 6);
-      new_im = im - (re >>> 6);
-    end
-    return {4'h0, 12'(saturate(new_im, 12)), 4'h0, 12'(saturate(new_re, 12))};
+    sign = positive ? 1 : -1;
+    re = saturate(re - sign * ((im + 64) >>> 7), 12);
+    im = saturate(im + sign * ((re + 32) >>> 6), 12);
+    re = saturate(re - sign * ((im + 64) >>> 7), 12);
+    return {4'h0, 12'(im), 4'h0, 12'(re)};
   endfunction
 
   // sine table, 256 entries a turn, built from the quarter wave

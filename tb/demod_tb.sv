@@ -724,20 +724,24 @@ module demod_tb;
 
   // Redo the lag search and the phase sum on the records read back, with
   // SHIFT and CAL_CONTROL as they stood during the run, and check CAL_RESULT
-  // and the outcome in STATUS. The sign of Im E comes back for the turn.
+  // and the outcome in STATUS. The applied lag and the sign of Im E come back
+  // for the refresh.
   task automatic check_records(input string what, input records_t records, input logic [31:0] shift,
-                               input logic [31:0] minimum, input logic [31:0] status, output bit positive);
+                               input logic [31:0] minimum, input logic [31:0] status, output int applied,
+                               output bit positive);
     logic [31:0] estimates [LAG_MAX - LAG_MIN + 1];
     logic [31:0] re;
     logic [31:0] im;
     logic [31:0] peak;
     logic [31:0] second;
+    logic [31:0] at_zero;
     logic [31:0] result;
     int lag;
     int n_a;
     int n_b;
     bit success;
 
+    // lag search over the delay records
     n_a = int'(shift[15:0]);
     n_b = int'(shift[31:16]);
     lag = LAG_MIN;
@@ -752,13 +756,19 @@ module demod_tb;
     end
     second = '0;
     for (int l = LAG_MIN; l <= LAG_MAX; l++)
-      if ((l < lag - 1 || l > lag + 1) && estimates[l - LAG_MIN] > second) second = estimates[l - LAG_MIN];
+      if ((l < lag - 2 || l > lag + 2) && estimates[l - LAG_MIN] > second) second = estimates[l - LAG_MIN];
     success = {1'b0, peak} > {second, 1'b0} && peak >= minimum;
 
-    record_sum(records.shift_a, records.shift_b, PHASE_FIRST, PHASE_LAST, 2 * lag, 0, 2 * lag * n_b, re, im);
+    // applied lag: the peak only when it beats lag 0 by a quarter
+    at_zero = estimates[-LAG_MIN];
+    applied = {1'b0, peak} >= {1'b0, at_zero} + {1'b0, at_zero >> 2} ? lag : 0;
+
+    // phase sum over the shift records at the applied lag
+    record_sum(records.shift_a, records.shift_b, PHASE_FIRST, PHASE_LAST, 2 * applied, 0, 2 * applied * n_b, re, im);
     positive = !im[31] && im != 0;
-    $display("[%s] %s: records give lag %0d, peak %0d, second peak %0d, %0s, Im E %0d", test_name, what, lag, peak,
-             second, success ? "success" : "failure", $signed(im));
+    $display("[%s] %s: records give peak lag %0d, applied %0d, peak %0d, lag 0 %0d, second %0d, %0s, E %0d %0s %0dj",
+             test_name, what, lag, applied, peak, at_zero, second, success ? "success" : "failure", $signed(re),
+             im[31] ? "-" : "+", im[31] ? -$signed(im) : $signed(im));
 
     read_register(REG_CAL_RESULT, result);
     check_value($sformatf("%s: CAL_RESULT against the records read back", what), result, {peak[31:8], 8'(lag)});
@@ -982,6 +992,7 @@ module demod_tb;
     int polls;
     int compared;
     int matched_after;
+    int applied;
     bit positive;
 
     restart_for_case();
@@ -1092,7 +1103,8 @@ module demod_tb;
              old_at, matched_after);
 
     read_records(records);
-    check_records("live stream", records, shift, 32'h0, status, positive);
+    check_records("live stream", records, shift, 32'h0, status, applied, positive);
+    check_value("applied lag that the records give on the live stream", 32'(applied), 32'h0);
     check_value("GAIN_B against the turn that the shift records give", value, rotate_gain(gain, positive));
   endtask
 
@@ -2808,6 +2820,7 @@ module demod_tb;
     word_queue_t b_late;
     word_queue_t shifted;
     int differing;
+    int applied;
     bit positive;
     bit any_nonzero;
 
@@ -2868,11 +2881,12 @@ module demod_tb;
     check_value("CAL_RESULT lag for identical carriers", {24'h0, result[7:0]}, 32'h0);
     if (result[31:8] == 24'h0) fail("CAL_RESULT peak estimate is zero");
     check_value("COARSE_DELAY after calibration", delay, 32'h0);
-    check_value("GAIN_B after a negative turn of 2045 + 600j, G_re held to 2047", gain, 32'h0239_07FF);
+    check_value("GAIN_B after a negative turn of 2045 + 600j, G_re held to 2047", gain, 32'h0238_07FF);
 
     // read back both records of each carrier
     read_records(records);
-    check_records("identical carriers", records, 32'h0, 32'h0, status, positive);
+    check_records("identical carriers", records, 32'h0, 32'h0, status, applied, positive);
+    check_value("applied lag that the records give for identical carriers", 32'(applied), 32'h0);
     check_value("GAIN_B against the turn that the shift records give", gain, rotate_gain(32'h0258_07FD, positive));
     differing = 0;
     any_nonzero = 1'b0;
