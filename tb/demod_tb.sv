@@ -2809,6 +2809,76 @@ module demod_tb;
     wait_status(32'h3, 32'h3, 400, status);
   endtask
 
+  // a calibration from start to end, which must set the flag
+  task automatic calibration_to_end(input string what, output logic [31:0] status);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 60000, status);
+    if (status[ST_CALIBRATED] !== 1'b1 || status[ST_FAILED] !== 1'b0 || status[ST_ABORTED] !== 1'b0)
+      fail($sformatf("%s: STATUS %08h, expected calibrated only", what, status));
+  endtask
+
+  // GAIN_B after a run, with the phase sum of the shift records printed when it
+  // is not the expected one
+  task automatic expect_turn(input string what, input logic [31:0] expected);
+    logic [31:0] gain;
+    records_t records;
+    logic [31:0] re;
+    logic [31:0] im;
+    read_register(REG_GAIN_B, gain);
+    $display("[%s] GAIN_B %08h after the %s", test_name, gain, what);
+    if (gain === expected) return;
+    fail($sformatf("GAIN_B after the %s: expected %08h, got %08h", what, expected, gain));
+    read_record(MEM_SAMPLE_A + MEM_SHIFT_RECORD, records.shift_a);
+    read_record(MEM_SAMPLE_B + MEM_SHIFT_RECORD, records.shift_b);
+    record_sum(records.shift_a, records.shift_b, PHASE_FIRST, PHASE_LAST, 0, 0, 0, re, im);
+    $display("[%s] %s: the shift records give E %0d %0s %0dj at lag 0", test_name, what, $signed(re),
+             im[31] ? "-" : "+", im[31] ? -$signed(im) : $signed(im));
+  endtask
+
+  // A write of a register that the records depend on, acting 500 edges after
+  // the start, lies inside the records and must abort the run there. The old
+  // value is written back afterwards.
+  localparam int RECORDS_WRITE_OFFSET = 500;
+  localparam int RECORDS_END_LIMIT = 64 + RECORD_SAMPLES + 100;
+
+  task automatic abort_by_write(input logic [7:0] address, input logic [31:0] value, input logic [31:0] gain);
+    logic [31:0] old_value;
+    logic [31:0] delay;
+    logic [31:0] events;
+    logic [31:0] status;
+    int unsigned start_at;
+    int unsigned write_at;
+
+    $display("[%s] calibration with a write of %02h in its records", test_name, address);
+    read_register(address, old_value);
+    read_register(REG_COARSE_DELAY, delay);
+    read_register(REG_EVENTS, events);
+    write_register_at(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL, start_at);
+    write_at = start_at + RECORDS_WRITE_OFFSET;
+    send_closing_at(with_closing({make_header(OP_WRITE, 1, address), value}), write_at,
+                    $sformatf("write of %02h in the records", address));
+    do begin
+      cycles(10);
+      read_register(REG_STATUS, status);
+    end while (status[ST_CAL_BUSY] === 1'b1 && cycle < start_at + RECORDS_END_LIMIT);
+    if (status[ST_CAL_BUSY] === 1'b1) begin
+      fail($sformatf("calibration with a write of %02h in its records still busy %0d cycles after the start", address,
+                     cycle - start_at));
+      wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 60000, status);
+    end
+    $display("[%s] STATUS %08h read %0d cycles after the start", test_name, status, cycle - start_at);
+    if (status[ST_ABORTED] !== 1'b1 || status[ST_CALIBRATED] !== 1'b0 || status[ST_FAILED] !== 1'b0)
+      fail($sformatf("STATUS %08h after a write of %02h in the records: expected aborted only", status, address));
+    hold_soft_low($sformatf("after a run aborted by a write of %02h", address));
+    expect_register(REG_COARSE_DELAY, delay);
+    expect_register(REG_GAIN_B, gain);
+    expect_register(REG_EVENTS, events);
+    write_register(address, old_value);
+    mark_now();
+    wait_soft(1'b1, 1000, "after mark calibrated");
+  endtask
+
   task automatic run_calibration();
     logic [31:0] status;
     logic [31:0] result;
@@ -2910,6 +2980,21 @@ module demod_tb;
     read_register(REG_EVENTS, events);
     check_value("EVENTS ignored calibration requests", 32'(events[7:0]), 32'h1);
 
+    // Im E of identical records is not 0 at lag 0, because the table's sine at
+    // index 0 is 6. On these records E lies about 1.4 degrees above the real
+    // axis with equal gains. GAIN_A at 1024 - 34j puts it about 0.4 degrees
+    // below with G_B at 1024 and as far above with G_B at 1024 - 16j, so the
+    // second turn must undo the first.
+    $display("[%s] two calibrations from G_B 1024 + 0j with G_A 1024 - 34j, turned there and back", test_name);
+    write_registers(REG_GAIN_A, {32'h0FDE_0400, 32'h0000_0400});
+    calibration_to_end("first turn from 1024 + 0j", status);
+    expect_turn("first turn from 1024 + 0j", 32'h0FF0_0400);
+    calibration_to_end("second turn from 1024 - 16j", status);
+    expect_turn("second turn from 1024 - 16j", 32'h0000_0400);
+    expect_register(REG_COARSE_DELAY, 32'h0);
+    write_register(REG_GAIN_A, 32'h0000_0400);
+    gain = 32'h0000_0400;
+
     // A constant of 100 - 60j on carrier A and zero on B. S_A becomes 0x1000
     // in traffic, and the shift record of a later run must step by it at every
     // sample. S_B moves alike, so that both phases stay equal.
@@ -2940,6 +3025,11 @@ module demod_tb;
     mark_now();
     read_register(REG_STATUS, status);
     if (status[ST_CALIBRATED] !== 1'b1) fail($sformatf("STATUS %08h: mark calibrated after the failed run", status));
+
+    // writes of GAIN_A and SHAPE_A during the records
+    write_register(REG_CAL_CONTROL, 32'h0);
+    abort_by_write(REG_GAIN_A, 32'h0000_0200, gain);
+    abort_by_write(REG_SHAPE_A + 8'd3, 32'h0000_0010, gain);
 
     abort_in_correlation();
   endtask
