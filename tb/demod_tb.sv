@@ -3054,8 +3054,10 @@ module demod_tb;
   endtask
 
   // Run a calibration from a steady stream and time the drop of soft_valid
-  // that its new coarse delay causes.
-  task automatic timed_calibration(output int unsigned start_at, output int unsigned fall_at);
+  // that its new coarse delay causes. A write closes at the given edge after
+  // the start on the way.
+  task automatic timed_calibration(input logic [7:0] address, input logic [31:0] value, input int write_offset,
+                                   output int unsigned start_at, output int unsigned fall_at);
     logic [31:0] status;
     bit fell;
     wait_soft(1'b1, 1000, "before the calibration");
@@ -3068,6 +3070,8 @@ module demod_tb;
         fell = 1'b1;
       end
     join_none
+    send_closing_at(with_closing({make_header(OP_WRITE, 1, address), value}), start_at + write_offset,
+                    $sformatf("write of %02h in the correlation", address));
     wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 60000, status);
     wait (fell);
     if (status[ST_CALIBRATED] !== 1'b1 || status[ST_FAILED] !== 1'b0 || status[ST_ABORTED] !== 1'b0)
@@ -3100,35 +3104,47 @@ module demod_tb;
   endtask
 
   // A refresh moves the coarse delay of B against the peak, held to 0 to 252.
-  // A configuration write at the refresh edge R wins over it, and one at R - 1
-  // is the value that the refresh starts from.
+  // A configuration write of either register that acts after the records, up
+  // to and including the refresh edge R, wins over the refresh of that
+  // register and is counted, and the other register is still refreshed.
+  localparam int CORRELATION_WRITE_OFFSET = 13000;
+  localparam int CORRELATION_MARGIN = 1000;
+
+  task automatic expect_lost(input string what, input int count);
+    logic [31:0] events;
+    read_register(REG_EVENTS, events);
+    check_value($sformatf("EVENTS calibrator writes lost, %s", what), 32'(events[15:8]), 32'(count));
+  endtask
+
   task automatic run_refresh();
     int unsigned start_at;
     int unsigned fall_at;
     int unsigned write_at;
     int refresh_offset;
     int write_offset;
+    int refresh_edge;
     logic [31:0] status;
-    logic [31:0] events;
 
     power_up();
     write_register(REG_SHIFT, 32'h0);
     write_register(REG_SHIFT_FRACTION, 32'h0);
     write_register(REG_CAL_CONTROL, 32'h0);
 
-    // B six samples early and turned by -0.2 rad: lag -6, delay 248 + 6 held to 252, positive turn
-    $display("[%s] carrier B six samples early, delays at 248", test_name);
+    // B six samples early and turned by -0.2 rad: lag -6, delay 248 + 6 held
+    // to 252, and GAIN_B written as +0.2 rad in the correlation
+    $display("[%s] carrier B six samples early, delays at 248, GAIN_B written in the correlation", test_name);
     write_register(REG_COARSE_DELAY, 32'h0000_F8F8);
     write_register(REG_GAIN_B, 32'h0F38_03EC);
     start_traffic(32'hC000_0002, 32'hC000_0002);
     u_source_b.shift_stream(6);
-    timed_calibration(start_at, fall_at);
+    timed_calibration(REG_GAIN_B, 32'h00C8_03EC, CORRELATION_WRITE_OFFSET, start_at, fall_at);
     refresh_offset = int'(fall_at - start_at);
     $display("[%s] calibration started at cycle %0d, soft_valid fell %0d cycles later", test_name, start_at,
              refresh_offset);
     expect_lag(-6);
     expect_register(REG_COARSE_DELAY, 32'h0000_FCF8);
-    expect_register(REG_GAIN_B, rotate_gain(32'h0F38_03EC, 1'b1));
+    expect_register(REG_GAIN_B, 32'h00C8_03EC);
+    expect_lost("GAIN_B written in the correlation", 1);
 
     // time a plain write of the coarse delay in the same way
     wait_soft(1'b1, 1000, "after the refresh");
@@ -3136,8 +3152,15 @@ module demod_tb;
     write_register_at(REG_COARSE_DELAY, 32'h0000_FAF8, write_at);
     wait_soft_fall(200, "after a write of COARSE_DELAY", fall_at);
     write_offset = int'(fall_at - write_at);
+    refresh_edge = refresh_offset - write_offset + 2;
     $display("[%s] soft_valid fell %0d cycles after a COARSE_DELAY write, so R is %0d edges after the start",
-             test_name, write_offset, refresh_offset - write_offset + 2);
+             test_name, write_offset, refresh_edge);
+
+    // the write in the correlation acted at its W, two edges after its closing check word
+    if (CORRELATION_WRITE_OFFSET + 2 < RECORDS_END_LIMIT
+        || CORRELATION_WRITE_OFFSET + 2 > refresh_edge - CORRELATION_MARGIN)
+      fail($sformatf("GAIN_B write %0d edges after the start is not well inside the correlation, R at %0d",
+                     CORRELATION_WRITE_OFFSET + 2, refresh_edge));
 
     // B three samples late: lag 3, delay 2 - 3 held to 0, and GAIN_B written at R
     $display("[%s] carrier B three samples late, GAIN_B written at R", test_name);
@@ -3150,11 +3173,9 @@ module demod_tb;
     expect_lag(3);
     expect_register(REG_COARSE_DELAY, 32'h0000_0002);
     expect_register(REG_GAIN_B, 32'h0000_03F0);
-    read_register(REG_EVENTS, events);
-    check_value("EVENTS calibrator writes lost", 32'(events[15:8]), 32'h1);
+    expect_lost("GAIN_B written at R", 2);
 
-    // Records taken with G_B at +0.2 rad give a negative turn, applied to the
-    // -0.2 rad written at R - 1.
+    // GAIN_B written at R - 1 stands, and D_B is refreshed as before
     $display("[%s] GAIN_B written at R - 1", test_name);
     write_register(REG_COARSE_DELAY, 32'h0000_0202);
     write_register(REG_GAIN_B, 32'h00C8_03EC);
@@ -3163,20 +3184,21 @@ module demod_tb;
     wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 1000, status);
     expect_lag(3);
     expect_register(REG_COARSE_DELAY, 32'h0000_0002);
-    expect_register(REG_GAIN_B, rotate_gain(32'h0F38_03EC, 1'b0));
+    expect_register(REG_GAIN_B, 32'h0F38_03EC);
+    expect_lost("GAIN_B written at R - 1", 3);
 
-    // D_B written as 20 at R - 1 becomes 20 - 3, where the 2 before it would
-    // have been held to 0. soft_valid falls with the write, one edge early.
+    // D_B written as 20 at R - 1 stands, where the refresh would give 17. Its
+    // records, taken with G_B at -0.2 rad, turn G_B positive. soft_valid falls
+    // with the write, one edge early.
     $display("[%s] COARSE_DELAY written at R - 1", test_name);
     write_register(REG_COARSE_DELAY, 32'h0000_0202);
     write_before_refresh(REG_COARSE_DELAY, 32'h0000_1402, refresh_offset, write_offset, 1, start_at);
     expect_fall("COARSE_DELAY written at R - 1", start_at, refresh_offset - 1);
     wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 1000, status);
     expect_lag(3);
-    expect_register(REG_COARSE_DELAY, 32'h0000_1102);
-    expect_register(REG_GAIN_B, rotate_gain(rotate_gain(32'h0F38_03EC, 1'b0), 1'b1));
-    read_register(REG_EVENTS, events);
-    check_value("EVENTS calibrator writes lost after the writes at R - 1", 32'(events[15:8]), 32'h1);
+    expect_register(REG_COARSE_DELAY, 32'h0000_1402);
+    expect_register(REG_GAIN_B, rotate_gain(32'h0F38_03EC, 1'b1));
+    expect_lost("COARSE_DELAY written at R - 1", 4);
     check_steady(100);
   endtask
 
