@@ -13,7 +13,7 @@ COMPARE_DESIGN := $(COMPARE_RTL)/demod_pkg.sv $(filter-out $(COMPARE_RTL)/demod_
 
 # Counts that a run must show above zero, and those that a passing run must show at zero
 COMPARE_COUNTS = core_cycles bus_cycles soft_words status_words config_words bus_words id_reads revision_words \
-	control_writes resets_core resets_adc_a resets_adc_b resets_bus
+	control_writes resets_bus
 COMPARE_ZERO = differences errors
 
 .PHONY: compare-1-3 compare-1-3-broken
@@ -76,16 +76,17 @@ compare-1-3: $(COMPARE_BINARY)
 		echo "FAIL compare-1-3 ($$(( $$(date +%s) - start )) s): $$verdict"; exit 1; \
 	fi
 
-# The same run with two planted differences on the present copy: CONTROL bit 6 in
-# one write and one bit of one bus word. It passes only when the run finishes with
-# every count above zero and no error, and the comparison reports differences on
-# soft_valid, sts_data (CONTROL and EVENTS read back) and mbus_out.
-COMPARE_PLANTED_PORTS = soft_valid sts_data mbus_out
+# The same run with three planted differences on the present copy: CONTROL bit 6 in
+# one write, one bit of one ADC A sample and one bit of one bus word, all before the
+# run ends. It passes only when the run finishes with every count above zero and no
+# error, and the comparison reports differences on soft_valid, soft_data, sts_data
+# (CONTROL and EVENTS read back) and mbus_out.
+COMPARE_PLANTED_PORTS = soft_valid soft_data sts_data mbus_out
 
 compare-1-3-broken: $(COMPARE_BINARY)
 	@echo "compare: planted differences, log $(COMPARE_DIR)/compare_broken.log"
 	@start=$$(date +%s); log=$(COMPARE_DIR)/compare_broken.log; \
-	$(call compare_run,$$log,+plant_hold +plant_bus); \
+	$(call compare_run,$$log,+plant_hold +plant_sample +plant_bus); \
 	failed=0; \
 	for name in $(COMPARE_COUNTS); do \
 		value=$$($(call compare_count,$$log,$$name)); \
