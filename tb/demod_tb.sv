@@ -103,6 +103,7 @@ module demod_tb;
 
   // run state
   string test_name = "workload";
+  string cases_dir = "tests/cases";
   real core_period = 0.714;
   bit running = 1'b1;
   bit aborted = 1'b0;
@@ -658,6 +659,153 @@ module demod_tb;
     end
   endtask
 
+  // Calibration records of both carriers as read back, each sample {I, Q}
+  typedef struct {
+    word_queue_t delay_a;
+    word_queue_t delay_b;
+    word_queue_t shift_a;
+    word_queue_t shift_b;
+  } records_t;
+
+  // sample n of a record: the earlier (or even) sample of a word in bits 15:0
+  function automatic logic [15:0] record_sample(input word_queue_t words, input int n);
+    logic [31:0] word;
+    word = words[n / 2];
+    return n % 2 == 0 ? word[15:0] : word[31:16];
+  endfunction
+
+  task automatic read_record(input int memory, output word_queue_t words);
+    word_queue_t values;
+    words = {};
+    for (int m = 0; m < 2; m++) begin
+      read_memory(memory + m, 0, 256, values);
+      words = {words, values};
+    end
+  endtask
+
+  task automatic read_records(output records_t records);
+    read_record(MEM_SAMPLE_A, records.delay_a);
+    read_record(MEM_SAMPLE_B, records.delay_b);
+    read_record(MEM_SAMPLE_A + MEM_SHIFT_RECORD, records.shift_a);
+    read_record(MEM_SAMPLE_B + MEM_SHIFT_RECORD, records.shift_b);
+  endtask
+
+  function automatic logic [31:0] magnitude_estimate(input logic [31:0] re, input logic [31:0] im);
+    logic [31:0] magnitude_re;
+    logic [31:0] magnitude_im;
+    magnitude_re = re[31] ? -re : re;
+    magnitude_im = im[31] ? -im : im;
+    return magnitude_re > magnitude_im ? magnitude_re + (magnitude_im >> 1) : magnitude_im + (magnitude_re >> 1);
+  endfunction
+
+  // sum of x[n] turned by the table at index[n], times conj(y[n + offset]), in 32 bits
+  function automatic void record_sum(input word_queue_t x_words, input word_queue_t y_words, input int first,
+                                     input int last, input int offset, input int phase_step, input int phase,
+                                     output logic [31:0] re, output logic [31:0] im);
+    logic [15:0] x;
+    logic [15:0] y;
+    int turned_re;
+    int turned_im;
+    int y_re;
+    int y_im;
+    re = '0;
+    im = '0;
+    for (int n = first; n <= last; n++) begin
+      x = record_sample(x_words, n);
+      y = record_sample(y_words, n + offset);
+      turn_sample(int'($signed(x[15:8])), int'($signed(x[7:0])), ((phase + n * phase_step) & 32'h0000_FFFF) >> 8,
+                  turned_re, turned_im);
+      y_re = int'($signed(y[15:8]));
+      y_im = int'($signed(y[7:0]));
+      re += 32'(turned_re * y_re + turned_im * y_im);
+      im += 32'(turned_im * y_re - turned_re * y_im);
+    end
+  endfunction
+
+  // Redo the lag search and the phase sum on the records read back, with
+  // SHIFT and CAL_CONTROL as they stood during the run, and check CAL_RESULT
+  // and the outcome in STATUS. The applied lag and the sign of Im E come back
+  // for the refresh.
+  task automatic check_records(input string what, input records_t records, input logic [31:0] shift,
+                               input logic [31:0] minimum, input logic [31:0] status, output int applied,
+                               output bit positive);
+    logic [31:0] estimates [LAG_MAX - LAG_MIN + 1];
+    logic [31:0] re;
+    logic [31:0] im;
+    logic [31:0] peak;
+    logic [31:0] second;
+    logic [31:0] at_zero;
+    logic [31:0] result;
+    int lag;
+    int n_a;
+    int n_b;
+    bit success;
+
+    // lag search over the delay records
+    n_a = int'(shift[15:0]);
+    n_b = int'(shift[31:16]);
+    lag = LAG_MIN;
+    peak = '0;
+    for (int l = LAG_MIN; l <= LAG_MAX; l++) begin
+      record_sum(records.delay_a, records.delay_b, LAG_FIRST, LAG_LAST, l, 2 * (n_a - n_b), 0, re, im);
+      estimates[l - LAG_MIN] = magnitude_estimate(re, im);
+      if (l == LAG_MIN || estimates[l - LAG_MIN] > peak) begin
+        peak = estimates[l - LAG_MIN];
+        lag = l;
+      end
+    end
+    second = '0;
+    for (int l = LAG_MIN; l <= LAG_MAX; l++)
+      if ((l < lag - 2 || l > lag + 2) && estimates[l - LAG_MIN] > second) second = estimates[l - LAG_MIN];
+    success = {1'b0, peak} > {second, 1'b0} && peak >= minimum;
+
+    // applied lag: the peak only when it beats lag 0 by a quarter
+    at_zero = estimates[-LAG_MIN];
+    applied = {1'b0, peak} >= {1'b0, at_zero} + {1'b0, at_zero >> 2} ? lag : 0;
+
+    // phase sum over the shift records at the applied lag
+    record_sum(records.shift_a, records.shift_b, PHASE_FIRST, PHASE_LAST, 2 * applied, 0, 2 * applied * n_b, re, im);
+    positive = !im[31] && im != 0;
+    $display("[%s] %s: records give peak lag %0d, applied %0d, peak %0d, lag 0 %0d, second %0d, %0s, E %0d %0s %0dj",
+             test_name, what, lag, applied, peak, at_zero, second, success ? "success" : "failure", $signed(re),
+             im[31] ? "-" : "+", im[31] ? -$signed(im) : $signed(im));
+
+    read_register(REG_CAL_RESULT, result);
+    check_value($sformatf("%s: CAL_RESULT against the records read back", what), result, {peak[31:8], 8'(lag)});
+    if (status[ST_CALIBRATED] !== success || status[ST_FAILED] !== !success)
+      fail($sformatf("%s: STATUS %08h, the records give a %0s", what, status, success ? "success" : "margin failure"));
+  endtask
+
+  // With a constant on carrier A, every sample of its shift record is the
+  // constant turned by the table, at an index 0x10 past the previous sample's.
+  task automatic check_shift_steps(input string what, input word_queue_t words, input int re, input int im);
+    logic [15:0] turned [256];
+    logic [255:0] possible;
+    logic [255:0] matching;
+    logic [15:0] value;
+    int turned_re;
+    int turned_im;
+
+    for (int i = 0; i < 256; i++) begin
+      turn_sample(re, im, i, turned_re, turned_im);
+      turned[i] = {8'(saturate(turned_re, 10) >>> 2), 8'(saturate(turned_im, 10) >>> 2)};
+    end
+    possible = '1;
+    for (int m = 0; m < RECORD_SAMPLES; m++) begin
+      value = record_sample(words, m);
+      matching = '0;
+      foreach (turned[i]) matching[i] = turned[i] == value;
+      possible = {possible[239:0], possible[255:240]} & matching;
+      if (m == 0) possible = matching;
+      if (possible == '0) begin
+        fail($sformatf("%s: shift record sample %0d is %04h, not the constant turned 0x10 indices past sample %0d (%04h)",
+                       what, m, value, m - 1, m > 0 ? record_sample(words, m - 1) : 16'h0));
+        return;
+      end
+    end
+    $display("[%s] %s: %0d shift record samples step by 0x10 table indices", test_name, what, RECORD_SAMPLES);
+  endtask
+
   // vector cases
   function automatic bit file_exists(input string path);
     int handle;
@@ -696,7 +844,7 @@ module demod_tb;
     int limit;
 
     if (!first) restart_for_case();
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_dir, "/", name, "/"};
     require_file({folder, "meta.hex"});
     require_file({folder, "adc_a.hex"});
     require_file({folder, "adc_b.hex"});
@@ -775,7 +923,7 @@ module demod_tb;
     int limit;
 
     restart_for_case();
-    folder = {"tests/cases/", name, "/"};
+    folder = {cases_dir, "/", name, "/"};
     require_file({folder, "early.hex"});
     foreach (early[i]) early[i] = 'x;
     $readmemh({folder, "meta.hex"}, meta, 0, 5);
@@ -812,6 +960,154 @@ module demod_tb;
     $display("[%s] %0d taps read back after the first %0d samples", test_name, EQ_TAPS, early[0]);
   endtask
 
+  // The live_calibration case with CAL_CONTROL 0 and a calibration run
+  // started once the stream has settled. The run must pass at lag 0 without a
+  // break in soft_valid, and the soft words up to the refresh must be the
+  // model's. GAIN_B is read until it changes, and the last read that still
+  // shows the old value bounds the refresh from below. calibration.hex gives
+  // the range of raw samples in which the records may start, then CAL_RESULT
+  // bits 7:0, COARSE_DELAY and GAIN_B after the run.
+  localparam int LIVE_SETTLE_WORDS = 500;
+
+  task automatic run_live_calibration();
+    string folder;
+    logic [31:0] meta [8];
+    logic [31:0] outcome [5];
+    logic [31:0] config_words [MAX_CONFIG];
+    word_queue_t packet;
+    records_t records;
+    logic [31:0] control;
+    logic [31:0] shift;
+    logic [31:0] delay;
+    logic [31:0] gain;
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [31:0] result;
+    int unsigned at;
+    int unsigned start_at;
+    int unsigned old_at;
+    int samples;
+    int soft_count;
+    int limit;
+    int polls;
+    int compared;
+    int matched_after;
+    int applied;
+    bit positive;
+
+    restart_for_case();
+    folder = {cases_dir, "/live_calibration/"};
+    require_file({folder, "meta.hex"});
+    require_file({folder, "adc_a.hex"});
+    require_file({folder, "adc_b.hex"});
+    require_file({folder, "config.hex"});
+    require_file({folder, "soft.hex"});
+    require_file({folder, "calibration.hex"});
+    foreach (meta[i]) meta[i] = 'x;
+    foreach (outcome[i]) outcome[i] = 'x;
+    $readmemh({folder, "meta.hex"}, meta, 0, 5);
+    $readmemh({folder, "calibration.hex"}, outcome, 0, 4);
+    if ($isunknown({meta[0], meta[1], meta[2], meta[5]})) abort_run("meta.hex is short");
+    if ($isunknown({outcome[0], outcome[1], outcome[2], outcome[3], outcome[4]})) abort_run("calibration.hex is short");
+    samples = int'(meta[0]);
+    soft_count = int'(meta[2]);
+    if (meta[5] != EQ_TAPS) abort_run($sformatf("vectors made for %0d taps, the design has %0d", meta[5], EQ_TAPS));
+    if (samples < 1 || samples > MAX_SAMPLES || meta[1] < 1 || meta[1] > MAX_CONFIG || soft_count < 1
+        || soft_count > MAX_SOFT)
+      abort_run("meta.hex out of range");
+    u_source_a.load({folder, "adc_a.hex"}, samples);
+    u_source_b.load({folder, "adc_b.hex"}, samples);
+    $readmemh({folder, "config.hex"}, config_words, 0, int'(meta[1]) - 1);
+    $readmemh({folder, "soft.hex"}, soft_expected, 0, soft_count - 1);
+    $display("[%s] live_calibration: %0d samples, %0d configuration words, %0d soft words", test_name, samples,
+             meta[1], soft_count);
+
+    // configure, then start both ADCs and log every soft word
+    for (int i = 0; i < int'(meta[1]); i++) packet.push_back(config_words[i]);
+    send_words(packet, at);
+    write_register(REG_CAL_CONTROL, 32'h0);
+    soft_low_required = 1'b0;
+    soft_log.delete();
+    soft_log_cycles.delete();
+    soft_log_on = 1'b1;
+    adc_release(1'b1, 1'b1);
+    limit = samples + 4000;
+    while (soft_log.size() < LIVE_SETTLE_WORDS) begin
+      cycles(1);
+      if (--limit == 0) abort_run($sformatf("only %0d soft words of the live_calibration case", soft_log.size()));
+    end
+
+    // start from CONTROL as the case left it
+    read_register(REG_CONTROL, control);
+    read_register(REG_SHIFT, shift);
+    read_register(REG_COARSE_DELAY, delay);
+    read_register(REG_GAIN_B, gain);
+    write_register_at(REG_CONTROL, (control & (RUNNING | CTRL_HOLD | CTRL_HOLD_ON_LOSS)) | CTRL_CAL, start_at);
+    $display("[%s] calibration started at cycle %0d, soft word %0d, GAIN_B %08h; the case allows records from raw sample %0d to %0d",
+             test_name, start_at, soft_log.size(), gain, outcome[0], outcome[1]);
+    polls = 0;
+    old_at = start_at;
+    forever begin
+      read_register_timed(REG_GAIN_B, value, at);
+      if (value != gain) break;
+      old_at = at;
+      if (++polls % 16 == 0) begin
+        read_register(REG_STATUS, status);
+        if (status[ST_CAL_BUSY] !== 1'b1) break;
+      end
+      if (cycle > start_at + 60000) abort_run("calibration on the live stream still running after 60000 cycles");
+    end
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 1000, status);
+    $display("[%s] GAIN_B %08h, read at cycle %0d, was %08h in a read closed at cycle %0d; STATUS %08h", test_name,
+             value, at, gain, old_at, status);
+    cycles(100);
+    soft_log_on = 1'b0;
+
+    // outcome
+    if (status[ST_ABORTED] !== 1'b0 || status[ST_FAILED] !== 1'b0 || status[ST_CALIBRATED] !== 1'b1)
+      fail($sformatf("STATUS %08h after the calibration on the live stream: expected calibrated only", status));
+    read_register(REG_CAL_RESULT, result);
+    check_value("CAL_RESULT lag on the live stream", {24'h0, result[7:0]}, 32'h0);
+    check_value("CAL_RESULT lag on the live stream against calibration.hex", {24'h0, result[7:0]},
+                {24'h0, outcome[2][7:0]});
+    expect_register(REG_COARSE_DELAY, delay);
+    expect_register(REG_COARSE_DELAY, outcome[3]);
+    read_register(REG_GAIN_B, value);
+    if (value !== rotate_gain(gain, 1'b1) && value !== rotate_gain(gain, 1'b0))
+      fail($sformatf("GAIN_B %08h after the calibration on the live stream, from %08h: expected %08h or %08h", value,
+                     gain, rotate_gain(gain, 1'b1), rotate_gain(gain, 1'b0)));
+    check_value("GAIN_B after the calibration on the live stream against calibration.hex", value, outcome[4]);
+
+    // an unbroken stream, the model's words up to the refresh
+    foreach (soft_log_cycles[i])
+      if (soft_log_cycles[i] != soft_log_cycles[0] + i) begin
+        fail($sformatf("soft_valid low in cycle %0d, during the live stream", soft_log_cycles[0] + i));
+        break;
+      end
+    compared = 0;
+    matched_after = 0;
+    foreach (soft_log[i]) begin
+      if (soft_log_cycles[i] > old_at) begin
+        if (i < soft_count && soft_log[i] === soft_expected[i]) matched_after++;
+        else break;
+      end else if (i >= soft_count) begin
+        fail($sformatf("the live_calibration case ends at soft word %0d, before the refresh", soft_count));
+        break;
+      end else begin
+        compared++;
+        if (soft_log[i] !== soft_expected[i])
+          fail($sformatf("live stream soft word %0d: expected %08h, got %08h", i, soft_expected[i], soft_log[i]));
+      end
+    end
+    $display("[%s] %0d soft words up to cycle %0d against the case, %0d more equal after it", test_name, compared,
+             old_at, matched_after);
+
+    read_records(records);
+    check_records("live stream", records, shift, 32'h0, status, applied, positive);
+    check_value("applied lag that the records give on the live stream", 32'(applied), 32'h0);
+    check_value("GAIN_B against the turn that the shift records give", value, rotate_gain(gain, positive));
+  endtask
+
   task automatic run_known_channel();
     run_vectors("known_channel", 1'b1, 1'b1);
     run_early_taps("known_channel");
@@ -822,6 +1118,7 @@ module demod_tb;
   task automatic run_workload();
     run_vectors("workload", 1'b0, 1'b1);
     run_vectors("saturation", 1'b1, 1'b0);
+    run_live_calibration();
   endtask
 
   // core reset in traffic, in a packet and in a response
@@ -1763,6 +2060,95 @@ module demod_tb;
   endtask
 
 
+  // Angle in degrees of sum v_A[m] conj(v_B[m]) over the first 224 samples of
+  // both shift records of a calibration run, 16 whole periods of the tones
+  // after their shifts, so that the sum does not depend on where the records
+  // start. The records are read in the run's lag search, which the next ADC
+  // reset then aborts.
+  localparam int STITCH_WORDS = 112;
+
+  task automatic stitch_angle(input string what, output real angle);
+    logic [31:0] status;
+    logic [31:0] re;
+    logic [31:0] im;
+    word_queue_t shift_a;
+    word_queue_t shift_b;
+    logic [15:0] a;
+    logic [15:0] b;
+    real magnitude;
+
+    // A read-back before the records start would not wait for them.
+    write_register(REG_CONTROL, RUNNING | CTRL_CAL);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
+    cycles(100);
+    read_memory(MEM_SAMPLE_A + MEM_SHIFT_RECORD, 0, STITCH_WORDS, shift_a);
+    read_memory(MEM_SAMPLE_B + MEM_SHIFT_RECORD, 0, STITCH_WORDS, shift_b);
+    read_register(REG_STATUS, status);
+    if (status[ST_CAL_BUSY] !== 1'b1)
+      fail($sformatf("%s: STATUS %08h, the calibration run ended before its shift records were read", what, status));
+    re = '0;
+    im = '0;
+    for (int m = 0; m < 2 * STITCH_WORDS; m++) begin
+      a = record_sample(shift_a, m);
+      b = record_sample(shift_b, m);
+      re += 32'(int'($signed(a[15:8])) * int'($signed(b[15:8])) + int'($signed(a[7:0])) * int'($signed(b[7:0])));
+      im += 32'(int'($signed(a[7:0])) * int'($signed(b[15:8])) - int'($signed(a[15:8])) * int'($signed(b[7:0])));
+    end
+    magnitude = $sqrt(real'($signed(re)) ** 2 + real'($signed(im)) ** 2);
+    angle = $atan2(real'($signed(im)), real'($signed(re))) * 180.0 / 3.14159265358979323846;
+    $display("[%s] %s: stitch angle %0.3f degrees, magnitude %0.0f", test_name, what, angle, magnitude);
+    if (magnitude < 100.0 * 2 * STITCH_WORDS)
+      fail($sformatf("%s: sum of v_A conj(v_B) over the shift records is only %0.0f", what, magnitude));
+  endtask
+
+  // Each carrier carries a tone that its default shift brings to 0 Hz, with
+  // the ADC samples tied to time. A restart of one carrier, then mark
+  // calibrated, must leave the angle between the two shifted carriers as it
+  // was, since the shift phases run on through the restart.
+  task automatic stitch_across_restarts();
+    localparam int RESTARTS = 3;
+    bit carriers [RESTARTS] = '{1'b0, 1'b1, 1'b0};
+    int lengths [RESTARTS] = '{4, 40, 17};
+    logic [31:0] status;
+    real reference;
+    real after;
+    real moved;
+
+    $display("[%s] stitch angle across restarts, tones at the default shifts", test_name);
+    write_register(REG_CONTROL, RUNNING);
+    write_register(REG_SHIFT, SHIFT_RESET);
+    write_register(REG_SHIFT_FRACTION, SHIFT_FRACTION_RESET);
+    u_source_a.use_tone(100, int'(SHIFT_RESET[15:0]), int'(SHIFT_FRACTION_RESET[7:0]),
+                        int'(SHIFT_FRACTION_RESET[23:16]));
+    u_source_b.use_tone(100, int'(SHIFT_RESET[31:16]), int'(SHIFT_FRACTION_RESET[15:8]),
+                        int'(SHIFT_FRACTION_RESET[23:16]));
+    cycles(100);
+    stitch_angle("before the restarts", reference);
+
+    foreach (carriers[i]) begin
+      if (carriers[i]) adc_b_rst_n = 1'b0;
+      else adc_a_rst_n = 1'b0;
+      if (carriers[i]) repeat (lengths[i]) @(posedge adc_b_clk);
+      else repeat (lengths[i]) @(posedge adc_a_clk);
+      if (soft_valid === 1'b1) wait_soft(1'b0, 64, "after the ADC reset asserted");
+      hold_soft_low("before mark calibrated after an ADC reset");
+      adc_release(!carriers[i], carriers[i]);
+      wait_status(32'h3, 32'h3, 400, status);
+      if (status[ST_ABORTED] !== 1'b1)
+        fail($sformatf("STATUS %08h: the ADC %s reset did not abort the calibration run", status,
+                       carrier_name(carriers[i])));
+      mark_now();
+      stitch_angle($sformatf("after a restart of carrier %s, %0d ADC cycles in reset", carrier_name(carriers[i]),
+                             lengths[i]), after);
+      moved = after - reference;
+      if (moved > 180.0) moved -= 360.0;
+      if (moved < -180.0) moved += 360.0;
+      if (moved > 1.0 || moved < -1.0)
+        fail($sformatf("stitch angle moved by %0.3f degrees across a restart of carrier %s", moved,
+                       carrier_name(carriers[i])));
+    end
+  endtask
+
   task automatic run_reset_adc();
     logic [31:0] value;
     int first_loss;
@@ -1790,6 +2176,8 @@ module demod_tb;
     end
     held_across_outage(1'b1, first_loss, last_loss);
     loss_record_on = 1'b0;
+
+    stitch_across_restarts();
   endtask
 
   // The bus resets run alone, with both carriers and the soft stream running
@@ -2344,67 +2732,6 @@ module demod_tb;
     expect_quiet("after the packets", 30);
   endtask
 
-  // one captured sample, {I, Q}, of the 2,048 of a carrier
-  function automatic logic [15:0] captured_sample(input word_queue_t words, input int n);
-    logic [31:0] word;
-    word = words[n / 2];
-    return n % 2 == 0 ? word[15:0] : word[31:16];
-  endfunction
-
-  // C(L) over the captured samples and its magnitude estimate, as the calibrator forms them
-  task automatic correlate(input word_queue_t a_words, input word_queue_t b_words, input int lag,
-                           output logic [31:0] estimate, output bit im_positive);
-    logic [15:0] a;
-    logic [15:0] b;
-    logic [31:0] re;
-    logic [31:0] im;
-    logic [31:0] magnitude_re;
-    logic [31:0] magnitude_im;
-    re = '0;
-    im = '0;
-    for (int n = CAL_FIRST; n <= CAL_LAST; n++) begin
-      a = captured_sample(a_words, n);
-      b = captured_sample(b_words, n + lag);
-      re += 32'(int'($signed(a[15:8])) * int'($signed(b[15:8])) + int'($signed(a[7:0])) * int'($signed(b[7:0])));
-      im += 32'(int'($signed(a[7:0])) * int'($signed(b[15:8])) - int'($signed(a[15:8])) * int'($signed(b[7:0])));
-    end
-    magnitude_re = re[31] ? -re : re;
-    magnitude_im = im[31] ? -im : im;
-    estimate = magnitude_re > magnitude_im ? magnitude_re + (magnitude_im >> 1) : magnitude_im + (magnitude_re >> 1);
-    im_positive = !im[31] && im != 0;
-  endtask
-
-  // Read both carriers' sample memories whole and check CAL_RESULT against
-  // the peak found in them.
-  task automatic check_correlation(input string what, output word_queue_t a_words, output word_queue_t b_words);
-    word_queue_t values;
-    logic [31:0] result;
-    logic [31:0] estimate;
-    logic [31:0] peak;
-    bit positive;
-    int peak_lag;
-
-    a_words = {};
-    b_words = {};
-    for (int m = 0; m < 4; m++) begin
-      read_memory(MEM_SAMPLE_A + m, 0, 256, values);
-      a_words = {a_words, values};
-      read_memory(MEM_SAMPLE_B + m, 0, 256, values);
-      b_words = {b_words, values};
-    end
-    peak = '0;
-    peak_lag = CAL_LAG_MIN;
-    for (int lag = CAL_LAG_MIN; lag <= CAL_LAG_MAX; lag++) begin
-      correlate(a_words, b_words, lag, estimate, positive);
-      if (lag == CAL_LAG_MIN || estimate > peak) begin
-        peak = estimate;
-        peak_lag = lag;
-      end
-    end
-    read_register(REG_CAL_RESULT, result);
-    check_value($sformatf("%s CAL_RESULT from the read-back samples", what), result, {peak[31:8], 8'(peak_lag)});
-  endtask
-
   // A sample memory read timed from its closing check word to its end word
   task automatic timed_memory_read(input int memory, input int words, output word_queue_t values,
                                   output int unsigned duration);
@@ -2415,11 +2742,11 @@ module demod_tb;
     duration = end_at - closed_at;
   endtask
 
-  // The correlation walks each lag from the first sample macro of each
-  // carrier to the last, so a short read of the last macros at its start
-  // meets no correlator read and takes as long as with no calibration. An ADC
-  // B reset in the correlation aborts it, and the correlator reads no more,
-  // so a read-back of the first macros then takes as long as well.
+  // The lag search reads only the delay records, so a short read of a shift
+  // record at its start meets no correlator read and takes as long as with no
+  // calibration. An ADC B reset in the correlation aborts it, and the
+  // correlator reads no more, so a read-back of the delay records then takes
+  // as long as well.
   task automatic abort_in_correlation();
     logic [31:0] status;
     word_queue_t late;
@@ -2429,10 +2756,13 @@ module demod_tb;
     int unsigned during [2];
     int memories [2] = '{MEM_SAMPLE_A, MEM_SAMPLE_B};
     word_queue_t captured [2];
+    int differing;
 
     // Both carriers carry the same samples, so with equal gains that have an
     // imaginary part as well they must capture equal words.
     $display("[%s] calibration aborted in its correlation", test_name);
+    u_source_a.use_random(32'hC000_0003);
+    u_source_b.use_random(32'hC000_0003);
     write_registers(REG_GAIN_A, {32'h0123_0355, 32'h0123_0355});
     foreach (memories[i]) timed_memory_read(memories[i], 256, late, idle[i]);
     foreach (memories[i]) timed_memory_read(memories[i] + 3, 32, late, idle_last[i]);
@@ -2449,8 +2779,8 @@ module demod_tb;
                        memories[i] + 3, during[i], idle_last[i]));
     end
     foreach (captured[0][k])
-      check_value($sformatf("sample word %0d of memory 7 against memory 3, equal complex gains", k), captured[1][k],
-                  captured[0][k]);
+      check_value($sformatf("shift record word %0d of memory 7 against memory 3, equal complex gains", k),
+                  captured[1][k], captured[0][k]);
     read_register(REG_STATUS, status);
     if (status[ST_CAL_BUSY] !== 1'b1) fail($sformatf("STATUS %08h: calibration ended with its capture", status));
     adc_b_rst_n = 1'b0;
@@ -2464,13 +2794,89 @@ module demod_tb;
         fail($sformatf("read of sample memory %0d after the aborted correlation took %0d cycles, %0d with no calibration",
                        memories[i], after[i], idle[i]));
     end
+    differing = 0;
     foreach (captured[0][k])
-      check_value($sformatf("sample word %0d of memory 4 against memory 0, equal complex gains", k), captured[1][k],
-                  captured[0][k]);
+      if (captured[1][k] !== captured[0][k]) begin
+        if (differing == 0)
+          fail($sformatf("delay record word %0d of memory 4 against memory 0: expected %08h, got %08h", k,
+                         captured[0][k], captured[1][k]));
+        differing++;
+      end
+    if (differing > 0) fail($sformatf("%0d words of memory 4 differ from memory 0", differing));
     $display("[%s] sample memories %0d and %0d read in %0d and %0d cycles after the abort, %0d and %0d before", test_name,
              memories[0], memories[1], after[0], after[1], idle[0], idle[1]);
     adc_release(1'b0, 1'b1);
     wait_status(32'h3, 32'h3, 400, status);
+  endtask
+
+  // a calibration from start to end, which must set the flag
+  task automatic calibration_to_end(input string what, output logic [31:0] status);
+    write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 60000, status);
+    if (status[ST_CALIBRATED] !== 1'b1 || status[ST_FAILED] !== 1'b0 || status[ST_ABORTED] !== 1'b0)
+      fail($sformatf("%s: STATUS %08h, expected calibrated only", what, status));
+  endtask
+
+  // GAIN_B after a run, with the phase sum of the shift records printed when it
+  // is not the expected one
+  task automatic expect_turn(input string what, input logic [31:0] expected);
+    logic [31:0] gain;
+    records_t records;
+    logic [31:0] re;
+    logic [31:0] im;
+    read_register(REG_GAIN_B, gain);
+    $display("[%s] GAIN_B %08h after the %s", test_name, gain, what);
+    if (gain === expected) return;
+    fail($sformatf("GAIN_B after the %s: expected %08h, got %08h", what, expected, gain));
+    read_record(MEM_SAMPLE_A + MEM_SHIFT_RECORD, records.shift_a);
+    read_record(MEM_SAMPLE_B + MEM_SHIFT_RECORD, records.shift_b);
+    record_sum(records.shift_a, records.shift_b, PHASE_FIRST, PHASE_LAST, 0, 0, 0, re, im);
+    $display("[%s] %s: the shift records give E %0d %0s %0dj at lag 0", test_name, what, $signed(re),
+             im[31] ? "-" : "+", im[31] ? -$signed(im) : $signed(im));
+  endtask
+
+  // A write of a register that the records depend on, acting 500 edges after
+  // the start, lies inside the records and must abort the run there. The old
+  // value is written back afterwards.
+  localparam int RECORDS_WRITE_OFFSET = 500;
+  localparam int RECORDS_END_LIMIT = 64 + RECORD_SAMPLES + 100;
+
+  task automatic abort_by_write(input logic [7:0] address, input logic [31:0] value, input logic [31:0] gain);
+    logic [31:0] old_value;
+    logic [31:0] delay;
+    logic [31:0] events;
+    logic [31:0] status;
+    int unsigned start_at;
+    int unsigned write_at;
+
+    $display("[%s] calibration with a write of %02h in its records", test_name, address);
+    read_register(address, old_value);
+    read_register(REG_COARSE_DELAY, delay);
+    read_register(REG_EVENTS, events);
+    write_register_at(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL, start_at);
+    write_at = start_at + RECORDS_WRITE_OFFSET;
+    send_closing_at(with_closing({make_header(OP_WRITE, 1, address), value}), write_at,
+                    $sformatf("write of %02h in the records", address));
+    do begin
+      cycles(10);
+      read_register(REG_STATUS, status);
+    end while (status[ST_CAL_BUSY] === 1'b1 && cycle < start_at + RECORDS_END_LIMIT);
+    if (status[ST_CAL_BUSY] === 1'b1) begin
+      fail($sformatf("calibration with a write of %02h in its records still busy %0d cycles after the start", address,
+                     cycle - start_at));
+      wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 60000, status);
+    end
+    $display("[%s] STATUS %08h read %0d cycles after the start", test_name, status, cycle - start_at);
+    if (status[ST_ABORTED] !== 1'b1 || status[ST_CALIBRATED] !== 1'b0 || status[ST_FAILED] !== 1'b0)
+      fail($sformatf("STATUS %08h after a write of %02h in the records: expected aborted only", status, address));
+    hold_soft_low($sformatf("after a run aborted by a write of %02h", address));
+    expect_register(REG_COARSE_DELAY, delay);
+    expect_register(REG_GAIN_B, gain);
+    expect_register(REG_EVENTS, events);
+    write_register(address, old_value);
+    mark_now();
+    wait_soft(1'b1, 1000, "after mark calibrated");
   endtask
 
   task automatic run_calibration();
@@ -2478,18 +2884,20 @@ module demod_tb;
     logic [31:0] result;
     logic [31:0] gain;
     logic [31:0] delay;
-    logic [31:0] expected_gain;
     logic [31:0] events;
-    word_queue_t a_words;
-    word_queue_t b_words;
+    records_t records;
     word_queue_t a_late;
     word_queue_t b_late;
-    int lag;
+    word_queue_t shifted;
+    int differing;
+    int applied;
+    bit positive;
     bit any_nonzero;
 
     // identical carriers with no shift correlate at lag 0 with a real peak
     power_up();
     write_register(REG_SHIFT, 32'h0);
+    write_register(REG_SHIFT_FRACTION, 32'h0);
     write_register(REG_CAL_CONTROL, 32'h0);
     start_traffic(32'hC000_0001, 32'hC000_0001);
     cycles(100);
@@ -2515,13 +2923,16 @@ module demod_tb;
     adc_release(1'b1, 1'b1);
     wait_status(32'h3, 32'h3, 400, status);
 
-    $display("[%s] full calibration", test_name);
+    // G_B of 2045 + 600j: the phase sum is conj(G_B) times a positive power,
+    // so the turn is negative and takes G_re past 2047
+    $display("[%s] full calibration, G_B 2045 + 600j", test_name);
+    write_register(REG_GAIN_B, 32'h0258_07FD);
     write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
     soft_low_required = 1'b0;
     wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
 
     // A second request is ignored, and a read-back of the last words of each
-    // carrier waits until the capture has written them.
+    // shift record waits until the capture has written them.
     cycles(200);
     write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
     $display("[%s] read-back of sample memories 3 and 7 during the capture at cycle %0d", test_name, cycle);
@@ -2529,43 +2940,71 @@ module demod_tb;
     read_memory(MEM_SAMPLE_B + 3, 248, 8, b_late);
     read_register(REG_STATUS, status);
     if (status[ST_CAL_BUSY] !== 1'b1) fail($sformatf("STATUS %08h: calibration ended before the correlation", status));
-    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 150000, status);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 60000, status);
     $display("[%s] calibration ended at cycle %0d, STATUS %08h", test_name, cycle, status);
     read_register(REG_CAL_RESULT, result);
     read_register(REG_COARSE_DELAY, delay);
     read_register(REG_GAIN_B, gain);
-    lag = int'($signed(result[7:0]));
-    if (status[ST_CALIBRATED] === status[ST_FAILED])
-      fail($sformatf("STATUS %08h: calibrated and margin failed must differ", status));
     if (status[ST_ABORTED] !== 1'b0) fail($sformatf("STATUS %08h: calibration marked aborted", status));
-    if (lag < CAL_LAG_MIN || lag > CAL_LAG_MAX) fail($sformatf("CAL_RESULT %08h: lag out of range", result));
-    if (status[ST_CALIBRATED] !== 1'b1) fail($sformatf("identical carriers failed calibration, CAL_RESULT %08h", result));
+    if (status[ST_CALIBRATED] !== 1'b1 || status[ST_FAILED] !== 1'b0)
+      fail($sformatf("identical carriers failed calibration, STATUS %08h, CAL_RESULT %08h", status, result));
     check_value("CAL_RESULT lag for identical carriers", {24'h0, result[7:0]}, 32'h0);
     if (result[31:8] == 24'h0) fail("CAL_RESULT peak estimate is zero");
     check_value("COARSE_DELAY after calibration", delay, 32'h0);
+    check_value("GAIN_B after a negative turn of 2045 + 600j, G_re held to 2047", gain, 32'h0238_07FF);
 
-    // Im C(0) of identical carriers is exactly zero, so the gain turns negative
-    expected_gain = rotate_gain(32'h0000_0400, 1'b0);
-    check_value("GAIN_B after calibration", gain, expected_gain);
-
-    // read back every sample word of each carrier
-    check_correlation("identical carriers:", a_words, b_words);
+    // read back both records of each carrier
+    read_records(records);
+    check_records("identical carriers", records, 32'h0, 32'h0, status, applied, positive);
+    check_value("applied lag that the records give for identical carriers", 32'(applied), 32'h0);
+    check_value("GAIN_B against the turn that the shift records give", gain, rotate_gain(32'h0258_07FD, positive));
+    differing = 0;
     any_nonzero = 1'b0;
-    foreach (a_words[i]) begin
-      check_value($sformatf("sample word %0d, B against A", i), b_words[i], a_words[i]);
-      if (a_words[i] != 0) any_nonzero = 1'b1;
+    foreach (records.delay_a[i]) begin
+      if (records.delay_b[i] !== records.delay_a[i]) begin
+        if (differing == 0)
+          fail($sformatf("delay record word %0d, B against A: expected %08h, got %08h", i, records.delay_a[i],
+                         records.delay_b[i]));
+        differing++;
+      end
+      if (records.delay_a[i] != 0) any_nonzero = 1'b1;
     end
-    if (!any_nonzero) fail("captured samples are all zero");
+    if (differing > 0) fail($sformatf("%0d delay record words of B differ from A's", differing));
+    if (!any_nonzero) fail("delay records are all zero");
     foreach (a_late[i]) begin
-      check_value($sformatf("sample word %0d of memory 3, read during the capture", 248 + i), a_late[i],
-                  a_words[768 + 248 + i]);
-      check_value($sformatf("sample word %0d of memory 7, read during the capture", 248 + i), b_late[i],
-                  b_words[768 + 248 + i]);
+      check_value($sformatf("shift record word %0d of memory 3, read during the capture", 248 + i), a_late[i],
+                  records.shift_a[256 + 248 + i]);
+      check_value($sformatf("shift record word %0d of memory 7, read during the capture", 248 + i), b_late[i],
+                  records.shift_b[256 + 248 + i]);
     end
     read_register(REG_EVENTS, events);
     check_value("EVENTS ignored calibration requests", 32'(events[7:0]), 32'h1);
 
-    $display("[%s] calibration that fails its margin, marked calibrated while busy", test_name);
+    // Im E of identical records is not 0 at lag 0, because the table's sine at
+    // index 0 is 6. On these records E lies about 1.4 degrees above the real
+    // axis with equal gains. GAIN_A at 1024 - 34j puts it about 0.4 degrees
+    // below with G_B at 1024 and as far above with G_B at 1024 - 16j, so the
+    // second turn must undo the first.
+    $display("[%s] two calibrations from G_B 1024 + 0j with G_A 1024 - 34j, turned there and back", test_name);
+    write_registers(REG_GAIN_A, {32'h0FDE_0400, 32'h0000_0400});
+    calibration_to_end("first turn from 1024 + 0j", status);
+    expect_turn("first turn from 1024 + 0j", 32'h0FF0_0400);
+    calibration_to_end("second turn from 1024 - 16j", status);
+    expect_turn("second turn from 1024 - 16j", 32'h0000_0400);
+    expect_register(REG_COARSE_DELAY, 32'h0);
+    write_register(REG_GAIN_A, 32'h0000_0400);
+    gain = 32'h0000_0400;
+
+    // A constant of 100 - 60j on carrier A and zero on B. S_A becomes 0x1000
+    // in traffic, and the shift record of a later run must step by it at every
+    // sample. S_B moves alike, so that both phases stay equal.
+    $display("[%s] SHIFT written in traffic, then a calibration that fails its margin, marked calibrated while busy",
+             test_name);
+    u_source_a.use_constant(16'h64C4);
+    u_source_b.use_constant(16'h0000);
+    cycles(100);
+    write_register(REG_SHIFT, 32'h1000_1000);
+    cycles(100);
     write_register(REG_CAL_CONTROL, 32'hFFFF_FFFF);
     write_register(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL);
     wait_status(32'(1 << ST_CAL_BUSY), 32'(1 << ST_CAL_BUSY), 200, status);
@@ -2573,11 +3012,24 @@ module demod_tb;
     read_register(REG_STATUS, status);
     if (status[ST_CAL_BUSY] === 1'b1 && status[ST_CALIBRATED] !== 1'b1)
       fail($sformatf("STATUS %08h: mark calibrated did not act during a calibration", status));
-    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 150000, status);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 60000, status);
     if (status[ST_FAILED] !== 1'b1 || status[ST_CALIBRATED] !== 1'b0 || status[ST_ABORTED] !== 1'b0)
       fail($sformatf("STATUS %08h after a calibration below the minimum peak: expected failed only", status));
+
+    // every estimate is 0, and the first lag wins the tie
+    expect_register(REG_CAL_RESULT, 32'h0000_00F8);
     expect_register(REG_COARSE_DELAY, delay);
-    expect_register(REG_GAIN_B, expected_gain);
+    expect_register(REG_GAIN_B, gain);
+    read_record(MEM_SAMPLE_A + MEM_SHIFT_RECORD, shifted);
+    check_shift_steps("S_A written as 0x1000 in traffic", shifted, 100, -60);
+    mark_now();
+    read_register(REG_STATUS, status);
+    if (status[ST_CALIBRATED] !== 1'b1) fail($sformatf("STATUS %08h: mark calibrated after the failed run", status));
+
+    // writes of GAIN_A and SHAPE_A during the records
+    write_register(REG_CAL_CONTROL, 32'h0);
+    abort_by_write(REG_GAIN_A, 32'h0000_0200, gain);
+    abort_by_write(REG_SHAPE_A + 8'd3, 32'h0000_0010, gain);
 
     abort_in_correlation();
   endtask
@@ -2602,8 +3054,10 @@ module demod_tb;
   endtask
 
   // Run a calibration from a steady stream and time the drop of soft_valid
-  // that its new coarse delay causes.
-  task automatic timed_calibration(output int unsigned start_at, output int unsigned fall_at);
+  // that its new coarse delay causes. A write closes at the given edge after
+  // the start on the way.
+  task automatic timed_calibration(input logic [7:0] address, input logic [31:0] value, input int write_offset,
+                                   output int unsigned start_at, output int unsigned fall_at);
     logic [31:0] status;
     bit fell;
     wait_soft(1'b1, 1000, "before the calibration");
@@ -2616,6 +3070,8 @@ module demod_tb;
         fell = 1'b1;
       end
     join_none
+    send_closing_at(with_closing({make_header(OP_WRITE, 1, address), value}), start_at + write_offset,
+                    $sformatf("write of %02h in the correlation", address));
     wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 60000, status);
     wait (fell);
     if (status[ST_CALIBRATED] !== 1'b1 || status[ST_FAILED] !== 1'b0 || status[ST_ABORTED] !== 1'b0)
@@ -2628,37 +3084,67 @@ module demod_tb;
     check_value("CAL_RESULT lag", {24'h0, result[7:0]}, {24'h0, 8'(expected)});
   endtask
 
-  // A refresh moves the coarse delay of B against the peak, held to 0 to 252,
-  // and a configuration write in the refresh cycle wins over it.
+  // Start a calibration from a steady stream and close a write so that its
+  // edge W falls the given number of edges before the refresh edge R.
+  task automatic write_before_refresh(input logic [7:0] address, input logic [31:0] value, input int refresh_offset,
+                                      input int write_offset, input int early, output int unsigned start_at);
+    wait_soft(1'b1, 1000, "before the calibration");
+    cycles(600);
+    write_register_at(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL, start_at);
+    send_closing_at(with_closing({make_header(OP_WRITE, 1, address), value}),
+                    start_at + refresh_offset - write_offset - early,
+                    $sformatf("write of %02h at R - %0d", address, early));
+  endtask
+
+  task automatic expect_fall(input string what, input int unsigned start_at, input int offset);
+    int unsigned fall_at;
+    wait_soft_fall(60000, what, fall_at);
+    if (fall_at != start_at + offset)
+      fail($sformatf("%s: soft_valid fell %0d cycles after the start, expected %0d", what, fall_at - start_at, offset));
+  endtask
+
+  // A refresh moves the coarse delay of B against the peak, held to 0 to 252.
+  // A configuration write of either register that acts after the records, up
+  // to and including the refresh edge R, wins over the refresh of that
+  // register and is counted, and the other register is still refreshed.
+  localparam int CORRELATION_WRITE_OFFSET = 13000;
+  localparam int CORRELATION_MARGIN = 1000;
+
+  task automatic expect_lost(input string what, input int count);
+    logic [31:0] events;
+    read_register(REG_EVENTS, events);
+    check_value($sformatf("EVENTS calibrator writes lost, %s", what), 32'(events[15:8]), 32'(count));
+  endtask
+
   task automatic run_refresh();
     int unsigned start_at;
     int unsigned fall_at;
     int unsigned write_at;
-    int unsigned target;
-    int unsigned closed_at;
     int refresh_offset;
     int write_offset;
+    int refresh_edge;
     logic [31:0] status;
-    logic [31:0] events;
-    word_queue_t packet;
 
     power_up();
     write_register(REG_SHIFT, 32'h0);
+    write_register(REG_SHIFT_FRACTION, 32'h0);
     write_register(REG_CAL_CONTROL, 32'h0);
 
-    // B six samples early and turned by -0.2 rad: lag -6, delay 248 + 6 held to 252, positive turn
-    $display("[%s] carrier B six samples early, delays at 248", test_name);
+    // B six samples early and turned by -0.2 rad: lag -6, delay 248 + 6 held
+    // to 252, and GAIN_B written as +0.2 rad in the correlation
+    $display("[%s] carrier B six samples early, delays at 248, GAIN_B written in the correlation", test_name);
     write_register(REG_COARSE_DELAY, 32'h0000_F8F8);
     write_register(REG_GAIN_B, 32'h0F38_03EC);
     start_traffic(32'hC000_0002, 32'hC000_0002);
     u_source_b.shift_stream(6);
-    timed_calibration(start_at, fall_at);
+    timed_calibration(REG_GAIN_B, 32'h00C8_03EC, CORRELATION_WRITE_OFFSET, start_at, fall_at);
     refresh_offset = int'(fall_at - start_at);
     $display("[%s] calibration started at cycle %0d, soft_valid fell %0d cycles later", test_name, start_at,
              refresh_offset);
     expect_lag(-6);
     expect_register(REG_COARSE_DELAY, 32'h0000_FCF8);
-    expect_register(REG_GAIN_B, rotate_gain(32'h0F38_03EC, 1'b1));
+    expect_register(REG_GAIN_B, 32'h00C8_03EC);
+    expect_lost("GAIN_B written in the correlation", 1);
 
     // time a plain write of the coarse delay in the same way
     wait_soft(1'b1, 1000, "after the refresh");
@@ -2666,32 +3152,53 @@ module demod_tb;
     write_register_at(REG_COARSE_DELAY, 32'h0000_FAF8, write_at);
     wait_soft_fall(200, "after a write of COARSE_DELAY", fall_at);
     write_offset = int'(fall_at - write_at);
-    $display("[%s] soft_valid fell %0d cycles after a COARSE_DELAY write", test_name, write_offset);
+    refresh_edge = refresh_offset - write_offset + 2;
+    $display("[%s] soft_valid fell %0d cycles after a COARSE_DELAY write, so R is %0d edges after the start",
+             test_name, write_offset, refresh_edge);
 
-    // B three samples late: lag 3, delay 2 - 3 held to 0, and GAIN_B written in the refresh cycle
-    $display("[%s] carrier B three samples late, GAIN_B written in the refresh cycle", test_name);
+    // the write in the correlation acted at its W, two edges after its closing check word
+    if (CORRELATION_WRITE_OFFSET + 2 < RECORDS_END_LIMIT
+        || CORRELATION_WRITE_OFFSET + 2 > refresh_edge - CORRELATION_MARGIN)
+      fail($sformatf("GAIN_B write %0d edges after the start is not well inside the correlation, R at %0d",
+                     CORRELATION_WRITE_OFFSET + 2, refresh_edge));
+
+    // B three samples late: lag 3, delay 2 - 3 held to 0, and GAIN_B written at R
+    $display("[%s] carrier B three samples late, GAIN_B written at R", test_name);
     write_register(REG_COARSE_DELAY, 32'h0000_0202);
     write_register(REG_GAIN_B, 32'h0000_0400);
     u_source_b.shift_stream(-3);
-    wait_soft(1'b1, 1000, "before the second calibration");
-    cycles(600);
-    write_register_at(REG_CONTROL, CTRL_LMS | CTRL_LOOP | CTRL_CAL, start_at);
-    target = start_at + refresh_offset - write_offset;
-    packet = with_closing({make_header(OP_WRITE, 1, REG_GAIN_B), 32'h0000_03F0});
-    while (cycle + 2 < target) @(negedge core_clk);
-    send_words(packet, closed_at);
-    if (closed_at != target)
-      fail($sformatf("GAIN_B write closed at cycle %0d, not at %0d", closed_at, target));
-    wait_soft_fall(200, "after the refresh cycle", fall_at);
-    if (fall_at != start_at + refresh_offset)
-      fail($sformatf("soft_valid fell %0d cycles after the start, %0d in the first calibration",
-                     fall_at - start_at, refresh_offset));
+    write_before_refresh(REG_GAIN_B, 32'h0000_03F0, refresh_offset, write_offset, 0, start_at);
+    expect_fall("GAIN_B written at R", start_at, refresh_offset);
     wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 1000, status);
     expect_lag(3);
     expect_register(REG_COARSE_DELAY, 32'h0000_0002);
     expect_register(REG_GAIN_B, 32'h0000_03F0);
-    read_register(REG_EVENTS, events);
-    check_value("EVENTS calibrator writes lost", 32'(events[15:8]), 32'h1);
+    expect_lost("GAIN_B written at R", 2);
+
+    // GAIN_B written at R - 1 stands, and D_B is refreshed as before
+    $display("[%s] GAIN_B written at R - 1", test_name);
+    write_register(REG_COARSE_DELAY, 32'h0000_0202);
+    write_register(REG_GAIN_B, 32'h00C8_03EC);
+    write_before_refresh(REG_GAIN_B, 32'h0F38_03EC, refresh_offset, write_offset, 1, start_at);
+    expect_fall("GAIN_B written at R - 1", start_at, refresh_offset);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 1000, status);
+    expect_lag(3);
+    expect_register(REG_COARSE_DELAY, 32'h0000_0002);
+    expect_register(REG_GAIN_B, 32'h0F38_03EC);
+    expect_lost("GAIN_B written at R - 1", 3);
+
+    // D_B written as 20 at R - 1 stands, where the refresh would give 17. Its
+    // records, taken with G_B at -0.2 rad, turn G_B positive. soft_valid falls
+    // with the write, one edge early.
+    $display("[%s] COARSE_DELAY written at R - 1", test_name);
+    write_register(REG_COARSE_DELAY, 32'h0000_0202);
+    write_before_refresh(REG_COARSE_DELAY, 32'h0000_1402, refresh_offset, write_offset, 1, start_at);
+    expect_fall("COARSE_DELAY written at R - 1", start_at, refresh_offset - 1);
+    wait_status(32'(1 << ST_CAL_BUSY), 32'h0, 1000, status);
+    expect_lag(3);
+    expect_register(REG_COARSE_DELAY, 32'h0000_1402);
+    expect_register(REG_GAIN_B, rotate_gain(32'h0F38_03EC, 1'b1));
+    expect_lost("COARSE_DELAY written at R - 1", 4);
     check_steady(100);
   endtask
 
@@ -2932,7 +3439,7 @@ module demod_tb;
   task automatic run_registers();
     word_queue_t values;
     word_queue_t expected;
-    logic [7:0] unlisted [6] = '{8'h09, 8'h0F, 8'h26, 8'h3F, 8'h80, 8'hFF};
+    logic [7:0] unlisted [6] = '{8'h0A, 8'h0F, 8'h26, 8'h3F, 8'h80, 8'hFF};
 
     power_up();
 
@@ -2942,10 +3449,10 @@ module demod_tb;
     expected = {ID_BASE + EQ_TAPS, 32'h0000_0003, 32'h0, 32'h0000_0400};
     foreach (values[i]) check_value($sformatf("reset value of %02h", i), values[i], expected[i]);
     read_registers(REG_GAIN_B, 3, values);
-    expected = {32'h0000_0400, 32'h2492_DB6E, 32'h0000_1002};
+    expected = {32'h0000_0400, SHIFT_RESET, 32'h0000_1002};
     foreach (values[i]) check_value($sformatf("reset value of %02h", 4 + i), values[i], expected[i]);
-    read_registers(REG_LOOP_CONTROL, 2, values);
-    expected = {32'h0000_0A06, 32'h0000_1000};
+    read_registers(REG_LOOP_CONTROL, 3, values);
+    expected = {32'h0000_0A06, 32'h0000_1000, SHIFT_FRACTION_RESET};
     foreach (values[i]) check_value($sformatf("reset value of %02h", 7 + i), values[i], expected[i]);
     for (int j = 0; j < 16; j += 4) begin
       read_registers(REG_SHAPE_A + 8'(j), 4, values);
@@ -2986,9 +3493,9 @@ module demod_tb;
     expected = {32'h0000_FFFF, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'hFFFF_FFFF};
     foreach (values[i]) check_value($sformatf("masked value of %02h", 2 + i), values[i], expected[i]);
     expect_register(REG_CAL_CONTROL, 32'h0000_1000);
-    write_registers(REG_EQ_CONTROL, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
-    read_registers(REG_EQ_CONTROL, 3, values);
-    expected = {32'h0000_FF07, 32'h0000_0F0F, 32'hFFFF_FFFF};
+    write_registers(REG_EQ_CONTROL, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
+    read_registers(REG_EQ_CONTROL, 4, values);
+    expected = {32'h0000_FF07, 32'h0000_0F0F, 32'hFFFF_FFFF, 32'h00FF_FFFF};
     foreach (values[i]) check_value($sformatf("masked value of %02h", 6 + i), values[i], expected[i]);
     write_registers(REG_SHAPE_B + 8'd4, {32'hFFFF_FFFF, 32'hFFFF_FC00, 32'h0000_0155, 32'h8000_0200});
     read_registers(REG_SHAPE_B + 8'd4, 4, values);
@@ -3010,12 +3517,12 @@ module demod_tb;
     // read-only and unlisted addresses ignore writes
     write_register(REG_ID, 32'h0);
     write_registers(REG_STATUS, {32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF, 32'hFFFF_FFFF});
-    write_register(8'h09, 32'hFFFF_FFFF);
+    write_register(8'h0A, 32'hFFFF_FFFF);
     write_register(REG_TAP, 32'h1234_5678);
     expect_register(REG_ID, ID_BASE + EQ_TAPS);
     read_registers(REG_STATUS, 4, values);
     foreach (values[i]) check_value($sformatf("read-only %02h after a write", 32 + i), values[i], 32'h0);
-    expect_register(8'h09, 32'h0);
+    expect_register(8'h0A, 32'h0);
     expect_centre_taps("after a write");
 
     // core reset restores the reset values, bits 6 and 7 among them
@@ -3026,6 +3533,8 @@ module demod_tb;
     expect_register(REG_CONTROL, RUNNING);
     expect_register(REG_COARSE_DELAY, 32'h0);
     expect_register(REG_CAL_CONTROL, 32'h0000_1000);
+    expect_register(REG_SHIFT, SHIFT_RESET);
+    expect_register(REG_SHIFT_FRACTION, SHIFT_FRACTION_RESET);
     expect_register(REG_SHAPE_B + 8'd4, 32'h0);
 
     // the carriers are still invalid, and set nothing until bit 7 is written again
@@ -3177,7 +3686,7 @@ module demod_tb;
     int config_count;
     int soft_count;
 
-    folder = "tests/cases/workload/";
+    folder = {cases_dir, "/workload/"};
     require_file({folder, "meta.hex"});
     require_file({folder, "adc_a.hex"});
     require_file({folder, "adc_b.hex"});
@@ -3415,6 +3924,7 @@ module demod_tb;
     real limit;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("cases=%s", cases_dir));
     $display("[%s] core_clk period %0.3f ns, %0d taps", test_name, core_period, EQ_TAPS);
 
     case (test_name)
