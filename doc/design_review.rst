@@ -707,3 +707,101 @@ of 24 and the mutant bars at 666 ps, and ``make grade-bench-broken`` is in
 the test command (G7, no phase sweep); the integration notes and the
 interface sheet of each grade carry G8 and G9. No RTL change was made
 (G10).
+
+Review of the stitcher and calibrator of release 1.9
+----------------------------------------------------
+
+The plan of release 1.9 (the specification's Shift to the common baseband
+and Calibrator, and the interface specification's SHIFT_FRACTION, as of
+a60a7a0) was reviewed before the RTL change, with only the statement of
+work and the two specifications at hand. The cases worked through were
+the register values of both grades, the widths of ``r`` and ``w`` and the
+32-bit sums (at most 1,008 x 32,761), the index ranges of both passes,
+the sign of ``alpha``, the run's cycle count, repeated runs, delays of a
+fraction of a sample, writes during a run, and the remainder arithmetic.
+The register values, widths, ranges, sign and cycle count held up. The
+findings, and the specification of f6c8be0 that answers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The turn ``G_re - (G_im >>> 6)``, ``G_im + (G_re >>> 6)`` is not
+       undone by the opposite turn, because the shifts round down. Runs
+       that alternate about the true phase from (1024, 0) gain one unit of
+       ``G_re`` every two runs and reach 2047 after about 2,046 runs
+       (27 ms back to back).
+     - high
+     - Three shears, ``(G_im + 64) >>> 7``, ``(G_re + 32) >>> 6`` and
+       ``(G_im + 64) >>> 7``, each saturated, which the negative turn
+       undoes exactly.
+     - Model checks opposite_turn_undoes_a_turn and gain_turn_saturates; the calibration run's two opposite turns from 0x0000_0400 (bench).
+   * - K2
+     - The lag search before shaping splits a delay of 2.5 samples between
+       lags 2 and 3. The lag two past the peak is then 1.5 samples from
+       the delay, so peak over second has a median of 2.18 and 10 of 100
+       runs fail the margin, and the applied lag toggles between runs.
+     - high
+     - The second peak is taken more than two lags from the peak, and a
+       lag moves D_B only when its estimate beats lag 0's by a quarter.
+       The fraction is the shaping pair's, designed for the delays as they
+       stand.
+     - Model checks second_peak_beyond_two_lags, applied_lag_quarter_rule and half_sample_delay_holds_the_lag (B 2.5 samples late, 12 runs on each of three seeds).
+   * - K3
+     - With the refresh taken from the registers at its edge, a D_B
+       written during the correlation one edge before the refresh is moved
+       by the lag a second time (13 becomes 16), while a write at the
+       refresh edge stands.
+     - medium
+     - A write of COARSE_DELAY or GAIN_B from the end of the records up to
+       and including the refresh edge wins over that register's refresh,
+       which is counted in EVENTS bits 15:8.
+     - Model check writes_after_the_records_win; the refresh run's writes of GAIN_B and COARSE_DELAY at R - 1 and R (bench).
+   * - K4
+     - A COARSE_DELAY write during the records restarts the fill, so the
+       records skip the gap and B's lag changes part way through, and
+       writes of the gains, shaping or shift mix two settings into E.
+     - medium
+     - A composite-invalid cycle during the records, or a write of
+       COARSE_DELAY, GAIN_A, GAIN_B, SHAPE_A, SHAPE_B, SHIFT or
+       SHIFT_FRACTION acting during them, aborts the run.
+     - Model check records_abort_on_gaps_and_writes; the calibration run's GAIN_A write during the records (bench).
+   * - K5
+     - With Q = 0 "r reaches Q" is true at every sample, so one reading
+       carries every sample and another never does, and lowering Q below
+       a held remainder leaves r at or above Q.
+     - medium
+     - A carrier whose R is not below Q keeps r at 0 and steps by N alone,
+       and every write of SHIFT_FRACTION sets both remainders to 0.
+     - Model check shift_fraction_writes; the calibration run's shift record with SHIFT_FRACTION 0 (bench).
+   * - K6
+     - SHIFT (0x05) and SHIFT_FRACTION (0x09) cannot be written in one
+       packet, so a change of plan passes through a mixed step, which
+       turns the shifts against each other by up to 0.61 unit a cycle
+       at the 1.50 GHz values.
+     - low
+     - No change: a gap of ten cycles turns the stitch by 0.03 degree. The
+       interface specification tells you to write both before you
+       calibrate the stitch.
+     - The interface specification, Speed grades.
+   * - K7
+     - "A denominator of 255 or less is shifted exactly" fails for a pair,
+       because Q is shared (for example 31/75 and 103/125, common
+       denominator 375).
+     - low
+     - The interface specification asks for one common denominator of
+       255 or less.
+     - The interface specification, Speed grades.
+   * - K8
+     - The ID reset still read revision 3, and the sentences that the
+       block behaves as releases 1.3 and 1.5 were no longer true.
+     - medium
+     - ID resets to 0xDE30_0400 + EQ_TAPS, and the two sentences are
+       narrowed to the steps of release 1.3 and to the soft output hold.
+     - The registers run's reset values (bench) and the model's register defaults.
