@@ -300,6 +300,28 @@ top of the clock relation that Clocks gives for both grades.
   at-speed test, so the grade is guaranteed by the sign-off of the layout
   at both grades, not screened by a test of the part.
 
+Stitcher and calibrator (release 1.9)
+-------------------------------------
+
+Release 1.9 is a new layout from new RTL, with the ports, pins, outline,
+power grid and constraints of release 1.8 and the same two grades, so every
+mask changes and the views of release 1.8 do not apply. Software sees
+these changes (ID revision 4):
+
+* SHIFT_FRACTION (0x09) gives each carrier's shift step an exact fraction,
+  and SHIFT resets to 0x2492_DB6D, so the default carriers sit exactly
+  400 MHz either side of the composite centre at 1.40 GHz. A driver of
+  release 1.8 that writes 0x2222_DDDE at 1.50 GHz keeps the default
+  fraction and must write SHIFT 0x2222_DDDD and SHIFT_FRACTION 0x000F_020D
+  instead (interface specification, Speed grades).
+* The shift phases run on through carrier restarts, so after an ADC reset
+  mark stitch calibrated restores the stitch as it was.
+* A calibration run takes about 18,240 cycles. Sample memories 0, 1, 4
+  and 5 hold the delay records and 2, 3, 6 and 7 the shift records
+  (specification, Calibrator). Writes of the stitch registers during the
+  records abort the run, and writes of COARSE_DELAY or GAIN_B after them
+  win over the refresh.
+
 Spare cells
 -----------
 

@@ -969,6 +969,61 @@ parasitics. Area is the standard-cell area after repair.
      - 
      - 
      - 
+   * - FS1
+     - release 1.8's RTL and flow, scan checks on the final DEF (43e1aa3)
+     - through GDS, scan checks
+     - 83,784
+     - as FG1
+     - as FG1
+     - 0
+     - as FG1
+     - as FG1
+     - 0
+     - as FG1
+   * - FS2
+     - the RTL of the first specification change of release 1.9 (c9b84d7), flow release 1.8
+     - stopped in the held ECO's route (no access point on a resized register)
+     - 86,293
+     - not read
+     - +2.5 (core, router, after routing)
+     - 0
+     - not read
+     - 1 track
+     - not reached
+     - not read
+   * - FS3
+     - FS2 with flow release 1.9 (registers kept in the held ECO)
+     - through GDS, scan checks
+     - 86,293
+     - not read
+     - +3.4 (core, router, final)
+     - 0
+     - +10.0 ps (router, FF)
+     - not read
+     - 0
+     - not read; SLVT 17.90%
+   * - FS4
+     - the RTL of the reviewed specification (cf4a21b)
+     - through GDS, scan checks
+     - 87,220
+     - not read
+     - -10.0 (core, router, final; three configuration port paths)
+     - -14.2
+     - +10.0 ps (router, FF)
+     - not read
+     - 0
+     - not read
+   * - FS5
+     - the parser's word register without its enable (2a71741)
+     - through GDS, scan checks
+     - 88,067
+     - not read
+     - +11.2 (core, router, final)
+     - 0
+     - +10.2 ps (router, FF)
+     - 1 track
+     - 0
+     - not read; SLVT 22.00%
 
 Records
 -------
@@ -1045,6 +1100,9 @@ Records
 * soft_hold.rst: the soft output hold run on the RTL of release 1.4 and on
   release 1.3's, before and after edge W moved to the second edge after the
   closing check word (T2, T5 to T7), and the mutant check with it (M2, M4).
+* release19.rst: the layout trials of release 1.9's RTL and flow, the
+  registers kept in the held ECO and the configuration port paths (FS1 to
+  FS5).
 * acquisition.rst: carrier acquisition against start phase on the
   reference model, at the reset settings and with the loop alone, and the
   bring-up of the interface specification from 72 start phases (AQ1, AQ2).
