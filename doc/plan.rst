@@ -539,7 +539,9 @@ largest lag either way.
 Because the lag comes from the carriers before shaping and the phase from
 the composite after it, a run measures the phase with the shaping pair in
 place. A run takes 64 cycles, the records, 16 passes of 1,008 products
-and one of 992, about 18,300 cycles in all.
+and one of 992, and the pipeline. With both carriers and the composite
+valid throughout, the refresh edge is W + 18,238, with W the edge at which
+the start bit acts.
 
 The symbol capture stores 1,024 valid symbols with their errors in the two
 256x64 macros: each 32-bit pair is {y_q[11:4], y_i[11:4], sat_8(e_q),

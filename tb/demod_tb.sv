@@ -3110,6 +3110,10 @@ module demod_tb;
   localparam int CORRELATION_WRITE_OFFSET = 13000;
   localparam int CORRELATION_MARGIN = 1000;
 
+  // refresh edge of a run on steady carriers, counted from the edge that
+  // takes the start write's closing check word (specification, Calibrator)
+  localparam int REFRESH_AFTER_START = 18240;
+
   task automatic expect_lost(input string what, input int count);
     logic [31:0] events;
     read_register(REG_EVENTS, events);
@@ -3155,6 +3159,8 @@ module demod_tb;
     refresh_edge = refresh_offset - write_offset + 2;
     $display("[%s] soft_valid fell %0d cycles after a COARSE_DELAY write, so R is %0d edges after the start",
              test_name, write_offset, refresh_edge);
+    if (refresh_edge != REFRESH_AFTER_START)
+      fail($sformatf("refresh edge R %0d edges after the start, expected %0d", refresh_edge, REFRESH_AFTER_START));
 
     // the write in the correlation acted at its W, two edges after its closing check word
     if (CORRELATION_WRITE_OFFSET + 2 < RECORDS_END_LIMIT
