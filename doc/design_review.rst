@@ -805,3 +805,8 @@ findings, and the specification of f6c8be0 that answers them:
      - ID resets to 0xDE30_0400 + EQ_TAPS, and the two sentences are
        narrowed to the steps of release 1.3 and to the soft output hold.
      - The registers run's reset values (bench) and the model's register defaults.
+
+Status after whole run FN1 (``make signoff`` on a clean checkout of
+91e91a3, runs/release.rst): both grades are signed off on release 1.9's
+layout, and the model's checks and the testbench runs named above pass
+there and in continuous integration. Finding K6 stays open by choice.

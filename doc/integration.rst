@@ -455,7 +455,7 @@ Liberty and prints the list of files for a corner. The views' constraints
 and the sign-off figures were written and timed that way.
 
 The block's static drop from the bump points above, on the released
-layout of whole run FG1 (release 1.8), is given below for each grade and
+layout of whole run FN1 (release 1.9), is given below for each grade and
 each charge of the macros.
 
 .. list-table::
@@ -465,14 +465,14 @@ each charge of the macros.
      - 1.40 GHz grade
      - 1.50 GHz grade
    * - Liberty power plus 4 mW each, as the sign-off command charges them
-     - 1.24% VDD, 1.34% VSS
-     - 1.32% VDD, 1.42% VSS
+     - 1.29% VDD, 1.34% VSS
+     - 1.36% VDD, 1.42% VSS
    * - 4 mW each, the specification's (the project's own check)
-     - 1.24% VDD, 1.29% VSS
-     - 1.31% VDD, 1.37% VSS
+     - 1.25% VDD, 1.36% VSS
+     - 1.32% VDD, 1.43% VSS
 
-The worst rail, VSS at 1.50 GHz under the sign-off charge, keeps 4.1 mV
-of the 14 mV budget. Most of the margin is lost where each bump's current
+The worst rail, VSS at 1.50 GHz under the project's own charge, keeps
+4.0 mV of the 14 mV budget. Most of the margin is lost where each bump's current
 enters the M9 mesh at one point, so a bump pad that joins several M9
 straps of its rail helps the block directly.
 

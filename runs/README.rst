@@ -1024,6 +1024,17 @@ parasitics. Area is the standard-cell area after repair.
      - 1 track
      - 0
      - not read; SLVT 22.00%
+   * - FN1
+     - ``make signoff`` on a clean checkout of 91e91a3, release 1.9
+     - whole sign-off at both grades (SIGNOFF PASS twice, every project script passed), 4,942 s
+     - 88,055
+     - 97,655
+     - +12.9 (1.50 GHz), +60.9 (1.40 GHz) at SS (sign-off)
+     - 0
+     - +7.2 ps (sign-off)
+     - not read
+     - 0
+     - 14,129 (cell area)
 
 Records
 -------
@@ -1075,7 +1086,7 @@ Records
   spares, the before and after table and the trees and lanes compared with
   release 1.3 (E1, E2, Z1).
 * release.rst: the whole runs and release runs of each release (S7, S10,
-  S12, E2, S19, N2, E5, AL1 to AL4, FG1 to FG3, FR1, FM1, FM2, FE2).
+  S12, E2, S19, N2, E5, AL1 to AL4, FG1 to FG3, FR1, FM1, FM2, FE2, FN1).
 * recovery.rst: the area and power recovery of release 1.5, its plan,
   the trial runs and the before and after table (B0, J2, X1 to X3, S13,
   S15, S18, S19, J4).
@@ -1090,9 +1101,11 @@ Records
 * mask_changes_release16.rst (generated): the GDS layers that the ECO
   changed (N2); mask_changes_method.rst: how the table is made and checked.
 * worst_paths_release15.rst, worst_paths_release16.rst,
-  worst_paths_release17.rst, worst_paths_release18_1400.rst and
-  worst_paths_release18_1500.rst (generated): the ten worst setup and hold
-  endpoints of each mode at SS and FF (R15, N2, AL1, FG1 at each grade).
+  worst_paths_release17.rst, worst_paths_release18_1400.rst,
+  worst_paths_release18_1500.rst, worst_paths_release19_1400.rst and
+  worst_paths_release19_1500.rst (generated): the ten worst setup and hold
+  endpoints of each mode at SS and FF (R15, N2, AL1, FG1 and FN1 at each
+  grade).
 * speed_grade.rst: the 1.50 GHz grade's trials from release 1.7's layout
   to release 1.8, the lane nets' bar and the logic VT step, and the setup
   endpoints by path class, in speed_grade_classes.rst (generated) (SG0 to

@@ -1,3 +1,80 @@
+Release 1.9
+===========
+
+Release 1.9 is commit 91e91a3, whose layout was made and signed off at both
+speed grades from a clean checkout in run FN1, together with the records
+and generated documents of that run that follow it on main
+(runs/signoff.csv, the capture report and interface sheet of each grade,
+the routed picture, the worst endpoints of each grade and the README). It
+is a new layout from the RTL of release 1.9 with flow release 1.9, closed
+at 1.50 GHz and signed off at 1.50 and 1.40 GHz on the one layout. Its
+trials are in runs/release19.rst; FN1's layout equals that of trial FS5 by
+the final DEF's contents. The scan chain check and the shift simulation ran
+on the final DEF. The release runs of the sign-off command
+(``--release``) and the whole runs of earlier releases were not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+     - Wall time
+   * - ``make signoff SIGNOFF_RUN=FN1``, clean checkout
+     - 91e91a3
+     - SIGNOFF PASS for demod (1.40 GHz) and for demod_fast (1.50 GHz),
+       28 checks passed each, the lock among them, 6 not applicable; every
+       project script passed at each grade
+     - 4,942 s, beside continuous integration for its last 36 minutes
+   * - continuous integration (``.ci/run``), clean checkout
+     - ba0db25
+     - passed (make test, every step; the listed miss of the loss count
+       fails as listed)
+     - 1,860 s, beside FN1
+
+The verdict lines::
+
+    demod SIGNOFF PASS, demod_fast SIGNOFF PASS | build PASS, grade-bench PASS, measure PASS, scan PASS,
+    four-state PASS, prove-mutants PASS, equivalence PASS, layout-picture PASS, capture-report-1400 PASS,
+    interface-sheet-1400 PASS, views-1400 PASS, views-check-1400 PASS, worst-paths-1400 PASS,
+    ir-check-1400 PASS, capture-report-1500 PASS, interface-sheet-1500 PASS, views-1500 PASS,
+    views-check-1500 PASS, worst-paths-1500 PASS, ir-check-1500 PASS
+    SIGNOFF PASS demod: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS demod_fast: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - FG1 (release 1.8)
+     - FN1 (release 1.9)
+   * - Synthesized cells
+     - 83,784
+     - 88,055
+   * - Standard cells placed (besides taps, fill and decap)
+     - 93,348
+     - 97,655
+   * - Setup at SS, 1.50 GHz; 1.40 GHz
+     - +12.4 ps; +19.2 ps
+     - +12.9 ps; +60.9 ps
+   * - Hold
+     - +6.5 ps
+     - +7.2 ps
+   * - Power at 1.50 GHz; 1.40 GHz
+     - 126.80 mW; 121.84 mW
+     - 126.48 mW; 121.49 mW
+   * - Static drop, command, worst rail at 1.50 GHz
+     - 1.42%
+     - 1.42%
+   * - core_clk skew at SS (no derates); scan_clk spread
+     - 16.5 ps; 72.4 ps
+     - 30.8 ps; 75.7 ps
+   * - Mutants, all and control
+     - 30 of 30, 19 of 20
+     - 30 of 30, 18 of 20
+
+Mutant 110 of FN1's draw survives and is listed open in the README.
+
 Release 1.8
 ===========
 
