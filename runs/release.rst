@@ -31,6 +31,11 @@ on the final DEF. The release runs of the sign-off command
      - passed (make test, every step; the listed miss of the loss count
        fails as listed)
      - 1,860 s, beside FN1
+   * - continuous integration (``.ci/run``), clean checkout, alone
+     - 796e66a
+     - passed (make test, every step; the loss count's listed miss fails as
+       listed)
+     - 1,619 s
 
 The verdict lines::
 
