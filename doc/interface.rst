@@ -473,9 +473,17 @@ so bring the block up in this order:
    at one value from 8 to 244, for example 0x0808 (specification,
    Calibrator).
 2. Once STATUS bits 0 and 1 read 1, start a calibration (CONTROL bit 3)
-   and wait until STATUS bit 3 reads 0. Start it again if bit 2 then
-   reads 0. For coefficients found in software, write mark stitch
-   calibrated (CONTROL bit 2) instead.
+   and wait until STATUS bit 3 reads 0. Start it again if bit 2 then reads
+   0, or if the run changed COARSE_DELAY. The stitch phase starts anywhere
+   after a core reset, since the shift phases start again, and a run that
+   moves D_B by L turns it by 2 L N_B / 65536 of a turn, while a run turns
+   G_B by 1/64 rad only. So set the stitch phase in software: from the run
+   that left COARSE_DELAY unchanged, read the shift records (memories 2,
+   3, 6 and 7; specification, Calibrator), write GAIN_B as it stood before
+   that run, turned by the angle of the sum of ``v_A[m] * conj(v_B[m])``
+   over m = 16 to 1007, and write mark stitch calibrated (CONTROL bit 2).
+   For coefficients found in software, write them and mark stitch
+   calibrated instead of the runs.
 3. Turn GAIN_A and GAIN_B together from their calibrated values by
    k x 5.625 degrees, for k = 0 to 15. At each turn take a symbol
    capture (CONTROL bit 4), wait until STATUS bit 4 reads 0, read
@@ -495,12 +503,13 @@ calibrated flag, and the loops start again from the reloaded taps and
 the held NCO phase as soon as it is set, so after a loss go back to step
 2 with CONTROL bits 0 and 1 at 0. The search relies on the carrier phase
 standing still while it runs, since with both loops off the NCO phase
-holds. Run AQ1 (runs/acquisition.rst) checked this order on the
-reference model with no carrier frequency offset, from 72 start phases 5
-degrees apart. Every one locked, with a symbol error rate of 6.9e-4 on
-average and 2.3e-3 at worst over the last 3,000 symbols, about 10,000
-symbols after LMS was enabled. Acquisition with a carrier frequency
-offset was not checked.
+holds. Run AQ1 (runs/acquisition.rst) checked steps 3 to 5 on the
+reference model with the stitch right (marked calibrated, the carriers in
+phase by construction) and no carrier frequency offset, from 72 start
+phases 5 degrees apart. Every one locked, with a symbol error rate of
+6.9e-4 on average and 2.3e-3 at worst over the last 3,000 symbols, about
+10,000 symbols after LMS was enabled. Step 2 and acquisition with a
+carrier frequency offset were not checked.
 
 Soft output hold
 ----------------

@@ -1118,4 +1118,5 @@ Records
   FS5).
 * acquisition.rst: carrier acquisition against start phase on the
   reference model, at the reset settings and with the loop alone, and the
-  bring-up of the interface specification from 72 start phases (AQ1, AQ2).
+  bring-up of the interface specification, steps 3 to 5 with the stitch
+  right, from 72 start phases (AQ1, AQ2).

@@ -3,9 +3,9 @@ Carrier acquisition on the reference model
 
 CONTROL resets with LMS adaptation and the carrier loop both on, and the
 specification gave no acquisition range or bring-up order. Run AQ1
-measured both on the reference model and checked a bring-up that uses
-only the registers as they are. Run AQ2 is the same check with the gain
-search left out, which must fail.
+measured both on the reference model and checked steps 3 to 5 of a
+bring-up that uses only the registers as they are, with the stitch right.
+Run AQ2 is the same check with the gain search left out, which must fail.
 
 .. code-block:: sh
 
@@ -83,14 +83,14 @@ settings and not with the reset ones or with all 64 points::
 Bring-up
 --------
 
-The order of the interface specification (Bring-up) ran from each start
-phase 5 degrees apart. Both loops off, 16 trials turned both gains by
-k x 5.625 degrees, each on a fresh stream at the same phase, and scored
-the mean of e_i^2 + e_q^2 over 1,024 errors held to 8 bits, as the symbol
-capture stores them. The best turn was then written with the loop alone
-on, a capture of the 1,024 symbols before symbol 3,000 judged lock
-against 0.4 times the largest trial score, and LMS came on at symbol
-3,000 for 10,000 more symbols.
+Steps 3 to 5 of the order of the interface specification (Bring-up) ran
+from each start phase 5 degrees apart. Both loops off, 16 trials turned
+both gains by k x 5.625 degrees, each on a fresh stream at the same
+phase, and scored the mean of e_i^2 + e_q^2 over 1,024 errors held to 8
+bits, as the symbol capture stores them. The best turn was then written
+with the loop alone on, a capture of the 1,024 symbols before symbol
+3,000 judged lock against 0.4 times the largest trial score, and LMS came
+on at symbol 3,000 for 10,000 more symbols.
 
 Every start phase locked. The residual phase after the search was within
 3.1 degrees of a quarter turn, the lock capture scored 0.29 of the largest
@@ -180,8 +180,9 @@ Not checked
 
 * A carrier frequency offset. The search needs the phase to stand still
   while it runs, and every trial here starts at the same phase.
-* The calibration run of the order's second step. The stitch is marked
-  calibrated, and the carriers add in phase by construction.
+* Step 2 of the order: the calibration runs and the stitch phase set in
+  software from their shift records. The stitch is marked calibrated, and
+  the carriers add in phase by construction.
 * The return to the search when the lock capture fails, since no run
   needed it.
 * Other noise levels, channels or loop settings, and the lock threshold
