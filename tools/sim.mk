@@ -3,12 +3,17 @@
 SIM_TOOL ?= poppy
 SIM_FOUR_STATE_DIR ?= build/bench/four_state
 SIM_FOUR_STATE_RUNS ?= reset_x
-SIM_FOUR_STATE_SOURCES := rtl/demod_pkg.sv $(filter-out rtl/demod_pkg.sv,$(wildcard rtl/*.sv)) \
-	$(wildcard simlib/*.sv) tb/demod_tb.sv
+# The RTL and bench come from the checkout, or from the rebuild of an earlier release that
+# SIM_BENCH_ROOT names
+SIM_BENCH_ROOT ?=
+SIM_BENCH_PREFIX = $(if $(SIM_BENCH_ROOT),$(SIM_BENCH_ROOT)/)
+SIM_FOUR_STATE_SOURCES := $(SIM_BENCH_PREFIX)rtl/demod_pkg.sv \
+	$(filter-out $(SIM_BENCH_PREFIX)rtl/demod_pkg.sv,$(wildcard $(SIM_BENCH_PREFIX)rtl/*.sv)) \
+	$(wildcard simlib/*.sv) $(SIM_BENCH_PREFIX)tb/demod_tb.sv
 
 # Keep one thread and a fixed seed, so that a run repeats exactly. The bench
 # gives its delays in ns literals, which need a picosecond time precision.
-SIM_FOUR_STATE = $(SIM_TOOL) sim --threads 1 --seed 1 --timescale 1ps/1ps -I tb --top demod_tb
+SIM_FOUR_STATE = $(SIM_TOOL) sim --threads 1 --seed 1 --timescale 1ps/1ps -I $(SIM_BENCH_PREFIX)tb --top demod_tb
 
 .PHONY: bench-four-state
 
@@ -27,7 +32,8 @@ bench-four-state:
 
 # The same bench on a netlist, with the kit's cell models in zero delay. Every
 # register and memory word starts unknown.
-SIM_FOUR_STATE_NETLIST = $(SIM_TOOL) sim --threads 1 --seed 1 -nospecify --timescale 1ps/1ps -I tb --top demod_tb
+SIM_FOUR_STATE_NETLIST = $(SIM_TOOL) sim --threads 1 --seed 1 -nospecify --timescale 1ps/1ps -I $(SIM_BENCH_PREFIX)tb \
+	--top demod_tb
 
 # Start the netlist's cells from random values of a seed instead of unknown
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module demod
