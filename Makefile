@@ -1,6 +1,13 @@
 # Demodulator build
 
 include flow/release.mk
+
+# The name of a whole run, which its generated documents quote: by default the checkout's short
+# commit, with -dirty when tracked files have changed since it
+ifeq ($(strip $(SIGNOFF_RUN)),)
+SIGNOFF_RUN := $(shell git describe --always --dirty --abbrev=7 --exclude='*' 2>/dev/null)
+endif
+export SIGNOFF_RUN
 include tools/flow.mk
 include tools/sim.mk
 include scripts/measure.mk
@@ -46,13 +53,13 @@ four-state: bench-four-state four-state-final
 # whose core reset pin is cut off from its synchronizer must fail on an unknown
 # control output, or the check could not see a lost reset.
 FOUR_STATE_FINAL_DIR = build/four_state_final
-FOUR_STATE_FINAL_FILES = rtl/demod_pkg.sv $(SCAN_CELL_DIR)/*.v $(SCAN_MACRO_MODELS)
+FOUR_STATE_FINAL_FILES = $(SIM_BENCH_PREFIX)rtl/demod_pkg.sv $(SCAN_CELL_DIR)/*.v $(SCAN_MACRO_MODELS)
 FOUR_STATE_FINAL_RUN = $(SIM_FOUR_STATE_NETLIST) $(FOUR_STATE_FINAL_FILES)
 FOUR_STATE_FINAL_SEEDS = 1 2 3
 
 four-state-final: $(BUILD_LAYOUT) $(SCAN_CELL_DIR)/.copied
 	@mkdir -p $(FOUR_STATE_FINAL_DIR)
-	@$(FOUR_STATE_FINAL_RUN) $(FINAL_RESULTS)/6_final.v tb/demod_tb.sv +test=reset_x +period_ns=0.714 \
+	@$(FOUR_STATE_FINAL_RUN) $(FINAL_RESULTS)/6_final.v $(SIM_BENCH_PREFIX)tb/demod_tb.sv +test=reset_x +period_ns=0.714 \
 		> $(FOUR_STATE_FINAL_DIR)/reset_x.log 2>&1; \
 	status=$$?; \
 	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(FOUR_STATE_FINAL_DIR)/reset_x.log)" = "BENCH PASS" ]; then \
@@ -63,7 +70,7 @@ four-state-final: $(BUILD_LAYOUT) $(SCAN_CELL_DIR)/.copied
 	@failed=0; \
 	for seed in $(FOUR_STATE_FINAL_SEEDS); do \
 		log=$(FOUR_STATE_FINAL_DIR)/reset_x_random_$$seed.log; \
-		$(FOUR_STATE_FINAL_RUN) $(call SIM_RANDOM_START,$$seed) $(FINAL_RESULTS)/6_final.v tb/demod_tb.sv \
+		$(FOUR_STATE_FINAL_RUN) $(call SIM_RANDOM_START,$$seed) $(FINAL_RESULTS)/6_final.v $(SIM_BENCH_PREFIX)tb/demod_tb.sv \
 			+test=reset_x +period_ns=0.714 > $$log 2>&1; \
 		status=$$?; \
 		if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ]; then \
@@ -553,13 +560,14 @@ ir-map:
 	python3 scripts/ir_map.py $(IR_FOLDER)/VDD.voltage.csv doc/images/ir_vdd.png --rail VDD
 	python3 scripts/ir_map.py $(IR_FOLDER)/VSS.voltage.csv doc/images/ir_vss.png --rail VSS
 
+LAYOUT_PICTURE ?= doc/images/layout.png
+
 layout-picture:
-	python3 scripts/layout_picture.py $(FINAL_RESULTS)/6_final.gds doc/images/layout.png \
+	python3 scripts/layout_picture.py $(FINAL_RESULTS)/6_final.gds $(LAYOUT_PICTURE) \
 		$(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x64,--macro-lef $(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 
-# Fresh build, the whole sign-off run and the project's own checks, ending in one line of results
-# Name the run, which the generated documents quote: make signoff SIGNOFF_RUN=S4
-signoff: export SIGNOFF_RUN ?=
+# Fresh build, the whole sign-off runs of every configuration and the project's own checks,
+# ending in one line of results; SIGNOFF_RUN=NAME names the run
 signoff:
 	bash scripts/signoff_all.sh
 

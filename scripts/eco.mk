@@ -24,17 +24,24 @@ ECO_MACRO_LEFS = $(foreach macro,fakeregfile_64x64 fakeram7_256x32 fakeram_256x6
 	eco-release-patch eco-release-check eco-release-broken eco-new
 
 # The changes of the later releases, which the rebuilds of earlier ones take back, newest first:
-# release 1.8's constraints against release 1.7 (commit 85fde9f), release 1.6's RTL against release 1.5
+# release 1.9's RTL, bench, model and test cases against release 1.8 (commit 4d6da1f), release 1.8's
+# constraints against release 1.7 (commit 85fde9f), release 1.6's RTL against release 1.5
 # (commit 321a03b) and release 1.5's against release 1.4 (commit 7e59b2a).
-# Release 1.5's patch is the difference of two commits, so it needs the project's history.
+# Only release 1.9's patch runs to the checkout; the others are differences of two commits,
+# so checking them needs the project's history.
 ECO_RELEASE_1_5_BASE = 7e59b2a
 ECO_RELEASE_1_5_HEAD = 321a03b
 ECO_RELEASE_1_6_BASE = 321a03b
+ECO_RELEASE_1_6_HEAD = 4d6da1f
 ECO_RELEASE_1_8_BASE = 85fde9f
+ECO_RELEASE_1_8_HEAD = 4d6da1f
+ECO_RELEASE_1_9_BASE = 4d6da1f
+ECO_RELEASE_1_9_PATCH = eco/release_1_9.patch
 ECO_RELEASE_1_8_PATCH = eco/release_1_8.patch
 ECO_RELEASE_1_6_PATCH = eco/release_1_6.patch
 ECO_RELEASE_1_5_PATCH = eco/release_1_5.patch
-ECO_RELEASE_PATCH = $(ECO_RELEASE_1_8_PATCH) $(ECO_RELEASE_1_6_PATCH) $(ECO_RELEASE_1_5_PATCH)
+ECO_RELEASE_PATCH = $(ECO_RELEASE_1_9_PATCH) $(ECO_RELEASE_1_8_PATCH) $(ECO_RELEASE_1_6_PATCH) $(ECO_RELEASE_1_5_PATCH)
+ECO_RELEASE_1_9_COMMITTED ?= $(ECO_RELEASE_1_9_PATCH)
 ECO_RELEASE_1_8_COMMITTED ?= $(ECO_RELEASE_1_8_PATCH)
 ECO_RELEASE_1_6_COMMITTED ?= $(ECO_RELEASE_1_6_PATCH)
 ECO_RELEASE_1_5_COMMITTED ?= $(ECO_RELEASE_1_5_PATCH)
@@ -46,6 +53,8 @@ ECO_RELEASE_1_6_PATHS = rtl tb/demod_tb.sv tb/bench_pkg.sv tb/adc_source.sv mode
 # Release 1.8 changes the functional constraints alone, whose 1.40 GHz grade moves the half-cycle
 # captures' duty term from 71 to 71.4 ps, which changes every earlier release's layout.
 ECO_RELEASE_1_8_PATHS = constraints/func.sdc
+# Release 1.9 changed the RTL, the bench, the model and the test cases that the model writes.
+ECO_RELEASE_1_9_PATHS = rtl tb model tests/cases
 
 # Write a patch with a header, which patch skips as leading text: (file, release, base, head or empty for the checkout)
 define eco_release_write
@@ -72,21 +81,23 @@ endef
 
 eco-release-patch:
 	@$(call eco_release_write,$(ECO_RELEASE_1_5_PATCH),1.5,$(ECO_RELEASE_1_5_BASE),$(ECO_RELEASE_1_5_HEAD))
-	@$(call eco_release_write,$(ECO_RELEASE_1_6_PATCH),1.6,$(ECO_RELEASE_1_6_BASE),)
-	@$(call eco_release_write,$(ECO_RELEASE_1_8_PATCH),1.8,$(ECO_RELEASE_1_8_BASE),)
+	@$(call eco_release_write,$(ECO_RELEASE_1_6_PATCH),1.6,$(ECO_RELEASE_1_6_BASE),$(ECO_RELEASE_1_6_HEAD))
+	@$(call eco_release_write,$(ECO_RELEASE_1_8_PATCH),1.8,$(ECO_RELEASE_1_8_BASE),$(ECO_RELEASE_1_8_HEAD))
+	@$(call eco_release_write,$(ECO_RELEASE_1_9_PATCH),1.9,$(ECO_RELEASE_1_9_BASE),)
 	@echo "eco release patch: wrote $(ECO_RELEASE_PATCH)"
 
 # The committed patches must equal the ones written from the history and today's RTL
 eco-release-check:
 	@mkdir -p $(ECO_DIR)
 	@$(call eco_release_compare,1.5,$(ECO_RELEASE_1_5_BASE),$(ECO_RELEASE_1_5_HEAD),$(ECO_RELEASE_1_5_COMMITTED))
-	@$(call eco_release_compare,1.6,$(ECO_RELEASE_1_6_BASE),,$(ECO_RELEASE_1_6_COMMITTED))
-	@$(call eco_release_compare,1.8,$(ECO_RELEASE_1_8_BASE),,$(ECO_RELEASE_1_8_COMMITTED))
+	@$(call eco_release_compare,1.6,$(ECO_RELEASE_1_6_BASE),$(ECO_RELEASE_1_6_HEAD),$(ECO_RELEASE_1_6_COMMITTED))
+	@$(call eco_release_compare,1.8,$(ECO_RELEASE_1_8_BASE),$(ECO_RELEASE_1_8_HEAD),$(ECO_RELEASE_1_8_COMMITTED))
+	@$(call eco_release_compare,1.9,$(ECO_RELEASE_1_9_BASE),,$(ECO_RELEASE_1_9_COMMITTED))
 
 # A copy of a committed patch with one line changed must fail that check, for each patch
 eco-release-broken:
 	@mkdir -p $(ECO_DIR)/broken
-	@for release in 1_5 1_6 1_8; do \
+	@for release in 1_5 1_6 1_8 1_9; do \
 		sed '0,/^+  /s/^+  /+    /' eco/release_$$release.patch > $(ECO_DIR)/broken/release_$$release.patch; \
 		if cmp -s eco/release_$$release.patch $(ECO_DIR)/broken/release_$$release.patch; then \
 			echo "FAIL eco release patch: the broken copy of release_$$release.patch has no changed line"; exit 1; \
@@ -101,7 +112,8 @@ eco-release-broken:
 		fi; \
 	done
 
-# Rebuild release 1.3 from the checkout, with release 1.8's, 1.6's and 1.5's changes and then the ECO's RTL patch taken back
+# Rebuild release 1.3 from the checkout, with release 1.9's, 1.8's, 1.6's and 1.5's changes and then the ECO's RTL patch
+# taken back
 # ECO_START_STAGE=synth stops after synthesis, which is all that the patch needs.
 ECO_START_STAGE ?= layout
 
@@ -191,7 +203,6 @@ eco-layout: eco-patch
 	fi
 
 # Whole sign-off of the ECO layout from a clean checkout, ending in one line of results
-eco-signoff: export SIGNOFF_RUN ?=
 eco-signoff:
 	bash scripts/signoff_eco.sh
 
@@ -220,12 +231,12 @@ eco-equivalence:
 		echo "FAIL  equivalence patched: exit $$status"; exit 1; \
 	fi
 
-# Rebuild release 1.7 from the checkout with release 1.8's constraints taken back, and compare its
+# Rebuild release 1.7 from the checkout with release 1.9's changes and release 1.8's constraints taken back, and compare its
 # netlist and final DEF with those of whole run AL1 (eco/release_1_7.sha256)
 .PHONY: release-1-7-rebuild
 
 release-1-7-rebuild:
-	bash scripts/eco_rebuild.sh release_1_7 layout 1.7 $(ECO_RELEASE_1_8_PATCH)
+	bash scripts/eco_rebuild.sh release_1_7 layout 1.7 $(ECO_RELEASE_1_9_PATCH) $(ECO_RELEASE_1_8_PATCH)
 	@if (cd $(ECO_DIR)/release_1_7 && sha256sum --check --quiet $(CURDIR)/eco/release_1_7.sha256); then \
 		echo "PASS release 1.7 rebuild: netlist and final DEF equal to whole run AL1's (eco/release_1_7.sha256)"; \
 	else \

@@ -10,7 +10,7 @@ case $stage_name in
 esac
 root=$(pwd)
 tree=build/eco/start
-read -r -a release_patches <<< "${ECO_RELEASE_PATCH:-eco/release_1_8.patch eco/release_1_6.patch eco/release_1_5.patch}"
+read -r -a release_patches <<< "${ECO_RELEASE_PATCH:-eco/release_1_9.patch eco/release_1_8.patch eco/release_1_6.patch eco/release_1_5.patch}"
 
 # Take the later releases' changes back, newest first, then the ECO's, and build with release 1.3's layout flow
 bash scripts/eco_rebuild.sh start "$stage_name" 1.3 "${release_patches[@]}" eco/rtl.patch

@@ -1,10 +1,16 @@
 # Metal-only ECO of release 1.6 on the layout of release 1.5
 
 METAL_DIR = build/metal
-# Release 1.5 rebuilt from the checkout with release 1.6's change taken back
+# Release 1.5 rebuilt from the checkout with the changes of releases 1.9, 1.8 and 1.6 taken back
 METAL_START_TREE = build/eco/release_1_5
 METAL_START_RESULTS ?= $(METAL_START_TREE)/build/flow/results/asap7/demod
 METAL_START_SYNTH ?= $(METAL_START_TREE)/build/synth/demod.v
+# Release 1.6's RTL rebuilt from the checkout with release 1.9's change taken back, synthesized
+# with release 1.8's flow and constraints at the 1.40 GHz grade; its netlist is the new one of the ECO
+METAL_NEW_TREE = build/eco/release_1_6
+METAL_NEW_SYNTH = $(METAL_NEW_TREE)/build/synth/demod.v
+METAL_NEW_STAGES = $(METAL_NEW_TREE)/build/synth/stages
+METAL_NEW_DESIGN = $(METAL_NEW_TREE)/design_rebuilt.json
 METAL_RESULTS = build/flow/results/asap7/demod/metal
 METAL_REPORTS = build/flow/reports/asap7/demod/metal
 METAL_MAKE = $(FLOW_MAKE) FLOW_VARIANT=metal FLOW_RELEASE=1.5
@@ -13,13 +19,14 @@ METAL_LIBERTY = $(ECO_PATCH_LIBERTY)
 METAL_TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 METAL_LAYERS = METAL_BOTTOM_LAYER=M2 METAL_TOP_LAYER=M4
 
-.PHONY: metal-start metal-changes metal-patch metal-proof metal-patch-broken metal-layout metal-check metal-build \
+.PHONY: metal-start metal-new metal-changes metal-patch metal-proof metal-patch-broken metal-layout metal-check metal-build \
 	metal-masks metal-equivalence metal-signoff metal-patch-update
 
 # Rebuild release 1.5 and check it against the hashes of its netlist and final DEF
 METAL_START_STAGE ?= layout
 metal-start:
-	bash scripts/eco_rebuild.sh release_1_5 $(METAL_START_STAGE) 1.5 $(ECO_RELEASE_1_8_PATCH) $(ECO_RELEASE_1_6_PATCH)
+	bash scripts/eco_rebuild.sh release_1_5 $(METAL_START_STAGE) 1.5 $(ECO_RELEASE_1_9_PATCH) $(ECO_RELEASE_1_8_PATCH) \
+		$(ECO_RELEASE_1_6_PATCH)
 	@cd $(METAL_START_TREE) && if [ "$(METAL_START_STAGE)" = layout ]; then \
 		sha256sum --check --quiet $(CURDIR)/eco/metal_start.sha256; \
 	else \
@@ -27,10 +34,15 @@ metal-start:
 	fi || { echo "FAIL metal start: the rebuild of release 1.5 differs from eco/metal_start.sha256"; exit 1; }
 	@echo "PASS metal start: the rebuild of release 1.5 ($(METAL_START_STAGE)) has the hashes of eco/metal_start.sha256"
 
-# Changed points between release 1.5's netlist and today's, which must equal the committed list
-metal-changes: $(SYNTH_NETLIST)
+# Rebuild release 1.6's RTL, synthesize it, and describe it for the sign-off command
+metal-new:
+	ECO_REBUILD_GRADE=1400 bash scripts/eco_rebuild.sh release_1_6 synth 1.8 $(ECO_RELEASE_1_9_PATCH)
+	python3 scripts/eco_design.py $(METAL_NEW_TREE) --out $(METAL_NEW_DESIGN)
+
+# Changed points between release 1.5's netlist and release 1.6's, which must equal the committed list
+metal-changes:
 	@mkdir -p $(METAL_DIR)
-	python3 scripts/eco_patch.py --old $(METAL_START_SYNTH) --new $(SYNTH_NETLIST) --liberty $(METAL_LIBERTY) \
+	python3 scripts/eco_patch.py --old $(METAL_START_SYNTH) --new $(METAL_NEW_SYNTH) --liberty $(METAL_LIBERTY) \
 		--lef $(ECO_MACRO_LEFS) --scan-flop DFFHQNx1_ASAP7_75t_R=SDFHx1_ASAP7_75t_R --units u_cfg_status top \
 		--smt $(METAL_DIR)/compare.smt2 --tcl $(METAL_DIR)/compare_patch.tcl --list $(METAL_DIR)/changes.rst
 	@sed -n '/^Changed points/,/^Cells added/p' $(METAL_DIR)/changes.rst > $(METAL_DIR)/changes.points
@@ -64,6 +76,7 @@ metal-patch-update:
 # The patch step and the proof from the netlists alone, for the test command
 metal-check:
 	$(MAKE) --no-print-directory metal-start METAL_START_STAGE=synth
+	$(MAKE) --no-print-directory metal-new
 	$(MAKE) --no-print-directory metal-changes
 	$(METAL_PLAN) --patched $(METAL_DIR)/patched.v
 	$(MAKE) --no-print-directory metal-proof
@@ -87,15 +100,15 @@ metal-patch-broken:
 	fi
 
 
-# The patched netlist must equal today's at every point
+# The patched netlist must equal release 1.6's at every point
 metal-proof:
-	python3 scripts/eco_patch.py --old $(METAL_DIR)/patched.v --new $(SYNTH_NETLIST) --liberty $(METAL_LIBERTY) \
+	python3 scripts/eco_patch.py --old $(METAL_DIR)/patched.v --new $(METAL_NEW_SYNTH) --liberty $(METAL_LIBERTY) \
 		--lef $(ECO_MACRO_LEFS) --scan-flop DFFHQNx1_ASAP7_75t_R=SDFHx1_ASAP7_75t_R --units u_cfg_status top \
 		--smt $(METAL_DIR)/proof.smt2 --tcl $(METAL_DIR)/proof_patch.tcl --list $(METAL_DIR)/proof.rst \
 		> $(METAL_DIR)/proof.log 2>&1 || { cat $(METAL_DIR)/proof.log; exit 1; }
 	@grep -q "^eco_patch: 0 points changed (0 undecided, taken as changed), 0 new registers" $(METAL_DIR)/proof.log || { \
-		echo "FAIL metal proof: the patched netlist differs from today's"; tail -3 $(METAL_DIR)/proof.log; exit 1; }
-	@echo "PASS metal proof: release 1.5's netlist with the spare patch equals today's at every point"
+		echo "FAIL metal proof: the patched netlist differs from release 1.6's"; tail -3 $(METAL_DIR)/proof.log; exit 1; }
+	@echo "PASS metal proof: release 1.5's netlist with the spare patch equals release 1.6's at every point"
 
 # Apply the patch, route the changed nets with every other net held, and finish
 metal-layout:
@@ -123,7 +136,7 @@ metal-layout:
 # Everything that the ECO's whole run builds
 metal-build:
 	$(MAKE) --no-print-directory metal-start
-	$(MAKE) --no-print-directory synth
+	$(MAKE) --no-print-directory metal-new
 	$(MAKE) --no-print-directory metal-patch
 	$(MAKE) --no-print-directory metal-layout
 
@@ -134,16 +147,15 @@ metal-masks:
 	$(MAKE) --no-print-directory mask-changes MASK_OLD=$(METAL_START_RESULTS)/final/6_final.gds \
 		MASK_NEW=$(METAL_RESULTS)/6_final.gds MASK_OUT=$(METAL_MASKS_OUT)
 
-# The patched netlist against today's synthesized netlist, by the equivalence checker
+# The patched netlist against release 1.6's synthesized netlist, by the equivalence checker
 metal-equivalence:
-	@status=0; $(EQUIV_SCRIPT) layout $(SYNTH_NETLIST) $(METAL_DIR)/patched.v build/equivalence/metal_patched || status=$$?; \
+	@status=0; $(EQUIV_SCRIPT) layout $(METAL_NEW_SYNTH) $(METAL_DIR)/patched.v build/equivalence/metal_patched || status=$$?; \
 	if [ $$status -eq 0 ]; then \
-		echo "PASS  equivalence patched: release 1.5's netlist with the spare patch is equal to today's synthesized netlist"; \
+		echo "PASS  equivalence patched: release 1.5's netlist with the spare patch is equal to release 1.6's synthesized netlist"; \
 	else \
 		echo "FAIL  equivalence patched: exit $$status"; exit 1; \
 	fi
 
 # Whole run of the ECO: build, the sign-off command and the project's checks
-metal-signoff: export SIGNOFF_RUN ?=
 metal-signoff:
 	bash scripts/signoff_metal.sh

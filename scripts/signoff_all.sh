@@ -1,11 +1,12 @@
 #!/usr/bin/env bash
-# Whole sign-off of a fresh build
+# Whole sign-off of a fresh build: today's layout at both grades, then the functional ECO of
+# release 1.4 and the metal-only ECO of release 1.6, each on the rebuilt layout it starts from
 set -uo pipefail
 
 log_dir=build/signoff_all
 final=build/flow/results/asap7/demod/final
 cores=${SIGNOFF_CORES:-8}
-run=${SIGNOFF_RUN:?name this run, for example SIGNOFF_RUN=S4}
+run=${SIGNOFF_RUN:?name this run with SIGNOFF_RUN=NAME, which make sets to the checkout's commit}
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 summary=()
@@ -100,6 +101,22 @@ check_grade 1400 demod
 measure_grade 1500
 finish_signoff
 check_grade 1500 demod_fast
+
+# Sign off an earlier release's ECO layout with its own script, on this build folder
+# Each script rebuilds what its layout starts from, and writes its documents into its own folder.
+sign_off_eco() {
+  local config=$1 script=$2 folder=$3 verdict
+  step "$config" env SIGNOFF_KEEP_BUILD=1 bash "$script"
+  verdict=$(grep -o '^SIGNOFF [A-Z]*' "$folder/signoff.log" 2>/dev/null | tail -n 1)
+  if [ -z "$verdict" ]; then
+    verdict="SIGNOFF ERROR (no verdict line, see $folder/signoff.log and $log_dir/$config.log)"
+  fi
+  tail -n 1 "$log_dir/$config.log"
+  echo "signoff: $config $verdict ($(date +%H:%M:%S))"
+  verdicts+=("$config $verdict")
+}
+sign_off_eco demod_eco scripts/signoff_eco.sh build/signoff_eco_all
+sign_off_eco demod_metal scripts/signoff_metal.sh build/signoff_metal_all
 
 line=$(IFS=,; echo "${summary[*]}" | sed 's/,/, /g')
 verdict_line=$(IFS=,; echo "${verdicts[*]}" | sed 's/,/, /g')

@@ -6,13 +6,12 @@ log_dir=build/signoff_eco_all
 eco=build/flow/results/asap7/demod/eco
 report=build/signoff/demod_eco/report.json
 cores=${SIGNOFF_CORES:-8}
-run=${SIGNOFF_RUN:?name this run, for example SIGNOFF_RUN=E1}
+run=${SIGNOFF_RUN:?name this run with SIGNOFF_RUN=NAME, which make sets to the checkout's commit}
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 summary=()
 
-# Release 1.4 and release 1.6 are 1.40 GHz layouts, so every step reads the constraints of that
-# grade, and today's synthesis, which the patch proofs compare with, is made for it too.
+# Release 1.4 is a 1.40 GHz layout, so every step reads the constraints of that grade.
 
 # Run one step into its log and note its result
 step() {
@@ -30,6 +29,12 @@ step() {
 
 # Point the project's checks at the ECO layout
 on_eco=(BUILD_LAYOUT= FINAL_RESULTS=$eco "FINAL_MAKE=\$(FLOW_MAKE) FLOW_VARIANT=eco")
+# Its documents, picture and views go beside this run's logs and into a folder of their own,
+# so that those of today's layout stay as they are
+documents=(CAPTURE_REPORT=$log_dir/capture_report.rst MEASURE_SHEET=$log_dir/interface_sheet.rst
+  LAYOUT_PICTURE=$log_dir/layout.png VIEWS=build/views_eco)
+# The release's own RTL and bench, from its rebuild
+release_tree=build/eco/release_1_4
 
 # Rebuild release 1.3, rebuild and synthesize release 1.4's RTL, and apply the ECO
 if [ "${SIGNOFF_KEEP_BUILD:-0}" != 1 ]; then
@@ -50,19 +55,19 @@ signoff_pid=$!
 step unchanged make --no-print-directory SPEED_GRADE=1400 eco-unchanged
 step measure make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= measure MEASURE_DESIGN=$eco/6_final.odb \
   MEASURE_SPEF=$eco/6_final.spef
-step capture-report make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
-step interface-sheet make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
+step capture-report make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" "${documents[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
+step interface-sheet make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" "${documents[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
 # The ECO stitched its 17 flops into the nearest chains, two of the core chains.
 step scan make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= scan SCAN_DEF=$eco/6_final.def SCAN_CHAINS=$eco/scan_chains.txt \
   SCAN_DIR=build/scan_eco SCAN_SPREAD=10
-step four-state make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" four-state
+step four-state make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" SIM_BENCH_ROOT=$release_tree four-state
 step prove-mutants make --no-print-directory SPEED_GRADE=1400 prove-mutants
 # Prove the ECO layout against release 1.4's RTL and its netlist, not today's
 step equivalence make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" equivalence "EQUIV_RTL=\$(ECO_NEW_TREE)/rtl" \
   "EQUIV_SYNTH_NETLIST=\$(ECO_NEW_SYNTH)" "EQUIV_STAGES=\$(ECO_NEW_STAGES)" EQUIV_NETLIST=$eco/6_final.v
 step equivalence-patched make --no-print-directory SPEED_GRADE=1400 eco-equivalence
-step views make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" views
-step layout-picture make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" layout-picture
+step views make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" "${documents[@]}" views
+step layout-picture make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" "${documents[@]}" layout-picture
 
 # Collect the sign-off verdict
 wait "$signoff_pid"
@@ -73,7 +78,7 @@ fi
 tail -n 40 "$log_dir/signoff.log"
 
 # Read the views back against the whole run's slack
-step views-check make --no-print-directory SPEED_GRADE=1400 views-check VIEWS_SIGNOFF=$report VIEWS_LAYOUT=$eco/6_final.def
+step views-check make --no-print-directory SPEED_GRADE=1400 views-check VIEWS=build/views_eco VIEWS_SIGNOFF=$report VIEWS_LAYOUT=$eco/6_final.def
 
 # Static drop at the specification's macro power, on the whole run's power table
 step ir-check make --no-print-directory SPEED_GRADE=1400 ir-check IR_DESIGN=$eco/6_final.odb \

@@ -6,13 +6,13 @@ log_dir=build/signoff_metal_all
 metal=build/flow/results/asap7/demod/metal
 report=build/signoff/demod_metal/report.json
 cores=${SIGNOFF_CORES:-8}
-run=${SIGNOFF_RUN:?name this run, for example SIGNOFF_RUN=M1}
+run=${SIGNOFF_RUN:?name this run with SIGNOFF_RUN=NAME, which make sets to the checkout's commit}
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 summary=()
 
-# Release 1.4 and release 1.6 are 1.40 GHz layouts, so every step reads the constraints of that
-# grade, and today's synthesis, which the patch proofs compare with, is made for it too.
+# Release 1.6 is a 1.40 GHz layout, so every step reads the constraints of that grade, and
+# release 1.6's synthesis, which the patch proofs compare with, is made for it too.
 
 # Run one step into its log and note its result
 step() {
@@ -30,8 +30,14 @@ step() {
 
 # Point the project's checks at the ECO layout
 on_metal=(BUILD_LAYOUT= FINAL_RESULTS=$metal "FINAL_MAKE=\$(FLOW_MAKE) FLOW_VARIANT=metal")
+# Its documents, picture and views go beside this run's logs and into a folder of their own,
+# so that those of today's layout stay as they are
+documents=(CAPTURE_REPORT=$log_dir/capture_report.rst MEASURE_SHEET=$log_dir/interface_sheet.rst
+  LAYOUT_PICTURE=$log_dir/layout.png VIEWS=build/views_metal)
+# The release's own RTL and bench, from its rebuild
+release_tree=build/eco/release_1_6
 
-# Rebuild release 1.5, synthesize today's RTL, patch the spares and route
+# Rebuild release 1.5, rebuild and synthesize release 1.6's RTL, patch the spares and route
 if [ "${SIGNOFF_KEEP_BUILD:-0}" != 1 ]; then
   make --no-print-directory SPEED_GRADE=1400 clean
 fi
@@ -50,19 +56,19 @@ signoff_pid=$!
 step masks make --no-print-directory SPEED_GRADE=1400 metal-masks
 step measure make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= measure MEASURE_DESIGN=$metal/6_final.odb \
   MEASURE_SPEF=$metal/6_final.spef
-step capture-report make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
-step interface-sheet make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
+step capture-report make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" "${documents[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
+step interface-sheet make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" "${documents[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
 # The new flop joins the nearest chain, so the chain listing is the patch's.
 step scan make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= scan SCAN_DEF=$metal/6_final.def SCAN_CHAINS=build/metal/scan_chains.txt \
   SCAN_DIR=build/scan_metal SCAN_SPREAD=10
-step four-state make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" four-state
+step four-state make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" SIM_BENCH_ROOT=$release_tree four-state
 step prove-mutants make --no-print-directory SPEED_GRADE=1400 prove-mutants
-# Prove the final netlist against today's RTL through today's synthesized netlist
-step equivalence make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" equivalence EQUIV_SYNTH_NETLIST=build/synth/demod.v \
-  EQUIV_NETLIST=$metal/6_final.v
+# Prove the final netlist against release 1.6's RTL through its synthesized netlist, not today's
+step equivalence make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" equivalence "EQUIV_RTL=\$(METAL_NEW_TREE)/rtl" \
+  "EQUIV_SYNTH_NETLIST=\$(METAL_NEW_SYNTH)" "EQUIV_STAGES=\$(METAL_NEW_STAGES)" EQUIV_NETLIST=$metal/6_final.v
 step equivalence-patched make --no-print-directory SPEED_GRADE=1400 metal-equivalence
-step views make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" views
-step layout-picture make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" layout-picture
+step views make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" "${documents[@]}" views
+step layout-picture make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" "${documents[@]}" layout-picture
 
 # Collect the sign-off verdict
 wait "$signoff_pid"
@@ -73,7 +79,7 @@ fi
 tail -n 40 "$log_dir/signoff.log"
 
 # Read the views back against the whole run's slack
-step views-check make --no-print-directory SPEED_GRADE=1400 views-check VIEWS_SIGNOFF=$report VIEWS_LAYOUT=$metal/6_final.def
+step views-check make --no-print-directory SPEED_GRADE=1400 views-check VIEWS=build/views_metal VIEWS_SIGNOFF=$report VIEWS_LAYOUT=$metal/6_final.def
 
 # Static drop at the specification's macro power, on the whole run's power table
 step ir-check make --no-print-directory SPEED_GRADE=1400 ir-check IR_DESIGN=$metal/6_final.odb \

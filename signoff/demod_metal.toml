@@ -1,13 +1,14 @@
 # Release 1.6: the metal-only ECO on the layout of release 1.5
 
 include = ["signoff/demod.limits.toml", "signoff/power.toml", "signoff/crossings.toml", "signoff/coverage.toml"]
-design = "design.json"
+# Release 1.6's RTL, bench and test cases from their rebuild (make metal-new), which today's have moved past
+design = "build/eco/release_1_6/design_rebuilt.json"
 
 [vars]
 start = "build/eco/release_1_5/build/flow/results/asap7/demod/final/6_final.def"
 
 # The synthesized netlist of the ECO layout is release 1.5's with the spare patch (make metal-patch),
-# which the patch step proves equal to today's synthesized netlist at every point.
+# which the patch step proves equal to release 1.6's synthesized netlist at every point.
 [files]
 synth = "build/metal/patched.v"
 def = "build/flow/results/asap7/demod/metal/6_final.def"
