@@ -82,7 +82,7 @@ four-state-final: $(BUILD_LAYOUT) $(SCAN_CELL_DIR)/.copied
 	exit $$failed
 	@python3 scripts/cut_reset.py $(FINAL_RESULTS)/6_final.v $(FOUR_STATE_FINAL_DIR)/demod_reset_cut.v \
 		> $(FOUR_STATE_FINAL_DIR)/cut.log || { cat $(FOUR_STATE_FINAL_DIR)/cut.log; exit 1; }
-	@$(FOUR_STATE_FINAL_RUN) $(FOUR_STATE_FINAL_DIR)/demod_reset_cut.v tb/demod_tb.sv +test=reset_x +period_ns=0.714 \
+	@$(FOUR_STATE_FINAL_RUN) $(FOUR_STATE_FINAL_DIR)/demod_reset_cut.v $(SIM_BENCH_PREFIX)tb/demod_tb.sv +test=reset_x +period_ns=0.714 \
 		> $(FOUR_STATE_FINAL_DIR)/reset_x_cut.log 2>&1; \
 	status=$$?; \
 	if [ "$$(tail -n 1 $(FOUR_STATE_FINAL_DIR)/reset_x_cut.log)" != "BENCH PASS" ] \
