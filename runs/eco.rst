@@ -13,24 +13,28 @@ the ECO layout.
 How the ECO is made
 -------------------
 
-``make eco-start`` copies the checkout, takes ``eco/release_1_5.patch``
-and then ``eco/rtl.patch`` back off its RTL and runs the main flow on the
-copy with ``FLOW_RELEASE=1.3`` on the make command line. The rebuilt
+``make eco-start`` copies the checkout, takes the later releases' patches
+back off it, newest first (``eco/release_1_9.patch``,
+``eco/release_1_8.patch``, ``eco/release_1_6.patch`` and
+``eco/release_1_5.patch``), then ``eco/rtl.patch`` off its RTL, and runs
+the main flow on the copy with ``FLOW_RELEASE=1.3`` on the make command
+line. The rebuilt
 synthesized netlist and final DEF must have the SHA-256 sums of S12's
 (``eco/start.sha256``), and they do in E1 and E2::
 
     eco start: PASS the rebuilt build/flow/results/asap7/demod/final/6_final.def is that of the whole run S12
 
-Release 1.5 changed the RTL again, so today's RTL is no longer release
+Later releases changed the RTL again, so today's RTL is no longer release
 1.4's. ``make eco-new`` rebuilds release 1.4 in the same way in
-``build/eco/release_1_4``, with ``eco/release_1_5.patch`` alone taken back,
-and synthesizes it. Both rebuilds are kept until the content of their
+``build/eco/release_1_4``, with the later releases' patches alone taken
+back, and synthesizes it. Both rebuilds are kept until the content of their
 inputs changes. Release 1.4's netlist is the new netlist of the patch step
 and of the equivalence proofs, and the ECO's sign-off configuration reads
-its RTL through a design description written beside it. You write
-``eco/release_1_5.patch`` with ``make eco-release-patch`` after every RTL
-change, because ``make eco-check`` fails while it differs from today's RTL
-against commit 7e59b2a.
+its RTL, bench and test cases through a design description written beside
+it. ``make eco-release-patch`` writes ``eco/release_1_9.patch`` anew after
+every change of the RTL, bench, model or test cases, because ``make
+eco-check`` fails while it differs from the checkout against commit
+4d6da1f; the older patches are differences of two commits.
 
 ``make eco-patch`` compares release 1.4's netlist with release 1.3's
 (``scripts/eco_patch.py``). Random patterns on the cut points found one

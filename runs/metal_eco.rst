@@ -14,7 +14,8 @@ Start
 ~~~~~
 
 The ECO starts from release 1.5's final layout, rebuilt from the checkout
-with release 1.6's RTL change taken back (``make metal-start``). The rebuild
+with the changes of releases 1.9, 1.8 and 1.6 taken back (``make
+metal-start``). The rebuild
 must give the synthesized netlist and the final DEF of whole run S19 byte
 for byte. S19's hashes were not kept, so eco/metal_start.sha256 holds those
 of run R15, a clean rebuild of 321a03b whose sign-off run (SIGNOFF PASS)
@@ -24,9 +25,9 @@ Changed points
 ~~~~~~~~~~~~~~
 
 The patch step of release 1.4 (scripts/eco_patch.py) compares the netlists
-of release 1.5's RTL and today's, both from the one synthesis script, with
-random patterns and a solver. It finds three changed points and one new
-register:
+of release 1.5's RTL and release 1.6's, both from the one synthesis script,
+with random patterns and a solver. It finds three changed points and one
+new register:
 
 .. list-table::
    :header-rows: 1
@@ -86,9 +87,14 @@ Each gate takes the nearest free cluster to the centroid of the pins it
 joins, in the order of the table, the flop first. Inputs that the patch
 leaves tied stay on their tie nets, and the cells that it leaves unused stay
 in place. The patched netlist (release 1.5's synthesized netlist with the
-spares) must compare equal to today's synthesized netlist at every point,
-with the same patch step, and the final netlist must be proved equal to
-today's RTL in both equivalence steps.
+spares) must compare equal to release 1.6's synthesized netlist at every
+point, with the same patch step, and the final netlist must be proved equal
+to release 1.6's RTL in both equivalence steps. Release 1.6's RTL is
+rebuilt from the checkout with release 1.9's change taken back and
+synthesized with release 1.8's flow and constraints at the 1.40 GHz grade
+(``make metal-new``, build/eco/release_1_6), which is what the checkout
+held until release 1.9; its design description, written beside it, gives
+the sign-off command release 1.6's RTL, bench and test cases.
 
 The new register
 ~~~~~~~~~~~~~~~~
