@@ -6,7 +6,7 @@ set -uo pipefail
 log_dir=build/signoff_all
 final=build/flow/results/asap7/demod/final
 cores=${SIGNOFF_CORES:-8}
-run=${SIGNOFF_RUN:?name this run with SIGNOFF_RUN=NAME, which make sets to the checkout's commit}
+run=${SIGNOFF_RUN:?name this run with SIGNOFF_RUN=NAME, which make sets to the commit of the checkout}
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 summary=()

@@ -6,7 +6,7 @@ log_dir=build/signoff_eco_all
 eco=build/flow/results/asap7/demod/eco
 report=build/signoff/demod_eco/report.json
 cores=${SIGNOFF_CORES:-8}
-run=${SIGNOFF_RUN:?name this run with SIGNOFF_RUN=NAME, which make sets to the checkout's commit}
+run=${SIGNOFF_RUN:?name this run with SIGNOFF_RUN=NAME, which make sets to the commit of the checkout}
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
 summary=()
