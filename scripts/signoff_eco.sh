@@ -53,11 +53,11 @@ signoff_pid=$!
 
 # Run the project's own checks beside it
 step unchanged make --no-print-directory SPEED_GRADE=1400 eco-unchanged
-step measure make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= measure MEASURE_DESIGN=$eco/6_final.odb \
+# The measurements and the sheet write the sheet's tables into a copy of today's 1.40 GHz sheet
+cp doc/interface_sheet.rst "$log_dir/interface_sheet.rst"
+step measure make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= "${documents[@]}" measure MEASURE_DESIGN=$eco/6_final.odb \
   MEASURE_SPEF=$eco/6_final.spef
 step capture-report make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" "${documents[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
-# The sheet's tables are written into a copy of today's 1.40 GHz sheet
-cp doc/interface_sheet.rst "$log_dir/interface_sheet.rst"
 step interface-sheet make --no-print-directory SPEED_GRADE=1400 "${on_eco[@]}" "${documents[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
 # The ECO stitched its 17 flops into the nearest chains, two of the core chains.
 step scan make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= scan SCAN_DEF=$eco/6_final.def SCAN_CHAINS=$eco/scan_chains.txt \

@@ -54,11 +54,11 @@ signoff_pid=$!
 
 # Run the project's own checks beside it
 step masks make --no-print-directory SPEED_GRADE=1400 metal-masks
-step measure make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= measure MEASURE_DESIGN=$metal/6_final.odb \
+# The measurements and the sheet write the sheet's tables into a copy of today's 1.40 GHz sheet
+cp doc/interface_sheet.rst "$log_dir/interface_sheet.rst"
+step measure make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= "${documents[@]}" measure MEASURE_DESIGN=$metal/6_final.odb \
   MEASURE_SPEF=$metal/6_final.spef
 step capture-report make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" "${documents[@]}" capture-report CAPTURE_RUN=$run LAYOUT_RUN=$run
-# The sheet's tables are written into a copy of today's 1.40 GHz sheet
-cp doc/interface_sheet.rst "$log_dir/interface_sheet.rst"
 step interface-sheet make --no-print-directory SPEED_GRADE=1400 "${on_metal[@]}" "${documents[@]}" interface-sheet INTERFACE_RUN=$run LAYOUT_RUN=$run
 # The new flop joins the nearest chain, so the chain listing is the patch's.
 step scan make --no-print-directory SPEED_GRADE=1400 BUILD_LAYOUT= scan SCAN_DEF=$metal/6_final.def SCAN_CHAINS=build/metal/scan_chains.txt \
