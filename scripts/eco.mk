@@ -86,7 +86,7 @@ eco-release-patch:
 	@$(call eco_release_write,$(ECO_RELEASE_1_9_PATCH),1.9,$(ECO_RELEASE_1_9_BASE),)
 	@echo "eco release patch: wrote $(ECO_RELEASE_PATCH)"
 
-# The committed patches must equal the ones written from the history and today's RTL
+# The committed patches must equal the ones written from the history and the checkout
 eco-release-check:
 	@mkdir -p $(ECO_DIR)
 	@$(call eco_release_compare,1.5,$(ECO_RELEASE_1_5_BASE),$(ECO_RELEASE_1_5_HEAD),$(ECO_RELEASE_1_5_COMMITTED))

@@ -2,7 +2,7 @@
 
 include = ["signoff/demod.limits.toml", "signoff/power.toml", "signoff/crossings.toml", "signoff/coverage.toml",
   "signoff/eco_frozen.toml"]
-# Release 1.4's RTL from its rebuild (make eco-new), which today's RTL has moved past
+# Release 1.4's RTL, bench and test cases from their rebuild (make eco-new), which today's have moved past
 design = "build/eco/release_1_4/design_rebuilt.json"
 
 [vars]
