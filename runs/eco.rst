@@ -350,6 +350,36 @@ layout lists and the figures of the table above agree to the last digit
 shown. The start rebuild, the patch and the ECO layout session took 1,124 s
 of E2, the sign-off command 2,725 s (12:59:12 to 13:44:37).
 
+Rebuilt from today's checkout
+-----------------------------
+
+Release 1.9 changed the RTL, the bench, the model and the test cases, so
+every rebuild now takes ``eco/release_1_9.patch`` back first, and the
+sign-off configuration reads release 1.4's own bench and test cases
+through its design description (scripts/eco_design.py writes a copy of
+the bench that names the rebuild's test case folder, since the sign-off
+command runs a bench from the project's root). Run af30b06, ``make
+signoff`` on a clean checkout of af30b06, ran this ECO's script after
+today's layout on the same build folder::
+
+    eco start: PASS the rebuilt build/flow/results/asap7/demod/final/6_final.def is that of the whole run S12
+    PASS eco patch: equal to the committed eco/patch.tcl (but its new netlist's path) and eco/changes.rst
+    PASS eco layout: its lists equal the committed signoff/eco_frozen.toml, eco/layout.rst and eco/spares.txt
+    SIGNOFF PASS demod_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS | build PASS, unchanged PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS,
+    four-state PASS, prove-mutants PASS, equivalence PASS, equivalence-patched PASS, views PASS,
+    layout-picture PASS, views-check PASS, ir-check PASS
+
+Its 14 recorded figures equal those in runs/signoff.csv (setup +12.7 ps,
+hold +5.3 ps), and the frozen figures are E2's: 1,167 cells added, 123
+removed, none resized or moved, 1,778 nets routed again. The ECO part
+took 2,278 s, 666 s of it for the rebuilds and the ECO layout.
+Run 30065e4, ``make eco-signoff`` on a clean checkout of 30065e4 (2,155
+s, 641 s of it for the rebuilds and the ECO layout), ended with the same
+lines and wrote its documents into build/signoff_eco_all and its views
+into build/views_eco; runs/signoff.csv and every other tracked file of
+the checkout came out unchanged.
+
 Not checked
 -----------
 

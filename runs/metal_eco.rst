@@ -333,3 +333,40 @@ compared with the rebuild's GDS, whose netlist and DEF have S19's hashes.
 No run asserts a core reset during an outage. The hand mutants of bit 7
 (``make -f tb/bench.mk loss-hold-mutants``, 22 minutes) ran on the bench
 before its last change and not since.
+
+Rebuilt from today's checkout
+-----------------------------
+
+Release 1.9 changed the RTL, the bench, the model and the test cases, so
+today's RTL is no longer release 1.6's. The rebuild of release 1.5 now
+takes ``eco/release_1_9.patch`` back first, and ``make metal-new``
+rebuilds release 1.6 with that patch alone taken back and synthesizes it
+for the 1.40 GHz grade, as the checkout did until release 1.9. The
+changed points, the patch proof, both equivalence steps and the sign-off
+configuration's design description (with release 1.6's bench and test
+cases) read that rebuild instead of today's RTL. Run af30b06, ``make
+signoff`` on a clean checkout of af30b06, ran this ECO's script last, on
+the same build folder::
+
+    PASS metal start: the rebuild of release 1.5 (layout) has the hashes of eco/metal_start.sha256
+    PASS metal changes: 4 points and registers, as eco/metal_changes.rst lists
+    PASS metal proof: release 1.5's netlist with the spare patch equals release 1.6's at every point
+    PASS metal patch: 28 changed nets and the spares of eco/metal_layout.rst
+    SIGNOFF PASS demod_metal: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS | build PASS, masks PASS, measure PASS, capture-report PASS, interface-sheet PASS, scan PASS,
+    four-state PASS, prove-mutants PASS, equivalence PASS, equivalence-patched PASS, views PASS,
+    layout-picture PASS, views-check PASS, ir-check PASS, worst-paths PASS
+
+Its 14 recorded figures equal N2's in runs/signoff.csv (setup +13.4 ps,
+hold +6.9 ps, 121.56 mW), the frozen check passed 17 of 17 with 0 cells
+added, removed, resized or moved and 28 nets rerouted, and its mask table
+and worst endpoints differ from the committed ones of N2 only in the GDS
+files' hashes and in the header that names the run and its grade, so
+those records stay N2's. The ECO part
+took 2,454 s, 697 s of it for the rebuilds and the ECO layout.
+Run 30065e4, ``make metal-signoff`` with ``SIGNOFF_KEEP_BUILD=1`` after
+``make eco-signoff`` on a clean checkout of 30065e4 (2,293 s, 645 s of it
+for the rebuilds and the ECO layout), ended with the same lines and wrote
+its documents into build/signoff_metal_all and its views into
+build/views_metal; of the tracked files only its mask table and worst
+endpoints changed, as they did in af30b06.

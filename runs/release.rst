@@ -80,6 +80,74 @@ The verdict lines::
 
 Mutant 110 of FN1's draw survives and is listed open in the README.
 
+Every configuration from one command
+------------------------------------
+
+``make signoff`` signs off all four configurations whose figures
+runs/signoff.csv records: today's layout at 1.40 and 1.50 GHz, then
+release 1.4's functional ECO and release 1.6's metal-only ECO, each
+rebuilt from the checkout with release 1.9's change taken back first. A
+run without ``SIGNOFF_RUN`` takes the short commit as its name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Verdict
+     - Wall time
+   * - ``make signoff``, no run name, clean checkout (af30b06)
+     - af30b06
+     - SIGNOFF PASS for demod and demod_fast (28 checks passed each, 6 not
+       applicable), demod_eco and demod_metal (29 passed each, 5 not
+       applicable); every project script passed
+     - 10,286 s, beside continuous integration for its first 36 minutes
+   * - continuous integration (``.ci/run``), clean checkout
+     - af30b06
+     - passed (make test, every step; the loss count's listed miss fails as
+       listed)
+     - 2,182 s, beside af30b06
+   * - ``make release-1-7-rebuild``, clone of af30b06
+     - af30b06
+     - PASS: netlist and final DEF equal to AL1's by hash
+     - 838 s, beside af30b06
+   * - ``make eco-signoff``, then ``make metal-signoff`` with
+       ``SIGNOFF_KEEP_BUILD=1``, clean checkout (30065e4)
+     - 30065e4
+     - SIGNOFF PASS for demod_eco and demod_metal (29 passed each, 5 not
+       applicable); every project script passed
+     - 2,155 s and 2,293 s, alone
+
+The verdict line of af30b06::
+
+    demod SIGNOFF PASS, demod_fast SIGNOFF PASS, demod_eco SIGNOFF PASS, demod_metal SIGNOFF PASS | build PASS,
+    grade-bench PASS, measure PASS, scan PASS, four-state PASS, prove-mutants PASS, equivalence PASS,
+    layout-picture PASS, capture-report-1400 PASS, interface-sheet-1400 PASS, views-1400 PASS,
+    views-check-1400 PASS, worst-paths-1400 PASS, ir-check-1400 PASS, capture-report-1500 PASS,
+    interface-sheet-1500 PASS, views-1500 PASS, views-check-1500 PASS, worst-paths-1500 PASS,
+    ir-check-1500 PASS, demod_eco PASS, demod_metal PASS
+
+The run recorded all four configurations again, and runs/signoff.csv came
+out unchanged: today's layout's figures equal FN1's, and the ECO
+layouts' figures equal those recorded before (E5's and N2's). Today's part took 5,554 s (build 1,055 s), the functional
+ECO 2,278 s and the metal-only ECO 2,454 s. The capture reports,
+interface sheets and worst endpoints of today's layout on main are this
+run's; they equal FN1's but for the run's name. The ECO steps of af30b06
+wrote the ECO layouts' tables into doc/interface_sheet.rst, so that sheet
+was written again on af30b06's layout after the run (``make
+interface-sheet SPEED_GRADE=1400 INTERFACE_RUN=af30b06``) and says that
+it comes from the checkout with changes; from 554ceaf on, the ECO steps
+write their sheets into their own folders.
+
+Run 30065e4 ran both ECO scripts again at that commit: both ended SIGNOFF
+PASS with every script passed, runs/signoff.csv came out unchanged, and
+no file under doc/ changed; the ECO steps' capture reports, interface
+sheets and pictures stand in build/signoff_eco_all and
+build/signoff_metal_all. Of the tracked files, the metal-only ECO rewrote
+its mask table and worst endpoints (runs/mask_changes_release16.rst,
+runs/worst_paths_release16.rst) with new GDS hashes and headers and
+otherwise equal; those records stay N2's.
+
 Release 1.8
 ===========
 
