@@ -107,6 +107,11 @@ run without ``SIGNOFF_RUN`` takes the short commit as its name.
      - passed (make test, every step; the loss count's listed miss fails as
        listed)
      - 2,182 s, beside af30b06
+   * - continuous integration (``.ci/run``), clean checkout, alone
+     - 77fb1eb
+     - passed (make test, every step; the loss count's listed miss fails as
+       listed)
+     - 1,510 s
    * - ``make release-1-7-rebuild``, clone of af30b06
      - af30b06
      - PASS: netlist and final DEF equal to AL1's by hash
