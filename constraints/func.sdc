@@ -44,6 +44,8 @@ set_clock_uncertainty -hold 8 [get_clocks {core_clk adc_a_clk adc_b_clk bus_clk}
 # Inside each ADC domain the only register-to-register half-cycle transfer is fall_sample to
 # write_word[31:16], falling to rising edge, shortened in the 55% case. No transfer runs from a
 # rising to a falling edge. Their capture flops take that term on top of the clock's 30 ps.
+# The same pins take the clock's 8 ps of hold uncertainty as well. Where a pin's uncertainty
+# gives setup alone, OpenROAD's timer checks hold there with no uncertainty at all.
 # The lane ports keep the plain 30 ps. Their window is specified around each edge at the pins,
 # so a moved edge moves its own data with it. The chain hops out of fall_sample carry no term,
 # since they shift on scan_clk alone and carry nothing while an ADC clock runs.
@@ -57,6 +59,7 @@ if {[llength $half_cycle_captures] != 32} {
     error "found [llength $half_cycle_captures] of the 32 half-cycle capture flops"
 }
 set_clock_uncertainty -setup [expr {30 + 0.05 * $adc_period}] $half_cycle_captures
+set_clock_uncertainty -hold 8 $half_cycle_captures
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay

@@ -635,9 +635,11 @@ ADC input delays
    register-to-register half-cycle transfer runs from ``fall_sample`` to
    ``write_word[31:16]`` (falling to rising edge, shortened in the 55%
    case), and its 32 capture flops take the 71 ps as setup uncertainty on
-   top of the clock's 30 ps. No transfer runs from a rising to a falling
-   edge. The lane ports carry no duty-cycle term, because their window is
-   specified around each edge at the pins and moves with it.
+   top of the clock's 30 ps, and the clock's 8 ps as hold uncertainty
+   set on the same pins, so that both checks have their value there in
+   every timer. No transfer runs from a rising to a falling edge. The
+   lane ports carry no duty-cycle term, because their window is specified
+   around each edge at the pins and moves with it.
 
 Lane matching
    Each lane's data path must arrive within 40 ps of the ADC clock's
