@@ -32,9 +32,10 @@ inputs changes. Release 1.4's netlist is the new netlist of the patch step
 and of the equivalence proofs, and the ECO's sign-off configuration reads
 its RTL, bench and test cases through a design description written beside
 it. ``make eco-release-patch`` writes ``eco/release_1_9.patch`` anew after
-every change of the RTL, bench, model or test cases, because ``make
-eco-check`` fails while it differs from the checkout against commit
-4d6da1f; the older patches are differences of two commits.
+every change of the RTL, bench, model, test cases or functional
+constraints, because ``make eco-check`` fails while it differs from the
+checkout against commit 4d6da1f; the older patches are differences of two
+commits.
 
 ``make eco-patch`` compares release 1.4's netlist with release 1.3's
 (``scripts/eco_patch.py``). Random patterns on the cut points found one

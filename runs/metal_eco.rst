@@ -90,7 +90,7 @@ in place. The patched netlist (release 1.5's synthesized netlist with the
 spares) must compare equal to release 1.6's synthesized netlist at every
 point, with the same patch step, and the final netlist must be proved equal
 to release 1.6's RTL in both equivalence steps. Release 1.6's RTL is
-rebuilt from the checkout with release 1.9's change taken back and
+rebuilt from the checkout with ``eco/release_1_9.patch`` taken back and
 synthesized with release 1.8's flow and constraints at the 1.40 GHz grade
 (``make metal-new``, build/eco/release_1_6), which is what the checkout
 held until release 1.9; its design description, written beside it, gives

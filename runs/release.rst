@@ -86,7 +86,8 @@ Every configuration from one command
 ``make signoff`` signs off all four configurations whose figures
 runs/signoff.csv records: today's layout at 1.40 and 1.50 GHz, then
 release 1.4's functional ECO and release 1.6's metal-only ECO, each
-rebuilt from the checkout with release 1.9's change taken back first. A
+rebuilt from the checkout with ``eco/release_1_9.patch`` (the checkout's
+change since release 1.8) taken back first. A
 run without ``SIGNOFF_RUN`` takes the short commit as its name.
 
 .. list-table::
