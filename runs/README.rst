@@ -1060,6 +1060,20 @@ parasitics. Area is the standard-cell area after repair.
      -
      -
      -
+   * - 3f85604
+     - ``make signoff`` without a run name on a clean checkout of 3f85604,
+       with the hold uncertainty of the 32 half-cycle capture flops
+     - whole sign-off of all four configurations (SIGNOFF PASS for demod,
+       demod_fast, demod_eco and demod_metal, every project script
+       passed), 10,242 s; recorded figures unchanged
+     - 88,055
+     - 97,655
+     - +12.9 (1.50 GHz), +60.9 (1.40 GHz) at SS (sign-off)
+     - 0
+     - +7.2 ps (sign-off)
+     - not read
+     - 0
+     - 14,129 (cell area)
 
 Records
 -------
@@ -1110,10 +1124,10 @@ Records
 * eco.rst: the functional ECO of release 1.4 on release 1.3's layout, the
   spares, the before and after table and the trees and lanes compared with
   release 1.3 (E1, E2, Z1), and the same rebuilt from today's checkout
-  (af30b06, 30065e4).
+  (af30b06, 30065e4, 3f85604).
 * release.rst: the whole runs and release runs of each release (S7, S10,
   S12, E2, S19, N2, E5, AL1 to AL4, FG1 to FG3, FR1, FM1, FM2, FE2, FN1,
-  af30b06, 30065e4).
+  af30b06, 30065e4, 3f85604).
 * recovery.rst: the area and power recovery of release 1.5, its plan,
   the trial runs and the before and after table (B0, J2, X1 to X3, S13,
   S15, S18, S19, J4).
@@ -1125,7 +1139,7 @@ Records
 * metal_eco.rst: the metal-only ECO of release 1.6 on release 1.5's
   layout, its plan, the changes after review and trials, and the result
   against release 1.5 (R15, N1, N2), and the same rebuilt from today's
-  checkout (af30b06, 30065e4).
+  checkout (af30b06, 30065e4, 3f85604).
 * mask_changes_release16.rst (generated): the GDS layers that the ECO
   changed (N2); mask_changes_method.rst: how the table is made and checked.
 * worst_paths_release15.rst, worst_paths_release16.rst,

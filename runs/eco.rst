@@ -380,6 +380,10 @@ s, 641 s of it for the rebuilds and the ECO layout), ended with the same
 lines and wrote its documents into build/signoff_eco_all and its views
 into build/views_eco; runs/signoff.csv and every other tracked file of
 the checkout came out unchanged.
+Run 3f85604, ``make signoff`` on a clean checkout of 3f85604, whose
+constraints give the 32 half-cycle capture flops the clock's 8 ps of hold
+uncertainty, ended with the same lines (this ECO's part 2,328 s), and its
+recorded figures equal those in runs/signoff.csv again.
 
 Not checked
 -----------

@@ -370,3 +370,9 @@ for the rebuilds and the ECO layout), ended with the same lines and wrote
 its documents into build/signoff_metal_all and its views into
 build/views_metal; of the tracked files only its mask table and worst
 endpoints changed, as they did in af30b06.
+Run 3f85604, ``make signoff`` on a clean checkout of 3f85604, whose
+constraints give the 32 half-cycle capture flops the clock's 8 ps of hold
+uncertainty, ended with the same lines (this ECO's part
+2,203 s), its recorded figures equal N2's in runs/signoff.csv again, and
+of the tracked files only its mask table and worst endpoints changed, as
+they did in af30b06.

@@ -123,6 +123,23 @@ run without ``SIGNOFF_RUN`` takes the short commit as its name.
      - SIGNOFF PASS for demod_eco and demod_metal (29 passed each, 5 not
        applicable); every project script passed
      - 2,155 s and 2,293 s, alone
+   * - ``make signoff``, no run name, clean checkout (3f85604), with the
+       hold uncertainty of the 32 half-cycle capture flops
+     - 3f85604
+     - SIGNOFF PASS for demod and demod_fast (28 checks passed each, 6 not
+       applicable), demod_eco and demod_metal (29 passed each, 5 not
+       applicable); every project script passed
+     - 10,242 s, beside continuous integration for its first 28 minutes
+       and the release 1.7 rebuild for the 17 after
+   * - continuous integration (``.ci/run``), clean checkout
+     - 3f85604
+     - passed (make test, every step; the loss count's listed miss fails as
+       listed)
+     - 1,647 s, beside 3f85604
+   * - ``make release-1-7-rebuild``, clone of 3f85604
+     - 3f85604
+     - PASS: netlist and final DEF equal to AL1's by hash
+     - 996 s, beside 3f85604
 
 The verdict line of af30b06::
 
@@ -153,6 +170,22 @@ build/signoff_metal_all. Of the tracked files, the metal-only ECO rewrote
 its mask table and worst endpoints (runs/mask_changes_release16.rst,
 runs/worst_paths_release16.rst) with new GDS hashes and headers and
 otherwise equal; those records stay N2's.
+
+The functional constraints of 3f85604 give the 32 half-cycle capture
+flops of the ADC words the clock's 8 ps of hold uncertainty beside their
+setup uncertainty, and ``eco/release_1_9.patch`` holds the constraints, so
+that the rebuilt releases get their own again. Run 3f85604 ended with the
+same verdict line as af30b06, and runs/signoff.csv came out unchanged for
+all four configurations: setup +12.9 and +60.9 ps and hold +7.2 ps on
+today's layout, +12.7 and +5.3 ps on release 1.4's ECO, +13.4 and +6.9 ps on release
+1.6's. Today's part took 5,711 s, the functional ECO 2,328 s and the
+metal-only ECO 2,203 s. The capture reports, interface sheets and worst
+endpoints of today's layout on main are this run's and equal FN1's but for
+the run's name. The constraints that the sign-off command timed with
+(its effective SDC of mode func) give the clock pins of all 32 flops
+8 ps of hold uncertainty beside 101.4 ps of setup uncertainty at 1.40 GHz;
+the block's worst hold endpoints lie elsewhere
+(runs/worst_paths_release19_1400.rst).
 
 Release 1.8
 ===========
