@@ -140,6 +140,11 @@ run without ``SIGNOFF_RUN`` takes the short commit as its name.
      - 3f85604
      - PASS: netlist and final DEF equal to AL1's by hash
      - 996 s, beside 3f85604
+   * - continuous integration (``.ci/run``), clean checkout, alone
+     - e0821bd
+     - passed (make test, every step; the loss count's listed miss fails as
+       listed)
+     - 1,729 s
 
 The verdict line of af30b06::
 
